@@ -1,0 +1,1063 @@
+==========================
+Weipa-DEMOD specification
+==========================
+
+Weipa-DEMOD is the four-channel chirp demodulator of the uplink of the gateway
+baseband chip. It takes a wideband 12-bit I/Q stream, splits it into four
+channels of 125 ksps, searches each channel for preambles at spreading factors
+5 to 12, and demodulates up to eight packets at once. Each demodulated symbol
+leaves as one 32-bit word on the fabric link, which also carries the block's
+configuration. The chip carries two instances for eight uplink channels, so the
+block is hardened once, as one flat level named ``weipa_demod`` on IHP SG13G2,
+and placed twice.
+
+The block runs at 100 MHz on ``core_clk``. The fabric link runs on
+``fabric_clk`` at 50 MHz, asynchronous to the core. It holds about 31,000
+placed standard cells and eight SRAM macros. A hierarchy was not chosen because
+the logic fills only a fifth of the core, and a flat level avoids abstracts,
+per-level IR budgets and flat-timing reconciliation.
+
+Ports, registers and packet formats are specified in the interface document.
+This document gives the design behind them.
+
+
+Data flow
+=========
+
+Samples enter on the west edge and symbol words leave on the north edge. In
+between, the data moves through the units below in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Unit
+     - Module
+     - Function
+   * - Channelizer
+     - ``channelizer``
+     - Per-channel NCO mixer, third-order CIC decimating by 4, halfband
+       decimating by 2, rounding to 8-bit chips. One pipeline is time-shared
+       by the four channels.
+   * - Sine table
+     - ``sine_table``
+     - 128-entry quarter-wave sine with linear interpolation. Three instances
+       serve the mixer, the dechirp and the transform engine.
+   * - Chip memory
+     - ``chip_memory``
+     - Four single-port 1024x64 SRAMs, one a channel, each a ring of the last
+       4,096 chips.
+   * - Dechirp
+     - ``dechirp``
+     - Reads a window of chips, multiplies it by the up or down reference
+       chirp and writes 16-bit points into the working banks.
+   * - Working banks
+     - ``working_banks``
+     - Four two-port 1024x32 SRAMs with the bank mapping.
+   * - Transform engine
+     - ``transform_engine``
+     - In-place radix-2 transforms of 32 to 4,096 points at one butterfly a
+       cycle with 14-bit twiddles.
+   * - Peak unit
+     - ``peak_unit``
+     - Squared magnitude and maximum of each transform, and the preamble
+       detection history.
+   * - Packet tracker
+     - ``packet_tracker``
+     - Schedules windows, allocates the eight packet slots, estimates timing
+       and frequency offset, demodulates and forms the outbound words.
+   * - Configuration
+     - ``config_regs``
+     - Packet parser, shadow and active registers, commits and status replies.
+   * - Fabric interface
+     - ``fabric_if``
+     - Port registers on ``fabric_clk``, the inbound and outbound asynchronous
+       FIFOs and the outbound packet arbiter.
+
+Small modules serve the units: ``async_fifo``, ``sync_2ff``, ``reset_sync``,
+``clock_gate``, ``sram_1p_1024x64`` and ``sram_2p_1024x32``. The SRAMs, clock
+gates and synchronizers sit behind wrappers. The top parameter
+``BUTTERFLIES`` is 1, which is the only value implemented, and the RTL asserts
+it.
+
+
+Arithmetic
+==========
+
+All arithmetic is two's complement and bit-exact with the reference model at
+every unit boundary. A right shift of a signed value is arithmetic. Two
+rounding rules and one overflow rule are used:
+
+* round half up, which adds half of the last kept unit before the shift
+* round to nearest with ties away from zero, used once, for the chips
+* saturation, used for the chips and the transform's difference outputs
+
+.. list-table:: Word widths at the unit boundaries
+   :header-rows: 1
+   :widths: 26 14 22 38
+
+   * - Signal
+     - Width
+     - Range or format
+     - Formed by
+   * - Input sample I, Q
+     - 12 each
+     - signed
+     - port
+   * - NCO phase accumulator
+     - 24
+     - 2^24 is one cycle
+     - adds FREQUENCY once a sample, modulo 2^24
+   * - Phase to a sine port
+     - 16
+     - 65,536 is one cycle
+     - NCO bits [23:8], or the chirp or twiddle phase
+   * - Sine, cosine
+     - 14 each
+     - signed Q13, at most 8,191
+     - table with interpolation, round half up
+   * - Mixer output
+     - 14 each
+     - signed, magnitude at most 2,897
+     - 26-bit sum of exact products, round half up at bit 13
+   * - CIC output
+     - 20 each
+     - signed, wraps modulo 2^20
+     - exact
+   * - Halfband sum
+     - 28 each
+     - signed
+     - exact
+   * - Chip I, Q
+     - 8 each
+     - signed, -128 to 127
+     - nearest with ties away from zero at bit 17, then saturation
+   * - Chip memory word
+     - 64
+     - four chips of 16 bits
+     - chip n in lane n mod 4, I in the high byte
+   * - Dechirp product sum
+     - 22 each
+     - signed
+     - exact
+   * - Point in a working bank
+     - 16 each
+     - signed, magnitude at most 23,172
+     - round half up at bit 6, cannot overflow
+   * - Butterfly sum output
+     - 16 each
+     - signed
+     - 17-bit sum, round half up at bit 1
+   * - Butterfly difference
+     - 17 each
+     - signed
+     - exact
+   * - Twiddle product sum
+     - 31 each
+     - signed
+     - exact
+   * - Butterfly difference output
+     - 16 each
+     - signed
+     - round half up at bit 14, then saturation
+   * - Squared magnitude
+     - 32
+     - unsigned
+     - exact
+   * - Bin
+     - 12
+     - 0 to N-1
+     - bit-reversed output position
+
+Sine table
+----------
+
+The table holds T[i] = round(8191 sin(2 pi i / 512)) for i = 0 to 127, and
+T[128] = 8191. Each entry is stored with its difference D[i] = T[i+1] - T[i] as
+constants, never in a RAM. For x from 0 to 16,384, let idx = x >> 7 and
+frac = x & 127. Then f(x) = 8191 when idx is 128, and otherwise
+f(x) = T[idx] + ((D[idx] frac + 64) >> 7).
+
+A 16-bit phase p is split into the quadrant q = p[15:14] and r = p[13:0]. The
+sine is f(r) in quadrant 0, f(16384 - r) in quadrant 1, -f(r) in quadrant 2 and
+-f(16384 - r) in quadrant 3. The cosine is the sine of (p + 16384) mod 65,536.
+The outputs are valid two cycles after the request, and the input register is
+loaded only on a request, so the operands stay still between requests. Note
+that the phase 0 gives a cosine of 8,191, not 8,192.
+
+Channelizer
+-----------
+
+A sample moves on a ``core_clk`` edge at which ``bb_valid`` and ``bb_ready`` are
+both high. The sample count starts at 0 after reset, and sample k is the k-th
+accepted sample, counted from 0. The configuration in force is captured with
+each sample, and that snapshot processes the sample through all stages. The
+four channels are then processed in turn, channel 0 first, in the next four
+cycles. A disabled channel's state does not change.
+
+For channel c, sample k uses the phase theta = phase[23:8] of its accumulator,
+and the accumulator then advances by FREQUENCY modulo 2^24. The mixer
+multiplies by e^(-j theta). With the sine port's cosine and sine, it forms
+mi = xi cos + xq sin and mq = xq cos - xi sin exactly, and the outputs are
+yi = (mi + 4096) >> 13 and yq = (mq + 4096) >> 13.
+
+The CIC is third order with a differential delay of 1 and 20-bit wrap-around
+arithmetic. Each input sample updates the integrators in order, each with the
+new value of the one before it: i1 += y, then i2 += i1, then i3 += i2. A counter
+m counts the channel's samples since its restart. After the integrator update of
+every fourth sample (m mod 4 = 3), the combs run on i3:
+c1 = i3 - d1, d1 = i3, c2 = c1 - d2, d2 = c1, c3 = c2 - d3, d3 = c2. The CIC
+output is c3.
+
+The halfband has the 11 taps h = (3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3),
+whose sum is 512. Each CIC output enters the delay line x[0] to x[10], with
+x[0] the newest. On every second CIC output since the restart (the second,
+fourth and so on), the sum s = h[0] x[0] + ... + h[10] x[10] is formed exactly
+for I and Q. The chip is r = (s + 65536 - 1) >> 17 for negative s and
+r = (s + 65536) >> 17 otherwise, saturated to the range -128 to 127.
+
+Each channel delivers one chip per eight accepted samples, so a channel
+runs at 125 ksps when the input runs at 1 Msps. Chips leave in channel order,
+each with the SF mask of its channel from the snapshot of the sample that
+completed it. The latency from a sample to its chip is fixed. The overall gain
+from input to chip is 1/4 at DC (64 from the CIC, 512 from the halfband and
+1/131,072 from the rounding), so an input tone above about 510 in amplitude
+saturates the chips.
+
+A channel restarts when its ENABLE goes from 0 to 1 at a commit. The restart
+clears its NCO phase, the CIC integrators and combs, the halfband delay line,
+the decimation counters and its chip count, and it clears the channel's peak
+history.
+
+Dechirp
+-------
+
+A job names a channel, a spreading factor SF (N = 2^SF), the chip count of the
+window's first chip (start), the reference (up or down), the bank pair or all
+four banks, and a 16-bit tag. The dechirp reads chips n = 0 to N-1 of the
+window at one chip a cycle from the ring position (start + n) mod 4,096, which
+needs one 64-bit read at most every four cycles. Its first read is issued at
+most two cycles after the job starts.
+
+The reference phase of chip n is
+phi(n) = ((n n) << (15 - SF)) - (n << 15) modulo 65,536, and the sine port
+gives cos and sin of phi(n). The up reference multiplies by the conjugate chirp,
+giving yr = xr cos + xi sin and yi = xi cos - xr sin. The down reference
+multiplies by the chirp, giving yr = xr cos - xi sin and yi = xi cos + xr sin.
+Each component is written as (y + 32) >> 6, which fits 16 bits. Point n is
+written to point address n as {I[15:0], Q[15:0]}, I in the high half.
+
+Transform engine
+----------------
+
+The engine computes a decimation-in-frequency transform in place, with the
+input in natural order and m = SF stages. In stage t (t = 0 to m-1) the span is
+h = N >> (t+1). Groups g = 0 to N/(2h) - 1 form the outer loop and j = 0 to h-1
+the inner loop. Each butterfly takes a = x[i] and b = x[i+h] with i = 2gh + j
+and computes:
+
+* x[i] = ((a + b) + 1) >> 1 for each component
+* the difference d = a - b at 17 bits for each component
+* the twiddle phase theta = (j << t) << (16 - m), with cos and sin from the
+  sine port, so that W = cos - j sin
+* the products pr = dr cos + di sin and pi = di cos - dr sin
+* x[i+h] = the saturation to 16 bits of (p + 8192) >> 14 for each component
+
+The last stage (h = 1, theta = 0) is computed in the same way, with the cosine
+of 8,191, but is not written back. Its two outputs a cycle go to the peak unit,
+x[i] as bin bitrev(i) and x[i+1] as bin bitrev(i+1), where bitrev reverses the
+m low bits. Each stage halves the values, so the outputs are the transform
+scaled by about 1/N.
+
+Peak unit and detection
+-----------------------
+
+The peak unit forms I^2 + Q^2 of each last-stage output as a 32-bit unsigned
+value and keeps the maximum over the N bins. A tie goes to the lower bin
+number, whatever the order in which the bins arrive. Each transform gives one
+result of tag, bin and magnitude. Detection on search results is described
+under Detection below.
+
+
+Memories and bank mapping
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Memory
+     - Macro and count
+     - Use
+   * - Chip memory
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, four (CM0 to CM3)
+     - Channel c keeps its chip n at ring position n mod 4,096, word
+       (n mod 4,096) >> 2, lane n mod 4, bits [16 lane + 15 : 16 lane]. The
+       bit mask leaves the other lanes untouched.
+   * - Working banks
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, four (WB0 to WB3)
+     - Point words of the transform in progress and of the next load.
+
+The chip memory gives reads priority. A chip waiting for its SRAM is held in a
+one-entry register per channel and is written in the first cycle without a read
+of that SRAM, which comes within four cycles because reads come at most one in
+four cycles. The chip count of a channel (24 bits, wrapping) advances when the
+chip is actually written. A read returns its word two cycles after the request
+(SRAM read and the output register beside the macro).
+
+A transform of up to 2,048 points lives in one bank pair, banks 0 and 1 or
+banks 2 and 3. Point address a (12 bits) maps to bank 2 pair + parity(a[10:0])
+and word a[10:1]. A 4,096-point transform uses all four banks, with a[11]
+choosing the pair. The two operands of a butterfly differ in one
+address bit, so they always lie in different banks, and a butterfly makes one
+read on port A and one write on port B of each of two banks. The dechirp writes
+the idle pair through port B. An engine read returns its data three cycles
+after the request (address register, SRAM and output register), and an engine
+write reaches the SRAM one cycle after it is issued.
+
+The two-port SRAM has no collision logic, so a read and a write of one word in
+one cycle return undefined data. The stall rule of the engine prevents it, and
+an assertion in each bank wrapper checks it. The SRAM wrappers tie the BIST
+inputs inactive and ``A_DLY`` and ``B_DLY`` high.
+
+
+Pipeline
+========
+
+The loop from a bank read address to the bank write of its results is at most
+nine cycles, SRAM port registers included.
+
+.. list-table:: Butterfly loop
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 1
+     - Address register beside the macro
+   * - 2
+     - SRAM read, 7.5 ns from clock to output at the slow corner
+   * - 3
+     - Output register at the macro pins, with no logic before it
+   * - 4
+     - Four-to-one bank select
+   * - 5, 6
+     - 17x14 complex multiply in two stages
+   * - 7
+     - Butterfly add
+   * - 8
+     - Shift, round and saturate into the write register beside the macro
+   * - 9
+     - SRAM write, or the spare wire register if placement needs it
+
+The multiplier and twiddle operands come straight from enabled registers, which
+hold them still without isolation gates on the critical path.
+
+Stall rule
+----------
+
+Butterflies are issued in the order of the loops above, one a cycle. A
+butterfly is held only while one of its two read addresses still has a write
+pending in the loop, and it is issued in the first cycle in which the read can
+no longer meet that write. With the nine-cycle loop this holds back the first
+butterfly of a stage by at most one cycle, and only in the 32-point transform.
+No stage of 64 points or more ever stalls. The last stage is never written, so
+the next job can follow without waiting for it.
+
+Transform cycle counts
+----------------------
+
+An N-point transform takes (N/2) log2 N butterfly cycles, plus its stalls, plus
+a drain of nine cycles until its last output reaches the peak unit. The
+4,096-point transform therefore takes 24,576 + 9 = 24,585 cycles from its start
+to its last output, against the specification's limit of 25,000. The block
+counts it in FFT4096_CYCLES.
+
+.. list-table:: Cycles per job (C)
+   :header-rows: 1
+
+   * - N
+     - 32
+     - 64
+     - 128
+     - 256
+     - 512
+     - 1,024
+     - 2,048
+     - 4,096
+   * - C
+     - 90
+     - 201
+     - 457
+     - 1,033
+     - 2,313
+     - 5,129
+     - 11,273
+     - 24,585
+
+A dechirp load takes N + 9 cycles. Loads of up to 2,048 points overlap the
+transform in the other pair. A 4,096-point load cannot overlap, so a 4,096-point
+job holds the engine and all four banks for 4,105 + 24,585 = 28,690 cycles.
+
+
+Windows and scheduling
+======================
+
+Chip counts are per channel, N = 2^SF and the SF code is SF - 5. All chip count
+arithmetic is modulo 2^24, and comparisons are made on the difference, which
+stays well within 2^23.
+
+Search windows
+--------------
+
+A search window of channel c and spreading factor SF covers the chips
+[E - N, E) and becomes ready when the channel's chip count reaches E, where
+(E + 512c) is a multiple of N/2. Its window index is (E + 512c) / (N/2) and its
+parity is the low bit of that index. The window is generated only when the SF
+is set in the SF mask that came with the chip that brought the count to E, when
+at least N chips have been written since the channel's restart, and when the
+channel and SF are not suspended for E. The offset of 512c chips separates the
+SF11 and SF12 windows of the four channels. For SF5 to SF10 it is a multiple of
+N/2, so the windows of all four channels end on the same chip.
+
+Deadlines and drops
+-------------------
+
+A window [start, start + N) may be read only while its oldest chip is intact.
+The deadline test is made in the cycle in which the job starts, and it passes
+when the channel's chip count is at most start + 4,096. A job that fails it is
+dropped and counts in MISSED_WINDOWS, and it is never read. The first read
+follows within two cycles. Only a job that starts with the count exactly at
+start + 4,096 can see its channel's next chip written in those cycles, and that
+chip then replaces the window's first chip. For SF12 this is any job started in
+the chip period in which its window became ready. The model reproduces it.
+
+Each search entry (channel and SF) and each slot holds at most one pending
+window. When a new window of the same entry becomes ready before the older one
+has started, the older one is dropped and counts in MISSED_WINDOWS.
+
+Priority
+--------
+
+Sync and demodulation windows go before search windows. Within each class the
+earliest deadline goes first, that is the least start + 4,096 - chip count.
+Ties go to the lower channel, then the lower SF, then the lower slot.
+
+Jobs of up to 2,048 points alternate between bank pairs 0 and 1, so the dechirp
+loads one pair while the engine works on the other. A 4,096-point job waits
+until the engine, the dechirp and both pairs are idle. While such a job is the
+first in priority order, no other job is started.
+
+The job tag carried by the dechirp, the engine and the peak unit is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [15:14]
+     - Kind: 0 search, 1 sync (down reference), 2 demodulation
+   * - [13:12]
+     - Channel
+   * - [11:9]
+     - SF code
+   * - [8:6]
+     - Slot
+   * - [5]
+     - Parity, for search jobs only, otherwise 0
+   * - [4:0]
+     - Zero
+
+
+Detection
+=========
+
+The peak unit keeps a detection history for each channel, SF and parity. Let
+the floor be the larger of THRESHOLD of the channel and 1, so a zero magnitude
+never counts. A search result (bin b, magnitude m) acts on its history as
+follows:
+
+* m below the floor clears the run.
+* m at or above the floor extends a nonempty run when (b - bin) mod N is 0, 1
+  or N-1, where bin is the run's first bin, which the run keeps.
+* m at or above the floor with any other b restarts the run at a count of 1
+  with bin b.
+
+When a run reaches 5, a preamble is declared with u = b of that result and
+E_det = the end of that window, and both parities of the channel and SF are
+cleared. The history of a suspended channel and SF is not updated. It is kept
+while its SF is out of the mask, and it is cleared by a channel restart, by
+disabling the channel and by a detection.
+
+Suspension
+----------
+
+From a detection on channel c and spreading factor SF at E_det, search windows
+of that pair with E > E_det are not generated, and any already pending or in
+flight are discarded without being counted, until the resume boundary:
+
+* after a successful sync, E > S0 + P N, the end of the last data window
+* after a sync timeout, E > E_det + 6N
+* after a release, E greater than the channel's chip count at the release
+
+A detection that finds no free slot suspends nothing and counts in
+SLOT_OVERFLOWS.
+
+
+Sync and demodulation
+=====================
+
+A detection takes the lowest free of the eight slots. The slot holds the
+channel, SF, state, u, E_det and the best down-chirp result.
+
+Sync
+----
+
+The slot schedules ten sync windows with the down reference, with ends
+E_det + j N/2 for j = 1 to 10. It keeps the result with the greatest magnitude,
+ties going to the smaller j, as d, m_d and j. After the tenth result, a slot
+whose m_d is below the floor times out. It counts in SYNC_TIMEOUTS and is freed,
+and nothing is sent. Otherwise the slot computes:
+
+* f = ((u + d + j N/2) mod N) >> 1, then f - N/2 if f is at least N/4, which
+  is the frequency offset in bins, signed
+* delta = (u - f + j N/2) mod N
+* E_d = E_det + j N/2
+* S0 = E_d + N - delta, the chip count of the first data chip
+
+and sends PACKET_START. The estimate holds for offsets below N/4 bins in
+magnitude.
+
+Demodulation
+------------
+
+P is PAYLOAD_SYMBOLS of the channel latched at the detection, where 0 means
+1,024. Data window i, for i = 0 to P-1, covers [S0 + iN, S0 + (i+1)N) with the
+up reference. Its symbol value is (bin - f) mod N. SYMBOL words leave in index
+order. A dropped data window sends no SYMBOL word, and the index still
+advances. After the P-th window the slot sends PACKET_END with reason 0 and is
+freed.
+
+Slot release
+------------
+
+A slot is freed in four ways:
+
+* after its P-th data window (PACKET_END reason 0)
+* by a sync timeout (nothing sent)
+* by a RELEASE command (PACKET_END reason 1, if PACKET_START was sent)
+* by disabling its channel (PACKET_END reason 2, if PACKET_START was sent)
+
+So no detection can hold a slot for longer than ten sync windows plus P data
+windows. Disabling a channel also drops its pending windows without counting
+them and clears its peak history. The outbound words are described in the
+interface document (Fabric packets).
+
+Output queue
+------------
+
+PACKET_START, SYMBOL and PACKET_END words pass through an eight-entry queue to
+the outbound link. The queue never stalls the engine. A packet that does not
+fit whole into the free entries is dropped whole, and each of its words counts
+in LOST_WORDS.
+
+
+Configuration changes
+=====================
+
+Writes go to shadow registers and reach the active registers only through a
+commit, which applies when the sample count equals its target, so the sample
+with the index of the target is the first to use it. The commit applies within
+three core cycles of the count reaching the target, which is before the next
+sample can be accepted. Because each sample carries its own configuration
+snapshot and each window latches its parameters when it is generated, a change
+lands on a known sample in RTL and netlist alike. The rules of commits and their
+replies are given in the interface document (Configuration and commit).
+
+
+Sustainable input rate
+======================
+
+Load on the engine
+------------------
+
+Each channel makes one chip per eight accepted samples, so with one sample
+every T cycles a chip period is 8T cycles. A search entry has a window every N/2
+chips, so it costs 2C/N engine cycles a chip, and the SF12 entry also costs its
+4,105-cycle load, which cannot overlap. The engine load of a configuration is
+the sum of these costs over its channels and spreading factors, divided by 8T.
+Packets do not add to it. While a slot is busy, search on its channel and SF
+is suspended, and its sync windows come at the same N/2 spacing as the search
+windows they replace, while its data windows come only once a symbol.
+
+.. list-table:: Engine load by configuration
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Configuration
+     - Engine cycles per chip period
+     - 1 Msps (T = 100)
+     - T = 8
+     - T = 4
+     - Highest rate without drops
+   * - Workload (four channels, SF5 and SF6)
+     - 47.6
+     - 6.0%
+     - 74%
+     - 149%
+     - one sample in 9 cycles
+   * - One channel, SF5 and SF6
+     - 11.9
+     - 1.5%
+     - 19%
+     - 37%
+     - one sample in 4 cycles
+   * - Four channels, SF5 to SF8
+     - 108.5
+     - 14%
+     - 170%
+     - 339%
+     - one sample in 57 cycles
+   * - Four channels, SF5 to SF12
+     - 284.8
+     - 36%
+     - 445%
+     - 890%
+     - one sample in 704 cycles
+   * - One channel, SF12
+     - 14.0
+     - 1.8%
+     - 22%
+     - 44%
+     - one sample in 4 cycles
+
+Window bursts
+-------------
+
+The load alone would allow one sample in 6 cycles for the workload, one in 14
+for SF5 to SF8 and one in 36 for SF5 to SF12. The last column is lower because
+the windows of SF5 to SF10 end on the same chip in all channels, and the
+earliest-deadline order takes the larger transforms of such a burst first,
+since their windows start earlier. The last SF5 window of a burst must start
+loading before its successor arrives 16 chips (128T cycles) later, or it is
+replaced and dropped. In the workload the burst at every multiple of 32 chips
+holds four SF6 and four SF5 windows, and the fourth SF5 load can start only
+1,057 cycles after the burst, when the second SF5 transform ends. That needs
+128T > 1,057, so T is at least 9. The same count gives 7,209 cycles for SF5 to
+SF8 and 90,005 cycles for SF5 to SF12, where the burst at every multiple of
+2,048 chips begins with an SF12 job. At one sample in 8 cycles the workload
+therefore loses one window in twelve, all of them SF5 search windows.
+
+A 4,096-point job holds the engine for 28,690 cycles, which is 36 chip periods
+at 1 Msps. That is longer than the 16-chip spacing of SF5 windows and the
+32-chip SF5 symbol, so with SF12 and SF5 both in use at 1 Msps, every SF12 job
+displaces at least one SF5 search window on each channel searching SF5, and an
+SF5 packet in progress on another channel can lose a sync or data window.
+
+Above the sustained rate
+------------------------
+
+The port keeps accepting one sample in four cycles at most, and the
+channelizer and chip memory keep pace at any rate the port allows. Only windows
+are lost. A window that misses its deadline, or is replaced by its successor, is
+dropped and counted in MISSED_WINDOWS, and no window is ever read after its
+oldest chip has been overwritten. Sync and demodulation windows keep their
+priority over search, so packets in progress are served first. A dropped data
+window leaves a gap in the SYMBOL indices, and a dropped sync window is simply
+not among the ten candidates.
+
+Residual SF12 limit
+-------------------
+
+An SF12 window must start loading within one chip period of becoming ready,
+while a 4,096-point job holds all four banks for 28,690 cycles. Search and sync
+windows of SF12 keep the 512-chip offsets of their channel grids, which are
+wide enough at 1 Msps. Demodulation windows follow each packet's S0 instead. Two
+SF12 demodulation windows on different channels whose ends lie less than
+28,690 - 8T cycles apart (35 chips at 1 Msps, 447 chips at one sample in 8
+cycles) cannot both be served, and the later one is dropped and counted. Two
+SF12 packets keep the same symbol period, so their offset persists, and all
+overlapping data windows of the later packet are lost. The same holds between an
+SF12 demodulation window and an SF12 search or sync window of another channel,
+and again the window that becomes ready later is dropped.
+
+The test sends two SF12 packets on channels 0 and 1 at one sample in 8 cycles,
+with SF12 alone in both masks and the two data window grids d chips apart. With
+d = 400 no data window of the later packet that overlaps the earlier packet may
+produce a SYMBOL word, and each of them counts in MISSED_WINDOWS. With d = 460
+both packets must arrive complete. All outbound words and the final status are
+also compared with the model. The run takes several million cycles and runs
+outside CI.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Clock
+     - Period
+     - Loads
+   * - ``core_clk``
+     - 10 ns
+     - All datapath logic, the SRAMs and the core sides of the FIFOs
+   * - ``fabric_clk``
+     - 20 ns
+     - The fabric port registers, the in-packet flag and the fabric sides of
+       the FIFOs
+
+The clocks are asynchronous. Setup uncertainty is 300 ps on ``core_clk`` and
+600 ps on ``fabric_clk``, and hold uncertainty is 50 ps on both. Timing is
+signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the
+fast corner (1.32 V, -40 C).
+
+The only crossings are the two asynchronous FIFOs and the reset synchronizers.
+Each FIFO is eight entries deep, with Gray pointers. The inbound FIFO holds
+34-bit entries {first, last, data} and the outbound FIFO 33-bit entries
+{last, data}. Each crossing path is bounded by a maximum delay of 8 ns without
+clock latency, and has no hold check. The bound is below the faster period so
+that the bits of a Gray pointer cannot arrive a full source cycle apart.
+
+There are two modes. In ``func`` both clocks run at their functional periods.
+In ``shift``, ``scan_mode`` and ``scan_enable`` are held at 1 and both clocks
+run at 40 ns in phase from the tester. Capture uses the functional clocks and
+the ``func`` constraints.
+
+
+Resets
+======
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. Each
+passes through a ``reset_sync``, which asserts at once and releases after
+two flops of its clock, to give ``core_reset_n`` for the core domain and
+``fabric_reset_n`` for the fabric domain. In ``scan_mode`` each synchronizer
+passes the port reset straight through, so resets are controlled from the
+ports.
+
+The link (both FIFO sides, their pointer synchronizers, ``fab_in_ready`` and
+``fab_out_valid``) is reset from both ports. In each domain the FIFO side is
+reset at once by the port reset of that domain and, through a two-flop
+synchronizer clocked in that domain, by the other domain's port reset. The
+running domain therefore sees the other reset assert and release on its clock
+edges and is
+never cleared asynchronously. The link is released only when both resets are
+high. The pointer synchronizers are three flops deep, one more than the reset
+synchronizer, so the running side is always in reset before a pointer that the
+resetting side has cleared can reach its logic, and it never reads a stale
+entry.
+
+Core reset alone
+----------------
+
+The core domain is cleared at once. The configuration returns to its reset
+values with all channels disabled, the sample count and the status counters
+go to 0, all slots and pending windows are freed, and the output queue is
+emptied. The SRAM contents are not cleared, but no window can be read before
+new chips are written, because the chip counts start from 0. ``bb_ready`` falls
+at once.
+
+The core sides of both FIFOs are cleared at once and the fabric sides within
+three ``fabric_clk`` edges, so ``fab_in_ready`` and ``fab_out_valid`` fall
+within three edges. An inbound word accepted on those edges is lost. This is
+the one undefined outcome of the link. The in-packet flag in the fabric domain
+keeps counting all accepted words, lost ones included, so framing is kept.
+Words that were in either FIFO are lost, and an outbound packet that was open is
+cut off. After the release, the rest of an inbound packet that was open is
+discarded and the next packet is parsed.
+
+Fabric reset alone
+------------------
+
+The fabric domain is cleared at once. That is the port registers, the in-packet
+flag and the fabric sides of both FIFOs, so ``fab_in_ready`` and
+``fab_out_valid`` fall at once. The core sides of both FIFOs are cleared within
+three ``core_clk`` edges. The rest of the core keeps running. Samples, windows,
+slots, configuration and counters are untouched.
+
+Inbound words in the FIFO are lost. A packet that the parser had open is ended
+as malformed by the first header after the reset, which counts in
+PACKET_ERRORS. Outbound words in the FIFO are lost, and the rest of an outbound
+packet that was cut off is discarded inside the block, so the first outbound
+word after a reset is always the first word of a packet. Discarded tracker
+words count in LOST_WORDS. While the link is in reset the tracker's words wait
+in the output queue, and packets that do not fit are dropped and counted.
+
+Both resets
+-----------
+
+Both domains and the link are cleared, as after power-up. The link is released
+when the later of the two resets has passed its synchronizers.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 8 ``core_clk`` cycles and 4
+``fabric_clk`` cycles (80 ns) with both clocks running. That length lets the
+other domain's two-flop synchronizer capture the reset with a cycle to spare,
+and it holds the other FIFO side in reset for at least two of its cycles, which
+clears the FIFO and its pointer synchronizers. No pipeline needs more, because
+all flops of the resetting domain are cleared asynchronously. The testbench
+uses this length.
+
+First access after reset
+------------------------
+
+``bb_ready`` stays low while ``core_rst_n`` is low and rises no later than the
+sixth ``core_clk`` edge after it rises. ``fab_in_ready`` stays low while either
+reset is low and rises no later than the fourth ``fabric_clk`` edge after both
+are high. A transfer offered in the first cycle after a reset is held by its
+source until the ready signal is high, and it is then the first transfer.
+
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 times as tall as it is wide, sized for 53%
+utilization of the core by standard cells and macros together. The core sits
+7.56 um (two rows) inside the die on all sides.
+
+.. list-table:: Outline derivation (plan estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Four chip memories, 784.48 x 336.46 um each
+     - 1.056 mm2
+   * - Four working banks, 685.49 x 385.37 um each
+     - 1.057 mm2
+   * - Standard cells, about 33,000 placed (estimate)
+     - 0.70 mm2
+   * - Core area at 53%
+     - 5.307 mm2
+   * - Core, 1.5:1
+     - 1,878 x 2,825 um
+   * - Die
+     - 1,893 x 2,840 um
+
+Cell areas of 0.6 and 0.8 mm2 give dies of 1,860 x 2,790 um and
+1,927 x 2,890 um. These figures rest on the plan's estimate. The outline is
+fixed at RTL freeze from the measured cell area of that synthesis, by the same
+derivation, and the fit check below is repeated then.
+
+Arrangement
+-----------
+
+Data flows from south to north.
+
+.. list-table:: Bands from south to north (plan)
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Band
+     - Height
+     - Contents
+   * - Chip memory row, CM0 and CM1, mirrored (MX), pins up
+     - 336 um
+     - Flush with the south core edge
+   * - Memory channel
+     - 180 um
+     - Chip memory port registers and control
+   * - Chip memory row, CM2 and CM3, R0, pins down
+     - 336 um
+     -
+   * - Channelizer band
+     - 350 um
+     - Channelizer at the ``bb_*`` pins on the west edge, dechirp and its
+       sine port toward the centre
+   * - Bank row, WB0 and WB1, mirrored (MX), pins up
+     - 385 um
+     -
+   * - Engine channel
+     - 250 um
+     - Transform engine, bank select and bank port registers
+   * - Bank row, WB2 and WB3, R0, pins down
+     - 385 um
+     -
+   * - North band
+     - 250 um
+     - Packet tracker, peak unit, configuration and fabric interface under
+       the ``fab_*`` pins and the clock entry
+
+Each pair of macro rows faces a shared channel, so the port registers of both
+rows sit together and the bank select and butterfly loop stay within about
+700 um. Macros are placed only R0 or MX, with halos of at least 20 um and 40 um
+on pin edges.
+
+Fit check
+---------
+
+A chip memory row needs 2 x 784.48 + 80 = 1,649 um of width with its halos,
+which leaves 229 um of the 1,878 um core for the passage at the row ends. A
+bank row needs 1,451 um and leaves 427 um. The macros block Metal1 to Metal4, so
+the wires between bands pass at the row ends on Metal2 and Metal4. The
+229 um passage holds about 1,000 vertical tracks on those two layers, against a
+few hundred wires between bands. The bands above add up to 2,474 um of height,
+halos included, against 2,825 um of core, which leaves 351 um that the logic
+bands share. A taller die was chosen because two chip memories and two banks
+side by side need 2,940 um, more than any width that 53% allows.
+
+Pins
+----
+
+``core_clk`` and ``fabric_clk`` enter on the north edge within 30 um of the
+north-east corner, beside the chip's clock generator, with ``core_rst_n`` and
+``fabric_rst_n`` next to them. The ``fab_*`` pins are on the north edge, the
+``bb_*`` pins on the west edge beside the channelizer band and the scan pins on
+the east edge. North-edge pins are on Metal4 and east and west pins on Metal3.
+The port registers are placed beside their pins.
+
+
+Clock tree
+==========
+
+``core_clk`` enters at the north-east corner, and most of its loads, the eight
+SRAMs and the transform engine, are far from it. The farthest sinks, the chip
+memory port registers at the south-west, lie about 4.3 mm of wire away. A
+buffered trunk with a double-width, double-spacing rule runs from the corner
+down the die to the unit clock gates, and the tree is built below each of them.
+The trunk delivers the clock to all unit gates at about the same time, with
+added delay on the short branches, so skew comes only from the levels below
+the unit gates.
+
+.. list-table:: Insertion delay to the farthest sink, slow corner (plan figures)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Delay
+   * - Port buffer and trunk to the chip memory block, about 4.3 mm at
+       0.36 ns/mm
+     - 1.55 ns
+   * - Unit clock gate
+     - 0.30 ns
+   * - Two buffer levels below it
+     - 0.30 ns
+   * - Leaf clock gate or leaf buffer to the registers
+     - 0.30 ns
+   * - Total with 5% derate
+     - 2.56 ns
+   * - Limit
+     - 2.70 ns
+
+These are plan figures. The clock tree run replaces them with measured
+insertion and skew over all sinks, flops, clock gates and SRAM clock pins
+included, against 2.7 ns and 0.6 ns. Port budgets are counted from the mean
+clock arrival, so the port registers must also lie within 500 ps of it.
+
+Clock gates are at most two deep on any path, and the far branches (chip
+memories, channelizer) use one level where they can, to keep margin. Each of
+``channelizer``, ``dechirp``, ``transform_engine``, ``peak_unit`` and
+``packet_tracker`` has one ``clock_gate`` at the root of its subtree. Its enable
+comes straight from a flop beside it, computed a cycle ahead, so it meets setup
+although the gate sits near the root. Leaf gates below the unit gates are
+inserted by synthesis on enabled registers and gate state rows and pipeline
+stages. No leaf gate drives more load than the 150 ps clock slew allows. SRAM
+clock pins hang on the same subtree as their port registers and must not arrive
+later than them.
+
+The ``fabric_clk`` tree serves only the north band, a few hundred um from the
+corner, so its insertion is short and needs no trunk.
+
+
+Power
+=====
+
+Clock gating is at the finest grain the architecture allows. Only the
+synchronizers and the gate enable registers stay ungated, which puts about 97%
+of flops behind a gate against the 90% required. Multiplier, mixer and sine
+port operands are held in enabled registers and stay still when their results
+are unused.
+
+Standard-cell power is measured on the final netlist with extracted parasitics
+in three runs:
+
+* full load, the workload run (four channels searching SF5 and SF6 at one
+  sample every eight cycles)
+* partial load, the partial run (one channel open on the same stream)
+* idle, the idle run (channels configured, stream stopped)
+
+Idle must be at most 15% and partial at most 45% of full load. In idle only the
+trunk, the unit gate enable registers, the synchronizers and the fabric side
+toggle, which is budgeted at under 8% of full load.
+
+The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps. The TopMetal1 straps are also the block's supply pins, and
+TopMetal2 is left to the chip. Metal5 straps cross the SRAM supply pins on
+Metal4 (``VDD!``, ``VDDARRAY!``, ``VSS!``), which connect there. The rails reach
+the TopMetal1 straps through via stacks. Static IR drop must stay at most 3% on
+each rail, measured from the TopMetal1 pins. Strap widths and pitches are set
+in the power grid run from the measured power and recorded with it.
+
+
+Test
+====
+
+The block has full scan in eight chains, balanced to within one flop and
+stitched by location after placement. Scan flops are ``sg13g2_sdfrbp_1``.
+Clock gates are ``sg13g2_slgcp_1``, whose test enable is driven by
+``scan_mode``. A chain that passes from one clock domain to the other does so
+through a lockup latch, and no chain ends on the first stage of a synchronizer.
+In ``scan_mode`` the reset synchronizers are bypassed. The SRAM BIST pins are
+tied inactive. ``scan_out`` is tied low in the RTL and is driven by the chains
+once they are stitched.
+
+With about 6,300 flops, a chain holds about 790 flops and takes about 32 us to
+load at 25 MHz. A short simulation shifts a pattern through each chain and
+fails on a broken chain.
+
+
+Verification
+============
+
+The self-checking testbench is written from this document and the interface
+document. It compares the tracker's outbound words per channel and SF code,
+ignoring the slot field, and the status registers read at the end, with files
+that the model generates. None of the runs below has run yet.
+
+.. list-table:: Bench runs (planned)
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - workload
+     - Four channels, SF5 and SF6, one sample every 8 cycles, a packet of
+       each SF on each channel with eight in flight
+     - Outbound words, status, FIGURE missed_windows
+   * - partial
+     - The workload stream with only channel 0 open
+     - Outbound words, status
+   * - idle
+     - Workload configuration, no samples
+     - No outbound words, status
+   * - fft4096
+     - Channel 0, SF12 only, one sample every 4 cycles
+     - FIGURE fft4096_cycles, no stale read
+   * - maxrate
+     - Four channels, SF5 to SF8, one sample every 4 cycles
+     - MISSED_WINDOWS against the model
+   * - config_change
+     - Frequency and SF mask of channel 1 changed by a commit mid-stream
+     - COMMIT_REPLY, outbound words
+   * - malformed
+     - Partial stream with bad, truncated and unknown packets mixed in
+     - PACKET_ERRORS, no effect of bad packets
+   * - backpressure
+     - Partial stream, ``fab_out_ready`` held low for long spells and
+       toggled every cycle
+     - Delivered packets whole and delivered once, LOST_WORDS
+   * - reset_core
+     - ``core_rst_n`` alone at the minimum length, mid-traffic, in each
+       cycle of a transfer, from a random state
+     - Reset behaviour, first access after reset
+   * - reset_fabric
+     - ``fabric_rst_n`` alone, likewise
+     - Reset behaviour, first access after reset
+   * - reset_both
+     - Both resets together, likewise
+     - Reset behaviour, first access after reset

@@ -1,0 +1,336 @@
+import pathlib
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import weipa_model as model
+
+SAMPLE_RATE = 1e6
+SAMPLES_PER_CHIP = 8
+CARRIERS = [-375e3, -125e3, 125e3, 375e3]
+NOISE = 6.0
+THRESHOLD = 20_000_000
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# a chip leaves the channelizer 17.5 input samples after the instant it represents
+FILTER_DELAY = 17.5
+
+
+def frequency_word(hertz):
+    return round(hertz / SAMPLE_RATE * 2 ** 24) % 2 ** 24
+
+
+@dataclass
+class Packet:
+    channel: int
+    sf: int
+    chip: float
+    values: list
+    offset: int
+    amplitude: float
+    phase: float
+    carrier: float = None
+    expect: bool = True
+
+    @property
+    def n(self):
+        return 1 << self.sf
+
+    @property
+    def start(self):
+        return SAMPLES_PER_CHIP * self.chip - FILTER_DELAY
+
+    @property
+    def first_chip(self):
+        return round(self.chip) + 10 * self.n
+
+    @property
+    def length(self):
+        return (10 + len(self.values)) * self.n * SAMPLES_PER_CHIP
+
+
+@dataclass
+class Channel:
+    frequency: int
+    sf_mask: int
+    threshold: int = THRESHOLD
+    payload: int = 8
+    enable: int = 1
+
+
+@dataclass
+class Case:
+    name: str
+    samples: int
+    interval: int
+    channels: dict
+    packets: list = field(default_factory=list)
+    commands: list = field(default_factory=list)
+    seed: int = 1
+    unchecked: tuple = ()
+    packet_errors: int = 0
+    busy_slots: int = None
+
+
+# transmitter
+
+def chirp_phase(t, n, value, down):
+    u = np.mod(t + value, n)
+    phase = np.pi * u * u / n - np.pi * u
+    return np.where(down, -phase, phase)
+
+
+def packet_signal(packet, length):
+    n = packet.n
+    first = max(0, int(np.ceil(packet.start)))
+    last = min(length, int(np.ceil(packet.start + packet.length)))
+    index = np.arange(first, last)
+    t = (index - packet.start) / SAMPLES_PER_CHIP
+    symbol = np.floor(t / n).astype(int)
+    within = t - symbol * n
+
+    values = np.zeros(len(t))
+    data = symbol >= 10
+    values[data] = np.array(packet.values)[symbol[data] - 10]
+    phase = chirp_phase(within, n, values, (symbol == 8) | (symbol == 9))
+
+    carrier = CARRIERS[packet.channel] if packet.carrier is None else packet.carrier
+    phase += 2 * np.pi * packet.offset / n * t
+    phase += 2 * np.pi * carrier / SAMPLE_RATE * index + packet.phase
+    return index, packet.amplitude * np.exp(1j * phase)
+
+
+def transmit(length, packets, seed):
+    generator = np.random.default_rng(seed)
+    signal = np.zeros(length, dtype=complex)
+    for packet in packets:
+        index, part = packet_signal(packet, length)
+        signal[index] += part
+    signal += NOISE * (generator.standard_normal(length) + 1j * generator.standard_normal(length))
+    real = np.clip(np.rint(signal.real), -2048, 2047).astype(int)
+    imag = np.clip(np.rint(signal.imag), -2048, 2047).astype(int)
+    return list(zip(real.tolist(), imag.tolist()))
+
+
+# the start is placed a quarter symbol off the search grid, so the sync windows that only
+# partly cover the down-chirps keep well below the two that lie wholly inside them
+def random_packet(generator, channel, sf, base, payload, amplitude, carrier=None, expect=True):
+    n = 1 << sf
+    grid = base - base % (n // 2) + n // 4 + int(generator.integers(-2, 3))
+    chip = grid + generator.uniform(-0.2, 0.2)
+    values = generator.integers(0, n, payload).tolist()
+    return Packet(channel, sf, chip, values, int(generator.integers(-3, 4)), amplitude,
+                  generator.uniform(0, 2 * np.pi), carrier, expect)
+
+
+# inbound packets
+
+def header(opcode, mask, count, address):
+    return (opcode << 28) | (mask << 24) | (count << 16) | address
+
+
+def write_packet(address, values):
+    return [header(model.OPCODE_WRITE, 0, len(values), address)] + list(values)
+
+
+def commit_packet(mask, target):
+    return [header(model.OPCODE_COMMIT, mask, 1, 0), target]
+
+
+def channel_values(channel):
+    return [channel.enable, channel.frequency, channel.sf_mask, channel.threshold, channel.payload]
+
+
+def setup_packets(channels):
+    packets = [write_packet(0x10 * (c + 1), channel_values(channels[c])) for c in sorted(channels)]
+    mask = sum(1 << c for c in channels)
+    return packets + [commit_packet(mask, 0)]
+
+
+def inbound_lines(words):
+    return [((1 if i == len(words) - 1 else 0) << 32) | word for i, word in enumerate(words)]
+
+
+# cases
+
+PAYLOADS = [12, 11, 12, 10]
+
+
+# the sf6 packet of a channel is sent quieter because its chirps leak strongly into sf5 windows
+def workload_packets(generator):
+    packets = []
+    for channel in range(model.CHANNELS):
+        base = 100 + 25 * channel + int(generator.integers(0, 16))
+        quiet = int(generator.integers(270, 321))
+        loud = int(generator.integers(400, 461))
+        payload = PAYLOADS[channel]
+        packets.append(random_packet(generator, channel, 6, base, payload, quiet))
+        packets.append(random_packet(generator, channel, 5, base + 660 + int(generator.integers(0, 20)),
+                                     payload, loud))
+    return packets
+
+
+def workload_channels(sf_mask=0x03):
+    return {c: Channel(frequency_word(CARRIERS[c]), sf_mask, payload=PAYLOADS[c])
+            for c in range(model.CHANNELS)}
+
+
+def malformed_commands():
+    bad = [
+        [0x0000_0010],
+        [header(0xE, 0, 1, 0x13), 0xFFFF_FFFF],
+        [header(model.OPCODE_WRITE, 0, 0, 0x13)],
+        [header(model.OPCODE_WRITE, 0, 5, 0x10), 0, 0],
+        [header(model.OPCODE_WRITE, 0, 1, 0x13), 0xFFFF_FFFF, 0],
+        [header(model.OPCODE_WRITE, 0, 1, 0x80), 0],
+        [header(model.OPCODE_WRITE, 0, 2, 0x14), 1, 0],
+        [header(model.OPCODE_READ, 0, 0, 0x80)],
+        [header(model.OPCODE_READ, 0, 4, 0x89)],
+        [header(model.OPCODE_COMMIT, 1, 2, 0), 0],
+        [header(model.OPCODE_RELEASE, 0, 1, 0)],
+        [header(model.OPCODE_READ, 0, 1, 0x10), 0],
+    ]
+    commands = [(300 + 250 * i, words) for i, words in enumerate(bad)]
+    commands.append((3300, [header(model.OPCODE_READ, 0, 12, 0x80)]))
+    commands.append((3400, commit_packet(1, 3600)))
+    return commands, len(bad)
+
+
+def config_change_case(generator):
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x03),
+                1: Channel(frequency_word(CARRIERS[1]), 0x03, payload=6)}
+    change = 4800
+    new_carrier = 250e3
+    packets = [
+        random_packet(generator, 1, 5, 60, 6, 450),
+        random_packet(generator, 0, 6, 300, 8, 400),
+        random_packet(generator, 1, 6, 640, 6, 300, carrier=new_carrier),
+        random_packet(generator, 1, 5, 1290, 6, 450, carrier=new_carrier, expect=False),
+    ]
+    commands = [
+        (change - 200, write_packet(0x21, [frequency_word(new_carrier), 0x02])),
+        (change - 100, commit_packet(0x2, change)),
+    ]
+    return Case("config_change", 14_600, 8, channels, packets, commands, seed=3,
+                unchecked=(0x8A,))
+
+
+def all_cases():
+    generator = np.random.default_rng(2024)
+    packets = workload_packets(generator)
+    partial_packets = [p for p in packets if p.channel == 0]
+    partial_channels = {0: workload_channels()[0]}
+    commands, errors = malformed_commands()
+    fft_packet = Packet(0, 12, 1000.1, [], 0, 400, 0.7, expect=False)
+    return [
+        Case("workload", 13_200, 8, workload_channels(), packets, unchecked=(0x8A,), busy_slots=8),
+        Case("partial", 13_200, 8, partial_channels, partial_packets),
+        Case("idle", 0, 0, workload_channels()),
+        Case("fft4096", 32_768, 4, {0: Channel(frequency_word(CARRIERS[0]), 0x80)}, [fft_packet],
+             seed=2),
+        Case("maxrate", 16_384, 4, workload_channels(0x0F), [], seed=4,
+             unchecked=(0x81, 0x8A)),
+        config_change_case(generator),
+        Case("reset", 13_200, 8, partial_channels, partial_packets),
+        Case("malformed", 13_200, 8, partial_channels, partial_packets, commands,
+             packet_errors=errors),
+    ]
+
+
+# checking
+
+def check(case, tracker):
+    failures = []
+    sent = [packet for packet in case.packets if packet.expect]
+    for packet in sent:
+        match = [record for record in tracker.packets
+                 if (record["channel"], record["sf"], record["first_chip"])
+                 == (packet.channel, packet.sf, packet.first_chip)]
+        if not match:
+            failures.append(f"packet on channel {packet.channel} sf {packet.sf} not detected "
+                            f"(first chip {packet.first_chip})")
+            continue
+        values = match[0]["values"]
+        errors = sum(a != b for a, b in zip(values, packet.values))
+        errors += abs(len(values) - len(packet.values))
+        if errors or match[0]["offset"] != packet.offset:
+            failures.append(f"packet on channel {packet.channel} sf {packet.sf}: {errors} symbol "
+                            f"errors, offset {match[0]['offset']} against {packet.offset}")
+    if len(tracker.packets) != len(sent):
+        failures.append(f"{len(tracker.packets)} packets found, {len(sent)} sent")
+    if case.busy_slots is not None and tracker.most_busy != case.busy_slots:
+        failures.append(f"at most {tracker.most_busy} slots busy at once")
+    return failures
+
+
+# files
+
+def write_hex(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def sample_word(sample):
+    return ((sample[0] & 0xFFF) << 12) | (sample[1] & 0xFFF)
+
+
+def write_case(case, samples, setup, model_run):
+    folder = CASES / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    setup_lines = [line for words in setup for line in inbound_lines(words)]
+    command_lines = []
+    for index, words in case.commands:
+        command_lines.append((0xF << 32) | index)
+        command_lines.extend(inbound_lines(words))
+    words = model_run.tracker.words
+    status = []
+    for address in sorted(model.STATUS):
+        value = model_run.register(address)
+        if value is None or address in case.unchecked:
+            value = 0xFFFFFFFF
+        status += [address, value]
+    for channel in range(model.CHANNELS):
+        for field in range(len(model.FIELDS)):
+            address = 0x10 * (channel + 1) + field
+            status += [address, model_run.register(address)]
+
+    lengths = [len(samples), len(setup_lines), len(words), len(case.commands), case.interval]
+    write_hex(folder / "lengths.hex", lengths, 8)
+    write_hex(folder / "samples.hex", [sample_word(s) for s in samples], 6)
+    write_hex(folder / "setup.hex", setup_lines, 9)
+    write_hex(folder / "commands.hex", command_lines, 9)
+    write_hex(folder / "expected.hex", words, 8)
+    write_hex(folder / "status.hex", status, 8)
+
+
+def build(case):
+    samples = transmit(case.samples, case.packets, case.seed) if case.samples else []
+    setup = setup_packets(case.channels)
+    run = model.Model()
+    run.run(samples, setup, case.commands)
+    write_case(case, samples, setup, run)
+    return run
+
+
+def main():
+    failed = False
+    for case in all_cases():
+        run = build(case)
+        tracker = run.tracker
+        failures = check(case, tracker)
+        if run.packet_errors != case.packet_errors:
+            failures.append(f"{run.packet_errors} packet errors, {case.packet_errors} sent")
+        symbols = sum(len(p["values"]) for p in tracker.packets)
+        print(f"{case.name}: {case.samples} samples, {len(tracker.words)} expected words, "
+              f"{tracker.counters['detections']} detections, {len(tracker.packets)} packets, "
+              f"{symbols} symbols, {len(failures)} failures, most slots busy {tracker.most_busy}, "
+              f"packet errors {run.packet_errors}")
+        for failure in failures:
+            print(f"  {failure}")
+        failed = failed or bool(failures)
+    if failed:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,207 @@
+import math
+import sys
+
+import numpy as np
+
+import weipa_model as model
+
+generator = np.random.default_rng(7)
+failures = []
+
+
+def expect(condition, message):
+    if not condition:
+        failures.append(message)
+
+
+def float_rotation(phase):
+    return np.exp(-2j * np.pi * np.asarray(phase) / 65536)
+
+
+def test_sine_port():
+    phase = np.arange(65536)
+    exact = 8191 * np.sin(2 * np.pi * phase / 65536)
+    expect(np.abs(model.SINE - exact).max() <= 1.5, "sine port strays from math.sin")
+    expect(np.abs(model.COSINE - 8191 * np.cos(2 * np.pi * phase / 65536)).max() <= 1.5,
+           "cosine port strays from math.cos")
+    expect(all(model.TABLE[i] == round(8191 * math.sin(math.pi * i / 256)) for i in range(128)),
+           "table entries differ from round(8191 sin)")
+    expect(model.sine(16384) == 8191 and model.sine(49152) == -8191, "sine peaks wrong")
+
+
+def test_mixer():
+    for _ in range(2000):
+        xi, xq = (int(v) for v in generator.integers(-2048, 2048, 2))
+        theta = int(generator.integers(0, 65536))
+        exact = complex(xi, xq) * float_rotation(theta)
+        yi, yq = model.mix(xi, xq, theta)
+        expect(abs(yi - exact.real) <= 1.5 and abs(yq - exact.imag) <= 1.5,
+               f"mixer at {xi} {xq} {theta}")
+
+
+def float_chips(samples, frequency):
+    k = np.arange(len(samples))
+    theta = ((k * frequency) % (1 << 24)) >> 8
+    mixed = samples * float_rotation(theta) * 8191 / 8192
+    cic = np.convolve(mixed, np.convolve(np.convolve(np.ones(4), np.ones(4)), np.ones(4)))
+    cic = cic[3:len(samples):4]
+    filtered = np.convolve(cic, model.HALFBAND)[1:len(cic):2]
+    scaled = filtered / (1 << 17)
+    return np.clip(scaled.real, -128, 127), np.clip(scaled.imag, -128, 127)
+
+
+def test_channelizer():
+    frequency = 2097152 + 12345
+    length = 4000
+    k = np.arange(length)
+    tone = 900 * np.exp(2j * np.pi * 0.135 * k)
+    noise = 40 * (generator.standard_normal(length) + 1j * generator.standard_normal(length))
+    samples = np.rint((tone + noise).real) + 1j * np.rint((tone + noise).imag)
+
+    channel = model.Channel()
+    chips = []
+    for value in samples:
+        chip = channel.push(int(value.real), int(value.imag), frequency)
+        if chip is not None:
+            chips.append(chip)
+    chips = np.array(chips)
+    real, imag = float_chips(samples, frequency)
+    expect(len(chips) == length // 8, "chip count per sample")
+    error = max(np.abs(chips[:, 0] - real).max(), np.abs(chips[:, 1] - imag).max())
+    expect(error <= 1.0, f"channelizer differs from the float filter by {error:.2f}")
+    expect(np.abs(chips).max() > 100, "channelizer test tone too small to mean much")
+
+
+def test_chip_rounding():
+    expect(model.round_chip(65536) == 1 and model.round_chip(-65536) == -1, "ties away from zero")
+    expect(model.round_chip(65535) == 0 and model.round_chip(-65535) == 0, "below half")
+    expect(model.round_chip(1 << 30) == 127 and model.round_chip(-(1 << 30)) == -128, "saturation")
+    expect(model.wrap20(1 << 19) == -(1 << 19), "20-bit wrap")
+
+
+def test_ring():
+    memory = model.ChipMemory()
+    for n in range(4100):
+        memory.write(2, (n % 256 - 128, -(n % 100)))
+    expect(model.ring_location(4097) == (0, 1), "ring location")
+    word = memory.word(2, 0)
+    expect((word >> 16) & 0xFFFF == model.chip_word((4097 % 256 - 128, -(4097 % 100))), "ring lane")
+    window = memory.window(2, 4100 - 32, 32)
+    expect(window[-1][0] == 4099 % 256 - 128, "ring window order")
+
+
+def test_grid():
+    expect(model.window_index(0, 5, 16) is None, "window shorter than a symbol")
+    expect(model.window_index(0, 5, 32) == 2 and model.window_index(0, 5, 40) is None, "sf5 grid")
+    expect(model.window_index(1, 12, 1536) is None and model.window_index(1, 12, 3584) is None,
+           "channel 1 sf12 window before a whole symbol")
+    expect(model.window_index(1, 12, 5632) == 3, "channel 1 sf12 grid offset")
+
+
+def test_dechirp():
+    for sf, down in ((5, False), (9, True), (12, False)):
+        n = 1 << sf
+        chips = generator.integers(-128, 128, (n, 2))
+        real, imag = model.dechirp(chips, sf, down)
+        index = np.arange(n)
+        phase = 2 * np.pi * (index * index / (2 * n) - index / 2)
+        reference = np.exp(1j * phase) if down else np.exp(-1j * phase)
+        exact = (chips[:, 0] + 1j * chips[:, 1]) * reference * 8191 / 64
+        error = max(np.abs(real - exact.real).max(), np.abs(imag - exact.imag).max())
+        expect(error <= 4, f"dechirp sf {sf} differs by {error:.2f}")
+
+
+def test_transform():
+    for sf in range(5, 13):
+        n = 1 << sf
+        points = generator.integers(-12000, 12000, (2, n))
+        tone = 9000 * np.exp(2j * np.pi * 5.3 * np.arange(n) / n)
+        real = np.clip(points[0] // 2 + np.rint(tone.real), -32768, 32767).astype(np.int64)
+        imag = np.clip(points[1] // 2 + np.rint(tone.imag), -32768, 32767).astype(np.int64)
+        bins_real, bins_imag = model.spectrum(*model.transform(real, imag, sf), sf)
+        exact = np.fft.fft(real + 1j * imag) / n
+        error = np.abs(bins_real + 1j * bins_imag - exact).max()
+        expect(error <= sf + 2, f"transform of {n} points differs from numpy.fft by {error:.2f}")
+        expect(bins_real.dtype == np.int64, "transform left integers")
+
+
+def test_peak():
+    real = np.array([0, 3, -4, 0, 5, 0, 0, 0])
+    imag = np.array([0, 4, 3, 5, 0, 0, 0, 0])
+    expect(model.peak(real, imag) == (1, 25), "peak ties go to the lower bin")
+    expect(model.peak(np.zeros(8, dtype=int), np.zeros(8, dtype=int)) == (0, 0), "all zero")
+
+
+def test_history():
+    history = model.History()
+    key = (0, 5, 0)
+    results = [(31, 100), (0, 100), (30, 100), (31, 100)]
+    expect(not any(history.update(key, b, m, 50, 32) for b, m in results), "early detection")
+    expect(history.runs[key] == [4, 31], "run keeps the bin of its first peak")
+    expect(history.update(key, 0, 100, 50, 32), "fifth matching peak not detected")
+
+    history = model.History()
+    for b in (31, 0, 1):
+        history.update(key, b, 100, 50, 32)
+    expect(history.runs[key] == [1, 1], "a peak two bins from the run's bin restarts it")
+
+    history = model.History()
+    for b, m in [(4, 100), (4, 100), (9, 100), (9, 100), (9, 100), (9, 100)]:
+        detected = history.update(key, b, m, 50, 32)
+    expect(not detected, "run restarted on a new bin too soon")
+    expect(history.update(key, 10, 100, 50, 32), "run restart counted from one")
+
+    history = model.History()
+    for b, m in [(4, 100), (4, 100), (4, 10), (4, 100)]:
+        history.update(key, b, m, 50, 32)
+    expect(history.runs[key][0] == 1, "weak peak clears the run")
+    expect(not history.update((0, 5, 1), 3, 0, 0, 32), "zero magnitude counted")
+
+
+def test_sync():
+    for sf in (5, 6, 9):
+        n = 1 << sf
+        for _ in range(200):
+            start = int(generator.integers(1000, 5000))
+            offset = int(generator.integers(-n // 4, n // 4))
+            e_det = start + 4 * n + int(generator.integers(0, n // 2))
+            j = int(generator.integers(1, 11))
+            e_d = e_det + j * n // 2
+            if not start + 9 * n <= e_d < start + 10 * n:
+                continue
+            u = (e_det - start + offset) % n
+            d = (start - e_d + offset) % n
+            result = model.sync_estimate(u, d, j, e_det, n)
+            expect(result == (offset, start + 10 * n), f"sync sf {sf} gives {result}")
+
+
+def test_words():
+    word = model.symbol_word(3, 7, 5, 300, 4095)
+    expect(word == (6 << 28) | (3 << 26) | (2 << 23) | (5 << 20) | (44 << 12) | 4095, "symbol word")
+    expect(model.start_words(1, 5, 0, -2, 0x123456) == [0x54000000, 0xFFE23456], "start words")
+    expect(model.end_word(2, 12, 7, 1) == 0x7BF40000, "end word")
+
+
+def test_parser():
+    expect(model.well_formed([0x10020010, 1, 2]), "valid write")
+    expect(not model.well_formed([0x10020014, 1, 2]), "write into an unmapped address")
+    expect(not model.well_formed([0x10010080, 1]), "write to a read-only register")
+    expect(model.well_formed([0x300c0080]) and not model.well_formed([0x300d0080]), "read range")
+    expect(model.well_formed([0x21010000, 5]) and not model.well_formed([0x21010000]), "commit")
+    expect(model.well_formed([0x43000000]) and not model.well_formed([0x43010000]), "release")
+    expect(not model.well_formed([0x90000000]), "unknown opcode")
+
+
+def main():
+    tests = [value for name, value in globals().items() if name.startswith("test_")]
+    for test in tests:
+        before = len(failures)
+        test()
+        print(f"{test.__name__}: {'ok' if len(failures) == before else 'FAILED'}")
+    for failure in failures[:20]:
+        print(f"  {failure}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
