@@ -1,0 +1,158 @@
+module chip_memory (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        chip_valid,
+  input  logic [1:0]  chip_channel,
+  input  logic [7:0]  chip_i,
+  input  logic [7:0]  chip_q,
+  input  logic [7:0]  chip_sf_mask,
+  input  logic [3:0]  channel_restart,
+  output logic [95:0] chip_count,
+  output logic        chip_written,
+  output logic [1:0]  written_channel,
+  output logic [23:0] written_count,
+  output logic [7:0]  written_sf_mask,
+  input  logic        read_request,
+  input  logic [1:0]  read_channel,
+  input  logic [9:0]  read_address,
+  output logic        read_valid,
+  output logic [63:0] read_data
+);
+
+  logic [3:0][23:0] count;
+  logic [3:0]       hold_valid;
+  logic [3:0][15:0] hold_chip;
+  logic [3:0][7:0]  hold_mask;
+
+  // read first, then the lowest held channel whose memory is free
+  logic [3:0] read_select;
+  logic [3:0] write_ready;
+  logic [3:0] write_select;
+  logic       write_go;
+  logic [1:0] write_channel;
+
+  always_comb begin
+    write_channel = 2'd0;
+    for (int c = 3; c >= 0; c--) begin
+      read_select[c] = read_request && read_channel == 2'(c);
+      write_ready[c] = hold_valid[c] && !read_select[c] && !channel_restart[c];
+      if (write_ready[c]) begin
+        write_channel = 2'(c);
+      end
+    end
+  end
+
+  assign write_go = write_ready != 4'd0;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      write_select[c] = write_go && write_channel == 2'(c);
+    end
+  end
+
+  // a restart drops a held chip and a chip arriving with it, both from the
+  // run that is being ended
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      hold_valid <= 4'd0;
+      count <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (channel_restart[c]) begin
+          hold_valid[c] <= 1'b0;
+          count[c] <= 24'd0;
+        end else begin
+          if (chip_valid && chip_channel == 2'(c)) begin
+            hold_valid[c] <= 1'b1;
+          end else if (write_select[c]) begin
+            hold_valid[c] <= 1'b0;
+          end
+          if (write_select[c]) begin
+            count[c] <= count[c] + 24'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int c = 0; c < 4; c++) begin
+      if (chip_valid && chip_channel == 2'(c)) begin
+        hold_chip[c] <= {chip_i, chip_q};
+        hold_mask[c] <= chip_sf_mask;
+      end
+    end
+  end
+
+  assign chip_count = count;
+
+  // written event
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      chip_written <= 1'b0;
+    end else begin
+      chip_written <= write_go;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_go) begin
+      written_channel <= write_channel;
+      written_count <= count[write_channel] + 24'd1;
+      written_sf_mask <= hold_mask[write_channel];
+    end
+  end
+
+  // memories, chip n of a channel at word (n % 4096) / 4, lane n % 4
+  logic [3:0]       read_issued;
+  logic [3:0][63:0] memory_data;
+  logic [3:0][63:0] read_word;
+  logic [1:0]       read_channel_delayed;
+  logic [1:0]       read_channel_late;
+
+  for (genvar c = 0; c < 4; c++) begin : bank
+    logic [9:0]  address;
+    logic [63:0] write_mask;
+
+    assign address = read_select[c] ? read_address : count[c][11:2];
+    assign write_mask = 64'hffff << {count[c][1:0], 4'd0};
+
+    sram_1p_1024x64 memory (
+      .clock      (clock),
+      .read       (read_select[c]),
+      .write      (write_select[c]),
+      .address    (address),
+      .write_data ({4{hold_chip[c]}}),
+      .write_mask (write_mask),
+      .read_data  (memory_data[c])
+    );
+  end
+
+  // output register at each macro, selected afterwards
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_issued <= 4'd0;
+      read_valid <= 1'b0;
+    end else begin
+      read_issued <= read_select;
+      read_valid <= read_issued != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_request) begin
+      read_channel_delayed <= read_channel;
+    end
+    if (read_issued != 4'd0) begin
+      read_channel_late <= read_channel_delayed;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (read_issued[c]) begin
+        read_word[c] <= memory_data[c];
+      end
+    end
+  end
+
+  assign read_data = read_word[read_channel_late];
+
+endmodule
