@@ -1,0 +1,99 @@
+module async_fifo #(
+  parameter int WIDTH = 32
+) (
+  input  logic             write_clock,
+  input  logic             write_reset_n,
+  input  logic             write_enable,
+  input  logic [WIDTH-1:0] write_data,
+  output logic [3:0]       write_level,
+
+  input  logic             read_clock,
+  input  logic             read_reset_n,
+  input  logic             read_enable,
+  output logic [WIDTH-1:0] read_data,
+  output logic             read_empty
+);
+
+  logic [WIDTH-1:0] entries [8];
+
+  logic [3:0] write_binary;
+  logic [3:0] write_binary_next;
+  logic [3:0] write_gray;
+  logic [3:0] write_gray_synced;
+  logic       write_full;
+  logic       write_push;
+
+  logic [3:0] read_binary;
+  logic [3:0] read_binary_next;
+  logic [3:0] read_gray;
+  logic [3:0] read_gray_synced;
+  logic [3:0] read_binary_synced;
+  logic       read_pop;
+
+  // write side
+  assign write_push = write_enable && !write_full;
+  assign write_binary_next = write_binary + 4'd1;
+
+  always_ff @(posedge write_clock or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_binary <= 4'd0;
+      write_gray <= 4'd0;
+    end
+    else if (write_push) begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge write_clock) begin
+    for (int index = 0; index < 8; index++) begin
+      if (write_push && write_binary[2:0] == 3'(index)) begin
+        entries[index] <= write_data;
+      end
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH (4)
+  ) read_pointer_sync (
+    .clock    (write_clock),
+    .reset_n  (write_reset_n),
+    .data_in  (read_gray),
+    .data_out (read_gray_synced)
+  );
+
+  assign read_binary_synced[3] = read_gray_synced[3];
+  assign read_binary_synced[2] = read_binary_synced[3] ^ read_gray_synced[2];
+  assign read_binary_synced[1] = read_binary_synced[2] ^ read_gray_synced[1];
+  assign read_binary_synced[0] = read_binary_synced[1] ^ read_gray_synced[0];
+
+  assign write_level = write_binary - read_binary_synced;
+  assign write_full = write_level[3];
+
+  // read side
+  sync_2ff #(
+    .WIDTH (4)
+  ) write_pointer_sync (
+    .clock    (read_clock),
+    .reset_n  (read_reset_n),
+    .data_in  (write_gray),
+    .data_out (write_gray_synced)
+  );
+
+  assign read_empty = read_gray == write_gray_synced;
+  assign read_pop = read_enable && !read_empty;
+  assign read_binary_next = read_binary + 4'd1;
+  assign read_data = entries[read_binary[2:0]];
+
+  always_ff @(posedge read_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_binary <= 4'd0;
+      read_gray <= 4'd0;
+    end
+    else if (read_pop) begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,551 @@
+module weipa_demod #(
+  parameter int BUTTERFLIES = 1
+) (
+  input  logic        core_clk,
+  input  logic        fabric_clk,
+  input  logic        core_rst_n,
+  input  logic        fabric_rst_n,
+  input  logic [11:0] bb_i,
+  input  logic [11:0] bb_q,
+  input  logic        bb_valid,
+  output logic        bb_ready,
+  input  logic [31:0] fab_in_data,
+  input  logic        fab_in_valid,
+  input  logic        fab_in_last,
+  output logic        fab_in_ready,
+  output logic [31:0] fab_out_data,
+  output logic        fab_out_valid,
+  output logic        fab_out_last,
+  input  logic        fab_out_ready,
+  input  logic        scan_mode,
+  input  logic        scan_enable,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  // hold times in core cycles after a unit's last sign of activity
+  localparam logic [4:0] DECHIRP_HOLD = 5'd31;
+  localparam logic [2:0] ENGINE_HOLD = 3'd7;
+  localparam logic [3:0] PEAK_HOLD = 4'd15;
+  localparam logic [7:0] TRACKER_HOLD = 8'd255;
+
+  logic         core_reset_n;
+  logic         fabric_reset_n;
+
+  logic         channelizer_clock;
+  logic         dechirp_clock;
+  logic         engine_clock;
+  logic         peak_clock;
+  logic         tracker_clock;
+
+  // configuration
+  logic [3:0]   channel_enable;
+  logic [95:0]  channel_frequency;
+  logic [31:0]  channel_sf_mask;
+  logic [127:0] channel_threshold;
+  logic [39:0]  channel_payload;
+  logic [3:0]   channel_restart;
+  logic         release_request;
+  logic [2:0]   release_slot;
+  logic         update_next;
+
+  // channelizer and chip memory
+  logic         sample_taken;
+  logic         chip_valid;
+  logic [1:0]   chip_channel;
+  logic [7:0]   chip_i;
+  logic [7:0]   chip_q;
+  logic [7:0]   chip_sf_mask;
+  logic [95:0]  chip_count;
+  logic         chip_written;
+  logic [1:0]   written_channel;
+  logic [23:0]  written_count;
+  logic [7:0]   written_sf_mask;
+  logic         memory_read_request;
+  logic [1:0]   memory_read_channel;
+  logic [9:0]   memory_read_address;
+  logic         memory_read_valid;
+  logic [63:0]  memory_read_data;
+
+  // dechirp jobs
+  logic         tracker_dechirp_start;
+  logic         dechirp_start_held;
+  logic         dechirp_job_start;
+  logic [1:0]   dechirp_job_channel;
+  logic [2:0]   dechirp_job_sf_code;
+  logic [23:0]  dechirp_job_start_chip;
+  logic         dechirp_job_down;
+  logic         dechirp_job_pair;
+  logic         dechirp_job_all_banks;
+  logic [15:0]  dechirp_job_tag;
+  logic         dechirp_busy;
+  logic         dechirp_first_read;
+  logic         dechirp_load_done;
+  logic [15:0]  dechirp_load_done_tag;
+  logic         dechirp_write;
+  logic         dechirp_write_pair;
+  logic         dechirp_write_all;
+  logic [11:0]  dechirp_write_address;
+  logic [31:0]  dechirp_write_data;
+
+  // engine jobs and working banks
+  logic         tracker_engine_start;
+  logic         engine_start_held;
+  logic         engine_job_start;
+  logic [2:0]   engine_job_sf_code;
+  logic         engine_job_pair;
+  logic         engine_job_all_banks;
+  logic [15:0]  engine_job_tag;
+  logic         engine_busy;
+  logic         engine_done;
+  logic [31:0]  fft4096_cycles;
+  logic         engine_read;
+  logic         engine_pair;
+  logic         engine_all_banks;
+  logic [11:0]  engine_read_address_a;
+  logic [11:0]  engine_read_address_b;
+  logic [31:0]  engine_read_data_a;
+  logic [31:0]  engine_read_data_b;
+  logic         engine_write;
+  logic [11:0]  engine_write_address_a;
+  logic [11:0]  engine_write_address_b;
+  logic [31:0]  engine_write_data_a;
+  logic [31:0]  engine_write_data_b;
+
+  // transform results and peaks
+  logic         result_valid;
+  logic         result_last;
+  logic [15:0]  result_tag;
+  logic [11:0]  result_bin_a;
+  logic [31:0]  result_data_a;
+  logic [11:0]  result_bin_b;
+  logic [31:0]  result_data_b;
+  logic [31:0]  search_suspend;
+  logic         peak_valid;
+  logic [15:0]  peak_tag;
+  logic [11:0]  peak_bin;
+  logic [31:0]  peak_magnitude;
+  logic         peak_preamble;
+
+  // tracker stream and counters
+  logic         word_valid;
+  logic [31:0]  word_data;
+  logic         word_last;
+  logic         word_ready;
+  logic [31:0]  missed_windows;
+  logic [31:0]  slot_overflows;
+  logic [31:0]  sync_timeouts;
+  logic [31:0]  detections;
+  logic [31:0]  transforms;
+  logic [31:0]  lost_words;
+  logic [7:0]   slot_busy;
+
+  // fabric link, core side
+  logic         in_valid;
+  logic [31:0]  in_data;
+  logic         in_last;
+  logic         in_first;
+  logic         in_ready;
+  logic         reply_valid;
+  logic [31:0]  reply_data;
+  logic         reply_last;
+  logic         reply_ready;
+
+  // gate enables and hold counters
+  logic         dechirp_activity;
+  logic         engine_activity;
+  logic         peak_activity;
+  logic         tracker_activity;
+  logic [4:0]   dechirp_hold;
+  logic [2:0]   engine_hold;
+  logic [3:0]   peak_hold;
+  logic [7:0]   tracker_hold;
+  logic         channelizer_enable;
+  logic         dechirp_enable;
+  logic         engine_enable;
+  logic         peak_enable;
+  logic         tracker_enable;
+
+  // only one butterfly a cycle is implemented
+  if (BUTTERFLIES != 1) begin : unsupported_butterflies
+    $fatal(1, "weipa_demod supports BUTTERFLIES = 1 only");
+  end
+
+  assign scan_out = 8'd0;
+
+  // resets
+  reset_sync core_reset_sync (
+    .clock       (core_clk),
+    .raw_reset_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n     (core_reset_n)
+  );
+
+  reset_sync fabric_reset_sync (
+    .clock       (fabric_clk),
+    .raw_reset_n (fabric_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n     (fabric_reset_n)
+  );
+
+  // job starts
+  // a job issued while its unit's gate is closed waits one cycle in a register
+  // while the gate opens, and every other job passes straight through
+  assign dechirp_job_start = (tracker_dechirp_start && dechirp_enable) || dechirp_start_held;
+  assign engine_job_start = (tracker_engine_start && engine_enable) || engine_start_held;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      dechirp_start_held <= 1'b0;
+      engine_start_held <= 1'b0;
+    end
+    else begin
+      dechirp_start_held <= tracker_dechirp_start && !dechirp_enable;
+      engine_start_held <= tracker_engine_start && !engine_enable;
+    end
+  end
+
+  // a held job relies on the tracker keeping its operands for the extra cycle,
+  // which it does because it never starts two jobs of one unit back to back
+  held_dechirp_job: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !(dechirp_start_held && tracker_dechirp_start));
+
+  held_engine_job: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !(engine_start_held && tracker_engine_start));
+
+  // unit gate enables
+  // each enable is set a cycle ahead from the unit's activity and stays up for a
+  // hold time after it
+  // bb_ready keeps a free-running phase, so the channelizer root stays open and
+  // the channelizer gates its own datapath
+  // the dechirp also stays open after chip writes and while the engine runs,
+  // when the tracker usually issues, because a held job delays the schedule
+  assign dechirp_activity = dechirp_busy || tracker_dechirp_start || dechirp_start_held || engine_busy ||
+                            chip_written;
+  assign engine_activity = engine_busy || tracker_engine_start || engine_start_held || dechirp_busy;
+  assign peak_activity = engine_activity || result_valid || update_next;
+  assign tracker_activity = chip_valid || chip_written || dechirp_activity || engine_activity || peak_activity ||
+                            peak_enable || word_valid || |slot_busy || update_next;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      dechirp_hold <= 5'd0;
+      engine_hold <= 3'd0;
+      peak_hold <= 4'd0;
+      tracker_hold <= 8'd0;
+      channelizer_enable <= 1'b0;
+      dechirp_enable <= 1'b0;
+      engine_enable <= 1'b0;
+      peak_enable <= 1'b0;
+      tracker_enable <= 1'b0;
+    end
+    else begin
+      dechirp_hold <= dechirp_activity ? DECHIRP_HOLD : dechirp_hold - 5'(dechirp_hold != 5'd0);
+      engine_hold <= engine_activity ? ENGINE_HOLD : engine_hold - 3'(engine_hold != 3'd0);
+      peak_hold <= peak_activity ? PEAK_HOLD : peak_hold - 4'(peak_hold != 4'd0);
+      tracker_hold <= tracker_activity ? TRACKER_HOLD : tracker_hold - 8'(tracker_hold != 8'd0);
+      channelizer_enable <= 1'b1;
+      dechirp_enable <= dechirp_activity || dechirp_hold != 5'd0;
+      engine_enable <= engine_activity || engine_hold != 3'd0;
+      peak_enable <= peak_activity || peak_hold != 4'd0;
+      tracker_enable <= tracker_activity || tracker_hold != 8'd0;
+    end
+  end
+
+  clock_gate channelizer_gate (
+    .clock       (core_clk),
+    .enable      (channelizer_enable),
+    .test_enable (scan_mode),
+    .gated_clock (channelizer_clock)
+  );
+
+  clock_gate dechirp_gate (
+    .clock       (core_clk),
+    .enable      (dechirp_enable),
+    .test_enable (scan_mode),
+    .gated_clock (dechirp_clock)
+  );
+
+  clock_gate engine_gate (
+    .clock       (core_clk),
+    .enable      (engine_enable),
+    .test_enable (scan_mode),
+    .gated_clock (engine_clock)
+  );
+
+  clock_gate peak_gate (
+    .clock       (core_clk),
+    .enable      (peak_enable),
+    .test_enable (scan_mode),
+    .gated_clock (peak_clock)
+  );
+
+  clock_gate tracker_gate (
+    .clock       (core_clk),
+    .enable      (tracker_enable),
+    .test_enable (scan_mode),
+    .gated_clock (tracker_clock)
+  );
+
+  // sample path
+  channelizer u_channelizer (
+    .clock             (channelizer_clock),
+    .reset_n           (core_reset_n),
+    .scan_mode         (scan_mode),
+    .bb_i              (bb_i),
+    .bb_q              (bb_q),
+    .bb_valid          (bb_valid),
+    .bb_ready          (bb_ready),
+    .channel_enable    (channel_enable),
+    .channel_frequency (channel_frequency),
+    .channel_sf_mask   (channel_sf_mask),
+    .channel_restart   (channel_restart),
+    .sample_taken      (sample_taken),
+    .chip_valid        (chip_valid),
+    .chip_channel      (chip_channel),
+    .chip_i            (chip_i),
+    .chip_q            (chip_q),
+    .chip_sf_mask      (chip_sf_mask)
+  );
+
+  chip_memory u_chip_memory (
+    .clock           (core_clk),
+    .reset_n         (core_reset_n),
+    .chip_valid      (chip_valid),
+    .chip_channel    (chip_channel),
+    .chip_i          (chip_i),
+    .chip_q          (chip_q),
+    .chip_sf_mask    (chip_sf_mask),
+    .channel_restart (channel_restart),
+    .chip_count      (chip_count),
+    .chip_written    (chip_written),
+    .written_channel (written_channel),
+    .written_count   (written_count),
+    .written_sf_mask (written_sf_mask),
+    .read_request    (memory_read_request),
+    .read_channel    (memory_read_channel),
+    .read_address    (memory_read_address),
+    .read_valid      (memory_read_valid),
+    .read_data       (memory_read_data)
+  );
+
+  dechirp u_dechirp (
+    .clock              (dechirp_clock),
+    .reset_n            (core_reset_n),
+    .job_start          (dechirp_job_start),
+    .job_channel        (dechirp_job_channel),
+    .job_sf_code        (dechirp_job_sf_code),
+    .job_start_chip     (dechirp_job_start_chip),
+    .job_down           (dechirp_job_down),
+    .job_pair           (dechirp_job_pair),
+    .job_all_banks      (dechirp_job_all_banks),
+    .job_tag            (dechirp_job_tag),
+    .busy               (dechirp_busy),
+    .first_read         (dechirp_first_read),
+    .read_request       (memory_read_request),
+    .read_channel       (memory_read_channel),
+    .read_address       (memory_read_address),
+    .read_valid         (memory_read_valid),
+    .read_data          (memory_read_data),
+    .bank_write         (dechirp_write),
+    .bank_write_pair    (dechirp_write_pair),
+    .bank_write_all     (dechirp_write_all),
+    .bank_write_address (dechirp_write_address),
+    .bank_write_data    (dechirp_write_data),
+    .load_done          (dechirp_load_done),
+    .load_done_tag      (dechirp_load_done_tag)
+  );
+
+  // transform path
+  working_banks u_working_banks (
+    .clock                  (core_clk),
+    .reset_n                (core_reset_n),
+    .engine_read            (engine_read),
+    .engine_pair            (engine_pair),
+    .engine_all_banks       (engine_all_banks),
+    .engine_read_address_a  (engine_read_address_a),
+    .engine_read_address_b  (engine_read_address_b),
+    .engine_read_data_a     (engine_read_data_a),
+    .engine_read_data_b     (engine_read_data_b),
+    .engine_write           (engine_write),
+    .engine_write_address_a (engine_write_address_a),
+    .engine_write_address_b (engine_write_address_b),
+    .engine_write_data_a    (engine_write_data_a),
+    .engine_write_data_b    (engine_write_data_b),
+    .dechirp_write          (dechirp_write),
+    .dechirp_pair           (dechirp_write_pair),
+    .dechirp_all_banks      (dechirp_write_all),
+    .dechirp_address        (dechirp_write_address),
+    .dechirp_data           (dechirp_write_data)
+  );
+
+  transform_engine u_transform_engine (
+    .clock                  (engine_clock),
+    .reset_n                (core_reset_n),
+    .job_start              (engine_job_start),
+    .job_sf_code            (engine_job_sf_code),
+    .job_pair               (engine_job_pair),
+    .job_all_banks          (engine_job_all_banks),
+    .job_tag                (engine_job_tag),
+    .busy                   (engine_busy),
+    .engine_read            (engine_read),
+    .engine_pair            (engine_pair),
+    .engine_all_banks       (engine_all_banks),
+    .engine_read_address_a  (engine_read_address_a),
+    .engine_read_address_b  (engine_read_address_b),
+    .engine_read_data_a     (engine_read_data_a),
+    .engine_read_data_b     (engine_read_data_b),
+    .engine_write           (engine_write),
+    .engine_write_address_a (engine_write_address_a),
+    .engine_write_address_b (engine_write_address_b),
+    .engine_write_data_a    (engine_write_data_a),
+    .engine_write_data_b    (engine_write_data_b),
+    .result_valid           (result_valid),
+    .result_last            (result_last),
+    .result_tag             (result_tag),
+    .result_bin_a           (result_bin_a),
+    .result_data_a          (result_data_a),
+    .result_bin_b           (result_bin_b),
+    .result_data_b          (result_data_b),
+    .done                   (engine_done),
+    .fft4096_cycles         (fft4096_cycles)
+  );
+
+  peak_unit u_peak_unit (
+    .clock             (peak_clock),
+    .reset_n           (core_reset_n),
+    .result_valid      (result_valid),
+    .result_last       (result_last),
+    .result_tag        (result_tag),
+    .result_bin_a      (result_bin_a),
+    .result_data_a     (result_data_a),
+    .result_bin_b      (result_bin_b),
+    .result_data_b     (result_data_b),
+    .channel_threshold (channel_threshold),
+    .search_suspend    (search_suspend),
+    .channel_restart   (channel_restart),
+    .peak_valid        (peak_valid),
+    .peak_tag          (peak_tag),
+    .peak_bin          (peak_bin),
+    .peak_magnitude    (peak_magnitude),
+    .peak_preamble     (peak_preamble)
+  );
+
+  // scheduling and packets
+  // a held job counts as busy for the tracker
+  packet_tracker u_packet_tracker (
+    .clock                  (tracker_clock),
+    .reset_n                (core_reset_n),
+    .chip_count             (chip_count),
+    .chip_written           (chip_written),
+    .written_channel        (written_channel),
+    .written_count          (written_count),
+    .written_sf_mask        (written_sf_mask),
+    .channel_enable         (channel_enable),
+    .channel_restart        (channel_restart),
+    .channel_threshold      (channel_threshold),
+    .channel_payload        (channel_payload),
+    .dechirp_job_start      (tracker_dechirp_start),
+    .dechirp_job_channel    (dechirp_job_channel),
+    .dechirp_job_sf_code    (dechirp_job_sf_code),
+    .dechirp_job_start_chip (dechirp_job_start_chip),
+    .dechirp_job_down       (dechirp_job_down),
+    .dechirp_job_pair       (dechirp_job_pair),
+    .dechirp_job_all_banks  (dechirp_job_all_banks),
+    .dechirp_job_tag        (dechirp_job_tag),
+    .dechirp_busy           (dechirp_busy || dechirp_start_held),
+    .dechirp_first_read     (dechirp_first_read),
+    .dechirp_load_done      (dechirp_load_done),
+    .engine_job_start       (tracker_engine_start),
+    .engine_job_sf_code     (engine_job_sf_code),
+    .engine_job_pair        (engine_job_pair),
+    .engine_job_all_banks   (engine_job_all_banks),
+    .engine_job_tag         (engine_job_tag),
+    .engine_busy            (engine_busy || engine_start_held),
+    .engine_done            (engine_done),
+    .peak_valid             (peak_valid),
+    .peak_tag               (peak_tag),
+    .peak_bin               (peak_bin),
+    .peak_magnitude         (peak_magnitude),
+    .peak_preamble          (peak_preamble),
+    .search_suspend         (search_suspend),
+    .release_request        (release_request),
+    .release_slot           (release_slot),
+    .word_valid             (word_valid),
+    .word_data              (word_data),
+    .word_last              (word_last),
+    .word_ready             (word_ready),
+    .missed_windows         (missed_windows),
+    .slot_overflows         (slot_overflows),
+    .sync_timeouts          (sync_timeouts),
+    .detections             (detections),
+    .transforms             (transforms),
+    .lost_words             (lost_words),
+    .slot_busy              (slot_busy)
+  );
+
+  // configuration and fabric link
+  config_regs u_config_regs (
+    .clock             (core_clk),
+    .reset_n           (core_reset_n),
+    .sample_taken      (sample_taken),
+    .in_valid          (in_valid),
+    .in_data           (in_data),
+    .in_last           (in_last),
+    .in_first          (in_first),
+    .in_ready          (in_ready),
+    .reply_valid       (reply_valid),
+    .reply_data        (reply_data),
+    .reply_last        (reply_last),
+    .reply_ready       (reply_ready),
+    .channel_enable    (channel_enable),
+    .channel_frequency (channel_frequency),
+    .channel_sf_mask   (channel_sf_mask),
+    .channel_threshold (channel_threshold),
+    .channel_payload   (channel_payload),
+    .channel_restart   (channel_restart),
+    .release_request   (release_request),
+    .release_slot      (release_slot),
+    .update_next       (update_next),
+    .missed_windows    (missed_windows),
+    .slot_overflows    (slot_overflows),
+    .sync_timeouts     (sync_timeouts),
+    .detections        (detections),
+    .transforms        (transforms),
+    .lost_words        (lost_words),
+    .slot_busy         (slot_busy),
+    .fft4096_cycles    (fft4096_cycles)
+  );
+
+  fabric_if u_fabric_if (
+    .core_clock     (core_clk),
+    .fabric_clock   (fabric_clk),
+    .core_rst_n     (core_rst_n),
+    .fabric_rst_n   (fabric_rst_n),
+    .scan_mode      (scan_mode),
+    .core_reset_n   (core_reset_n),
+    .fabric_reset_n (fabric_reset_n),
+    .fab_in_data    (fab_in_data),
+    .fab_in_valid   (fab_in_valid),
+    .fab_in_last    (fab_in_last),
+    .fab_in_ready   (fab_in_ready),
+    .fab_out_data   (fab_out_data),
+    .fab_out_valid  (fab_out_valid),
+    .fab_out_last   (fab_out_last),
+    .fab_out_ready  (fab_out_ready),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_last        (in_last),
+    .in_first       (in_first),
+    .in_ready       (in_ready),
+    .word_valid     (word_valid),
+    .word_data      (word_data),
+    .word_last      (word_last),
+    .word_ready     (word_ready),
+    .reply_valid    (reply_valid),
+    .reply_data     (reply_data),
+    .reply_last     (reply_last),
+    .reply_ready    (reply_ready)
+  );
+
+endmodule
