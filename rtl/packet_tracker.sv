@@ -1,0 +1,1196 @@
+module packet_tracker (
+  input  logic         clock,
+  input  logic         reset_n,
+
+  input  logic [95:0]  chip_count,
+  input  logic         chip_written,
+  input  logic [1:0]   written_channel,
+  input  logic [23:0]  written_count,
+  input  logic [7:0]   written_sf_mask,
+
+  input  logic [3:0]   channel_enable,
+  input  logic [3:0]   channel_restart,
+  input  logic [127:0] channel_threshold,
+  input  logic [39:0]  channel_payload,
+
+  output logic         dechirp_job_start,
+  output logic [1:0]   dechirp_job_channel,
+  output logic [2:0]   dechirp_job_sf_code,
+  output logic [23:0]  dechirp_job_start_chip,
+  output logic         dechirp_job_down,
+  output logic         dechirp_job_pair,
+  output logic         dechirp_job_all_banks,
+  output logic [15:0]  dechirp_job_tag,
+  input  logic         dechirp_busy,
+  input  logic         dechirp_first_read,
+  input  logic         dechirp_load_done,
+
+  output logic         engine_job_start,
+  output logic [2:0]   engine_job_sf_code,
+  output logic         engine_job_pair,
+  output logic         engine_job_all_banks,
+  output logic [15:0]  engine_job_tag,
+  input  logic         engine_busy,
+  input  logic         engine_done,
+
+  input  logic         peak_valid,
+  input  logic [15:0]  peak_tag,
+  input  logic [11:0]  peak_bin,
+  input  logic [31:0]  peak_magnitude,
+  input  logic         peak_preamble,
+  output logic [31:0]  search_suspend,
+
+  input  logic         release_request,
+  input  logic [2:0]   release_slot,
+
+  output logic         word_valid,
+  output logic [31:0]  word_data,
+  output logic         word_last,
+  input  logic         word_ready,
+
+  output logic [31:0]  missed_windows,
+  output logic [31:0]  slot_overflows,
+  output logic [31:0]  sync_timeouts,
+  output logic [31:0]  detections,
+  output logic [31:0]  transforms,
+  output logic [31:0]  lost_words,
+  output logic [7:0]   slot_busy
+);
+
+  localparam logic [1:0] KIND_SEARCH = 2'd0;
+  localparam logic [1:0] KIND_SYNC = 2'd1;
+  localparam logic [1:0] KIND_DATA = 2'd2;
+  localparam logic [5:0] LAST_ENTRY = 6'd39;
+  localparam logic [5:0] PASS_LENGTH = 6'd40;
+  localparam logic [10:0] SYNC_WINDOWS = 11'd10;
+
+  typedef enum logic [3:0] {
+    SEQUENCE_IDLE,
+    SEQUENCE_RESULT,
+    SEQUENCE_KILL,
+    SEQUENCE_FINISH,
+    SEQUENCE_OFFSET,
+    SEQUENCE_DELTA,
+    SEQUENCE_FIRST,
+    SEQUENCE_START_HEADER,
+    SEQUENCE_START_TIMING
+  } sequence_state_t;
+
+  function automatic logic [12:0] window_length(input logic [2:0] sf_code);
+    return 13'd32 << sf_code;
+  endfunction
+
+  function automatic logic [12:0] half_length(input logic [2:0] sf_code);
+    return 13'd16 << sf_code;
+  endfunction
+
+  function automatic logic [11:0] bin_mask(input logic [2:0] sf_code);
+    return 12'((13'd32 << sf_code) - 13'd1);
+  endfunction
+
+  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [3:0] increment);
+    logic [32:0] sum;
+    sum = {1'b0, value} + {29'd0, increment};
+    return sum[32] ? 32'hffff_ffff : sum[31:0];
+  endfunction
+
+  function automatic logic [31:0] saturating_increment(input logic [31:0] value);
+    return (value == 32'hffff_ffff) ? value : value + 32'd1;
+  endfunction
+
+  function automatic logic [2:0] lowest_set(input logic [7:0] bits);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // per-channel views
+  logic [23:0] count [4];
+  logic [31:0] threshold [4];
+  logic [10:0] payload [4];
+  logic [3:0]  channel_off;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      count[c] = chip_count[24*c +: 24];
+      threshold[c] = channel_threshold[32*c +: 32];
+      payload[c] = (channel_payload[10*c +: 10] == 10'd0) ? 11'd1024 : {1'b0, channel_payload[10*c +: 10]};
+      channel_off[c] = !channel_enable[c] || channel_restart[c];
+    end
+  end
+
+  // state declarations
+  logic [31:0] pair_hold;
+  logic [1:0]  pair_wait [32];
+
+  logic [31:0] search_valid;
+  logic [8:0]  search_start [32];
+  logic [31:0] search_parity;
+
+  logic [7:0]  slot_active;
+  logic [7:0]  slot_data_phase;
+  logic [7:0]  slot_kill;
+  logic [7:0]  slot_released;
+  logic [7:0]  slot_pending;
+  logic [1:0]  slot_channel [8];
+  logic [2:0]  slot_sf [8];
+  logic [11:0] slot_down_bin [8];
+  logic [31:0] slot_down_magnitude [8];
+  logic [3:0]  slot_down_index [8];
+  // preamble bin until the sync result, frequency offset after it
+  logic [11:0] slot_offset [8];
+  logic [10:0] slot_symbols [8];
+  logic [10:0] slot_generated [8];
+  logic [10:0] slot_resolved [8];
+  logic [23:0] slot_next_end [8];
+
+  sequence_state_t sequence_state;
+  logic [2:0]  sequence_slot;
+  logic [1:0]  sequence_channel;
+  logic [2:0]  sequence_sf;
+  logic [3:0]  sequence_down_index;
+
+  logic        result_pending;
+  logic [1:0]  result_kind;
+  logic [1:0]  result_channel;
+  logic [2:0]  result_sf;
+  logic [2:0]  result_slot;
+  logic [9:0]  result_index;
+  logic [23:0] result_first_end;
+  logic        result_discard;
+  logic [11:0] result_bin;
+  logic [31:0] result_magnitude;
+  logic        result_preamble;
+
+  // chip event, grid decode
+  logic [11:0] written_offset;
+  logic [7:0]  written_point;
+  logic [7:0]  written_hit;
+  logic [7:0]  written_parity;
+
+  assign written_offset = written_count[11:0] + {1'b0, written_channel, 9'd0};
+
+  always_comb begin
+    for (int sf = 0; sf < 8; sf++) begin
+      written_point[sf] = (written_offset & ((12'd16 << sf) - 12'd1)) == 12'd0;
+      written_parity[sf] = written_offset[sf + 4];
+      written_hit[sf] = written_point[sf] && ((written_count >> (sf + 5)) != 24'd0) && written_sf_mask[sf] && !channel_off[written_channel];
+    end
+  end
+
+  logic        grid_valid;
+  logic [1:0]  grid_channel;
+  logic [8:0]  grid_count;
+  logic [7:0]  grid_point;
+  logic [7:0]  grid_hit;
+  logic [7:0]  grid_parity;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      grid_valid <= 1'b0;
+      grid_channel <= 2'd0;
+      grid_count <= 9'd0;
+      grid_point <= 8'd0;
+      grid_hit <= 8'd0;
+      grid_parity <= 8'd0;
+    end else begin
+      grid_valid <= chip_written;
+      if (chip_written) begin
+        grid_channel <= written_channel;
+        grid_count <= written_count[12:4];
+        grid_point <= written_point;
+        grid_hit <= written_hit;
+        grid_parity <= written_parity;
+      end
+    end
+  end
+
+  // detection side effects, decided by the sequencer
+  logic        detect;
+  logic        detect_allocate;
+  logic [4:0]  detect_pair;
+  logic        slot_free_any;
+  logic [2:0]  allocate_slot;
+
+  assign detect_pair = {result_channel, result_sf};
+  assign slot_free_any = !(&slot_active);
+  assign allocate_slot = lowest_set(~slot_active);
+  assign detect = sequence_state == SEQUENCE_RESULT && result_kind == KIND_SEARCH && result_preamble && !result_discard && !channel_off[result_channel] && !pair_hold[detect_pair];
+  assign detect_allocate = detect && slot_free_any;
+
+  // search window creation
+  logic [7:0]  create_search;
+  logic [7:0]  replace_search;
+  logic [7:0]  holdoff_step;
+  logic [7:0]  holdoff_end;
+  logic [8:0]  create_start [8];
+
+  always_comb begin
+    for (int sf = 0; sf < 8; sf++) begin
+      logic [4:0] pair;
+      pair = {grid_channel, 3'(sf)};
+      holdoff_step[sf] = grid_valid && grid_point[sf] && pair_hold[pair] && pair_wait[pair] != 2'd0;
+      holdoff_end[sf] = holdoff_step[sf] && pair_wait[pair] == 2'd1;
+      create_search[sf] = grid_valid && grid_hit[sf] && (!pair_hold[pair] || holdoff_end[sf]) && !(detect_allocate && detect_pair == pair) && !channel_off[grid_channel];
+      replace_search[sf] = create_search[sf] && search_valid[pair];
+      create_start[sf] = grid_count - (9'd2 << sf);
+    end
+  end
+
+  // sweep over slots, window readiness
+  logic [2:0]  sweep_slot;
+  logic        sweep_running;
+  logic [23:0] sweep_difference;
+  logic [11:0] sweep_margin;
+  logic        sweep_late;
+  logic [7:0]  sequence_touch;
+  logic [7:0]  slot_allocate;
+
+  logic        sweep_stage_valid;
+  logic [2:0]  sweep_stage_slot;
+  logic        sweep_stage_ready;
+  logic        sweep_stage_late;
+
+  assign sweep_running = |slot_active;
+  assign sweep_difference = count[slot_channel[sweep_slot]] - slot_next_end[sweep_slot];
+  assign sweep_margin = 12'(13'd4096 - window_length(slot_sf[sweep_slot]));
+  assign sweep_late = (sweep_difference[23:12] != 12'd0) || (sweep_difference[11:0] > sweep_margin);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sweep_slot <= 3'd0;
+      sweep_stage_valid <= 1'b0;
+      sweep_stage_slot <= 3'd0;
+      sweep_stage_ready <= 1'b0;
+      sweep_stage_late <= 1'b0;
+    end else begin
+      sweep_stage_valid <= sweep_running && !sequence_touch[sweep_slot] && !slot_allocate[sweep_slot];
+      if (sweep_running) begin
+        sweep_slot <= sweep_slot + 3'd1;
+        sweep_stage_slot <= sweep_slot;
+        sweep_stage_ready <= !sweep_difference[23];
+        sweep_stage_late <= sweep_late;
+      end
+    end
+  end
+
+  logic [2:0]  sweep_target;
+  logic [10:0] sweep_total;
+  logic        sweep_act;
+  logic        sweep_drop_old;
+  logic        sweep_drop_new;
+  logic        sweep_last;
+  logic [23:0] sweep_step;
+  logic [23:0] sweep_next_end;
+  logic [10:0] sweep_generated;
+
+  assign sweep_target = sweep_stage_slot;
+  assign sweep_total = slot_data_phase[sweep_target] ? slot_symbols[sweep_target] : SYNC_WINDOWS;
+  assign sweep_act = sweep_stage_valid && sweep_stage_ready && slot_active[sweep_target] && !slot_kill[sweep_target] && slot_generated[sweep_target] != sweep_total && !sequence_touch[sweep_target];
+  assign sweep_drop_old = sweep_act && slot_pending[sweep_target];
+  assign sweep_drop_new = sweep_act && sweep_stage_late;
+  assign sweep_last = sweep_act && slot_data_phase[sweep_target] && sweep_generated == slot_symbols[sweep_target];
+  assign sweep_step = slot_data_phase[sweep_target] ? {11'd0, window_length(slot_sf[sweep_target])} : {11'd0, half_length(slot_sf[sweep_target])};
+  assign sweep_next_end = slot_next_end[sweep_target] + sweep_step;
+  assign sweep_generated = slot_generated[sweep_target] + 11'd1;
+
+  // entries touched by another writer this cycle
+  logic [39:0] touched;
+  logic [39:0] entry_valid;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      touched[p] = (grid_valid && grid_hit[p % 8] && grid_channel == 2'(p / 8)) || (detect_allocate && detect_pair == 5'(p)) || channel_off[p / 8];
+    end
+    for (int s = 0; s < 8; s++) begin
+      touched[32 + s] = (sweep_act && sweep_target == 3'(s)) || (sequence_state == SEQUENCE_KILL && sequence_slot == 3'(s));
+    end
+  end
+
+  assign entry_valid = {slot_pending & ~slot_kill, search_valid};
+
+  // scan and hint fetch
+  logic [5:0]  scan_index;
+  logic        slot_hint_valid;
+  logic [2:0]  slot_hint;
+  logic        search_hint_valid;
+  logic [4:0]  search_hint;
+  logic        scan_active;
+  logic [5:0]  fetch_index;
+  logic        fetch_from_scan;
+  logic [2:0]  fetch_slot;
+  logic [1:0]  fetch_channel;
+  logic [2:0]  fetch_sf;
+  logic [12:0] fetch_start;
+  logic [13:0] fetch_distance;
+
+  assign scan_active = (|entry_valid) || slot_hint_valid || search_hint_valid;
+  assign fetch_from_scan = !slot_hint_valid && !search_hint_valid;
+  assign fetch_slot = fetch_index[2:0];
+
+  always_comb begin
+    if (slot_hint_valid) begin
+      fetch_index = {3'b100, slot_hint};
+    end else if (search_hint_valid) begin
+      fetch_index = {1'b0, search_hint};
+    end else begin
+      fetch_index = scan_index;
+    end
+  end
+
+  always_comb begin
+    fetch_distance = slot_data_phase[fetch_slot] ? (14'd64 << slot_sf[fetch_slot]) : (14'd48 << slot_sf[fetch_slot]);
+    if (fetch_index[5]) begin
+      fetch_channel = slot_channel[fetch_slot];
+      fetch_sf = slot_sf[fetch_slot];
+      fetch_start = slot_next_end[fetch_slot][12:0] - fetch_distance[12:0];
+    end else begin
+      fetch_channel = fetch_index[4:3];
+      fetch_sf = fetch_index[2:0];
+      fetch_start = {search_start[fetch_index[4:0]], 4'd0};
+    end
+  end
+
+  // check stage
+  logic        check_valid;
+  logic        check_from_scan;
+  logic [5:0]  check_index;
+  logic [1:0]  check_channel;
+  logic [2:0]  check_sf;
+  logic [12:0] check_start;
+  logic [12:0] check_count;
+
+  logic        best_valid;
+  logic [5:0]  best_index;
+  logic [1:0]  best_channel;
+  logic [2:0]  best_sf;
+  logic [12:0] best_start;
+  logic [12:0] best_age;
+  logic [5:0]  pass_count;
+
+  logic        issue_take;
+  logic        issue_launch;
+  logic        issue_drop;
+
+  logic [12:0] check_age;
+  logic        check_live;
+  logic        check_expired;
+  logic        check_drop;
+  logic        check_good;
+  logic [21:0] check_key;
+  logic [21:0] best_key;
+  logic        best_lost;
+  logic        check_better;
+  logic [2:0]  check_slot;
+  logic [2:0]  best_slot;
+
+  // ages are kept modulo 8192, which is safe because the scan drops every entry within a few chips of its age passing 4096
+  assign check_slot = check_index[5] ? check_index[2:0] : 3'd0;
+  assign best_slot = best_index[5] ? best_index[2:0] : 3'd0;
+  assign check_age = check_count - check_start;
+  assign check_expired = check_age > 13'd4096;
+  assign check_live = check_valid && entry_valid[check_index] && !touched[check_index] && !(issue_take && check_index == best_index);
+  assign check_drop = check_live && check_expired;
+  assign check_good = check_live && !check_expired;
+  assign check_key = {check_index[5], check_age, ~check_channel, ~check_sf, ~check_slot};
+  assign best_key = {best_index[5], best_age, ~best_channel, ~best_sf, ~best_slot};
+  assign best_lost = best_valid && (issue_take || touched[best_index] || (check_drop && check_index == best_index));
+  assign check_better = check_good && (!best_valid || check_key > best_key);
+
+  logic        search_hint_new;
+  logic        search_hint_lost;
+  logic [2:0]  search_hint_sf;
+
+  assign search_hint_new = |create_search;
+  assign search_hint_lost = search_hint_new && search_hint_valid && slot_hint_valid;
+
+  always_comb begin
+    search_hint_sf = 3'd0;
+    for (int sf = 0; sf < 8; sf++) begin
+      if (create_search[sf]) begin
+        search_hint_sf = 3'(sf);
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      scan_index <= 6'd0;
+      slot_hint_valid <= 1'b0;
+      slot_hint <= 3'd0;
+      search_hint_valid <= 1'b0;
+      search_hint <= 5'd0;
+      check_valid <= 1'b0;
+      check_from_scan <= 1'b0;
+      check_index <= 6'd0;
+      check_channel <= 2'd0;
+      check_sf <= 3'd0;
+      check_start <= 13'd0;
+      check_count <= 13'd0;
+    end else begin
+      slot_hint_valid <= sweep_act && !sweep_stage_late;
+      if (sweep_act) begin
+        slot_hint <= sweep_target;
+      end
+
+      if (search_hint_new) begin
+        search_hint_valid <= 1'b1;
+        search_hint <= {grid_channel, search_hint_sf};
+      end else if (!slot_hint_valid) begin
+        search_hint_valid <= 1'b0;
+      end
+
+      check_valid <= scan_active && entry_valid[fetch_index] && !touched[fetch_index];
+      check_from_scan <= scan_active && fetch_from_scan;
+      if (scan_active) begin
+        check_index <= fetch_index;
+        check_channel <= fetch_channel;
+        check_sf <= fetch_sf;
+        check_start <= fetch_start;
+        check_count <= count[fetch_channel][12:0];
+      end
+
+      if (scan_active && fetch_from_scan) begin
+        scan_index <= (scan_index == LAST_ENTRY) ? 6'd0 : scan_index + 6'd1;
+      end
+    end
+  end
+
+  // best candidate
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      best_valid <= 1'b0;
+      best_index <= 6'd0;
+      best_channel <= 2'd0;
+      best_sf <= 3'd0;
+      best_start <= 13'd0;
+      best_age <= 13'd0;
+      pass_count <= PASS_LENGTH;
+    end else begin
+      if (best_lost || check_better) begin
+        best_valid <= check_good;
+        best_index <= check_index;
+        best_channel <= check_channel;
+        best_sf <= check_sf;
+        best_start <= check_start;
+        best_age <= check_age;
+      end else if (best_valid) begin
+        best_age <= count[best_channel][12:0] - best_start;
+      end
+
+      // a lost hint may hide an entry better than the best, so the pass restarts
+      if (!scan_active) begin
+        pass_count <= PASS_LENGTH;
+      end else if (best_lost || search_hint_lost) begin
+        pass_count <= {5'd0, check_from_scan && !search_hint_lost};
+      end else if (check_from_scan && pass_count != PASS_LENGTH) begin
+        pass_count <= pass_count + 6'd1;
+      end
+    end
+  end
+
+  // issue
+  logic        dechirp_loading;
+  logic [2:0]  flight_tail;
+  logic [2:0]  flight_loaded;
+  logic [2:0]  flight_started;
+  logic [2:0]  flight_head;
+  logic [1:0]  pair_busy;
+  logic        next_pair;
+  logic        engine_running;
+  logic        engine_active_pair;
+  logic        engine_active_all;
+
+  logic        issue_large;
+  logic        issue_resources;
+  logic        issue_conflict;
+  logic [23:0] issue_count;
+  logic [12:0] issue_age;
+  logic [23:0] issue_start_chip;
+  logic [1:0]  issue_kind;
+  logic [9:0]  issue_index;
+  logic        issue_parity;
+  logic [15:0] issue_tag;
+
+  assign issue_large = best_sf == 3'd7;
+  assign issue_resources = issue_large ? (pair_busy == 2'b00 && !engine_running && !engine_busy) : !pair_busy[next_pair];
+  assign dechirp_loading = flight_loaded != flight_tail || dechirp_busy || dechirp_job_start;
+
+  always_comb begin
+    if (best_index[5]) begin
+      issue_conflict = (sweep_stage_valid && sweep_stage_slot == best_slot) || (sequence_state == SEQUENCE_KILL && sequence_slot == best_slot);
+    end else begin
+      issue_conflict = (grid_valid && grid_channel == best_channel) || (sequence_state == SEQUENCE_RESULT && result_kind == KIND_SEARCH);
+    end
+  end
+
+  assign issue_take = best_valid && pass_count == PASS_LENGTH && issue_resources && !dechirp_loading && (flight_tail - flight_head) != 3'd4 && !issue_conflict && !channel_off[best_channel];
+  // the deadline is checked on the chip count of the cycle before dechirp_job_start
+  assign issue_count = count[best_channel];
+  assign issue_age = issue_count[12:0] - best_start;
+  assign issue_launch = issue_take && issue_age <= 13'd4096;
+  assign issue_drop = issue_take && !issue_launch;
+  assign issue_start_chip = {issue_count[23:13] - {10'd0, best_start > issue_count[12:0]}, best_start};
+  assign issue_kind = best_index[5] ? (slot_data_phase[best_slot] ? KIND_DATA : KIND_SYNC) : KIND_SEARCH;
+  assign issue_index = best_index[5] ? 10'(slot_generated[best_slot] - 11'd1) : 10'd0;
+  assign issue_parity = best_index[5] ? 1'b0 : search_parity[best_index[4:0]];
+  assign issue_tag = {issue_kind, best_channel, best_sf, best_slot, issue_parity, 5'd0};
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      dechirp_job_start <= 1'b0;
+      dechirp_job_channel <= 2'd0;
+      dechirp_job_sf_code <= 3'd0;
+      dechirp_job_start_chip <= 24'd0;
+      dechirp_job_down <= 1'b0;
+      dechirp_job_pair <= 1'b0;
+      dechirp_job_all_banks <= 1'b0;
+      dechirp_job_tag <= 16'd0;
+      next_pair <= 1'b0;
+    end else begin
+      dechirp_job_start <= issue_launch;
+      if (issue_launch) begin
+        dechirp_job_channel <= best_channel;
+        dechirp_job_sf_code <= best_sf;
+        dechirp_job_start_chip <= issue_start_chip;
+        dechirp_job_down <= issue_kind == KIND_SYNC;
+        dechirp_job_pair <= issue_large ? 1'b0 : next_pair;
+        dechirp_job_all_banks <= issue_large;
+        dechirp_job_tag <= issue_tag;
+      end
+      if (issue_launch && !issue_large) begin
+        next_pair <= !next_pair;
+      end
+    end
+  end
+
+  // jobs in flight, in issue order
+  logic [1:0]  flight_kind [4];
+  logic [1:0]  flight_channel [4];
+  logic [2:0]  flight_sf [4];
+  logic [2:0]  flight_slot [4];
+  logic        flight_parity [4];
+  logic [9:0]  flight_index [4];
+  logic [23:0] flight_start [4];
+  logic        flight_pair [4];
+  logic [3:0]  flight_discard;
+  logic [3:0]  flight_mark;
+  logic [31:0] flight_suspend;
+  logic        engine_ready;
+  logic [1:0]  engine_entry;
+  logic [1:0]  head_entry;
+
+  assign engine_entry = flight_started[1:0];
+  assign head_entry = flight_head[1:0];
+  assign engine_ready = flight_started != flight_loaded && !engine_running && !engine_busy;
+
+  always_comb begin
+    flight_suspend = 32'd0;
+    for (int e = 0; e < 4; e++) begin
+      logic [4:0] pair;
+      logic       used;
+      pair = {flight_channel[e], flight_sf[e]};
+      used = {1'b0, 2'(e) - flight_head[1:0]} < flight_tail - flight_head;
+      flight_mark[e] = channel_off[flight_channel[e]] || (flight_kind[e] != KIND_SEARCH && slot_kill[flight_slot[e]]) || (flight_kind[e] == KIND_SEARCH && detect_allocate && detect_pair == pair);
+      if (used && flight_kind[e] == KIND_SEARCH && (flight_discard[e] || flight_mark[e])) begin
+        flight_suspend[pair] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      flight_tail <= 3'd0;
+      flight_loaded <= 3'd0;
+      flight_started <= 3'd0;
+      flight_head <= 3'd0;
+      flight_discard <= 4'd0;
+      for (int e = 0; e < 4; e++) begin
+        flight_kind[e] <= KIND_SEARCH;
+        flight_channel[e] <= 2'd0;
+        flight_sf[e] <= 3'd0;
+        flight_slot[e] <= 3'd0;
+        flight_parity[e] <= 1'b0;
+        flight_index[e] <= 10'd0;
+        flight_start[e] <= 24'd0;
+        flight_pair[e] <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (issue_launch && flight_tail[1:0] == 2'(e)) begin
+          flight_kind[e] <= issue_kind;
+          flight_channel[e] <= best_channel;
+          flight_sf[e] <= best_sf;
+          flight_slot[e] <= best_slot;
+          flight_parity[e] <= issue_parity;
+          flight_index[e] <= issue_index;
+          flight_start[e] <= issue_start_chip;
+          flight_pair[e] <= issue_large ? 1'b0 : next_pair;
+          flight_discard[e] <= 1'b0;
+        end else if (flight_mark[e]) begin
+          flight_discard[e] <= 1'b1;
+        end
+      end
+      if (issue_launch) begin
+        flight_tail <= flight_tail + 3'd1;
+      end
+      if (dechirp_load_done) begin
+        flight_loaded <= flight_loaded + 3'd1;
+      end
+      if (engine_ready) begin
+        flight_started <= flight_started + 3'd1;
+      end
+      if (peak_valid) begin
+        flight_head <= flight_head + 3'd1;
+      end
+    end
+  end
+
+  // engine jobs and bank pairs
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      engine_job_start <= 1'b0;
+      engine_job_sf_code <= 3'd0;
+      engine_job_pair <= 1'b0;
+      engine_job_all_banks <= 1'b0;
+      engine_job_tag <= 16'd0;
+      engine_running <= 1'b0;
+      engine_active_pair <= 1'b0;
+      engine_active_all <= 1'b0;
+      pair_busy <= 2'b00;
+    end else begin
+      engine_job_start <= engine_ready;
+      if (engine_ready) begin
+        engine_job_sf_code <= flight_sf[engine_entry];
+        engine_job_pair <= flight_pair[engine_entry];
+        engine_job_all_banks <= flight_sf[engine_entry] == 3'd7;
+        engine_job_tag <= {flight_kind[engine_entry], flight_channel[engine_entry], flight_sf[engine_entry], flight_slot[engine_entry], flight_parity[engine_entry], 5'd0};
+        engine_active_pair <= flight_pair[engine_entry];
+        engine_active_all <= flight_sf[engine_entry] == 3'd7;
+      end
+      if (engine_ready) begin
+        engine_running <= 1'b1;
+      end else if (engine_done) begin
+        engine_running <= 1'b0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (issue_launch && (issue_large || next_pair == 1'(p))) begin
+          pair_busy[p] <= 1'b1;
+        end else if (engine_done && (engine_active_all || engine_active_pair == 1'(p))) begin
+          pair_busy[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // peak results
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      result_pending <= 1'b0;
+      result_kind <= KIND_SEARCH;
+      result_channel <= 2'd0;
+      result_sf <= 3'd0;
+      result_slot <= 3'd0;
+      result_index <= 10'd0;
+      result_first_end <= 24'd0;
+      result_discard <= 1'b0;
+      result_bin <= 12'd0;
+      result_magnitude <= 32'd0;
+      result_preamble <= 1'b0;
+    end else begin
+      if (peak_valid) begin
+        result_pending <= 1'b1;
+        result_kind <= flight_kind[head_entry];
+        result_channel <= flight_channel[head_entry];
+        result_sf <= flight_sf[head_entry];
+        result_slot <= flight_slot[head_entry];
+        result_index <= flight_index[head_entry];
+        result_first_end <= flight_start[head_entry] + (24'd48 << flight_sf[head_entry]);
+        result_discard <= flight_discard[head_entry] || flight_mark[head_entry];
+        result_bin <= peak_bin;
+        result_magnitude <= peak_magnitude;
+        result_preamble <= peak_preamble;
+      end else if (sequence_state == SEQUENCE_RESULT) begin
+        result_pending <= 1'b0;
+      end
+    end
+  end
+
+  // sequencer
+  logic [7:0]  kill_ready;
+  logic [7:0]  finish_ready;
+  logic [4:0]  sequence_pair;
+  logic [2:0]  sequence_next;
+  logic [11:0] sequence_mask;
+  logic [11:0] sequence_half;
+  logic        sequence_owns_pair;
+  logic        result_slot_live;
+  logic        result_sync;
+  logic        result_data;
+  logic        result_better;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [10:0] total;
+      total = slot_data_phase[s] ? slot_symbols[s] : SYNC_WINDOWS;
+      kill_ready[s] = slot_active[s] && slot_kill[s];
+      finish_ready[s] = slot_active[s] && !slot_kill[s] && slot_resolved[s] == total;
+    end
+  end
+
+  assign sequence_pair = {sequence_channel, sequence_sf};
+  assign sequence_mask = bin_mask(sequence_sf);
+  assign sequence_half = sequence_down_index[0] ? 12'(half_length(sequence_sf)) : 12'd0;
+  assign sequence_owns_pair = !slot_data_phase[sequence_slot] || slot_generated[sequence_slot] != slot_symbols[sequence_slot];
+
+  assign result_slot_live = !result_discard && slot_active[sequence_slot] && !slot_kill[sequence_slot] && sequence_channel == result_channel && sequence_sf == result_sf;
+  assign result_sync = sequence_state == SEQUENCE_RESULT && result_kind == KIND_SYNC && result_slot_live && !slot_data_phase[sequence_slot];
+  assign result_data = sequence_state == SEQUENCE_RESULT && result_kind == KIND_DATA && result_slot_live && slot_data_phase[sequence_slot];
+  assign result_better = result_sync && result_magnitude > slot_down_magnitude[sequence_slot];
+
+  logic        sync_timeout;
+  logic [1:0]  sync_wait;
+  logic [11:0] sync_value;
+  logic [11:0] sync_offset;
+  logic [23:0] sync_position;
+  logic [13:0] finish_difference;
+  logic        finish_below_half;
+  logic        finish_below_window;
+  logic [11:0] offset_raw;
+  logic [23:0] base_step;
+
+  // the last sync window ends within 4096 chips of this point, so 14 bits of the distance are enough
+  assign finish_difference = count[sequence_channel][13:0] - slot_next_end[sequence_slot][13:0];
+  assign finish_below_half = (finish_difference & ~{1'b0, half_length(sequence_sf) - 13'd1}) == 14'd0;
+  assign finish_below_window = (finish_difference & ~{1'b0, window_length(sequence_sf) - 13'd1}) == 14'd0;
+  assign offset_raw = {1'b0, sync_value[11:1]};
+  assign base_step = ({20'd0, sequence_down_index} - 24'd9) << ({1'b0, sequence_sf} + 4'd4);
+
+  always_comb begin
+    if (result_pending) begin
+      sequence_next = result_slot;
+    end else if (|kill_ready) begin
+      sequence_next = lowest_set(kill_ready);
+    end else begin
+      sequence_next = lowest_set(finish_ready);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sequence_state <= SEQUENCE_IDLE;
+      sequence_slot <= 3'd0;
+      sequence_channel <= 2'd0;
+      sequence_sf <= 3'd0;
+      sequence_down_index <= 4'd0;
+      sync_timeout <= 1'b0;
+      sync_wait <= 2'd0;
+      sync_value <= 12'd0;
+      sync_offset <= 12'd0;
+      sync_position <= 24'd0;
+    end else begin
+      case (sequence_state)
+        SEQUENCE_IDLE: begin
+          sequence_slot <= sequence_next;
+          sequence_channel <= slot_channel[sequence_next];
+          sequence_sf <= slot_sf[sequence_next];
+          sequence_down_index <= slot_down_index[sequence_next];
+          if (result_pending) begin
+            sequence_state <= SEQUENCE_RESULT;
+          end else if (|kill_ready) begin
+            sequence_state <= SEQUENCE_KILL;
+          end else if (|finish_ready) begin
+            sequence_state <= SEQUENCE_FINISH;
+          end
+        end
+        SEQUENCE_FINISH: begin
+          if (slot_data_phase[sequence_slot]) begin
+            sequence_state <= SEQUENCE_IDLE;
+          end else begin
+            sequence_state <= SEQUENCE_OFFSET;
+            sync_timeout <= slot_down_magnitude[sequence_slot] == 32'd0 || slot_down_magnitude[sequence_slot] < threshold[sequence_channel];
+            if (finish_difference[13]) begin
+              sync_wait <= 2'd3;
+            end else if (finish_below_half) begin
+              sync_wait <= 2'd2;
+            end else if (finish_below_window) begin
+              sync_wait <= 2'd1;
+            end else begin
+              sync_wait <= 2'd0;
+            end
+            sync_value <= (slot_offset[sequence_slot] + slot_down_bin[sequence_slot] + sequence_half) & sequence_mask;
+            sync_position <= slot_next_end[sequence_slot];
+          end
+        end
+        SEQUENCE_OFFSET: begin
+          if (sync_timeout) begin
+            sequence_state <= SEQUENCE_IDLE;
+          end else begin
+            sequence_state <= SEQUENCE_DELTA;
+            if (offset_raw >= 12'(half_length(sequence_sf) >> 1)) begin
+              sync_offset <= offset_raw - 12'(half_length(sequence_sf));
+            end else begin
+              sync_offset <= offset_raw;
+            end
+            sync_position <= sync_position + base_step;
+          end
+        end
+        SEQUENCE_DELTA: begin
+          sequence_state <= SEQUENCE_FIRST;
+          sync_value <= (slot_offset[sequence_slot] - sync_offset + sequence_half) & sequence_mask;
+        end
+        SEQUENCE_FIRST: begin
+          sequence_state <= SEQUENCE_START_HEADER;
+          sync_position <= sync_position - {12'd0, sync_value};
+        end
+        SEQUENCE_START_HEADER: begin
+          sequence_state <= SEQUENCE_START_TIMING;
+        end
+        default: begin
+          sequence_state <= SEQUENCE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // slot writes decided by the sequencer
+  logic [7:0]  slot_free;
+  logic [7:0]  slot_enter_data;
+  logic [7:0]  slot_first_end;
+  logic [7:0]  slot_consume;
+  logic [7:0]  slot_drop;
+  logic [7:0]  slot_release_set;
+  logic [1:0]  slot_resolve [8];
+  logic [1:0]  slot_resolve_late [8];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slot_allocate[s] = detect_allocate && allocate_slot == 3'(s);
+      sequence_touch[s] = sequence_slot == 3'(s) && sequence_state != SEQUENCE_IDLE && sequence_state != SEQUENCE_RESULT;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic here;
+      here = sequence_slot == 3'(s);
+      slot_free[s] = here && ((sequence_state == SEQUENCE_KILL) || (sequence_state == SEQUENCE_FINISH && slot_data_phase[s]) || (sequence_state == SEQUENCE_OFFSET && sync_timeout));
+      slot_enter_data[s] = here && sequence_state == SEQUENCE_START_TIMING;
+      slot_first_end[s] = here && sequence_state == SEQUENCE_START_HEADER;
+      slot_drop[s] = (check_drop && check_index == {3'b100, 3'(s)}) || (issue_drop && best_index == {3'b100, 3'(s)});
+      slot_consume[s] = slot_drop[s] || (issue_launch && best_index == {3'b100, 3'(s)});
+      slot_release_set[s] = release_request && release_slot == 3'(s);
+      slot_resolve[s] = 2'd0;
+      if (sweep_act && sweep_target == 3'(s)) begin
+        slot_resolve[s] = {1'b0, sweep_drop_old} + {1'b0, sweep_drop_new};
+      end else if (slot_drop[s]) begin
+        slot_resolve[s] = 2'd1;
+      end
+      if ((result_sync || result_data) && here) begin
+        slot_resolve[s] = slot_resolve[s] + 2'd1;
+      end
+    end
+  end
+
+  logic [10:0] allocate_symbols;
+  logic [3:0]  result_down_index;
+  logic [23:0] data_next_end;
+
+  assign allocate_symbols = payload[result_channel];
+  assign result_down_index = result_index[3:0] + 4'd1;
+  assign data_next_end = sync_position + {11'd0, window_length(sequence_sf)};
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_active <= 8'd0;
+      slot_data_phase <= 8'd0;
+      slot_kill <= 8'd0;
+      slot_released <= 8'd0;
+      slot_pending <= 8'd0;
+      for (int s = 0; s < 8; s++) begin
+        slot_resolve_late[s] <= 2'd0;
+        slot_channel[s] <= 2'd0;
+        slot_sf[s] <= 3'd0;
+        slot_down_bin[s] <= 12'd0;
+        slot_down_magnitude[s] <= 32'd0;
+        slot_down_index[s] <= 4'd0;
+        slot_offset[s] <= 12'd0;
+        slot_symbols[s] <= 11'd0;
+        slot_generated[s] <= 11'd0;
+        slot_resolved[s] <= 11'd0;
+        slot_next_end[s] <= 24'd0;
+      end
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        slot_resolve_late[s] <= slot_resolve[s];
+        if (slot_allocate[s]) begin
+          slot_active[s] <= 1'b1;
+          slot_data_phase[s] <= 1'b0;
+          slot_kill[s] <= 1'b0;
+          slot_released[s] <= 1'b0;
+          slot_pending[s] <= 1'b0;
+          slot_channel[s] <= result_channel;
+          slot_sf[s] <= result_sf;
+          slot_offset[s] <= result_bin;
+          slot_down_bin[s] <= 12'd0;
+          slot_down_magnitude[s] <= 32'd0;
+          slot_down_index[s] <= 4'd0;
+          slot_symbols[s] <= allocate_symbols;
+          slot_generated[s] <= 11'd0;
+          slot_resolved[s] <= 11'd0;
+          slot_next_end[s] <= result_first_end;
+        end else begin
+          if (result_better && sequence_slot == 3'(s)) begin
+            slot_down_bin[s] <= result_bin;
+            slot_down_magnitude[s] <= result_magnitude;
+            slot_down_index[s] <= result_down_index;
+          end
+
+          if (sweep_act && sweep_target == 3'(s)) begin
+            slot_pending[s] <= !sweep_stage_late;
+            slot_generated[s] <= sweep_generated;
+            slot_next_end[s] <= sweep_next_end;
+          end else if (slot_consume[s]) begin
+            slot_pending[s] <= 1'b0;
+          end
+
+          // resolve counts are added a cycle late to keep the scan off this adder
+          if (slot_resolve_late[s] != 2'd0) begin
+            slot_resolved[s] <= slot_resolved[s] + {9'd0, slot_resolve_late[s]};
+          end
+
+          if (slot_first_end[s]) begin
+            slot_next_end[s] <= data_next_end;
+          end
+
+          if (slot_enter_data[s]) begin
+            slot_data_phase[s] <= 1'b1;
+            slot_offset[s] <= sync_offset;
+            slot_generated[s] <= 11'd0;
+            slot_resolved[s] <= 11'd0;
+          end
+
+          if (slot_free[s]) begin
+            slot_active[s] <= 1'b0;
+            slot_kill[s] <= 1'b0;
+            slot_pending[s] <= 1'b0;
+          end else if (slot_active[s] && !slot_kill[s]) begin
+            if (channel_off[slot_channel[s]]) begin
+              slot_kill[s] <= 1'b1;
+              slot_released[s] <= 1'b0;
+            end else if (slot_release_set[s]) begin
+              slot_kill[s] <= 1'b1;
+              slot_released[s] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // search entries
+  logic check_search_drop;
+  logic issue_search_take;
+
+  assign check_search_drop = check_drop && !check_index[5];
+  assign issue_search_take = issue_take && !best_index[5];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      search_valid <= 32'd0;
+      search_parity <= 32'd0;
+      for (int p = 0; p < 32; p++) begin
+        search_start[p] <= 9'd0;
+      end
+    end else begin
+      for (int p = 0; p < 32; p++) begin
+        if (channel_off[p / 8] || (detect_allocate && detect_pair == 5'(p))) begin
+          search_valid[p] <= 1'b0;
+        end else if (grid_channel == 2'(p / 8) && create_search[p % 8]) begin
+          search_valid[p] <= 1'b1;
+          search_start[p] <= create_start[p % 8];
+          search_parity[p] <= grid_parity[p % 8];
+        end else if ((check_search_drop && check_index[4:0] == 5'(p)) || (issue_search_take && best_index[4:0] == 5'(p))) begin
+          search_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // pair suspension
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pair_hold <= 32'd0;
+      for (int p = 0; p < 32; p++) begin
+        pair_wait[p] <= 2'd0;
+      end
+    end else begin
+      for (int p = 0; p < 32; p++) begin
+        if (channel_off[p / 8]) begin
+          pair_hold[p] <= 1'b0;
+          pair_wait[p] <= 2'd0;
+        end else if (detect_allocate && detect_pair == 5'(p)) begin
+          pair_hold[p] <= 1'b1;
+          pair_wait[p] <= 2'd0;
+        end else if (sequence_pair == 5'(p) && ((sequence_state == SEQUENCE_KILL && sequence_owns_pair) || (sequence_state == SEQUENCE_OFFSET && sync_timeout))) begin
+          pair_hold[p] <= sequence_state == SEQUENCE_OFFSET && sync_wait != 2'd0;
+          pair_wait[p] <= (sequence_state == SEQUENCE_OFFSET) ? sync_wait : 2'd0;
+        end else if (sweep_last && {slot_channel[sweep_target], slot_sf[sweep_target]} == 5'(p)) begin
+          pair_hold[p] <= 1'b0;
+        end else if (grid_channel == 2'(p / 8) && holdoff_step[p % 8]) begin
+          pair_wait[p] <= pair_wait[p] - 2'd1;
+          if (holdoff_end[p % 8]) begin
+            pair_hold[p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      search_suspend <= 32'd0;
+    end else begin
+      search_suspend <= pair_hold | flight_suspend;
+    end
+  end
+
+  // output words
+  logic        push_valid;
+  logic        push_pair;
+  logic        queue_split;
+  logic [32:0] push_word;
+  logic [7:0]  word_route;
+  logic [7:0]  result_route;
+  logic [11:0] symbol_value;
+
+  assign word_route = {sequence_channel, sequence_sf, sequence_slot};
+  assign result_route = {result_channel, result_sf, result_slot};
+  assign symbol_value = (result_bin - slot_offset[sequence_slot]) & bin_mask(result_sf);
+
+  always_comb begin
+    push_valid = 1'b1;
+    push_pair = 1'b0;
+    if (result_data) begin
+      push_word = {1'b1, 4'h6, result_route, result_index[7:0], symbol_value};
+    end else if (sequence_state == SEQUENCE_KILL) begin
+      push_valid = slot_data_phase[sequence_slot];
+      push_word = {1'b1, 4'h7, word_route, slot_released[sequence_slot] ? 2'd1 : 2'd2, 18'd0};
+    end else if (sequence_state == SEQUENCE_FINISH) begin
+      push_valid = slot_data_phase[sequence_slot];
+      push_word = {1'b1, 4'h7, word_route, 2'd0, 18'd0};
+    end else if (sequence_state == SEQUENCE_START_HEADER) begin
+      push_pair = 1'b1;
+      push_word = {1'b0, 4'h5, word_route, 20'd0};
+    end else if (sequence_state == SEQUENCE_START_TIMING) begin
+      push_valid = queue_split;
+      push_word = {1'b1, sync_offset, sync_position[19:0]};
+    end else begin
+      push_valid = 1'b0;
+      push_word = {1'b1, 4'h7, word_route, 2'd0, 18'd0};
+    end
+  end
+
+  logic [32:0] queue_word [8];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
+  logic        queue_pop;
+  logic        queue_accept;
+  logic        queue_lose;
+  logic [3:0]  queue_room;
+
+  // the first start word stays hidden until its second word is written, so a packet is never seen in part
+  assign queue_room = 4'd8 - queue_count;
+  assign queue_pop = word_valid && word_ready;
+  assign queue_accept = push_valid && (push_pair ? queue_room >= 4'd2 : queue_room != 4'd0);
+  assign queue_lose = push_valid && !queue_accept;
+  assign word_valid = queue_count > {3'd0, queue_split};
+  assign word_data = queue_word[queue_head][31:0];
+  assign word_last = queue_word[queue_head][32];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
+      queue_count <= 4'd0;
+      queue_split <= 1'b0;
+      for (int q = 0; q < 8; q++) begin
+        queue_word[q] <= 33'd0;
+      end
+    end else begin
+      if (queue_accept) begin
+        queue_word[queue_tail] <= push_word;
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      if (queue_accept != queue_pop) begin
+        queue_count <= queue_accept ? queue_count + 4'd1 : queue_count - 4'd1;
+      end
+      if (push_pair) begin
+        queue_split <= queue_accept;
+      end else if (sequence_state == SEQUENCE_START_TIMING) begin
+        queue_split <= 1'b0;
+      end
+    end
+  end
+
+  // status
+  logic [11:0] missed_events;
+  logic [3:0]  missed_increment;
+  logic [3:0]  missed_now;
+  logic [1:0]  lost_increment;
+
+  always_comb begin
+    missed_now = 4'd0;
+    for (int i = 0; i < 12; i++) begin
+      missed_now = missed_now + {3'd0, missed_events[i]};
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      missed_events <= 12'd0;
+      missed_increment <= 4'd0;
+      lost_increment <= 2'd0;
+      missed_windows <= 32'd0;
+      slot_overflows <= 32'd0;
+      sync_timeouts <= 32'd0;
+      detections <= 32'd0;
+      transforms <= 32'd0;
+      lost_words <= 32'd0;
+    end else begin
+      missed_events <= {replace_search, sweep_drop_old, sweep_drop_new, check_drop, issue_drop};
+      missed_increment <= missed_now;
+      if (missed_increment != 4'd0) begin
+        missed_windows <= saturating_add(missed_windows, missed_increment);
+      end
+      if (detect && !slot_free_any) begin
+        slot_overflows <= saturating_increment(slot_overflows);
+      end
+      if (sequence_state == SEQUENCE_OFFSET && sync_timeout) begin
+        sync_timeouts <= saturating_increment(sync_timeouts);
+      end
+      if (detect) begin
+        detections <= saturating_increment(detections);
+      end
+      if (engine_done) begin
+        transforms <= saturating_increment(transforms);
+      end
+      lost_increment <= queue_lose ? {push_pair, !push_pair} : 2'd0;
+      if (lost_increment != 2'd0) begin
+        lost_words <= saturating_add(lost_words, {2'd0, lost_increment});
+      end
+    end
+  end
+
+  assign slot_busy = slot_active;
+
+endmodule
