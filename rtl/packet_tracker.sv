@@ -328,6 +328,8 @@ module packet_tracker (
   logic [2:0]  fetch_sf;
   logic [12:0] fetch_start;
   logic [13:0] fetch_distance;
+  logic [13:0] fetch_loss;
+  logic [12:0] fetch_margin;
 
   assign scan_active = (|entry_valid) || slot_hint_valid || search_hint_valid;
   assign fetch_from_scan = !slot_hint_valid && !search_hint_valid;
@@ -356,6 +358,19 @@ module packet_tracker (
     end
   end
 
+  // a window is lost at its ring deadline or when its successor replaces it, whichever comes first
+  always_comb begin
+    if (fetch_index[5] && slot_data_phase[fetch_slot]) begin
+      fetch_loss = 14'd64 << fetch_sf;
+    end else begin
+      fetch_loss = 14'd48 << fetch_sf;
+    end
+    if (fetch_loss > 14'd4096) begin
+      fetch_loss = 14'd4096;
+    end
+    fetch_margin = 13'(14'd4096 - fetch_loss);
+  end
+
   // check stage
   logic        check_valid;
   logic        check_from_scan;
@@ -382,8 +397,10 @@ module packet_tracker (
   logic        check_expired;
   logic        check_drop;
   logic        check_good;
-  logic [21:0] check_key;
-  logic [21:0] best_key;
+  logic [12:0] check_margin;
+  logic [12:0] best_margin;
+  logic [22:0] check_key;
+  logic [22:0] best_key;
   logic        best_lost;
   logic        check_better;
   logic [2:0]  check_slot;
@@ -397,8 +414,8 @@ module packet_tracker (
   assign check_live = check_valid && entry_valid[check_index] && !touched[check_index] && !(issue_take && check_index == best_index);
   assign check_drop = check_live && check_expired;
   assign check_good = check_live && !check_expired;
-  assign check_key = {check_index[5], check_age, ~check_channel, ~check_sf, ~check_slot};
-  assign best_key = {best_index[5], best_age, ~best_channel, ~best_sf, ~best_slot};
+  assign check_key = {check_index[5], 14'(check_age) + 14'(check_margin), ~check_channel, ~check_sf, ~check_slot};
+  assign best_key = {best_index[5], 14'(best_age) + 14'(best_margin), ~best_channel, ~best_sf, ~best_slot};
   assign best_lost = best_valid && (issue_take || touched[best_index] || (check_drop && check_index == best_index));
   assign check_better = check_good && (!best_valid || check_key > best_key);
 
@@ -432,6 +449,7 @@ module packet_tracker (
       check_sf <= 3'd0;
       check_start <= 13'd0;
       check_count <= 13'd0;
+      check_margin <= 13'd0;
     end else begin
       slot_hint_valid <= sweep_act && !sweep_stage_late;
       if (sweep_act) begin
@@ -452,6 +470,7 @@ module packet_tracker (
         check_channel <= fetch_channel;
         check_sf <= fetch_sf;
         check_start <= fetch_start;
+        check_margin <= fetch_margin;
         check_count <= count[fetch_channel][12:0];
       end
 
@@ -470,6 +489,7 @@ module packet_tracker (
       best_sf <= 3'd0;
       best_start <= 13'd0;
       best_age <= 13'd0;
+      best_margin <= 13'd0;
       pass_count <= PASS_LENGTH;
     end else begin
       if (best_lost || check_better) begin
@@ -479,6 +499,7 @@ module packet_tracker (
         best_sf <= check_sf;
         best_start <= check_start;
         best_age <= check_age;
+        best_margin <= check_margin;
       end else if (best_valid) begin
         best_age <= count[best_channel][12:0] - best_start;
       end
