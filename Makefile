@@ -1,0 +1,125 @@
+DESIGN := weipa_demod
+THREADS ?= 8
+BUILD ?= build/$(DESIGN)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+export DESIGN THREADS BUILD REPORTS
+export TMPDIR := /tmp
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# kit views
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+export SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+export SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+# sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+export FUNC_SDC ?= flow/constraints/func.sdc
+
+# synthesis
+export ABC_DELAY_PS ?= 8000
+export CLOCK_GATE_MIN_FLOPS ?= 4
+
+# floorplan
+export UTILISATION_PCT ?= 53
+export ASPECT ?= 1.5
+
+# placement
+export PLACE_DENSITY ?= 0.60
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# each stage waits on a digest of its inputs, so it is redone when the content
+# of a source, script or setting changes and never for a new date alone
+define digest
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/scripts/abc.script
+LOAD_SCRIPTS := flow/scripts/load.tcl $(FUNC_SDC)
+
+.PHONY: all synth floorplan pdn gplace place check early image design bench ci clean FORCE
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+gplace: $(BUILD)/4_1_gplace.odb
+place: $(BUILD)/4_place.odb
+
+$(BUILD)/digest/synth: FORCE
+	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	$(call digest,$(RTL_FILES) $(SYNTH_SCRIPTS),$(ABC_DELAY_PS) $(CLOCK_GATE_MIN_FLOPS) $(SLOW_LIBS))
+
+$(BUILD)/1_synth.v: $(BUILD)/digest/synth
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(YOSYS) -c flow/scripts/synth.tcl -l $(LOGS)/1_synth.log > /dev/null
+
+$(BUILD)/digest/floorplan: $(BUILD)/1_synth.v FORCE
+	$(call digest,$< flow/scripts/floorplan.tcl flow/scripts/pins.tcl $(LOAD_SCRIPTS),$(UTILISATION_PCT) $(ASPECT))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/digest/floorplan
+	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/scripts/floorplan.tcl > /dev/null
+
+$(BUILD)/digest/pdn: $(BUILD)/2_floorplan.odb FORCE
+	$(call digest,$< flow/scripts/pdn.tcl,)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/digest/pdn
+	$(OPENROAD) -log $(LOGS)/3_pdn.log flow/scripts/pdn.tcl > /dev/null
+
+$(BUILD)/digest/gplace: $(BUILD)/3_pdn.odb FORCE
+	$(call digest,$< flow/scripts/global_place.tcl flow/scripts/pins.tcl $(LOAD_SCRIPTS),$(PLACE_DENSITY))
+
+$(BUILD)/4_1_gplace.odb: $(BUILD)/digest/gplace
+	$(OPENROAD) -log $(LOGS)/4_1_gplace.log flow/scripts/global_place.tcl > /dev/null
+
+$(BUILD)/digest/place: $(BUILD)/4_1_gplace.odb FORCE
+	$(call digest,$< flow/scripts/place.tcl $(LOAD_SCRIPTS),)
+
+$(BUILD)/4_place.odb: $(BUILD)/digest/place
+	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl > /dev/null
+
+# own checks and pictures
+check: $(BUILD)/4_1_gplace.odb
+	CHECK_DB=$< $(OPENROAD) -log $(LOGS)/check_floorplan.log flow/scripts/check_floorplan.tcl > /dev/null
+
+image: $(BUILD)/4_place.odb
+	@mkdir -p runs
+	IMAGE=runs/$(DESIGN)_place.png klayout -zz -r flow/scripts/image.py
+
+# sign-off
+early: $(BUILD)/4_1_gplace.odb
+	signoff run signoff/$(DESIGN).toml --early $<
+
+design:
+	signoff run signoff/$(DESIGN).toml --only lock,design --out build/signoff-design
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff-bench
+
+ci: bench
+	$(MAKE) gplace check early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,93 @@
+{
+  "top": "weipa_demod",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/async_fifo.sv",
+    "rtl/sram_1p_1024x64.sv",
+    "rtl/sram_2p_1024x32.sv",
+    "rtl/sine_table.sv",
+    "rtl/channelizer.sv",
+    "rtl/chip_memory.sv",
+    "rtl/dechirp.sv",
+    "rtl/working_banks.sv",
+    "rtl/transform_engine.sv",
+    "rtl/peak_unit.sv",
+    "rtl/packet_tracker.sv",
+    "rtl/config_regs.sv",
+    "rtl/fabric_if.sv",
+    "rtl/weipa_demod.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "weipa_demod_tb",
+    "files": [
+      "tb/weipa_demod_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=partial +fabric_offset_ns=7.3",
+      "+test=idle",
+      "+test=fft4096 +fabric_offset_ns=1.9",
+      "+test=maxrate +fabric_offset_ns=5.1",
+      "+test=config_change +fabric_offset_ns=8.9",
+      "+test=malformed +fabric_offset_ns=2.3",
+      "+test=backpressure",
+      "+test=reset_core +fabric_offset_ns=3.1",
+      "+test=reset_fabric +fabric_offset_ns=6.7",
+      "+test=reset_both +fabric_offset_ns=9.4"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/weipa_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fft4096_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

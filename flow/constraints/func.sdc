@@ -1,0 +1,68 @@
+# clocks
+create_clock -name core_clk -period 10.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.3 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+create_clock -name fabric_clk -period 20.0 [get_ports fabric_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# mission mode holds the test controls low
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_enable]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.01 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# sample interface
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 4.0 [get_ports {bb_i[*] bb_q[*] bb_valid}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {bb_i[*] bb_q[*] bb_valid}]
+set_output_delay {*}$core_outside -max 4.0 [get_ports bb_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports bb_ready]
+
+# fabric link
+set fabric_outside [at_mean_arrival fabric_clk]
+set_input_delay {*}$fabric_outside -max 9.0 [get_ports {fab_in_data[*] fab_in_valid fab_in_last fab_out_ready}]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports {fab_in_data[*] fab_in_valid fab_in_last fab_out_ready}]
+set_output_delay {*}$fabric_outside -max 10.0 [get_ports {fab_in_ready fab_out_data[*] fab_out_valid fab_out_last}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {fab_in_ready fab_out_data[*] fab_out_valid fab_out_last}]
+
+# scan ports, timed against the core clock that shifts the chains
+set_input_delay {*}$core_outside -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# resets
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
+
+# both port resets are asynchronous: assertion reaches the registers within one core period, and release is
+# retimed by the reset synchronizers, whose first stages take the other domain's port reset as data
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# link fifos
+# a gray pointer changes one bit per word, so a spread of one core period between its bits keeps every
+# synchronized value a pointer that was really written or read
+set_max_delay 10.0 -ignore_clock_latency -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
+set_false_path -hold -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
+
+# fifo words, the in-packet flag among them, are read only after their write pointer has crossed the
+# two-flop synchronizer, so they have settled for at least one reader period
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_fabric_if.*_fifo.entries*}]
+set_false_path -hold -from [get_cells {u_fabric_if.*_fifo.entries*}]

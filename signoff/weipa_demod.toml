@@ -1,0 +1,107 @@
+include = "signoff/weipa_demod.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/weipa_demod/1_synth.v"
+odb = "build/weipa_demod/6_final.odb"
+gds = "build/weipa_demod/6_final.gds"
+
+# port budgets the specification leaves to the implementation
+[[timing.port]]
+name = "bb_ready"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "bb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# link fifos
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_fabric_if.inbound_fifo.write_gray",
+  "u_fabric_if.inbound_fifo.read_gray",
+  "u_fabric_if.outbound_fifo.write_gray",
+  "u_fabric_if.outbound_fifo.read_gray",
+  "u_fabric_if.inbound_fifo.read_binary[3]",
+  "u_fabric_if.outbound_fifo.read_binary[3]",
+]
+reason = "Gray pointers of the link fifos, each through a two-flop synchronizer; synthesis keeps the top bit of each read pointer once, under its binary name"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_if.inbound_fifo.entries", "u_fabric_if.outbound_fifo.entries"]
+reason = "fifo words, the in-packet flag among them, read only once their write pointer has been synchronized"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_fabric_if.core_reset_sync.first_stage", "u_fabric_if.fabric_reset_sync.first_stage"]
+modes = ["func"]
+reason = "each port reset enters the other domain as data through a two-flop synchronizer, which clears that side of the link"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "port resets assert asynchronously and are released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the port resets bypass the synchronizers and are held high by the tester while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "scan_enable"]
+reason = "test controls, held by the tester in each mode"
+
+# test logic that the rtl leaves out
+[[inserted]]
+hold = { scan_mode = 0 }
+stage = "synthesis"
+reason = "synthesis gives the test enable of its leaf clock gates to scan_mode, which the rtl gives only to the unit gates"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[power]
+workload = "test=workload"
