@@ -1,0 +1,46 @@
+===============
+First placement
+===============
+
+Run ``make place`` at commit 02fa0f1 with 8 threads: floorplan 7 s, power grid
+10 s, global placement and legalisation 205 s, placement with timing repair
+55 s.
+
+The outline follows from the synthesized cell area at 53% utilisation and
+1.5:1:
+
+.. code-block:: text
+
+   cell area         1206364 um2
+   macro area        2112454 um2
+   core            2043.36 x  3065.58 um
+   die             2063.52 x  3088.26 um
+   utilisation          53.0 %
+   channelizer band   695.29 um, north band   496.63 um
+
+After repair (6,482 buffers) the design holds 92,732 cells at 54%.
+
+.. code-block:: text
+
+   core_clk     worst slack    0.454 ns  TNS      0.000 ns
+   fabric_clk   worst slack    8.767 ns  TNS      0.000 ns
+
+The worst core_clk path is the squaring in the peak unit, 31 levels from
+``capture_data[63]`` to ``square_terms[111]``, arriving at 9.01 ns against
+9.46 ns required. Three placements of the same netlist gave +0.16, +0.68 and
++0.45 ns, so the margin is thin and the squaring should get a pipeline stage
+before the clock tree adds skew. Hold at the fast corner is -0.29 ns into the
+working-bank data pins, to be repaired after the clock tree.
+
+The power grid generator stopped at first with PDN-0179 ("Unable to repair
+all channels"). Metal5 core straps of 1.2 um midway between rails, TopMetal1
+straps in close pairs at a 50.4 um pitch, and rows cut inside the 20 um macro
+halos and where a row segment is shorter than 60 um cleared it.
+
+The floorplan check passed: utilisation, halos, pin sides, both clock ports
+within 30 um of the north-east corner, macro orientations R0 and MX, and
+routing layers Metal1 to Metal5. Early sign-off on the placed database passed
+lock, sdc, constrained and exceptions.
+
+.. image:: weipa_demod_place.png
+   :width: 300

@@ -1,0 +1,58 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off tool that decided
+something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specified uncertainty, ideal clocks before the clock tree. Hold is at the fast
+corner. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 9 9 9 9 8 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `first synthesis <first-synthesis.rst>`_
+     - 02fa0f1
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 86,179 cells, 1.206 mm2
+   * - `first placement <first-placement.rst>`_
+     - 02fa0f1
+     - placement with repair
+     - +0.454
+     - 0
+     - -0.29
+     - \-
+     - \-
+     - 92,732 cells, 54%
+   * - `workload scheduling <workload-scheduling.rst>`_
+     - 4c39424
+     - bench (RTL)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - missed windows 25 -> 0
+   * - `first mutant run <first-mutants.rst>`_
+     - 4c39424
+     - sign-off mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17 of 30 caught
