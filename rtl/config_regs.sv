@@ -105,6 +105,7 @@ module config_regs (
 
   logic [31:0]        sample_count;
   logic [31:0]        sample_count_next;
+  logic [31:0]        target_distance;
   logic [31:0]        packet_errors;
 
   logic               commit_pending;
@@ -308,7 +309,9 @@ module config_regs (
   end
 
   // sample count
-  assign sample_count_next = (sample_taken && sample_count != 32'hffff_ffff) ? sample_count + 32'd1 : sample_count;
+  // the count wraps, so commit targets compare modulo 2^32
+  assign sample_count_next = sample_taken ? sample_count + 32'd1 : sample_count;
+  assign target_distance = sample_count - commit_target;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -339,7 +342,7 @@ module config_regs (
     end
     else begin
       channel_restart <= 4'd0;
-      commit_reached <= sample_count >= commit_target && !commit_accept;
+      commit_reached <= !target_distance[31] && !commit_accept;
 
       if (commit_accept) begin
         commit_pending <= 1'b1;
