@@ -5,29 +5,33 @@ Weipa-DEMOD design review
 The plan was checked against the requirements before any design work by
 working concrete cases through it. Findings R1 to R11 come from the first
 check and S1 to S5 from a second one. W1 to W5 were found while the
-specification was written. None of the covering runs has run yet, so every
-entry in the last column is planned.
+specification was written. The last column gives the runs that cover each
+finding and their results. Every bench run named there passes on the RTL at
+commit 4c39424, both in the testbench and in the sign-off tool's bench check.
+Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
+given in the specification (Size and timing of the first build). A run marked
+planned has not run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 36 20
+   :widths: 5 29 8 34 24
 
    * - Id
      - Failing case
      - Severity
      - Fix, or the reason for none
-     - Covered by
+     - Covered by, and result
    * - R1
      - An SF12 window's oldest chip is overwritten one chip period after the
        window ends, so with one grid for all channels three of the four SF12
        search windows would be read after being overwritten.
      - high
-     - Every job passes a deadline test against the chip count when it
-       starts, and a late window is dropped and counted, never read. Channel
-       grids are offset by 512 chips a channel. Sync and demodulation windows
-       go first. Holding the banks free ahead of an SF12 window is still open
-       (W2).
-     - fft4096 (planned), residual SF12 limit run outside CI (planned)
+     - Every job passes a deadline test against the chip count before it
+       starts, and a late window is dropped and counted. Channel grids are
+       offset by 512 chips a channel. Sync and demodulation windows go
+       first. The race at the last chip is W5, and holding the banks free
+       ahead of an SF12 window is still open (W2).
+     - fft4096 passes. The two-packet SF12 run is planned.
    * - R2
      - A lone reset left the other FIFO side running for two or three edges,
        so words were accepted while the core was in reset, and a fabric reset
@@ -35,22 +39,23 @@ entry in the last column is planned.
      - high
      - Each FIFO side is reset by its own reset at once and by the other
        through a synchronizer, and the link is released only when both
-       resets are high. The one undefined outcome is specified.
-     - reset_core, reset_fabric, reset_both (planned)
+       resets are high. The one undefined outcome is specified. A residual
+       race of the pointer synchronizers is open as S2.
+     - reset_core, reset_fabric and reset_both pass.
    * - R3
      - At full load eight packets would need 111% of the engine.
      - medium
      - Search on a channel and SF is suspended while it carries a packet, so
        packets never add load.
-     - workload with eight packets in flight (planned)
+     - workload, with eight packets in flight, passes with MISSED_WINDOWS 0.
    * - R4
      - Two butterflies a cycle do not fit one bank pair and cut the search
        load only to about a quarter.
      - medium
-     - ``BUTTERFLIES`` is fixed at 1, the only value implemented. Value 2
-       would need a new bank function and a wider dechirp, and would be
-       reviewed again.
-     - first synthesis cell count (planned)
+     - ``BUTTERFLIES`` is fixed at 1, the only value implemented. The first
+       synthesis came to about 2.8 times the plan's cell count, so value 2
+       is not pursued.
+     - First synthesis ran. ``BUTTERFLIES`` stays 1.
    * - R5
      - At one sample every four cycles the engine is overloaded and windows
        would be lost silently.
@@ -58,49 +63,53 @@ entry in the last column is planned.
      - ``bb_ready`` limits the input to one sample in four cycles, every lost
        window is counted, and the specification gives the rate that each
        configuration sustains.
-     - maxrate (planned)
+     - maxrate passes, with every absent word counted as a drop.
    * - R6
      - A configuration word reaches the core one to three cycles after its
        fabric edge, so a change lands on an unpredictable sample.
      - medium
      - Shadow registers, commits at a sample count that is reported back,
        and a configuration snapshot taken with every sample.
-     - config_change, also on the netlist (planned)
+     - config_change passes on the RTL. The netlist run is planned.
    * - R7
      - Without packet ends, a reset in mid-packet or a wrong count left the
        parser reading data words as headers.
      - medium
      - Last flags on both links, writes applied only from complete packets,
        and errors counted.
-     - malformed, reset_core, reset_fabric (planned)
+     - malformed, reset_core and reset_fabric pass.
    * - R8
      - Two chip memories and two banks side by side need 2,940 um against a
        die 2,900 um wide.
      - medium
      - A tall die with macro rows in pairs facing shared channels, and a fit
        check in the outline derivation.
-     - floorplan run (planned)
+     - The floorplan run and the floorplan check ran, with no cell in a halo.
+       The outline is not frozen.
    * - R9
      - About 4.5 mm of clock wire plus two gate levels came to 2.46 to
        2.72 ns against the 2.7 ns insertion limit.
      - medium
-     - A stage budget of 2.56 ns, a double-width trunk to the unit gates and
-       one gate level on the far branches.
-     - clock tree run (planned)
+     - A stage budget, a double-width trunk to the unit gates and one gate
+       level on the far branches. On the floorplan run's outline the budget
+       is 2.65 ns.
+     - Clock tree run planned.
    * - R10
      - With 10% of flops ungated, idle power came to 13 to 18% of full load
        against 15%.
      - medium
-     - Only synchronizers and gate enable registers stay ungated, about 97%
-       of flops are gated, and idle is budgeted under 8%.
-     - power report (planned)
+     - Only synchronizers and gate enable registers stay ungated, and idle is
+       budgeted under 8%. The first synthesis gates 98.2% of its flops.
+     - Power report planned.
    * - R11
      - The sine ports and the channelizer had too few cells in the size
        table.
      - low
-     - Table entries are stored with their differences, and the size was
-       raised to about 33,000 placed cells.
-     - first synthesis per-unit count (planned)
+     - Table entries are stored with their differences. The first synthesis
+       gives the size of every unit, each sine table about 2,400 cells.
+       Placement holds 92,732 cells against the requirements' estimate of
+       about 31,000, which is open.
+     - First synthesis and placement ran. The size is open.
    * - S1
      - With the input silent every magnitude is 0 and five windows match at
        bin 0, so false preambles could fill all eight slots with nothing to
@@ -109,18 +118,22 @@ entry in the last column is planned.
      - A zero magnitude never counts. A slot is freed after its P data
        windows, by a sync timeout after ten down-chirp windows, by RELEASE
        or by disabling its channel.
-     - workload and partial with SLOT_STATUS 0 at the end (planned), a run
-       with open channels and a zero stream (planned)
+     - workload and partial pass with SLOT_STATUS 0 at the end. A run with
+       open channels and a zero stream has not run yet.
    * - S2
      - A lone reset cleared the running domain's FIFO flops asynchronously
        while that domain sampled them, which could corrupt its state.
      - high
-     - The other domain's reset reaches the running side through a
-       synchronizer, so it asserts on that side's own edges. The pointer
-       synchronizers are one flop deeper, so no cleared pointer is seen
-       before the reset.
-     - reset_core and reset_fabric in each cycle of a transfer (planned),
-       sign-off crossing check (planned)
+     - Partly fixed. The other domain's reset reaches the running side
+       through a two-flop synchronizer, so it asserts on that side's own
+       edges. The pointer synchronizers are also two flops, not one flop
+       deeper as planned. The running side is in reset before a cleared
+       pointer reaches it only if the reset arrives at its synchronizer
+       first, which the constraints do not check. Otherwise one stale
+       inbound word can reach the parser after a fabric reset, or the
+       outbound port can pulse after a core reset. Open.
+     - reset_core and reset_fabric pass, but a simulation cannot show this
+       race. The sign-off crossing check is planned.
    * - S3
      - After a reset between packets, or an error found on a last word, the
        parser discarded words up to the next packet end and so lost the next
@@ -128,17 +141,17 @@ entry in the last column is planned.
      - high
      - The fabric side marks each word that starts a packet, and the parser
        discards only unmarked words while it waits for a header.
-     - reset_core, reset_fabric and reset_both with a packet in the first
-       cycle after reset, malformed with an error on a last word followed by
-       a good packet (planned)
+     - reset_core, reset_fabric, reset_both and malformed pass.
    * - S4
      - A write to a channel made while a commit of that channel is pending
        lands in that commit or the next, depending on the clock phase.
      - medium
-     - No design change. The commit copies the shadow when it applies, the
-       interface states the outcome, and the host waits for the
-       COMMIT_REPLY before writing that channel.
-     - config_change (planned)
+     - Open. As built, the commit copies the shadow when it applies, and a
+       new commit replaces a pending one. The interface states the outcome,
+       and the host waits for the COMMIT_REPLY before writing that channel.
+       The suggested fix, one pending commit per channel with further writes
+       and commits to that channel rejected and counted, is not built.
+     - config_change passes. It makes no write while a commit is pending.
    * - S5
      - With ``fab_out_ready`` registered at the port, the block cannot tell
        at an edge whether its word was taken, so it sends a word twice or
@@ -146,48 +159,56 @@ entry in the last column is planned.
      - high
      - ``fab_out_ready`` drives the outbound port register directly, and
        valid, data and last hold until the word is taken.
-     - backpressure with ready toggled every cycle (planned)
+     - backpressure, with ready random from cycle to cycle, passes.
    * - W1
      - At one sample every 8 cycles the workload's windows end together on
-       all channels, the SF6 windows go first by deadline, and the last SF5
-       window of each burst is replaced before it starts, so one window in
-       twelve is dropped.
+       all channels, the SF6 windows went first by deadline, and the last
+       SF5 window of each burst was replaced before it started.
      - high
-     - Open. Ordering windows by the chip at which their successor replaces
-       them would leave only the load limit of one sample in 6 cycles.
-     - workload, FIGURE missed_windows (planned)
+     - Fixed. Windows are ordered by their loss chip, the earlier of the ring
+       deadline and the end of the successor that replaces them.
+     - workload passes with FIGURE missed_windows 0, against 15 to 25 before
+       the change.
    * - W2
      - A 4,096-point job holds every bank for 36 chip periods at 1 Msps,
        longer than the SF5 window spacing and symbol, so with SF5 to SF12 on
        four channels windows are dropped at 1 Msps and SF5 packets can lose
        sync and data windows.
      - high
-     - Open. Keeping each entry's pending windows as a count under the ring
+     - Open. The cycle model sustains SF5 to SF12 only at one sample in 226
+       cycles. Keeping each entry's pending windows as a count under the ring
        deadline removes the replacement, and holding the banks free ahead of
        each SF12 window removes the blocking.
-     - long run outside CI (planned)
+     - Long run outside CI planned.
    * - W3
      - A full output queue could drop single words of a tracker packet, and
        a link reset could cut one, leaving a packet without its start or end
        on the link.
      - medium
-     - The queue drops whole packets, and the rest of a cut packet is
+     - The queue keeps or drops a packet whole, a PACKET_START pair
+       included, and LOST_WORDS counts words. The rest of a cut packet is
        discarded inside the block.
-     - backpressure, reset_fabric (planned)
+     - backpressure and reset_fabric pass.
    * - W4
      - A saturating sample count would stop commits after 2^32 samples (72
-       minutes at 1 Msps), and the 24-bit chip counts wrap every 134 s.
+       minutes at 1 Msps), and the 24-bit chip counts wrap every 134 s at
+       125 ksps.
      - medium
-     - The sample count wraps and commit targets compare modulo 2^32. Chip
-       counts compare on their difference, and the first window of an SF
-       needs N chips since the restart rather than a count of N.
-     - unit bench of the comparisons (planned), out of reach of the bench
-       runs
+     - The sample count wraps and commit targets compare modulo 2^32, which
+       is built. Chip counts compare on their difference, but the tracker
+       applies the first-window rule E >= N to the 24-bit count, so after
+       each wrap the two windows of each SF that end below N are not
+       generated. Open.
+     - Out of reach of the bench runs. A unit bench of the comparisons is
+       planned.
    * - W5
-     - The deadline test is made when a job starts and the first read
-       follows up to two cycles later, so a chip written in between replaces
-       the first chip of a window started at the last moment.
+     - The deadline test is made on the chip count of the cycle before the
+       dechirp's ``job_start``, and the first read follows one cycle after
+       ``job_start``, so a chip written in the two cycles between replaces
+       the first chip of a window started at the last moment. A start held
+       while the dechirp's clock gate opens adds a third cycle.
      - low
-     - Specified as the outcome and reproduced by the model. Testing at the
-       first read would remove it.
-     - none yet
+     - Open. The model does not reproduce this race, because it assumes
+       that no window is missed. Issuing the first read with ``job_start``
+       would remove it and was not adopted.
+     - None yet.

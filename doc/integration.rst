@@ -51,10 +51,10 @@ corner, so the fast block model combines them with standard cells at -40 C.
 Outline and pins
 ================
 
-The die is planned at about 1,893 x 2,840 um, taller than wide. That figure
-comes from the plan's estimate of the cell area, and the outline is fixed at
-RTL freeze from the measured area, as derived in the specification
-(Floorplan).
+The floorplan run of the first synthesis (commit 02fa0f1) gives a die of
+2,063.52 x 3,088.26 um, taller than wide. The outline is not yet frozen,
+because RTL freeze has not been declared. It is derived again from the cell
+area of the synthesis at freeze, as given in the specification (Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -65,18 +65,19 @@ RTL freeze from the measured area, as derived in the specification
      - Layer and placement
    * - North
      - ``fab_in_*``, ``fab_out_*``
-     - Metal4, under the host controller's side of the die
+     - Metal2, under the host controller's side of the die
    * - North-east corner
      - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
-     - Metal4, the clocks within 30 um of the corner
+     - Metal2, the clocks within 30 um of the corner
    * - West
      - ``bb_*``
-     - Metal3, abutting the radio interface
+     - Metal3, between the chip memories and the banks, abutting the radio
+       interface
    * - East
      - ``scan_*``
-     - Metal3
+     - Metal3, above the banks
 
-An orientation that mirrors east and
+The layers are those of the floorplan run. An orientation that mirrors east and
 west moves the sample pins to the east side, and the chip then has to recheck
 its port paths.
 
@@ -99,8 +100,9 @@ Clocks
 ======
 
 Both clocks enter on the north edge within 30 um of the north-east corner,
-beside the chip's clock generator. The ``core_clk`` tree inside the block is
-planned at about 2.56 ns of insertion at the slow corner, and the Liberty model
+beside the chip's clock generator. The ``core_clk`` insertion delay inside the
+block is a plan figure until the clock tree is built, derived in the
+specification (Clock tree) against a limit of 2.7 ns, and the Liberty model
 will give the measured figure. The ``fabric_clk`` tree serves only the north
 band and is short. The two clocks are asynchronous inside the block, and the
 chip needs no relation between them. In scan shift both clocks run at 25 MHz in
@@ -110,48 +112,10 @@ phase.
 Port timing
 ===========
 
-Port budgets are counted from the mean clock arrival at the block's port
-registers, not from the clock pin. The chip's paths must fit the delays below,
-which are the time taken outside the block.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 18 40
-
-   * - Ports
-     - Direction
-     - Delay outside
-     - Remaining inside (period less delay and setup uncertainty)
-   * - ``bb_i``, ``bb_q``, ``bb_valid``
-     - in
-     - 4.0 ns
-     - 5.7 ns
-   * - ``bb_ready``
-     - out
-     - 4.0 ns
-     - 5.7 ns
-   * - ``fab_in_data``, ``fab_in_valid``, ``fab_in_last``,
-       ``fab_out_ready``
-     - in
-     - 9.0 ns
-     - 10.4 ns
-   * - ``fab_in_ready``, ``fab_out_data``, ``fab_out_valid``,
-       ``fab_out_last``
-     - out
-     - 10.0 ns
-     - 9.4 ns
-   * - ``scan_in``
-     - in, shift
-     - 10.0 ns
-     - 29.7 ns
-   * - ``scan_out``
-     - out, shift
-     - 10.0 ns
-     - 29.7 ns
-
-Every port except ``fab_out_ready`` ends at a register placed beside its pin.
-``fab_out_ready`` drives the enable of the outbound port registers directly.
-``scan_mode`` and ``scan_enable`` are static in each mode.
+The port budgets, the driver and the load assumed at the ports are given in the
+interface document (Port timing). The chip's paths must fit the delays given
+there as the time outside the block. Port budgets are counted from the mean
+clock arrival at the block's port registers, not from the clock pin.
 
 
 Two instances
@@ -179,7 +143,8 @@ What the chip must provide
   edges after a lone core reset to be lost.
 * A host that waits for the COMMIT_REPLY before writing a channel that a
   pending commit will change.
-* Port paths within the budgets above, and the supply within its IR share.
+* Port paths within the budgets of the interface document, and the supply
+  within its IR share.
 
 The packet formats, registers and ordering rules are given in the interface
 document.
@@ -188,10 +153,16 @@ document.
 Not yet delivered
 =================
 
-At this revision no view has been built, and nothing above has been measured.
-The outline, the clock insertion and the power figures are plan estimates. RTL
-freeze has not been declared, the scan chains are not stitched, and the block
-has not been signed off. Two scheduling limits of the present design are open,
-and they affect the sustained input rate of the full-load configuration and of
-the search of every spreading factor. They are listed in the design review as
-W1 and W2.
+No view has been delivered at this revision. The RTL passes all eleven bench
+runs at commit 4c39424. The first synthesis, floorplan and placement have run
+(commit 02fa0f1), and their figures are given in the specification (Size and
+timing of the first build). The block holds about three times the cells that
+the requirements estimate, hold is not yet repaired, and the outline is not
+frozen. The clock tree, the power reports, routing, the netlist runs and
+sign-off have not run, so the insertion delay and the power figures are still
+plan estimates. RTL freeze has not been declared, and the scan chains are not
+stitched. Two scheduling limits remain open. The 4,096-point job blocks SF5
+windows, which limits the search of every spreading factor at once to one
+sample in 226 cycles, and a window started at its last chip can read one
+overwritten chip. They are listed in the design review as W2 and W5, with the
+residual reset race of the link as S2.

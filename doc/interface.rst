@@ -164,9 +164,9 @@ The block never requires a source to hold valid. The block holds
 taken, and drops them only in reset. The host may hold ``fab_out_ready`` low
 for any length of time.
 
-``bb_ready`` is high exactly one cycle in four while the core is out of reset,
-whatever ``bb_valid`` does, so a source that keeps ``bb_valid`` high delivers
-one sample every four cycles. ``fab_in_ready`` is high while the inbound FIFO
+``bb_ready`` is free running. It is high exactly one cycle in four from the
+end of a core reset, whatever ``bb_valid`` does, so a source that keeps
+``bb_valid`` high delivers one sample every four cycles. ``fab_in_ready`` is high while the inbound FIFO
 has room. ``bb_ready``, ``fab_in_ready`` and ``fab_out_valid`` are low while
 the logic behind them is in reset, as given under Reset below.
 
@@ -538,12 +538,18 @@ Where requests meet
        word is the first word of a packet.
    * - Inbound word accepted in the three ``fabric_clk`` edges after
        ``core_rst_n`` falls alone
-     - Lost. It still counts for the in-packet flag. This is the one
-       undefined outcome of the link, because the host cannot tell which of
-       those edges the block sees first.
+     - Lost. It still counts for the in-packet flag. This outcome is
+       undefined by design, because the host cannot tell which of those
+       edges the block sees first.
    * - Outbound word taken in the three ``fabric_clk`` edges after
        ``core_rst_n`` falls alone
      - A valid word. The packet it belongs to may be cut off after it.
+   * - Lone reset whose cleared FIFO pointer reaches the running side before
+       the reset does
+     - After a fabric reset, one stale inbound word can reach the parser.
+       After a core reset, ``fab_out_valid`` and ``fab_out_data`` can pulse
+       briefly before they clear. The order rests on wire delays that the
+       constraints do not check, and it is open as S2 in the design review.
 
 
 Reset
@@ -576,7 +582,73 @@ Each reset must be held low for at least 8 ``core_clk`` cycles and 4
      - As after power-up
      - As after power-up
 
-After the reset, ``bb_ready`` rises no later than the sixth ``core_clk`` edge
-after ``core_rst_n`` rises. ``fab_in_ready`` rises no later than the fourth
+After the reset, ``bb_ready`` rises on the seventh ``core_clk`` edge after
+``core_rst_n`` rises, or the eighth if the release falls close to an edge. ``fab_in_ready`` rises no later than the fourth
 ``fabric_clk`` edge after both resets are high. ``fab_out_valid`` stays low
 until there is a word to send.
+
+
+Port timing
+===========
+
+Port budgets are the time taken outside the block, counted from the mean clock
+arrival at the block's port registers, not from the clock pin. The requirements
+set the budgets of the sample inputs and the fabric ports. The budgets of
+``bb_ready`` and the scan ports, the driver and the load were chosen for the
+implementation. Every input is driven by ``sg13g2_buf_4``, and every output
+drives 10 fF. The time left inside is the period less the outside delay and the
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 16 16 16
+
+   * - Ports
+     - Direction
+     - Clock
+     - Delay outside
+     - Left inside, ``func``
+     - Left inside, ``shift``
+   * - ``bb_i``, ``bb_q``, ``bb_valid``
+     - in
+     - ``core_clk``
+     - 4.0 ns
+     - 5.7 ns
+     - 35.7 ns
+   * - ``bb_ready``
+     - out
+     - ``core_clk``
+     - 4.0 ns
+     - 5.7 ns
+     - 35.7 ns
+   * - ``fab_in_data``, ``fab_in_valid``, ``fab_in_last``,
+       ``fab_out_ready``
+     - in
+     - ``fabric_clk``
+     - 9.0 ns
+     - 10.4 ns
+     - 30.4 ns
+   * - ``fab_in_ready``, ``fab_out_data``, ``fab_out_valid``,
+       ``fab_out_last``
+     - out
+     - ``fabric_clk``
+     - 10.0 ns
+     - 9.4 ns
+     - 29.4 ns
+   * - ``scan_in``
+     - in
+     - ``core_clk``
+     - 4.0 ns
+     - 5.7 ns
+     - 35.7 ns
+   * - ``scan_out``
+     - out
+     - ``core_clk``
+     - 4.0 ns
+     - 5.7 ns
+     - 35.7 ns
+
+Every port except ``fab_out_ready`` ends at a register placed beside its pin.
+``fab_out_ready`` drives the load enable of the outbound port registers
+directly. ``scan_mode`` and ``scan_enable`` are static in each mode, and the
+resets are asynchronous.

@@ -12,10 +12,12 @@ block is hardened once, as one flat level named ``weipa_demod`` on IHP SG13G2,
 and placed twice.
 
 The block runs at 100 MHz on ``core_clk``. The fabric link runs on
-``fabric_clk`` at 50 MHz, asynchronous to the core. It holds about 31,000
-placed standard cells and eight SRAM macros. A hierarchy was not chosen because
-the logic fills only a fifth of the core, and a flat level avoids abstracts,
-per-level IR budgets and flat-timing reconciliation.
+``fabric_clk`` at 50 MHz, asynchronous to the core. It holds eight SRAM
+macros and, in the first placement, 92,732 standard cells, against the
+requirements' estimate of about 31,000 (see Size and timing of the first
+build). A hierarchy was not chosen because the logic fills only a fifth of the
+core, and a flat level avoids abstracts, per-level IR budgets and flat-timing
+reconciliation.
 
 Ports, registers and packet formats are specified in the interface document.
 This document gives the design behind them.
@@ -189,7 +191,10 @@ Channelizer
 -----------
 
 A sample moves on a ``core_clk`` edge at which ``bb_valid`` and ``bb_ready`` are
-both high. The sample count starts at 0 after reset, and sample k is the k-th
+both high. ``bb_ready`` comes from a free-running phase counter and is high
+exactly one cycle in four from the end of reset, because the enable of the
+channelizer's root clock gate is set on the first edge after reset and is never
+cleared. The sample count starts at 0 after reset, and sample k is the k-th
 accepted sample, counted from 0. The configuration in force is captured with
 each sample, and that snapshot processes the sample through all stages. The
 four channels are then processed in turn, channel 0 first, in the next four
@@ -219,10 +224,10 @@ r = (s + 65536) >> 17 otherwise, saturated to the range -128 to 127.
 Each channel delivers one chip per eight accepted samples, so a channel
 runs at 125 ksps when the input runs at 1 Msps. Chips leave in channel order,
 each with the SF mask of its channel from the snapshot of the sample that
-completed it. The latency from a sample to its chip is fixed. The overall gain
-from input to chip is 1/4 at DC (64 from the CIC, 512 from the halfband and
-1/131,072 from the rounding), so an input tone above about 510 in amplitude
-saturates the chips.
+completed it. The chip of channel c leaves 16 + c cycles after the edge that
+accepted that sample. The overall gain from input to chip is 1/4 at DC (64
+from the CIC, 512 from the halfband and 1/131,072 from the rounding), so an
+input tone above about 510 in amplitude saturates the chips.
 
 A channel restarts when its ENABLE goes from 0 to 1 at a commit. The restart
 clears its NCO phase, the CIC integrators and combs, the halfband delay line,
@@ -236,8 +241,10 @@ A job names a channel, a spreading factor SF (N = 2^SF), the chip count of the
 window's first chip (start), the reference (up or down), the bank pair or all
 four banks, and a 16-bit tag. The dechirp reads chips n = 0 to N-1 of the
 window at one chip a cycle from the ring position (start + n) mod 4,096, which
-needs one 64-bit read at most every four cycles. Its first read is issued at
-most two cycles after the job starts.
+needs one 64-bit read at most every four cycles. The first read is issued in
+the cycle after ``job_start``, and its data arrives two cycles later. A load
+takes N + 7 cycles from ``job_start`` to ``load_done``, and one more for each
+chip by which the window's first chip lies past a word boundary (0 to 3).
 
 The reference phase of chip n is
 phi(n) = ((n n) << (15 - SF)) - (n << 15) modulo 65,536, and the sine port
@@ -301,7 +308,7 @@ Memories and bank mapping
 The chip memory gives reads priority. A chip waiting for its SRAM is held in a
 one-entry register per channel and is written in the first cycle without a read
 of that SRAM, which comes within four cycles because reads come at most one in
-four cycles. The chip count of a channel (24 bits, wrapping) advances when the
+four cycles. One chip is written a cycle, the lowest waiting channel first. The chip count of a channel (24 bits, wrapping) advances when the
 chip is actually written. A read returns its word two cycles after the request
 (SRAM read and the output register beside the macro).
 
@@ -324,8 +331,8 @@ inputs inactive and ``A_DLY`` and ``B_DLY`` high.
 Pipeline
 ========
 
-The loop from a bank read address to the bank write of its results is at most
-nine cycles, SRAM port registers included.
+The loop from a bank read address to the bank write of its results is nine
+cycles, SRAM port registers included.
 
 .. list-table:: Butterfly loop
    :header-rows: 1
@@ -334,21 +341,27 @@ nine cycles, SRAM port registers included.
    * - Cycle
      - Stage
    * - 1
-     - Address register beside the macro
+     - Read addresses from the loop counters into the address registers beside
+       the macros
    * - 2
-     - SRAM read, 7.5 ns from clock to output at the slow corner
+     - Address registers to the macro pins, where the SRAM takes them at the
+       end of the cycle
    * - 3
-     - Output register at the macro pins, with no logic before it
+     - SRAM access, 7.5 ns from clock to output at the slow corner, into the
+       output register at the macro pins with no logic before it
    * - 4
-     - Four-to-one bank select
-   * - 5, 6
-     - 17x14 complex multiply in two stages
+     - Four-to-one bank select into the operand registers
+   * - 5
+     - Butterfly sum and difference, twiddle from the sine port
+   * - 6
+     - First multiply stage, products of the difference with the upper and
+       the lower seven twiddle bits
    * - 7
-     - Butterfly add
+     - Second multiply stage, which combines, rounds and saturates
    * - 8
-     - Shift, round and saturate into the write register beside the macro
+     - Write addresses and data into the write registers beside the macros
    * - 9
-     - SRAM write, or the spare wire register if placement needs it
+     - SRAM write
 
 The multiplier and twiddle operands come straight from enabled registers, which
 hold them still without isolation gates on the critical path.
@@ -356,24 +369,26 @@ hold them still without isolation gates on the critical path.
 Stall rule
 ----------
 
-Butterflies are issued in the order of the loops above, one a cycle. A
-butterfly is held only while one of its two read addresses still has a write
-pending in the loop, and it is issued in the first cycle in which the read can
-no longer meet that write. With the nine-cycle loop this holds back the first
-butterfly of a stage by at most one cycle, and only in the 32-point transform.
-No stage of 64 points or more ever stalls. The last stage is never written, so
-the next job can follow without waiting for it.
+Butterflies are issued in the order of the loops above, one a cycle. The
+results of a butterfly issued in cycle c reach the SRAM at the end of cycle
+c + 8, and a read issued in cycle c + 8 reaches it one edge later, so a read of
+those addresses may issue from cycle c + 8 on. Only the first reads of a stage
+can meet writes of the stage before. The engine therefore holds the first read
+of a stage back by max(0, 8 + h - N/2) cycles, where h is the span of that
+stage. This is zero for every size from 32 to 4,096 points, so no transform
+stalls. The last stage is not written back, so the next job can start as soon
+as the last result has left.
 
 Transform cycle counts
 ----------------------
 
-An N-point transform takes (N/2) log2 N butterfly cycles, plus its stalls, plus
-a drain of nine cycles until its last output reaches the peak unit. The
-4,096-point transform therefore takes 24,576 + 9 = 24,585 cycles from its start
-to its last output, against the specification's limit of 25,000. The block
-counts it in FFT4096_CYCLES.
+The first read is issued in the cycle after the job starts, and the last result
+leaves seven cycles after the last read. An N-point transform therefore takes
+(N/2) log2 N + 7 cycles from its start to its last output. The 4,096-point
+transform takes 24,583 cycles, measured in FFT4096_CYCLES by the fft4096 run
+(FIGURE fft4096_cycles 24583), against the specification's limit of 25,000.
 
-.. list-table:: Cycles per job (C)
+.. list-table:: Cycles per job (C), from job start to last result
    :header-rows: 1
 
    * - N
@@ -386,18 +401,21 @@ counts it in FFT4096_CYCLES.
      - 2,048
      - 4,096
    * - C
-     - 90
-     - 201
-     - 457
-     - 1,033
-     - 2,313
-     - 5,129
-     - 11,273
-     - 24,585
+     - 87
+     - 199
+     - 455
+     - 1,031
+     - 2,311
+     - 5,127
+     - 11,271
+     - 24,583
 
-A dechirp load takes N + 9 cycles. Loads of up to 2,048 points overlap the
-transform in the other pair. A 4,096-point load cannot overlap, so a 4,096-point
-job holds the engine and all four banks for 4,105 + 24,585 = 28,690 cycles.
+The sizes 32, 64, 256 and 4,096 were measured on the RTL, and the others follow
+from the same rule.
+
+Loads of up to 2,048 points overlap the transform in the other pair. A
+4,096-point load of 4,103 to 4,106 cycles cannot overlap, so a 4,096-point job
+holds the engine and all four banks for about 28,690 cycles.
 
 
 Windows and scheduling
@@ -415,22 +433,32 @@ A search window of channel c and spreading factor SF covers the chips
 (E + 512c) is a multiple of N/2. Its window index is (E + 512c) / (N/2) and its
 parity is the low bit of that index. The window is generated only when the SF
 is set in the SF mask that came with the chip that brought the count to E, when
-at least N chips have been written since the channel's restart, and when the
-channel and SF are not suspended for E. The offset of 512c chips separates the
-SF11 and SF12 windows of the four channels. For SF5 to SF10 it is a multiple of
-N/2, so the windows of all four channels end on the same chip.
+E is at least N, and when the channel and SF are not suspended for E. The offset
+of 512c chips separates the SF11 and SF12 windows of the four channels. For SF5
+to SF10 it is a multiple of N/2, so the windows of all four channels end on the
+same chip.
+
+The rule E >= N is applied to the 24-bit chip count itself. After the count
+wraps at 2^24 chips (134 s at 125 ksps), the two windows of each SF whose end
+lies below N in the wrapped count are therefore not generated, and they are not
+counted. This is open as W4 in the design review.
 
 Deadlines and drops
 -------------------
 
 A window [start, start + N) may be read only while its oldest chip is intact.
-The deadline test is made in the cycle in which the job starts, and it passes
-when the channel's chip count is at most start + 4,096. A job that fails it is
-dropped and counts in MISSED_WINDOWS, and it is never read. The first read
-follows within two cycles. Only a job that starts with the count exactly at
-start + 4,096 can see its channel's next chip written in those cycles, and that
-chip then replaces the window's first chip. For SF12 this is any job started in
-the chip period in which its window became ready. The model reproduces it.
+The deadline test is made on the channel's chip count in the cycle before the
+dechirp's ``job_start``, and it passes when the count is at most start + 4,096.
+A job that fails it is dropped and counts in MISSED_WINDOWS, and it is never
+read. The dechirp issues its first read one cycle after ``job_start``, so the
+gap between the test and the first read is two cycles. When the dechirp's unit
+clock gate is closed as the tracker issues the job, the start waits one cycle
+while the gate opens, and the gap is three cycles. A job tested with the count
+exactly at start + 4,096 can see its channel's next chip written in the gap,
+and that chip then replaces the window's first chip before it is read. For
+SF12 this is any job started in the chip period in which its window became
+ready. The model does not reproduce this race, because it assumes that no
+window is missed. It is open as W5 in the design review.
 
 Each search entry (channel and SF) and each slot holds at most one pending
 window. When a new window of the same entry becomes ready before the older one
@@ -440,8 +468,14 @@ Priority
 --------
 
 Sync and demodulation windows go before search windows. Within each class the
-earliest deadline goes first, that is the least start + 4,096 - chip count.
-Ties go to the lower channel, then the lower SF, then the lower slot.
+window that would be lost first goes first. A window is lost at its loss chip,
+the earlier of its ring deadline start + 4,096 and the end of its successor in
+the same pending entry, which replaces it. The successor of a search or sync
+window ending at E ends at E + N/2, and that of a data window at E + N, so the
+loss chip is min(start + 4,096, E + N/2) for search and sync windows and
+min(start + 4,096, E + N) for data windows. The window with the least loss chip
+minus chip count of its channel goes first. Ties go to the lower channel, then
+the lower SF, then the lower slot.
 
 Jobs of up to 2,048 points alternate between bank pairs 0 and 1, so the dechirp
 loads one pair while the engine works on the other. A 4,096-point job waits
@@ -552,7 +586,7 @@ A slot is freed in four ways:
 So no detection can hold a slot for longer than ten sync windows plus P data
 windows. Disabling a channel also drops its pending windows without counting
 them and clears its peak history. The outbound words are described in the
-interface document (Fabric packets).
+interface document (Outbound packets).
 
 Output queue
 ------------
@@ -585,11 +619,19 @@ Load on the engine
 Each channel makes one chip per eight accepted samples, so with one sample
 every T cycles a chip period is 8T cycles. A search entry has a window every N/2
 chips, so it costs 2C/N engine cycles a chip, and the SF12 entry also costs its
-4,105-cycle load, which cannot overlap. The engine load of a configuration is
-the sum of these costs over its channels and spreading factors, divided by 8T.
-Packets do not add to it. While a slot is busy, search on its channel and SF
-is suspended, and its sync windows come at the same N/2 spacing as the search
-windows they replace, while its data windows come only once a symbol.
+load of up to 4,106 cycles, which cannot overlap. The engine load of a
+configuration is the sum of these costs over its channels and spreading
+factors, divided by 8T. Packets do not add to it. While a slot is busy, search
+on its channel and SF is suspended, and its sync windows come at the same N/2
+spacing as the search windows they replace, while its data windows come only
+once a symbol.
+
+The last column of the table below comes from a cycle model of the scheduler,
+not from the RTL. The model uses the transform and load lengths of the RTL, the
+loss-chip priority and the bank rules, with search windows only, and it gives
+the highest rate from which no window is dropped at any slower rate. The
+workload row was measured instead. The workload run, at one sample every 8
+cycles, ends with MISSED_WINDOWS 0 on the RTL at commit 4c39424.
 
 .. list-table:: Engine load by configuration
    :header-rows: 1
@@ -602,29 +644,29 @@ windows they replace, while its data windows come only once a symbol.
      - T = 4
      - Highest rate without drops
    * - Workload (four channels, SF5 and SF6)
-     - 47.6
-     - 6.0%
-     - 74%
-     - 149%
-     - one sample in 9 cycles
+     - 46.6
+     - 5.8%
+     - 73%
+     - 146%
+     - one sample in 8 cycles, measured (the model gives one in 6)
    * - One channel, SF5 and SF6
-     - 11.9
+     - 11.7
      - 1.5%
-     - 19%
-     - 37%
+     - 18%
+     - 36%
      - one sample in 4 cycles
    * - Four channels, SF5 to SF8
-     - 108.5
-     - 14%
-     - 170%
-     - 339%
-     - one sample in 57 cycles
+     - 107.3
+     - 13%
+     - 168%
+     - 335%
+     - one sample in 15 cycles
    * - Four channels, SF5 to SF12
-     - 284.8
-     - 36%
-     - 445%
-     - 890%
-     - one sample in 704 cycles
+     - 283.5
+     - 35%
+     - 443%
+     - 886%
+     - one sample in 226 cycles
    * - One channel, SF12
      - 14.0
      - 1.8%
@@ -635,25 +677,27 @@ windows they replace, while its data windows come only once a symbol.
 Window bursts
 -------------
 
-The load alone would allow one sample in 6 cycles for the workload, one in 14
-for SF5 to SF8 and one in 36 for SF5 to SF12. The last column is lower because
-the windows of SF5 to SF10 end on the same chip in all channels, and the
-earliest-deadline order takes the larger transforms of such a burst first,
-since their windows start earlier. The last SF5 window of a burst must start
-loading before its successor arrives 16 chips (128T cycles) later, or it is
-replaced and dropped. In the workload the burst at every multiple of 32 chips
-holds four SF6 and four SF5 windows, and the fourth SF5 load can start only
-1,057 cycles after the burst, when the second SF5 transform ends. That needs
-128T > 1,057, so T is at least 9. The same count gives 7,209 cycles for SF5 to
-SF8 and 90,005 cycles for SF5 to SF12, where the burst at every multiple of
-2,048 chips begins with an SF12 job. At one sample in 8 cycles the workload
-therefore loses one window in twelve, all of them SF5 search windows.
+The windows of SF5 to SF10 end on the same chip in all channels, so they
+become ready in bursts. The loss-chip order serves the windows of a burst whose
+successors come soonest first, which are the small transforms. In the workload
+the burst at every multiple of 32 chips holds four SF5 windows, each replaced
+16 chips (128T cycles) later, and four SF6 windows, each replaced 32 chips
+later. The SF5 windows are loaded first and the SF6 windows after them, so the
+burst is served within its replacement times whenever the engine load allows
+it. The load alone allows one sample in 6 cycles for the workload and one in 14
+for SF5 to SF8, and the model finds no drop from one in 6 and one in 15. Before
+this order was built, the earliest-deadline order took the SF6 windows first,
+and the workload run lost 15 to 25 windows at one sample in 8 cycles.
 
-A 4,096-point job holds the engine for 28,690 cycles, which is 36 chip periods
-at 1 Msps. That is longer than the 16-chip spacing of SF5 windows and the
-32-chip SF5 symbol, so with SF12 and SF5 both in use at 1 Msps, every SF12 job
-displaces at least one SF5 search window on each channel searching SF5, and an
-SF5 packet in progress on another channel can lose a sync or data window.
+A 4,096-point job holds the engine and all banks for about 28,690 cycles, which
+is 36 chip periods at 1 Msps. That is longer than the 16-chip spacing of SF5
+windows and the 32-chip SF5 symbol. An SF5 window that becomes ready while such
+a job runs is replaced before it can start unless 128T exceeds the job's
+length, so the configuration SF5 to SF12 sustains only one sample in 226 cycles,
+far below the load limit of one in 36. With SF12 and SF5 both in use at 1 Msps,
+every SF12 job therefore displaces at least one SF5 search window on each
+channel searching SF5, and an SF5 packet in progress on another channel can
+lose a sync or data window. This is open as W2 in the design review.
 
 Above the sustained rate
 ------------------------
@@ -688,7 +732,7 @@ d = 400 no data window of the later packet that overlaps the earlier packet may
 produce a SYMBOL word, and each of them counts in MISSED_WINDOWS. With d = 460
 both packets must arrive complete. All outbound words and the final status are
 also compared with the model. The run takes several million cycles and runs
-outside CI.
+outside CI. It has not been run yet.
 
 
 Clocks
@@ -717,9 +761,11 @@ fast corner (1.32 V, -40 C).
 The only crossings are the two asynchronous FIFOs and the reset synchronizers.
 Each FIFO is eight entries deep, with Gray pointers. The inbound FIFO holds
 34-bit entries {first, last, data} and the outbound FIFO 33-bit entries
-{last, data}. Each crossing path is bounded by a maximum delay of 8 ns without
-clock latency, and has no hold check. The bound is below the faster period so
-that the bits of a Gray pointer cannot arrive a full source cycle apart.
+{last, data}. The pointer bits into their synchronizers, the FIFO entries
+into the reading side and the port resets are each bounded by a maximum delay
+of 10 ns, one core period, without clock latency, and have no hold check. A
+Gray pointer changes one bit a word, so with that bound every synchronized
+value is a pointer that was really written or read.
 
 There are two modes. In ``func`` both clocks run at their functional periods.
 In ``shift``, ``scan_mode`` and ``scan_enable`` are held at 1 and both clocks
@@ -741,13 +787,29 @@ The link (both FIFO sides, their pointer synchronizers, ``fab_in_ready`` and
 ``fab_out_valid``) is reset from both ports. In each domain the FIFO side is
 reset at once by the port reset of that domain and, through a two-flop
 synchronizer clocked in that domain, by the other domain's port reset. The
-running domain therefore sees the other reset assert and release on its clock
-edges and is
-never cleared asynchronously. The link is released only when both resets are
-high. The pointer synchronizers are three flops deep, one more than the reset
-synchronizer, so the running side is always in reset before a pointer that the
-resetting side has cleared can reach its logic, and it never reads a stale
-entry.
+running domain therefore sees the other reset assert and release on its own
+clock edges and is never cleared asynchronously, and the link is released only
+when both resets are high.
+
+The pointer synchronizers are two flops deep, the same depth as the path of
+the other domain's reset. A pointer that the resetting side clears and the
+reset that clears the running side therefore reach the running side's logic
+after the same number of its edges. The running side enters reset first only
+because the port reset reaches its synchronizer before the cleared pointer,
+which comes later through the resetting side's reset tree and pointer flops.
+The constraints do not check that order, because the crossings carry a maximum
+delay only. If the cleared pointer, or a mix of old and cleared bits, is
+captured one edge before the reset, the running side acts on it for that edge:
+
+* After a fabric reset alone, the inbound FIFO's core side can pass one stale
+  entry to the parser, which is not reset with the link.
+* After a core reset alone, the outbound port registers can load a stale word
+  at the edge at which their reset arrives, so ``fab_out_valid`` and
+  ``fab_out_data`` may pulse briefly before the reset clears them.
+* The inbound FIFO's fabric side can misjudge ``fab_in_ready`` only on the
+  edges whose words are lost anyway.
+
+This residual race is open as S2 in the design review.
 
 Core reset alone
 ----------------
@@ -762,7 +824,8 @@ at once.
 The core sides of both FIFOs are cleared at once and the fabric sides within
 three ``fabric_clk`` edges, so ``fab_in_ready`` and ``fab_out_valid`` fall
 within three edges. An inbound word accepted on those edges is lost. This is
-the one undefined outcome of the link. The in-packet flag in the fabric domain
+the one undefined outcome of the link by design, besides the residual race
+above. The in-packet flag in the fabric domain
 keeps counting all accepted words, lost ones included, so framing is kept.
 Words that were in either FIFO are lost, and an outbound packet that was open is
 cut off. After the release, the rest of an inbound packet that was open is
@@ -782,8 +845,9 @@ as malformed by the first header after the reset, which counts in
 PACKET_ERRORS. Outbound words in the FIFO are lost, and the rest of an outbound
 packet that was cut off is discarded inside the block, so the first outbound
 word after a reset is always the first word of a packet. Discarded tracker
-words count in LOST_WORDS. While the link is in reset the tracker's words wait
-in the output queue, and packets that do not fit are dropped and counted.
+words are not counted in LOST_WORDS. While the link is in reset the tracker's
+words wait in the output queue, and packets that do not fit are dropped and
+counted.
 
 Both resets
 -----------
@@ -805,8 +869,10 @@ uses this length.
 First access after reset
 ------------------------
 
-``bb_ready`` stays low while ``core_rst_n`` is low and rises no later than the
-sixth ``core_clk`` edge after it rises. ``fab_in_ready`` stays low while either
+``bb_ready`` stays low while ``core_rst_n`` is low. It rises on the seventh
+``core_clk`` edge after ``core_rst_n`` rises, or the eighth if the release
+falls close to an edge, and is then high exactly one cycle in four.
+``fab_in_ready`` stays low while either
 reset is low and rises no later than the fourth ``fabric_clk`` edge after both
 are high. A transfer offered in the first cycle after a reset is held by its
 source until the ready signal is high, and it is then the first transfer.
@@ -817,9 +883,13 @@ Floorplan
 
 The outline is a rectangle 1.5 times as tall as it is wide, sized for 53%
 utilization of the core by standard cells and macros together. The core sits
-7.56 um (two rows) inside the die on all sides.
+10.08 um (21 sites) inside the die on the east and west and 11.34 um (three
+rows) on the north and south. The figures below come from the floorplan run of
+the first synthesis (flow run weipa_demod, commit 02fa0f1). The outline is not
+yet frozen, because RTL freeze has not been declared. It will be derived again
+in the same way from the synthesis at freeze, and the fit check repeated.
 
-.. list-table:: Outline derivation (plan estimate)
+.. list-table:: Outline derivation (floorplan run, commit 02fa0f1)
    :header-rows: 1
    :widths: 60 40
 
@@ -829,26 +899,22 @@ utilization of the core by standard cells and macros together. The core sits
      - 1.056 mm2
    * - Four working banks, 685.49 x 385.37 um each
      - 1.057 mm2
-   * - Standard cells, about 33,000 placed (estimate)
-     - 0.70 mm2
+   * - Standard cells, cell area of the first synthesis
+     - 1.206 mm2
    * - Core area at 53%
-     - 5.307 mm2
-   * - Core, 1.5:1
-     - 1,878 x 2,825 um
+     - 6.262 mm2
+   * - Core, 1.5:1, rounded to sites and rows
+     - 2,043.36 x 3,065.58 um
    * - Die
-     - 1,893 x 2,840 um
-
-Cell areas of 0.6 and 0.8 mm2 give dies of 1,860 x 2,790 um and
-1,927 x 2,890 um. These figures rest on the plan's estimate. The outline is
-fixed at RTL freeze from the measured cell area of that synthesis, by the same
-derivation, and the fit check below is repeated then.
+     - 2,063.52 x 3,088.26 um
 
 Arrangement
 -----------
 
-Data flows from south to north.
+Data flows from south to north. The macro rows and their channels have fixed
+heights, and the logic bands share what remains, 350 to 250.
 
-.. list-table:: Bands from south to north (plan)
+.. list-table:: Bands from south to north (floorplan run)
    :header-rows: 1
    :widths: 46 18 36
 
@@ -856,49 +922,51 @@ Data flows from south to north.
      - Height
      - Contents
    * - Chip memory row, CM0 and CM1, mirrored (MX), pins up
-     - 336 um
+     - 336.46 um
      - Flush with the south core edge
    * - Memory channel
      - 180 um
      - Chip memory port registers and control
    * - Chip memory row, CM2 and CM3, R0, pins down
-     - 336 um
+     - 336.46 um
      -
    * - Channelizer band
-     - 350 um
+     - 695.29 um
      - Channelizer at the ``bb_*`` pins on the west edge, dechirp and its
        sine port toward the centre
    * - Bank row, WB0 and WB1, mirrored (MX), pins up
-     - 385 um
+     - 385.37 um
      -
    * - Engine channel
      - 250 um
      - Transform engine, bank select and bank port registers
    * - Bank row, WB2 and WB3, R0, pins down
-     - 385 um
+     - 385.37 um
      -
    * - North band
-     - 250 um
+     - 496.63 um
      - Packet tracker, peak unit, configuration and fabric interface under
        the ``fab_*`` pins and the clock entry
 
 Each pair of macro rows faces a shared channel, so the port registers of both
 rows sit together and the bank select and butterfly loop stay within about
-700 um. Macros are placed only R0 or MX, with halos of at least 20 um and 40 um
-on pin edges.
+700 um. Macros are placed only R0 or MX and centred in their rows, with halos
+of 20 um and 40 um on pin edges.
 
 Fit check
 ---------
 
 A chip memory row needs 2 x 784.48 + 80 = 1,649 um of width with its halos,
-which leaves 229 um of the 1,878 um core for the passage at the row ends. A
-bank row needs 1,451 um and leaves 427 um. The macros block Metal1 to Metal4, so
-the wires between bands pass at the row ends on Metal2 and Metal4. The
-229 um passage holds about 1,000 vertical tracks on those two layers, against a
-few hundred wires between bands. The bands above add up to 2,474 um of height,
-halos included, against 2,825 um of core, which leaves 351 um that the logic
-bands share. A taller die was chosen because two chip memories and two banks
-side by side need 2,940 um, more than any width that 53% allows.
+which leaves 394 um of the 2,043 um core, 197 um at each row end, for the
+passage between bands. A bank row needs 1,451 um and leaves 592 um. The macros
+block Metal1 to Metal4, so the wires between bands pass at the row ends on
+Metal2 and Metal4. At a pitch of 0.48 um the 394 um hold about 1,640 vertical
+tracks on those two layers, against a few hundred wires between bands. The
+macro rows and channels take 1,873.66 um of the 3,065.58 um core height, which
+leaves 1,191.92 um to the channelizer band and the north band. A taller die was
+chosen because two chip memories and two banks side by side need 2,940 um, more
+than any width that 53% allows. The floorplan check of the same run found no
+cell in a halo and the clock pins within 30 um of the corner.
 
 Pins
 ----
@@ -907,8 +975,66 @@ Pins
 north-east corner, beside the chip's clock generator, with ``core_rst_n`` and
 ``fabric_rst_n`` next to them. The ``fab_*`` pins are on the north edge, the
 ``bb_*`` pins on the west edge beside the channelizer band and the scan pins on
-the east edge. North-edge pins are on Metal4 and east and west pins on Metal3.
-The port registers are placed beside their pins.
+the east edge above the banks. In the floorplan run the north-edge pins are on
+Metal2 and the east and west pins on Metal3. The port registers are placed
+beside their pins.
+
+
+Size and timing of the first build
+==================================
+
+The first synthesis, floorplan and placement ran in the flow run weipa_demod at
+commit 02fa0f1. Synthesis gave 86,179 cells, of which 6,917 are tie cells
+(79,339 without them), with 10,971 flops and 365 clock gates, and a cell area
+of 1.206 mm2. That is about 2.8 times the plan's 28,200 cells at synthesis.
+``BUTTERFLIES`` therefore stays 1.
+
+.. list-table:: Cells by module, first synthesis (commit 02fa0f1)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Module
+     - Cells
+   * - ``channelizer``
+     - 18,732
+   * - ``packet_tracker``
+     - 15,608
+   * - ``transform_engine``
+     - 12,332
+   * - ``peak_unit``
+     - 11,591
+   * - ``dechirp``
+     - 6,234
+   * - ``config_regs``
+     - 2,529
+   * - ``working_banks``
+     - 1,715
+   * - ``chip_memory``
+     - 1,669
+   * - ``fabric_if`` with its FIFOs
+     - 1,514
+
+Each ``sine_table`` holds about 2,400 cells and is counted inside its unit.
+
+Placement with repair holds 92,732 cells at 54% utilization, against the
+requirements' estimate of about 31,000 placed cells. That difference is an open
+item of the design review (R11).
+
+.. list-table:: Worst setup slack after placement (slow corner, ideal clocks, OCV and uncertainty)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Clock
+     - Worst slack
+   * - ``core_clk``
+     - +0.454 ns
+   * - ``fabric_clk``
+     - +8.767 ns
+
+The worst ``core_clk`` path is a squaring in the peak unit that is not
+pipelined and has 31 levels of logic, more than the 25 that a cycle is written
+for. Hold has not been repaired yet. Before the clock tree the fast corner has a
+worst hold slack of -0.29 ns.
 
 
 Clock tree
@@ -916,22 +1042,23 @@ Clock tree
 
 ``core_clk`` enters at the north-east corner, and most of its loads, the eight
 SRAMs and the transform engine, are far from it. The farthest sinks, the chip
-memory port registers at the south-west, lie about 4.3 mm of wire away. A
+memory port registers at the south-west, lie about 4.5 mm of wire away on the
+outline of the floorplan run. A
 buffered trunk with a double-width, double-spacing rule runs from the corner
 down the die to the unit clock gates, and the tree is built below each of them.
 The trunk delivers the clock to all unit gates at about the same time, with
 added delay on the short branches, so skew comes only from the levels below
 the unit gates.
 
-.. list-table:: Insertion delay to the farthest sink, slow corner (plan figures)
+.. list-table:: Insertion delay to the farthest sink, slow corner (plan figures on the floorplan run's outline)
    :header-rows: 1
    :widths: 70 30
 
    * - Part
      - Delay
-   * - Port buffer and trunk to the chip memory block, about 4.3 mm at
+   * - Port buffer and trunk to the chip memory block, about 4.5 mm at
        0.36 ns/mm
-     - 1.55 ns
+     - 1.62 ns
    * - Unit clock gate
      - 0.30 ns
    * - Two buffer levels below it
@@ -939,11 +1066,12 @@ the unit gates.
    * - Leaf clock gate or leaf buffer to the registers
      - 0.30 ns
    * - Total with 5% derate
-     - 2.56 ns
+     - 2.65 ns
    * - Limit
      - 2.70 ns
 
-These are plan figures. The clock tree run replaces them with measured
+These are plan figures, and the taller outline has left 50 ps of margin. The
+clock tree has not been built yet. Its run replaces them with measured
 insertion and skew over all sinks, flops, clock gates and SRAM clock pins
 included, against 2.7 ns and 0.6 ns. Port budgets are counted from the mean
 clock arrival, so the port registers must also lie within 500 ps of it.
@@ -967,8 +1095,9 @@ Power
 =====
 
 Clock gating is at the finest grain the architecture allows. Only the
-synchronizers and the gate enable registers stay ungated, which puts about 97%
-of flops behind a gate against the 90% required. Multiplier, mixer and sine
+synchronizers and the gate enable registers stay ungated. The first synthesis
+(commit 02fa0f1) puts 98.2% of its flops behind one of its 365 clock gates,
+against the 90% required. Multiplier, mixer and sine
 port operands are held in enabled registers and stay still when their results
 are unused.
 
@@ -1005,8 +1134,9 @@ In ``scan_mode`` the reset synchronizers are bypassed. The SRAM BIST pins are
 tied inactive. ``scan_out`` is tied low in the RTL and is driven by the chains
 once they are stitched.
 
-With about 6,300 flops, a chain holds about 790 flops and takes about 32 us to
-load at 25 MHz. A short simulation shifts a pattern through each chain and
+With the 10,971 flops of the first synthesis, a chain holds about 1,370 flops
+and takes about 55 us to load at 25 MHz. The chains have not been stitched
+yet. A short simulation shifts a pattern through each chain and
 fails on a broken chain.
 
 
@@ -1016,9 +1146,11 @@ Verification
 The self-checking testbench is written from this document and the interface
 document. It compares the tracker's outbound words per channel and SF code,
 ignoring the slot field, and the status registers read at the end, with files
-that the model generates. None of the runs below has run yet.
+that the model generates. All eleven runs below pass on the RTL at commit
+4c39424, both in the testbench and in the sign-off tool's bench check. They
+have not been run on a netlist.
 
-.. list-table:: Bench runs (planned)
+.. list-table:: Bench runs (all pass at commit 4c39424)
    :header-rows: 1
    :widths: 18 44 38
 
@@ -1028,7 +1160,7 @@ that the model generates. None of the runs below has run yet.
    * - workload
      - Four channels, SF5 and SF6, one sample every 8 cycles, a packet of
        each SF on each channel with eight in flight
-     - Outbound words, status, FIGURE missed_windows
+     - Outbound words, status, FIGURE missed_windows (0)
    * - partial
      - The workload stream with only channel 0 open
      - Outbound words, status
@@ -1037,10 +1169,11 @@ that the model generates. None of the runs below has run yet.
      - No outbound words, status
    * - fft4096
      - Channel 0, SF12 only, one sample every 4 cycles
-     - FIGURE fft4096_cycles, no stale read
+     - FIGURE fft4096_cycles (24583), no stale read
    * - maxrate
      - Four channels, SF5 to SF8, one sample every 4 cycles
-     - MISSED_WINDOWS against the model
+     - No packet that the model does not expect, every absent word counted
+       as a drop, status except MISSED_WINDOWS and TRANSFORMS
    * - config_change
      - Frequency and SF mask of channel 1 changed by a commit mid-stream
      - COMMIT_REPLY, outbound words
@@ -1048,9 +1181,10 @@ that the model generates. None of the runs below has run yet.
      - Partial stream with bad, truncated and unknown packets mixed in
      - PACKET_ERRORS, no effect of bad packets
    * - backpressure
-     - Partial stream, ``fab_out_ready`` held low for long spells and
-       toggled every cycle
-     - Delivered packets whole and delivered once, LOST_WORDS
+     - Workload stream, ``fab_out_ready`` held low for long spells and
+       random from cycle to cycle
+     - Delivered packets whole and delivered once, LOST_WORDS equal to the
+       words absent
    * - reset_core
      - ``core_rst_n`` alone at the minimum length, mid-traffic, in each
        cycle of a transfer, from a random state
@@ -1061,3 +1195,6 @@ that the model generates. None of the runs below has run yet.
    * - reset_both
      - Both resets together, likewise
      - Reset behaviour, first access after reset
+
+The two-packet SF12 run (Residual SF12 limit) and a run with open channels and
+a zero stream have not been run yet.

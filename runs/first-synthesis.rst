@@ -52,8 +52,8 @@ The count by unit, from the hierarchical statistics, against the plan:
      - 1,514
      - in the configuration's figure
 
-The design came out at about 2.6 times the planned 28,200 cells at
-synthesis, 79,339 without tie cells. Every flop of the kit has a reset pin, so
+Without tie cells the design holds 79,339 cells, about 2.8 times the
+planned 28,200 at synthesis. Every flop of the kit has a reset pin, so
 each flop without a reset takes a tie cell. The flops number 10,971 against
 6,300 planned. The largest differences are the peak unit, which squares four
 16-bit values a cycle and keeps 736 flops of detection history, and the

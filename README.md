@@ -12,7 +12,7 @@ It holds eight SRAM macros, and the chip places it twice.
 
 The block is **not signed off**. The RTL, the testbench and the flow through
 placement are complete; scan, the clock tree, routing, GDS and the hand-off views
-are still to come, and the design is 2.6 times its planned size.
+are still to come, and the design is 2.8 times its planned size at synthesis.
 
 ## Targets and measured results
 
