@@ -5,6 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 import weipa_model as model
+from weipa_model import KIND_DATA, KIND_SYNC
 
 SAMPLE_RATE = 1e6
 SAMPLES_PER_CHIP = 8
@@ -32,6 +33,7 @@ class Packet:
     phase: float
     carrier: float = None
     expect: bool = True
+    released: bool = False
 
     @property
     def n(self):
@@ -71,6 +73,7 @@ class Case:
     unchecked: tuple = ()
     packet_errors: int = 0
     busy_slots: int = None
+    silence: int = 0
 
 
 # transmitter
@@ -216,6 +219,106 @@ def config_change_case(generator):
                 unchecked=(0x8A,))
 
 
+def release_packet(slot):
+    return [header(model.OPCODE_RELEASE, slot, 0, 0)]
+
+
+def threshold_change(channel, value, index):
+    return [(index, write_packet(0x10 * (channel + 1) + 3, [value])),
+            (index, commit_packet(1 << channel, index + 40))]
+
+
+def window_results(run, kind, packet):
+    first = packet.chip + packet.n * (5 if kind == KIND_SYNC else 9)
+    last = packet.chip + packet.length / SAMPLES_PER_CHIP + packet.n
+    found = []
+    for tag, end, bin_, magnitude in run.tracker.results:
+        if (tag >> 14, (tag >> 12) & 3, ((tag >> 9) & 7) + 5) == (kind, packet.channel, packet.sf) \
+                and first < end <= last:
+            found.append((tag, end, bin_, magnitude))
+    return found
+
+
+def tracked(run, packet):
+    return next(record for record in run.tracker.packets
+                if (record["channel"], record["sf"], record["first_chip"])
+                == (packet.channel, packet.sf, packet.first_chip))
+
+
+# eight long packets hold every slot when an sf7 preamble is detected, then short packets follow.
+# the sf7 search starts late and the masks are narrowed afterwards, so no window is missed
+def crowded_case():
+    generator = np.random.default_rng(77)
+    packets = []
+    for channel in range(model.CHANNELS):
+        base = 340 + 25 * channel + int(generator.integers(0, 16))
+        packets.append(random_packet(generator, channel, 6, base, 16, int(generator.integers(270, 321))))
+        packets.append(random_packet(generator, channel, 5, base + 660 + int(generator.integers(0, 20)), 16,
+                                     int(generator.integers(400, 461))))
+    packets.append(random_packet(generator, 0, 7, 1060, 4, 300, expect=False))
+    generator = np.random.default_rng(79)
+    large = random_packet(generator, 0, 7, 2150, 4, 420)
+    first = random_packet(generator, 1, 5, 2250, 6, 450)
+    second = random_packet(generator, 2, 5, 2350, 6, 450)
+    released = random_packet(generator, 3, 5, 2450, 6, 450)
+    late = random_packet(generator, 1, 5, 2912, 6, 450)
+    again = random_packet(generator, 3, 5, 2950, 6, 450)
+    packets += [large, first, second, released, late, again]
+
+    channels = {c: Channel(frequency_word(CARRIERS[c]), 0x03, payload=16) for c in range(model.CHANNELS)}
+    channels[3].threshold = 0
+    case = Case("crowded", 31_900, 8, channels, packets, seed=78, silence=2_400, unchecked=(0x8A,))
+
+    def chip_index(chip):
+        return int(round(chip * SAMPLES_PER_CHIP))
+
+    # channel 3 searches the silence with threshold 0 and is raised again between two of its windows
+    commands = threshold_change(3, THRESHOLD, 2_473)
+    commands += [(chip_index(1090), write_packet(0x12, [0x07])),
+                 (chip_index(1090), commit_packet(0x1, chip_index(1090) + 40))]
+    narrow = chip_index(1790)
+    for channel in range(model.CHANNELS):
+        values = [0x04, THRESHOLD, 4] if channel == 0 else [0x01, THRESHOLD, 6]
+        commands.append((narrow, write_packet(0x10 * (channel + 1) + 2, values)))
+    commands.append((narrow, commit_packet(0xF, narrow + 40)))
+    case.commands = commands
+
+    # a first pass finds the sync maxima and the slots to release
+    trial = run_case(case)
+    n = 32
+
+    def sync_best(packet):
+        return max(result[3] for result in window_results(trial, KIND_SYNC, packet))
+
+    def detected(packet):
+        return tracked(trial, packet)["e_det"]
+
+    def release(packet):
+        slot = (window_results(trial, KIND_DATA, packet)[0][0] >> 6) & 7
+        chip = tracked(trial, packet)["first_chip"] + 3 * n + n // 2
+        packet.released = True
+        return [(chip_index(chip), release_packet(slot))]
+
+    # sync maxima meet the threshold exactly or miss it by one, and a pending commit is replaced
+    first_end = tracked(trial, first)["first_chip"] + 6 * n
+    commands += threshold_change(1, sync_best(first), chip_index(detected(first) + 2 * n))
+    commands += threshold_change(2, sync_best(second), chip_index(detected(second) + 2 * n))
+    commands += [(chip_index(2700), write_packet(0x40, [0])),
+                 (chip_index(2700), commit_packet(0x8, 0x7000_0000))]
+    commands += threshold_change(1, THRESHOLD, chip_index((first_end + late.chip) / 2))
+    commands += release(released) + release(again)
+    commands += threshold_change(1, sync_best(late) + 1, chip_index(detected(late) + 2 * n))
+    late.expect = False
+    case.commands = sorted(commands, key=lambda command: command[0])
+    return case
+
+
+def sf12_case():
+    packet = Packet(0, 12, -20.3, [], 2, 400, 1.1, expect=False)
+    return Case("sf12", 20_480 * SAMPLES_PER_CHIP + 120, 4,
+                {0: Channel(frequency_word(CARRIERS[0]), 0x80)}, [packet], seed=5)
+
+
 def all_cases():
     generator = np.random.default_rng(2024)
     packets = workload_packets(generator)
@@ -235,6 +338,8 @@ def all_cases():
         Case("reset", 13_200, 8, partial_channels, partial_packets),
         Case("malformed", 13_200, 8, partial_channels, partial_packets, commands,
              packet_errors=errors),
+        crowded_case(),
+        sf12_case(),
     ]
 
 
@@ -253,7 +358,8 @@ def check(case, tracker):
             continue
         values = match[0]["values"]
         errors = sum(a != b for a, b in zip(values, packet.values))
-        errors += abs(len(values) - len(packet.values))
+        if not packet.released:
+            errors += abs(len(values) - len(packet.values))
         if errors or match[0]["offset"] != packet.offset:
             failures.append(f"packet on channel {packet.channel} sf {packet.sf}: {errors} symbol "
                             f"errors, offset {match[0]['offset']} against {packet.offset}")
@@ -303,12 +409,22 @@ def write_case(case, samples, setup, model_run):
     write_hex(folder / "status.hex", status, 8)
 
 
-def build(case):
-    samples = transmit(case.samples, case.packets, case.seed) if case.samples else []
-    setup = setup_packets(case.channels)
+def case_samples(case):
+    if not case.samples:
+        return []
+    samples = transmit(case.samples, case.packets, case.seed)
+    return [(0, 0)] * case.silence + samples[case.silence:]
+
+
+def run_case(case):
     run = model.Model()
-    run.run(samples, setup, case.commands)
-    write_case(case, samples, setup, run)
+    run.run(case_samples(case), setup_packets(case.channels), case.commands)
+    return run
+
+
+def build(case):
+    run = run_case(case)
+    write_case(case, case_samples(case), setup_packets(case.channels), run)
     return run
 
 

@@ -2,7 +2,7 @@
 
 module weipa_demod_tb;
 
-  localparam int SAMPLE_DEPTH = 65536;
+  localparam int SAMPLE_DEPTH = 262144;
   localparam int SETUP_DEPTH = 4096;
   localparam int COMMAND_DEPTH = 16384;
   localparam int EXPECTED_DEPTH = 16384;
@@ -20,6 +20,9 @@ module weipa_demod_tb;
   localparam int CLASS_VOID_READ = 2;
   localparam int CLASS_COMMIT = 3;
   localparam int CLASS_VOID_COMMIT = 4;
+
+  // words ahead of a waiting reply: the outbound fifo, the port register and one tracker packet
+  localparam int ROUND_ROBIN_WORDS = 8 + 1 + 2;
 
   localparam logic [15:0] SAMPLE_COUNT = 16'h0080;
   localparam logic [15:0] MISSED_WINDOWS = 16'h0081;
@@ -116,6 +119,7 @@ module weipa_demod_tb;
   real event_step_ns = 4.9;
   int event_count = 96;
   int stall_cycles = 20000;
+  int busy_samples = 3000;
   int idle_cycles = 20000;
   int quiet_cycles = 4000;
   int quiet_limit = 16;
@@ -125,6 +129,7 @@ module weipa_demod_tb;
   bit sweep_core = 1'b0;
   bit sweep_fabric = 1'b0;
   bit backpressure_run = 1'b0;
+  bit poll_enable = 1'b0;
 
   // clocks
   real core_half_ns = 5.0;
@@ -235,6 +240,11 @@ module weipa_demod_tb;
   bit power_up = 1'b1;
   bit traffic_enable = 1'b0;
   int traffic_step = 0;
+  int poll_step = 0;
+  int polls = 0;
+  int stall_read_id = -1;
+  bit stall_watch = 1'b0;
+  int stall_words = 0;
   bit reference_armed = 1'b0;
   bit reference_seen = 1'b0;
   real reference_ns = 0.0;
@@ -698,6 +708,13 @@ module weipa_demod_tb;
           rx_read = read_expect.pop_front();
           rx_class = CLASS_READ;
           void_reads.delete();
+          if (stall_watch && int'(rx_read.id) == stall_read_id) begin
+            stall_watch = 1'b0;
+            $display("read sent during the stall answered after %0d tracker words", stall_words);
+            if (stall_words > ROUND_ROBIN_WORDS)
+              fail($sformatf("read reply waited behind %0d tracker words, round robin allows %0d", stall_words,
+                             ROUND_ROBIN_WORDS));
+          end
         end else begin
           int found;
           found = -1;
@@ -1011,6 +1028,30 @@ module weipa_demod_tb;
     end
   endtask
 
+  // register reads while the stream runs, so replies compete with tracker words for the link
+  task automatic poll_loop();
+    forever begin
+      @(negedge fabric_clk);
+      if (poll_enable && stream_active && tx_data.size() == 0 && build_id < 0 && read_expect.size() == 0) begin
+        if (poll_step % 2 == 0) push_read(SAMPLE_COUNT, 12, 1'b0);
+        else push_read(16'(16 * (poll_step / 2 % 4 + 1)), 5, 1'b0);
+        poll_step++;
+        polls++;
+      end
+    end
+  endtask
+
+  // a read sent while the host holds the link gets its reply after at most one more tracker packet
+  task automatic stall_read();
+    wait (stall_state == 1);
+    repeat (stall_cycles / 2) @(negedge fabric_clk);
+    push_read(LOST_WORDS, 1, 1'b0);
+    stall_read_id = last_built_id;
+    wait (stall_state == 2);
+    stall_words = 0;
+    stall_watch = 1'b1;
+  endtask
+
   // written values differ per event so a stale reply cannot pass
   task automatic post_reset_writes(input int event_number);
     logic [31:0] frequency;
@@ -1024,6 +1065,24 @@ module weipa_demod_tb;
     wait_idle("committing after reset");
     read_registers(16'h0040, 5, "reading channel 3 after reset");
     if (reply_values[1] != frequency) fail($sformatf("FREQUENCY of channel 3 reads %08h after writing %08h", reply_values[1], frequency));
+  endtask
+
+  // every channel searches sf5 to sf8 with threshold 0, so the last reset lands while the dechirp,
+  // the engine and the tracker are busy and a register left out of reset shows in the checked run
+  task automatic load_units();
+    longint start;
+    for (int c = 0; c < 4; c++) begin
+      push_word({4'h1, 4'h0, 8'd5, 16'(16 * (c + 1))}, 1'b0, 1'b0);
+      push_word(32'h1, 1'b0, 1'b0);
+      push_word((32'h00a0_0000 + 32'(c) * 32'h0040_0000) & 32'h00ff_ffff, 1'b0, 1'b0);
+      push_word(32'h0f, 1'b0, 1'b0);
+      push_word(32'h0, 1'b0, 1'b0);
+      push_word(32'h4, 1'b1, 1'b0);
+    end
+    push_commit(4'hf, 32'(samples_accepted + 64));
+    wait_idle("opening every channel before the last reset");
+    start = samples_accepted;
+    while (samples_accepted - start < longint'(busy_samples)) @(negedge core_clk);
   endtask
 
   task automatic reset_sweep();
@@ -1178,6 +1237,7 @@ module weipa_demod_tb;
     if (fab_out_valid === 1'b1 && fab_out_ready) begin
       if (!core_rst_n || !fabric_rst_n) reset_words++;
       else outbound_word(fab_out_data, fab_out_last);
+      if (stall_watch) stall_words++;
     end
   end
 
@@ -1339,6 +1399,19 @@ module weipa_demod_tb;
     $display("malformed packets counted: %0d", reply_values[0]);
   endtask
 
+  // with no samples a commit for a later target stays pending until a newer one replaces it
+  task automatic replaced_commit();
+    push_word({4'h1, 4'h0, 8'd1, 16'h0011}, 1'b0, 1'b0);
+    push_word(32'h0012_3456, 1'b1, 1'b0);
+    push_commit(4'h1, 32'h0000_0100);
+    read_registers(COMMIT_STATUS, 1, "reading COMMIT_STATUS with a commit pending");
+    if (reply_values[0] != 32'h1) fail($sformatf("COMMIT_STATUS reads %08h with a commit pending", reply_values[0]));
+    push_commit(4'h2, 32'h0);
+    wait_idle("replacing a pending commit");
+    read_registers(COMMIT_STATUS, 2, "reading COMMIT_STATUS after the replacing commit");
+    read_registers(16'h0010, 5, "reading channel 0 after its commit was replaced");
+  endtask
+
   task automatic report_state();
     $display("state: %0d samples accepted, %0d words queued, %0d reads and %0d commits open, %0d tracker words",
              samples_accepted, tx_data.size(), read_expect.size(), commit_expect.size(), tracker_words);
@@ -1391,6 +1464,7 @@ module weipa_demod_tb;
     if ($value$plusargs("event_step_ns=%s", text)) event_step_ns = text.atoreal();
     if ($value$plusargs("events=%d", value)) event_count = value;
     if ($value$plusargs("stall_cycles=%d", value)) stall_cycles = value;
+    if ($value$plusargs("busy_samples=%d", value)) busy_samples = value;
     if ($value$plusargs("idle_cycles=%d", value)) idle_cycles = value;
     if ($value$plusargs("quiet_cycles=%d", value)) quiet_cycles = value;
     if ($value$plusargs("out_stall_percent=%d", value)) out_stall_percent = value;
@@ -1402,11 +1476,13 @@ module weipa_demod_tb;
     sweep_core = test_name == "reset_core" || test_name == "reset_both";
     sweep_fabric = test_name == "reset_fabric" || test_name == "reset_both";
     backpressure_run = test_name == "backpressure";
+    poll_enable = test_name == "workload" || test_name == "config_change" || test_name == "malformed" ||
+                  test_name == "crowded";
     if (test_name == "maxrate" || backpressure_run) run_compare_mode = COMPARE_SUBSET;
     compare_mode = run_compare_mode;
     if (test_name != "workload" && test_name != "partial" && test_name != "idle" && test_name != "fft4096" &&
-        test_name != "maxrate" && test_name != "config_change" && test_name != "malformed" && !backpressure_run &&
-        !sweep_core && !sweep_fabric)
+        test_name != "maxrate" && test_name != "config_change" && test_name != "malformed" && test_name != "crowded" &&
+        !backpressure_run && !sweep_core && !sweep_fabric)
       abort({"unknown test ", test_name});
     if (period_ns <= 0.0) abort("period_ns must be positive");
     if (fabric_offset_ns < 1.0 || fabric_offset_ns >= 20.0) abort("fabric_offset_ns must lie in 1 to 20");
@@ -1432,7 +1508,13 @@ module weipa_demod_tb;
       drive_core_clock();
       drive_fabric_clock();
       traffic_loop();
+      poll_loop();
     join_none
+    if (backpressure_run) begin
+      fork
+        stall_read();
+      join_none
+    end
     load_case();
     limit_ns = (real'(sample_total) * (sample_interval == 0 ? 8.0 : real'(sample_interval)) + 250000.0 +
                 real'(idle_cycles)) * period_ns;
@@ -1448,10 +1530,12 @@ module weipa_demod_tb;
     wait_idle("sending the setup");
     if (sweep_core || sweep_fabric) begin
       reset_sweep();
+      load_units();
       final_reset();
       wait_idle("sending the setup after the last reset");
     end
     check_setup();
+    if (test_name == "idle") replaced_commit();
 
     if (sample_interval == 0) begin
       repeat (idle_cycles) @(negedge core_clk);
@@ -1474,6 +1558,9 @@ module weipa_demod_tb;
     end
 
     check_streams();
+    if (poll_enable) $display("%0d register reads during the stream", polls);
+    if (backpressure_run && (stall_read_id < 0 || stall_watch))
+      fail("the read sent during the stall was not answered after it");
     if (compare_mode == COMPARE_SUBSET) begin
       logic [31:0] missed;
       logic [31:0] lost;
