@@ -56,3 +56,12 @@ corner. A dash means the stage was not reached.
      - \-
      - \-
      - 17 of 30 caught
+   * - `mutant run after the bench extension <bench-extension-mutants.rst>`_
+     - this record's commit
+     - sign-off bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26 of 30, 17 of 20 caught

@@ -16,14 +16,14 @@ are still to come, and the design is 2.8 times its planned size at synthesis.
 
 ## Targets and measured results
 
-Figures come from commit 02fa0f1 (flow) and 4c39424 (bench); the run records in
+Figures come from commit 02fa0f1 (flow) and from the sign-off bench and mutant run on the commit that added the crowded case; the run records in
 [runs/](runs/index.rst) give the tool lines.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Symbol words bit-exact to the model | all runs | 11 of 11 bench runs pass | sign-off bench, 4c39424 | met on RTL |
+| Symbol words bit-exact to the model | all runs | 12 of 12 bench runs pass | sign-off bench and mutants | met on RTL |
 | Missed windows, full-load workload | 0 | 0 | bench workload | met on RTL |
-| 4,096-point transform | < 25,000 cycles | 24,583 | bench fft4096 | met on RTL |
+| 4,096-point transform | < 25,000 cycles | 24,583 | bench fft4096 (SF12 case) | met on RTL |
 | Core clock, setup at slow corner | 100 MHz, 300 ps uncertainty, OCV | WNS +0.454 ns, ideal clocks | first placement | open until routed |
 | Fabric clock, setup at slow corner | 50 MHz, 600 ps uncertainty | WNS +8.767 ns, ideal clocks | first placement | open until routed |
 | Hold at slow and fast corners | >= 0 | -0.29 ns at fast, not repaired | first placement | open |
@@ -36,7 +36,7 @@ Figures come from commit 02fa0f1 (flow) and 4c39424 (bench); the run records in
 | Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | no clock tree yet | | open |
 | Static IR drop | <= 3% per rail | not run | | open |
 | Idle and partial power | <= 15% and <= 45% of full load | not run | | open |
-| Mutants caught | 85% of 30, 70% of 20 | 17 of 30 | first mutant run | open |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | sign-off bench and mutants | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending` with
 its reason.
