@@ -1,6 +1,6 @@
-=================================
+====================================
 Mutant run after the bench extension
-=================================
+====================================
 
 The first mutant run caught 17 of 30 mutants over all modules. The bench was
 extended with tests of behaviour that the specification states: register reads
