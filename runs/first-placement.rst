@@ -29,7 +29,20 @@ The worst core_clk path is the squaring in the peak unit, 31 levels from
 ``capture_data[63]`` to ``square_terms[111]``, arriving at 9.01 ns against
 9.46 ns required. Three placements of the same netlist gave +0.16, +0.68 and
 +0.45 ns, so the margin is thin and the squaring should get a pipeline stage
-before the clock tree adds skew. Hold at the fast corner is -0.29 ns into the
+before the clock tree adds skew. The end of that path in the report:
+
+.. code-block:: text
+
+     1    0.089    1.200    1.036    7.110 ^ _131559_/Y (sg13g2_nor4_2)
+     2    0.012    0.081    0.445    7.555 ^ place13483/X (sg13g2_buf_8)
+     ...
+     1    0.089    0.085    0.215    8.966 ^ place13215/X (sg13g2_buf_8)
+                   0.118    0.044    9.011 ^ u_peak_unit.square_terms[111]$_DFFE_PN0P_/D (sg13g2_dfrbpq_1)
+                           -0.300    9.700   clock uncertainty
+                           -0.236    9.464   library setup time
+                                     0.454   slack (MET)
+
+Hold at the fast corner is -0.29 ns into the
 working-bank data pins, to be repaired after the clock tree.
 
 The power grid generator stopped at first with PDN-0179 ("Unable to repair
