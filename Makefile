@@ -49,9 +49,9 @@ export PLACE_DENSITY ?= 0.60
 
 # clock tree; the kit's fanout limit of 8 holds for clock nets too
 export CTS_CLUSTER_SIZE ?= 8
-export CTS_GATE_FANOUT ?= 8
+export CTS_GATE_FANOUT ?= 6
 export CTS_GATE_SPREAD ?= 200
-export CTS_LEAF_SPREAD ?= 60
+export CTS_LEAF_SPREAD ?= 50
 export CTS_TRUNK_STEP ?= 1000
 export CTS_TAP_PITCH ?= 350
 export CTS_BUFFER_DISTANCE ?= 1200

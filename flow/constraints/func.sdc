@@ -63,6 +63,13 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_pins {u_fabric_if.*_fifo.*_poi
 set_false_path -hold -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
 
 # fifo words, the in-packet flag among them, are read only after their write pointer has crossed the
-# two-flop synchronizer, so they have settled for at least one reader period
-set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_fabric_if.*_fifo.entries*}]
-set_false_path -hold -from [get_cells {u_fabric_if.*_fifo.entries*}]
+# two-flop synchronizer, so they have settled for at least one reader period. Each bound runs from a fifo's
+# words to the functional inputs of the reader's registers alone, so that paths inside the writer's clock (a
+# word's hold loop, the chains through the words) keep their single-cycle timing.
+proc fifo_reader_inputs {clock} {
+  return [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter {lib_pin_name == D}]
+}
+foreach {fifo reader} {inbound_fifo core_clk outbound_fifo fabric_clk} {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_cells u_fabric_if.${fifo}.entries*] -to [fifo_reader_inputs $reader]
+  set_false_path -hold -from [get_cells u_fabric_if.${fifo}.entries*] -to [fifo_reader_inputs $reader]
+}

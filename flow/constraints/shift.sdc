@@ -47,14 +47,10 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
-# resets
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
-
-# both port resets are asynchronous: assertion reaches the registers within one core period, and release is
-# retimed by the reset synchronizers, whose first stages take the other domain's port reset as data
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# resets: the tester holds both port resets released for the whole shift, since an asserted reset would
+# clear the chains. They are constants in this mode, which leaves their scan-mode bypass of the reset
+# synchronizers (used by the tester between patterns, with the clocks stopped) untimed in both modes.
+set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 
 # link fifos
 # a gray pointer changes one bit per word, so a spread of one core period between its bits keeps every
@@ -63,8 +59,13 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_pins {u_fabric_if.*_fifo.*_poi
 set_false_path -hold -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
 
 # fifo words, the in-packet flag among them, are read only after their write pointer has crossed the
-# two-flop synchronizer, so they have settled for at least one reader period. The bound stops at the
-# registers' functional inputs, so that the chains through the words keep their shift timing.
-set functional_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter {lib_pin_name == D}]
-set_max_delay 10.0 -ignore_clock_latency -from [get_cells {u_fabric_if.*_fifo.entries*}] -to $functional_inputs
-set_false_path -hold -from [get_cells {u_fabric_if.*_fifo.entries*}] -to $functional_inputs
+# two-flop synchronizer, so they have settled for at least one reader period. Each bound runs from a fifo's
+# words to the functional inputs of the reader's registers alone, so that paths inside the writer's clock (a
+# word's hold loop, the chains through the words) keep their single-cycle timing.
+proc fifo_reader_inputs {clock} {
+  return [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter {lib_pin_name == D}]
+}
+foreach {fifo reader} {inbound_fifo core_clk outbound_fifo fabric_clk} {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_cells u_fabric_if.${fifo}.entries*] -to [fifo_reader_inputs $reader]
+  set_false_path -hold -from [get_cells u_fabric_if.${fifo}.entries*] -to [fifo_reader_inputs $reader]
+}

@@ -1,4 +1,8 @@
+# read_sdc adds to the constraints in force, so a mode read after another keeps the other's case analysis
+# and exceptions. Both modes carry the same exceptions, and only the shift mode holds the resets, so their
+# case analysis goes before each read.
 proc read_constraints {file} {
+  unset_case_analysis [get_ports {core_rst_n fabric_rst_n}]
   tee -variable messages [list read_sdc $file]
   if {[regexp {\[WARNING STA-[^\n]*} $messages line]} {
     error "constraint matches nothing: $line"

@@ -7,6 +7,8 @@ estimate_parasitics -placement
 
 # the resizer leaves nets under case analysis alone, and scan_mode and scan_enable reach every clock gate and reset
 unset_case_analysis [get_ports {scan_mode scan_enable}]
+# every port that switches meets a buffer of its own, so that its load and drive do not hang on the logic
+buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_mode scan_enable}]
 detailed_placement
