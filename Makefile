@@ -191,7 +191,7 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 	$(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
 VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/parasitics.tcl
 
-.PHONY: views signoff
+.PHONY: views signoff record
 views: $(VIEW_FILES)
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
@@ -218,6 +218,11 @@ signoff: $(BUILD)/6_final.gds views
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -qv ' 0$$' $(BUILD)/signoff_status.txt
+
+# a whole sign-off run on the final database that writes its figures to runs/signoff.csv, against which later
+# runs' record check compares; run after make signoff, once its figures are accepted
+record: $(BUILD)/6_final.gds views
+	signoff run signoff/$(DESIGN).toml --record --out build/signoff-record
 
 # own checks and pictures
 check: $(BUILD)/4_1_gplace.odb
