@@ -159,12 +159,13 @@ Open items
 ==========
 
 The views above are built by the flow but not signed off. The RTL is frozen
-at commit 08df102 and passes all twelve bench runs, and the synthesized netlist
-passes them from random starts. Routing is clean in the router, but on the
-extracted layout the shift mode misses setup by 0.32 ns, some nets are over
-their capacitance limit, DRC and LVS have not run, and both power ratios are
-missed (idle 29% and partial 64% of full load). The block holds about three
-times the cells that the requirements estimate. Two scheduling limits remain
+at commit 08df102 and passes all twelve bench runs, and the final netlist of
+the second release run passes them from random starts. On that run's
+extracted layout, DRC, LVS, IR drop and the clock checks pass; functional
+setup misses by 0.683 ns on the synchronized reset into the tracker's gate
+clones, some nets are over their slew or capacitance limit, and both power
+ratios are missed (idle 28.3% and partial 71.7% of full load). The block holds
+about three times the cells that the requirements estimate. Two scheduling limits remain
 open. The 4,096-point job blocks SF5 windows, which limits the search of every
 spreading factor at once to one sample in 226 cycles, and a window started at
 its last chip can read one overwritten chip. They are listed in the design

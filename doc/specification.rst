@@ -762,15 +762,19 @@ The only crossings are the two asynchronous FIFOs and the reset synchronizers.
 Each FIFO is eight entries deep, with Gray pointers. The inbound FIFO holds
 34-bit entries {first, last, data} and the outbound FIFO 33-bit entries
 {last, data}. The pointer bits into their synchronizers, the FIFO entries
-into the reading side and the port resets are each bounded by a maximum delay
+into the functional inputs of the reading side's registers and the port
+resets are each bounded by a maximum delay
 of 10 ns, one core period, without clock latency, and have no hold check. A
 Gray pointer changes one bit a word, so with that bound every synchronized
 value is a pointer that was really written or read.
 
 There are two modes. In ``func`` both clocks run at their functional periods.
-In ``shift``, ``scan_mode`` and ``scan_enable`` are held at 1 and both clocks
-run at 40 ns in phase from the tester. Capture uses the functional clocks and
-the ``func`` constraints.
+In ``shift``, ``scan_mode`` and ``scan_enable`` are held at 1, both clocks
+run at 40 ns in phase from the tester, and both port resets are held high,
+since an asserted reset would clear the chains. Capture uses the functional
+clocks and the ``func`` constraints. The scan-mode path of each port reset
+around its synchronizer, which the tester uses between patterns with the
+clocks stopped, is therefore timed in neither mode.
 
 
 Resets
@@ -1078,7 +1082,7 @@ sink and its registers. The deepest ones, which arrive latest, hang on the end
 of the tap's line in groups of at most eight, each group with a root buffer
 amid it. The shallower depths have one root each below a tap buffer, and
 groups of eight are built up to every root. Clock gates are cloned so that
-each clone drives at most eight sinks of one depth, registers within 60 um and
+each clone drives at most six sinks of one depth, registers within 50 um and
 gates within 200 um, and a clone that drives gates has an ``sg13g2_buf_8``
 after it. No clock net drives more than eight pins.
 
@@ -1093,7 +1097,7 @@ it about 0.35 ns. The latest registers are therefore those behind two gates at
 the far taps, not the chip memory port registers at the south-west, which are
 farther away but behind one gate.
 
-.. list-table:: Clock tree figures of the release run (commit 3c627ba, ``make signoff``)
+.. list-table:: Clock tree figures of the second release run (commit 9fdfb67, ``make signoff``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1102,36 +1106,39 @@ farther away but behind one gate.
      - After global routing
      - Limit
    * - ``core_clk`` insertion delay
-     - 2.313 ns
-     - 2.412 ns
+     - \-
+     - 2.369 ns
      - 2.7 ns
    * - ``core_clk`` skew over registers, latches and SRAM clock pins
-     - 0.405 ns
-     - 0.540 ns
-     - 0.6 ns
-   * - ``fabric_clk`` registers
-     - 0.98 to 1.12 ns
-     - 0.99 to 1.16 ns
      - \-
+     - 0.386 ns
+     - 0.6 ns
    * - Worst setup slack, ``func`` at the slow corner
-     - +0.072 ns
-     - +0.002 ns
+     - +0.041 ns
+     - +0.009 ns
      - 0
    * - Worst hold slack, fast corner
-     - +0.042 ns
-     - +0.051 ns
+     - +0.045 ns
+     - +0.050 ns
      - 0
    * - Global routing overflow
      - \-
      - 0
      - 0
 
-Every SRAM clock pin arrives before its earliest port register in both stages.
+Sign-off on the extracted final database of that run gave a mean
+``core_clk`` latency of 2.031 ns at the slow corner, a skew of 0.432 ns, a
+port skew of 0.141 ns and a clock-pin slew of 135.2 ps at the typical corner
+(limit 150 ps). The project's clock check on the final database, which
+estimates the routed clock nets from placement, failed there (skew 1.804 ns
+from registers it reads at 0.54 ns, and two chip memory clock pins 0.035 ns
+after their earliest port register); that is open.
+
+At global routing every SRAM clock pin arrives before its earliest port register.
 Skew is counted over the pins where the clock ends, so a clock gate, which
 leads its registers by its own delay, is left out. These figures come from the
 flow's placement estimate after the tree, from the balance report of the
-stage, and from ``make clock`` after global routing. Sign-off has not judged the
-tree on extracted parasitics yet. Port budgets are counted from the mean clock arrival, so the port
+stage, and from ``make clock`` after global routing. Port budgets are counted from the mean clock arrival, so the port
 registers must also lie within 500 ps of it.
 
 Clock gates are at most two deep on any path, and the far branches (chip

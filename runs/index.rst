@@ -119,3 +119,12 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 103,117 cells, 57.3%
+   * - `second release run <second-release-run.rst>`_
+     - 9fdfb67
+     - whole ``make signoff``: views, sign-off, own checks
+     - -0.683
+     - -10.35
+     - +0.060
+     - 0
+     - 0
+     - 104,612 cells, 57.9%

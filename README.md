@@ -10,12 +10,16 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod, Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The block is **not signed off**. The RTL is frozen at commit 08df102. Scan,
-the clock tree, detailed routing, the ECO rounds, the GDS and the hand-off
-views are built by the flow, and the layout sign-off of the routed database is
-clean. The design is about three times its planned size, shift-mode setup,
-clock-pin slew and some capacitance limits are still missed, both power ratios
-are missed, and the whole sign-off run has not finished yet.
+The block is **not signed off**. The RTL is frozen at commit 08df102. `make
+signoff` has run end to end from a clean checkout (second release run, commit
+9fdfb67): scan, the clock tree, detailed routing, the ECO rounds, the GDS, the
+hand-off views, the whole sign-off run in both modes and the project's own
+checks. DRC, LVS, IR drop, gate-level simulation, equivalence, clocks and the
+layout checks pass there. The design is about three times its planned size;
+functional setup misses by 0.683 ns on the reset into the gate clones' enables,
+some slew and capacitance limits are missed, both power ratios are missed, the
+RTL comparison is undecided on registers that synthesis moves, and the
+project's clock check fails on the final database.
 
 ## Targets and measured results
 
@@ -25,23 +29,23 @@ give the tool lines.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Symbol words bit-exact to the model | all runs | 12 of 12 bench runs pass | CI bench (sign-off bench) | met on RTL |
-| Same on the synthesized netlist | all runs, random starts | 48 of 48 | gate-level runs on the synthesized netlist | met; final netlist not run |
+| Same on the final netlist | all runs, random starts | gatesim passes | second release run, sign-off | met |
 | Missed windows, full-load workload | 0 | 0 | CI bench | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | CI bench (fft4096, SF12 case) | met on RTL |
 | Coverage, lines and branches | >= 90% | 99.90%, 99.67% | CI bench | met |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | CI bench | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.022 ns func, -1.047 ns shift | release run, timing sign-off | open |
-| Hold, all modes and corners | >= 0 | +0.062 ns | release run, timing sign-off | met |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | 2.412 ns and 0.540 ns at global route; extracted latency 2.013 ns, skew 0.425 ns | spine clock tree; release run, timing sign-off | met in the flow, clock slew open |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | -0.683 ns func (17 endpoints), +7.689 ns shift | second release run, sign-off | open |
+| Hold, all modes and corners | >= 0 | +0.060 ns | second release run, sign-off | met |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | 2.369 ns and 0.386 ns at global route; extracted latency 2.031 ns, skew 0.432 ns, clock-pin slew 135.2 ps | second release run (flow and sign-off) | met in sign-off; own check on the final database fails |
 | Outline | 1.5:1 at 53%, fixed at freeze | die 2,128.80 x 3,186.54 um, 53.0% | RTL freeze | fixed |
 | Clock ports near the north-east corner | within 30 um | 5.8 and 12.0 um | floorplan check | met |
-| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | release run, layout sign-off | met |
+| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | second release run, sign-off | met |
 | Full scan | 8 balanced chains | 1,374 to 1,375 flops, 2 lockup latches | first clock tree and global route | met; shift flush passes |
-| Flops behind clock gates | >= 90% | 98.18% | make gating on the first routed database | met |
-| Placed cells | about 31,000 | 103,117 | release run, layout sign-off | missed |
-| Idle and partial power | <= 15% and <= 45% of full load | 29.1% and 64.3% | first three-run power trial | missed |
-| Static IR drop | <= 3% per rail | not run | | open |
-| DRC and LVS | clean | not run | | open |
+| Flops behind clock gates | >= 90% | 98.18% | second release run, make gating | met |
+| Placed cells | about 31,000 | 104,612 | second release run, sign-off | missed |
+| Idle and partial power | <= 15% and <= 45% of full load | 28.3% and 71.7% (full load 53.87 mW standard cells) | second release run, make power | missed |
+| Static IR drop | <= 3% per rail | 0.076% | second release run, sign-off | met |
+| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | second release run, sign-off | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
 with its reason, and so do the project's own misses.
@@ -75,7 +79,8 @@ Icarus), `make check` (floorplan, pins, macros, chains), `make xcheck` (a
 four-state start in Icarus in which no control output is unknown after reset),
 `make gating` (flops behind clock gates) and `make power` (the three power runs
 and their ratios). It takes hours and is not part of CI. `make image` draws
-the picture above. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
+the picture above. `make record` runs the whole sign-off once more with
+`--record`, to write `runs/signoff.csv` for the sign-off's record check. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
 cases in `tests/cases/`, and `python3 model/test_model.py` checks the model.
 
 ## Layout of the repository
