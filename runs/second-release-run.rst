@@ -107,3 +107,10 @@ Diagnosis and what followed
   run's commit shows the same (skew 1.576 ns). Not diagnosed yet.
 * Power: idle and partial ratios are still missed; the free-running
   distribution above the gate clones runs in every cycle.
+
+Picture
+=======
+
+``runs/weipa_demod_routed.png`` is drawn by ``make image-routed`` from this
+run's routed database (before the ECO rounds): Metal4 in blue and Metal5 in
+brown over the supply grid.
