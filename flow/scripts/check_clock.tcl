@@ -10,8 +10,14 @@ if {[info exists ::env(CHECK_DB)]} {
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC)
   source $::env(PLATFORM)/setRC.tcl
-  set_wire_rc -clock -layers {Metal4 Metal5}
-  estimate_parasitics -placement
+  source [file dirname [info script]]/layer_rc.tcl
+  # a routed database is read with its extracted wires, others with estimates from placement
+  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+  } else {
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    estimate_parasitics -placement
+  }
 }
 
 set insertion_limit 2.7

@@ -33,12 +33,14 @@ proc clock_nets {root} {
   return $nets
 }
 
-# clock pins of registers, latches, gates and macros in a clock network
+# clock pins of registers, latches, gates and macros in a clock network. Antenna diodes on clock nets are no
+# sinks: counted as registers, they read as a skew of 1.8 ns on the second release run's final database.
 proc clock_sinks {root} {
   set sinks {}
   foreach net [clock_nets $root] {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} {
+      if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]] \
+          && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
         lappend sinks $iterm
       }
     }
