@@ -30,6 +30,11 @@ module dechirp (
   logic [12:0] point_total;
   logic [1:0]  offset;
   logic [11:0] last_address;
+  logic [6:0]  last_block;
+
+  // a point count is 32 shifted left by the size code, so the last address ends in five ones; only the
+  // blocks of 32 above them are held
+  assign last_address = {last_block, 5'b11111};
 
   assign accept = job_start && !busy;
   assign point_total = 13'd32 << job_sf_code;
@@ -55,7 +60,7 @@ module dechirp (
       bank_write_all <= job_all_banks;
       load_done_tag <= job_tag;
       offset <= job_start_chip[1:0];
-      last_address <= 12'(point_total - 13'd1);
+      last_block <= 7'((8'd1 << job_sf_code) - 8'd1);
     end
   end
 

@@ -89,28 +89,6 @@ from = ["scan_mode", "scan_enable"]
 reason = "test controls, held by the tester in each mode"
 
 # test logic that the rtl leaves out
-# registers that synthesis moves or replaces
-[[retimed]]
-registers = [
-  "u_channelizer.mixer_table.sine_base",
-  "u_channelizer.mixer_table.cosine_base",
-  "u_channelizer.mixer_table.sine_product",
-  "u_channelizer.mixer_table.cosine_product",
-  "u_dechirp.chirp_table.sine_base",
-  "u_dechirp.chirp_table.cosine_base",
-  "u_dechirp.chirp_table.sine_product",
-  "u_dechirp.chirp_table.cosine_product",
-  "u_transform_engine.twiddle_table.sine_base",
-  "u_transform_engine.twiddle_table.cosine_base",
-  "u_transform_engine.twiddle_table.sine_product",
-  "u_transform_engine.twiddle_table.cosine_product",
-]
-reason = "synthesis moves each sine table's base and product registers back across the table's fold muxes, where they hold the table entries (direct_entry in the netlist)"
-
-[[retimed]]
-registers = ["u_dechirp.last_address"]
-reason = "the point count is 32 shifted left by the size code, so the five low bits of the last address are always 1, and synthesis replaces those registers, which have no reset, by constants"
-
 [[inserted]]
 hold = { scan_mode = 0 }
 stage = "synthesis"

@@ -20,8 +20,10 @@ read_slang -j $::env(THREADS) --top $design --keep-hierarchy --ignore-assertions
 setattr -unset init
 hierarchy -check -top $design
 
-# generic synthesis, module by module
-synth -top $design -run :fine
+# generic synthesis, module by module. Registers stay out of the read ports of inferred tables (-nordff): merged
+# into them, the sine tables' base and product registers moved back across the fold muxes to the table entries,
+# and the RTL comparison could not match them (second release run).
+synth -top $design -nordff -run :fine
 opt -fast -full
 memory_map
 opt -full
