@@ -51,12 +51,13 @@ export PLACE_DENSITY ?= 0.60
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_GATE_FANOUT ?= 6
 export CTS_GATE_SPREAD ?= 200
-export CTS_LEAF_SPREAD ?= 50
+export CTS_GATED_FANOUT ?= 48
+export CTS_GATED_SPREAD ?= 200
 export CTS_TRUNK_STEP ?= 1000
 export CTS_TAP_PITCH ?= 350
 export CTS_BUFFER_DISTANCE ?= 1200
 export CTS_DELAY_STEP ?= 0.13
-export CTS_MACRO_LEAD ?= 0.1
+export CTS_MACRO_LEAD ?= 0.2
 
 # timing repair after the tree
 export SETUP_MARGIN_NS ?= 0.0
@@ -66,7 +67,6 @@ export HOLD_MARGIN_NS ?= 0.05
 export ANTENNA_ITERATIONS ?= 5
 export ANTENNA_MARGIN_PCT ?= 30
 export ANTENNA_ROUNDS ?= 3
-export ECO_DESIGN_MARGIN_PCT ?= 5
 export ECO_ROUNDS ?= 2
 
 YOSYS := yosys
@@ -81,7 +81,7 @@ define digest
 endef
 
 SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/scripts/abc.script
-LOAD_SCRIPTS := flow/scripts/load.tcl $(FUNC_SDC)
+LOAD_SCRIPTS := flow/scripts/load.tcl flow/scripts/layer_rc.tcl $(FUNC_SDC)
 
 .PHONY: all synth scan floorplan pdn gplace stitch place cts grt check clock shift early image design bench ci clean FORCE
 all: grt
@@ -147,7 +147,7 @@ $(BUILD)/4_place.odb: $(BUILD)/digest/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl > /dev/null
 
 $(BUILD)/digest/cts: $(BUILD)/4_place.odb FORCE
-	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_LEAF_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/digest/cts
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/scripts/cts.tcl > /dev/null
@@ -158,7 +158,7 @@ $(BUILD)/digest/grt: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/6_1_grt.odb: $(BUILD)/digest/grt
 	$(OPENROAD) -log $(LOGS)/6_1_grt.log flow/scripts/global_route.tcl > /dev/null
 
-ROUTE_SCRIPTS := flow/scripts/routing.tcl flow/scripts/parasitics.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS)
+ROUTE_SCRIPTS := flow/scripts/mend.tcl flow/scripts/routing.tcl flow/scripts/parasitics.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS)
 
 $(BUILD)/digest/fill: $(BUILD)/6_1_grt.odb FORCE
 	$(call digest,$< flow/scripts/fill.tcl flow/scripts/routing.tcl $(LOAD_SCRIPTS),$(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT))
@@ -173,7 +173,7 @@ $(BUILD)/6_3_route.odb: $(BUILD)/digest/route
 	$(OPENROAD) -log $(LOGS)/6_3_route.log flow/scripts/route.tcl > /dev/null
 
 $(BUILD)/digest/final: $(BUILD)/6_3_route.odb FORCE
-	$(call digest,$< flow/scripts/eco.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_DESIGN_MARGIN_PCT) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/eco.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/digest/final
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/scripts/eco.tcl > /dev/null
@@ -191,7 +191,7 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 	$(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
 VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/parasitics.tcl
 
-.PHONY: views signoff record
+.PHONY: views signoff
 views: $(VIEW_FILES)
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
@@ -211,26 +211,27 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(VI
 
 # the whole build, sign-off and the project's own checks on the final database; hours, and not part of ci.
 # Every part runs, so that one failure does not hide the others, and any failure fails the target. The
-# sub-make has a line of its own, since make -n runs such lines.
+# sub-make has a line of its own, since make -n runs such lines. With RECORD=1 the sign-off run writes its
+# figures to runs/signoff.csv, against which the record check of later runs compares; a release run is made so,
+# and the file is committed with its record.
 signoff: $(BUILD)/6_final.gds views
-	signoff run signoff/$(DESIGN).toml --out build/signoff; echo "signoff $$?" > $(BUILD)/signoff_status.txt
-	$(MAKE) -k clock shift check xcheck gating power CLOCK_DB=$(BUILD)/6_final.odb SHIFT_DB=$(BUILD)/6_final.odb; \
+	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
+		echo "signoff $$?" > $(BUILD)/signoff_status.txt
+	$(MAKE) -k clock shift check xcheck gating power CLOCK_DB=$(BUILD)/6_final.odb \
+		CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -qv ' 0$$' $(BUILD)/signoff_status.txt
-
-# a whole sign-off run on the final database that writes its figures to runs/signoff.csv, against which later
-# runs' record check compares; run after make signoff, once its figures are accepted
-record: $(BUILD)/6_final.gds views
-	signoff run signoff/$(DESIGN).toml --record --out build/signoff-record
 
 # own checks and pictures
 check: $(BUILD)/4_1_gplace.odb
 	CHECK_DB=$< $(OPENROAD) -log $(LOGS)/check_floorplan.log flow/scripts/check_floorplan.tcl > /dev/null
 
+# a routed database is checked on its extracted wires (CLOCK_SPEF), others on estimates from placement
 CLOCK_DB ?= $(BUILD)/5_cts.odb
-clock: $(CLOCK_DB)
-	CHECK_DB=$< $(OPENROAD) -log $(LOGS)/check_clock.log flow/scripts/check_clock.tcl > /dev/null
+CLOCK_SPEF ?=
+clock: $(CLOCK_DB) $(CLOCK_SPEF)
+	CHECK_DB=$< CHECK_SPEF=$(CLOCK_SPEF) $(OPENROAD) -log $(LOGS)/check_clock.log flow/scripts/check_clock.tcl > /dev/null
 
 # scan shift through every chain of a netlist written from a database
 SHIFT_DB ?= $(BUILD)/6_1_grt.odb

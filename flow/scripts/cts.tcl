@@ -8,7 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set gate_fanout $::env(CTS_GATE_FANOUT)
 set gate_spread $::env(CTS_GATE_SPREAD)
-set leaf_spread $::env(CTS_LEAF_SPREAD)
+set gated_fanout $::env(CTS_GATED_FANOUT)
+set gated_spread $::env(CTS_GATED_SPREAD)
 
 # clock nets are routed on Metal4 and Metal5, and are estimated so once they are marked as clock nets
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -28,8 +29,14 @@ if {[llength $repeaters]} {
   remove_buffers {*}$repeaters
 }
 
-# clock gates are cloned until each drives a few close sinks of one depth, placed among them. A gate then serves
-# as a tree level of its own, and a branch never mixes registers behind different numbers of gates.
+# clock gates are cloned until each drives close sinks of one depth, placed among them, so that a branch never
+# mixes registers behind different numbers of gates. A clone that clocks registers drives a gated tree of its
+# own: one buffer after the gate, and below it a buffer amid each group of at most eight registers. Clones then
+# serve up to 48 registers, so that few of them, and few clones of the unit gates above them, hang on the
+# free-running tree. In the second release run every gate was cloned down to six registers, and the
+# free-running tree that fed those 6,140 clones took 14 of the 15.3 mW of the idle run. A tree below each clone
+# also made the latest registers 0.1 ns later at global routing than clones of six registers without one, and
+# the free-running tree 2.8 times smaller.
 proc gate_level {gate} {
   set level 0
   set net [[$gate findITerm CLK] getNet]
@@ -76,6 +83,66 @@ proc compact_groups {items largest limit} {
   return [concat [compact_groups [lindex $parts 0] $largest $limit] [compact_groups [lindex $parts 1] $largest $limit]]
 }
 
+proc new_buffer {master name location input} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+# the gated tree below a gate that clocks registers
+proc gated_tree {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [placed_sink $iterm]
+    }
+  }
+  set name [$gate getName]_buffer
+  set root_net [new_buffer sg13g2_buf_8 $name [centre $items] $net]
+  set leaf 0
+  foreach group [groups_of $items $::env(CTS_CLUSTER_SIZE)] {
+    set leaf_net [new_buffer sg13g2_buf_8 ${name}_leaf_[incr leaf] [centre $group] $root_net]
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $leaf_net
+    }
+  }
+  return $leaf
+}
+
+# the enables and scan enables of the gate clones, in trees of buffers amid groups of at most eight pins, level by
+# level up to the net's driver. Left to repair_design, the enable of the tracker's 1,000 clones ran through a chain
+# of eight single-strength buffers, 1.4 ns of slew at its end, and missed setup by 0.683 ns (second release run).
+proc enable_tree {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" \
+        && [[$iterm getMTerm] getName] in {GATE SCE}} {
+      lappend items [placed_sink $iterm]
+    }
+  }
+  set level 0
+  while {[llength $items] > $::env(CTS_CLUSTER_SIZE)} {
+    set next {}
+    foreach group [groups_of $items $::env(CTS_CLUSTER_SIZE)] {
+      set name gate_enable_[incr ::enable_buffers]
+      set output [new_buffer [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] $name [centre $group] $net]
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $output
+      }
+      lappend next [list [[ord::get_db_block] findInst $name] {*}[centre $group]]
+    }
+    set items [lmap item $next {list [[lindex $item 0] findITerm A] {*}[lrange $item 1 2]}]
+    incr level
+  }
+}
+
 proc placed_sink {iterm} {
   set box [[$iterm getInst] getBBox]
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -118,6 +185,7 @@ foreach inst [$block getInsts] {
 }
 set clones 0
 set gate_buffers 0
+set gated_buffers 0
 foreach pair [lsort -integer -decreasing -index 1 $gates] {
   set gate [lindex $pair 0]
   set by_depth [dict create]
@@ -127,8 +195,15 @@ foreach pair [lsort -integer -decreasing -index 1 $gates] {
     }
   }
   set first 1
+  set gated {}
   dict for {sink_level sinks} $by_depth {
-    foreach group [compact_groups $sinks $gate_fanout [expr {$sink_level == 0 ? $leaf_spread : $gate_spread}]] {
+    set tree [expr {$sink_level == 0}]
+    if {$tree} {
+      set groups [compact_groups $sinks $gated_fanout $gated_spread]
+    } else {
+      set groups [compact_groups $sinks $gate_fanout $gate_spread]
+    }
+    foreach group $groups {
       if {$first} {
         set target $gate
         set first 0
@@ -149,8 +224,10 @@ foreach pair [lsort -integer -decreasing -index 1 $gates] {
       $target setPlacementStatus PLACED
       dict set depth [$target getName] [expr {$sink_level + 1}]
 
-      # the gate is a weak driver, so a group of gates gets a buffer after it
-      if {$sink_level > 0} {
+      # the gate is a weak driver, so a group of gates gets a buffer after it, and a group of registers its tree
+      if {$tree} {
+        lappend gated $target
+      } elseif {$sink_level > 0} {
         set name [$target getName]_buffer
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[[$target findITerm GCLK] getNet] getName]] -buffer_name $name \
           -net_name ${name}_clock -location [lmap value [centre $group] {expr {double($value) / $dbu}}]
@@ -158,8 +235,26 @@ foreach pair [lsort -integer -decreasing -index 1 $gates] {
       }
     }
   }
+  # the gated trees once every group has its gate, since the first group's gate holds all sinks until then
+  foreach target $gated {
+    incr gated_buffers [expr {1 + [gated_tree $target]}]
+  }
 }
-puts "$clones clock gate clones, $gate_buffers buffers after gates"
+puts "$clones clock gate clones, $gate_buffers buffers after gates of gates, $gated_buffers buffers in gated trees"
+
+set enable_buffers 0
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    foreach pin {GATE SCE} {
+      dict set enable_nets [[$inst findITerm $pin] getNet] 1
+    }
+  }
+}
+foreach net [dict keys $enable_nets] {
+  enable_tree $net
+}
+puts "$enable_buffers buffers in the trees of [dict size $enable_nets] clock gate enable nets"
 
 # each clock runs on a spine from its port down the east side of the core, with a rib along the middle of every
 # band between macro rows. Taps on a rib serve the sinks of their stretch of the band with one root for each depth,

@@ -3,18 +3,13 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/mend.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-
-# the platform's layer values rate Metal5 at half of what extraction gives on this block. A fit of the 18,604
-# routed nets over 50 um at route gave 0.148, 0.161, 0.156 and 0.181 fF/um on Metal2 to Metal5, so estimates
-# of rerouted nets use those values.
-foreach {layer capacitance} {Metal2 1.48e-4 Metal3 1.61e-4 Metal4 1.56e-4 Metal5 1.81e-4} {
-  set_layer_rc -layer $layer -capacitance $capacitance
-}
 
 # the routed wires are extracted in a session of their own, which leaves this one's wires and patches intact
 set extraction [file dirname [info script]]/parasitics.tcl
@@ -23,6 +18,9 @@ proc extract_apart {database directory} {
   set ::env(SPEF_DIR) $directory
   exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $directory.log $::extraction > /dev/null
   unset ::env(EXTRACT_DB) ::env(SPEF_DIR)
+  # estimates first, so that the nets that a repair changes are estimated from placement; without a source
+  # they fell back to wire load models (EST-0027) and read as if they had no wires
+  estimate_parasitics -placement
   read_corners $directory
 }
 
@@ -71,9 +69,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 
   global_route -start_incremental
-  unset_case_analysis [get_ports {scan_mode scan_enable}]
-  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT)
-  set_case_analysis 0 [get_ports {scan_mode scan_enable}]
+  mend_electrical
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
   read_constraints $::env(SHIFT_SDC)

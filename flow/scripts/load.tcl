@@ -31,3 +31,4 @@ if {[regexp {\[WARNING STA-[^\n]*} $sdc_messages line]} {
   error "constraint matches nothing: $line"
 }
 source $::env(PLATFORM)/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl

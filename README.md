@@ -79,8 +79,9 @@ Icarus), `make check` (floorplan, pins, macros, chains), `make xcheck` (a
 four-state start in Icarus in which no control output is unknown after reset),
 `make gating` (flops behind clock gates) and `make power` (the three power runs
 and their ratios). It takes hours and is not part of CI. `make image` draws
-the picture above. `make record` runs the whole sign-off once more with
-`--record`, to write `runs/signoff.csv` for the sign-off's record check. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
+the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
+also writes the sign-off run's figures to `runs/signoff.csv`, against which the
+record check of later runs compares; a release run is made so. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
 cases in `tests/cases/`, and `python3 model/test_model.py` checks the model.
 
 ## Layout of the repository
