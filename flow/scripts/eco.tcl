@@ -18,9 +18,6 @@ proc extract_apart {database directory} {
   set ::env(SPEF_DIR) $directory
   exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $directory.log $::extraction > /dev/null
   unset ::env(EXTRACT_DB) ::env(SPEF_DIR)
-  # estimates first, so that the nets that a repair changes are estimated from placement; without a source
-  # they fell back to wire load models (EST-0027) and read as if they had no wires
-  estimate_parasitics -placement
   read_corners $directory
 }
 
