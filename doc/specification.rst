@@ -890,6 +890,12 @@ tree and coverage runs called for. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
 reason. The outline below is fixed with the freeze.
 
+One change has been made since, at commit 92252d6. The dechirp holds only the
+upper seven bits of its last address, whose five low bits are always one,
+because the point count is 32 shifted left by the size code. Synthesis had
+replaced those five registers by constants, and the sign-off RTL comparison of
+the second release run could not decide them. Behaviour is unchanged.
+
 
 Floorplan
 =========
@@ -1082,14 +1088,35 @@ sink and its registers. The deepest ones, which arrive latest, hang on the end
 of the tap's line in groups of at most eight, each group with a root buffer
 amid it. The shallower depths have one root each below a tap buffer, and
 groups of eight are built up to every root. Clock gates are cloned so that
-each clone drives at most six sinks of one depth, registers within 50 um and
-gates within 200 um, and a clone that drives gates has an ``sg13g2_buf_8``
-after it. No clock net drives more than eight pins.
+each clone serves sinks of one depth: up to 48 registers within 200 um, or up
+to six gates within 200 um. A clone that drives gates has an ``sg13g2_buf_8``
+after it. A clone that clocks registers drives a gated tree of its own, an
+``sg13g2_buf_8`` after the gate and an ``sg13g2_buf_8`` amid each group of at
+most eight registers below it, so that the tree below a closed gate is still.
+No clock net drives more than eight pins. In the second release run each clone
+drove at most six registers directly; the free-running tree that fed those
+6,140 clones took 14 of the 15.3 mW of the idle run.
+
+The enables and test enables of the clones are buffered in trees by place, a
+buffer amid each group of at most eight pins, up to the net's driver. Left to
+the resizer, the enable of the tracker's clones ran through a chain of eight
+single-strength buffers and missed setup (second release run).
 
 Balancing puts ``sg13g2_buf_2`` delay buffers ahead of early branches and never
 ahead of the latest one. Global routing balances again on the routed
 estimate. Each SRAM clock pin has a root of its own on the tap amid its port
-registers, and is brought up to 0.1 ns ahead of the earliest of them.
+registers, and is brought up to 0.2 ns ahead of the earliest of them; with a
+lead of 0.1 ns at global routing, two chip memory clock pins came out 0.04 ns
+after their earliest port register on the extracted wires of the second
+release run.
+
+From placement on, wires are estimated with the capacitance per um that a fit
+of the first routed block's extracted nets gave: 0.148, 0.161, 0.156 and
+0.181 fF/um on Metal2 to Metal5. The platform's value for Metal5 is half of
+that, and with it global routing read a 1.7 mm net at half of its extracted
+0.45 pF. The ECO rounds buffer the driver of each net that is over a slew or
+capacitance limit on the extracted wires, since the resizer judges a net by
+its own estimate and left such nets as they were.
 
 On the first spine tree the wire and repeaters from the corner to the
 farthest tap took about 1.2 ns, and each clock gate level with the buffer after
