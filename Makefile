@@ -158,7 +158,7 @@ $(BUILD)/digest/grt: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/6_1_grt.odb: $(BUILD)/digest/grt
 	$(OPENROAD) -log $(LOGS)/6_1_grt.log flow/scripts/global_route.tcl > /dev/null
 
-ROUTE_SCRIPTS := flow/scripts/mend.tcl flow/scripts/routing.tcl flow/scripts/parasitics.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS)
+ROUTE_SCRIPTS := flow/scripts/routing.tcl flow/scripts/parasitics.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS)
 
 $(BUILD)/digest/fill: $(BUILD)/6_1_grt.odb FORCE
 	$(call digest,$< flow/scripts/fill.tcl flow/scripts/routing.tcl $(LOAD_SCRIPTS),$(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT))
@@ -173,7 +173,7 @@ $(BUILD)/6_3_route.odb: $(BUILD)/digest/route
 	$(OPENROAD) -log $(LOGS)/6_3_route.log flow/scripts/route.tcl > /dev/null
 
 $(BUILD)/digest/final: $(BUILD)/6_3_route.odb FORCE
-	$(call digest,$< flow/scripts/eco.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/eco.tcl flow/scripts/mend.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/digest/final
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/scripts/eco.tcl > /dev/null

@@ -2,7 +2,9 @@
 # estimate, which for a long detoured net is far under the extracted load, so it counts such a net as repaired
 # and leaves it (76 capacitance misses found and 5 buffers inserted, on the second release run's final
 # database). Here each driver of a net over a limit, as the timer reports it on the extracted wires, gets a
-# strong buffer beside it that takes over the whole net, or, if it is a small buffer itself, a larger size.
+# strong buffer beside it that takes over the whole net, or, if it is a small buffer itself, a larger size. An
+# SRAM output gets its buffer at the pin: its own limit is 64 fF, and the third release run's first pass left
+# two such outputs at 69.3 and 67.7 fF.
 proc electrical_violators {} {
   set pins {}
   foreach check {slew capacitance} {
@@ -34,7 +36,7 @@ proc mend_electrical {} {
         set driver $other
       }
     }
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    if {$driver eq "NULL"} continue
     dict set drivers [$net getName] $driver
   }
   set swapped 0
@@ -47,7 +49,8 @@ proc mend_electrical {} {
       $inst swapMaster $buffer_16
       incr swapped
     } else {
-      set box [$inst getBBox]
+      # beside the driving pin, which on an SRAM lies at its edge
+      set box [expr {[[$inst getMaster] isBlock] ? [$driver getBBox] : [$inst getBBox]}]
       set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
       set name mend_[incr ::mend_buffers]
