@@ -159,13 +159,16 @@ Open items
 ==========
 
 The views above are built by the flow but not signed off. The RTL is frozen
-at commit 08df102 and passes all twelve bench runs, and the final netlist of
-the second release run passes them from random starts. On that run's
-extracted layout, DRC, LVS, IR drop and the clock checks pass; functional
-setup misses by 0.683 ns on the synchronized reset into the tracker's gate
-clones, some nets are over their slew or capacitance limit, and both power
-ratios are missed (idle 28.3% and partial 71.7% of full load). The block holds
-about three times the cells that the requirements estimate. Two scheduling limits remain
+at commit 08df102, with one change since (commit 92252d6), and passes all
+twelve bench runs; the final netlist of the third release run passes them from
+random starts. On that run's extracted layout every sign-off check passes but
+the goals: setup (+0.159 ns) and hold (+0.061 ns) in both modes, the
+electrical limits, DRC, LVS, IR drop, the clock checks and the RTL comparison.
+The die is 2,127.84 x 3,182.76 um, 0.96 um narrower and 3.78 um lower than the
+frozen outline of 2,128.80 x 3,186.54 um, so a chip floorplan made for the
+frozen outline keeps that margin. Both power ratios are missed (idle 22.3% and
+partial 58.2% of full load), and the block holds about three times the cells
+that the requirements estimate. Two scheduling limits remain
 open. The 4,096-point job blocks SF5 windows, which limits the search of every
 spreading factor at once to one sample in 226 cycles, and a window started at
 its last chip can read one overwritten chip. They are listed in the design

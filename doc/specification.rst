@@ -1124,7 +1124,7 @@ it about 0.35 ns. The latest registers are therefore those behind two gates at
 the far taps, not the chip memory port registers at the south-west, which are
 farther away but behind one gate.
 
-.. list-table:: Clock tree figures of the second release run (commit 9fdfb67, ``make signoff``)
+.. list-table:: Clock tree figures of the third release run (``make signoff``, first pass at commit 037da4d)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1133,19 +1133,19 @@ farther away but behind one gate.
      - After global routing
      - Limit
    * - ``core_clk`` insertion delay
-     - \-
-     - 2.369 ns
+     - 2.530 ns
+     - 2.643 ns
      - 2.7 ns
    * - ``core_clk`` skew over registers, latches and SRAM clock pins
-     - \-
-     - 0.386 ns
+     - 0.426 ns
+     - 0.433 ns
      - 0.6 ns
    * - Worst setup slack, ``func`` at the slow corner
-     - +0.041 ns
-     - +0.009 ns
+     - -0.004 ns
+     - +0.012 ns
      - 0
    * - Worst hold slack, fast corner
-     - +0.045 ns
+     - +0.047 ns
      - +0.050 ns
      - 0
    * - Global routing overflow
@@ -1153,13 +1153,12 @@ farther away but behind one gate.
      - 0
      - 0
 
-Sign-off on the extracted final database of that run gave a mean
-``core_clk`` latency of 2.031 ns at the slow corner, a skew of 0.432 ns, a
-port skew of 0.141 ns and a clock-pin slew of 135.2 ps at the typical corner
-(limit 150 ps). The project's clock check on the final database, which
-estimates the routed clock nets from placement, failed there (skew 1.804 ns
-from registers it reads at 0.54 ns, and two chip memory clock pins 0.035 ns
-after their earliest port register); that is open.
+The project's clock check on the final database of the second pass, on its
+extracted wires, gave an insertion delay of 2.573 ns and a skew of 0.499 ns,
+with every SRAM clock pin ahead of its earliest port register. Sign-off on the
+same database gave a mean ``core_clk`` latency of 2.220 ns at the slow corner,
+a skew of 0.425 ns, a port skew of 0.182 ns and a clock-pin slew of 67.9 ps at
+the typical corner (limit 150 ps).
 
 At global routing every SRAM clock pin arrives before its earliest port register.
 Skew is counted over the pins where the clock ends, so a clock gate, which

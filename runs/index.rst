@@ -128,3 +128,21 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 104,612 cells, 57.9%
+   * - `third release run, first pass <third-release-run.rst>`_
+     - 037da4d, d0e3cab
+     - whole ``make signoff``: views, sign-off, own checks
+     - +0.152
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 101,929 cells, 56.8%
+   * - `third release run, second pass <third-release-run.rst>`_
+     - a6fc5dc
+     - ECO rounds to the whole ``make signoff``
+     - +0.159
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 101,938 cells, 56.8%

@@ -10,16 +10,16 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod, Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The block is **not signed off**. The RTL is frozen at commit 08df102. `make
-signoff` has run end to end from a clean checkout (second release run, commit
-9fdfb67): scan, the clock tree, detailed routing, the ECO rounds, the GDS, the
-hand-off views, the whole sign-off run in both modes and the project's own
-checks. DRC, LVS, IR drop, gate-level simulation, equivalence, clocks and the
-layout checks pass there. The design is about three times its planned size;
-functional setup misses by 0.683 ns on the reset into the gate clones' enables,
-some slew and capacitance limits are missed, both power ratios are missed, the
-RTL comparison is undecided on registers that synthesis moves, and the
-project's clock check fails on the final database.
+The block is **not signed off**. The RTL is frozen at commit 08df102, with one
+change since (commit 92252d6, the dechirp's last address, for the RTL
+comparison). `make signoff RECORD=1` ran on the third release run (second
+pass at commit a6fc5dc): the whole sign-off in both modes passes every check
+but the goals (the lock was not applicable in that clone, which has no locked
+folder beside it), setup and hold included, with DRC, LVS, IR drop, gate-level
+simulation, equivalence, the RTL comparison and the electrical limits. The
+goals miss because the die came out 1.0 um narrower and 3.7 um lower than the
+frozen outline. The design is about three times its planned size, and both
+power ratios are missed (idle 22.3% and partial 58.2% of full load).
 
 ## Targets and measured results
 
@@ -29,23 +29,24 @@ give the tool lines.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Symbol words bit-exact to the model | all runs | 12 of 12 bench runs pass | CI bench (sign-off bench) | met on RTL |
-| Same on the final netlist | all runs, random starts | gatesim passes | second release run, sign-off | met |
+| Same on the final netlist | all runs, random starts | gatesim passes | third release run, sign-off | met |
 | Missed windows, full-load workload | 0 | 0 | CI bench | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | CI bench (fft4096, SF12 case) | met on RTL |
 | Coverage, lines and branches | >= 90% | 99.90%, 99.67% | CI bench | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | CI bench | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | -0.683 ns func (17 endpoints), +7.689 ns shift | second release run, sign-off | open |
-| Hold, all modes and corners | >= 0 | +0.060 ns | second release run, sign-off | met |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | 2.369 ns and 0.386 ns at global route; extracted latency 2.031 ns, skew 0.432 ns, clock-pin slew 135.2 ps | second release run (flow and sign-off) | met in sign-off; own check on the final database fails |
-| Outline | 1.5:1 at 53%, fixed at freeze | die 2,128.80 x 3,186.54 um, 53.0% | RTL freeze | fixed |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | CI bench | met |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.159 ns func, +7.857 ns shift | third release run, sign-off | met |
+| Hold, all modes and corners | >= 0 | +0.061 ns | third release run, sign-off | met |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.573 ns, skew 0.499 ns, every SRAM clock pin ahead of its port registers; sign-off latency 2.220 ns, skew 0.425 ns, port skew 0.182 ns, clock-pin slew 67.9 ps | third release run (make clock and sign-off) | met |
+| Outline | 1.5:1 at 53%, fixed at freeze | frozen 2,128.80 x 3,186.54 um; built 2,127.84 x 3,182.76 um | third release run, sign-off goals | missed |
 | Clock ports near the north-east corner | within 30 um | 5.8 and 12.0 um | floorplan check | met |
-| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | second release run, sign-off | met |
+| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | third release run, sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | third release run, sign-off | met |
 | Full scan | 8 balanced chains | 1,374 to 1,375 flops, 2 lockup latches | first clock tree and global route | met; shift flush passes |
-| Flops behind clock gates | >= 90% | 98.18% | second release run, make gating | met |
-| Placed cells | about 31,000 | 104,612 | second release run, sign-off | missed |
-| Idle and partial power | <= 15% and <= 45% of full load | 28.3% and 71.7% (full load 53.87 mW standard cells) | second release run, make power | missed |
-| Static IR drop | <= 3% per rail | 0.076% | second release run, sign-off | met |
-| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | second release run, sign-off | met |
+| Flops behind clock gates | >= 90% | 98.17% | third release run, make gating | met |
+| Placed cells | about 31,000 | 101,938 | third release run, sign-off | missed |
+| Idle and partial power | <= 15% and <= 45% of full load | 22.3% and 58.2% (full load 37.95 mW standard cells; second release run 28.3% and 71.7%) | third release run, make power | missed |
+| Static IR drop | <= 3% per rail | 0.090% | third release run, sign-off | met |
+| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | third release run, sign-off | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
 with its reason, and so do the project's own misses.
