@@ -38,8 +38,9 @@ export ABC_DELAY_PS ?= 8000
 export CLOCK_GATE_MIN_FLOPS ?= 4
 
 # floorplan
-export UTILISATION_PCT ?= 53
-export ASPECT ?= 1.5
+# the outline fixed at RTL freeze (1.5:1 at 53% of the frozen netlist)
+export DIE_WIDTH_UM ?= 2128.80
+export DIE_HEIGHT_UM ?= 3186.54
 
 # scan
 export SCAN_CHAINS ?= 8
@@ -117,7 +118,7 @@ $(BUILD)/1_2_scan.odb: $(BUILD)/digest/scan
 	$(OPENROAD) -log $(LOGS)/1_2_scan.log flow/scripts/scan_replace.tcl > /dev/null
 
 $(BUILD)/digest/floorplan: $(BUILD)/1_2_scan.odb FORCE
-	$(call digest,$< flow/scripts/floorplan.tcl flow/scripts/pins.tcl $(LOAD_SCRIPTS),$(UTILISATION_PCT) $(ASPECT))
+	$(call digest,$< flow/scripts/floorplan.tcl flow/scripts/pins.tcl $(LOAD_SCRIPTS),$(DIE_WIDTH_UM) $(DIE_HEIGHT_UM))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/digest/floorplan
 	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/scripts/floorplan.tcl > /dev/null

@@ -58,3 +58,9 @@ max = 24999
 [[goal]]
 figure = "bench_missed_windows"
 max = 0
+
+# outline fixed at RTL freeze: 2,128.80 x 3,186.54 um, 1.5:1 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6783400
+max = 6783600

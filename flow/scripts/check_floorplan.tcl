@@ -10,6 +10,14 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
+# the die is the outline fixed at RTL freeze, 2,128.80 x 3,186.54 um, to the database unit
+foreach {figure length frozen} [list width [$die dx] 2128.80 height [$die dy] 3186.54] {
+  if {$length != round($frozen * $dbu)} {
+    fail [format "die %s %.3f um is not the frozen %.2f um" $figure [expr {double($length) / $dbu}] $frozen]
+  }
+}
+puts [format "die %.2f x %.2f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+
 # utilisation of cells and macros over the core
 set utilisation_target 53.0
 set utilisation_tolerance 2.0

@@ -25,15 +25,21 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(UTILISATION_PCT)}]
-set core_width [expr {round(sqrt($core_area / $::env(ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $::env(ASPECT) / $row_height) * $row_height}]
 
-# the margin keeps pins and cells apart and is a whole number of sites and rows
+# the die is the outline fixed at RTL freeze, taken as given; the margin keeps
+# pins and cells apart and is a whole number of sites and rows
+set die_width $::env(DIE_WIDTH_UM)
+set die_height $::env(DIE_HEIGHT_UM)
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {length pitch what} [list $core_width $site_width sites $core_height $row_height rows] {
+  set count [expr {$length / $pitch}]
+  if {abs($count - round($count)) > 1e-6} {
+    error "core length $length um is not a whole number of $what"
+  }
+}
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
