@@ -198,7 +198,7 @@ cleared. The sample count starts at 0 after reset, and sample k is the k-th
 accepted sample, counted from 0. The configuration in force is captured with
 each sample, and that snapshot processes the sample through all stages. The
 four channels are then processed in turn, channel 0 first, in the next four
-cycles. A disabled channel's state does not change.
+cycles.
 
 For channel c, sample k uses the phase theta = phase[23:8] of its accumulator,
 and the accumulator then advances by FREQUENCY modulo 2^24. The mixer
@@ -229,10 +229,27 @@ accepted that sample. The overall gain from input to chip is 1/4 at DC (64
 from the CIC, 512 from the halfband and 1/131,072 from the rounding), so an
 input tone above about 510 in amplitude saturates the chips.
 
-A channel restarts when its ENABLE goes from 0 to 1 at a commit. The restart
-clears its NCO phase, the CIC integrators and combs, the halfband delay line,
-the decimation counters and its chip count, and it clears the channel's peak
-history.
+A disabled channel's slot is skipped. The slot keeps its cycle, so the timing of
+the other channels' chips does not depend on which channels are open, but the
+channel's state row is not written and no stage register is loaded for it. The
+first stage reads the state row, FREQUENCY and restart flag of the channel in
+its slot through a select that moves only to the next enabled channel, after
+that channel's slot or when a sample is taken. The sine port's phase and the
+mixer, CIC and halfband operands therefore stay still through a disabled slot.
+A sample taken while the channel was enabled is completed, so a channel's state
+row settles at most 20 cycles after its ENABLE falls and does not change while
+the channel stays disabled.
+
+A channel restarts as after reset when its ENABLE goes from 0 to 1 at a commit.
+The restart clears its NCO phase, the CIC integrators and combs, the halfband
+delay line, the decimation counters and its chip count, and it clears the
+channel's peak history. It is a pulse of one cycle, the first cycle in which
+the new ENABLE is in force, and the channelizer, the chip memory, the peak unit
+and the packet tracker take it alike. The channelizer holds it until the next
+sample is taken. That sample reads the channel's NCO phase, decimation counters
+and integrators as zero, and each comb delay and halfband tap reads as zero
+until the new run has written it. The rows are not written at the restart
+itself, but no value from before it reaches a chip of the new run.
 
 Dechirp
 -------
@@ -311,6 +328,16 @@ of that SRAM, which comes within four cycles because reads come at most one in
 four cycles. One chip is written a cycle, the lowest waiting channel first. The chip count of a channel (24 bits, wrapping) advances when the
 chip is actually written. A read returns its word two cycles after the request
 (SRAM read and the output register beside the macro).
+
+The chip memory of a disabled channel is idle. Chips of samples taken while it
+was enabled are still written, and after them its SRAM is neither written nor
+read and its count and held chip do not change. A read request for a disabled
+channel, which only a load started before the ENABLE fell can make, does not
+reach the SRAM and returns no data, and the tracker discards that load. A
+restart clears the channel's count and held chip, and a chip arriving with it is
+dropped, so the new run's first chip is written at ring position 0. Since a
+channel's first window of each SF ends at least N chips after its restart
+(Search windows), no window of the new run reads a chip written before it.
 
 A transform of up to 2,048 points lives in one bank pair, banks 0 and 1 or
 banks 2 and 3. Point address a (12 bits) maps to bank 2 pair + parity(a[10:0])
@@ -1195,7 +1222,8 @@ synchronizers and the gate enable registers stay ungated. The first synthesis
 (commit 02fa0f1) puts 98.2% of its flops behind one of its 365 clock gates,
 against the 90% required. Multiplier, mixer and sine
 port operands are held in enabled registers and stay still when their results
-are unused.
+are unused. A disabled channel's slot in the channelizer moves no state row and
+no operand, and its chip memory is idle.
 
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:
