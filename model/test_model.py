@@ -1,3 +1,4 @@
+import copy
 import math
 import sys
 
@@ -88,6 +89,33 @@ def test_ring():
     expect((word >> 16) & 0xFFFF == model.chip_word((4097 % 256 - 128, -(4097 % 100))), "ring lane")
     window = memory.window(2, 4100 - 32, 32)
     expect(window[-1][0] == 4099 % 256 - 128, "ring window order")
+
+
+def enable_packets(channel, enable, frequency, target):
+    write = [0x10050000 | (0x10 * (channel + 1)), enable, frequency, 0, 0xFFFFFFFF, 1]
+    return [write, [0x20010000 | (1 << (channel + 24)), target]]
+
+
+def test_disable():
+    frequency = 2097152 + 999
+    stream = [tuple(int(v) for v in generator.integers(-2048, 2048, 2)) for _ in range(3000)]
+    commands = [(0, words) for words in enable_packets(1, 1, frequency, 0)]
+    commands += [(1200, words) for words in enable_packets(1, 0, frequency, 1200)]
+    commands += [(2000, words) for words in enable_packets(1, 1, frequency, 2000)]
+    run = model.Model()
+    run.run(stream[:1500], commands=commands)
+    state = copy.deepcopy(vars(run.channels[1]))
+    count = run.memory.count[1]
+    run.run(stream[1500:1900])
+    expect(vars(run.channels[1]) == state and run.memory.count[1] == count,
+           "disabled channel's state changed")
+    run.run(stream[1900:], commands=[(0, words) for words in enable_packets(1, 1, frequency, 2000)])
+    fresh = model.Model()
+    fresh.run(stream[2000:], commands=[(0, words) for words in enable_packets(1, 1, frequency, 0)])
+    again = [chip for index, chip in run.chips[1] if index >= 2000]
+    expect(again == [chip for _, chip in fresh.chips[1]] and again,
+           "re-enabled channel does not restart as after reset")
+    expect(not run.memory.ring[1, run.memory.count[1]:].any(), "ring keeps chips from before the restart")
 
 
 def test_grid():

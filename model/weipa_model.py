@@ -133,8 +133,11 @@ class ChipMemory:
         self.ring = np.zeros((CHANNELS, RING, 2), dtype=np.int64)
         self.count = [0] * CHANNELS
 
+    # the ring is cleared as after reset, so that a window reaching back before the
+    # restart reads zeros here and differs from the rtl's old chips
     def restart(self, channel):
         self.count[channel] = 0
+        self.ring[channel] = 0
 
     def write(self, channel, chip):
         self.ring[channel, self.count[channel] % RING] = chip
