@@ -140,12 +140,45 @@ module channelizer (
   logic        nco_compute;
   logic [3:0]  output_index_next;
 
+  // row select, which names the channel of the next enabled slot ahead of it and
+  // moves only after an enabled slot or at a snapshot, so that a disabled slot
+  // changes no row read and no operand
+  logic [1:0] row_channel;
+  logic [1:0] first_enabled;
+  logic [1:0] next_enabled;
+
+  always_comb begin
+    first_enabled = 2'd0;
+    for (int c = 3; c >= 0; c--) begin
+      if (channel_enable[c]) begin
+        first_enabled = 2'(c);
+      end
+    end
+    next_enabled = issue_channel;
+    for (int step = 3; step >= 1; step--) begin
+      if (snapshot_enable[issue_channel + 2'(step)]) begin
+        next_enabled = issue_channel + 2'(step);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (sample_taken) begin
+      if (channel_enable != 4'd0) begin
+        row_channel <= first_enabled;
+      end
+    end else if (nco_valid) begin
+      row_channel <= next_enabled;
+    end
+  end
+
+  // first stage reads
   assign nco_valid = issue_active && snapshot_enable[issue_channel];
-  assign nco_restart = snapshot_restart[issue_channel];
-  assign nco_now = nco_restart ? 24'd0 : nco_phase[issue_channel];
-  assign nco_next = nco_now + snapshot_frequency[issue_channel*24 +: 24];
-  assign sample_index = nco_restart ? 2'd0 : decimation_phase[issue_channel];
-  assign output_index = nco_restart ? 4'd0 : output_count[issue_channel];
+  assign nco_restart = snapshot_restart[row_channel];
+  assign nco_now = nco_restart ? 24'd0 : nco_phase[row_channel];
+  assign nco_next = nco_now + snapshot_frequency[row_channel*24 +: 24];
+  assign sample_index = nco_restart ? 2'd0 : decimation_phase[row_channel];
+  assign output_index = nco_restart ? 4'd0 : output_count[row_channel];
   assign nco_dump = sample_index == 2'd3;
   assign nco_compute = nco_dump && output_index[0];
   assign output_index_next = !nco_dump ? output_index : output_index == 4'd11 ? 4'd10 : output_index + 4'd1;
@@ -153,7 +186,7 @@ module channelizer (
   // the output count stops at 10 and 11, enough to know every filter tap is filled
   always_ff @(posedge unit_clock) begin
     for (int c = 0; c < 4; c++) begin
-      if (nco_valid && issue_channel == c) begin
+      if (nco_valid && row_channel == c) begin
         nco_phase[c] <= nco_next;
         decimation_phase[c] <= sample_index + 2'd1;
         if (nco_dump || nco_restart) begin
@@ -165,6 +198,14 @@ module channelizer (
       end
     end
   end
+
+  // the first stage's reads move only after an enabled slot or a new snapshot,
+  // so a disabled channel's slot leaves the sine port and the row inputs still
+  still_slot_reads: assert property (@(posedge unit_clock) disable iff (!reset_n)
+    !$past(nco_valid) && !$past(sample_taken) |-> $stable({nco_now, nco_next, sample_index, output_index}));
+
+  row_ahead: assert property (@(posedge unit_clock) disable iff (!reset_n)
+    nco_valid |-> row_channel == issue_channel);
 
   // mixer sine port
   logic [13:0] sine;
@@ -209,7 +250,7 @@ module channelizer (
 
   always_ff @(posedge unit_clock) begin
     if (nco_valid) begin
-      table1_channel <= issue_channel;
+      table1_channel <= row_channel;
       table1_restart <= nco_restart;
       table1_dump <= nco_dump;
       table1_compute <= nco_compute;
@@ -813,7 +854,7 @@ module channelizer (
         if (filtered_valid && filtered_channel == c) begin
           chip_pending[c] <= 1'b0;
           chip_drop[c] <= 1'b0;
-        end else if (nco_valid && nco_compute && issue_channel == c) begin
+        end else if (nco_valid && nco_compute && row_channel == c) begin
           chip_pending[c] <= 1'b1;
           chip_drop[c] <= restart_request[c];
         end else if (chip_pending[c] && channel_restart[c]) begin
@@ -841,6 +882,21 @@ module channelizer (
       chip_q <= limited_q;
       chip_sf_mask <= chip_mask[filtered_channel];
     end
+  end
+
+  // a disabled channel's state row stays still once the snapshots have shown it
+  // disabled for 16 cycles, by when its last enabled sample has left the filters.
+  // Snapshots are at least four cycles apart, so every fourth cycle is sampled
+  for (genvar c = 0; c < 4; c++) begin : disabled
+    still_row: assert property (@(posedge clock) disable iff (!reset_n)
+      !snapshot_enable[c] && !$past(snapshot_enable[c], 4) && !$past(snapshot_enable[c], 8) &&
+      !$past(snapshot_enable[c], 12) && !$past(snapshot_enable[c], 16) |=>
+      $stable({nco_phase[c], decimation_phase[c], output_count[c], chip_mask[c],
+               integrator1_i[c], integrator1_q[c], integrator2_i[c], integrator2_q[c],
+               integrator3_i[c], integrator3_q[c], comb1_i[c], comb1_q[c], comb2_i[c], comb2_q[c],
+               comb3_i[c], comb3_q[c], even1_i[c], even2_i[c], even3_i[c], even4_i[c], even5_i[c],
+               even1_q[c], even2_q[c], even3_q[c], even4_q[c], even5_q[c],
+               odd1_i[c], odd3_i[c], odd5_i[c], odd1_q[c], odd3_q[c], odd5_q[c]}));
   end
 
 endmodule

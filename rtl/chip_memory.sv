@@ -6,6 +6,7 @@ module chip_memory (
   input  logic [7:0]  chip_i,
   input  logic [7:0]  chip_q,
   input  logic [7:0]  chip_sf_mask,
+  input  logic [3:0]  channel_enable,
   input  logic [3:0]  channel_restart,
   output logic [95:0] chip_count,
   output logic        chip_written,
@@ -25,6 +26,8 @@ module chip_memory (
   logic [3:0][7:0]  hold_mask;
 
   // read first, then the lowest held channel whose memory is free
+  // a disabled channel's memory is not read, so a load started before the disable
+  // gets no data for its remaining chips, and the tracker discards that load
   logic [3:0] read_select;
   logic [3:0] write_ready;
   logic [3:0] write_select;
@@ -34,7 +37,7 @@ module chip_memory (
   always_comb begin
     write_channel = 2'd0;
     for (int c = 3; c >= 0; c--) begin
-      read_select[c] = read_request && read_channel == 2'(c);
+      read_select[c] = read_request && read_channel == 2'(c) && channel_enable[c];
       write_ready[c] = hold_valid[c] && !read_select[c] && !channel_restart[c];
       if (write_ready[c]) begin
         write_channel = 2'(c);
@@ -154,5 +157,16 @@ module chip_memory (
   end
 
   assign read_data = read_word[read_channel_late];
+
+  // a disabled channel's memory stays still once its last chip is written
+  for (genvar c = 0; c < 4; c++) begin : disabled
+    idle_memory: assert property (@(posedge clock) disable iff (!reset_n)
+      !channel_enable[c] && !hold_valid[c] && !(chip_valid && chip_channel == 2'(c)) |->
+      !read_select[c] && !write_select[c]);
+
+    still_memory: assert property (@(posedge clock) disable iff (!reset_n)
+      !channel_enable[c] && !hold_valid[c] && !(chip_valid && chip_channel == 2'(c)) |=>
+      $stable({count[c], hold_chip[c], hold_mask[c]}));
+  end
 
 endmodule

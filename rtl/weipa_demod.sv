@@ -290,6 +290,11 @@ module weipa_demod #(
     .gated_clock (tracker_clock)
   );
 
+  // every enable of a disabled channel restarts it, and nothing else does, so the
+  // channelizer, chip memory, peak unit and tracker all start its new run together
+  restart_on_enable: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    channel_restart == (channel_enable & ~$past(channel_enable)));
+
   // sample path
   channelizer u_channelizer (
     .root_clock        (core_clk),
@@ -320,6 +325,7 @@ module weipa_demod #(
     .chip_i          (chip_i),
     .chip_q          (chip_q),
     .chip_sf_mask    (chip_sf_mask),
+    .channel_enable  (channel_enable),
     .channel_restart (channel_restart),
     .chip_count      (chip_count),
     .chip_written    (chip_written),
