@@ -5,7 +5,8 @@ Weipa-DEMOD design review
 The plan was checked against the requirements before any design work by
 working concrete cases through it. Findings R1 to R11 come from the first
 check and S1 to S5 from a second one. W1 to W5 were found while the
-specification was written. The last column gives the runs that cover each
+specification was written, and P2 and T4 after the third release run, P2 in
+its power report. The last column gives the runs that cover each
 finding and their results. Every bench run named there passes on the RTL at
 commit 4c39424, both in the testbench and in the sign-off tool's bench check.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
@@ -212,3 +213,41 @@ planned has not run.
        that no window is missed. Issuing the first read with ``job_start``
        would remove it and was not adopted.
      - None yet.
+   * - P2
+     - With one channel open, the partial run of the third release run took
+       58.2% of full-load standard-cell power against 45%. The channelizer
+       already wrote no state row and loaded no stage in a disabled slot, but
+       its first stage read the rows, FREQUENCY and restart flag through the
+       free-running slot counter, so the sine port's phase, the oscillator sum
+       and the row inputs moved in every slot. A load started before a
+       channel's disable still read its chip memory. The tracker's clock gate
+       stays open whatever the number of open channels.
+     - high
+     - Fixed in the channelizer and chip memory. The first stage's row select
+       moves only to enabled channels, so a disabled slot moves no row read
+       and no operand, and a disabled channel's chip memory is not read. The
+       tracker's part, rows clocked only with work, is open.
+     - On the RTL of commit 1fa36f4 the assertion ``still_slot_reads`` fails
+       in partial, fft4096, config_change, malformed and the three reset runs,
+       and ``idle_memory`` fails in config_change. At commit f6b7ff8 all
+       twelve runs pass, ``still_row`` and ``still_memory`` included. The
+       power run on the changed RTL is planned.
+   * - T4
+     - A channel enabled again long after its disable must not mix chips of
+       its old run into its first windows or start its filters from old rows.
+       On the RTL of commit 1fa36f4 neither happens, since the restart reads
+       the rows as zero and the first-window rule counts chips from the
+       restart, but the per-entry flags that replace that rule for W4 would
+       keep old windows eligible unless the restart clears them.
+     - low
+     - The restart is raised by every enable of a disabled channel and by
+       nothing else, and the channelizer, chip memory, peak unit and tracker
+       take it in the same cycle. The model clears the channel's ring at the
+       restart, so a window that reached back before it would differ from the
+       RTL. The tracker's first-window flags must be cleared by the same
+       restart, which is open with W4.
+     - The assertion ``restart_on_enable`` passes in all twelve runs at
+       commit f6b7ff8.
+       config_change enables channel 3 again at the sample count of its
+       disable and passes. The configuration run with a disable and a much
+       later enable, with an SF12 window after it, has not been written.
