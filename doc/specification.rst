@@ -917,11 +917,18 @@ tree and coverage runs called for. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
 reason. The outline below is fixed with the freeze.
 
-One change has been made since, at commit 92252d6. The dechirp holds only the
+Two changes have been made since. At commit 92252d6 the dechirp holds only the
 upper seven bits of its last address, whose five low bits are always one,
 because the point count is 32 shifted left by the size code. Synthesis had
 replaced those five registers by constants, and the sign-off RTL comparison of
 the second release run could not decide them. Behaviour is unchanged.
+
+At commit f6b7ff8, for the partial-load power of the third release run, the
+channelizer's first stage reads its rows through a select that moves only to
+enabled channels, and the chip memory no longer reads a disabled channel (see
+Channelizer, and Memories and bank mapping). The outbound words and status
+registers of all twelve bench runs are unchanged. Synthesis of that commit
+gives 85,112 cells, against 85,101 in the third release run.
 
 
 Floorplan
