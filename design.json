@@ -4,6 +4,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/link_sync.sv",
     "rtl/async_fifo.sv",
     "rtl/sram_1p_1024x64.sv",
     "rtl/sram_2p_1024x32.sv",
@@ -54,6 +55,9 @@
       "tests/cases"
     ],
     "seconds": 12,
+    "defines": [
+      "LINK_LATE_CAPTURE"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=partial +fabric_offset_ns=7.3",

@@ -39,8 +39,8 @@ planned has not run.
      - high
      - Each FIFO side is reset by its own reset at once and by the other
        through a synchronizer, and the link is released only when both
-       resets are high. The one undefined outcome is specified. A residual
-       race of the pointer synchronizers is open as S2.
+       resets are high. The one undefined outcome is specified. The race of
+       the pointer synchronizers is S2.
      - reset_core, reset_fabric and reset_both pass.
    * - R3
      - At full load eight packets would need 111% of the engine.
@@ -122,18 +122,19 @@ planned has not run.
        open channels and a zero stream has not run yet.
    * - S2
      - A lone reset cleared the running domain's FIFO flops asynchronously
-       while that domain sampled them, which could corrupt its state.
+       while that domain sampled them, which could corrupt its state, and a
+       cleared pointer that crossed before the reset let one stale inbound
+       word reach the parser or made the outbound port pulse.
      - high
-     - Partly fixed. The other domain's reset reaches the running side
-       through a two-flop synchronizer, so it asserts on that side's own
-       edges. The pointer synchronizers are also two flops, not one flop
-       deeper as planned. The running side is in reset before a cleared
-       pointer reaches it only if the reset arrives at its synchronizer
-       first, which the constraints do not check. Otherwise one stale
-       inbound word can reach the parser after a fabric reset, or the
-       outbound port can pulse after a core reset. Open.
-     - reset_core and reset_fabric pass, but a simulation cannot show this
-       race. The sign-off crossing check is planned.
+     - Fixed. The other domain's reset reaches the running side through a
+       two-flop synchronizer, and the pointer synchronizers are four flops
+       deep in the core domain and three in the fabric domain, so with the
+       10 ns bound on the port resets the running side is in reset before a
+       cleared pointer arrives (specification, Resets). Each FIFO's read side
+       asserts that it never sees more than eight words.
+     - reset_core and reset_fabric pass with the link synchronizers taking a
+       changed input one edge late at random. With two-flop pointer
+       synchronizers both fail on that assertion.
    * - S3
      - After a reset between packets, or an error found on a last word, the
        parser discarded words up to the next packet end and so lost the next

@@ -172,5 +172,5 @@ that the requirements estimate. Two scheduling limits remain
 open. The 4,096-point job blocks SF5 windows, which limits the search of every
 spreading factor at once to one sample in 226 cycles, and a window started at
 its last chip can read one overwritten chip. They are listed in the design
-review as W2 and W5, with the residual reset race of the link as S2. The
+review as W2 and W5. The
 project's pending list gives each open item with its figure.

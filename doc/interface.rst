@@ -544,13 +544,10 @@ Where requests meet
    * - Outbound word taken in the three ``fabric_clk`` edges after
        ``core_rst_n`` falls alone
      - A valid word. The packet it belongs to may be cut off after it.
-   * - Lone reset whose cleared FIFO pointer reaches the running side before
-       the reset does
-     - After a fabric reset, one stale inbound word can reach the parser.
-       After a core reset, ``fab_out_valid`` and ``fab_out_data`` can pulse
-       briefly before they clear. The order rests on wire delays that the
-       constraints do not check, and it is open as S2 in the design review.
-
+   * - Lone reset and a FIFO pointer that it clears
+     - The running side of the link is in reset before it can act on the
+       cleared pointer. After a fabric reset no stale inbound word reaches
+       the parser, and after a core reset ``fab_out_valid`` stays low.
 
 Reset
 =====

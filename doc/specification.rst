@@ -76,7 +76,7 @@ between, the data moves through the units below in this order.
      - Port registers on ``fabric_clk``, the inbound and outbound asynchronous
        FIFOs and the outbound packet arbiter.
 
-Small modules serve the units: ``async_fifo``, ``sync_2ff``, ``reset_sync``,
+Small modules serve the units: ``async_fifo``, ``link_sync``, ``sync_2ff``, ``reset_sync``,
 ``clock_gate``, ``sram_1p_1024x64`` and ``sram_2p_1024x32``. The SRAMs, clock
 gates and synchronizers sit behind wrappers. The top parameter
 ``BUTTERFLIES`` is 1, which is the only value implemented, and the RTL asserts
@@ -795,25 +795,36 @@ running domain therefore sees the other reset assert and release on its own
 clock edges and is never cleared asynchronously, and the link is released only
 when both resets are high.
 
-The pointer synchronizers are two flops deep, the same depth as the path of
-the other domain's reset. A pointer that the resetting side clears and the
-reset that clears the running side therefore reach the running side's logic
-after the same number of its edges. The running side enters reset first only
-because the port reset reaches its synchronizer before the cleared pointer,
-which comes later through the resetting side's reset tree and pointer flops.
-The constraints do not check that order, because the crossings carry a maximum
-delay only. If the cleared pointer, or a mix of old and cleared bits, is
-captured one edge before the reset, the running side acts on it for that edge:
+The pointer synchronizers are deeper than the path of the other domain's
+reset: four flops in the core domain and three in the fabric domain, against
+two. A lone reset therefore always reaches the running side's logic no later
+than a pointer that the resetting side clears. Let the port reset fall at
+time t0, and let E1, E2 and so on be the running side's clock edges after t0.
 
-* After a fabric reset alone, the inbound FIFO's core side can pass one stale
-  entry to the parser, which is not reset with the link.
-* After a core reset alone, the outbound port registers can load a stale word
-  at the edge at which their reset arrives, so ``fab_out_valid`` and
-  ``fab_out_data`` may pulse briefly before the reset clears them.
-* The inbound FIFO's fabric side can misjudge ``fab_in_ready`` only on the
-  edges whose words are lost anyway.
+* The cleared pointer cannot reach its synchronizer before t0, so its first
+  stage takes it at E1 at the earliest, and it appears at the synchronizer's
+  output after E4 in the core domain and after E3 in the fabric domain.
+* The port reset reaches the first stage of the running side's reset
+  synchronizer within its 10 ns bound. E2 lies a core period after E1 and so
+  beyond t0 + 10 ns, and the first stage takes the reset at E2, or at E3 if
+  it resolves late at E2. A fabric period leaves 10 ns between the bound and
+  E2, so there the first stage takes it at E2. The running side's FIFO side
+  is therefore in reset after E4 in the core domain and after E3 in the
+  fabric domain.
 
-This residual race is open as S2 in the design review.
+So no register of the running side captures a cleared pointer, or a mix of
+old and cleared bits, outside reset. After a fabric reset the parser sees no
+stale inbound word, and after a core reset the outbound port registers load
+nothing. The argument holds for any delay of the pointer path, and it needs
+the 10 ns bound on the port resets, which is at most one core period.
+
+The read side of each FIFO asserts that it never sees more than eight
+words, which is what a cleared write pointer shows outside reset. The
+testbench is built with ``LINK_LATE_CAPTURE`` defined, under which each link
+synchronizer takes a changed input one edge late at random, at most once in a
+row, as a first stage that resolves late would. The reset runs then see both
+orders of a pointer and a reset that reach their first stages at the same
+edge. Synthesis and the sign-off comparisons read the RTL without that define.
 
 Core reset alone
 ----------------
@@ -828,8 +839,7 @@ at once.
 The core sides of both FIFOs are cleared at once and the fabric sides within
 three ``fabric_clk`` edges, so ``fab_in_ready`` and ``fab_out_valid`` fall
 within three edges. An inbound word accepted on those edges is lost. This is
-the one undefined outcome of the link by design, besides the residual race
-above. The in-packet flag in the fabric domain
+the one undefined outcome of the link by design. The in-packet flag in the fabric domain
 keeps counting all accepted words, lost ones included, so framing is kept.
 Words that were in either FIFO are lost, and an outbound packet that was open is
 cut off. After the release, the rest of an inbound packet that was open is
@@ -890,11 +900,16 @@ tree and coverage runs called for. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
 reason. The outline below is fixed with the freeze.
 
-One change has been made since, at commit 92252d6. The dechirp holds only the
-upper seven bits of its last address, whose five low bits are always one,
+At commit 92252d6 the dechirp was changed to hold only the upper seven bits
+of its last address, whose five low bits are always one,
 because the point count is 32 shifted left by the size code. Synthesis had
 replaced those five registers by constants, and the sign-off RTL comparison of
 the second release run could not decide them. Behaviour is unchanged.
+
+The link's pointer synchronizers were then made deeper than the path of the
+other domain's reset (Resets), for design review finding S2, since with
+equal depths a lone reset could let a cleared pointer act on the running side
+before its reset arrived.
 
 
 Floorplan

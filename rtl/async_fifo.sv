@@ -1,5 +1,8 @@
 module async_fifo #(
-  parameter int WIDTH = 32
+  parameter int          WIDTH        = 32,
+  parameter int          WRITE_STAGES = 3,
+  parameter int          READ_STAGES  = 3,
+  parameter logic [15:0] SEED         = 16'h0001
 ) (
   input  logic             write_clock,
   input  logic             write_reset_n,
@@ -30,6 +33,13 @@ module async_fifo #(
   logic [3:0] read_binary_synced;
   logic       read_pop;
 
+  function automatic logic [3:0] binary(input logic [3:0] gray);
+    binary[3] = gray[3];
+    for (int bit_index = 2; bit_index >= 0; bit_index--) begin
+      binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+    end
+  endfunction
+
   // write side
   assign write_push = write_enable && !write_full;
   assign write_binary_next = write_binary + 4'd1;
@@ -53,8 +63,10 @@ module async_fifo #(
     end
   end
 
-  sync_2ff #(
-    .WIDTH (4)
+  link_sync #(
+    .WIDTH  (4),
+    .STAGES (WRITE_STAGES),
+    .SEED   (SEED)
   ) read_pointer_sync (
     .clock    (write_clock),
     .reset_n  (write_reset_n),
@@ -71,14 +83,20 @@ module async_fifo #(
   assign write_full = write_level[3];
 
   // read side
-  sync_2ff #(
-    .WIDTH (4)
+  link_sync #(
+    .WIDTH  (4),
+    .STAGES (READ_STAGES),
+    .SEED   (~SEED)
   ) write_pointer_sync (
     .clock    (read_clock),
     .reset_n  (read_reset_n),
     .data_in  (write_gray),
     .data_out (write_gray_synced)
   );
+
+  // a cleared write pointer taken outside reset shows as more than eight words
+  read_words_held: assert property (@(posedge read_clock) disable iff (!read_reset_n)
+                                    4'(binary(write_gray_synced) - read_binary) <= 4'd8);
 
   assign read_empty = read_gray == write_gray_synced;
   assign read_pop = read_enable && !read_empty;

@@ -65,8 +65,10 @@ module fabric_if (
   // link resets
   // each side of the link is cleared at once by its own port reset and two
   // edges after the other port reset falls, and leaves reset only with both high
-  sync_2ff #(
-    .WIDTH (1)
+  link_sync #(
+    .WIDTH  (1),
+    .STAGES (2),
+    .SEED   (16'h3a5c)
   ) core_reset_sync (
     .clock    (fabric_clock),
     .reset_n  (fabric_rst_n),
@@ -74,8 +76,10 @@ module fabric_if (
     .data_out (core_seen_reset_n)
   );
 
-  sync_2ff #(
-    .WIDTH (1)
+  link_sync #(
+    .WIDTH  (1),
+    .STAGES (2),
+    .SEED   (16'h9e21)
   ) fabric_reset_sync (
     .clock    (core_clock),
     .reset_n  (core_rst_n),
@@ -121,8 +125,13 @@ module fabric_if (
   end
 
   // inbound fifo
+  // the pointer synchronizers are deeper than the other port reset's path, so a
+  // lone reset clears the running side before a pointer that it cleared arrives
   async_fifo #(
-    .WIDTH (34)
+    .WIDTH        (34),
+    .WRITE_STAGES (3),
+    .READ_STAGES  (4),
+    .SEED         (16'h51e7)
   ) inbound_fifo (
     .write_clock   (fabric_clock),
     .write_reset_n (fabric_link_reset_n),
@@ -193,7 +202,10 @@ module fabric_if (
 
   // outbound fifo
   async_fifo #(
-    .WIDTH (33)
+    .WIDTH        (33),
+    .WRITE_STAGES (4),
+    .READ_STAGES  (3),
+    .SEED         (16'hc40b)
   ) outbound_fifo (
     .write_clock   (core_clock),
     .write_reset_n (core_link_reset_n),
