@@ -278,6 +278,9 @@ copy, and a READ returns the active copy. Bits above a register's field read as
    * - 0x8B
      - LOST_WORDS
      - Outbound tracker words dropped
+   * - 0x8C
+     - REJECTED_PACKETS
+     - WRITE and COMMIT packets rejected because a commit was pending
 
 Every counter among them is 32 bits wide, stops at all ones and is cleared only
 by a core reset. SAMPLE_COUNT is the exception and wraps. Any address not in
@@ -450,9 +453,25 @@ target is taken as passed when it lies less than 2^31 behind the count. With
 the stream stopped, a commit with a later target stays pending.
 
 When a commit applies, COMMIT_STATUS[0] falls, COMMIT_STATUS[1] takes its late
-flag, COMMIT_SAMPLE takes the sample count, and a COMMIT_REPLY is sent. Only
-one commit is pending at a time. A mask of 0 is allowed, and such a commit
-changes nothing but still applies and replies.
+flag, COMMIT_SAMPLE takes the sample count, and a COMMIT_REPLY is sent. A mask
+of 0 is allowed, and such a commit changes nothing but still applies and
+replies.
+
+One commit is pending at a time. From the parse of its last word until it
+applies, COMMIT_STATUS[0] is high, and the block rejects every COMMIT and every
+WRITE to a channel in the pending commit's mask. A rejected packet applies
+nothing, sends nothing and counts once in REJECTED_PACKETS. A WRITE to a
+channel outside the mask is taken, and the next commit of that channel applies
+it. A commit therefore applies the shadow values that its channels held when
+it was parsed, on the sample that its target names.
+
+Once the sample count has reached a pending commit's target, the parser takes
+no further word until the commit has applied, which is within three core
+cycles. A WRITE or COMMIT that the pending commit would reject is therefore
+rejected if its last word is parsed while the count is below the target, and
+taken if it is parsed later. A host that sends one near the target can tell the
+outcome from REJECTED_PACKETS, and a host that waits for the COMMIT_REPLY
+before it writes or commits again is never rejected.
 
 A channel whose ENABLE goes from 0 to 1 restarts. Its chip count starts again
 from 0, and the first window of each SF ends on the first point of the
@@ -495,13 +514,18 @@ Where requests meet
        once.
    * - WRITE to a channel while a commit with that channel in its mask is
        pending
-     - The commit copies the shadow as it is when it applies. A WRITE parsed
-       before that cycle is included and a later one is not. Near the target
-       the order is free, so a host that needs one outcome waits for the
-       COMMIT_REPLY before writing the channel.
+     - Rejected and counted in REJECTED_PACKETS. The commit applies the
+       shadow as it was when the commit was parsed.
+   * - WRITE to another channel while a commit is pending
+     - Taken. It reaches the active registers with the next commit of its
+       channel.
    * - COMMIT while another is pending
-     - The new one replaces the old one, which never applies and sends no
-       reply. COMMIT_STATUS[0] stays high.
+     - Rejected and counted in REJECTED_PACKETS, whatever its mask. The
+       pending commit is unchanged and COMMIT_STATUS[0] stays high.
+   * - WRITE or COMMIT whose last word arrives as the count reaches a pending
+       commit's target
+     - Rejected if parsed before the count reaches the target. Otherwise it
+       waits until the commit has applied and is then taken.
    * - COMMIT whose target has passed
      - Applies at once with the late flag.
    * - READ and WRITE of one register in flight

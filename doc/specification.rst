@@ -609,6 +609,14 @@ snapshot and each window latches its parameters when it is generated, a change
 lands on a known sample in RTL and netlist alike. The rules of commits and their
 replies are given in the interface document (Configuration and commit).
 
+One commit is pending at a time, and while it is pending the parser rejects
+every COMMIT and every WRITE to a channel in its mask, and counts them in
+REJECTED_PACKETS. The shadow of a pending commit's channels therefore does not
+change before the commit applies, so the change that the commit carries is the
+one that lands on its target. The parser also holds its next word while a
+commit that has reached its target waits for its apply, so each packet is taken
+or rejected on a sample count that the commit has either reached or not.
+
 
 Sustainable input rate
 ======================
