@@ -14,6 +14,8 @@ NOISE = 6.0
 THRESHOLD = 20_000_000
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
+REJECTED_PACKETS = 0x8C
+
 # a chip leaves the channelizer 17.5 input samples after the instant it represents
 FILTER_DELAY = 17.5
 
@@ -74,6 +76,7 @@ class Case:
     seed: int = 1
     unchecked: tuple = ()
     packet_errors: int = 0
+    rejected_packets: int = 0
     busy_slots: int = None
     silence: int = 0
     pauses: list = field(default_factory=list)
@@ -194,7 +197,7 @@ def malformed_commands():
         [header(model.OPCODE_WRITE, 0, 1, 0x80), 0],
         [header(model.OPCODE_WRITE, 0, 2, 0x14), 1, 0],
         [header(model.OPCODE_READ, 0, 0, 0x80)],
-        [header(model.OPCODE_READ, 0, 4, 0x89)],
+        [header(model.OPCODE_READ, 0, 5, 0x89)],
         [header(model.OPCODE_COMMIT, 1, 2, 0), 0],
         [header(model.OPCODE_RELEASE, 0, 1, 0)],
         [header(model.OPCODE_READ, 0, 1, 0x10), 0],
@@ -242,6 +245,44 @@ def config_change_case(generator):
     ]
     return Case("config_change", 14_600, 8, channels, packets, commands, seed=3,
                 unchecked=(0x8A,), pauses=[restart], early=(len(commands) - 2,))
+
+
+# channel 1 moves to a new carrier with a commit at sample 4,800. While that commit is pending, a write
+# that would undo the move and a commit of channel 3 are rejected, and a write to channel 3 is taken.
+# The stream waits at the last sample before the target, where a write and a commit of channel 0 are
+# rejected, and at the target, where a write whose header goes ahead is taken after the commit has
+# applied. A late commit and a write to its channel follow each other at once, at a pause so that the
+# commit applies at a known count
+def commit_pending_case():
+    generator = np.random.default_rng(41)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x03),
+                1: Channel(frequency_word(CARRIERS[1]), 0x03, payload=6),
+                3: Channel(frequency_word(CARRIERS[3]), 0x03, payload=2)}
+    change = 4800
+    new_carrier = 250e3
+    packets = [
+        random_packet(generator, 1, 5, 60, 6, 450),
+        random_packet(generator, 0, 6, 300, 8, 400),
+        random_packet(generator, 1, 6, 640, 6, 300, carrier=new_carrier),
+        random_packet(generator, 1, 5, 1290, 6, 450, carrier=new_carrier, expect=False),
+        random_packet(generator, 3, 5, 1400, 2, 450),
+    ]
+    commands = [
+        (change - 400, write_packet(0x21, [frequency_word(new_carrier), 0x02])),
+        (change - 300, commit_packet(0x2, change)),
+        (change - 200, write_packet(0x21, [frequency_word(CARRIERS[1])])),
+        (change - 150, write_packet(0x43, [THRESHOLD + 7])),
+        (change - 100, commit_packet(0x8, change + 400)),
+        (change - 1, write_packet(0x22, [0x03])),
+        (change - 1, commit_packet(0x1, change + 8)),
+        (change, write_packet(0x23, [THRESHOLD + 5])),
+        (change + 800, commit_packet(0xA, change + 900)),
+        (change + 1600, commit_packet(0x1, 0)),
+        (change + 1600, write_packet(0x13, [THRESHOLD + 3])),
+    ]
+    return Case("commit_pending", 14_600, 8, channels, packets, commands, seed=43,
+                unchecked=(0x8A,), pauses=[change - 1, change, change + 1600], early=(7,),
+                rejected_packets=4)
 
 
 def release_packet(slot):
@@ -324,15 +365,17 @@ def crowded_case():
         packet.released = True
         return [(chip_index(chip), release_packet(slot))]
 
-    # sync maxima meet the threshold exactly or miss it by one, and a pending commit is replaced
+    # sync maxima meet the threshold exactly or miss it by one, and a commit for a far target is
+    # still pending at the end
     first_end = tracked(trial, first)["first_chip"] + 6 * n
     commands += threshold_change(1, sync_best(first), chip_index(detected(first) + 2 * n))
     commands += threshold_change(2, sync_best(second), chip_index(detected(second) + 2 * n))
-    commands += [(chip_index(2700), write_packet(0x40, [0])),
-                 (chip_index(2700), commit_packet(0x8, 0x7000_0000))]
     commands += threshold_change(1, THRESHOLD, chip_index((first_end + late.chip) / 2))
     commands += release(released) + release(again)
     commands += threshold_change(1, sync_best(late) + 1, chip_index(detected(late) + 2 * n))
+    last = max(index for index, _ in commands) + 100
+    commands += [(last, write_packet(0x40, [0])),
+                 (last, commit_packet(0x8, 0x7000_0000))]
     late.expect = False
     case.commands = sorted(commands, key=lambda command: command[0])
     return case
@@ -406,6 +449,7 @@ def all_cases():
         Case("maxrate", 16_384, 4, workload_channels(0x0F), [], seed=4,
              unchecked=(0x81, 0x8A)),
         config_change_case(generator),
+        commit_pending_case(),
         Case("reset", 13_200, 8, partial_channels, partial_packets),
         Case("malformed", 13_200, 8, partial_channels, partial_packets, commands,
              packet_errors=errors),
@@ -474,7 +518,11 @@ def write_case(case, samples, setup, model_run):
         raise ValueError(f"{case.name}: a pause needs a command after it")
     words = model_run.tracker.words
     status = []
-    for address in sorted(model.STATUS):
+    # REJECTED_PACKETS is listed only for cases that reject packets, because the testbench's
+    # register map still ends at LOST_WORDS and its malformed run reads 0x8C as unmapped
+    addresses = [address for address in sorted(model.STATUS)
+                 if address != REJECTED_PACKETS or case.rejected_packets]
+    for address in addresses:
         value = model_run.register(address)
         if value is None or address in case.unchecked:
             value = 0xFFFFFFFF
@@ -522,6 +570,8 @@ def main():
         failures = check(case, tracker)
         if run.packet_errors != case.packet_errors:
             failures.append(f"{run.packet_errors} packet errors, {case.packet_errors} sent")
+        if run.rejected_packets != case.rejected_packets:
+            failures.append(f"{run.rejected_packets} packets rejected, {case.rejected_packets} meant")
         symbols = sum(len(p["values"]) for p in tracker.packets)
         print(f"{case.name}: {case.samples} samples, {len(tracker.words)} expected words, "
               f"{tracker.counters['detections']} detections, {len(tracker.packets)} packets, "

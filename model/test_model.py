@@ -186,10 +186,29 @@ def test_parser():
     expect(model.well_formed([0x10020010, 1, 2]), "valid write")
     expect(not model.well_formed([0x10020014, 1, 2]), "write into an unmapped address")
     expect(not model.well_formed([0x10010080, 1]), "write to a read-only register")
-    expect(model.well_formed([0x300c0080]) and not model.well_formed([0x300d0080]), "read range")
+    expect(model.well_formed([0x300d0080]) and not model.well_formed([0x300e0080]), "read range")
     expect(model.well_formed([0x21010000, 5]) and not model.well_formed([0x21010000]), "commit")
     expect(model.well_formed([0x43000000]) and not model.well_formed([0x43010000]), "release")
     expect(not model.well_formed([0x90000000]), "unknown opcode")
+
+
+def test_commits():
+    run = model.Model()
+    run.inbound([0x10010021, 0x400000])
+    run.inbound([0x22010000, 10])
+    run.inbound([0x10010021, 0x200000])
+    run.inbound([0x10010043, 7])
+    run.inbound([0x28010000, 20])
+    expect(run.rejected_packets == 2, f"{run.rejected_packets} packets rejected while a commit is pending")
+    expect(run.shadow.frequency[1] == 0x400000, "a write to a pending channel reached its shadow")
+    expect(run.shadow.threshold[3] == 7, "a write to another channel was rejected")
+    expect(run.pending == (2, 10), "a commit replaced the pending one")
+    for _ in range(10):
+        run.accept(0, 0)
+    expect(run.active.frequency[1] == 0x400000 and run.pending is None, "the pending commit did not apply")
+    run.inbound([0x10010021, 0x200000])
+    expect(run.shadow.frequency[1] == 0x200000 and run.rejected_packets == 2, "a write after the apply was rejected")
+    expect(run.register(0x8C) == 2, "REJECTED_PACKETS")
 
 
 def main():

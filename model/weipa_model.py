@@ -491,6 +491,7 @@ STATUS = {
     0x83: "commit_status", 0x84: "commit_sample", 0x85: "fft4096_cycles",
     0x86: "slot_status", 0x87: "slot_overflows", 0x88: "sync_timeouts",
     0x89: "detections", 0x8A: "transforms", 0x8B: "lost_words",
+    0x8C: "rejected_packets",
 }
 
 OPCODE_WRITE = 1
@@ -552,6 +553,7 @@ class Model:
         self.tracker = Tracker(self.memory)
         self.sample_count = 0
         self.packet_errors = 0
+        self.rejected_packets = 0
         self.pending = None
         self.commit_late = 0
         self.commit_sample = 0
@@ -564,6 +566,9 @@ class Model:
             self.packet_errors = min(self.packet_errors + 1, 0xFFFFFFFF)
             return
         opcode, mask, count, address = header_fields(words[0])
+        if self.rejects(opcode, address):
+            self.rejected_packets = min(self.rejected_packets + 1, 0xFFFFFFFF)
+            return
         if opcode == OPCODE_WRITE:
             for offset, value in enumerate(words[1:]):
                 channel, field = channel_register(address + offset)
@@ -574,6 +579,17 @@ class Model:
             self.try_commit()
         elif opcode == OPCODE_RELEASE:
             self.tracker.release(mask & 7, self.memory.count)
+
+    # a pending commit holds its channels' shadow, and the block holds one commit
+    def rejects(self, opcode, address):
+        if self.pending is None:
+            return False
+        if opcode == OPCODE_COMMIT:
+            return True
+        if opcode == OPCODE_WRITE:
+            channel, _ = channel_register(address)
+            return bool(self.pending[0] >> channel & 1)
+        return False
 
     def try_commit(self):
         if self.pending is None or self.pending[1] > self.sample_count:
@@ -635,6 +651,7 @@ class Model:
         values = dict(counters)
         values.update(sample_count=self.sample_count & 0xFFFFFFFF,
                       packet_errors=self.packet_errors,
+                      rejected_packets=self.rejected_packets,
                       commit_status=(self.commit_late << 1) | int(self.pending is not None),
                       commit_sample=self.commit_sample,
                       fft4096_cycles=None,
