@@ -147,12 +147,20 @@ planned has not run.
      - A write to a channel made while a commit of that channel is pending
        lands in that commit or the next, depending on the clock phase.
      - medium
-     - Open. As built, the commit copies the shadow when it applies, and a
-       new commit replaces a pending one. The interface states the outcome,
-       and the host waits for the COMMIT_REPLY before writing that channel.
-       The suggested fix, one pending commit per channel with further writes
-       and commits to that channel rejected and counted, is not built.
-     - config_change passes. It makes no write while a commit is pending.
+     - Fixed. One commit is pending at a time, and while it is pending the
+       parser rejects every COMMIT and every WRITE to a channel in its mask
+       and counts them in REJECTED_PACKETS. It takes no word between a
+       commit's target and its apply, so each packet is taken or rejected on
+       a count that the commit has reached or not. The block holds one
+       commit, so a COMMIT of another channel is rejected as well.
+     - The commit_pending case rejects writes and commits during a pending
+       commit, at its last sample among them. With ``+test=config_change
+       +case=commit_pending`` the RTL gives all 34 of the model's tracker
+       words and its status, where the RTL before the change gives 25 and
+       fails the assertion that a pending commit's shadow holds. That run
+       still fails, because the testbench's register mirror applies rejected
+       writes, and idle and malformed fail on the earlier rules (see the
+       specification, Verification).
    * - S5
      - With ``fab_out_ready`` registered at the port, the block cannot tell
        at an edge whether its word was taken, so it sends a word twice or

@@ -919,6 +919,11 @@ other domain's reset (Resets), for design review finding S2, since with
 equal depths a lone reset could let a cleared pointer act on the running side
 before its reset arrived.
 
+For design review finding S4, further commits and writes to the channels of a
+pending commit are now rejected and counted in REJECTED_PACKETS, so that a
+change always lands on the sample that its commit names (Configuration
+changes).
+
 
 Floorplan
 =========
@@ -1325,3 +1330,14 @@ simulated yet.
      - No detection in silence, outbound words, status
 
 The two-packet SF12 run (Residual SF12 limit) has not been run yet.
+
+Since the commit rules of design review finding S4, two runs fail because the
+testbench still expects the earlier rules. In idle, the commit that used to
+replace a pending one is rejected and never replies, and in malformed the
+testbench reads REJECTED_PACKETS at 0x8C as an unmapped address. The
+commit_pending case, with writes and commits rejected while a commit is
+pending, has no run of its own yet. Run as ``+test=config_change
++case=commit_pending``, its tracker words and status registers match the model
+(REJECTED_PACKETS with the testbench's register map extended to 0x8C), but the
+testbench's register mirror applies the rejected writes and fails. Only the
+commit_pending case lists REJECTED_PACKETS in its status file.

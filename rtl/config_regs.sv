@@ -112,6 +112,12 @@ module config_regs (
   logic [31:0]        commit_target;
   logic [3:0]         commit_mask;
   logic               commit_accept;
+  logic               commit_taken;
+  logic               commit_rejected;
+  logic               commit_due;
+  logic               write_complete;
+  logic               write_rejected;
+  logic [31:0]        rejected_packets;
   logic               commit_reached;
   logic               commit_apply;
   logic               commit_late;
@@ -133,10 +139,13 @@ module config_regs (
 
   // held inbound word
   // a read waits while the previous read reply is queued, and a commit waits
-  // while the previous commit reply is queued, so each reply needs one holding place
+  // while the previous commit reply is queued, so each reply needs one holding place.
+  // no word is taken between a commit's target and its apply, so that every packet
+  // is taken or rejected on a count that the commit has either reached or not
   assign word_stall = word_valid &&
-                      ((word_first && header_opcode == OPCODE_READ && read_pending) ||
-                       (!word_first && parse_state == PARSE_COMMIT && (commit_reply_pending || commit_apply)));
+                      (commit_due ||
+                       (word_first && header_opcode == OPCODE_READ && read_pending) ||
+                       (!word_first && parse_state == PARSE_COMMIT && commit_reply_pending));
   assign in_ready = !word_stall;
   assign word_process = word_valid && !word_stall;
   assign header_process = word_process && word_first;
@@ -172,7 +181,7 @@ module config_regs (
   assign range_in_block = header_count != 8'd0 && header_count[7:4] == 4'd0 && range_end <= 5'd16;
   assign channel_range = range_in_block && header_address[15:8] == 8'd0 && header_address[7:4] >= 4'd1 &&
                          header_address[7:4] <= 4'd4 && range_last_offset <= 4'd4;
-  assign status_range = range_in_block && header_address[15:4] == 12'h008 && range_last_offset <= 4'd11;
+  assign status_range = range_in_block && header_address[15:4] == 12'h008 && range_last_offset <= 4'd12;
 
   always_comb begin
     case (header_opcode)
@@ -192,6 +201,12 @@ module config_regs (
 
   assign release_now = header_process && header_opcode == OPCODE_RELEASE && !header_error;
 
+  // a pending commit holds the shadow of its channels, and the block holds one commit
+  assign write_complete = data_process && parse_state == PARSE_WRITE && write_remaining == 3'd1 && word_last;
+  assign write_rejected = write_complete && commit_pending && commit_mask[write_channel];
+  assign commit_rejected = commit_accept && commit_pending;
+  assign commit_taken = commit_accept && !commit_pending;
+
   // packet parser
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -203,6 +218,7 @@ module config_regs (
       release_request <= 1'b0;
       release_slot <= 3'd0;
       read_pending <= 1'b0;
+      rejected_packets <= 32'd0;
     end
     else begin
       write_apply <= 1'b0;
@@ -218,6 +234,10 @@ module config_regs (
 
       if (release_now) begin
         release_slot <= header_field[2:0];
+      end
+
+      if ((write_rejected || commit_rejected) && rejected_packets != 32'hffff_ffff) begin
+        rejected_packets <= rejected_packets + 32'd1;
       end
 
       if (reply_read_done) begin
@@ -243,7 +263,7 @@ module config_regs (
         if (write_remaining == 3'd1 || word_last) begin
           parse_state <= PARSE_HEADER;
         end
-        write_apply <= write_remaining == 3'd1 && word_last;
+        write_apply <= write_complete && !write_rejected;
       end
 
       if (data_process && parse_state == PARSE_COMMIT) begin
@@ -327,6 +347,7 @@ module config_regs (
   // the count reaches the target, ahead of the channelizer's capture of sample target
   assign commit_accept = data_process && parse_state == PARSE_COMMIT && word_last;
   assign commit_apply = commit_pending && commit_reached;
+  assign commit_due = commit_pending && !target_distance[31];
   assign update_next = commit_apply || release_now;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -342,9 +363,9 @@ module config_regs (
     end
     else begin
       channel_restart <= 4'd0;
-      commit_reached <= !target_distance[31] && !commit_accept;
+      commit_reached <= !target_distance[31] && !commit_taken;
 
-      if (commit_accept) begin
+      if (commit_taken) begin
         commit_pending <= 1'b1;
         commit_target <= word_data;
         commit_mask <= header_mask;
@@ -363,6 +384,9 @@ module config_regs (
       end
     end
   end
+
+  pending_shadow_held: assert property (@(posedge clock) disable iff (!reset_n)
+                                        commit_pending && write_apply |-> !commit_mask[write_channel]);
 
   // active registers
   always_ff @(posedge clock or negedge reset_n) begin
@@ -411,6 +435,7 @@ module config_regs (
         4'h9: register_value = detections;
         4'hA: register_value = transforms;
         4'hB: register_value = lost_words;
+        4'hC: register_value = rejected_packets;
         default: register_value = 32'd0;
       endcase
     end
