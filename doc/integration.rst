@@ -146,8 +146,9 @@ What the chip must provide
 * A host that drops any outbound packet left open when either reset asserts,
   and that expects an inbound word accepted in the three ``fabric_clk``
   edges after a lone core reset to be lost.
-* A host that waits for the COMMIT_REPLY before writing a channel that a
-  pending commit will change.
+* A host that waits for the COMMIT_REPLY before it commits again or writes a
+  channel of the pending commit. A packet sent earlier is rejected and counted
+  in REJECTED_PACKETS.
 * Port paths within the budgets of the interface document, and the supply
   within its IR share.
 
@@ -159,9 +160,11 @@ Open items
 ==========
 
 The views above are built by the flow but not signed off. The RTL is frozen
-at commit 08df102, with one change since (commit 92252d6), and passes all
-twelve bench runs; the final netlist of the third release run passes them from
-random starts. On that run's extracted layout every sign-off check passes but
+at commit 08df102. The final netlist of the third release run, which has one
+RTL change since (commit 92252d6), passes all twelve bench runs from random
+starts. The link synchronizers and the commit rules have changed after that
+run (design review S2 and S4), and the idle and malformed runs fail on the
+commit rules until the testbench takes them up. On that run's extracted layout every sign-off check passes but
 the goals: setup (+0.159 ns) and hold (+0.061 ns) in both modes, the
 electrical limits, DRC, LVS, IR drop, the clock checks and the RTL comparison.
 The die is 2,127.84 x 3,182.76 um, 0.96 um narrower and 3.78 um lower than the
@@ -172,5 +175,4 @@ that the requirements estimate. Two scheduling limits remain
 open. The 4,096-point job blocks SF5 windows, which limits the search of every
 spreading factor at once to one sample in 226 cycles, and a window started at
 its last chip can read one overwritten chip. They are listed in the design
-review as W2 and W5. The
-project's pending list gives each open item with its figure.
+review as W2 and W5. The project's pending list gives each open item with its figure.
