@@ -59,14 +59,14 @@
       "+test=partial +fabric_offset_ns=7.3",
       "+test=idle",
       "+test=fft4096 +fabric_offset_ns=1.9 +case=sf12",
-      "+test=maxrate +fabric_offset_ns=5.1",
+      "+test=maxrate +fabric_offset_ns=5.1 +then=sustained",
       "+test=config_change +fabric_offset_ns=8.9",
       "+test=malformed +fabric_offset_ns=2.3",
       "+test=backpressure",
       "+test=reset_core +fabric_offset_ns=3.1",
       "+test=reset_fabric +fabric_offset_ns=6.7",
       "+test=reset_both +fabric_offset_ns=9.4",
-      "+test=crowded +fabric_offset_ns=4.3"
+      "+test=crowded +fabric_offset_ns=4.3 +then=silence"
     ],
     "timescale": "1ns/1ps"
   },

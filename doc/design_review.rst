@@ -63,7 +63,11 @@ planned has not run.
      - ``bb_ready`` limits the input to one sample in four cycles, every lost
        window is counted, and the specification gives the rate that each
        configuration sustains.
-     - maxrate passes, with every absent word counted as a drop.
+     - maxrate passes, with every absent word counted as a drop. The
+       sustained case, which the maxrate run takes after its own, passes with
+       MISSED_WINDOWS 0 for SF5 to SF8 on four channels at one sample in 15
+       cycles, the rate that the specification gives. The same stream at one
+       sample in 12 cycles misses 49 windows and fails.
    * - R6
      - A configuration word reaches the core one to three cycles after its
        fabric edge, so a change lands on an unpredictable sample.
@@ -118,8 +122,12 @@ planned has not run.
      - A zero magnitude never counts. A slot is freed after its P data
        windows, by a sync timeout after ten down-chirp windows, by RELEASE
        or by disabling its channel.
-     - workload and partial pass with SLOT_STATUS 0 at the end. A run with
-       open channels and a zero stream has not run yet.
+     - workload and partial pass with SLOT_STATUS 0 at the end. The silence
+       case, which the crowded run takes after its own case, opens all four
+       channels at SF5 and SF6 with thresholds 0 and 1 on a stream of zeros
+       and passes with no slot taken, no tracker word and the model's status.
+       With the zero-magnitude test taken out of a copy of the peak unit it
+       fails with 10 detections, 8 sync timeouts and slots 0 and 2 busy.
    * - S2
      - A lone reset cleared the running domain's FIFO flops asynchronously
        while that domain sampled them, which could corrupt its state.

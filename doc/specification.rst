@@ -660,7 +660,7 @@ cycles, ends with MISSED_WINDOWS 0 on the RTL at commit 4c39424.
      - 13%
      - 168%
      - 335%
-     - one sample in 15 cycles
+     - one sample in 15 cycles, measured by the sustained case
    * - Four channels, SF5 to SF12
      - 283.5
      - 35%
@@ -1244,8 +1244,10 @@ Verification
 The self-checking testbench is written from this document and the interface
 document. It compares the tracker's outbound words per channel and SF code,
 ignoring the slot field, and the status registers read at the end, with files
-that the model generates. All twelve runs below pass on the frozen RTL in the
-sign-off tool's bench check, which CI runs with coverage (99.90% of lines and
+that the model generates. The sign-off bench holds at most twelve runs, so the
+maxrate and crowded runs each go on to a second case after both resets, with the
+checks of that case's own test (``+then=NAME``). All twelve runs below pass on
+the frozen RTL in the sign-off tool's bench check, which CI runs with coverage (99.90% of lines and
 99.67% of branches) and mutants. On the synthesized netlist every run passes
 from three random starts and from all ones. The final netlist has not been
 simulated yet.
@@ -1272,9 +1274,12 @@ simulated yet.
        SF8 and SF9 searches on channel 1, one sample every 4 cycles
      - FIGURE fft4096_cycles (24583), no stale read
    * - maxrate
-     - Four channels, SF5 to SF8, one sample every 4 cycles
+     - Four channels, SF5 to SF8, one sample every 4 cycles, then the
+       sustained case: the same configuration on noise at one sample every
+       15 cycles
      - No packet that the model does not expect, every absent word counted
-       as a drop, status except MISSED_WINDOWS and TRANSFORMS
+       as a drop, status except MISSED_WINDOWS and TRANSFORMS, then status
+       with MISSED_WINDOWS 0
    * - config_change
      - Frequency and SF mask of channel 1 changed by a commit mid-stream
      - COMMIT_REPLY, outbound words
@@ -1298,7 +1303,9 @@ simulated yet.
      - Reset behaviour, first access after reset, port levels in scan mode
    * - crowded
      - Silent stream searched at threshold 0, slot overflow, SF7 beside SF5,
-       releases and threshold edges
-     - No detection in silence, outbound words, status
+       releases and threshold edges, then the silence case: the workload
+       configuration at thresholds 0 and 1 on 8,192 zero samples
+     - No detection in silence, outbound words, status, then no slot taken,
+       no tracker word and status equal to the model's, TRANSFORMS included
 
 The two-packet SF12 run (Residual SF12 limit) has not been run yet.

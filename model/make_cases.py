@@ -79,6 +79,7 @@ class Case:
     pauses: list = field(default_factory=list)
     early: tuple = ()
     adjust: dict = field(default_factory=dict)
+    drops: frozenset = frozenset()
 
 
 # transmitter
@@ -414,6 +415,83 @@ def all_cases():
     ]
 
 
+# cases added for the design review's open findings
+
+# data windows that the engine cannot serve are dropped: they count as missed, send no symbol word,
+# and the symbol index still advances
+class DroppingTracker(model.Tracker):
+    def __init__(self, memory, drops):
+        super().__init__(memory)
+        self.drops = drops
+
+    def data_result(self, number, slot):
+        end = slot.next_end()
+        if (slot.channel, slot.sf, end) not in self.drops:
+            super().data_result(number, slot)
+            return
+        self.count("missed_windows")
+        slot.index += 1
+        if slot.index == slot.payload:
+            self.free(number, model.END_DONE, slot.first_chip + slot.payload * slot.n)
+
+
+# every channel open at threshold 0 or 1 on a stream of zeros, so every magnitude is 0
+def silence_case():
+    channels = workload_channels()
+    for channel in channels:
+        channels[channel].threshold = channel // 2
+    return Case("silence", 8_192, 8, channels, silence=8_192)
+
+
+# two sf12 packets on channels 0 and 1 whose data windows end spread chips apart, at one sample in 8
+# cycles. a 4,096-point job holds the engine for 28,690 cycles, so a data window that ends less than
+# 447 chips after the other channel's cannot start before its first chip is overwritten
+SF12_JOB_CYCLES = 28_690
+
+
+def sf12_pair_case(spread, interval=8, payload=2):
+    n = 1 << 12
+    chip_cycles = SAMPLES_PER_CHIP * interval
+    limit = (SF12_JOB_CYCLES - chip_cycles) / chip_cycles
+    first = Packet(0, 12, 2816.1, [1000, 3000][:payload], 1, 420, 0.4)
+    second = Packet(1, 12, 2816.1 + spread, [2500, 700][:payload], -2, 420, 2.1)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x80, payload=payload),
+                1: Channel(frequency_word(CARRIERS[1]), 0x80, payload=payload)}
+    samples = int((second.chip + 11 * n + payload * n + 64) * SAMPLES_PER_CHIP)
+    case = Case(f"sf12_pair{spread}", samples, interval, channels, [first, second], seed=spread,
+                unchecked=(0x8A,))
+    earlier = [first.first_chip + (i + 1) * n for i in range(payload)]
+    later = [second.first_chip + (i + 1) * n for i in range(payload)]
+    case.drops = frozenset((1, 12, end) for end in later
+                           if any(0 <= end - other < limit for other in earlier))
+
+    # the later packet loses all its data windows or none, and with all lost it is checked as a released one
+    if len(case.drops) not in (0, payload):
+        raise ValueError(f"{case.name}: {len(case.drops)} of {payload} data windows dropped")
+    second.released = bool(case.drops)
+    return case
+
+
+# four channels search sf5 to sf12 at 1 msps over two sf12 windows of each, while an sf5 packet on
+# channel 1 is demodulated across the first sf12 jobs of channels 0, 3 and 2
+def service_case():
+    generator = np.random.default_rng(5012)
+    packet = random_packet(generator, 1, 5, 3_700, 40, 450)
+    channels = workload_channels(0xFF)
+    channels[1].payload = 40
+    return Case("service", 7_800 * SAMPLES_PER_CHIP, 100, channels, [packet], seed=5013, unchecked=(0x8A,))
+
+
+# four channels search sf5 to sf8 on noise at one sample in 15 cycles, about 89% of the engine, where the
+# loss-chip order must serve every window
+def sustained_case():
+    return Case("sustained", 1_536 * SAMPLES_PER_CHIP, 15, workload_channels(0x0F), seed=16, unchecked=(0x8A,))
+
+
+def review_cases():
+    return [silence_case(), sustained_case(), sf12_pair_case(400), sf12_pair_case(460), service_case()]
+
+
 # checking
 
 def check(case, tracker):
@@ -504,6 +582,8 @@ def case_samples(case):
 
 def run_case(case):
     run = model.Model()
+    if case.drops:
+        run.tracker = DroppingTracker(run.memory, case.drops)
     run.run(case_samples(case), setup_packets(case.channels), case.commands)
     return run
 
@@ -516,7 +596,10 @@ def build(case):
 
 def main():
     failed = False
-    for case in all_cases():
+    names = sys.argv[1:]
+    for case in all_cases() + review_cases():
+        if names and case.name not in names:
+            continue
         run = build(case)
         tracker = run.tracker
         failures = check(case, tracker)

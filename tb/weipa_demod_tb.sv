@@ -2,7 +2,7 @@
 
 module weipa_demod_tb;
 
-  localparam int SAMPLE_DEPTH = 262144;
+  localparam int SAMPLE_DEPTH = 524288;
   localparam int SETUP_DEPTH = 4096;
   localparam int COMMAND_DEPTH = 16384;
   localparam int EXPECTED_DEPTH = 16384;
@@ -114,6 +114,7 @@ module weipa_demod_tb;
   // run options
   string test_name = "";
   string case_name = "";
+  string then_name = "";
   real period_ns = 10.0;
   real fabric_offset_ns = 3.7;
   real drift_ns = 0.17;
@@ -172,6 +173,7 @@ module weipa_demod_tb;
 
   // errors
   int error_count = 0;
+  real watchdog_limit_ns = 0.0;
 
   // sample port
   bit stream_active = 1'b0;
@@ -359,9 +361,10 @@ module weipa_demod_tb;
     end
   endtask
 
-  task automatic watchdog(input real limit_ns);
-    #(limit_ns);
-    fail($sformatf("watchdog expired after %0.0f ns", limit_ns));
+  // the limit grows when a second case follows the first
+  task automatic watchdog();
+    while ($realtime < watchdog_limit_ns) #(watchdog_limit_ns - $realtime);
+    fail($sformatf("watchdog expired after %0.0f ns", watchdog_limit_ns));
     report_state();
     $display("BENCH FAIL");
     $finish;
@@ -380,6 +383,8 @@ module weipa_demod_tb;
     foreach (expected_second[i]) expected_second[i] = 1'b0;
     foreach (expected_matched[i]) expected_matched[i] = 1'b0;
     foreach (expected_packet_start[i]) expected_packet_start[i] = 0;
+    foreach (stream_list[s]) stream_list[s].delete();
+    command_lines = 0;
 
     if (!file_exists({base, "lengths.hex"})) abort({"missing ", base, "lengths.hex"});
     $readmemh({base, "lengths.hex"}, lengths);
@@ -392,7 +397,7 @@ module weipa_demod_tb;
     sample_interval = int'(lengths[4][31:0]);
     if (sample_total > SAMPLE_DEPTH || setup_total > SETUP_DEPTH || expected_total > EXPECTED_DEPTH)
       abort($sformatf("%s is larger than the bench holds", base));
-    if (sample_interval != 0 && sample_interval != 4 && sample_interval != 8)
+    if (sample_interval != 0 && (sample_interval < 4 || sample_interval > 1000))
       abort($sformatf("sample interval %0d in %slengths.hex", sample_interval, base));
 
     if (sample_total > 0) begin
@@ -1508,26 +1513,119 @@ module weipa_demod_tb;
     case_name = test_name;
     if (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "reset_both") case_name = "reset";
     if (test_name == "backpressure") case_name = "workload";
+    if (test_name == "sf12_pair") case_name = "";
     void'($value$plusargs("case=%s", case_name));
-    sweep_core = test_name == "reset_core" || test_name == "reset_both";
-    sweep_fabric = test_name == "reset_fabric" || test_name == "reset_both";
-    backpressure_run = test_name == "backpressure";
-    poll_enable = test_name == "workload" || test_name == "config_change" || test_name == "malformed" ||
-                  test_name == "crowded";
-    if (test_name == "maxrate" || backpressure_run) run_compare_mode = COMPARE_SUBSET;
-    compare_mode = run_compare_mode;
-    if (test_name != "workload" && test_name != "partial" && test_name != "idle" && test_name != "fft4096" &&
-        test_name != "maxrate" && test_name != "config_change" && test_name != "malformed" && test_name != "crowded" &&
-        !backpressure_run && !sweep_core && !sweep_fabric)
-      abort({"unknown test ", test_name});
+    if (case_name == "") abort({"test ", test_name, " needs +case=NAME"});
+    void'($value$plusargs("then=%s", then_name));
+    configure_test();
     if (period_ns <= 0.0) abort("period_ns must be positive");
     if (fabric_offset_ns < 1.0 || fabric_offset_ns >= 20.0) abort("fabric_offset_ns must lie in 1 to 20");
     core_half_ns = period_ns / 2.0;
     lfsr = 32'h1234_5678 ^ 32'(seed);
   endtask
 
-  initial begin
+  task automatic configure_test();
+    sweep_core = test_name == "reset_core" || test_name == "reset_both";
+    sweep_fabric = test_name == "reset_fabric" || test_name == "reset_both";
+    backpressure_run = test_name == "backpressure";
+    poll_enable = test_name == "workload" || test_name == "config_change" || test_name == "malformed" ||
+                  test_name == "crowded";
+    run_compare_mode = COMPARE_EXACT;
+    if (test_name == "maxrate" || test_name == "service" || backpressure_run) run_compare_mode = COMPARE_SUBSET;
+    compare_mode = run_compare_mode;
+    if (test_name != "workload" && test_name != "partial" && test_name != "idle" && test_name != "fft4096" &&
+        test_name != "maxrate" && test_name != "config_change" && test_name != "malformed" && test_name != "crowded" &&
+        test_name != "silence" && test_name != "sustained" && test_name != "sf12_pair" && test_name != "service" &&
+        !backpressure_run && !sweep_core && !sweep_fabric)
+      abort({"unknown test ", test_name});
+  endtask
+
+  function automatic real case_limit_ns();
     real limit_ns;
+    limit_ns = (real'(sample_total) * (sample_interval == 0 ? 8.0 : real'(sample_interval)) + 250000.0 +
+                real'(idle_cycles)) * period_ns;
+    if (sweep_core || sweep_fabric) limit_ns += real'(sample_total) * 8.0 * period_ns + real'(event_count) * 20000.0;
+    if (backpressure_run) limit_ns += real'(stall_cycles) * 20.0;
+    return limit_ns;
+  endfunction
+
+  // a second case runs after both resets, with the counts and checks of its own test
+  task automatic chain_case();
+    test_name = then_name;
+    case_name = then_name;
+    configure_test();
+    compared_words = 0;
+    skipped_words = 0;
+    skipped_symbols = 0;
+    polls = 0;
+    load_case();
+    watchdog_limit_ns = $realtime + case_limit_ns();
+    $display("test %s on case %s follows", test_name, case_name);
+    final_reset();
+    wait_idle("sending the setup of the second case");
+  endtask
+
+  task automatic run_checks();
+    check_setup();
+    if (test_name == "idle") replaced_commit();
+
+    if (sample_interval == 0) begin
+      repeat (idle_cycles) @(negedge core_clk);
+    end else begin
+      run_stream();
+    end
+    wait_idle("finishing the commands");
+    wait_quiet();
+    check_status_file();
+
+    if (test_name == "workload") begin
+      read_registers(MISSED_WINDOWS, 1, "reading MISSED_WINDOWS");
+      $display("FIGURE missed_windows %0d", reply_values[0]);
+    end
+    if (test_name == "fft4096") begin
+      read_registers(FFT4096_CYCLES, 1, "reading FFT4096_CYCLES");
+      $display("FIGURE fft4096_cycles %0d", reply_values[0]);
+      if (reply_values[0] < 32'd24576 || reply_values[0] >= 32'd25000)
+        fail($sformatf("FFT4096_CYCLES %0d is outside 24576 to 24999", reply_values[0]));
+    end
+    if (test_name == "silence") begin
+      read_registers(SLOT_STATUS, 4, "reading the slot status after the silent stream");
+      $display("silent stream: SLOT_STATUS %02h, %0d slot overflows, %0d sync timeouts, %0d detections, %0d tracker words",
+               reply_values[0], reply_values[1], reply_values[2], reply_values[3], tracker_words);
+      if (reply_values[0] != 32'h0 || reply_values[3] != 32'h0 || tracker_words != 0)
+        fail("a slot was taken or a word sent on the silent stream");
+    end
+
+    check_streams();
+    if (poll_enable) $display("%0d register reads during the stream", polls);
+    if (backpressure_run && (stall_read_id < 0 || stall_watch))
+      fail("the read sent during the stall was not answered after it");
+    if (compare_mode == COMPARE_SUBSET) begin
+      logic [31:0] missed;
+      logic [31:0] lost;
+      read_registers(MISSED_WINDOWS, 1, "reading MISSED_WINDOWS");
+      missed = reply_values[0];
+      read_registers(LOST_WORDS, 1, "reading LOST_WORDS");
+      lost = reply_values[0];
+      $display("MISSED_WINDOWS %0d, LOST_WORDS %0d, absent words %0d, absent symbols of tracked packets %0d", missed,
+               lost, skipped_words, skipped_symbols);
+      if (backpressure_run && longint'(lost) != longint'(skipped_words))
+        fail($sformatf("%0d expected words are absent, LOST_WORDS is %0d", skipped_words, lost));
+      if (!backpressure_run && skipped_words > 0 && missed == 32'h0 && lost == 32'h0)
+        fail($sformatf("%0d expected words are absent and no drop was counted", skipped_words));
+      if (!backpressure_run && longint'(skipped_symbols) > longint'(missed) + longint'(lost))
+        fail($sformatf("%0d symbols of tracked packets are absent, MISSED_WINDOWS is %0d", skipped_symbols, missed));
+      if (test_name == "service") begin
+        $display("FIGURE service_missed_windows %0d", missed);
+        if (missed != 32'h0) fail($sformatf("%0d windows missed in service", missed));
+        if (skipped_words > 0) fail($sformatf("%0d words of the model absent in service", skipped_words));
+      end
+    end
+
+    if (test_name == "malformed") malformed_extras();
+  endtask
+
+  initial begin
     for (int s = 0; s < STREAMS; s++) begin
       stream_pointer[s] = 0;
       stream_received[s] = 0;
@@ -1552,12 +1650,9 @@ module weipa_demod_tb;
       join_none
     end
     load_case();
-    limit_ns = (real'(sample_total) * (sample_interval == 0 ? 8.0 : real'(sample_interval)) + 250000.0 +
-                real'(idle_cycles)) * period_ns;
-    if (sweep_core || sweep_fabric) limit_ns += real'(sample_total) * 8.0 * period_ns + real'(event_count) * 20000.0;
-    if (backpressure_run) limit_ns += real'(stall_cycles) * 20.0;
+    watchdog_limit_ns = case_limit_ns();
     fork
-      watchdog(limit_ns);
+      watchdog();
     join_none
     $display("test %s on case %s, core period %0.3f ns, fabric period 20 ns from %0.3f ns", test_name, case_name,
              period_ns, fabric_offset_ns);
@@ -1571,51 +1666,11 @@ module weipa_demod_tb;
       final_reset();
       wait_idle("sending the setup after the last reset");
     end
-    check_setup();
-    if (test_name == "idle") replaced_commit();
-
-    if (sample_interval == 0) begin
-      repeat (idle_cycles) @(negedge core_clk);
-    end else begin
-      run_stream();
+    run_checks();
+    if (then_name != "") begin
+      chain_case();
+      run_checks();
     end
-    wait_idle("finishing the commands");
-    wait_quiet();
-    check_status_file();
-
-    if (test_name == "workload") begin
-      read_registers(MISSED_WINDOWS, 1, "reading MISSED_WINDOWS");
-      $display("FIGURE missed_windows %0d", reply_values[0]);
-    end
-    if (test_name == "fft4096") begin
-      read_registers(FFT4096_CYCLES, 1, "reading FFT4096_CYCLES");
-      $display("FIGURE fft4096_cycles %0d", reply_values[0]);
-      if (reply_values[0] < 32'd24576 || reply_values[0] >= 32'd25000)
-        fail($sformatf("FFT4096_CYCLES %0d is outside 24576 to 24999", reply_values[0]));
-    end
-
-    check_streams();
-    if (poll_enable) $display("%0d register reads during the stream", polls);
-    if (backpressure_run && (stall_read_id < 0 || stall_watch))
-      fail("the read sent during the stall was not answered after it");
-    if (compare_mode == COMPARE_SUBSET) begin
-      logic [31:0] missed;
-      logic [31:0] lost;
-      read_registers(MISSED_WINDOWS, 1, "reading MISSED_WINDOWS");
-      missed = reply_values[0];
-      read_registers(LOST_WORDS, 1, "reading LOST_WORDS");
-      lost = reply_values[0];
-      $display("MISSED_WINDOWS %0d, LOST_WORDS %0d, absent words %0d, absent symbols of tracked packets %0d", missed,
-               lost, skipped_words, skipped_symbols);
-      if (backpressure_run && longint'(lost) != longint'(skipped_words))
-        fail($sformatf("%0d expected words are absent, LOST_WORDS is %0d", skipped_words, lost));
-      if (!backpressure_run && skipped_words > 0 && missed == 32'h0 && lost == 32'h0)
-        fail($sformatf("%0d expected words are absent and no drop was counted", skipped_words));
-      if (!backpressure_run && longint'(skipped_symbols) > longint'(missed) + longint'(lost))
-        fail($sformatf("%0d symbols of tracked packets are absent, MISSED_WINDOWS is %0d", skipped_symbols, missed));
-    end
-
-    if (test_name == "malformed") malformed_extras();
 
     if (rx_position != 0) fail("an outbound packet was left unfinished");
     $display("%0d samples, %0d core cycles", samples_accepted, core_cycle);
