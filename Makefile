@@ -316,3 +316,38 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# long bench runs outside the sign-off bench, on a Verilator build of the sign-off bench with the kit's
+# SRAM models and the clock gate model of the scan check. Each run's log is kept under build/sim, and a
+# run fails unless its log ends in BENCH PASS.
+.PHONY: sim-bench sf12-pair
+SIM := build/sim
+SIM_THREADS ?= 3
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_MODELS := $(PLATFORM)/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/scan/sg13g2_slgcp_1.v
+
+sim-bench: $(SIM)/obj/bench
+
+$(SIM)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
+	@mkdir -p $(SIM)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+		-j $(SIM_THREADS) --top-module weipa_demod_tb --Mdir $(SIM)/obj -o bench \
+		$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM)/build.log 2>&1 || { tail -n 30 $(SIM)/build.log; exit 1; }
+
+# one run: its plusargs, its log name
+define sim_run
+	@echo "bench run $(2): $(1)"
+	@start=$$(date +%s); $(SIM)/obj/bench $(1) +period_ns=10 > $(SIM)/$(2).log 2>&1; \
+		echo "wall time $$(( $$(date +%s) - start )) s" >> $(SIM)/$(2).log
+	@grep -e '^FIGURE' -e '^ERROR' -e '%Error' -e '^MISSED_WINDOWS' -e '^wall time' -e '^BENCH' $(SIM)/$(2).log | head -n 24
+endef
+
+# the two SF12 packets of the specification, Residual SF12 limit, with data grids 400 and 460 chips apart
+sf12-pair: $(SIM)/obj/bench
+	$(call sim_run,+test=sf12_pair +case=sf12_pair400 +fabric_offset_ns=2.9,sf12_pair400)
+	$(call sim_run,+test=sf12_pair +case=sf12_pair460 +fabric_offset_ns=6.1,sf12_pair460)
+	@grep -q '^BENCH PASS$$' $(SIM)/sf12_pair400.log && grep -q '^BENCH PASS$$' $(SIM)/sf12_pair460.log
+

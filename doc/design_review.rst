@@ -6,8 +6,11 @@ The plan was checked against the requirements before any design work by
 working concrete cases through it. Findings R1 to R11 come from the first
 check and S1 to S5 from a second one. W1 to W5 were found while the
 specification was written. The last column gives the runs that cover each
-finding and their results. Every bench run named there passes on the RTL at
-commit 4c39424, both in the testbench and in the sign-off tool's bench check.
+finding and their results. Every run of the sign-off bench named there passes
+on the RTL at commit 4c39424, both in the testbench and in the sign-off tool's
+bench check, and so do the silence and sustained cases on the RTL of the bench
+review run. The run outside CI (``make sf12-pair``) ran on that RTL too, and its
+row gives its result.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
 given in the specification (Size and timing of the first build). A run marked
 planned has not run.
@@ -31,7 +34,13 @@ planned has not run.
        offset by 512 chips a channel. Sync and demodulation windows go
        first. The race at the last chip is W5, and holding the banks free
        ahead of an SF12 window is still open (W2).
-     - fft4096 passes. The two-packet SF12 run is planned.
+     - fft4096 passes. The two-packet SF12 run (``make sf12-pair``) passes
+       at d = 400, with both data windows of the later packet dropped and
+       counted, and fails at d = 460. There both packets arrive complete,
+       but MISSED_WINDOWS is 1 against the model's 0, because the later
+       packet's last data window holds the engine when its own channel's
+       first SF12 search window after the packet becomes ready 308 chips
+       later. Open.
    * - R2
      - A lone reset left the other FIFO side running for two or three edges,
        so words were accepted while the core was in reset, and a fabric reset

@@ -732,7 +732,21 @@ d = 400 no data window of the later packet that overlaps the earlier packet may
 produce a SYMBOL word, and each of them counts in MISSED_WINDOWS. With d = 460
 both packets must arrive complete. All outbound words and the final status are
 also compared with the model. The run takes several million cycles and runs
-outside CI. It has not been run yet.
+outside CI, as ``make sf12-pair``.
+
+The earlier packet is sent on channel 0 with its data grid 768 chips past its
+search grid, so that its data windows lie at least 512 chips from every SF12
+search and sync window of both channels. The later packet follows on channel 1,
+d chips behind it, and each packet has two data symbols. With d = 400 the run
+passes. Both data windows of the later packet are dropped and counted
+(MISSED_WINDOWS 2), and its PACKET_START and PACKET_END arrive. With d = 460
+both packets arrive complete, but the run fails on MISSED_WINDOWS 1 against the
+model's 0. The later packet's last data window ends at chip 52,428 of channel
+1, and the first search window of that channel after the packet's resume
+boundary ends 308 chips later, at 52,736, while that data window's job still
+holds the engine, so the search window is dropped. The limit therefore also
+holds between a channel's last data window and its own search windows when they
+resume, which the model does not reproduce.
 
 
 Clocks
@@ -1308,4 +1322,16 @@ simulated yet.
      - No detection in silence, outbound words, status, then no slot taken,
        no tracker word and status equal to the model's, TRANSFORMS included
 
-The two-packet SF12 run (Residual SF12 limit) has not been run yet.
+One target runs the bench outside CI on a Verilator build of its own.
+
+.. list-table:: Runs outside CI (bench review run)
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Target
+     - Stimulus
+     - Result
+   * - ``make sf12-pair``
+     - Two SF12 packets (Residual SF12 limit), d = 400 and d = 460
+     - d = 400 passes. d = 460 fails on MISSED_WINDOWS 1, as described
+       there
