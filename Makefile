@@ -320,7 +320,7 @@ FORCE:
 # long bench runs outside the sign-off bench, on a Verilator build of the sign-off bench with the kit's
 # SRAM models and the clock gate model of the scan check. Each run's log is kept under build/sim, and a
 # run fails unless its log ends in BENCH PASS.
-.PHONY: sim-bench sf12-pair
+.PHONY: sim-bench service sf12-pair
 SIM := build/sim
 SIM_THREADS ?= 3
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -344,6 +344,11 @@ define sim_run
 		echo "wall time $$(( $$(date +%s) - start )) s" >> $(SIM)/$(2).log
 	@grep -e '^FIGURE' -e '^ERROR' -e '%Error' -e '^MISSED_WINDOWS' -e '^wall time' -e '^BENCH' $(SIM)/$(2).log | head -n 24
 endef
+
+# four channels searching SF5 to SF12 at 1 Msps while an SF5 packet is demodulated
+service: $(SIM)/obj/bench
+	$(call sim_run,+test=service +fabric_offset_ns=5.7,service)
+	@grep -q '^BENCH PASS$$' $(SIM)/service.log
 
 # the two SF12 packets of the specification, Residual SF12 limit, with data grids 400 and 460 chips apart
 sf12-pair: $(SIM)/obj/bench

@@ -9,8 +9,8 @@ specification was written. The last column gives the runs that cover each
 finding and their results. Every run of the sign-off bench named there passes
 on the RTL at commit 4c39424, both in the testbench and in the sign-off tool's
 bench check, and so do the silence and sustained cases on the RTL of the bench
-review run. The run outside CI (``make sf12-pair``) ran on that RTL too, and its
-row gives its result.
+review run. The runs outside CI (``make sf12-pair`` and ``make service``) ran
+on that RTL too, and their rows give their results.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
 given in the specification (Size and timing of the first build). A run marked
 planned has not run.
@@ -196,7 +196,11 @@ planned has not run.
        cycles. Keeping each entry's pending windows as a count under the ring
        deadline removes the replacement, and holding the banks free ahead of
        each SF12 window removes the blocking.
-     - Long run outside CI planned.
+     - ``make service`` fails, as expected until the fix: four channels
+       searching SF5 to SF12 at 1 Msps miss 72 windows (FIGURE
+       service_missed_windows 72) over 7,800 chips. The 40-symbol SF5 packet
+       on channel 1, demodulated across three SF12 jobs, loses none of its
+       43 words, so the windows lost are search windows.
    * - W3
      - A full output queue could drop single words of a tracker packet, and
        a link reset could cut one, leaving a packet without its start or end

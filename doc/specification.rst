@@ -1322,7 +1322,7 @@ simulated yet.
      - No detection in silence, outbound words, status, then no slot taken,
        no tracker word and status equal to the model's, TRANSFORMS included
 
-One target runs the bench outside CI on a Verilator build of its own.
+Two targets run the bench outside CI on a Verilator build of their own.
 
 .. list-table:: Runs outside CI (bench review run)
    :header-rows: 1
@@ -1335,3 +1335,10 @@ One target runs the bench outside CI on a Verilator build of its own.
      - Two SF12 packets (Residual SF12 limit), d = 400 and d = 460
      - d = 400 passes. d = 460 fails on MISSED_WINDOWS 1, as described
        there
+   * - ``make service``
+     - Four channels searching SF5 to SF12 at 1 Msps (T = 100) over 7,800
+       chips, two SF12 windows of each channel, with a 40-symbol SF5 packet
+       on channel 1 demodulated from chip 4,023 to 5,303 across the SF12
+       jobs of channels 0, 3 and 2
+     - Fails. FIGURE service_missed_windows 72, all 43 words of the model
+       received
