@@ -318,9 +318,10 @@ clean:
 FORCE:
 
 # long bench runs outside the sign-off bench, on a Verilator build of the sign-off bench with the kit's
-# SRAM models and the clock gate model of the scan check. Each run's log is kept under build/sim, and a
-# run fails unless its log ends in BENCH PASS.
-.PHONY: sim-bench service sf12-pair
+# SRAM models, the clock gate model of the scan check and the unit gate checks, which the sign-off bench
+# cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
+# unless its log ends in BENCH PASS.
+.PHONY: sim-bench service sf12-pair unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -330,12 +331,14 @@ SIM_MODELS := $(PLATFORM)/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 
 sim-bench: $(SIM)/obj/bench
 
-$(SIM)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
+GATE_CHECKS := tb/gating/unit_gate_check.sv
+
+$(SIM)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) $(GATE_CHECKS)
 	@mkdir -p $(SIM)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 		-j $(SIM_THREADS) --top-module weipa_demod_tb --Mdir $(SIM)/obj -o bench \
-		$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM)/build.log 2>&1 || { tail -n 30 $(SIM)/build.log; exit 1; }
+		$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(GATE_CHECKS) > $(SIM)/build.log 2>&1 || { tail -n 30 $(SIM)/build.log; exit 1; }
 
 # one run: its plusargs, its log name
 define sim_run
@@ -356,3 +359,11 @@ sf12-pair: $(SIM)/obj/bench
 	$(call sim_run,+test=sf12_pair +case=sf12_pair460 +fabric_offset_ns=6.1,sf12_pair460)
 	@grep -q '^BENCH PASS$$' $(SIM)/sf12_pair400.log && grep -q '^BENCH PASS$$' $(SIM)/sf12_pair460.log
 
+# the unit gate checks on every run of the sign-off bench
+unit-gates: $(SIM)/obj/bench
+	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(SIM)/unit_gates.runs
+	@failed=0; run=0; while read -r args; do run=$$((run + 1)); \
+		$(SIM)/obj/bench $$args +period_ns=10 > $(SIM)/unit_gates_$$run.log 2>&1; \
+		if ! grep -q '^BENCH PASS$$' $(SIM)/unit_gates_$$run.log; then failed=1; echo "unit gates: $$args fails"; \
+			grep -m 3 -e '%Error' -e '^ERROR' $(SIM)/unit_gates_$$run.log; fi; \
+	done < $(SIM)/unit_gates.runs; echo "unit gates: $$run runs, logs in $(SIM)"; exit $$failed

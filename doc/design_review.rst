@@ -9,8 +9,8 @@ specification was written. The last column gives the runs that cover each
 finding and their results. Every run of the sign-off bench named there passes
 on the RTL at commit 4c39424, both in the testbench and in the sign-off tool's
 bench check, and so do the silence and sustained cases on the RTL of the bench
-review run. The runs outside CI (``make sf12-pair`` and ``make service``) ran
-on that RTL too, and their rows give their results.
+review run. The runs outside CI (``make sf12-pair``, ``make service`` and
+``make unit-gates``) ran on that RTL too, and their rows give their results.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
 given in the specification (Size and timing of the first build). A run marked
 planned has not run.
@@ -113,7 +113,10 @@ planned has not run.
      - medium
      - Only synchronizers and gate enable registers stay ungated, and idle is
        budgeted under 8%. The first synthesis gates 98.2% of its flops.
-     - Power report planned.
+     - Power report planned. ``make unit-gates`` passes: in the twelve
+       runs of the sign-off bench no unit clock pulses later than its hold
+       allows. Its check fails on a tracker hold counter that wraps and on a
+       channelizer datapath gate whose test enable is inverted.
    * - R11
      - The sine ports and the channelizer had too few cells in the size
        table.

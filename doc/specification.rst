@@ -1211,6 +1211,49 @@ against the 90% required. Multiplier, mixer and sine
 port operands are held in enabled registers and stay still when their results
 are unused.
 
+Unit clock gates
+----------------
+
+Each unit gate is opened a cycle ahead from its unit's activity and is held
+open for a fixed number of ``core_clk`` cycles after it. A unit's clock
+therefore makes its last pulse at most the hold plus one edges after the last
+edge at which its activity was sampled, and it makes none after that until the
+activity returns, ``core_reset_n`` falls or ``scan_mode`` rises. The
+channelizer's datapath gate is held for 19 cycles after each accepted sample,
+so that the chip of channel 3 can leave, and its port gate never closes after
+reset.
+
+.. list-table:: Unit gate holds
+   :header-rows: 1
+   :widths: 18 50 12 20
+
+   * - Unit
+     - Activity
+     - Hold (cycles)
+     - Last pulse (edges after the last activity)
+   * - Dechirp
+     - Dechirp busy, a dechirp job issued or held, engine busy, a chip written
+     - 31
+     - 32
+   * - Transform engine
+     - Engine busy, an engine job issued or held, dechirp busy
+     - 7
+     - 8
+   * - Peak unit
+     - Engine activity, a transform result, a history update
+     - 15
+     - 16
+   * - Packet tracker
+     - A chip leaving the channelizer or written, the activity of the three
+       units above, the peak gate open, an outbound word, a busy slot, a
+       history update
+     - 255
+     - 256
+   * - Channelizer datapath
+     - A sample accepted at the port
+     - 19
+     - 20
+
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:
 
@@ -1322,7 +1365,10 @@ simulated yet.
      - No detection in silence, outbound words, status, then no slot taken,
        no tracker word and status equal to the model's, TRANSFORMS included
 
-Two targets run the bench outside CI on a Verilator build of their own.
+Three targets run the bench outside CI on a Verilator build of their own, which
+adds the unit gate checks. These look inside the design, so the sign-off bench
+cannot hold them. Each check fails on the first clock pulse later than the
+table in Unit clock gates allows.
 
 .. list-table:: Runs outside CI (bench review run)
    :header-rows: 1
@@ -1331,6 +1377,9 @@ Two targets run the bench outside CI on a Verilator build of their own.
    * - Target
      - Stimulus
      - Result
+   * - ``make unit-gates``
+     - The twelve runs of the sign-off bench
+     - Pass, with no late pulse of any unit clock
    * - ``make sf12-pair``
      - Two SF12 packets (Residual SF12 limit), d = 400 and d = 460
      - d = 400 passes. d = 460 fails on MISSED_WINDOWS 1, as described
@@ -1341,4 +1390,4 @@ Two targets run the bench outside CI on a Verilator build of their own.
        on channel 1 demodulated from chip 4,023 to 5,303 across the SF12
        jobs of channels 0, 3 and 2
      - Fails. FIGURE service_missed_windows 72, all 43 words of the model
-       received
+       received, no late gate pulse

@@ -146,3 +146,12 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 101,938 cells, 56.8%
+   * - `bench review run <bench-review.rst>`_
+     - 1fa36f4 (RTL), this record's commit
+     - sign-off bench and mutants, runs outside CI
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26 of 30, 16 of 20 caught; service misses 72 windows
