@@ -7,8 +7,11 @@ working concrete cases through it. Findings R1 to R11 come from the first
 check and S1 to S5 from a second one. W1 to W5 were found while the
 specification was written, and P2 and T4 after the third release run, P2 in
 its power report. The last column gives the runs that cover each
-finding and their results. Every bench run named there passes on the RTL at
-commit 4c39424, both in the testbench and in the sign-off tool's bench check.
+finding and their results. Every run of the sign-off bench named there passes
+on the RTL at commit 4c39424, both in the testbench and in the sign-off tool's
+bench check, and so do the silence and sustained cases on the RTL of the bench
+review run. The runs outside CI (``make sf12-pair``, ``make service`` and
+``make unit-gates``) ran on that RTL too, and their rows give their results.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
 given in the specification (Size and timing of the first build). A run marked
 planned has not run.
@@ -32,7 +35,13 @@ planned has not run.
        offset by 512 chips a channel. Sync and demodulation windows go
        first. The race at the last chip is W5, and holding the banks free
        ahead of an SF12 window is still open (W2).
-     - fft4096 passes. The two-packet SF12 run is planned.
+     - fft4096 passes. The two-packet SF12 run (``make sf12-pair``) passes
+       at d = 400, with both data windows of the later packet dropped and
+       counted, and fails at d = 460. There both packets arrive complete,
+       but MISSED_WINDOWS is 1 against the model's 0, because the later
+       packet's last data window holds the engine when its own channel's
+       first SF12 search window after the packet becomes ready 308 chips
+       later. Open.
    * - R2
      - A lone reset left the other FIFO side running for two or three edges,
        so words were accepted while the core was in reset, and a fabric reset
@@ -64,7 +73,11 @@ planned has not run.
      - ``bb_ready`` limits the input to one sample in four cycles, every lost
        window is counted, and the specification gives the rate that each
        configuration sustains.
-     - maxrate passes, with every absent word counted as a drop.
+     - maxrate passes, with every absent word counted as a drop. The
+       sustained case, which the maxrate run takes after its own, passes with
+       MISSED_WINDOWS 0 for SF5 to SF8 on four channels at one sample in 15
+       cycles, the rate that the specification gives. The same stream at one
+       sample in 12 cycles misses 49 windows and fails.
    * - R6
      - A configuration word reaches the core one to three cycles after its
        fabric edge, so a change lands on an unpredictable sample.
@@ -101,7 +114,10 @@ planned has not run.
      - medium
      - Only synchronizers and gate enable registers stay ungated, and idle is
        budgeted under 8%. The first synthesis gates 98.2% of its flops.
-     - Power report planned.
+     - Power report planned. ``make unit-gates`` passes: in the twelve
+       runs of the sign-off bench no unit clock pulses later than its hold
+       allows. Its check fails on a tracker hold counter that wraps and on a
+       channelizer datapath gate whose test enable is inverted.
    * - R11
      - The sine ports and the channelizer had too few cells in the size
        table.
@@ -119,8 +135,12 @@ planned has not run.
      - A zero magnitude never counts. A slot is freed after its P data
        windows, by a sync timeout after ten down-chirp windows, by RELEASE
        or by disabling its channel.
-     - workload and partial pass with SLOT_STATUS 0 at the end. A run with
-       open channels and a zero stream has not run yet.
+     - workload and partial pass with SLOT_STATUS 0 at the end. The silence
+       case, which the crowded run takes after its own case, opens all four
+       channels at SF5 and SF6 with thresholds 0 and 1 on a stream of zeros
+       and passes with no slot taken, no tracker word and the model's status.
+       With the zero-magnitude test taken out of a copy of the peak unit it
+       fails with 10 detections, 8 sync timeouts and slots 0 and 2 busy.
    * - S2
      - A lone reset cleared the running domain's FIFO flops asynchronously
        while that domain sampled them, which could corrupt its state, and a
@@ -189,7 +209,11 @@ planned has not run.
        cycles. Keeping each entry's pending windows as a count under the ring
        deadline removes the replacement, and holding the banks free ahead of
        each SF12 window removes the blocking.
-     - Long run outside CI planned.
+     - ``make service`` fails, as expected until the fix: four channels
+       searching SF5 to SF12 at 1 Msps miss 72 windows (FIGURE
+       service_missed_windows 72) over 7,800 chips. The 40-symbol SF5 packet
+       on channel 1, demodulated across three SF12 jobs, loses none of its
+       43 words, so the windows lost are search windows.
    * - W3
      - A full output queue could drop single words of a tracker packet, and
        a link reset could cut one, leaving a packet without its start or end

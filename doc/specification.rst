@@ -695,7 +695,7 @@ cycles, ends with MISSED_WINDOWS 0 on the RTL at commit 4c39424.
      - 13%
      - 168%
      - 335%
-     - one sample in 15 cycles
+     - one sample in 15 cycles, measured by the sustained case
    * - Four channels, SF5 to SF12
      - 283.5
      - 35%
@@ -767,7 +767,21 @@ d = 400 no data window of the later packet that overlaps the earlier packet may
 produce a SYMBOL word, and each of them counts in MISSED_WINDOWS. With d = 460
 both packets must arrive complete. All outbound words and the final status are
 also compared with the model. The run takes several million cycles and runs
-outside CI. It has not been run yet.
+outside CI, as ``make sf12-pair``.
+
+The earlier packet is sent on channel 0 with its data grid 768 chips past its
+search grid, so that its data windows lie at least 512 chips from every SF12
+search and sync window of both channels. The later packet follows on channel 1,
+d chips behind it, and each packet has two data symbols. With d = 400 the run
+passes. Both data windows of the later packet are dropped and counted
+(MISSED_WINDOWS 2), and its PACKET_START and PACKET_END arrive. With d = 460
+both packets arrive complete, but the run fails on MISSED_WINDOWS 1 against the
+model's 0. The later packet's last data window ends at chip 52,428 of channel
+1, and the first search window of that channel after the packet's resume
+boundary ends 308 chips later, at 52,736, while that data window's job still
+holds the engine, so the search window is dropped. The limit therefore also
+holds between a channel's last data window and its own search windows when they
+resume, which the model does not reproduce.
 
 
 Clocks
@@ -1261,6 +1275,49 @@ port operands are held in enabled registers and stay still when their results
 are unused. A disabled channel's slot in the channelizer moves no state row and
 no operand, and its chip memory is idle.
 
+Unit clock gates
+----------------
+
+Each unit gate is opened a cycle ahead from its unit's activity and is held
+open for a fixed number of ``core_clk`` cycles after it. A unit's clock
+therefore makes its last pulse at most the hold plus one edges after the last
+edge at which its activity was sampled, and it makes none after that until the
+activity returns, ``core_reset_n`` falls or ``scan_mode`` rises. The
+channelizer's datapath gate is held for 19 cycles after each accepted sample,
+so that the chip of channel 3 can leave, and its port gate never closes after
+reset.
+
+.. list-table:: Unit gate holds
+   :header-rows: 1
+   :widths: 18 50 12 20
+
+   * - Unit
+     - Activity
+     - Hold (cycles)
+     - Last pulse (edges after the last activity)
+   * - Dechirp
+     - Dechirp busy, a dechirp job issued or held, engine busy, a chip written
+     - 31
+     - 32
+   * - Transform engine
+     - Engine busy, an engine job issued or held, dechirp busy
+     - 7
+     - 8
+   * - Peak unit
+     - Engine activity, a transform result, a history update
+     - 15
+     - 16
+   * - Packet tracker
+     - A chip leaving the channelizer or written, the activity of the three
+       units above, the peak gate open, an outbound word, a busy slot, a
+       history update
+     - 255
+     - 256
+   * - Channelizer datapath
+     - A sample accepted at the port
+     - 19
+     - 20
+
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:
 
@@ -1308,8 +1365,10 @@ Verification
 The self-checking testbench is written from this document and the interface
 document. It compares the tracker's outbound words per channel and SF code,
 ignoring the slot field, and the status registers read at the end, with files
-that the model generates. All twelve runs below pass on the frozen RTL in the
-sign-off tool's bench check, which CI runs with coverage (99.90% of lines and
+that the model generates. The sign-off bench holds at most twelve runs, so the
+maxrate and crowded runs each go on to a second case after both resets, with the
+checks of that case's own test (``+then=NAME``). All twelve runs below pass on
+the frozen RTL in the sign-off tool's bench check, which CI runs with coverage (99.90% of lines and
 99.67% of branches) and mutants. On the synthesized netlist every run passes
 from three random starts and from all ones. The final netlist has not been
 simulated yet.
@@ -1336,9 +1395,12 @@ simulated yet.
        SF8 and SF9 searches on channel 1, one sample every 4 cycles
      - FIGURE fft4096_cycles (24583), no stale read
    * - maxrate
-     - Four channels, SF5 to SF8, one sample every 4 cycles
+     - Four channels, SF5 to SF8, one sample every 4 cycles, then the
+       sustained case: the same configuration on noise at one sample every
+       15 cycles
      - No packet that the model does not expect, every absent word counted
-       as a drop, status except MISSED_WINDOWS and TRANSFORMS
+       as a drop, status except MISSED_WINDOWS and TRANSFORMS, then status
+       with MISSED_WINDOWS 0
    * - config_change
      - Frequency and SF mask of channel 1 changed by a commit mid-stream
      - COMMIT_REPLY, outbound words
@@ -1362,10 +1424,37 @@ simulated yet.
      - Reset behaviour, first access after reset, port levels in scan mode
    * - crowded
      - Silent stream searched at threshold 0, slot overflow, SF7 beside SF5,
-       releases and threshold edges
-     - No detection in silence, outbound words, status
+       releases and threshold edges, then the silence case: the workload
+       configuration at thresholds 0 and 1 on 8,192 zero samples
+     - No detection in silence, outbound words, status, then no slot taken,
+       no tracker word and status equal to the model's, TRANSFORMS included
 
-The two-packet SF12 run (Residual SF12 limit) has not been run yet.
+Three targets run the bench outside CI on a Verilator build of their own, which
+adds the unit gate checks. These look inside the design, so the sign-off bench
+cannot hold them. Each check fails on the first clock pulse later than the
+table in Unit clock gates allows.
+
+.. list-table:: Runs outside CI (bench review run)
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Target
+     - Stimulus
+     - Result
+   * - ``make unit-gates``
+     - The twelve runs of the sign-off bench
+     - Pass, with no late pulse of any unit clock
+   * - ``make sf12-pair``
+     - Two SF12 packets (Residual SF12 limit), d = 400 and d = 460
+     - d = 400 passes. d = 460 fails on MISSED_WINDOWS 1, as described
+       there
+   * - ``make service``
+     - Four channels searching SF5 to SF12 at 1 Msps (T = 100) over 7,800
+       chips, two SF12 windows of each channel, with a 40-symbol SF5 packet
+       on channel 1 demodulated from chip 4,023 to 5,303 across the SF12
+       jobs of channels 0, 3 and 2
+     - Fails. FIGURE service_missed_windows 72, all 43 words of the model
+       received, no late gate pulse
 
 Since the commit rules of design review finding S4, two runs fail because the
 testbench still expects the earlier rules. In idle, the commit that used to
