@@ -58,8 +58,8 @@ set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 10.0 -ignore_clock_latency -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
 
-# fifo words, the in-packet flag among them, are read only after their write pointer has crossed the
-# two-flop synchronizer, so they have settled for at least one reader period. Each bound runs from a fifo's
+# fifo words, the in-packet flag among them, are read only after their write pointer has crossed its
+# synchronizer, so they have settled for at least one reader period. Each bound runs from a fifo's
 # words to the functional inputs of the reader's registers alone, so that paths inside the writer's clock (a
 # word's hold loop, the chains through the words) keep their single-cycle timing.
 proc fifo_reader_inputs {clock} {

@@ -51,10 +51,11 @@ proc add_cell {master name x y} {
   return $inst
 }
 
-# a synchronizer's first stage may feed only its second stage, and a fifo word is timed by the crossing
+# a synchronizer's stages may feed only the next stage, and a fifo word is timed by the crossing
 # exceptions alone, so no chain ends on either
 proc cannot_end_chain {inst} {
-  return [expr {[string match *first_stage* [$inst getName]] || [string match *_fifo.entries* [$inst getName]]}]
+  return [expr {[string match *first_stage* [$inst getName]] || [string match *next_stages* [$inst getName]] \
+    || [string match *_fifo.entries* [$inst getName]]}]
 }
 
 proc settle_end {registers} {
