@@ -5,7 +5,9 @@ Weipa-DEMOD design review
 The plan was checked against the requirements before any design work by
 working concrete cases through it. Findings R1 to R11 come from the first
 check and S1 to S5 from a second one. W1 to W5 were found while the
-specification was written. The last column gives the runs that cover each
+specification was written. P2 and P4 come from reading the third release run's
+records against the plan, and T2, T3 and T5 from a check of the revision that
+followed it. The last column gives the runs that cover each
 finding and their results. Every bench run named there passes on the RTL at
 commit 4c39424, both in the testbench and in the sign-off tool's bench check.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
@@ -212,3 +214,27 @@ planned has not run.
        that no window is missed. Issuing the first read with ``job_start``
        would remove it and was not adopted.
      - None yet.
+   * - P2
+     - With one channel open, the tracker's gate stayed open whatever the
+       number of open channels (a hold of 255 cycles after every chip), and
+       the partial run came to 58.2% of full-load power against 45%.
+     - high
+     - Tracker part fixed. The tracker's gate opens for chips, pending
+       windows, jobs, slots, queued words and its own pipeline steps only
+       (specification, Tracker gating), and its suspension word, resolve and
+       miss counts are loaded only when they change. The channelizer's part
+       is separate.
+     - All bench runs pass bit-exact with the assertions
+       ``tracker_chip_open`` and ``tracker_gate_work``. The second fails in
+       eleven of the twelve runs (all but idle) when the former 255-cycle hold
+       is put back. The power runs on a new final database have not run yet.
+   * - T2
+     - If the gate opened only for jobs, slots and queued words, no window
+       would ever become pending from reset or after the last job.
+     - medium
+     - Fixed. Each chip that leaves the channelizer holds the enable for 15
+       cycles, so the gate is open when the chip is written, and a pending
+       window keeps it open.
+     - ``tracker_chip_open`` fails in seven of the twelve runs with the chip
+       hold removed, and all runs pass with it. The partial run starts its
+       search from reset at one channel and passes bit-exact.

@@ -890,11 +890,16 @@ tree and coverage runs called for. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
 reason. The outline below is fixed with the freeze.
 
-One change has been made since, at commit 92252d6. The dechirp holds only the
+The changes made since are given below with their reasons. The first is at
+commit 92252d6. The dechirp holds only the
 upper seven bits of its last address, whose five low bits are always one,
 because the point count is 32 shifted left by the size code. Synthesis had
 replaced those five registers by constants, and the sign-off RTL comparison of
 the second release run could not decide them. Behaviour is unchanged.
+
+The tracker's gate opens only for chips and the tracker's own work (Tracker
+gating), for the partial run's power ratio of 58.2% in the third release run
+(P2 and T2 in the design review). Behaviour is unchanged.
 
 
 Floorplan
@@ -1196,6 +1201,49 @@ synchronizers and the gate enable registers stay ungated. The first synthesis
 against the 90% required. Multiplier, mixer and sine
 port operands are held in enabled registers and stay still when their results
 are unused.
+
+Tracker gating
+--------------
+
+The tracker's unit gate is open in every cycle in which a chip is written, and
+otherwise only while the tracker has work: a pending window, a job in flight,
+an active slot, a word in the output queue, or a step that its own pipeline
+still holds (the grid stage, the scan, check and best stages, the sequencer,
+and the resolve, miss and lost counts on their way to the counters). Its enable
+is set a cycle ahead from these conditions in a register beside the gate, as
+for the other units, and it has no hold time of its own. A chip is written two
+to a few cycles after it leaves the channelizer, so each chip that leaves the
+channelizer holds the gate's enable for 15 cycles, which covers the wait of a
+chip behind reads and the other channels' chips. A configuration update
+(``update_next``) comes one cycle before a restart, an enable change or a
+release, and sets the enable for that cycle. With one channel open, the gate is
+therefore closed between that channel's chips and windows, and in idle it is
+closed except for configuration packets. The assertion ``tracker_chip_open``
+checks that the gate is open in every cycle in which a chip is written, and
+``tracker_gate_work`` checks that it opens only for the conditions above.
+
+Inside the tracker, search entries, slots, pair suspensions, in-flight jobs,
+queue words and counters are loaded only in cycles in which they change, so
+synthesis puts each row behind a leaf gate of its own. The suspension word to
+the peak unit, the resolve counts of the slots and the miss and lost counts are
+loaded only while they change as well. Synthesis gates only a group of at
+least four flops that share one enable, so 195 of the tracker's 2,518 flops stay
+behind the unit gate alone (synthesis of the tracker gating change):
+
+* single bits whose enable would be their whole next-state logic: the valid
+  bits of the grid, sweep and check stages, the slot and search hints, the
+  pending result, the dechirp and engine job starts, the engine's running
+  flag, the next bank pair, the split start word and the sync timeout
+* groups of one to three flops with an enable of their own: the in-flight
+  discard flags, loaded count and bank pair flags, the queue pointers, the
+  slot hint, the sync wait and the lost count
+* per-entry flags, one enable each: search entry valid (32), slot active,
+  kill, pending and released (32), pair hold (32) and the two-bit pair wait
+  (64)
+
+These are clocked only while the unit gate is open. The unit gate's enable
+register and the chip hold count sit on ``core_clk`` in the top level, since
+they open the gate.
 
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:

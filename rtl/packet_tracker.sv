@@ -54,7 +54,8 @@ module packet_tracker (
   output logic [31:0]  detections,
   output logic [31:0]  transforms,
   output logic [31:0]  lost_words,
-  output logic [7:0]   slot_busy
+  output logic [7:0]   slot_busy,
+  output logic         busy
 );
 
   localparam logic [1:0] KIND_SEARCH = 2'd0;
@@ -922,6 +923,15 @@ module packet_tracker (
   logic [3:0]  result_down_index;
   logic [23:0] data_next_end;
 
+  logic        resolve_change;
+
+  always_comb begin
+    resolve_change = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      resolve_change = resolve_change || slot_resolve[s] != 2'd0 || slot_resolve_late[s] != 2'd0;
+    end
+  end
+
   assign allocate_symbols = payload[result_channel];
   assign result_down_index = result_index[3:0] + 4'd1;
   assign data_next_end = sync_position + {11'd0, window_length(sequence_sf)};
@@ -947,8 +957,12 @@ module packet_tracker (
         slot_next_end[s] <= 24'd0;
       end
     end else begin
+      if (resolve_change) begin
+        for (int s = 0; s < 8; s++) begin
+          slot_resolve_late[s] <= slot_resolve[s];
+        end
+      end
       for (int s = 0; s < 8; s++) begin
-        slot_resolve_late[s] <= slot_resolve[s];
         if (slot_allocate[s]) begin
           slot_active[s] <= 1'b1;
           slot_data_phase[s] <= 1'b0;
@@ -1073,11 +1087,15 @@ module packet_tracker (
     end
   end
 
+  logic [31:0] suspend_next;
+
+  assign suspend_next = pair_hold | flight_suspend;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       search_suspend <= 32'd0;
-    end else begin
-      search_suspend <= pair_hold | flight_suspend;
+    end else if (search_suspend != suspend_next) begin
+      search_suspend <= suspend_next;
     end
   end
 
@@ -1168,6 +1186,11 @@ module packet_tracker (
   logic [3:0]  missed_increment;
   logic [3:0]  missed_now;
   logic [1:0]  lost_increment;
+  logic [11:0] missed_sources;
+  logic        missed_change;
+
+  assign missed_sources = {replace_search, sweep_drop_old, sweep_drop_new, check_drop, issue_drop};
+  assign missed_change = missed_sources != 12'd0 || missed_events != 12'd0 || missed_increment != 4'd0;
 
   always_comb begin
     missed_now = 4'd0;
@@ -1188,8 +1211,10 @@ module packet_tracker (
       transforms <= 32'd0;
       lost_words <= 32'd0;
     end else begin
-      missed_events <= {replace_search, sweep_drop_old, sweep_drop_new, check_drop, issue_drop};
-      missed_increment <= missed_now;
+      if (missed_change) begin
+        missed_events <= missed_sources;
+        missed_increment <= missed_now;
+      end
       if (missed_increment != 4'd0) begin
         missed_windows <= saturating_add(missed_windows, missed_increment);
       end
@@ -1205,7 +1230,9 @@ module packet_tracker (
       if (engine_done) begin
         transforms <= saturating_increment(transforms);
       end
-      lost_increment <= queue_lose ? {push_pair, !push_pair} : 2'd0;
+      if (queue_lose || lost_increment != 2'd0) begin
+        lost_increment <= queue_lose ? {push_pair, !push_pair} : 2'd0;
+      end
       if (lost_increment != 2'd0) begin
         lost_words <= saturating_add(lost_words, {2'd0, lost_increment});
       end
@@ -1213,5 +1240,22 @@ module packet_tracker (
   end
 
   assign slot_busy = slot_active;
+
+  // work for the next cycle, which keeps the unit gate open
+  logic resolve_waiting;
+
+  always_comb begin
+    resolve_waiting = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      resolve_waiting = resolve_waiting || slot_resolve_late[s] != 2'd0;
+    end
+  end
+
+  assign busy = grid_valid || search_valid != 32'd0 || slot_active != 8'd0 || sweep_stage_valid ||
+                slot_hint_valid || search_hint_valid || check_valid || best_valid || pass_count != PASS_LENGTH ||
+                flight_tail != flight_head || dechirp_job_start || engine_job_start || engine_running ||
+                pair_busy != 2'b00 || result_pending || sequence_state != SEQUENCE_IDLE || queue_count != 4'd0 ||
+                queue_split || resolve_waiting || missed_events != 12'd0 || missed_increment != 4'd0 ||
+                lost_increment != 2'd0 || search_suspend != suspend_next;
 
 endmodule

@@ -27,7 +27,7 @@ module weipa_demod #(
   localparam logic [4:0] DECHIRP_HOLD = 5'd31;
   localparam logic [2:0] ENGINE_HOLD = 3'd7;
   localparam logic [3:0] PEAK_HOLD = 4'd15;
-  localparam logic [7:0] TRACKER_HOLD = 8'd255;
+  localparam logic [3:0] CHIP_HOLD = 4'd15;
 
   logic         core_reset_n;
   logic         fabric_reset_n;
@@ -159,7 +159,8 @@ module weipa_demod #(
   logic [4:0]   dechirp_hold;
   logic [2:0]   engine_hold;
   logic [3:0]   peak_hold;
-  logic [7:0]   tracker_hold;
+  logic [3:0]   chip_hold;
+  logic         tracker_busy;
   logic         channelizer_enable;
   logic         dechirp_enable;
   logic         engine_enable;
@@ -224,15 +225,16 @@ module weipa_demod #(
                             chip_written;
   assign engine_activity = engine_busy || tracker_engine_start || engine_start_held || dechirp_busy;
   assign peak_activity = engine_activity || result_valid || update_next;
-  assign tracker_activity = chip_valid || chip_written || dechirp_activity || engine_activity || peak_activity ||
-                            peak_enable || word_valid || |slot_busy || update_next;
+  // a chip is written a few cycles after it leaves the channelizer, so each chip holds the
+  // tracker open for a while; update_next comes a cycle before a restart or release
+  assign tracker_activity = chip_valid || chip_hold != 4'd0 || chip_written || tracker_busy || update_next;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       dechirp_hold <= 5'd0;
       engine_hold <= 3'd0;
       peak_hold <= 4'd0;
-      tracker_hold <= 8'd0;
+      chip_hold <= 4'd0;
       channelizer_enable <= 1'b0;
       dechirp_enable <= 1'b0;
       engine_enable <= 1'b0;
@@ -243,14 +245,21 @@ module weipa_demod #(
       dechirp_hold <= dechirp_activity ? DECHIRP_HOLD : dechirp_hold - 5'(dechirp_hold != 5'd0);
       engine_hold <= engine_activity ? ENGINE_HOLD : engine_hold - 3'(engine_hold != 3'd0);
       peak_hold <= peak_activity ? PEAK_HOLD : peak_hold - 4'(peak_hold != 4'd0);
-      tracker_hold <= tracker_activity ? TRACKER_HOLD : tracker_hold - 8'(tracker_hold != 8'd0);
+      chip_hold <= chip_valid ? CHIP_HOLD : chip_hold - 4'(chip_hold != 4'd0);
       channelizer_enable <= 1'b1;
       dechirp_enable <= dechirp_activity || dechirp_hold != 5'd0;
       engine_enable <= engine_activity || engine_hold != 3'd0;
       peak_enable <= peak_activity || peak_hold != 4'd0;
-      tracker_enable <= tracker_activity || tracker_hold != 8'd0;
+      tracker_enable <= tracker_activity;
     end
   end
+
+  // tracker gate checks
+  tracker_chip_open: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    chip_written |-> tracker_enable);
+
+  tracker_gate_work: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    tracker_enable |-> $past(chip_valid || chip_hold != 4'd0 || chip_written || tracker_busy || update_next));
 
   // every unit gate is held open while the core is in reset, so that each register also
   // takes its reset on a clock edge. A reset that is low from power-up never falls, and a
@@ -485,7 +494,8 @@ module weipa_demod #(
     .detections             (detections),
     .transforms             (transforms),
     .lost_words             (lost_words),
-    .slot_busy              (slot_busy)
+    .slot_busy              (slot_busy),
+    .busy                   (tracker_busy)
   );
 
   // configuration and fabric link
