@@ -210,10 +210,14 @@ planned has not run.
        the first chip of a window started at the last moment. A start held
        while the dechirp's clock gate opens adds a third cycle.
      - low
-     - Open. The model does not reproduce this race, because it assumes
-       that no window is missed. Issuing the first read with ``job_start``
-       would remove it and was not adopted.
-     - None yet.
+     - Fixed. The deadline is tested again on the chip count of the cycle of
+       the first read, which the chip memory serves before any write of that
+       channel. A job that fails it runs on, its result is discarded, and it
+       counts in MISSED_WINDOWS.
+     - The deadline case (channel 0 at SF12 behind an SF8 window of channel
+       1, MISSED_WINDOWS 1) fails on the RTL before the change, which reads
+       0, and passes after it, run by hand as ``+test=partial +case=deadline``
+       at four fabric phases. It is not among the twelve bench runs yet.
    * - P2
      - With one channel open, the tracker's gate stayed open whatever the
        number of open channels (a hold of 255 cycles after every chip), and

@@ -446,19 +446,27 @@ counted. This is open as W4 in the design review.
 Deadlines and drops
 -------------------
 
-A window [start, start + N) may be read only while its oldest chip is intact.
-The deadline test is made on the channel's chip count in the cycle before the
-dechirp's ``job_start``, and it passes when the count is at most start + 4,096.
-A job that fails it is dropped and counts in MISSED_WINDOWS, and it is never
-read. The dechirp issues its first read one cycle after ``job_start``, so the
-gap between the test and the first read is two cycles. When the dechirp's unit
-clock gate is closed as the tracker issues the job, the start waits one cycle
-while the gate opens, and the gap is three cycles. A job tested with the count
-exactly at start + 4,096 can see its channel's next chip written in the gap,
-and that chip then replaces the window's first chip before it is read. For
-SF12 this is any job started in the chip period in which its window became
-ready. The model does not reproduce this race, because it assumes that no
-window is missed. It is open as W5 in the design review.
+A window [start, start + N) may be read only while its oldest chip is intact,
+which holds while the channel's chip count is at most start + 4,096. The
+deadline is tested twice. The first test is made on the chip count of the cycle
+before the dechirp's ``job_start``, and a job that fails it is never started.
+The second test is made on the chip count of the cycle in which the dechirp
+issues its first read (``first_read``), one cycle after ``job_start``. The chip
+memory serves a read before a write of the same channel, so a chip written
+before that cycle is counted, and none is written in it. A job that fails the
+second test runs on, but its result is discarded. A search result then
+updates no history and declares no preamble, and a sync or data window is
+resolved as dropped. A job dropped by either test counts once in MISSED_WINDOWS.
+
+The second test is needed because the first read follows the first test by two
+cycles, or by three when the dechirp's unit gate is closed as the tracker
+issues the job and the start waits one cycle while it opens. A job tested with
+the count exactly at start + 4,096 can see its channel's next chip written in
+that gap, and that chip replaces the window's first chip. For SF12 this is any
+job started in the last cycles of the chip period in which its window became
+ready. The model reads every window and does not reproduce the drop. The
+deadline case is built so that the first SF12 window of channel 0 is dropped
+by the second test, and its MISSED_WINDOWS is raised by one.
 
 Each search entry (channel and SF) and each slot holds at most one pending
 window. When a new window of the same entry becomes ready before the older one
@@ -705,8 +713,8 @@ Above the sustained rate
 The port keeps accepting one sample in four cycles at most, and the
 channelizer and chip memory keep pace at any rate the port allows. Only windows
 are lost. A window that misses its deadline, or is replaced by its successor, is
-dropped and counted in MISSED_WINDOWS, and no window is ever read after its
-oldest chip has been overwritten. Sync and demodulation windows keep their
+dropped and counted in MISSED_WINDOWS, and no result is used from a window
+whose oldest chip was overwritten before its first read. Sync and demodulation windows keep their
 priority over search, so packets in progress are served first. A dropped data
 window leaves a gap in the SYMBOL indices, and a dropped sync window is simply
 not among the ten candidates.
@@ -900,6 +908,11 @@ the second release run could not decide them. Behaviour is unchanged.
 The tracker's gate opens only for chips and the tracker's own work (Tracker
 gating), for the partial run's power ratio of 58.2% in the third release run
 (P2 and T2 in the design review). Behaviour is unchanged.
+
+The deadline is tested again in the cycle of the first read (Deadlines and
+drops), for the race at the last chip of a window's ring life (W5 in the
+design review). A window that the race would have read with its first chip
+replaced is now dropped and counted.
 
 
 Floorplan
@@ -1235,7 +1248,7 @@ behind the unit gate alone (synthesis of the tracker gating change):
   pending result, the dechirp and engine job starts, the engine's running
   flag, the next bank pair, the split start word and the sync timeout
 * groups of one to three flops with an enable of their own: the in-flight
-  discard flags, loaded count and bank pair flags, the queue pointers, the
+  discard and late flags, loaded count and bank pair flags, the queue pointers, the
   slot hint, the sync wait and the lost count
 * per-entry flags, one enable each: search entry valid (32), slot active,
   kill, pending and released (32), pair hold (32) and the two-bit pair wait
@@ -1350,3 +1363,6 @@ simulated yet.
      - No detection in silence, outbound words, status
 
 The two-packet SF12 run (Residual SF12 limit) has not been run yet.
+The deadline case (Deadlines and drops) is generated with the others and
+passes on the RTL when run as ``+test=partial +case=deadline``, but it is not
+among the bench runs yet.

@@ -388,6 +388,20 @@ def sf12_case():
     return case
 
 
+# channel 0 searches sf12 alone. an sf8 window of channel 1, whose count runs 88 chips and two samples
+# behind after its restart, holds the banks until the last cycles of the chip period in which the first
+# sf12 window of channel 0 became ready. that window passes the deadline test at its issue, and the next
+# chip is written before its first read, so it is dropped there and counted
+def deadline_case():
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x80)}
+    start = SAMPLES_PER_CHIP * 88 + 2
+    commands = [(start - 100, write_packet(0x20, [1, frequency_word(CARRIERS[1]), 0, 0xFFFFFFFF, 1])),
+                (start - 100, commit_packet(0x2, start))]
+    commands += mask_change(1, 0x08, 3968 + 88 - 60) + mask_change(1, 0x00, 3968 + 88 + 10)
+    return Case("deadline", 4160 * SAMPLES_PER_CHIP, 4, channels, [], sorted(commands, key=lambda c: c[0]),
+                seed=5, adjust={0x81: 1})
+
+
 def all_cases():
     generator = np.random.default_rng(2024)
     packets = workload_packets(generator)
@@ -411,6 +425,7 @@ def all_cases():
              packet_errors=errors),
         crowded_case(),
         sf12_case(),
+        deadline_case(),
     ]
 
 

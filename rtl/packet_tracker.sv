@@ -164,6 +164,7 @@ module packet_tracker (
   logic [9:0]  result_index;
   logic [23:0] result_first_end;
   logic        result_discard;
+  logic        result_late;
   logic [11:0] result_bin;
   logic [31:0] result_magnitude;
   logic        result_preamble;
@@ -221,7 +222,7 @@ module packet_tracker (
   assign detect_pair = {result_channel, result_sf};
   assign slot_free_any = !(&slot_active);
   assign allocate_slot = lowest_set(~slot_active);
-  assign detect = sequence_state == SEQUENCE_RESULT && result_kind == KIND_SEARCH && result_preamble && !result_discard && !channel_off[result_channel] && !pair_hold[detect_pair];
+  assign detect = sequence_state == SEQUENCE_RESULT && result_kind == KIND_SEARCH && result_preamble && !result_discard && !result_late && !channel_off[result_channel] && !pair_hold[detect_pair];
   assign detect_allocate = detect && slot_free_any;
 
   // search window creation
@@ -552,7 +553,7 @@ module packet_tracker (
   end
 
   assign issue_take = best_valid && pass_count == PASS_LENGTH && issue_resources && !dechirp_loading && (flight_tail - flight_head) != 3'd4 && !issue_conflict && !channel_off[best_channel];
-  // the deadline is checked on the chip count of the cycle before dechirp_job_start
+  // first deadline test, on the chip count of the cycle before dechirp_job_start
   assign issue_count = count[best_channel];
   assign issue_age = issue_count[12:0] - best_start;
   assign issue_launch = issue_take && issue_age <= 13'd4096;
@@ -601,6 +602,7 @@ module packet_tracker (
   logic [23:0] flight_start [4];
   logic        flight_pair [4];
   logic [3:0]  flight_discard;
+  logic [3:0]  flight_late;
   logic [3:0]  flight_mark;
   logic [31:0] flight_suspend;
   logic        engine_ready;
@@ -619,11 +621,20 @@ module packet_tracker (
       pair = {flight_channel[e], flight_sf[e]};
       used = {1'b0, 2'(e) - flight_head[1:0]} < flight_tail - flight_head;
       flight_mark[e] = channel_off[flight_channel[e]] || (flight_kind[e] != KIND_SEARCH && slot_kill[flight_slot[e]]) || (flight_kind[e] == KIND_SEARCH && detect_allocate && detect_pair == pair);
-      if (used && flight_kind[e] == KIND_SEARCH && (flight_discard[e] || flight_mark[e])) begin
+      if (used && flight_kind[e] == KIND_SEARCH && (flight_discard[e] || flight_late[e] || flight_mark[e])) begin
         flight_suspend[pair] = 1'b1;
       end
     end
   end
+
+  // second deadline test, in the cycle of the first read, which the chip memory serves before any write of that channel
+  logic [1:0]  load_entry;
+  logic [23:0] load_age;
+  logic        load_late;
+
+  assign load_entry = flight_loaded[1:0];
+  assign load_age = count[flight_channel[load_entry]] - flight_start[load_entry];
+  assign load_late = dechirp_first_read && load_age > 24'd4096;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -632,6 +643,7 @@ module packet_tracker (
       flight_started <= 3'd0;
       flight_head <= 3'd0;
       flight_discard <= 4'd0;
+      flight_late <= 4'd0;
       for (int e = 0; e < 4; e++) begin
         flight_kind[e] <= KIND_SEARCH;
         flight_channel[e] <= 2'd0;
@@ -654,8 +666,14 @@ module packet_tracker (
           flight_start[e] <= issue_start_chip;
           flight_pair[e] <= issue_large ? 1'b0 : next_pair;
           flight_discard[e] <= 1'b0;
-        end else if (flight_mark[e]) begin
-          flight_discard[e] <= 1'b1;
+          flight_late[e] <= 1'b0;
+        end else begin
+          if (flight_mark[e]) begin
+            flight_discard[e] <= 1'b1;
+          end
+          if (load_late && load_entry == 2'(e)) begin
+            flight_late[e] <= 1'b1;
+          end
         end
       end
       if (issue_launch) begin
@@ -721,6 +739,7 @@ module packet_tracker (
       result_index <= 10'd0;
       result_first_end <= 24'd0;
       result_discard <= 1'b0;
+      result_late <= 1'b0;
       result_bin <= 12'd0;
       result_magnitude <= 32'd0;
       result_preamble <= 1'b0;
@@ -734,6 +753,7 @@ module packet_tracker (
         result_index <= flight_index[head_entry];
         result_first_end <= flight_start[head_entry] + (24'd48 << flight_sf[head_entry]);
         result_discard <= flight_discard[head_entry] || flight_mark[head_entry];
+        result_late <= flight_late[head_entry];
         result_bin <= peak_bin;
         result_magnitude <= peak_magnitude;
         result_preamble <= peak_preamble;
@@ -752,6 +772,7 @@ module packet_tracker (
   logic [11:0] sequence_half;
   logic        sequence_owns_pair;
   logic        result_slot_live;
+  logic        result_skip;
   logic        result_sync;
   logic        result_data;
   logic        result_better;
@@ -771,8 +792,11 @@ module packet_tracker (
   assign sequence_owns_pair = !slot_data_phase[sequence_slot] || slot_generated[sequence_slot] != slot_symbols[sequence_slot];
 
   assign result_slot_live = !result_discard && slot_active[sequence_slot] && !slot_kill[sequence_slot] && sequence_channel == result_channel && sequence_sf == result_sf;
-  assign result_sync = sequence_state == SEQUENCE_RESULT && result_kind == KIND_SYNC && result_slot_live && !slot_data_phase[sequence_slot];
-  assign result_data = sequence_state == SEQUENCE_RESULT && result_kind == KIND_DATA && result_slot_live && slot_data_phase[sequence_slot];
+  // a late sync or data window is resolved as dropped
+  assign result_skip = sequence_state == SEQUENCE_RESULT && result_late && result_slot_live &&
+                       (result_kind == KIND_DATA) == slot_data_phase[sequence_slot] && result_kind != KIND_SEARCH;
+  assign result_sync = sequence_state == SEQUENCE_RESULT && result_kind == KIND_SYNC && result_slot_live && !result_late && !slot_data_phase[sequence_slot];
+  assign result_data = sequence_state == SEQUENCE_RESULT && result_kind == KIND_DATA && result_slot_live && !result_late && slot_data_phase[sequence_slot];
   assign result_better = result_sync && result_magnitude > slot_down_magnitude[sequence_slot];
 
   logic        sync_timeout;
@@ -913,7 +937,7 @@ module packet_tracker (
       end else if (slot_drop[s]) begin
         slot_resolve[s] = 2'd1;
       end
-      if ((result_sync || result_data) && here) begin
+      if ((result_sync || result_data || result_skip) && here) begin
         slot_resolve[s] = slot_resolve[s] + 2'd1;
       end
     end
@@ -1182,26 +1206,26 @@ module packet_tracker (
   end
 
   // status
-  logic [11:0] missed_events;
+  logic [12:0] missed_events;
   logic [3:0]  missed_increment;
   logic [3:0]  missed_now;
   logic [1:0]  lost_increment;
-  logic [11:0] missed_sources;
+  logic [12:0] missed_sources;
   logic        missed_change;
 
-  assign missed_sources = {replace_search, sweep_drop_old, sweep_drop_new, check_drop, issue_drop};
-  assign missed_change = missed_sources != 12'd0 || missed_events != 12'd0 || missed_increment != 4'd0;
+  assign missed_sources = {replace_search, sweep_drop_old, sweep_drop_new, check_drop, issue_drop, load_late};
+  assign missed_change = missed_sources != 13'd0 || missed_events != 13'd0 || missed_increment != 4'd0;
 
   always_comb begin
     missed_now = 4'd0;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       missed_now = missed_now + {3'd0, missed_events[i]};
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      missed_events <= 12'd0;
+      missed_events <= 13'd0;
       missed_increment <= 4'd0;
       lost_increment <= 2'd0;
       missed_windows <= 32'd0;
@@ -1255,7 +1279,7 @@ module packet_tracker (
                 slot_hint_valid || search_hint_valid || check_valid || best_valid || pass_count != PASS_LENGTH ||
                 flight_tail != flight_head || dechirp_job_start || engine_job_start || engine_running ||
                 pair_busy != 2'b00 || result_pending || sequence_state != SEQUENCE_IDLE || queue_count != 4'd0 ||
-                queue_split || resolve_waiting || missed_events != 12'd0 || missed_increment != 4'd0 ||
+                queue_split || resolve_waiting || missed_events != 13'd0 || missed_increment != 4'd0 ||
                 lost_increment != 2'd0 || search_suspend != suspend_next;
 
 endmodule
