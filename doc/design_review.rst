@@ -196,13 +196,15 @@ planned has not run.
        minutes at 1 Msps), and the 24-bit chip counts wrap every 134 s at
        125 ksps.
      - medium
-     - The sample count wraps and commit targets compare modulo 2^32, which
-       is built. Chip counts compare on their difference, but the tracker
-       applies the first-window rule E >= N to the 24-bit count, so after
-       each wrap the two windows of each SF that end below N are not
-       generated. Open.
-     - Out of reach of the bench runs. A unit bench of the comparisons is
-       planned.
+     - Fixed in the tracker. The sample count wraps and commit targets
+       compare modulo 2^32. The first-window rule E >= N on the 24-bit count
+       is replaced by first-window flags per channel and SF, set once N chips
+       of the run have been written and cleared by a restart, and every chip
+       count comparison is modulo 2^24.
+     - The wrap case (T5), with its CHIP_START write left out and channel 0's
+       count preloaded in a copy of the chip memory instead, passes on the
+       tracker of this change and fails with the former rule (TRANSFORMS 657
+       against 655). It is not a bench run yet.
    * - W5
      - The deadline test is made on the chip count of the cycle before the
        dechirp's ``job_start``, and the first read follows one cycle after
@@ -242,3 +244,15 @@ planned has not run.
      - ``tracker_chip_open`` fails in seven of the twelve runs with the chip
        hold removed, and all runs pass with it. The partial run starts its
        search from reset at one channel and passes bit-exact.
+   * - T5
+     - The chip count wraps after about 10^9 cycles at full load, so no run
+       could reach the wrap.
+     - low
+     - Partly fixed. The channel register CHIP_START gives the count of the
+       first chip after a restart (interface, Registers), and the model and
+       the wrap case use it. The configuration registers and the chip memory
+       do not hold it yet.
+     - The wrap case starts channel 0 at 2^24 - 3,000 and searches SF5 to SF7
+       across the wrap, with a packet across it. It needs CHIP_START in the
+       RTL and a sixth channel register in the testbench, and has not run in
+       the bench.

@@ -189,8 +189,8 @@ Registers
 =========
 
 Registers are 32 bits wide and have 16-bit word addresses. Each channel c
-(0 to 3) has five registers at base 0x10 (c+1), so channel 0 uses 0x10 to 0x14
-and channel 3 uses 0x40 to 0x44.
+(0 to 3) has six registers at base 0x10 (c+1), so channel 0 uses 0x10 to 0x15
+and channel 3 uses 0x40 to 0x45.
 
 .. list-table:: Channel registers
    :header-rows: 1
@@ -227,6 +227,12 @@ and channel 3 uses 0x40 to 0x44.
      - [9:0]
      - 0
      - Data symbols per packet, 0 meaning 1,024
+   * - +5
+     - CHIP_START
+     - [23:0]
+     - 0
+     - Chip count of the first chip after a restart, taken from the commit
+       that enables the channel
 
 Every channel register has a shadow copy and an active copy. A WRITE sets the
 shadow, a commit copies the shadow of the channels in its mask to the active

@@ -44,10 +44,10 @@ class Packet:
     def start(self):
         return SAMPLES_PER_CHIP * self.chip - FILTER_DELAY
 
-    # chip counts start again from 0 at the origin, the first chip after a channel restart
+    # chip counts start again from the channel's CHIP_START at the origin, the first chip after a restart
     @property
     def first_chip(self):
-        return round(self.chip) + 10 * self.n - self.origin
+        return model.wrap_count(round(self.chip) + 10 * self.n - self.origin)
 
     @property
     def length(self):
@@ -61,6 +61,7 @@ class Channel:
     threshold: int = THRESHOLD
     payload: int = 8
     enable: int = 1
+    chip_start: int = None
 
 
 @dataclass
@@ -147,7 +148,8 @@ def commit_packet(mask, target):
 
 
 def channel_values(channel):
-    return [channel.enable, channel.frequency, channel.sf_mask, channel.threshold, channel.payload]
+    values = [channel.enable, channel.frequency, channel.sf_mask, channel.threshold, channel.payload]
+    return values if channel.chip_start is None else values + [channel.chip_start]
 
 
 def setup_packets(channels):
@@ -192,7 +194,7 @@ def malformed_commands():
         [header(model.OPCODE_WRITE, 0, 5, 0x10), 0, 0],
         [header(model.OPCODE_WRITE, 0, 1, 0x13), 0xFFFF_FFFF, 0],
         [header(model.OPCODE_WRITE, 0, 1, 0x80), 0],
-        [header(model.OPCODE_WRITE, 0, 2, 0x14), 1, 0],
+        [header(model.OPCODE_WRITE, 0, 2, 0x15), 1, 0],
         [header(model.OPCODE_READ, 0, 0, 0x80)],
         [header(model.OPCODE_READ, 0, 4, 0x89)],
         [header(model.OPCODE_COMMIT, 1, 2, 0), 0],
@@ -402,6 +404,24 @@ def deadline_case():
                 seed=5, adjust={0x81: 1})
 
 
+# channel 0 starts its chip count 3,000 chips before the wrap at 2^24 and searches sf5 to sf7 across it,
+# with the sf7 packet's preamble and sync across the wrap. a first-window rule on the count itself would
+# take partial windows after the restart and skip the windows that end below n after the wrap
+WRAP_LEAD = 3000
+
+
+def wrap_case():
+    generator = np.random.default_rng(31)
+    start = model.COUNT_MODULUS - WRAP_LEAD
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x07, payload=6, chip_start=start)}
+    packets = [random_packet(generator, 0, 6, 1200, 6, 300),
+               random_packet(generator, 0, 7, 2500, 6, 400),
+               random_packet(generator, 0, 5, 4600, 6, 450)]
+    for packet in packets:
+        packet.origin = -start
+    return Case("wrap", 6200 * SAMPLES_PER_CHIP, 8, channels, packets, seed=32)
+
+
 def all_cases():
     generator = np.random.default_rng(2024)
     packets = workload_packets(generator)
@@ -426,6 +446,7 @@ def all_cases():
         crowded_case(),
         sf12_case(),
         deadline_case(),
+        wrap_case(),
     ]
 
 
@@ -496,8 +517,10 @@ def write_case(case, samples, setup, model_run):
         else:
             value += case.adjust.get(address, 0)
         status += [address, value]
+    # CHIP_START is read back only in the cases that set it
+    fields = len(model.FIELDS) if any(c.chip_start is not None for c in case.channels.values()) else 5
     for channel in range(model.CHANNELS):
-        for field in range(len(model.FIELDS)):
+        for field in range(fields):
             address = 0x10 * (channel + 1) + field
             status += [address, model_run.register(address)]
 

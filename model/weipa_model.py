@@ -6,6 +6,7 @@ import numpy as np
 CHANNELS = 4
 SLOTS = 8
 RING = 4096
+COUNT_MODULUS = 1 << 24
 SPREADING_FACTORS = range(5, 13)
 RUN_LENGTH = 5
 SYNC_WINDOWS = 10
@@ -121,6 +122,16 @@ def chip_word(chip):
     return ((chip[0] & 0xFF) << 8) | (chip[1] & 0xFF)
 
 
+# chip counts wrap at 2^24 and are compared on their difference
+
+def wrap_count(value):
+    return value % COUNT_MODULUS
+
+
+def is_after(a, b):
+    return 0 < (a - b) % COUNT_MODULUS < COUNT_MODULUS // 2
+
+
 # chip memory
 
 def ring_location(number):
@@ -128,17 +139,21 @@ def ring_location(number):
     return position >> 2, position & 3
 
 
+# run counts the chips since the channel's restart, up to the ring length
 class ChipMemory:
     def __init__(self):
         self.ring = np.zeros((CHANNELS, RING, 2), dtype=np.int64)
         self.count = [0] * CHANNELS
+        self.run = [0] * CHANNELS
 
-    def restart(self, channel):
-        self.count[channel] = 0
+    def restart(self, channel, start=0):
+        self.count[channel] = start
+        self.run[channel] = 0
 
     def write(self, channel, chip):
         self.ring[channel, self.count[channel] % RING] = chip
-        self.count[channel] += 1
+        self.count[channel] = wrap_count(self.count[channel] + 1)
+        self.run[channel] = min(self.run[channel] + 1, RING)
         return self.count[channel]
 
     def word(self, channel, address):
@@ -156,9 +171,9 @@ class ChipMemory:
 
 def window_index(channel, sf, end):
     half = 1 << (sf - 1)
-    if end < 2 * half or (end + 512 * channel) % half:
+    if (end + 512 * channel) % half:
         return None
-    return (end + 512 * channel) // half
+    return wrap_count(end + 512 * channel) // half
 
 
 # dechirp
@@ -334,8 +349,8 @@ class Slot:
 
     def next_end(self):
         if self.first_chip is None:
-            return self.e_det + (len(self.sync) + 1) * self.n // 2
-        return self.first_chip + (self.index + 1) * self.n
+            return wrap_count(self.e_det + (len(self.sync) + 1) * self.n // 2)
+        return wrap_count(self.first_chip + (self.index + 1) * self.n)
 
 
 # every window is taken to be read in time and every word to leave the queue, so the
@@ -369,16 +384,17 @@ class Tracker:
 
     def is_suspended(self, channel, sf, end):
         span = self.suspended.get((channel, sf))
-        if span is None or end <= span[0]:
+        if span is None or not is_after(end, span[0]):
             return False
-        if span[1] is not None and end > span[1]:
+        if span[1] is not None and is_after(end, span[1]):
             del self.suspended[(channel, sf)]
             return False
         return True
 
+    # a window is generated only once the run has written a whole window of its sf
     def search(self, config, channel, sf, end):
         index = window_index(channel, sf, end)
-        if index is None or self.is_suspended(channel, sf, end):
+        if index is None or self.memory.run[channel] < 1 << sf or self.is_suspended(channel, sf, end):
             return
         parity = index & 1
         tag = make_tag(KIND_SEARCH, channel, sf, parity=parity)
@@ -423,10 +439,11 @@ class Tracker:
         d, magnitude, j = slot.best
         if magnitude < max(config.threshold[slot.channel], 1):
             self.count("sync_timeouts")
-            self.free(number, None, slot.e_det + 6 * slot.n)
+            self.free(number, None, wrap_count(slot.e_det + 6 * slot.n))
             return
         slot.offset, slot.first_chip = sync_estimate(slot.u, d, j, slot.e_det, slot.n)
-        self.suspended[(slot.channel, slot.sf)][1] = slot.first_chip + slot.payload * slot.n
+        slot.first_chip = wrap_count(slot.first_chip)
+        self.suspended[(slot.channel, slot.sf)][1] = wrap_count(slot.first_chip + slot.payload * slot.n)
         self.send(start_words(slot.channel, slot.sf, number, slot.offset, slot.first_chip))
         self.packets.append(dict(channel=slot.channel, sf=slot.sf, offset=slot.offset,
                                  first_chip=slot.first_chip, e_det=slot.e_det, u=slot.u,
@@ -442,10 +459,10 @@ class Tracker:
         slot.record["values"].append(value)
         slot.index += 1
         if slot.index == slot.payload:
-            self.free(number, END_DONE, slot.first_chip + slot.payload * slot.n)
+            self.free(number, END_DONE, wrap_count(slot.first_chip + slot.payload * slot.n))
 
     def advance(self, config, number, count):
-        while self.slots[number] is not None and self.slots[number].next_end() <= count:
+        while self.slots[number] is not None and not is_after(self.slots[number].next_end(), count):
             slot = self.slots[number]
             if slot.first_chip is None:
                 self.sync_result(config, number, slot)
@@ -484,8 +501,8 @@ class Tracker:
 
 # configuration
 
-FIELDS = ["enable", "frequency", "sf_mask", "threshold", "payload"]
-FIELD_MASKS = [0x1, 0xFFFFFF, 0xFF, 0xFFFFFFFF, 0x3FF]
+FIELDS = ["enable", "frequency", "sf_mask", "threshold", "payload", "chip_start"]
+FIELD_MASKS = [0x1, 0xFFFFFF, 0xFF, 0xFFFFFFFF, 0x3FF, 0xFFFFFF]
 STATUS = {
     0x80: "sample_count", 0x81: "missed_windows", 0x82: "packet_errors",
     0x83: "commit_status", 0x84: "commit_sample", 0x85: "fft4096_cycles",
@@ -590,7 +607,7 @@ class Model:
         self.active.copy_channel(self.shadow, channel)
         if self.active.enable[channel] and not was_enabled:
             self.channels[channel].restart()
-            self.memory.restart(channel)
+            self.memory.restart(channel, self.active.chip_start[channel])
             self.tracker.disable(channel)
         elif was_enabled and not self.active.enable[channel]:
             self.tracker.disable(channel)

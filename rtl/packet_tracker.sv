@@ -169,6 +169,30 @@ module packet_tracker (
   logic [31:0] result_magnitude;
   logic        result_preamble;
 
+  // first-window flags, kept as each channel's chips since its restart, which stop at the ring length
+  logic [12:0] run_chips [4];
+  logic [12:0] written_run;
+
+  assign written_run = run_chips[written_channel] + 13'd1;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int c = 0; c < 4; c++) begin
+        run_chips[c] <= 13'd0;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (channel_off[c]) begin
+          if (run_chips[c] != 13'd0) begin
+            run_chips[c] <= 13'd0;
+          end
+        end else if (chip_written && written_channel == 2'(c) && !run_chips[c][12]) begin
+          run_chips[c] <= run_chips[c] + 13'd1;
+        end
+      end
+    end
+  end
+
   // chip event, grid decode
   logic [11:0] written_offset;
   logic [7:0]  written_point;
@@ -181,7 +205,7 @@ module packet_tracker (
     for (int sf = 0; sf < 8; sf++) begin
       written_point[sf] = (written_offset & ((12'd16 << sf) - 12'd1)) == 12'd0;
       written_parity[sf] = written_offset[sf + 4];
-      written_hit[sf] = written_point[sf] && ((written_count >> (sf + 5)) != 24'd0) && written_sf_mask[sf] && !channel_off[written_channel];
+      written_hit[sf] = written_point[sf] && ((written_run >> (sf + 5)) != 13'd0) && written_sf_mask[sf] && !channel_off[written_channel];
     end
   end
 
