@@ -177,11 +177,11 @@ planned has not run.
        four channels windows are dropped at 1 Msps and SF5 packets can lose
        sync and data windows.
      - high
-     - Open. The cycle model sustains SF5 to SF12 only at one sample in 226
-       cycles. Keeping each entry's pending windows as a count under the ring
-       deadline removes the replacement, and holding the banks free ahead of
-       each SF12 window removes the blocking.
-     - Long run outside CI planned.
+     - Fixed with P4. Each search entry and slot keeps a count of pending
+       windows under the ring deadline, and the SF12 reservation holds the
+       banks free ahead of each known SF12 window.
+     - The service case (P4) passes, and the sf12 run passes with its
+       channel 1 search held back instead of the SF12 sync window dropped.
    * - W3
      - A full output queue could drop single words of a tracker packet, and
        a link reset could cut one, leaving a packet without its start or end
@@ -256,3 +256,33 @@ planned has not run.
        across the wrap, with a packet across it. It needs CHIP_START in the
        RTL and a sixth channel register in the testbench, and has not run in
        the bench.
+   * - P4
+     - One pending window per search entry, so the SF5 to SF10 windows of
+       other channels were replaced during the 36 chips of an SF12 job, and
+       SF5 to SF12 on four channels was sustained only at one sample in 226
+       cycles against 1 Msps.
+     - high
+     - Fixed. Pending windows are kept as the oldest and a count of up to
+       seven per search entry and slot, dropped at the ring deadline or when
+       an eighth comes (specification, Pending windows). No job starts that would still hold
+       the banks when a known SF12 window must start loading, with the chip
+       period taken from the least sample spacing (SF12 reservation).
+     - The service case (four channels, SF5 to SF12, one sample in 100
+       cycles, two SF12 windows a channel, an SF5 packet in demodulation
+       during two SF12 jobs) ends with MISSED_WINDOWS 0 and every word and
+       status as the model gives them, and with MISSED_WINDOWS 72 on the RTL
+       before the change. It ran by hand with the testbench's interval check
+       widened to 100, and is not a bench run yet. The sf12 run, whose case
+       now expects no drop, fails on the RTL before the change (MISSED_WINDOWS
+       1) and passes after.
+   * - T3
+     - An SF12 demodulation window near another channel's SF12 search grid
+       point takes that search window, about 10% of SF12 packets for their
+       whole length.
+     - medium
+     - Stated as the second residual limit (specification, Residual SF12
+       limit). Slots keep a pending count, so two data windows that end
+       inside one SF12 job are both served.
+     - The service case covers an SF5 packet in demodulation during SF12
+       jobs. The run that places an SF12 packet 18 chips after another
+       channel's grid point has not been written yet.

@@ -168,9 +168,10 @@ The die is 2,127.84 x 3,182.76 um, 0.96 um narrower and 3.78 um lower than the
 frozen outline of 2,128.80 x 3,186.54 um, so a chip floorplan made for the
 frozen outline keeps that margin. Both power ratios are missed (idle 22.3% and
 partial 58.2% of full load), and the block holds about three times the cells
-that the requirements estimate. Two scheduling limits remain
-open. The 4,096-point job blocks SF5 windows, which limits the search of every
+that the requirements estimate. That run also had two scheduling limits.
+The 4,096-point job blocked SF5 windows, which limited the search of every
 spreading factor at once to one sample in 226 cycles, and a window started at
-its last chip can read one overwritten chip. They are listed in the design
-review as W2 and W5, with the residual reset race of the link as S2. The
-project's pending list gives each open item with its figure.
+its last chip could read one overwritten chip. Both are fixed in the RTL since
+(design review W2 and W5) and have not been through a release run yet. The
+residual reset race of the link is S2 in the design review. The project's
+pending list gives each open item with its figure.

@@ -251,8 +251,8 @@ copy, and a READ returns the active copy. Bits above a register's field read as
      - Samples accepted since core reset, wrapping at 2^32
    * - 0x81
      - MISSED_WINDOWS
-     - Windows dropped unread (deadline passed, or replaced by the next
-       window of the same entry)
+     - Windows dropped unread or read too late (deadline passed, or more
+       pending windows than an entry holds)
    * - 0x82
      - PACKET_ERRORS
      - Malformed inbound packets

@@ -480,22 +480,48 @@ ready. The model reads every window and does not reproduce the drop. The
 deadline case is built so that the first SF12 window of channel 0 is dropped
 by the second test, and its MISSED_WINDOWS is raised by one.
 
-Each search entry (channel and SF) and each slot holds at most one pending
-window. When a new window of the same entry becomes ready before the older one
-has started, the older one is dropped and counts in MISSED_WINDOWS.
+Pending windows
+---------------
+
+Each search entry (channel and SF) and each slot keeps a count of up to seven
+pending windows. A window stays pending for as long as its oldest chip is
+intact, and a newer window of the same entry no longer replaces it. The
+windows of a search entry end on its latest grid points, the newest on the
+latest one that the grid stage has passed and the others N/2 apart before it,
+so the entry needs no start of its own. Those of a slot end before its next
+end, N/2 apart for sync windows and N apart for data windows. The oldest
+window is always the one served, dropped or counted next. Seven windows cover
+the backlog of an SF5 entry through a 4,096-point job at 1 Msps (36 chips,
+three windows) with room to spare, and a longer backlog arises only above the
+sustained rate. Only these cases drop a pending window, and each dropped
+window counts in MISSED_WINDOWS:
+
+* its ring deadline passes (Deadlines and drops)
+* an eighth window becomes ready, which drops the oldest of a search entry or
+  the new window of a slot
+* a grid point of a search entry passes without a new window while the entry
+  holds pending windows, which happens only after an SF mask change, and they
+  are all dropped
+* a sync or data window is ready only after its ring deadline
+
+A detection, a release and a disabled channel discard pending windows without
+counting them, as before (Suspension, Slot release).
 
 Priority
 --------
 
 Sync and demodulation windows go before search windows. Within each class the
-window that would be lost first goes first. A window is lost at its loss chip,
-the earlier of its ring deadline start + 4,096 and the end of its successor in
-the same pending entry, which replaces it. The successor of a search or sync
-window ending at E ends at E + N/2, and that of a data window at E + N, so the
+window with the earliest loss chip goes first. The loss chip is the earlier of
+its ring deadline start + 4,096 and the end of its successor in the same
+entry. The successor of a search or sync window ending at E ends at E + N/2, and that of a data window at E + N, so the
 loss chip is min(start + 4,096, E + N/2) for search and sync windows and
 min(start + 4,096, E + N) for data windows. The window with the least loss chip
 minus chip count of its channel goes first. Ties go to the lower channel, then
 the lower SF, then the lower slot.
+
+The loss chip orders the windows and does not drop them. A pending window
+whose successor has already come keeps its place by its age, and the entry
+offers only its oldest window, so a backlog is served oldest first.
 
 Jobs of up to 2,048 points alternate between bank pairs 0 and 1, so the dechirp
 loads one pair while the engine works on the other. A 4,096-point job waits
@@ -522,6 +548,33 @@ The job tag carried by the dechirp, the engine and the peak unit is:
      - Parity, for search jobs only, otherwise 0
    * - [4:0]
      - Zero
+
+SF12 reservation
+----------------
+
+No job starts that would still hold the engine or a bank when a known SF12
+window must start loading. The known SF12 windows are the next search grid
+point of each enabled channel that has SF12 in its active mask and is not
+suspended at SF12, the next window of each SF12 slot, and every SF12 window
+already pending, which reserves the banks at once. For each of them the
+distance D is the number of chips from the channel's count to the window's end.
+The tracker keeps an upper bound H of the cycles until the engine and all banks
+are free, and a job of N points starting now would raise it to max(N + 11, H) +
+C, with C from the cycles-per-job table. The job may start only if that figure
+is at most D times the chip period, where the chip period is taken as 8 times
+the least sample spacing seen since reset (up to 255 cycles), rounded down to a
+power of two. A window held back is left out of the pass, so that another can
+be served. An SF12 search job is held back for SF12 slot windows only, and SF12
+sync and demodulation jobs are never held back, so two SF12 windows close
+together behave as the residual limits describe.
+
+The rounded least spacing never overstates the chip period, so no SF12 window
+must start earlier than the reservation assumes. At 1 Msps it gives a chip
+period of 512 cycles for the real 800, which holds an SF11 job back for about
+26 chips before each SF12 window. After a change to a slower rate it keeps the
+faster period until the next reset, which only holds jobs back for longer.
+While the stream is stopped the counts stand still, so a job that the
+reservation holds back waits until the stream continues.
 
 
 Detection
@@ -700,32 +753,35 @@ Window bursts
 The windows of SF5 to SF10 end on the same chip in all channels, so they
 become ready in bursts. The loss-chip order serves the windows of a burst whose
 successors come soonest first, which are the small transforms. In the workload
-the burst at every multiple of 32 chips holds four SF5 windows, each replaced
-16 chips (128T cycles) later, and four SF6 windows, each replaced 32 chips
-later. The SF5 windows are loaded first and the SF6 windows after them, so the
-burst is served within its replacement times whenever the engine load allows
-it. The load alone allows one sample in 6 cycles for the workload and one in 14
+the burst at every multiple of 32 chips holds four SF5 windows, each followed
+by its successor 16 chips (128T cycles) later, and four SF6 windows, each
+followed 32 chips later. The SF5 windows are loaded first and the SF6 windows
+after them, so the burst is served before the successors come whenever the
+engine load allows it. The load alone allows one sample in 6 cycles for the workload and one in 14
 for SF5 to SF8, and the model finds no drop from one in 6 and one in 15. Before
 this order was built, the earliest-deadline order took the SF6 windows first,
 and the workload run lost 15 to 25 windows at one sample in 8 cycles.
 
 A 4,096-point job holds the engine and all banks for about 28,690 cycles, which
 is 36 chip periods at 1 Msps. That is longer than the 16-chip spacing of SF5
-windows and the 32-chip SF5 symbol. An SF5 window that becomes ready while such
-a job runs is replaced before it can start unless 128T exceeds the job's
-length, so the configuration SF5 to SF12 sustains only one sample in 226 cycles,
-far below the load limit of one in 36. With SF12 and SF5 both in use at 1 Msps,
-every SF12 job therefore displaces at least one SF5 search window on each
-channel searching SF5, and an SF5 packet in progress on another channel can
-lose a sync or data window. This is open as W2 in the design review.
+windows and the 32-chip SF5 symbol. The windows that become ready while such a
+job runs stay pending and are served after it, oldest first, and the SF12
+reservation keeps the banks free when each SF12 window must start. The service
+case runs four channels searching SF5 to SF12 at 1 Msps over two SF12 windows
+of each channel, with an SF5 packet in its data phase during the first SF12
+jobs of channels 0 and 3. It ends with MISSED_WINDOWS 0 and every outbound
+word and status register as the model gives them, and on the RTL before pending
+counts and the reservation it ends with MISSED_WINDOWS 72. The cycle model
+behind the table above replaced windows and is not redone, so its last column
+is a lower bound.
 
 Above the sustained rate
 ------------------------
 
 The port keeps accepting one sample in four cycles at most, and the
 channelizer and chip memory keep pace at any rate the port allows. Only windows
-are lost. A window that misses its deadline, or is replaced by its successor, is
-dropped and counted in MISSED_WINDOWS, and no result is used from a window
+are lost. A window that misses its deadline is dropped and counted in
+MISSED_WINDOWS, and no result is used from a window
 whose oldest chip was overwritten before its first read. Sync and demodulation windows keep their
 priority over search, so packets in progress are served first. A dropped data
 window leaves a gap in the SYMBOL indices, and a dropped sync window is simply
@@ -746,14 +802,27 @@ overlapping data windows of the later packet are lost. The same holds between an
 SF12 demodulation window and an SF12 search or sync window of another channel,
 and again the window that becomes ready later is dropped.
 
+A second residual limit follows from the same length. An SF12 demodulation
+window that ends within about 36 chips of another channel's SF12 search grid
+point, before or after it, still takes that search window. If it ends first,
+its job holds the banks past the grid point, and if it ends up to 36 chips
+after the grid point, the reservation holds the search job back. Either way
+the search window cannot start within its chip period and is dropped and
+counted. Demodulation windows lie anywhere on the chip count, so with three
+other channels searching SF12 this holds for about 3 x 72 of every 2,048
+chips, about 10% of SF12 packets, and then for every data window of the
+packet.
+
 The test sends two SF12 packets on channels 0 and 1 at one sample in 8 cycles,
 with SF12 alone in both masks and the two data window grids d chips apart. With
 d = 400 no data window of the later packet that overlaps the earlier packet may
 produce a SYMBOL word, and each of them counts in MISSED_WINDOWS. With d = 460
 both packets must arrive complete. All outbound words and the final status are
 also compared with the model. The run takes several million cycles and runs
-outside CI. It has not been run yet.
-
+outside CI. It has not been run yet. The run of the second limit places an SF12
+packet on channel 0 whose data windows end 18 chips after channel 1's SF12
+search grid points, and checks MISSED_WINDOWS against the model with the lost
+search windows added. It has not been written yet.
 
 Clocks
 ======
@@ -924,6 +993,12 @@ gating), for the partial run's power ratio of 58.2% in the third release run
 Search windows are generated by first-window flags instead of the rule E >= N
 on the count (Search windows), for the windows lost after each wrap of the
 chip count (W4 and T5 in the design review).
+
+Pending windows are kept as counts and the SF12 reservation holds jobs back
+(Pending windows, SF12 reservation), for the windows replaced and lost during
+4,096-point jobs (P4, W2 and T3 in the design review). Only windows that were
+lost before are served differently. Synthesis of the design with the tracker
+changes gives 89,574 cells, against 85,109 before them.
 
 The deadline is tested again in the cycle of the first read (Deadlines and
 drops), for the race at the last chip of a window's ring life (W5 in the
@@ -1256,19 +1331,19 @@ queue words and counters are loaded only in cycles in which they change, so
 synthesis puts each row behind a leaf gate of its own. The suspension word to
 the peak unit, the resolve counts of the slots and the miss and lost counts are
 loaded only while they change as well. Synthesis gates only a group of at
-least four flops that share one enable, so 195 of the tracker's 2,518 flops stay
-behind the unit gate alone (synthesis of the tracker gating change):
+least four flops that share one enable, so 279 of the tracker's 2,451 flops stay
+behind the unit gate alone (synthesis of the scheduling change):
 
 * single bits whose enable would be their whole next-state logic: the valid
   bits of the grid, sweep and check stages, the slot and search hints, the
   pending result, the dechirp and engine job starts, the engine's running
   flag, the next bank pair, the split start word and the sync timeout
 * groups of one to three flops with an enable of their own: the in-flight
-  discard and late flags, loaded count and bank pair flags, the queue pointers, the
-  slot hint, the sync wait and the lost count
-* per-entry flags, one enable each: search entry valid (32), slot active,
-  kill, pending and released (32), pair hold (32) and the two-bit pair wait
-  (64)
+  discard and late flags, loaded count and bank pair flags, the queue
+  pointers, the slot hint, the sync wait and the lost count
+* per-entry rows, one enable each: the three-bit pending counts of the search
+  entries (96) and slots (24), slot active, kill and released (24), pair hold
+  (32) and the two-bit pair wait (64)
 
 These are clocked only while the unit gate is open. The unit gate's enable
 register and the chip hold count sit on ``core_clk`` in the top level, since
@@ -1382,6 +1457,9 @@ The two-packet SF12 run (Residual SF12 limit) has not been run yet.
 The deadline case (Deadlines and drops) is generated with the others and
 passes on the RTL when run as ``+test=partial +case=deadline``, but it is not
 among the bench runs yet.
+The service case (Window bursts) needs a testbench that accepts one sample in
+100 cycles. It passes on the RTL with that one change to the testbench, in
+about 30 s of simulation, and it is not among the bench runs yet.
 The wrap case (Search windows) needs CHIP_START in the configuration registers
 and the chip memory, and a testbench that knows the sixth channel register, so
 it has not been run on the RTL.

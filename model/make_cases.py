@@ -351,8 +351,9 @@ def mask_change(channel, mask, chip):
 # of channel 1, whose mask is opened for that window alone, so the sync ends a quarter, three quarters
 # and more than one window after its last window. the first of them misses the threshold by one and
 # times out. channel 1 restarts 120 chips after the others to set its grid beside theirs. after the
-# detection a channel 1 search runs as the first sync window of channel 0 becomes ready, so that
-# window cannot start within its chip period and is dropped
+# detection a channel 1 search becomes pending 8 chips before the first sync window of channel 0, and
+# it waits until that window has started, since it would still hold the banks when the window must
+# start loading
 def sf12_case():
     generator = np.random.default_rng(12)
     offset = 120
@@ -376,9 +377,7 @@ def sf12_case():
     for mask, end in blockers:
         commands += mask_change(1, mask, end - 60) + mask_change(1, 0x00, end + 10)
 
-    # the model reads every window, so the dropped one is taken out of its counts
-    case = Case("sf12", 22_600 * SAMPLES_PER_CHIP + 120, 4, channels, packets, commands, seed=5,
-                adjust={0x81: 1, 0x8A: -1})
+    case = Case("sf12", 22_600 * SAMPLES_PER_CHIP + 120, 4, channels, packets, commands, seed=5)
     trial = run_case(case)
     timeout = short[0]
     best = max(result[3] for result in window_results(trial, KIND_SYNC, timeout))
@@ -390,16 +389,18 @@ def sf12_case():
     return case
 
 
-# channel 0 searches sf12 alone. an sf8 window of channel 1, whose count runs 88 chips and two samples
-# behind after its restart, holds the banks until the last cycles of the chip period in which the first
-# sf12 window of channel 0 became ready. that window passes the deadline test at its issue, and the next
-# chip is written before its first read, so it is dropped there and counted
+# an sf8 window of channel 1, whose count runs 88 chips and two samples behind after its restart, holds
+# the banks until the last cycles of the chip period in which the first sf12 window of channel 0 became
+# ready. channel 0's mask takes sf12 only after that job has started, so no reservation holds it back.
+# the sf12 window passes the deadline test at its issue, and the next chip is written before its first
+# read, so it is dropped there and counted
 def deadline_case():
-    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x80)}
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x00)}
     start = SAMPLES_PER_CHIP * 88 + 2
     commands = [(start - 100, write_packet(0x20, [1, frequency_word(CARRIERS[1]), 0, 0xFFFFFFFF, 1])),
                 (start - 100, commit_packet(0x2, start))]
     commands += mask_change(1, 0x08, 3968 + 88 - 60) + mask_change(1, 0x00, 3968 + 88 + 10)
+    commands += mask_change(0, 0x80, 4088)
     return Case("deadline", 4160 * SAMPLES_PER_CHIP, 4, channels, [], sorted(commands, key=lambda c: c[0]),
                 seed=5, adjust={0x81: 1})
 
@@ -420,6 +421,17 @@ def wrap_case():
     for packet in packets:
         packet.origin = -start
     return Case("wrap", 6200 * SAMPLES_PER_CHIP, 8, channels, packets, seed=32)
+
+
+# four channels search sf5 to sf12 at 1 msps over two sf12 windows of each channel, which end at chips
+# 4,096 and 6,144 on channel 0, 5,632 and 7,680 on channel 1, 5,120 and 7,168 on channel 2, and 4,608 and
+# 6,656 on channel 3. an sf5 packet on channel 1 is in its data phase during the first sf12 jobs of
+# channels 0 and 3, and no window may be missed
+def service_case():
+    generator = np.random.default_rng(41)
+    channels = {c: Channel(frequency_word(CARRIERS[c]), 0xFF, payload=20) for c in range(model.CHANNELS)}
+    packets = [random_packet(generator, 1, 5, 3700, 20, 450)]
+    return Case("service", 7800 * SAMPLES_PER_CHIP, 100, channels, packets, seed=42)
 
 
 def all_cases():
@@ -447,6 +459,7 @@ def all_cases():
         sf12_case(),
         deadline_case(),
         wrap_case(),
+        service_case(),
     ]
 
 

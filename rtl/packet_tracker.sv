@@ -9,6 +9,8 @@ module packet_tracker (
   input  logic [7:0]   written_sf_mask,
 
   input  logic [3:0]   channel_enable,
+  input  logic [31:0]  channel_sf_mask,
+  input  logic [7:0]   sample_spacing,
   input  logic [3:0]   channel_restart,
   input  logic [127:0] channel_threshold,
   input  logic [39:0]  channel_payload,
@@ -89,9 +91,29 @@ module packet_tracker (
     return 12'((13'd32 << sf_code) - 13'd1);
   endfunction
 
-  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [3:0] increment);
+  function automatic logic [15:0] transform_cycles(input logic [2:0] sf_code);
+    case (sf_code)
+      3'd0: return 16'd87;
+      3'd1: return 16'd199;
+      3'd2: return 16'd455;
+      3'd3: return 16'd1031;
+      3'd4: return 16'd2311;
+      3'd5: return 16'd5127;
+      3'd6: return 16'd11271;
+      default: return 16'd24583;
+    endcase
+  endfunction
+
+  // cycles until the engine and every bank are free once a job of this size starts, at most
+  function automatic logic [15:0] job_hold(input logic [2:0] sf_code, input logic [15:0] hold);
+    logic [15:0] load;
+    load = {3'd0, 13'd32 << sf_code} + 16'd11;
+    return ((load > hold) ? load : hold) + transform_cycles(sf_code);
+  endfunction
+
+  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [6:0] increment);
     logic [32:0] sum;
-    sum = {1'b0, value} + {29'd0, increment};
+    sum = {1'b0, value} + {26'd0, increment};
     return sum[32] ? 32'hffff_ffff : sum[31:0];
   endfunction
 
@@ -129,15 +151,18 @@ module packet_tracker (
   logic [31:0] pair_hold;
   logic [1:0]  pair_wait [32];
 
+  // a search entry keeps a count of the windows that end on its latest grid points, and a slot the count
+  // of those before its next end, since their ends follow from the grid
   logic [31:0] search_valid;
-  logic [8:0]  search_start [32];
-  logic [31:0] search_parity;
+  logic [2:0]  search_count [32];
+  logic [8:0]  last_grid [4];
 
   logic [7:0]  slot_active;
   logic [7:0]  slot_data_phase;
   logic [7:0]  slot_kill;
   logic [7:0]  slot_released;
   logic [7:0]  slot_pending;
+  logic [2:0]  slot_count [8];
   logic [1:0]  slot_channel [8];
   logic [2:0]  slot_sf [8];
   logic [11:0] slot_down_bin [8];
@@ -197,14 +222,12 @@ module packet_tracker (
   logic [11:0] written_offset;
   logic [7:0]  written_point;
   logic [7:0]  written_hit;
-  logic [7:0]  written_parity;
 
   assign written_offset = written_count[11:0] + {1'b0, written_channel, 9'd0};
 
   always_comb begin
     for (int sf = 0; sf < 8; sf++) begin
       written_point[sf] = (written_offset & ((12'd16 << sf) - 12'd1)) == 12'd0;
-      written_parity[sf] = written_offset[sf + 4];
       written_hit[sf] = written_point[sf] && ((written_run >> (sf + 5)) != 13'd0) && written_sf_mask[sf] && !channel_off[written_channel];
     end
   end
@@ -214,7 +237,6 @@ module packet_tracker (
   logic [8:0]  grid_count;
   logic [7:0]  grid_point;
   logic [7:0]  grid_hit;
-  logic [7:0]  grid_parity;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -223,7 +245,6 @@ module packet_tracker (
       grid_count <= 9'd0;
       grid_point <= 8'd0;
       grid_hit <= 8'd0;
-      grid_parity <= 8'd0;
     end else begin
       grid_valid <= chip_written;
       if (chip_written) begin
@@ -231,7 +252,6 @@ module packet_tracker (
         grid_count <= written_count[12:4];
         grid_point <= written_point;
         grid_hit <= written_hit;
-        grid_parity <= written_parity;
       end
     end
   end
@@ -252,9 +272,11 @@ module packet_tracker (
   // search window creation
   logic [7:0]  create_search;
   logic [7:0]  replace_search;
+  logic [7:0]  flush_search;
+  logic [7:0]  create_full;
+  logic [5:0]  gap_windows;
   logic [7:0]  holdoff_step;
   logic [7:0]  holdoff_end;
-  logic [8:0]  create_start [8];
 
   always_comb begin
     for (int sf = 0; sf < 8; sf++) begin
@@ -263,8 +285,20 @@ module packet_tracker (
       holdoff_step[sf] = grid_valid && grid_point[sf] && pair_hold[pair] && pair_wait[pair] != 2'd0;
       holdoff_end[sf] = holdoff_step[sf] && pair_wait[pair] == 2'd1;
       create_search[sf] = grid_valid && grid_hit[sf] && (!pair_hold[pair] || holdoff_end[sf]) && !(detect_allocate && detect_pair == pair) && !channel_off[grid_channel];
-      replace_search[sf] = create_search[sf] && search_valid[pair];
-      create_start[sf] = grid_count - (9'd2 << sf);
+      flush_search[sf] = grid_valid && grid_point[sf] && !create_search[sf] && search_valid[pair];
+      create_full[sf] = create_search[sf] && search_count[pair] == 3'd7;
+      replace_search[sf] = create_full[sf];
+    end
+  end
+
+  // a grid point that makes no window, after a mask change, drops the pending ones, so those of an entry
+  // always end on consecutive grid points
+  always_comb begin
+    gap_windows = 6'd0;
+    for (int sf = 0; sf < 8; sf++) begin
+      if (flush_search[sf]) begin
+        gap_windows = gap_windows + {3'd0, search_count[{grid_channel, 3'(sf)}]};
+      end
     end
   end
 
@@ -308,7 +342,6 @@ module packet_tracker (
   logic [2:0]  sweep_target;
   logic [10:0] sweep_total;
   logic        sweep_act;
-  logic        sweep_drop_old;
   logic        sweep_drop_new;
   logic        sweep_last;
   logic [23:0] sweep_step;
@@ -318,8 +351,7 @@ module packet_tracker (
   assign sweep_target = sweep_stage_slot;
   assign sweep_total = slot_data_phase[sweep_target] ? slot_symbols[sweep_target] : SYNC_WINDOWS;
   assign sweep_act = sweep_stage_valid && sweep_stage_ready && slot_active[sweep_target] && !slot_kill[sweep_target] && slot_generated[sweep_target] != sweep_total && !sequence_touch[sweep_target];
-  assign sweep_drop_old = sweep_act && slot_pending[sweep_target];
-  assign sweep_drop_new = sweep_act && sweep_stage_late;
+  assign sweep_drop_new = sweep_act && (sweep_stage_late || slot_count[sweep_target] == 3'd7);
   assign sweep_last = sweep_act && slot_data_phase[sweep_target] && sweep_generated == slot_symbols[sweep_target];
   assign sweep_step = slot_data_phase[sweep_target] ? {11'd0, window_length(slot_sf[sweep_target])} : {11'd0, half_length(slot_sf[sweep_target])};
   assign sweep_next_end = slot_next_end[sweep_target] + sweep_step;
@@ -331,10 +363,19 @@ module packet_tracker (
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      touched[p] = (grid_valid && grid_hit[p % 8] && grid_channel == 2'(p / 8)) || (detect_allocate && detect_pair == 5'(p)) || channel_off[p / 8];
+      touched[p] = (grid_valid && grid_point[p % 8] && grid_channel == 2'(p / 8)) || (detect_allocate && detect_pair == 5'(p)) || channel_off[p / 8];
     end
     for (int s = 0; s < 8; s++) begin
       touched[32 + s] = (sweep_act && sweep_target == 3'(s)) || (sequence_state == SEQUENCE_KILL && sequence_slot == 3'(s));
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      search_valid[p] = search_count[p] != 3'd0;
+    end
+    for (int s = 0; s < 8; s++) begin
+      slot_pending[s] = slot_count[s] != 3'd0;
     end
   end
 
@@ -361,6 +402,20 @@ module packet_tracker (
   assign fetch_from_scan = !slot_hint_valid && !search_hint_valid;
   assign fetch_slot = fetch_index[2:0];
 
+  // the newest pending search window ends on the latest grid point that the grid stage has passed
+  logic [8:0]  search_latest;
+  logic [8:0]  search_index;
+  logic [2:0]  search_back;
+  logic [8:0]  search_oldest;
+  logic        fetch_parity;
+
+  assign search_back = search_count[fetch_index[4:0]] - 3'd1;
+  assign search_latest = last_grid[fetch_index[4:3]] -
+                         ((last_grid[fetch_index[4:3]] + {fetch_index[4:3], 5'd0}) & ((9'd1 << fetch_index[2:0]) - 9'd1));
+  assign search_index = (search_latest + {fetch_index[4:3], 5'd0}) >> fetch_index[2:0];
+  assign search_oldest = search_latest - 9'(({6'd0, search_back} + 9'd2) << fetch_index[2:0]);
+  assign fetch_parity = search_index[0] ^ search_back[0];
+
   always_comb begin
     if (slot_hint_valid) begin
       fetch_index = {3'b100, slot_hint};
@@ -372,7 +427,12 @@ module packet_tracker (
   end
 
   always_comb begin
-    fetch_distance = slot_data_phase[fetch_slot] ? (14'd64 << slot_sf[fetch_slot]) : (14'd48 << slot_sf[fetch_slot]);
+    // the oldest pending window of a slot ends count steps before the next end
+    if (slot_data_phase[fetch_slot]) begin
+      fetch_distance = 14'(({11'd0, slot_count[fetch_slot]} + 14'd1) << ({1'b0, slot_sf[fetch_slot]} + 4'd5));
+    end else begin
+      fetch_distance = 14'(({11'd0, slot_count[fetch_slot]} + 14'd2) << ({1'b0, slot_sf[fetch_slot]} + 4'd4));
+    end
     if (fetch_index[5]) begin
       fetch_channel = slot_channel[fetch_slot];
       fetch_sf = slot_sf[fetch_slot];
@@ -380,7 +440,7 @@ module packet_tracker (
     end else begin
       fetch_channel = fetch_index[4:3];
       fetch_sf = fetch_index[2:0];
-      fetch_start = {search_start[fetch_index[4:0]], 4'd0};
+      fetch_start = {search_oldest, 4'd0};
     end
   end
 
@@ -425,6 +485,8 @@ module packet_tracker (
   logic        check_good;
   logic [12:0] check_margin;
   logic [12:0] best_margin;
+  logic        check_parity;
+  logic        best_parity;
   logic [22:0] check_key;
   logic [22:0] best_key;
   logic        best_lost;
@@ -439,10 +501,57 @@ module packet_tracker (
   assign check_expired = check_age > 13'd4096;
   assign check_live = check_valid && entry_valid[check_index] && !touched[check_index] && !(issue_take && check_index == best_index);
   assign check_drop = check_live && check_expired;
-  assign check_good = check_live && !check_expired;
+  // a job that the sf12 reservation holds back is left to the next pass, so that another can go
+  logic [15:0] bank_hold;
+  logic [12:0] reserve_chips_q;
+  logic [12:0] slot_reserve_q;
+  logic [23:0] reserve_cycles;
+  logic [23:0] slot_reserve_cycles;
+  logic        fetch_reserve_ok;
+  logic        check_reserve_ok;
+  logic        best_reserve_ok;
+  logic        best_reserve_now;
+  logic [12:0] reserve_chips_safe;
+  logic [12:0] slot_reserve_safe;
+
+  // the limits of every size are worked out once a cycle; sf12 search jobs give way to sf12 slot windows
+  // only, and sf12 slot jobs to none
+  logic [2:0]  spacing_shift;
+  logic [23:0] hold_room;
+  logic [7:0]  size_fits;
+  logic        search_large_fits;
+
+  always_comb begin
+    spacing_shift = 3'd0;
+    for (int b = 1; b < 8; b++) begin
+      if (sample_spacing[b]) begin
+        spacing_shift = 3'(b);
+      end
+    end
+  end
+
+  // the decisions are registered, so a count may have moved by one chip since; one chip is kept in hand
+  assign reserve_chips_safe = (reserve_chips_q == 13'd0) ? 13'd0 : reserve_chips_q - 13'd1;
+  assign slot_reserve_safe = (slot_reserve_q == 13'd0) ? 13'd0 : slot_reserve_q - 13'd1;
+  assign reserve_cycles = 24'({reserve_chips_safe, 3'd0} << spacing_shift);
+  assign slot_reserve_cycles = 24'({slot_reserve_safe, 3'd0} << spacing_shift);
+  assign hold_room = (reserve_cycles > {8'd0, bank_hold}) ? reserve_cycles - {8'd0, bank_hold} : 24'd0;
+
+  always_comb begin
+    for (int sf = 0; sf < 8; sf++) begin
+      size_fits[sf] = {8'd0, job_hold(3'(sf), 16'd0)} <= reserve_cycles && {8'd0, transform_cycles(3'(sf))} <= hold_room;
+    end
+    search_large_fits = {8'd0, job_hold(3'd7, 16'd0)} <= slot_reserve_cycles &&
+                        {8'd0, transform_cycles(3'd7)} + {8'd0, bank_hold} <= slot_reserve_cycles;
+  end
+
+  assign fetch_reserve_ok = (fetch_sf == 3'd7) ? (fetch_index[5] || search_large_fits) : size_fits[fetch_sf];
+  assign best_reserve_now = (best_sf == 3'd7) ? (best_index[5] || search_large_fits) : size_fits[best_sf];
+
+  assign check_good = check_live && !check_expired && check_reserve_ok;
   assign check_key = {check_index[5], 14'(check_age) + 14'(check_margin), ~check_channel, ~check_sf, ~check_slot};
   assign best_key = {best_index[5], 14'(best_age) + 14'(best_margin), ~best_channel, ~best_sf, ~best_slot};
-  assign best_lost = best_valid && (issue_take || touched[best_index] || (check_drop && check_index == best_index));
+  assign best_lost = best_valid && (issue_take || touched[best_index] || (check_drop && check_index == best_index) || !best_reserve_ok);
   assign check_better = check_good && (!best_valid || check_key > best_key);
 
   logic        search_hint_new;
@@ -476,6 +585,8 @@ module packet_tracker (
       check_start <= 13'd0;
       check_count <= 13'd0;
       check_margin <= 13'd0;
+      check_parity <= 1'b0;
+      check_reserve_ok <= 1'b0;
     end else begin
       slot_hint_valid <= sweep_act && !sweep_stage_late;
       if (sweep_act) begin
@@ -497,6 +608,8 @@ module packet_tracker (
         check_sf <= fetch_sf;
         check_start <= fetch_start;
         check_margin <= fetch_margin;
+        check_parity <= fetch_parity;
+        check_reserve_ok <= fetch_reserve_ok;
         check_count <= count[fetch_channel][12:0];
       end
 
@@ -516,6 +629,8 @@ module packet_tracker (
       best_start <= 13'd0;
       best_age <= 13'd0;
       best_margin <= 13'd0;
+      best_parity <= 1'b0;
+      best_reserve_ok <= 1'b0;
       pass_count <= PASS_LENGTH;
     end else begin
       if (best_lost || check_better) begin
@@ -526,8 +641,11 @@ module packet_tracker (
         best_start <= check_start;
         best_age <= check_age;
         best_margin <= check_margin;
+        best_parity <= check_parity;
+        best_reserve_ok <= check_reserve_ok;
       end else if (best_valid) begin
         best_age <= count[best_channel][12:0] - best_start;
+        best_reserve_ok <= best_reserve_now;
       end
 
       // a lost hint may hide an entry better than the best, so the pass restarts
@@ -576,7 +694,63 @@ module packet_tracker (
     end
   end
 
-  assign issue_take = best_valid && pass_count == PASS_LENGTH && issue_resources && !dechirp_loading && (flight_tail - flight_head) != 3'd4 && !issue_conflict && !channel_off[best_channel];
+  // sf12 reservation
+  // a job may start only if the engine and all banks are free again before the next known sf12 window
+  // becomes ready, with eight times the least sample spacing as the chip period
+  logic [15:0] issue_hold;
+  logic [12:0] reserve_chips;
+  logic [12:0] slot_reserve;
+
+  assign issue_hold = job_hold(best_sf, bank_hold);
+
+  always_comb begin
+    slot_reserve = 13'h1fff;
+    for (int s = 0; s < 8; s++) begin
+      logic [13:0] ahead;
+      logic [12:0] distance;
+      // the next window of a slot ends at most 4,096 chips ahead, so 14 bits of the distance are enough
+      ahead = slot_next_end[s][13:0] - count[slot_channel[s]][13:0];
+      distance = ahead[13] ? 13'd0 : ahead[12:0];
+      if (slot_active[s] && !slot_kill[s] && slot_sf[s] == 3'd7 && (distance < slot_reserve || slot_pending[s])) begin
+        slot_reserve = slot_pending[s] ? 13'd0 : distance;
+      end
+    end
+    reserve_chips = slot_reserve;
+    for (int c = 0; c < 4; c++) begin
+      logic [10:0] distance;
+      distance = 11'd0 - (count[c][10:0] + {2'(c), 9'd0});
+      if (!channel_off[c] && channel_sf_mask[8 * c + 7] && !pair_hold[{2'(c), 3'd7}] && {2'd0, distance} < reserve_chips) begin
+        reserve_chips = {2'd0, distance};
+      end
+      if (search_valid[{2'(c), 3'd7}]) begin
+        reserve_chips = 13'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_hold <= 16'd0;
+      reserve_chips_q <= 13'h1fff;
+      slot_reserve_q <= 13'h1fff;
+    end else begin
+      if (reserve_chips_q != reserve_chips || slot_reserve_q != slot_reserve) begin
+        reserve_chips_q <= reserve_chips;
+        slot_reserve_q <= slot_reserve;
+      end
+      if (issue_launch) begin
+        bank_hold <= issue_hold;
+      end else if (flight_tail == flight_head) begin
+        if (bank_hold != 16'd0) begin
+          bank_hold <= 16'd0;
+        end
+      end else if (bank_hold != 16'd0) begin
+        bank_hold <= bank_hold - 16'd1;
+      end
+    end
+  end
+
+  assign issue_take = best_valid && pass_count == PASS_LENGTH && issue_resources && best_reserve_ok && !dechirp_loading && (flight_tail - flight_head) != 3'd4 && !issue_conflict && !channel_off[best_channel];
   // first deadline test, on the chip count of the cycle before dechirp_job_start
   assign issue_count = count[best_channel];
   assign issue_age = issue_count[12:0] - best_start;
@@ -584,8 +758,8 @@ module packet_tracker (
   assign issue_drop = issue_take && !issue_launch;
   assign issue_start_chip = {issue_count[23:13] - {10'd0, best_start > issue_count[12:0]}, best_start};
   assign issue_kind = best_index[5] ? (slot_data_phase[best_slot] ? KIND_DATA : KIND_SYNC) : KIND_SEARCH;
-  assign issue_index = best_index[5] ? 10'(slot_generated[best_slot] - 11'd1) : 10'd0;
-  assign issue_parity = best_index[5] ? 1'b0 : search_parity[best_index[4:0]];
+  assign issue_index = best_index[5] ? 10'(slot_generated[best_slot] - {8'd0, slot_count[best_slot]}) : 10'd0;
+  assign issue_parity = best_index[5] ? 1'b0 : best_parity;
   assign issue_tag = {issue_kind, best_channel, best_sf, best_slot, issue_parity, 5'd0};
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -957,7 +1131,7 @@ module packet_tracker (
       slot_release_set[s] = release_request && release_slot == 3'(s);
       slot_resolve[s] = 2'd0;
       if (sweep_act && sweep_target == 3'(s)) begin
-        slot_resolve[s] = {1'b0, sweep_drop_old} + {1'b0, sweep_drop_new};
+        slot_resolve[s] = {1'b0, sweep_drop_new};
       end else if (slot_drop[s]) begin
         slot_resolve[s] = 2'd1;
       end
@@ -990,8 +1164,8 @@ module packet_tracker (
       slot_data_phase <= 8'd0;
       slot_kill <= 8'd0;
       slot_released <= 8'd0;
-      slot_pending <= 8'd0;
       for (int s = 0; s < 8; s++) begin
+        slot_count[s] <= 3'd0;
         slot_resolve_late[s] <= 2'd0;
         slot_channel[s] <= 2'd0;
         slot_sf[s] <= 3'd0;
@@ -1016,7 +1190,7 @@ module packet_tracker (
           slot_data_phase[s] <= 1'b0;
           slot_kill[s] <= 1'b0;
           slot_released[s] <= 1'b0;
-          slot_pending[s] <= 1'b0;
+          slot_count[s] <= 3'd0;
           slot_channel[s] <= result_channel;
           slot_sf[s] <= result_sf;
           slot_offset[s] <= result_bin;
@@ -1035,11 +1209,13 @@ module packet_tracker (
           end
 
           if (sweep_act && sweep_target == 3'(s)) begin
-            slot_pending[s] <= !sweep_stage_late;
             slot_generated[s] <= sweep_generated;
             slot_next_end[s] <= sweep_next_end;
+            if (!sweep_drop_new) begin
+              slot_count[s] <= slot_count[s] + 3'd1;
+            end
           end else if (slot_consume[s]) begin
-            slot_pending[s] <= 1'b0;
+            slot_count[s] <= slot_count[s] - 3'd1;
           end
 
           // resolve counts are added a cycle late to keep the scan off this adder
@@ -1061,7 +1237,7 @@ module packet_tracker (
           if (slot_free[s]) begin
             slot_active[s] <= 1'b0;
             slot_kill[s] <= 1'b0;
-            slot_pending[s] <= 1'b0;
+            slot_count[s] <= 3'd0;
           end else if (slot_active[s] && !slot_kill[s]) begin
             if (channel_off[slot_channel[s]]) begin
               slot_kill[s] <= 1'b1;
@@ -1085,21 +1261,36 @@ module packet_tracker (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      search_valid <= 32'd0;
-      search_parity <= 32'd0;
+      for (int c = 0; c < 4; c++) begin
+        last_grid[c] <= 9'd0;
+      end
       for (int p = 0; p < 32; p++) begin
-        search_start[p] <= 9'd0;
+        search_count[p] <= 3'd0;
       end
     end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (grid_valid && grid_channel == 2'(c)) begin
+          last_grid[c] <= grid_count;
+        end
+      end
+      // an eighth window drops the oldest, which the latest grid point then leaves behind
       for (int p = 0; p < 32; p++) begin
+        logic create;
+        logic take;
+        create = grid_channel == 2'(p / 8) && create_search[p % 8];
+        take = (check_search_drop && check_index[4:0] == 5'(p)) || (issue_search_take && best_index[4:0] == 5'(p));
         if (channel_off[p / 8] || (detect_allocate && detect_pair == 5'(p))) begin
-          search_valid[p] <= 1'b0;
-        end else if (grid_channel == 2'(p / 8) && create_search[p % 8]) begin
-          search_valid[p] <= 1'b1;
-          search_start[p] <= create_start[p % 8];
-          search_parity[p] <= grid_parity[p % 8];
-        end else if ((check_search_drop && check_index[4:0] == 5'(p)) || (issue_search_take && best_index[4:0] == 5'(p))) begin
-          search_valid[p] <= 1'b0;
+          if (search_count[p] != 3'd0) begin
+            search_count[p] <= 3'd0;
+          end
+        end else if (grid_channel == 2'(p / 8) && flush_search[p % 8]) begin
+          search_count[p] <= 3'd0;
+        end else if (create) begin
+          if (!create_full[p % 8]) begin
+            search_count[p] <= search_count[p] + 3'd1;
+          end
+        end else if (take) begin
+          search_count[p] <= search_count[p] - 3'd1;
         end
       end
     end
@@ -1230,27 +1421,29 @@ module packet_tracker (
   end
 
   // status
-  logic [12:0] missed_events;
-  logic [3:0]  missed_increment;
-  logic [3:0]  missed_now;
+  logic [11:0] missed_events;
+  logic [6:0]  missed_increment;
+  logic [6:0]  missed_now;
+  logic [5:0]  missed_gap;
   logic [1:0]  lost_increment;
-  logic [12:0] missed_sources;
+  logic [11:0] missed_sources;
   logic        missed_change;
 
-  assign missed_sources = {replace_search, sweep_drop_old, sweep_drop_new, check_drop, issue_drop, load_late};
-  assign missed_change = missed_sources != 13'd0 || missed_events != 13'd0 || missed_increment != 4'd0;
+  assign missed_sources = {replace_search, sweep_drop_new, check_drop, issue_drop, load_late};
+  assign missed_change = missed_sources != 12'd0 || gap_windows != 6'd0 || missed_events != 12'd0 || missed_gap != 6'd0 || missed_increment != 7'd0;
 
   always_comb begin
-    missed_now = 4'd0;
-    for (int i = 0; i < 13; i++) begin
-      missed_now = missed_now + {3'd0, missed_events[i]};
+    missed_now = {1'b0, missed_gap};
+    for (int i = 0; i < 12; i++) begin
+      missed_now = missed_now + {6'd0, missed_events[i]};
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      missed_events <= 13'd0;
-      missed_increment <= 4'd0;
+      missed_events <= 12'd0;
+      missed_gap <= 6'd0;
+      missed_increment <= 7'd0;
       lost_increment <= 2'd0;
       missed_windows <= 32'd0;
       slot_overflows <= 32'd0;
@@ -1261,9 +1454,10 @@ module packet_tracker (
     end else begin
       if (missed_change) begin
         missed_events <= missed_sources;
+        missed_gap <= gap_windows;
         missed_increment <= missed_now;
       end
-      if (missed_increment != 4'd0) begin
+      if (missed_increment != 7'd0) begin
         missed_windows <= saturating_add(missed_windows, missed_increment);
       end
       if (detect && !slot_free_any) begin
@@ -1282,7 +1476,7 @@ module packet_tracker (
         lost_increment <= queue_lose ? {push_pair, !push_pair} : 2'd0;
       end
       if (lost_increment != 2'd0) begin
-        lost_words <= saturating_add(lost_words, {2'd0, lost_increment});
+        lost_words <= saturating_add(lost_words, {5'd0, lost_increment});
       end
     end
   end
@@ -1303,7 +1497,8 @@ module packet_tracker (
                 slot_hint_valid || search_hint_valid || check_valid || best_valid || pass_count != PASS_LENGTH ||
                 flight_tail != flight_head || dechirp_job_start || engine_job_start || engine_running ||
                 pair_busy != 2'b00 || result_pending || sequence_state != SEQUENCE_IDLE || queue_count != 4'd0 ||
-                queue_split || resolve_waiting || missed_events != 13'd0 || missed_increment != 4'd0 ||
-                lost_increment != 2'd0 || search_suspend != suspend_next;
+                queue_split || resolve_waiting || missed_events != 12'd0 || missed_gap != 6'd0 || missed_increment != 7'd0 ||
+                lost_increment != 2'd0 || search_suspend != suspend_next || reserve_chips_q != reserve_chips ||
+                slot_reserve_q != slot_reserve;
 
 endmodule

@@ -161,6 +161,8 @@ module weipa_demod #(
   logic [3:0]   peak_hold;
   logic [3:0]   chip_hold;
   logic         tracker_busy;
+  logic [7:0]   sample_cycles;
+  logic [7:0]   sample_spacing;
   logic         channelizer_enable;
   logic         dechirp_enable;
   logic         engine_enable;
@@ -251,6 +253,27 @@ module weipa_demod #(
       engine_enable <= engine_activity || engine_hold != 3'd0;
       peak_enable <= peak_activity || peak_hold != 4'd0;
       tracker_enable <= tracker_activity;
+    end
+  end
+
+  // least sample spacing since reset, up to 255 cycles, which gives the tracker a chip period that is
+  // never too long; the count stops once it reaches the spacing, so it stands still while the stream does
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      sample_cycles <= 8'd0;
+      sample_spacing <= 8'hff;
+    end
+    else begin
+      if (sample_taken) begin
+        sample_cycles <= 8'd1;
+      end else if (sample_cycles != 8'd0 && sample_cycles < sample_spacing) begin
+        sample_cycles <= sample_cycles + 8'd1;
+      end else if (sample_cycles != 8'd0) begin
+        sample_cycles <= 8'd0;
+      end
+      if (sample_taken && sample_cycles != 8'd0 && sample_cycles < sample_spacing) begin
+        sample_spacing <= sample_cycles;
+      end
     end
   end
 
@@ -455,6 +478,8 @@ module weipa_demod #(
     .written_count          (written_count),
     .written_sf_mask        (written_sf_mask),
     .channel_enable         (channel_enable),
+    .channel_sf_mask        (channel_sf_mask),
+    .sample_spacing         (sample_spacing),
     .channel_restart        (channel_restart),
     .channel_threshold      (channel_threshold),
     .channel_payload        (channel_payload),
