@@ -970,7 +970,7 @@ module packet_tracker (
   logic [11:0] sequence_half;
   logic        sequence_owns_pair;
   logic        result_slot_live;
-  logic        result_skip;
+  logic        result_window;
   logic        result_sync;
   logic        result_data;
   logic        result_better;
@@ -990,11 +990,12 @@ module packet_tracker (
   assign sequence_owns_pair = !slot_data_phase[sequence_slot] || slot_generated[sequence_slot] != slot_symbols[sequence_slot];
 
   assign result_slot_live = !result_discard && slot_active[sequence_slot] && !slot_kill[sequence_slot] && sequence_channel == result_channel && sequence_sf == result_sf;
-  // a late sync or data window is resolved as dropped
-  assign result_skip = sequence_state == SEQUENCE_RESULT && result_late && result_slot_live &&
-                       (result_kind == KIND_DATA) == slot_data_phase[sequence_slot] && result_kind != KIND_SEARCH;
-  assign result_sync = sequence_state == SEQUENCE_RESULT && result_kind == KIND_SYNC && result_slot_live && !result_late && !slot_data_phase[sequence_slot];
-  assign result_data = sequence_state == SEQUENCE_RESULT && result_kind == KIND_DATA && result_slot_live && !result_late && slot_data_phase[sequence_slot];
+  // a late sync or data window is resolved, but its result is not used
+  assign result_window = sequence_state == SEQUENCE_RESULT && result_slot_live &&
+                         (result_kind == KIND_SYNC && !slot_data_phase[sequence_slot] ||
+                          result_kind == KIND_DATA && slot_data_phase[sequence_slot]);
+  assign result_sync = result_window && result_kind == KIND_SYNC && !result_late;
+  assign result_data = result_window && result_kind == KIND_DATA && !result_late;
   assign result_better = result_sync && result_magnitude > slot_down_magnitude[sequence_slot];
 
   logic        sync_timeout;
@@ -1135,7 +1136,7 @@ module packet_tracker (
       end else if (slot_drop[s]) begin
         slot_resolve[s] = 2'd1;
       end
-      if ((result_sync || result_data || result_skip) && here) begin
+      if (result_window && here) begin
         slot_resolve[s] = slot_resolve[s] + 2'd1;
       end
     end
