@@ -998,7 +998,7 @@ Pending windows are kept as counts and the SF12 reservation holds jobs back
 (Pending windows, SF12 reservation), for the windows replaced and lost during
 4,096-point jobs (P4, W2 and T3 in the design review). Only windows that were
 lost before are served differently. Synthesis of the design with the tracker
-changes gives 89,574 cells, against 85,109 before them.
+changes gives 89,711 cells, against 85,109 before them (make synth).
 
 The deadline is tested again in the cycle of the first read (Deadlines and
 drops), for the race at the last chip of a window's ring life (W5 in the
