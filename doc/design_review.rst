@@ -5,13 +5,12 @@ Weipa-DEMOD design review
 The plan was checked against the requirements before any design work by
 working concrete cases through it. Findings R1 to R11 come from the first
 check and S1 to S5 from a second one. W1 to W5 were found while the
-specification was written, and P2 and T4 after the third release run, P2 in
-its power report. The last column gives the runs that cover each
-finding and their results. Every run of the sign-off bench named there passes
-on the RTL at commit 4c39424, both in the testbench and in the sign-off tool's
-bench check, and so do the silence and sustained cases on the RTL of the bench
-review run. The runs outside CI (``make sf12-pair``, ``make service`` and
-``make unit-gates``) ran on that RTL too, and their rows give their results.
+specification was written. P2 and P4 come from reading the third release run's
+records against the plan, and T2, T3, T4 and T5 from a check of the revision
+that followed it. The last column gives the runs that cover each finding and
+their results, with the commit they ran on. The runs outside CI (``make
+sf12-pair``, ``make service`` and ``make unit-gates``) are named where they
+cover a finding.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
 given in the specification (Size and timing of the first build). A run marked
 planned has not run.
@@ -205,15 +204,14 @@ planned has not run.
        four channels windows are dropped at 1 Msps and SF5 packets can lose
        sync and data windows.
      - high
-     - Open. The cycle model sustains SF5 to SF12 only at one sample in 226
-       cycles. Keeping each entry's pending windows as a count under the ring
-       deadline removes the replacement, and holding the banks free ahead of
-       each SF12 window removes the blocking.
-     - ``make service`` fails, as expected until the fix: four channels
-       searching SF5 to SF12 at 1 Msps miss 72 windows (FIGURE
-       service_missed_windows 72) over 7,800 chips. The 40-symbol SF5 packet
-       on channel 1, demodulated across three SF12 jobs, loses none of its
-       43 words, so the windows lost are search windows.
+     - Fixed with P4. Each search entry and slot keeps a count of pending
+       windows under the ring deadline, and the SF12 reservation holds the
+       banks free ahead of each known SF12 window.
+     - ``make service`` failed on the RTL before the fix: four channels
+       searching SF5 to SF12 at 1 Msps missed 72 windows (FIGURE
+       service_missed_windows 72) over 7,800 chips, all of them search
+       windows. With the fix see P4. The sf12 run passes with its channel 1
+       search held back instead of the SF12 sync window dropped.
    * - W3
      - A full output queue could drop single words of a tracker packet, and
        a link reset could cut one, leaving a packet without its start or end
@@ -228,13 +226,15 @@ planned has not run.
        minutes at 1 Msps), and the 24-bit chip counts wrap every 134 s at
        125 ksps.
      - medium
-     - The sample count wraps and commit targets compare modulo 2^32, which
-       is built. Chip counts compare on their difference, but the tracker
-       applies the first-window rule E >= N to the 24-bit count, so after
-       each wrap the two windows of each SF that end below N are not
-       generated. Open.
-     - Out of reach of the bench runs. A unit bench of the comparisons is
-       planned.
+     - Fixed in the tracker. The sample count wraps and commit targets
+       compare modulo 2^32. The first-window rule E >= N on the 24-bit count
+       is replaced by first-window flags per channel and SF, set once N chips
+       of the run have been written and cleared by a restart, and every chip
+       count comparison is modulo 2^24.
+     - The wrap case (T5), with its CHIP_START write left out and channel 0's
+       count preloaded in a copy of the chip memory instead, passes on the
+       tracker of this change and fails with the former rule (TRANSFORMS 657
+       against 655). It is not a bench run yet.
    * - W5
      - The deadline test is made on the chip count of the cycle before the
        dechirp's ``job_start``, and the first read follows one cycle after
@@ -242,10 +242,14 @@ planned has not run.
        the first chip of a window started at the last moment. A start held
        while the dechirp's clock gate opens adds a third cycle.
      - low
-     - Open. The model does not reproduce this race, because it assumes
-       that no window is missed. Issuing the first read with ``job_start``
-       would remove it and was not adopted.
-     - None yet.
+     - Fixed. The deadline is tested again on the chip count of the cycle of
+       the first read, which the chip memory serves before any write of that
+       channel. A job that fails it runs on, its result is discarded, and it
+       counts in MISSED_WINDOWS.
+     - The deadline case (channel 0 at SF12 behind an SF8 window of channel
+       1, MISSED_WINDOWS 1) fails on the RTL before the change, which reads
+       0, and passes after it, run by hand as ``+test=partial +case=deadline``
+       at four fabric phases. It is not among the twelve bench runs yet.
    * - P2
      - With one channel open, the partial run of the third release run took
        58.2% of full-load standard-cell power against 45%. The channelizer
@@ -254,17 +258,24 @@ planned has not run.
        free-running slot counter, so the sine port's phase, the oscillator sum
        and the row inputs moved in every slot. A load started before a
        channel's disable still read its chip memory. The tracker's clock gate
-       stays open whatever the number of open channels.
+       stayed open whatever the number of open channels (a hold of 255 cycles
+       after every chip).
      - high
-     - Fixed in the channelizer and chip memory. The first stage's row select
-       moves only to enabled channels, so a disabled slot moves no row read
-       and no operand, and a disabled channel's chip memory is not read. The
-       tracker's part, rows clocked only with work, is open.
+     - Fixed in the RTL. The channelizer's first-stage row select moves only
+       to enabled channels, so a disabled slot moves no row read and no
+       operand, and a disabled channel's chip memory is not read (commit
+       f6b7ff8). The tracker's gate opens for chips, pending windows, jobs,
+       slots, queued words and its own pipeline steps only (specification,
+       Tracker gating), and its suspension word, resolve and miss counts are
+       loaded only when they change (commit 18fd02f).
      - On the RTL of commit 1fa36f4 the assertion ``still_slot_reads`` fails
        in partial, fft4096, config_change, malformed and the three reset runs,
        and ``idle_memory`` fails in config_change. At commit f6b7ff8 all
-       twelve runs pass, ``still_row`` and ``still_memory`` included. The
-       power run on the changed RTL is planned.
+       twelve runs pass, ``still_row`` and ``still_memory`` included. All
+       bench runs pass bit-exact with the assertions ``tracker_chip_open`` and
+       ``tracker_gate_work``, and the second fails in eleven of the twelve
+       runs (all but idle) when the former 255-cycle hold is put back. The
+       power runs on a final database with these changes have not been made.
    * - T4
      - A channel enabled again long after its disable must not mix chips of
        its old run into its first windows or start its filters from old rows.
@@ -277,10 +288,61 @@ planned has not run.
        nothing else, and the channelizer, chip memory, peak unit and tracker
        take it in the same cycle. The model clears the channel's ring at the
        restart, so a window that reached back before it would differ from the
-       RTL. The tracker's first-window flags must be cleared by the same
-       restart, which is open with W4.
+       RTL. The same restart clears the tracker's first-window flags (W4).
      - The assertion ``restart_on_enable`` passes in all twelve runs at
        commit f6b7ff8.
        config_change enables channel 3 again at the sample count of its
        disable and passes. The configuration run with a disable and a much
        later enable, with an SF12 window after it, has not been written.
+   * - T2
+     - If the gate opened only for jobs, slots and queued words, no window
+       would ever become pending from reset or after the last job.
+     - medium
+     - Fixed. Each chip that leaves the channelizer holds the enable for 15
+       cycles, so the gate is open when the chip is written, and a pending
+       window keeps it open.
+     - ``tracker_chip_open`` fails in seven of the twelve runs with the chip
+       hold removed, and all runs pass with it. The partial run starts its
+       search from reset at one channel and passes bit-exact.
+   * - T5
+     - The chip count wraps after about 10^9 cycles at full load, so no run
+       could reach the wrap.
+     - low
+     - Partly fixed. The channel register CHIP_START gives the count of the
+       first chip after a restart (interface, Registers), and the model and
+       the wrap case use it. The configuration registers and the chip memory
+       do not hold it yet.
+     - The wrap case starts channel 0 at 2^24 - 3,000 and searches SF5 to SF7
+       across the wrap, with a packet across it. It needs CHIP_START in the
+       RTL and a sixth channel register in the testbench, and has not run in
+       the bench.
+   * - P4
+     - One pending window per search entry, so the SF5 to SF10 windows of
+       other channels were replaced during the 36 chips of an SF12 job, and
+       SF5 to SF12 on four channels was sustained only at one sample in 226
+       cycles against 1 Msps.
+     - high
+     - Fixed. Pending windows are kept as the oldest and a count of up to
+       seven per search entry and slot, dropped at the ring deadline or when
+       an eighth comes (specification, Pending windows). No job starts that would still hold
+       the banks when a known SF12 window must start loading, with the chip
+       period taken from the least sample spacing (SF12 reservation).
+     - The service case (four channels, SF5 to SF12, one sample in 100
+       cycles, two SF12 windows a channel, an SF5 packet in demodulation
+       during two SF12 jobs) ends with MISSED_WINDOWS 0 and every word and
+       status as the model gives them, and with MISSED_WINDOWS 72 on the RTL
+       before the change. It ran by hand with the testbench's interval check
+       widened to 100, and is not a bench run yet. The sf12 run, whose case
+       now expects no drop, fails on the RTL before the change (MISSED_WINDOWS
+       1) and passes after.
+   * - T3
+     - An SF12 demodulation window near another channel's SF12 search grid
+       point takes that search window, about 10% of SF12 packets for their
+       whole length.
+     - medium
+     - Stated as the second residual limit (specification, Residual SF12
+       limit). Slots keep a pending count, so two data windows that end
+       inside one SF12 job are both served.
+     - The service case covers an SF5 packet in demodulation during SF12
+       jobs. The run that places an SF12 packet 18 chips after another
+       channel's grid point has not been written yet.

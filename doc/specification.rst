@@ -242,14 +242,18 @@ the channel stays disabled.
 
 A channel restarts as after reset when its ENABLE goes from 0 to 1 at a commit.
 The restart clears its NCO phase, the CIC integrators and combs, the halfband
-delay line, the decimation counters and its chip count, and it clears the
-channel's peak history. It is a pulse of one cycle, the first cycle in which
-the new ENABLE is in force, and the channelizer, the chip memory, the peak unit
-and the packet tracker take it alike. The channelizer holds it until the next
-sample is taken. That sample reads the channel's NCO phase, decimation counters
-and integrators as zero, and each comb delay and halfband tap reads as zero
-until the new run has written it. The rows are not written at the restart
-itself, but no value from before it reaches a chip of the new run.
+delay line and the decimation counters, sets its chip count to CHIP_START (0
+after reset), and clears the channel's peak history and first-window flags.
+CHIP_START is taken from the commit that enables the channel. It lets a run
+start the count a few thousand chips before the wrap at 2^24, and it also gives
+the host a known count for the first chip of a run. The restart is a pulse of
+one cycle, the first cycle in which the new ENABLE is in force, and the
+channelizer, the chip memory, the peak unit and the packet tracker take it
+alike. The channelizer holds it until the next sample is taken. That sample
+reads the channel's NCO phase, decimation counters and integrators as zero, and
+each comb delay and halfband tap reads as zero until the new run has written
+it. The rows are not written at the restart itself, but no value from before it
+reaches a chip of the new run.
 
 Dechirp
 -------
@@ -460,49 +464,92 @@ A search window of channel c and spreading factor SF covers the chips
 (E + 512c) is a multiple of N/2. Its window index is (E + 512c) / (N/2) and its
 parity is the low bit of that index. The window is generated only when the SF
 is set in the SF mask that came with the chip that brought the count to E, when
-E is at least N, and when the channel and SF are not suspended for E. The offset
+the channel's first-window flag of that SF is set, and when the channel and SF
+are not suspended for E. The offset
 of 512c chips separates the SF11 and SF12 windows of the four channels. For SF5
 to SF10 it is a multiple of N/2, so the windows of all four channels end on the
 same chip.
 
-The rule E >= N is applied to the 24-bit chip count itself. After the count
-wraps at 2^24 chips (134 s at 125 ksps), the two windows of each SF whose end
-lies below N in the wrapped count are therefore not generated, and they are not
-counted. This is open as W4 in the design review.
+The first-window flag of a channel and SF is set once N chips of the
+channel's current run have been written, so the first window generated is the
+first that lies wholly in the run. The flags are cleared at reset, while the
+channel is disabled and by a restart, and they do not depend on the value of the count, so the grid
+continues across the wrap at 2^24 with no window lost. The tracker keeps the
+eight flags of a channel as one count of the chips written since its restart,
+which stops at 4,096, and the flag of SF is set when that count is at least N.
+The wrap case starts channel 0 at CHIP_START = 2^24 - 3,000 and searches SF5
+to SF7 across the wrap, with an SF7 packet whose preamble and sync lie across
+it. A rule on the count itself would take partial windows after the restart
+and skip the windows that end below N after the wrap, two more transforms in
+all, which the case's TRANSFORMS shows.
 
 Deadlines and drops
 -------------------
 
-A window [start, start + N) may be read only while its oldest chip is intact.
-The deadline test is made on the channel's chip count in the cycle before the
-dechirp's ``job_start``, and it passes when the count is at most start + 4,096.
-A job that fails it is dropped and counts in MISSED_WINDOWS, and it is never
-read. The dechirp issues its first read one cycle after ``job_start``, so the
-gap between the test and the first read is two cycles. When the dechirp's unit
-clock gate is closed as the tracker issues the job, the start waits one cycle
-while the gate opens, and the gap is three cycles. A job tested with the count
-exactly at start + 4,096 can see its channel's next chip written in the gap,
-and that chip then replaces the window's first chip before it is read. For
-SF12 this is any job started in the chip period in which its window became
-ready. The model does not reproduce this race, because it assumes that no
-window is missed. It is open as W5 in the design review.
+A window [start, start + N) may be read only while its oldest chip is intact,
+which holds while the channel's chip count is at most start + 4,096. The
+deadline is tested twice. The first test is made on the chip count of the cycle
+before the dechirp's ``job_start``, and a job that fails it is never started.
+The second test is made on the chip count of the cycle in which the dechirp
+issues its first read (``first_read``), one cycle after ``job_start``. The chip
+memory serves a read before a write of the same channel, so a chip written
+before that cycle is counted, and none is written in it. A job that fails the
+second test runs on, but its result is discarded. A search result then
+updates no history and declares no preamble, and a sync or data window is
+resolved as dropped. A job dropped by either test counts once in MISSED_WINDOWS.
 
-Each search entry (channel and SF) and each slot holds at most one pending
-window. When a new window of the same entry becomes ready before the older one
-has started, the older one is dropped and counts in MISSED_WINDOWS.
+The second test is needed because the first read follows the first test by two
+cycles, or by three when the dechirp's unit gate is closed as the tracker
+issues the job and the start waits one cycle while it opens. A job tested with
+the count exactly at start + 4,096 can see its channel's next chip written in
+that gap, and that chip replaces the window's first chip. For SF12 this is any
+job started in the last cycles of the chip period in which its window became
+ready. The model reads every window and does not reproduce the drop. The
+deadline case is built so that the first SF12 window of channel 0 is dropped
+by the second test, and its MISSED_WINDOWS is raised by one.
+
+Pending windows
+---------------
+
+Each search entry (channel and SF) and each slot keeps a count of up to seven
+pending windows. A window stays pending for as long as its oldest chip is
+intact, and a newer window of the same entry no longer replaces it. The
+windows of a search entry end on its latest grid points, the newest on the
+latest one that the grid stage has passed and the others N/2 apart before it,
+so the entry needs no start of its own. Those of a slot end before its next
+end, N/2 apart for sync windows and N apart for data windows. The oldest
+window is always the one served, dropped or counted next. Seven windows cover
+the backlog of an SF5 entry through a 4,096-point job at 1 Msps (36 chips,
+three windows) with room to spare, and a longer backlog arises only above the
+sustained rate. Only these cases drop a pending window, and each dropped
+window counts in MISSED_WINDOWS:
+
+* its ring deadline passes (Deadlines and drops)
+* an eighth window becomes ready, which drops the oldest of a search entry or
+  the new window of a slot
+* a grid point of a search entry passes without a new window while the entry
+  holds pending windows, which happens only after an SF mask change, and they
+  are all dropped
+* a sync or data window is ready only after its ring deadline
+
+A detection, a release and a disabled channel discard pending windows without
+counting them, as before (Suspension, Slot release).
 
 Priority
 --------
 
 Sync and demodulation windows go before search windows. Within each class the
-window that would be lost first goes first. A window is lost at its loss chip,
-the earlier of its ring deadline start + 4,096 and the end of its successor in
-the same pending entry, which replaces it. The successor of a search or sync
-window ending at E ends at E + N/2, and that of a data window at E + N, so the
+window with the earliest loss chip goes first. The loss chip is the earlier of
+its ring deadline start + 4,096 and the end of its successor in the same
+entry. The successor of a search or sync window ending at E ends at E + N/2, and that of a data window at E + N, so the
 loss chip is min(start + 4,096, E + N/2) for search and sync windows and
 min(start + 4,096, E + N) for data windows. The window with the least loss chip
 minus chip count of its channel goes first. Ties go to the lower channel, then
 the lower SF, then the lower slot.
+
+The loss chip orders the windows and does not drop them. A pending window
+whose successor has already come keeps its place by its age, and the entry
+offers only its oldest window, so a backlog is served oldest first.
 
 Jobs of up to 2,048 points alternate between bank pairs 0 and 1, so the dechirp
 loads one pair while the engine works on the other. A 4,096-point job waits
@@ -529,6 +576,33 @@ The job tag carried by the dechirp, the engine and the peak unit is:
      - Parity, for search jobs only, otherwise 0
    * - [4:0]
      - Zero
+
+SF12 reservation
+----------------
+
+No job starts that would still hold the engine or a bank when a known SF12
+window must start loading. The known SF12 windows are the next search grid
+point of each enabled channel that has SF12 in its active mask and is not
+suspended at SF12, the next window of each SF12 slot, and every SF12 window
+already pending, which reserves the banks at once. For each of them the
+distance D is the number of chips from the channel's count to the window's end.
+The tracker keeps an upper bound H of the cycles until the engine and all banks
+are free, and a job of N points starting now would raise it to max(N + 11, H) +
+C, with C from the cycles-per-job table. The job may start only if that figure
+is at most D times the chip period, where the chip period is taken as 8 times
+the least sample spacing seen since reset (up to 255 cycles), rounded down to a
+power of two. A window held back is left out of the pass, so that another can
+be served. An SF12 search job is held back for SF12 slot windows only, and SF12
+sync and demodulation jobs are never held back, so two SF12 windows close
+together behave as the residual limits describe.
+
+The rounded least spacing never overstates the chip period, so no SF12 window
+must start earlier than the reservation assumes. At 1 Msps it gives a chip
+period of 512 cycles for the real 800, which holds an SF11 job back for about
+26 chips before each SF12 window. After a change to a slower rate it keeps the
+faster period until the next reset, which only holds jobs back for longer.
+While the stream is stopped the counts stand still, so a job that the
+reservation holds back waits until the stream continues.
 
 
 Detection
@@ -715,33 +789,36 @@ Window bursts
 The windows of SF5 to SF10 end on the same chip in all channels, so they
 become ready in bursts. The loss-chip order serves the windows of a burst whose
 successors come soonest first, which are the small transforms. In the workload
-the burst at every multiple of 32 chips holds four SF5 windows, each replaced
-16 chips (128T cycles) later, and four SF6 windows, each replaced 32 chips
-later. The SF5 windows are loaded first and the SF6 windows after them, so the
-burst is served within its replacement times whenever the engine load allows
-it. The load alone allows one sample in 6 cycles for the workload and one in 14
+the burst at every multiple of 32 chips holds four SF5 windows, each followed
+by its successor 16 chips (128T cycles) later, and four SF6 windows, each
+followed 32 chips later. The SF5 windows are loaded first and the SF6 windows
+after them, so the burst is served before the successors come whenever the
+engine load allows it. The load alone allows one sample in 6 cycles for the workload and one in 14
 for SF5 to SF8, and the model finds no drop from one in 6 and one in 15. Before
 this order was built, the earliest-deadline order took the SF6 windows first,
 and the workload run lost 15 to 25 windows at one sample in 8 cycles.
 
 A 4,096-point job holds the engine and all banks for about 28,690 cycles, which
 is 36 chip periods at 1 Msps. That is longer than the 16-chip spacing of SF5
-windows and the 32-chip SF5 symbol. An SF5 window that becomes ready while such
-a job runs is replaced before it can start unless 128T exceeds the job's
-length, so the configuration SF5 to SF12 sustains only one sample in 226 cycles,
-far below the load limit of one in 36. With SF12 and SF5 both in use at 1 Msps,
-every SF12 job therefore displaces at least one SF5 search window on each
-channel searching SF5, and an SF5 packet in progress on another channel can
-lose a sync or data window. This is open as W2 in the design review.
+windows and the 32-chip SF5 symbol. The windows that become ready while such a
+job runs stay pending and are served after it, oldest first, and the SF12
+reservation keeps the banks free when each SF12 window must start. The service
+case runs four channels searching SF5 to SF12 at 1 Msps over two SF12 windows
+of each channel, with an SF5 packet in its data phase during the first SF12
+jobs of channels 0 and 3. It ends with MISSED_WINDOWS 0 and every outbound
+word and status register as the model gives them, and on the RTL before pending
+counts and the reservation it ends with MISSED_WINDOWS 72. The cycle model
+behind the table above replaced windows and is not redone, so its last column
+is a lower bound.
 
 Above the sustained rate
 ------------------------
 
 The port keeps accepting one sample in four cycles at most, and the
 channelizer and chip memory keep pace at any rate the port allows. Only windows
-are lost. A window that misses its deadline, or is replaced by its successor, is
-dropped and counted in MISSED_WINDOWS, and no window is ever read after its
-oldest chip has been overwritten. Sync and demodulation windows keep their
+are lost. A window that misses its deadline is dropped and counted in
+MISSED_WINDOWS, and no result is used from a window
+whose oldest chip was overwritten before its first read. Sync and demodulation windows keep their
 priority over search, so packets in progress are served first. A dropped data
 window leaves a gap in the SYMBOL indices, and a dropped sync window is simply
 not among the ten candidates.
@@ -761,6 +838,17 @@ overlapping data windows of the later packet are lost. The same holds between an
 SF12 demodulation window and an SF12 search or sync window of another channel,
 and again the window that becomes ready later is dropped.
 
+A second residual limit follows from the same length. An SF12 demodulation
+window that ends within about 36 chips of another channel's SF12 search grid
+point, before or after it, still takes that search window. If it ends first,
+its job holds the banks past the grid point, and if it ends up to 36 chips
+after the grid point, the reservation holds the search job back. Either way
+the search window cannot start within its chip period and is dropped and
+counted. Demodulation windows lie anywhere on the chip count, so with three
+other channels searching SF12 this holds for about 3 x 72 of every 2,048
+chips, about 10% of SF12 packets, and then for every data window of the
+packet.
+
 The test sends two SF12 packets on channels 0 and 1 at one sample in 8 cycles,
 with SF12 alone in both masks and the two data window grids d chips apart. With
 d = 400 no data window of the later packet that overlaps the earlier packet may
@@ -772,7 +860,7 @@ outside CI, as ``make sf12-pair``.
 The earlier packet is sent on channel 0 with its data grid 768 chips past its
 search grid, so that its data windows lie at least 512 chips from every SF12
 search and sync window of both channels. The later packet follows on channel 1,
-d chips behind it, and each packet has two data symbols. With d = 400 the run
+d chips behind it, and each packet has two data symbols. On the RTL before the pending-window changes (commit 4643321), d = 400
 passes. Both data windows of the later packet are dropped and counted
 (MISSED_WINDOWS 2), and its PACKET_START and PACKET_END arrive. With d = 460
 both packets arrive complete, but the run fails on MISSED_WINDOWS 1 against the
@@ -782,6 +870,11 @@ boundary ends 308 chips later, at 52,736, while that data window's job still
 holds the engine, so the search window is dropped. The limit therefore also
 holds between a channel's last data window and its own search windows when they
 resume, which the model does not reproduce.
+
+The run of the second limit places an SF12 packet on channel 0 whose data
+windows end 18 chips after channel 1's SF12 search grid points, and checks
+MISSED_WINDOWS against the model with the lost search windows added. It has not
+been written yet.
 
 
 Clocks
@@ -949,9 +1042,9 @@ tree and coverage runs called for. From that commit on, an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
 reason. The outline below is fixed with the freeze.
 
-Changes have been made since, each for a named reason. At commit 92252d6 the
-dechirp holds only the upper seven bits of its last address, whose five low
-bits are always one,
+The changes made since are given below with their reasons. The first is at
+commit 92252d6. The dechirp holds only the
+upper seven bits of its last address, whose five low bits are always one,
 because the point count is 32 shifted left by the size code. Synthesis had
 replaced those five registers by constants, and the sign-off RTL comparison of
 the second release run could not decide them. Behaviour is unchanged.
@@ -972,6 +1065,25 @@ For design review finding S4, further commits and writes to the channels of a
 pending commit are now rejected and counted in REJECTED_PACKETS, so that a
 change always lands on the sample that its commit names (Configuration
 changes).
+
+The tracker's gate opens only for chips and the tracker's own work (Tracker
+gating), for the partial run's power ratio of 58.2% in the third release run
+(P2 and T2 in the design review). Behaviour is unchanged.
+
+Search windows are generated by first-window flags instead of the rule E >= N
+on the count (Search windows), for the windows lost after each wrap of the
+chip count (W4 and T5 in the design review).
+
+Pending windows are kept as counts and the SF12 reservation holds jobs back
+(Pending windows, SF12 reservation), for the windows replaced and lost during
+4,096-point jobs (P4, W2 and T3 in the design review). Only windows that were
+lost before are served differently. Synthesis of the design with the tracker
+changes gives 89,711 cells, against 85,109 before them (make synth).
+
+The deadline is tested again in the cycle of the first read (Deadlines and
+drops), for the race at the last chip of a window's ring life (W5 in the
+design review). A window that the race would have read with its first chip
+replaced is now dropped and counted.
 
 
 Floorplan
@@ -1318,6 +1430,49 @@ reset.
      - 19
      - 20
 
+Tracker gating
+--------------
+
+The tracker's unit gate is open in every cycle in which a chip is written, and
+otherwise only while the tracker has work: a pending window, a job in flight,
+an active slot, a word in the output queue, or a step that its own pipeline
+still holds (the grid stage, the scan, check and best stages, the sequencer,
+and the resolve, miss and lost counts on their way to the counters). Its enable
+is set a cycle ahead from these conditions in a register beside the gate, as
+for the other units, and it has no hold time of its own. A chip is written two
+to a few cycles after it leaves the channelizer, so each chip that leaves the
+channelizer holds the gate's enable for 15 cycles, which covers the wait of a
+chip behind reads and the other channels' chips. A configuration update
+(``update_next``) comes one cycle before a restart, an enable change or a
+release, and sets the enable for that cycle. With one channel open, the gate is
+therefore closed between that channel's chips and windows, and in idle it is
+closed except for configuration packets. The assertion ``tracker_chip_open``
+checks that the gate is open in every cycle in which a chip is written, and
+``tracker_gate_work`` checks that it opens only for the conditions above.
+
+Inside the tracker, search entries, slots, pair suspensions, in-flight jobs,
+queue words and counters are loaded only in cycles in which they change, so
+synthesis puts each row behind a leaf gate of its own. The suspension word to
+the peak unit, the resolve counts of the slots and the miss and lost counts are
+loaded only while they change as well. Synthesis gates only a group of at
+least four flops that share one enable, so 279 of the tracker's 2,451 flops stay
+behind the unit gate alone (synthesis of the scheduling change):
+
+* single bits whose enable would be their whole next-state logic: the valid
+  bits of the grid, sweep and check stages, the slot and search hints, the
+  pending result, the dechirp and engine job starts, the engine's running
+  flag, the next bank pair, the split start word and the sync timeout
+* groups of one to three flops with an enable of their own: the in-flight
+  discard and late flags, loaded count and bank pair flags, the queue
+  pointers, the slot hint, the sync wait and the lost count
+* per-entry rows, one enable each: the three-bit pending counts of the search
+  entries (96) and slots (24), slot active, kill and released (24), pair hold
+  (32) and the two-bit pair wait (64)
+
+These are clocked only while the unit gate is open. The unit gate's enable
+register and the chip hold count sit on ``core_clk`` in the top level, since
+they open the gate.
+
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:
 
@@ -1434,7 +1589,7 @@ adds the unit gate checks. These look inside the design, so the sign-off bench
 cannot hold them. Each check fails on the first clock pulse later than the
 table in Unit clock gates allows.
 
-.. list-table:: Runs outside CI (bench review run)
+.. list-table:: Runs outside CI on the RTL before the tracker changes (bench review run)
    :header-rows: 1
    :widths: 16 44 40
 
@@ -1466,3 +1621,10 @@ pending, has no run of its own yet. Run as ``+test=config_change
 (REJECTED_PACKETS with the testbench's register map extended to 0x8C), but the
 testbench's register mirror applies the rejected writes and fails. Only the
 commit_pending case lists REJECTED_PACKETS in its status file.
+
+The deadline case (Deadlines and drops) is generated with the others and
+passes on the RTL when run as ``+test=partial +case=deadline``, but it is not
+among the bench runs yet.
+The wrap case (Search windows) needs CHIP_START in the configuration registers
+and the chip memory, and a testbench that knows the sixth channel register, so
+it has not been run on the RTL.

@@ -46,10 +46,10 @@ class Packet:
     def start(self):
         return SAMPLES_PER_CHIP * self.chip - FILTER_DELAY
 
-    # chip counts start again from 0 at the origin, the first chip after a channel restart
+    # chip counts start again from the channel's CHIP_START at the origin, the first chip after a restart
     @property
     def first_chip(self):
-        return round(self.chip) + 10 * self.n - self.origin
+        return model.wrap_count(round(self.chip) + 10 * self.n - self.origin)
 
     @property
     def length(self):
@@ -63,6 +63,7 @@ class Channel:
     threshold: int = THRESHOLD
     payload: int = 8
     enable: int = 1
+    chip_start: int = None
 
 
 @dataclass
@@ -151,7 +152,8 @@ def commit_packet(mask, target):
 
 
 def channel_values(channel):
-    return [channel.enable, channel.frequency, channel.sf_mask, channel.threshold, channel.payload]
+    values = [channel.enable, channel.frequency, channel.sf_mask, channel.threshold, channel.payload]
+    return values if channel.chip_start is None else values + [channel.chip_start]
 
 
 def setup_packets(channels):
@@ -196,7 +198,7 @@ def malformed_commands():
         [header(model.OPCODE_WRITE, 0, 5, 0x10), 0, 0],
         [header(model.OPCODE_WRITE, 0, 1, 0x13), 0xFFFF_FFFF, 0],
         [header(model.OPCODE_WRITE, 0, 1, 0x80), 0],
-        [header(model.OPCODE_WRITE, 0, 2, 0x14), 1, 0],
+        [header(model.OPCODE_WRITE, 0, 2, 0x15), 1, 0],
         [header(model.OPCODE_READ, 0, 0, 0x80)],
         [header(model.OPCODE_READ, 0, 5, 0x89)],
         [header(model.OPCODE_COMMIT, 1, 2, 0), 0],
@@ -393,8 +395,9 @@ def mask_change(channel, mask, chip):
 # of channel 1, whose mask is opened for that window alone, so the sync ends a quarter, three quarters
 # and more than one window after its last window. the first of them misses the threshold by one and
 # times out. channel 1 restarts 120 chips after the others to set its grid beside theirs. after the
-# detection a channel 1 search runs as the first sync window of channel 0 becomes ready, so that
-# window cannot start within its chip period and is dropped
+# detection a channel 1 search becomes pending 8 chips before the first sync window of channel 0, and
+# it waits until that window has started, since it would still hold the banks when the window must
+# start loading
 def sf12_case():
     generator = np.random.default_rng(12)
     offset = 120
@@ -418,9 +421,7 @@ def sf12_case():
     for mask, end in blockers:
         commands += mask_change(1, mask, end - 60) + mask_change(1, 0x00, end + 10)
 
-    # the model reads every window, so the dropped one is taken out of its counts
-    case = Case("sf12", 22_600 * SAMPLES_PER_CHIP + 120, 4, channels, packets, commands, seed=5,
-                adjust={0x81: 1, 0x8A: -1})
+    case = Case("sf12", 22_600 * SAMPLES_PER_CHIP + 120, 4, channels, packets, commands, seed=5)
     trial = run_case(case)
     timeout = short[0]
     best = max(result[3] for result in window_results(trial, KIND_SYNC, timeout))
@@ -430,6 +431,40 @@ def sf12_case():
     timeout.expect = False
     case.commands = sorted(commands, key=lambda command: command[0])
     return case
+
+
+# an sf8 window of channel 1, whose count runs 88 chips and two samples behind after its restart, holds
+# the banks until the last cycles of the chip period in which the first sf12 window of channel 0 became
+# ready. channel 0's mask takes sf12 only after that job has started, so no reservation holds it back.
+# the sf12 window passes the deadline test at its issue, and the next chip is written before its first
+# read, so it is dropped there and counted
+def deadline_case():
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x00)}
+    start = SAMPLES_PER_CHIP * 88 + 2
+    commands = [(start - 100, write_packet(0x20, [1, frequency_word(CARRIERS[1]), 0, 0xFFFFFFFF, 1])),
+                (start - 100, commit_packet(0x2, start))]
+    commands += mask_change(1, 0x08, 3968 + 88 - 60) + mask_change(1, 0x00, 3968 + 88 + 10)
+    commands += mask_change(0, 0x80, 4088)
+    return Case("deadline", 4160 * SAMPLES_PER_CHIP, 4, channels, [], sorted(commands, key=lambda c: c[0]),
+                seed=5, adjust={0x81: 1})
+
+
+# channel 0 starts its chip count 3,000 chips before the wrap at 2^24 and searches sf5 to sf7 across it,
+# with the sf7 packet's preamble and sync across the wrap. a first-window rule on the count itself would
+# take partial windows after the restart and skip the windows that end below n after the wrap
+WRAP_LEAD = 3000
+
+
+def wrap_case():
+    generator = np.random.default_rng(31)
+    start = model.COUNT_MODULUS - WRAP_LEAD
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x07, payload=6, chip_start=start)}
+    packets = [random_packet(generator, 0, 6, 1200, 6, 300),
+               random_packet(generator, 0, 7, 2500, 6, 400),
+               random_packet(generator, 0, 5, 4600, 6, 450)]
+    for packet in packets:
+        packet.origin = -start
+    return Case("wrap", 6200 * SAMPLES_PER_CHIP, 8, channels, packets, seed=32)
 
 
 def all_cases():
@@ -456,6 +491,8 @@ def all_cases():
              packet_errors=errors),
         crowded_case(),
         sf12_case(),
+        deadline_case(),
+        wrap_case(),
     ]
 
 
@@ -607,8 +644,10 @@ def write_case(case, samples, setup, model_run):
         else:
             value += case.adjust.get(address, 0)
         status += [address, value]
+    # CHIP_START is read back only in the cases that set it
+    fields = len(model.FIELDS) if any(c.chip_start is not None for c in case.channels.values()) else 5
     for channel in range(model.CHANNELS):
-        for field in range(len(model.FIELDS)):
+        for field in range(fields):
             address = 0x10 * (channel + 1) + field
             status += [address, model_run.register(address)]
 
