@@ -65,7 +65,7 @@
       "+test=fft4096 +fabric_offset_ns=1.9 +case=sf12",
       "+test=maxrate +fabric_offset_ns=5.1 +then=sustained",
       "+test=config_change +fabric_offset_ns=8.9",
-      "+test=malformed +fabric_offset_ns=2.3",
+      "+test=malformed +fabric_offset_ns=2.3 +then=commit_pending",
       "+test=backpressure",
       "+test=reset_core +fabric_offset_ns=3.1",
       "+test=reset_fabric +fabric_offset_ns=6.7",

@@ -11,6 +11,11 @@ module weipa_demod_tb;
   localparam int PACKET_SLOTS = 1024;
   localparam int PRINT_LIMIT = 16;
   localparam int HOLD_CYCLES = 200;
+  localparam int STATUS_REGISTERS = 13;
+
+  // a packet judged against a commit target this few samples ahead of the count may be parsed before or
+  // after the count reaches it, unless the stream is held; the cases keep their commands further away
+  localparam int RACE_SAMPLES = 16;
 
   localparam int COMPARE_NONE = 0;
   localparam int COMPARE_EXACT = 1;
@@ -34,6 +39,7 @@ module weipa_demod_tb;
   localparam logic [15:0] SLOT_STATUS = 16'h0086;
   localparam logic [15:0] TRANSFORMS = 16'h008A;
   localparam logic [15:0] LOST_WORDS = 16'h008B;
+  localparam logic [15:0] REJECTED_PACKETS = 16'h008C;
 
   localparam logic [31:0] TRAFFIC_THRESHOLD = 32'h0012_3456;
 
@@ -54,13 +60,18 @@ module weipa_demod_tb;
     logic [31:0] errors_low;
     logic [31:0] errors_high;
     logic [31:0] errors_epoch;
+    logic [31:0] rejected;
+    logic check_rejected;
     logic check_config;
     logic check_commit;
     logic fresh;
   } read_expect_t;
 
+  typedef logic [3:0][4:0][31:0] channel_values_t;
+
   typedef struct packed {
     logic [3:0] mask;
+    channel_values_t values;
     logic [31:0] target;
     logic [31:0] samples_low;
     logic [31:0] id;
@@ -219,6 +230,9 @@ module weipa_demod_tb;
   int errors_uncertain = 0;
   int errors_epoch = 0;
   int errors_added = 0;
+  int rejected_count = 0;
+  bit rejected_known = 1'b1;
+  bit config_known = 1'b1;
   logic [31:0] counter_seen [0:15];
 
   // outbound receiver
@@ -283,7 +297,7 @@ module weipa_demod_tb;
   endfunction
 
   function automatic bit is_status_register(input logic [16:0] address);
-    return address >= 17'h80 && address <= 17'h8b;
+    return address >= 17'h80 && address <= 17'h8c;
   endfunction
 
   function automatic logic [31:0] field_mask(input int offset);
@@ -576,8 +590,53 @@ module weipa_demod_tb;
     end
   endtask
 
+  // commit rules
+  function automatic channel_values_t shadow_snapshot();
+    channel_values_t values;
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 5; r++) values[c][r] = shadow_registers[c][r];
+    end
+    return values;
+  endfunction
+
+  // a taken commit is pending until the count reaches its target, since the parser holds every later
+  // packet from then until the commit has applied
+  function automatic int pending_commit();
+    foreach (commit_expect[i]) begin
+      if (longint'(commit_expect[i].target) > samples_accepted) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit count_settled();
+    if (free_stream) return 1'b0;
+    if (!stream_active || stream_index >= sample_total) return 1'b1;
+    return hold_start >= 0 && core_cycle - hold_start < HOLD_CYCLES - 64;
+  endfunction
+
+  function automatic bit near_target(input int pending);
+    return longint'(commit_expect[pending].target) - samples_accepted <= RACE_SAMPLES && !count_settled();
+  endfunction
+
+  // a write to a pending commit's channel and every commit while one is pending are rejected
+  function automatic bit rejected_by_pending(input logic [31:0] header, output bit uncertain);
+    int pending;
+    int channel;
+    uncertain = 1'b0;
+    if (header[31:28] != 4'h1 && header[31:28] != 4'h2) return 1'b0;
+    pending = pending_commit();
+    if (pending < 0) return 1'b0;
+    if (header[31:28] == 4'h1) begin
+      channel = int'(header[6:4]) - 1;
+      if (!commit_expect[pending].mask[channel]) return 1'b0;
+    end
+    uncertain = near_target(pending);
+    return 1'b1;
+  endfunction
+
   task automatic packet_complete(input int id);
     int slot;
+    bit race;
     logic [31:0] header;
     slot = id % PACKET_SLOTS;
     header = packets[slot].header;
@@ -587,6 +646,25 @@ module weipa_demod_tb;
       packets[slot].done = 1'b1;
       return;
     end
+
+    // a packet near the target or cut by a reset leaves the mirror unable to follow the shadow
+    if (rejected_by_pending(header, race)) begin
+      if (race) begin
+        $display("%s packet %08h reached the port %0d samples before the pending commit's target, the register mirror stops",
+                 header[31:28] == 4'h1 ? "WRITE" : "COMMIT", header,
+                 longint'(commit_expect[pending_commit()].target) - samples_accepted);
+        rejected_known = 1'b0;
+        config_known = 1'b0;
+        if (header[31:28] == 4'h2) void_commits.push_back(header[27:24]);
+      end else if (packets[slot].void_packet) begin
+        rejected_known = 1'b0;
+      end else begin
+        rejected_count++;
+      end
+      packets[slot].done = 1'b1;
+      return;
+    end
+
     case (header[31:28])
       4'h1: begin
         for (int k = 0; k < int'(header[23:16]); k++) begin
@@ -608,6 +686,7 @@ module weipa_demod_tb;
           commit_expect_t entry;
           entry.mask = header[27:24];
           entry.target = accepted_words[1];
+          entry.values = shadow_snapshot();
           entry.samples_low = 32'(samples_accepted);
           entry.id = 32'(id);
           commit_expect.push_back(entry);
@@ -625,7 +704,9 @@ module weipa_demod_tb;
           entry.errors_low = 32'(errors_certain);
           entry.errors_high = 32'(errors_certain + errors_uncertain);
           entry.errors_epoch = 32'(errors_epoch);
-          entry.check_config = commit_expect.size() == 0 && void_commits.size() == 0;
+          entry.rejected = 32'(rejected_count);
+          entry.check_rejected = rejected_known;
+          entry.check_config = commit_expect.size() == 0 && void_commits.size() == 0 && config_known;
           entry.check_commit = commit_expect.size() == 0 && void_commits.size() == 0;
           entry.fresh = core_fresh;
           read_expect.push_back(entry);
@@ -740,18 +821,15 @@ module weipa_demod_tb;
         rx_length = 2;
         if (word[22:0] != 23'h0) fail($sformatf("COMMIT_REPLY header %08h has bits set in [22:0]", word));
         found = -1;
-        foreach (commit_expect[i]) if (found < 0 && commit_expect[i].mask == word[27:24]) found = i;
-        if (found >= 0) begin
-          for (int i = 0; i < found; i++) begin
-            commit_expect_t replaced;
-            replaced = commit_expect.pop_front();
-            packets[replaced.id % PACKET_SLOTS].done = 1'b1;
-          end
+        if (commit_expect.size() > 0 && commit_expect[0].mask == word[27:24]) begin
           rx_commit = commit_expect.pop_front();
           rx_class = CLASS_COMMIT;
         end else begin
           foreach (void_commits[i]) if (found < 0 && void_commits[i] == word[27:24]) found = i;
           if (found >= 0) void_commits.delete(found);
+          else if (commit_expect.size() > 0)
+            fail($sformatf("COMMIT_REPLY %08h, expected the reply to the commit of mask %01h first", word,
+                           commit_expect[0].mask));
           else fail($sformatf("COMMIT_REPLY %08h without a COMMIT of that mask", word));
           rx_class = CLASS_VOID_COMMIT;
         end
@@ -787,7 +865,7 @@ module weipa_demod_tb;
       end
       4'h2: begin
         if (rx_class == CLASS_COMMIT) check_commit_reply(rx_header, word);
-        else apply_commit(rx_header[27:24], rx_header[23], word);
+        else apply_commit(rx_header[27:24], rx_header[23], word, shadow_snapshot());
       end
       4'h5: tracker_word(rx_stream, word, 1'b1);
       default: ;
@@ -876,6 +954,15 @@ module weipa_demod_tb;
         else if (pending.check_commit && value != {30'h0, commit_late, 1'b0})
           fail($sformatf("COMMIT_STATUS reads %08h, expected %08h", value, {30'h0, commit_late, 1'b0}));
       end
+      // the parser goes on to the next write or commit while a read reply is formed, so the count may
+      // include packets that reached the port after the read
+      REJECTED_PACKETS: begin
+        if (pending.check_rejected && rejected_known && (value < pending.rejected || value > rejected_count))
+          fail($sformatf("REJECTED_PACKETS reads %0d, expected %0d to %0d", value, pending.rejected, rejected_count));
+        else if (value < counter_seen[12])
+          fail($sformatf("REJECTED_PACKETS went back from %0d to %0d", counter_seen[12], value));
+        counter_seen[12] = value;
+      end
       COMMIT_SAMPLE: begin
         if (pending.check_commit && value != commit_sample)
           fail($sformatf("COMMIT_SAMPLE reads %0d, expected %0d", value, commit_sample));
@@ -899,10 +986,11 @@ module weipa_demod_tb;
     endcase
   endtask
 
-  task automatic apply_commit(input logic [3:0] mask, input logic late, input logic [31:0] sample);
+  task automatic apply_commit(input logic [3:0] mask, input logic late, input logic [31:0] sample,
+                              input channel_values_t values);
     for (int c = 0; c < 4; c++) begin
       if (mask[c]) begin
-        for (int r = 0; r < 5; r++) active_registers[c][r] = shadow_registers[c][r];
+        for (int r = 0; r < 5; r++) active_registers[c][r] = values[c][r];
       end
     end
     commit_late = late;
@@ -924,7 +1012,7 @@ module weipa_demod_tb;
     if (!late && rx_commit.target < rx_commit.samples_low)
       fail($sformatf("COMMIT for sample %0d sent after sample %0d was not reported late", rx_commit.target,
                      rx_commit.samples_low));
-    apply_commit(header[27:24], late, sample);
+    apply_commit(header[27:24], late, sample, rx_commit.values);
     packets[rx_commit.id % PACKET_SLOTS].done = 1'b1;
   endtask
 
@@ -942,6 +1030,9 @@ module weipa_demod_tb;
     errors_certain = 0;
     errors_uncertain = 0;
     errors_epoch++;
+    rejected_count = 0;
+    rejected_known = 1'b1;
+    config_known = 1'b1;
     samples_accepted = 0;
   endtask
 
@@ -970,6 +1061,10 @@ module weipa_demod_tb;
       packets[read_expect[i].id % PACKET_SLOTS].done = 1'b1;
     end
     read_expect.delete();
+    if (fabric && !core && pending_commit() >= 0) begin
+      rejected_known = 1'b0;
+      config_known = 1'b0;
+    end
     foreach (commit_expect[i]) begin
       void_commits.push_back(commit_expect[i].mask);
       packets[commit_expect[i].id % PACKET_SLOTS].void_packet = 1'b1;
@@ -1029,7 +1124,7 @@ module weipa_demod_tb;
             push_word(TRAFFIC_THRESHOLD, 1'b1, 1'b1);
           end
           1: push_read(16'h0010, 5, 1'b1);
-          2: push_read(16'h0080, 12, 1'b1);
+          2: push_read(SAMPLE_COUNT, STATUS_REGISTERS, 1'b1);
           default: push_read(16'h0040, 5, 1'b1);
         endcase
         traffic_step++;
@@ -1043,7 +1138,7 @@ module weipa_demod_tb;
       @(negedge fabric_clk);
       if (poll_enable && stream_active && hold_index < 0 && tx_data.size() == 0 && build_id < 0 &&
           read_expect.size() == 0) begin
-        if (poll_step % 2 == 0) push_read(SAMPLE_COUNT, 12, 1'b0);
+        if (poll_step % 2 == 0) push_read(SAMPLE_COUNT, STATUS_REGISTERS, 1'b0);
         else push_read(16'(16 * (poll_step / 2 % 4 + 1)), 5, 1'b0);
         poll_step++;
         polls++;
@@ -1136,7 +1231,7 @@ module weipa_demod_tb;
           tx_last.delete(i);
         end
       end
-      push_read(16'h0080, 12, 1'b1);
+      push_read(SAMPLE_COUNT, STATUS_REGISTERS, 1'b1);
       present_inbound();
 
       release_resets();
@@ -1311,7 +1406,7 @@ module weipa_demod_tb;
 
   task automatic check_setup();
     for (int c = 0; c < 4; c++) read_registers(16'(16 * (c + 1)), 5, "reading the configuration back");
-    read_registers(SAMPLE_COUNT, 12, "reading the status after setup");
+    read_registers(SAMPLE_COUNT, STATUS_REGISTERS, "reading the status after setup");
   endtask
 
   function automatic int expected_status(input logic [15:0] address, output logic [31:0] value);
@@ -1333,7 +1428,7 @@ module weipa_demod_tb;
   endfunction
 
   task automatic wait_quiet();
-    logic [31:0] previous [0:11];
+    logic [31:0] previous [0:STATUS_REGISTERS-1];
     logic [31:0] transforms_target;
     bit has_target;
     int unchanged;
@@ -1345,9 +1440,9 @@ module weipa_demod_tb;
       bit same;
       bit done;
       words_before = tracker_words;
-      read_registers(SAMPLE_COUNT, 12, "polling the status");
+      read_registers(SAMPLE_COUNT, STATUS_REGISTERS, "polling the status");
       same = 1'b1;
-      for (int i = 1; i < 12; i++) begin
+      for (int i = 1; i < STATUS_REGISTERS; i++) begin
         if (reply_values[i] != previous[i]) same = 1'b0;
         previous[i] = reply_values[i];
       end
@@ -1414,8 +1509,8 @@ module weipa_demod_tb;
     push_word(32'h0000_0011, 1'b0, 1'b0);
     push_word(32'h0000_0022, 1'b1, 1'b0);
     push_word({4'h1, 4'h0, 8'd0, 16'h0041}, 1'b1, 1'b0);
-    push_read(16'h008c, 1, 1'b0);
-    push_read(16'h008b, 2, 1'b0);
+    push_read(16'h008d, 1, 1'b0);
+    push_read(16'h008c, 2, 1'b0);
     push_read(16'h0010, 0, 1'b0);
     push_read(16'h0000, 1, 1'b0);
     push_word({4'h0, 4'h0, 8'd1, 16'h0010}, 1'b1, 1'b0);
@@ -1440,17 +1535,29 @@ module weipa_demod_tb;
     $display("malformed packets counted: %0d", reply_values[0]);
   endtask
 
-  // with no samples a commit for a later target stays pending until a newer one replaces it
-  task automatic replaced_commit();
+  // with no samples a commit for a later target stays pending, so it comes after the status file check.
+  // A second commit is rejected without a reply, and the first keeps its channel's old active values
+  task automatic rejected_commit();
+    logic [31:0] frequency;
+    frequency = active_registers[0][1];
     push_word({4'h1, 4'h0, 8'd1, 16'h0011}, 1'b0, 1'b0);
     push_word(32'h0012_3456, 1'b1, 1'b0);
     push_commit(4'h1, 32'h0000_0100);
     read_registers(COMMIT_STATUS, 1, "reading COMMIT_STATUS with a commit pending");
     if (reply_values[0] != 32'h1) fail($sformatf("COMMIT_STATUS reads %08h with a commit pending", reply_values[0]));
     push_commit(4'h2, 32'h0);
-    wait_idle("replacing a pending commit");
-    read_registers(COMMIT_STATUS, 2, "reading COMMIT_STATUS after the replacing commit");
-    read_registers(16'h0010, 5, "reading channel 0 after its commit was replaced");
+    wait_idle("sending a commit while one is pending");
+    read_registers(COMMIT_STATUS, 2, "reading COMMIT_STATUS after the rejected commit");
+    if (reply_values[0] != 32'h1 || reply_values[1] != 32'h0)
+      fail($sformatf("COMMIT_STATUS %08h and COMMIT_SAMPLE %0d after the rejected commit, expected 1 and 0",
+                     reply_values[0], reply_values[1]));
+    read_registers(REJECTED_PACKETS, 1, "reading REJECTED_PACKETS after the rejected commit");
+    if (reply_values[0] != 32'h1) fail($sformatf("REJECTED_PACKETS reads %0d after one rejected commit", reply_values[0]));
+    read_registers(16'h0010, 5, "reading channel 0 with its commit pending");
+    if (reply_values[1] != frequency)
+      fail($sformatf("FREQUENCY of channel 0 reads %08h with its commit pending, expected %08h", reply_values[1],
+                     frequency));
+    $display("commit while one is pending: rejected, REJECTED_PACKETS 1, COMMIT_STATUS 1");
   endtask
 
   task automatic report_state();
@@ -1528,13 +1635,14 @@ module weipa_demod_tb;
     sweep_core = test_name == "reset_core" || test_name == "reset_both";
     sweep_fabric = test_name == "reset_fabric" || test_name == "reset_both";
     backpressure_run = test_name == "backpressure";
-    poll_enable = test_name == "workload" || test_name == "config_change" || test_name == "malformed" ||
-                  test_name == "crowded";
+    poll_enable = test_name == "workload" || test_name == "config_change" || test_name == "commit_pending" ||
+                  test_name == "malformed" || test_name == "crowded";
     run_compare_mode = COMPARE_EXACT;
     if (test_name == "maxrate" || test_name == "service" || backpressure_run) run_compare_mode = COMPARE_SUBSET;
     compare_mode = run_compare_mode;
     if (test_name != "workload" && test_name != "partial" && test_name != "idle" && test_name != "fft4096" &&
-        test_name != "maxrate" && test_name != "config_change" && test_name != "malformed" && test_name != "crowded" &&
+        test_name != "maxrate" && test_name != "config_change" && test_name != "commit_pending" &&
+        test_name != "malformed" && test_name != "crowded" &&
         test_name != "silence" && test_name != "sustained" && test_name != "sf12_pair" && test_name != "service" &&
         !backpressure_run && !sweep_core && !sweep_fabric)
       abort({"unknown test ", test_name});
@@ -1567,7 +1675,6 @@ module weipa_demod_tb;
 
   task automatic run_checks();
     check_setup();
-    if (test_name == "idle") replaced_commit();
 
     if (sample_interval == 0) begin
       repeat (idle_cycles) @(negedge core_clk);
@@ -1577,6 +1684,7 @@ module weipa_demod_tb;
     wait_idle("finishing the commands");
     wait_quiet();
     check_status_file();
+    if (test_name == "idle") rejected_commit();
 
     if (test_name == "workload") begin
       read_registers(MISSED_WINDOWS, 1, "reading MISSED_WINDOWS");
