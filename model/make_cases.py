@@ -14,8 +14,6 @@ NOISE = 6.0
 THRESHOLD = 20_000_000
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
-REJECTED_PACKETS = 0x8C
-
 # a chip leaves the channelizer 17.5 input samples after the instant it represents
 FILTER_DELAY = 17.5
 
@@ -596,11 +594,7 @@ def write_case(case, samples, setup, model_run):
         raise ValueError(f"{case.name}: a pause needs a command after it")
     words = model_run.tracker.words
     status = []
-    # REJECTED_PACKETS is listed only for cases that reject packets, because the testbench's
-    # register map still ends at LOST_WORDS and its malformed run reads 0x8C as unmapped
-    addresses = [address for address in sorted(model.STATUS)
-                 if address != REJECTED_PACKETS or case.rejected_packets]
-    for address in addresses:
+    for address in sorted(model.STATUS):
         value = model_run.register(address)
         if value is None or address in case.unchecked:
             value = 0xFFFFFFFF
