@@ -826,12 +826,27 @@ module weipa_demod_tb;
           rx_class = CLASS_COMMIT;
         end else begin
           foreach (void_commits[i]) if (found < 0 && void_commits[i] == word[27:24]) found = i;
-          if (found >= 0) void_commits.delete(found);
-          else if (commit_expect.size() > 0)
-            fail($sformatf("COMMIT_REPLY %08h, expected the reply to the commit of mask %01h first", word,
-                           commit_expect[0].mask));
-          else fail($sformatf("COMMIT_REPLY %08h without a COMMIT of that mask", word));
           rx_class = CLASS_VOID_COMMIT;
+          if (found >= 0) begin
+            void_commits.delete(found);
+          end else begin
+            if (commit_expect.size() > 0)
+              fail($sformatf("COMMIT_REPLY %08h, expected the reply to the commit of mask %01h first", word,
+                             commit_expect[0].mask));
+            else fail($sformatf("COMMIT_REPLY %08h without a COMMIT of that mask", word));
+
+            // the commits ahead of the one that replied are given up, so the run goes on to its other checks
+            foreach (commit_expect[i]) if (found < 0 && commit_expect[i].mask == word[27:24]) found = i;
+            if (found >= 0) begin
+              for (int i = 0; i < found; i++) begin
+                commit_expect_t skipped;
+                skipped = commit_expect.pop_front();
+                packets[skipped.id % PACKET_SLOTS].done = 1'b1;
+              end
+              rx_commit = commit_expect.pop_front();
+              rx_class = CLASS_COMMIT;
+            end
+          end
         end
       end
       4'h5: begin
@@ -1539,6 +1554,8 @@ module weipa_demod_tb;
   // A second commit is rejected without a reply, and the first keeps its channel's old active values
   task automatic rejected_commit();
     logic [31:0] frequency;
+    logic [31:0] status;
+    logic [31:0] rejected;
     frequency = active_registers[0][1];
     push_word({4'h1, 4'h0, 8'd1, 16'h0011}, 1'b0, 1'b0);
     push_word(32'h0012_3456, 1'b1, 1'b0);
@@ -1548,16 +1565,18 @@ module weipa_demod_tb;
     push_commit(4'h2, 32'h0);
     wait_idle("sending a commit while one is pending");
     read_registers(COMMIT_STATUS, 2, "reading COMMIT_STATUS after the rejected commit");
+    status = reply_values[0];
     if (reply_values[0] != 32'h1 || reply_values[1] != 32'h0)
       fail($sformatf("COMMIT_STATUS %08h and COMMIT_SAMPLE %0d after the rejected commit, expected 1 and 0",
                      reply_values[0], reply_values[1]));
     read_registers(REJECTED_PACKETS, 1, "reading REJECTED_PACKETS after the rejected commit");
+    rejected = reply_values[0];
     if (reply_values[0] != 32'h1) fail($sformatf("REJECTED_PACKETS reads %0d after one rejected commit", reply_values[0]));
     read_registers(16'h0010, 5, "reading channel 0 with its commit pending");
     if (reply_values[1] != frequency)
       fail($sformatf("FREQUENCY of channel 0 reads %08h with its commit pending, expected %08h", reply_values[1],
                      frequency));
-    $display("commit while one is pending: rejected, REJECTED_PACKETS 1, COMMIT_STATUS 1");
+    $display("commit while one is pending: COMMIT_STATUS %0d, REJECTED_PACKETS %0d", status, rejected);
   endtask
 
   task automatic report_state();
