@@ -10,7 +10,8 @@ its power report. The last column gives the runs that cover each
 finding and their results. Every run of the sign-off bench named there passes
 on the RTL at commit 4c39424, both in the testbench and in the sign-off tool's
 bench check, and so do the silence and sustained cases on the RTL of the bench
-review run. The runs outside CI (``make sf12-pair``, ``make service`` and
+review run. The testbench now reads REJECTED_PACKETS, which that RTL lacks, so
+its runs pass only on the RTL of finding S4 (commit daac4e0) and later. The runs outside CI (``make sf12-pair``, ``make service`` and
 ``make unit-gates``) ran on that RTL too, and their rows give their results.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
 given in the specification (Size and timing of the first build). A run marked
@@ -175,13 +176,16 @@ planned has not run.
        a count that the commit has reached or not. The block holds one
        commit, so a COMMIT of another channel is rejected as well.
      - The commit_pending case rejects writes and commits during a pending
-       commit, at its last sample among them. With ``+test=config_change
-       +case=commit_pending`` the RTL gives all 34 of the model's tracker
-       words and its status, where the RTL before the change gives 25 and
-       fails the assertion that a pending commit's shadow holds. That run
-       still fails, because the testbench's register mirror applies rejected
-       writes, and idle and malformed fail on the earlier rules (see the
-       specification, Verification).
+       commit, two of them at its last sample. The malformed run takes it
+       after its own case and passes on the RTL of commit daac4e0, with all
+       34 of the model's tracker words, register reads that match the
+       testbench's mirror and the model's status (REJECTED_PACKETS 4). idle
+       passes with its second commit rejected and unanswered. On the RTL of
+       commit 1fa36f4, read only up to 0x8B since it has no
+       REJECTED_PACKETS, commit_pending fails with 25 of the 34 words, a
+       reply to the commit sent on the last sample before the target instead
+       of the pending one, and channel 1 at its old frequency. idle fails on
+       the reply to its second commit and COMMIT_STATUS 0.
    * - S5
      - With ``fab_out_ready`` registered at the port, the block cannot tell
        at an edge whether its word was taken, so it sends a word twice or

@@ -163,8 +163,8 @@ The views above are built by the flow but not signed off. The RTL is frozen
 at commit 08df102. The final netlist of the third release run, which has one
 RTL change since (commit 92252d6), passes all twelve bench runs from random
 starts. The link synchronizers and the commit rules have changed after that
-run (design review S2 and S4), and the idle and malformed runs fail on the
-commit rules until the testbench takes them up. On that run's extracted layout every sign-off check passes but
+run (design review S2 and S4), and the testbench has taken up the commit
+rules. On that run's extracted layout every sign-off check passes but
 the goals: setup (+0.159 ns) and hold (+0.061 ns) in both modes, the
 electrical limits, DRC, LVS, IR drop, the clock checks and the RTL comparison.
 The die is 2,127.84 x 3,182.76 um, 0.96 um narrower and 3.78 um lower than the

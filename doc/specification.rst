@@ -1366,14 +1366,23 @@ The self-checking testbench is written from this document and the interface
 document. It compares the tracker's outbound words per channel and SF code,
 ignoring the slot field, and the status registers read at the end, with files
 that the model generates. The sign-off bench holds at most twelve runs, so the
-maxrate and crowded runs each go on to a second case after both resets, with the
-checks of that case's own test (``+then=NAME``). All twelve runs below pass on
-the frozen RTL in the sign-off tool's bench check, which CI runs with coverage (99.90% of lines and
-99.67% of branches) and mutants. On the synthesized netlist every run passes
+maxrate, malformed and crowded runs each go on to a second case after both
+resets, with the checks of that case's own test (``+then=NAME``). All twelve
+runs below pass on the RTL with the commit rules of design review finding S4 in
+the sign-off tool's bench check, which CI runs with coverage and mutants. In that
+check of commit 94fe49c, the runs reach 99.80% of lines and 99.57% of branches
+and catch 27 of 30 mutants over all modules and 16 of 20 in control logic. On the
+frozen RTL's synthesized netlist the runs of the bench before those rules passed
 from three random starts and from all ones. The final netlist has not been
 simulated yet.
 
-.. list-table:: Bench runs (all pass on the frozen RTL)
+A register mirror in the testbench follows the shadow and active registers. It
+judges each WRITE and COMMIT against the pending commit by the sample count at
+which the packet's last word reaches the port. The cases therefore send no such
+packet within 16 samples of a pending commit's target while samples flow, and
+send those meant for the target's last samples at a pause of the stream.
+
+.. list-table:: Bench runs (all pass on the RTL with the commit rules)
    :header-rows: 1
    :widths: 18 44 38
 
@@ -1388,8 +1397,10 @@ simulated yet.
      - The workload's own stream with only channel 0 open
      - Outbound words, status
    * - idle
-     - Workload configuration, no samples
-     - No outbound words, status
+     - Workload configuration, no samples, then a commit for a later target
+       and a second commit while it is pending
+     - No outbound words, status, then the second commit rejected without a
+       reply, REJECTED_PACKETS 1 and COMMIT_STATUS 1
    * - fft4096
      - SF12 case: channel 0 at SF12 with short packets held up by one-off
        SF8 and SF9 searches on channel 1, one sample every 4 cycles
@@ -1405,8 +1416,13 @@ simulated yet.
      - Frequency and SF mask of channel 1 changed by a commit mid-stream
      - COMMIT_REPLY, outbound words
    * - malformed
-     - Partial stream with bad, truncated and unknown packets mixed in
-     - PACKET_ERRORS, no effect of bad packets
+     - Partial stream with bad, truncated and unknown packets mixed in, then
+       the commit_pending case: writes and commits while a commit of channel 1
+       is pending, two of them on the last sample before its target, a write
+       whose header goes ahead of the apply, and a late commit followed at
+       once by a write to its channel
+     - PACKET_ERRORS, no effect of bad packets, then outbound words, register
+       reads against the mirror, status with REJECTED_PACKETS 4
    * - backpressure
      - Workload stream, ``fab_out_ready`` held low for long spells and
        random from cycle to cycle
@@ -1455,14 +1471,3 @@ table in Unit clock gates allows.
        jobs of channels 0, 3 and 2
      - Fails. FIGURE service_missed_windows 72, all 43 words of the model
        received, no late gate pulse
-
-Since the commit rules of design review finding S4, two runs fail because the
-testbench still expects the earlier rules. In idle, the commit that used to
-replace a pending one is rejected and never replies, and in malformed the
-testbench reads REJECTED_PACKETS at 0x8C as an unmapped address. The
-commit_pending case, with writes and commits rejected while a commit is
-pending, has no run of its own yet. Run as ``+test=config_change
-+case=commit_pending``, its tracker words and status registers match the model
-(REJECTED_PACKETS with the testbench's register map extended to 0x8C), but the
-testbench's register mirror applies the rejected writes and fails. Only the
-commit_pending case lists REJECTED_PACKETS in its status file.
