@@ -375,8 +375,8 @@ A packet is malformed when:
 * it is ended by a word marked first
 
 A malformed packet applies nothing and sends nothing. PACKET_ERRORS counts it
-once, and the parser discards the rest of it. Since each channel has five
-registers, a WRITE of more than five words, or one that crosses from one
+once, and the parser discards the rest of it. Since each channel has six
+registers, a WRITE of more than six words, or one that crosses from one
 channel to the next, is always malformed.
 
 
@@ -480,8 +480,8 @@ outcome from REJECTED_PACKETS, and a host that waits for the COMMIT_REPLY
 before it writes or commits again is never rejected.
 
 A channel whose ENABLE goes from 0 to 1 restarts. Its chip count starts again
-from 0, and the first window of each SF ends on the first point of the
-channel's search grid at least N chips after the restart. The search grid is
+from the CHIP_START of that commit, and the first window of each SF ends on the
+first point of the channel's search grid at least N chips after the restart. The search grid is
 given in the specification (Windows and scheduling). A channel whose ENABLE goes from 1 to 0 sends
 PACKET_END with reason 2 for each of its slots that sent PACKET_START, frees
 all its slots and drops its pending windows without counting them. A new

@@ -338,8 +338,9 @@ was enabled are still written, and after them its SRAM is neither written nor
 read and its count and held chip do not change. A read request for a disabled
 channel, which only a load started before the ENABLE fell can make, does not
 reach the SRAM and returns no data, and the tracker discards that load. A
-restart clears the channel's count and held chip, and a chip arriving with it is
-dropped, so the new run's first chip is written at ring position 0. Since a
+restart sets the channel's count to CHIP_START and clears its held chip, and a
+chip arriving with it is dropped, so the new run's first chip is written at ring
+position CHIP_START mod 4,096. Since a
 channel's first window of each SF ends at least N chips after its restart
 (Search windows), no window of the new run reads a chip written before it.
 
@@ -975,7 +976,7 @@ The core domain is cleared at once. The configuration returns to its reset
 values with all channels disabled, the sample count and the status counters
 go to 0, all slots and pending windows are freed, and the output queue is
 emptied. The SRAM contents are not cleared, but no window can be read before
-new chips are written, because the chip counts start from 0. ``bb_ready`` falls
+new chips are written, because the first-window flags are cleared. ``bb_ready`` falls
 at once.
 
 The core sides of both FIFOs are cleared at once and the fabric sides within
