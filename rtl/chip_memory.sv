@@ -8,6 +8,7 @@ module chip_memory (
   input  logic [7:0]  chip_sf_mask,
   input  logic [3:0]  channel_enable,
   input  logic [3:0]  channel_restart,
+  input  logic [95:0] channel_chip_start,
   output logic [95:0] chip_count,
   output logic        chip_written,
   output logic [1:0]  written_channel,
@@ -54,7 +55,7 @@ module chip_memory (
   end
 
   // a restart drops a held chip and a chip arriving with it, both from the
-  // run that is being ended
+  // run that is being ended, and starts the count at CHIP_START
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       hold_valid <= 4'd0;
@@ -63,7 +64,7 @@ module chip_memory (
       for (int c = 0; c < 4; c++) begin
         if (channel_restart[c]) begin
           hold_valid[c] <= 1'b0;
-          count[c] <= 24'd0;
+          count[c] <= channel_chip_start[24*c +: 24];
         end else begin
           if (chip_valid && chip_channel == 2'(c)) begin
             hold_valid[c] <= 1'b1;

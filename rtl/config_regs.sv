@@ -19,6 +19,7 @@ module config_regs (
   output logic [31:0]  channel_sf_mask,
   output logic [127:0] channel_threshold,
   output logic [39:0]  channel_payload,
+  output logic [95:0]  channel_chip_start,
   output logic [3:0]   channel_restart,
   output logic         release_request,
   output logic [2:0]   release_slot,
@@ -84,24 +85,27 @@ module config_regs (
   logic               write_apply;
   logic [3:0]         header_mask;
 
-  logic [4:0]         staged_valid;
+  logic [5:0]         staged_valid;
   logic               staged_enable;
   logic [23:0]        staged_frequency;
   logic [7:0]         staged_sf_mask;
   logic [31:0]        staged_threshold;
   logic [9:0]         staged_payload;
+  logic [23:0]        staged_chip_start;
 
   logic [3:0]         shadow_enable;
   logic [3:0][23:0]   shadow_frequency;
   logic [3:0][7:0]    shadow_sf_mask;
   logic [3:0][31:0]   shadow_threshold;
   logic [3:0][9:0]    shadow_payload;
+  logic [3:0][23:0]   shadow_chip_start;
 
   logic [3:0]         active_enable;
   logic [3:0][23:0]   active_frequency;
   logic [3:0][7:0]    active_sf_mask;
   logic [3:0][31:0]   active_threshold;
   logic [3:0][9:0]    active_payload;
+  logic [3:0][23:0]   active_chip_start;
 
   logic [31:0]        sample_count;
   logic [31:0]        sample_count_next;
@@ -180,7 +184,7 @@ module config_regs (
   assign range_last_offset = header_address[3:0] + header_count[3:0] - 4'd1;
   assign range_in_block = header_count != 8'd0 && header_count[7:4] == 4'd0 && range_end <= 5'd16;
   assign channel_range = range_in_block && header_address[15:8] == 8'd0 && header_address[7:4] >= 4'd1 &&
-                         header_address[7:4] <= 4'd4 && range_last_offset <= 4'd4;
+                         header_address[7:4] <= 4'd4 && range_last_offset <= 4'd5;
   assign status_range = range_in_block && header_address[15:4] == 12'h008 && range_last_offset <= 4'd12;
 
   always_comb begin
@@ -212,7 +216,7 @@ module config_regs (
     if (!reset_n) begin
       parse_state <= PARSE_HEADER;
       write_apply <= 1'b0;
-      staged_valid <= 5'd0;
+      staged_valid <= 6'd0;
       error_step <= 2'd0;
       packet_errors <= 32'd0;
       release_request <= 1'b0;
@@ -246,7 +250,7 @@ module config_regs (
 
       if (header_process) begin
         parse_state <= PARSE_HEADER;
-        staged_valid <= 5'd0;
+        staged_valid <= 6'd0;
         if (!header_error && header_opcode == OPCODE_WRITE) begin
           parse_state <= PARSE_WRITE;
         end
@@ -295,7 +299,8 @@ module config_regs (
         3'd1: staged_frequency <= word_data[23:0];
         3'd2: staged_sf_mask <= word_data[7:0];
         3'd3: staged_threshold <= word_data;
-        default: staged_payload <= word_data[9:0];
+        3'd4: staged_payload <= word_data[9:0];
+        default: staged_chip_start <= word_data[23:0];
       endcase
     end
   end
@@ -308,6 +313,7 @@ module config_regs (
       shadow_sf_mask <= '0;
       shadow_threshold <= '0;
       shadow_payload <= '0;
+      shadow_chip_start <= '0;
     end
     else if (write_apply) begin
       if (staged_valid[0]) begin
@@ -324,6 +330,9 @@ module config_regs (
       end
       if (staged_valid[4]) begin
         shadow_payload[write_channel] <= staged_payload;
+      end
+      if (staged_valid[5]) begin
+        shadow_chip_start[write_channel] <= staged_chip_start;
       end
     end
   end
@@ -396,6 +405,7 @@ module config_regs (
       active_sf_mask <= '0;
       active_threshold <= '0;
       active_payload <= '0;
+      active_chip_start <= '0;
     end
     else begin
       for (int channel = 0; channel < 4; channel++) begin
@@ -405,6 +415,7 @@ module config_regs (
           active_sf_mask[channel] <= shadow_sf_mask[channel];
           active_threshold[channel] <= shadow_threshold[channel];
           active_payload[channel] <= shadow_payload[channel];
+          active_chip_start[channel] <= shadow_chip_start[channel];
         end
       end
     end
@@ -415,6 +426,7 @@ module config_regs (
   assign channel_sf_mask = active_sf_mask;
   assign channel_threshold = active_threshold;
   assign channel_payload = active_payload;
+  assign channel_chip_start = active_chip_start;
 
   // register read
   assign read_channel = 2'(read_address[5:4] - 2'd1);
@@ -446,6 +458,7 @@ module config_regs (
         3'd2: register_value = {24'd0, active_sf_mask[read_channel]};
         3'd3: register_value = active_threshold[read_channel];
         3'd4: register_value = {22'd0, active_payload[read_channel]};
+        3'd5: register_value = {8'd0, active_chip_start[read_channel]};
         default: register_value = 32'd0;
       endcase
     end

@@ -44,6 +44,7 @@ module weipa_demod #(
   logic [31:0]  channel_sf_mask;
   logic [127:0] channel_threshold;
   logic [39:0]  channel_payload;
+  logic [95:0]  channel_chip_start;
   logic [3:0]   channel_restart;
   logic         release_request;
   logic [2:0]   release_slot;
@@ -350,25 +351,26 @@ module weipa_demod #(
   );
 
   chip_memory u_chip_memory (
-    .clock           (core_clk),
-    .reset_n         (core_reset_n),
-    .chip_valid      (chip_valid),
-    .chip_channel    (chip_channel),
-    .chip_i          (chip_i),
-    .chip_q          (chip_q),
-    .chip_sf_mask    (chip_sf_mask),
-    .channel_enable  (channel_enable),
-    .channel_restart (channel_restart),
-    .chip_count      (chip_count),
-    .chip_written    (chip_written),
-    .written_channel (written_channel),
-    .written_count   (written_count),
-    .written_sf_mask (written_sf_mask),
-    .read_request    (memory_read_request),
-    .read_channel    (memory_read_channel),
-    .read_address    (memory_read_address),
-    .read_valid      (memory_read_valid),
-    .read_data       (memory_read_data)
+    .clock              (core_clk),
+    .reset_n            (core_reset_n),
+    .chip_valid         (chip_valid),
+    .chip_channel       (chip_channel),
+    .chip_i             (chip_i),
+    .chip_q             (chip_q),
+    .chip_sf_mask       (chip_sf_mask),
+    .channel_enable     (channel_enable),
+    .channel_restart    (channel_restart),
+    .channel_chip_start (channel_chip_start),
+    .chip_count         (chip_count),
+    .chip_written       (chip_written),
+    .written_channel    (written_channel),
+    .written_count      (written_count),
+    .written_sf_mask    (written_sf_mask),
+    .read_request       (memory_read_request),
+    .read_channel       (memory_read_channel),
+    .read_address       (memory_read_address),
+    .read_valid         (memory_read_valid),
+    .read_data          (memory_read_data)
   );
 
   dechirp u_dechirp (
@@ -531,35 +533,36 @@ module weipa_demod #(
 
   // configuration and fabric link
   config_regs u_config_regs (
-    .clock             (core_clk),
-    .reset_n           (core_reset_n),
-    .sample_taken      (sample_taken),
-    .in_valid          (in_valid),
-    .in_data           (in_data),
-    .in_last           (in_last),
-    .in_first          (in_first),
-    .in_ready          (in_ready),
-    .reply_valid       (reply_valid),
-    .reply_data        (reply_data),
-    .reply_last        (reply_last),
-    .reply_ready       (reply_ready),
-    .channel_enable    (channel_enable),
-    .channel_frequency (channel_frequency),
-    .channel_sf_mask   (channel_sf_mask),
-    .channel_threshold (channel_threshold),
-    .channel_payload   (channel_payload),
-    .channel_restart   (channel_restart),
-    .release_request   (release_request),
-    .release_slot      (release_slot),
-    .update_next       (update_next),
-    .missed_windows    (missed_windows),
-    .slot_overflows    (slot_overflows),
-    .sync_timeouts     (sync_timeouts),
-    .detections        (detections),
-    .transforms        (transforms),
-    .lost_words        (lost_words),
-    .slot_busy         (slot_busy),
-    .fft4096_cycles    (fft4096_cycles)
+    .clock              (core_clk),
+    .reset_n            (core_reset_n),
+    .sample_taken       (sample_taken),
+    .in_valid           (in_valid),
+    .in_data            (in_data),
+    .in_last            (in_last),
+    .in_first           (in_first),
+    .in_ready           (in_ready),
+    .reply_valid        (reply_valid),
+    .reply_data         (reply_data),
+    .reply_last         (reply_last),
+    .reply_ready        (reply_ready),
+    .channel_enable     (channel_enable),
+    .channel_frequency  (channel_frequency),
+    .channel_sf_mask    (channel_sf_mask),
+    .channel_threshold  (channel_threshold),
+    .channel_payload    (channel_payload),
+    .channel_chip_start (channel_chip_start),
+    .channel_restart    (channel_restart),
+    .release_request    (release_request),
+    .release_slot       (release_slot),
+    .update_next        (update_next),
+    .missed_windows     (missed_windows),
+    .slot_overflows     (slot_overflows),
+    .sync_timeouts      (sync_timeouts),
+    .detections         (detections),
+    .transforms         (transforms),
+    .lost_words         (lost_words),
+    .slot_busy          (slot_busy),
+    .fft4096_cycles     (fft4096_cycles)
   );
 
   fabric_if u_fabric_if (
