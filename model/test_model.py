@@ -118,12 +118,29 @@ def test_disable():
     expect(not run.memory.ring[1, run.memory.count[1]:].any(), "ring keeps chips from before the restart")
 
 
+def search_ends(channel, sf, start, chips):
+    memory = model.ChipMemory()
+    tracker = model.Tracker(memory)
+    memory.restart(channel, start)
+    for _ in range(chips):
+        count = memory.write(channel, (0, 0))
+        tracker.chip_written(model.Config(), channel, count, 1 << (sf - 5))
+    return [end for _, end, _, _ in tracker.results]
+
+
 def test_grid():
-    expect(model.window_index(0, 5, 16) is None, "window shorter than a symbol")
-    expect(model.window_index(0, 5, 32) == 2 and model.window_index(0, 5, 40) is None, "sf5 grid")
-    expect(model.window_index(1, 12, 1536) is None and model.window_index(1, 12, 3584) is None,
-           "channel 1 sf12 window before a whole symbol")
-    expect(model.window_index(1, 12, 5632) == 3, "channel 1 sf12 grid offset")
+    expect(model.window_index(0, 5, 16) == 1 and model.window_index(0, 5, 32) == 2, "sf5 grid")
+    expect(model.window_index(0, 5, 40) is None, "sf5 window off the grid")
+    expect(model.window_index(1, 12, 1536) == 1 and model.window_index(1, 12, 5632) == 3,
+           "channel 1 sf12 grid offset")
+    expect(model.window_index(0, 5, 0) == 0, "grid point at the wrap")
+
+    # the first-window flags, not the grid, decide the first window of a run
+    expect(search_ends(0, 5, 0, 80) == [32, 48, 64, 80], "window shorter than a symbol")
+    expect(search_ends(1, 12, 0, 5632) == [5632], "channel 1 sf12 window before a whole symbol")
+    expect(search_ends(0, 5, 100, 60) == [144, 160], "first window after a restart off the grid")
+    wrap = model.COUNT_MODULUS
+    expect(search_ends(0, 5, wrap - 40, 72) == [0, 16, 32], "windows lost or partial across the wrap")
 
 
 def test_dechirp():
@@ -212,7 +229,10 @@ def test_words():
 
 def test_parser():
     expect(model.well_formed([0x10020010, 1, 2]), "valid write")
-    expect(not model.well_formed([0x10020014, 1, 2]), "write into an unmapped address")
+    expect(model.well_formed([0x10010015, 5]) and model.well_formed([0x10060010] + [0] * 6),
+           "write to CHIP_START")
+    expect(not model.well_formed([0x10020015, 1, 2]), "write into an unmapped address")
+    expect(not model.well_formed([0x10070010] + [0] * 7), "write of seven words")
     expect(not model.well_formed([0x10010080, 1]), "write to a read-only register")
     expect(model.well_formed([0x300d0080]) and not model.well_formed([0x300e0080]), "read range")
     expect(model.well_formed([0x21010000, 5]) and not model.well_formed([0x21010000]), "commit")
@@ -237,6 +257,26 @@ def test_commits():
     run.inbound([0x10010021, 0x200000])
     expect(run.shadow.frequency[1] == 0x200000 and run.rejected_packets == 2, "a write after the apply was rejected")
     expect(run.register(0x8C) == 2, "REJECTED_PACKETS")
+
+
+def test_chip_start():
+    run = model.Model()
+    run.inbound([0x10010025, 0x123456])
+    run.inbound([0x10010020, 1])
+    run.inbound([0x22010000, 0])
+    expect(run.memory.count[1] == 0x123456 and run.register(0x25) == 0x123456,
+           "CHIP_START not taken at the enabling commit")
+    for _ in range(16):
+        run.accept(0, 0)
+    run.inbound([0x10010025, 0x200])
+    run.inbound([0x22010000, 16])
+    expect(run.memory.count[1] == 0x123458 and run.register(0x25) == 0x200,
+           "a commit that does not enable moved the chip count")
+    run.inbound([0x10010020, 0])
+    run.inbound([0x22010000, 16])
+    run.inbound([0x10010020, 1])
+    run.inbound([0x22010000, 16])
+    expect(run.memory.count[1] == 0x200, "CHIP_START not taken at a later enable")
 
 
 def main():
