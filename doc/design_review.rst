@@ -308,14 +308,19 @@ planned has not run.
      - The chip count wraps after about 10^9 cycles at full load, so no run
        could reach the wrap.
      - low
-     - Partly fixed. The channel register CHIP_START gives the count of the
+     - Fixed. The channel register CHIP_START gives the count of the
        first chip after a restart (interface, Registers), and the model and
-       the wrap case use it. The configuration registers and the chip memory
-       do not hold it yet.
+       the wrap case use it. Since commit 3b83547 the configuration registers
+       hold it with shadow and active copies and read-back, and the chip
+       memory loads it into the channel's count at the restart.
      - The wrap case starts channel 0 at 2^24 - 3,000 and searches SF5 to SF7
-       across the wrap, with a packet across it. It needs CHIP_START in the
-       RTL and a sixth channel register in the testbench, and has not run in
-       the bench.
+       across the wrap, with a packet across it. Run by hand as
+       ``+test=partial +case=wrap`` with a copy of the testbench that knows
+       the sixth channel register, it passes at commit 3b83547 at five fabric
+       phases (all 27 tracker words, TRANSFORMS 655), and fails on the RTL
+       before it, which takes the six-word setup write as malformed. It is
+       not a bench run, and the testbench does not know the sixth register
+       yet.
    * - P4
      - One pending window per search entry, so the SF5 to SF10 windows of
        other channels were replaced during the 36 chips of an SF12 job, and
