@@ -146,3 +146,12 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 101,938 cells, 56.8%
+   * - `root-gated clock tree trial <root-gated-clock-tree.rst>`_
+     - 1fa36f4 with changed tree scripts
+     - global route with repair
+     - +0.019
+     - 0
+     - +0.050
+     - 0
+     - \-
+     - insertion 2.851 ns over 2.7, skew 0.525 ns
