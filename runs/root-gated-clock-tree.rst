@@ -174,6 +174,12 @@ Earlier trials of the tree stage on the same placement, each judged by
    before balancing, enable buffers amid spread      (the trial above)
    pins
 
+A second balancing pass that brings no branch beyond the first pass's latest
+arrival changed nothing on this trial: the tree stage and global routing
+balanced exactly as before (711 and 67 delay buffers, 2.281 to 2.711 ns and
+2.315 to 2.900 ns in their balance reports), so the gap does not come from
+the second pass following a branch that the first overshot.
+
 Unit gate enables
 =================
 
