@@ -155,3 +155,12 @@ corner. A dash means the stage was not reached.
      - \-
      - \-
      - 26 of 30, 16 of 20 caught; service misses 72 windows
+   * - `root-gated clock tree trial <root-gated-clock-tree.rst>`_
+     - 1fa36f4 with changed tree scripts
+     - global route with repair
+     - +0.019
+     - 0
+     - +0.050
+     - 0
+     - \-
+     - insertion 2.851 ns over 2.7, skew 0.525 ns
