@@ -67,7 +67,7 @@ module weipa_demod_tb;
     logic fresh;
   } read_expect_t;
 
-  typedef logic [3:0][4:0][31:0] channel_values_t;
+  typedef logic [3:0][5:0][31:0] channel_values_t;
 
   typedef struct packed {
     logic [3:0] mask;
@@ -221,8 +221,8 @@ module weipa_demod_tb;
   logic [31:0] reply_values [0:255];
 
   // register model
-  logic [31:0] shadow_registers [0:3][0:4];
-  logic [31:0] active_registers [0:3][0:4];
+  logic [31:0] shadow_registers [0:3][0:5];
+  logic [31:0] active_registers [0:3][0:5];
   logic commit_late = 1'b0;
   logic [31:0] commit_sample = 32'h0;
   bit core_fresh = 1'b1;
@@ -293,7 +293,7 @@ module weipa_demod_tb;
 
   // register map
   function automatic bit is_channel_register(input logic [16:0] address);
-    return address[16:4] >= 13'd1 && address[16:4] <= 13'd4 && address[3:0] <= 4'd4;
+    return address[16:4] >= 13'd1 && address[16:4] <= 13'd4 && address[3:0] <= 4'd5;
   endfunction
 
   function automatic bit is_status_register(input logic [16:0] address);
@@ -306,7 +306,8 @@ module weipa_demod_tb;
       1: return 32'h00ff_ffff;
       2: return 32'h0000_00ff;
       3: return 32'hffff_ffff;
-      default: return 32'h0000_03ff;
+      4: return 32'h0000_03ff;
+      default: return 32'h00ff_ffff;
     endcase
   endfunction
 
@@ -594,7 +595,7 @@ module weipa_demod_tb;
   function automatic channel_values_t shadow_snapshot();
     channel_values_t values;
     for (int c = 0; c < 4; c++) begin
-      for (int r = 0; r < 5; r++) values[c][r] = shadow_registers[c][r];
+      for (int r = 0; r < 6; r++) values[c][r] = shadow_registers[c][r];
     end
     return values;
   endfunction
@@ -955,10 +956,15 @@ module weipa_demod_tb;
         if (longint'(value) < longint'(pending.samples_low) || longint'(value) > samples_accepted)
           fail($sformatf("SAMPLE_COUNT reads %0d, accepted samples were %0d to %0d", value, pending.samples_low, samples_accepted));
       end
+      // as with REJECTED_PACKETS, a malformed packet that reached the port after the read may be counted
+      // in its reply, since the parser goes on while the reply is formed
       PACKET_ERRORS: begin
-        if (value < pending.errors_low || value > pending.errors_high)
-          fail($sformatf("PACKET_ERRORS reads %0d, expected %0d to %0d", value, pending.errors_low, pending.errors_high));
-        else if (int'(pending.errors_epoch) == errors_epoch && pending.errors_high != pending.errors_low) begin
+        if (value < pending.errors_low || (value > pending.errors_high && value > 32'(errors_certain + errors_uncertain)))
+          fail($sformatf("PACKET_ERRORS reads %0d, expected %0d to %0d", value, pending.errors_low,
+                         pending.errors_high > 32'(errors_certain + errors_uncertain) ? pending.errors_high :
+                         32'(errors_certain + errors_uncertain)));
+        else if (int'(pending.errors_epoch) == errors_epoch && pending.errors_high != pending.errors_low &&
+                 value <= pending.errors_high) begin
           errors_certain = errors_certain + int'(value - pending.errors_low);
           errors_uncertain = errors_uncertain - int'(pending.errors_high - pending.errors_low);
           errors_epoch++;
@@ -1005,7 +1011,7 @@ module weipa_demod_tb;
                               input channel_values_t values);
     for (int c = 0; c < 4; c++) begin
       if (mask[c]) begin
-        for (int r = 0; r < 5; r++) active_registers[c][r] = values[c][r];
+        for (int r = 0; r < 6; r++) active_registers[c][r] = values[c][r];
       end
     end
     commit_late = late;
@@ -1033,7 +1039,7 @@ module weipa_demod_tb;
 
   task automatic clear_model();
     for (int c = 0; c < 4; c++) begin
-      for (int r = 0; r < 5; r++) begin
+      for (int r = 0; r < 6; r++) begin
         shadow_registers[c][r] = 32'h0;
         active_registers[c][r] = 32'h0;
       end
@@ -1138,9 +1144,9 @@ module weipa_demod_tb;
             push_word({4'h1, 4'h0, 8'd1, 16'h0043}, 1'b0, 1'b1);
             push_word(TRAFFIC_THRESHOLD, 1'b1, 1'b1);
           end
-          1: push_read(16'h0010, 5, 1'b1);
+          1: push_read(16'h0010, 6, 1'b1);
           2: push_read(SAMPLE_COUNT, STATUS_REGISTERS, 1'b1);
-          default: push_read(16'h0040, 5, 1'b1);
+          default: push_read(16'h0040, 6, 1'b1);
         endcase
         traffic_step++;
       end
@@ -1154,7 +1160,7 @@ module weipa_demod_tb;
       if (poll_enable && stream_active && hold_index < 0 && tx_data.size() == 0 && build_id < 0 &&
           read_expect.size() == 0) begin
         if (poll_step % 2 == 0) push_read(SAMPLE_COUNT, STATUS_REGISTERS, 1'b0);
-        else push_read(16'(16 * (poll_step / 2 % 4 + 1)), 5, 1'b0);
+        else push_read(16'(16 * (poll_step / 2 % 4 + 1)), 6, 1'b0);
         poll_step++;
         polls++;
       end
@@ -1183,7 +1189,7 @@ module weipa_demod_tb;
     push_word(32'(event_number * 11 + 3) & 32'h3ff, 1'b1, 1'b0);
     push_commit(4'h8, 32'h0);
     wait_idle("committing after reset");
-    read_registers(16'h0040, 5, "reading channel 3 after reset");
+    read_registers(16'h0040, 6, "reading channel 3 after reset");
     if (reply_values[1] != frequency) fail($sformatf("FREQUENCY of channel 3 reads %08h after writing %08h", reply_values[1], frequency));
   endtask
 
@@ -1420,7 +1426,7 @@ module weipa_demod_tb;
   endtask
 
   task automatic check_setup();
-    for (int c = 0; c < 4; c++) read_registers(16'(16 * (c + 1)), 5, "reading the configuration back");
+    for (int c = 0; c < 4; c++) read_registers(16'(16 * (c + 1)), 6, "reading the configuration back");
     read_registers(SAMPLE_COUNT, STATUS_REGISTERS, "reading the status after setup");
   endtask
 
@@ -1518,9 +1524,9 @@ module weipa_demod_tb;
     push_word(32'h0065_4321, 1'b1, 1'b0);
     push_word({4'h1, 4'h0, 8'd1, 16'h0080}, 1'b0, 1'b0);
     push_word(32'h0000_0001, 1'b1, 1'b0);
-    push_word({4'h1, 4'h0, 8'd1, 16'h0015}, 1'b0, 1'b0);
+    push_word({4'h1, 4'h0, 8'd1, 16'h0016}, 1'b0, 1'b0);
     push_word(32'h0000_0001, 1'b1, 1'b0);
-    push_word({4'h1, 4'h0, 8'd2, 16'h0044}, 1'b0, 1'b0);
+    push_word({4'h1, 4'h0, 8'd2, 16'h0045}, 1'b0, 1'b0);
     push_word(32'h0000_0011, 1'b0, 1'b0);
     push_word(32'h0000_0022, 1'b1, 1'b0);
     push_word({4'h1, 4'h0, 8'd0, 16'h0041}, 1'b1, 1'b0);
@@ -1545,7 +1551,7 @@ module weipa_demod_tb;
     wait_idle("sending malformed packets");
     if (errors_certain - errors_before != 18)
       fail($sformatf("bench counts %0d malformed extras, 18 were meant", errors_certain - errors_before));
-    read_registers(16'h0040, 5, "reading channel 3 after malformed writes");
+    read_registers(16'h0040, 6, "reading channel 3 after malformed writes");
     read_registers(PACKET_ERRORS, 1, "reading PACKET_ERRORS after malformed packets");
     $display("malformed packets counted: %0d", reply_values[0]);
   endtask
@@ -1572,7 +1578,7 @@ module weipa_demod_tb;
     read_registers(REJECTED_PACKETS, 1, "reading REJECTED_PACKETS after the rejected commit");
     rejected = reply_values[0];
     if (reply_values[0] != 32'h1) fail($sformatf("REJECTED_PACKETS reads %0d after one rejected commit", reply_values[0]));
-    read_registers(16'h0010, 5, "reading channel 0 with its commit pending");
+    read_registers(16'h0010, 6, "reading channel 0 with its commit pending");
     if (reply_values[1] != frequency)
       fail($sformatf("FREQUENCY of channel 0 reads %08h with its commit pending, expected %08h", reply_values[1],
                      frequency));
