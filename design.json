@@ -67,8 +67,8 @@
       "+test=config_change +fabric_offset_ns=8.9",
       "+test=malformed +fabric_offset_ns=2.3 +then=commit_pending",
       "+test=backpressure",
-      "+test=reset_core +fabric_offset_ns=3.1",
-      "+test=reset_fabric +fabric_offset_ns=6.7",
+      "+test=reset_core +fabric_offset_ns=3.1 +then=partial +then_case=deadline",
+      "+test=reset_fabric +fabric_offset_ns=6.7 +then=partial +then_case=wrap",
       "+test=reset_both +fabric_offset_ns=9.4",
       "+test=crowded +fabric_offset_ns=4.3 +then=silence"
     ],
