@@ -82,6 +82,7 @@ class Case:
     early: tuple = ()
     adjust: dict = field(default_factory=dict)
     drops: frozenset = frozenset()
+    search_drops: frozenset = frozenset()
 
 
 # transmitter
@@ -497,11 +498,19 @@ def all_cases():
 # cases added for the design review's open findings
 
 # data windows that the engine cannot serve are dropped: they count as missed, send no symbol word,
-# and the symbol index still advances
+# and the symbol index still advances. A dropped search window counts as missed and updates no history
 class DroppingTracker(model.Tracker):
-    def __init__(self, memory, drops):
+    def __init__(self, memory, drops, search_drops=frozenset()):
         super().__init__(memory)
         self.drops = drops
+        self.search_drops = search_drops
+
+    def search(self, config, channel, sf, end):
+        if (channel, sf, end) in self.search_drops and model.window_index(channel, sf, end) is not None \
+                and self.memory.run[channel] >= 1 << sf and not self.is_suspended(channel, sf, end):
+            self.count("missed_windows")
+            return
+        super().search(config, channel, sf, end)
 
     def data_result(self, number, slot):
         end = slot.next_end()
@@ -551,6 +560,24 @@ def sf12_pair_case(spread, interval=8, payload=2):
     return case
 
 
+# an sf12 packet on channel 0 whose data windows end lead chips after channel 1's sf12 search grid points
+# (1,536 mod 2,048), at one sample in 8 cycles. The reservation holds each of those search windows back for
+# the data window, whose job then holds the banks past the search window's ring deadline, so every search
+# window of channel 1 that ends lead chips before a data window is dropped and counted
+def sf12_search_case(lead=18, interval=8, payload=2):
+    n = 1 << 12
+    packet = Packet(0, 12, 2048 + 1536 + lead + 0.1, [1000, 3000][:payload], 1, 420, 0.4)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x80, payload=payload),
+                1: Channel(frequency_word(CARRIERS[1]), 0x80, payload=payload)}
+    samples = int((packet.chip + 11 * n + payload * n + 64) * SAMPLES_PER_CHIP)
+    case = Case(f"sf12_search{lead}", samples, interval, channels, [packet], seed=lead + 1)
+    ends = [packet.first_chip + (i + 1) * n for i in range(payload)]
+    if any((end - lead + 512) % (n // 2) for end in ends):
+        raise ValueError(f"{case.name}: a data window does not end {lead} chips after a grid point of channel 1")
+    case.search_drops = frozenset((1, 12, end - lead) for end in ends)
+    return case
+
+
 # four channels search sf5 to sf12 at 1 msps over two sf12 windows of each, while an sf5 packet on
 # channel 1 is demodulated across the first sf12 jobs of channels 0, 3 and 2
 def service_case():
@@ -568,7 +595,8 @@ def sustained_case():
 
 
 def review_cases():
-    return [silence_case(), sustained_case(), sf12_pair_case(400), sf12_pair_case(460), service_case()]
+    return [silence_case(), sustained_case(), sf12_pair_case(400), sf12_pair_case(460), service_case(),
+            sf12_search_case()]
 
 
 # checking
@@ -663,8 +691,8 @@ def case_samples(case):
 
 def run_case(case):
     run = model.Model()
-    if case.drops:
-        run.tracker = DroppingTracker(run.memory, case.drops)
+    if case.drops or case.search_drops:
+        run.tracker = DroppingTracker(run.memory, case.drops, case.search_drops)
     run.run(case_samples(case), setup_packets(case.channels), case.commands)
     return run
 
