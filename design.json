@@ -64,7 +64,7 @@
       "+test=idle",
       "+test=fft4096 +fabric_offset_ns=1.9 +case=sf12",
       "+test=maxrate +fabric_offset_ns=5.1 +then=sustained",
-      "+test=config_change +fabric_offset_ns=8.9",
+      "+test=config_change +fabric_offset_ns=8.9 +then=partial +then_case=restart",
       "+test=malformed +fabric_offset_ns=2.3 +then=commit_pending",
       "+test=backpressure",
       "+test=reset_core +fabric_offset_ns=3.1 +then=partial +then_case=deadline",

@@ -35,6 +35,7 @@ class Packet:
     expect: bool = True
     released: bool = False
     origin: int = 0
+    stop: float = None
 
     @property
     def n(self):
@@ -97,6 +98,8 @@ def packet_signal(packet, length):
     n = packet.n
     first = max(0, int(np.ceil(packet.start)))
     last = min(length, int(np.ceil(packet.start + packet.length)))
+    if packet.stop is not None:
+        last = min(last, int(SAMPLES_PER_CHIP * packet.stop))
     index = np.arange(first, last)
     t = (index - packet.start) / SAMPLES_PER_CHIP
     symbol = np.floor(t / n).astype(int)
@@ -466,6 +469,36 @@ def wrap_case():
     return Case("wrap", 6200 * SAMPLES_PER_CHIP, 8, channels, packets, seed=32)
 
 
+# channel 0 is disabled while a strong sf5 up-chirp train fills its ring and enabled again 4,300 chips later with
+# CHIP_START 2,000 and sf5 and sf12 in its mask. A packet whose preamble began in the pause leaves 130 chips of
+# up-chirps to the new run, four windows of each parity, so it is not detected. The old train lies in the ring
+# in step with that preamble, so a window of the new run that read old chips would add a fifth and detect it.
+# A second packet later in the new run is detected. The stream ends 56 chips after the first sf12 window of the
+# new run, since at one sample in 4 cycles its job holds the engine for 896 chips, longer than the pending sf5
+# windows last
+RESTART_DISABLE = 4_500
+RESTART_ENABLE = 8_800
+RESTART_CHIP_START = 2_000
+
+
+def restart_case():
+    generator = np.random.default_rng(61)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x80, threshold=0xFFFF_FFFF, payload=4, chip_start=0)}
+    origin = RESTART_ENABLE - RESTART_CHIP_START
+    cut = Packet(0, 5, RESTART_ENABLE - 256 + 130 + 0.3, [3, 17, 29, 8], 1, 450, 2.0, expect=False)
+    lead = (round(cut.chip) - origin - 100) % 32
+    old = Packet(0, 5, 100 + lead + 0.3, [0] * 150, 1, 450, 0.9, expect=False, stop=RESTART_DISABLE + 100)
+    later = random_packet(generator, 0, 5, RESTART_ENABLE + 1_000, 4, 450)
+    cut.origin = later.origin = origin
+    commands = [(SAMPLES_PER_CHIP * RESTART_DISABLE - 100, write_packet(0x10, [0])),
+                (SAMPLES_PER_CHIP * RESTART_DISABLE - 100, commit_packet(0x1, SAMPLES_PER_CHIP * RESTART_DISABLE)),
+                (SAMPLES_PER_CHIP * RESTART_ENABLE - 100,
+                 write_packet(0x10, [1, frequency_word(CARRIERS[0]), 0x81, THRESHOLD, 4, RESTART_CHIP_START])),
+                (SAMPLES_PER_CHIP * RESTART_ENABLE - 100, commit_packet(0x1, SAMPLES_PER_CHIP * RESTART_ENABLE))]
+    return Case("restart", (RESTART_ENABLE + 4_200) * SAMPLES_PER_CHIP, 4, channels, [old, cut, later], commands,
+                seed=62)
+
+
 def all_cases():
     generator = np.random.default_rng(2024)
     packets = workload_packets(generator)
@@ -492,6 +525,7 @@ def all_cases():
         sf12_case(),
         deadline_case(),
         wrap_case(),
+        restart_case(),
     ]
 
 
