@@ -9,8 +9,8 @@ specification was written. P2 and P4 come from reading the third release run's
 records against the plan, and T2, T3, T4 and T5 from a check of the revision
 that followed it. The last column gives the runs that cover each finding and
 their results, with the commit they ran on. The runs outside CI (``make
-sf12-pair``, ``make service`` and ``make unit-gates``) are named where they
-cover a finding.
+sf12-pair``, ``make sf12-search``, ``make service`` and ``make unit-gates``)
+are named where they cover a finding.
 The testbench reads REJECTED_PACKETS, so its runs pass only on the RTL of
 finding S4 (commit daac4e0) and later.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
@@ -42,7 +42,8 @@ planned has not run.
        but MISSED_WINDOWS is 1 against the model's 0, because the later
        packet's last data window holds the engine when its own channel's
        first SF12 search window after the packet becomes ready 308 chips
-       later. Open.
+       later. The same results came on the RTL of commit 4643321 and of
+       commit 63c4696. Open.
    * - R2
      - A lone reset left the other FIFO side running for two or three edges,
        so words were accepted while the core was in reset, and a fabric reset
@@ -117,8 +118,10 @@ planned has not run.
        budgeted under 8%. The first synthesis gates 98.2% of its flops.
      - Power report planned. ``make unit-gates`` passes: in the twelve
        runs of the sign-off bench no unit clock pulses later than its hold
-       allows. Its check fails on a tracker hold counter that wraps and on a
-       channelizer datapath gate whose test enable is inverted.
+       allows (commit 63c4696). Its check fails on a channelizer datapath
+       gate whose test enable is inverted, and its tracker bound of 16 edges
+       after a chip fails in 11 of the 12 runs on a copy with a 20-cycle
+       chip hold.
    * - R11
      - The sine ports and the channelizer had too few cells in the size
        table.
@@ -215,8 +218,9 @@ planned has not run.
      - ``make service`` failed on the RTL before the fix: four channels
        searching SF5 to SF12 at 1 Msps missed 72 windows (FIGURE
        service_missed_windows 72) over 7,800 chips, all of them search
-       windows. With the fix see P4. The sf12 run passes with its channel 1
-       search held back instead of the SF12 sync window dropped.
+       windows. With the fix it passes with FIGURE service_missed_windows 0
+       (P4). The sf12 run passes with its channel 1 search held back instead
+       of the SF12 sync window dropped.
    * - W3
      - A full output queue could drop single words of a tracker packet, and
        a link reset could cut one, leaving a packet without its start or end
@@ -239,7 +243,8 @@ planned has not run.
      - The wrap case (T5), with its CHIP_START write left out and channel 0's
        count preloaded in a copy of the chip memory instead, passes on the
        tracker of this change and fails with the former rule (TRANSFORMS 657
-       against 655). It is not a bench run yet.
+       against 655). It is a bench run, chained after reset_fabric, and
+       passes on the RTL of commit 63c4696 with TRANSFORMS 655.
    * - W5
      - The deadline test is made on the chip count of the cycle before the
        dechirp's ``job_start``, and the first read follows one cycle after
@@ -254,7 +259,8 @@ planned has not run.
      - The deadline case (channel 0 at SF12 behind an SF8 window of channel
        1, MISSED_WINDOWS 1) fails on the RTL before the change, which reads
        0, and passes after it, run by hand as ``+test=partial +case=deadline``
-       at four fabric phases. It is not among the twelve bench runs yet.
+       at four fabric phases. It is a bench run, chained after reset_core, and
+       passes on the RTL of commit 63c4696.
    * - P2
      - With one channel open, the partial run of the third release run took
        58.2% of full-load standard-cell power against 45%. The channelizer
@@ -297,8 +303,14 @@ planned has not run.
      - The assertion ``restart_on_enable`` passes in all twelve runs at
        commit f6b7ff8.
        config_change enables channel 3 again at the sample count of its
-       disable and passes. The configuration run with a disable and a much
-       later enable, with an SF12 window after it, has not been written.
+       disable and passes. The restart case, chained after config_change,
+       enables channel 0 again 4,300 chips after its disable with CHIP_START
+       2,000, while its ring holds a strong SF5 up-chirp train in step with a
+       packet whose preamble began in the pause, and runs to the new run's
+       first SF12 window. It passes on the RTL of commit 63c4696 with all 7
+       words. A model whose restart keeps the first-window flags and the ring
+       gives 14 words, so a window that read old chips would fail it on the
+       words.
    * - T2
      - If the gate opened only for jobs, slots and queued words, no window
        would ever become pending from reset or after the last job.
@@ -323,9 +335,10 @@ planned has not run.
        ``+test=partial +case=wrap`` with a copy of the testbench that knows
        the sixth channel register, it passes at commit 3b83547 at five fabric
        phases (all 27 tracker words, TRANSFORMS 655), and fails on the RTL
-       before it, which takes the six-word setup write as malformed. It is
-       not a bench run, and the testbench does not know the sixth register
-       yet.
+       before it, which takes the six-word setup write as malformed. The
+       testbench now knows the sixth register, and the case is a bench run
+       chained after reset_fabric, which passes on the RTL of commit 63c4696
+       with CHIP_START read back as 0xfff448.
    * - P4
      - One pending window per search entry, so the SF5 to SF10 windows of
        other channels were replaced during the 36 chips of an SF12 job, and
@@ -341,9 +354,10 @@ planned has not run.
        cycles, two SF12 windows a channel, an SF5 packet in demodulation
        during two SF12 jobs) ends with MISSED_WINDOWS 0 and every word and
        status as the model gives them, and with MISSED_WINDOWS 72 on the RTL
-       before the change. It ran by hand with the testbench's interval check
-       widened to 100, and is not a bench run yet. The sf12 run, whose case
-       now expects no drop, fails on the RTL before the change (MISSED_WINDOWS
+       before the change. It runs outside CI as ``make service``, which
+       ``make signoff`` also runs, and passes on the RTL of commit 63c4696
+       with FIGURE service_missed_windows 0. The sf12 run, whose case now
+       expects no drop, fails on the RTL before the change (MISSED_WINDOWS
        1) and passes after.
    * - T3
      - An SF12 demodulation window near another channel's SF12 search grid
@@ -354,5 +368,8 @@ planned has not run.
        limit). Slots keep a pending count, so two data windows that end
        inside one SF12 job are both served.
      - The service case covers an SF5 packet in demodulation during SF12
-       jobs. The run that places an SF12 packet 18 chips after another
-       channel's grid point has not been written yet.
+       jobs. ``make sf12-search`` places the data windows of an SF12 packet
+       on channel 0 18 chips after channel 1's SF12 grid points, at one
+       sample in 8 cycles, and passes on the RTL of commit 63c4696 with both
+       search windows lost and counted (MISSED_WINDOWS 2, as the model with
+       those losses gives).

@@ -78,8 +78,9 @@ then the project's own checks: `make clock` (insertion and skew over all
 `core_clk` sinks), `make shift` (a pattern flushed through every scan chain in
 Icarus), `make check` (floorplan, pins, macros, chains), `make xcheck` (a
 four-state start in Icarus in which no control output is unknown after reset),
-`make gating` (flops behind clock gates) and `make power` (the three power runs
-and their ratios). It takes hours and is not part of CI. `make image` draws
+`make gating` (flops behind clock gates), `make power` (the three power runs
+and their ratios), and the long bench runs with the unit gate checks (`make
+service`, `make sf12-pair`, `make sf12-search` and `make unit-gates`). It takes hours and is not part of CI. `make image` draws
 the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
 also writes the sign-off run's figures to `runs/signoff.csv`, against which the
 record check of later runs compares; a release run is made so. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
