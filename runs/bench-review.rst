@@ -160,3 +160,54 @@ Each new check was run once on an input that it must reject:
 * ``make unit-gates`` on copies with mutant 12 and with mutant 108: 12 of 12
   runs fail on the channelizer datapath clock, and 11 of 12 on the tracker
   clock
+
+Bench with CHIP_START and the chained cases
+===========================================
+
+The testbench was brought to the sixth channel register, and the deadline,
+wrap and restart cases were chained after reset_core, reset_fabric and
+config_change. Every run below is on the RTL of commit 63c4696.
+
+``signoff run signoff/weipa_demod.toml --only lock,design,bench,coverage,mutants -j 3``
+on the bench of commit 27ca342 passes all checks, with 16 of 16 bench items
+(41 s of runs in all, over the 40 s that the sign-off tool advises), 99.44%
+of lines, 99.10% of branches, 26 of 30 mutants over all modules and 16 of 20
+in control logic. The check took 1,018 s for mutants on three threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 7
+     - Transform engine ``in_flight`` without reset
+     - As before: all zeros seven edges into any legal reset.
+   * - 13
+     - Test enable of the channelizer's datapath gate inverted
+     - As mutant 12 before: only the unit clock changes, which ``make
+       unit-gates`` checks.
+   * - 19
+     - Bit 0 of the allocation value of ``slot_down_index``
+     - As mutant 18 before: replaced by the first sync result above 0.
+   * - 23
+     - Bit 1 of the SF12 reservation distance stuck at 0 in ``distance <
+       slot_reserve``
+     - Not analysed, and no test written for it. It changes the distance
+       by two chips at most, which moves a held-back job by up to two chips
+       and is seen at the ports only if a window is then lost.
+   * - 94
+     - The data term of ``result_window`` stuck at 1
+     - Not analysed, and no test written for it.
+   * - 103
+     - ``flight_loaded != flight_tail`` left out of ``dechirp_loading``
+     - As before: no second job can be issued in that cycle.
+   * - 104
+     - Channelizer ``issue_channel`` without reset
+     - As before: set by every accepted sample before it is read.
+   * - 111
+     - ``history_write`` stuck at 0 for one history entry (SF7 code,
+       entry 5)
+     - Not analysed, and no test written for it. The runs that search SF7
+       may not use that entry.
