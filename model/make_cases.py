@@ -35,6 +35,7 @@ class Packet:
     expect: bool = True
     released: bool = False
     origin: int = 0
+    stop: float = None
 
     @property
     def n(self):
@@ -82,6 +83,7 @@ class Case:
     early: tuple = ()
     adjust: dict = field(default_factory=dict)
     drops: frozenset = frozenset()
+    search_drops: frozenset = frozenset()
 
 
 # transmitter
@@ -96,6 +98,8 @@ def packet_signal(packet, length):
     n = packet.n
     first = max(0, int(np.ceil(packet.start)))
     last = min(length, int(np.ceil(packet.start + packet.length)))
+    if packet.stop is not None:
+        last = min(last, int(SAMPLES_PER_CHIP * packet.stop))
     index = np.arange(first, last)
     t = (index - packet.start) / SAMPLES_PER_CHIP
     symbol = np.floor(t / n).astype(int)
@@ -465,6 +469,36 @@ def wrap_case():
     return Case("wrap", 6200 * SAMPLES_PER_CHIP, 8, channels, packets, seed=32)
 
 
+# channel 0 is disabled while a strong sf5 up-chirp train fills its ring and enabled again 4,300 chips later with
+# CHIP_START 2,000 and sf5 and sf12 in its mask. A packet whose preamble began in the pause leaves 130 chips of
+# up-chirps to the new run, four windows of each parity, so it is not detected. The old train lies in the ring
+# in step with that preamble, so a window of the new run that read old chips would add a fifth and detect it.
+# A second packet later in the new run is detected. The stream ends 56 chips after the first sf12 window of the
+# new run, since at one sample in 4 cycles its job holds the engine for 896 chips, longer than the pending sf5
+# windows last
+RESTART_DISABLE = 4_500
+RESTART_ENABLE = 8_800
+RESTART_CHIP_START = 2_000
+
+
+def restart_case():
+    generator = np.random.default_rng(61)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x80, threshold=0xFFFF_FFFF, payload=4, chip_start=0)}
+    origin = RESTART_ENABLE - RESTART_CHIP_START
+    cut = Packet(0, 5, RESTART_ENABLE - 256 + 130 + 0.3, [3, 17, 29, 8], 1, 450, 2.0, expect=False)
+    lead = (round(cut.chip) - origin - 100) % 32
+    old = Packet(0, 5, 100 + lead + 0.3, [0] * 150, 1, 450, 0.9, expect=False, stop=RESTART_DISABLE + 100)
+    later = random_packet(generator, 0, 5, RESTART_ENABLE + 1_000, 4, 450)
+    cut.origin = later.origin = origin
+    commands = [(SAMPLES_PER_CHIP * RESTART_DISABLE - 100, write_packet(0x10, [0])),
+                (SAMPLES_PER_CHIP * RESTART_DISABLE - 100, commit_packet(0x1, SAMPLES_PER_CHIP * RESTART_DISABLE)),
+                (SAMPLES_PER_CHIP * RESTART_ENABLE - 100,
+                 write_packet(0x10, [1, frequency_word(CARRIERS[0]), 0x81, THRESHOLD, 4, RESTART_CHIP_START])),
+                (SAMPLES_PER_CHIP * RESTART_ENABLE - 100, commit_packet(0x1, SAMPLES_PER_CHIP * RESTART_ENABLE))]
+    return Case("restart", (RESTART_ENABLE + 4_200) * SAMPLES_PER_CHIP, 4, channels, [old, cut, later], commands,
+                seed=62)
+
+
 def all_cases():
     generator = np.random.default_rng(2024)
     packets = workload_packets(generator)
@@ -491,17 +525,26 @@ def all_cases():
         sf12_case(),
         deadline_case(),
         wrap_case(),
+        restart_case(),
     ]
 
 
 # cases added for the design review's open findings
 
 # data windows that the engine cannot serve are dropped: they count as missed, send no symbol word,
-# and the symbol index still advances
+# and the symbol index still advances. A dropped search window counts as missed and updates no history
 class DroppingTracker(model.Tracker):
-    def __init__(self, memory, drops):
+    def __init__(self, memory, drops, search_drops=frozenset()):
         super().__init__(memory)
         self.drops = drops
+        self.search_drops = search_drops
+
+    def search(self, config, channel, sf, end):
+        if (channel, sf, end) in self.search_drops and model.window_index(channel, sf, end) is not None \
+                and self.memory.run[channel] >= 1 << sf and not self.is_suspended(channel, sf, end):
+            self.count("missed_windows")
+            return
+        super().search(config, channel, sf, end)
 
     def data_result(self, number, slot):
         end = slot.next_end()
@@ -551,6 +594,24 @@ def sf12_pair_case(spread, interval=8, payload=2):
     return case
 
 
+# an sf12 packet on channel 0 whose data windows end lead chips after channel 1's sf12 search grid points
+# (1,536 mod 2,048), at one sample in 8 cycles. The reservation holds each of those search windows back for
+# the data window, whose job then holds the banks past the search window's ring deadline, so every search
+# window of channel 1 that ends lead chips before a data window is dropped and counted
+def sf12_search_case(lead=18, interval=8, payload=2):
+    n = 1 << 12
+    packet = Packet(0, 12, 2048 + 1536 + lead + 0.1, [1000, 3000][:payload], 1, 420, 0.4)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x80, payload=payload),
+                1: Channel(frequency_word(CARRIERS[1]), 0x80, payload=payload)}
+    samples = int((packet.chip + 11 * n + payload * n + 64) * SAMPLES_PER_CHIP)
+    case = Case(f"sf12_search{lead}", samples, interval, channels, [packet], seed=lead + 1)
+    ends = [packet.first_chip + (i + 1) * n for i in range(payload)]
+    if any((end - lead + 512) % (n // 2) for end in ends):
+        raise ValueError(f"{case.name}: a data window does not end {lead} chips after a grid point of channel 1")
+    case.search_drops = frozenset((1, 12, end - lead) for end in ends)
+    return case
+
+
 # four channels search sf5 to sf12 at 1 msps over two sf12 windows of each, while an sf5 packet on
 # channel 1 is demodulated across the first sf12 jobs of channels 0, 3 and 2
 def service_case():
@@ -568,7 +629,8 @@ def sustained_case():
 
 
 def review_cases():
-    return [silence_case(), sustained_case(), sf12_pair_case(400), sf12_pair_case(460), service_case()]
+    return [silence_case(), sustained_case(), sf12_pair_case(400), sf12_pair_case(460), service_case(),
+            sf12_search_case()]
 
 
 # checking
@@ -663,8 +725,8 @@ def case_samples(case):
 
 def run_case(case):
     run = model.Model()
-    if case.drops:
-        run.tracker = DroppingTracker(run.memory, case.drops)
+    if case.drops or case.search_drops:
+        run.tracker = DroppingTracker(run.memory, case.drops, case.search_drops)
     run.run(case_samples(case), setup_packets(case.channels), case.commands)
     return run
 
