@@ -343,9 +343,11 @@ first word is the header.
 
 A packet takes effect only once its last word has arrived and the whole packet
 is well formed. The parser takes one packet at a time in arrival order. A READ
-is complete once its reply has been handed to the outbound link, and the parser
-waits for that, so a host that holds ``fab_out_ready`` low will in time see
-``fab_in_ready`` fall.
+is complete once its reply has been handed to the outbound link. The parser
+takes no further READ until then, so a host that holds ``fab_out_ready`` low
+will in time see ``fab_in_ready`` fall. WRITE and COMMIT packets are taken
+while a reply is being formed, so a reply's PACKET_ERRORS and REJECTED_PACKETS
+may count a packet that arrived after the READ.
 
 Framing and errors
 ------------------

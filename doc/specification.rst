@@ -1555,9 +1555,9 @@ send those meant for the target's last samples at a pause of the stream.
 
 The parser takes WRITE and COMMIT packets while a READ reply is being formed,
 so a reply's PACKET_ERRORS and REJECTED_PACKETS may count a packet that
-reached the port after the READ. The interface (Inbound packets) says that the
-parser waits for the reply. The testbench accepts the RTL's order for both
-counters, and the malformed run meets it.
+reached the port after the READ. The RTL has taken packets in this order since
+freeze, and the interface (Inbound packets) states it. The testbench accepts
+either count for both counters, and the malformed run meets it.
 
 .. list-table:: Bench runs (all pass on the RTL with the commit rules)
    :header-rows: 1
