@@ -69,7 +69,7 @@
       "+test=backpressure",
       "+test=reset_core +fabric_offset_ns=3.1 +then=partial +then_case=deadline",
       "+test=reset_fabric +fabric_offset_ns=6.7 +then=partial +then_case=wrap",
-      "+test=reset_both +fabric_offset_ns=9.4",
+      "+test=reset_both +fabric_offset_ns=9.4 +then=partial +then_case=parity",
       "+test=crowded +fabric_offset_ns=4.3 +then=silence"
     ],
     "timescale": "1ns/1ps"

@@ -499,6 +499,25 @@ def restart_case():
                 seed=62)
 
 
+# channel 2 searches sf7 alone, and its packet's fifth full window of odd parity comes half a window before
+# that of even parity. The threshold is raised over the next even window, so the even history is cleared
+# there and the packet is detected only if the odd history of the pair counted all five windows. The raised
+# threshold covers the even window from its generation to its result and neither end of the odd one, since the
+# peak unit takes the threshold that stands when a result arrives and the model the one of the window's chip
+def parity_case():
+    generator = np.random.default_rng(71)
+    channels = {2: Channel(frequency_word(CARRIERS[2]), 0x04, payload=2)}
+    packet = Packet(2, 7, 200.1, generator.integers(0, 128, 2).tolist(), 1, 400, 0.5)
+    samples = int((packet.chip + 12 * packet.n + 64) * SAMPLES_PER_CHIP)
+    case = Case("parity", samples, 4, channels, [packet], seed=72)
+    e_det = tracked(run_case(case), packet)["e_det"]
+    if model.window_index(2, 7, e_det) & 1 != 1:
+        raise ValueError(f"{case.name}: the packet is detected on an even window")
+    case.commands = threshold_change(2, 0xFFFF_FFFF, SAMPLES_PER_CHIP * (e_det + 27)) + \
+        threshold_change(2, THRESHOLD, SAMPLES_PER_CHIP * (e_det + 100))
+    return case
+
+
 def all_cases():
     generator = np.random.default_rng(2024)
     packets = workload_packets(generator)
@@ -526,6 +545,7 @@ def all_cases():
         deadline_case(),
         wrap_case(),
         restart_case(),
+        parity_case(),
     ]
 
 
