@@ -1536,7 +1536,7 @@ Verification
 The self-checking testbench is written from this document and the interface
 document. It compares the tracker's outbound words per channel and SF code,
 ignoring the slot field, and the status registers read at the end, with files
-that the model generates. The sign-off bench holds at most twelve runs, so six
+that the model generates. The sign-off bench holds at most twelve runs, so seven
 of them go on to a second case after both resets, with the checks of that
 case's own test (``+then=NAME``, and ``+then_case=NAME`` where the case is not
 named after the test). The power runs workload, partial and idle stay runs of
@@ -1558,6 +1558,13 @@ so a reply's PACKET_ERRORS and REJECTED_PACKETS may count a packet that
 reached the port after the READ. The RTL has taken packets in this order since
 freeze, and the interface (Inbound packets) states it. The testbench accepts
 either count for both counters, and the malformed run meets it.
+
+The peak unit compares a search result with the THRESHOLD that stands when
+the result arrives, while the model takes the value that came with the
+window's last chip, as Configuration changes gives for all window
+parameters. The two differ only for a threshold change that lands while a
+search window is pending or in flight. The parity case changes the threshold
+only where both give the same floor.
 
 .. list-table:: Bench runs (all pass on the RTL with the commit rules)
    :header-rows: 1
@@ -1623,8 +1630,14 @@ either count for both counters, and the malformed run meets it.
      - Reset behaviour, first access after reset, then all 27 words and
        status with TRANSFORMS 655 and CHIP_START 0xfff448
    * - reset_both
-     - Both resets together, likewise, and a reset with ``scan_mode`` high
-     - Reset behaviour, first access after reset, port levels in scan mode
+     - Both resets together, likewise, and a reset with ``scan_mode`` high,
+       then the parity case with the partial run's checks: channel 2
+       searches SF7 alone, and the fifth full window of its packet comes on
+       odd parity half a window before that of even parity, while the
+       threshold stands above the signal over the next even window
+     - Reset behaviour, first access after reset, port levels in scan mode,
+       then all five words and status with DETECTIONS 1 and TRANSFORMS 25
+       (a history that misses an odd window detects nothing)
    * - crowded
      - Silent stream searched at threshold 0, slot overflow, SF7 beside SF5,
        releases and threshold edges, then the silence case: the workload

@@ -211,3 +211,123 @@ in control logic. The check took 1,018 s for mutants on three threads.
        entry 5)
      - Not analysed, and no test written for it. The runs that search SF7
        may not use that entry.
+
+Parity case and the last three survivors
+========================================
+
+The parity case was written for mutant 111, and the reset_both run goes on to
+it after both resets (``+then=partial +then_case=parity``). Channel 2 searches
+SF7 alone at one sample in 4 cycles, with one SF7 packet of two symbols. The
+fifth full window of its preamble comes on odd parity, half a window before
+that of even parity, and the threshold is raised above the signal from 32 to
+105 chips after that odd window, so the even window that ends 64 chips after
+it is below the floor both where it is generated and where its result
+arrives. A history that misses an odd window therefore detects nothing. The
+design was not changed, and every run below is on the RTL of commit 63c4696.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``+test=partial +case=parity`` alone
+     - Pass. All five words, DETECTIONS 1, TRANSFORMS 25. 14,400 samples,
+       66,936 core cycles, 0.7 s of wall time
+   * - The reset_both run with the parity case
+     - Pass, 1.6 s of wall time
+   * - The same two on a copy of the RTL with mutant 111 (``selected`` of
+       SF7 history entry 5 with ``history_write`` at 0)
+     - Fail. DETECTIONS 0, TRANSFORMS 27 against 25, none of the five words
+
+The wall times are from a Verilator build of the sign-off bench with the
+kit's SRAM models.
+
+The case showed a difference between the RTL and the model. The peak unit
+compares a search result with the THRESHOLD that stands when the result
+arrives, while the model takes the threshold that came with the window's last
+chip, as Configuration changes in the specification gives for all window
+parameters. A first version of the case raised the threshold 13 chips after
+the odd window, before its result, and the RTL then detected nothing while the
+model detected the packet. The case now avoids such timing. The RTL was not
+changed, and the difference stands as an open finding.
+
+Mutant 94 sets the data term of ``result_window`` to 1, so a result is taken
+for its slot whatever its kind and the slot's phase. No legal input was
+found that reaches it, for these reasons. A sync result cannot arrive for a slot in the data phase, which begins
+only once all ten sync windows are resolved, and a data job is issued only in
+the data phase. A kill marks the slot's jobs in flight as discarded. A search
+job carries slot field 0, so a search result matches slot 0 when that slot
+holds the same channel and SF. The pair is suspended from the detection until
+the slot's last data window is generated or the slot is freed, and every window of the pair that is
+pending or in flight at the detection is discarded. The first search window
+after the suspension therefore ends at least one chip after the last data
+window and is issued after it. Results leave in issue order, at least one
+transform (87 cycles at SF5) apart. The slot is freed a few cycles after its
+last data result, or after one cycle for each kill that goes first, so the
+search result finds slot 0 free.
+
+Mutant 23 clears bit 1 of a slot's distance only in the comparison that picks
+the nearest SF12 slot window, and the distance taken is the true one. The
+reservation then changes only when a slot of higher number has a next window
+exactly one chip after that of a slot of lower number and its distance is 2
+or 3 modulo 4, and it then reserves one chip more. Two SF12 windows one chip
+apart cannot both be served (Residual SF12 limit), and a job that the extra
+chip admits must still hold the engine past the chip that follows the first
+window's ready point for that window to be lost. Two trials were run on
+scratch cases outside the repository: SF12 packets on channels 1 and 0 whose
+data windows end one chip apart at one sample in 8 cycles, with the packet of
+channel 1 detected first so that its slot 0 holds the earlier windows, and
+channel 2 searching SF7 on grid points nine chips before each of those
+windows, or SF5 on grid points two chips before them. An SF7 job of 594
+cycles or an SF5 job of 130 cycles is then admitted by the mutant alone. The
+design and a copy with the mutant gave the same words, MISSED_WINDOWS (47 and
+992) and TRANSFORMS (876 and 2,562) in each trial. A test would need runs of
+about 25 s and a job start placed to the cycle, which the model does not
+predict, so none was added.
+
+Sign-off check
+--------------
+
+``signoff run signoff/weipa_demod.toml --only lock,design,bench,coverage,mutants -j 3
+--out build/signoff-mutants-2`` on the bench of this record passes all checks,
+with 16 of 16 bench items (88 s), 99.44% of lines, 99.10% of branches, 26 of
+30 mutants over all modules and 17 of 20 in control logic. The check took
+763 s for mutants on three threads. The draw is the same as before, mutant 111
+is caught by the reset_both run, and seven survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 7
+     - Transform engine ``in_flight`` without reset
+     - All zeros seven edges into any legal reset, which lasts at least 8
+       ``core_clk`` cycles.
+   * - 13
+     - Test enable of the channelizer's datapath gate inverted
+     - Only the unit clock changes, which ``make unit-gates`` checks.
+   * - 19
+     - Bit 0 of the allocation value of ``slot_down_index``
+     - Replaced by the first sync result above 0, and a slot whose ten sync
+       results are all 0 times out without reading it.
+   * - 23
+     - Bit 1 of the SF12 reservation distance stuck at 0 in ``distance <
+       slot_reserve``
+     - One chip more is reserved, only for two SF12 slot windows one chip
+       apart, of which one is lost in any case. No change was seen in two
+       trials built for it.
+   * - 94
+     - The data term of ``result_window`` stuck at 1
+     - No legal input was found that brings a result whose kind does not
+       match its slot's phase, or a search result to a live slot 0 of its
+       pair.
+   * - 103
+     - ``flight_loaded != flight_tail`` left out of ``dechirp_loading``
+     - No second job can be issued in that cycle.
+   * - 104
+     - Channelizer ``issue_channel`` without reset
+     - Set by every accepted sample before it is read.
