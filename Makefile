@@ -218,7 +218,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(VI
 signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
-	$(MAKE) -k clock shift check xcheck gating power service sf12-pair sf12-search unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
+	$(MAKE) -k clock shift check xcheck gating power service sf12-pair sf12-search threshold-late unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
 		CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
@@ -321,7 +321,7 @@ FORCE:
 # SRAM models, the clock gate model of the scan check and the unit gate checks, which the sign-off bench
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
-.PHONY: sim-bench service sf12-pair sf12-search unit-gates
+.PHONY: sim-bench service sf12-pair sf12-search threshold-late unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -364,6 +364,12 @@ sf12-pair: $(SIM)/obj/bench
 sf12-search: $(SIM)/obj/bench
 	$(call sim_run,+test=sf12_pair +case=sf12_search18 +fabric_offset_ns=4.7,sf12_search18)
 	@grep -q '^BENCH PASS$$' $(SIM)/sf12_search18.log
+
+# the parity case with the threshold raised while the odd window's job is in flight, which the model and the
+# peak unit judge by different thresholds
+threshold-late: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=threshold_late +fabric_offset_ns=3.3,threshold_late)
+	@grep -q '^BENCH PASS$$' $(SIM)/threshold_late.log
 
 # the unit gate checks on every run of the sign-off bench
 unit-gates: $(SIM)/obj/bench

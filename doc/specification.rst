@@ -1564,7 +1564,9 @@ the result arrives, while the model takes the value that came with the
 window's last chip, as Configuration changes gives for all window
 parameters. The two differ only for a threshold change that lands while a
 search window is pending or in flight. The parity case changes the threshold
-only where both give the same floor.
+only where both give the same floor. The threshold_late case raises it while
+the job of the detecting window is in flight, and ``make threshold-late``
+fails on it.
 
 .. list-table:: Bench runs (all pass on the RTL with the commit rules)
    :header-rows: 1
@@ -1645,7 +1647,7 @@ only where both give the same floor.
      - No detection in silence, outbound words, status, then no slot taken,
        no tracker word and status equal to the model's, TRANSFORMS included
 
-Four targets run the bench outside CI on a Verilator build of their own, which
+Five targets run the bench outside CI on a Verilator build of their own, which
 adds the unit gate checks, and ``make signoff`` runs them after the sign-off.
 The unit gate checks look inside the design, so the sign-off bench cannot hold
 them. Each check fails on the first clock pulse later than the table in Unit
@@ -1672,6 +1674,11 @@ clock gates allows.
        other channel's SF12 grid points (Residual SF12 limit)
      - Pass, with MISSED_WINDOWS 2 as the model with the two lost search
        windows gives
+   * - ``make threshold-late``
+     - The parity case with the threshold raised 13 chips after the odd
+       window that completes the run, before its result arrives
+     - Fails. DETECTIONS 0 and no word, where the model detects the packet
+       with the threshold of the window's last chip
    * - ``make service``
      - Four channels searching SF5 to SF12 at 1 Msps (T = 100) over 7,800
        chips, two SF12 windows of each channel, with a 40-symbol SF5 packet

@@ -504,16 +504,16 @@ def restart_case():
 # there and the packet is detected only if the odd history of the pair counted all five windows. The raised
 # threshold covers the even window from its generation to its result and neither end of the odd one, since the
 # peak unit takes the threshold that stands when a result arrives and the model the one of the window's chip
-def parity_case():
+def parity_case(name="parity", raise_after=27):
     generator = np.random.default_rng(71)
     channels = {2: Channel(frequency_word(CARRIERS[2]), 0x04, payload=2)}
     packet = Packet(2, 7, 200.1, generator.integers(0, 128, 2).tolist(), 1, 400, 0.5)
     samples = int((packet.chip + 12 * packet.n + 64) * SAMPLES_PER_CHIP)
-    case = Case("parity", samples, 4, channels, [packet], seed=72)
+    case = Case(name, samples, 4, channels, [packet], seed=72)
     e_det = tracked(run_case(case), packet)["e_det"]
     if model.window_index(2, 7, e_det) & 1 != 1:
         raise ValueError(f"{case.name}: the packet is detected on an even window")
-    case.commands = threshold_change(2, 0xFFFF_FFFF, SAMPLES_PER_CHIP * (e_det + 27)) + \
+    case.commands = threshold_change(2, 0xFFFF_FFFF, SAMPLES_PER_CHIP * (e_det + raise_after)) + \
         threshold_change(2, THRESHOLD, SAMPLES_PER_CHIP * (e_det + 100))
     return case
 
@@ -648,9 +648,16 @@ def sustained_case():
     return Case("sustained", 1_536 * SAMPLES_PER_CHIP, 15, workload_channels(0x0F), seed=16, unchecked=(0x8A,))
 
 
+# the parity case with the threshold raised 13 chips after the odd window, while its job is still in flight. The
+# window came with the lower threshold, so the model detects the packet, but the peak unit takes the threshold
+# that stands when the result arrives
+def threshold_late_case():
+    return parity_case("threshold_late", 8)
+
+
 def review_cases():
     return [silence_case(), sustained_case(), sf12_pair_case(400), sf12_pair_case(460), service_case(),
-            sf12_search_case()]
+            sf12_search_case(), threshold_late_case()]
 
 
 # checking

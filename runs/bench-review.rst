@@ -249,8 +249,12 @@ arrives, while the model takes the threshold that came with the window's last
 chip, as Configuration changes in the specification gives for all window
 parameters. A first version of the case raised the threshold 13 chips after
 the odd window, before its result, and the RTL then detected nothing while the
-model detected the packet. The case now avoids such timing. The RTL was not
-changed, and the difference stands as an open finding.
+model detected the packet. That version stays as the threshold_late case,
+which ``make threshold-late`` runs outside CI and ``make signoff`` runs among
+its own checks. It fails on the RTL with DETECTIONS 0, TRANSFORMS 27 against
+25 and none of the five words (1 s). The RTL was not changed, and the
+difference stands as an open finding. ``make unit-gates`` passes on all twelve
+runs of the sign-off bench with the parity case.
 
 Mutant 94 sets the data term of ``result_window`` to 1, so a result is taken
 for its slot whatever its kind and the slot's phase. No legal input was
