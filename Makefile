@@ -336,7 +336,7 @@ GATE_CHECKS := tb/gating/unit_gate_check.sv
 $(SIM)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) $(GATE_CHECKS)
 	@mkdir -p $(SIM)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DLINK_LATE_CAPTURE --x-initial unique --x-assign unique \
 		-j $(SIM_THREADS) --top-module weipa_demod_tb --Mdir $(SIM)/obj -o bench \
 		$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(GATE_CHECKS) > $(SIM)/build.log 2>&1 || { tail -n 30 $(SIM)/build.log; exit 1; }
 

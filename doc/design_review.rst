@@ -6,8 +6,9 @@ The plan was checked against the requirements before any design work by
 working concrete cases through it. Findings R1 to R11 come from the first
 check and S1 to S5 from a second one. W1 to W5 were found while the
 specification was written. P2 and P4 come from reading the third release run's
-records against the plan, and T2, T3, T4 and T5 from a check of the revision
-that followed it. The last column gives the runs that cover each finding and
+records against the plan, P1 and P3 from its power report and goals, and T1 to
+T5 from a check of the revision that followed it. V1 and V2 were found by bench
+runs written for these findings. The last column gives the runs that cover each finding and
 their results, with the commit they ran on. The runs outside CI (``make
 sf12-pair``, ``make sf12-search``, ``make service`` and ``make unit-gates``)
 are named where they cover a finding.
@@ -373,3 +374,55 @@ planned has not run.
        sample in 8 cycles, and passes on the RTL of commit 63c4696 with both
        search windows lost and counted (MISSED_WINDOWS 2, as the model with
        those losses gives).
+   * - P1
+     - The clock tree clones every gate, the unit gates included, so the
+       distribution above about 1,700 clones runs in every cycle. In the idle
+       run of the third release run that free-running part took 5.34 of
+       8.47 mW, and idle came to 22.3% of full load against 15%.
+     - high
+     - Open. A tree with the unit gates at the spine buffer of each rib
+       (root-gated clock tree trial) met setup, hold, skew and overflow at
+       global route, but read an insertion of 2.851 ns against 2.7 ns, so it
+       was not adopted. Its free-running network still took 4.11 mW in the
+       idle estimate, 11.2% of full load against a budget of 4%, because the
+       chip memory's leaf gates and the ungated registers on ``core_clk``
+       are spread over the die.
+     - Root-gated clock tree trial (commit 1fa36f4 with changed tree
+       scripts, global route): idle 15.0% and partial 57.6% of full load,
+       estimated on the global route database.
+   * - P3
+     - The floorplan sized the die from the synthesized area, so a netlist a
+       few cells smaller gave 2,127.84 x 3,182.76 um against the frozen
+       2,128.80 x 3,186.54 um.
+     - medium
+     - Fixed. The floorplan takes the frozen die as given (commit 1fa36f4),
+       and the floorplan check holds it to the database unit.
+     - The floorplan check fails on the third release run's placed database
+       and passes on the fourth release run's. The sign-off goals pass on
+       die_area_um2, die_width_um and die_height_um in the fourth release run.
+   * - T1
+     - On the frozen die the chip memory ports lie 4.67 to 4.79 mm from the
+       corner, about 2.71 to 2.76 ns of insertion with two gate levels.
+     - medium
+     - The chip memories keep one gate level in every tree built so far,
+       since they have no unit gate. A request gate per channel at the root
+       of its subtree, also stopping the SRAM clock, is not built.
+     - ``make clock`` on the fourth release run's extracted wires.
+   * - V1
+     - The peak unit compares a search result with the threshold in force
+       when the result arrives, while the model and the specification use
+       the threshold of the window's last chip. A threshold raised while the
+       detecting window's job is in flight therefore differs.
+     - low
+     - Open. The parity case avoids that timing.
+     - ``make threshold-late`` fails on the RTL of commit 6d1050b, as a
+       listed miss.
+   * - V2
+     - The residual SF12 limit also holds between a channel's last SF12 data
+       window and its own search windows when they resume: a search window
+       ending 308 chips after the last data window is lost while that job
+       holds the engine, which the model does not reproduce.
+     - low
+     - Open.
+     - ``make sf12-pair`` with d = 460 fails on MISSED_WINDOWS 1 against the
+       model's 0 (RTL of commit 63c4696 and later), as a listed miss.
