@@ -224,6 +224,11 @@ signoff: $(BUILD)/6_final.gds views
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -qv ' 0$$' $(BUILD)/signoff_status.txt
 
+# the synthesized netlist's worst endpoints with ideal clocks and no wires
+synth-timing: $(BUILD)/1_synth.v
+	$(OPENROAD) -log $(LOGS)/synth_timing.log flow/scripts/synth_timing.tcl > /dev/null
+	tail -n 25 $(REPORTS)/synth_timing.txt
+
 # own checks and pictures
 check: $(BUILD)/4_1_gplace.odb
 	CHECK_DB=$< $(OPENROAD) -log $(LOGS)/check_floorplan.log flow/scripts/check_floorplan.tcl > /dev/null
