@@ -56,10 +56,9 @@ corner, so the fast block model combines them with standard cells at -40 C.
 Outline and pins
 ================
 
-The floorplan run of the first synthesis (commit 02fa0f1) gives a die of
-2,063.52 x 3,088.26 um, taller than wide. The outline is not yet frozen,
-because RTL freeze has not been declared. It is derived again from the cell
-area of the synthesis at freeze, as given in the specification (Floorplan).
+The die is 2,128.80 x 3,186.54 um, taller than wide, fixed at RTL freeze. The
+floorplan takes it as given, and the floorplan check holds it to the database
+unit (fourth release run).
 
 .. list-table::
    :header-rows: 1
@@ -159,22 +158,18 @@ document.
 Open items
 ==========
 
-The views above are built by the flow but not signed off. The RTL is frozen
-at commit 08df102. The final netlist of the third release run, which has one
-RTL change since (commit 92252d6), passes all twelve bench runs from random
-starts. The link synchronizers and the commit rules have changed after that
-run (design review S2 and S4), and the testbench has taken up the commit
-rules. On that run's extracted layout every sign-off check passes but
-the goals: setup (+0.159 ns) and hold (+0.061 ns) in both modes, the
-electrical limits, DRC, LVS, IR drop, the clock checks and the RTL comparison.
-The die is 2,127.84 x 3,182.76 um, 0.96 um narrower and 3.78 um lower than the
-frozen outline of 2,128.80 x 3,186.54 um, so a chip floorplan made for the
-frozen outline keeps that margin. Both power ratios are missed (idle 22.3% and
-partial 58.2% of full load), and the block holds about three times the cells
-that the requirements estimate. That run also had two scheduling limits.
-The 4,096-point job blocked SF5 windows, which limited the search of every
-spreading factor at once to one sample in 226 cycles, and a window started at
-its last chip could read one overwritten chip. Both are fixed in the RTL since
-(design review W2 and W5), as is the reset race of the link (S2), and these
-changes have not been through a release run yet. The project's pending list
+The views come from the fourth release run (commit 1fa36f4), which passes the
+whole sign-off: setup (+0.259 ns) and hold (+0.060 ns) in both modes and all
+corners, the electrical limits, DRC, LVS, IR drop (0.084%), the clock checks,
+the RTL comparison and the frozen outline. Its RTL is the one frozen at commit
+08df102 with one change (commit 92252d6). Both power ratios are missed there
+(idle 21.9% and partial 58.8% of full load), and the block holds about three
+times the cells that the requirements estimate. That RTL also had two
+scheduling limits. The 4,096-point job blocked SF5 windows, which limited the
+search of every spreading factor at once to one sample in 226 cycles, and a
+window started at its last chip could read one overwritten chip. Both are
+fixed in the RTL since (design review W2 and W5), as are the reset race of the
+link (S2) and the commit rules (S4), and CHIP_START was added. These changes
+have not been through a layout, so views for them do not exist yet.
+The project's pending list
 gives each open item with its figure.

@@ -1103,7 +1103,9 @@ Floorplan
 The outline is a rectangle 1.5 times as tall as it is wide, sized for 53%
 utilization of the core by standard cells and macros together. The core sits
 10.08 um (21 sites) inside the die on the east and west and 11.34 um (three
-rows) on the north and south. The outline is fixed at RTL freeze. The figures
+rows) on the north and south. The outline is fixed at RTL freeze, and the
+floorplan takes that die (2,128.80 x 3,186.54 um) as given rather than sizing
+it again from the synthesized area, so later netlists do not move it. The figures
 below come from the floorplan run on the frozen RTL (commit 5a85eb0), where the
 scan flops are already in place, so the cell area includes them and the tie
 cells.
@@ -1359,6 +1361,10 @@ with every SRAM clock pin ahead of its earliest port register. Sign-off on the
 same database gave a mean ``core_clk`` latency of 2.220 ns at the slow corner,
 a skew of 0.425 ns, a port skew of 0.182 ns and a clock-pin slew of 67.9 ps at
 the typical corner (limit 150 ps).
+On the frozen die (fourth release run, same tree scripts) the clock check gave
+an insertion delay of 2.539 ns and a skew of 0.497 ns, and sign-off a latency
+of 2.187 ns, a skew of 0.361 ns, a port skew of 0.145 ns and a clock-pin slew
+of 94.4 ps.
 
 At global routing every SRAM clock pin arrives before its earliest port register.
 Skew is counted over the pins where the clock ends, so a clock gate, which

@@ -146,6 +146,15 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 101,938 cells, 56.8%
+   * - `fourth release run <fourth-release-run.rst>`_
+     - 1fa36f4
+     - sign-off, whole run
+     - +0.259
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 101,899 cells, 56.8%; SIGNOFF PASS; idle 21.9%, partial 58.8%
    * - `bench review run <bench-review.rst>`_
      - 1fa36f4 (RTL), this record's commit
      - sign-off bench and mutants, runs outside CI

@@ -10,16 +10,20 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod, Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The block is **not signed off**. The RTL is frozen at commit 08df102, with one
-change since (commit 92252d6, the dechirp's last address, for the RTL
-comparison). `make signoff RECORD=1` ran on the third release run (second
-pass at commit a6fc5dc): the whole sign-off in both modes passes every check
-but the goals (the lock was not applicable in that clone, which has no locked
-folder beside it), setup and hold included, with DRC, LVS, IR drop, gate-level
-simulation, equivalence, the RTL comparison and the electrical limits. The
-goals miss because the die came out 1.0 um narrower and 3.7 um lower than the
-frozen outline. The design is about three times its planned size, and both
-power ratios are missed (idle 22.3% and partial 58.2% of full load).
+The fourth release run, `make signoff RECORD=1` from a clean clone of commit
+1fa36f4 with the locked limits beside it, ends in **SIGNOFF PASS**: the whole
+sign-off in both modes and all corners passes, the lock, the frozen outline,
+setup and hold, DRC, LVS, IR drop, gate-level simulation, equivalence and the
+RTL comparison included. That run is on the RTL frozen at commit 08df102 with
+one change (commit 92252d6, the dechirp's last address). The project's own
+targets are not all met there: both power ratios are missed (idle 21.9%
+and partial 58.8% of full load), and the block holds 101,899 placed
+cells against an estimate of about 31,000.
+
+The RTL has changed since that run for the design review's findings (tracker
+gating and pending-window counts, first-window flags, the deadline test, link
+reset order, commit rules, CHIP_START, disabled channel slots). Those changes
+pass the bench bit-exact but have not been through a layout, and RTL_TIMING.
 
 ## Targets and measured results
 
@@ -28,25 +32,26 @@ give the tool lines.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Symbol words bit-exact to the model | all runs | 12 of 12 bench runs pass | CI bench (sign-off bench) | met on RTL |
-| Same on the final netlist | all runs, random starts | gatesim passes | third release run, sign-off | met |
+| Symbol words bit-exact to the model | all runs | 12 of 12 bench runs pass, with chained cases | CI bench (sign-off bench) | met on RTL |
+| Same on the final netlist | all runs, random starts | gatesim passes | fourth release run, sign-off (frozen RTL) | met |
 | Missed windows, full-load workload | 0 | 0 | CI bench | met on RTL |
+| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (FIGURE service_missed_windows) | make service | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | CI bench (fft4096, SF12 case) | met on RTL |
-| Coverage, lines and branches | >= 90% | 99.90%, 99.67% | CI bench | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | CI bench | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.159 ns func, +7.857 ns shift | third release run, sign-off | met |
-| Hold, all modes and corners | >= 0 | +0.061 ns | third release run, sign-off | met |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.573 ns, skew 0.499 ns, every SRAM clock pin ahead of its port registers; sign-off latency 2.220 ns, skew 0.425 ns, port skew 0.182 ns, clock-pin slew 67.9 ps | third release run (make clock and sign-off) | met |
-| Outline | 1.5:1 at 53%, fixed at freeze | frozen 2,128.80 x 3,186.54 um; built 2,127.84 x 3,182.76 um | third release run, sign-off goals | missed |
+| Coverage, lines and branches | >= 90% | MUT_COV | CI bench | met |
+| Mutants caught | 85% of 30, 70% of 20 | MUT_COUNTS | CI bench | met |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.259 ns func, +7.762 ns shift | fourth release run, sign-off | met (frozen RTL) |
+| Hold, all modes and corners | >= 0 | +0.060 ns | fourth release run, sign-off | met (frozen RTL) |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.539 ns, skew 0.497 ns, every SRAM clock pin ahead of its port registers; sign-off latency 2.187 ns, skew 0.361 ns, port skew 0.145 ns, clock-pin slew 94.4 ps | fourth release run (make clock and sign-off) | met |
+| Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | fourth release run, sign-off goals | met |
 | Clock ports near the north-east corner | within 30 um | 5.8 and 12.0 um | floorplan check | met |
-| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | third release run, sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | third release run, sign-off | met |
+| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | fourth release run, sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | fourth release run, sign-off | met |
 | Full scan | 8 balanced chains | 1,374 to 1,375 flops, 2 lockup latches | first clock tree and global route | met; shift flush passes |
-| Flops behind clock gates | >= 90% | 98.17% | third release run, make gating | met |
-| Placed cells | about 31,000 | 101,938 | third release run, sign-off | missed |
-| Idle and partial power | <= 15% and <= 45% of full load | 22.3% and 58.2% (full load 37.95 mW standard cells; second release run 28.3% and 71.7%) | third release run, make power | missed |
-| Static IR drop | <= 3% per rail | 0.090% | third release run, sign-off | met |
-| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | third release run, sign-off | met |
+| Flops behind clock gates | >= 90% | 98.17% | fourth release run, make gating | met |
+| Placed cells | about 31,000 | 101,899 | fourth release run, sign-off | missed |
+| Idle and partial power | <= 15% and <= 45% of full load | 21.9% and 58.8% (full load 38.07 mW standard cells) | fourth release run, make power | missed |
+| Static IR drop | <= 3% per rail | 0.084% | fourth release run, sign-off | met |
+| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | fourth release run, sign-off | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
 with its reason, and so do the project's own misses.
