@@ -1263,6 +1263,86 @@ fanout, ideal clocks, no wires). It has not been placed again. Hold has not been
 worst hold slack of -0.29 ns.
 
 
+Size against the plan
+=====================
+
+The requirements estimate about 31,000 placed cells, and the plan gave 28,200
+at synthesis. The fourth release run (commit 1fa36f4) synthesizes 85,101 cells
+and places 101,899. The table gives the corrected size of each unit: its
+synthesized count from the hierarchical statistics of that run, and a placed
+count that shares the tie cells, buffers and clock tree cells of placement
+among the units in proportion to their synthesized counts (the flat netlist
+keeps unit names only on flops). A unit's count includes its sine table. The
+logic between the units, the unit gates and the synchronizers hold the
+remaining 201 synthesized cells.
+
+.. list-table:: Size by unit, fourth release run
+   :header-rows: 1
+   :widths: 18 12 12 12 10 36
+
+   * - Unit
+     - Plan
+     - Synthesized
+     - Placed, shared
+     - Flops
+     - Why it is larger
+   * - ``packet_tracker``
+     - 3,000
+     - 15,440
+     - 20,100
+     - 2,518
+     - Eight slots, 32 search entries, the output queue and the counters are
+       all flops, each with compare logic for its ages and deadlines.
+   * - ``channelizer``
+     - 7,000
+     - 21,492
+     - 28,000
+     - 3,669
+     - The state rows of four channels (CIC integrators and combs, halfband
+       delay lines) are flops, not memory, and the mixer's sine table is
+       logic (2,498 cells).
+   * - ``transform_engine`` and ``working_banks``
+     - 7,200
+     - 16,495
+     - 21,500
+     - 926
+     - The butterfly's complex multiplier and rounding, and the twiddle table
+       as logic (2,498 cells).
+   * - ``peak_unit``
+     - 2,000
+     - 10,305
+     - 13,400
+     - 1,344
+     - Four 16-bit squares a cycle in carry-save form, and 736 flops of
+       detection history.
+   * - ``dechirp``
+     - 2,800
+     - 8,684
+     - 11,300
+     - 425
+     - A complex multiplier and the chirp table as logic (2,447 cells).
+   * - ``config_regs`` and ``fabric_if``
+     - 1,800
+     - 4,041
+     - 5,300
+     - 1,632
+     - Shadow and active copies of every channel register, and two 8-word
+       FIFOs of 33-bit words in flops.
+   * - ``chip_memory``
+     - 800
+     - 1,669
+     - 2,200
+     - 496
+     - Per-channel chip counts, held chips and the 256-bit output register.
+
+Every kit flop has a reset pin, so each flop without a reset takes a tie cell
+(6,869 tie cells in that synthesis), and scan replacement makes every flop a
+scan flop. The placed count is therefore about 3.3 times the requirements'
+estimate, and nothing was padded or cut to move it. ``BUTTERFLIES`` stays at
+1, its smallest value. The RTL changes made since that run add about 5,500
+synthesized cells (90,652 at commit 63c4696), mostly the tracker's pending
+counts and SF12 reservation and the CHIP_START registers.
+
 Clock tree
 ==========
 
