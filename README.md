@@ -48,7 +48,7 @@ give the tool lines.
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over | fourth release run, sign-off | met |
 | Full scan | 8 balanced chains | 1,374 to 1,375 flops, 2 lockup latches | first clock tree and global route | met; shift flush passes |
 | Flops behind clock gates | >= 90% | 98.17% | fourth release run, make gating | met |
-| Placed cells | about 31,000 | 101,899 | fourth release run, sign-off | missed |
+| Placed cells | about 31,000 (requirements estimate) | 101,899; by unit in the specification (Size against the plan) | fourth release run, sign-off | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | 21.9% and 58.8% (full load 38.07 mW standard cells) | fourth release run, make power | missed |
 | Static IR drop | <= 3% per rail | 0.084% | fourth release run, sign-off | met |
 | DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | fourth release run, sign-off | met |
