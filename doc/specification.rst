@@ -597,6 +597,16 @@ be served. An SF12 search job is held back for SF12 slot windows only, and SF12
 sync and demodulation jobs are never held back, so two SF12 windows close
 together behave as the residual limits describe.
 
+The distances are computed in parallel and kept in two register stages. The
+first holds the lesser distance of each pair of slots and the least distance
+over the channels, and the second holds the minimum over the slots and the
+minimum over slots and channels. The reservation therefore follows a count two
+cycles later, and the decision of the best candidate is registered once more.
+The chips of a channel come at least 32 cycles apart, so a count has moved by
+at most one chip in that time, and D is taken one chip short (D - 1, or 0 when
+D is 0). A pending SF12 window, of a slot or of a search entry, sets D to 0
+directly, without passing the two stages.
+
 The rounded least spacing never overstates the chip period, so no SF12 window
 must start earlier than the reservation assumes. At 1 Msps it gives a chip
 period of 512 cycles for the real 800, which holds an SF11 job back for about
@@ -1453,8 +1463,10 @@ The tracker's unit gate is open in every cycle in which a chip is written, and
 otherwise only while the tracker has work: a pending window, a job in flight,
 an active slot, a word in the output queue, or a step that its own pipeline
 still holds (the grid stage, the scan, check and best stages, the sequencer,
-and the resolve, miss and lost counts on their way to the counters). Its enable
-is set a cycle ahead from these conditions in a register beside the gate, as
+the resolve, miss and lost counts on their way to the counters, and a changed
+SF12 reservation distance on its way to the second stage). A channel restart
+is counted as such a change, since the channel's distance moves in the cycle
+after it, when the gate may be closed. Its enable is set a cycle ahead from these conditions in a register beside the gate, as
 for the other units, and it has no hold time of its own. A chip is written two
 to a few cycles after it leaves the channelizer, so each chip that leaves the
 channelizer holds the gate's enable for 15 cycles, which covers the wait of a

@@ -505,6 +505,9 @@ module packet_tracker (
   logic [15:0] bank_hold;
   logic [12:0] reserve_chips_q;
   logic [12:0] slot_reserve_q;
+  logic [12:0] channel_reserve_q;
+  logic [12:0] reserve_chips;
+  logic [12:0] slot_reserve;
   logic [23:0] reserve_cycles;
   logic [23:0] slot_reserve_cycles;
   logic        fetch_reserve_ok;
@@ -530,9 +533,10 @@ module packet_tracker (
     end
   end
 
-  // the decisions are registered, so a count may have moved by one chip since; one chip is kept in hand
-  assign reserve_chips_safe = (reserve_chips_q == 13'd0) ? 13'd0 : reserve_chips_q - 13'd1;
-  assign slot_reserve_safe = (slot_reserve_q == 13'd0) ? 13'd0 : slot_reserve_q - 13'd1;
+  // the distances pass two registers and the decision a third, so a count may have moved since; the chips of
+  // a channel are at least 32 cycles apart, so it has moved by at most one chip, which is kept in hand
+  assign reserve_chips_safe = (reserve_chips == 13'd0) ? 13'd0 : reserve_chips - 13'd1;
+  assign slot_reserve_safe = (slot_reserve == 13'd0) ? 13'd0 : slot_reserve - 13'd1;
   assign reserve_cycles = 24'({reserve_chips_safe, 3'd0} << spacing_shift);
   assign slot_reserve_cycles = 24'({slot_reserve_safe, 3'd0} << spacing_shift);
   assign hold_room = (reserve_cycles > {8'd0, bank_hold}) ? reserve_cycles - {8'd0, bank_hold} : 24'd0;
@@ -698,46 +702,115 @@ module packet_tracker (
   // a job may start only if the engine and all banks are free again before the next known sf12 window
   // becomes ready, with eight times the least sample spacing as the chip period
   logic [15:0] issue_hold;
-  logic [12:0] reserve_chips;
-  logic [12:0] slot_reserve;
+  logic [12:0] slot_distance [8];
+  logic [12:0] pair_distance_next [4];
+  logic [12:0] pair_distance [4];
+  logic [12:0] channel_distance [4];
+  logic [12:0] channel_distance_next;
+  logic [12:0] channel_reserve;
+  logic [12:0] pair_reserve [2];
+  logic [12:0] slot_reserve_next;
+  logic [12:0] reserve_chips_next;
+  logic        slot_window_pending;
+  logic        search_large_pending;
+  logic        reserve_moved;
+  logic        reserve_change;
 
   assign issue_hold = job_hold(best_sf, bank_hold);
 
+  function automatic logic [12:0] least(input logic [12:0] a, input logic [12:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // distances, one per slot and channel
   always_comb begin
-    slot_reserve = 13'h1fff;
     for (int s = 0; s < 8; s++) begin
       logic [13:0] ahead;
-      logic [12:0] distance;
       // the next window of a slot ends at most 4,096 chips ahead, so 14 bits of the distance are enough
       ahead = slot_next_end[s][13:0] - count[slot_channel[s]][13:0];
-      distance = ahead[13] ? 13'd0 : ahead[12:0];
-      if (slot_active[s] && !slot_kill[s] && slot_sf[s] == 3'd7 && (distance < slot_reserve || slot_pending[s])) begin
-        slot_reserve = slot_pending[s] ? 13'd0 : distance;
+      if (slot_active[s] && !slot_kill[s] && slot_sf[s] == 3'd7) begin
+        slot_distance[s] = ahead[13] ? 13'd0 : ahead[12:0];
+      end else begin
+        slot_distance[s] = 13'h1fff;
       end
     end
-    reserve_chips = slot_reserve;
     for (int c = 0; c < 4; c++) begin
       logic [10:0] distance;
       distance = 11'd0 - (count[c][10:0] + {2'(c), 9'd0});
-      if (!channel_off[c] && channel_sf_mask[8 * c + 7] && !pair_hold[{2'(c), 3'd7}] && {2'd0, distance} < reserve_chips) begin
-        reserve_chips = {2'd0, distance};
-      end
-      if (search_valid[{2'(c), 3'd7}]) begin
-        reserve_chips = 13'd0;
+      if (!channel_off[c] && channel_sf_mask[8 * c + 7] && !pair_hold[{2'(c), 3'd7}]) begin
+        channel_distance[c] = {2'd0, distance};
+      end else begin
+        channel_distance[c] = 13'h1fff;
       end
     end
   end
 
+  // first stage, slot pairs and the channel minimum
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pair_distance_next[p] = least(slot_distance[2 * p], slot_distance[2 * p + 1]);
+    end
+    channel_distance_next = least(least(channel_distance[0], channel_distance[1]),
+                                  least(channel_distance[2], channel_distance[3]));
+  end
+
+  // second stage, the minimum over slots and channels
+  always_comb begin
+    pair_reserve[0] = least(pair_distance[0], pair_distance[1]);
+    pair_reserve[1] = least(pair_distance[2], pair_distance[3]);
+    slot_reserve_next = least(pair_reserve[0], pair_reserve[1]);
+    channel_reserve = least(pair_reserve[0], channel_reserve_q);
+    reserve_chips_next = least(channel_reserve, pair_reserve[1]);
+  end
+
+  // pending sf12 windows reserve the banks at once, so they bypass both stages
+  always_comb begin
+    slot_window_pending = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      slot_window_pending = slot_window_pending || (slot_active[s] && !slot_kill[s] && slot_sf[s] == 3'd7 && slot_pending[s]);
+    end
+    search_large_pending = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      search_large_pending = search_large_pending || search_valid[{2'(c), 3'd7}];
+    end
+  end
+
+  assign slot_reserve = slot_window_pending ? 13'd0 : slot_reserve_q;
+  assign reserve_chips = (slot_window_pending || search_large_pending) ? 13'd0 : reserve_chips_q;
+
+  always_comb begin
+    reserve_change = channel_restart != 4'd0 || channel_distance_next != channel_reserve_q;
+    for (int p = 0; p < 4; p++) begin
+      reserve_change = reserve_change || pair_distance_next[p] != pair_distance[p];
+    end
+  end
+
+  // a restart changes the channel's distance a cycle later, when the unit gate may be closed, so it is
+  // flagged as a change as well
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       bank_hold <= 16'd0;
+      for (int p = 0; p < 4; p++) begin
+        pair_distance[p] <= 13'h1fff;
+      end
+      channel_reserve_q <= 13'h1fff;
       reserve_chips_q <= 13'h1fff;
       slot_reserve_q <= 13'h1fff;
+      reserve_moved <= 1'b0;
     end else begin
-      if (reserve_chips_q != reserve_chips || slot_reserve_q != slot_reserve) begin
-        reserve_chips_q <= reserve_chips;
-        slot_reserve_q <= slot_reserve;
+      for (int p = 0; p < 4; p++) begin
+        if (pair_distance_next[p] != pair_distance[p]) begin
+          pair_distance[p] <= pair_distance_next[p];
+        end
       end
+      if (channel_distance_next != channel_reserve_q) begin
+        channel_reserve_q <= channel_distance_next;
+      end
+      if (reserve_moved) begin
+        reserve_chips_q <= reserve_chips_next;
+        slot_reserve_q <= slot_reserve_next;
+      end
+      reserve_moved <= reserve_change;
       if (issue_launch) begin
         bank_hold <= issue_hold;
       end else if (flight_tail == flight_head) begin
@@ -1499,7 +1572,6 @@ module packet_tracker (
                 flight_tail != flight_head || dechirp_job_start || engine_job_start || engine_running ||
                 pair_busy != 2'b00 || result_pending || sequence_state != SEQUENCE_IDLE || queue_count != 4'd0 ||
                 queue_split || resolve_waiting || missed_events != 12'd0 || missed_gap != 6'd0 || missed_increment != 7'd0 ||
-                lost_increment != 2'd0 || search_suspend != suspend_next || reserve_chips_q != reserve_chips ||
-                slot_reserve_q != slot_reserve;
+                lost_increment != 2'd0 || search_suspend != suspend_next || reserve_moved;
 
 endmodule
