@@ -164,3 +164,12 @@ corner. A dash means the stage was not reached.
      - 0
      - \-
      - insertion 2.851 ns over 2.7, skew 0.525 ns
+   * - `second root-gated clock tree trial <root-gated-clock-tree-2.rst>`_
+     - 796854d with changed tree scripts
+     - global route, setup repair left out
+     - -18.340 (RTL path)
+     - -478.28
+     - +0.050
+     - 0
+     - \-
+     - insertion 2.682 ns, skew 0.551 ns
