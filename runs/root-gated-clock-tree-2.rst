@@ -69,7 +69,10 @@ completed. The tree stage had run with the odb removal, which removed nothing
 there, and was not run again. With the scripts above, global routing balanced
 and then stopped in the first repair round. repair_timing found 287 ``func``
 setup endpoints (worst -18.319 ns at ``tracker_enable``), and in its first
-move routing failed with GRT-0229 (vertical edge usage 65535 against 2800). A clean build of the same
+move routing failed with GRT-0229 (vertical edge usage 65535 against 2800).
+A third run of the stage with the trim turned off balanced to 2.089 to
+2.668 ns on its routed estimate (2.598 ns with the trim) and failed in the same
+move, at the same routing edge, so the removed buffers do not cause the stop. A clean build of the same
 commit with the third release run's tree also stopped in its first repair
 round, with GRT-0116 (routing finished with congestion) after 161 setup and
 122 hold buffers. The figures at global routing below are from a second run
@@ -415,5 +418,5 @@ Not checked
   The power figures are estimates.
 * The unit gate enables at global routing after setup repair, which would
   rebuild the enable paths that now miss.
-* Whether the GRT-0229 stop comes from this RTL's setup repair alone or also
-  from the buffers that balancing removed in the same session.
+* What in the setup repair of this RTL drives the routing edge's usage below
+  zero (GRT-0229).
