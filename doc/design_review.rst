@@ -386,10 +386,17 @@ planned has not run.
        was not adopted. Its free-running network still took 4.11 mW in the
        idle estimate, 11.2% of full load against a budget of 4%, because the
        chip memory's leaf gates and the ungated registers on ``core_clk``
-       are spread over the die.
-     - Root-gated clock tree trial (commit 1fa36f4 with changed tree
-       scripts, global route): idle 15.0% and partial 57.6% of full load,
-       estimated on the global route database.
+       are spread over the die. A second trial hung the rib gates on the
+       arriving spine net and balanced on legalized delay buffers, and met
+       insertion (2.682 ns) and skew (0.551 ns) at global route with setup
+       repair left out, but its free-running network took 4.96 mW in idle
+       (13.0% of full load), fed by the configuration registers, chip
+       memories, working banks, the link's core side and the channelizer's
+       port registers, none of which has a unit gate. Gates for those units
+       are RTL changes not yet made.
+     - Root-gated clock tree trials (global route, power estimated on the
+       global route database): idle 15.0% and partial 57.6% of full load in
+       the first, idle 16.9% and partial 57.6% in the second.
    * - P3
      - The floorplan sized the die from the synthesized area, so a netlist a
        few cells smaller gave 2,127.84 x 3,182.76 um against the frozen

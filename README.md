@@ -23,7 +23,15 @@ cells against an estimate of about 31,000.
 The RTL has changed since that run for the design review's findings (tracker
 gating and pending-window counts, first-window flags, the deadline test, link
 reset order, commit rules, CHIP_START, disabled channel slots). Those changes
-pass the bench bit-exact but have not been through a layout, and the tracker's SF12 reservation on them does not fit the clock period (`make synth-timing` reads 29.9 ns of logic into its register, and a clock tree stage of commit 63c4696 read -16.7 ns of setup slack).
+pass the bench bit-exact but have not been routed. A first placement of them
+missed setup by 16.7 ns in the tracker's SF12 reservation, which has since
+been pipelined (`make synth-timing`: 5.9 ns of
+logic into `tracker_enable`, 30.9 ns before). Both power ratios stay missed on
+estimates of those changes (partial 59.5% and idle 24.6% on the clock tree
+stage with the current tree, idle 16.9% with the unit gates at the roots of
+their subtrees). The second root-gated tree record in runs/ gives the cause:
+the configuration registers, chip memories, working banks and the link's core
+side have no unit gate, so a free-running network still spans the die.
 
 ## Targets and measured results
 
@@ -37,8 +45,8 @@ give the tool lines.
 | Missed windows, full-load workload | 0 | 0 | CI bench | met on RTL |
 | Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (FIGURE service_missed_windows) | make service | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | CI bench (fft4096, SF12 case) | met on RTL |
-| Coverage, lines and branches | >= 90% | 99.44%, 99.10% | CI bench | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | CI bench | met |
+| Coverage, lines and branches | >= 90% | 99.45%, 99.00% | CI bench | met |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | CI bench | met |
 | Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.259 ns func, +7.762 ns shift | fourth release run, sign-off | met (frozen RTL) |
 | Hold, all modes and corners | >= 0 | +0.060 ns | fourth release run, sign-off | met (frozen RTL) |
 | Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.539 ns, skew 0.497 ns, every SRAM clock pin ahead of its port registers; sign-off latency 2.187 ns, skew 0.361 ns, port skew 0.145 ns, clock-pin slew 94.4 ps | fourth release run (make clock and sign-off) | met |
