@@ -286,8 +286,13 @@ planned has not run.
        twelve runs pass, ``still_row`` and ``still_memory`` included. All
        bench runs pass bit-exact with the assertions ``tracker_chip_open`` and
        ``tracker_gate_work``, and the second fails in eleven of the twelve
-       runs (all but idle) when the former 255-cycle hold is put back. The
-       power runs on a final database with these changes have not been made.
+       runs (all but idle) when the former 255-cycle hold is put back. No
+       final database has these changes yet. Estimated on the clock tree
+       stage of commit e336695 with the current tree, partial load came to
+       59.5% of full load. The tracker gating saved 0.23 mW there, and the
+       slot skipping nothing measurable, since the disabled slots already
+       wrote no rows. The clock tree, not the units, holds most of the
+       partial run's power (second root-gated clock tree trial).
    * - T4
      - A channel enabled again long after its disable must not mix chips of
        its old run into its first windows or start its filters from old rows.
