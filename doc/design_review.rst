@@ -288,7 +288,7 @@ planned has not run.
        ``tracker_gate_work``, and the second fails in eleven of the twelve
        runs (all but idle) when the former 255-cycle hold is put back. No
        final database has these changes yet. Estimated on the clock tree
-       stage of commit e336695 with the current tree, partial load came to
+       stage of the RTL of commit 63c4696 with the current tree, partial load came to
        59.5% of full load. The tracker gating saved 0.23 mW there, and the
        slot skipping nothing measurable, since the disabled slots already
        wrote no rows. The clock tree, not the units, holds most of the
