@@ -113,11 +113,12 @@ The run is on the frozen RTL with its one change (commit 92252d6). The RTL
 changes made since for the design review's findings (tracker gating and
 scheduling, first-window flags, deadline, link reset, commits, CHIP_START,
 channelizer slot skipping) are not in it. On those changes the tracker's SF12
-reservation does not fit the clock period (``make synth-timing`` reads 29.9 ns
-of logic into ``reserve_chips_q``, and the clock tree stage of a build of
-commit 63c4696 read -16.7 ns), so they have not been through a layout. Both
-power ratios are missed, as the own power check shows, and the placed count is
-more than three times the requirements' estimate.
+reservation first did not fit the clock period (``make synth-timing`` read
+29.9 ns of logic into ``reserve_chips_q``, and the clock tree stage of a build
+of commit 63c4696 read -16.7 ns). It has been pipelined since (commit
+ec854e3), and no layout of the changed RTL has been routed. Both power ratios
+are missed, as the own power check shows, and the placed count is more than
+three times the requirements' estimate.
 
 Picture
 =======
