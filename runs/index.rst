@@ -155,6 +155,15 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 101,899 cells, 56.8%; SIGNOFF PASS; idle 21.9%, partial 58.8%
+   * - `global route of the changed RTL <changed-rtl-global-route.rst>`_
+     - 8123f60
+     - global route with repair
+     - -0.006
+     - -0.006
+     - +0.050
+     - 0
+     - \-
+     - 90,196 cells synthesized; insertion 2.651 ns, skew 0.504 ns
    * - `bench review run <bench-review.rst>`_
      - 1fa36f4 (RTL), this record's commit
      - sign-off bench and mutants, runs outside CI

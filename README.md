@@ -23,10 +23,11 @@ cells against an estimate of about 31,000.
 The RTL has changed since that run for the design review's findings (tracker
 gating and pending-window counts, first-window flags, the deadline test, link
 reset order, commit rules, CHIP_START, disabled channel slots). Those changes
-pass the bench bit-exact but have not been routed. A first placement of them
-missed setup by 16.7 ns in the tracker's SF12 reservation, which has since
-been pipelined (`make synth-timing`: 5.9 ns of
-logic into `tracker_enable`, 30.9 ns before). Both power ratios stay missed on
+pass the bench bit-exact but have not been routed in detail. A first placement
+of them missed setup by 16.7 ns in the tracker's SF12 reservation, which has
+since been pipelined. Global routing of the pipelined RTL (commit 8123f60)
+reads setup -0.006 ns on one endpoint, hold +0.050 ns, overflow 0, insertion
+2.651 ns and skew 0.504 ns. Both power ratios stay missed on
 estimates of those changes (partial 59.5% and idle 24.6% on the clock tree
 stage with the current tree, idle 16.9% with the unit gates at the roots of
 their subtrees). The second root-gated tree record in runs/ gives the cause:
