@@ -34,7 +34,20 @@ switch $::env(VIEW) {
     read_db $::env(BUILD)/6_final.odb
     read_spef $views/${design}_$corner.spef
     set ::clock_tree_built 1
-    read_sdc $::env(FUNC_SDC)
+    # the constraints without their input driving cell: write_timing_model would count the
+    # driver on the clock port into every arc, and the chip's own clock driver comes on top
+    set source [open $::env(FUNC_SDC)]
+    set undriven $views/${design}_${corner}_undriven.sdc
+    set sink [open $undriven w]
+    foreach line [split [read $source] \n] {
+      if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $sink $line
+      }
+    }
+    close $source
+    close $sink
+    read_sdc $undriven
+    file delete $undriven
     write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
   }
   constraints {
