@@ -15,8 +15,7 @@ are named where they cover a finding.
 The testbench reads REJECTED_PACKETS, so its runs pass only on the RTL of
 finding S4 (commit daac4e0) and later.
 Synthesis, floorplan and placement ran at commit 02fa0f1, and their figures are
-given in the specification (Size and timing of the first build). A run marked
-planned has not run.
+given in the specification (Size and timing of the first build).
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +86,9 @@ planned has not run.
      - medium
      - Shadow registers, commits at a sample count that is reported back,
        and a configuration snapshot taken with every sample.
-     - config_change passes on the RTL. The netlist run is planned.
+     - config_change passes on the RTL, and in the fourth release run
+       (commit 1fa36f4) on the synthesized and the final netlist from three
+       random starts and from all ones (sign-off gate-level runs).
    * - R7
      - Without packet ends, a reset in mid-packet or a wrong count left the
        parser reading data words as headers.
@@ -102,7 +103,8 @@ planned has not run.
      - A tall die with macro rows in pairs facing shared channels, and a fit
        check in the outline derivation.
      - The floorplan run and the floorplan check ran, with no cell in a halo.
-       The outline is not frozen.
+       The floorplan check passes on the frozen die (2,128.80 x 3,186.54 um)
+       in the fourth release run (commit 1fa36f4).
    * - R9
      - About 4.5 mm of clock wire plus two gate levels came to 2.46 to
        2.72 ns against the 2.7 ns insertion limit.
@@ -110,14 +112,17 @@ planned has not run.
      - A stage budget, a double-width trunk to the unit gates and one gate
        level on the far branches. On the floorplan run's outline the budget
        is 2.65 ns.
-     - Clock tree run planned.
+     - In the fourth release run (commit 1fa36f4), ``make clock`` on
+       extracted wires read an insertion of 2.539 ns and a skew of 0.497 ns,
+       and sign-off read a latency of 2.187 ns and a skew of 0.361 ns.
    * - R10
      - With 10% of flops ungated, idle power came to 13 to 18% of full load
        against 15%.
      - medium
      - Only synchronizers and gate enable registers stay ungated, and idle is
        budgeted under 8%. The first synthesis gates 98.2% of its flops.
-     - Power report planned. ``make unit-gates`` passes: in the twelve
+     - Fourth release run (commit 1fa36f4): idle 21.9% and partial 58.8% of
+       38.07 mW, both over their limits (P1). ``make unit-gates`` passes: in the twelve
        runs of the sign-off bench no unit clock pulses later than its hold
        allows (commit 63c4696). Its check fails on a channelizer datapath
        gate whose test enable is inverted, and its tracker bound of 16 edges
