@@ -113,6 +113,25 @@ chip needs no relation between them. In scan shift both clocks run at 25 MHz in
 phase.
 
 
+Resets
+======
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous, and each
+is released inside the block through a two-flop synchronizer of its own
+clock. Each must be held low for at least 8 ``core_clk`` cycles and 4
+``fabric_clk`` cycles with both clocks running. The path from each reset pin
+to its synchronizers is held within 10 ns inside the block, so the chip needs
+no timing on the reset nets beyond that length.
+
+Either reset may come alone. A lone core reset clears the configuration, the
+counters, the slots and the output queue, drops ``bb_ready`` at once, and
+loses the link words in flight, including an inbound word accepted in the
+three ``fabric_clk`` edges after it. A lone fabric reset clears the link only:
+words in both FIFOs are lost, the core keeps its configuration and keeps
+demodulating, and tracker words wait in the output queue until the link is
+released. The specification gives the cycle-level behaviour (Resets).
+
+
 Port timing
 ===========
 
@@ -132,6 +151,18 @@ in a phase set by the release of its core reset. The two releases can
 differ by a cycle even when both resets rise on one edge, so the chip must
 offer each sample to each instance with a separate ``bb_valid`` and hold it until
 that instance takes it.
+
+
+What sign-off does not cover
+============================
+
+DRC and LVS read the SRAM macros as black boxes: their layout is the kit's and
+is not checked again inside the block, and LVS compares only their pins. DRC
+does not check metal and active density, since the block has no fill of its
+own; the chip's fill must bring the block's area to the kit's density rules.
+The static IR drop is the block's own share, from its TopMetal1 pins. Gate-level
+simulation uses the kit's SRAM models, and the power figures come from runs
+without cell delays, so glitch power is left out.
 
 
 What the chip must provide
