@@ -158,8 +158,9 @@ What sign-off does not cover
 
 DRC and LVS read the SRAM macros as black boxes: their layout is the kit's and
 is not checked again inside the block, and LVS compares only their pins. DRC
-does not check metal and active density, since the block has no fill of its
-own; the chip's fill must bring the block's area to the kit's density rules.
+does not check metal and active density, since the block holds filler cells
+but no metal or active fill. The chip's fill must bring the block's area
+within the kit's density rules.
 The static IR drop is the block's own share, from its TopMetal1 pins. Gate-level
 simulation uses the kit's SRAM models, and the power figures come from runs
 without cell delays, so glitch power is left out.
