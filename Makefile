@@ -218,7 +218,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(VI
 signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
-	$(MAKE) -k clock shift check xcheck gating power service sf12-pair sf12-search threshold-late unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
+	$(MAKE) -k clock shift check xcheck gating power power-report service sf12-pair sf12-search threshold-late unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
 		CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
@@ -274,8 +274,8 @@ bench:
 ci: bench
 	$(MAKE) gplace check early
 
-# own checks: four-state start, clock gating, power in three runs
-.PHONY: xcheck gating power image-routed
+# own checks: four-state start, clock gating, power in three runs and its report
+.PHONY: xcheck gating power power-report image-routed
 
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
@@ -308,6 +308,16 @@ bench_plusargs = $(shell python3 -c 'import json; print(*[p for p in json.load(o
 
 power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/report.json)
 	python3 flow/scripts/power_ratios.py $(POWER) $(POWER_CONFIG)
+
+# the three runs of make power by unit and cell kind, as a document; the database is read as it stands and is
+# not rebuilt, since the runs were made on it
+POWER_REPORT_RUN ?=
+power-report:
+	@mkdir -p $(LOGS)
+	POWER_DB=$(POWER_DB) POWER_UNITS=$(POWER)/units.tsv $(OPENROAD) -log $(LOGS)/power_units.log \
+		flow/scripts/power_units.tcl > /dev/null
+	python3 flow/scripts/power_report.py $(POWER)/units.tsv $(POWER_DB) $(POWER) $(POWER)/power_report.rst \
+		$(if $(POWER_REPORT_RUN),--run '$(POWER_REPORT_RUN)')
 
 $(POWER)/%/report.json: $(POWER_DB) FORCE
 	$(if $(call bench_plusargs,$*),,$(error design.json has no bench run +test=$*))

@@ -93,7 +93,8 @@ then the project's own checks: `make clock` (insertion and skew over all
 Icarus), `make check` (floorplan, pins, macros, chains), `make xcheck` (a
 four-state start in Icarus in which no control output is unknown after reset),
 `make gating` (flops behind clock gates), `make power` (the three power runs
-and their ratios), and the long bench runs with the unit gate checks (`make
+and their ratios), `make power-report` (those runs by unit and cell kind, written
+to `build/weipa_demod/power/power_report.rst`), and the long bench runs with the unit gate checks (`make
 service`, `make sf12-pair`, `make sf12-search` and `make unit-gates`). It takes hours and is not part of CI. `make image` draws
 the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
 also writes the sign-off run's figures to `runs/signoff.csv`, against which the
