@@ -11,7 +11,7 @@ from pathlib import Path
 
 from power_ratios import LIMITS_PCT, RUNS
 
-UNIT_COLUMNS = ["instance", "cell", "unit", "kind"]
+UNIT_COLUMNS = ["instance", "cell", "unit", "kind", "network"]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 FIGURES = ["power_mw", "macro_power_mw", "pad_power_mw", "workload_ns"]
 KINDS = {
@@ -21,6 +21,9 @@ KINDS = {
     "logic": "Logic",
     "physical": "Filler and antenna cells",
 }
+
+# the free-running clock network in the idle run, against full load (specification, Clock tree)
+FREE_BUDGET_PCT = 4.0
 
 # the map and the runs must hold the same instances, and the summed instances must give report.json's figure
 INSTANCE_TOLERANCE = 0
@@ -123,14 +126,17 @@ def sum_run(load, units, power):
 
     by_unit = defaultdict(float)
     by_kind = defaultdict(float)
+    by_free = defaultdict(float)
     for name, (cell, total) in power.items():
         if name not in units:
             continue
-        unit, kind = units[name][1:]
+        unit, kind, network = units[name][1:]
         by_kind[kind] += total * 1e3
         if kind != "macro":
             by_unit[unit] += total * 1e3
-    return by_unit, by_kind, failures
+        if network == "free-running":
+            by_free[kind] += total * 1e3
+    return by_unit, by_kind, by_free, failures
 
 
 def table(title, header, rows):
@@ -157,7 +163,7 @@ def heading(text, mark="="):
     return [text, mark * len(text), ""]
 
 
-def document(args, database, runs, units, by_unit, by_kind, totals):
+def document(args, database, runs, units, by_unit, by_kind, by_free, totals):
     loads = [load for load, _ in RUNS]
     source = f"the final database of the {args.run}" if args.run else "the final database"
     title = "Three-run power report"
@@ -198,7 +204,7 @@ def document(args, database, runs, units, by_unit, by_kind, totals):
     full = by_unit["full"]
     named = sorted((unit for unit in full if unit not in ("top", "shared clock")), key=lambda unit: -full[unit])
     cells = defaultdict(int)
-    for _, unit, kind in units.values():
+    for _, unit, kind, _ in units.values():
         if kind not in ("macro", "physical"):
             cells[unit] += 1
     rows = []
@@ -215,7 +221,7 @@ def document(args, database, runs, units, by_unit, by_kind, totals):
 
     lines += heading("Power by cell kind")
     counts = defaultdict(int)
-    for _, unit, kind in units.values():
+    for _, unit, kind, _ in units.values():
         counts[kind] += 1
     rows = [[label, f"{counts[kind]:,}"] + [mw(by_kind[load][kind]) for load in loads]
             + [share(by_kind[load][kind], by_kind["full"][kind]) for load in ("partial", "idle")]
@@ -226,6 +232,26 @@ def document(args, database, runs, units, by_unit, by_kind, totals):
                 + [share(by_kind[load]["macro"], by_kind["full"]["macro"]) for load in ("partial", "idle")])
     lines += table("Power by cell kind (mW)",
                    ["Kind", "Cells", "Full", "Partial", "Idle", "Partial/full", "Idle/full"], rows)
+
+    lines += heading("Free-running clock network")
+    counts = defaultdict(int)
+    for _, unit, kind, network in units.values():
+        if network == "free-running":
+            counts[kind] += 1
+    free_kinds = [kind for kind in KINDS if counts[kind]]
+    rows = [[KINDS[kind], f"{counts[kind]:,}"] + [mw(by_free[load][kind]) for load in loads] for kind in free_kinds]
+    free_totals = {load: sum(by_free[load].values()) for load in loads}
+    rows.append(["Free-running network", f"{sum(counts.values()):,}"] + [mw(free_totals[load]) for load in loads])
+    lines += paragraph(
+        "The free-running network holds the buffers and inverters that a clock port reaches through buffers and "
+        "inverters alone, and the clock gates, flops and latches whose clock pin they drive. It runs in every "
+        "cycle whatever the load.")
+    lines += table("Free-running clock network by cell kind (mW)", ["Kind", "Cells", "Full", "Partial", "Idle"], rows)
+    idle_share = 100.0 * free_totals["idle"] / runs["full"]["cells_mw"]
+    lines += paragraph(
+        f"In the idle run the free-running network takes {free_totals['idle']:.3f} mW, {idle_share:.1f}% of "
+        f"full-load standard-cell power, against a budget of {FREE_BUDGET_PCT:.0f}% "
+        f"({'met' if idle_share <= FREE_BUDGET_PCT else 'missed'}).")
 
     lines += heading("Ratios")
     rows = []
@@ -280,13 +306,17 @@ def main():
     runs = {}
     by_unit = {}
     by_kind = {}
+    by_free = {}
     totals = {}
     try:
         if not args.database.is_file():
             raise InputError(f"{args.database} is missing")
         database = {"path": args.database, "digest": hashlib.sha256(args.database.read_bytes()).hexdigest()}
         units = read_table(args.units, UNIT_COLUMNS)
-        strange = sorted({kind for _, _, kind in units.values()} - set(KINDS) - {"macro"})
+        strange = sorted({kind for _, _, kind, _ in units.values()} - set(KINDS) - {"macro"})
+        networks = sorted({network for *_, network in units.values()} - {"free-running", "-"})
+        if networks:
+            raise InputError(f"{args.units} has the unknown networks {', '.join(networks)}")
         if strange:
             raise InputError(f"{args.units} has the unknown kinds {', '.join(strange)}")
     except InputError as error:
@@ -299,7 +329,7 @@ def main():
         except InputError as error:
             failures.append(f"{load}: {error}")
             continue
-        by_unit[load], by_kind[load], missed = sum_run(load, units, power)
+        by_unit[load], by_kind[load], by_free[load], missed = sum_run(load, units, power)
         failures += missed
         totals[load] = sum(by_unit[load].values())
         difference = 100.0 * (totals[load] - runs[load]["cells_mw"]) / runs[load]["cells_mw"]
@@ -309,7 +339,7 @@ def main():
 
     if failures:
         fail(failures, args.output)
-    args.output.write_text(document(args, database, runs, units, by_unit, by_kind, totals))
+    args.output.write_text(document(args, database, runs, units, by_unit, by_kind, by_free, totals))
     for load in totals:
         print(f"{load:<8} cells {totals[load]:8.3f} mW by instance, {runs[load]['cells_mw']:8.3f} mW by the check")
     print(f"PASS power report written to {args.output}")

@@ -133,10 +133,32 @@ while {[llength $pending]} {
   set pending $next
 }
 
+# the free-running network: the repeaters reached from a clock port through repeaters alone, and the
+# clock gates, flops and latches whose clock pin they drive
+set free [dict create]
+foreach port {core_clk fabric_clk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_repeater $inst]} {
+        dict set free [$inst getName] 1
+        lappend pending [repeater_net $inst 1]
+      } elseif {![$master isBlock] && ![physical $master]} {
+        dict set free [$inst getName] 1
+      }
+    }
+  }
+}
+
 # logic that reaches none of them drives output ports only, and goes to the top level
 set unreached 0
 set table [open $::env(POWER_UNITS) w]
-puts $table "instance\tcell\tunit\tkind"
+puts $table "instance\tcell\tunit\tkind\tnetwork"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $kind $name]} {
@@ -144,7 +166,9 @@ foreach inst [$block getInsts] {
     dict set kind $name logic
     dict set unit $name top
   }
-  puts $table [join [list [plain_name $inst] [[$inst getMaster] getName] [dict get $unit $name] [dict get $kind $name]] \t]
+  set network [expr {[dict exists $free $name] ? "free-running" : "-"}]
+  puts $table [join [list [plain_name $inst] [[$inst getMaster] getName] [dict get $unit $name] [dict get $kind $name] \
+    $network] \t]
 }
 close $table
 
@@ -157,3 +181,4 @@ foreach key [lsort [dict keys $counts]] {
 }
 puts "[dict size $kind] instances, $unreached unreached logic cells, $sinkless clock cells without sinks,\
   $logic_sinks logic cells on clock nets"
+puts "[dict size $free] instances on the free-running network"
