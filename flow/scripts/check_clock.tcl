@@ -93,6 +93,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# setup slack of each unit gate's enable, its clones included, since the gates sit near the root and see the
+# clock early
+set enables [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set name [string map {\\ {}} [$inst getName]]
+  regsub {_clone_[0-9]+$} $name {} gate
+  if {![string match *_gate.gate_cell $gate] && ![string match *.unit_gate.gate_cell $gate]} continue
+  dict lappend enables $gate [get_property [get_pins [$inst getName]/GATE] slack_max]
+}
+set worst_enable {}
+dict for {gate slacks} $enables {
+  set slack [lindex [lsort -real $slacks] 0]
+  puts $clock_report [format "unit gate %-36s %4d cells, enable setup slack %7.3f ns" $gate [llength $slacks] $slack]
+  if {$worst_enable eq "" || $slack < [lindex $worst_enable 1]} {
+    set worst_enable [list $gate $slack]
+  }
+}
+if {$worst_enable eq ""} {
+  lappend clock_failures "no unit gate found"
+} else {
+  puts $clock_report [format "worst unit gate enable setup slack %7.3f ns (%s)" [lindex $worst_enable 1] [lindex $worst_enable 0]]
+}
+
 foreach failure $clock_failures {
   puts $clock_report "FAIL $failure"
 }
