@@ -1465,8 +1465,8 @@ registers must also lie within 500 ps of it.
 
 Clock gates are at most two deep on any path, and the far branches (chip
 memories, channelizer) use one level where they can, to keep margin. Each of
-``channelizer``, ``dechirp``, ``transform_engine``, ``peak_unit`` and
-``packet_tracker`` has one ``clock_gate`` at the root of its subtree. Its enable
+``channelizer``, ``dechirp``, ``transform_engine``, ``peak_unit``,
+``packet_tracker`` and ``config_regs`` has one ``clock_gate`` at the root of its subtree. Its enable
 comes straight from a flop beside it, computed a cycle ahead, so it meets setup
 although the gate sits near the root. The channelizer's port registers keep a
 free-running phase behind their root gate, and its datapath has a second root
@@ -1541,6 +1541,12 @@ reset.
      - A sample accepted at the port
      - 19
      - 20
+   * - Configuration registers
+     - An inbound word visible or due at the next edge, a held word, a
+       sample accepted or taken, a commit due or applied, a reply pending
+       or in progress (Configuration gating)
+     - 0
+     - 1
 
 Tracker gating
 --------------
@@ -1586,6 +1592,45 @@ behind the unit gate alone (synthesis of the scheduling change):
 These are clocked only while the unit gate is open. The unit gate's enable
 register and the chip hold count sit on ``core_clk`` in the top level, since
 they open the gate.
+
+Configuration gating
+--------------------
+
+The configuration registers (``config_regs``) have a unit gate of their own,
+``config_gate``. A register of the unit may change only on an edge at which
+this gate is open, since a change that falls on a closed edge is lost. The
+enable register ``config_enable`` is therefore set one cycle ahead of every
+change, from the terms below, and the hold is zero. Each term is sampled at
+least one edge before the first register change that it covers, and every
+later change that it leads to comes while the term itself is still high or one
+edge after, which the enable register adds.
+
+.. list-table:: Configuration gate enable terms
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Term
+     - Registers that change after it
+   * - An inbound word visible (``in_valid``), or due at the next edge (the
+       inbound FIFO's write pointer one synchronizer stage before its output
+       differs from the read pointer)
+     - The held word
+   * - A held word (``word_valid``)
+     - Parser state, staged, write and read header registers, the shadow
+       load of a complete WRITE, PACKET_ERRORS, REJECTED_PACKETS, the
+       release pulse, the commit request
+   * - A sample accepted at the port (``bb_valid`` and ``bb_ready``) or taken
+       (``sample_taken``)
+     - SAMPLE_COUNT, then the commit compare
+   * - A commit due (pending and the count at or past its target) or applied
+     - The commit registers, the active registers, the restart pulse
+   * - A commit reply or READ reply pending, or a reply word in progress
+     - The reply registers, the read address and count
+
+The enable leaves reset set, so that the gate passes the first edge after
+reset, at which the commit compare takes its first value. In idle the gate
+opens only for configuration packets and their replies. With samples flowing it
+is open on the edge that takes each sample and the edge after it.
 
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:

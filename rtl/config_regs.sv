@@ -2,6 +2,7 @@ module config_regs (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         sample_taken,
+  output logic         busy,
 
   input  logic         in_valid,
   input  logic [31:0]  in_data,
@@ -463,6 +464,11 @@ module config_regs (
       endcase
     end
   end
+
+  // work that changes a register at the next edge or later; with a word arriving or
+  // a sample on its way, it is all that the unit gate waits for
+  assign busy = word_valid || commit_due || commit_apply || commit_reply_pending || read_pending ||
+                reply_valid || reply_state != REPLY_IDLE;
 
   // reply packets
   // a commit reply waits for a read reply in progress to finish, and is sent

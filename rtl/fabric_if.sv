@@ -20,6 +20,7 @@ module fabric_if (
   output logic [31:0] in_data,
   output logic        in_last,
   output logic        in_first,
+  output logic        in_arriving,
   input  logic        in_ready,
 
   input  logic        word_valid,
@@ -70,10 +71,11 @@ module fabric_if (
     .STAGES (2),
     .SEED   (16'h3a5c)
   ) core_reset_sync (
-    .clock    (fabric_clock),
-    .reset_n  (fabric_rst_n),
-    .data_in  (core_rst_n),
-    .data_out (core_seen_reset_n)
+    .clock     (fabric_clock),
+    .reset_n   (fabric_rst_n),
+    .data_in   (core_rst_n),
+    .data_out  (core_seen_reset_n),
+    .data_next ()
   );
 
   link_sync #(
@@ -81,10 +83,11 @@ module fabric_if (
     .STAGES (2),
     .SEED   (16'h9e21)
   ) fabric_reset_sync (
-    .clock    (core_clock),
-    .reset_n  (core_rst_n),
-    .data_in  (fabric_rst_n),
-    .data_out (fabric_seen_reset_n)
+    .clock     (core_clock),
+    .reset_n   (core_rst_n),
+    .data_in   (fabric_rst_n),
+    .data_out  (fabric_seen_reset_n),
+    .data_next ()
   );
 
   assign fabric_link_reset_n = scan_mode ? fabric_rst_n : core_seen_reset_n;
@@ -142,7 +145,8 @@ module fabric_if (
     .read_reset_n  (core_link_reset_n),
     .read_enable   (in_ready),
     .read_data     ({in_first, in_last, in_data}),
-    .read_empty    (inbound_empty)
+    .read_empty    (inbound_empty),
+    .read_arriving (in_arriving)
   );
 
   assign in_valid = !inbound_empty;
@@ -216,7 +220,8 @@ module fabric_if (
     .read_reset_n  (fabric_link_reset_n),
     .read_enable   (outbound_load),
     .read_data     (outbound_word),
-    .read_empty    (outbound_empty)
+    .read_empty    (outbound_empty),
+    .read_arriving ()
   );
 
   // outbound port registers

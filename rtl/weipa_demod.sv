@@ -37,6 +37,7 @@ module weipa_demod #(
   logic         engine_clock;
   logic         peak_clock;
   logic         tracker_clock;
+  logic         config_clock;
 
   // configuration
   logic [3:0]   channel_enable;
@@ -146,6 +147,7 @@ module weipa_demod #(
   logic [31:0]  in_data;
   logic         in_last;
   logic         in_first;
+  logic         in_arriving;
   logic         in_ready;
   logic         reply_valid;
   logic [31:0]  reply_data;
@@ -157,6 +159,8 @@ module weipa_demod #(
   logic         engine_activity;
   logic         peak_activity;
   logic         tracker_activity;
+  logic         config_activity;
+  logic         config_busy;
   logic [4:0]   dechirp_hold;
   logic [2:0]   engine_hold;
   logic [3:0]   peak_hold;
@@ -169,6 +173,7 @@ module weipa_demod #(
   logic         engine_enable;
   logic         peak_enable;
   logic         tracker_enable;
+  logic         config_enable;
 
   // only one butterfly a cycle is implemented
   if (BUTTERFLIES != 1) begin : unsupported_butterflies
@@ -231,6 +236,9 @@ module weipa_demod #(
   // a chip is written a few cycles after it leaves the channelizer, so each chip holds the
   // tracker open for a while; update_next comes a cycle before a restart or release
   assign tracker_activity = chip_valid || chip_hold != 4'd0 || chip_written || tracker_busy || update_next;
+  // an inbound word one edge before it shows, a sample one edge before it is counted, and the
+  // configuration unit's own pending work
+  assign config_activity = in_valid || in_arriving || config_busy || (bb_valid && bb_ready) || sample_taken;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -243,6 +251,7 @@ module weipa_demod #(
       engine_enable <= 1'b0;
       peak_enable <= 1'b0;
       tracker_enable <= 1'b0;
+      config_enable <= 1'b1;
     end
     else begin
       dechirp_hold <= dechirp_activity ? DECHIRP_HOLD : dechirp_hold - 5'(dechirp_hold != 5'd0);
@@ -254,6 +263,7 @@ module weipa_demod #(
       engine_enable <= engine_activity || engine_hold != 3'd0;
       peak_enable <= peak_activity || peak_hold != 4'd0;
       tracker_enable <= tracker_activity;
+      config_enable <= config_activity;
     end
   end
 
@@ -321,6 +331,15 @@ module weipa_demod #(
     .enable      (tracker_enable || !core_reset_n),
     .test_enable (scan_mode),
     .gated_clock (tracker_clock)
+  );
+
+  // the configuration enable leaves reset set, so that the commit compare takes its first value
+  // at the first edge after reset
+  clock_gate config_gate (
+    .clock       (core_clk),
+    .enable      (config_enable || !core_reset_n),
+    .test_enable (scan_mode),
+    .gated_clock (config_clock)
   );
 
   // every enable of a disabled channel restarts it, and nothing else does, so the
@@ -533,9 +552,10 @@ module weipa_demod #(
 
   // configuration and fabric link
   config_regs u_config_regs (
-    .clock              (core_clk),
+    .clock              (config_clock),
     .reset_n            (core_reset_n),
     .sample_taken       (sample_taken),
+    .busy               (config_busy),
     .in_valid           (in_valid),
     .in_data            (in_data),
     .in_last            (in_last),
@@ -585,6 +605,7 @@ module weipa_demod #(
     .in_data        (in_data),
     .in_last        (in_last),
     .in_first       (in_first),
+    .in_arriving    (in_arriving),
     .in_ready       (in_ready),
     .word_valid     (word_valid),
     .word_data      (word_data),

@@ -59,3 +59,8 @@ bind weipa_demod unit_gate_check #(.NAME("tracker"), .LAST(16), .WORK_LAST(1)) t
 bind channelizer unit_gate_check #(.NAME("channelizer datapath"), .LAST(20)) unit_gate_check (
   .clock(root_clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(bb_valid && bb_ready), .work(1'b0),
   .gated_clock(unit_clock));
+
+// the configuration unit has no hold, so its clock stops one edge after its last activity
+bind weipa_demod unit_gate_check #(.NAME("configuration"), .LAST(1)) config_gate_check (
+  .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(config_activity), .work(1'b0),
+  .gated_clock(config_clock));
