@@ -1466,7 +1466,8 @@ registers must also lie within 500 ps of it.
 Clock gates are at most two deep on any path, and the far branches (chip
 memories, channelizer) use one level where they can, to keep margin. Each of
 ``channelizer``, ``dechirp``, ``transform_engine``, ``peak_unit``,
-``packet_tracker`` and ``config_regs`` has one ``clock_gate`` at the root of its subtree. Its enable
+``packet_tracker`` and ``config_regs`` has one ``clock_gate`` at the root of its subtree,
+and so has the core side of ``fabric_if``. Its enable
 comes straight from a flop beside it, computed a cycle ahead, so it meets setup
 although the gate sits near the root. The channelizer's port registers keep a
 free-running phase behind their root gate, and its datapath has a second root
@@ -1545,6 +1546,12 @@ reset.
      - An inbound word visible or due at the next edge, a held word, a
        sample accepted or taken, a commit due or applied, a reply pending
        or in progress (Configuration gating)
+     - 0
+     - 1
+   * - Link, core side
+     - An inbound word visible or due at the next edge, an outbound word
+       queued or on its way from the tracker or the reply machine, an open
+       packet about to be cut by a link reset (Link gating)
      - 0
      - 1
 
@@ -1631,6 +1638,29 @@ The enable leaves reset set, so that the gate passes the first edge after
 reset, at which the commit compare takes its first value. In idle the gate
 opens only for configuration packets and their replies. With samples flowing it
 is open on the edge that takes each sample and the edge after it.
+
+Link gating
+-----------
+
+The core side of the fabric link has the unit gate ``link_gate``. Below it are
+the outbound arbiter's registers in ``fabric_if`` (open packet, its source, the
+last source and the discard flag), the read pointer of the inbound FIFO and the
+write pointer and entries of the outbound FIFO. The pointer synchronizers and
+the reset synchronizer on ``core_clk`` stay on the free-running clock, so that a
+pointer written or read in the other domain is always taken. The hold is zero,
+and the enable register ``link_enable`` is set a cycle ahead from these terms:
+
+* an inbound word visible, or due at the next edge, as for the configuration
+  gate (read pointer)
+* a tracker word queued or being pushed (``word_next``), and a reply word
+  valid, pending or in progress (``reply_next``) (arbiter, outbound FIFO)
+* an open outbound packet while the fabric port reset reaches the core side at
+  the next edge (``discard_next``) (discard flag)
+
+Neither source of outbound words can raise its valid before its own term has
+been sampled, since the tracker pushes a word into its queue, and the reply
+machine leaves idle, one edge before the word is offered. In idle the gate opens
+only for configuration packets and their replies.
 
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:

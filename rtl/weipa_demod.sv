@@ -38,6 +38,7 @@ module weipa_demod #(
   logic         peak_clock;
   logic         tracker_clock;
   logic         config_clock;
+  logic         link_clock;
 
   // configuration
   logic [3:0]   channel_enable;
@@ -134,6 +135,7 @@ module weipa_demod #(
   logic [31:0]  word_data;
   logic         word_last;
   logic         word_ready;
+  logic         word_next;
   logic [31:0]  missed_windows;
   logic [31:0]  slot_overflows;
   logic [31:0]  sync_timeouts;
@@ -153,6 +155,8 @@ module weipa_demod #(
   logic [31:0]  reply_data;
   logic         reply_last;
   logic         reply_ready;
+  logic         reply_next;
+  logic         discard_next;
 
   // gate enables and hold counters
   logic         dechirp_activity;
@@ -161,6 +165,7 @@ module weipa_demod #(
   logic         tracker_activity;
   logic         config_activity;
   logic         config_busy;
+  logic         link_activity;
   logic [4:0]   dechirp_hold;
   logic [2:0]   engine_hold;
   logic [3:0]   peak_hold;
@@ -174,6 +179,7 @@ module weipa_demod #(
   logic         peak_enable;
   logic         tracker_enable;
   logic         config_enable;
+  logic         link_enable;
 
   // only one butterfly a cycle is implemented
   if (BUTTERFLIES != 1) begin : unsupported_butterflies
@@ -239,6 +245,8 @@ module weipa_demod #(
   // an inbound word one edge before it shows, a sample one edge before it is counted, and the
   // configuration unit's own pending work
   assign config_activity = in_valid || in_arriving || config_busy || (bb_valid && bb_ready) || sample_taken;
+  // the link's core side moves only for an inbound word, an outbound word or a packet cut by a link reset
+  assign link_activity = in_valid || in_arriving || word_next || reply_next || discard_next;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -252,6 +260,7 @@ module weipa_demod #(
       peak_enable <= 1'b0;
       tracker_enable <= 1'b0;
       config_enable <= 1'b1;
+      link_enable <= 1'b0;
     end
     else begin
       dechirp_hold <= dechirp_activity ? DECHIRP_HOLD : dechirp_hold - 5'(dechirp_hold != 5'd0);
@@ -264,6 +273,7 @@ module weipa_demod #(
       peak_enable <= peak_activity || peak_hold != 4'd0;
       tracker_enable <= tracker_activity;
       config_enable <= config_activity;
+      link_enable <= link_activity;
     end
   end
 
@@ -340,6 +350,14 @@ module weipa_demod #(
     .enable      (config_enable || !core_reset_n),
     .test_enable (scan_mode),
     .gated_clock (config_clock)
+  );
+
+  // the pointer and reset synchronizers of the link stay on core_clk
+  clock_gate link_gate (
+    .clock       (core_clk),
+    .enable      (link_enable || !core_reset_n),
+    .test_enable (scan_mode),
+    .gated_clock (link_clock)
   );
 
   // every enable of a disabled channel restarts it, and nothing else does, so the
@@ -539,6 +557,7 @@ module weipa_demod #(
     .word_valid             (word_valid),
     .word_data              (word_data),
     .word_last              (word_last),
+    .word_next              (word_next),
     .word_ready             (word_ready),
     .missed_windows         (missed_windows),
     .slot_overflows         (slot_overflows),
@@ -565,6 +584,7 @@ module weipa_demod #(
     .reply_data         (reply_data),
     .reply_last         (reply_last),
     .reply_ready        (reply_ready),
+    .reply_next         (reply_next),
     .channel_enable     (channel_enable),
     .channel_frequency  (channel_frequency),
     .channel_sf_mask    (channel_sf_mask),
@@ -586,35 +606,37 @@ module weipa_demod #(
   );
 
   fabric_if u_fabric_if (
-    .core_clock     (core_clk),
-    .fabric_clock   (fabric_clk),
-    .core_rst_n     (core_rst_n),
-    .fabric_rst_n   (fabric_rst_n),
-    .scan_mode      (scan_mode),
-    .core_reset_n   (core_reset_n),
-    .fabric_reset_n (fabric_reset_n),
-    .fab_in_data    (fab_in_data),
-    .fab_in_valid   (fab_in_valid),
-    .fab_in_last    (fab_in_last),
-    .fab_in_ready   (fab_in_ready),
-    .fab_out_data   (fab_out_data),
-    .fab_out_valid  (fab_out_valid),
-    .fab_out_last   (fab_out_last),
-    .fab_out_ready  (fab_out_ready),
-    .in_valid       (in_valid),
-    .in_data        (in_data),
-    .in_last        (in_last),
-    .in_first       (in_first),
-    .in_arriving    (in_arriving),
-    .in_ready       (in_ready),
-    .word_valid     (word_valid),
-    .word_data      (word_data),
-    .word_last      (word_last),
-    .word_ready     (word_ready),
-    .reply_valid    (reply_valid),
-    .reply_data     (reply_data),
-    .reply_last     (reply_last),
-    .reply_ready    (reply_ready)
+    .core_clock       (core_clk),
+    .core_gated_clock (link_clock),
+    .fabric_clock     (fabric_clk),
+    .core_rst_n       (core_rst_n),
+    .fabric_rst_n     (fabric_rst_n),
+    .scan_mode        (scan_mode),
+    .core_reset_n     (core_reset_n),
+    .fabric_reset_n   (fabric_reset_n),
+    .fab_in_data      (fab_in_data),
+    .fab_in_valid     (fab_in_valid),
+    .fab_in_last      (fab_in_last),
+    .fab_in_ready     (fab_in_ready),
+    .fab_out_data     (fab_out_data),
+    .fab_out_valid    (fab_out_valid),
+    .fab_out_last     (fab_out_last),
+    .fab_out_ready    (fab_out_ready),
+    .in_valid         (in_valid),
+    .in_data          (in_data),
+    .in_last          (in_last),
+    .in_first         (in_first),
+    .in_arriving      (in_arriving),
+    .in_ready         (in_ready),
+    .word_valid       (word_valid),
+    .word_data        (word_data),
+    .word_last        (word_last),
+    .word_ready       (word_ready),
+    .reply_valid      (reply_valid),
+    .reply_data       (reply_data),
+    .reply_last       (reply_last),
+    .reply_ready      (reply_ready),
+    .discard_next     (discard_next)
   );
 
 endmodule

@@ -64,3 +64,8 @@ bind channelizer unit_gate_check #(.NAME("channelizer datapath"), .LAST(20)) uni
 bind weipa_demod unit_gate_check #(.NAME("configuration"), .LAST(1)) config_gate_check (
   .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(config_activity), .work(1'b0),
   .gated_clock(config_clock));
+
+// the link's core side has no hold either
+bind weipa_demod unit_gate_check #(.NAME("link core side"), .LAST(1)) link_gate_check (
+  .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(link_activity), .work(1'b0),
+  .gated_clock(link_clock));
