@@ -1554,6 +1554,11 @@ reset.
        packet about to be cut by a link reset (Link gating)
      - 0
      - 1
+   * - Working banks
+     - Dechirp busy, a dechirp job issued or held, engine busy, an engine
+       job issued or held
+     - 3
+     - 4
 
 Tracker gating
 --------------
@@ -1661,6 +1666,23 @@ Neither source of outbound words can raise its valid before its own term has
 been sampled, since the tracker pushes a word into its queue, and the reply
 machine leaves idle, one edge before the word is offered. In idle the gate opens
 only for configuration packets and their replies.
+
+Working bank gating
+-------------------
+
+The port registers, output registers and bank select stages of
+``working_banks`` and the clock pins of its four SRAMs hang on the unit gate
+``bank_gate``. Only a dechirp job or an engine job reads or writes the banks,
+so the enable register ``bank_enable`` is set a cycle ahead from the start
+of either job (issued by the tracker or held while a unit gate opens) and from
+either unit being busy. The first engine read comes on the edge after the job
+is accepted, and the dechirp's last write comes while it is still busy. The
+hold of three cycles covers the three cycles of a bank read (address
+register, SRAM, output register). Both units stay busy for at least seven
+cycles after their last bank access, so on the bench runs a copy of the top
+with no hold passes as well. The gate is closed in idle and, with one channel
+open, between that channel's jobs, while the dechirp's own gate stays open for
+31 cycles after every written chip.
 
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:

@@ -28,6 +28,7 @@ module weipa_demod #(
   localparam logic [2:0] ENGINE_HOLD = 3'd7;
   localparam logic [3:0] PEAK_HOLD = 4'd15;
   localparam logic [3:0] CHIP_HOLD = 4'd15;
+  localparam logic [1:0] BANK_HOLD = 2'd3;
 
   logic         core_reset_n;
   logic         fabric_reset_n;
@@ -39,6 +40,7 @@ module weipa_demod #(
   logic         tracker_clock;
   logic         config_clock;
   logic         link_clock;
+  logic         bank_clock;
 
   // configuration
   logic [3:0]   channel_enable;
@@ -166,10 +168,12 @@ module weipa_demod #(
   logic         config_activity;
   logic         config_busy;
   logic         link_activity;
+  logic         bank_activity;
   logic [4:0]   dechirp_hold;
   logic [2:0]   engine_hold;
   logic [3:0]   peak_hold;
   logic [3:0]   chip_hold;
+  logic [1:0]   bank_hold;
   logic         tracker_busy;
   logic [7:0]   sample_cycles;
   logic [7:0]   sample_spacing;
@@ -180,6 +184,7 @@ module weipa_demod #(
   logic         tracker_enable;
   logic         config_enable;
   logic         link_enable;
+  logic         bank_enable;
 
   // only one butterfly a cycle is implemented
   if (BUTTERFLIES != 1) begin : unsupported_butterflies
@@ -245,6 +250,10 @@ module weipa_demod #(
   // an inbound word one edge before it shows, a sample one edge before it is counted, and the
   // configuration unit's own pending work
   assign config_activity = in_valid || in_arriving || config_busy || (bb_valid && bb_ready) || sample_taken;
+  // the banks are accessed only by a dechirp or engine job, and the hold covers the three
+  // cycles of a read
+  assign bank_activity = dechirp_busy || tracker_dechirp_start || dechirp_start_held || engine_busy ||
+                         tracker_engine_start || engine_start_held;
   // the link's core side moves only for an inbound word, an outbound word or a packet cut by a link reset
   assign link_activity = in_valid || in_arriving || word_next || reply_next || discard_next;
 
@@ -254,6 +263,7 @@ module weipa_demod #(
       engine_hold <= 3'd0;
       peak_hold <= 4'd0;
       chip_hold <= 4'd0;
+      bank_hold <= 2'd0;
       channelizer_enable <= 1'b0;
       dechirp_enable <= 1'b0;
       engine_enable <= 1'b0;
@@ -261,12 +271,14 @@ module weipa_demod #(
       tracker_enable <= 1'b0;
       config_enable <= 1'b1;
       link_enable <= 1'b0;
+      bank_enable <= 1'b0;
     end
     else begin
       dechirp_hold <= dechirp_activity ? DECHIRP_HOLD : dechirp_hold - 5'(dechirp_hold != 5'd0);
       engine_hold <= engine_activity ? ENGINE_HOLD : engine_hold - 3'(engine_hold != 3'd0);
       peak_hold <= peak_activity ? PEAK_HOLD : peak_hold - 4'(peak_hold != 4'd0);
       chip_hold <= chip_valid ? CHIP_HOLD : chip_hold - 4'(chip_hold != 4'd0);
+      bank_hold <= bank_activity ? BANK_HOLD : bank_hold - 2'(bank_hold != 2'd0);
       channelizer_enable <= 1'b1;
       dechirp_enable <= dechirp_activity || dechirp_hold != 5'd0;
       engine_enable <= engine_activity || engine_hold != 3'd0;
@@ -274,6 +286,7 @@ module weipa_demod #(
       tracker_enable <= tracker_activity;
       config_enable <= config_activity;
       link_enable <= link_activity;
+      bank_enable <= bank_activity || bank_hold != 2'd0;
     end
   end
 
@@ -350,6 +363,14 @@ module weipa_demod #(
     .enable      (config_enable || !core_reset_n),
     .test_enable (scan_mode),
     .gated_clock (config_clock)
+  );
+
+  // the bank SRAM clock pins hang on this gate with their port registers
+  clock_gate bank_gate (
+    .clock       (core_clk),
+    .enable      (bank_enable || !core_reset_n),
+    .test_enable (scan_mode),
+    .gated_clock (bank_clock)
   );
 
   // the pointer and reset synchronizers of the link stay on core_clk
@@ -439,7 +460,7 @@ module weipa_demod #(
 
   // transform path
   working_banks u_working_banks (
-    .clock                  (core_clk),
+    .clock                  (bank_clock),
     .reset_n                (core_reset_n),
     .engine_read            (engine_read),
     .engine_pair            (engine_pair),

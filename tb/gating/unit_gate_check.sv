@@ -69,3 +69,7 @@ bind weipa_demod unit_gate_check #(.NAME("configuration"), .LAST(1)) config_gate
 bind weipa_demod unit_gate_check #(.NAME("link core side"), .LAST(1)) link_gate_check (
   .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(link_activity), .work(1'b0),
   .gated_clock(link_clock));
+
+bind weipa_demod unit_gate_check #(.NAME("working banks"), .LAST(4)) bank_gate_check (
+  .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(bank_activity), .work(1'b0),
+  .gated_clock(bank_clock));
