@@ -1467,7 +1467,9 @@ Clock gates are at most two deep on any path, and the far branches (chip
 memories, channelizer) use one level where they can, to keep margin. Each of
 ``channelizer``, ``dechirp``, ``transform_engine``, ``peak_unit``,
 ``packet_tracker`` and ``config_regs`` has one ``clock_gate`` at the root of its subtree,
-and so has the core side of ``fabric_if``. Its enable
+and so has the core side of ``fabric_if``. The chip memory has one request
+gate for each channel at the root of that channel's registers and SRAM clock
+pin, and an output gate, all on ``core_clk`` with no leaf gate below them. Its enable
 comes straight from a flop beside it, computed a cycle ahead, so it meets setup
 although the gate sits near the root. The channelizer's port registers keep a
 free-running phase behind their root gate, and its datapath has a second root
@@ -1559,6 +1561,17 @@ reset.
        job issued or held
      - 3
      - 4
+   * - Chip memory, each channel
+     - A chip of the channel one edge from leaving the channelizer,
+       leaving it or held, a read of the channel one edge from being
+       issued or issued, a configuration update (Chip memory gating)
+     - 0
+     - 1
+   * - Chip memory outputs
+     - Any channel's activity, a read of any channel one edge from being
+       issued, requested or returning
+     - 0
+     - 1
 
 Tracker gating
 --------------
@@ -1683,6 +1696,41 @@ cycles after their last bank access, so on the bench runs a copy of the top
 with no hold passes as well. The gate is closed in idle and, with one channel
 open, between that channel's jobs, while the dechirp's own gate stays open for
 31 cycles after every written chip.
+
+Chip memory gating
+------------------
+
+Each channel of ``chip_memory`` has a request gate (``request[c].gate``) at the
+root of that channel's subtree: its count, held chip and mask, read issue flag,
+read output register and the clock pin of its SRAM. A channel's memory is idle
+exactly when it has no request, so the request gate is also the channel's unit
+gate. A fifth gate of the same level, ``output_gate``, clocks the registers
+that all channels share (the written event, its channel, count and mask, and
+the read valid and channel stages). The enable registers sit beside the gates
+in ``chip_memory`` on ``core_clk``, and each is set a cycle ahead with no hold.
+
+.. list-table:: Chip memory gate enable terms
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Term
+     - Registers that change after it
+   * - A chip of channel c in the channelizer's last stage (``chip_next``),
+       leaving the channelizer, or held
+     - Held chip, mask and flag, the SRAM write, the count
+   * - A read of channel c issued by the dechirp at the next edge
+       (``read_next``), or issued
+     - The SRAM read, the read issue flag, the read output register
+   * - A configuration update (``update_next``)
+     - The count and held flag at the restart that follows it
+   * - Output gate: any of the above, a read of any channel due or
+       requested, a read returning
+     - Written event, written channel, count and mask, read valid, read
+       channel stages
+
+Synthesis inserts no leaf gate in ``chip_memory``, so that the memory's
+registers stay one gate deep on the far branch of the tree. A disabled channel
+that holds no chip is not clocked at all.
 
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:

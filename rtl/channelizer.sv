@@ -12,6 +12,8 @@ module channelizer (
   input  logic [31:0] channel_sf_mask,
   input  logic [3:0]  channel_restart,
   output logic        sample_taken,
+  output logic        chip_next,
+  output logic [1:0]  chip_next_channel,
   output logic        chip_valid,
   output logic [1:0]  chip_channel,
   output logic [7:0]  chip_i,
@@ -865,6 +867,8 @@ module channelizer (
   end
 
   assign chip_keep = !chip_drop[filtered_channel] && !channel_restart[filtered_channel];
+  assign chip_next = filtered_valid;
+  assign chip_next_channel = filtered_channel;
 
   // chip output
   always_ff @(posedge unit_clock or negedge reset_n) begin

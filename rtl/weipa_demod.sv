@@ -56,6 +56,8 @@ module weipa_demod #(
 
   // channelizer and chip memory
   logic         sample_taken;
+  logic         chip_next;
+  logic [1:0]   chip_next_channel;
   logic         chip_valid;
   logic [1:0]   chip_channel;
   logic [7:0]   chip_i;
@@ -66,6 +68,8 @@ module weipa_demod #(
   logic [1:0]   written_channel;
   logic [23:0]  written_count;
   logic [7:0]   written_sf_mask;
+  logic         memory_read_next;
+  logic [1:0]   memory_read_next_channel;
   logic         memory_read_request;
   logic [1:0]   memory_read_channel;
   logic [9:0]   memory_read_address;
@@ -401,6 +405,8 @@ module weipa_demod #(
     .channel_sf_mask   (channel_sf_mask),
     .channel_restart   (channel_restart),
     .sample_taken      (sample_taken),
+    .chip_next         (chip_next),
+    .chip_next_channel (chip_next_channel),
     .chip_valid        (chip_valid),
     .chip_channel      (chip_channel),
     .chip_i            (chip_i),
@@ -411,6 +417,12 @@ module weipa_demod #(
   chip_memory u_chip_memory (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
+    .scan_mode          (scan_mode),
+    .chip_next          (chip_next),
+    .chip_next_channel  (chip_next_channel),
+    .read_next          (memory_read_next),
+    .read_next_channel  (memory_read_next_channel),
+    .update_next        (update_next),
     .chip_valid         (chip_valid),
     .chip_channel       (chip_channel),
     .chip_i             (chip_i),
@@ -446,6 +458,8 @@ module weipa_demod #(
     .first_read         (dechirp_first_read),
     .read_request       (memory_read_request),
     .read_channel       (memory_read_channel),
+    .read_next          (memory_read_next),
+    .read_next_channel  (memory_read_next_channel),
     .read_address       (memory_read_address),
     .read_valid         (memory_read_valid),
     .read_data          (memory_read_data),

@@ -73,3 +73,24 @@ bind weipa_demod unit_gate_check #(.NAME("link core side"), .LAST(1)) link_gate_
 bind weipa_demod unit_gate_check #(.NAME("working banks"), .LAST(4)) bank_gate_check (
   .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(bank_activity), .work(1'b0),
   .gated_clock(bank_clock));
+
+// each request gate of the chip memory, and its output gate, stop one edge after their last activity
+bind chip_memory unit_gate_check #(.NAME("chip memory channel 0"), .LAST(1)) request_0_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(request_activity[0]), .work(1'b0),
+  .gated_clock(request_clock[0]));
+
+bind chip_memory unit_gate_check #(.NAME("chip memory channel 1"), .LAST(1)) request_1_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(request_activity[1]), .work(1'b0),
+  .gated_clock(request_clock[1]));
+
+bind chip_memory unit_gate_check #(.NAME("chip memory channel 2"), .LAST(1)) request_2_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(request_activity[2]), .work(1'b0),
+  .gated_clock(request_clock[2]));
+
+bind chip_memory unit_gate_check #(.NAME("chip memory channel 3"), .LAST(1)) request_3_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(request_activity[3]), .work(1'b0),
+  .gated_clock(request_clock[3]));
+
+bind chip_memory unit_gate_check #(.NAME("chip memory output"), .LAST(1)) output_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(output_activity), .work(1'b0),
+  .gated_clock(output_clock));
