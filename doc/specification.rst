@@ -191,10 +191,9 @@ Channelizer
 -----------
 
 A sample moves on a ``core_clk`` edge at which ``bb_valid`` and ``bb_ready`` are
-both high. ``bb_ready`` comes from a free-running phase counter and is high
-exactly one cycle in four from the end of reset, because the enable of the
-channelizer's root clock gate is set on the first edge after reset and is never
-cleared. The sample count starts at 0 after reset, and sample k is the k-th
+both high. ``bb_ready`` comes from a free-running phase counter on
+``core_clk``, which starts on the second edge after reset, and is high exactly
+one cycle in four from then on. The sample count starts at 0 after reset, and sample k is the k-th
 accepted sample, counted from 0. The configuration in force is captured with
 each sample, and that snapshot processes the sample through all stages. The
 four channels are then processed in turn, channel 0 first, in the next four
@@ -1466,17 +1465,18 @@ registers must also lie within 500 ps of it.
 Clock gates are at most two deep on any path, and the far branches (chip
 memories, channelizer) use one level where they can, to keep margin. Each of
 ``channelizer``, ``dechirp``, ``transform_engine``, ``peak_unit``,
-``packet_tracker`` and ``config_regs`` has one ``clock_gate`` at the root of its subtree,
-and so has the core side of ``fabric_if``. The chip memory has one request
-gate for each channel at the root of that channel's registers and SRAM clock
-pin, and an output gate, all on ``core_clk`` with no leaf gate below them. Its enable
-comes straight from a flop beside it, computed a cycle ahead, so it meets setup
-although the gate sits near the root. The channelizer's port registers keep a
-free-running phase behind their root gate, and its datapath has a second root
-gate of its own on ``core_clk``, so its leaf gates are also two deep. Every
-root gate is held open while ``core_reset_n`` is low, so that each register
-also takes its reset on a clock edge in simulation, where a reset that is low
-from power-up never falls. Leaf gates below the unit gates are
+``packet_tracker``, ``config_regs`` and ``working_banks`` and the core side of
+``fabric_if`` has one ``clock_gate`` at the root of its subtree. Each gate's
+enable comes straight from a flop beside it, computed a cycle ahead, so it
+meets setup although the gate sits near the root. The chip memory has one
+request gate for each channel at the root of that channel's registers and SRAM
+clock pin, and an output gate, all on ``core_clk`` with no leaf gate below
+them. The channelizer's port registers have the root gate
+``channelizer_gate``, its ready phase runs on ``core_clk``, and its datapath
+has a second root gate of its own on ``core_clk``, so its leaf gates are also
+two deep. Every root gate is held open while ``core_reset_n`` is low, so that
+each register also takes its reset on a clock edge in simulation, where a reset
+that is low from power-up never falls. Leaf gates below the unit gates are
 inserted by synthesis on enabled registers and gate state rows and pipeline
 stages. No leaf gate drives more load than the 150 ps clock slew allows. SRAM
 clock pins hang on the same subtree as their port registers and must not arrive
@@ -1508,8 +1508,8 @@ activity returns, ``core_reset_n`` falls or ``scan_mode`` rises. The tracker
 has two kinds of activity with different holds, and its clock stops after the
 later of the two bounds. The
 channelizer's datapath gate is held for 19 cycles after each accepted sample,
-so that the chip of channel 3 can leave, and its port gate never closes after
-reset.
+so that the chip of channel 3 can leave, and its port gate opens only around
+the cycles in which ``bb_ready`` is high.
 
 .. list-table:: Unit gate holds
    :header-rows: 1
@@ -1570,6 +1570,11 @@ reset.
    * - Chip memory outputs
      - Any channel's activity, a read of any channel one edge from being
        issued, requested or returning
+     - 0
+     - 1
+   * - Channelizer port
+     - ``bb_ready`` high at the next edge, a sample accepted, a
+       configuration update (Channelizer port gating)
      - 0
      - 1
 
@@ -1731,6 +1736,20 @@ in ``chip_memory`` on ``core_clk``, and each is set a cycle ahead with no hold.
 Synthesis inserts no leaf gate in ``chip_memory``, so that the memory's
 registers stay one gate deep on the far branch of the tree. A disabled channel
 that holds no chip is not clocked at all.
+
+Channelizer port gating
+-----------------------
+
+The channelizer's port registers (``port_i``, ``port_q``, ``sample_taken`` and
+the held restarts) hang on ``channelizer_gate``. They change only on an edge at
+which ``bb_ready`` is high, on the edge after a sample is accepted and on the
+edge after a restart pulse, so the enable register ``channelizer_enable`` is
+set a cycle ahead from ``bb_ready`` being high at the next edge (the ready phase
+at 3), from a sample accepted at the port and from a configuration update
+(``update_next``), with no hold. The ready phase, ``bb_ready``, the datapath
+gate's drain count and enable, and the start flag of the phase run on
+``core_clk``, since the gates' enables are taken from them. In idle the port
+registers are clocked on one edge in four.
 
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:
@@ -1894,7 +1913,9 @@ Five targets run the bench outside CI on a Verilator build of their own, which
 adds the unit gate checks, and ``make signoff`` runs them after the sign-off.
 The unit gate checks look inside the design, so the sign-off bench cannot hold
 them. Each check fails on the first clock pulse later than the table in Unit
-clock gates allows.
+clock gates allows. One more check holds ``bb_ready`` to its phase after reset:
+high on the sixth edge after the edge at which ``core_reset_n`` is first seen
+high, and on every fourth edge after that.
 
 .. list-table:: Runs outside CI on the RTL of commit 63c4696
    :header-rows: 1

@@ -56,6 +56,7 @@ module weipa_demod #(
 
   // channelizer and chip memory
   logic         sample_taken;
+  logic         ready_next;
   logic         chip_next;
   logic [1:0]   chip_next_channel;
   logic         chip_valid;
@@ -181,6 +182,7 @@ module weipa_demod #(
   logic         tracker_busy;
   logic [7:0]   sample_cycles;
   logic [7:0]   sample_spacing;
+  logic         channelizer_activity;
   logic         channelizer_enable;
   logic         dechirp_enable;
   logic         engine_enable;
@@ -240,14 +242,16 @@ module weipa_demod #(
   // unit gate enables
   // each enable is set a cycle ahead from the unit's activity and stays up for a
   // hold time after it
-  // bb_ready keeps a free-running phase, so the channelizer root stays open and
-  // the channelizer gates its own datapath from core_clk
+  // the channelizer's port registers take a sample only when bb_ready is high, which is known
+  // a cycle ahead from the free-running ready phase, and the channelizer gates its own datapath
+  // from core_clk
   // the dechirp also stays open after chip writes and while the engine runs,
   // when the tracker usually issues, because a held job delays the schedule
   assign dechirp_activity = dechirp_busy || tracker_dechirp_start || dechirp_start_held || engine_busy ||
                             chip_written;
   assign engine_activity = engine_busy || tracker_engine_start || engine_start_held || dechirp_busy;
   assign peak_activity = engine_activity || result_valid || update_next;
+  assign channelizer_activity = ready_next || (bb_valid && bb_ready) || update_next;
   // a chip is written a few cycles after it leaves the channelizer, so each chip holds the
   // tracker open for a while; update_next comes a cycle before a restart or release
   assign tracker_activity = chip_valid || chip_hold != 4'd0 || chip_written || tracker_busy || update_next;
@@ -283,7 +287,7 @@ module weipa_demod #(
       peak_hold <= peak_activity ? PEAK_HOLD : peak_hold - 4'(peak_hold != 4'd0);
       chip_hold <= chip_valid ? CHIP_HOLD : chip_hold - 4'(chip_hold != 4'd0);
       bank_hold <= bank_activity ? BANK_HOLD : bank_hold - 2'(bank_hold != 2'd0);
-      channelizer_enable <= 1'b1;
+      channelizer_enable <= channelizer_activity;
       dechirp_enable <= dechirp_activity || dechirp_hold != 5'd0;
       engine_enable <= engine_activity || engine_hold != 3'd0;
       peak_enable <= peak_activity || peak_hold != 4'd0;
@@ -400,6 +404,7 @@ module weipa_demod #(
     .bb_q              (bb_q),
     .bb_valid          (bb_valid),
     .bb_ready          (bb_ready),
+    .ready_next        (ready_next),
     .channel_enable    (channel_enable),
     .channel_frequency (channel_frequency),
     .channel_sf_mask   (channel_sf_mask),

@@ -94,3 +94,33 @@ bind chip_memory unit_gate_check #(.NAME("chip memory channel 3"), .LAST(1)) req
 bind chip_memory unit_gate_check #(.NAME("chip memory output"), .LAST(1)) output_gate_check (
   .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(output_activity), .work(1'b0),
   .gated_clock(output_clock));
+
+// the channelizer's port registers stop one edge after their last activity, so in idle they are clocked on
+// one edge in four
+bind weipa_demod unit_gate_check #(.NAME("channelizer port"), .LAST(1)) channelizer_gate_check (
+  .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(channelizer_activity), .work(1'b0),
+  .gated_clock(channelizer_clock));
+
+// bb_ready keeps the phase that it had while the port gate was always open: high on the sixth edge after
+// the edge at which the synchronized reset is first seen high, and on every fourth edge after it
+module ready_phase_check (
+  input logic clock,
+  input logic reset_n,
+  input logic bb_ready
+);
+
+  int edges = 0;
+
+  always @(posedge clock) begin
+    if (!reset_n) edges <= 0;
+    else begin
+      edges <= edges + 1;
+      if (bb_ready != (edges >= 5 && (edges - 5) % 4 == 0))
+        $error("bb_ready %0b on edge %0d after reset, expected high on edges 6, 10, 14 and so on", bb_ready,
+               edges + 1);
+    end
+  end
+
+endmodule
+
+bind weipa_demod ready_phase_check ready_phase_check (.clock(core_clk), .reset_n(core_reset_n), .bb_ready(bb_ready));
