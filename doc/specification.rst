@@ -193,8 +193,8 @@ Channelizer
 A sample moves on a ``core_clk`` edge at which ``bb_valid`` and ``bb_ready`` are
 both high. ``bb_ready`` comes from a free-running phase counter on
 ``core_clk``, which starts on the second edge after reset, and is high exactly
-one cycle in four from then on. The sample count starts at 0 after reset, and sample k is the k-th
-accepted sample, counted from 0. The configuration in force is captured with
+one cycle in four from then on. The sample count starts at 0 after reset, and
+sample k is the k-th accepted sample, counted from 0. The configuration in force is captured with
 each sample, and that snapshot processes the sample through all stages. The
 four channels are then processed in turn, channel 0 first, in the next four
 cycles.
@@ -1489,13 +1489,50 @@ short spine and lines of its own.
 Power
 =====
 
-Clock gating is at the finest grain the architecture allows. Only the
-synchronizers and the gate enable registers stay ungated. The first synthesis
-(commit 02fa0f1) puts 98.2% of its flops behind one of its 365 clock gates,
-against the 90% required. Multiplier, mixer and sine
-port operands are held in enabled registers and stay still when their results
-are unused. A disabled channel's slot in the channelizer moves no state row and
-no operand, and its chip memory is idle.
+Clock gating is at the finest grain the architecture allows. Every unit of
+the core domain, the core side of the link and each channel of the chip memory
+sit below a unit gate that closes when the unit is idle (Unit clock gates). The
+first synthesis (commit 02fa0f1) puts 98.2% of its flops behind one of its 365
+clock gates, against the 90% required. The synthesis of commit 1918205 (``make
+synth``, then ``make gating`` on its netlist) puts 11,219 of its 11,325 flops
+(99.06%) behind a gate that can close, with 354 clock gates in 91,357 cells.
+Multiplier, mixer and sine port operands are held in enabled registers and stay
+still when their results are unused. A disabled channel's slot in the
+channelizer moves no state row and no operand, and its chip memory is idle.
+
+Only the flops in the table below stay on a free-running clock. They are the 106
+ungated flops of that synthesis.
+
+.. list-table:: Ungated flops
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Flops
+     - Count
+     - Reason
+   * - Unit gate enables (``channelizer_enable``, ``dechirp_enable``,
+       ``engine_enable``, ``peak_enable``, ``tracker_enable``,
+       ``config_enable``, ``link_enable``, ``bank_enable``, the channelizer's
+       ``unit_enable``, the chip memory's ``request_enable`` and
+       ``output_enable``) and the hold counts of the dechirp, engine, peak,
+       chip and bank gates
+     - 32
+     - They open the gates, so they see every edge
+   * - ``dechirp_start_held`` and ``engine_start_held``
+     - 2
+     - They hold a job for the cycle in which its unit gate opens
+   * - The channelizer's ready phase, its start flag and ``bb_ready``
+     - 4
+     - ``bb_ready`` is free-running, and the port gate's enable is taken
+       from the phase
+   * - Reset synchronizers of both domains and of the link, and the four
+       FIFO pointer synchronizers
+     - 64
+     - Synchronizers
+   * - ``fab_in_ready``, ``fab_out_valid``, the in-packet flag and the
+       inbound valid
+     - 4
+     - Fabric side, on ``fabric_clk``
 
 Unit clock gates
 ----------------
@@ -1760,8 +1797,10 @@ in three runs:
 * idle, the idle run (channels configured, stream stopped)
 
 Idle must be at most 15% and partial at most 45% of full load. In idle only the
-trunk, the unit gate enable registers, the synchronizers and the fabric side
-toggle, which is budgeted at under 8% of full load.
+trunk, the ungated flops above, the channelizer's port registers on one edge in
+four and the fabric side toggle, which is budgeted at under 8% of full load.
+The power of the RTL with the configuration, link, bank, chip memory and
+channelizer port gates has not been measured yet.
 
 The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1
 vertical straps. The TopMetal1 straps are also the block's supply pins, and
@@ -1914,8 +1953,8 @@ adds the unit gate checks, and ``make signoff`` runs them after the sign-off.
 The unit gate checks look inside the design, so the sign-off bench cannot hold
 them. Each check fails on the first clock pulse later than the table in Unit
 clock gates allows. One more check holds ``bb_ready`` to its phase after reset:
-high on the sixth edge after the edge at which ``core_reset_n`` is first seen
-high, and on every fourth edge after that.
+it is sampled high by the sixth edge that samples ``core_reset_n`` high, and by
+every fourth edge after that, and low by all others.
 
 .. list-table:: Runs outside CI on the RTL of commit 63c4696
    :header-rows: 1

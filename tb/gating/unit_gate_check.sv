@@ -101,8 +101,8 @@ bind weipa_demod unit_gate_check #(.NAME("channelizer port"), .LAST(1)) channeli
   .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(channelizer_activity), .work(1'b0),
   .gated_clock(channelizer_clock));
 
-// bb_ready keeps the phase that it had while the port gate was always open: high on the sixth edge after
-// the edge at which the synchronized reset is first seen high, and on every fourth edge after it
+// bb_ready keeps the phase that it had while the port gate was always open: sampled high by the sixth
+// edge that samples the synchronized reset high and by every fourth edge after it
 module ready_phase_check (
   input logic clock,
   input logic reset_n,
@@ -116,7 +116,7 @@ module ready_phase_check (
     else begin
       edges <= edges + 1;
       if (bb_ready != (edges >= 5 && (edges - 5) % 4 == 0))
-        $error("bb_ready %0b on edge %0d after reset, expected high on edges 6, 10, 14 and so on", bb_ready,
+        $error("bb_ready %0b at edge %0d out of reset, expected high at edges 6, 10, 14 and so on", bb_ready,
                edges + 1);
     end
   end
