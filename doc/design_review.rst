@@ -402,9 +402,8 @@ given in the specification (Size and timing of the first build).
        repair left out, but its free-running network took 4.96 mW in idle
        (13.0% of full load), fed by the configuration registers, chip
        memories, working banks, the link's core side and the channelizer's
-       port registers, none of which had a unit gate. Those gates are in the
-       RTL since commit 1918205 (Unit clock gates in the specification),
-       which has not been placed, so its power is not measured yet.
+       port registers, none of which has a unit gate. Gates for those units
+       are RTL changes not yet made.
      - Root-gated clock tree trials (global route, power estimated on the
        global route database): idle 15.0% and partial 57.6% of full load in
        the first, idle 16.9% and partial 57.6% in the second.
@@ -422,10 +421,9 @@ given in the specification (Size and timing of the first build).
      - On the frozen die the chip memory ports lie 4.67 to 4.79 mm from the
        corner, about 2.71 to 2.76 ns of insertion with two gate levels.
      - medium
-     - The chip memories keep one gate level in every tree built so far.
-       A request gate per channel at the root of its subtree, also stopping
-       the SRAM clock, is in the RTL since commit b7acff3, with no leaf gate
-       below it, and has not been placed.
+     - The chip memories keep one gate level in every tree built so far,
+       since they have no unit gate. A request gate per channel at the root
+       of its subtree, also stopping the SRAM clock, is not built.
      - ``make clock`` on the fourth release run's extracted wires.
    * - V1
      - The peak unit compares a search result with the threshold in force

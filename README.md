@@ -32,11 +32,7 @@ estimates of those changes (partial 59.5% and idle 24.6% on the clock tree
 stage with the current tree, idle 16.9% with the unit gates at the roots of
 their subtrees). The second root-gated tree record in runs/ gives the cause:
 the configuration registers, chip memories, working banks and the link's core
-side have no unit gate, so a free-running network still spans the die. Those
-units and the channelizer's port registers have unit gates in the RTL since
-commit 1918205, whose synthesis puts 99.06% of the flops behind a gate that can
-close (91,357 cells). That RTL has not been placed, and its power is not
-measured yet.
+side have no unit gate, so a free-running network still spans the die.
 
 ## Targets and measured results
 
