@@ -29,14 +29,13 @@ if {[llength $repeaters]} {
   remove_buffers {*}$repeaters
 }
 
-# clock gates are cloned until each drives close sinks of one depth, placed among them, so that a branch never
+# leaf gates are cloned until each drives close sinks of one depth, placed among them, so that a branch never
 # mixes registers behind different numbers of gates. A clone that clocks registers drives a gated tree of its
-# own: one buffer after the gate, and below it a buffer amid each group of at most eight registers. Clones then
-# serve up to 48 registers, so that few of them, and few clones of the unit gates above them, hang on the
-# free-running tree. In the second release run every gate was cloned down to six registers, and the
-# free-running tree that fed those 6,140 clones took 14 of the 15.3 mW of the idle run. A tree below each clone
-# also made the latest registers 0.1 ns later at global routing than clones of six registers without one, and
-# the free-running tree 2.8 times smaller.
+# own, a buffer amid each group of at most eight registers, with one buffer after the gate where there are more
+# than two groups. Unit gates, the gates on a port net with gates below them, are not cloned here but at the
+# spine below, so that everything under a unit gate stops with it. In the third release run the unit gates were
+# cloned down among their leaf gates as well, and the free-running tree that fed those 1,665 clones took 5.34 of
+# the 8.47 mW of the idle run.
 proc gate_level {gate} {
   set level 0
   set net [[$gate findITerm CLK] getNet]
@@ -103,21 +102,30 @@ proc gated_tree {gate} {
     }
   }
   set name [$gate getName]_buffer
-  set root_net [new_buffer sg13g2_buf_8 $name [centre $items] $net]
+  set groups [groups_of $items $::env(CTS_CLUSTER_SIZE)]
+  set root_net $net
+  if {[llength $groups] > 2} {
+    set root_net [new_buffer sg13g2_buf_8 $name [centre $items] $net]
+  }
   set leaf 0
-  foreach group [groups_of $items $::env(CTS_CLUSTER_SIZE)] {
+  foreach group $groups {
     set leaf_net [new_buffer sg13g2_buf_8 ${name}_leaf_[incr leaf] [centre $group] $root_net]
     foreach item $group {
       [lindex $item 0] disconnect
       [lindex $item 0] connect $leaf_net
     }
   }
-  return $leaf
+  return [expr {$leaf + ($root_net ne $net)}]
 }
 
 # the enables and scan enables of the gate clones, in trees of buffers amid groups of at most eight pins, level by
-# level up to the net's driver. Left to repair_design, the enable of the tracker's 1,000 clones ran through a chain
-# of eight single-strength buffers, 1.4 ns of slew at its end, and missed setup by 0.683 ns (second release run).
+# level up to the net's driver, and with a buffer beside the driver for fewer pins that lie far apart. Left to
+# repair_design, the enable of the tracker's 1,000 clones ran through a chain of eight single-strength buffers, 1.4 ns
+# of slew at its end, and missed setup by 0.683 ns (second release run). Without a buffer for spread pins, a nor2_1
+# drove six enables of the tracker's leaf clones through 1.5 ns of slew and missed setup by 0.733 ns after the tree.
+# With that buffer amid the pins, a nand4_1 drove 0.05 pF of wire to the buffer of three tracker leaf clones, which
+# the setup repair at global routing could neither size nor split (-0.43 ns), and the unit gates' buffers stood
+# together on the spine at the channelizer rib, where the global route overflowed.
 proc enable_tree {net} {
   set items {}
   foreach iterm [$net getITerms] {
@@ -126,17 +134,30 @@ proc enable_tree {net} {
       lappend items [placed_sink $iterm]
     }
   }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
   set level 0
-  while {[llength $items] > $::env(CTS_CLUSTER_SIZE)} {
+  while {[llength $items] > $::env(CTS_CLUSTER_SIZE) \
+      || ($level == 0 && [llength $items] > 1 && [spread $items] > $::env(CTS_GATE_SPREAD))} {
     set next {}
     foreach group [groups_of $items $::env(CTS_CLUSTER_SIZE)] {
       set name gate_enable_[incr ::enable_buffers]
-      set output [new_buffer [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] $name [centre $group] $net]
+      set master [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      set location [centre $group]
+      if {[llength $items] <= $::env(CTS_CLUSTER_SIZE) && $driver ne "NULL"} {
+        set master sg13g2_buf_8
+        set location [lrange [placed_sink $driver] 1 2]
+      }
+      set output [new_buffer $master $name $location $net]
       foreach item $group {
         [lindex $item 0] disconnect
         [lindex $item 0] connect $output
       }
-      lappend next [list [[ord::get_db_block] findInst $name] {*}[centre $group]]
+      lappend next [list [[ord::get_db_block] findInst $name] {*}$location]
     }
     set items [lmap item $next {list [[lindex $item 0] findITerm A] {*}[lrange $item 1 2]}]
     incr level
@@ -186,13 +207,20 @@ foreach inst [$block getInsts] {
 set clones 0
 set gate_buffers 0
 set gated_buffers 0
+set units [dict create]
 foreach pair [lsort -integer -decreasing -index 1 $gates] {
-  set gate [lindex $pair 0]
+  lassign $pair gate level
   set by_depth [dict create]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       dict lappend by_depth [sink_depth $iterm] [placed_sink $iterm]
     }
+  }
+  set deepest [tcl::mathfunc::max -1 {*}[dict keys $by_depth]]
+  if {$level == 0 && $deepest > 0} {
+    dict set units [$gate getName] [expr {$deepest + 1}]
+    dict set depth [$gate getName] [expr {$deepest + 1}]
+    continue
   }
   set first 1
   set gated {}
@@ -237,28 +265,17 @@ foreach pair [lsort -integer -decreasing -index 1 $gates] {
   }
   # the gated trees once every group has its gate, since the first group's gate holds all sinks until then
   foreach target $gated {
-    incr gated_buffers [expr {1 + [gated_tree $target]}]
+    incr gated_buffers [gated_tree $target]
   }
 }
-puts "$clones clock gate clones, $gate_buffers buffers after gates of gates, $gated_buffers buffers in gated trees"
+puts "$clones clock gate clones, $gate_buffers buffers after gates of gates, $gated_buffers buffers in gated trees, [dict size $units] unit gates: [dict keys $units]"
 
-set enable_buffers 0
-set enable_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    foreach pin {GATE SCE} {
-      dict set enable_nets [[$inst findITerm $pin] getNet] 1
-    }
-  }
-}
-foreach net [dict keys $enable_nets] {
-  enable_tree $net
-}
-puts "$enable_buffers buffers in the trees of [dict size $enable_nets] clock gate enable nets"
 
 # each clock runs on a spine from its port down the east side of the core, with a rib along the middle of every
 # band between macro rows. Taps on a rib serve the sinks of their stretch of the band with one root for each depth,
 # so that a path runs straight from the corner to its region, and the shallower trees can be delayed as a whole.
+# Each unit gate is cloned at the spine buffer of every rib where it has sinks and drives lines of its own along
+# the rib, so that the free-running network ends at the unit gates' clock pins.
 proc add_buffer {master name location net} {
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $buffer setLocation {*}$location
@@ -300,87 +317,186 @@ if {[$core yMax] > $band_bottom} {
 }
 
 set trunk_step [expr {round($::env(CTS_TRUNK_STEP) * $dbu)}]
+set network_step [expr {round(25 * $dbu)}]
 set tap_pitch [expr {round($::env(CTS_TAP_PITCH) * $dbu)}]
 set roots {}
+set unit_clones 0
 foreach port {core_clk fabric_clk} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
   set box [$bterm getBBox]
   set spine_x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 20 * $dbu)}]
 
-  # sinks to the nearest rib, and along it to a tap by distance from the spine. An SRAM clock pin goes to the tap
-  # amid its port registers.
-  set taps [dict create]
+  # the free-running sinks of the port and the sinks of each unit gate, each to the nearest rib and along it to
+  # a tap by distance from the spine. An SRAM clock pin goes to the tap amid its port registers.
+  set networks [list {} $port_net]
   foreach iterm [$port_net getITerms] {
-    set item [placed_sink $iterm]
-    lassign $item - x y
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lassign [centre [lmap register [sram_port_registers [$iterm getInst]] {placed_sink [$register findITerm CLK]}]] x y
+    set name [[$iterm getInst] getName]
+    if {[dict exists $units $name]} {
+      lappend networks $name [[[$iterm getInst] findITerm GCLK] getNet]
     }
-    set index [expr {max(0, ($spine_x - $x) / $tap_pitch)}]
-    dict lappend taps [list [nearest $y $rib_ys] $index] $item
+  }
+  set taps [dict create]
+  foreach {network net} $networks {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [dict exists $units [[$iterm getInst] getName]]} continue
+      set item [placed_sink $iterm]
+      lassign $item - x y
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [centre [lmap register [sram_port_registers [$iterm getInst]] {placed_sink [$register findITerm CLK]}]] x y
+      }
+      set index [expr {max(0, ($spine_x - $x) / $tap_pitch)}]
+      dict lappend taps [list [nearest $y $rib_ys] $index $network] $item
+    }
   }
 
-  # spine, then from the spine buffer at each rib one line of repeaters to every tap on it, so that no stretch of
-  # a path to a far tap also drives the taps on its way. A rib holds at most seven taps at the default pitch, which
-  # with the spine below keeps each spine buffer within the fanout limit.
+  # spine, then at each rib a buffer for the free-running taps and a clone of each unit gate that has sinks there,
+  # with a strong buffer after it. From each of those, one line of repeaters runs to every tap of its network on
+  # the rib, so that no stretch of a path to a far tap also drives the taps on its way. The spine net that arrives
+  # at a rib carries the next spine buffer, the free-running buffer and at most six unit gates, within the fanout
+  # limit, and a rib holds at most seven taps at the default pitch.
   set trunk_count 0
   set tap_count 0
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
   set spine_net [add_buffer sg13g2_buf_16 ${port}_trunk_0 [list $spine_x $y] $port_net]
-  foreach rib [lsort -integer -decreasing -unique [lmap key [dict keys $taps] {lindex $key 0}]] {
+  set placed_units {}
+  set ribs [lsort -integer -decreasing -unique [lmap key [dict keys $taps] {lindex $key 0}]]
+  foreach rib $ribs {
     while {$y - $rib > $trunk_step} {
       set y [expr {$y - $trunk_step}]
       set spine_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $spine_x $y] $spine_net]
     }
-    set y $rib
-    set spine_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $spine_x $y] $spine_net]
 
-    foreach key [lsort -integer -index 1 [lsearch -all -inline -index 0 [dict keys $taps] $rib]] {
-      set sinks [dict get $taps $key]
-      set tap_x [lindex [centre $sinks] 0]
-      set line_x $spine_x
-      set line_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $line_x $rib] $spine_net]
-      while {$line_x - $tap_x > $trunk_step} {
-        set line_x [expr {$line_x - $trunk_step}]
-        set line_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $line_x $rib] $line_net]
-      }
-      incr tap_count
+    # the rib takes the spine net that arrives there, and its own spine buffer only drives on. Hung on that
+    # buffer, as in the first root-gated trial, every path of the rib had a stage more, about 0.19 ns.
+    set feed $spine_net
+    if {$rib != [lindex $ribs end]} {
+      set y $rib
+      set spine_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $spine_x $y] $spine_net]
+    }
 
-      # the deepest sinks of a tap, the latest, hang on the end of its line in groups of at most eight, each with a
-      # root amid them, unless there are too many groups for the line's fanout. The shallower depths have a root
-      # each below a tap buffer.
-      set by_depth [dict create]
-      foreach item $sinks {
-        dict lappend by_depth [sink_depth [lindex $item 0]] $item
-      }
-      set depths [lsort -integer -decreasing [dict keys $by_depth]]
-      set deepest [groups_of [dict get $by_depth [lindex $depths 0]] $::env(CTS_CLUSTER_SIZE)]
-      if {[llength $deepest] + ([llength $depths] > 1) > $::env(CTS_CLUSTER_SIZE)} {
-        set deepest [list [dict get $by_depth [lindex $depths 0]]]
-      }
-      set groups [lmap group $deepest {list [lindex $depths 0] $group $line_net}]
-      if {[llength $depths] > 1} {
-        set tap_net [add_buffer sg13g2_buf_8 ${port}_tap_$tap_count [list $tap_x $rib] $line_net]
-        foreach sink_level [lrange $depths 1 end] {
-          lappend groups [list $sink_level [dict get $by_depth $sink_level] $tap_net]
+    # each network starts a step further along the rib, so that the gates, the rib and line buffers and the
+    # balancing chains of a rib do not pile up at one spot of the spine. Piled up there at the channelizer rib,
+    # with the clock nets on Metal4 and Metal5 alone, they overflowed the global route's vertical capacity.
+    set rib_keys [lsearch -all -inline -index 0 [dict keys $taps] $rib]
+    set slot 0
+    foreach network [lsort -unique [lmap key $rib_keys {lindex $key 2}]] {
+      set start_x [expr {$spine_x - $network_step * $slot}]
+      incr slot
+      if {$network eq ""} {
+        set rib_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $start_x $rib] $feed]
+      } else {
+        set unit [$block findInst $network]
+        if {$network in $placed_units} {
+          set gate [odb::dbInst_create $block $gate_master "${network}_clone_[incr unit_clones]"]
+          foreach pin {GATE SCE} {
+            [$gate findITerm $pin] connect [[$unit findITerm $pin] getNet]
+          }
+          [$gate findITerm GCLK] connect [odb::dbNet_create $block "[$gate getName]_clock"]
+        } else {
+          set gate $unit
+          lappend placed_units $network
+          [$gate findITerm CLK] disconnect
         }
+        [$gate findITerm CLK] connect $feed
+        $gate setLocation $start_x $rib
+        $gate setPlacementStatus PLACED
+        set rib_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $start_x $rib] \
+          [[$gate findITerm GCLK] getNet]]
       }
-      set root_count 0
-      foreach entry $groups {
-        lassign $entry sink_level items driver
-        set name ${port}_tap_${tap_count}_root_[incr root_count]
-        set root_net [add_buffer sg13g2_buf_16 $name [centre $items] $driver]
-        foreach item $items {
-          [lindex $item 0] disconnect
-          [lindex $item 0] connect $root_net
+
+      # the lines of the far taps, those beyond one repeater step and the farthest, start at the rib buffer
+      # itself, which saves a stage on the latest paths
+      set keys [lsort -integer -index 1 [lsearch -all -inline -index 2 $rib_keys $network]]
+      foreach key $keys {
+        set sinks [dict get $taps $key]
+        set tap_x [lindex [centre $sinks] 0]
+        set line_x $start_x
+        if {$key eq [lindex $keys end] || $start_x - $tap_x > $trunk_step} {
+          set line_net $rib_net
+        } else {
+          set line_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $line_x $rib] $rib_net]
         }
-        lappend roots [list $port $sink_level [$block findInst $name] $root_net]
+        while {$line_x - $tap_x > $trunk_step} {
+          set line_x [expr {$line_x - $trunk_step}]
+          set line_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $line_x $rib] $line_net]
+        }
+        incr tap_count
+
+        # the deepest sinks of a tap, the latest, hang on the end of its line in up to eight groups, each with a
+        # root amid it, and so do its SRAM clock pins, which must lead their port registers. The other depths
+        # have a root each below a tap buffer.
+        set by_depth [dict create]
+        foreach item $sinks {
+          dict lappend by_depth [sink_depth [lindex $item 0]] $item
+        }
+        set depths [lsort -integer -decreasing [dict keys $by_depth]]
+        set deepest [dict get $by_depth [lindex $depths 0]]
+        set direct [lsearch -all -inline -exact [lrange $depths 1 end] -1]
+        set shallow [lsearch -all -inline -exact -not [lrange $depths 1 end] -1]
+        set slots [expr {$::env(CTS_CLUSTER_SIZE) - [llength $direct] - ([llength $shallow] > 0)}]
+        set largest [expr {max($::env(CTS_CLUSTER_SIZE), ([llength $deepest] + $slots - 1) / $slots)}]
+        set groups [lmap group [groups_of $deepest $largest] {list [lindex $depths 0] $group $line_net}]
+        foreach sink_level $direct {
+          lappend groups [list $sink_level [dict get $by_depth $sink_level] $line_net]
+        }
+        if {[llength $shallow]} {
+          set tap_net [add_buffer sg13g2_buf_8 ${port}_tap_$tap_count [list $tap_x $rib] $line_net]
+          foreach sink_level $shallow {
+            lappend groups [list $sink_level [dict get $by_depth $sink_level] $tap_net]
+          }
+        }
+        set root_count 0
+        foreach entry $groups {
+          lassign $entry sink_level items driver
+          set name ${port}_tap_${tap_count}_root_[incr root_count]
+          set root_net [add_buffer sg13g2_buf_16 $name [centre $items] $driver]
+          foreach item $items {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $root_net
+          }
+          lappend roots [list $port $sink_level [$block findInst $name] $root_net]
+        }
       }
     }
   }
-  puts "$port: [expr {$trunk_count + 1}] trunk buffers, $tap_count taps, [llength $roots] roots so far"
+  puts "$port: [expr {$trunk_count + 1}] trunk buffers, $tap_count taps, [llength $roots] roots so far, $unit_clones unit gate clones so far"
 }
+
+# the unit gates' enables take each input from the strongest buffer of its tree instead of a leaf. The gates'
+# clocks arrive about 2 ns ahead of the registers, and at the end of the placement's chain of single-strength
+# reset buffers the reset reached the tracker's gate 0.74 ns before its clock.
+foreach name [dict keys $units] {
+  set driver [net_driver [[[$block findInst $name] findITerm GATE] getNet]]
+  if {$driver eq "NULL"} continue
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set source [net_driver $net]
+    while {$source ne "NULL" && [[$source getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      set net [repeater_net $source 0]
+      set source [net_driver $net]
+    }
+    if {$net ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
+set enable_buffers 0
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    foreach pin {GATE SCE} {
+      dict set enable_nets [[$inst findITerm $pin] getNet] 1
+    }
+  }
+}
+foreach net [dict keys $enable_nets] {
+  enable_tree $net
+}
+puts "$enable_buffers buffers in the trees of [dict size $enable_nets] clock gate enable nets"
 
 detailed_placement
 
@@ -451,11 +567,6 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# balance from the leaves up
-balance_clocks $reports/cts_balance.txt clock_delay_ {estimate_parasitics -placement}
-mark_clock_nets
-detailed_placement
-
 # the spines and ribs at double width and spacing
 set tech [ord::get_db_tech]
 set widths {}
@@ -481,6 +592,11 @@ foreach net $trunk {
 puts "[llength $trunk] trunk nets at double width and spacing"
 estimate_parasitics -placement
 
+# balance from the leaves up, on the trunk's final wires
+balance_clocks $reports/cts_balance.txt clock_delay_ {detailed_placement; estimate_parasitics -placement}
+mark_clock_nets
+detailed_placement
+
 # gate clones share their enables, so those nets need buffering again
 unset_case_analysis [get_ports {scan_mode scan_enable}]
 repair_design -slew_margin 10 -cap_margin 10
@@ -505,5 +621,6 @@ report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $reports/cts_hold.txt
 write_slack $reports/cts_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_unit_enables $reports/cts_unit_enables.txt
 
 write_db $::env(BUILD)/5_cts.odb

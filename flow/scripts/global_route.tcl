@@ -59,6 +59,7 @@ report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $reports/grt_hold.txt
 write_slack $reports/grt_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+report_unit_enables $reports/grt_unit_enables.txt
 
 write_db $::env(BUILD)/6_1_grt.odb
 write_guides $::env(BUILD)/6_1_grt.guide
