@@ -1375,11 +1375,27 @@ routing. A repeated double-width line of ``sg13g2_buf_16`` at the slow corner
 takes 0.19 ns/mm on Metal4 and 0.14 ns/mm on Metal5 at a spacing of 1.6 to
 2 mm. The platform's default clock wire values would give 0.42 ns/mm.
 
+The unit gates sit at the roots of their subtrees. A unit gate is a clock
+gate on the port net with gates below it (``channelizer_gate``,
+``dechirp_gate``, ``engine_gate``, ``peak_gate``, ``tracker_gate`` and the
+channelizer's ``unit_gate``). At every rib where a unit has sinks, the unit
+gate or a clone of it hangs on the spine net that arrives at the rib and
+drives an ``sg13g2_buf_16``, which starts that unit's own lines to its taps on
+the rib. A second buffer on the same spine net starts the lines of the
+free-running taps, which serve the registers, leaf gates and SRAM clock pins
+on ``core_clk`` that have no unit gate. Each of these networks starts 25 um
+further along the rib than the one before, so that their buffers and
+balancing chains do not pile up at the spine. The free-running network
+therefore ends at the unit gates' clock pins, and everything below a unit
+gate (its lines, taps, leaf gates and gated trees) stops when the unit is
+idle. The spine net at a rib drives the next spine buffer, the free-running
+buffer and at most six unit gates, within the fanout limit of eight.
+
 Below a tap the sinks are sorted by depth, the number of clock gates between a
 sink and its registers. The deepest ones, which arrive latest, hang on the end
 of the tap's line in groups of at most eight, each group with a root buffer
 amid it. The shallower depths have one root each below a tap buffer, and
-groups of eight are built up to every root. Clock gates are cloned so that
+groups of eight are built up to every root. Leaf gates are cloned so that
 each clone serves sinks of one depth: up to 48 registers within 200 um, or up
 to six gates within 200 um. A clone that drives gates has an ``sg13g2_buf_8``
 after it. A clone that clocks registers drives a gated tree of its own, an
@@ -1390,13 +1406,23 @@ drove at most six registers directly; the free-running tree that fed those
 6,140 clones took 14 of the 15.3 mW of the idle run.
 
 The enables and test enables of the clones are buffered in trees by place, a
-buffer amid each group of at most eight pins, up to the net's driver. Left to
-the resizer, the enable of the tracker's clones ran through a chain of eight
-single-strength buffers and missed setup (second release run).
+buffer amid each group of at most eight pins, up to the net's driver. Fewer
+pins that lie more than 200 um apart get one ``sg13g2_buf_8`` beside the
+driver. Left to the resizer, the enable of the tracker's clones ran through a
+chain of eight single-strength buffers and missed setup (second release run),
+and a buffer amid spread pins left a ``sg13g2_nand4_1`` driving 0.05 pF that
+repair could neither size nor split. A unit gate's enable takes each input
+from the strongest buffer of its tree. The unit gates' clocks arrive about
+2 ns ahead of the registers, so their enables have the least margin of any
+clock gate, and ``make clock`` reports the worst of them.
 
-Balancing puts ``sg13g2_buf_2`` delay buffers ahead of early branches and never
-ahead of the latest one. Global routing balances again on the routed
-estimate. Each SRAM clock pin has a root of its own on the tap amid its port
+Balancing puts ``sg13g2_buf_2`` delay buffers ahead of early branches, after
+the unit gate on a unit's branch so that they stop with it, and never ahead of
+the latest branch that holds no balancing buffer. It legalizes the placement
+before each of its three measurements, and a branch that comes out more than
+0.04 ns later than its target loses buffers again through the resizer.
+
+Global routing balances again on the routed estimate. Each SRAM clock pin has a root of its own on the tap amid its port
 registers, and is brought up to 0.2 ns ahead of the earliest of them; with a
 lead of 0.1 ns at global routing, two chip memory clock pins came out 0.04 ns
 after their earliest port register on the extracted wires of the second
