@@ -191,3 +191,21 @@ corner. A dash means the stage was not reached.
      - 0
      - \-
      - insertion 2.682 ns, skew 0.551 ns
+   * - `third root-gated clock tree trial <root-gated-clock-tree-3.rst>`_
+     - c573b34 on the RTL of 72738ae
+     - global route with repair
+     - -0.001
+     - -0.001
+     - +0.050
+     - 0
+     - \-
+     - insertion 2.557 ns, skew 0.548 ns; idle 17.3%, partial 57.8% (estimates)
+   * - `third root-gated trial, further unit gates <root-gated-clock-tree-3.rst>`_
+     - 62dd099 (RTL of a05b37d)
+     - global route with repair
+     - +0.001
+     - 0
+     - +0.050
+     - 0
+     - \-
+     - insertion 2.577 ns, skew 0.542 ns; two chip memory clock pins late
