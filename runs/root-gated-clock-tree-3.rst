@@ -1,0 +1,202 @@
+==================================
+Third root-gated clock tree trial
+==================================
+
+The root-gated tree places each unit gate, or a clone of it, on the spine net
+that arrives at every rib where the unit has sinks, so that the free-running
+network ends at the unit gates' clock pins (`second root-gated clock tree
+trial <root-gated-clock-tree-2.rst>`_). The second trial met the insertion
+and skew limits, but its RTL missed setup by 16.7 ns and global routing with
+setup repair never completed. This trial builds the same tree on the RTL with
+the pipelined SF12 reservation, finds why its global routing still stopped,
+and measures the tree with setup repair on.
+
+The trial was built by ``make cts grt THREADS=3`` on the placement of the
+clean build of commit 8123f60 (`global route of the changed RTL
+<changed-rtl-global-route.rst>`_), whose earlier stages were copied in
+unchanged. Its RTL and the scripts up to placement are those of commit
+72738ae. The second trial's scripts were applied as they stood, run once, and
+then changed as described below. The figures come from the second run, with
+the scripts of commit c573b34.
+
+First run
+=========
+
+With the second trial's scripts, the tree stage ended at ``func`` setup
+-0.360 ns and global routing stopped after its second repair round with
+GRT-0116 (routing finished with congestion). The overflow was one track of
+vertical capacity (usage 18 against 17) in two gcells at x = 2,102 to
+2,117 um and y = 2,110 to 2,124 um, on the spine at the channelizer rib. Setup
+repair at global routing had stalled at -0.431 ns on the enable of the leaf
+gate ``_132152_``, one of three clones of a tracker leaf gate.
+
+Both came from the rule that buffers a clock gate enable net whose pins are
+fewer than eight but more than 200 um apart. The buffer was placed amid the
+pins.
+
+* The enable of ``_132152_`` and its clones is formed by ``_131086_``, an
+  ``sg13g2_nand4_1``, the only size of that cell in the kit. With the buffer
+  amid the three clones, the gate drove that buffer alone over 0.05 pF of
+  wire, at a slew of 0.86 to 0.91 ns. The resizer can neither size the gate
+  nor split a net with one load, so it stopped there. The third release run's
+  tree has no such buffer, and on it the same clone was also the worst
+  endpoint at global routing, at -0.006 ns.
+* The clones of each unit gate lie on the spine at the four ribs, so the
+  buffer of each unit gate's enable stood at the middle of the spine. All six
+  lay at y = 2,094 to 2,124 um, beside the channelizer rib, where every
+  network of the rib started from the same spot: the unit gate clones, their
+  ``sg13g2_buf_16`` rib buffers, the line buffers of the near taps and about
+  25 balancing buffers. Clock nets are routed on Metal4 and Metal5 only.
+
+Changes
+=======
+
+* A group of at most eight gate enables that lie far apart gets one
+  ``sg13g2_buf_8`` beside the net's driver instead of an ``sg13g2_buf_4``
+  amid the pins. The driver then sees a short wire, and the resizer can still
+  split the buffer's net.
+* The networks of a rib start 25 um apart along it, the free-running one at
+  the spine and each unit gate clone further west. The rib buffer, the line
+  buffers and the balancing chain of each network follow its start.
+
+Everything else is as in the second trial.
+
+Figures
+=======
+
+Timing is at the slow corner, hold at the fast corner. Insertion and skew are
+from ``make clock`` on each stage's database, which estimates wires from
+placement. No database was extracted.
+
+.. list-table:: Second and third root-gated trials
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Second trial (796854d)
+     - Third trial (72738ae)
+     - Limit
+   * - ``func`` setup after the tree
+     - -16.751 ns (RTL path)
+     - -0.009 ns
+     - 0
+   * - hold after the tree
+     - +0.035 ns
+     - +0.050 ns
+     - 0
+   * - ``func`` setup at global route
+     - -18.340 ns (no setup repair)
+     - -0.001 ns
+     - 0
+   * - hold at global route
+     - +0.050 ns
+     - +0.050 ns
+     - 0
+   * - global routing overflow
+     - 0
+     - 0
+     - 0
+   * - insertion after the tree
+     - 2.626 ns
+     - 2.557 ns
+     - 2.7 ns
+   * - skew after the tree
+     - 0.497 ns
+     - 0.565 ns
+     - 0.6 ns
+   * - insertion at global route
+     - 2.682 ns
+     - 2.557 ns
+     - 2.7 ns
+   * - skew at global route
+     - 0.551 ns
+     - 0.548 ns
+     - 0.6 ns
+   * - worst setup slack of a unit gate's enable, after the tree
+     - +0.883 ns
+     - +0.450 ns (``tracker_gate``)
+     - 0
+   * - worst setup slack of a unit gate's enable, global route
+     - +0.716 ns
+     - +1.825 ns
+     - 0
+
+The ``func`` setup miss at global routing is 1 ps on one endpoint, the
+enable of ``_132152_``; the clean build with the third release run's tree
+read -0.006 ns at the same stage. The shift mode read +6.668 ns of setup and
++0.050 ns of hold. The worst unit gate enable after the tree is the reset's
+path into ``tracker_gate``. It passes two ``sg13g2_buf_2`` of the placement's
+reset tree that each drive about 0.4 pF at a slew of 1.2 ns, and the enable
+buffer beside the driver then drives the 0.42 pF of the three clones along
+the spine, which reach the gate at a slew of 1.54 ns on the placement
+estimate and 0.70 ns on the routed one.
+
+The stage's balance report read 1.991 to 2.557 ns after the tree. At global
+routing the stage's own check, on its routed estimate, read an insertion of
+2.606 ns and a skew of 0.689 ns before balancing, and 2.449 ns and 0.528 ns
+at the end. On that estimate the latest register without a balancing buffer
+came at 2.394 ns, 0.23 ns earlier than on the placement estimate, so
+balancing removed 43 of the tree stage's delay buffers and added 59.
+Every SRAM clock pin came out ahead of its earliest port register, by 0.16 to
+0.24 ns in ``make clock`` at global routing.
+
+.. list-table:: Run times (THREADS=3, another 8-thread run on the machine)
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Step
+     - Wall time
+   * - tree stage
+     - 8.5 min
+   * - global route stage
+     - 14.8 min
+   * - ``make clock``, each database
+     - 25 to 27 s
+
+Cells
+=====
+
+The placement holds 99,868 cells, the tree stage's database 105,923 and the
+global route database 106,250.
+
+.. list-table:: Cells that the tree stage added
+   :header-rows: 1
+   :widths: 50 14
+
+   * - Cells
+     - Count
+   * - leaf gate clones
+     - 1,267
+   * - buffers in gated trees (29 after a gate, 2,081 amid registers)
+     - 2,110
+   * - unit gate clones
+     - 11
+   * - trunk buffers (74 ``core_clk``, 6 ``fabric_clk``)
+     - 80
+   * - tap buffers
+     - 33
+   * - tap roots
+     - 195
+   * - tree buffers below the roots
+     - 273
+   * - clock gate enable buffers
+     - 502
+   * - balancing buffers (16 of them ahead of SRAM clock pins)
+     - 734
+   * - hold buffers
+     - 814
+   * - other repair buffers
+     - 36
+   * - in all
+     - 6,055
+
+Global routing added 59 balancing buffers, 130 hold buffers and 181 repair
+buffers, and removed 43 balancing buffers.
+
+Not checked
+===========
+
+* Detailed routing, extraction and sign-off of the trial. Insertion and skew
+  are read on the placement estimate, not on extracted wires.
+* The scripts of commit 5675c75, which find the unit gates by name, were not
+  run on this RTL.
