@@ -336,7 +336,7 @@ SIM_MODELS := $(PLATFORM)/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 
 sim-bench: $(SIM)/obj/bench
 
-GATE_CHECKS := tb/gating/unit_gate_check.sv
+GATE_CHECKS := tb/gating/unit_gate_check.sv tb/gating/reference_check.sv
 
 $(SIM)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) $(GATE_CHECKS)
 	@mkdir -p $(SIM)

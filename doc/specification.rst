@@ -1954,7 +1954,11 @@ The unit gate checks look inside the design, so the sign-off bench cannot hold
 them. Each check fails on the first clock pulse later than the table in Unit
 clock gates allows. One more check holds ``bb_ready`` to its phase after reset:
 it is sampled high by the sixth edge that samples ``core_reset_n`` high, and by
-every fourth edge after that, and low by all others.
+every fourth edge after that, and low by all others. Each unit below the configuration,
+link, working bank, chip memory and channelizer port gates is also compared at
+every falling edge with a copy of itself that takes the same inputs on the
+free-running clock, so a register change that falls on a closed edge shows at
+the copy's outputs.
 
 .. list-table:: Runs outside CI on the RTL of commit 63c4696
    :header-rows: 1
