@@ -1364,10 +1364,17 @@ region.
 A spine of ``sg13g2_buf_16`` repeaters runs from the port down the east side of
 the core, beside the macro rows. Each band between macro rows (the memory
 channel, the channelizer band, the bank channel and the north band) has a rib
-along its middle, and each rib is divided into taps 350 um wide. Every tap has
-a line of repeaters of its own, at most 1,000 um apart, from the spine buffer
-at its rib, so that the path to a far tap drives no near tap on the way. The
-port net, the spine and the lines have double width and double spacing. Clock
+along its middle, and each rib is divided into taps 350 um wide. The unit
+gates are the ``clock_gate`` cells of the RTL on ``core_clk``. The spine net
+that arrives at a rib feeds an ``sg13g2_buf_16`` for the free-running sinks of
+the rib and each unit gate, or a clone of it, that has sinks there, each with
+an ``sg13g2_buf_16`` after it, so that the free-running network ends at the
+unit gates' clock pins. These networks start 25 um apart along the rib. Where
+they and the next spine buffer would exceed eight pins, those with the fewest
+gate levels hang on fan buffers at the spine. Every tap has a line of
+repeaters of its own, at most 1,000 um apart, from its network's buffer, so
+that the path to a far tap drives no near tap on the way. The port net, the
+spine and the lines have double width and double spacing. Clock
 nets are routed on Metal4 and Metal5 only, because Metal2 and Metal3 have two
 to four times their resistance, and are estimated on those layers before
 routing. A repeated double-width line of ``sg13g2_buf_16`` at the slow corner
@@ -1378,12 +1385,13 @@ Below a tap the sinks are sorted by depth, the number of clock gates between a
 sink and its registers. The deepest ones, which arrive latest, hang on the end
 of the tap's line in groups of at most eight, each group with a root buffer
 amid it. The shallower depths have one root each below a tap buffer, and
-groups of eight are built up to every root. Clock gates are cloned so that
-each clone serves sinks of one depth: up to 48 registers within 200 um, or up
-to six gates within 200 um. A clone that drives gates has an ``sg13g2_buf_8``
-after it. A clone that clocks registers drives a gated tree of its own, an
-``sg13g2_buf_8`` after the gate and an ``sg13g2_buf_8`` amid each group of at
-most eight registers below it, so that the tree below a closed gate is still.
+groups of eight are built up to every root. The leaf gates, which synthesis
+inserts, are cloned so that each clone serves sinks of one depth: up to 48
+registers within 200 um, or up to six gates within 200 um. A clone that
+drives gates has an ``sg13g2_buf_8`` after it. A clone that clocks registers
+drives a gated tree of its own, an ``sg13g2_buf_8`` amid each group of at most
+eight registers below it and, above more than two groups, one after the gate,
+so that the tree below a closed gate is still.
 No clock net drives more than eight pins. In the second release run each clone
 drove at most six registers directly; the free-running tree that fed those
 6,140 clones took 14 of the 15.3 mW of the idle run.
@@ -1391,11 +1399,17 @@ drove at most six registers directly; the free-running tree that fed those
 The enables and test enables of the clones are buffered in trees by place, a
 buffer amid each group of at most eight pins, up to the net's driver. Left to
 the resizer, the enable of the tracker's clones ran through a chain of eight
-single-strength buffers and missed setup (second release run).
+single-strength buffers and missed setup (second release run). Up to eight
+pins more than 200 um apart get one ``sg13g2_buf_8`` beside the driver, and
+each input of a unit gate's enable is taken from the strongest buffer of its
+tree.
 
-Balancing puts ``sg13g2_buf_2`` delay buffers ahead of early branches and never
-ahead of the latest one. Global routing balances again on the routed
-estimate. Each SRAM clock pin has a root of its own on the tap amid its port
+Balancing puts ``sg13g2_buf_2`` delay buffers ahead of early branches, after
+the gate on a unit gate's branch so that they stop with it, and brings no
+branch beyond the latest register whose path holds no delay buffer. It runs
+in three passes on the legalized placement, and a branch that comes out more
+than 0.04 ns late loses buffers again. Global routing balances again on the
+routed estimate. Each SRAM clock pin has a root of its own on the tap amid its port
 registers, and is brought up to 0.2 ns ahead of the earliest of them; with a
 lead of 0.1 ns at global routing, two chip memory clock pins came out 0.04 ns
 after their earliest port register on the extracted wires of the second

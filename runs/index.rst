@@ -191,3 +191,12 @@ corner. A dash means the stage was not reached.
      - 0
      - \-
      - insertion 2.682 ns, skew 0.551 ns
+   * - `third root-gated clock tree trial <root-gated-clock-tree-3.rst>`_
+     - c573b34 on the RTL of 72738ae
+     - global route with repair
+     - -0.001
+     - -0.001
+     - +0.050
+     - 0
+     - \-
+     - insertion 2.557 ns, skew 0.548 ns

@@ -193,6 +193,185 @@ global route database 106,250.
 Global routing added 59 balancing buffers, 130 hold buffers and 181 repair
 buffers, and removed 43 balancing buffers.
 
+Power
+=====
+
+The method is the second trial's. The sign-off power check simulated the
+bench runs ``+test=idle``, ``+test=partial`` and ``+test=workload`` on the
+tree stage's netlist (one at a time, three threads, 3 to 4.5 min each) and
+stopped at extraction, since a database without routed nets has no wires.
+Its activity was set on every pin in an OpenROAD session on the global route
+database, with the typical corner's Liberty and wires estimated from
+placement, and ``report_power`` gave each instance. 90 activity names matched
+no pin there (buffers that global routing removed), and the pins that it
+added took propagated activity. These are estimates and not sign-off figures.
+
+.. list-table:: Standard-cell power (estimates at global route, typical corner)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Load (bench run)
+     - Second trial, cells
+     - Of full load
+     - Third trial, cells
+     - Of full load
+   * - full (``+test=workload``)
+     - 38.145 mW
+     - 100%
+     - 36.845 mW
+     - 100%
+   * - partial (``+test=partial``)
+     - 21.986 mW
+     - 57.6%
+     - 21.282 mW
+     - 57.8%
+   * - idle (``+test=idle``)
+     - 6.462 mW
+     - 16.9%
+     - 6.366 mW
+     - 17.3%
+
+Macros took 3.106, 0.271 and 0.006 mW in the three runs. The limits are 15%
+for idle and 45% for partial load, so both ratios still miss.
+
+.. list-table:: Third trial by cell kind (mW)
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Cells
+     - Idle
+     - Partial
+     - Full
+   * - clock buffers
+     - 4.701
+     - 11.892
+     - 15.038
+   * - clock gates
+     - 0.649
+     - 2.216
+     - 2.877
+   * - flops and latches
+     - 0.994
+     - 5.031
+     - 11.835
+   * - logic
+     - 0.021
+     - 2.142
+     - 7.095
+   * - macros
+     - 0.006
+     - 0.271
+     - 3.106
+
+.. list-table:: Third trial by unit (mW)
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Unit
+     - Idle
+     - Partial
+     - Full
+   * - ``u_channelizer``
+     - 0.555
+     - 7.094
+     - 11.421
+   * - ``u_transform_engine``
+     - 0.007
+     - 1.863
+     - 7.002
+   * - ``u_packet_tracker``
+     - 0.012
+     - 4.282
+     - 5.344
+   * - ``u_working_banks``
+     - 0.678
+     - 1.324
+     - 5.237
+   * - ``u_peak_unit``
+     - 0.010
+     - 0.815
+     - 2.634
+   * - ``u_config_regs``
+     - 1.991
+     - 1.974
+     - 2.279
+   * - ``u_dechirp``
+     - 0.005
+     - 0.889
+     - 2.069
+   * - clock cells shared by several units
+     - 1.561
+     - 1.561
+     - 1.572
+   * - ``u_fabric_if``
+     - 0.640
+     - 0.617
+     - 1.045
+   * - ``u_chip_memory``
+     - 0.710
+     - 0.768
+     - 0.916
+   * - the rest (top level, synchronizers)
+     - 0.202
+     - 0.366
+     - 0.429
+   * - total
+     - 6.371
+     - 21.553
+     - 39.951
+
+A unit's figure holds its registers and macros, the logic in their input
+cones and the clock cells that clock only that unit.
+
+In the idle run, everything reachable from a clock port through buffers
+alone, and the cells clocked from it, came to:
+
+.. list-table:: Free-running network in the idle run by cell kind (estimate at global route)
+   :header-rows: 1
+   :widths: 58 14 14
+
+   * - Cells
+     - Count
+     - Power
+   * - ``core_clk`` trunk: spine, rib buffers and lines
+     - 23
+     - 0.906 mW
+   * - ``core_clk`` taps, roots and tree buffers of the free-running taps
+     - 125
+     - 2.381 mW
+   * - ``core_clk`` balancing buffers ahead of free-running branches
+     - 196
+     - 0.615 mW
+   * - ``core_clk`` repeater added by repair
+     - 1
+     - 0.058 mW
+   * - unit gates and their clones (clock pins)
+     - 17
+     - 0.029 mW
+   * - clones of the leaf gates on ``core_clk`` (clock pins)
+     - 383
+     - 0.576 mW
+   * - ``fabric_clk`` trunk, taps, roots and balancing buffers
+     - 46
+     - 0.309 mW
+   * - clones of the leaf gates on ``fabric_clk`` (clock pins)
+     - 40
+     - 0.030 mW
+   * - clock network in all
+     - 831
+     - 4.904 mW
+   * - ungated flops and latches
+     - 224
+     - 0.873 mW
+
+The clock network is 13.3% of full load against a budget of 4% (1.47 mW),
+as in the second trial (13.0%). The idle run's 6.37 mW lie in the
+configuration registers, the shared clock cells, the chip memories, the
+working banks, the link's core side and the channelizer's port registers.
+On this RTL those have no unit gate, or in the port registers' case one that
+never closes after reset. The dechirp, the engine, the peak unit
+and the tracker take 0.034 mW together.
+
 Not checked
 ===========
 
@@ -200,3 +379,4 @@ Not checked
   are read on the placement estimate, not on extracted wires.
 * The scripts of commit 5675c75, which find the unit gates by name, were not
   run on this RTL.
+* The power of the tree on the RTL with the further unit gates.
