@@ -23,16 +23,17 @@ First run
 =========
 
 With the second trial's scripts, the tree stage ended at ``func`` setup
--0.360 ns and global routing stopped after its second repair round with
+-0.360 ns, on paths through a chain of 24 single-load ``sg13g2_buf_1`` that
+the setup repair had strung into the tracker's slot logic, and global routing
+stopped after its second repair round with
 GRT-0116 (routing finished with congestion). The overflow was one track of
 vertical capacity (usage 18 against 17) in two gcells at x = 2,102 to
 2,117 um and y = 2,110 to 2,124 um, on the spine at the channelizer rib. Setup
 repair at global routing had stalled at -0.431 ns on the enable of the leaf
 gate ``_132152_``, one of three clones of a tracker leaf gate.
 
-Both came from the rule that buffers a clock gate enable net whose pins are
-fewer than eight but more than 200 um apart. The buffer was placed amid the
-pins.
+Both involve the rule that buffers a clock gate enable net whose pins are
+fewer than eight but more than 200 um apart, with the buffer amid the pins.
 
 * The enable of ``_132152_`` and its clones is formed by ``_131086_``, an
   ``sg13g2_nand4_1``, the only size of that cell in the kit. With the buffer
@@ -42,11 +43,13 @@ pins.
   tree has no such buffer, and on it the same clone was also the worst
   endpoint at global routing, at -0.006 ns.
 * The clones of each unit gate lie on the spine at the four ribs, so the
-  buffer of each unit gate's enable stood at the middle of the spine. All six
-  lay at y = 2,094 to 2,124 um, beside the channelizer rib, where every
+  buffer of each unit gate's enable stood on the spine between them. Six
+  enable nets (``gate_enable_482``, ``497`` and ``499`` to ``502``) passed
+  through the overflowing gcells, beside the channelizer rib, where every
   network of the rib started from the same spot: the unit gate clones, their
   ``sg13g2_buf_16`` rib buffers, the line buffers of the near taps and about
-  25 balancing buffers. Clock nets are routed on Metal4 and Metal5 only.
+  25 balancing buffers, on clock nets that are routed on Metal4 and Metal5
+  only.
 
 Changes
 =======
@@ -59,7 +62,10 @@ Changes
   the spine and each unit gate clone further west. The rib buffer, the line
   buffers and the balancing chain of each network follow its start.
 
-Everything else is as in the second trial.
+Everything else is as in the second trial. Both changes went into one run,
+so which of them removed the overflow is not known. The chain of
+``sg13g2_buf_1`` did not recur after the tree, where the worst paths now end
+at the enables of ``_132152_`` and its clones.
 
 Figures
 =======
