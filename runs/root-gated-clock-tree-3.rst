@@ -378,6 +378,70 @@ On this RTL those have no unit gate, or in the port registers' case one that
 never closes after reset. The dechirp, the engine, the peak unit
 and the tracker take 0.034 mW together.
 
+RTL with the further unit gates
+===============================
+
+The same scripts were run on the RTL with unit gates for the configuration
+registers (``config_gate``), the link's core side (``link_gate``), the
+working banks (``bank_gate``), a request gate for each channel of the chip
+memory and an output gate for its shared registers, and a closing gate for
+the channelizer's port registers (``channelizer_gate``), merged into this
+branch at commit 04e378b. Synthesis leaves the chip memory without leaf
+gates, so its registers and SRAM clock pins hang one gate deep below the
+request gates. The tree stage takes a unit gate to be a ``clock_gate`` cell
+of the RTL on a clock port's net (``CTS_UNIT_GATES``, by default
+``*.gate_cell``) and found the 14 unit gates of that RTL. The build was
+clean, by ``make grt THREADS=3`` from synthesis in a folder of its own.
+
+Two faults of the scripts showed on this RTL and were mended:
+
+* The tree stage looked up a rib's networks by ``lsearch``, which matches
+  glob patterns. A generated name such as
+  ``u_chip_memory.request\[3\].gate.gate_cell`` does not match itself as a
+  pattern, so the four request gates got no taps. Their registers and SRAM
+  clock pins stayed on the gates' outputs behind the resizer's buffers, the
+  latest register without a balancing buffer came at 3.234 ns, balancing
+  added 2,068 buffers, the registers arrived at 2.814 to 3.208 ns, and three
+  chip memory clock pins came 0.23 to 0.26 ns after their earliest port
+  registers. The lookups are now exact (commit 30a13f6).
+* Hold repair after the tree put an ``sg13g2_dlygate4sd3_1`` on every direct
+  register path of the chip memories, and the search for a macro's port
+  registers passed only buffers and inverters. The clock check of the global
+  route stage then found no port register for the chip memories and stopped.
+  The search now passes the delay cells too (commit 62dd099).
+
+.. list-table:: Tree stage on the RTL with the further unit gates (scripts of commit 62dd099)
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Figure
+     - After the tree
+   * - unit gates, their clones, fan buffers
+     - 14, 16, 2
+   * - leaf gate clones
+     - 1,142
+   * - balancing buffers
+     - 727
+   * - cells, placement and after the tree
+     - 100,895 and 106,736
+   * - balance report, register and SRAM clock pins
+     - 2.129 to 2.577 ns
+   * - ``func`` setup
+     - +0.001 ns
+   * - hold
+     - +0.049 ns
+   * - shift setup and hold
+     - +7.452 ns, +0.049 ns
+   * - worst setup slack of a unit gate's enable
+     - +0.142 ns (``u_chip_memory.output_gate``)
+
+In the stage's balance report two chip memory clock pins came 0.010 and
+0.014 ns after their earliest port register (banks 2 and 0), where the
+other SRAM clock pins led theirs by 0.04 to 0.21 ns. The worst unit gate
+enable is the reset's path into the chip memory's output gate, through
+single-strength buffers of the placement's reset tree and an
+``sg13g2_nand2b_1`` that drives 0.146 pF to the gate at the spine.
+
 Not checked
 ===========
 
@@ -385,4 +449,16 @@ Not checked
   are read on the placement estimate, not on extracted wires.
 * The scripts of commit 5675c75, which find the unit gates by name, were not
   run on this RTL.
-* The power of the tree on the RTL with the further unit gates.
+* The power of the tree on the RTL with the further unit gates, and ``make
+  clock`` on its databases.
+* Global routing of the RTL with the further unit gates: the stage, with the
+  scripts of commit 62dd099, had read ``func`` setup -5.305 ns (TNS
+  -435.5 ns) on the routed estimate before its repair, and an insertion of
+  2.713 ns and a skew of 0.620 ns before its balancing, and had not ended
+  when this record was written.
+* The chip memory clock pins that came after their port registers on this
+  RTL. Their roots hang on the tap amid their port registers, and now that
+  those registers have no leaf gate, nothing on their paths makes up for the
+  wire from the tap to the pin.
+* The clock check of commit 62dd099 on the databases of the first RTL, whose
+  figures above come from the check of commit c573b34.
