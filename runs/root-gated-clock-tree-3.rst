@@ -456,9 +456,11 @@ Not checked
   -435.5 ns) on the routed estimate before its repair, and an insertion of
   2.713 ns and a skew of 0.620 ns before its balancing, and had not ended
   when this record was written.
-* The chip memory clock pins that came after their port registers on this
-  RTL. Their roots hang on the tap amid their port registers, and now that
-  those registers have no leaf gate, nothing on their paths makes up for the
-  wire from the tap to the pin.
+* Why two chip memory clock pins came after their port registers on this
+  RTL. Their paths were not traced in the mended run. In the first run the
+  clock pin of bank 0 took its root from a tap on the rib at 1,244 um, which
+  lies amid its port registers, and its clock then ran about 800 um down to
+  the pin through the resizer's buffers, while the registers, with no leaf
+  gate on this RTL, stand at the same gate depth as the pin.
 * The clock check of commit 62dd099 on the databases of the first RTL, whose
   figures above come from the check of commit c573b34.
