@@ -435,6 +435,53 @@ Two faults of the scripts showed on this RTL and were mended:
    * - worst setup slack of a unit gate's enable
      - +0.142 ns (``u_chip_memory.output_gate``)
 
+Global routing then completed (36 min for both stages on a loaded machine).
+
+.. list-table:: RTL with the further unit gates, scripts of commit 62dd099
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - After the tree
+     - At global route
+     - Limit
+   * - ``func`` setup
+     - +0.001 ns
+     - +0.001 ns
+     - 0
+   * - hold
+     - +0.049 ns
+     - +0.050 ns
+     - 0
+   * - shift setup
+     - +7.452 ns
+     - +6.838 ns
+     - 0
+   * - global routing overflow
+     - \-
+     - 0
+     - 0
+   * - insertion (``make clock``)
+     - 2.577 ns
+     - 2.577 ns
+     - 2.7 ns
+   * - skew (``make clock``)
+     - 0.449 ns
+     - 0.542 ns
+     - 0.6 ns
+   * - worst setup slack of a unit gate's enable
+     - +0.142 ns
+     - +0.049 ns
+     - 0
+   * - chip memory clock pins after their earliest port register
+     - banks 0 and 2, 0.013 and 0.010 ns
+     - banks 0 and 2, 0.013 and 0.078 ns
+     - none
+
+``make clock`` therefore fails on both databases of this RTL. The global
+route stage also left two fanout misses on the spine (``core_clk_trunk_81``
+and ``core_clk_trunk_87`` drive nine pins, limit eight).
+
 In the stage's balance report two chip memory clock pins came 0.010 and
 0.014 ns after their earliest port register (banks 2 and 0), where the
 other SRAM clock pins led theirs by 0.04 to 0.21 ns. The worst unit gate
@@ -449,18 +496,15 @@ Not checked
   are read on the placement estimate, not on extracted wires.
 * The scripts of commit 5675c75, which find the unit gates by name, were not
   run on this RTL.
-* The power of the tree on the RTL with the further unit gates, and ``make
-  clock`` on its databases.
-* Global routing of the RTL with the further unit gates: the stage, with the
-  scripts of commit 62dd099, had read ``func`` setup -5.305 ns (TNS
-  -435.5 ns) on the routed estimate before its repair, and an insertion of
-  2.713 ns and a skew of 0.620 ns before its balancing, and had not ended
-  when this record was written.
+* The power of the tree on the RTL with the further unit gates.
+* The cause of the two fanout misses on the spine of the RTL with the
+  further unit gates.
 * Why two chip memory clock pins came after their port registers on this
   RTL. Their paths were not traced in the mended run. In the first run the
   clock pin of bank 0 took its root from a tap on the rib at 1,244 um, which
   lies amid its port registers, and its clock then ran about 800 um down to
   the pin through the resizer's buffers, while the registers, with no leaf
   gate on this RTL, stand at the same gate depth as the pin.
-* The clock check of commit 62dd099 on the databases of the first RTL, whose
-  figures above come from the check of commit c573b34.
+* The clock check of commit 62dd099 on the tree stage's database of the
+  first RTL. On its global route database it reads as the check of commit
+  c573b34 (2.557 ns, 0.548 ns, every SRAM clock pin ahead).
