@@ -284,11 +284,14 @@ XCHECK_MODELS := $(foreach m,$(SRAMS),$(SRAM_MODELS)/$(m).v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v
 
-# concurrent assertions are left to the bench, because Icarus has no support for them
+# concurrent assertions are left to the bench, because Icarus cannot parse most of them: the RTL is read from
+# copies without them
 xcheck:
 	@mkdir -p $(XCHECK) $(LOGS)
-	iverilog -g2012 -gsupported-assertions -s xcheck_tb -o $(XCHECK)/xcheck.vvp tb/xcheck/xcheck_tb.sv \
-		$(RTL_FILES) $(XCHECK_MODELS) > $(LOGS)/xcheck_compile.log 2>&1 || { grep -v ": sorry: " $(LOGS)/xcheck_compile.log; exit 1; }
+	python3 flow/scripts/strip_assertions.py $(XCHECK)/rtl $(RTL_FILES)
+	iverilog -g2012 -s xcheck_tb -o $(XCHECK)/xcheck.vvp tb/xcheck/xcheck_tb.sv \
+		$(addprefix $(XCHECK)/rtl/,$(notdir $(RTL_FILES))) $(XCHECK_MODELS) > $(LOGS)/xcheck_compile.log 2>&1 || \
+		{ grep -v ": sorry: " $(LOGS)/xcheck_compile.log; exit 1; }
 	timeout 600 vvp -n $(XCHECK)/xcheck.vvp | tee $(LOGS)/xcheck.log
 	! grep -q -e 'XCHECK FAIL' -e 'ERROR' -e 'Assertion' $(LOGS)/xcheck.log
 	grep -q '^XCHECK PASS$$' $(LOGS)/xcheck.log
