@@ -40,16 +40,6 @@ proc violations {} {
   return $found
 }
 
-# rebuffering builds each net's tree from its global route, and in a second round it stopped the stage with
-# RSZ-0074 on a net whose route reached one of its three pins; the repair then goes on by sizing, pin swaps and
-# cloning alone
-proc repair_setup {} {
-  if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100} message]} {
-    puts "setup repair stopped ($message), repeated without buffering"
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_buffering
-  }
-}
-
 # a round repairs on extracted wires, routes again and is extracted afresh, because the estimates of rerouted
 # nets can still be off; each round's database is kept for the next extraction
 set routed "routing violations         not routed again, nothing to mend"
@@ -77,10 +67,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   global_route -start_incremental
   mend_electrical
-  repair_setup
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
   read_constraints $::env(SHIFT_SDC)
-  repair_setup
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
   read_constraints $::env(FUNC_SDC)
 
