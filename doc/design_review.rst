@@ -113,16 +113,18 @@ given in the specification (Size and timing of the first build).
        level on the far branches. On the floorplan run's outline the budget
        is 2.65 ns.
      - In the fourth release run (commit 1fa36f4), ``make clock`` on
-       extracted wires read an insertion of 2.539 ns and a skew of 0.497 ns,
-       and sign-off read a latency of 2.187 ns and a skew of 0.361 ns.
+       extracted wires read an insertion of 2.539 ns and a skew of 0.497 ns.
+       In the closing run (commit e3edbb4, root-gated tree) it read 2.437 ns
+       and 0.628 ns, over the skew limit by 28 ps (specification, Clock
+       tree).
    * - R10
      - With 10% of flops ungated, idle power came to 13 to 18% of full load
        against 15%.
      - medium
      - Only synchronizers and gate enable registers stay ungated, and idle is
        budgeted under 8%. The first synthesis gates 98.2% of its flops.
-     - Fourth release run (commit 1fa36f4): idle 21.9% and partial 58.8% of
-       38.07 mW, both over their limits (P1). ``make unit-gates`` passes: in the twelve
+     - Closing run (commit e3edbb4): idle 16.9% and partial 57.1% of
+       35.46 mW, both over their limits (P1). ``make unit-gates`` passes: in the twelve
        runs of the sign-off bench no unit clock pulses later than its hold
        allows (commit 63c4696). Its check fails on a channelizer datapath
        gate whose test enable is inverted, and its tracker bound of 16 edges
@@ -390,23 +392,23 @@ given in the specification (Size and timing of the first build).
        run of the third release run that free-running part took 5.34 of
        8.47 mW, and idle came to 22.3% of full load against 15%.
      - high
-     - Open. A tree with the unit gates at the spine buffer of each rib
-       (root-gated clock tree trial) met setup, hold, skew and overflow at
-       global route, but read an insertion of 2.851 ns against 2.7 ns, so it
-       was not adopted. Its free-running network still took 4.11 mW in the
-       idle estimate, 11.2% of full load against a budget of 4%, because the
-       chip memory's leaf gates and the ungated registers on ``core_clk``
-       are spread over the die. A second trial hung the rib gates on the
-       arriving spine net and balanced on legalized delay buffers, and met
-       insertion (2.682 ns) and skew (0.551 ns) at global route with setup
-       repair left out, but its free-running network took 4.96 mW in idle
-       (13.0% of full load), fed by the configuration registers, chip
-       memories, working banks, the link's core side and the channelizer's
-       port registers, none of which has a unit gate. Gates for those units
-       are RTL changes not yet made.
-     - Root-gated clock tree trials (global route, power estimated on the
-       global route database): idle 15.0% and partial 57.6% of full load in
-       the first, idle 16.9% and partial 57.6% in the second.
+     - Open. The unit gates sit at the roots of their subtrees in the closing
+       run's tree (commit db15868): each unit gate, or a clone of it,
+       hangs on the spine net at every rib where its unit has sinks, so
+       the free-running network ends at their clock pins. The
+       configuration registers, chip memories, working banks, link core
+       side and channelizer port registers have no unit gate and stay
+       on the free-running network. Unit gates for them (commit
+       a05b37d) pass the bench bit-exact and make unit-gates and
+       reached global routing with this tree (third root-gated trial),
+       but on that RTL the sign-off mutant check catches 25 of 30
+       against 26, since three mutants only hold a gate open, so they
+       are not in the release.
+     - Closing run (commit e3edbb4), make power: idle 16.9% and partial 57.1%
+       of 35.46 mW; the free-running network takes 5.47 mW in idle,
+       15.4% of full load against 4%. Insertion 2.437 ns and skew 0.628
+       ns on extracted wires (make clock). The root-gated trials
+       estimated idle 15.0%, 16.9% and 17.3% at global route.
    * - P3
      - The floorplan sized the die from the synthesized area, so a netlist a
        few cells smaller gave 2,127.84 x 3,182.76 um against the frozen
@@ -421,10 +423,16 @@ given in the specification (Size and timing of the first build).
      - On the frozen die the chip memory ports lie 4.67 to 4.79 mm from the
        corner, about 2.71 to 2.76 ns of insertion with two gate levels.
      - medium
-     - The chip memories keep one gate level in every tree built so far,
-       since they have no unit gate. A request gate per channel at the root
-       of its subtree, also stopping the SRAM clock, is not built.
-     - ``make clock`` on the fourth release run's extracted wires.
+     - The chip memories keep one gate level in the closing run's tree: their
+       leaf gates hang on the free-running taps, since they have no
+       unit gate. A request gate per channel at the root of its
+       subtree, also stopping the SRAM clock, is in the RTL of commit
+       a05b37d, which is not released (P1).
+     - make clock on the closing run's extracted wires: every SRAM clock pin
+       ahead of its earliest port register, chip memory clock pins at
+       1.808 to 1.940 ns. With the request gates (third root-gated
+       trial, global route) two chip memory clock pins came 0.013 and
+       0.078 ns after their port registers.
    * - V1
      - The peak unit compares a search result with the threshold in force
        when the result arrives, while the model and the specification use

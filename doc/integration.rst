@@ -42,12 +42,16 @@ Views
      - Constraints of the modes ``func`` and ``shift``
      - ``weipa_demod_func.sdc``, ``weipa_demod_shift.sdc``
    * - Power report
-     - Standard-cell power in the full, partial and idle runs
-     - ``build/weipa_demod/power/report.txt``
+     - Standard-cell power in the full, partial and idle runs, by unit and
+       cell kind
+     - ``build/weipa_demod/power/power_report.rst``
 
 ``make views`` writes them from the final database, each Liberty model in a
-session with only its corner loaded, and ``make power`` writes the power
-report. None of them is signed off yet.
+session with only its corner loaded and from the constraints without their
+input driving cell, and ``make power`` and ``make power-report`` write the
+power report. The views of release 1.0 come from the closing run (commit
+e3edbb4), whose power report is kept in the project as the closing run's
+three-run power report.
 
 The SRAM macros have Liberty models only at 1.32 V and -55 C for the fast
 corner, so the fast block model combines them with standard cells at -40 C.
@@ -105,9 +109,10 @@ Clocks
 
 Both clocks enter on the north edge within 30 um of the north-east corner,
 beside the chip's clock generator. The ``core_clk`` insertion delay inside the
-block is 2.41 ns at global routing in the flow's estimate, against a limit of
-2.7 ns (specification, Clock tree), and the slow Liberty model gives the figure
-of the extracted layout. The ``fabric_clk`` tree serves only the north
+block is 2.437 ns to its latest register on the closing run's extracted wires,
+against a limit of 2.7 ns (specification, Clock tree), and the slow Liberty
+model gives the figure of the extracted layout. The SRAM clock pins arrive
+from 1.808 ns, ahead of their port registers. The ``fabric_clk`` tree serves only the north
 band and is short. The two clocks are asynchronous inside the block, and the
 chip needs no relation between them. In scan shift both clocks run at 25 MHz in
 phase.
@@ -190,18 +195,16 @@ document.
 Open items
 ==========
 
-The views come from the fourth release run (commit 1fa36f4), which passes the
-whole sign-off: setup (+0.259 ns) and hold (+0.060 ns) in both modes and all
-corners, the electrical limits, DRC, LVS, IR drop (0.084%), the clock checks,
-the RTL comparison and the frozen outline. Its RTL is the one frozen at commit
-08df102 with one change (commit 92252d6). Both power ratios are missed there
-(idle 21.9% and partial 58.8% of full load), and the block holds about three
-times the cells that the requirements estimate. That RTL also had two
-scheduling limits. The 4,096-point job blocked SF5 windows, which limited the
-search of every spreading factor at once to one sample in 226 cycles, and a
-window started at its last chip could read one overwritten chip. Both are
-fixed in the RTL since (design review W2 and W5), as are the reset race of the
-link (S2) and the commit rules (S4), and CHIP_START was added. These changes
-have not been through a layout, so views for them do not exist yet.
-The project's pending list
-gives each open item with its figure.
+The views come from the closing run (commit e3edbb4), the first layout of
+the RTL after the design review's findings and of the root-gated clock tree.
+Sign-off fails it on one item: the chip memory output
+``u_chip_memory.bank[3]`` ``A_DOUT[28]`` drives 64.54 fF against its limit of
+64 fF at the slow corner. Every other sign-off check passes, setup (+0.073 ns)
+and hold (+0.061 ns) in both modes and all corners among them. Both power
+ratios are missed (idle 16.9% and partial 57.1% of full load), the clock skew
+of the project's own check is 0.628 ns against 0.6 ns, and the block holds
+about three times the cells that the requirements estimate. No release has
+been made, so these views are not for tape-out. The last layout that signs
+off is the fourth release run's (commit 1fa36f4), on the frozen RTL, whose
+scheduling limits and link reset race are fixed since. The project's pending
+list gives each open item with its figure.

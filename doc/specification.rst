@@ -1277,16 +1277,17 @@ Size against the plan
 =====================
 
 The requirements estimate about 31,000 placed cells, and the plan gave 28,200
-at synthesis. The fourth release run (commit 1fa36f4) synthesizes 85,101 cells
-and places 101,899. The table gives the corrected size of each unit: its
-synthesized count from the hierarchical statistics of that run, and a placed
-count that shares the tie cells, buffers and clock tree cells of placement
-among the units in proportion to their synthesized counts (the flat netlist
-keeps unit names only on flops). A unit's count includes its sine table. The
-logic between the units, the unit gates and the synchronizers hold the
-remaining 201 synthesized cells.
+at synthesis. The closing run (commit e3edbb4) synthesizes 90,196 cells
+(90,188 in sign-off's count) and places 106,959. The table gives the corrected
+size of each unit: its synthesized count from the hierarchical statistics of
+that run, and a placed count that shares the tie cells, buffers and clock tree
+cells of placement among the units in proportion to their synthesized counts
+(the flat netlist keeps unit names only on flops). A unit's count includes its
+sine table. The logic between the units, the unit gates and the synchronizers
+hold the remaining 222 of the 83,509 cells of the hierarchical statistics,
+which leave out the tie cells that the flat netlist adds.
 
-.. list-table:: Size by unit, fourth release run
+.. list-table:: Size by unit, closing run
    :header-rows: 1
    :widths: 18 12 12 12 10 36
 
@@ -1298,60 +1299,56 @@ remaining 201 synthesized cells.
      - Why it is larger
    * - ``packet_tracker``
      - 3,000
-     - 15,440
-     - 20,100
-     - 2,518
-     - Eight slots, 32 search entries, the output queue and the counters are
-       all flops, each with compare logic for its ages and deadlines.
+     - 20,156
+     - 25,800
+     - 2,516
+     - Eight slots, 32 search entries, the output queue, the pending counts and the SF12 reservation are all flops, each with compare logic for its ages and deadlines.
    * - ``channelizer``
      - 7,000
-     - 21,492
-     - 28,000
-     - 3,669
-     - The state rows of four channels (CIC integrators and combs, halfband
-       delay lines) are flops, not memory, and the mixer's sine table is
-       logic (2,498 cells).
+     - 21,192
+     - 27,100
+     - 3,671
+     - The state rows of four channels (CIC integrators and combs, halfband delay lines) are flops, not memory, and the mixer's sine table is logic (2,460 cells).
    * - ``transform_engine`` and ``working_banks``
      - 7,200
-     - 16,495
-     - 21,500
+     - 16,479
+     - 21,100
      - 926
-     - The butterfly's complex multiplier and rounding, and the twiddle table
-       as logic (2,498 cells).
+     - The butterfly's complex multiplier and rounding, and the twiddle table as logic (2,434 cells).
    * - ``peak_unit``
      - 2,000
-     - 10,305
-     - 13,400
+     - 10,392
+     - 13,300
      - 1,344
-     - Four 16-bit squares a cycle in carry-save form, and 736 flops of
-       detection history.
+     - Four 16-bit squares a cycle in carry-save form, and 736 flops of detection history.
    * - ``dechirp``
      - 2,800
-     - 8,684
-     - 11,300
+     - 8,656
+     - 11,100
      - 425
-     - A complex multiplier and the chirp table as logic (2,447 cells).
+     - A complex multiplier and the chirp table as logic (2,459 cells).
    * - ``config_regs`` and ``fabric_if``
      - 1,800
-     - 4,041
-     - 5,300
-     - 1,632
-     - Shadow and active copies of every channel register, and two 8-word
-       FIFOs of 33-bit words in flops.
+     - 4,592
+     - 5,900
+     - 1,905
+     - Shadow and active copies of every channel register with CHIP_START, the status counters, and two 8-word FIFOs of 33-bit words in flops.
    * - ``chip_memory``
      - 800
-     - 1,669
-     - 2,200
-     - 496
+     - 1,820
+     - 2,300
+     - 485
      - Per-channel chip counts, held chips and the 256-bit output register.
 
-Every kit flop has a reset pin, so each flop without a reset takes a tie cell
-(6,869 tie cells in that synthesis), and scan replacement makes every flop a
-scan flop. The placed count is therefore about 3.3 times the requirements'
-estimate, and nothing was padded or cut to move it. ``BUTTERFLIES`` stays at
-1, its smallest value. The RTL changes made since that run add about 5,500
-synthesized cells (90,652 at commit 63c4696), mostly the tracker's pending
-counts and SF12 reservation and the CHIP_START registers.
+Every kit flop has a reset pin, so each flop without a reset takes a tie cell,
+and scan replacement makes every flop a scan flop. The placed count is
+therefore about 3.5 times the requirements' estimate, and nothing was padded
+or cut to move it. ``BUTTERFLIES`` stays at 1, its smallest value. The RTL
+changes for the design review's findings added 5,095 synthesized cells
+against the fourth release run's 85,101, mostly the tracker's pending counts
+and SF12 reservation (the tracker went from 15,440 to 20,156) and the
+CHIP_START registers.
+
 
 Clock tree
 ==========
@@ -1442,45 +1439,60 @@ it about 0.35 ns. The latest registers are therefore those behind two gates at
 the far taps, not the chip memory port registers at the south-west, which are
 farther away but behind one gate.
 
-.. list-table:: Clock tree figures of the third release run (``make signoff``, first pass at commit 037da4d)
+.. list-table:: Clock tree figures of the closing run on the frozen die (commit e3edbb4)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Figure
      - After the tree
      - After global routing
+     - Final, extracted
      - Limit
    * - ``core_clk`` insertion delay
-     - 2.530 ns
-     - 2.643 ns
+     - 2.557 ns
+     - 2.557 ns
+     - 2.437 ns
      - 2.7 ns
    * - ``core_clk`` skew over registers, latches and SRAM clock pins
-     - 0.426 ns
-     - 0.433 ns
+     - 0.565 ns
+     - 0.548 ns
+     - 0.628 ns
      - 0.6 ns
+   * - ``core_clk`` skew over registers and latches
+     - 0.404 ns
+     - 0.486 ns
+     - 0.406 ns
+     - \-
+   * - Worst setup slack of a unit gate's enable
+     - +0.450 ns
+     - +1.247 ns
+     - +1.777 ns
+     - 0
    * - Worst setup slack, ``func`` at the slow corner
-     - -0.004 ns
-     - +0.012 ns
+     - -0.009 ns
+     - -0.001 ns
+     - +0.073 ns
      - 0
    * - Worst hold slack, fast corner
-     - +0.047 ns
      - +0.050 ns
+     - +0.050 ns
+     - +0.061 ns
      - 0
    * - Global routing overflow
      - \-
      - 0
+     - \-
      - 0
 
-The project's clock check on the final database of the second pass, on its
-extracted wires, gave an insertion delay of 2.573 ns and a skew of 0.499 ns,
-with every SRAM clock pin ahead of its earliest port register. Sign-off on the
-same database gave a mean ``core_clk`` latency of 2.220 ns at the slow corner,
-a skew of 0.425 ns, a port skew of 0.182 ns and a clock-pin slew of 67.9 ps at
-the typical corner (limit 150 ps).
-On the frozen die (fourth release run, same tree scripts) the clock check gave
-an insertion delay of 2.539 ns and a skew of 0.497 ns, and sign-off a latency
-of 2.187 ns, a skew of 0.361 ns, a port skew of 0.145 ns and a clock-pin slew
-of 94.4 ps.
+The first two columns come from ``make clock`` on the tree and global route
+databases, with wires estimated from placement, and the third from ``make
+clock`` on the final database's extracted wires. Final setup and hold are
+sign-off's. The extracted skew misses its limit by 28 ps: the chip memory
+clock pins of banks 0 and 1 lead their earliest port registers by 0.206 and
+0.230 ns there, and the earliest of them sets the skew. Sign-off, which counts skew over the registers, read a mean latency of 2.129 ns, a skew of 0.384 ns, a port skew of 0.191 ns and a clock-pin slew of 72.2 ps, and passes its clock checks.
+The spine tree of the fourth release run gave, on the same RTL, an insertion
+of 2.611 ns and a skew of 0.612 ns on extracted wires (second run of the
+closing run's record).
 
 At global routing every SRAM clock pin arrives before its earliest port register.
 Skew is counted over the pins where the clock ends, so a clock gate, which
@@ -1624,6 +1636,38 @@ in three runs:
 Idle must be at most 15% and partial at most 45% of full load. In idle only the
 trunk, the unit gate enable registers, the synchronizers and the fabric side
 toggle, which is budgeted at under 8% of full load.
+
+The closing run misses both ratios (three-run power report of the closing
+run, commit e3edbb4):
+
+.. list-table:: Standard-cell power of the closing run (typical corner, whole runs)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Load
+     - Standard cells
+     - Of full load
+     - Limit
+   * - full (workload run)
+     - 35.456 mW
+     - 100%
+     - \-
+   * - partial (partial run)
+     - 20.247 mW
+     - 57.1%
+     - 45%
+   * - idle (idle run)
+     - 5.989 mW
+     - 16.9%
+     - 15%
+
+Below a closed unit gate the tree stops, so the dechirp, the engine, the peak
+unit and the tracker take 0.034 mW together in idle. The configuration
+registers, the chip memories, the working banks, the link's core side and the
+channelizer's port registers have no unit gate and hang on the free-running
+network, which takes 5.47 mW in idle (15.4% of full load, budget 4%). In the
+partial run the channelizer and the tracker take 10.8 of the 20.2 mW, since
+their trees run while one channel is open.
 
 The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1
 vertical straps. The TopMetal1 straps are also the block's supply pins, and

@@ -209,3 +209,21 @@ corner. A dash means the stage was not reached.
      - 0
      - \-
      - insertion 2.577 ns, skew 0.542 ns; two chip memory clock pins late
+   * - `closing run <closing-run.rst>`_
+     - e3edbb4
+     - sign-off, make signoff
+     - +0.073
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 106,959 cells; FAIL on one SRAM output's capacitance; idle 16.9%, partial 57.1%
+   * - `closing run, second run on the spine tree <closing-run.rst>`_
+     - d727219
+     - sign-off
+     - +0.160
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - FAIL on the RTL comparison after a stopped ECO repair; idle 23.8%, partial 59.0%

@@ -10,29 +10,32 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod, Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The fourth release run, `make signoff RECORD=1` from a clean clone of commit
-1fa36f4 with the locked limits beside it, ends in **SIGNOFF PASS**: the whole
-sign-off in both modes and all corners passes, the lock, the frozen outline,
-setup and hold, DRC, LVS, IR drop, gate-level simulation, equivalence and the
-RTL comparison included. That run is on the RTL frozen at commit 08df102 with
-one change (commit 92252d6, the dechirp's last address). The project's own
-targets are not all met there: both power ratios are missed (idle 21.9%
-and partial 58.8% of full load), and the block holds 101,899 placed
-cells against an estimate of about 31,000.
+The closing run, `make signoff RECORD=1 THREADS=7` from a clean clone of commit
+e3edbb4 (started at db15868, which differs only in the ECO script) with the
+locked limits beside it, is the first full layout of the RTL after the design
+review's findings and the first with the root-gated clock tree. Its verdict is
+**SIGNOFF FAIL** on one item: an SRAM output (`u_chip_memory.bank[3]`
+`A_DOUT[28]`) drives 64.54 fF on sign-off's extraction against its limit of
+64 fF, which the flow's own extraction read under the limit. The other 28 checks pass, setup (+0.073 ns) and hold (+0.061 ns) in both modes and all corners, DRC, LVS, IR drop, gate-level simulation, the RTL comparison, mutants and the goals among them. The
+project's own targets are not all met: both power ratios are missed (idle
+16.9% and partial 57.1% of full load), the own clock check reads a skew of
+0.628 ns against 0.6 ns, and the block holds 106,959 placed cells against an
+estimate of about 31,000. No release has been made: release 1.0 needs a
+closing run that signs off, and the last run that did is the fourth release
+run (commit 1fa36f4, frozen RTL), whose record is kept in runs/.
 
-The RTL has changed since that run for the design review's findings (tracker
-gating and pending-window counts, first-window flags, the deadline test, link
-reset order, commit rules, CHIP_START, disabled channel slots). Those changes
-pass the bench bit-exact but have not been routed in detail. A first placement
-of them missed setup by 16.7 ns in the tracker's SF12 reservation, which has
-since been pipelined. Global routing of the pipelined RTL (commit 8123f60)
-reads setup -0.006 ns on one endpoint, hold +0.050 ns, overflow 0, insertion
-2.651 ns and skew 0.504 ns. Both power ratios stay missed on
-estimates of those changes (partial 59.5% and idle 24.6% on the clock tree
-stage with the current tree, idle 16.9% with the unit gates at the roots of
-their subtrees). The second root-gated tree record in runs/ gives the cause:
-the configuration registers, chip memories, working banks and the link's core
-side have no unit gate, so a free-running network still spans the die.
+The closing run's record (runs/closing-run.rst) also holds a second run of
+the same RTL on the fourth release run's spine tree. It met setup and hold
+at sign-off but failed the RTL comparison after an ECO repair that had
+stopped inside a move was repeated, and that retry has been taken out of the
+flow again.
+
+Unit gates for the configuration registers, chip memories, working banks,
+link core side and channelizer port registers, which would end the
+free-running clock network at the unit gates, pass the bench bit-exact and
+reached global routing (commit a05b37d, third root-gated trial). They are not
+in the flow's RTL, since on them the sign-off mutant check catches 25 of 30
+against 26: three mutants only hold a gate open, which no port shows.
 
 ## Targets and measured results
 
@@ -42,25 +45,26 @@ give the tool lines.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Symbol words bit-exact to the model | all runs | 12 of 12 bench runs pass, with chained cases | CI bench (sign-off bench) | met on RTL |
-| Same on the final netlist | all runs, random starts | gatesim passes | fourth release run, sign-off (frozen RTL) | met |
+| Same on the final netlist | all runs, random starts | 24 of 24 gate-level items pass, the chained cases included | closing run, sign-off | met |
 | Missed windows, full-load workload | 0 | 0 | CI bench | met on RTL |
-| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (FIGURE service_missed_windows) | make service | met on RTL |
+| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (FIGURE service_missed_windows) | make service, second run of the closing run's record | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | CI bench (fft4096, SF12 case) | met on RTL |
 | Coverage, lines and branches | >= 90% | 99.45%, 99.00% | CI bench | met |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | CI bench | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.259 ns func, +7.762 ns shift | fourth release run, sign-off | met (frozen RTL) |
-| Hold, all modes and corners | >= 0 | +0.060 ns | fourth release run, sign-off | met (frozen RTL) |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.539 ns, skew 0.497 ns, every SRAM clock pin ahead of its port registers; sign-off latency 2.187 ns, skew 0.361 ns, port skew 0.145 ns, clock-pin slew 94.4 ps | fourth release run (make clock and sign-off) | met |
-| Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | fourth release run, sign-off goals | met |
-| Clock ports near the north-east corner | within 30 um | 5.8 and 12.0 um | floorplan check | met |
-| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | fourth release run, sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | fourth release run, sign-off | met |
-| Full scan | 8 balanced chains | 1,374 to 1,375 flops, 2 lockup latches | first clock tree and global route | met; shift flush passes |
-| Flops behind clock gates | >= 90% | 98.17% | fourth release run, make gating | met |
-| Placed cells | about 31,000 (requirements estimate) | 101,899; by unit in the specification (Size against the plan) | fourth release run, sign-off | missed |
-| Idle and partial power | <= 15% and <= 45% of full load | 21.9% and 58.8% (full load 38.07 mW standard cells) | fourth release run, make power | missed |
-| Static IR drop | <= 3% per rail | 0.084% | fourth release run, sign-off | met |
-| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | fourth release run, sign-off | met |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.073 ns func | closing run, sign-off | met |
+| Hold, all modes and corners | >= 0 | +0.061 ns | closing run, sign-off | met |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.437 ns, skew 0.628 ns (registers alone 0.406 ns, SRAM clock pins from 1.808 ns), every SRAM clock pin ahead of its port registers; sign-off clock checks pass (latency 2.129 ns, skew 0.384 ns, port skew 0.191 ns, clock-pin slew 72.2 ps) | closing run (make clock and sign-off) | skew missed by 28 ps |
+| Unit gate enables | setup met | worst +1.777 ns (tracker_gate) | closing run, make clock | met |
+| Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | closing run, sign-off goals | met |
+| Clock ports near the north-east corner | within 30 um | 5.8 and 12.0 um | closing run, floorplan check | met |
+| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | closing run, sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | one SRAM output at 64.54 fF against 64 fF, both modes | closing run, sign-off | missed |
+| Full scan | 8 balanced chains | flush passes over 1,671 cycles | closing run, make shift | met |
+| Flops behind clock gates | >= 90% | 98.03% | closing run, make gating | met |
+| Placed cells | about 31,000 (requirements estimate) | 106,959; by unit in the specification (Size against the plan) | closing run, sign-off | missed |
+| Idle and partial power | <= 15% and <= 45% of full load | 16.9% and 57.1% (full load 35.46 mW standard cells) | closing run, make power | missed |
+| Static IR drop | <= 3% per rail | 0.115% | closing run, sign-off | met |
+| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | closing run, sign-off | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
 with its reason, and so do the project's own misses.
