@@ -100,6 +100,12 @@ went on, with the same commands that ``make signoff`` uses afterwards. The
 checks that read only the RTL (``make xcheck``, ``make service``, ``make
 sf12-pair``, ``make sf12-search``, ``make threshold-late`` and ``make
 unit-gates``) are listed under the second run, which has the same RTL.
+``make signoff`` then ran all the own checks itself after the sign-off, and
+they gave the same results: make clock fails on the skew, make power on both
+ratios, make sf12-pair on d = 460 and make threshold-late as listed misses,
+while shift, check, xcheck, gating, service (0 missed windows), sf12-search
+and unit-gates (12 runs) pass. The views of ``make views`` were written
+before the sign-off, in the build folder.
 
 The skew miss comes from the SRAM clock pins, which the tree brings ahead of
 their port registers. The registers alone span 0.406 ns. The chip memory
