@@ -3,6 +3,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/clock_nets.tcl
 source [file dirname [info script]]/mend.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
@@ -10,6 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+limit_sram_outputs $::env(SRAM_CAP_MARGIN_PCT)
 
 # the routed wires are extracted in a session of their own, which leaves this one's wires and patches intact
 set extraction [file dirname [info script]]/parasitics.tcl
@@ -32,6 +34,8 @@ proc violations {} {
     dict set found "$mode hold endpoints" [sta::endpoint_violation_count min]
   }
   read_constraints $::env(FUNC_SDC)
+  dict set found "SRAM outputs over limit" [llength [sram_output_violators]]
+  dict set found "early SRAM clock pins" [llength [early_sram_clocks $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)]]
   # sta::max_fanout_violation_count crashes in this release, so all three come from the report
   foreach check {slew capacitance fanout} {
     tee -quiet -variable text [list report_check_types -max_$check -violators]
@@ -66,6 +70,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 
   global_route -start_incremental
+  mend_sram_clocks $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)
   mend_electrical
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)

@@ -5,6 +5,19 @@
 # strong buffer beside it that takes over the whole net, or, if it is a small buffer itself, a larger size. An
 # SRAM output gets its buffer at the pin: its own limit is 64 fF, and the third release run's first pass left
 # two such outputs at 69.3 and 67.7 fF.
+proc sram_output_violators {} {
+  set pins {}
+  set scene [sta::find_scene slow]
+  dict for {pin limit} $::sram_output_limits {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {[sta::Net_capacitance $net $scene max] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc electrical_violators {} {
   set pins {}
   foreach check {slew capacitance} {
@@ -21,11 +34,15 @@ proc electrical_violators {} {
 proc mend_electrical {} {
   set block [ord::get_db_block]
   set drivers [dict create]
+  set pins [sram_output_violators]
   foreach name [electrical_violators] {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
       error "violating pin $name not found"
     }
+    lappend pins $pin
+  }
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
@@ -37,12 +54,13 @@ proc mend_electrical {} {
       }
     }
     if {$driver eq "NULL"} continue
-    dict set drivers [$net getName] $driver
+    dict set drivers [$net getName] [list $driver [get_nets -of_objects $pin]]
   }
   set swapped 0
   set inserted 0
   set buffer_16 [[ord::get_db] findMaster sg13g2_buf_16]
-  dict for {net_name driver} $drivers {
+  dict for {net_name entry} $drivers {
+    lassign $entry driver sta_net
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
@@ -54,7 +72,7 @@ proc mend_electrical {} {
       set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
       set name mend_[incr ::mend_buffers]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -buffer_name $name -net_name ${name}_net \
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -buffer_name $name -net_name ${name}_net \
         -location $location
       incr inserted
     }
@@ -63,3 +81,104 @@ proc mend_electrical {} {
   return [dict size $drivers]
 }
 set mend_buffers 0
+
+# The SRAMs' views give their outputs' capacitance limit (64 fF) on the bus, not on its bit pins, and OpenSTA
+# does not carry a bus's limit down to its pins, so the flow's timer judged SRAM outputs against no limit at all:
+# in the closing run an SRAM output drove 64.76 fF on the flow's extraction (64.54 fF on sign-off's, which
+# reads the platform's copy of the cell views), and the mend saw nothing. Each output pin of each SRAM gets its
+# bus's limit from the slow corner's view, less a margin for rerouting after the mend, and is judged here on
+# its net's load at the slow corner (set_max_capacitance on the pins was tried and is not read by the timer's
+# check in this release).
+proc limit_sram_outputs {margin_pct} {
+  set ::sram_output_limits [dict create]
+  set limited 0
+  set cells [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+  }]]
+  foreach cell $cells {
+    set libs [lsearch -all -inline -glob $::env(SLOW_LIBS) */${cell}_*.lib]
+    if {[llength $libs] != 1} {
+      error "no single slow view of $cell in SLOW_LIBS"
+    }
+    set channel [open [lindex $libs 0]]
+    set text [read $channel]
+    close $channel
+    set macros [get_cells -filter "ref_name == $cell" *]
+    set buses [regexp -all -inline {\n\s*bus\s*\(\s*([A-Za-z0-9_]+)\s*\)\s*\{[^\}]*?direction\s*:\s*output\s*;[^\}]*?max_capacitance\s*:\s*"?([0-9.eE+-]+)"?\s*;} $text]
+    if {![llength $buses]} {
+      error "no output bus with a capacitance limit in the view of $cell"
+    }
+    foreach {match bus limit} $buses {
+      set pins [get_pins -of_objects $macros -filter "direction == output"]
+      set pins [lmap pin $pins {expr {[string match "$bus\\\[*" [get_property $pin lib_pin_name]] ? $pin : [continue]}}]
+      if {![llength $pins]} {
+        error "no pin of bus $bus on the instances of $cell"
+      }
+      foreach pin $pins {
+        dict set ::sram_output_limits $pin [expr {$limit * 1e-12 * (1.0 - $margin_pct / 100.0)}]
+      }
+      incr limited [llength $pins]
+      puts [format "sram outputs: %s %s limit %.4f pF less %s%% on %d pins" $cell $bus $limit $margin_pct [llength $pins]]
+    }
+  }
+  if {!$limited} {
+    error "no SRAM output pin found"
+  }
+  return $limited
+}
+
+# SRAM clock pins that lead the latest register on core_clk by more than the skew target, on extracted wires.
+# The tree leads each SRAM clock pin by CTS_MACRO_LEAD ahead of its port registers on placement estimates; on
+# the closing run's extracted wires, the chip memory pins of banks 0 and 1 came out 0.21 and 0.23 ns ahead of
+# their port registers, and the skew over registers, latches and SRAM clock pins was 0.628 ns against the
+# specification's 0.6. Each such pin gets balancing buffers of CTS_DELAY_STEP ahead of it, as many as bring it
+# within the target and no more than keep it ahead of its earliest port register.
+proc early_sram_clocks {target step} {
+  set block [ord::get_db_block]
+  set latest 0.0
+  set pins {}
+  foreach iterm [clock_sinks [[$block findBTerm core_clk] getNet]] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $iterm
+    } elseif {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      set latest [expr {max($latest, [pin_arrival $iterm])}]
+    }
+  }
+  if {![llength $pins] || $latest == 0.0} {
+    error "no SRAM clock pin or register found on core_clk"
+  }
+  set early {}
+  foreach iterm $pins {
+    set arrival [pin_arrival $iterm]
+    set ports [lmap register [sram_port_registers [$iterm getInst]] {pin_arrival [$register findITerm CLK]}]
+    if {![llength $ports]} {
+      error "no port register found for [[$iterm getInst] getName]"
+    }
+    set earliest [tcl::mathfunc::min {*}$ports]
+    set count [expr {int(ceil(($latest - $target - $arrival) / $step))}]
+    set room [expr {int(floor(($earliest - $arrival) / $step))}]
+    set count [expr {min($count, $room)}]
+    if {$count > 0} {
+      lappend early [list $iterm $count $arrival $earliest $latest]
+    }
+  }
+  return $early
+}
+
+proc mend_sram_clocks {target step} {
+  set ::delay_prefix eco_clock_delay_
+  if {![info exists ::delay_buffers]} {
+    set ::delay_buffers 0
+  }
+  set inserted 0
+  foreach entry [early_sram_clocks $target $step] {
+    lassign $entry iterm count arrival earliest latest
+    puts [format "mend: %s/%s at %.3f ns, earliest port register %.3f ns, latest register %.3f ns, %d buffers" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival $earliest $latest $count]
+    delay_pin $iterm $count
+    incr inserted $count
+  }
+  puts "mend: $inserted balancing buffers ahead of SRAM clock pins"
+  return $inserted
+}
