@@ -116,15 +116,18 @@ given in the specification (Size and timing of the first build).
        extracted wires read an insertion of 2.539 ns and a skew of 0.497 ns.
        In the closing run (commit e3edbb4, root-gated tree) it read 2.437 ns
        and 0.628 ns, over the skew limit by 28 ps (specification, Clock
-       tree).
+       tree). In the release 1.0 run (commit 9388604), whose ECO rounds
+       delay the two leading chip memory clock pins, it read 2.436 ns and
+       0.527 ns.
    * - R10
      - With 10% of flops ungated, idle power came to 13 to 18% of full load
        against 15%.
      - medium
      - Only synchronizers and gate enable registers stay ungated, and idle is
        budgeted under 8%. The first synthesis gates 98.2% of its flops.
-     - Closing run (commit e3edbb4): idle 16.9% and partial 57.1% of
-       35.46 mW, both over their limits (P1). ``make unit-gates`` passes: in the twelve
+     - Closing run (commit e3edbb4) and release 1.0 run (commit 9388604):
+       idle 16.9% and partial 57.1% of 35.46 mW, both over their limits
+       (P1). ``make unit-gates`` passes: in the twelve
        runs of the sign-off bench no unit clock pulses later than its hold
        allows (commit 63c4696). Its check fails on a channelizer datapath
        gate whose test enable is inverted, and its tracker bound of 16 edges
@@ -407,7 +410,9 @@ given in the specification (Size and timing of the first build).
      - Closing run (commit e3edbb4), make power: idle 16.9% and partial 57.1%
        of 35.46 mW; the free-running network takes 5.47 mW in idle,
        15.4% of full load against 4%. Insertion 2.437 ns and skew 0.628
-       ns on extracted wires (make clock). The root-gated trials
+       ns on extracted wires (make clock). Release 1.0 run (commit
+       9388604): the same ratios, 5.47 mW in the free-running network,
+       insertion 2.436 ns and skew 0.527 ns. The root-gated trials
        estimated idle 15.0%, 16.9% and 17.3% at global route.
    * - P3
      - The floorplan sized the die from the synthesized area, so a netlist a
@@ -430,7 +435,9 @@ given in the specification (Size and timing of the first build).
        a05b37d, which is not released (P1).
      - make clock on the closing run's extracted wires: every SRAM clock pin
        ahead of its earliest port register, chip memory clock pins at
-       1.808 to 1.940 ns. With the request gates (third root-gated
+       1.808 to 1.940 ns. In the release 1.0 run (commit 9388604): every
+       SRAM clock pin ahead of its earliest port register, chip memory
+       clock pins at 1.909 to 1.939 ns. With the request gates (third root-gated
        trial, global route) two chip memory clock pins came 0.013 and
        0.078 ns after their port registers.
    * - V1

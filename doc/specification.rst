@@ -1278,7 +1278,9 @@ Size against the plan
 
 The requirements estimate about 31,000 placed cells, and the plan gave 28,200
 at synthesis. The closing run (commit e3edbb4) synthesizes 90,196 cells
-(90,188 in sign-off's count) and places 106,959. The table gives the corrected
+(90,188 in sign-off's count) and places 106,959. The release 1.0 run (commit
+9388604) has the same synthesized netlist and places 106,940, since only its
+ECO rounds differ. The table gives the corrected
 size of each unit: its synthesized count from the hierarchical statistics of
 that run, and a placed count that shares the tie cells, buffers and clock tree
 cells of placement among the units in proportion to their synthesized counts
@@ -1431,7 +1433,10 @@ of the first routed block's extracted nets gave: 0.148, 0.161, 0.156 and
 that, and with it global routing read a 1.7 mm net at half of its extracted
 0.45 pF. The ECO rounds buffer the driver of each net that is over a slew or
 capacitance limit on the extracted wires, since the resizer judges a net by
-its own estimate and left such nets as they were.
+its own estimate and left such nets as they were. An SRAM output is judged
+there against its view's limit of 64 fF less 5% and buffered at its pin:
+the views give that limit on the output bus, which the flow's timer does not
+carry down to the bit pins, so before the release 1.0 run no stage saw it.
 
 On the first spine tree the wire and repeaters from the corner to the
 farthest tap took about 1.2 ns, and each clock gate level with the buffer after
@@ -1439,7 +1444,7 @@ it about 0.35 ns. The latest registers are therefore those behind two gates at
 the far taps, not the chip memory port registers at the south-west, which are
 farther away but behind one gate.
 
-.. list-table:: Clock tree figures of the closing run on the frozen die (commit e3edbb4)
+.. list-table:: Clock tree figures of the release 1.0 run on the frozen die (commit 9388604)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -1451,12 +1456,12 @@ farther away but behind one gate.
    * - ``core_clk`` insertion delay
      - 2.557 ns
      - 2.557 ns
-     - 2.437 ns
+     - 2.436 ns
      - 2.7 ns
    * - ``core_clk`` skew over registers, latches and SRAM clock pins
      - 0.565 ns
      - 0.548 ns
-     - 0.628 ns
+     - 0.527 ns
      - 0.6 ns
    * - ``core_clk`` skew over registers and latches
      - 0.404 ns
@@ -1466,17 +1471,17 @@ farther away but behind one gate.
    * - Worst setup slack of a unit gate's enable
      - +0.450 ns
      - +1.247 ns
-     - +1.777 ns
+     - +1.766 ns
      - 0
    * - Worst setup slack, ``func`` at the slow corner
      - -0.009 ns
      - -0.001 ns
-     - +0.073 ns
+     - +0.070 ns
      - 0
    * - Worst hold slack, fast corner
      - +0.050 ns
      - +0.050 ns
-     - +0.061 ns
+     - +0.065 ns
      - 0
    * - Global routing overflow
      - \-
@@ -1487,9 +1492,15 @@ farther away but behind one gate.
 The first two columns come from ``make clock`` on the tree and global route
 databases, with wires estimated from placement, and the third from ``make
 clock`` on the final database's extracted wires. Final setup and hold are
-sign-off's. The extracted skew misses its limit by 28 ps: the chip memory
-clock pins of banks 0 and 1 lead their earliest port registers by 0.206 and
-0.230 ns there, and the earliest of them sets the skew. Sign-off, which counts skew over the registers, read a mean latency of 2.129 ns, a skew of 0.384 ns, a port skew of 0.191 ns and a clock-pin slew of 72.2 ps, and passes its clock checks.
+sign-off's. The tree and routing stages are those of the first closing run
+(commit e3edbb4), whose extracted skew missed its limit by 28 ps (0.628 ns):
+the chip memory clock pins of banks 0 and 1 led their earliest port
+registers by 0.206 and 0.230 ns on extracted wires, and the earliest of them
+set the skew. The ECO rounds now give an SRAM clock pin that leads the latest
+register by more than 0.55 ns on extracted wires balancing buffers, no more
+than keep it ahead of its earliest port register; in the release 1.0 run
+they put one ahead of each of those two pins, which then arrive at 1.934 and
+1.911 ns. Sign-off, which counts skew over the registers, read a mean latency of 2.124 ns, a skew of 0.384 ns, a port skew of 0.191 ns and a clock-pin slew of 72.2 ps, and passes its clock checks.
 The spine tree of the fourth release run gave, on the same RTL, an insertion
 of 2.611 ns and a skew of 0.612 ns on extracted wires (second run of the
 closing run's record).
@@ -1515,7 +1526,7 @@ from power-up never falls. Leaf gates below the unit gates are
 inserted by synthesis on enabled registers and gate state rows and pipeline
 stages. No leaf gate drives more load than the 150 ps clock slew allows. SRAM
 clock pins hang on the same subtree as their port registers and must not arrive
-later than them.
+later than them, nor lead the latest register by more than the skew limit.
 
 The ``fabric_clk`` tree serves only the north band near the corner, with a
 short spine and lines of its own.
@@ -1637,10 +1648,11 @@ Idle must be at most 15% and partial at most 45% of full load. In idle only the
 trunk, the unit gate enable registers, the synchronizers and the fabric side
 toggle, which is budgeted at under 8% of full load.
 
-The closing run misses both ratios (three-run power report of the closing
-run, commit e3edbb4):
+The release 1.0 run misses both ratios (three-run power report of the release
+1.0 run, commit 9388604), as the first closing run (commit e3edbb4) did with
+the same figures to within 5 uW:
 
-.. list-table:: Standard-cell power of the closing run (typical corner, whole runs)
+.. list-table:: Standard-cell power of the release 1.0 run (typical corner, whole runs)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -1649,15 +1661,15 @@ run, commit e3edbb4):
      - Of full load
      - Limit
    * - full (workload run)
-     - 35.456 mW
+     - 35.458 mW
      - 100%
      - \-
    * - partial (partial run)
-     - 20.247 mW
+     - 20.251 mW
      - 57.1%
      - 45%
    * - idle (idle run)
-     - 5.989 mW
+     - 5.994 mW
      - 16.9%
      - 15%
 

@@ -227,3 +227,12 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - FAIL on the RTL comparison after a stopped ECO repair; idle 23.8%, partial 59.0%
+   * - `release 1.0 run <release-1.0.rst>`_
+     - 9388604
+     - sign-off, make signoff
+     - +0.070
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 106,940 cells; SIGNOFF PASS; own clock skew 0.527 ns; idle 16.9%, partial 57.1%
