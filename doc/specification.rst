@@ -1833,8 +1833,8 @@ The reset sweeps take the first outbound word after each reset as the head of
 a packet, which is the header of a reply that the testbench awaits or a
 tracker word with the zero fields of its type. The rest of a packet that the
 reset cut, which the block drops, would arrive there as a register value or a
-timing word. This check is newer than commit 63c4696. With it all twelve runs
-pass on the RTL of commit 136260e in the sign-off tool's bench check, and each
+timing word. This check is newer than the release 1.0 run. With it all twelve
+runs pass on the RTL of that run in the sign-off tool's bench check, and each
 sweep has all 96 resets followed by the head of a packet. With the discard flag
 of ``fabric_if`` held at 0 in a copy of that RTL, reset_fabric fails, and 81 of
 its 96 resets are followed by a word that starts no packet.
