@@ -191,11 +191,10 @@ Channelizer
 -----------
 
 A sample moves on a ``core_clk`` edge at which ``bb_valid`` and ``bb_ready`` are
-both high. ``bb_ready`` comes from a free-running phase counter and is high
-exactly one cycle in four from the end of reset, because the enable of the
-channelizer's root clock gate is set on the first edge after reset and is never
-cleared. The sample count starts at 0 after reset, and sample k is the k-th
-accepted sample, counted from 0. The configuration in force is captured with
+both high. ``bb_ready`` comes from a free-running phase counter on
+``core_clk``, which starts on the second edge after reset, and is high exactly
+one cycle in four from then on. The sample count starts at 0 after reset, and
+sample k is the k-th accepted sample, counted from 0. The configuration in force is captured with
 each sample, and that snapshot processes the sample through all stages. The
 four channels are then processed in turn, channel 0 first, in the next four
 cycles.
@@ -1514,15 +1513,19 @@ registers must also lie within 500 ps of it.
 
 Clock gates are at most two deep on any path, and the far branches (chip
 memories, channelizer) use one level where they can, to keep margin. Each of
-``channelizer``, ``dechirp``, ``transform_engine``, ``peak_unit`` and
-``packet_tracker`` has one ``clock_gate`` at the root of its subtree. Its enable
-comes straight from a flop beside it, computed a cycle ahead, so it meets setup
-although the gate sits near the root. The channelizer's port registers keep a
-free-running phase behind their root gate, and its datapath has a second root
-gate of its own on ``core_clk``, so its leaf gates are also two deep. Every
-root gate is held open while ``core_reset_n`` is low, so that each register
-also takes its reset on a clock edge in simulation, where a reset that is low
-from power-up never falls. Leaf gates below the unit gates are
+``channelizer``, ``dechirp``, ``transform_engine``, ``peak_unit``,
+``packet_tracker``, ``config_regs`` and ``working_banks`` and the core side of
+``fabric_if`` has one ``clock_gate`` at the root of its subtree. Each gate's
+enable comes straight from a flop beside it, computed a cycle ahead, so it
+meets setup although the gate sits near the root. The chip memory has one
+request gate for each channel at the root of that channel's registers and SRAM
+clock pin, and an output gate, all on ``core_clk`` with no leaf gate below
+them. The channelizer's port registers have the root gate
+``channelizer_gate``, its ready phase runs on ``core_clk``, and its datapath
+has a second root gate of its own on ``core_clk``, so its leaf gates are also
+two deep. Every root gate is held open while ``core_reset_n`` is low, so that
+each register also takes its reset on a clock edge in simulation, where a reset
+that is low from power-up never falls. Leaf gates below the unit gates are
 inserted by synthesis on enabled registers and gate state rows and pipeline
 stages. No leaf gate drives more load than the 150 ps clock slew allows. SRAM
 clock pins hang on the same subtree as their port registers and must not arrive
@@ -1535,13 +1538,50 @@ short spine and lines of its own.
 Power
 =====
 
-Clock gating is at the finest grain the architecture allows. Only the
-synchronizers and the gate enable registers stay ungated. The first synthesis
-(commit 02fa0f1) puts 98.2% of its flops behind one of its 365 clock gates,
-against the 90% required. Multiplier, mixer and sine
-port operands are held in enabled registers and stay still when their results
-are unused. A disabled channel's slot in the channelizer moves no state row and
-no operand, and its chip memory is idle.
+Clock gating is at the finest grain the architecture allows. Every unit of
+the core domain, the core side of the link and each channel of the chip memory
+sit below a unit gate that closes when the unit is idle (Unit clock gates). The
+first synthesis (commit 02fa0f1) puts 98.2% of its flops behind one of its 365
+clock gates, against the 90% required. The synthesis of commit 1918205 (``make
+synth``, then ``make gating`` on its netlist) puts 11,219 of its 11,325 flops
+(99.06%) behind a gate that can close, with 354 clock gates in 91,357 cells.
+Multiplier, mixer and sine port operands are held in enabled registers and stay
+still when their results are unused. A disabled channel's slot in the
+channelizer moves no state row and no operand, and its chip memory is idle.
+
+Only the flops in the table below stay on a free-running clock. They are the 106
+ungated flops of that synthesis.
+
+.. list-table:: Ungated flops
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Flops
+     - Count
+     - Reason
+   * - Unit gate enables (``channelizer_enable``, ``dechirp_enable``,
+       ``engine_enable``, ``peak_enable``, ``tracker_enable``,
+       ``config_enable``, ``link_enable``, ``bank_enable``, the channelizer's
+       ``unit_enable``, the chip memory's ``request_enable`` and
+       ``output_enable``) and the hold counts of the dechirp, engine, peak,
+       chip and bank gates
+     - 32
+     - They open the gates, so they see every edge
+   * - ``dechirp_start_held`` and ``engine_start_held``
+     - 2
+     - They hold a job for the cycle in which its unit gate opens
+   * - The channelizer's ready phase, its start flag and ``bb_ready``
+     - 4
+     - ``bb_ready`` is free-running, and the port gate's enable is taken
+       from the phase
+   * - Reset synchronizers of both domains and of the link, and the four
+       FIFO pointer synchronizers
+     - 64
+     - Synchronizers
+   * - ``fab_in_ready``, ``fab_out_valid``, the in-packet flag and the
+       inbound valid
+     - 4
+     - Fabric side, on ``fabric_clk``
 
 Unit clock gates
 ----------------
@@ -1554,8 +1594,8 @@ activity returns, ``core_reset_n`` falls or ``scan_mode`` rises. The tracker
 has two kinds of activity with different holds, and its clock stops after the
 later of the two bounds. The
 channelizer's datapath gate is held for 19 cycles after each accepted sample,
-so that the chip of channel 3 can leave, and its port gate never closes after
-reset.
+so that the chip of channel 3 can leave, and its port gate opens only around
+the cycles in which ``bb_ready`` is high.
 
 .. list-table:: Unit gate holds
    :header-rows: 1
@@ -1590,6 +1630,39 @@ reset.
      - A sample accepted at the port
      - 19
      - 20
+   * - Configuration registers
+     - An inbound word visible or due at the next edge, a held word, a
+       sample accepted or taken, a commit due or applied, a reply pending
+       or in progress (Configuration gating)
+     - 0
+     - 1
+   * - Link, core side
+     - An inbound word visible or due at the next edge, an outbound word
+       queued or on its way from the tracker or the reply machine, an open
+       packet about to be cut by a link reset (Link gating)
+     - 0
+     - 1
+   * - Working banks
+     - Dechirp busy, a dechirp job issued or held, engine busy, an engine
+       job issued or held
+     - 3
+     - 4
+   * - Chip memory, each channel
+     - A chip of the channel one edge from leaving the channelizer,
+       leaving it or held, a read of the channel one edge from being
+       issued or issued, a configuration update (Chip memory gating)
+     - 0
+     - 1
+   * - Chip memory outputs
+     - Any channel's activity, a read of any channel one edge from being
+       issued, requested or returning
+     - 0
+     - 1
+   * - Channelizer port
+     - ``bb_ready`` high at the next edge, a sample accepted, a
+       configuration update (Channelizer port gating)
+     - 0
+     - 1
 
 Tracker gating
 --------------
@@ -1636,6 +1709,134 @@ These are clocked only while the unit gate is open. The unit gate's enable
 register and the chip hold count sit on ``core_clk`` in the top level, since
 they open the gate.
 
+Configuration gating
+--------------------
+
+The configuration registers (``config_regs``) have a unit gate of their own,
+``config_gate``. A register of the unit may change only on an edge at which
+this gate is open, since a change that falls on a closed edge is lost. The
+enable register ``config_enable`` is therefore set one cycle ahead of every
+change, from the terms below, and the hold is zero. Each term is sampled at
+least one edge before the first register change that it covers, and every
+later change that it leads to comes while the term itself is still high or one
+edge after, which the enable register adds.
+
+.. list-table:: Configuration gate enable terms
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Term
+     - Registers that change after it
+   * - An inbound word visible (``in_valid``), or due at the next edge (the
+       inbound FIFO's write pointer one synchronizer stage before its output
+       differs from the read pointer)
+     - The held word
+   * - A held word (``word_valid``)
+     - Parser state, staged, write and read header registers, the shadow
+       load of a complete WRITE, PACKET_ERRORS, REJECTED_PACKETS, the
+       release pulse, the commit request
+   * - A sample accepted at the port (``bb_valid`` and ``bb_ready``) or taken
+       (``sample_taken``)
+     - SAMPLE_COUNT, then the commit compare
+   * - A commit due (pending and the count at or past its target) or applied
+     - The commit registers, the active registers, the restart pulse
+   * - A commit reply or READ reply pending, or a reply word in progress
+     - The reply registers, the read address and count
+
+The enable leaves reset set, so that the gate passes the first edge after
+reset, at which the commit compare takes its first value. In idle the gate
+opens only for configuration packets and their replies. With samples flowing it
+is open on the edge that takes each sample and the edge after it.
+
+Link gating
+-----------
+
+The core side of the fabric link has the unit gate ``link_gate``. Below it are
+the outbound arbiter's registers in ``fabric_if`` (open packet, its source, the
+last source and the discard flag), the read pointer of the inbound FIFO and the
+write pointer and entries of the outbound FIFO. The pointer synchronizers and
+the reset synchronizer on ``core_clk`` stay on the free-running clock, so that a
+pointer written or read in the other domain is always taken. The hold is zero,
+and the enable register ``link_enable`` is set a cycle ahead from these terms:
+
+* an inbound word visible, or due at the next edge, as for the configuration
+  gate (read pointer)
+* a tracker word queued or being pushed (``word_next``), and a reply word
+  valid, pending or in progress (``reply_next``) (arbiter, outbound FIFO)
+* an open outbound packet while the fabric port reset reaches the core side at
+  the next edge (``discard_next``) (discard flag)
+
+Neither source of outbound words can raise its valid before its own term has
+been sampled, since the tracker pushes a word into its queue, and the reply
+machine leaves idle, one edge before the word is offered. In idle the gate opens
+only for configuration packets and their replies.
+
+Working bank gating
+-------------------
+
+The port registers, output registers and bank select stages of
+``working_banks`` and the clock pins of its four SRAMs hang on the unit gate
+``bank_gate``. Only a dechirp job or an engine job reads or writes the banks,
+so the enable register ``bank_enable`` is set a cycle ahead from the start
+of either job (issued by the tracker or held while a unit gate opens) and from
+either unit being busy. The first engine read comes on the edge after the job
+is accepted, and the dechirp's last write comes while it is still busy. The
+hold of three cycles covers the three cycles of a bank read (address
+register, SRAM, output register). Both units stay busy for at least seven
+cycles after their last bank access, so on the bench runs a copy of the top
+with no hold passes as well. The gate is closed in idle and, with one channel
+open, between that channel's jobs, while the dechirp's own gate stays open for
+31 cycles after every written chip.
+
+Chip memory gating
+------------------
+
+Each channel of ``chip_memory`` has a request gate (``request[c].gate``) at the
+root of that channel's subtree: its count, held chip and mask, read issue flag,
+read output register and the clock pin of its SRAM. A channel's memory is idle
+exactly when it has no request, so the request gate is also the channel's unit
+gate. A fifth gate of the same level, ``output_gate``, clocks the registers
+that all channels share (the written event, its channel, count and mask, and
+the read valid and channel stages). The enable registers sit beside the gates
+in ``chip_memory`` on ``core_clk``, and each is set a cycle ahead with no hold.
+
+.. list-table:: Chip memory gate enable terms
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Term
+     - Registers that change after it
+   * - A chip of channel c in the channelizer's last stage (``chip_next``),
+       leaving the channelizer, or held
+     - Held chip, mask and flag, the SRAM write, the count
+   * - A read of channel c issued by the dechirp at the next edge
+       (``read_next``), or issued
+     - The SRAM read, the read issue flag, the read output register
+   * - A configuration update (``update_next``)
+     - The count and held flag at the restart that follows it
+   * - Output gate: any of the above, a read of any channel due or
+       requested, a read returning
+     - Written event, written channel, count and mask, read valid, read
+       channel stages
+
+Synthesis inserts no leaf gate in ``chip_memory``, so that the memory's
+registers stay one gate deep on the far branch of the tree. A disabled channel
+that holds no chip is not clocked at all.
+
+Channelizer port gating
+-----------------------
+
+The channelizer's port registers (``port_i``, ``port_q``, ``sample_taken`` and
+the held restarts) hang on ``channelizer_gate``. They change only on an edge at
+which ``bb_ready`` is high, on the edge after a sample is accepted and on the
+edge after a restart pulse, so the enable register ``channelizer_enable`` is
+set a cycle ahead from ``bb_ready`` being high at the next edge (the ready phase
+at 3), from a sample accepted at the port and from a configuration update
+(``update_next``), with no hold. The ready phase, ``bb_ready``, the datapath
+gate's drain count and enable, and the start flag of the phase run on
+``core_clk``, since the gates' enables are taken from them. In idle the port
+registers are clocked on one edge in four.
+
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:
 
@@ -1645,8 +1846,10 @@ in three runs:
 * idle, the idle run (channels configured, stream stopped)
 
 Idle must be at most 15% and partial at most 45% of full load. In idle only the
-trunk, the unit gate enable registers, the synchronizers and the fabric side
-toggle, which is budgeted at under 8% of full load.
+trunk, the ungated flops above, the channelizer's port registers on one edge in
+four and the fabric side toggle, which is budgeted at under 8% of full load.
+The power of the RTL with the configuration, link, bank, chip memory and
+channelizer port gates has not been measured yet.
 
 The release 1.0 run misses both ratios (three-run power report of the release
 1.0 run, commit 9388604), as the first closing run (commit e3edbb4) did with
@@ -1831,7 +2034,9 @@ Five targets run the bench outside CI on a Verilator build of their own, which
 adds the unit gate checks, and ``make signoff`` runs them after the sign-off.
 The unit gate checks look inside the design, so the sign-off bench cannot hold
 them. Each check fails on the first clock pulse later than the table in Unit
-clock gates allows.
+clock gates allows. One more check holds ``bb_ready`` to its phase after reset:
+it is sampled high by the sixth edge that samples ``core_reset_n`` high, and by
+every fourth edge after that, and low by all others.
 
 .. list-table:: Runs outside CI on the RTL of commit 63c4696
    :header-rows: 1

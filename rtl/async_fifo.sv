@@ -5,16 +5,19 @@ module async_fifo #(
   parameter logic [15:0] SEED         = 16'h0001
 ) (
   input  logic             write_clock,
+  input  logic             write_sync_clock,
   input  logic             write_reset_n,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic [3:0]       write_level,
 
   input  logic             read_clock,
+  input  logic             read_sync_clock,
   input  logic             read_reset_n,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
-  output logic             read_empty
+  output logic             read_empty,
+  output logic             read_arriving
 );
 
   logic [WIDTH-1:0] entries [8];
@@ -23,6 +26,7 @@ module async_fifo #(
   logic [3:0] write_binary_next;
   logic [3:0] write_gray;
   logic [3:0] write_gray_synced;
+  logic [3:0] write_gray_next;
   logic       write_full;
   logic       write_push;
 
@@ -68,10 +72,11 @@ module async_fifo #(
     .STAGES (WRITE_STAGES),
     .SEED   (SEED)
   ) read_pointer_sync (
-    .clock    (write_clock),
-    .reset_n  (write_reset_n),
-    .data_in  (read_gray),
-    .data_out (read_gray_synced)
+    .clock     (write_sync_clock),
+    .reset_n   (write_reset_n),
+    .data_in   (read_gray),
+    .data_out  (read_gray_synced),
+    .data_next ()
   );
 
   assign read_binary_synced[3] = read_gray_synced[3];
@@ -88,17 +93,19 @@ module async_fifo #(
     .STAGES (READ_STAGES),
     .SEED   (~SEED)
   ) write_pointer_sync (
-    .clock    (read_clock),
-    .reset_n  (read_reset_n),
-    .data_in  (write_gray),
-    .data_out (write_gray_synced)
+    .clock     (read_sync_clock),
+    .reset_n   (read_reset_n),
+    .data_in   (write_gray),
+    .data_out  (write_gray_synced),
+    .data_next (write_gray_next)
   );
 
   // a cleared write pointer taken outside reset shows as more than eight words
-  read_words_held: assert property (@(posedge read_clock) disable iff (!read_reset_n)
+  read_words_held: assert property (@(posedge read_sync_clock) disable iff (!read_reset_n)
                                     4'(binary(write_gray_synced) - read_binary) <= 4'd8);
 
   assign read_empty = read_gray == write_gray_synced;
+  assign read_arriving = read_gray != write_gray_next;
   assign read_pop = read_enable && !read_empty;
   assign read_binary_next = read_binary + 4'd1;
   assign read_data = entries[read_binary[2:0]];

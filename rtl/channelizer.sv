@@ -7,11 +7,14 @@ module channelizer (
   input  logic [11:0] bb_q,
   input  logic        bb_valid,
   output logic        bb_ready,
+  output logic        ready_next,
   input  logic [3:0]  channel_enable,
   input  logic [95:0] channel_frequency,
   input  logic [31:0] channel_sf_mask,
   input  logic [3:0]  channel_restart,
   output logic        sample_taken,
+  output logic        chip_next,
+  output logic [1:0]  chip_next_channel,
   output logic        chip_valid,
   output logic [1:0]  chip_channel,
   output logic [7:0]  chip_i,
@@ -20,18 +23,33 @@ module channelizer (
 );
 
   // sample port
+  // the ready phase runs on the root clock, since the port gate's enable is taken from it.
+  // It starts on the second edge after reset, where the port gate of earlier releases opened.
+  logic        ready_started;
   logic [1:0]  ready_phase;
   logic [11:0] port_i;
   logic [11:0] port_q;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign ready_next = ready_started && ready_phase == 2'd3;
+
+  always_ff @(posedge root_clock or negedge reset_n) begin
     if (!reset_n) begin
+      ready_started <= 1'b0;
       ready_phase <= 2'd0;
       bb_ready <= 1'b0;
+    end else begin
+      ready_started <= 1'b1;
+      if (ready_started) begin
+        ready_phase <= ready_phase + 2'd1;
+        bb_ready <= ready_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
       sample_taken <= 1'b0;
     end else begin
-      ready_phase <= ready_phase + 2'd1;
-      bb_ready <= ready_phase == 2'd3;
       sample_taken <= bb_valid && bb_ready;
     end
   end
@@ -67,7 +85,7 @@ module channelizer (
   logic       unit_enable;
   logic       unit_clock;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge root_clock or negedge reset_n) begin
     if (!reset_n) begin
       drain_count <= 5'd0;
       unit_enable <= 1'b0;
@@ -865,6 +883,8 @@ module channelizer (
   end
 
   assign chip_keep = !chip_drop[filtered_channel] && !channel_restart[filtered_channel];
+  assign chip_next = filtered_valid;
+  assign chip_next_channel = filtered_channel;
 
   // chip output
   always_ff @(posedge unit_clock or negedge reset_n) begin
@@ -888,7 +908,7 @@ module channelizer (
   // disabled for 16 cycles, by when its last enabled sample has left the filters.
   // Snapshots are at least four cycles apart, so every fourth cycle is sampled
   for (genvar c = 0; c < 4; c++) begin : disabled
-    still_row: assert property (@(posedge clock) disable iff (!reset_n)
+    still_row: assert property (@(posedge root_clock) disable iff (!reset_n)
       !snapshot_enable[c] && !$past(snapshot_enable[c], 4) && !$past(snapshot_enable[c], 8) &&
       !$past(snapshot_enable[c], 12) && !$past(snapshot_enable[c], 16) |=>
       $stable({nco_phase[c], decimation_phase[c], output_count[c], chip_mask[c],

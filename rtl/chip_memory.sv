@@ -1,6 +1,12 @@
 module chip_memory (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_mode,
+  input  logic        chip_next,
+  input  logic [1:0]  chip_next_channel,
+  input  logic        read_next,
+  input  logic [1:0]  read_next_channel,
+  input  logic        update_next,
   input  logic        chip_valid,
   input  logic [1:0]  chip_channel,
   input  logic [7:0]  chip_i,
@@ -54,44 +60,99 @@ module chip_memory (
     end
   end
 
-  // a restart drops a held chip and a chip arriving with it, both from the
-  // run that is being ended, and starts the count at CHIP_START
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      hold_valid <= 4'd0;
-      count <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (channel_restart[c]) begin
-          hold_valid[c] <= 1'b0;
-          count[c] <= channel_chip_start[24*c +: 24];
-        end else begin
-          if (chip_valid && chip_channel == 2'(c)) begin
-            hold_valid[c] <= 1'b1;
-          end else if (write_select[c]) begin
-            hold_valid[c] <= 1'b0;
-          end
-          if (write_select[c]) begin
-            count[c] <= count[c] + 24'd1;
-          end
-        end
-      end
+  // request gates
+  // each channel's registers and SRAM are clocked only on edges after a chip of the channel
+  // leaves the channelizer or waits, after a read of the channel is issued, and after a
+  // configuration update, which may restart the channel. The output registers are clocked
+  // after any of these and after a read of any channel.
+  logic [3:0] read_issued;
+  logic [3:0] request_activity;
+  logic [3:0] request_enable;
+  logic [3:0] request_clock;
+  logic       output_activity;
+  logic       output_enable;
+  logic       output_clock;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      request_activity[c] = (chip_next && chip_next_channel == 2'(c)) || (chip_valid && chip_channel == 2'(c)) ||
+                            hold_valid[c] || (read_next && read_next_channel == 2'(c)) || read_select[c] ||
+                            update_next;
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int c = 0; c < 4; c++) begin
-      if (chip_valid && chip_channel == 2'(c)) begin
-        hold_chip[c] <= {chip_i, chip_q};
-        hold_mask[c] <= chip_sf_mask;
+  assign output_activity = request_activity != 4'd0 || read_next || read_request || read_issued != 4'd0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      request_enable <= 4'd0;
+      output_enable <= 1'b0;
+    end else begin
+      request_enable <= request_activity;
+      output_enable <= output_activity;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : request
+    clock_gate gate (
+      .clock       (clock),
+      .enable      (request_enable[c] || !reset_n),
+      .test_enable (scan_mode),
+      .gated_clock (request_clock[c])
+    );
+  end
+
+  clock_gate output_gate (
+    .clock       (clock),
+    .enable      (output_enable || !reset_n),
+    .test_enable (scan_mode),
+    .gated_clock (output_clock)
+  );
+
+  // a restart drops a held chip and a chip arriving with it, both from the
+  // run that is being ended, and starts the count at CHIP_START
+  for (genvar c = 0; c < 4; c++) begin : channel
+    logic        valid;
+    logic [23:0] value;
+    logic [15:0] chip;
+    logic [7:0]  mask;
+
+    always_ff @(posedge request_clock[c] or negedge reset_n) begin
+      if (!reset_n) begin
+        valid <= 1'b0;
+        value <= '0;
+      end else if (channel_restart[c]) begin
+        valid <= 1'b0;
+        value <= channel_chip_start[24*c +: 24];
+      end else begin
+        if (chip_valid && chip_channel == 2'(c)) begin
+          valid <= 1'b1;
+        end else if (write_select[c]) begin
+          valid <= 1'b0;
+        end
+        if (write_select[c]) begin
+          value <= value + 24'd1;
+        end
       end
     end
+
+    always_ff @(posedge request_clock[c]) begin
+      if (chip_valid && chip_channel == 2'(c)) begin
+        chip <= {chip_i, chip_q};
+        mask <= chip_sf_mask;
+      end
+    end
+
+    assign hold_valid[c] = valid;
+    assign count[c] = value;
+    assign hold_chip[c] = chip;
+    assign hold_mask[c] = mask;
   end
 
   assign chip_count = count;
 
   // written event
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge output_clock or negedge reset_n) begin
     if (!reset_n) begin
       chip_written <= 1'b0;
     end else begin
@@ -99,7 +160,7 @@ module chip_memory (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge output_clock) begin
     if (write_go) begin
       written_channel <= write_channel;
       written_count <= count[write_channel] + 24'd1;
@@ -108,7 +169,6 @@ module chip_memory (
   end
 
   // memories, chip n of a channel at word (n % 4096) / 4, lane n % 4
-  logic [3:0]       read_issued;
   logic [3:0][63:0] memory_data;
   logic [3:0][63:0] read_word;
   logic [1:0]       read_channel_delayed;
@@ -122,7 +182,7 @@ module chip_memory (
     assign write_mask = 64'hffff << {count[c][1:0], 4'd0};
 
     sram_1p_1024x64 memory (
-      .clock      (clock),
+      .clock      (request_clock[c]),
       .read       (read_select[c]),
       .write      (write_select[c]),
       .address    (address),
@@ -133,27 +193,42 @@ module chip_memory (
   end
 
   // output register at each macro, selected afterwards
-  always_ff @(posedge clock or negedge reset_n) begin
+  for (genvar c = 0; c < 4; c++) begin : read_out
+    logic        issued;
+    logic [63:0] word;
+
+    always_ff @(posedge request_clock[c] or negedge reset_n) begin
+      if (!reset_n) begin
+        issued <= 1'b0;
+      end else begin
+        issued <= read_select[c];
+      end
+    end
+
+    always_ff @(posedge request_clock[c]) begin
+      if (issued) begin
+        word <= memory_data[c];
+      end
+    end
+
+    assign read_issued[c] = issued;
+    assign read_word[c] = word;
+  end
+
+  always_ff @(posedge output_clock or negedge reset_n) begin
     if (!reset_n) begin
-      read_issued <= 4'd0;
       read_valid <= 1'b0;
     end else begin
-      read_issued <= read_select;
       read_valid <= read_issued != 4'd0;
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge output_clock) begin
     if (read_request) begin
       read_channel_delayed <= read_channel;
     end
     if (read_issued != 4'd0) begin
       read_channel_late <= read_channel_delayed;
-    end
-    for (int c = 0; c < 4; c++) begin
-      if (read_issued[c]) begin
-        read_word[c] <= memory_data[c];
-      end
     end
   end
 

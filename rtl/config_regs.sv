@@ -2,6 +2,7 @@ module config_regs (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         sample_taken,
+  output logic         busy,
 
   input  logic         in_valid,
   input  logic [31:0]  in_data,
@@ -13,6 +14,7 @@ module config_regs (
   output logic [31:0]  reply_data,
   output logic         reply_last,
   input  logic         reply_ready,
+  output logic         reply_next,
 
   output logic [3:0]   channel_enable,
   output logic [95:0]  channel_frequency,
@@ -463,6 +465,11 @@ module config_regs (
       endcase
     end
   end
+
+  // work that changes a register at the next edge or later; with a word arriving or
+  // a sample on its way, it is all that the unit gate waits for
+  assign reply_next = reply_valid || reply_state != REPLY_IDLE || commit_reply_pending || read_pending;
+  assign busy = word_valid || commit_due || commit_apply || reply_next;
 
   // reply packets
   // a commit reply waits for a read reply in progress to finish, and is sent

@@ -13,6 +13,8 @@ module dechirp (
   output logic        first_read,
   output logic        read_request,
   output logic [1:0]  read_channel,
+  output logic        read_next,
+  output logic [1:0]  read_next_channel,
   output logic [9:0]  read_address,
   input  logic        read_valid,
   input  logic [63:0] read_data,
@@ -67,6 +69,9 @@ module dechirp (
   // word reads, one every four cycles, starting with the word that holds the first chip
   logic [10:0] words_left;
   logic [1:0]  read_wait;
+
+  assign read_next = accept || (words_left != 11'd0 && read_wait == 2'd0);
+  assign read_next_channel = accept ? job_channel : read_channel;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

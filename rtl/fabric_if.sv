@@ -1,5 +1,6 @@
 module fabric_if (
   input  logic        core_clock,
+  input  logic        core_gated_clock,
   input  logic        fabric_clock,
   input  logic        core_rst_n,
   input  logic        fabric_rst_n,
@@ -20,6 +21,7 @@ module fabric_if (
   output logic [31:0] in_data,
   output logic        in_last,
   output logic        in_first,
+  output logic        in_arriving,
   input  logic        in_ready,
 
   input  logic        word_valid,
@@ -29,11 +31,13 @@ module fabric_if (
   input  logic        reply_valid,
   input  logic [31:0] reply_data,
   input  logic        reply_last,
-  output logic        reply_ready
+  output logic        reply_ready,
+  output logic        discard_next
 );
 
   logic        core_seen_reset_n;
   logic        fabric_seen_reset_n;
+  logic        fabric_seen_next_n;
   logic        fabric_link_reset_n;
   logic        core_link_reset_n;
 
@@ -70,10 +74,11 @@ module fabric_if (
     .STAGES (2),
     .SEED   (16'h3a5c)
   ) core_reset_sync (
-    .clock    (fabric_clock),
-    .reset_n  (fabric_rst_n),
-    .data_in  (core_rst_n),
-    .data_out (core_seen_reset_n)
+    .clock     (fabric_clock),
+    .reset_n   (fabric_rst_n),
+    .data_in   (core_rst_n),
+    .data_out  (core_seen_reset_n),
+    .data_next ()
   );
 
   link_sync #(
@@ -81,10 +86,11 @@ module fabric_if (
     .STAGES (2),
     .SEED   (16'h9e21)
   ) fabric_reset_sync (
-    .clock    (core_clock),
-    .reset_n  (core_rst_n),
-    .data_in  (fabric_rst_n),
-    .data_out (fabric_seen_reset_n)
+    .clock     (core_clock),
+    .reset_n   (core_rst_n),
+    .data_in   (fabric_rst_n),
+    .data_out  (fabric_seen_reset_n),
+    .data_next (fabric_seen_next_n)
   );
 
   assign fabric_link_reset_n = scan_mode ? fabric_rst_n : core_seen_reset_n;
@@ -133,16 +139,19 @@ module fabric_if (
     .READ_STAGES  (4),
     .SEED         (16'h51e7)
   ) inbound_fifo (
-    .write_clock   (fabric_clock),
-    .write_reset_n (fabric_link_reset_n),
-    .write_enable  (inbound_valid),
-    .write_data    ({!in_packet, inbound_last, inbound_data}),
-    .write_level   (inbound_level),
-    .read_clock    (core_clock),
-    .read_reset_n  (core_link_reset_n),
-    .read_enable   (in_ready),
-    .read_data     ({in_first, in_last, in_data}),
-    .read_empty    (inbound_empty)
+    .write_clock      (fabric_clock),
+    .write_sync_clock (fabric_clock),
+    .write_reset_n    (fabric_link_reset_n),
+    .write_enable     (inbound_valid),
+    .write_data       ({!in_packet, inbound_last, inbound_data}),
+    .write_level      (inbound_level),
+    .read_clock       (core_gated_clock),
+    .read_sync_clock  (core_clock),
+    .read_reset_n     (core_link_reset_n),
+    .read_enable      (in_ready),
+    .read_data        ({in_first, in_last, in_data}),
+    .read_empty       (inbound_empty),
+    .read_arriving    (in_arriving)
   );
 
   assign in_valid = !inbound_empty;
@@ -174,7 +183,10 @@ module fabric_if (
   assign word_ready = accept && !select_reply;
   assign reply_ready = accept && select_reply;
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
+  // an open packet is cut when the link reset reaches the core side at the next edge
+  assign discard_next = packet_open && !fabric_seen_next_n;
+
+  always_ff @(posedge core_gated_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       packet_open <= 1'b0;
       packet_from_reply <= 1'b0;
@@ -207,16 +219,19 @@ module fabric_if (
     .READ_STAGES  (3),
     .SEED         (16'hc40b)
   ) outbound_fifo (
-    .write_clock   (core_clock),
-    .write_reset_n (core_link_reset_n),
-    .write_enable  (forward),
-    .write_data    ({source_last, source_data}),
-    .write_level   (outbound_level),
-    .read_clock    (fabric_clock),
-    .read_reset_n  (fabric_link_reset_n),
-    .read_enable   (outbound_load),
-    .read_data     (outbound_word),
-    .read_empty    (outbound_empty)
+    .write_clock      (core_gated_clock),
+    .write_sync_clock (core_clock),
+    .write_reset_n    (core_link_reset_n),
+    .write_enable     (forward),
+    .write_data       ({source_last, source_data}),
+    .write_level      (outbound_level),
+    .read_clock       (fabric_clock),
+    .read_sync_clock  (fabric_clock),
+    .read_reset_n     (fabric_link_reset_n),
+    .read_enable      (outbound_load),
+    .read_data        (outbound_word),
+    .read_empty       (outbound_empty),
+    .read_arriving    ()
   );
 
   // outbound port registers

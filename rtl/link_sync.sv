@@ -6,7 +6,8 @@ module link_sync #(
   input  logic             clock,
   input  logic             reset_n,
   input  logic [WIDTH-1:0] data_in,
-  output logic [WIDTH-1:0] data_out
+  output logic [WIDTH-1:0] data_out,
+  output logic [WIDTH-1:0] data_next
 );
 
   logic [WIDTH-1:0]             first_stage;
@@ -46,5 +47,12 @@ module link_sync #(
   end
 
   assign data_out = next_stages[STAGES-2];
+
+  // the value that data_out takes at the next edge
+  if (STAGES > 2) begin : deep
+    assign data_next = next_stages[STAGES-3];
+  end else begin : shallow
+    assign data_next = first_stage;
+  end
 
 endmodule

@@ -48,6 +48,7 @@ module packet_tracker (
   output logic         word_valid,
   output logic [31:0]  word_data,
   output logic         word_last,
+  output logic         word_next,
   input  logic         word_ready,
 
   output logic [31:0]  missed_windows,
@@ -1463,6 +1464,7 @@ module packet_tracker (
   assign queue_accept = push_valid && (push_pair ? queue_room >= 4'd2 : queue_room != 4'd0);
   assign queue_lose = push_valid && !queue_accept;
   assign word_valid = queue_count > {3'd0, queue_split};
+  assign word_next = push_valid || queue_count != 4'd0;
   assign word_data = queue_word[queue_head][31:0];
   assign word_last = queue_word[queue_head][32];
 

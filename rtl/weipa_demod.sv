@@ -28,6 +28,7 @@ module weipa_demod #(
   localparam logic [2:0] ENGINE_HOLD = 3'd7;
   localparam logic [3:0] PEAK_HOLD = 4'd15;
   localparam logic [3:0] CHIP_HOLD = 4'd15;
+  localparam logic [1:0] BANK_HOLD = 2'd3;
 
   logic         core_reset_n;
   logic         fabric_reset_n;
@@ -37,6 +38,9 @@ module weipa_demod #(
   logic         engine_clock;
   logic         peak_clock;
   logic         tracker_clock;
+  logic         config_clock;
+  logic         link_clock;
+  logic         bank_clock;
 
   // configuration
   logic [3:0]   channel_enable;
@@ -52,6 +56,9 @@ module weipa_demod #(
 
   // channelizer and chip memory
   logic         sample_taken;
+  logic         ready_next;
+  logic         chip_next;
+  logic [1:0]   chip_next_channel;
   logic         chip_valid;
   logic [1:0]   chip_channel;
   logic [7:0]   chip_i;
@@ -62,6 +69,8 @@ module weipa_demod #(
   logic [1:0]   written_channel;
   logic [23:0]  written_count;
   logic [7:0]   written_sf_mask;
+  logic         memory_read_next;
+  logic [1:0]   memory_read_next_channel;
   logic         memory_read_request;
   logic [1:0]   memory_read_channel;
   logic [9:0]   memory_read_address;
@@ -133,6 +142,7 @@ module weipa_demod #(
   logic [31:0]  word_data;
   logic         word_last;
   logic         word_ready;
+  logic         word_next;
   logic [31:0]  missed_windows;
   logic [31:0]  slot_overflows;
   logic [31:0]  sync_timeouts;
@@ -146,29 +156,41 @@ module weipa_demod #(
   logic [31:0]  in_data;
   logic         in_last;
   logic         in_first;
+  logic         in_arriving;
   logic         in_ready;
   logic         reply_valid;
   logic [31:0]  reply_data;
   logic         reply_last;
   logic         reply_ready;
+  logic         reply_next;
+  logic         discard_next;
 
   // gate enables and hold counters
   logic         dechirp_activity;
   logic         engine_activity;
   logic         peak_activity;
   logic         tracker_activity;
+  logic         config_activity;
+  logic         config_busy;
+  logic         link_activity;
+  logic         bank_activity;
   logic [4:0]   dechirp_hold;
   logic [2:0]   engine_hold;
   logic [3:0]   peak_hold;
   logic [3:0]   chip_hold;
+  logic [1:0]   bank_hold;
   logic         tracker_busy;
   logic [7:0]   sample_cycles;
   logic [7:0]   sample_spacing;
+  logic         channelizer_activity;
   logic         channelizer_enable;
   logic         dechirp_enable;
   logic         engine_enable;
   logic         peak_enable;
   logic         tracker_enable;
+  logic         config_enable;
+  logic         link_enable;
+  logic         bank_enable;
 
   // only one butterfly a cycle is implemented
   if (BUTTERFLIES != 1) begin : unsupported_butterflies
@@ -220,17 +242,28 @@ module weipa_demod #(
   // unit gate enables
   // each enable is set a cycle ahead from the unit's activity and stays up for a
   // hold time after it
-  // bb_ready keeps a free-running phase, so the channelizer root stays open and
-  // the channelizer gates its own datapath from core_clk
+  // the channelizer's port registers take a sample only when bb_ready is high, which is known
+  // a cycle ahead from the free-running ready phase, and the channelizer gates its own datapath
+  // from core_clk
   // the dechirp also stays open after chip writes and while the engine runs,
   // when the tracker usually issues, because a held job delays the schedule
   assign dechirp_activity = dechirp_busy || tracker_dechirp_start || dechirp_start_held || engine_busy ||
                             chip_written;
   assign engine_activity = engine_busy || tracker_engine_start || engine_start_held || dechirp_busy;
   assign peak_activity = engine_activity || result_valid || update_next;
+  assign channelizer_activity = ready_next || (bb_valid && bb_ready) || update_next;
   // a chip is written a few cycles after it leaves the channelizer, so each chip holds the
   // tracker open for a while; update_next comes a cycle before a restart or release
   assign tracker_activity = chip_valid || chip_hold != 4'd0 || chip_written || tracker_busy || update_next;
+  // an inbound word one edge before it shows, a sample one edge before it is counted, and the
+  // configuration unit's own pending work
+  assign config_activity = in_valid || in_arriving || config_busy || (bb_valid && bb_ready) || sample_taken;
+  // the banks are accessed only by a dechirp or engine job, and the hold covers the three
+  // cycles of a read
+  assign bank_activity = dechirp_busy || tracker_dechirp_start || dechirp_start_held || engine_busy ||
+                         tracker_engine_start || engine_start_held;
+  // the link's core side moves only for an inbound word, an outbound word or a packet cut by a link reset
+  assign link_activity = in_valid || in_arriving || word_next || reply_next || discard_next;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -238,22 +271,30 @@ module weipa_demod #(
       engine_hold <= 3'd0;
       peak_hold <= 4'd0;
       chip_hold <= 4'd0;
+      bank_hold <= 2'd0;
       channelizer_enable <= 1'b0;
       dechirp_enable <= 1'b0;
       engine_enable <= 1'b0;
       peak_enable <= 1'b0;
       tracker_enable <= 1'b0;
+      config_enable <= 1'b1;
+      link_enable <= 1'b0;
+      bank_enable <= 1'b0;
     end
     else begin
       dechirp_hold <= dechirp_activity ? DECHIRP_HOLD : dechirp_hold - 5'(dechirp_hold != 5'd0);
       engine_hold <= engine_activity ? ENGINE_HOLD : engine_hold - 3'(engine_hold != 3'd0);
       peak_hold <= peak_activity ? PEAK_HOLD : peak_hold - 4'(peak_hold != 4'd0);
       chip_hold <= chip_valid ? CHIP_HOLD : chip_hold - 4'(chip_hold != 4'd0);
-      channelizer_enable <= 1'b1;
+      bank_hold <= bank_activity ? BANK_HOLD : bank_hold - 2'(bank_hold != 2'd0);
+      channelizer_enable <= channelizer_activity;
       dechirp_enable <= dechirp_activity || dechirp_hold != 5'd0;
       engine_enable <= engine_activity || engine_hold != 3'd0;
       peak_enable <= peak_activity || peak_hold != 4'd0;
       tracker_enable <= tracker_activity;
+      config_enable <= config_activity;
+      link_enable <= link_activity;
+      bank_enable <= bank_activity || bank_hold != 2'd0;
     end
   end
 
@@ -323,6 +364,31 @@ module weipa_demod #(
     .gated_clock (tracker_clock)
   );
 
+  // the configuration enable leaves reset set, so that the commit compare takes its first value
+  // at the first edge after reset
+  clock_gate config_gate (
+    .clock       (core_clk),
+    .enable      (config_enable || !core_reset_n),
+    .test_enable (scan_mode),
+    .gated_clock (config_clock)
+  );
+
+  // the bank SRAM clock pins hang on this gate with their port registers
+  clock_gate bank_gate (
+    .clock       (core_clk),
+    .enable      (bank_enable || !core_reset_n),
+    .test_enable (scan_mode),
+    .gated_clock (bank_clock)
+  );
+
+  // the pointer and reset synchronizers of the link stay on core_clk
+  clock_gate link_gate (
+    .clock       (core_clk),
+    .enable      (link_enable || !core_reset_n),
+    .test_enable (scan_mode),
+    .gated_clock (link_clock)
+  );
+
   // every enable of a disabled channel restarts it, and nothing else does, so the
   // channelizer, chip memory, peak unit and tracker all start its new run together
   restart_on_enable: assert property (@(posedge core_clk) disable iff (!core_reset_n)
@@ -338,11 +404,14 @@ module weipa_demod #(
     .bb_q              (bb_q),
     .bb_valid          (bb_valid),
     .bb_ready          (bb_ready),
+    .ready_next        (ready_next),
     .channel_enable    (channel_enable),
     .channel_frequency (channel_frequency),
     .channel_sf_mask   (channel_sf_mask),
     .channel_restart   (channel_restart),
     .sample_taken      (sample_taken),
+    .chip_next         (chip_next),
+    .chip_next_channel (chip_next_channel),
     .chip_valid        (chip_valid),
     .chip_channel      (chip_channel),
     .chip_i            (chip_i),
@@ -353,6 +422,12 @@ module weipa_demod #(
   chip_memory u_chip_memory (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
+    .scan_mode          (scan_mode),
+    .chip_next          (chip_next),
+    .chip_next_channel  (chip_next_channel),
+    .read_next          (memory_read_next),
+    .read_next_channel  (memory_read_next_channel),
+    .update_next        (update_next),
     .chip_valid         (chip_valid),
     .chip_channel       (chip_channel),
     .chip_i             (chip_i),
@@ -388,6 +463,8 @@ module weipa_demod #(
     .first_read         (dechirp_first_read),
     .read_request       (memory_read_request),
     .read_channel       (memory_read_channel),
+    .read_next          (memory_read_next),
+    .read_next_channel  (memory_read_next_channel),
     .read_address       (memory_read_address),
     .read_valid         (memory_read_valid),
     .read_data          (memory_read_data),
@@ -402,7 +479,7 @@ module weipa_demod #(
 
   // transform path
   working_banks u_working_banks (
-    .clock                  (core_clk),
+    .clock                  (bank_clock),
     .reset_n                (core_reset_n),
     .engine_read            (engine_read),
     .engine_pair            (engine_pair),
@@ -520,6 +597,7 @@ module weipa_demod #(
     .word_valid             (word_valid),
     .word_data              (word_data),
     .word_last              (word_last),
+    .word_next              (word_next),
     .word_ready             (word_ready),
     .missed_windows         (missed_windows),
     .slot_overflows         (slot_overflows),
@@ -533,9 +611,10 @@ module weipa_demod #(
 
   // configuration and fabric link
   config_regs u_config_regs (
-    .clock              (core_clk),
+    .clock              (config_clock),
     .reset_n            (core_reset_n),
     .sample_taken       (sample_taken),
+    .busy               (config_busy),
     .in_valid           (in_valid),
     .in_data            (in_data),
     .in_last            (in_last),
@@ -545,6 +624,7 @@ module weipa_demod #(
     .reply_data         (reply_data),
     .reply_last         (reply_last),
     .reply_ready        (reply_ready),
+    .reply_next         (reply_next),
     .channel_enable     (channel_enable),
     .channel_frequency  (channel_frequency),
     .channel_sf_mask    (channel_sf_mask),
@@ -566,34 +646,37 @@ module weipa_demod #(
   );
 
   fabric_if u_fabric_if (
-    .core_clock     (core_clk),
-    .fabric_clock   (fabric_clk),
-    .core_rst_n     (core_rst_n),
-    .fabric_rst_n   (fabric_rst_n),
-    .scan_mode      (scan_mode),
-    .core_reset_n   (core_reset_n),
-    .fabric_reset_n (fabric_reset_n),
-    .fab_in_data    (fab_in_data),
-    .fab_in_valid   (fab_in_valid),
-    .fab_in_last    (fab_in_last),
-    .fab_in_ready   (fab_in_ready),
-    .fab_out_data   (fab_out_data),
-    .fab_out_valid  (fab_out_valid),
-    .fab_out_last   (fab_out_last),
-    .fab_out_ready  (fab_out_ready),
-    .in_valid       (in_valid),
-    .in_data        (in_data),
-    .in_last        (in_last),
-    .in_first       (in_first),
-    .in_ready       (in_ready),
-    .word_valid     (word_valid),
-    .word_data      (word_data),
-    .word_last      (word_last),
-    .word_ready     (word_ready),
-    .reply_valid    (reply_valid),
-    .reply_data     (reply_data),
-    .reply_last     (reply_last),
-    .reply_ready    (reply_ready)
+    .core_clock       (core_clk),
+    .core_gated_clock (link_clock),
+    .fabric_clock     (fabric_clk),
+    .core_rst_n       (core_rst_n),
+    .fabric_rst_n     (fabric_rst_n),
+    .scan_mode        (scan_mode),
+    .core_reset_n     (core_reset_n),
+    .fabric_reset_n   (fabric_reset_n),
+    .fab_in_data      (fab_in_data),
+    .fab_in_valid     (fab_in_valid),
+    .fab_in_last      (fab_in_last),
+    .fab_in_ready     (fab_in_ready),
+    .fab_out_data     (fab_out_data),
+    .fab_out_valid    (fab_out_valid),
+    .fab_out_last     (fab_out_last),
+    .fab_out_ready    (fab_out_ready),
+    .in_valid         (in_valid),
+    .in_data          (in_data),
+    .in_last          (in_last),
+    .in_first         (in_first),
+    .in_arriving      (in_arriving),
+    .in_ready         (in_ready),
+    .word_valid       (word_valid),
+    .word_data        (word_data),
+    .word_last        (word_last),
+    .word_ready       (word_ready),
+    .reply_valid      (reply_valid),
+    .reply_data       (reply_data),
+    .reply_last       (reply_last),
+    .reply_ready      (reply_ready),
+    .discard_next     (discard_next)
   );
 
 endmodule

@@ -59,3 +59,68 @@ bind weipa_demod unit_gate_check #(.NAME("tracker"), .LAST(16), .WORK_LAST(1)) t
 bind channelizer unit_gate_check #(.NAME("channelizer datapath"), .LAST(20)) unit_gate_check (
   .clock(root_clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(bb_valid && bb_ready), .work(1'b0),
   .gated_clock(unit_clock));
+
+// the configuration unit has no hold, so its clock stops one edge after its last activity
+bind weipa_demod unit_gate_check #(.NAME("configuration"), .LAST(1)) config_gate_check (
+  .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(config_activity), .work(1'b0),
+  .gated_clock(config_clock));
+
+// the link's core side has no hold either
+bind weipa_demod unit_gate_check #(.NAME("link core side"), .LAST(1)) link_gate_check (
+  .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(link_activity), .work(1'b0),
+  .gated_clock(link_clock));
+
+bind weipa_demod unit_gate_check #(.NAME("working banks"), .LAST(4)) bank_gate_check (
+  .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(bank_activity), .work(1'b0),
+  .gated_clock(bank_clock));
+
+// each request gate of the chip memory, and its output gate, stop one edge after their last activity
+bind chip_memory unit_gate_check #(.NAME("chip memory channel 0"), .LAST(1)) request_0_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(request_activity[0]), .work(1'b0),
+  .gated_clock(request_clock[0]));
+
+bind chip_memory unit_gate_check #(.NAME("chip memory channel 1"), .LAST(1)) request_1_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(request_activity[1]), .work(1'b0),
+  .gated_clock(request_clock[1]));
+
+bind chip_memory unit_gate_check #(.NAME("chip memory channel 2"), .LAST(1)) request_2_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(request_activity[2]), .work(1'b0),
+  .gated_clock(request_clock[2]));
+
+bind chip_memory unit_gate_check #(.NAME("chip memory channel 3"), .LAST(1)) request_3_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(request_activity[3]), .work(1'b0),
+  .gated_clock(request_clock[3]));
+
+bind chip_memory unit_gate_check #(.NAME("chip memory output"), .LAST(1)) output_gate_check (
+  .clock(clock), .reset_n(reset_n), .scan_mode(scan_mode), .activity(output_activity), .work(1'b0),
+  .gated_clock(output_clock));
+
+// the channelizer's port registers stop one edge after their last activity, so in idle they are clocked on
+// one edge in four
+bind weipa_demod unit_gate_check #(.NAME("channelizer port"), .LAST(1)) channelizer_gate_check (
+  .clock(core_clk), .reset_n(core_reset_n), .scan_mode(scan_mode), .activity(channelizer_activity), .work(1'b0),
+  .gated_clock(channelizer_clock));
+
+// bb_ready keeps the phase that it had while the port gate was always open: sampled high by the sixth
+// edge that samples the synchronized reset high and by every fourth edge after it
+module ready_phase_check (
+  input logic clock,
+  input logic reset_n,
+  input logic bb_ready
+);
+
+  int edges = 0;
+
+  always @(posedge clock) begin
+    if (!reset_n) edges <= 0;
+    else begin
+      edges <= edges + 1;
+      if (bb_ready != (edges >= 5 && (edges - 5) % 4 == 0))
+        $error("bb_ready %0b at edge %0d out of reset, expected high at edges 6, 10, 14 and so on", bb_ready,
+               edges + 1);
+    end
+  end
+
+endmodule
+
+bind weipa_demod ready_phase_check ready_phase_check (.clock(core_clk), .reset_n(core_reset_n), .bb_ready(bb_ready));
