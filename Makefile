@@ -59,6 +59,8 @@ export CTS_TAP_PITCH ?= 350
 export CTS_BUFFER_DISTANCE ?= 1200
 export CTS_DELAY_STEP ?= 0.13
 export CTS_MACRO_LEAD ?= 0.2
+# unit gates, which sit at the spine: the clock_gate cells of the rtl, by instance name pattern
+export CTS_UNIT_GATES ?= *.gate_cell
 
 # timing repair after the tree
 export SETUP_MARGIN_NS ?= 0.0
@@ -152,7 +154,7 @@ $(BUILD)/4_place.odb: $(BUILD)/digest/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl > /dev/null
 
 $(BUILD)/digest/cts: $(BUILD)/4_place.odb FORCE
-	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(CTS_UNIT_GATES) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/digest/cts
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/scripts/cts.tcl > /dev/null

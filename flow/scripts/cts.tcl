@@ -32,8 +32,9 @@ if {[llength $repeaters]} {
 # leaf gates are cloned until each drives close sinks of one depth, placed among them, so that a branch never
 # mixes registers behind different numbers of gates. A clone that clocks registers drives a gated tree of its
 # own, a buffer amid each group of at most eight registers, with one buffer after the gate where there are more
-# than two groups. Unit gates, the gates on a port net with gates below them, are not cloned here but at the
-# spine below, so that everything under a unit gate stops with it. In the third release run the unit gates were
+# than two groups. Unit gates, the clock_gate cells of the rtl on a port net (CTS_UNIT_GATES; synthesis names its
+# leaf gates by number), are not cloned here but at the spine below, so that everything under a unit gate stops
+# with it. An rtl gate below another gate is cloned as a leaf gate. In the third release run the unit gates were
 # cloned down among their leaf gates as well, and the free-running tree that fed those 1,665 clones took 5.34 of
 # the 8.47 mW of the idle run.
 proc gate_level {gate} {
@@ -198,6 +199,15 @@ proc sink_depth {iterm} {
   return 0
 }
 
+proc unit_gate_name {name} {
+  foreach pattern $::env(CTS_UNIT_GATES) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -217,9 +227,9 @@ foreach pair [lsort -integer -decreasing -index 1 $gates] {
     }
   }
   set deepest [tcl::mathfunc::max -1 {*}[dict keys $by_depth]]
-  if {$level == 0 && $deepest > 0} {
-    dict set units [$gate getName] [expr {$deepest + 1}]
-    dict set depth [$gate getName] [expr {$deepest + 1}]
+  if {$level == 0 && [unit_gate_name [$gate getName]]} {
+    dict set units [$gate getName] [expr {max($deepest, 0) + 1}]
+    dict set depth [$gate getName] [expr {max($deepest, 0) + 1}]
     continue
   }
   set first 1
@@ -321,6 +331,7 @@ set network_step [expr {round(25 * $dbu)}]
 set tap_pitch [expr {round($::env(CTS_TAP_PITCH) * $dbu)}]
 set roots {}
 set unit_clones 0
+set fan_buffers 0
 foreach port {core_clk fabric_clk} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
@@ -353,8 +364,8 @@ foreach port {core_clk fabric_clk} {
   # spine, then at each rib a buffer for the free-running taps and a clone of each unit gate that has sinks there,
   # with a strong buffer after it. From each of those, one line of repeaters runs to every tap of its network on
   # the rib, so that no stretch of a path to a far tap also drives the taps on its way. The spine net that arrives
-  # at a rib carries the next spine buffer, the free-running buffer and at most six unit gates, within the fanout
-  # limit, and a rib holds at most seven taps at the default pitch.
+  # at a rib carries the next spine buffer, the free-running buffer and the unit gates, and a rib holds at most
+  # seven taps at the default pitch.
   set trunk_count 0
   set tap_count 0
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
@@ -375,12 +386,46 @@ foreach port {core_clk fabric_clk} {
       set spine_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $spine_x $y] $spine_net]
     }
 
+    # beyond the fanout limit, the networks with the fewest gate levels and the nearest taps hang on fan
+    # buffers at the spine, since the stage that those add is what balancing would add to them anyway
+    set rib_keys [lsearch -all -inline -index 0 [dict keys $taps] $rib]
+    set ranked {}
+    foreach network [lsort -unique [lmap key $rib_keys {lindex $key 2}]] {
+      set levels [expr {$network ne ""}]
+      set reach 0
+      foreach key [lsearch -all -inline -index 2 $rib_keys $network] {
+        foreach item [dict get $taps $key] {
+          set levels [expr {max($levels, ($network ne "") + [sink_depth [lindex $item 0]])}]
+        }
+        set reach [expr {max($reach, [lindex $key 1])}]
+      }
+      lappend ranked [list $network $levels $reach]
+    }
+    set ranked [lsort -integer -index 1 [lsort -integer -index 2 $ranked]]
+    set limit $::env(CTS_CLUSTER_SIZE)
+    set spare [expr {$limit - ($rib != [lindex $ribs end])}]
+    set fanned 0
+    while {[llength $ranked] - $fanned + ($fanned + $limit - 1) / $limit > $spare} {
+      incr fanned
+    }
+    set feeds [dict create]
+    foreach entry $ranked {
+      dict set feeds [lindex $entry 0] $feed
+    }
+    for {set first 0} {$first < $fanned} {incr first $limit} {
+      set fan_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $spine_x $rib] $feed]
+      foreach entry [lrange $ranked $first [expr {min($first + $limit, $fanned) - 1}]] {
+        dict set feeds [lindex $entry 0] $fan_net
+      }
+      incr fan_buffers
+    }
+
     # each network starts a step further along the rib, so that the gates, the rib and line buffers and the
     # balancing chains of a rib do not pile up at one spot of the spine. Piled up there at the channelizer rib,
     # with the clock nets on Metal4 and Metal5 alone, they overflowed the global route's vertical capacity.
-    set rib_keys [lsearch -all -inline -index 0 [dict keys $taps] $rib]
     set slot 0
-    foreach network [lsort -unique [lmap key $rib_keys {lindex $key 2}]] {
+    foreach network [lsort -unique [dict keys $feeds]] {
+      set feed [dict get $feeds $network]
       set start_x [expr {$spine_x - $network_step * $slot}]
       incr slot
       if {$network eq ""} {
@@ -460,7 +505,8 @@ foreach port {core_clk fabric_clk} {
       }
     }
   }
-  puts "$port: [expr {$trunk_count + 1}] trunk buffers, $tap_count taps, [llength $roots] roots so far, $unit_clones unit gate clones so far"
+  puts "$port: [expr {$trunk_count + 1}] trunk buffers, $tap_count taps, [llength $roots] roots so far, $unit_clones unit gate clones\
+    and $fan_buffers fan buffers so far"
 }
 
 # the unit gates' enables take each input from the strongest buffer of its tree instead of a leaf. The gates'
