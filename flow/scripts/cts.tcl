@@ -387,13 +387,14 @@ foreach port {core_clk fabric_clk} {
     }
 
     # beyond the fanout limit, the networks with the fewest gate levels and the nearest taps hang on fan
-    # buffers at the spine, since the stage that those add is what balancing would add to them anyway
-    set rib_keys [lsearch -all -inline -index 0 [dict keys $taps] $rib]
+    # buffers at the spine, since the stage that those add is what balancing would add to them anyway. Networks
+    # are looked up exactly, because as a glob pattern a name like request\[0\] matches no name at all.
+    set rib_keys [lsearch -all -inline -exact -index 0 [dict keys $taps] $rib]
     set ranked {}
     foreach network [lsort -unique [lmap key $rib_keys {lindex $key 2}]] {
       set levels [expr {$network ne ""}]
       set reach 0
-      foreach key [lsearch -all -inline -index 2 $rib_keys $network] {
+      foreach key [lsearch -all -inline -exact -index 2 $rib_keys $network] {
         foreach item [dict get $taps $key] {
           set levels [expr {max($levels, ($network ne "") + [sink_depth [lindex $item 0]])}]
         }
@@ -452,7 +453,7 @@ foreach port {core_clk fabric_clk} {
 
       # the lines of the far taps, those beyond one repeater step and the farthest, start at the rib buffer
       # itself, which saves a stage on the latest paths
-      set keys [lsort -integer -index 1 [lsearch -all -inline -index 2 $rib_keys $network]]
+      set keys [lsort -integer -index 1 [lsearch -all -inline -exact -index 2 $rib_keys $network]]
       foreach key $keys {
         set sinks [dict get $taps $key]
         set tap_x [lindex [centre $sinks] 0]
