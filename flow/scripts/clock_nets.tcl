@@ -56,7 +56,9 @@ proc repeater_net {inst output} {
   }
 }
 
-# registers on the signal pins of a macro, seen through buffers and inverters
+# registers on the signal pins of a macro, seen through buffers, inverters and the delay cells of hold repair.
+# Without the delay cells, the clock check found no port register of the chip memories once hold repair had put
+# one on each of their direct register paths (RTL with the request gates, after the tree).
 proc sram_port_registers {macro} {
   set registers {}
   foreach iterm [$macro getITerms] {
@@ -70,14 +72,15 @@ proc sram_port_registers {macro} {
         set inst [$other getInst]
         if {$inst eq $macro} continue
         set master [[$inst getMaster] getName]
+        set through [expr {[is_repeater $inst] || [string match sg13g2_dlygate* $master]}]
         if {[$iterm isInputSignal] && [$other isOutputSignal]} {
-          if {[is_repeater $inst]} {
+          if {$through} {
             lappend nets [repeater_net $inst 0]
           } elseif {$master eq "sg13g2_sdfrbp_1"} {
             lappend registers $inst
           }
         } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
-          if {[is_repeater $inst]} {
+          if {$through} {
             lappend nets [repeater_net $inst 1]
           } elseif {$master eq "sg13g2_sdfrbp_1" && [[$other getMTerm] getName] eq "D"} {
             lappend registers $inst
