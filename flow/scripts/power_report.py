@@ -11,9 +11,10 @@ from pathlib import Path
 
 from power_ratios import LIMITS_PCT, RUNS
 
-UNIT_COLUMNS = ["instance", "cell", "unit", "kind", "network"]
+UNIT_COLUMNS = ["instance", "cell", "unit", "kind", "network", "depth"]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 FIGURES = ["power_mw", "macro_power_mw", "pad_power_mw", "workload_ns"]
+CLOCK_KINDS = ("clock buffer", "clock gate", "flop or latch")
 KINDS = {
     "clock buffer": "Clock buffers and inverters",
     "clock gate": "Clock gates",
@@ -127,16 +128,19 @@ def sum_run(load, units, power):
     by_unit = defaultdict(float)
     by_kind = defaultdict(float)
     by_free = defaultdict(float)
+    by_depth = defaultdict(float)
     for name, (cell, total) in power.items():
         if name not in units:
             continue
-        unit, kind, network = units[name][1:]
+        unit, kind, network, depth = units[name][1:]
         by_kind[kind] += total * 1e3
         if kind != "macro":
             by_unit[unit] += total * 1e3
         if network == "free-running":
             by_free[kind] += total * 1e3
-    return by_unit, by_kind, by_free, failures
+        if kind in CLOCK_KINDS and depth != "-":
+            by_depth[(unit, int(depth))] += total * 1e3
+    return by_unit, by_kind, by_free, by_depth, failures
 
 
 def table(title, header, rows):
@@ -163,7 +167,7 @@ def heading(text, mark="="):
     return [text, mark * len(text), ""]
 
 
-def document(args, database, runs, units, by_unit, by_kind, by_free, totals):
+def document(args, database, runs, units, by_unit, by_kind, by_free, by_depth, totals):
     loads = [load for load, _ in RUNS]
     source = f"the final database of the {args.run}" if args.run else "the final database"
     title = "Three-run power report"
@@ -204,7 +208,7 @@ def document(args, database, runs, units, by_unit, by_kind, by_free, totals):
     full = by_unit["full"]
     named = sorted((unit for unit in full if unit not in ("top", "shared clock")), key=lambda unit: -full[unit])
     cells = defaultdict(int)
-    for _, unit, kind, _ in units.values():
+    for _, unit, kind, _, _ in units.values():
         if kind not in ("macro", "physical"):
             cells[unit] += 1
     rows = []
@@ -221,7 +225,7 @@ def document(args, database, runs, units, by_unit, by_kind, by_free, totals):
 
     lines += heading("Power by cell kind")
     counts = defaultdict(int)
-    for _, unit, kind, _ in units.values():
+    for _, unit, kind, _, _ in units.values():
         counts[kind] += 1
     rows = [[label, f"{counts[kind]:,}"] + [mw(by_kind[load][kind]) for load in loads]
             + [share(by_kind[load][kind], by_kind["full"][kind]) for load in ("partial", "idle")]
@@ -235,7 +239,7 @@ def document(args, database, runs, units, by_unit, by_kind, by_free, totals):
 
     lines += heading("Free-running clock network")
     counts = defaultdict(int)
-    for _, unit, kind, network in units.values():
+    for _, unit, kind, network, _ in units.values():
         if network == "free-running":
             counts[kind] += 1
     free_kinds = [kind for kind in KINDS if counts[kind]]
@@ -252,6 +256,27 @@ def document(args, database, runs, units, by_unit, by_kind, by_free, totals):
         f"In the idle run the free-running network takes {free_totals['idle']:.3f} mW, {idle_share:.1f}% of "
         f"full-load standard-cell power, against a budget of {FREE_BUDGET_PCT:.0f}% "
         f"({'met' if idle_share <= FREE_BUDGET_PCT else 'missed'}).")
+
+    lines += heading("Clock power by gate depth")
+    counts = defaultdict(int)
+    for _, unit, kind, _, depth in units.values():
+        if kind in CLOCK_KINDS and depth != "-":
+            counts[(unit, int(depth))] += 1
+    rows = []
+    for unit in named + [unit for unit in ("top", "shared clock") if unit in full]:
+        label = unit if unit in ("top", "shared clock") else f"``{unit}``"
+        for depth in sorted(level for name, level in counts if name == unit):
+            key = (unit, depth)
+            rows.append([label, str(depth), f"{counts[key]:,}"] + [mw(by_depth[load][key]) for load in loads]
+                        + [share(by_depth[load][key], by_depth["full"][key]) for load in ("partial", "idle")])
+    lines += paragraph(
+        "Clock buffers and inverters, the clock pins of clock gates, and flops and latches, by unit and by the "
+        "number of clock gates between their clock input and the clock port. Depth 0 is the free-running network. "
+        "Depth 1 lies below a unit gate and above the leaf gates, and runs in every cycle in which the unit gate is "
+        "open. Depth 2 lies below a leaf gate. The power of a flop or latch is its whole power, not only that of "
+        "its clock pin.")
+    lines += table("Clock power by unit and gate depth (mW)",
+                   ["Unit", "Depth", "Cells", "Full", "Partial", "Idle", "Partial/full", "Idle/full"], rows)
 
     lines += heading("Ratios")
     rows = []
@@ -307,14 +332,18 @@ def main():
     by_unit = {}
     by_kind = {}
     by_free = {}
+    by_depth = {}
     totals = {}
     try:
         if not args.database.is_file():
             raise InputError(f"{args.database} is missing")
         database = {"path": args.database, "digest": hashlib.sha256(args.database.read_bytes()).hexdigest()}
         units = read_table(args.units, UNIT_COLUMNS)
-        strange = sorted({kind for _, _, kind, _ in units.values()} - set(KINDS) - {"macro"})
-        networks = sorted({network for *_, network in units.values()} - {"free-running", "-"})
+        strange = sorted({kind for _, _, kind, _, _ in units.values()} - set(KINDS) - {"macro"})
+        networks = sorted({network for *_, network, _ in units.values()} - {"free-running", "-"})
+        depths = sorted({depth for *_, depth in units.values()} - {"-"} - {str(level) for level in range(8)})
+        if depths:
+            raise InputError(f"{args.units} has the unknown gate depths {', '.join(depths)}")
         if networks:
             raise InputError(f"{args.units} has the unknown networks {', '.join(networks)}")
         if strange:
@@ -329,7 +358,7 @@ def main():
         except InputError as error:
             failures.append(f"{load}: {error}")
             continue
-        by_unit[load], by_kind[load], by_free[load], missed = sum_run(load, units, power)
+        by_unit[load], by_kind[load], by_free[load], by_depth[load], missed = sum_run(load, units, power)
         failures += missed
         totals[load] = sum(by_unit[load].values())
         difference = 100.0 * (totals[load] - runs[load]["cells_mw"]) / runs[load]["cells_mw"]
@@ -339,7 +368,7 @@ def main():
 
     if failures:
         fail(failures, args.output)
-    args.output.write_text(document(args, database, runs, units, by_unit, by_kind, by_free, totals))
+    args.output.write_text(document(args, database, runs, units, by_unit, by_kind, by_free, by_depth, totals))
     for load in totals:
         print(f"{load:<8} cells {totals[load]:8.3f} mW by instance, {runs[load]['cells_mw']:8.3f} mW by the check")
     print(f"PASS power report written to {args.output}")

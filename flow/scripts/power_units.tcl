@@ -134,21 +134,28 @@ while {[llength $pending]} {
 }
 
 # the free-running network: the repeaters reached from a clock port through repeaters alone, and the
-# clock gates, flops and latches whose clock pin they drive
+# clock gates, flops and latches whose clock pin they drive. Below it, each clock cell, flop, latch and macro
+# is given the number of clock gates between its clock input and the port.
 set free [dict create]
+set depth [dict create]
 foreach port {core_clk fabric_clk} {
-  set pending [list [[$block findBTerm $port] getNet]]
+  set pending [list [list [[$block findBTerm $port] getNet] 0]]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net level
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
+      if {[physical $master] || [dict exists $depth [$inst getName]]} continue
       if {[is_repeater $inst]} {
-        dict set free [$inst getName] 1
-        lappend pending [repeater_net $inst 1]
-      } elseif {![$master isBlock] && ![physical $master]} {
+        lappend pending [list [repeater_net $inst 1] $level]
+      } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend pending [list [[$inst findITerm GCLK] getNet] [expr {$level + 1}]]
+      }
+      dict set depth [$inst getName] $level
+      if {$level == 0 && ![$master isBlock]} {
         dict set free [$inst getName] 1
       }
     }
@@ -158,7 +165,7 @@ foreach port {core_clk fabric_clk} {
 # logic that reaches none of them drives output ports only, and goes to the top level
 set unreached 0
 set table [open $::env(POWER_UNITS) w]
-puts $table "instance\tcell\tunit\tkind\tnetwork"
+puts $table "instance\tcell\tunit\tkind\tnetwork\tdepth"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $kind $name]} {
@@ -167,8 +174,9 @@ foreach inst [$block getInsts] {
     dict set unit $name top
   }
   set network [expr {[dict exists $free $name] ? "free-running" : "-"}]
+  set level [expr {[dict exists $depth $name] ? [dict get $depth $name] : "-"}]
   puts $table [join [list [plain_name $inst] [[$inst getMaster] getName] [dict get $unit $name] [dict get $kind $name] \
-    $network] \t]
+    $network $level] \t]
 }
 close $table
 
