@@ -52,8 +52,11 @@ export PLACE_DENSITY ?= 0.60
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_GATE_FANOUT ?= 6
 export CTS_GATE_SPREAD ?= 200
-export CTS_GATED_FANOUT ?= 48
-export CTS_GATED_SPREAD ?= 200
+# a leaf gate's clone serves up to 64 registers within 600 um, the most that a gated tree of one buffer level
+# takes. With 48 within 200 um the channelizer's 62 leaf gates became 516 clones spread over the unit, and the
+# tree that fed them from the unit gate ran in every cycle of the partial run (4.42 of its 20.25 mW, release 1.0)
+export CTS_GATED_FANOUT ?= 64
+export CTS_GATED_SPREAD ?= 600
 export CTS_TRUNK_STEP ?= 1000
 export CTS_TAP_PITCH ?= 350
 export CTS_BUFFER_DISTANCE ?= 1200
@@ -75,6 +78,7 @@ export ECO_ROUNDS ?= 2
 # skew of the latest register (the specification's 0.6 ns less room for the rerouting after the mend)
 export SRAM_CAP_MARGIN_PCT ?= 5
 export CLOCK_SKEW_TARGET_NS ?= 0.55
+export SRAM_CLOCK_LEAD_NS ?= 0.03
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -180,7 +184,7 @@ $(BUILD)/6_3_route.odb: $(BUILD)/digest/route
 	$(OPENROAD) -log $(LOGS)/6_3_route.log flow/scripts/route.tcl > /dev/null
 
 $(BUILD)/digest/final: $(BUILD)/6_3_route.odb FORCE
-	$(call digest,$< flow/scripts/eco.tcl flow/scripts/mend.tcl flow/scripts/clock_nets.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(CTS_DELAY_STEP) $(SLOW_LIBS))
+	$(call digest,$< flow/scripts/eco.tcl flow/scripts/mend.tcl flow/scripts/clock_nets.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(SLOW_LIBS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/digest/final
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/scripts/eco.tcl > /dev/null

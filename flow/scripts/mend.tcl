@@ -182,3 +182,61 @@ proc mend_sram_clocks {target step} {
   puts "mend: $inserted balancing buffers ahead of SRAM clock pins"
   return $inserted
 }
+
+# SRAM clock pins that arrive later than their port registers, on extracted wires. The chip memory pins hang one
+# request gate deep beside their port registers, and balancing delays the two together, so on the RTL with the
+# request gates two of them came 0.003 and 0.025 ns after their earliest port register at global routing (0.19 ns
+# for one after the tree). Each port register that is not at least SRAM_CLOCK_LEAD_NS behind its pin gets
+# balancing buffers of CTS_DELAY_STEP ahead of its clock pin, never so many that it passes the latest register.
+proc late_sram_clocks {lead step} {
+  set block [ord::get_db_block]
+  set latest 0.0
+  set pins {}
+  foreach iterm [clock_sinks [[$block findBTerm core_clk] getNet]] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $iterm
+    } elseif {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      set latest [expr {max($latest, [pin_arrival $iterm])}]
+    }
+  }
+  if {![llength $pins] || $latest == 0.0} {
+    error "no SRAM clock pin or register found on core_clk"
+  }
+  set late [dict create]
+  foreach iterm $pins {
+    set arrival [pin_arrival $iterm]
+    set registers [sram_port_registers [$iterm getInst]]
+    if {![llength $registers]} {
+      error "no port register found for [[$iterm getInst] getName]"
+    }
+    foreach register $registers {
+      set clock [$register findITerm CLK]
+      set behind [pin_arrival $clock]
+      set count [expr {int(ceil(($arrival + $lead - $behind) / $step))}]
+      set room [expr {int(floor(($latest - $behind) / $step))}]
+      set count [expr {min($count, $room)}]
+      if {$count > 0 && (![dict exists $late $register] || [lindex [dict get $late $register] 1] < $count)} {
+        dict set late $register [list $clock $count $behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $arrival]
+      }
+    }
+  }
+  return [dict values $late]
+}
+
+proc mend_late_sram_clocks {lead step} {
+  set ::delay_prefix eco_clock_delay_
+  if {![info exists ::delay_buffers]} {
+    set ::delay_buffers 0
+  }
+  set inserted 0
+  foreach entry [late_sram_clocks $lead $step] {
+    lassign $entry clock count behind pin arrival
+    puts [format "mend: %s at %.3f ns behind %s at %.3f ns, %d buffers" \
+      [[$clock getInst] getName]/CLK $behind $pin $arrival $count]
+    delay_pin $clock $count
+    incr inserted $count
+  }
+  puts "mend: $inserted balancing buffers ahead of port registers of late SRAM clock pins"
+  return $inserted
+}
