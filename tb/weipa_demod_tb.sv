@@ -243,10 +243,12 @@ module weipa_demod_tb;
   int rx_stream = 0;
   logic [31:0] rx_header = 32'h0;
   bit rx_resync = 1'b0;
+  bit rx_head_due = 1'b0;
   read_expect_t rx_read;
   commit_expect_t rx_commit;
   logic [31:0] rx_values [0:255];
   int resync_words = 0;
+  int reset_heads = 0;
   int reset_words = 0;
   int interrupted_packets = 0;
   bit out_hold = 1'b0;
@@ -731,6 +733,16 @@ module weipa_demod_tb;
     return 1'b0;
   endfunction
 
+  // the tail of a cut packet passes here only if it looks like a head by chance
+  function automatic bit starts_packet(input logic [31:0] word);
+    case (word[31:28])
+      4'h5: return word[19:0] == 20'h0;
+      4'h6: return 1'b1;
+      4'h7: return word[17:0] == 18'h0 && word[19:18] != 2'd3;
+      default: return starts_known_reply(word);
+    endcase
+  endfunction
+
   task automatic tracker_word(input int stream, input logic [31:0] word, input logic second);
     int position;
     int index;
@@ -905,6 +917,16 @@ module weipa_demod_tb;
 
   task automatic outbound_word(input logic [31:0] word, input logic last);
     if (rx_position == 0) begin
+      if (rx_head_due) begin
+        rx_head_due = 1'b0;
+        if (!starts_packet(word)) begin
+          fail($sformatf("first outbound word %08h after a reset starts no packet, the rest of a cut packet reached fab_out",
+                         word));
+          rx_resync = !last;
+          return;
+        end
+        reset_heads++;
+      end
       if (rx_resync) begin
         if (!starts_known_reply(word)) begin
           resync_words++;
@@ -1094,7 +1116,8 @@ module weipa_demod_tb;
     end
     commit_expect.delete();
     abandon_reply();
-    rx_resync = fabric && !core;
+    rx_resync = 1'b0;
+    rx_head_due = 1'b1;
     if (core) begin
       void_reads.delete();
       void_commits.delete();
@@ -1234,6 +1257,7 @@ module weipa_demod_tb;
     gaps_enabled = 1'b0;
     fabric_stretch_ns = drift_ns;
     traffic_enable = 1'b1;
+    reset_heads = 0;
     for (int event_number = 0; event_number < event_count; event_number++) begin
       real target;
       int completed;
@@ -1281,6 +1305,7 @@ module weipa_demod_tb;
     wait_idle("ending the reset sweep");
     $display("%s: %0d events, %0d packets cut, %0d outbound words taken in reset, %0d discarded while resynchronising", kind,
              event_count, interrupted_packets, reset_words, resync_words);
+    $display("%s: %0d of %0d resets followed by the first word of a packet", kind, reset_heads, event_count);
   endtask
 
   // samples
