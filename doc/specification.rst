@@ -2007,28 +2007,40 @@ fails on it.
      - ``core_rst_n`` alone at the minimum length, mid-traffic, in each
        cycle of a transfer, from a random state, then the deadline case
        (Deadlines and drops) with the partial run's checks
-     - Reset behaviour, first access after reset, then status with
-       MISSED_WINDOWS 1
+     - Reset behaviour, a packet head first after each reset, first
+       access after reset, then status with MISSED_WINDOWS 1
    * - reset_fabric
      - ``fabric_rst_n`` alone, likewise, then the wrap case (Search windows)
        with the partial run's checks
-     - Reset behaviour, first access after reset, then all 27 words and
-       status with TRANSFORMS 655 and CHIP_START 0xfff448
+     - Reset behaviour, a packet head first after each reset, first
+       access after reset, then all 27 words and status with TRANSFORMS
+       655 and CHIP_START 0xfff448
    * - reset_both
      - Both resets together, likewise, and a reset with ``scan_mode`` high,
        then the parity case with the partial run's checks: channel 2
        searches SF7 alone, and the fifth full window of its packet comes on
        odd parity half a window before that of even parity, while the
        threshold stands above the signal over the next even window
-     - Reset behaviour, first access after reset, port levels in scan mode,
-       then all five words and status with DETECTIONS 1 and TRANSFORMS 25
-       (a history that misses an odd window detects nothing)
+     - Reset behaviour, a packet head first after each reset, first
+       access after reset, port levels in scan mode, then all five words
+       and status with DETECTIONS 1 and TRANSFORMS 25 (a history that
+       misses an odd window detects nothing)
    * - crowded
      - Silent stream searched at threshold 0, slot overflow, SF7 beside SF5,
        releases and threshold edges, then the silence case: the workload
        configuration at thresholds 0 and 1 on 8,192 zero samples
      - No detection in silence, outbound words, status, then no slot taken,
        no tracker word and status equal to the model's, TRANSFORMS included
+
+The reset sweeps take the first outbound word after each reset as the head of
+a packet, which is the header of a reply that the testbench awaits or a
+tracker word with the zero fields of its type. The rest of a packet that the
+reset cut, which the block drops, would arrive there as a register value or a
+timing word. This check is newer than commit 63c4696. With it all twelve runs
+pass on the RTL of commit 136260e in the sign-off tool's bench check, and each
+sweep has all 96 resets followed by the head of a packet. With the discard flag
+of ``fabric_if`` held at 0 in a copy of that RTL, reset_fabric fails, and 81 of
+its 96 resets are followed by a word that starts no packet.
 
 Five targets run the bench outside CI on a Verilator build of their own, which
 adds the unit gate checks, and ``make signoff`` runs them after the sign-off.
