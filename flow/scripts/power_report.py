@@ -272,9 +272,9 @@ def document(args, database, runs, units, by_unit, by_kind, by_free, by_depth, t
     lines += paragraph(
         "Clock buffers and inverters, the clock pins of clock gates, and flops and latches, by unit and by the "
         "number of clock gates between their clock input and the clock port. Depth 0 is the free-running network. "
-        "Depth 1 lies below a unit gate and above the leaf gates, and runs in every cycle in which the unit gate is "
-        "open. Depth 2 lies below a leaf gate. The power of a flop or latch is its whole power, not only that of "
-        "its clock pin.")
+        "In a unit with a unit gate, depth 1 lies below it and above the leaf gates, and runs in every cycle in which "
+        "the unit gate is open, and depth 2 lies below a leaf gate. In a unit without one, depth 1 lies below a leaf "
+        "gate. The power of a flop or latch is its whole power, not only that of its clock pin.")
     lines += table("Clock power by unit and gate depth (mW)",
                    ["Unit", "Depth", "Cells", "Full", "Partial", "Idle", "Partial/full", "Idle/full"], rows)
 
