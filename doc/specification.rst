@@ -1771,6 +1771,15 @@ been sampled, since the tracker pushes a word into its queue, and the reply
 machine leaves idle, one edge before the word is offered. In idle the gate opens
 only for configuration packets and their replies.
 
+The last term never opens the gate alone. A tracker packet is open only while
+its next word waits in the queue, since the first word of a start packet stays
+hidden until the second is written, and a reply packet only while its next word
+is valid, so ``word_next`` or ``reply_next`` is always high with it. The
+assertion ``link_cut_covered`` holds this in every bench run. It fails in
+reset_fabric on a copy of the RTL whose cut term leaves out the open packet.
+The term is kept as written, and a mutant that inverts the open packet in it
+changes no port (Verification).
+
 Working bank gating
 -------------------
 

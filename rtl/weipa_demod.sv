@@ -326,6 +326,11 @@ module weipa_demod #(
   tracker_gate_work: assert property (@(posedge core_clk) disable iff (!core_reset_n)
     tracker_enable |-> $past(chip_valid || chip_hold != 4'd0 || chip_written || tracker_busy || update_next));
 
+  // a packet is open only while its next word waits in the tracker queue or the reply path, so the
+  // cut term never opens the link gate alone
+  link_cut_covered: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    discard_next |-> (word_next || reply_next));
+
   // every unit gate is held open while the core is in reset, so that each register also
   // takes its reset on a clock edge. A reset that is low from power-up never falls, and a
   // register model that clears only on a falling reset would keep its start value.
