@@ -1394,14 +1394,18 @@ sink and its registers. The deepest ones, which arrive latest, hang on the end
 of the tap's line in groups of at most eight, each group with a root buffer
 amid it. The shallower depths have one root each below a tap buffer, and
 groups of eight are built up to every root. Leaf gates are cloned so that
-each clone serves sinks of one depth: up to 48 registers within 200 um, or up
+each clone serves sinks of one depth: up to 64 registers within 600 um, or up
 to six gates within 200 um. A clone that drives gates has an ``sg13g2_buf_8``
 after it. A clone that clocks registers drives a gated tree of its own, an
 ``sg13g2_buf_8`` after the gate and an ``sg13g2_buf_8`` amid each group of at
 most eight registers below it, so that the tree below a closed gate is still.
-No clock net drives more than eight pins. In the second release run each clone
-drove at most six registers directly; the free-running tree that fed those
-6,140 clones took 14 of the 15.3 mW of the idle run.
+No clock net drives more than eight pins. Few and large clones keep the tree
+above the leaf gates small, since it runs whenever its unit gate is open. In
+the second release run each clone drove at most six registers directly, and
+the free-running tree that fed those 6,140 clones took 14 of the 15.3 mW of
+the idle run. With clones of up to 48 registers within 200 um, the trees that
+fed the channelizer's 516 and the tracker's 373 clones took 4.42 and 3.61 mW
+of the release 1.0 run's partial run.
 
 The enables and test enables of the clones are buffered in trees by place, a
 buffer amid each group of at most eight pins, up to the net's driver. Fewer
