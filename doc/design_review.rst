@@ -405,15 +405,23 @@ given in the specification (Size and timing of the first build).
        a05b37d) pass the bench bit-exact and make unit-gates and
        reached global routing with this tree (third root-gated trial),
        but on that RTL the sign-off mutant check catches 25 of 30
-       against 26, since three mutants only hold a gate open, so they
-       are not in the release.
+       against 26, since mutants that only hold a gate open stay
+       survivors, so they are not in the release. The fifth power attempt
+       laid those gates out with leaf gate clones of up to 64 registers
+       within 600 um (commits 136260e to c650a5a) and meets both ratios,
+       but its sign-off fails on crossings, fanout and clock slew.
      - Closing run (commit e3edbb4), make power: idle 16.9% and partial 57.1%
        of 35.46 mW; the free-running network takes 5.47 mW in idle,
        15.4% of full load against 4%. Insertion 2.437 ns and skew 0.628
        ns on extracted wires (make clock). Release 1.0 run (commit
        9388604): the same ratios, 5.47 mW in the free-running network,
        insertion 2.436 ns and skew 0.527 ns. The root-gated trials
-       estimated idle 15.0%, 16.9% and 17.3% at global route.
+       estimated idle 15.0%, 16.9% and 17.3% at global route. Fifth power
+       attempt (its run record), make power on its final
+       database: idle 5.2% and partial 44.2% of 28.91 mW; sign-off fails
+       on the link gate's enable taken from the first stage of the fabric
+       reset synchronizer (crossings), two trunk buffers driving 9 pins
+       and five configuration register clock pins at up to 208.6 ps.
    * - P3
      - The floorplan sized the die from the synthesized area, so a netlist a
        few cells smaller gave 2,127.84 x 3,182.76 um against the frozen
@@ -432,14 +440,21 @@ given in the specification (Size and timing of the first build).
        leaf gates hang on the free-running taps, since they have no
        unit gate. A request gate per channel at the root of its
        subtree, also stopping the SRAM clock, is in the RTL of commit
-       a05b37d, which is not released (P1).
+       a05b37d, which is not released (P1). The ECO rounds of the fifth
+       power attempt delay the port registers of an SRAM clock pin that
+       does not lead them by 0.03 ns.
      - make clock on the closing run's extracted wires: every SRAM clock pin
        ahead of its earliest port register, chip memory clock pins at
        1.808 to 1.940 ns. In the release 1.0 run (commit 9388604): every
        SRAM clock pin ahead of its earliest port register, chip memory
        clock pins at 1.909 to 1.939 ns. With the request gates (third root-gated
        trial, global route) two chip memory clock pins came 0.013 and
-       0.078 ns after their port registers.
+       0.078 ns after their port registers. In the fifth power attempt two
+       came 0.003 and 0.025 ns after them at global routing, the ECO
+       rounds put a balancing buffer ahead of 33 port registers, and make
+       clock on the final database's extracted wires found every SRAM
+       clock pin ahead of its earliest port register (chip memory pins
+       2.128 to 2.350 ns), insertion 2.590 ns and skew 0.499 ns.
    * - V1
      - The peak unit compares a search result with the threshold in force
        when the result arrives, while the model and the specification use

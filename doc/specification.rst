@@ -1681,6 +1681,18 @@ network, which takes 5.47 mW in idle (15.4% of full load, budget 4%). In the
 partial run the channelizer and the tracker take 10.8 of the 20.2 mW, since
 their trees run while one channel is open.
 
+Most of that is the part of their trees below the unit gate and above the
+leaf gates (gate depth 1 in the three-run power report), which runs in every
+cycle in which the unit gate is open: 4.42 mW in the channelizer and 3.61 mW
+in the tracker in the partial run, 98.7% and 89.4% of their full-load power.
+The fifth power attempt (commits 136260e to c650a5a) adds the unit gates
+above and clones each leaf gate for up to 64 registers within 600 um in place
+of 48 within 200 um, which halves those trees. On its routed layout ``make
+power`` gives idle 5.2% and partial 44.2% of 28.91 mW. Its sign-off fails on
+three faults that the next attempt must remove (record of the fifth power
+attempt),
+so main keeps the RTL and tree of release 1.0.
+
 The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1
 vertical straps. The TopMetal1 straps are also the block's supply pins, and
 TopMetal2 is left to the chip. Metal5 straps cross the SRAM supply pins on

@@ -236,3 +236,12 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 106,940 cells; SIGNOFF PASS; own clock skew 0.527 ns; idle 16.9%, partial 57.1%
+   * - `fifth power attempt <unit-gate-trial.rst>`_
+     - c650a5a
+     - sign-off, make signoff parts
+     - +0.146
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 106,143 cells; FAIL on crossings, fanout and clock slew, mutants open; idle 5.2%, partial 44.2%

@@ -39,11 +39,17 @@ delay SRAM clock pins that lead the latest register by more than 0.55 ns,
 which brought the own clock check's skew from 0.628 ns to 0.527 ns.
 
 Unit gates for the configuration registers, chip memories, working banks,
-link core side and channelizer port registers, which would end the
-free-running clock network at the unit gates, pass the bench bit-exact and
-reached global routing (commit a05b37d, third root-gated trial). They are not
-in the release, since on them the sign-off mutant check catches 25 of 30
-against 26: three mutants only hold a gate open, which no port shows.
+link core side and channelizer port registers, which end the free-running
+clock network at the unit gates, were laid out and routed in the fifth power
+attempt (runs/unit-gate-trial.rst, commits 136260e to c650a5a), with leaf gate
+clones of up to 64 registers within 600 um. On its final database `make
+power` gives idle 5.2% and partial 44.2% of full load (28.91 mW), both within
+their limits, and make clock gives insertion 2.590 ns and skew 0.499 ns. Its
+sign-off fails on three faults (the link gate's enable takes the fabric reset
+from the first stage of its synchronizer, two trunk buffers drive 9 pins, and
+five configuration register clock pins reach 208.6 ps of slew), and its
+mutant check catches 25 of 30 against 26, so main keeps the design of
+release 1.0.
 
 ## Targets and measured results
 
@@ -86,10 +92,10 @@ What release 1.0 does not meet, each with its figure, run and cause:
   memories, working banks, link core side and channelizer port registers
   hang on the free-running clock network, which alone takes about 15% of
   full load in idle, and in the partial run the channelizer's and the
-  tracker's trees run while one channel is open. Four attempts are recorded
-  (specification, Power; runs/closing-run.rst). The unit gates that would
-  stop that network (commit a05b37d) wait on tests that catch a gate held
-  open.
+  tracker's trees run while one channel is open. Five attempts are recorded
+  (specification, Power; runs/closing-run.rst; runs/unit-gate-trial.rst).
+  The fifth meets both ratios on a routed layout (5.2% and 44.2%) but fails
+  sign-off on crossings, fanout and clock slew, and waits for those fixes.
 - Placed cells: 106,940 against about 31,000 (release 1.0 run). Every unit
   is larger than the plan, the tracker, channelizer and peak unit most
   (specification, Size against the plan); nothing was cut to move the count.
@@ -148,7 +154,7 @@ then the project's own checks: `make clock` (insertion and skew over all
 Icarus), `make check` (floorplan, pins, macros, chains), `make xcheck` (a
 four-state start in Icarus in which no control output is unknown after reset),
 `make gating` (flops behind clock gates), `make power` (the three power runs
-and their ratios), `make power-report` (those runs by unit and cell kind, written
+and their ratios), `make power-report` (those runs by unit, cell kind and clock gate depth, written
 to `build/weipa_demod/power/power_report.rst`), and the long bench runs with the unit gate checks (`make
 service`, `make sf12-pair`, `make sf12-search`, `make threshold-late` and `make unit-gates`). It takes hours and is not part of CI. `make image` draws
 the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
