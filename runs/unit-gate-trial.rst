@@ -217,14 +217,19 @@ attempt has to remove:
   the tracker word and reply terms whenever it is high (``link_cut_covered``),
   it can be left out, or taken from the synchronizer's output.
 * Electrical, fanout (6 items, one fault): ``core_clk_trunk_80`` and
-  ``core_clk_trunk_86`` drive 9 pins against 8, at two ribs where the networks
-  of the 14 unit gates meet. The tree stage of commit 62dd099 showed two such
-  misses on the spine with these unit gates. Not traced further.
+  ``core_clk_trunk_86`` drive 9 pins against 8. Each is a line buffer of a
+  rib that drives the roots of one tap directly and the next line buffer:
+  ``core_clk_trunk_80`` drives the eight roots of tap 63, and
+  ``core_clk_trunk_86`` five roots of tap 68 and three balancing buffers. With
+  the 14 unit gates a tap can have eight roots, one for each depth and
+  network, and its line buffer then drives nine pins.
 * Clocks, slew (2 items): 5 of 11,327 clock pins exceed 150 ps at the
   typical corner, the worst 208.6 ps at
   ``u_config_regs.write_remaining[2]``, below a leaf gate clone of the
-  configuration registers. The larger clones' gated trees reach registers up
-  to 600 um apart through one buffer per group of eight. Not traced further.
+  configuration registers. That clone drives one ``sg13g2_buf_8`` whose net
+  holds 15 loads (its registers and the router's antenna diodes) spread over
+  507 um. The gated tree groups a clone's registers by count alone, so with
+  clones of up to 600 um a group of eight can span most of that.
 
 The mutant check stands open on the tool row of this run's pending list (25
 of 30 in the 'all' draw, below).
@@ -328,10 +333,11 @@ What the next attempt needs
   is high, so it can be left out, or taken from the synchronizer's output one
   edge later. Mutant 21 lies in that term. The two ``write_binary[3]``
   crossings need entries like those of the read pointers.
-* The rib junctions must keep every trunk buffer within eight loads when the
-  networks of 14 unit gates meet there.
-* The gated trees of the large clones must keep clock slew within 150 ps, for
-  example with a second buffer level where a clone's registers lie far apart.
+* A tap with eight roots needs a buffer of its own below the line buffer, so
+  that no line buffer drives more than eight pins.
+* The gated tree of a large clone must group its registers by place as well
+  as by count, with a second buffer level where more than eight groups result,
+  so that clock slew stays within 150 ps.
 * The partial ratio has 0.8 points of margin, and the free-running network is
   0.5 points over its budget. The channelizer's depth-1 tree, which runs
   whenever a sample is in its pipeline, is the largest part left.
@@ -343,5 +349,5 @@ Not run
   limit is the sign-off tool's.
 * The layout was not repaired by ECO for the fanout and slew failures, since
   the crossing fault needs an RTL change and a new layout in any case.
-* The fanout and slew failures were not traced to their nets beyond the pins
-  named above.
+* Only the worst slew pin and the two fanout pins were traced, on the final
+  database.
