@@ -1642,8 +1642,7 @@ the cycles in which ``bb_ready`` is high.
      - 1
    * - Link, core side
      - An inbound word visible or due at the next edge, an outbound word
-       queued or on its way from the tracker or the reply machine, an open
-       packet about to be cut by a link reset (Link gating)
+       queued or on its way from the tracker or the reply machine (Link gating)
      - 0
      - 1
    * - Working banks
@@ -1766,23 +1765,25 @@ and the enable register ``link_enable`` is set a cycle ahead from these terms:
 * an inbound word visible, or due at the next edge, as for the configuration
   gate (read pointer)
 * a tracker word queued or being pushed (``word_next``), and a reply word
-  valid, pending or in progress (``reply_next``) (arbiter, outbound FIFO)
-* an open outbound packet while the fabric port reset reaches the core side at
-  the next edge (``discard_next``) (discard flag)
+  valid, pending or in progress (``reply_next``) (arbiter, outbound FIFO,
+  discard flag)
 
 Neither source of outbound words can raise its valid before its own term has
 been sampled, since the tracker pushes a word into its queue, and the reply
 machine leaves idle, one edge before the word is offered. In idle the gate opens
 only for configuration packets and their replies.
 
-The last term never opens the gate alone. A tracker packet is open only while
-its next word waits in the queue, since the first word of a start packet stays
-hidden until the second is written, and a reply packet only while its next word
-is valid, so ``word_next`` or ``reply_next`` is always high with it. The
-assertion ``link_cut_covered`` holds this in every bench run. It fails in
-reset_fabric on a copy of the RTL whose cut term leaves out the open packet.
-The term is kept as written, and a mutant that inverts the open packet in it
-changes no port (Verification).
+The discard flag is set at the edge at which the fabric port reset reaches the
+core side while a packet is open, and no term of its own opens the gate for
+it. A tracker packet is open only while its next word waits in the queue,
+since the first word of a start packet stays hidden until the second is
+written, and a reply packet only while its next word is valid, so ``word_next``
+or ``reply_next`` is always high a cycle ahead of that edge. A term that read
+the cut one edge ahead would have to take the first stage of the reset
+synchronizer, which may feed nothing but the second stage. The assertion
+``link_cut_covered`` checks in every bench run that an open packet with the
+reset due at the next edge (``discard_next``, read by the assertion only) has
+``word_next`` or ``reply_next`` high.
 
 Working bank gating
 -------------------

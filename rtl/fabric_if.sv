@@ -183,7 +183,8 @@ module fabric_if (
   assign word_ready = accept && !select_reply;
   assign reply_ready = accept && select_reply;
 
-  // an open packet is cut when the link reset reaches the core side at the next edge
+  // an open packet is cut when the link reset reaches the core side at the next edge. Only the
+  // link gate assertion reads this, since the synchronizer's first stage may feed no logic
   assign discard_next = packet_open && !fabric_seen_next_n;
 
   always_ff @(posedge core_gated_clock or negedge core_reset_n) begin

@@ -262,8 +262,9 @@ module weipa_demod #(
   // cycles of a read
   assign bank_activity = dechirp_busy || tracker_dechirp_start || dechirp_start_held || engine_busy ||
                          tracker_engine_start || engine_start_held;
-  // the link's core side moves only for an inbound word, an outbound word or a packet cut by a link reset
-  assign link_activity = in_valid || in_arriving || word_next || reply_next || discard_next;
+  // the link's core side moves only for an inbound word or an outbound word. A packet cut by a link
+  // reset needs no term of its own, since its next word is always queued (link_cut_covered)
+  assign link_activity = in_valid || in_arriving || word_next || reply_next;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -327,7 +328,7 @@ module weipa_demod #(
     tracker_enable |-> $past(chip_valid || chip_hold != 4'd0 || chip_written || tracker_busy || update_next));
 
   // a packet is open only while its next word waits in the tracker queue or the reply path, so the
-  // cut term never opens the link gate alone
+  // link gate is open at the edge that sets the discard flag
   link_cut_covered: assert property (@(posedge core_clk) disable iff (!core_reset_n)
     discard_next |-> (word_next || reply_next));
 

@@ -61,8 +61,10 @@ from = [
   "u_fabric_if.outbound_fifo.read_gray",
   "u_fabric_if.inbound_fifo.read_binary[3]",
   "u_fabric_if.outbound_fifo.read_binary[3]",
+  "u_fabric_if.inbound_fifo.write_binary[3]",
+  "u_fabric_if.outbound_fifo.write_binary[3]",
 ]
-reason = "Gray pointers of the link fifos, each through a synchronizer of four flops into the core domain and three into the fabric domain, deeper than the other port reset's path; synthesis keeps the top bit of each read pointer once, under its binary name"
+reason = "Gray pointers of the link fifos, each through a synchronizer of four flops into the core domain and three into the fabric domain, deeper than the other port reset's path; synthesis keeps the top bit of each pointer once, under its binary name"
 
 [[crossing]]
 scheme = "qualified"
