@@ -57,6 +57,8 @@ export CTS_GATE_SPREAD ?= 200
 # tree that fed them from the unit gate ran in every cycle of the partial run (4.42 of its 20.25 mW, release 1.0)
 export CTS_GATED_FANOUT ?= 64
 export CTS_GATED_SPREAD ?= 600
+# a leaf buffer of a gated tree serves registers within 250 um, so that their clock pins slew well inside the limit
+export CTS_GATED_LEAF_SPREAD ?= 250
 export CTS_TRUNK_STEP ?= 1000
 export CTS_TAP_PITCH ?= 350
 export CTS_BUFFER_DISTANCE ?= 1200
@@ -158,7 +160,7 @@ $(BUILD)/4_place.odb: $(BUILD)/digest/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl > /dev/null
 
 $(BUILD)/digest/cts: $(BUILD)/4_place.odb FORCE
-	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(CTS_UNIT_GATES) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_GATED_LEAF_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(CTS_UNIT_GATES) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/digest/cts
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/scripts/cts.tcl > /dev/null

@@ -93,7 +93,10 @@ proc new_buffer {master name location input} {
   return $output
 }
 
-# the gated tree below a gate that clocks registers
+# the gated tree below a gate that clocks registers: leaf buffers amid groups of at most eight registers within
+# CTS_GATED_LEAF_SPREAD, and where there are more than two groups, root buffers after the gate for up to eight
+# leaves each, amid them. Grouped by count alone, a leaf buffer of the fifth power attempt drove eight config registers
+# over 507 um, and their clock pins slewed 208.6 ps at the typical corner.
 proc gated_tree {gate} {
   set net [[$gate findITerm GCLK] getNet]
   set items {}
@@ -103,20 +106,32 @@ proc gated_tree {gate} {
     }
   }
   set name [$gate getName]_buffer
-  set groups [groups_of $items $::env(CTS_CLUSTER_SIZE)]
-  set root_net $net
+  set groups [compact_groups $items $::env(CTS_CLUSTER_SIZE) $::env(CTS_GATED_LEAF_SPREAD)]
+  set leaf_groups [list $groups]
+  set root_nets [list $net]
   if {[llength $groups] > 2} {
-    set root_net [new_buffer sg13g2_buf_8 $name [centre $items] $net]
-  }
-  set leaf 0
-  foreach group $groups {
-    set leaf_net [new_buffer sg13g2_buf_8 ${name}_leaf_[incr leaf] [centre $group] $root_net]
-    foreach item $group {
-      [lindex $item 0] disconnect
-      [lindex $item 0] connect $leaf_net
+    set leaves [lmap group $groups {list $group {*}[centre $group]}]
+    set leaf_groups {}
+    set root_nets {}
+    set root 0
+    foreach part [groups_of $leaves $::env(CTS_CLUSTER_SIZE)] {
+      set members [concat {*}[lmap leaf $part {lindex $leaf 0}]]
+      set root_name [expr {[incr root] == 1 ? $name : "${name}_root_$root"}]
+      lappend root_nets [new_buffer sg13g2_buf_8 $root_name [centre $members] $net]
+      lappend leaf_groups [lmap leaf $part {lindex $leaf 0}]
     }
   }
-  return [expr {$leaf + ($root_net ne $net)}]
+  set leaf 0
+  foreach root_net $root_nets part $leaf_groups {
+    foreach group $part {
+      set leaf_net [new_buffer sg13g2_buf_8 ${name}_leaf_[incr leaf] [centre $group] $root_net]
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $leaf_net
+      }
+    }
+  }
+  return [expr {$leaf + ([lindex $root_nets 0] ne $net) * [llength $root_nets]}]
 }
 
 # the enables and scan enables of the gate clones, in trees of buffers amid groups of at most eight pins, level by
@@ -466,6 +481,12 @@ foreach port {core_clk fabric_clk} {
         while {$line_x - $tap_x > $trunk_step} {
           set line_x [expr {$line_x - $trunk_step}]
           set line_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $line_x $rib] $line_net]
+        }
+
+        # a far tap within one step of the rib buffer gets a line buffer of its own when the rib buffer also
+        # starts other lines. Its roots hung on the rib buffer, which then drove nine pins (fifth power attempt).
+        if {$line_net eq $rib_net && [llength $keys] > 1} {
+          set line_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $line_x $rib] $rib_net]
         }
         incr tap_count
 
