@@ -94,9 +94,10 @@ proc new_buffer {master name location input} {
 }
 
 # the gated tree below a gate that clocks registers: leaf buffers amid groups of at most eight registers within
-# CTS_GATED_LEAF_SPREAD, and where there are more than two groups, root buffers after the gate for up to eight
-# leaves each, amid them. Grouped by count alone, a leaf buffer of the fifth power attempt drove eight config registers
-# over 507 um, and their clock pins slewed 208.6 ps at the typical corner.
+# CTS_GATED_LEAF_SPREAD, and where there is more than one group, root buffers after the gate for up to eight
+# leaves each, amid them. Grouped by count alone, a leaf buffer of the fifth power attempt drove eight config
+# registers over 507 um, and their clock pins slewed 208.6 ps at the typical corner. A gate that drove two
+# leaf buffers far apart itself slewed 2 ns on the global route.
 proc gated_tree {gate} {
   set net [[$gate findITerm GCLK] getNet]
   set items {}
@@ -109,7 +110,7 @@ proc gated_tree {gate} {
   set groups [compact_groups $items $::env(CTS_CLUSTER_SIZE) $::env(CTS_GATED_LEAF_SPREAD)]
   set leaf_groups [list $groups]
   set root_nets [list $net]
-  if {[llength $groups] > 2} {
+  if {[llength $groups] > 1} {
     set leaves [lmap group $groups {list $group {*}[centre $group]}]
     set leaf_groups {}
     set root_nets {}
