@@ -1366,7 +1366,10 @@ channel, the channelizer band, the bank channel and the north band) has a rib
 along its middle, and each rib is divided into taps 350 um wide. Every tap has
 a line of repeaters of its own, at most 1,000 um apart, from the spine buffer
 at its rib, so that the path to a far tap drives no near tap on the way. The
-port net, the spine and the lines have double width and double spacing. Clock
+farthest tap's line starts at the rib buffer itself. Where that tap lies
+within one repeater step, it still gets a line buffer of its own, since its
+roots on the rib buffer beside the other lines made nine pins (fifth power
+attempt). The port net, the spine and the lines have double width and double spacing. Clock
 nets are routed on Metal4 and Metal5 only, because Metal2 and Metal3 have two
 to four times their resistance, and are estimated on those layers before
 routing. A repeated double-width line of ``sg13g2_buf_16`` at the slow corner
@@ -1396,10 +1399,15 @@ amid it. The shallower depths have one root each below a tap buffer, and
 groups of eight are built up to every root. Leaf gates are cloned so that
 each clone serves sinks of one depth: up to 64 registers within 600 um, or up
 to six gates within 200 um. A clone that drives gates has an ``sg13g2_buf_8``
-after it. A clone that clocks registers drives a gated tree of its own, an
-``sg13g2_buf_8`` after the gate and an ``sg13g2_buf_8`` amid each group of at
-most eight registers below it, so that the tree below a closed gate is still.
-No clock net drives more than eight pins. Few and large clones keep the tree
+after it. A clone that clocks registers drives a gated tree of its own, so
+that the tree below a closed gate is still. Its registers are split by place
+into groups of at most eight within 250 um, with an ``sg13g2_buf_8`` amid each
+group. Where there is more than one group, the gate drives one
+``sg13g2_buf_8`` for each eight groups, amid them. No clock net drives more
+than eight pins. Groups of eight by count alone spanned up to 507 um, where a
+leaf buffer's registers slewed 208.6 ps at the typical corner (fifth power
+attempt), and a gate that drove two distant leaf buffers itself slewed 2 ns
+on the global route. Few and large clones keep the tree
 above the leaf gates small, since it runs whenever its unit gate is open. In
 the second release run each clone drove at most six registers directly, and
 the free-running tree that fed those 6,140 clones took 14 of the 15.3 mW of
