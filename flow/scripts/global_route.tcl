@@ -53,6 +53,11 @@ foreach round {1 2} {
 }
 check_placement -verbose
 
+# the incremental reroutes leave some clock branches with detours (latest register 2.746 ns, against 2.510 ns
+# on a fresh route of the same placement), so the guides come from a fresh route
+global_route -congestion_report_file $reports/grt_congestion_final.rpt
+estimate_parasitics -global_routing
+
 # reports, setup at the slow corner and hold at the fast one
 tee -quiet -file $reports/grt_area.txt {report_design_area}
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/grt_setup.txt
