@@ -66,7 +66,7 @@
       "+test=maxrate +fabric_offset_ns=5.1 +then=sustained",
       "+test=config_change +fabric_offset_ns=8.9 +then=partial +then_case=restart",
       "+test=malformed +fabric_offset_ns=2.3 +then=commit_pending",
-      "+test=backpressure",
+      "+test=backpressure +then=partial +then_case=held_pair",
       "+test=reset_core +fabric_offset_ns=3.1 +then=partial +then_case=deadline",
       "+test=reset_fabric +fabric_offset_ns=6.7 +then=partial +then_case=wrap",
       "+test=reset_both +fabric_offset_ns=9.4 +then=partial +then_case=parity",

@@ -592,7 +592,9 @@ C, with C from the cycles-per-job table. The job may start only if that figure
 is at most D times the chip period, where the chip period is taken as 8 times
 the least sample spacing seen since reset (up to 255 cycles), rounded down to a
 power of two. A window held back is left out of the pass, so that another can
-be served. An SF12 search job is held back for SF12 slot windows only, and SF12
+be served. When the reservation releases several held windows at once, the pass
+has already ended, and the first of them that the scan reaches goes first,
+whatever its class. An SF12 search job is held back for SF12 slot windows only, and SF12
 sync and demodulation jobs are never held back, so two SF12 windows close
 together behave as the residual limits describe.
 
@@ -1941,7 +1943,7 @@ Verification
 The self-checking testbench is written from this document and the interface
 document. It compares the tracker's outbound words per channel and SF code,
 ignoring the slot field, and the status registers read at the end, with files
-that the model generates. The sign-off bench holds at most twelve runs, so seven
+that the model generates. The sign-off bench holds at most twelve runs, so eight
 of them go on to a second case after both resets, with the checks of that
 case's own test (``+then=NAME``, and ``+then_case=NAME`` where the case is not
 named after the test). The power runs workload, partial and idle stay runs of
@@ -2022,9 +2024,16 @@ fails on it.
        reads against the mirror, status with REJECTED_PACKETS 4
    * - backpressure
      - Workload stream, ``fab_out_ready`` held low for long spells and
-       random from cycle to cycle
+       random from cycle to cycle, then the held_pair case: channel 3
+       searches SF5 with SF12 in its mask before its ring can hold an SF12
+       window, and the last data window of its SF5 packet and the next
+       search window of that pair are both held back by the reservation for
+       its SF12 grid point and released together, where the scan reaches the
+       search window first
      - Delivered packets whole and delivered once, LOST_WORDS equal to the
-       words absent
+       words absent, then outbound words and status (the search result
+       resolves no window of the slot, so the last SYMBOL comes before
+       PACKET_END)
    * - reset_core
      - ``core_rst_n`` alone at the minimum length, mid-traffic, in each
        cycle of a transfer, from a random state, then the deadline case
@@ -2063,6 +2072,13 @@ pass on the RTL of commit 136260e in the sign-off tool's bench check, and each
 sweep has all 96 resets followed by the head of a packet. With the discard flag
 of ``fabric_if`` held at 0 in a copy of that RTL, reset_fabric fails, and 81 of
 its 96 resets are followed by a word that starts no packet.
+
+The held_pair case is newer than commit 136260e. With it all twelve runs pass
+on the RTL of commit c403303 in the sign-off tool's bench check. With the data
+term of ``result_window`` in ``packet_tracker`` held at 1 in a copy of that RTL,
+the search result of the held pair resolves the slot's last window, and the
+backpressure run fails on the held_pair case, where PACKET_END comes in place
+of the last SYMBOL.
 
 Five targets run the bench outside CI on a Verilator build of their own, which
 adds the unit gate checks, and ``make signoff`` runs them after the sign-off.

@@ -655,9 +655,21 @@ def threshold_late_case():
     return parity_case("threshold_late", 8)
 
 
+# channel 3 searches sf5 with sf12 in its mask, and its ring holds too few chips for an sf12 window, so only the
+# reservation for its sf12 grid point at count 512 acts. The last data window of its sf5 packet ends at 508, within
+# the five chips before that point in which an sf5 job is held back, and the next search window of the pair ends at
+# 512. Both are released when the point passes and the scan reaches the search entry first, so the search result
+# comes while the slot still waits for its last symbol, and it must resolve no window of the slot
+def held_pair_case():
+    generator = np.random.default_rng(81)
+    channels = {3: Channel(frequency_word(CARRIERS[3]), 0x81, payload=2)}
+    packet = Packet(3, 5, 124.1, generator.integers(0, 32, 2).tolist(), 1, 450, 1.3)
+    return Case("held_pair", 700 * SAMPLES_PER_CHIP, 4, channels, [packet], seed=82)
+
+
 def review_cases():
     return [silence_case(), sustained_case(), sf12_pair_case(400), sf12_pair_case(460), service_case(),
-            sf12_search_case(), threshold_late_case()]
+            sf12_search_case(), threshold_late_case(), held_pair_case()]
 
 
 # checking
