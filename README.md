@@ -58,7 +58,7 @@ give the tool lines.
 | Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (FIGURE service_missed_windows) | release 1.0 run, make service | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | CI bench (fft4096, SF12 case) | met on RTL |
 | Coverage, lines and branches | >= 90% | 99.45%, 99.00% | CI bench | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | CI bench | met |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | sign-off mutant check (1.6d) on commit 97e4676 | met |
 | Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.070 ns func | release 1.0 run, sign-off | met |
 | Hold, all modes and corners | >= 0 | +0.065 ns | release 1.0 run, sign-off | met |
 | Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.436 ns, skew 0.527 ns (registers alone 0.406 ns, SRAM clock pins from 1.909 ns), every SRAM clock pin ahead of its port registers; sign-off clock checks pass (latency 2.124 ns, skew 0.384 ns, port skew 0.191 ns, clock-pin slew 72.2 ps) | release 1.0 run (make clock and sign-off) | met |
