@@ -79,6 +79,8 @@ export ECO_ROUNDS ?= 2
 # the ECO rounds judge SRAM outputs against their limit less this share, and bring SRAM clock pins within this
 # skew of the latest register (the specification's 0.6 ns less room for the rerouting after the mend)
 export SRAM_CAP_MARGIN_PCT ?= 5
+# standard-cell outputs are held 3% under their capacitance limit, for the gap between the flow's extraction and sign-off's
+export CAP_MARGIN_PCT ?= 3
 export CLOCK_SKEW_TARGET_NS ?= 0.55
 export SRAM_CLOCK_LEAD_NS ?= 0.03
 
@@ -186,7 +188,7 @@ $(BUILD)/6_3_route.odb: $(BUILD)/digest/route
 	$(OPENROAD) -log $(LOGS)/6_3_route.log flow/scripts/route.tcl > /dev/null
 
 $(BUILD)/digest/final: $(BUILD)/6_3_route.odb FORCE
-	$(call digest,$< flow/scripts/eco.tcl flow/scripts/mend.tcl flow/scripts/clock_nets.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(SLOW_LIBS))
+	$(call digest,$< flow/scripts/eco.tcl flow/scripts/mend.tcl flow/scripts/clock_nets.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(SLOW_LIBS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/digest/final
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/scripts/eco.tcl > /dev/null

@@ -12,6 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 limit_sram_outputs $::env(SRAM_CAP_MARGIN_PCT)
+limit_cell_outputs $::env(CAP_MARGIN_PCT)
 
 # the routed wires are extracted in a session of their own, which leaves this one's wires and patches intact
 set extraction [file dirname [info script]]/parasitics.tcl
@@ -37,6 +38,7 @@ proc violations {} {
   dict set found "SRAM outputs over limit" [llength [sram_output_violators]]
   dict set found "early SRAM clock pins" [llength [early_sram_clocks $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)]]
   dict set found "port registers of late SRAM clock pins" [llength [late_sram_clocks $::env(SRAM_CLOCK_LEAD_NS) $::env(CTS_DELAY_STEP)]]
+  dict set found "outputs near capacitance limit" [llength [near_capacitance_limit]]
   # sta::max_fanout_violation_count crashes in this release, so all three come from the report
   foreach check {slew capacitance fanout} {
     tee -quiet -variable text [list report_check_types -max_$check -violators]

@@ -31,10 +31,45 @@ proc electrical_violators {} {
   return [lsort -unique $pins]
 }
 
+# standard-cell outputs within CAP_MARGIN_PCT of their limit also count, since sign-off's extraction reads a few
+# fF more than the flow's: a buf_1 under its 300 fF here came out at 300.7 fF in the sixth power attempt's sign-off
+proc limit_cell_outputs {margin_pct} {
+  set ::cell_output_limits [dict create]
+  set channel [open [lindex $::env(SLOW_LIBS) 0]]
+  set cell ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {$cell ne "" && ![dict exists $::cell_output_limits $cell] \
+        && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> limit]} {
+      dict set ::cell_output_limits $cell [expr {$limit * 1e-12 * (1.0 - $margin_pct / 100.0)}]
+    }
+  }
+  close $channel
+  if {![dict exists $::cell_output_limits sg13g2_buf_1]} {
+    error "no capacitance limit for sg13g2_buf_1 in [lindex $::env(SLOW_LIBS) 0]"
+  }
+}
+
+proc near_capacitance_limit {} {
+  set pins {}
+  set scene [sta::find_scene slow]
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![dict exists $::cell_output_limits $cell]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {[sta::Net_capacitance $net $scene max] > [dict get $::cell_output_limits $cell]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc mend_electrical {} {
   set block [ord::get_db_block]
   set drivers [dict create]
-  set pins [sram_output_violators]
+  set pins [concat [sram_output_violators] [near_capacitance_limit]]
   foreach name [electrical_violators] {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
