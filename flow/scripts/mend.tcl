@@ -275,3 +275,88 @@ proc mend_late_sram_clocks {lead step} {
   puts "mend: $inserted balancing buffers ahead of port registers of late SRAM clock pins"
   return $inserted
 }
+
+# registers that lead the latest register by more than CLOCK_SKEW_TARGET_NS on extracted wires. Routing took the
+# peak unit's square terms 0.16 ns earlier than global routing had them (1.848 ns against 2.475 ns for the latest
+# register, sixth power attempt), which balancing before routing cannot see. From the port down, each branch whose
+# registers are all early gets balancing buffers of CTS_DELAY_STEP ahead of it, as many as take its earliest
+# register within the target and never so many that its latest passes the latest register. A branch that holds an
+# SRAM clock pin is not delayed whole, so that no pin falls behind its port registers.
+proc branch_range {iterm} {
+  set output [branch_output $iterm]
+  if {$output eq "NULL"} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [list {} {} 1]
+    }
+    set arrival [pin_arrival $iterm]
+    return [list $arrival $arrival 0]
+  }
+  set earliest {}
+  set latest {}
+  set macro 0
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lassign [branch_range $load] low high below
+    set macro [expr {$macro || $below}]
+    if {$low eq ""} continue
+    set earliest [expr {$earliest eq "" ? $low : min($earliest, $low)}]
+    set latest [expr {$latest eq "" ? $high : max($latest, $high)}]
+  }
+  return [list $earliest $latest $macro]
+}
+
+proc early_branches {net floor ceiling step} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lassign [branch_range $iterm] low high macro
+    if {$low eq "" || $low >= $floor} continue
+    set count [expr {int(ceil(($floor - $low) / $step))}]
+    set room [expr {int(floor(($ceiling - $high) / $step))}]
+    set output [branch_output $iterm]
+    if {!$macro && $count <= $room} {
+      set inst [$iterm getInst]
+      if {[is_unit_gate $inst] && [gate_load $inst] ne "NULL"} {
+        set iterm [gate_load $inst]
+      }
+      lappend found [list $iterm $count $low $high]
+    } elseif {$output ne "NULL"} {
+      lappend found {*}[early_branches $output $floor $ceiling $step]
+    } elseif {$room > 0} {
+      lappend found [list $iterm [expr {min($count, $room)}] $low $high]
+    }
+  }
+  return $found
+}
+
+proc early_registers {target step} {
+  set block [ord::get_db_block]
+  set latest 0.0
+  foreach iterm [clock_sinks [[$block findBTerm core_clk] getNet]] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
+      set latest [expr {max($latest, [pin_arrival $iterm])}]
+    }
+  }
+  if {$latest == 0.0} {
+    error "no register found on core_clk"
+  }
+  return [early_branches [[$block findBTerm core_clk] getNet] [expr {$latest - $target}] $latest $step]
+}
+
+proc mend_early_registers {target step} {
+  set ::delay_prefix eco_clock_delay_
+  if {![info exists ::delay_buffers]} {
+    set ::delay_buffers 0
+  }
+  set inserted 0
+  foreach entry [early_registers $target $step] {
+    lassign $entry iterm count low high
+    puts [format "mend: %s with registers at %.3f to %.3f ns, %d buffers" \
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $low $high $count]
+    delay_pin $iterm $count
+    incr inserted $count
+  }
+  puts "mend: $inserted balancing buffers ahead of early registers"
+  return $inserted
+}
