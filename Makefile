@@ -52,13 +52,20 @@ export PLACE_DENSITY ?= 0.60
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_GATE_FANOUT ?= 6
 export CTS_GATE_SPREAD ?= 200
-export CTS_GATED_FANOUT ?= 48
-export CTS_GATED_SPREAD ?= 200
+# a leaf gate's clone serves up to 64 registers within 600 um, the most that a gated tree of one buffer level
+# takes. With 48 within 200 um the channelizer's 62 leaf gates became 516 clones spread over the unit, and the
+# tree that fed them from the unit gate ran in every cycle of the partial run (4.42 of its 20.25 mW, release 1.0)
+export CTS_GATED_FANOUT ?= 64
+export CTS_GATED_SPREAD ?= 600
+# a leaf buffer of a gated tree serves registers within 250 um, so that their clock pins slew well inside the limit
+export CTS_GATED_LEAF_SPREAD ?= 250
 export CTS_TRUNK_STEP ?= 1000
 export CTS_TAP_PITCH ?= 350
 export CTS_BUFFER_DISTANCE ?= 1200
 export CTS_DELAY_STEP ?= 0.13
 export CTS_MACRO_LEAD ?= 0.2
+# unit gates, which sit at the spine: the clock_gate cells of the rtl, by instance name pattern
+export CTS_UNIT_GATES ?= *.gate_cell
 
 # timing repair after the tree
 export SETUP_MARGIN_NS ?= 0.0
@@ -72,7 +79,10 @@ export ECO_ROUNDS ?= 2
 # the ECO rounds judge SRAM outputs against their limit less this share, and bring SRAM clock pins within this
 # skew of the latest register (the specification's 0.6 ns less room for the rerouting after the mend)
 export SRAM_CAP_MARGIN_PCT ?= 5
+# standard-cell outputs are held 3% under their capacitance limit, for the gap between the flow's extraction and sign-off's
+export CAP_MARGIN_PCT ?= 3
 export CLOCK_SKEW_TARGET_NS ?= 0.55
+export SRAM_CLOCK_LEAD_NS ?= 0.03
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -152,7 +162,7 @@ $(BUILD)/4_place.odb: $(BUILD)/digest/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl > /dev/null
 
 $(BUILD)/digest/cts: $(BUILD)/4_place.odb FORCE
-	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_GATED_LEAF_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(CTS_UNIT_GATES) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/digest/cts
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/scripts/cts.tcl > /dev/null
@@ -178,7 +188,7 @@ $(BUILD)/6_3_route.odb: $(BUILD)/digest/route
 	$(OPENROAD) -log $(LOGS)/6_3_route.log flow/scripts/route.tcl > /dev/null
 
 $(BUILD)/digest/final: $(BUILD)/6_3_route.odb FORCE
-	$(call digest,$< flow/scripts/eco.tcl flow/scripts/mend.tcl flow/scripts/clock_nets.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(CTS_DELAY_STEP) $(SLOW_LIBS))
+	$(call digest,$< flow/scripts/eco.tcl flow/scripts/mend.tcl flow/scripts/clock_nets.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(SLOW_LIBS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/digest/final
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/scripts/eco.tcl > /dev/null

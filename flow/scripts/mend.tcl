@@ -31,10 +31,45 @@ proc electrical_violators {} {
   return [lsort -unique $pins]
 }
 
+# standard-cell outputs within CAP_MARGIN_PCT of their limit also count, since sign-off's extraction reads a few
+# fF more than the flow's: a buf_1 under its 300 fF here came out at 300.7 fF in the sixth power attempt's sign-off
+proc limit_cell_outputs {margin_pct} {
+  set ::cell_output_limits [dict create]
+  set channel [open [lindex $::env(SLOW_LIBS) 0]]
+  set cell ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {$cell ne "" && ![dict exists $::cell_output_limits $cell] \
+        && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> limit]} {
+      dict set ::cell_output_limits $cell [expr {$limit * 1e-12 * (1.0 - $margin_pct / 100.0)}]
+    }
+  }
+  close $channel
+  if {![dict exists $::cell_output_limits sg13g2_buf_1]} {
+    error "no capacitance limit for sg13g2_buf_1 in [lindex $::env(SLOW_LIBS) 0]"
+  }
+}
+
+proc near_capacitance_limit {} {
+  set pins {}
+  set scene [sta::find_scene slow]
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![dict exists $::cell_output_limits $cell]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {[sta::Net_capacitance $net $scene max] > [dict get $::cell_output_limits $cell]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc mend_electrical {} {
   set block [ord::get_db_block]
   set drivers [dict create]
-  set pins [sram_output_violators]
+  set pins [concat [sram_output_violators] [near_capacitance_limit]]
   foreach name [electrical_violators] {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
@@ -180,5 +215,148 @@ proc mend_sram_clocks {target step} {
     incr inserted $count
   }
   puts "mend: $inserted balancing buffers ahead of SRAM clock pins"
+  return $inserted
+}
+
+# SRAM clock pins that arrive later than their port registers, on extracted wires. The chip memory pins hang one
+# request gate deep beside their port registers, and balancing delays the two together, so on the RTL with the
+# request gates two of them came 0.003 and 0.025 ns after their earliest port register at global routing (0.19 ns
+# for one after the tree). Each port register that is not at least SRAM_CLOCK_LEAD_NS behind its pin gets
+# balancing buffers of CTS_DELAY_STEP ahead of its clock pin, never so many that it passes the latest register.
+proc late_sram_clocks {lead step} {
+  set block [ord::get_db_block]
+  set latest 0.0
+  set pins {}
+  foreach iterm [clock_sinks [[$block findBTerm core_clk] getNet]] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $iterm
+    } elseif {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      set latest [expr {max($latest, [pin_arrival $iterm])}]
+    }
+  }
+  if {![llength $pins] || $latest == 0.0} {
+    error "no SRAM clock pin or register found on core_clk"
+  }
+  set late [dict create]
+  foreach iterm $pins {
+    set arrival [pin_arrival $iterm]
+    set registers [sram_port_registers [$iterm getInst]]
+    if {![llength $registers]} {
+      error "no port register found for [[$iterm getInst] getName]"
+    }
+    foreach register $registers {
+      set clock [$register findITerm CLK]
+      set behind [pin_arrival $clock]
+      set count [expr {int(ceil(($arrival + $lead - $behind) / $step))}]
+      set room [expr {int(floor(($latest - $behind) / $step))}]
+      set count [expr {min($count, $room)}]
+      if {$count > 0 && (![dict exists $late $register] || [lindex [dict get $late $register] 1] < $count)} {
+        dict set late $register [list $clock $count $behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $arrival]
+      }
+    }
+  }
+  return [dict values $late]
+}
+
+proc mend_late_sram_clocks {lead step} {
+  set ::delay_prefix eco_clock_delay_
+  if {![info exists ::delay_buffers]} {
+    set ::delay_buffers 0
+  }
+  set inserted 0
+  foreach entry [late_sram_clocks $lead $step] {
+    lassign $entry clock count behind pin arrival
+    puts [format "mend: %s at %.3f ns behind %s at %.3f ns, %d buffers" \
+      [[$clock getInst] getName]/CLK $behind $pin $arrival $count]
+    delay_pin $clock $count
+    incr inserted $count
+  }
+  puts "mend: $inserted balancing buffers ahead of port registers of late SRAM clock pins"
+  return $inserted
+}
+
+# registers that lead the latest register by more than CLOCK_SKEW_TARGET_NS on extracted wires. Routing took the
+# peak unit's square terms 0.16 ns earlier than global routing had them (1.848 ns against 2.475 ns for the latest
+# register, sixth power attempt), which balancing before routing cannot see. From the port down, each branch whose
+# registers are all early gets balancing buffers of CTS_DELAY_STEP ahead of it, as many as take its earliest
+# register within the target and never so many that its latest passes the latest register. A branch that holds an
+# SRAM clock pin is not delayed whole, so that no pin falls behind its port registers.
+proc branch_range {iterm} {
+  set output [branch_output $iterm]
+  if {$output eq "NULL"} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [list {} {} 1]
+    }
+    set arrival [pin_arrival $iterm]
+    return [list $arrival $arrival 0]
+  }
+  set earliest {}
+  set latest {}
+  set macro 0
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lassign [branch_range $load] low high below
+    set macro [expr {$macro || $below}]
+    if {$low eq ""} continue
+    set earliest [expr {$earliest eq "" ? $low : min($earliest, $low)}]
+    set latest [expr {$latest eq "" ? $high : max($latest, $high)}]
+  }
+  return [list $earliest $latest $macro]
+}
+
+proc early_branches {net floor ceiling step} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lassign [branch_range $iterm] low high macro
+    if {$low eq "" || $low >= $floor} continue
+    set count [expr {int(ceil(($floor - $low) / $step))}]
+    set room [expr {int(floor(($ceiling - $high) / $step))}]
+    set output [branch_output $iterm]
+    if {!$macro && $count <= $room} {
+      set inst [$iterm getInst]
+      if {[is_unit_gate $inst] && [gate_load $inst] ne "NULL"} {
+        set iterm [gate_load $inst]
+      }
+      lappend found [list $iterm $count $low $high]
+    } elseif {$output ne "NULL"} {
+      lappend found {*}[early_branches $output $floor $ceiling $step]
+    } elseif {$room > 0} {
+      lappend found [list $iterm [expr {min($count, $room)}] $low $high]
+    }
+  }
+  return $found
+}
+
+proc early_registers {target step} {
+  set block [ord::get_db_block]
+  set latest 0.0
+  foreach iterm [clock_sinks [[$block findBTerm core_clk] getNet]] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
+      set latest [expr {max($latest, [pin_arrival $iterm])}]
+    }
+  }
+  if {$latest == 0.0} {
+    error "no register found on core_clk"
+  }
+  return [early_branches [[$block findBTerm core_clk] getNet] [expr {$latest - $target}] $latest $step]
+}
+
+proc mend_early_registers {target step} {
+  set ::delay_prefix eco_clock_delay_
+  if {![info exists ::delay_buffers]} {
+    set ::delay_buffers 0
+  }
+  set inserted 0
+  foreach entry [early_registers $target $step] {
+    lassign $entry iterm count low high
+    puts [format "mend: %s with registers at %.3f to %.3f ns, %d buffers" \
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $low $high $count]
+    delay_pin $iterm $count
+    incr inserted $count
+  }
+  puts "mend: $inserted balancing buffers ahead of early registers"
   return $inserted
 }
