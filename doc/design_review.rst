@@ -8,7 +8,8 @@ check and S1 to S5 from a second one. W1 to W5 were found while the
 specification was written. P2 and P4 come from reading the third release run's
 records against the plan, P1 and P3 from its power report and goals, and T1 to
 T5 from a check of the revision that followed it. V1 and V2 were found by bench
-runs written for these findings. The last column gives the runs that cover each finding and
+runs written for these findings, and V3 by a bench case written for a
+surviving mutant. The last column gives the runs that cover each finding and
 their results, with the commit they ran on. The runs outside CI (``make
 sf12-pair``, ``make sf12-search``, ``make service`` and ``make unit-gates``)
 are named where they cover a finding.
@@ -395,33 +396,24 @@ given in the specification (Size and timing of the first build).
        run of the third release run that free-running part took 5.34 of
        8.47 mW, and idle came to 22.3% of full load against 15%.
      - high
-     - Open. The unit gates sit at the roots of their subtrees in the closing
-       run's tree (commit db15868): each unit gate, or a clone of it,
-       hangs on the spine net at every rib where its unit has sinks, so
-       the free-running network ends at their clock pins. The
-       configuration registers, chip memories, working banks, link core
-       side and channelizer port registers have no unit gate and stay
-       on the free-running network. Unit gates for them (commit
-       a05b37d) pass the bench bit-exact and make unit-gates and
-       reached global routing with this tree (third root-gated trial),
-       but on that RTL the sign-off mutant check catches 25 of 30
-       against 26, since mutants that only hold a gate open stay
-       survivors, so they are not in the release. The fifth power attempt
-       laid those gates out with leaf gate clones of up to 64 registers
-       within 600 um (commits 136260e to c650a5a) and meets both ratios,
-       but its sign-off fails on crossings, fanout and clock slew.
-     - Closing run (commit e3edbb4), make power: idle 16.9% and partial 57.1%
-       of 35.46 mW; the free-running network takes 5.47 mW in idle,
-       15.4% of full load against 4%. Insertion 2.437 ns and skew 0.628
-       ns on extracted wires (make clock). Release 1.0 run (commit
-       9388604): the same ratios, 5.47 mW in the free-running network,
-       insertion 2.436 ns and skew 0.527 ns. The root-gated trials
-       estimated idle 15.0%, 16.9% and 17.3% at global route. Fifth power
-       attempt (its run record), make power on its final
-       database: idle 5.2% and partial 44.2% of 28.91 mW; sign-off fails
-       on the link gate's enable taken from the first stage of the fabric
-       reset synchronizer (crossings), two trunk buffers driving 9 pins
-       and five configuration register clock pins at up to 208.6 ps.
+     - Fixed in the power closing run (commit a5cb097). The unit gates sit at
+       the roots of their subtrees: each unit gate, or a clone of it, hangs
+       on the spine net at every rib where its unit has sinks, so the
+       free-running network ends at their clock pins. The configuration
+       registers, chip memories, working banks, link core side and
+       channelizer port registers have unit gates of their own (commit
+       a05b37d), and the link gate takes no term from the first stage of the
+       fabric reset synchronizer (commit c403303). Leaf gate clones of up to
+       64 registers within 600 um keep the tree above the leaf gates small.
+       Release 1.0 (commit 9388604) and the fifth power attempt (commits
+       136260e to c650a5a) came before.
+     - Power closing run, make power on its final database: idle 5.4% and
+       partial 43.9% of 29.481 mW; the free-running network takes 1.386 mW in idle,
+       4.7% of full load against a budget of 4%. Insertion 2.510 ns and skew 0.566 ns on extracted wires (make
+       clock), and sign-off passes. Release 1.0 run: idle 16.9% and partial
+       57.1% of 35.46 mW, 5.47 mW in the free-running network. Fifth power
+       attempt: idle 5.2% and partial 44.2% of 28.91 mW, with sign-off failing
+       on crossings, fanout and clock slew.
    * - P3
      - The floorplan sized the die from the synthesized area, so a netlist a
        few cells smaller gave 2,127.84 x 3,182.76 um against the frozen
@@ -436,12 +428,10 @@ given in the specification (Size and timing of the first build).
      - On the frozen die the chip memory ports lie 4.67 to 4.79 mm from the
        corner, about 2.71 to 2.76 ns of insertion with two gate levels.
      - medium
-     - The chip memories keep one gate level in the closing run's tree: their
-       leaf gates hang on the free-running taps, since they have no
-       unit gate. A request gate per channel at the root of its
-       subtree, also stopping the SRAM clock, is in the RTL of commit
-       a05b37d, which is not released (P1). The ECO rounds of the fifth
-       power attempt delay the port registers of an SRAM clock pin that
+     - Fixed in the power closing run (commit a5cb097). Each channel's
+       request gate sits at the root of that channel's subtree and also
+       stops its SRAM clock, and the chip memories keep one gate level below
+       it. The ECO rounds delay the port registers of an SRAM clock pin that
        does not lead them by 0.03 ns.
      - make clock on the closing run's extracted wires: every SRAM clock pin
        ahead of its earliest port register, chip memory clock pins at
@@ -454,7 +444,13 @@ given in the specification (Size and timing of the first build).
        rounds put a balancing buffer ahead of 33 port registers, and make
        clock on the final database's extracted wires found every SRAM
        clock pin ahead of its earliest port register (chip memory pins
-       2.128 to 2.350 ns), insertion 2.590 ns and skew 0.499 ns.
+       2.128 to 2.350 ns), insertion 2.590 ns and skew 0.499 ns. In the power
+       closing run two came 0.001 and 0.005 ns after them at global routing,
+       the ECO rounds put a balancing buffer ahead of 32 port registers, and
+       make clock on the final database's extracted wires found every SRAM
+       clock pin ahead of its earliest port register (chip memory pins 2.257
+       to 2.337 ns, port registers from 2.298 ns), insertion 2.510 ns and
+       skew 0.566 ns.
    * - V1
      - The peak unit compares a search result with the threshold in force
        when the result arrives, while the model and the specification use
@@ -473,3 +469,17 @@ given in the specification (Size and timing of the first build).
      - Open.
      - ``make sf12-pair`` with d = 460 fails on MISSED_WINDOWS 1 against the
        model's 0 (RTL of commit 63c4696 and later), as a listed miss.
+   * - V3
+     - When the bank reservation ahead of an SF12 grid point releases
+       several held windows at once, the scan's pass has already ended, and
+       the first of them that the scan reaches is issued, whatever its class.
+       A search window can then go before a data window of the same channel,
+       while the specification gave sync and demodulation windows priority
+       over search windows without that exception. The model does the same.
+     - low
+     - Stated. The specification (SF12 reservation) now gives this order.
+       Both windows keep deadlines thousands of chips away.
+     - The held_pair case after the backpressure run passes on the RTL of
+       commit 04fe2cd, and fails with the data term of ``result_window``
+       held at 1 in a copy, where PACKET_END comes in place of the last
+       SYMBOL.

@@ -49,9 +49,9 @@ Views
 ``make views`` writes them from the final database, each Liberty model in a
 session with only its corner loaded and from the constraints without their
 input driving cell, and ``make power`` and ``make power-report`` write the
-power report. The views of release 1.0 come from the release 1.0 run
-(commit 9388604), whose power report is kept in the project as the release
-1.0 run's three-run power report.
+power report. The views come from the power closing run (commit a5cb097),
+whose power report is kept in the project as that run's three-run power
+report.
 
 The SRAM macros have Liberty models only at 1.32 V and -55 C for the fast
 corner, so the fast block model combines them with standard cells at -40 C.
@@ -109,11 +109,11 @@ Clocks
 
 Both clocks enter on the north edge within 30 um of the north-east corner,
 beside the chip's clock generator. The ``core_clk`` insertion delay inside the
-block is 2.436 ns to its latest register on the release 1.0 run's extracted
+block is 2.510 ns to its latest register on the power closing run's extracted
 wires, against a limit of 2.7 ns (specification, Clock tree), and the slow
 Liberty model gives the figure of the extracted layout. The SRAM clock pins
-arrive from 1.909 ns, ahead of their port registers, and the skew over
-registers, latches and SRAM clock pins is 0.527 ns. The ``fabric_clk`` tree serves only the north
+arrive from 1.999 ns, ahead of their port registers, and the skew over
+registers, latches and SRAM clock pins is 0.566 ns. The ``fabric_clk`` tree serves only the north
 band and is short. The two clocks are asynchronous inside the block, and the
 chip needs no relation between them. In scan shift both clocks run at 25 MHz in
 phase.
@@ -196,14 +196,16 @@ document.
 Open items
 ==========
 
-The views come from the release 1.0 run (commit 9388604), the second layout
-of the RTL after the design review's findings on the root-gated clock tree.
-Sign-off gives it SIGNOFF PASS: every check passes, setup (+0.070 ns) and hold
-(+0.065 ns) in both modes and all corners among them. The project's own
-targets that it misses are both power ratios (idle 16.9% and partial
-57.1% of full load, against 15% and 45%), the size (106,940 placed cells,
-about three times the requirements' estimate), and two bench runs in which
-the RTL differs from the model: a threshold raised while the detecting
-window's job is in flight (design review V1), and an SF12 search window lost
-308 chips after the channel's own SF12 data window (design review V2). The
-project's pending list gives each open item with its figure.
+The views come from the power closing run (commit a5cb097), the layout of the
+RTL with unit gates for every unit of the core domain and a request gate for
+each chip memory channel. Sign-off gives it SIGNOFF PASS: every check passes,
+setup (+0.176 ns) and hold (+0.062 ns) in both modes and all corners among them.
+Both power ratios are met (idle 5.4% and partial 43.9% of full load, against
+15% and 45%). The project's own targets that it misses are the size (106,562
+placed cells, about three times the requirements' estimate), the
+free-running clock network's budget (4.7% of full load in idle, against 4%),
+and two bench runs in which the RTL differs from the model: a threshold
+raised while the detecting window's job is in flight (design review V1), and
+an SF12 search window lost 308 chips after the channel's own SF12 data window
+(design review V2). The project's pending list gives each open item with its
+figure.

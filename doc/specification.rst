@@ -1281,7 +1281,8 @@ The requirements estimate about 31,000 placed cells, and the plan gave 28,200
 at synthesis. The closing run (commit e3edbb4) synthesizes 90,196 cells
 (90,188 in sign-off's count) and places 106,959. The release 1.0 run (commit
 9388604) has the same synthesized netlist and places 106,940, since only its
-ECO rounds differ. The table gives the corrected
+ECO rounds differ. The power closing run (commit a5cb097), with the unit gates,
+synthesizes 91,388 cells and places 106,562. The table gives the corrected
 size of each unit: its synthesized count from the hierarchical statistics of
 that run, and a placed count that shares the tie cells, buffers and clock tree
 cells of placement among the units in proportion to their synthesized counts
@@ -1457,7 +1458,7 @@ it about 0.35 ns. The latest registers are therefore those behind two gates at
 the far taps, not the chip memory port registers at the south-west, which are
 farther away but behind one gate.
 
-.. list-table:: Clock tree figures of the release 1.0 run on the frozen die (commit 9388604)
+.. list-table:: Clock tree figures of the power closing run on the frozen die (commit a5cb097)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -1467,34 +1468,29 @@ farther away but behind one gate.
      - Final, extracted
      - Limit
    * - ``core_clk`` insertion delay
-     - 2.557 ns
-     - 2.557 ns
-     - 2.436 ns
+     - 2.598 ns
+     - 2.510 ns
+     - 2.510 ns
      - 2.7 ns
    * - ``core_clk`` skew over registers, latches and SRAM clock pins
-     - 0.565 ns
-     - 0.548 ns
-     - 0.527 ns
+     - 0.451 ns
+     - 0.497 ns
+     - 0.566 ns
      - 0.6 ns
-   * - ``core_clk`` skew over registers and latches
-     - 0.404 ns
-     - 0.486 ns
-     - 0.406 ns
-     - \-
    * - Worst setup slack of a unit gate's enable
-     - +0.450 ns
-     - +1.247 ns
-     - +1.766 ns
+     - +2.704 ns
+     - +3.004 ns
+     - +2.991 ns
      - 0
    * - Worst setup slack, ``func`` at the slow corner
-     - -0.009 ns
-     - -0.001 ns
-     - +0.070 ns
+     - -0.403 ns
+     - -0.146 ns
+     - +0.176 ns
      - 0
    * - Worst hold slack, fast corner
-     - +0.050 ns
-     - +0.050 ns
-     - +0.065 ns
+     - +0.046 ns
+     - -0.077 ns
+     - +0.062 ns
      - 0
    * - Global routing overflow
      - \-
@@ -1502,23 +1498,28 @@ farther away but behind one gate.
      - \-
      - 0
 
-The first two columns come from ``make clock`` on the tree and global route
-databases, with wires estimated from placement, and the third from ``make
-clock`` on the final database's extracted wires. Final setup and hold are
-sign-off's. The tree and routing stages are those of the first closing run
-(commit e3edbb4), whose extracted skew missed its limit by 28 ps (0.628 ns):
-the chip memory clock pins of banks 0 and 1 led their earliest port
-registers by 0.206 and 0.230 ns on extracted wires, and the earliest of them
-set the skew. The ECO rounds now give an SRAM clock pin that leads the latest
-register by more than 0.55 ns on extracted wires balancing buffers, no more
-than keep it ahead of its earliest port register; in the release 1.0 run
-they put one ahead of each of those two pins, which then arrive at 1.934 and
-1.911 ns. Sign-off, which counts skew over the registers, read a mean latency of 2.124 ns, a skew of 0.384 ns, a port skew of 0.191 ns and a clock-pin slew of 72.2 ps, and passes its clock checks.
-The spine tree of the fourth release run gave, on the same RTL, an insertion
+The first column comes from ``make clock`` on the tree database, with wires
+estimated from placement, the second from the global route stage's own report
+on the routed estimate, and the third from ``make clock`` on the final
+database's extracted wires. Setup and hold come from the stages' reports, and
+the final ones from sign-off. The ECO rounds give an SRAM clock pin that leads
+the latest register by more than 0.55 ns balancing buffers, no more than keep
+it ahead of its earliest port register, and delay the port registers of an SRAM
+clock pin that does not lead them by 0.03 ns. They also give balancing buffers
+to the highest branch whose registers all lead the latest register by more
+than 0.55 ns: routing took the peak unit's network to 1.848 to 2.017 ns against
+2.487 ns for the latest register, and one buffer after the peak gate took the
+final skew from 0.627 to 0.566 ns. Sign-off, which counts skew over the
+registers, read latency 2.180 ns, skew 0.539 ns, port skew 0.318 ns, clock-pin slew 65.3 ps, and passes its clock checks. The release 1.0 run, on
+the RTL without the configuration, link, bank, chip memory and port gates, had
+an insertion of 2.436 ns and a skew of 0.527 ns on extracted wires.
+The spine tree of the fourth release run gave, on the RTL of release 1.0, an insertion
 of 2.611 ns and a skew of 0.612 ns on extracted wires (second run of the
 closing run's record).
 
-At global routing every SRAM clock pin arrives before its earliest port register.
+At global routing two chip memory clock pins came 0.001 and 0.005 ns after
+their earliest port register, and on extracted wires after the ECO rounds every
+SRAM clock pin leads its port registers.
 Skew is counted over the pins where the clock ends, so a clock gate, which
 leads its registers by its own delay, is left out. These figures come from the
 flow's placement estimate after the tree, from the balance report of the
@@ -1872,12 +1873,41 @@ in three runs:
 Idle must be at most 15% and partial at most 45% of full load. In idle only the
 trunk, the ungated flops above, the channelizer's port registers on one edge in
 four and the fabric side toggle, which is budgeted at under 8% of full load.
-The power of the RTL with the configuration, link, bank, chip memory and
-channelizer port gates has not been measured yet.
 
-The release 1.0 run misses both ratios (three-run power report of the release
-1.0 run, commit 9388604), as the first closing run (commit e3edbb4) did with
-the same figures to within 5 uW:
+The power closing run (commit a5cb097) meets both ratios (three-run power
+report of the power closing run):
+
+.. list-table:: Standard-cell power of the power closing run (typical corner, whole runs)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Load
+     - Standard cells
+     - Of full load
+     - Limit
+   * - full (workload run)
+     - 29.481 mW
+     - 100%
+     - \-
+   * - partial (partial run)
+     - 12.951 mW
+     - 43.9%
+     - 45%
+   * - idle (idle run)
+     - 1.592 mW
+     - 5.4%
+     - 15%
+
+In idle the free-running network takes 1.386 mW, 4.7% of full load against a
+budget of 4%, which is missed:
+0.932 mW in the 95 clock buffers of the spine and ribs, 0.395 mW in the 106 ungated flops and 0.059 mW in the clock pins of 44 unit gates and clones. In the partial run the channelizer's and the tracker's trees
+below their unit gates and above their leaf gates still run while one channel
+is open, and take 1.883 and 2.462 mW.
+
+The release 1.0 run, without the configuration, link, bank, chip memory and
+channelizer port gates, misses both ratios (three-run power report of the
+release 1.0 run, commit 9388604), as the first closing run (commit e3edbb4)
+did with the same figures to within 5 uW:
 
 .. list-table:: Standard-cell power of the release 1.0 run (typical corner, whole runs)
    :header-rows: 1
@@ -1900,13 +1930,13 @@ the same figures to within 5 uW:
      - 16.9%
      - 15%
 
-Below a closed unit gate the tree stops, so the dechirp, the engine, the peak
-unit and the tracker take 0.034 mW together in idle. The configuration
-registers, the chip memories, the working banks, the link's core side and the
-channelizer's port registers have no unit gate and hang on the free-running
-network, which takes 5.47 mW in idle (15.4% of full load, budget 4%). In the
-partial run the channelizer and the tracker take 10.8 of the 20.2 mW, since
-their trees run while one channel is open.
+In that run the dechirp, the engine, the peak unit and the tracker took
+0.034 mW together in idle. The configuration registers, the chip memories, the
+working banks, the link's core side and the channelizer's port registers had
+no unit gate and hung on the free-running network, which took 5.47 mW in idle
+(15.4% of full load, budget 4%). In the partial run the channelizer and the
+tracker took 10.8 of the 20.2 mW, since their trees ran while one channel was
+open.
 
 The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1
 vertical straps. The TopMetal1 straps are also the block's supply pins, and

@@ -245,3 +245,21 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 106,143 cells; FAIL on crossings, fanout and clock slew, mutants open; idle 5.2%, partial 44.2%
+   * - `power closing run, first sign-off <power-closing-run.rst>`_
+     - 22671d9
+     - sign-off, make signoff parts
+     - +0.218
+     - 0
+     - +0.052
+     - 0
+     - not run
+     - FAIL on one output's capacitance (300.7 fF); own skew 0.627 ns; idle 5.4%, partial 43.9%
+   * - `power closing run <power-closing-run.rst>`_
+     - a5cb097
+     - sign-off, make signoff parts
+     - +0.176
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 106,562 cells; SIGNOFF PASS; own clock skew 0.566 ns; idle 5.4%, partial 43.9%

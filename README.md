@@ -10,46 +10,32 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod, Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-Release 1.0 is the commit tagged `v1.0`, which adds this statement and the
-run's records to commit 9388604, whose design, flow and constraints it keeps.
-Its figures come from the release 1.0 run
-(runs/release-1.0.rst): `make signoff RECORD=1 THREADS=7` from an empty
-build folder in a clean clone of commit 9388604, with the locked limits beside
-the clone, and its verdict is **SIGNOFF PASS**: every sign-off check passes,
-setup (+0.070 ns) and hold (+0.065 ns) in both modes and all corners, the
-SRAM outputs' capacitance, DRC, LVS, IR drop, gate-level simulation, the RTL
-comparison, mutants and the goals among them. `signoff run
-signoff/weipa_demod.toml --release` gave SIGNOFF PASS (30 checks passed,
-nothing open) on the preview build of the same ECO stage, whose final
-database has the same SHA-256 as the release 1.0 run's (runs/release-1.0.rst,
-Release check).
-The project's own targets are not all met: both power ratios are missed
-(idle 16.9% and partial 57.1% of full load), the block holds 106,940
-placed cells against an estimate of about 31,000, and two bench runs that
-the model passes fail on the RTL (a threshold raised while a detecting
-window's job is in flight, and an SF12 search window 308 chips after the
-channel's own SF12 data window). Each stands in `signoff/pending` with its
-figure and cause, and under "Open items" below.
+The design on main is that of the power closing run
+(runs/power-closing-run.rst): unit gates for every unit of the core domain and
+a request gate for each channel of the chip memory, which end the free-running
+clock network at the unit gates. Its figures come from that run, in a clean
+clone of commit a5cb097 with the locked limits beside the clone:
+`make gds`, then `signoff run signoff/weipa_demod.toml --record` beside
+`make views` and the own checks of `make signoff`, on a build folder whose
+stages up to detailed routing were made by the same commits' flow. Its verdict
+is **SIGNOFF PASS**. Setup (+0.176 ns) and hold (+0.062 ns) pass in both modes and all
+corners, both power ratios are met (idle 5.4% and partial 43.9% of full
+load, `make power`), and `make clock` gives an insertion of 2.510 ns and a
+skew of 0.566 ns on extracted wires. The project's own targets that are still
+missed are the cell count (106,562 placed cells against an estimate of about
+31,000) and two bench runs that the model passes and the RTL fails (a
+threshold raised while a detecting window's job is in flight, and an SF12
+search window 308 chips after the channel's own SF12 data window). Each stands
+in `signoff/pending` with its figure and cause, and under "Open items" below.
 
-The release 1.0 run differs from the first closing run (runs/closing-run.rst,
-commit e3edbb4, SIGNOFF FAIL on one SRAM output at 64.54 fF against 64 fF)
-only in its ECO rounds: they now judge each SRAM output against its view's
-limit, which the flow's timer did not read from the views' output bus, and
-delay SRAM clock pins that lead the latest register by more than 0.55 ns,
-which brought the own clock check's skew from 0.628 ns to 0.527 ns.
-
-Unit gates for the configuration registers, chip memories, working banks,
-link core side and channelizer port registers, which end the free-running
-clock network at the unit gates, were laid out and routed in the fifth power
-attempt (runs/unit-gate-trial.rst, commits 136260e to c650a5a), with leaf gate
-clones of up to 64 registers within 600 um. On its final database `make
-power` gives idle 5.2% and partial 44.2% of full load (28.91 mW), both within
-their limits, and make clock gives insertion 2.590 ns and skew 0.499 ns. Its
-sign-off fails on three faults (the link gate's enable takes the fabric reset
-from the first stage of its synchronizer, two trunk buffers drive 9 pins, and
-five configuration register clock pins reach 208.6 ps of slew), and its
-mutant check catches 25 of 30 against 26, so main keeps the design of
-release 1.0.
+Release 1.0 (the commit tagged `v1.0`, design of commit 9388604,
+runs/release-1.0.rst) was the first signed-off release. It has no unit gates
+for the configuration registers, chip memories, working banks, link core side
+and channelizer port registers, and misses both power ratios (idle 16.9% and
+partial 57.1% of full load). The fifth power attempt
+(runs/unit-gate-trial.rst) laid the unit gates out first, and failed sign-off
+on crossings, fanout and clock slew, whose causes the power closing run
+removes.
 
 ## Targets and measured results
 
@@ -59,46 +45,43 @@ give the tool lines.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Symbol words bit-exact to the model | all runs | 12 of 12 bench runs pass, with chained cases | CI bench (sign-off bench) | met on RTL |
-| Same on the final netlist | all runs, random starts | 24 of 24 gate-level items pass, the chained cases included | release 1.0 run, sign-off | met |
+| Same on the final netlist | all runs, random starts | 24 of 24 gate-level items pass, the chained cases included | power closing run, sign-off | met |
 | Missed windows, full-load workload | 0 | 0 | CI bench | met on RTL |
-| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (FIGURE service_missed_windows) | release 1.0 run, make service | met on RTL |
+| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (FIGURE service_missed_windows) | power closing run, make service | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | CI bench (fft4096, SF12 case) | met on RTL |
-| Coverage, lines and branches | >= 90% | 99.45%, 99.00% | CI bench | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | CI bench | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.070 ns func | release 1.0 run, sign-off | met |
-| Hold, all modes and corners | >= 0 | +0.065 ns | release 1.0 run, sign-off | met |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.436 ns, skew 0.527 ns (registers alone 0.406 ns, SRAM clock pins from 1.909 ns), every SRAM clock pin ahead of its port registers; sign-off clock checks pass (latency 2.124 ns, skew 0.384 ns, port skew 0.191 ns, clock-pin slew 72.2 ps) | release 1.0 run (make clock and sign-off) | met |
-| Unit gate enables | setup met | worst +1.766 ns (tracker_gate) | release 1.0 run, make clock | met |
-| Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | release 1.0 run, sign-off goals | met |
-| Clock ports near the north-east corner | within 30 um | 5.8 and 12.0 um | release 1.0 run, floorplan check | met |
-| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | release 1.0 run, sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits, the SRAM outputs' 64 fF included | release 1.0 run, sign-off | met |
-| Full scan | 8 balanced chains | flush passes over 1,671 cycles | release 1.0 run, make shift | met |
-| Flops behind clock gates | >= 90% | 98.03% | release 1.0 run, make gating | met |
-| Placed cells | about 31,000 (requirements estimate) | 106,940; by unit in the specification (Size against the plan) | release 1.0 run, sign-off | missed |
-| Idle and partial power | <= 15% and <= 45% of full load | 16.9% and 57.1% (full load 35.46 mW standard cells) | release 1.0 run, make power | missed |
-| Static IR drop | <= 3% per rail | 0.115% | release 1.0 run, sign-off | met |
-| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | release 1.0 run, sign-off | met |
+| Coverage, lines and branches | >= 90% | 99.45%, 99.01% | CI bench | met |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | CI bench (sign-off mutant check on the merge of this design, commit fa6da95) | met |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.176 ns func | power closing run, sign-off | met |
+| Hold, all modes and corners | >= 0 | +0.062 ns | power closing run, sign-off | met |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.510 ns, skew 0.566 ns (registers 1.944 to 2.510 ns, SRAM clock pins from 1.999 ns), every SRAM clock pin ahead of its port registers; sign-off clock checks pass (latency 2.180 ns, skew 0.539 ns, port skew 0.318 ns, clock-pin slew 65.3 ps) | power closing run (make clock and sign-off) | met |
+| Unit gate enables | setup met | worst +2.991 ns (bank_gate) | power closing run, make clock | met |
+| Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | power closing run, sign-off goals | met |
+| Clock ports near the north-east corner | within 30 um | 5.8 and 12.0 um | power closing run, floorplan check | met |
+| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | power closing run, sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits, the SRAM outputs' 64 fF included | power closing run, sign-off | met |
+| Full scan | 8 balanced chains | flush passes over 1,672 cycles | power closing run, make shift | met |
+| Flops behind clock gates | >= 90% | 99.06% | power closing run, make gating | met |
+| Placed cells | about 31,000 (requirements estimate) | 106,562; by unit in the specification (Size against the plan, release 1.0 run) | power closing run, sign-off | missed |
+| Idle and partial power | <= 15% and <= 45% of full load | 5.4% and 43.9% (full load 29.481 mW standard cells) | power closing run, make power | met |
+| Free-running clock network in idle | <= 4% of full load | 1.386 mW, 4.7% of full load | power closing run, make power-report | missed |
+| Static IR drop | <= 3% per rail | 0.116% | power closing run, sign-off | met |
+| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | power closing run, sign-off | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
 with its reason, and so do the project's own misses.
 
 ## Open items
 
-What release 1.0 does not meet, each with its figure, run and cause:
+What the power closing run does not meet, each with its figure, run and cause:
 
-- Idle and partial power: 16.9% and 57.1% of full load against 15% and
-  45% (release 1.0 run, make power). The configuration registers, chip
-  memories, working banks, link core side and channelizer port registers
-  hang on the free-running clock network, which alone takes about 15% of
-  full load in idle, and in the partial run the channelizer's and the
-  tracker's trees run while one channel is open. Five attempts are recorded
-  (specification, Power; runs/closing-run.rst; runs/unit-gate-trial.rst).
-  The fifth meets both ratios on a routed layout (5.2% and 44.2%) but fails
-  sign-off on crossings, fanout and clock slew, and waits for those fixes.
-- Placed cells: 106,940 against about 31,000 (release 1.0 run). Every unit
+- Placed cells: 106,562 against about 31,000 (power closing run). Every unit
   is larger than the plan, the tracker, channelizer and peak unit most
   (specification, Size against the plan); nothing was cut to move the count.
+- The free-running clock network takes 1.386 mW in the idle run, 4.7% of full
+  load against a budget of 4% (power closing run, make power-report): 0.932 mW
+  in the 95 buffers of the spine and ribs, 0.395 mW in the 106 ungated flops
+  and 0.059 mW in the clock pins of the unit gates and their clones. The idle
+  ratio itself (5.4%) is well within its limit.
 - The peak unit compares a search result with the threshold in force when
   the result arrives, not with the threshold of the window's last chip as
   the model and the specification do: `make threshold-late` fails (design
@@ -108,13 +91,15 @@ What release 1.0 does not meet, each with its figure, run and cause:
   not reproduce: `make sf12-pair` fails on d = 460 with one missed window
   (design review V2).
 - DRC and LVS read the SRAMs as black boxes, and DRC does not check density.
+- When the SF12 reservation releases several held windows at once, a search
+  window can go before a data window of the same channel. The specification
+  now states this order (design review V3), which the model shares.
 
 ## Hand-off views
 
-`make views` writes the views of release 1.0 from the release 1.0 run's final
-database into `build/weipa_demod/views/`; they are build results and are not
-committed, and `make signoff` from a clean clone of the release commit
-rebuilds them. Integration notes are in `doc/integration.rst`.
+`make views` writes the views of the power closing run's final database into
+`build/weipa_demod/views/`; they are build results and are not committed, and
+`make signoff` from a clean clone rebuilds them. Integration notes are in `doc/integration.rst`.
 
 | View | File |
 |---|---|
@@ -124,7 +109,7 @@ rebuilds them. Integration notes are in `doc/integration.rst`.
 | Netlist, without and with physical cells | `weipa_demod.v`, `weipa_demod_physical.v` |
 | SPEF, each corner | `weipa_demod_slow.spef`, `weipa_demod_fast.spef` |
 | SDC, each mode | `weipa_demod_func.sdc`, `weipa_demod_shift.sdc` |
-| Three-run power report | `runs/release-1.0-power.rst` (generated by `make power-report`) |
+| Three-run power report | `runs/power-closing-run-power.rst` (generated by `make power-report`) |
 
 ## Tools
 
