@@ -377,7 +377,8 @@ A packet is malformed when:
 * it is ended by a word marked first
 
 A malformed packet applies nothing and sends nothing. PACKET_ERRORS counts it
-once, and the parser discards the rest of it. Since each channel has six
+once, and the parser discards the rest of it. A malformed packet counts only in
+PACKET_ERRORS, also while a commit is pending. Since each channel has six
 registers, a WRITE of more than six words, or one that crosses from one
 channel to the next, is always malformed.
 
@@ -439,7 +440,9 @@ last word of each. Tracker words share these fields:
      - PACKET_END
      - 1
      - The common fields, the reason in [19:18] and zeros in [17:0]. Reason 0
-       is done, 1 released, 2 channel disabled, and 3 is not used.
+       is done, 1 released, 2 channel disabled, and 3 is not used. Reason 1
+       or 2 is sent if the tracker formed PACKET_START, whether or not the
+       queue dropped it.
 
 For every slot the tracker sends PACKET_START, then SYMBOL words in index order,
 then PACKET_END. A data window that was dropped sends no SYMBOL word, and the

@@ -525,8 +525,8 @@ sustained rate. Only these cases drop a pending window, and each dropped
 window counts in MISSED_WINDOWS:
 
 * its ring deadline passes (Deadlines and drops)
-* an eighth window becomes ready, which drops the oldest of a search entry or
-  the new window of a slot
+* an eighth window becomes ready, which drops the oldest pending window of the
+  entry or slot
 * a grid point of a search entry passes without a new window while the entry
   holds pending windows, which happens only after an SF mask change, and they
   are all dropped
@@ -648,6 +648,9 @@ flight are discarded without being counted, until the resume boundary:
 * after a sync timeout, E > E_det + 6N
 * after a release, E greater than the channel's chip count at the release
 
+A search window that becomes ready while the pair's slot is still in sync is
+not generated, whatever its end.
+
 A detection that finds no free slot suspends nothing and counts in
 SLOT_OVERFLOWS.
 
@@ -693,8 +696,10 @@ A slot is freed in four ways:
 
 * after its P-th data window (PACKET_END reason 0)
 * by a sync timeout (nothing sent)
-* by a RELEASE command (PACKET_END reason 1, if PACKET_START was sent)
-* by disabling its channel (PACKET_END reason 2, if PACKET_START was sent)
+* by a RELEASE command (PACKET_END reason 1, if the tracker formed
+  PACKET_START, whether or not the queue dropped it)
+* by disabling its channel (PACKET_END reason 2, if the tracker formed
+  PACKET_START, whether or not the queue dropped it)
 
 So no detection can hold a slot for longer than ten sync windows plus P data
 windows. Disabling a channel also drops its pending windows without counting
@@ -1020,7 +1025,8 @@ packet that was cut off is discarded inside the block, so the first outbound
 word after a reset is always the first word of a packet. Discarded tracker
 words are not counted in LOST_WORDS. While the link is in reset the tracker's
 words wait in the output queue, and packets that do not fit are dropped and
-counted.
+counted. A commit that applies while the link is in reset sends its
+COMMIT_REPLY once the link is released.
 
 Both resets
 -----------
