@@ -198,7 +198,9 @@ Open items
 
 The views come from the power closing run (commit a5cb097), the layout of the
 RTL with unit gates for every unit of the core domain and a request gate for
-each chip memory channel. Sign-off gives it SIGNOFF PASS: every check passes,
+each chip memory channel. Sign-off gives it SIGNOFF OPEN. The size check fails
+on 84,500 synthesized cells (buffers and ties aside) against at most 46,500 for
+the 31,000 planned, an item of the pending list, and every other check passed in that run,
 setup (+0.176 ns) and hold (+0.062 ns) in both modes and all corners among them.
 Both power ratios are met (idle 5.4% and partial 43.9% of full load, against
 15% and 45%). The project's own targets that it misses are the size (106,562

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 31,000 placed cells
-cells = 62000
+# about 31,000 placed cells, as the requirements give
+cells = 31000
 
 [limits]
 ir_drop_pct = 3

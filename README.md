@@ -14,19 +14,24 @@ The design on main is that of the power closing run
 (runs/power-closing-run.rst): unit gates for every unit of the core domain and
 a request gate for each channel of the chip memory, which end the free-running
 clock network at the unit gates. Its figures come from that run, in a clean
-clone of commit a5cb097 with the locked limits beside the clone:
-`make gds`, then `signoff run signoff/weipa_demod.toml --record` beside
-`make views` and the own checks of `make signoff`, on a build folder whose
-stages up to detailed routing were made by the same commits' flow. Its verdict
-is **SIGNOFF PASS**. Setup (+0.176 ns) and hold (+0.062 ns) pass in both modes and all
+clone of commit a5cb097: `make gds`, then
+`signoff run signoff/weipa_demod.toml --record` beside `make views` and the
+own checks of `make signoff`, on a build folder whose stages up to detailed
+routing were made by the same commits' flow. The locked limits plan 31,000
+cells, and with them the sign-off size check fails on the synthesized netlist
+of this design (84,500 cells, buffers and ties aside, against at most 46,500). That
+item stands in `signoff/pending`, so sign-off gives **SIGNOFF OPEN**. Only the
+size check was run with these limits, and every other check passed in the
+power closing run. Setup (+0.176 ns) and hold (+0.062 ns) pass in both modes and all
 corners, both power ratios are met (idle 5.4% and partial 43.9% of full
 load, `make power`), and `make clock` gives an insertion of 2.510 ns and a
 skew of 0.566 ns on extracted wires. The project's own targets that are still
-missed are the cell count (106,562 placed cells against an estimate of about
-31,000) and two bench runs that the model passes and the RTL fails (a
-threshold raised while a detecting window's job is in flight, and an SF12
-search window 308 chips after the channel's own SF12 data window). Each stands
-in `signoff/pending` with its figure and cause, and under "Open items" below.
+missed are the placed cell count (106,562 against an estimate of about
+31,000), the free-running clock network's budget in idle, and two bench runs
+that the model passes and the RTL fails (a threshold raised while a detecting
+window's job is in flight, and an SF12 search window 308 chips after the
+channel's own SF12 data window). Each stands in `signoff/pending` with its
+figure and cause, and under "Open items" below.
 
 Release 1.0 (the commit tagged `v1.0`, design of commit 9388604,
 runs/release-1.0.rst) was the first signed-off release. It has no unit gates
@@ -62,6 +67,7 @@ give the tool lines.
 | Full scan | 8 balanced chains | flush passes over 1,672 cycles | power closing run, make shift | met |
 | Flops behind clock gates | >= 90% | 99.06% | power closing run, make gating | met |
 | Placed cells | about 31,000 (requirements estimate) | 106,562; by unit in the specification (Size against the plan, release 1.0 run) | power closing run, sign-off | missed |
+| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 84,500 (91,388 in all) | sign-off size check on the synthesized netlist of main's flow | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | 5.4% and 43.9% (full load 29.481 mW standard cells) | power closing run, make power | met |
 | Free-running clock network in idle | <= 4% of full load | 1.386 mW, 4.7% of full load | power closing run, make power-report | missed |
 | Static IR drop | <= 3% per rail | 0.116% | power closing run, sign-off | met |
@@ -77,6 +83,8 @@ What the power closing run does not meet, each with its figure, run and cause:
 - Placed cells: 106,562 against about 31,000 (power closing run). Every unit
   is larger than the plan, the tracker, channelizer and peak unit most
   (specification, Size against the plan); nothing was cut to move the count.
+  The sign-off size check fails on it, with 84,500 synthesized cells (buffers
+  and ties aside) against at most 46,500.
 - The free-running clock network takes 1.386 mW in the idle run, 4.7% of full
   load against a budget of 4% (power closing run, make power-report): 0.932 mW
   in the 95 buffers of the spine and ribs, 0.395 mW in the 106 ungated flops
