@@ -72,10 +72,10 @@ proc settle_end {registers} {
   return [linsert [lreplace $registers $index $index] end $register]
 }
 
-# scan registers with their clock domain and place
+# scan registers of any drive with their clock domain and place, since timing-driven global placement resizes some
 set registers {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
   set box [$inst getBBox]
   lappend registers [list $inst [clock_port [$inst findITerm CLK]] \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
