@@ -243,8 +243,8 @@ synth-timing: $(BUILD)/1_synth.v
 	$(OPENROAD) -log $(LOGS)/synth_timing.log flow/scripts/synth_timing.tcl > /dev/null
 	tail -n 25 $(REPORTS)/synth_timing.txt
 
-# own checks and pictures
-check: $(BUILD)/4_1_gplace.odb
+# own checks and pictures; the floorplan check holds the scan chains too, so it reads the stitched database
+check: $(BUILD)/4_2_stitch.odb
 	CHECK_DB=$< $(OPENROAD) -log $(LOGS)/check_floorplan.log flow/scripts/check_floorplan.tcl > /dev/null
 
 # a routed database is checked on its extracted wires (CLOCK_SPEF), others on estimates from placement
@@ -286,7 +286,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 ci: bench
-	$(MAKE) gplace check early
+	$(MAKE) stitch check early
 
 # own checks: four-state start, clock gating, power in three runs and its report
 .PHONY: xcheck gating power power-report image-routed

@@ -133,7 +133,94 @@ if {[$block getMaxRoutingLayer] > 5} {
   fail "signal routing reaches $top"
 }
 
-if {[llength $failures]} {
-  error "[llength $failures] floorplan targets missed"
+# scan chains, eight from scan_in[i] to scan_out[i] and within one flop of each other
+set chain_target 8
+if {$::env(SCAN_CHAINS) != $chain_target} {
+  fail "the flow stitches $::env(SCAN_CHAINS) scan chains, not $chain_target"
 }
-puts "floorplan targets met"
+
+# next stops of a chain net through buffers: scan inputs, lockup latches and scan outputs
+proc chain_stops {net} {
+  set stops {}
+  if {$net eq "NULL"} {
+    return $stops
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend stops [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      lappend stops [list flop $inst]
+    } elseif {[string match sg13g2_dllrq_* $master] && $pin eq "D"} {
+      lappend stops [list latch $inst]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend stops {*}[chain_stops [[$inst findITerm X] getNet]]
+    }
+  }
+  return $stops
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+
+set lengths {}
+set on_chains 0
+set port_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+for {set chain 0} {$chain < $port_count} {incr chain} {
+  set stops [chain_stops [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  if {![llength $stops]} continue
+  set length 0
+  while {true} {
+    if {![llength $stops]} {
+      fail "scan chain $chain stops after $length flops"
+      break
+    }
+    if {[llength $stops] > 1} {
+      fail "scan chain $chain branches to [llength $stops] scan inputs or ports after $length flops"
+      break
+    }
+    lassign [lindex $stops 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$chain\]"} {
+        fail "scan chain $chain ends at $target"
+      }
+      break
+    }
+    if {[info exists visited($target)]} {
+      fail "scan chain $chain returns to [$target getName]"
+      break
+    }
+    set visited($target) $chain
+    if {$kind eq "flop"} {
+      incr length
+    }
+    set stops [chain_stops [[$target findITerm Q] getNet]]
+  }
+  lappend lengths $length
+  incr on_chains $length
+}
+puts "scan chains: [llength $lengths], lengths [join $lengths { }], $on_chains of $scan_flops scan flops"
+if {[llength $lengths] != $chain_target} {
+  fail "the database holds [llength $lengths] scan chains, not $chain_target"
+}
+if {$on_chains != $scan_flops} {
+  fail "[expr {$scan_flops - $on_chains}] scan flops lie on no chain"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "scan chains differ by more than one flop: [join [lsort -integer $lengths] { }]"
+}
+
+if {[llength $failures]} {
+  error "[llength $failures] floorplan and scan targets missed"
+}
+puts "floorplan and scan targets met"

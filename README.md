@@ -27,7 +27,8 @@ corners, both power ratios are met (idle 5.4% and partial 43.9% of full
 load, `make power`), and `make clock` gives an insertion of 2.510 ns and a
 skew of 0.566 ns on extracted wires. The project's own targets that are still
 missed are the placed cell count (106,562 against an estimate of about
-31,000), the free-running clock network's budget in idle, and two bench runs
+31,000), the free-running clock network's budget in idle, one scan flop that
+the stitch of that run's flow leaves off the chains, and two bench runs
 that the model passes and the RTL fails (a threshold raised while a detecting
 window's job is in flight, and an SF12 search window 308 chips after the
 channel's own SF12 data window). Each stands in `signoff/pending` with its
@@ -64,7 +65,8 @@ give the tool lines.
 | Clock ports near the north-east corner | within 30 um | 5.8 and 12.0 um | power closing run, floorplan check | met |
 | Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | power closing run, sign-off | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits, the SRAM outputs' 64 fF included | power closing run, sign-off | met |
-| Full scan | 8 balanced chains | flush passes over 1,672 cycles | power closing run, make shift | met |
+| Full scan | 8 balanced chains | flush passes over 1,672 cycles; one scan flop on no chain in the stitched database of that run's flow | power closing run, make shift | missed |
+| Scan chains | 8, within one flop, every scan flop on one | 8 chains of 1,415 and 1,416 flops, 11,325 of 11,325 scan flops | make check on the stitched database of the current flow | met |
 | Flops behind clock gates | >= 90% | 99.06% | power closing run, make gating | met |
 | Placed cells | about 31,000 (requirements estimate) | 106,562; by unit in the specification (Size against the plan, release 1.0 run) | power closing run, sign-off | missed |
 | Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 84,500 (91,388 in all) | sign-off size check on the synthesized netlist of main's flow | missed |
@@ -98,6 +100,12 @@ What the power closing run does not meet, each with its figure, run and cause:
   data window is lost while that job holds the engine, which the model does
   not reproduce: `make sf12-pair` fails on d = 460 with one missed window
   (design review V2).
+- In the stitched database of the power closing run's flow, one scan flop
+  (`u_config_regs.word_data[11]`, which timing-driven global placement
+  resizes to `sg13g2_sdfrbp_2`) lies on no chain, and `make shift`, which
+  flushes the chains alone, does not see it. The current stitch takes every
+  scan flop, and a new layout is needed for it; that run's final database
+  was not checked.
 - DRC and LVS read the SRAMs as black boxes, and DRC does not check density.
 - When the SF12 reservation releases several held windows at once, a search
   window can go before a data window of the same channel. The specification
@@ -135,8 +143,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off tool's lock, design, bench, mutant and coverage checks, the flow
 through global placement (which stops on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), the floorplan
-check and the tool's early check on the placed database. `make grt`, `make
+that matches nothing, an illegal macro or an unconnected supply) and scan
+stitching, the floorplan and scan check on the stitched database, and the
+tool's early check on the globally placed database. `make grt`, `make
 route` and `make final` build through global routing, detailed routing and the
 ECO rounds, `make gds` streams the GDS and `make views` writes the hand-off
 views (GDS, abstract LEF, Liberty at the slow and the fast corner, netlists,
@@ -144,7 +153,9 @@ SPEF per corner and SDC per mode) into `build/weipa_demod/views/`. `make
 signoff` builds all of it from a clean checkout, runs the whole sign-off and
 then the project's own checks: `make clock` (insertion and skew over all
 `core_clk` sinks), `make shift` (a pattern flushed through every scan chain in
-Icarus), `make check` (floorplan, pins, macros, chains), `make xcheck` (a
+Icarus), `make check` (floorplan, pins and macros, and on the stitched
+database eight scan chains within one flop of each other that hold every scan
+flop, with `SCAN_CHAINS` at 8), `make xcheck` (a
 four-state start in Icarus in which no control output is unknown after reset),
 `make gating` (flops behind clock gates), `make power` (the three power runs
 and their ratios), `make power-report` (those runs by unit, cell kind and clock gate depth, written
