@@ -263,3 +263,12 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 106,562 cells; SIGNOFF PASS; own clock skew 0.566 ns; idle 5.4%, partial 43.9%
+   * - `scan chain check <scan-chain-check.rst>`_
+     - this record's commit
+     - scan stitch, make check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8 chains, 11,325 of 11,325 scan flops; SCAN_CHAINS=7 fails
