@@ -99,7 +99,12 @@ them.
 
 ``make stitch check early THREADS=4``, the second half of ``make ci``, took
 80 s, and the tool's early check passed its constrained, exceptions and sdc
-checks on the globally placed database. The bench half of ``make ci`` was not
-run. The check was not run on a placed database after repair, whose
-utilization is 55.1% against the check's 53% plus or minus 2, nor on the power
-closing run's final database. ``make shift`` was not run on the new chains.
+checks on the globally placed database. The first half, the sign-off line of
+``make bench`` run with ``-j 4``, took 11 min 56 s. Design, bench, coverage
+and mutants passed (26 of 30 and 17 of 20 caught), and lock had nothing to
+compare in this checkout.
+
+On main's placed database after repair (4_place.odb) the check also fails on
+utilization, 55.1% against 53% plus or minus 2, so it reads the stitched
+database. The power closing run's final database was not checked, and
+``make shift`` was not run on the new chains.
