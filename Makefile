@@ -289,7 +289,7 @@ ci: bench
 	$(MAKE) gplace check early
 
 # own checks: four-state start, clock gating, power in three runs and its report
-.PHONY: xcheck gating power power-report image-routed
+.PHONY: xcheck gating test-enables power power-report image-routed
 
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
@@ -309,6 +309,12 @@ xcheck:
 	timeout 600 vvp -n $(XCHECK)/xcheck.vvp | tee $(LOGS)/xcheck.log
 	! grep -q -e 'XCHECK FAIL' -e 'ERROR' -e 'Assertion' $(LOGS)/xcheck.log
 	grep -q '^XCHECK PASS$$' $(LOGS)/xcheck.log
+
+# the test enable of every clock gate cell comes from scan_enable through buffers alone
+TEST_ENABLE_NETLIST ?= $(BUILD)/1_synth.v
+test-enables: $(TEST_ENABLE_NETLIST)
+	@mkdir -p $(LOGS) $(REPORTS)
+	TEST_ENABLE_NETLIST=$< $(OPENROAD) -log $(LOGS)/test_enables.log flow/scripts/check_test_enables.tcl | tail -n 22
 
 GATING_NETLIST ?= $(BUILD)/6_final.odb
 gating: $(GATING_NETLIST)
