@@ -232,8 +232,9 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(VI
 signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
-	$(MAKE) -k clock shift check xcheck gating power power-report service sf12-pair sf12-search threshold-late unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
-		CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb; \
+	$(MAKE) -k clock shift check xcheck gating test-enables power power-report service sf12-pair sf12-search threshold-late unit-gates \
+		CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb \
+		TEST_ENABLE_NETLIST=$(BUILD)/6_final.odb; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -qv ' 0$$' $(BUILD)/signoff_status.txt
@@ -286,7 +287,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 ci: bench
-	$(MAKE) gplace check early
+	$(MAKE) gplace check early test-enables
 
 # own checks: four-state start, clock gating, power in three runs and its report
 .PHONY: xcheck gating test-enables power power-report image-routed

@@ -930,10 +930,12 @@ value is a pointer that was really written or read.
 There are two modes. In ``func`` both clocks run at their functional periods.
 In ``shift``, ``scan_mode`` and ``scan_enable`` are held at 1, both clocks
 run at 40 ns in phase from the tester, and both port resets are held high,
-since an asserted reset would clear the chains. Capture uses the functional
-clocks and the ``func`` constraints. The scan-mode path of each port reset
-around its synchronizer, which the tester uses between patterns with the
-clocks stopped, is therefore timed in neither mode.
+since an asserted reset would clear the chains. Capture, with ``scan_mode`` at
+1 and ``scan_enable`` at 0, uses the functional clocks and the ``func``
+constraints. Its clock gates follow their enables as in ``func``, and
+``scan_mode`` only selects each port reset around its synchronizer, which the
+tester uses between patterns with the clocks stopped and holds high while they
+run. That path is therefore timed in neither mode.
 
 
 Resets
@@ -1952,19 +1954,27 @@ Test
 
 The block has full scan in eight chains, balanced to within one flop and
 stitched by location after placement. Scan flops are ``sg13g2_sdfrbp_1``.
-Clock gates are ``sg13g2_slgcp_1``, whose test enable is driven by
-``scan_mode``. A chain that passes from one clock domain to the other does so
-through a lockup latch, and no chain ends on the first stage of a synchronizer.
-In ``scan_mode`` the reset synchronizers are bypassed and every clock gate is
-open, so the block does not run its function. ``scan_mode`` changes only while
-both resets are asserted. The SRAM BIST pins are
-tied inactive. ``scan_out`` is tied low in the RTL and is driven by the chains
-once they are stitched.
+Clock gates are ``sg13g2_slgcp_1``. The test enable of every gate, the unit
+gates of the RTL and the leaf gates that synthesis inserts alike, is driven
+from ``scan_enable`` through buffers alone. A chain that passes from one clock
+domain to the other does so through a lockup latch, and no chain ends on the
+first stage of a synchronizer. The SRAM BIST pins are tied inactive.
+``scan_out`` is tied low in the RTL and is driven by the chains once they are
+stitched.
+
+The tester holds ``scan_mode`` at 1 through shift and capture, and
+``scan_enable`` at 1 in shift and at 0 in capture. In ``scan_mode`` the reset
+synchronizers are bypassed, so the port resets control the resets of both
+domains. In shift every clock gate is open. In capture every gate follows its
+enable, so the enables, the logic that forms them and the enable pins of the
+gates are observed through the registers that the gates clock. ``scan_mode``
+changes only while both resets are asserted.
 
 With the 10,971 flops of the first synthesis, a chain holds about 1,370 flops
-and takes about 55 us to load at 25 MHz. The chains have not been stitched
-yet. A short simulation shifts a pattern through each chain and
-fails on a broken chain.
+and takes about 55 us to load at 25 MHz. A short simulation shifts a pattern
+through each chain with both test controls at 1 and fails on a broken chain.
+``make test-enables`` fails on a netlist or database in which the test enable
+of any clock gate cell is driven otherwise.
 
 
 Verification

@@ -2,7 +2,7 @@ module channelizer (
   input  logic        root_clock,
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        scan_mode,
+  input  logic        scan_enable,
   input  logic [11:0] bb_i,
   input  logic [11:0] bb_q,
   input  logic        bb_valid,
@@ -102,7 +102,7 @@ module channelizer (
   clock_gate unit_gate (
     .clock       (root_clock),
     .enable      (unit_enable || !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (unit_clock)
   );
 

@@ -1,7 +1,7 @@
 module chip_memory (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        scan_mode,
+  input  logic        scan_enable,
   input  logic        chip_next,
   input  logic [1:0]  chip_next_channel,
   input  logic        read_next,
@@ -97,7 +97,7 @@ module chip_memory (
     clock_gate gate (
       .clock       (clock),
       .enable      (request_enable[c] || !reset_n),
-      .test_enable (scan_mode),
+      .test_enable (scan_enable),
       .gated_clock (request_clock[c])
     );
   end
@@ -105,7 +105,7 @@ module chip_memory (
   clock_gate output_gate (
     .clock       (clock),
     .enable      (output_enable || !reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (output_clock)
   );
 

@@ -338,35 +338,35 @@ module weipa_demod #(
   clock_gate channelizer_gate (
     .clock       (core_clk),
     .enable      (channelizer_enable || !core_reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (channelizer_clock)
   );
 
   clock_gate dechirp_gate (
     .clock       (core_clk),
     .enable      (dechirp_enable || !core_reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (dechirp_clock)
   );
 
   clock_gate engine_gate (
     .clock       (core_clk),
     .enable      (engine_enable || !core_reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (engine_clock)
   );
 
   clock_gate peak_gate (
     .clock       (core_clk),
     .enable      (peak_enable || !core_reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (peak_clock)
   );
 
   clock_gate tracker_gate (
     .clock       (core_clk),
     .enable      (tracker_enable || !core_reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (tracker_clock)
   );
 
@@ -375,7 +375,7 @@ module weipa_demod #(
   clock_gate config_gate (
     .clock       (core_clk),
     .enable      (config_enable || !core_reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (config_clock)
   );
 
@@ -383,7 +383,7 @@ module weipa_demod #(
   clock_gate bank_gate (
     .clock       (core_clk),
     .enable      (bank_enable || !core_reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (bank_clock)
   );
 
@@ -391,7 +391,7 @@ module weipa_demod #(
   clock_gate link_gate (
     .clock       (core_clk),
     .enable      (link_enable || !core_reset_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_enable),
     .gated_clock (link_clock)
   );
 
@@ -405,7 +405,7 @@ module weipa_demod #(
     .root_clock        (core_clk),
     .clock             (channelizer_clock),
     .reset_n           (core_reset_n),
-    .scan_mode         (scan_mode),
+    .scan_enable       (scan_enable),
     .bb_i              (bb_i),
     .bb_q              (bb_q),
     .bb_valid          (bb_valid),
@@ -428,7 +428,7 @@ module weipa_demod #(
   chip_memory u_chip_memory (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
-    .scan_mode          (scan_mode),
+    .scan_enable        (scan_enable),
     .chip_next          (chip_next),
     .chip_next_channel  (chip_next_channel),
     .read_next          (memory_read_next),

@@ -92,9 +92,9 @@ reason = "test controls, held by the tester in each mode"
 
 # test logic that the rtl leaves out
 [[inserted]]
-hold = { scan_mode = 0 }
+hold = { scan_enable = 0 }
 stage = "synthesis"
-reason = "synthesis gives the test enable of its leaf clock gates to scan_mode, which the rtl gives only to the unit gates"
+reason = "synthesis gives the test enable of its leaf clock gates to scan_enable, which the rtl gives only to the unit gates"
 
 [[inserted]]
 hold = { scan_enable = 0 }

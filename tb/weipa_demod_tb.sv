@@ -1235,10 +1235,9 @@ module weipa_demod_tb;
     while (samples_accepted - start < longint'(busy_samples)) @(negedge core_clk);
   endtask
 
-  // scan_mode bypasses the reset synchronizers, so the port resets alone hold the block in reset. With
-  // scan_mode high every clock gate is open and the block does not run its function, so scan_mode changes
-  // only while both resets are low, as the tester does between modes, and only the levels in reset are
-  // checked. A functional run in scan mode passed on the RTL and failed on the synthesized netlist.
+  // scan_mode bypasses the reset synchronizers, so the port resets alone hold the block in reset. scan_mode
+  // changes only while both resets are low, as the tester does between modes, and only the levels in reset
+  // are checked.
   task automatic scan_mode_reset();
     assert_resets(1'b1, 1'b1);
     scan_mode = 1'b1;

@@ -56,13 +56,14 @@ opt_clean -purge
 
 tee -o $reports/synth_stat_hier.txt stat -liberty $liberty -top $design
 
-# flatten and give the leaf clock gates their test enable
+# flatten and give the leaf clock gates their test enable. It is scan_enable, as for the unit gates, so that the
+# gates open for shift and follow their enables in capture, where the enable logic is tested.
 flatten
 opt_clean -purge
 yosys cd $design
 set gates [tee -q -s result.string select -list t:sg13g2_slgcp_1 a:unit_gate %d]
 foreach gate [split [string trim $gates] "\n"] {
-  connect -port [string range $gate [string length $design/] end] SCE scan_mode
+  connect -port [string range $gate [string length $design/] end] SCE scan_enable
 }
 yosys cd ..
 opt_clean -purge
