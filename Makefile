@@ -290,7 +290,7 @@ ci: bench
 	$(MAKE) gplace check early test-enables
 
 # own checks: four-state start, clock gating, power in three runs and its report
-.PHONY: xcheck gating test-enables power power-report image-routed
+.PHONY: xcheck gating test-enables pointer-bound power power-report image-routed
 
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
@@ -316,6 +316,20 @@ TEST_ENABLE_NETLIST ?= $(BUILD)/1_synth.v
 test-enables: $(TEST_ENABLE_NETLIST)
 	@mkdir -p $(LOGS) $(REPORTS)
 	TEST_ENABLE_NETLIST=$< $(OPENROAD) -log $(LOGS)/test_enables.log flow/scripts/check_test_enables.tcl | tail -n 22
+
+# the bound of every core-launched pointer bit into its first synchronizer stage, as the timer reads each mode's
+# constraints, leaves the specification's core clock skew limit and the first stage's setup and hold within a
+# core period. The table of every pointer bit's bound and path delay is written for each mode.
+POINTER_DB ?= $(BUILD)/4_place.odb
+POINTER_SPEF ?=
+POINTER_SKEW_NS ?= 0.6
+pointer-bound: $(POINTER_DB) $(POINTER_SPEF)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@failed=0; for sdc in $(FUNC_SDC) $(SHIFT_SDC); do mode=$$(basename $$sdc .sdc); \
+		FUNC_SDC=$$sdc POINTER_MODE=$$mode POINTER_DB=$< POINTER_SPEF=$(POINTER_SPEF) POINTER_SKEW_NS=$(POINTER_SKEW_NS) \
+			$(OPENROAD) -log $(LOGS)/pointer_bound_$$mode.log flow/scripts/check_pointer_bound.tcl > /dev/null || failed=1; \
+		cat $(REPORTS)/pointer_bound_$$mode.txt; grep -e '^Error' -e "^$$mode:" $(LOGS)/pointer_bound_$$mode.log; echo; \
+	done; exit $$failed
 
 GATING_NETLIST ?= $(BUILD)/6_final.odb
 gating: $(GATING_NETLIST)
