@@ -232,9 +232,9 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(VI
 signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
-	$(MAKE) -k clock shift check xcheck gating test-enables power power-report service sf12-pair sf12-search threshold-late unit-gates \
-		CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb \
-		TEST_ENABLE_NETLIST=$(BUILD)/6_final.odb; \
+	$(MAKE) -k clock shift check xcheck gating test-enables pointer-bound power power-report service sf12-pair sf12-search \
+		threshold-late unit-gates CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb \
+		TEST_ENABLE_NETLIST=$(BUILD)/6_final.odb POINTER_DB=$(BUILD)/6_final.odb POINTER_SPEF=$(BUILD)/final_rc/slow.spef; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -qv ' 0$$' $(BUILD)/signoff_status.txt
@@ -287,7 +287,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 ci: bench
-	$(MAKE) gplace check early test-enables
+	$(MAKE) gplace check early test-enables pointer-bound POINTER_DB=$(BUILD)/4_1_gplace.odb
 
 # own checks: four-state start, clock gating, power in three runs and its report
 .PHONY: xcheck gating test-enables pointer-bound power power-report image-routed
@@ -326,9 +326,11 @@ POINTER_SKEW_NS ?= 0.6
 pointer-bound: $(POINTER_DB) $(POINTER_SPEF)
 	@mkdir -p $(LOGS) $(REPORTS)
 	@failed=0; for sdc in $(FUNC_SDC) $(SHIFT_SDC); do mode=$$(basename $$sdc .sdc); \
+		rm -f $(REPORTS)/pointer_bound_$$mode.txt; \
 		FUNC_SDC=$$sdc POINTER_MODE=$$mode POINTER_DB=$< POINTER_SPEF=$(POINTER_SPEF) POINTER_SKEW_NS=$(POINTER_SKEW_NS) \
-			$(OPENROAD) -log $(LOGS)/pointer_bound_$$mode.log flow/scripts/check_pointer_bound.tcl > /dev/null || failed=1; \
-		cat $(REPORTS)/pointer_bound_$$mode.txt; grep -e '^Error' -e "^$$mode:" $(LOGS)/pointer_bound_$$mode.log; echo; \
+			$(OPENROAD) -log $(LOGS)/pointer_bound_$$mode.log flow/scripts/check_pointer_bound.tcl \
+			> $(LOGS)/pointer_bound_$$mode.out 2>&1 || failed=1; \
+		cat $(REPORTS)/pointer_bound_$$mode.txt 2> /dev/null; grep -e '^Error' -e "^$$mode:" $(LOGS)/pointer_bound_$$mode.out; echo; \
 	done; exit $$failed
 
 GATING_NETLIST ?= $(BUILD)/6_final.odb

@@ -920,12 +920,54 @@ fast corner (1.32 V, -40 C).
 The only crossings are the two asynchronous FIFOs and the reset synchronizers.
 Each FIFO is eight entries deep, with Gray pointers. The inbound FIFO holds
 34-bit entries {first, last, data} and the outbound FIFO 33-bit entries
-{last, data}. The pointer bits into their synchronizers, the FIFO entries
-into the functional inputs of the reading side's registers and the port
-resets are each bounded by a maximum delay
-of 10 ns, one core period, without clock latency, and have no hold check. A
-Gray pointer changes one bit a word, so with that bound every synchronized
-value is a pointer that was really written or read.
+{last, data}. Each crossing is bounded by a maximum delay without clock
+latency and has no hold check. The FIFO entries into the functional inputs of
+the reading side's registers, the port resets and the pointer bits launched on
+``fabric_clk`` (the inbound write pointer and the outbound read pointer) into
+their synchronizers are bounded by 10 ns, one core period. The pointer bits
+launched on ``core_clk`` (the outbound write pointer and the inbound read
+pointer) are bounded by 8 ns.
+
+A Gray pointer changes one bit a word, and a core-launched pointer can change
+at consecutive ``core_clk`` edges. Let one bit change at an edge and the next
+bit a core period T later. The clock reaches the second bit's register at most
+the skew limit s before the first bit's, so the second change starts at least
+T - s after the first. The first change reaches its first stage within the
+bound B, so the two changes reach their first stages at least T - s - B apart.
+A ``fabric_clk`` edge can take the second change without the first only if
+they arrive within the aperture of the first stage, its setup time plus its
+hold time. The bound therefore leaves the skew limit and the largest aperture
+of the first stage's ``sg13g2_sdfrbp_1`` in the kit's slow Liberty, which has
+the longest setup and hold times, within a core period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Value
+   * - Core period T
+     - 10.0 ns
+   * - ``core_clk`` skew limit s (Clock tree)
+     - 0.6 ns
+   * - Largest setup time of the D pin, slow corner
+     - 0.790 ns
+   * - Largest hold time of the D pin, slow corner
+     - 0.142 ns
+   * - Largest bound, T - s less setup and hold
+     - 8.468 ns
+   * - Bound B
+     - 8.0 ns
+
+The 0.468 ns that the rounding leaves must cover the skew of ``fabric_clk``
+between the first stages of one pointer. The fabric-launched pointers change at
+most once in 20 ns, so their 10 ns bound leaves 10 ns for the skew of both
+clocks and the aperture. The first stages therefore take the changes of a
+pointer in the order in which they were made, and with that bound every
+synchronized value is a pointer that was really written or read. ``make
+pointer-bound`` reads the constraints of each mode on a placed database and
+fails when the bound of a core-launched pointer bit exceeds the largest bound
+of its first stage.
 
 There are two modes. In ``func`` both clocks run at their functional periods.
 In ``shift``, ``scan_mode`` and ``scan_enable`` are held at 1, both clocks

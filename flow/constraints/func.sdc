@@ -57,9 +57,11 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # link fifos
-# a gray pointer changes one bit per word, so a spread of one core period between its bits keeps every
-# synchronized value a pointer that was really written or read
-set_max_delay 10.0 -ignore_clock_latency -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
+# a gray pointer changes one bit per word, and its bound keeps a bit that changes a launch period after another
+# from reaching its first stage before it. The core-launched pointers can change every 10 ns, and 8.0 ns leaves
+# 0.6 ns of core clock skew and 0.93 ns of setup and hold; the fabric-launched ones change every 20 ns at most.
+set_max_delay 8.0 -ignore_clock_latency -to [get_pins {u_fabric_if.outbound_fifo.write_pointer_sync.first_stage*/D u_fabric_if.inbound_fifo.read_pointer_sync.first_stage*/D}]
+set_max_delay 10.0 -ignore_clock_latency -to [get_pins {u_fabric_if.inbound_fifo.write_pointer_sync.first_stage*/D u_fabric_if.outbound_fifo.read_pointer_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
 
 # fifo words, the in-packet flag among them, are read only after their write pointer has crossed its

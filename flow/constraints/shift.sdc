@@ -53,9 +53,10 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 
 # link fifos
-# a gray pointer changes one bit per word, so a spread of one core period between its bits keeps every
-# synchronized value a pointer that was really written or read
-set_max_delay 10.0 -ignore_clock_latency -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
+# the pointer bounds of func, which the functional periods set; a gray pointer changes one bit per word, and
+# its bound keeps a bit that changes a launch period after another from reaching its first stage before it
+set_max_delay 8.0 -ignore_clock_latency -to [get_pins {u_fabric_if.outbound_fifo.write_pointer_sync.first_stage*/D u_fabric_if.inbound_fifo.read_pointer_sync.first_stage*/D}]
+set_max_delay 10.0 -ignore_clock_latency -to [get_pins {u_fabric_if.inbound_fifo.write_pointer_sync.first_stage*/D u_fabric_if.outbound_fifo.read_pointer_sync.first_stage*/D}]
 set_false_path -hold -to [get_pins {u_fabric_if.*_fifo.*_pointer_sync.first_stage*/D}]
 
 # fifo words, the in-packet flag among them, are read only after their write pointer has crossed its
