@@ -232,8 +232,9 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(VI
 signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
-	$(MAKE) -k clock shift check xcheck gating power power-report service sf12-pair sf12-search threshold-late unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
-		CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb; \
+	$(MAKE) -k clock shift check xcheck gating test-enables pointer-bound power power-report service sf12-pair sf12-search \
+		threshold-late unit-gates CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb \
+		TEST_ENABLE_NETLIST=$(BUILD)/6_final.odb POINTER_DB=$(BUILD)/6_final.odb POINTER_SPEF=$(BUILD)/final_rc/slow.spef; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -qv ' 0$$' $(BUILD)/signoff_status.txt
@@ -286,10 +287,10 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 ci: bench
-	$(MAKE) stitch check early
+	$(MAKE) stitch check early test-enables pointer-bound POINTER_DB=$(BUILD)/4_1_gplace.odb
 
 # own checks: four-state start, clock gating, power in three runs and its report
-.PHONY: xcheck gating power power-report image-routed
+.PHONY: xcheck gating test-enables pointer-bound power power-report image-routed
 
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
@@ -309,6 +310,28 @@ xcheck:
 	timeout 600 vvp -n $(XCHECK)/xcheck.vvp | tee $(LOGS)/xcheck.log
 	! grep -q -e 'XCHECK FAIL' -e 'ERROR' -e 'Assertion' $(LOGS)/xcheck.log
 	grep -q '^XCHECK PASS$$' $(LOGS)/xcheck.log
+
+# the test enable of every clock gate cell comes from scan_enable through buffers alone
+TEST_ENABLE_NETLIST ?= $(BUILD)/1_synth.v
+test-enables: $(TEST_ENABLE_NETLIST)
+	@mkdir -p $(LOGS) $(REPORTS)
+	TEST_ENABLE_NETLIST=$< $(OPENROAD) -log $(LOGS)/test_enables.log flow/scripts/check_test_enables.tcl | tail -n 22
+
+# the bound of every core-launched pointer bit into its first synchronizer stage, as the timer reads each mode's
+# constraints, leaves the specification's core clock skew limit and the first stage's setup and hold within a
+# core period. The table of every pointer bit's bound and path delay is written for each mode.
+POINTER_DB ?= $(BUILD)/4_place.odb
+POINTER_SPEF ?=
+POINTER_SKEW_NS ?= 0.6
+pointer-bound: $(POINTER_DB) $(POINTER_SPEF)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@failed=0; for sdc in $(FUNC_SDC) $(SHIFT_SDC); do mode=$$(basename $$sdc .sdc); \
+		rm -f $(REPORTS)/pointer_bound_$$mode.txt; \
+		FUNC_SDC=$$sdc POINTER_MODE=$$mode POINTER_DB=$< POINTER_SPEF=$(POINTER_SPEF) POINTER_SKEW_NS=$(POINTER_SKEW_NS) \
+			$(OPENROAD) -log $(LOGS)/pointer_bound_$$mode.log flow/scripts/check_pointer_bound.tcl \
+			> $(LOGS)/pointer_bound_$$mode.out 2>&1 || failed=1; \
+		cat $(REPORTS)/pointer_bound_$$mode.txt 2> /dev/null; grep -e '^Error' -e "^$$mode:" $(LOGS)/pointer_bound_$$mode.out; echo; \
+	done; exit $$failed
 
 GATING_NETLIST ?= $(BUILD)/6_final.odb
 gating: $(GATING_NETLIST)

@@ -925,20 +925,64 @@ fast corner (1.32 V, -40 C).
 The only crossings are the two asynchronous FIFOs and the reset synchronizers.
 Each FIFO is eight entries deep, with Gray pointers. The inbound FIFO holds
 34-bit entries {first, last, data} and the outbound FIFO 33-bit entries
-{last, data}. The pointer bits into their synchronizers, the FIFO entries
-into the functional inputs of the reading side's registers and the port
-resets are each bounded by a maximum delay
-of 10 ns, one core period, without clock latency, and have no hold check. A
-Gray pointer changes one bit a word, so with that bound every synchronized
-value is a pointer that was really written or read.
+{last, data}. Each crossing is bounded by a maximum delay without clock
+latency and has no hold check. The FIFO entries into the functional inputs of
+the reading side's registers, the port resets and the pointer bits launched on
+``fabric_clk`` (the inbound write pointer and the outbound read pointer) into
+their synchronizers are bounded by 10 ns, one core period. The pointer bits
+launched on ``core_clk`` (the outbound write pointer and the inbound read
+pointer) are bounded by 8 ns.
+
+A Gray pointer changes one bit a word, and a core-launched pointer can change
+at consecutive ``core_clk`` edges. Let one bit change at an edge and the next
+bit a core period T later. The clock reaches the second bit's register at most
+the skew limit s before the first bit's, so the second change starts at least
+T - s after the first. The first change reaches its first stage within the
+bound B, so the two changes reach their first stages at least T - s - B apart.
+A ``fabric_clk`` edge can take the second change without the first only if
+they arrive within the aperture of the first stage, its setup time plus its
+hold time. The bound therefore leaves the skew limit and the largest aperture
+of the first stage's ``sg13g2_sdfrbp_1`` in the kit's slow Liberty, which has
+the longest setup and hold times, within a core period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Value
+   * - Core period T
+     - 10.0 ns
+   * - ``core_clk`` skew limit s (Clock tree)
+     - 0.6 ns
+   * - Largest setup time of the D pin, slow corner
+     - 0.790 ns
+   * - Largest hold time of the D pin, slow corner
+     - 0.142 ns
+   * - Largest bound, T - s less setup and hold
+     - 8.468 ns
+   * - Bound B
+     - 8.0 ns
+
+The 0.468 ns that the rounding leaves must cover the skew of ``fabric_clk``
+between the first stages of one pointer. The fabric-launched pointers change at
+most once in 20 ns, so their 10 ns bound leaves 10 ns for the skew of both
+clocks and the aperture. The first stages therefore take the changes of a
+pointer in the order in which they were made, and with that bound every
+synchronized value is a pointer that was really written or read. ``make
+pointer-bound`` reads the constraints of each mode on a placed database and
+fails when the bound of a core-launched pointer bit exceeds the largest bound
+of its first stage.
 
 There are two modes. In ``func`` both clocks run at their functional periods.
 In ``shift``, ``scan_mode`` and ``scan_enable`` are held at 1, both clocks
 run at 40 ns in phase from the tester, and both port resets are held high,
-since an asserted reset would clear the chains. Capture uses the functional
-clocks and the ``func`` constraints. The scan-mode path of each port reset
-around its synchronizer, which the tester uses between patterns with the
-clocks stopped, is therefore timed in neither mode.
+since an asserted reset would clear the chains. Capture, with ``scan_mode`` at
+1 and ``scan_enable`` at 0, uses the functional clocks and the ``func``
+constraints. Its clock gates follow their enables as in ``func``, and
+``scan_mode`` only selects each port reset around its synchronizer, which the
+tester uses between patterns with the clocks stopped and holds high while they
+run. That path is therefore timed in neither mode.
 
 
 Resets
@@ -1958,19 +2002,27 @@ Test
 
 The block has full scan in eight chains, balanced to within one flop and
 stitched by location after placement. Scan flops are ``sg13g2_sdfrbp_1``.
-Clock gates are ``sg13g2_slgcp_1``, whose test enable is driven by
-``scan_mode``. A chain that passes from one clock domain to the other does so
-through a lockup latch, and no chain ends on the first stage of a synchronizer.
-In ``scan_mode`` the reset synchronizers are bypassed and every clock gate is
-open, so the block does not run its function. ``scan_mode`` changes only while
-both resets are asserted. The SRAM BIST pins are
-tied inactive. ``scan_out`` is tied low in the RTL and is driven by the chains
-once they are stitched.
+Clock gates are ``sg13g2_slgcp_1``. The test enable of every gate, the unit
+gates of the RTL and the leaf gates that synthesis inserts alike, is driven
+from ``scan_enable`` through buffers alone. A chain that passes from one clock
+domain to the other does so through a lockup latch, and no chain ends on the
+first stage of a synchronizer. The SRAM BIST pins are tied inactive.
+``scan_out`` is tied low in the RTL and is driven by the chains once they are
+stitched.
+
+The tester holds ``scan_mode`` at 1 through shift and capture, and
+``scan_enable`` at 1 in shift and at 0 in capture. In ``scan_mode`` the reset
+synchronizers are bypassed, so the port resets control the resets of both
+domains. In shift every clock gate is open. In capture every gate follows its
+enable, so the enables, the logic that forms them and the enable pins of the
+gates are observed through the registers that the gates clock. ``scan_mode``
+changes only while both resets are asserted.
 
 With the 10,971 flops of the first synthesis, a chain holds about 1,370 flops
-and takes about 55 us to load at 25 MHz. The chains have not been stitched
-yet. A short simulation shifts a pattern through each chain and
-fails on a broken chain.
+and takes about 55 us to load at 25 MHz. A short simulation shifts a pattern
+through each chain with both test controls at 1 and fails on a broken chain.
+``make test-enables`` fails on a netlist or database in which the test enable
+of any clock gate cell is driven otherwise.
 
 
 Verification
