@@ -513,6 +513,8 @@ module packet_tracker (
   logic [23:0] slot_reserve_cycles;
   logic        fetch_reserve_ok;
   logic        check_reserve_ok;
+  logic        check_stale;
+  logic        fetch_stale;
   logic        best_reserve_ok;
   logic        best_reserve_now;
   logic [12:0] reserve_chips_safe;
@@ -553,6 +555,10 @@ module packet_tracker (
   assign fetch_reserve_ok = (fetch_sf == 3'd7) ? (fetch_index[5] || search_large_fits) : size_fits[fetch_sf];
   assign best_reserve_now = (best_sf == 3'd7) ? (best_index[5] || search_large_fits) : size_fits[best_sf];
 
+  // an entry whose count falls at this edge is fetched with its old count, so it is left out and the pass
+  // restarts to take it again. A drop restarts the pass too, because the pass saw that entry only with the
+  // window that it drops
+  assign fetch_stale = (issue_take && fetch_index == best_index) || (check_drop && fetch_index == check_index);
   assign check_good = check_live && !check_expired && check_reserve_ok;
   assign check_key = {check_index[5], 14'(check_age) + 14'(check_margin), ~check_channel, ~check_sf, ~check_slot};
   assign best_key = {best_index[5], 14'(best_age) + 14'(best_margin), ~best_channel, ~best_sf, ~best_slot};
@@ -592,6 +598,7 @@ module packet_tracker (
       check_margin <= 13'd0;
       check_parity <= 1'b0;
       check_reserve_ok <= 1'b0;
+      check_stale <= 1'b0;
     end else begin
       slot_hint_valid <= sweep_act && !sweep_stage_late;
       if (sweep_act) begin
@@ -605,7 +612,8 @@ module packet_tracker (
         search_hint_valid <= 1'b0;
       end
 
-      check_valid <= scan_active && entry_valid[fetch_index] && !touched[fetch_index];
+      check_valid <= scan_active && entry_valid[fetch_index] && !touched[fetch_index] && !fetch_stale;
+      check_stale <= scan_active && fetch_stale;
       check_from_scan <= scan_active && fetch_from_scan;
       if (scan_active) begin
         check_index <= fetch_index;
@@ -656,8 +664,8 @@ module packet_tracker (
       // a lost hint may hide an entry better than the best, so the pass restarts
       if (!scan_active) begin
         pass_count <= PASS_LENGTH;
-      end else if (best_lost || search_hint_lost) begin
-        pass_count <= {5'd0, check_from_scan && !search_hint_lost};
+      end else if (best_lost || search_hint_lost || check_drop || check_stale) begin
+        pass_count <= {5'd0, check_from_scan && !search_hint_lost && !check_drop && !check_stale};
       end else if (check_from_scan && pass_count != PASS_LENGTH) begin
         pass_count <= pass_count + 6'd1;
       end
