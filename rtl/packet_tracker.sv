@@ -461,6 +461,7 @@ module packet_tracker (
   // check stage
   logic        check_valid;
   logic        check_from_scan;
+  logic        check_hinted;
   logic [5:0]  check_index;
   logic [1:0]  check_channel;
   logic [2:0]  check_sf;
@@ -572,14 +573,8 @@ module packet_tracker (
   assign search_hint_new = |create_search;
   assign search_hint_lost = search_hint_new && search_hint_valid && slot_hint_valid;
 
-  always_comb begin
-    search_hint_sf = 3'd0;
-    for (int sf = 0; sf < 8; sf++) begin
-      if (create_search[sf]) begin
-        search_hint_sf = 3'(sf);
-      end
-    end
-  end
+  // the hint names the new window that is lost first, which is sf12 at its own end and otherwise the lowest sf
+  assign search_hint_sf = create_search[7] ? 3'd7 : lowest_set(create_search);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -590,6 +585,7 @@ module packet_tracker (
       search_hint <= 5'd0;
       check_valid <= 1'b0;
       check_from_scan <= 1'b0;
+      check_hinted <= 1'b0;
       check_index <= 6'd0;
       check_channel <= 2'd0;
       check_sf <= 3'd0;
@@ -615,6 +611,7 @@ module packet_tracker (
       check_valid <= scan_active && entry_valid[fetch_index] && !touched[fetch_index] && !fetch_stale;
       check_stale <= scan_active && fetch_stale;
       check_from_scan <= scan_active && fetch_from_scan;
+      check_hinted <= search_hint_valid && !slot_hint_valid;
       if (scan_active) begin
         check_index <= fetch_index;
         check_channel <= fetch_channel;
@@ -699,11 +696,18 @@ module packet_tracker (
   assign issue_resources = issue_large ? (pair_busy == 2'b00 && !engine_running && !engine_busy) : !pair_busy[next_pair];
   assign dechirp_loading = flight_loaded != flight_tail || dechirp_busy || dechirp_job_start;
 
+  // a search job waits while the windows of a grid point are on their way to the check, which the hint
+  // reaches two cycles after the grid stage
+  logic        search_window_coming;
+
+  assign search_window_coming = (grid_valid && grid_hit != 8'd0) || search_hint_valid || check_hinted;
+
   always_comb begin
     if (best_index[5]) begin
       issue_conflict = (sweep_stage_valid && sweep_stage_slot == best_slot) || (sequence_state == SEQUENCE_KILL && sequence_slot == best_slot);
     end else begin
-      issue_conflict = (grid_valid && grid_channel == best_channel) || (sequence_state == SEQUENCE_RESULT && result_kind == KIND_SEARCH);
+      issue_conflict = (grid_valid && grid_channel == best_channel) || (sequence_state == SEQUENCE_RESULT && result_kind == KIND_SEARCH) ||
+                       search_window_coming;
     end
   end
 
