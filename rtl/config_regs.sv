@@ -23,6 +23,7 @@ module config_regs (
   output logic [39:0]  channel_payload,
   output logic [95:0]  channel_chip_start,
   output logic [3:0]   channel_restart,
+  output logic [31:0]  commit_sample,
   output logic         release_request,
   output logic [2:0]   release_slot,
   output logic         update_next,
@@ -127,7 +128,6 @@ module config_regs (
   logic               commit_reached;
   logic               commit_apply;
   logic               commit_late;
-  logic [31:0]        commit_sample;
   logic               commit_reply_pending;
   logic               release_now;
 

@@ -11,6 +11,8 @@ module packet_tracker (
   input  logic [3:0]   channel_enable,
   input  logic [31:0]  channel_sf_mask,
   input  logic [7:0]   sample_spacing,
+  input  logic [95:0]  channel_chip_start,
+  input  logic [31:0]  commit_sample,
   input  logic [3:0]   channel_restart,
   input  logic [127:0] channel_threshold,
   input  logic [39:0]  channel_payload,
@@ -219,16 +221,37 @@ module packet_tracker (
     end
   end
 
+  // sf11 and sf12 grid offset in steps of 16 chips, taken at a restart from its commit sample and CHIP_START.
+  // It puts their grid points on the sample count, so the 512-chip steps between the channels hold whatever
+  // their CHIP_START values and restart samples
+  logic [7:0]  grid_offset [4];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int c = 0; c < 4; c++) begin
+        grid_offset[c] <= 8'd0;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        logic [11:0] lead;
+        lead = commit_sample[14:3] - channel_chip_start[24*c +: 12];
+        if (channel_restart[c]) begin
+          grid_offset[c] <= lead[11:4];
+        end
+      end
+    end
+  end
+
   // chip event, grid decode
   logic [11:0] written_offset;
   logic [7:0]  written_point;
   logic [7:0]  written_hit;
 
-  assign written_offset = written_count[11:0] + {1'b0, written_channel, 9'd0};
+  assign written_offset = written_count[11:0] + {grid_offset[written_channel], 4'd0} + {1'b0, written_channel, 9'd0};
 
   always_comb begin
     for (int sf = 0; sf < 8; sf++) begin
-      written_point[sf] = (written_offset & ((12'd16 << sf) - 12'd1)) == 12'd0;
+      written_point[sf] = (((sf >= 6) ? written_offset : written_count[11:0]) & ((12'd16 << sf) - 12'd1)) == 12'd0;
       written_hit[sf] = written_point[sf] && ((written_run >> (sf + 5)) != 13'd0) && written_sf_mask[sf] && !channel_off[written_channel];
     end
   end
@@ -404,16 +427,18 @@ module packet_tracker (
   assign fetch_slot = fetch_index[2:0];
 
   // the newest pending search window ends on the latest grid point that the grid stage has passed
+  logic [8:0]  search_offset;
   logic [8:0]  search_latest;
   logic [8:0]  search_index;
   logic [2:0]  search_back;
   logic [8:0]  search_oldest;
   logic        fetch_parity;
 
+  assign search_offset = {2'd0, fetch_index[4:3], 5'd0} + ((fetch_index[2:1] == 2'b11) ? {1'b0, grid_offset[fetch_index[4:3]]} : 9'd0);
   assign search_back = search_count[fetch_index[4:0]] - 3'd1;
   assign search_latest = last_grid[fetch_index[4:3]] -
-                         ((last_grid[fetch_index[4:3]] + {fetch_index[4:3], 5'd0}) & ((9'd1 << fetch_index[2:0]) - 9'd1));
-  assign search_index = (search_latest + {fetch_index[4:3], 5'd0}) >> fetch_index[2:0];
+                         ((last_grid[fetch_index[4:3]] + search_offset) & ((9'd1 << fetch_index[2:0]) - 9'd1));
+  assign search_index = (search_latest + search_offset) >> fetch_index[2:0];
   assign search_oldest = search_latest - 9'(({6'd0, search_back} + 9'd2) << fetch_index[2:0]);
   assign fetch_parity = search_index[0] ^ search_back[0];
 
@@ -749,7 +774,7 @@ module packet_tracker (
     end
     for (int c = 0; c < 4; c++) begin
       logic [10:0] distance;
-      distance = 11'd0 - (count[c][10:0] + {2'(c), 9'd0});
+      distance = 11'd0 - (count[c][10:0] + {grid_offset[c][6:0], 4'd0} + {2'(c), 9'd0});
       if (!channel_off[c] && channel_sf_mask[8 * c + 7] && !pair_hold[{2'(c), 3'd7}]) begin
         channel_distance[c] = {2'd0, distance};
       end else begin

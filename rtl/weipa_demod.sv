@@ -50,6 +50,7 @@ module weipa_demod #(
   logic [39:0]  channel_payload;
   logic [95:0]  channel_chip_start;
   logic [3:0]   channel_restart;
+  logic [31:0]  commit_sample;
   logic         release_request;
   logic [2:0]   release_slot;
   logic         update_next;
@@ -571,6 +572,8 @@ module weipa_demod #(
     .channel_enable         (channel_enable),
     .channel_sf_mask        (channel_sf_mask),
     .sample_spacing         (sample_spacing),
+    .channel_chip_start     (channel_chip_start),
+    .commit_sample          (commit_sample),
     .channel_restart        (channel_restart),
     .channel_threshold      (channel_threshold),
     .channel_payload        (channel_payload),
@@ -638,6 +641,7 @@ module weipa_demod #(
     .channel_payload    (channel_payload),
     .channel_chip_start (channel_chip_start),
     .channel_restart    (channel_restart),
+    .commit_sample      (commit_sample),
     .release_request    (release_request),
     .release_slot       (release_slot),
     .update_next        (update_next),
