@@ -11,6 +11,8 @@ module packet_tracker (
   input  logic [3:0]   channel_enable,
   input  logic [31:0]  channel_sf_mask,
   input  logic [7:0]   sample_spacing,
+  input  logic [95:0]  channel_chip_start,
+  input  logic [31:0]  commit_sample,
   input  logic [3:0]   channel_restart,
   input  logic [127:0] channel_threshold,
   input  logic [39:0]  channel_payload,
@@ -219,16 +221,37 @@ module packet_tracker (
     end
   end
 
+  // sf11 and sf12 grid offset in steps of 16 chips, taken at a restart from its commit sample and CHIP_START.
+  // It puts their grid points on the sample count, so the 512-chip steps between the channels hold whatever
+  // their CHIP_START values and restart samples
+  logic [7:0]  grid_offset [4];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int c = 0; c < 4; c++) begin
+        grid_offset[c] <= 8'd0;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        logic [11:0] lead;
+        lead = commit_sample[14:3] - channel_chip_start[24*c +: 12];
+        if (channel_restart[c]) begin
+          grid_offset[c] <= lead[11:4];
+        end
+      end
+    end
+  end
+
   // chip event, grid decode
   logic [11:0] written_offset;
   logic [7:0]  written_point;
   logic [7:0]  written_hit;
 
-  assign written_offset = written_count[11:0] + {1'b0, written_channel, 9'd0};
+  assign written_offset = written_count[11:0] + {grid_offset[written_channel], 4'd0} + {1'b0, written_channel, 9'd0};
 
   always_comb begin
     for (int sf = 0; sf < 8; sf++) begin
-      written_point[sf] = (written_offset & ((12'd16 << sf) - 12'd1)) == 12'd0;
+      written_point[sf] = (((sf >= 6) ? written_offset : written_count[11:0]) & ((12'd16 << sf) - 12'd1)) == 12'd0;
       written_hit[sf] = written_point[sf] && ((written_run >> (sf + 5)) != 13'd0) && written_sf_mask[sf] && !channel_off[written_channel];
     end
   end
@@ -404,16 +427,18 @@ module packet_tracker (
   assign fetch_slot = fetch_index[2:0];
 
   // the newest pending search window ends on the latest grid point that the grid stage has passed
+  logic [8:0]  search_offset;
   logic [8:0]  search_latest;
   logic [8:0]  search_index;
   logic [2:0]  search_back;
   logic [8:0]  search_oldest;
   logic        fetch_parity;
 
+  assign search_offset = {2'd0, fetch_index[4:3], 5'd0} + ((fetch_index[2:1] == 2'b11) ? {1'b0, grid_offset[fetch_index[4:3]]} : 9'd0);
   assign search_back = search_count[fetch_index[4:0]] - 3'd1;
   assign search_latest = last_grid[fetch_index[4:3]] -
-                         ((last_grid[fetch_index[4:3]] + {fetch_index[4:3], 5'd0}) & ((9'd1 << fetch_index[2:0]) - 9'd1));
-  assign search_index = (search_latest + {fetch_index[4:3], 5'd0}) >> fetch_index[2:0];
+                         ((last_grid[fetch_index[4:3]] + search_offset) & ((9'd1 << fetch_index[2:0]) - 9'd1));
+  assign search_index = (search_latest + search_offset) >> fetch_index[2:0];
   assign search_oldest = search_latest - 9'(({6'd0, search_back} + 9'd2) << fetch_index[2:0]);
   assign fetch_parity = search_index[0] ^ search_back[0];
 
@@ -461,6 +486,7 @@ module packet_tracker (
   // check stage
   logic        check_valid;
   logic        check_from_scan;
+  logic        check_hinted;
   logic [5:0]  check_index;
   logic [1:0]  check_channel;
   logic [2:0]  check_sf;
@@ -513,6 +539,8 @@ module packet_tracker (
   logic [23:0] slot_reserve_cycles;
   logic        fetch_reserve_ok;
   logic        check_reserve_ok;
+  logic        check_stale;
+  logic        fetch_stale;
   logic        best_reserve_ok;
   logic        best_reserve_now;
   logic [12:0] reserve_chips_safe;
@@ -553,6 +581,10 @@ module packet_tracker (
   assign fetch_reserve_ok = (fetch_sf == 3'd7) ? (fetch_index[5] || search_large_fits) : size_fits[fetch_sf];
   assign best_reserve_now = (best_sf == 3'd7) ? (best_index[5] || search_large_fits) : size_fits[best_sf];
 
+  // an entry whose count falls at this edge is fetched with its old count, so it is left out and the pass
+  // restarts to take it again. A drop restarts the pass too, because the pass saw that entry only with the
+  // window that it drops
+  assign fetch_stale = (issue_take && fetch_index == best_index) || (check_drop && fetch_index == check_index);
   assign check_good = check_live && !check_expired && check_reserve_ok;
   assign check_key = {check_index[5], 14'(check_age) + 14'(check_margin), ~check_channel, ~check_sf, ~check_slot};
   assign best_key = {best_index[5], 14'(best_age) + 14'(best_margin), ~best_channel, ~best_sf, ~best_slot};
@@ -566,14 +598,8 @@ module packet_tracker (
   assign search_hint_new = |create_search;
   assign search_hint_lost = search_hint_new && search_hint_valid && slot_hint_valid;
 
-  always_comb begin
-    search_hint_sf = 3'd0;
-    for (int sf = 0; sf < 8; sf++) begin
-      if (create_search[sf]) begin
-        search_hint_sf = 3'(sf);
-      end
-    end
-  end
+  // the hint names the new window that is lost first, which is sf12 at its own end and otherwise the lowest sf
+  assign search_hint_sf = create_search[7] ? 3'd7 : lowest_set(create_search);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -584,6 +610,7 @@ module packet_tracker (
       search_hint <= 5'd0;
       check_valid <= 1'b0;
       check_from_scan <= 1'b0;
+      check_hinted <= 1'b0;
       check_index <= 6'd0;
       check_channel <= 2'd0;
       check_sf <= 3'd0;
@@ -592,6 +619,7 @@ module packet_tracker (
       check_margin <= 13'd0;
       check_parity <= 1'b0;
       check_reserve_ok <= 1'b0;
+      check_stale <= 1'b0;
     end else begin
       slot_hint_valid <= sweep_act && !sweep_stage_late;
       if (sweep_act) begin
@@ -605,8 +633,10 @@ module packet_tracker (
         search_hint_valid <= 1'b0;
       end
 
-      check_valid <= scan_active && entry_valid[fetch_index] && !touched[fetch_index];
+      check_valid <= scan_active && entry_valid[fetch_index] && !touched[fetch_index] && !fetch_stale;
+      check_stale <= scan_active && fetch_stale;
       check_from_scan <= scan_active && fetch_from_scan;
+      check_hinted <= search_hint_valid && !slot_hint_valid;
       if (scan_active) begin
         check_index <= fetch_index;
         check_channel <= fetch_channel;
@@ -656,8 +686,8 @@ module packet_tracker (
       // a lost hint may hide an entry better than the best, so the pass restarts
       if (!scan_active) begin
         pass_count <= PASS_LENGTH;
-      end else if (best_lost || search_hint_lost) begin
-        pass_count <= {5'd0, check_from_scan && !search_hint_lost};
+      end else if (best_lost || search_hint_lost || check_drop || check_stale) begin
+        pass_count <= {5'd0, check_from_scan && !search_hint_lost && !check_drop && !check_stale};
       end else if (check_from_scan && pass_count != PASS_LENGTH) begin
         pass_count <= pass_count + 6'd1;
       end
@@ -691,11 +721,18 @@ module packet_tracker (
   assign issue_resources = issue_large ? (pair_busy == 2'b00 && !engine_running && !engine_busy) : !pair_busy[next_pair];
   assign dechirp_loading = flight_loaded != flight_tail || dechirp_busy || dechirp_job_start;
 
+  // a search job waits while the windows of a grid point are on their way to the check, which the hint
+  // reaches two cycles after the grid stage
+  logic        search_window_coming;
+
+  assign search_window_coming = (grid_valid && grid_hit != 8'd0) || search_hint_valid || check_hinted;
+
   always_comb begin
     if (best_index[5]) begin
       issue_conflict = (sweep_stage_valid && sweep_stage_slot == best_slot) || (sequence_state == SEQUENCE_KILL && sequence_slot == best_slot);
     end else begin
-      issue_conflict = (grid_valid && grid_channel == best_channel) || (sequence_state == SEQUENCE_RESULT && result_kind == KIND_SEARCH);
+      issue_conflict = (grid_valid && grid_channel == best_channel) || (sequence_state == SEQUENCE_RESULT && result_kind == KIND_SEARCH) ||
+                       search_window_coming;
     end
   end
 
@@ -737,7 +774,7 @@ module packet_tracker (
     end
     for (int c = 0; c < 4; c++) begin
       logic [10:0] distance;
-      distance = 11'd0 - (count[c][10:0] + {2'(c), 9'd0});
+      distance = 11'd0 - (count[c][10:0] + {grid_offset[c][6:0], 4'd0} + {2'(c), 9'd0});
       if (!channel_off[c] && channel_sf_mask[8 * c + 7] && !pair_hold[{2'(c), 3'd7}]) begin
         channel_distance[c] = {2'd0, distance};
       end else begin
