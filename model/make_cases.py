@@ -36,10 +36,16 @@ class Packet:
     released: bool = False
     origin: int = 0
     stop: float = None
+    preamble: int = 8
+    symbols: int = None
 
     @property
     def n(self):
         return 1 << self.sf
+
+    @property
+    def sync_start(self):
+        return self.preamble + 2
 
     @property
     def start(self):
@@ -48,11 +54,11 @@ class Packet:
     # chip counts start again from the channel's CHIP_START at the origin, the first chip after a restart
     @property
     def first_chip(self):
-        return model.wrap_count(round(self.chip) + 10 * self.n - self.origin)
+        return model.wrap_count(round(self.chip) + self.sync_start * self.n - self.origin)
 
     @property
     def length(self):
-        return (10 + len(self.values)) * self.n * SAMPLES_PER_CHIP
+        return (self.sync_start + len(self.values)) * self.n * SAMPLES_PER_CHIP
 
 
 @dataclass
@@ -84,6 +90,7 @@ class Case:
     adjust: dict = field(default_factory=dict)
     drops: frozenset = frozenset()
     search_drops: frozenset = frozenset()
+    noise: float = NOISE
 
 
 # transmitter
@@ -106,9 +113,9 @@ def packet_signal(packet, length):
     within = t - symbol * n
 
     values = np.zeros(len(t))
-    data = symbol >= 10
-    values[data] = np.array(packet.values)[symbol[data] - 10]
-    phase = chirp_phase(within, n, values, (symbol == 8) | (symbol == 9))
+    data = symbol >= packet.sync_start
+    values[data] = np.array(packet.values)[symbol[data] - packet.sync_start]
+    phase = chirp_phase(within, n, values, (symbol == packet.preamble) | (symbol == packet.preamble + 1))
 
     carrier = CARRIERS[packet.channel] if packet.carrier is None else packet.carrier
     phase += 2 * np.pi * packet.offset / n * t
@@ -116,13 +123,13 @@ def packet_signal(packet, length):
     return index, packet.amplitude * np.exp(1j * phase)
 
 
-def transmit(length, packets, seed):
+def transmit(length, packets, seed, noise=NOISE):
     generator = np.random.default_rng(seed)
     signal = np.zeros(length, dtype=complex)
     for packet in packets:
         index, part = packet_signal(packet, length)
         signal[index] += part
-    signal += NOISE * (generator.standard_normal(length) + 1j * generator.standard_normal(length))
+    signal += noise * (generator.standard_normal(length) + 1j * generator.standard_normal(length))
     real = np.clip(np.rint(signal.real), -2048, 2047).astype(int)
     imag = np.clip(np.rint(signal.imag), -2048, 2047).astype(int)
     return list(zip(real.tolist(), imag.tolist()))
@@ -359,7 +366,7 @@ def crowded_case():
     n = 32
 
     def sync_best(packet):
-        return max(result[3] for result in window_results(trial, KIND_SYNC, packet))
+        return tracked(trial, packet)["magnitude"]
 
     def detected(packet):
         return tracked(trial, packet)["e_det"]
@@ -370,7 +377,7 @@ def crowded_case():
         packet.released = True
         return [(chip_index(chip), release_packet(slot))]
 
-    # sync maxima meet the threshold exactly or miss it by one, and a commit for a far target is
+    # the chosen sync windows meet the threshold exactly or miss it by one, and a commit for a far target is
     # still pending at the end
     first_end = tracked(trial, first)["first_chip"] + 6 * n
     commands += threshold_change(1, sync_best(first), chip_index(detected(first) + 2 * n))
@@ -426,7 +433,7 @@ def sf12_case():
     case = Case("sf12", 22_600 * SAMPLES_PER_CHIP + 120, 4, channels, packets, commands, seed=5)
     trial = run_case(case)
     timeout = short[0]
-    best = max(result[3] for result in window_results(trial, KIND_SYNC, timeout))
+    best = tracked(trial, timeout)["magnitude"]
     raised = tracked(trial, timeout)["e_det"] + 2 * timeout.n
     commands += threshold_change(2, best + 1, SAMPLES_PER_CHIP * raised)
     commands += threshold_change(2, THRESHOLD, SAMPLES_PER_CHIP * 900)
@@ -495,8 +502,11 @@ def restart_case():
                 (SAMPLES_PER_CHIP * RESTART_ENABLE - 100,
                  write_packet(0x10, [1, frequency_word(CARRIERS[0]), 0x81, THRESHOLD, 4, RESTART_CHIP_START])),
                 (SAMPLES_PER_CHIP * RESTART_ENABLE - 100, commit_packet(0x1, SAMPLES_PER_CHIP * RESTART_ENABLE))]
-    return Case("restart", (RESTART_ENABLE + 4_200) * SAMPLES_PER_CHIP, 4, channels, [old, cut, later], commands,
-                seed=62)
+    offset = model.grid_offset(SAMPLES_PER_CHIP * RESTART_ENABLE, RESTART_CHIP_START)
+    sf12_end = next(end for end in range(RESTART_CHIP_START + 4096, RESTART_CHIP_START + 8192)
+                    if model.window_index(0, 12, end, offset) is not None)
+    samples = (RESTART_ENABLE + sf12_end - RESTART_CHIP_START + 56) * SAMPLES_PER_CHIP
+    return Case("restart", samples, 4, channels, [old, cut, later], commands, seed=62)
 
 
 # channel 2 searches sf7 alone, and its packet's fifth full window of odd parity comes half a window before
@@ -559,12 +569,13 @@ class DroppingTracker(model.Tracker):
         self.drops = drops
         self.search_drops = search_drops
 
-    def search(self, config, channel, sf, end):
-        if (channel, sf, end) in self.search_drops and model.window_index(channel, sf, end) is not None \
+    def search(self, channel, sf, end):
+        if (channel, sf, end) in self.search_drops \
+                and model.window_index(channel, sf, end, self.grid_offsets[channel]) is not None \
                 and self.memory.run[channel] >= 1 << sf and not self.is_suspended(channel, sf, end):
             self.count("missed_windows")
             return
-        super().search(config, channel, sf, end)
+        super().search(channel, sf, end)
 
     def data_result(self, number, slot):
         end = slot.next_end()
@@ -672,6 +683,121 @@ def review_cases():
             sf12_search_case(), threshold_late_case(), held_pair_case()]
 
 
+# pending windows, sf11 and sf12 grids, sync and window parameters
+
+def sample_of_chip(run, channel, count, chip_start=0):
+    return run.chips[channel][model.wrap_count(count - chip_start) - 1][0]
+
+
+def value_change(channel, field, value, target):
+    return [(target - 100, write_packet(0x10 * (channel + 1) + field, [value])),
+            (target - 100, commit_packet(1 << channel, target))]
+
+
+# an sf6 packet of six up-chirps on channel 1, detected late enough that its first two data windows have
+# ended when the tenth sync result comes, so the slot holds two pending windows
+PENDING_SLOT_START = 9_669_417
+
+
+def pending_slot_case():
+    channels = {1: Channel(frequency_word(CARRIERS[1]), 0x02, threshold=3_000_000, payload=4,
+                           chip_start=PENDING_SLOT_START)}
+    packet = Packet(1, 6, 144.1, [31, 18, 22, 44], -12, 130, 0.8, origin=-PENDING_SLOT_START, preamble=6)
+    samples = int((packet.chip + 13 * packet.n) * SAMPLES_PER_CHIP)
+    case = Case("pending_slot", samples, 4, channels, [packet], seed=91)
+    record = tracked(run_case(case), packet)
+    if model.wrap_count(record["e_det"] + 5 * packet.n - packet.first_chip) < 2 * packet.n:
+        raise ValueError(f"{case.name}: fewer than two data windows end before the last sync window")
+    return case
+
+
+# channel 0 searches sf5 and sf12. The third sf5 packet's search windows wait through the first sf12 job,
+# five of them pending at once. CHIP_START is a multiple of 4,096, so the sf12 grid lies on the chip count
+PENDING_SEARCH_START = 10_088_448
+
+
+def pending_search_case():
+    generator = np.random.default_rng(93)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x81, threshold=3_000_000, payload=6,
+                           chip_start=PENDING_SEARCH_START)}
+    packets = [Packet(0, 5, chip + 0.1, generator.integers(0, 32, 6).tolist(), offset, 400,
+                      generator.uniform(0, 2 * np.pi), origin=-PENDING_SEARCH_START)
+               for chip, offset in ((2_570, -4), (3_211, -4), (4_023, -1))]
+    samples = int((packets[-1].chip + 16 * 32 + 64) * SAMPLES_PER_CHIP)
+    case = Case("pending_search", samples, 40, channels, packets, seed=94)
+    if model.grid_offset(0, PENDING_SEARCH_START) != 0:
+        raise ValueError(f"{case.name}: the sf12 grid is off the chip count")
+    return case
+
+
+# channels 0 and 1 search sf12 alone at 1 msps, channel 1 from CHIP_START 1,526, so on their chip counts alone
+# the grid points of channel 1 would come 10 chips after those of channel 0. The stream ends after the second
+# sf12 window of channel 0
+def sf12_grid_case():
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x80, threshold=3_000_000, payload=1, chip_start=0),
+                1: Channel(frequency_word(CARRIERS[1]), 0x80, threshold=3_000_000, payload=1, chip_start=1_526)}
+    return Case("sf12_grid", (6_144 + 56) * SAMPLES_PER_CHIP, 100, channels, seed=95)
+
+
+# a noiseless sf5 packet at -7 bins whose sync window over the last up-chirp and the first down-chirp is
+# stronger than the two that lie wholly in the down-chirps, since the channelizer attenuates the band edges
+def sync_edge_case():
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x01, threshold=3_000_000, payload=4, chip_start=0)}
+    packet = Packet(0, 5, 84, [3, 17, 0, 30], -7, 300, 0.0)
+    samples = int((packet.chip + 16 * packet.n) * SAMPLES_PER_CHIP)
+    return Case("sync_edge", samples, 4, channels, [packet], seed=96, noise=0.0)
+
+
+# PAYLOAD_SYMBOLS rises from 3 to 6 on the sample after the last chip of the window that completes the
+# preamble, so the slot still demodulates 3 of the packet's 6 symbols
+def payload_late_case():
+    generator = np.random.default_rng(97)
+    channels = {2: Channel(frequency_word(CARRIERS[2]), 0x02, threshold=3_000_000, payload=3, chip_start=0)}
+    packet = Packet(2, 6, 150.2, generator.integers(0, 64, 6).tolist(), 3, 300, 1.7, symbols=3)
+    samples = int((packet.chip + 18 * packet.n) * SAMPLES_PER_CHIP)
+    case = Case("payload_late", samples, 4, channels, [packet], seed=98)
+    trial = run_case(case)
+    e_det = tracked(trial, packet)["e_det"]
+    case.commands = value_change(2, 4, 6, sample_of_chip(trial, 2, e_det) + 1)
+    return case
+
+
+# THRESHOLD rises to 0xfffffff0 on the sample after the last chip of the tenth sync window, whose own floor
+# is still 3,000,000, so the packet is demodulated
+def threshold_sync_case():
+    generator = np.random.default_rng(99)
+    channels = {3: Channel(frequency_word(CARRIERS[3]), 0x04, threshold=3_000_000, payload=3, chip_start=0)}
+    packet = Packet(3, 7, 170.3, generator.integers(0, 128, 3).tolist(), -5, 300, 2.3)
+    samples = int((packet.chip + 14 * packet.n) * SAMPLES_PER_CHIP)
+    case = Case("threshold_sync", samples, 4, channels, [packet], seed=100)
+    trial = run_case(case)
+    last_sync = tracked(trial, packet)["e_det"] + 5 * packet.n
+    case.commands = value_change(3, 3, 0xFFFF_FFF0, sample_of_chip(trial, 3, last_sync) + 1)
+    return case
+
+
+# channel 0 searches sf5 and sf11, and the window that completes an sf5 preamble ends on the first sf11
+# grid point of the run, so both are created on one chip and the sf5 window, with the earlier loss chip,
+# goes first
+SEARCH_ORDER_CHIP = 1_904.2
+
+
+def search_order_case():
+    generator = np.random.default_rng(101)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x41, threshold=3_000_000, payload=3, chip_start=0)}
+    packet = Packet(0, 5, SEARCH_ORDER_CHIP, generator.integers(0, 32, 3).tolist(), 2, 400, 0.6)
+    samples = int((packet.chip + 16 * packet.n) * SAMPLES_PER_CHIP)
+    case = Case("search_order", samples, 40, channels, [packet], seed=102)
+    e_det = tracked(run_case(case), packet)["e_det"]
+    if e_det != 2048:
+        raise ValueError(f"{case.name}: the preamble is completed at {e_det}, not on the first sf11 grid point")
+    return case
+
+
+def repair_cases():
+    return [pending_search_case(), sf12_grid_case(), search_order_case()]
+
+
 # checking
 
 def check(case, tracker):
@@ -686,9 +812,10 @@ def check(case, tracker):
                             f"(first chip {packet.first_chip})")
             continue
         values = match[0]["values"]
-        errors = sum(a != b for a, b in zip(values, packet.values))
+        sent_values = packet.values[:packet.symbols]
+        errors = sum(a != b for a, b in zip(values, sent_values))
         if not packet.released:
-            errors += abs(len(values) - len(packet.values))
+            errors += abs(len(values) - len(sent_values))
         if errors or match[0]["offset"] != packet.offset:
             failures.append(f"packet on channel {packet.channel} sf {packet.sf}: {errors} symbol "
                             f"errors, offset {match[0]['offset']} against {packet.offset}")
@@ -758,7 +885,7 @@ def write_case(case, samples, setup, model_run):
 def case_samples(case):
     if not case.samples:
         return []
-    samples = transmit(case.samples, case.packets, case.seed)
+    samples = transmit(case.samples, case.packets, case.seed, case.noise)
     return [(0, 0)] * case.silence + samples[case.silence:]
 
 
@@ -779,7 +906,7 @@ def build(case):
 def main():
     failed = False
     names = sys.argv[1:]
-    for case in all_cases() + review_cases():
+    for case in all_cases() + review_cases() + repair_cases():
         if names and case.name not in names:
             continue
         run = build(case)

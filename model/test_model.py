@@ -203,21 +203,22 @@ def test_history():
     expect(not history.update((0, 5, 1), 3, 0, 0, 32), "zero magnitude counted")
 
 
+# the down-chirps of a frame of eight up-chirps begin at start + 8n, and window j starts within half a
+# symbol of that boundary, or exactly half a symbol after it
 def test_sync():
     for sf in (5, 6, 9):
         n = 1 << sf
-        for _ in range(200):
+        for _ in range(400):
             start = int(generator.integers(1000, 5000))
-            offset = int(generator.integers(-n // 4, n // 4))
-            e_det = start + 4 * n + int(generator.integers(0, n // 2))
+            offset = int(generator.integers(-n // 4 + 1, n // 4))
             j = int(generator.integers(1, 11))
-            e_d = e_det + j * n // 2
-            if not start + 9 * n <= e_d < start + 10 * n:
-                continue
+            e_d = start + 9 * n + int(generator.integers(-n // 2, n // 2 + 1))
+            e_det = e_d - j * n // 2
             u = (e_det - start + offset) % n
             d = (start - e_d + offset) % n
             result = model.sync_estimate(u, d, j, e_det, n)
-            expect(result == (offset, start + 10 * n), f"sync sf {sf} gives {result}")
+            first_chip = start + 10 * n if e_d > start + 8 * n + n // 2 else start + 9 * n
+            expect(result == (offset, first_chip), f"sync sf {sf} window end {e_d - start} gives {result}")
 
 
 def test_words():

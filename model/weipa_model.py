@@ -172,11 +172,21 @@ class ChipMemory:
 
 # search grid
 
-def window_index(channel, sf, end):
+GRID_SPAN = 4096
+
+
+# the sf11 and sf12 grids of a channel follow the sample count from its restart, so that the channels'
+# grid points keep their 512-chip spacing whatever CHIP_START and the sample of the enabling commit
+def grid_offset(sample, chip_start):
+    return ((sample >> 3) - chip_start) % GRID_SPAN & ~15
+
+
+def window_index(channel, sf, end, offset=0):
     half = 1 << (sf - 1)
-    if (end + 512 * channel) % half:
+    point = end + 512 * channel + (offset if sf >= 11 else 0)
+    if point % half:
         return None
-    return wrap_count(end + 512 * channel) // half
+    return wrap_count(point) // half
 
 
 # dechirp
@@ -324,13 +334,48 @@ def end_word(channel, sf, slot, reason):
 
 # sync
 
+# the down-chirps begin on the symbol boundary nearest the start of window j, the earlier one
+# when exactly between, and the data two symbols after it
 def sync_estimate(u, d, j, e_det, n):
     offset = ((u + d + j * n // 2) % n) >> 1
     if offset >= n // 4:
         offset -= n // 2
     delta = (u - offset + j * n // 2) % n
-    first_chip = e_det + j * n // 2 + n - delta
+    first_chip = e_det + j * n // 2 + (n if delta <= n // 2 else 2 * n) - delta
     return offset, first_chip
+
+
+# window parameters
+
+# THRESHOLD and PAYLOAD_SYMBOLS travel with the chips. A channel keeps the values of its latest chip,
+# those before their latest change and the count of the first chip that carried the latest ones, and a
+# window takes the latest values when it ends at or after that count
+class WindowParameters:
+    def __init__(self):
+        self.latest = [(0, 0)] * CHANNELS
+        self.earlier = [(0, 0)] * CHANNELS
+        self.since = [0] * CHANNELS
+
+    def restart(self, channel, values, count):
+        self.latest[channel] = self.earlier[channel] = values
+        self.since[channel] = count
+
+    def chip(self, channel, values, count):
+        if values != self.latest[channel]:
+            self.earlier[channel] = self.latest[channel]
+            self.latest[channel] = values
+            self.since[channel] = count
+
+    def threshold(self, channel, end):
+        return self.lookup(channel, end)[0]
+
+    def payload(self, channel, end):
+        return self.lookup(channel, end)[1]
+
+    def lookup(self, channel, end):
+        if end == self.since[channel] or is_after(end, self.since[channel]):
+            return self.latest[channel]
+        return self.earlier[channel]
 
 
 # packet tracker
@@ -345,6 +390,7 @@ class Slot:
         self.payload = payload or 1024
         self.sync = []
         self.best = None
+        self.rise = None
         self.offset = None
         self.first_chip = None
         self.index = 0
@@ -362,6 +408,8 @@ class Tracker:
     def __init__(self, memory):
         self.memory = memory
         self.history = History()
+        self.parameters = WindowParameters()
+        self.grid_offsets = [0] * CHANNELS
         self.slots = [None] * SLOTS
         self.suspended = {}
         self.words = []
@@ -395,25 +443,25 @@ class Tracker:
         return True
 
     # a window is generated only once the run has written a whole window of its sf
-    def search(self, config, channel, sf, end):
-        index = window_index(channel, sf, end)
+    def search(self, channel, sf, end):
+        index = window_index(channel, sf, end, self.grid_offsets[channel])
         if index is None or self.memory.run[channel] < 1 << sf or self.is_suspended(channel, sf, end):
             return
         parity = index & 1
         tag = make_tag(KIND_SEARCH, channel, sf, parity=parity)
         bin_, magnitude = self.analyze(tag, channel, sf, end, down=False)
-        threshold = config.threshold[channel]
+        threshold = self.parameters.threshold(channel, end)
         if self.history.update((channel, sf, parity), bin_, magnitude, threshold, 1 << sf):
             self.history.clear(channel, sf)
-            self.detect(config, channel, sf, bin_, end)
+            self.detect(channel, sf, bin_, end)
 
-    def detect(self, config, channel, sf, u, end):
+    def detect(self, channel, sf, u, end):
         self.count("detections")
         if None not in self.slots:
             self.count("slot_overflows")
             return
         number = self.slots.index(None)
-        self.slots[number] = Slot(channel, sf, u, end, config.payload[channel])
+        self.slots[number] = Slot(channel, sf, u, end, self.parameters.payload(channel, end))
         self.suspended[(channel, sf)] = [end, None]
         self.most_busy = max(self.most_busy, SLOTS - self.slots.count(None))
 
@@ -428,19 +476,23 @@ class Tracker:
             span[1] = resume
         self.slots[number] = None
 
-    def sync_result(self, config, number, slot):
+    # the window of greatest rise over the window one symbol earlier is the first that lies mostly in the
+    # down-chirps, and ties go to the earlier window
+    def sync_result(self, number, slot):
         j = len(slot.sync) + 1
         end = slot.next_end()
         tag = make_tag(KIND_SYNC, slot.channel, slot.sf, number)
         bin_, magnitude = self.analyze(tag, slot.channel, slot.sf, end, down=True)
+        earlier = slot.sync[j - 3][1] if j > 2 else 0
         slot.sync.append((bin_, magnitude))
-        if slot.best is None or magnitude > slot.best[1]:
+        if slot.rise is None or magnitude - earlier > slot.rise:
+            slot.rise = magnitude - earlier
             slot.best = (bin_, magnitude, j)
         if j < SYNC_WINDOWS:
             return
 
         d, magnitude, j = slot.best
-        if magnitude < max(config.threshold[slot.channel], 1):
+        if magnitude < max(self.parameters.threshold(slot.channel, end), 1):
             self.count("sync_timeouts")
             self.free(number, None, wrap_count(slot.e_det + 6 * slot.n))
             return
@@ -450,7 +502,7 @@ class Tracker:
         self.send(start_words(slot.channel, slot.sf, number, slot.offset, slot.first_chip))
         self.packets.append(dict(channel=slot.channel, sf=slot.sf, offset=slot.offset,
                                  first_chip=slot.first_chip, e_det=slot.e_det, u=slot.u,
-                                 d=d, j=j, values=[]))
+                                 d=d, j=j, magnitude=magnitude, values=[]))
         slot.record = self.packets[-1]
 
     def data_result(self, number, slot):
@@ -464,23 +516,30 @@ class Tracker:
         if slot.index == slot.payload:
             self.free(number, END_DONE, wrap_count(slot.first_chip + slot.payload * slot.n))
 
-    def advance(self, config, number, count):
+    def advance(self, number, count):
         while self.slots[number] is not None and not is_after(self.slots[number].next_end(), count):
             slot = self.slots[number]
             if slot.first_chip is None:
-                self.sync_result(config, number, slot)
+                self.sync_result(number, slot)
             else:
                 self.data_result(number, slot)
 
     # events
 
     def chip_written(self, config, channel, count, sf_mask):
+        self.parameters.chip(channel, (config.threshold[channel], config.payload[channel]), count)
         for number, slot in enumerate(self.slots):
             if slot is not None and slot.channel == channel:
-                self.advance(config, number, count)
+                self.advance(number, count)
         for sf in SPREADING_FACTORS:
             if sf_mask >> (sf - 5) & 1:
-                self.search(config, channel, sf, count)
+                self.search(channel, sf, count)
+
+    def restart(self, config, channel, sample):
+        self.disable(channel)
+        start = config.chip_start[channel]
+        self.grid_offsets[channel] = grid_offset(sample, start)
+        self.parameters.restart(channel, (config.threshold[channel], config.payload[channel]), start)
 
     def release(self, number, count):
         slot = self.slots[number]
@@ -627,7 +686,7 @@ class Model:
         if self.active.enable[channel] and not was_enabled:
             self.channels[channel].restart()
             self.memory.restart(channel, self.active.chip_start[channel])
-            self.tracker.disable(channel)
+            self.tracker.restart(self.active, channel, self.commit_sample)
         elif was_enabled and not self.active.enable[channel]:
             self.tracker.disable(channel)
 
