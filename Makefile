@@ -232,7 +232,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(VI
 signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
-	$(MAKE) -k clock shift check xcheck gating power power-report service sf12-pair sf12-search threshold-late unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
+	$(MAKE) -k clock shift check xcheck gating power power-report service sf12-pair sf12-search threshold-late pending-search sf12-grid search-order unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
 		CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
@@ -353,7 +353,7 @@ FORCE:
 # SRAM models, the clock gate model of the scan check and the unit gate checks, which the sign-off bench
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
-.PHONY: sim-bench service sf12-pair sf12-search threshold-late unit-gates
+.PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search sf12-grid search-order unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -402,6 +402,24 @@ sf12-search: $(SIM)/obj/bench
 threshold-late: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=threshold_late +fabric_offset_ns=3.3,threshold_late)
 	@grep -q '^BENCH PASS$$' $(SIM)/threshold_late.log
+
+# three SF5 packets on channel 0, which also searches SF12, the third with five search windows pending at once
+# behind the first 4,096-point job, at one sample in 40 cycles
+pending-search: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=pending_search +fabric_offset_ns=2.7,pending_search)
+	@grep -q '^BENCH PASS$$' $(SIM)/pending_search.log
+
+# channels 0 and 1 searching SF12 at 1 Msps from CHIP_START 0 and 1,526, whose SF12 grid points must stay
+# about 512 chips apart
+sf12-grid: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=sf12_grid +fabric_offset_ns=5.3,sf12_grid)
+	@grep -q '^BENCH PASS$$' $(SIM)/sf12_grid.log
+
+# an SF5 search window and an SF11 one created on the same chip, the SF5 one completing a preamble, at one
+# sample in 40 cycles
+search-order: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=search_order +fabric_offset_ns=7.7,search_order)
+	@grep -q '^BENCH PASS$$' $(SIM)/search_order.log
 
 # the unit gate checks on every run of the sign-off bench
 unit-gates: $(SIM)/obj/bench

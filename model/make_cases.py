@@ -582,10 +582,7 @@ class DroppingTracker(model.Tracker):
         if (slot.channel, slot.sf, end) not in self.drops:
             super().data_result(number, slot)
             return
-        self.count("missed_windows")
-        slot.index += 1
-        if slot.index == slot.payload:
-            self.free(number, model.END_DONE, slot.first_chip + slot.payload * slot.n)
+        self.drop_data(number, slot)
 
 
 # every channel open at threshold 0 or 1 on a stream of zeros, so every magnitude is 0
@@ -795,7 +792,8 @@ def search_order_case():
 
 
 def repair_cases():
-    return [pending_search_case(), sf12_grid_case(), search_order_case()]
+    return [pending_search_case(), sf12_grid_case(), search_order_case(), sync_edge_case(), payload_late_case(),
+            threshold_sync_case()]
 
 
 # checking

@@ -1,9 +1,11 @@
 import copy
 import math
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
+import make_cases as cases
 import weipa_model as model
 
 generator = np.random.default_rng(7)
@@ -278,6 +280,93 @@ def test_chip_start():
     run.inbound([0x10010020, 1])
     run.inbound([0x22010000, 16])
     expect(run.memory.count[1] == 0x200, "CHIP_START not taken at a later enable")
+
+
+# the channelizer on whole arrays, for the sync sweep
+def array_chips(samples, frequency):
+    samples = np.asarray(samples, dtype=np.int64)
+    xi, xq = samples[:, 0], samples[:, 1]
+    theta = ((np.arange(len(samples), dtype=np.int64) * frequency) % (1 << 24)) >> 8
+    c = model.COSINE[theta]
+    s = model.SINE[theta]
+    chips = []
+    for mixed in ((xi * c + xq * s + 4096) >> 13, (xq * c - xi * s + 4096) >> 13):
+        value = mixed
+        for _ in range(3):
+            value = model.wrap20(np.cumsum(value))
+        value = value[3::4]
+        for _ in range(3):
+            value = model.wrap20(value - np.concatenate(([0], value[:-1])))
+        total = np.convolve(value, model.HALFBAND)[:len(value)][1::2]
+        chips.append(np.clip((total + 65536 - (total < 0)) >> 17, -128, 127))
+    return np.stack(chips, axis=1)
+
+
+def test_array_chips():
+    frequency = cases.frequency_word(cases.CARRIERS[2])
+    samples = [tuple(int(v) for v in generator.integers(-2048, 2048, 2)) for _ in range(3000)]
+    channel = model.Channel()
+    chips = [chip for chip in (channel.push(xi, xq, frequency) for xi, xq in samples) if chip is not None]
+    expect(np.array_equal(array_chips(samples, frequency), np.array(chips)), "array channelizer differs from Channel")
+
+
+# sync sweep: clean frames of six to eight up-chirps, two down-chirps and four data symbols at many
+# placements on the half-symbol grid, offsets and thresholds, each checked for S0, offset and symbols
+SWEEP_THRESHOLDS = (3_000_000, 20_000_000)
+SWEEP_PAYLOAD = 4
+
+
+def sweep_frames(sf, positions, fractions, offsets, thresholds):
+    n = 1 << sf
+    frames = []
+    for preamble in (6, 7, 8):
+        for position in range(positions):
+            for fraction in fractions:
+                for offset in offsets:
+                    chip = 3 * n + position * n // (2 * positions) + fraction
+                    frames.append((sf, preamble, chip, offset, thresholds))
+    return frames
+
+
+def serve_frame(frame):
+    sf, preamble, chip, offset, thresholds = frame
+    n = 1 << sf
+    local = np.random.default_rng(int(chip * 1000) + 97 * sf + 13 * offset + preamble)
+    values = local.integers(0, n, SWEEP_PAYLOAD).tolist()
+    packet = cases.Packet(0, sf, chip, values, offset, 300, local.uniform(0, 2 * np.pi), preamble=preamble)
+    length = int((chip + (preamble + 3 + SWEEP_PAYLOAD) * n) * cases.SAMPLES_PER_CHIP)
+    samples = cases.transmit(length, [packet], 1, noise=0.0)
+    chips = array_chips(samples, cases.frequency_word(cases.CARRIERS[0]))
+    results = []
+    for threshold in thresholds:
+        memory = model.ChipMemory()
+        tracker = model.Tracker(memory)
+        config = model.Config()
+        config.threshold[0] = threshold
+        config.payload[0] = SWEEP_PAYLOAD
+        tracker.parameters.restart(0, (threshold, SWEEP_PAYLOAD), 0)
+        for value in chips:
+            count = memory.write(0, value)
+            tracker.chip_written(config, 0, count, 1 << (sf - 5))
+        found = [(record["first_chip"], record["offset"], record["values"]) for record in tracker.packets]
+        served = found == [(packet.first_chip, offset, values)]
+        results.append((served, f"sf {sf}, {preamble} up-chirps from chip {chip}, offset {offset}, "
+                                 f"threshold {threshold}: expected S0 {packet.first_chip}, got {found}"))
+    return results
+
+
+def test_sync_sweep():
+    frames = []
+    for sf in range(5, 9):
+        frames += sweep_frames(sf, 8, (-0.2, 0.0, 0.2, 0.4), (-7, -3, 0, 4, 7), SWEEP_THRESHOLDS)
+    frames += sweep_frames(12, 3, (0.1,), (-7, 7), SWEEP_THRESHOLDS[:1])
+    with Pool(4) as pool:
+        results = [result for frame in pool.map(serve_frame, frames) for result in frame]
+    missed = [message for served, message in results if not served]
+    print(f"sync sweep: {len(results)} frames, {len(results) - len(missed)} served")
+    for message in missed:
+        print(f"  not served: {message}")
+    expect(not missed, f"sync sweep: {len(missed)} of {len(results)} frames not served")
 
 
 def main():

@@ -516,11 +516,22 @@ class Tracker:
         if slot.index == slot.payload:
             self.free(number, END_DONE, wrap_count(slot.first_chip + slot.payload * slot.n))
 
+    # a dropped data window sends no symbol, and the index still advances
+    def drop_data(self, number, slot):
+        self.count("missed_windows")
+        slot.index += 1
+        if slot.index == slot.payload:
+            self.free(number, END_DONE, wrap_count(slot.first_chip + slot.payload * slot.n))
+
+    # data windows that ended before the sync result are read at once, and one whose oldest chip the ring
+    # has already given up is dropped, which happens only at sf11 and sf12
     def advance(self, number, count):
         while self.slots[number] is not None and not is_after(self.slots[number].next_end(), count):
             slot = self.slots[number]
             if slot.first_chip is None:
                 self.sync_result(number, slot)
+            elif is_after(count, wrap_count(slot.next_end() - slot.n + RING)):
+                self.drop_data(number, slot)
             else:
                 self.data_result(number, slot)
 

@@ -127,6 +127,7 @@ module weipa_demod_tb;
   string case_name = "";
   string then_name = "";
   string then_case = "";
+  string then_cases [$];
   real period_ns = 10.0;
   real fabric_offset_ns = 3.7;
   real drift_ns = 0.17;
@@ -1676,6 +1677,7 @@ module weipa_demod_tb;
     if (case_name == "") abort({"test ", test_name, " needs +case=NAME"});
     void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("then_case=%s", then_case));
+    split_cases(then_case != "" ? then_case : then_name);
     configure_test();
     if (period_ns <= 0.0) abort("period_ns must be positive");
     if (fabric_offset_ns < 1.0 || fabric_offset_ns >= 20.0) abort("fabric_offset_ns must lie in 1 to 20");
@@ -1709,10 +1711,22 @@ module weipa_demod_tb;
     return limit_ns;
   endfunction
 
-  // a second case runs after both resets, with the counts and checks of its own test
-  task automatic chain_case();
+  // +then_case may name several cases, separated by commas, which follow one another
+  task automatic split_cases(input string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > first) then_cases.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // a further case runs after both resets, with the counts and checks of its own test
+  task automatic chain_case(input string name);
     test_name = then_name;
-    case_name = then_case != "" ? then_case : then_name;
+    case_name = name;
     configure_test();
     compared_words = 0;
     skipped_words = 0;
@@ -1828,8 +1842,10 @@ module weipa_demod_tb;
     end
     run_checks();
     if (then_name != "") begin
-      chain_case();
-      run_checks();
+      foreach (then_cases[i]) begin
+        chain_case(then_cases[i]);
+        run_checks();
+      end
     end
 
     if (rx_position != 0) fail("an outbound packet was left unfinished");
