@@ -490,8 +490,8 @@ all its slots and drops its pending windows without counting them. A new
 FREQUENCY takes effect without a restart, and the NCO phase carries on. A
 change of SF_MASK affects search windows that end after the change, and a
 packet in progress on an SF that leaves the mask is completed. PAYLOAD_SYMBOLS
-is taken when a preamble is detected, so a change does not affect packets
-already detected.
+is taken with the last chip of the window that completes the preamble, so a
+change does not affect packets already detected.
 
 
 Ordering

@@ -461,14 +461,28 @@ Search windows
 
 A search window of channel c and spreading factor SF covers the chips
 [E - N, E) and becomes ready when the channel's chip count reaches E, where
-(E + 512c) is a multiple of N/2. Its window index is (E + 512c) / (N/2) and its
-parity is the low bit of that index. The window is generated only when the SF
-is set in the SF mask that came with the chip that brought the count to E, when
-the channel's first-window flag of that SF is set, and when the channel and SF
-are not suspended for E. The offset
-of 512c chips separates the SF11 and SF12 windows of the four channels. For SF5
-to SF10 it is a multiple of N/2, so the windows of all four channels end on the
-same chip.
+(E + G) is a multiple of N/2, with G = 512c for SF5 to SF10 and G = g_c + 512c
+for SF11 and SF12. Its window index is (E + G) / (N/2) and its parity is the
+low bit of that index. The window is generated only when the SF is set in the
+SF mask that came with the chip that brought the count to E, when the
+channel's first-window flag of that SF is set, and when the channel and SF are
+not suspended for E. For SF5 to SF10, 512c is a multiple of N/2, so the windows
+of all four channels end on the same chip.
+
+The grid offset g_c of channel c is a multiple of 16 chips from 0 to 4,080. It
+is 0 after reset and is set when the channel restarts, to
+((A >> 3) - CHIP_START) mod 4,096 with its low four bits cleared, where A is
+the sample count at which the enabling commit applied (its COMMIT_SAMPLE) and
+CHIP_START is the count that the restart loads. E + g_c then follows the sample
+count divided by 8, modulo 4,096, so the SF11 and SF12 grid points of two
+channels stay 512 chips apart, within the 16 chips of the rounding, whatever
+their CHIP_START values and the samples at which they were enabled. The low
+bits are cleared so that every SF11 and SF12 grid point is also an SF5 grid
+point. Window creation, the ends of an entry's pending windows and the SF12
+reservation's next search grid point all use the same offset. The sf12_grid
+case enables channels 0 and 1 at SF12 alone with CHIP_START 0 and 1,526, at
+1 Msps, where grid points on the chip counts alone would lie 10 chips apart and
+every SF12 window of channel 1 would be lost behind a job of channel 0.
 
 The first-window flag of a channel and SF is set once N chips of the
 channel's current run have been written, so the first window generated is the
@@ -583,7 +597,7 @@ SF12 reservation
 No job starts that would still hold the engine or a bank when a known SF12
 window must start loading. The known SF12 windows are the next search grid
 point of each enabled channel that has SF12 in its active mask and is not
-suspended at SF12, the next window of each SF12 slot, and every SF12 window
+suspended at SF12, on the grid with g_c (Search windows), the next window of each SF12 slot, and every SF12 window
 already pending, which reserves the banks at once. For each of them the
 distance D is the number of chips from the channel's count to the window's end.
 The tracker keeps an upper bound H of the cycles until the engine and all banks
@@ -621,8 +635,8 @@ Detection
 =========
 
 The peak unit keeps a detection history for each channel, SF and parity. Let
-the floor be the larger of THRESHOLD of the channel and 1, so a zero magnitude
-never counts. A search result (bin b, magnitude m) acts on its history as
+the floor be the larger of the THRESHOLD that the window took (Configuration
+changes) and 1, so a zero magnitude never counts. A search result (bin b, magnitude m) acts on its history as
 follows:
 
 * m below the floor clears the run.
@@ -656,31 +670,55 @@ Sync and demodulation
 =====================
 
 A detection takes the lowest free of the eight slots. The slot holds the
-channel, SF, state, u, E_det and the best down-chirp result.
+channel, SF, state, u, E_det, the last two sync magnitudes and the down-chirp
+result of greatest rise.
 
 Sync
 ----
 
 The slot schedules ten sync windows with the down reference, with ends
-E_det + j N/2 for j = 1 to 10. It keeps the result with the greatest magnitude,
-ties going to the smaller j, as d, m_d and j. After the tenth result, a slot
-whose m_d is below the floor times out. It counts in SYNC_TIMEOUTS and is freed,
-and nothing is sent. Otherwise the slot computes:
+E_det + j N/2 for j = 1 to 10. Let m_j and b_j be the magnitude and bin of sync
+result j, where a dropped sync window counts as 0 and 0, and let
+m_-1 = m_0 = 0. The slot takes the window of greatest rise
+r_j = m_j - m_(j-2), a signed 33-bit value, with ties going to the smaller j,
+and keeps d = b_j, m_d = m_j and j. That window is the first that lies mostly
+inside the down-chirps, since the window one symbol earlier lies in the
+up-chirps. The greatest magnitude alone would not do, because the channelizer
+attenuates the chirp near the band edges, and a window over the last up-chirp
+and the first down-chirp can be stronger than those wholly inside the
+down-chirps. After the tenth result, a slot whose m_d is below the floor of the
+tenth sync window's THRESHOLD times out. It counts in SYNC_TIMEOUTS and is
+freed, and nothing is sent. Otherwise the slot computes:
 
 * f = ((u + d + j N/2) mod N) >> 1, then f - N/2 if f is at least N/4, which
   is the frequency offset in bins, signed
 * delta = (u - f + j N/2) mod N
 * E_d = E_det + j N/2
-* S0 = E_d + N - delta, the chip count of the first data chip
+* S0 = E_d + N - delta if delta is at most N/2, otherwise E_d + 2N - delta,
+  the chip count of the first data chip
 
-and sends PACKET_START. The estimate holds for offsets below N/4 bins in
-magnitude.
+and sends PACKET_START. The down-chirps therefore begin on the symbol boundary
+nearest the start E_d - N of window j, the earlier one when exactly between,
+and S0 lies two symbols after it. The estimate holds for offsets below N/4 bins
+in magnitude.
+
+The sync serves a frame of six to eight up-chirps, of which a detection needs
+five, followed by two down-chirps, with the data starting at the end of the
+down-chirps. The sync_edge case sends such a frame at SF5 and -7 bins, where
+the window over the last up-chirp is the strongest of the ten. Data windows are
+generated once S0 is known, after the tenth sync result. At SF11 and SF12 the
+ring holds only two symbols or one, so a first data window that ended before
+then can be past its ring deadline, and it is then dropped and counted
+(Pending windows). At SF12 this happens to every frame of six up-chirps and to
+a frame of seven whose detection comes more than five symbols after its first
+up-chirp, and at SF11 to a frame of six whose detection comes that late.
+Frames of eight up-chirps keep all their data windows at every SF.
 
 Demodulation
 ------------
 
-P is PAYLOAD_SYMBOLS of the channel latched at the detection, where 0 means
-1,024. Data window i, for i = 0 to P-1, covers [S0 + iN, S0 + (i+1)N) with the
+P is the PAYLOAD_SYMBOLS that the window completing the preamble took with its
+last chip (Configuration changes), where 0 means 1,024. Data window i, for i = 0 to P-1, covers [S0 + iN, S0 + (i+1)N) with the
 up reference. Its symbol value is (bin - f) mod N. SYMBOL words leave in index
 order. A dropped data window sends no SYMBOL word, and the index still
 advances. After the P-th window the slot sends PACKET_END with reason 0 and is
@@ -721,6 +759,29 @@ sample can be accepted. Because each sample carries its own configuration
 snapshot and each window latches its parameters when it is generated, a change
 lands on a known sample in RTL and netlist alike. The rules of commits and their
 replies are given in the interface document (Configuration and commit).
+
+THRESHOLD and PAYLOAD_SYMBOLS travel with the chips, as the SF mask does. A
+chip carries the values of the snapshot of the sample that completed it, and a
+window takes those of its last chip, the chip that brought the count to its end
+E. Windows wait as counts and not as stored records, so the tracker keeps for
+each channel the values of its latest chip, the values before their latest
+change, and the count E_x of the first chip that carried the latest values. A
+window takes the latest values when E is at or after E_x and the earlier ones
+otherwise. It therefore takes the values of its own last chip unless its
+channel changed them twice or more between that chip and the window's use. A
+restart sets both sets to the values of the restart and E_x to CHIP_START. The
+values are used as follows:
+
+* the peak unit judges a search result against the floor of its window's
+  THRESHOLD (Detection)
+* a detection takes P from the window that completes the preamble
+  (Demodulation)
+* the sync timeout judges m_d against the THRESHOLD of the tenth sync window
+  (Sync)
+
+The payload_late and threshold_sync cases each change a value on the sample
+after the last chip of the window that uses it, and the window keeps the value
+before the change.
 
 One commit is pending at a time, and while it is pending the parser rejects
 every COMMIT and every WRITE to a channel in its mask, and counts them in
@@ -833,16 +894,17 @@ are lost. A window that misses its deadline is dropped and counted in
 MISSED_WINDOWS, and no result is used from a window
 whose oldest chip was overwritten before its first read. Sync and demodulation windows keep their
 priority over search, so packets in progress are served first. A dropped data
-window leaves a gap in the SYMBOL indices, and a dropped sync window is simply
-not among the ten candidates.
+window leaves a gap in the SYMBOL indices, and a dropped sync window counts as
+a result of magnitude 0 (Sync).
 
 Residual SF12 limit
 -------------------
 
 An SF12 window must start loading within one chip period of becoming ready,
 while a 4,096-point job holds all four banks for 28,690 cycles. Search and sync
-windows of SF12 keep the 512-chip offsets of their channel grids, which are
-wide enough at 1 Msps. Demodulation windows follow each packet's S0 instead. Two
+windows of SF12 lie on their channel grids, which the grid offsets keep 512
+chips apart within 16 chips (Search windows), and that is wide enough at
+1 Msps. Demodulation windows follow each packet's S0 instead. Two
 SF12 demodulation windows on different channels whose ends lie less than
 28,690 - 8T cycles apart (35 chips at 1 Msps, 447 chips at one sample in 8
 cycles) cannot both be served, and the later one is dropped and counted. Two
