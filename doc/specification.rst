@@ -710,12 +710,13 @@ five, followed by two down-chirps, with the data starting at the end of the
 down-chirps. The sync_edge case sends such a frame at SF5 and -7 bins, where
 the window over the last up-chirp is the strongest of the ten. Data windows are
 generated once S0 is known, after the tenth sync result. At SF11 and SF12 the
-ring holds only two symbols or one, so a first data window that ended before
-then can be past its ring deadline, and it is then dropped and counted
-(Pending windows). At SF12 this happens to every frame of six up-chirps and to
-a frame of seven whose detection comes more than five symbols after its first
-up-chirp, and at SF11 to a frame of six whose detection comes that late.
-Frames of eight up-chirps keep all their data windows at every SF.
+ring holds only two symbols or one, so data windows that ended before then can
+be past their ring deadlines, and they are dropped and counted (Pending
+windows). At SF12 a frame of six up-chirps loses its first data window, and its
+second as well when its detection comes more than five symbols after its first
+up-chirp. A frame of seven loses its first at SF12 when its detection comes
+that late, and so does a frame of six at SF11. Frames of eight up-chirps keep
+all their data windows at every SF.
 
 Demodulation
 ------------

@@ -311,7 +311,8 @@ def test_array_chips():
 
 
 # sync sweep: clean frames of six to eight up-chirps, two down-chirps and four data symbols at many
-# placements on the half-symbol grid, offsets and thresholds, each checked for S0, offset and symbols
+# placements on the half-symbol grid, offsets and thresholds, each checked for S0, offset and symbols.
+# A data window whose ring deadline passed before the tenth sync window ended is expected dropped
 SWEEP_THRESHOLDS = (3_000_000, 20_000_000)
 SWEEP_PAYLOAD = 4
 
@@ -349,7 +350,12 @@ def serve_frame(frame):
             count = memory.write(0, value)
             tracker.chip_written(config, 0, count, 1 << (sf - 5))
         found = [(record["first_chip"], record["offset"], record["values"]) for record in tracker.packets]
-        served = found == [(packet.first_chip, offset, values)]
+        kept = values
+        if tracker.packets:
+            known = tracker.packets[0]["e_det"] + model.SYNC_WINDOWS * n // 2
+            kept = [value for index, value in enumerate(values)
+                    if not model.is_after(known, packet.first_chip + index * n + model.RING)]
+        served = found == [(packet.first_chip, offset, kept)]
         results.append((served, f"sf {sf}, {preamble} up-chirps from chip {chip}, offset {offset}, "
                                  f"threshold {threshold}: expected S0 {packet.first_chip}, got {found}"))
     return results
