@@ -169,6 +169,11 @@ module packet_tracker (
   logic [11:0] slot_down_bin [8];
   logic [31:0] slot_down_magnitude [8];
   logic [3:0]  slot_down_index [8];
+  logic [31:0] slot_down_rise [8];
+  // the latest sync result of a slot and the one before it, which is 0 when that window gave none
+  logic [3:0]  slot_sync_index [8];
+  logic [31:0] slot_sync_latest [8];
+  logic [31:0] slot_sync_previous [8];
   // preamble bin until the sync result, frequency offset after it
   logic [11:0] slot_offset [8];
   logic [10:0] slot_symbols [8];
@@ -1048,6 +1053,9 @@ module packet_tracker (
   logic        result_sync;
   logic        result_data;
   logic        result_better;
+  logic [3:0]  result_down_index;
+
+  assign result_down_index = result_index[3:0] + 4'd1;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -1070,7 +1078,36 @@ module packet_tracker (
                           result_kind == KIND_DATA && slot_data_phase[sequence_slot]);
   assign result_sync = result_window && result_kind == KIND_SYNC && !result_late;
   assign result_data = result_window && result_kind == KIND_DATA && !result_late;
-  assign result_better = result_sync && result_magnitude > slot_down_magnitude[sequence_slot];
+  // a sync window is judged by its rise over the window one symbol earlier, a window without a result
+  // counting as 0. The first window's rise is its own magnitude, so the best rise is never negative and
+  // starts at 0. The subtraction is registered while the result waits for the sequencer
+  logic [3:0]  rise_index;
+  logic [31:0] rise_base;
+  logic [32:0] sync_rise;
+  logic        rise_after_latest;
+
+  assign rise_index = slot_sync_index[result_slot];
+
+  always_comb begin
+    if (rise_index == result_down_index - 4'd2) begin
+      rise_base = slot_sync_latest[result_slot];
+    end else if (rise_index == result_down_index - 4'd1) begin
+      rise_base = slot_sync_previous[result_slot];
+    end else begin
+      rise_base = 32'd0;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sync_rise <= 33'd0;
+    end else if (result_pending) begin
+      sync_rise <= {1'b0, result_magnitude} - {1'b0, rise_base};
+    end
+  end
+
+  assign rise_after_latest = slot_sync_index[sequence_slot] == result_down_index - 4'd1;
+  assign result_better = result_sync && !sync_rise[32] && sync_rise[31:0] > slot_down_rise[sequence_slot];
 
   logic        sync_timeout;
   logic [1:0]  sync_wait;
@@ -1082,6 +1119,7 @@ module packet_tracker (
   logic        finish_below_window;
   logic [11:0] offset_raw;
   logic [23:0] base_step;
+  logic [23:0] first_step;
 
   // the last sync window ends within 4096 chips of this point, so 14 bits of the distance are enough
   assign finish_difference = count[sequence_channel][13:0] - slot_next_end[sequence_slot][13:0];
@@ -1089,6 +1127,10 @@ module packet_tracker (
   assign finish_below_window = (finish_difference & ~{1'b0, window_length(sequence_sf) - 13'd1}) == 14'd0;
   assign offset_raw = {1'b0, sync_value[11:1]};
   assign base_step = ({20'd0, sequence_down_index} - 24'd9) << ({1'b0, sequence_sf} + 4'd4);
+  // the down-chirps start on the symbol boundary nearest the start of the chosen window, the earlier one
+  // when it lies halfway
+  assign first_step = ({1'b0, sync_value} > 13'(half_length(sequence_sf))) ?
+                      {11'd0, window_length(sequence_sf) - {1'b0, sync_value}} : 24'd0 - {12'd0, sync_value};
 
   always_comb begin
     if (result_pending) begin
@@ -1165,7 +1207,7 @@ module packet_tracker (
         end
         SEQUENCE_FIRST: begin
           sequence_state <= SEQUENCE_START_HEADER;
-          sync_position <= sync_position - {12'd0, sync_value};
+          sync_position <= sync_position + first_step;
         end
         SEQUENCE_START_HEADER: begin
           sequence_state <= SEQUENCE_START_TIMING;
@@ -1217,7 +1259,6 @@ module packet_tracker (
   end
 
   logic [10:0] allocate_symbols;
-  logic [3:0]  result_down_index;
   logic [23:0] data_next_end;
 
   logic        resolve_change;
@@ -1230,7 +1271,6 @@ module packet_tracker (
   end
 
   assign allocate_symbols = payload[result_channel];
-  assign result_down_index = result_index[3:0] + 4'd1;
   assign data_next_end = sync_position + {11'd0, window_length(sequence_sf)};
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -1247,6 +1287,10 @@ module packet_tracker (
         slot_down_bin[s] <= 12'd0;
         slot_down_magnitude[s] <= 32'd0;
         slot_down_index[s] <= 4'd0;
+        slot_down_rise[s] <= 32'd0;
+        slot_sync_index[s] <= 4'd0;
+        slot_sync_latest[s] <= 32'd0;
+        slot_sync_previous[s] <= 32'd0;
         slot_offset[s] <= 12'd0;
         slot_symbols[s] <= 11'd0;
         slot_generated[s] <= 11'd0;
@@ -1272,15 +1316,25 @@ module packet_tracker (
           slot_down_bin[s] <= 12'd0;
           slot_down_magnitude[s] <= 32'd0;
           slot_down_index[s] <= 4'd0;
+          slot_down_rise[s] <= 32'd0;
+          slot_sync_index[s] <= 4'd0;
+          slot_sync_latest[s] <= 32'd0;
+          slot_sync_previous[s] <= 32'd0;
           slot_symbols[s] <= allocate_symbols;
           slot_generated[s] <= 11'd0;
           slot_resolved[s] <= 11'd0;
           slot_next_end[s] <= result_first_end;
         end else begin
+          if (result_sync && sequence_slot == 3'(s)) begin
+            slot_sync_index[s] <= result_down_index;
+            slot_sync_latest[s] <= result_magnitude;
+            slot_sync_previous[s] <= rise_after_latest ? slot_sync_latest[s] : 32'd0;
+          end
           if (result_better && sequence_slot == 3'(s)) begin
             slot_down_bin[s] <= result_bin;
             slot_down_magnitude[s] <= result_magnitude;
             slot_down_index[s] <= result_down_index;
+            slot_down_rise[s] <= sync_rise[31:0];
           end
 
           if (sweep_act && sweep_target == 3'(s)) begin
