@@ -1084,7 +1084,6 @@ module packet_tracker (
   logic [3:0]  rise_index;
   logic [31:0] rise_base;
   logic [32:0] sync_rise;
-  logic        rise_after_latest;
 
   assign rise_index = slot_sync_index[result_slot];
 
@@ -1106,7 +1105,6 @@ module packet_tracker (
     end
   end
 
-  assign rise_after_latest = slot_sync_index[sequence_slot] == result_down_index - 4'd1;
   assign result_better = result_sync && !sync_rise[32] && sync_rise[31:0] > slot_down_rise[sequence_slot];
 
   logic        sync_timeout;
@@ -1328,7 +1326,7 @@ module packet_tracker (
           if (result_sync && sequence_slot == 3'(s)) begin
             slot_sync_index[s] <= result_down_index;
             slot_sync_latest[s] <= result_magnitude;
-            slot_sync_previous[s] <= rise_after_latest ? slot_sync_latest[s] : 32'd0;
+            slot_sync_previous[s] <= (slot_sync_index[s] == result_down_index - 4'd1) ? slot_sync_latest[s] : 32'd0;
           end
           if (result_better && sequence_slot == 3'(s)) begin
             slot_down_bin[s] <= result_bin;
