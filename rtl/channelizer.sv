@@ -11,6 +11,8 @@ module channelizer (
   input  logic [3:0]  channel_enable,
   input  logic [95:0] channel_frequency,
   input  logic [31:0] channel_sf_mask,
+  input  logic [127:0] channel_threshold,
+  input  logic [39:0] channel_payload,
   input  logic [3:0]  channel_restart,
   output logic        sample_taken,
   output logic        chip_next,
@@ -19,7 +21,9 @@ module channelizer (
   output logic [1:0]  chip_channel,
   output logic [7:0]  chip_i,
   output logic [7:0]  chip_q,
-  output logic [7:0]  chip_sf_mask
+  output logic [7:0]  chip_sf_mask,
+  output logic [31:0] chip_threshold,
+  output logic [9:0]  chip_payload
 );
 
   // sample port
@@ -112,6 +116,8 @@ module channelizer (
   logic [3:0]  snapshot_enable;
   logic [95:0] snapshot_frequency;
   logic [31:0] snapshot_sf_mask;
+  logic [127:0] snapshot_threshold;
+  logic [39:0] snapshot_payload;
   logic [3:0]  snapshot_restart;
 
   always_ff @(posedge unit_clock) begin
@@ -121,6 +127,8 @@ module channelizer (
       snapshot_enable <= channel_enable;
       snapshot_frequency <= channel_frequency;
       snapshot_sf_mask <= channel_sf_mask;
+      snapshot_threshold <= channel_threshold;
+      snapshot_payload <= channel_payload;
       snapshot_restart <= restart_request;
     end
   end
@@ -147,6 +155,8 @@ module channelizer (
   logic [3:0][1:0]  decimation_phase;
   logic [3:0][3:0]  output_count;
   logic [3:0][7:0]  chip_mask;
+  logic [3:0][31:0] chip_thresholds;
+  logic [3:0][9:0]  chip_payloads;
 
   logic        nco_valid;
   logic        nco_restart;
@@ -212,6 +222,8 @@ module channelizer (
         end
         if (nco_compute) begin
           chip_mask[c] <= snapshot_sf_mask[c*8 +: 8];
+          chip_thresholds[c] <= snapshot_threshold[c*32 +: 32];
+          chip_payloads[c] <= snapshot_payload[c*10 +: 10];
         end
       end
     end
@@ -901,6 +913,8 @@ module channelizer (
       chip_i <= limited_i;
       chip_q <= limited_q;
       chip_sf_mask <= chip_mask[filtered_channel];
+      chip_threshold <= chip_thresholds[filtered_channel];
+      chip_payload <= chip_payloads[filtered_channel];
     end
   end
 
@@ -911,7 +925,7 @@ module channelizer (
     still_row: assert property (@(posedge root_clock) disable iff (!reset_n)
       !snapshot_enable[c] && !$past(snapshot_enable[c], 4) && !$past(snapshot_enable[c], 8) &&
       !$past(snapshot_enable[c], 12) && !$past(snapshot_enable[c], 16) |=>
-      $stable({nco_phase[c], decimation_phase[c], output_count[c], chip_mask[c],
+      $stable({nco_phase[c], decimation_phase[c], output_count[c], chip_mask[c], chip_thresholds[c], chip_payloads[c],
                integrator1_i[c], integrator1_q[c], integrator2_i[c], integrator2_q[c],
                integrator3_i[c], integrator3_q[c], comb1_i[c], comb1_q[c], comb2_i[c], comb2_q[c],
                comb3_i[c], comb3_q[c], even1_i[c], even2_i[c], even3_i[c], even4_i[c], even5_i[c],

@@ -12,6 +12,8 @@ module chip_memory (
   input  logic [7:0]  chip_i,
   input  logic [7:0]  chip_q,
   input  logic [7:0]  chip_sf_mask,
+  input  logic [31:0] chip_threshold,
+  input  logic [9:0]  chip_payload,
   input  logic [3:0]  channel_enable,
   input  logic [3:0]  channel_restart,
   input  logic [95:0] channel_chip_start,
@@ -20,6 +22,8 @@ module chip_memory (
   output logic [1:0]  written_channel,
   output logic [23:0] written_count,
   output logic [7:0]  written_sf_mask,
+  output logic [31:0] written_threshold,
+  output logic [9:0]  written_payload,
   input  logic        read_request,
   input  logic [1:0]  read_channel,
   input  logic [9:0]  read_address,
@@ -31,6 +35,8 @@ module chip_memory (
   logic [3:0]       hold_valid;
   logic [3:0][15:0] hold_chip;
   logic [3:0][7:0]  hold_mask;
+  logic [3:0][31:0] hold_threshold;
+  logic [3:0][9:0]  hold_payload;
 
   // read first, then the lowest held channel whose memory is free
   // a disabled channel's memory is not read, so a load started before the disable
@@ -116,6 +122,8 @@ module chip_memory (
     logic [23:0] value;
     logic [15:0] chip;
     logic [7:0]  mask;
+    logic [31:0] threshold;
+    logic [9:0]  payload;
 
     always_ff @(posedge request_clock[c] or negedge reset_n) begin
       if (!reset_n) begin
@@ -140,6 +148,8 @@ module chip_memory (
       if (chip_valid && chip_channel == 2'(c)) begin
         chip <= {chip_i, chip_q};
         mask <= chip_sf_mask;
+        threshold <= chip_threshold;
+        payload <= chip_payload;
       end
     end
 
@@ -147,6 +157,8 @@ module chip_memory (
     assign count[c] = value;
     assign hold_chip[c] = chip;
     assign hold_mask[c] = mask;
+    assign hold_threshold[c] = threshold;
+    assign hold_payload[c] = payload;
   end
 
   assign chip_count = count;
@@ -165,6 +177,8 @@ module chip_memory (
       written_channel <= write_channel;
       written_count <= count[write_channel] + 24'd1;
       written_sf_mask <= hold_mask[write_channel];
+      written_threshold <= hold_threshold[write_channel];
+      written_payload <= hold_payload[write_channel];
     end
   end
 
@@ -242,7 +256,7 @@ module chip_memory (
 
     still_memory: assert property (@(posedge clock) disable iff (!reset_n)
       !channel_enable[c] && !hold_valid[c] && !(chip_valid && chip_channel == 2'(c)) |=>
-      $stable({count[c], hold_chip[c], hold_mask[c]}));
+      $stable({count[c], hold_chip[c], hold_mask[c], hold_threshold[c], hold_payload[c]}));
   end
 
 endmodule

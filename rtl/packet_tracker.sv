@@ -7,13 +7,13 @@ module packet_tracker (
   input  logic [1:0]   written_channel,
   input  logic [23:0]  written_count,
   input  logic [7:0]   written_sf_mask,
+  input  logic [31:0]  written_threshold,
+  input  logic [9:0]   written_payload,
 
   input  logic [3:0]   channel_enable,
   input  logic [31:0]  channel_sf_mask,
   input  logic [7:0]   sample_spacing,
   input  logic [3:0]   channel_restart,
-  input  logic [127:0] channel_threshold,
-  input  logic [39:0]  channel_payload,
 
   output logic         dechirp_job_start,
   output logic [1:0]   dechirp_job_channel,
@@ -40,6 +40,7 @@ module packet_tracker (
   input  logic [11:0]  peak_bin,
   input  logic [31:0]  peak_magnitude,
   input  logic         peak_preamble,
+  output logic [31:0]  window_threshold,
   output logic [31:0]  search_suspend,
 
   input  logic         release_request,
@@ -133,18 +134,70 @@ module packet_tracker (
     return index;
   endfunction
 
+  // a window ending at E takes the latest values of its channel when E is at or after the end of the first
+  // window that took them
+  function automatic logic takes_latest(input logic [23:0] window_end, input logic [23:0] change);
+    logic [23:0] difference;
+    difference = window_end - change;
+    return !difference[23];
+  endfunction
+
   // per-channel views
   logic [23:0] count [4];
-  logic [31:0] threshold [4];
-  logic [10:0] payload [4];
   logic [3:0]  channel_off;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       count[c] = chip_count[24*c +: 24];
-      threshold[c] = channel_threshold[32*c +: 32];
-      payload[c] = (channel_payload[10*c +: 10] == 10'd0) ? 11'd1024 : {1'b0, channel_payload[10*c +: 10]};
       channel_off[c] = !channel_enable[c] || channel_restart[c];
+    end
+  end
+
+  // window parameters
+  // each channel keeps the THRESHOLD and PAYLOAD_SYMBOLS of its latest chip, those before their latest change
+  // and the end of the first window that took the latest, so a window looked up by its end gets the values of
+  // its last chip unless they changed twice since
+  logic [31:0] latest_threshold [4];
+  logic [9:0]  latest_payload [4];
+  logic [31:0] earlier_threshold [4];
+  logic [9:0]  earlier_payload [4];
+  logic [23:0] change_end [4];
+  logic        written_change;
+  logic [23:0] change_age;
+
+  assign written_change = {written_threshold, written_payload} != {latest_threshold[written_channel], latest_payload[written_channel]};
+  assign change_age = written_count - change_end[written_channel];
+
+  // the earlier values are given up 2^22 chips after the change, long after the last window that could take
+  // them, so that the lookup's difference never wraps. A restart gives them up too, so that the first chip
+  // of the new run counts as a change when it brings other values, and no window of the run ends before it
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int c = 0; c < 4; c++) begin
+        latest_threshold[c] <= 32'd0;
+        latest_payload[c] <= 10'd0;
+        earlier_threshold[c] <= 32'd0;
+        earlier_payload[c] <= 10'd0;
+        change_end[c] <= 24'd0;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (channel_restart[c]) begin
+          earlier_threshold[c] <= latest_threshold[c];
+          earlier_payload[c] <= latest_payload[c];
+        end else if (chip_written && written_channel == 2'(c)) begin
+          if (written_change) begin
+            latest_threshold[c] <= written_threshold;
+            latest_payload[c] <= written_payload;
+            earlier_threshold[c] <= latest_threshold[c];
+            earlier_payload[c] <= latest_payload[c];
+            change_end[c] <= written_count;
+          end else if (change_age == 24'h40_0000) begin
+            earlier_threshold[c] <= latest_threshold[c];
+            earlier_payload[c] <= latest_payload[c];
+          end
+        end
+      end
     end
   end
 
@@ -194,6 +247,7 @@ module packet_tracker (
   logic [2:0]  result_slot;
   logic [9:0]  result_index;
   logic [23:0] result_first_end;
+  logic [9:0]  result_payload;
   logic        result_discard;
   logic        result_late;
   logic [11:0] result_bin;
@@ -890,6 +944,31 @@ module packet_tracker (
   assign head_entry = flight_head[1:0];
   assign engine_ready = flight_started != flight_loaded && !engine_running && !engine_busy;
 
+  // parameters of the window at the head, whose result the peak unit judges next
+  logic [1:0]  head_channel;
+  logic [23:0] head_end;
+  logic        head_latest;
+  logic [9:0]  window_payload;
+
+  assign head_channel = flight_channel[head_entry];
+  assign head_end = flight_start[head_entry] + {11'd0, window_length(flight_sf[head_entry])};
+  assign head_latest = takes_latest(head_end, change_end[head_channel]);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_threshold <= 32'd0;
+      window_payload <= 10'd0;
+    end else begin
+      window_threshold <= head_latest ? latest_threshold[head_channel] : earlier_threshold[head_channel];
+      window_payload <= head_latest ? latest_payload[head_channel] : earlier_payload[head_channel];
+    end
+  end
+
+  // the peak unit takes the head's threshold, which holds only while results come in issue order
+  head_result: assert property (@(posedge clock) disable iff (!reset_n)
+    peak_valid |-> peak_tag == {flight_kind[head_entry], flight_channel[head_entry], flight_sf[head_entry],
+                                flight_slot[head_entry], flight_parity[head_entry], 5'd0});
+
   always_comb begin
     flight_suspend = 32'd0;
     for (int e = 0; e < 4; e++) begin
@@ -1015,6 +1094,7 @@ module packet_tracker (
       result_slot <= 3'd0;
       result_index <= 10'd0;
       result_first_end <= 24'd0;
+      result_payload <= 10'd0;
       result_discard <= 1'b0;
       result_late <= 1'b0;
       result_bin <= 12'd0;
@@ -1029,6 +1109,7 @@ module packet_tracker (
         result_slot <= flight_slot[head_entry];
         result_index <= flight_index[head_entry];
         result_first_end <= flight_start[head_entry] + (24'd48 << flight_sf[head_entry]);
+        result_payload <= window_payload;
         result_discard <= flight_discard[head_entry] || flight_mark[head_entry];
         result_late <= flight_late[head_entry];
         result_bin <= peak_bin;
@@ -1118,11 +1199,25 @@ module packet_tracker (
   logic [11:0] offset_raw;
   logic [23:0] base_step;
   logic [23:0] first_step;
+  logic [23:0] finish_end;
+  logic        finish_latest;
+  logic [31:0] finish_magnitude;
+  logic        finish_below_latest;
+  logic        finish_below_earlier;
 
   // the last sync window ends within 4096 chips of this point, so 14 bits of the distance are enough
   assign finish_difference = count[sequence_channel][13:0] - slot_next_end[sequence_slot][13:0];
   assign finish_below_half = (finish_difference & ~{1'b0, half_length(sequence_sf) - 13'd1}) == 14'd0;
   assign finish_below_window = (finish_difference & ~{1'b0, window_length(sequence_sf) - 13'd1}) == 14'd0;
+
+  // the floor is the tenth sync window's, which ends half a window before the next end; both thresholds
+  // are compared while the lookup is made
+  assign finish_end = slot_next_end[sequence_slot] - {11'd0, half_length(sequence_sf)};
+  assign finish_latest = takes_latest(finish_end, change_end[sequence_channel]);
+  assign finish_magnitude = slot_down_magnitude[sequence_slot];
+  assign finish_below_latest = finish_magnitude < latest_threshold[sequence_channel];
+  assign finish_below_earlier = finish_magnitude < earlier_threshold[sequence_channel];
+
   assign offset_raw = {1'b0, sync_value[11:1]};
   assign base_step = ({20'd0, sequence_down_index} - 24'd9) << ({1'b0, sequence_sf} + 4'd4);
   // the down-chirps start on the symbol boundary nearest the start of the chosen window, the earlier one
@@ -1172,7 +1267,7 @@ module packet_tracker (
             sequence_state <= SEQUENCE_IDLE;
           end else begin
             sequence_state <= SEQUENCE_OFFSET;
-            sync_timeout <= slot_down_magnitude[sequence_slot] == 32'd0 || slot_down_magnitude[sequence_slot] < threshold[sequence_channel];
+            sync_timeout <= finish_magnitude == 32'd0 || (finish_latest ? finish_below_latest : finish_below_earlier);
             if (finish_difference[13]) begin
               sync_wait <= 2'd3;
             end else if (finish_below_half) begin
@@ -1268,7 +1363,7 @@ module packet_tracker (
     end
   end
 
-  assign allocate_symbols = payload[result_channel];
+  assign allocate_symbols = (result_payload == 10'd0) ? 11'd1024 : {1'b0, result_payload};
   assign data_next_end = sync_position + {11'd0, window_length(sequence_sf)};
 
   always_ff @(posedge clock or negedge reset_n) begin

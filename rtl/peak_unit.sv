@@ -8,7 +8,7 @@ module peak_unit (
   input  logic [31:0]  result_data_a,
   input  logic [11:0]  result_bin_b,
   input  logic [31:0]  result_data_b,
-  input  logic [127:0] channel_threshold,
+  input  logic [31:0]  window_threshold,
   input  logic [31:0]  search_suspend,
   input  logic [3:0]   channel_restart,
   output logic         peak_valid,
@@ -264,9 +264,6 @@ module peak_unit (
   logic [11:0] check_run_bin;
   logic [2:0]  check_sf_code;
   logic [2:0]  check_entry;
-  logic [31:0] threshold;
-
-  assign threshold = channel_threshold[32*job_channel +: 32];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -290,7 +287,8 @@ module peak_unit (
     end else if (best_done) begin
       // a restart in this cycle would otherwise be undone by the write-back
       check_update <= job_kind == 2'd0 && !search_suspend[8*job_channel + 5'(job_sf_code)] && !channel_restart[job_channel];
-      check_above <= best_magnitude >= threshold && best_magnitude != '0;
+      // the tracker looks up the threshold of the window at the head of its jobs, which is this one
+      check_above <= best_magnitude >= window_threshold && best_magnitude != '0;
       check_length <= length_by_sf[job_sf_code];
       check_run_bin <= run_bin_by_sf[job_sf_code];
       check_sf_code <= job_sf_code;

@@ -64,11 +64,15 @@ module weipa_demod #(
   logic [7:0]   chip_i;
   logic [7:0]   chip_q;
   logic [7:0]   chip_sf_mask;
+  logic [31:0]  chip_threshold;
+  logic [9:0]   chip_payload;
   logic [95:0]  chip_count;
   logic         chip_written;
   logic [1:0]   written_channel;
   logic [23:0]  written_count;
   logic [7:0]   written_sf_mask;
+  logic [31:0]  written_threshold;
+  logic [9:0]   written_payload;
   logic         memory_read_next;
   logic [1:0]   memory_read_next_channel;
   logic         memory_read_request;
@@ -131,6 +135,7 @@ module weipa_demod #(
   logic [11:0]  result_bin_b;
   logic [31:0]  result_data_b;
   logic [31:0]  search_suspend;
+  logic [31:0]  window_threshold;
   logic         peak_valid;
   logic [15:0]  peak_tag;
   logic [11:0]  peak_bin;
@@ -414,6 +419,8 @@ module weipa_demod #(
     .channel_enable    (channel_enable),
     .channel_frequency (channel_frequency),
     .channel_sf_mask   (channel_sf_mask),
+    .channel_threshold (channel_threshold),
+    .channel_payload   (channel_payload),
     .channel_restart   (channel_restart),
     .sample_taken      (sample_taken),
     .chip_next         (chip_next),
@@ -422,7 +429,9 @@ module weipa_demod #(
     .chip_channel      (chip_channel),
     .chip_i            (chip_i),
     .chip_q            (chip_q),
-    .chip_sf_mask      (chip_sf_mask)
+    .chip_sf_mask      (chip_sf_mask),
+    .chip_threshold    (chip_threshold),
+    .chip_payload      (chip_payload)
   );
 
   chip_memory u_chip_memory (
@@ -439,6 +448,8 @@ module weipa_demod #(
     .chip_i             (chip_i),
     .chip_q             (chip_q),
     .chip_sf_mask       (chip_sf_mask),
+    .chip_threshold     (chip_threshold),
+    .chip_payload       (chip_payload),
     .channel_enable     (channel_enable),
     .channel_restart    (channel_restart),
     .channel_chip_start (channel_chip_start),
@@ -447,6 +458,8 @@ module weipa_demod #(
     .written_channel    (written_channel),
     .written_count      (written_count),
     .written_sf_mask    (written_sf_mask),
+    .written_threshold  (written_threshold),
+    .written_payload    (written_payload),
     .read_request       (memory_read_request),
     .read_channel       (memory_read_channel),
     .read_address       (memory_read_address),
@@ -548,7 +561,7 @@ module weipa_demod #(
     .result_data_a     (result_data_a),
     .result_bin_b      (result_bin_b),
     .result_data_b     (result_data_b),
-    .channel_threshold (channel_threshold),
+    .window_threshold  (window_threshold),
     .search_suspend    (search_suspend),
     .channel_restart   (channel_restart),
     .peak_valid        (peak_valid),
@@ -568,12 +581,12 @@ module weipa_demod #(
     .written_channel        (written_channel),
     .written_count          (written_count),
     .written_sf_mask        (written_sf_mask),
+    .written_threshold      (written_threshold),
+    .written_payload        (written_payload),
     .channel_enable         (channel_enable),
     .channel_sf_mask        (channel_sf_mask),
     .sample_spacing         (sample_spacing),
     .channel_restart        (channel_restart),
-    .channel_threshold      (channel_threshold),
-    .channel_payload        (channel_payload),
     .dechirp_job_start      (tracker_dechirp_start),
     .dechirp_job_channel    (dechirp_job_channel),
     .dechirp_job_sf_code    (dechirp_job_sf_code),
@@ -597,6 +610,7 @@ module weipa_demod #(
     .peak_bin               (peak_bin),
     .peak_magnitude         (peak_magnitude),
     .peak_preamble          (peak_preamble),
+    .window_threshold       (window_threshold),
     .search_suspend         (search_suspend),
     .release_request        (release_request),
     .release_slot           (release_slot),
