@@ -397,8 +397,8 @@ sf12-search: $(SIM)/obj/bench
 	$(call sim_run,+test=sf12_pair +case=sf12_search18 +fabric_offset_ns=4.7,sf12_search18)
 	@grep -q '^BENCH PASS$$' $(SIM)/sf12_search18.log
 
-# the parity case with the threshold raised while the odd window's job is in flight, which the model and the
-# peak unit judge by different thresholds
+# the parity case with the threshold raised while the odd window's job is in flight, where the window keeps the
+# threshold of its last chip
 threshold-late: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=threshold_late +fabric_offset_ns=3.3,threshold_late)
 	@grep -q '^BENCH PASS$$' $(SIM)/threshold_late.log
