@@ -775,8 +775,12 @@ change, and the count E_x of the first chip that carried the latest values. A
 window takes the latest values when E is at or after E_x and the earlier ones
 otherwise. It therefore takes the values of its own last chip unless its
 channel changed them twice or more between that chip and the window's use. A
-restart sets both sets to the values of the restart and E_x to CHIP_START. The
-values are used as follows:
+restart makes the latest values the earlier ones as well, so the first chip of
+the new run counts as a change when it brings other values, and every window of
+the run takes the values of the run. The earlier values are also given up
+2^22 chips after the latest change, long after the last window that could take
+them, so that the difference from E_x never wraps. The values are used as
+follows:
 
 * the peak unit judges a search result against the floor of its window's
   THRESHOLD (Detection)

@@ -345,7 +345,7 @@ def serve_frame(frame):
         config = model.Config()
         config.threshold[0] = threshold
         config.payload[0] = SWEEP_PAYLOAD
-        tracker.parameters.restart(0, (threshold, SWEEP_PAYLOAD), 0)
+        tracker.parameters.restart(0)
         for value in chips:
             count = memory.write(0, value)
             tracker.chip_written(config, 0, count, 1 << (sf - 5))

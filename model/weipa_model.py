@@ -349,22 +349,25 @@ def sync_estimate(u, d, j, e_det, n):
 
 # THRESHOLD and PAYLOAD_SYMBOLS travel with the chips. A channel keeps the values of its latest chip,
 # those before their latest change and the count of the first chip that carried the latest ones, and a
-# window takes the latest values when it ends at or after that count
+# window takes the latest values when it ends at or after that count. The earlier values are given up at
+# a restart and 2^22 chips after the change, so the first chip of a new run counts as a change when its
+# values differ, and the difference never wraps
 class WindowParameters:
     def __init__(self):
         self.latest = [(0, 0)] * CHANNELS
         self.earlier = [(0, 0)] * CHANNELS
         self.since = [0] * CHANNELS
 
-    def restart(self, channel, values, count):
-        self.latest[channel] = self.earlier[channel] = values
-        self.since[channel] = count
+    def restart(self, channel):
+        self.earlier[channel] = self.latest[channel]
 
     def chip(self, channel, values, count):
         if values != self.latest[channel]:
             self.earlier[channel] = self.latest[channel]
             self.latest[channel] = values
             self.since[channel] = count
+        elif (count - self.since[channel]) % COUNT_MODULUS == 1 << 22:
+            self.earlier[channel] = self.latest[channel]
 
     def threshold(self, channel, end):
         return self.lookup(channel, end)[0]
@@ -550,7 +553,7 @@ class Tracker:
         self.disable(channel)
         start = config.chip_start[channel]
         self.grid_offsets[channel] = grid_offset(sample, start)
-        self.parameters.restart(channel, (config.threshold[channel], config.payload[channel]), start)
+        self.parameters.restart(channel)
 
     def release(self, number, count):
         slot = self.slots[number]

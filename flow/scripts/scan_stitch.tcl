@@ -143,6 +143,43 @@ set regions [lsort -command {apply {{a b} {
   expr {$ya / [llength $a] - $yb / [llength $b]}
 }}} [bisect $registers $sizes]]
 
+# a region whose fabric registers are all synchronizer stages or fifo words takes one that can end a segment
+# from a region with two or more, and gives one of its own in exchange, so the counts stay balanced
+proc can_end_fabric {region} {
+  set found {}
+  foreach member $region {
+    lassign $member inst clock
+    if {$clock eq "fabric_clk" && ![cannot_end_chain $inst]} {
+      lappend found $member
+    }
+  }
+  return $found
+}
+
+for {set index 0} {$index < [llength $regions]} {incr index} {
+  set region [lindex $regions $index]
+  set fabric [lsearch -all -inline -index 1 $region fabric_clk]
+  if {![llength $fabric] || [llength [can_end_fabric $region]]} continue
+  set donor -1
+  for {set other 0} {$other < [llength $regions]} {incr other} {
+    if {[llength [can_end_fabric [lindex $regions $other]]] >= 2} {
+      set donor $other
+      break
+    }
+  }
+  if {$donor < 0} {
+    error "no region can give a fabric register that ends a segment"
+  }
+  set given [lindex [can_end_fabric [lindex $regions $donor]] 0]
+  set taken [lindex $fabric 0]
+  set donor_region [lindex $regions $donor]
+  lset donor_region [lsearch -exact $donor_region $given] $taken
+  lset regions $donor $donor_region
+  lset region [lsearch -exact $region $taken] $given
+  lset regions $index $region
+  puts "region $index takes [[lindex $given 0] getName] from region $donor for [[lindex $taken 0] getName]"
+}
+
 set chains {}
 foreach region $regions {
   set order [serpentine $region]
