@@ -709,7 +709,9 @@ def pending_slot_case():
 
 
 # channel 0 searches sf5 and sf12. The third sf5 packet's search windows wait through the first sf12 job,
-# five of them pending at once. CHIP_START is a multiple of 4,096, so the sf12 grid lies on the chip count
+# five of them pending at once. CHIP_START is a multiple of 4,096, so the sf12 grid lies on the chip count.
+# The tracker starts the window after the detecting one from that backlog before the detecting result is
+# back, and that job is discarded at the detection but its transform completes, one more than the model's
 PENDING_SEARCH_START = 10_088_448
 
 
@@ -721,7 +723,7 @@ def pending_search_case():
                       generator.uniform(0, 2 * np.pi), origin=-PENDING_SEARCH_START)
                for chip, offset in ((2_570, -4), (3_211, -4), (4_023, -1))]
     samples = int((packets[-1].chip + 16 * 32 + 64) * SAMPLES_PER_CHIP)
-    case = Case("pending_search", samples, 40, channels, packets, seed=94)
+    case = Case("pending_search", samples, 40, channels, packets, seed=94, adjust={0x8A: 1})
     if model.grid_offset(0, PENDING_SEARCH_START) != 0:
         raise ValueError(f"{case.name}: the sf12 grid is off the chip count")
     return case
