@@ -233,7 +233,7 @@ signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
 	$(MAKE) -k clock shift check xcheck gating test-enables pointer-bound power power-report service sf12-pair sf12-search \
-		threshold-late pending-search sf12-grid search-order unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
+		threshold-late pending-search pending-slot sf12-grid search-order unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
 		CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb \
 		TEST_ENABLE_NETLIST=$(BUILD)/6_final.odb POINTER_DB=$(BUILD)/6_final.odb POINTER_SPEF=$(BUILD)/final_rc/slow.spef; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
@@ -377,7 +377,7 @@ FORCE:
 # SRAM models, the clock gate model of the scan check and the unit gate checks, which the sign-off bench
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
-.PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search sf12-grid search-order unit-gates
+.PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot sf12-grid search-order unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -432,6 +432,12 @@ threshold-late: $(SIM)/obj/bench
 pending-search: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=pending_search +fabric_offset_ns=2.7,pending_search)
 	@grep -q '^BENCH PASS$$' $(SIM)/pending_search.log
+
+# an sf6 packet on channel 1 whose first two data windows have ended at its tenth sync result, both pending when
+# the first is issued behind the sf5 and sf6 search jobs of channels 0 and 2, at one sample in 4 cycles
+pending-slot: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=pending_slot +fabric_offset_ns=3.7,pending_slot)
+	@grep -q '^BENCH PASS$$' $(SIM)/pending_slot.log
 
 # channels 0 and 1 searching SF12 at 1 Msps from CHIP_START 0 and 1,526, whose SF12 grid points must stay
 # about 512 chips apart

@@ -692,15 +692,22 @@ def value_change(channel, field, value, target):
 
 
 # an sf6 packet of six up-chirps on channel 1, detected late enough that its first two data windows have
-# ended when the tenth sync result comes, so the slot holds two pending windows
+# ended when the tenth sync result comes. Channels 0 and 2 search sf5 and sf6 on noise, and their jobs just
+# before hold the dechirp until both windows are pending, so the slot is issued with a count of two in a cycle
+# in which the scan fetches it
 PENDING_SLOT_START = 9_669_417
+PENDING_SLOT_SEARCH_START = 3_713
 
 
 def pending_slot_case():
-    channels = {1: Channel(frequency_word(CARRIERS[1]), 0x02, threshold=3_000_000, payload=4,
-                           chip_start=PENDING_SLOT_START)}
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x01, threshold=3_000_000, payload=1,
+                           chip_start=PENDING_SLOT_SEARCH_START),
+                1: Channel(frequency_word(CARRIERS[1]), 0x02, threshold=3_000_000, payload=4,
+                           chip_start=PENDING_SLOT_START),
+                2: Channel(frequency_word(CARRIERS[2]), 0x02, threshold=3_000_000, payload=1,
+                           chip_start=PENDING_SLOT_SEARCH_START)}
     packet = Packet(1, 6, 144.1, [31, 18, 22, 44], -12, 130, 0.8, origin=-PENDING_SLOT_START, preamble=6)
-    samples = int((packet.chip + 13 * packet.n) * SAMPLES_PER_CHIP)
+    samples = int((packet.chip + 15 * packet.n) * SAMPLES_PER_CHIP)
     case = Case("pending_slot", samples, 4, channels, [packet], seed=91)
     record = tracked(run_case(case), packet)
     if model.wrap_count(record["e_det"] + 5 * packet.n - packet.first_chip) < 2 * packet.n:
@@ -793,7 +800,7 @@ def search_order_case():
 
 def repair_cases():
     return [pending_search_case(), sf12_grid_case(), search_order_case(), sync_edge_case(), payload_late_case(),
-            threshold_sync_case()]
+            threshold_sync_case(), pending_slot_case()]
 
 
 # checking
