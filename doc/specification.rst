@@ -1722,7 +1722,7 @@ Each unit gate is opened a cycle ahead from its unit's activity and is held
 open for a fixed number of ``core_clk`` cycles after it. A unit's clock
 therefore makes its last pulse at most the hold plus one edges after the last
 edge at which its activity was sampled, and it makes none after that until the
-activity returns, ``core_reset_n`` falls or ``scan_mode`` rises. The tracker
+activity returns, ``core_reset_n`` falls or ``scan_enable`` rises. The tracker
 has two kinds of activity with different holds, and its clock stops after the
 later of the two bounds. The
 channelizer's datapath gate is held for 19 cycles after each accepted sample,
@@ -1822,19 +1822,23 @@ queue words and counters are loaded only in cycles in which they change, so
 synthesis puts each row behind a leaf gate of its own. The suspension word to
 the peak unit, the resolve counts of the slots and the miss and lost counts are
 loaded only while they change as well. Synthesis gates only a group of at
-least four flops that share one enable, so 279 of the tracker's 2,451 flops stay
-behind the unit gate alone (synthesis of the scheduling change):
+least four flops that share one enable, so 324 of the tracker's 3,859 flops stay
+behind the unit gate alone (synthesis of the layout repair run):
 
 * single bits whose enable would be their whole next-state logic: the valid
-  bits of the grid, sweep and check stages, the slot and search hints, the
-  pending result, the dechirp and engine job starts, the engine's running
-  flag, the next bank pair, the split start word and the sync timeout
+  bits of the grid, sweep and check stages, the check stage's scan, hint and
+  stale flags, the slot and search hints, the pending result, the dechirp and
+  engine job starts, the engine's running flag, the next bank pair, the split
+  start word, the sync timeout and the moved flag of the SF12 reservation
 * groups of one to three flops with an enable of their own: the in-flight
   discard and late flags, loaded count and bank pair flags, the queue
   pointers, the slot hint, the sync wait and the lost count
 * per-entry rows, one enable each: the three-bit pending counts of the search
   entries (96) and slots (24), slot active, kill and released (24), pair hold
   (32) and the two-bit pair wait (64)
+* registers loaded on every edge of the unit clock, which have no enable: the
+  THRESHOLD (32) and PAYLOAD_SYMBOLS (10) of the window at the head of the
+  in-flight jobs
 
 These are clocked only while the unit gate is open. The unit gate's enable
 register and the chip hold count sit on ``core_clk`` in the top level, since
@@ -2098,16 +2102,16 @@ Verification
 The self-checking testbench is written from this document and the interface
 document. It compares the tracker's outbound words per channel and SF code,
 ignoring the slot field, and the status registers read at the end, with files
-that the model generates. The sign-off bench holds at most twelve runs, so eight
-of them go on to a second case after both resets, with the checks of that
-case's own test (``+then=NAME``, and ``+then_case=NAME`` where the case is not
-named after the test). The power runs workload, partial and idle stay runs of
-one case. All twelve runs below pass on the RTL of commit 63c4696, which holds
-CHIP_START, in the sign-off tool's bench check, which CI runs with coverage
-and mutants (figures in the bench review record). On the frozen RTL's
-synthesized netlist the runs of the bench before the commit rules passed from
-three random starts and from all ones. The final netlist has not been
-simulated yet.
+that the model generates. The sign-off bench holds at most twelve runs, so nine
+of them go on to further cases after both resets, each with the checks of its
+own test (``+then=NAME``, and ``+then_case=NAME`` where the case is not named
+after the test, with several cases in turn separated by commas). The power
+runs workload, partial and idle stay runs of one case. All twelve runs below
+pass on the RTL of commit 63c4696, which holds CHIP_START, in the sign-off
+tool's bench check, which CI runs with coverage and mutants (figures in the
+bench review record). On the frozen RTL's synthesized netlist the runs of the
+bench before the commit rules passed from three random starts and from all
+ones. The final netlist has not been simulated yet.
 
 A register mirror in the testbench follows the shadow and active registers. It
 judges each WRITE and COMMIT against the pending commit by the sample count at
@@ -2120,15 +2124,6 @@ so a reply's PACKET_ERRORS and REJECTED_PACKETS may count a packet that
 reached the port after the READ. The RTL has taken packets in this order since
 freeze, and the interface (Inbound packets) states it. The testbench accepts
 either count for both counters, and the malformed run meets it.
-
-The peak unit compares a search result with the THRESHOLD that stands when
-the result arrives, while the model takes the value that came with the
-window's last chip, as Configuration changes gives for all window
-parameters. The two differ only for a threshold change that lands while a
-search window is pending or in flight. The parity case changes the threshold
-only where both give the same floor. The threshold_late case raises it while
-the job of the detecting window is in flight, and ``make threshold-late``
-fails on it.
 
 .. list-table:: Bench runs (all pass on the RTL with the commit rules)
    :header-rows: 1
@@ -2151,8 +2146,18 @@ fails on it.
        reply, REJECTED_PACKETS 1 and COMMIT_STATUS 1
    * - fft4096
      - SF12 case: channel 0 at SF12 with short packets held up by one-off
-       SF8 and SF9 searches on channel 1, one sample every 4 cycles
-     - FIGURE fft4096_cycles (24583), no stale read
+       SF8 and SF9 searches on channel 1, one sample every 4 cycles, then
+       three cases with the partial run's checks: the sync_edge case (Sync),
+       a noiseless SF5 packet at -7 bins whose sync window over the last
+       up-chirp is the strongest of the ten, the payload_late case, with
+       PAYLOAD_SYMBOLS raised from 3 to 6 on the sample after the last chip
+       of the window that completes an SF6 preamble, and the threshold_sync
+       case, with THRESHOLD raised to 0xFFFFFFF0 on the sample after the last
+       chip of an SF7 packet's tenth sync window (Configuration changes)
+     - FIGURE fft4096_cycles (24583), no stale read, then the outbound words
+       and status of each case: PACKET_START with f = -7 and S0 = 404 and
+       the symbols 3, 17, 0 and 30, three SYMBOL words for the packet's six
+       symbols, and PACKET_START with all three symbols
    * - maxrate
      - Four channels, SF5 to SF8, one sample every 4 cycles, then the
        sustained case: the same configuration on noise at one sample every
@@ -2235,7 +2240,7 @@ the search result of the held pair resolves the slot's last window, and the
 backpressure run fails on the held_pair case, where PACKET_END comes in place
 of the last SYMBOL.
 
-Five targets run the bench outside CI on a Verilator build of their own, which
+Eight targets run the bench outside CI on a Verilator build of their own, which
 adds the unit gate checks, and ``make signoff`` runs them after the sign-off.
 The unit gate checks look inside the design, so the sign-off bench cannot hold
 them. Each check fails on the first clock pulse later than the table in Unit
@@ -2243,7 +2248,7 @@ clock gates allows. One more check holds ``bb_ready`` to its phase after reset:
 it is sampled high by the sixth edge that samples ``core_reset_n`` high, and by
 every fourth edge after that, and low by all others.
 
-.. list-table:: Runs outside CI on the RTL of commit 63c4696
+.. list-table:: Runs outside CI on the RTL of commit c1c0beb
    :header-rows: 1
    :widths: 16 44 40
 
@@ -2252,9 +2257,10 @@ every fourth edge after that, and low by all others.
      - Result
    * - ``make unit-gates``
      - The twelve runs of the sign-off bench
-     - Pass, with no late pulse of any unit clock. With a 20-cycle chip hold
-       in a copy of the top, 11 of the 12 runs (all but idle) fail on a
-       tracker pulse 17 edges after the last chip.
+     - Pass, 12 of 12 runs with no late pulse of any unit clock. With a
+       20-cycle chip hold in a copy of the top of commit 63c4696, 11 of the
+       12 runs (all but idle) failed on a tracker pulse 17 edges after the
+       last chip.
    * - ``make sf12-pair``
      - Two SF12 packets (Residual SF12 limit), d = 400 and d = 460
      - d = 400 passes. d = 460 fails on MISSED_WINDOWS 1, as described
@@ -2267,8 +2273,8 @@ every fourth edge after that, and low by all others.
    * - ``make threshold-late``
      - The parity case with the threshold raised 13 chips after the odd
        window that completes the run, before its result arrives
-     - Fails. DETECTIONS 0 and no word, where the model detects the packet
-       with the threshold of the window's last chip
+     - Pass. The window keeps the threshold of its last chip, so the packet
+       is detected and all five words come as the model gives them
    * - ``make service``
      - Four channels searching SF5 to SF12 at 1 Msps (T = 100) over 7,800
        chips, two SF12 windows of each channel, with a 40-symbol SF5 packet
@@ -2276,3 +2282,23 @@ every fourth edge after that, and low by all others.
        jobs of channels 0, 3 and 2
      - Pass. FIGURE service_missed_windows 0 and all 43 words of the model
        (72 on the RTL before the pending counts and the SF12 reservation)
+   * - ``make pending-search``
+     - Channel 0 searching SF5 and SF12 at one sample every 40 cycles, three
+       SF5 packets, the third with five search windows pending at once
+       behind the first 4,096-point job
+     - Pass, with all 27 words and TRANSFORMS 269, one more than the model
+       gives.
+       The tracker starts the window after the detecting one from the
+       backlog before the detecting result is back, and the detection
+       discards that job after its transform has completed.
+   * - ``make sf12-grid``
+     - Channels 0 and 1 searching SF12 alone at 1 Msps on noise, with
+       CHIP_START 0 and 1,526 (Search windows), up to the second SF12
+       window of channel 0
+     - Pass, with MISSED_WINDOWS 0
+   * - ``make search-order``
+     - Channel 0 searching SF5 and SF11 at one sample every 40 cycles, with
+       an SF5 preamble completed by the window that ends on the first SF11
+       grid point (Priority)
+     - Pass, with the words and status of the model, TRANSFORMS 147
+       included
