@@ -9,7 +9,9 @@ specification was written. P2 and P4 come from reading the third release run's
 records against the plan, P1 and P3 from its power report and goals, and T1 to
 T5 from a check of the revision that followed it. V1 and V2 were found by bench
 runs written for these findings, and V3 by a bench case written for a
-surviving mutant. The last column gives the runs that cover each finding and
+surviving mutant. L1 to L7 were found by working legal inputs through the
+design of the power closing run (commit a5cb097), and each was repaired before
+the layout repair run. The last column gives the runs that cover each finding and
 their results, with the commit they ran on. The runs outside CI (``make
 sf12-pair``, ``make sf12-search``, ``make service`` and ``make unit-gates``)
 are named where they cover a finding.
@@ -457,9 +459,9 @@ given in the specification (Size and timing of the first build).
        the threshold of the window's last chip. A threshold raised while the
        detecting window's job is in flight therefore differs.
      - low
-     - Open. The parity case avoids that timing.
-     - ``make threshold-late`` fails on the RTL of commit 6d1050b, as a
-       listed miss.
+     - Fixed with L4: the window's THRESHOLD travels with its chips.
+     - ``make threshold-late`` failed on the RTL of commit 6d1050b to
+       8c7c357 (DETECTIONS 0) and passes on the repaired RTL.
    * - V2
      - The residual SF12 limit also holds between a channel's last SF12 data
        window and its own search windows when they resume: a search window
@@ -483,3 +485,88 @@ given in the specification (Size and timing of the first build).
        commit 04fe2cd, and fails with the data term of ``result_window``
        held at 1 in a copy, where PACKET_END comes in place of the last
        SYMBOL.
+   * - L1
+     - An entry fetched by the scan in the cycle in which an issue or a
+       deadline drop lowered its count was taken as a live candidate with
+       its old oldest start, so the same pending window was issued twice and
+       the next one never. A slot's data window after a late sync gave
+       SYMBOL 2 the value of SYMBOL 1, and a search window behind a
+       4,096-point job entered the parity history twice, so PACKET_START
+       came a symbol early.
+     - high
+     - Fixed. Such an entry is left out of the check, and the pass restarts
+       so that it is seen again with its new count (commit 945d3cf).
+     - ``make pending-search`` fails on the RTL of commit 8c7c357 (S0
+       0xA00D7 against 0xA00F7) and passes on the repaired RTL. ``make
+       pending-slot`` fails on the repaired RTL with this fix taken out
+       (SYMBOL 1 with the value 31 for 18) and passes on the repaired RTL.
+   * - L2
+     - Each channel's SF11 and SF12 grid followed its own chip count, so the
+       512-chip separation held only while the counts ran in step. With
+       CHIP_START 0 and 1,526 at 1 Msps the SF12 grid points of channel 1
+       came 10 chips after those of channel 0, and every SF12 window of
+       channel 1 was lost behind channel 0's jobs.
+     - high
+     - Fixed. The SF11 and SF12 grids carry an offset fixed at each restart
+       from the commit's applied sample count and CHIP_START (specification,
+       Search windows; commit a3d3a55).
+     - ``make sf12-grid`` fails on the RTL of commit 8c7c357 (MISSED_WINDOWS
+       2 against 0) and passes on the repaired RTL.
+   * - L3
+     - S0 followed the single down window of greatest magnitude. The
+       channelizer attenuates the band edges, so at -7 bins the window over
+       the last up-chirp and the first down-chirp (49,382,164) beat the two
+       wholly inside the down-chirps (about 47,600,000), and every symbol
+       was read one symbol early. A best window that ended on the last down
+       chip gave S0 a symbol late.
+     - high
+     - Fixed. The sync takes the window of greatest rise over the window one
+       symbol earlier and puts S0 two symbols after the boundary nearest its
+       start (specification, Sync; commits dca0dc6 and 3974135).
+     - The sync_edge case after the fft4096 run gives S0 372 against 404 on
+       the RTL of commit 8c7c357 and passes on the repaired RTL. The model's
+       sync sweep serves 3,858 of 3,858 frames of six to eight up-chirps.
+   * - L4
+     - The peak unit judged a search result by the THRESHOLD in force when
+       the result arrived, the tracker took PAYLOAD_SYMBOLS when the
+       detecting result arrived and the sync timeout the THRESHOLD of its
+       last cycle, where the specification gives each window the values of
+       its last chip (V1 and two more places).
+     - medium
+     - Fixed. THRESHOLD and PAYLOAD_SYMBOLS travel with the chips, and a
+       window takes those of its last chip by a lookup with a stated bound
+       (specification, Configuration changes; commit 48cea00).
+     - ``make threshold-late`` (DETECTIONS 0), the payload_late case (six
+       SYMBOL words for three) and the threshold_sync case (a sync timeout)
+       fail on the RTL of commit 8c7c357 and pass on the repaired RTL.
+   * - L5
+     - The search hint named the highest SF created on a chip, so an SF11
+       window created on the chip of an SF5 window went first, against the
+       earliest loss chip, and the SF5 detection came only after the SF11
+       transform.
+     - low
+     - Fixed. The hint names the created entry with the earliest loss chip,
+       and a search job waits until that entry reaches the check (commit
+       bd7e50a).
+     - ``make search-order`` fails on the RTL of commit 8c7c357 (TRANSFORMS
+       149 against 147) and passes on the repaired RTL.
+   * - L6
+     - Every clock gate's test enable was driven by scan_mode, which stays
+       high in capture, so all gates were open in capture and no pattern
+       could see a stuck-at fault on a gate enable or its logic.
+     - medium
+     - Fixed. The test enables follow scan_enable (specification, Test;
+       commit 58a57db).
+     - ``make test-enables`` fails on the netlist of commit 8c7c357 (0 of
+       354 gates) and passes on the repaired netlist, and CI runs it.
+   * - L7
+     - The core-launched Gray pointers were bounded by 10.0 ns, their launch
+       period, which leaves no room for launch skew and the capture
+       aperture, so a fabric edge could take a pointer value that was never
+       written.
+     - medium
+     - Fixed. Their bound is 8.0 ns, derived in the specification (Clocks;
+       commit af0531d).
+     - ``make pointer-bound`` fails on the constraints of commit 8c7c357
+       (10.000 ns against at most 8.468 ns) and passes on the repaired ones.
+       LAYOUT_BOUND

@@ -682,8 +682,8 @@ Sync
 The slot schedules ten sync windows with the down reference, with ends
 E_det + j N/2 for j = 1 to 10. Let m_j and b_j be the magnitude and bin of sync
 result j, where a dropped sync window counts as 0 and 0, and let
-m_-1 = m_0 = 0. The slot takes the window of greatest rise
-r_j = m_j - m_(j-2), a signed 33-bit value, with ties going to the smaller j,
+m\_-1 = m_0 = 0. The slot takes the window of greatest rise
+r_j = m_j - m\_(j-2), a signed 33-bit value, with ties going to the smaller j,
 and keeps d = b_j, m_d = m_j and j. That window is the first that lies mostly
 inside the down-chirps, since the window one symbol earlier lies in the
 up-chirps. The greatest magnitude alone would not do, because the channelizer
