@@ -11,7 +11,10 @@ T5 from a check of the revision that followed it. V1 and V2 were found by bench
 runs written for these findings, and V3 by a bench case written for a
 surviving mutant. L1 to L7 were found by working legal inputs through the
 design of the power closing run (commit a5cb097), and each was repaired before
-the layout repair run. The last column gives the runs that cover each finding and
+the layout repair run. N1 to N9 come from one independent pass over the
+repaired specification, made by working cases through it with only the
+requirements and the specification to hand, after the layout repair run had
+started. The last column gives the runs that cover each finding and
 their results, with the commit they ran on. The runs outside CI (``make
 sf12-pair``, ``make sf12-search``, ``make service`` and ``make unit-gates``)
 are named where they cover a finding.
@@ -570,3 +573,82 @@ given in the specification (Size and timing of the first build).
      - ``make pointer-bound`` fails on the constraints of commit 8c7c357
        (10.000 ns against at most 8.468 ns) and passes on the repaired ones.
        LAYOUT_BOUND
+   * - N1
+     - One dropped sync window can move S0 a symbol late. SF7, eight
+       up-chirps from chip 0, down-chirps from 1,024, E_det 640: with window
+       8 (ending at 1,152, wholly inside the down-chirps) dropped, its m is 0,
+       so window 10 rises by a whole window over it and wins with delta 0,
+       S0 1,408 for 1,280, and every SYMBOL carries the next symbol's value.
+       A drop of every other window, as in the SF12 collisions, leaves the
+       choice right.
+     - medium
+     - Open. A rise should be left out when the window one symbol earlier
+       has no result. A single dropped sync window arises only from the
+       race at an SF12 window's last chip period (W5) or above the
+       sustained rate. The layout repair run's RTL keeps the rule as
+       stated.
+     - No run yet.
+   * - N2
+     - A chip of a channel's old run can enter its new run. A chip completed
+       by sample A - 1 is still in the channelizer when a commit disabling
+       the channel at A and one enabling it at A, parsed at once after it,
+       both apply, and it is written after the restart as the new run's
+       first chip, so every chip count of the run is one off the model's.
+     - medium
+     - Open. The chip memory should drop a chip that left the channelizer
+       before its channel's latest restart. A host that waits for each
+       COMMIT_REPLY before its next commit does not meet it.
+     - No run yet.
+   * - N3
+     - A job in flight at a detection completes and counts in TRANSFORMS,
+       while the model, which reads each window at its last chip, has no such
+       job, and the specification did not say which count holds.
+     - medium
+     - Stated (specification, Suspension). The pending_search case expects
+       the tracker's count, one above the model's.
+     - ``make pending-search`` passes on the repaired RTL.
+   * - N4
+     - E_x was given as the count of the first chip with the latest values,
+       which read as that chip's index, one below the count that the
+       window rule compares with.
+     - low
+     - Stated. E_x is the count that the chip brought (specification,
+       Configuration changes), as the RTL and the model hold it.
+     - The payload_late case passes on the repaired RTL.
+   * - N5
+     - The stated frequency range of the sync was half a bin too wide: SF5
+       at +7.6 bins gives f = -8 and S0 half a symbol off.
+     - low
+     - Stated. The estimate holds below (N - 2)/4 bins (specification,
+       Sync).
+     - Worked by arithmetic; no run.
+   * - N6
+     - The chosen window can hold up to a quarter symbol of up-chirp, so a
+       THRESHOLD between about half and the whole of a down window's
+       magnitude detects a packet and then times its sync out.
+     - low
+     - Stated (specification, Sync).
+     - Worked by arithmetic; no run.
+   * - N7
+     - The statement of which SF11 and SF12 data windows are lost before the
+       sync result left out the tenth sync job's length, up to about 896
+       chips at one sample every four cycles.
+     - low
+     - Stated (specification, Sync), with the job's length.
+     - The model's sync sweep, at the model's timing only.
+   * - N8
+     - The crossings between the clocks are bounded only by maximum delays,
+       so a capture that pulses both clocks can take undetermined values in
+       the synchronizers' first stages and the FIFO words.
+     - medium
+     - Stated. A capture pulses one clock domain at a time (specification,
+       Test).
+     - No run; no pattern set is made here.
+   * - N9
+     - Seven pending windows were said to cover every backlog below the
+       sustained rate, but at one sample every four cycles an SF5 entry sees
+       56 windows come due during a 4,096-point job and drops 49 of them
+       while their chips are intact.
+     - low
+     - Stated (specification, Pending windows).
+     - Worked by arithmetic; no run.

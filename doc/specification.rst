@@ -534,8 +534,10 @@ so the entry needs no start of its own. Those of a slot end before its next
 end, N/2 apart for sync windows and N apart for data windows. The oldest
 window is always the one served, dropped or counted next. Seven windows cover
 the backlog of an SF5 entry through a 4,096-point job at 1 Msps (36 chips,
-three windows) with room to spare, and a longer backlog arises only above the
-sustained rate. Only these cases drop a pending window, and each dropped
+three windows) with room to spare. A faster stream makes the job longer in
+chips, about 896 at one sample every four cycles, and an SF5 entry then keeps
+only the newest seven of the 56 windows that come due during it, although their
+oldest chips are still intact. Only these cases drop a pending window, and each dropped
 window counts in MISSED_WINDOWS:
 
 * its ring deadline passes (Deadlines and drops)
@@ -663,7 +665,12 @@ flight are discarded without being counted, until the resume boundary:
 * after a release, E greater than the channel's chip count at the release
 
 A search window that becomes ready while the pair's slot is still in sync is
-not generated, whatever its end.
+not generated, whatever its end. A job of the pair that is in flight at the
+detection completes and counts in TRANSFORMS, though its result is discarded.
+The model reads each window at its last chip and has no such job, so a case in
+which the tracker starts the window after the detecting one before the
+detecting result is back (pending_search) expects one transform more than the
+model gives.
 
 A detection that finds no free slot suspends nothing and counts in
 SLOT_OVERFLOWS.
@@ -691,7 +698,10 @@ attenuates the chirp near the band edges, and a window over the last up-chirp
 and the first down-chirp can be stronger than those wholly inside the
 down-chirps. After the tenth result, a slot whose m_d is below the floor of the
 tenth sync window's THRESHOLD times out. It counts in SYNC_TIMEOUTS and is
-freed, and nothing is sent. Otherwise the slot computes:
+freed, and nothing is sent. Window j can hold up to a quarter symbol of
+up-chirp, so m_d can be little more than half the magnitude of a window wholly
+inside the down-chirps, and a THRESHOLD above that times out a detected
+packet. Otherwise the slot computes:
 
 * f = ((u + d + j N/2) mod N) >> 1, then f - N/2 if f is at least N/4, which
   is the frequency offset in bins, signed
@@ -702,21 +712,22 @@ freed, and nothing is sent. Otherwise the slot computes:
 
 and sends PACKET_START. The down-chirps therefore begin on the symbol boundary
 nearest the start E_d - N of window j, the earlier one when exactly between,
-and S0 lies two symbols after it. The estimate holds for offsets below N/4 bins
-in magnitude.
+and S0 lies two symbols after it. The estimate holds for offsets below (N - 2)/4
+bins in magnitude.
 
 The sync serves a frame of six to eight up-chirps, of which a detection needs
 five, followed by two down-chirps, with the data starting at the end of the
 down-chirps. The sync_edge case sends such a frame at SF5 and -7 bins, where
 the window over the last up-chirp is the strongest of the ten. Data windows are
-generated once S0 is known, after the tenth sync result. At SF11 and SF12 the
-ring holds only two symbols or one, so data windows that ended before then can
-be past their ring deadlines, and they are dropped and counted (Pending
-windows). At SF12 a frame of six up-chirps loses its first data window, and its
-second as well when its detection comes more than five symbols after its first
-up-chirp. A frame of seven loses its first at SF12 when its detection comes
-that late, and so does a frame of six at SF11. Frames of eight up-chirps keep
-all their data windows at every SF.
+generated once S0 is known, when the tenth sync result arrives, a job's length
+after the tenth sync window ends (36 chips for SF12 at 1 Msps, about 896 at one
+sample every four cycles). At SF11 and SF12 the ring holds only two symbols or
+one, so a data window that ended before then is dropped and counted once its
+ring deadline has passed (Pending windows). At SF12 a frame of six up-chirps
+always loses its first data window, and a frame of seven loses it when its
+detection comes late. A frame of eight up-chirps whose detection comes on its
+fifth or sixth up-chirp window keeps all its data windows at 1 Msps at every
+SF.
 
 Demodulation
 ------------
@@ -771,7 +782,7 @@ chip carries the values of the snapshot of the sample that completed it, and a
 window takes those of its last chip, the chip that brought the count to its end
 E. Windows wait as counts and not as stored records, so the tracker keeps for
 each channel the values of its latest chip, the values before their latest
-change, and the count E_x of the first chip that carried the latest values. A
+change, and the count E_x that the first chip with the latest values brought. A
 window takes the latest values when E is at or after E_x and the earlier ones
 otherwise. It therefore takes the values of its own last chip unless its
 channel changed them twice or more between that chip and the window's use. A
@@ -2087,10 +2098,14 @@ synchronizers are bypassed, so the port resets control the resets of both
 domains. In shift every clock gate is open. In capture every gate follows its
 enable, so the enables, the logic that forms them and the enable pins of the
 gates are observed through the registers that the gates clock. ``scan_mode``
-changes only while both resets are asserted.
+changes only while both resets are asserted. A capture pulses one clock domain
+at a time, since the crossings between ``core_clk`` and ``fabric_clk`` are
+bounded only by maximum delays and have no hold check, so a capture that pulses
+both clocks can take undetermined values in the first stages of the
+synchronizers and in the FIFO words.
 
-With the 10,971 flops of the first synthesis, a chain holds about 1,370 flops
-and takes about 55 us to load at 25 MHz. A short simulation shifts a pattern
+With the 13,267 scan flops of the layout repair run, a chain holds 1,658 or
+1,659 flops and takes about 66 us to load at 25 MHz. A short simulation shifts a pattern
 through each chain with both test controls at 1 and fails on a broken chain.
 ``make test-enables`` fails on a netlist or database in which the test enable
 of any clock gate cell is driven otherwise.
