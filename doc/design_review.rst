@@ -596,8 +596,9 @@ given in the specification (Size and timing of the first build).
        first chip, so every chip count of the run is one off the model's.
      - medium
      - Open. The chip memory should drop a chip that left the channelizer
-       before its channel's latest restart. A host that waits for each
-       COMMIT_REPLY before its next commit does not meet it.
+       before its channel's latest restart. By reasoning on the link's
+       latency, a host that waits for the disable's COMMIT_REPLY before it
+       sends the enable gives the chip time to leave; this was not run.
      - No run yet.
    * - N3
      - A job in flight at a detection completes and counts in TRANSFORMS,
