@@ -5,7 +5,24 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures {}
 
-proc fail {message} {
+# a miss whose key stands in signoff/pending is open, not failed, as in sign-off; a pending key of this check
+# whose item is met fails, so that the row is removed
+set pending_keys {}
+set pending [open signoff/pending]
+foreach line [split [read $pending] \n] {
+  if {[string trim $line] ne ""} {
+    lappend pending_keys [lindex [split [string trim $line]] 0]
+  }
+}
+close $pending
+set open_keys {}
+
+proc fail {message {key ""}} {
+  if {$key ne "" && $key in $::pending_keys} {
+    lappend ::open_keys $key
+    puts "OPEN $message (signoff/pending: $key)"
+    return
+  }
   lappend ::failures $message
   puts "FAIL $message"
 }
@@ -30,7 +47,8 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilisation [expr {100.0 * $used / $core_area}]
 puts [format "utilisation %.1f%%" $utilisation]
 if {abs($utilisation - $utilisation_target) > $utilisation_tolerance} {
-  fail [format "utilisation %.1f%% is not within %.0f points of %.0f%%" $utilisation $utilisation_tolerance $utilisation_target]
+  fail [format "utilisation %.1f%% is not within %.0f points of %.0f%%" $utilisation $utilisation_tolerance $utilisation_target] \
+    utilisation
 }
 
 # macros: R0 or MX only, and no cell inside a halo (20 um, 40 um on the pin edge)
@@ -220,7 +238,17 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
   fail "scan chains differ by more than one flop: [join [lsort -integer $lengths] { }]"
 }
 
+foreach key {utilisation} {
+  if {$key in $pending_keys && $key ni $open_keys} {
+    fail "signoff/pending lists $key, which is met"
+  }
+}
+
 if {[llength $failures]} {
   error "[llength $failures] floorplan and scan targets missed"
 }
-puts "floorplan and scan targets met"
+if {[llength $open_keys]} {
+  puts "floorplan and scan targets met but [join $open_keys {, }], which signoff/pending lists"
+} else {
+  puts "floorplan and scan targets met"
+}
