@@ -572,7 +572,9 @@ given in the specification (Size and timing of the first build).
        commit af0531d).
      - ``make pointer-bound`` fails on the constraints of commit 8c7c357
        (10.000 ns against at most 8.468 ns) and passes on the repaired ones.
-       LAYOUT_BOUND
+       On the layout repair run's final database the worst core-launched
+       bit takes 0.545 ns against the 8.0 ns bound (make pointer-bound),
+       and sign-off's exceptions and slack checks pass.
    * - N1
      - One dropped sync window can move S0 a symbol late. SF7, eight
        up-chirps from chip 0, down-chirps from 1,024, E_det 640: with window
