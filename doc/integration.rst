@@ -49,7 +49,7 @@ Views
 ``make views`` writes them from the final database, each Liberty model in a
 session with only its corner loaded and from the constraints without their
 input driving cell, and ``make power`` and ``make power-report`` write the
-power report. The views come from the power closing run (commit a5cb097),
+power report. The views come from the layout repair run (commit 7f22eb1),
 whose power report is kept in the project as that run's three-run power
 report.
 
@@ -109,11 +109,11 @@ Clocks
 
 Both clocks enter on the north edge within 30 um of the north-east corner,
 beside the chip's clock generator. The ``core_clk`` insertion delay inside the
-block is 2.510 ns to its latest register on the power closing run's extracted
+block is 2.607 ns to its latest register on the layout repair run's extracted
 wires, against a limit of 2.7 ns (specification, Clock tree), and the slow
 Liberty model gives the figure of the extracted layout. The SRAM clock pins
-arrive from 1.999 ns, ahead of their port registers, and the skew over
-registers, latches and SRAM clock pins is 0.566 ns. The ``fabric_clk`` tree serves only the north
+arrive from 2.155 ns, ahead of their port registers, and the skew over
+registers, latches and SRAM clock pins is 0.495 ns. The ``fabric_clk`` tree serves only the north
 band and is short. The two clocks are asynchronous inside the block, and the
 chip needs no relation between them. In scan shift both clocks run at 25 MHz in
 phase.
@@ -196,18 +196,16 @@ document.
 Open items
 ==========
 
-The views come from the power closing run (commit a5cb097), the layout of the
-RTL with unit gates for every unit of the core domain and a request gate for
-each chip memory channel. Sign-off gives it SIGNOFF OPEN. The size check fails
-on 84,500 synthesized cells (buffers and ties aside) against at most 46,500 for
-the 31,000 planned, an item of the pending list, and every other check passed in that run,
-setup (+0.176 ns) and hold (+0.062 ns) in both modes and all corners among them.
-Both power ratios are met (idle 5.4% and partial 43.9% of full load, against
-15% and 45%). The project's own targets that it misses are the size (106,562
-placed cells, about three times the requirements' estimate), the
-free-running clock network's budget (4.7% of full load in idle, against 4%),
-and two bench runs in which the RTL differs from the model: a threshold
-raised while the detecting window's job is in flight (design review V1), and
-an SF12 search window lost 308 chips after the channel's own SF12 data window
-(design review V2). The project's pending list gives each open item with its
-figure.
+The views come from the layout repair run (commit 7f22eb1), the layout of
+the power closing run's design with the repairs of design review L1 to L7, and
+the block is not signed off. Sign-off gives it SIGNOFF OPEN: setup (+0.191 ns) and
+hold (+0.062 ns) pass in both modes and all corners, and the size check (92,369
+synthesized cells, buffers and ties aside, against at most 46,500) and the
+antenna check (one clock net on Metal4 at a ratio of 347.71 against 200) fail
+as items of the pending list. One open channel draws 45.9% of full load against
+45%, and idle 5.5% against 15%. The project's own targets that it misses are
+the size, the utilization of the frozen core (57.9% against 53%), the partial
+power ratio, the free-running clock network's budget (4.8% of full load in idle,
+against 4%), and one bench run in which the RTL differs from the model, an SF12
+search window lost 308 chips after the channel's own SF12 data window (design
+review V2). The project's pending list gives each open item with its figure.

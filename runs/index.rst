@@ -272,3 +272,12 @@ corner. A dash means the stage was not reached.
      - \-
      - \-
      - 8 chains, 11,325 of 11,325 scan flops; SCAN_CHAINS=7 fails
+   * - `layout repair run <layout-repair-run.rst>`_
+     - 7f22eb1
+     - sign-off, make signoff parts
+     - +0.191
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 117,814 cells; SIGNOFF OPEN (size and antenna open); own clock skew 0.495 ns; idle 5.5%, partial 45.9%
