@@ -614,7 +614,12 @@ whatever its class. An SF12 search job is held back for SF12 slot windows only, 
 sync and demodulation jobs are never held back, so two SF12 windows close
 together behave as the residual limits describe.
 
-The distances are computed in parallel and kept in two register stages. The
+A slot's next window ends at most 3N = 12,288 chips ahead of its channel's
+count (the first data window, once S0 is known) and at most 4,096 chips behind
+it, so its distance is taken from the low 16 bits of the two counts. It
+saturates at 8,191 chips, which at the shortest chip period of 32 cycles is
+far longer than any job holds a bank. The distances are computed in parallel
+and kept in two register stages. The
 first holds the lesser distance of each pair of slots and the least distance
 over the channels, and the second holds the minimum over the slots and the
 minimum over slots and channels. The reservation therefore follows a count two
@@ -680,45 +685,62 @@ Sync and demodulation
 =====================
 
 A detection takes the lowest free of the eight slots. The slot holds the
-channel, SF, state, u, E_det, the last two sync magnitudes and the down-chirp
-result of greatest rise.
+channel, SF, state, u, E_det, the run of sync windows that show one tone and
+the strongest sync window.
 
 Sync
 ----
 
 The slot schedules ten sync windows with the down reference, with ends
 E_det + j N/2 for j = 1 to 10. Let m_j and b_j be the magnitude and bin of sync
-result j, where a dropped sync window counts as 0 and 0, and let
-m\_-1 = m_0 = 0. The slot takes the window of greatest rise
-r_j = m_j - m\_(j-2), a signed 33-bit value, with ties going to the smaller j,
-and keeps d = b_j, m_d = m_j and j. That window is the first that lies mostly
-inside the down-chirps, since the window one symbol earlier lies in the
-up-chirps. The greatest magnitude alone would not do, because the channelizer
-attenuates the chirp near the band edges, and a window over the last up-chirp
-and the first down-chirp can be stronger than those wholly inside the
-down-chirps. After the tenth result, a slot whose m_d is below the floor of the
-tenth sync window's THRESHOLD times out. It counts in SYNC_TIMEOUTS and is
-freed, and nothing is sent. Window j can hold up to a quarter symbol of
-up-chirp, so m_d can be little more than half the magnitude of a window wholly
-inside the down-chirps, and a THRESHOLD above that times out a detected
-packet. Otherwise the slot computes:
+result j, and let the tone of window j be t_j = (b_j + j N/2) mod N. A window
+with down-chirp in it peaks on the dechirped down-chirp, whose tone every such
+window shares within one bin, while a window over the up-chirps peaks
+elsewhere. The slot keeps the run of windows whose tones follow each other
+within one bin (modulo N). A dropped sync window has no result and neither
+breaks nor extends the run. The strongest window, of greatest m_j with ties
+going to the smaller j, gives m_max and its tone t, and the first window of
+its run gives w and m_w. Window w lies partly in the up-chirps, unless the
+window before it was dropped, when it can be the first wholly inside the
+down-chirps. The two differ in strength. In the sync sweep below, m_w is at
+most 0.738 m_max where only the rule for a weak window places the boundary and
+at least 0.894 m_max where only the rule for a strong one does, so the slot
+takes window w as strong when 16 m_w >= 13 m_max.
+After the tenth result, a slot whose m_max is below the floor of the tenth
+sync window's THRESHOLD times out. It counts in SYNC_TIMEOUTS and is freed,
+and nothing is sent. Otherwise the slot computes:
 
-* f = ((u + d + j N/2) mod N) >> 1, then f - N/2 if f is at least N/4, which
-  is the frequency offset in bins, signed
-* delta = (u - f + j N/2) mod N
-* E_d = E_det + j N/2
-* S0 = E_d + N - delta if delta is at most N/2, otherwise E_d + 2N - delta,
-  the chip count of the first data chip
+* f = ((u + t) mod N) >> 1, then f - N/2 if f is at least N/4, which is the
+  frequency offset in bins, signed
+* delta = (u - f + w N/2) mod N, the start of window w past the last chirp
+  boundary
+* E_w = E_det + w N/2
+* S0 = E_w + N - delta if window w is strong and delta is at most N/2 or if
+  delta is 0, otherwise E_w + 2N - delta, the chip count of the first data
+  chip
 
 and sends PACKET_START. The down-chirps therefore begin on the symbol boundary
-nearest the start E_d - N of window j, the earlier one when exactly between,
-and S0 lies two symbols after it. The estimate holds for offsets below (N - 2)/4
-bins in magnitude.
+nearest the start E_w - N of a strong window w, the earlier one when exactly
+between, and on the first boundary at or after the start of a weak one, and S0
+lies two symbols after it. The estimate holds for offsets below (N - 2)/4
+bins in magnitude. The greatest magnitude alone would not place the boundary,
+because the channelizer attenuates the chirp near the band edges, and a window
+over the last up-chirp and the first down-chirp can be stronger than those
+wholly inside the down-chirps. A rule on the rise of a window over the one a
+symbol earlier places it too, but moves S0 by a symbol when the first window
+wholly inside the down-chirps is dropped, because the window after it then
+rises the most.
 
 The sync serves a frame of six to eight up-chirps, of which a detection needs
 five, followed by two down-chirps, with the data starting at the end of the
 down-chirps. The sync_edge case sends such a frame at SF5 and -7 bins, where
-the window over the last up-chirp is the strongest of the ten. Data windows are
+the window over the last up-chirp is the strongest of the ten. The sync sweep
+of the model's tests (model/test_model.py) serves 2,724 clean frames at SF5 to
+SF8 and SF12, at offsets up to N/4 - 2 bins (980 at SF12) and thresholds of
+3,000,000 and 20,000,000, and gives the same S0 and offset for each of them
+with any one of its sync windows dropped. The sync_drop case drops the first
+SF12 sync window wholly inside the down-chirps behind a job of another
+channel. Data windows are
 generated once S0 is known, when the tenth sync result arrives, a job's length
 after the tenth sync window ends (36 chips for SF12 at 1 Msps, about 896 at one
 sample every four cycles). At SF11 and SF12 the ring holds only two symbols or
@@ -781,28 +803,36 @@ THRESHOLD and PAYLOAD_SYMBOLS travel with the chips, as the SF mask does. A
 chip carries the values of the snapshot of the sample that completed it, and a
 window takes those of its last chip, the chip that brought the count to its end
 E. Windows wait as counts and not as stored records, so the tracker keeps for
-each channel the values of its latest chip, the values before their latest
-change, and the count E_x that the first chip with the latest values brought. A
-window takes the latest values when E is at or after E_x and the earlier ones
-otherwise. It therefore takes the values of its own last chip unless its
-channel changed them twice or more between that chip and the window's use. A
-restart makes the latest values the earlier ones as well, so the first chip of
-the new run counts as a change when it brings other values, and every window of
-the run takes the values of the run. The earlier values are also given up
-2^22 chips after the latest change, long after the last window that could take
-them, so that the difference from E_x never wraps. The values are used as
-follows:
+each channel four value sets: the values of its latest chip and the three sets
+before them, each with the count E_x that the first chip with those values
+brought. A window looked up by its end takes the newest set whose E_x is at or
+before E. A search job is looked up as it is issued and a tenth sync window as
+it is generated, and the job then carries its values to its result. Each
+window therefore takes the values of its own last chip, unless its channel
+changed them four times or more, on four different chips, between that chip
+and the start of its job (for the tenth sync window, its generation). That
+needs four commits during the wait of a pending window behind other jobs
+(Pending windows), which can last up to the window's ring deadline. Holding
+the values of every pending window instead, up to seven in each of the 32
+search entries, would take about 7,700 flops. A restart makes every older set
+equal to the latest, so the first chip of the new run counts as a change when
+it brings other values, and every window of the run takes the values of the
+run. The older sets are also given up in the same way 2^22 chips after the
+latest change, long after the last window that could take them, so that the
+differences from E_x never wrap. The values are used as follows:
 
 * the peak unit judges a search result against the floor of its window's
   THRESHOLD (Detection)
 * a detection takes P from the window that completes the preamble
   (Demodulation)
-* the sync timeout judges m_d against the THRESHOLD of the tenth sync window
+* the sync timeout judges m_max against the THRESHOLD of the tenth sync window
   (Sync)
 
 The payload_late and threshold_sync cases each change a value on the sample
 after the last chip of the window that uses it, and the window keeps the value
-before the change.
+before the change. The values_twice case changes PAYLOAD_SYMBOLS, and in a
+second run THRESHOLD, twice between the last chip of the detecting window and
+its result, while its job is in flight.
 
 One commit is pending at a time, and while it is pending the parser rejects
 every COMMIT and every WRITE to a channel in its mask, and counts them in

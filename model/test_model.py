@@ -206,7 +206,8 @@ def test_history():
 
 
 # the down-chirps of a frame of eight up-chirps begin at start + 8n, and window j starts within half a
-# symbol of that boundary, or exactly half a symbol after it
+# symbol of that boundary, or exactly half a symbol after it, and a weak window's boundary is the first at or
+# after its start
 def test_sync():
     for sf in (5, 6, 9):
         n = 1 << sf
@@ -218,9 +219,13 @@ def test_sync():
             e_det = e_d - j * n // 2
             u = (e_det - start + offset) % n
             d = (start - e_d + offset) % n
-            result = model.sync_estimate(u, d, j, e_det, n)
+            tone = (d + j * n // 2) % n
+            result = model.sync_estimate(u, tone, j, True, e_det, n)
             first_chip = start + 10 * n if e_d > start + 8 * n + n // 2 else start + 9 * n
             expect(result == (offset, first_chip), f"sync sf {sf} window end {e_d - start} gives {result}")
+            result = model.sync_estimate(u, tone, j, False, e_det, n)
+            first_chip = start + 11 * n if e_d > start + 9 * n else start + 10 * n
+            expect(result == (offset, first_chip), f"sync sf {sf} window end {e_d - start}, weak, gives {result}")
 
 
 def test_words():
@@ -311,8 +316,9 @@ def test_array_chips():
 
 
 # sync sweep: clean frames of six to eight up-chirps, two down-chirps and four data symbols at many
-# placements on the half-symbol grid, offsets and thresholds, each checked for S0, offset and symbols.
-# A data window whose ring deadline passed before the tenth sync window ended is expected dropped
+# placements on the half-symbol grid, offsets up to the limit of the estimate and thresholds, each checked
+# for S0, offset and symbols, and its S0 and offset checked again with each one of its sync windows
+# dropped. A data window whose ring deadline passed before the tenth sync window ended is expected dropped
 SWEEP_THRESHOLDS = (3_000_000, 20_000_000)
 SWEEP_PAYLOAD = 4
 
@@ -358,18 +364,45 @@ def serve_frame(frame):
         served = found == [(packet.first_chip, offset, kept)]
         results.append((served, f"sf {sf}, {preamble} up-chirps from chip {chip}, offset {offset}, "
                                  f"threshold {threshold}: expected S0 {packet.first_chip}, got {found}"))
-    return results
+    # the same frame with each one of its sync windows dropped
+    margins = []
+    if tracker.packets:
+        record = tracker.packets[0]
+        for dropped in range(model.SYNC_WINDOWS):
+            sync = [None if j == dropped else result for j, result in enumerate(record["sync"])]
+            tone, first, _, near = model.sync_choice(sync, n)
+            estimate = model.sync_estimate(record["u"], tone, first, near, record["e_det"], n)
+            served = (estimate[0], model.wrap_count(estimate[1])) == (offset, packet.first_chip)
+            # the strength of window w where the two boundary rules disagree
+            strong = model.sync_estimate(record["u"], tone, first, True, record["e_det"], n)
+            weak = model.sync_estimate(record["u"], tone, first, False, record["e_det"], n)
+            if strong != weak:
+                ratio = sync[first - 1][1] / max(result[1] for result in sync if result is not None)
+                margins.append((ratio, model.wrap_count(strong[1]) == packet.first_chip))
+            results.append((served, f"sf {sf}, {preamble} up-chirps from chip {chip}, offset {offset}, "
+                                     f"sync window {dropped + 1} dropped: expected S0 {packet.first_chip}, "
+                                     f"got {estimate}"))
+    return results, margins
 
 
 def test_sync_sweep():
     frames = []
     for sf in range(5, 9):
-        frames += sweep_frames(sf, 8, (-0.2, 0.0, 0.2, 0.4), (-7, -3, 0, 4, 7), SWEEP_THRESHOLDS)
-    frames += sweep_frames(12, 3, (0.1,), (-7, 7), SWEEP_THRESHOLDS[:1])
+        edge = (1 << sf) // 4 - 2
+        offsets = sorted({-edge, -7, -3, 0, 4, 7, edge})
+        frames += sweep_frames(sf, 8, (-0.2, 0.0, 0.2, 0.4), offsets, SWEEP_THRESHOLDS)
+    frames += sweep_frames(12, 3, (0.1,), (-980, -7, 7, 980), SWEEP_THRESHOLDS[:1])
     with Pool(4) as pool:
-        results = [result for frame in pool.map(serve_frame, frames) for result in frame]
+        served_frames = pool.map(serve_frame, frames)
+    results = [result for frame, _ in served_frames for result in frame]
+    margins = [margin for _, frame in served_frames for margin in frame]
     missed = [message for served, message in results if not served]
-    print(f"sync sweep: {len(results)} frames, {len(results) - len(missed)} served")
+    print(f"sync sweep: {len(frames)} frames, {len(results)} runs and drops, {len(results) - len(missed)} served")
+    weak = max((ratio for ratio, strong in margins if not strong), default=0.0)
+    strong = min((ratio for ratio, strong in margins if strong), default=1.0)
+    print(f"sync sweep: window w at most {weak:.3f} of the strongest where it is weak, "
+          f"at least {strong:.3f} where it is strong")
+    expect(weak < 13 / 16 <= strong, "sync sweep: 13/16 does not part weak and strong windows")
     for message in missed:
         print(f"  not served: {message}")
     expect(not missed, f"sync sweep: {len(missed)} of {len(results)} frames not served")

@@ -334,14 +334,39 @@ def end_word(channel, sf, slot, reason):
 
 # sync
 
-# the down-chirps begin on the symbol boundary nearest the start of window j, the earlier one
-# when exactly between, and the data two symbols after it
-def sync_estimate(u, d, j, e_det, n):
-    offset = ((u + d + j * n // 2) % n) >> 1
+# the tone of sync window j is (bin + j n/2) mod n, which the windows over the down-chirps share within a
+# bin. The strongest window gives the tone, and the run of windows with its tone, which a window without a
+# result does not break, gives the first window f. Windows without a result are None
+def sync_choice(results, n):
+    run = None
+    tone = None
+    best = None
+    for j, result in enumerate(results, 1):
+        if result is None:
+            continue
+        bin_, magnitude = result
+        value = (bin_ + j * n // 2) % n
+        if tone is None or (value - tone) % n not in (0, 1, n - 1):
+            run = (j, magnitude)
+        tone = value
+        if best is None or magnitude > best[0]:
+            best = (magnitude, value, run)
+    if best is None:
+        return None
+    magnitude, value, (first, first_magnitude) = best
+    return value, first, magnitude, 16 * first_magnitude >= 13 * magnitude
+
+
+# the down-chirps begin on the symbol boundary nearest the start of window f when that window is as strong
+# as one wholly inside them (near), the earlier one when exactly between, and otherwise on the first
+# boundary at or after its start. The data begin two symbols after it
+def sync_estimate(u, tone, f, near, e_det, n):
+    offset = ((u + tone) % n) >> 1
     if offset >= n // 4:
         offset -= n // 2
-    delta = (u - offset + j * n // 2) % n
-    first_chip = e_det + j * n // 2 + (n if delta <= n // 2 else 2 * n) - delta
+    delta = (u - offset + f * n // 2) % n
+    later = delta > n // 2 or (not near and delta != 0)
+    first_chip = e_det + f * n // 2 + (2 * n if later else n) - delta
     return offset, first_chip
 
 
@@ -392,8 +417,6 @@ class Slot:
         self.e_det = e_det
         self.payload = payload or 1024
         self.sync = []
-        self.best = None
-        self.rise = None
         self.offset = None
         self.first_chip = None
         self.index = 0
@@ -479,33 +502,29 @@ class Tracker:
             span[1] = resume
         self.slots[number] = None
 
-    # the window of greatest rise over the window one symbol earlier is the first that lies mostly in the
-    # down-chirps, and ties go to the earlier window
     def sync_result(self, number, slot):
         j = len(slot.sync) + 1
         end = slot.next_end()
         tag = make_tag(KIND_SYNC, slot.channel, slot.sf, number)
         bin_, magnitude = self.analyze(tag, slot.channel, slot.sf, end, down=True)
-        earlier = slot.sync[j - 3][1] if j > 2 else 0
         slot.sync.append((bin_, magnitude))
-        if slot.rise is None or magnitude - earlier > slot.rise:
-            slot.rise = magnitude - earlier
-            slot.best = (bin_, magnitude, j)
         if j < SYNC_WINDOWS:
             return
 
-        d, magnitude, j = slot.best
-        if magnitude < max(self.parameters.threshold(slot.channel, end), 1):
+        choice = sync_choice(slot.sync, slot.n)
+        if choice is None or choice[2] < max(self.parameters.threshold(slot.channel, end), 1):
             self.count("sync_timeouts")
             self.free(number, None, wrap_count(slot.e_det + 6 * slot.n))
             return
-        slot.offset, slot.first_chip = sync_estimate(slot.u, d, j, slot.e_det, slot.n)
+        tone, first, magnitude, near = choice
+        slot.offset, slot.first_chip = sync_estimate(slot.u, tone, first, near, slot.e_det, slot.n)
         slot.first_chip = wrap_count(slot.first_chip)
         self.suspended[(slot.channel, slot.sf)][1] = wrap_count(slot.first_chip + slot.payload * slot.n)
         self.send(start_words(slot.channel, slot.sf, number, slot.offset, slot.first_chip))
         self.packets.append(dict(channel=slot.channel, sf=slot.sf, offset=slot.offset,
                                  first_chip=slot.first_chip, e_det=slot.e_det, u=slot.u,
-                                 d=d, j=j, magnitude=magnitude, values=[]))
+                                 tone=tone, first=first, magnitude=magnitude, sync=list(slot.sync),
+                                 values=[]))
         slot.record = self.packets[-1]
 
     def data_result(self, number, slot):

@@ -156,47 +156,71 @@ module packet_tracker (
   end
 
   // window parameters
-  // each channel keeps the THRESHOLD and PAYLOAD_SYMBOLS of its latest chip, those before their latest change
-  // and the end of the first window that took the latest, so a window looked up by its end gets the values of
-  // its last chip unless they changed twice since
-  logic [31:0] latest_threshold [4];
-  logic [9:0]  latest_payload [4];
-  logic [31:0] earlier_threshold [4];
-  logic [9:0]  earlier_payload [4];
-  logic [23:0] change_end [4];
+  // each channel keeps the THRESHOLD and PAYLOAD_SYMBOLS of its latest chip and of the three value sets
+  // before it, each with the count of the first chip that brought it, so a window looked up by its end
+  // gets the values of its last chip unless they changed four times since
+  localparam int VALUE_SETS = 4;
+
+  logic [31:0] set_threshold [4][VALUE_SETS];
+  logic [9:0]  set_payload [4][VALUE_SETS];
+  logic [23:0] set_first [4][VALUE_SETS - 1];
   logic        written_change;
   logic [23:0] change_age;
 
-  assign written_change = {written_threshold, written_payload} != {latest_threshold[written_channel], latest_payload[written_channel]};
-  assign change_age = written_count - change_end[written_channel];
+  assign written_change = {written_threshold, written_payload} != {set_threshold[written_channel][0], set_payload[written_channel][0]};
+  assign change_age = written_count - set_first[written_channel][0];
 
-  // the earlier values are given up 2^22 chips after the change, long after the last window that could take
-  // them, so that the lookup's difference never wraps. A restart gives them up too, so that the first chip
+  function automatic logic [VALUE_SETS - 1:0] value_set(input logic [1:0] channel, input logic [23:0] window_end);
+    logic [VALUE_SETS - 1:0] select;
+    select = '0;
+    for (int v = VALUE_SETS - 2; v >= 0; v--) begin
+      select = takes_latest(window_end, set_first[channel][v]) ? VALUE_SETS'(1) << v : select;
+    end
+    return (select == '0) ? VALUE_SETS'(1) << (VALUE_SETS - 1) : select;
+  endfunction
+
+  function automatic logic [41:0] window_values(input logic [1:0] channel, input logic [23:0] window_end);
+    logic [VALUE_SETS - 1:0] select;
+    logic [41:0] values;
+    select = value_set(channel, window_end);
+    values = '0;
+    for (int v = 0; v < VALUE_SETS; v++) begin
+      values = values | ({42{select[v]}} & {set_threshold[channel][v], set_payload[channel][v]});
+    end
+    return values;
+  endfunction
+
+  // older sets are given up 2^22 chips after the latest change, long after the last window that could take
+  // them, so that the lookup's differences never wrap. A restart gives them up too, so that the first chip
   // of the new run counts as a change when it brings other values, and no window of the run ends before it
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int c = 0; c < 4; c++) begin
-        latest_threshold[c] <= 32'd0;
-        latest_payload[c] <= 10'd0;
-        earlier_threshold[c] <= 32'd0;
-        earlier_payload[c] <= 10'd0;
-        change_end[c] <= 24'd0;
+        for (int v = 0; v < VALUE_SETS; v++) begin
+          set_threshold[c][v] <= 32'd0;
+          set_payload[c][v] <= 10'd0;
+        end
+        for (int v = 0; v < VALUE_SETS - 1; v++) begin
+          set_first[c][v] <= 24'd0;
+        end
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (channel_restart[c]) begin
-          earlier_threshold[c] <= latest_threshold[c];
-          earlier_payload[c] <= latest_payload[c];
-        end else if (chip_written && written_channel == 2'(c)) begin
-          if (written_change) begin
-            latest_threshold[c] <= written_threshold;
-            latest_payload[c] <= written_payload;
-            earlier_threshold[c] <= latest_threshold[c];
-            earlier_payload[c] <= latest_payload[c];
-            change_end[c] <= written_count;
-          end else if (change_age == 24'h40_0000) begin
-            earlier_threshold[c] <= latest_threshold[c];
-            earlier_payload[c] <= latest_payload[c];
+        if (channel_restart[c] || (chip_written && written_channel == 2'(c) && !written_change && change_age == 24'h40_0000)) begin
+          for (int v = 1; v < VALUE_SETS; v++) begin
+            set_threshold[c][v] <= set_threshold[c][0];
+            set_payload[c][v] <= set_payload[c][0];
+          end
+        end else if (chip_written && written_channel == 2'(c) && written_change) begin
+          set_threshold[c][0] <= written_threshold;
+          set_payload[c][0] <= written_payload;
+          set_first[c][0] <= written_count;
+          for (int v = 1; v < VALUE_SETS; v++) begin
+            set_threshold[c][v] <= set_threshold[c][v - 1];
+            set_payload[c][v] <= set_payload[c][v - 1];
+          end
+          for (int v = 1; v < VALUE_SETS - 1; v++) begin
+            set_first[c][v] <= set_first[c][v - 1];
           end
         end
       end
@@ -221,14 +245,15 @@ module packet_tracker (
   logic [2:0]  slot_count [8];
   logic [1:0]  slot_channel [8];
   logic [2:0]  slot_sf [8];
-  logic [11:0] slot_down_bin [8];
-  logic [31:0] slot_down_magnitude [8];
+  // sync windows: the run of windows that show one down-chirp tone, and the strongest window
+  logic [3:0]  slot_run_index [8];
+  logic [11:0] slot_run_tone [8];
+  logic [31:0] slot_run_magnitude [8];
+  logic [31:0] slot_best_magnitude [8];
+  logic [11:0] slot_best_tone [8];
   logic [3:0]  slot_down_index [8];
-  logic [31:0] slot_down_rise [8];
-  // the latest sync result of a slot and the one before it, which is 0 when that window gave none
-  logic [3:0]  slot_sync_index [8];
-  logic [31:0] slot_sync_latest [8];
-  logic [31:0] slot_sync_previous [8];
+  logic [31:0] slot_first_magnitude [8];
+  logic [31:0] slot_floor [8];
   // preamble bin until the sync result, frequency offset after it
   logic [11:0] slot_offset [8];
   logic [10:0] slot_symbols [8];
@@ -430,6 +455,7 @@ module packet_tracker (
   logic [23:0] sweep_step;
   logic [23:0] sweep_next_end;
   logic [10:0] sweep_generated;
+  logic [41:0] sweep_values;
 
   assign sweep_target = sweep_stage_slot;
   assign sweep_total = slot_data_phase[sweep_target] ? slot_symbols[sweep_target] : SYNC_WINDOWS;
@@ -439,6 +465,7 @@ module packet_tracker (
   assign sweep_step = slot_data_phase[sweep_target] ? {11'd0, window_length(slot_sf[sweep_target])} : {11'd0, half_length(slot_sf[sweep_target])};
   assign sweep_next_end = slot_next_end[sweep_target] + sweep_step;
   assign sweep_generated = slot_generated[sweep_target] + 11'd1;
+  assign sweep_values = window_values(slot_channel[sweep_target], slot_next_end[sweep_target]);
 
   // entries touched by another writer this cycle
   logic [39:0] touched;
@@ -822,11 +849,12 @@ module packet_tracker (
   // distances, one per slot and channel
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      logic [13:0] ahead;
-      // the next window of a slot ends at most 4,096 chips ahead, so 14 bits of the distance are enough
-      ahead = slot_next_end[s][13:0] - count[slot_channel[s]][13:0];
+      logic [15:0] ahead;
+      // a slot's next window ends at most 3N = 12,288 chips ahead (the first data window) and at most 4,096
+      // behind, so 16 bits hold the distance. It saturates at 8,191 chips, longer than any job holds a bank
+      ahead = slot_next_end[s][15:0] - count[slot_channel[s]][15:0];
       if (slot_active[s] && !slot_kill[s] && slot_sf[s] == 3'd7) begin
-        slot_distance[s] = ahead[13] ? 13'd0 : ahead[12:0];
+        slot_distance[s] = ahead[15] ? 13'd0 : (ahead[14:13] != 2'd0) ? 13'h1fff : ahead[12:0];
       end else begin
         slot_distance[s] = 13'h1fff;
       end
@@ -969,6 +997,9 @@ module packet_tracker (
   logic [9:0]  flight_index [4];
   logic [23:0] flight_start [4];
   logic        flight_pair [4];
+  logic [31:0] flight_threshold [4];
+  logic [9:0]  flight_payload [4];
+  logic [41:0] issue_values;
   logic [3:0]  flight_discard;
   logic [3:0]  flight_late;
   logic [3:0]  flight_mark;
@@ -977,27 +1008,25 @@ module packet_tracker (
   logic [1:0]  engine_entry;
   logic [1:0]  head_entry;
 
+  // a job takes the values of its window's last chip as it is issued, and carries them to its result
+  assign issue_values = window_values(best_channel, issue_start_chip + {11'd0, window_length(best_sf)});
+
   assign engine_entry = flight_started[1:0];
   assign head_entry = flight_head[1:0];
   assign engine_ready = flight_started != flight_loaded && !engine_running && !engine_busy;
 
-  // parameters of the window at the head, whose result the peak unit judges next
-  logic [1:0]  head_channel;
-  logic [23:0] head_end;
-  logic        head_latest;
+  // values of the window at the head, whose result the peak unit judges next
+  logic [31:0] head_threshold;
   logic [9:0]  window_payload;
 
-  assign head_channel = flight_channel[head_entry];
-  assign head_end = flight_start[head_entry] + {11'd0, window_length(flight_sf[head_entry])};
-  assign head_latest = takes_latest(head_end, change_end[head_channel]);
+  assign head_threshold = flight_threshold[head_entry];
+  assign window_payload = flight_payload[head_entry];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       window_threshold <= 32'd0;
-      window_payload <= 10'd0;
-    end else begin
-      window_threshold <= head_latest ? latest_threshold[head_channel] : earlier_threshold[head_channel];
-      window_payload <= head_latest ? latest_payload[head_channel] : earlier_payload[head_channel];
+    end else if (window_threshold != head_threshold) begin
+      window_threshold <= head_threshold;
     end
   end
 
@@ -1046,6 +1075,8 @@ module packet_tracker (
         flight_index[e] <= 10'd0;
         flight_start[e] <= 24'd0;
         flight_pair[e] <= 1'b0;
+        flight_threshold[e] <= 32'd0;
+        flight_payload[e] <= 10'd0;
       end
     end else begin
       for (int e = 0; e < 4; e++) begin
@@ -1058,6 +1089,8 @@ module packet_tracker (
           flight_index[e] <= issue_index;
           flight_start[e] <= issue_start_chip;
           flight_pair[e] <= issue_large ? 1'b0 : next_pair;
+          flight_threshold[e] <= issue_values[41:10];
+          flight_payload[e] <= issue_values[9:0];
           flight_discard[e] <= 1'b0;
           flight_late[e] <= 1'b0;
         end else begin
@@ -1196,34 +1229,33 @@ module packet_tracker (
                           result_kind == KIND_DATA && slot_data_phase[sequence_slot]);
   assign result_sync = result_window && result_kind == KIND_SYNC && !result_late;
   assign result_data = result_window && result_kind == KIND_DATA && !result_late;
-  // a sync window is judged by its rise over the window one symbol earlier, a window without a result
-  // counting as 0. The first window's rise is its own magnitude, so the best rise is never negative and
-  // starts at 0. The subtraction is registered while the result waits for the sequencer
-  logic [3:0]  rise_index;
-  logic [31:0] rise_base;
-  logic [32:0] sync_rise;
+  // the tone of sync window j is (bin + j N/2) mod N, which windows over the same down-chirp share within
+  // a bin. A new run starts where the tone moves; a window without a result leaves the run as it is. The
+  // tone, its match and the magnitude comparison are registered while the result waits for the sequencer
+  logic [11:0] result_mask;
+  logic [11:0] result_tone;
+  logic [11:0] tone_step;
+  logic        sync_match;
+  logic        sync_above;
+  logic [11:0] sync_tone;
 
-  assign rise_index = slot_sync_index[result_slot];
-
-  always_comb begin
-    if (rise_index == result_down_index - 4'd2) begin
-      rise_base = slot_sync_latest[result_slot];
-    end else if (rise_index == result_down_index - 4'd1) begin
-      rise_base = slot_sync_previous[result_slot];
-    end else begin
-      rise_base = 32'd0;
-    end
-  end
+  assign result_mask = bin_mask(result_sf);
+  assign result_tone = (result_bin + (result_down_index[0] ? 12'(half_length(result_sf)) : 12'd0)) & result_mask;
+  assign tone_step = (result_tone - slot_run_tone[result_slot]) & result_mask;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      sync_rise <= 33'd0;
+      sync_match <= 1'b0;
+      sync_above <= 1'b0;
+      sync_tone <= 12'd0;
     end else if (result_pending) begin
-      sync_rise <= {1'b0, result_magnitude} - {1'b0, rise_base};
+      sync_match <= slot_run_index[result_slot] != 4'd0 && (tone_step == 12'd0 || tone_step == 12'd1 || tone_step == result_mask);
+      sync_above <= result_magnitude > slot_best_magnitude[result_slot];
+      sync_tone <= result_tone;
     end
   end
 
-  assign result_better = result_sync && !sync_rise[32] && sync_rise[31:0] > slot_down_rise[sequence_slot];
+  assign result_better = result_sync && sync_above;
 
   logic        sync_timeout;
   logic [1:0]  sync_wait;
@@ -1236,30 +1268,26 @@ module packet_tracker (
   logic [11:0] offset_raw;
   logic [23:0] base_step;
   logic [23:0] first_step;
-  logic [23:0] finish_end;
-  logic        finish_latest;
-  logic [31:0] finish_magnitude;
-  logic        finish_below_latest;
-  logic        finish_below_earlier;
+  logic        sync_near;
+  logic [35:0] first_scaled;
+  logic [35:0] best_scaled;
 
   // the last sync window ends within 4096 chips of this point, so 14 bits of the distance are enough
   assign finish_difference = count[sequence_channel][13:0] - slot_next_end[sequence_slot][13:0];
   assign finish_below_half = (finish_difference & ~{1'b0, half_length(sequence_sf) - 13'd1}) == 14'd0;
   assign finish_below_window = (finish_difference & ~{1'b0, window_length(sequence_sf) - 13'd1}) == 14'd0;
 
-  // the floor is the tenth sync window's, which ends half a window before the next end; both thresholds
-  // are compared while the lookup is made
-  assign finish_end = slot_next_end[sequence_slot] - {11'd0, half_length(sequence_sf)};
-  assign finish_latest = takes_latest(finish_end, change_end[sequence_channel]);
-  assign finish_magnitude = slot_down_magnitude[sequence_slot];
-  assign finish_below_latest = finish_magnitude < latest_threshold[sequence_channel];
-  assign finish_below_earlier = finish_magnitude < earlier_threshold[sequence_channel];
+  // the first window of the run is as strong as one wholly inside the down-chirps when it reaches 13/16 of
+  // the strongest, and otherwise lies partly in the up-chirps
+  assign first_scaled = {slot_first_magnitude[sequence_slot], 4'd0};
+  assign best_scaled = {1'b0, slot_best_magnitude[sequence_slot], 3'd0} + {2'd0, slot_best_magnitude[sequence_slot], 2'd0} +
+                       {4'd0, slot_best_magnitude[sequence_slot]};
 
   assign offset_raw = {1'b0, sync_value[11:1]};
   assign base_step = ({20'd0, sequence_down_index} - 24'd9) << ({1'b0, sequence_sf} + 4'd4);
-  // the down-chirps start on the symbol boundary nearest the start of the chosen window, the earlier one
-  // when it lies halfway
-  assign first_step = ({1'b0, sync_value} > 13'(half_length(sequence_sf))) ?
+  // the down-chirps start on the symbol boundary nearest the start of the run's first window when that window
+  // is strong, the earlier one when it lies halfway, and otherwise on the first boundary at or after its start
+  assign first_step = ({1'b0, sync_value} > 13'(half_length(sequence_sf)) || (!sync_near && sync_value != 12'd0)) ?
                       {11'd0, window_length(sequence_sf) - {1'b0, sync_value}} : 24'd0 - {12'd0, sync_value};
 
   always_comb begin
@@ -1280,6 +1308,7 @@ module packet_tracker (
       sequence_sf <= 3'd0;
       sequence_down_index <= 4'd0;
       sync_timeout <= 1'b0;
+      sync_near <= 1'b0;
       sync_wait <= 2'd0;
       sync_value <= 12'd0;
       sync_offset <= 12'd0;
@@ -1304,7 +1333,8 @@ module packet_tracker (
             sequence_state <= SEQUENCE_IDLE;
           end else begin
             sequence_state <= SEQUENCE_OFFSET;
-            sync_timeout <= finish_magnitude == 32'd0 || (finish_latest ? finish_below_latest : finish_below_earlier);
+            sync_timeout <= slot_best_magnitude[sequence_slot] == 32'd0 || slot_best_magnitude[sequence_slot] < slot_floor[sequence_slot];
+            sync_near <= first_scaled >= best_scaled;
             if (finish_difference[13]) begin
               sync_wait <= 2'd3;
             end else if (finish_below_half) begin
@@ -1314,7 +1344,7 @@ module packet_tracker (
             end else begin
               sync_wait <= 2'd0;
             end
-            sync_value <= (slot_offset[sequence_slot] + slot_down_bin[sequence_slot] + sequence_half) & sequence_mask;
+            sync_value <= (slot_offset[sequence_slot] + slot_best_tone[sequence_slot]) & sequence_mask;
             sync_position <= slot_next_end[sequence_slot];
           end
         end
@@ -1414,13 +1444,14 @@ module packet_tracker (
         slot_resolve_late[s] <= 2'd0;
         slot_channel[s] <= 2'd0;
         slot_sf[s] <= 3'd0;
-        slot_down_bin[s] <= 12'd0;
-        slot_down_magnitude[s] <= 32'd0;
+        slot_run_index[s] <= 4'd0;
+        slot_run_tone[s] <= 12'd0;
+        slot_run_magnitude[s] <= 32'd0;
+        slot_best_magnitude[s] <= 32'd0;
+        slot_best_tone[s] <= 12'd0;
         slot_down_index[s] <= 4'd0;
-        slot_down_rise[s] <= 32'd0;
-        slot_sync_index[s] <= 4'd0;
-        slot_sync_latest[s] <= 32'd0;
-        slot_sync_previous[s] <= 32'd0;
+        slot_first_magnitude[s] <= 32'd0;
+        slot_floor[s] <= 32'd0;
         slot_offset[s] <= 12'd0;
         slot_symbols[s] <= 11'd0;
         slot_generated[s] <= 11'd0;
@@ -1443,28 +1474,30 @@ module packet_tracker (
           slot_channel[s] <= result_channel;
           slot_sf[s] <= result_sf;
           slot_offset[s] <= result_bin;
-          slot_down_bin[s] <= 12'd0;
-          slot_down_magnitude[s] <= 32'd0;
+          slot_run_index[s] <= 4'd0;
+          slot_best_magnitude[s] <= 32'd0;
           slot_down_index[s] <= 4'd0;
-          slot_down_rise[s] <= 32'd0;
-          slot_sync_index[s] <= 4'd0;
-          slot_sync_latest[s] <= 32'd0;
-          slot_sync_previous[s] <= 32'd0;
           slot_symbols[s] <= allocate_symbols;
           slot_generated[s] <= 11'd0;
           slot_resolved[s] <= 11'd0;
           slot_next_end[s] <= result_first_end;
         end else begin
           if (result_sync && sequence_slot == 3'(s)) begin
-            slot_sync_index[s] <= result_down_index;
-            slot_sync_latest[s] <= result_magnitude;
-            slot_sync_previous[s] <= (slot_sync_index[s] == result_down_index - 4'd1) ? slot_sync_latest[s] : 32'd0;
+            slot_run_tone[s] <= sync_tone;
+            if (!sync_match) begin
+              slot_run_index[s] <= result_down_index;
+              slot_run_magnitude[s] <= result_magnitude;
+            end
           end
           if (result_better && sequence_slot == 3'(s)) begin
-            slot_down_bin[s] <= result_bin;
-            slot_down_magnitude[s] <= result_magnitude;
-            slot_down_index[s] <= result_down_index;
-            slot_down_rise[s] <= sync_rise[31:0];
+            slot_best_magnitude[s] <= result_magnitude;
+            slot_best_tone[s] <= sync_tone;
+            slot_down_index[s] <= sync_match ? slot_run_index[s] : result_down_index;
+            slot_first_magnitude[s] <= sync_match ? slot_run_magnitude[s] : result_magnitude;
+          end
+          // the tenth sync window's floor is taken as the window is generated
+          if (sweep_act && sweep_target == 3'(s) && !slot_data_phase[s] && sweep_generated == SYNC_WINDOWS) begin
+            slot_floor[s] <= sweep_values[41:10];
           end
 
           if (sweep_act && sweep_target == 3'(s)) begin
