@@ -233,7 +233,7 @@ signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
 	$(MAKE) -k clock shift check xcheck gating test-enables pointer-bound power power-report service sf12-pair sf12-search \
-		threshold-late pending-search pending-slot sf12-grid search-order unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
+		threshold-late pending-search pending-slot sf12-grid search-order sync-drop unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
 		CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb \
 		TEST_ENABLE_NETLIST=$(BUILD)/6_final.odb POINTER_DB=$(BUILD)/6_final.odb POINTER_SPEF=$(BUILD)/final_rc/slow.spef; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
@@ -377,7 +377,8 @@ FORCE:
 # SRAM models, the clock gate model of the scan check and the unit gate checks, which the sign-off bench
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
-.PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot sf12-grid search-order unit-gates
+.PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot sf12-grid search-order \
+	sync-drop values-twice values-pending unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -450,6 +451,22 @@ sf12-grid: $(SIM)/obj/bench
 search-order: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=search_order +fabric_offset_ns=7.7,search_order)
 	@grep -q '^BENCH PASS$$' $(SIM)/search_order.log
+
+# two sf12 packets on channels 0 and 3 at one sample in 8 cycles, where channel 3's data job drops channel 0's ninth sync window
+sync-drop: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=sync_drop +fabric_offset_ns=4.1,sync_drop)
+	@grep -q '^BENCH PASS$$' $(SIM)/sync_drop.log
+
+# PAYLOAD_SYMBOLS, and in the second run THRESHOLD, changed twice after the last chip of the sf9 window that completes the preamble
+values-twice: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=values_twice_payload +fabric_offset_ns=6.3,values_twice_payload)
+	$(call sim_run,+test=partial +case=values_twice_threshold +fabric_offset_ns=8.1,values_twice_threshold)
+	@grep -q '^BENCH PASS$$' $(SIM)/values_twice_payload.log && grep -q '^BENCH PASS$$' $(SIM)/values_twice_threshold.log
+
+# PAYLOAD_SYMBOLS changed twice while the sf9 window that completes the preamble waits behind channel 1's sf12 job
+values-pending: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=values_pending +fabric_offset_ns=5.9,values_pending)
+	@grep -q '^BENCH PASS$$' $(SIM)/values_pending.log
 
 # the unit gate checks on every run of the sign-off bench
 unit-gates: $(SIM)/obj/bench

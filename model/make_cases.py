@@ -805,6 +805,106 @@ def repair_cases():
             threshold_sync_case(), pending_slot_case()]
 
 
+# sync windows lost behind sf12 jobs, and window parameters changed twice before their window is used
+
+# channel 0 detects an sf12 packet at +980 bins at 32,768, and channel 3's one data window ends at 50,964, 236
+# chips before channel 0's ninth sync window. That data job holds the engine past the sync window's ring
+# deadline, so the tracker drops the sync window before it starts and counts it. The model reads the window,
+# so the expected words carry its S0 of 54,861, with MISSED_WINDOWS one above and TRANSFORMS one below the
+# model's
+SYNC_DROP_DETECTION = 32_768
+
+
+def sync_drop_case():
+    n = 1 << 12
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x80, threshold=3_000_000, payload=2, chip_start=0),
+                3: Channel(frequency_word(CARRIERS[3]), 0x80, threshold=3_000_000, payload=1, chip_start=0)}
+    first = Packet(0, 12, 13_901.1, [1000, 3000], 980, 420, 0.4)
+    second = Packet(3, 12, 46_868 - 10 * n + 0.1, [2500], -2, 420, 2.1)
+    samples = int((first.chip + 12 * n + 64) * SAMPLES_PER_CHIP)
+    case = Case("sync_drop", samples, 8, channels, [first, second], seed=103, adjust={0x81: 1, 0x8A: -1})
+    trial = run_case(case)
+    e_det = tracked(trial, first)["e_det"]
+    if e_det != SYNC_DROP_DETECTION:
+        raise ValueError(f"{case.name}: channel 0 detects at {e_det}, not at {SYNC_DROP_DETECTION}")
+    ninth = e_det + 9 * n // 2
+    lead = ninth - (second.first_chip + n)
+    if not 0 < lead < SF12_JOB_CYCLES // (SAMPLES_PER_CHIP * case.interval):
+        raise ValueError(f"{case.name}: the ninth sync window ends {lead} chips after channel 3's data window")
+    return case
+
+
+# PAYLOAD_SYMBOLS or THRESHOLD of an sf9 search changes on the sample after the last chip of the window that
+# completes the preamble, and again 28 samples later. The stream is held at the first target so that the
+# second write is parsed after the first commit has applied. The window keeps the values of its last chip
+VALUES_TWICE_DETECTION = 3_584
+
+
+def values_twice_case(name, field, values, seed, second_delay=28):
+    generator = np.random.default_rng(seed)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x10, threshold=3_000_000, payload=3, chip_start=0)}
+    packet = Packet(0, 9, 1_024 + 200.2, generator.integers(0, 512, 6).tolist(), 2, 300, 0.9, symbols=3)
+    samples = int((packet.chip + 18 * packet.n) * SAMPLES_PER_CHIP)
+    case = Case(name, samples, 4, channels, [packet], seed=seed + 1)
+    trial = run_case(case)
+    e_det = tracked(trial, packet)["e_det"]
+    if e_det != VALUES_TWICE_DETECTION:
+        raise ValueError(f"{case.name}: the preamble is completed at {e_det}, not at {VALUES_TWICE_DETECTION}")
+    first = sample_of_chip(trial, 0, e_det) + 1
+    second = first + second_delay
+    case.commands = value_change(0, field, values[0], first) + [
+        (first, write_packet(0x10 + field, [values[1]])),
+        (first, commit_packet(0x1, second))]
+    case.pauses = [first]
+    return case
+
+
+def values_twice_payload_case():
+    return values_twice_case("values_twice_payload", 4, (6, 4), 105)
+
+
+# the same with THRESHOLD, whose second change lands one sample earlier. The detecting window still judges its
+# result against 3,000,000, and the tenth sync window times out under the raised floor
+def values_twice_threshold_case():
+    case = values_twice_case("values_twice_threshold", 3, (0xFFFF_FFF0, 0xFFFF_FFE0), 105, second_delay=27)
+    case.packets[0].expect = False
+    return case
+
+
+# channel 1 searches sf12 for one grid point at 5,632, and its job holds the engine for about 896 chips. The sf9
+# window of channel 0 that completes the preamble ends 256 chips later and waits behind it, and PAYLOAD_SYMBOLS
+# changes twice during that wait. When the backlog is served, the two windows after the detecting one are
+# already in flight when the detection comes, so their transforms count, two more than the model's
+VALUES_PENDING_GRID = 5_632
+VALUES_PENDING_DETECTION = 5_888
+
+
+def values_pending_case():
+    generator = np.random.default_rng(105)
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x10, threshold=3_000_000, payload=3, chip_start=0),
+                1: Channel(frequency_word(CARRIERS[1]), 0x00, threshold=3_000_000, payload=1, chip_start=0)}
+    packet = Packet(0, 9, 3_328 + 200.2, generator.integers(0, 512, 6).tolist(), 2, 300, 0.9, symbols=3)
+    samples = int((packet.chip + 18 * packet.n) * SAMPLES_PER_CHIP)
+    case = Case("values_pending", samples, 4, channels, [packet], seed=107, adjust={0x8A: 2})
+    commands = mask_change(1, 0x80, VALUES_PENDING_GRID - 60) + mask_change(1, 0x00, VALUES_PENDING_GRID + 10)
+    case.commands = commands
+    trial = run_case(case)
+    e_det = tracked(trial, packet)["e_det"]
+    if e_det != VALUES_PENDING_DETECTION:
+        raise ValueError(f"{case.name}: the preamble is completed at {e_det}, not at {VALUES_PENDING_DETECTION}")
+    if model.window_index(1, 12, VALUES_PENDING_GRID, trial.tracker.grid_offsets[1]) is None:
+        raise ValueError(f"{case.name}: {VALUES_PENDING_GRID} is not an sf12 grid point of channel 1")
+    first = sample_of_chip(trial, 0, e_det) + 1
+    commands += value_change(0, 4, 6, first) + [(first, write_packet(0x14, [4])), (first, commit_packet(0x1, first + 28))]
+    case.commands = sorted(commands, key=lambda command: command[0])
+    case.pauses = [first]
+    return case
+
+
+def parameter_cases():
+    return [sync_drop_case(), values_twice_payload_case(), values_twice_threshold_case(), values_pending_case()]
+
+
 # checking
 
 def check(case, tracker):
@@ -913,7 +1013,7 @@ def build(case):
 def main():
     failed = False
     names = sys.argv[1:]
-    for case in all_cases() + review_cases() + repair_cases():
+    for case in all_cases() + review_cases() + repair_cases() + parameter_cases():
         if names and case.name not in names:
             continue
         run = build(case)
