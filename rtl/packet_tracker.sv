@@ -1435,12 +1435,8 @@ module packet_tracker (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      slot_active <= 8'd0;
       slot_data_phase <= 8'd0;
-      slot_kill <= 8'd0;
-      slot_released <= 8'd0;
       for (int s = 0; s < 8; s++) begin
-        slot_count[s] <= 3'd0;
         slot_resolve_late[s] <= 2'd0;
         slot_channel[s] <= 2'd0;
         slot_sf[s] <= 3'd0;
@@ -1466,11 +1462,7 @@ module packet_tracker (
       end
       for (int s = 0; s < 8; s++) begin
         if (slot_allocate[s]) begin
-          slot_active[s] <= 1'b1;
           slot_data_phase[s] <= 1'b0;
-          slot_kill[s] <= 1'b0;
-          slot_released[s] <= 1'b0;
-          slot_count[s] <= 3'd0;
           slot_channel[s] <= result_channel;
           slot_sf[s] <= result_sf;
           slot_offset[s] <= result_bin;
@@ -1503,11 +1495,6 @@ module packet_tracker (
           if (sweep_act && sweep_target == 3'(s)) begin
             slot_generated[s] <= sweep_generated;
             slot_next_end[s] <= sweep_next_end;
-            if (!sweep_drop_new) begin
-              slot_count[s] <= slot_count[s] + 3'd1;
-            end
-          end else if (slot_consume[s]) begin
-            slot_count[s] <= slot_count[s] - 3'd1;
           end
 
           // resolve counts are added a cycle late to keep the scan off this adder
@@ -1526,20 +1513,73 @@ module packet_tracker (
             slot_resolved[s] <= 11'd0;
           end
 
-          if (slot_free[s]) begin
-            slot_active[s] <= 1'b0;
-            slot_kill[s] <= 1'b0;
-            slot_count[s] <= 3'd0;
-          end else if (slot_active[s] && !slot_kill[s]) begin
-            if (channel_off[slot_channel[s]]) begin
-              slot_kill[s] <= 1'b1;
-              slot_released[s] <= 1'b0;
-            end else if (slot_release_set[s]) begin
-              slot_kill[s] <= 1'b1;
-              slot_released[s] <= 1'b1;
-            end
+        end
+      end
+    end
+  end
+
+  // the states and pending counts of the eight slots are loaded together, and only when one of them changes,
+  // so that synthesis gates them as one group
+  logic [7:0]  slot_active_next;
+  logic [7:0]  slot_kill_next;
+  logic [7:0]  slot_released_next;
+  logic [2:0]  slot_count_next [8];
+  logic        slot_state_change;
+
+  always_comb begin
+    slot_state_change = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      slot_active_next[s] = slot_active[s];
+      slot_kill_next[s] = slot_kill[s];
+      slot_released_next[s] = slot_released[s];
+      slot_count_next[s] = slot_count[s];
+      if (slot_allocate[s]) begin
+        slot_active_next[s] = 1'b1;
+        slot_kill_next[s] = 1'b0;
+        slot_released_next[s] = 1'b0;
+        slot_count_next[s] = 3'd0;
+      end else begin
+        if (sweep_act && sweep_target == 3'(s)) begin
+          if (!sweep_drop_new) begin
+            slot_count_next[s] = slot_count[s] + 3'd1;
+          end
+        end else if (slot_consume[s]) begin
+          slot_count_next[s] = slot_count[s] - 3'd1;
+        end
+        if (slot_free[s]) begin
+          slot_active_next[s] = 1'b0;
+          slot_kill_next[s] = 1'b0;
+          slot_count_next[s] = 3'd0;
+        end else if (slot_active[s] && !slot_kill[s]) begin
+          if (channel_off[slot_channel[s]]) begin
+            slot_kill_next[s] = 1'b1;
+            slot_released_next[s] = 1'b0;
+          end else if (slot_release_set[s]) begin
+            slot_kill_next[s] = 1'b1;
+            slot_released_next[s] = 1'b1;
           end
         end
+      end
+      slot_state_change = slot_state_change ||
+        {slot_active_next[s], slot_kill_next[s], slot_released_next[s], slot_count_next[s]} !=
+        {slot_active[s], slot_kill[s], slot_released[s], slot_count[s]};
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_active <= 8'd0;
+      slot_kill <= 8'd0;
+      slot_released <= 8'd0;
+      for (int s = 0; s < 8; s++) begin
+        slot_count[s] <= 3'd0;
+      end
+    end else if (slot_state_change) begin
+      slot_active <= slot_active_next;
+      slot_kill <= slot_kill_next;
+      slot_released <= slot_released_next;
+      for (int s = 0; s < 8; s++) begin
+        slot_count[s] <= slot_count_next[s];
       end
     end
   end
@@ -1551,6 +1591,71 @@ module packet_tracker (
   assign check_search_drop = check_drop && !check_index[5];
   assign issue_search_take = issue_take && !best_index[5];
 
+  // the counts and suspensions of a channel's eight entries are loaded together, and only when one of them
+  // changes, so that synthesis gates each channel's group
+  logic [2:0]  search_count_next [32];
+  logic [31:0] pair_hold_next;
+  logic [1:0]  pair_wait_next [32];
+  logic [3:0]  channel_entries_change;
+
+  // an eighth window drops the oldest, which the latest grid point then leaves behind
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      logic create;
+      logic take;
+      create = grid_channel == 2'(p / 8) && create_search[p % 8];
+      take = (check_search_drop && check_index[4:0] == 5'(p)) || (issue_search_take && best_index[4:0] == 5'(p));
+      search_count_next[p] = search_count[p];
+      if (channel_off[p / 8] || (detect_allocate && detect_pair == 5'(p))) begin
+        search_count_next[p] = 3'd0;
+      end else if (grid_channel == 2'(p / 8) && flush_search[p % 8]) begin
+        search_count_next[p] = 3'd0;
+      end else if (create) begin
+        if (!create_full[p % 8]) begin
+          search_count_next[p] = search_count[p] + 3'd1;
+        end
+      end else if (take) begin
+        search_count_next[p] = search_count[p] - 3'd1;
+      end
+    end
+  end
+
+  // pair suspension
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      pair_hold_next[p] = pair_hold[p];
+      pair_wait_next[p] = pair_wait[p];
+      if (channel_off[p / 8]) begin
+        pair_hold_next[p] = 1'b0;
+        pair_wait_next[p] = 2'd0;
+      end else if (detect_allocate && detect_pair == 5'(p)) begin
+        pair_hold_next[p] = 1'b1;
+        pair_wait_next[p] = 2'd0;
+      end else if (sequence_pair == 5'(p) && ((sequence_state == SEQUENCE_KILL && sequence_owns_pair) || (sequence_state == SEQUENCE_OFFSET && sync_timeout))) begin
+        pair_hold_next[p] = sequence_state == SEQUENCE_OFFSET && sync_wait != 2'd0;
+        pair_wait_next[p] = (sequence_state == SEQUENCE_OFFSET) ? sync_wait : 2'd0;
+      end else if (sweep_last && {slot_channel[sweep_target], slot_sf[sweep_target]} == 5'(p)) begin
+        pair_hold_next[p] = 1'b0;
+      end else if (grid_channel == 2'(p / 8) && holdoff_step[p % 8]) begin
+        pair_wait_next[p] = pair_wait[p] - 2'd1;
+        if (holdoff_end[p % 8]) begin
+          pair_hold_next[p] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      channel_entries_change[c] = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        channel_entries_change[c] = channel_entries_change[c] ||
+          {search_count_next[8 * c + e], pair_hold_next[8 * c + e], pair_wait_next[8 * c + e]} !=
+          {search_count[8 * c + e], pair_hold[8 * c + e], pair_wait[8 * c + e]};
+      end
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int c = 0; c < 4; c++) begin
@@ -1558,60 +1663,19 @@ module packet_tracker (
       end
       for (int p = 0; p < 32; p++) begin
         search_count[p] <= 3'd0;
+        pair_wait[p] <= 2'd0;
       end
+      pair_hold <= 32'd0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (grid_valid && grid_channel == 2'(c)) begin
           last_grid[c] <= grid_count;
         end
-      end
-      // an eighth window drops the oldest, which the latest grid point then leaves behind
-      for (int p = 0; p < 32; p++) begin
-        logic create;
-        logic take;
-        create = grid_channel == 2'(p / 8) && create_search[p % 8];
-        take = (check_search_drop && check_index[4:0] == 5'(p)) || (issue_search_take && best_index[4:0] == 5'(p));
-        if (channel_off[p / 8] || (detect_allocate && detect_pair == 5'(p))) begin
-          if (search_count[p] != 3'd0) begin
-            search_count[p] <= 3'd0;
-          end
-        end else if (grid_channel == 2'(p / 8) && flush_search[p % 8]) begin
-          search_count[p] <= 3'd0;
-        end else if (create) begin
-          if (!create_full[p % 8]) begin
-            search_count[p] <= search_count[p] + 3'd1;
-          end
-        end else if (take) begin
-          search_count[p] <= search_count[p] - 3'd1;
-        end
-      end
-    end
-  end
-
-  // pair suspension
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      pair_hold <= 32'd0;
-      for (int p = 0; p < 32; p++) begin
-        pair_wait[p] <= 2'd0;
-      end
-    end else begin
-      for (int p = 0; p < 32; p++) begin
-        if (channel_off[p / 8]) begin
-          pair_hold[p] <= 1'b0;
-          pair_wait[p] <= 2'd0;
-        end else if (detect_allocate && detect_pair == 5'(p)) begin
-          pair_hold[p] <= 1'b1;
-          pair_wait[p] <= 2'd0;
-        end else if (sequence_pair == 5'(p) && ((sequence_state == SEQUENCE_KILL && sequence_owns_pair) || (sequence_state == SEQUENCE_OFFSET && sync_timeout))) begin
-          pair_hold[p] <= sequence_state == SEQUENCE_OFFSET && sync_wait != 2'd0;
-          pair_wait[p] <= (sequence_state == SEQUENCE_OFFSET) ? sync_wait : 2'd0;
-        end else if (sweep_last && {slot_channel[sweep_target], slot_sf[sweep_target]} == 5'(p)) begin
-          pair_hold[p] <= 1'b0;
-        end else if (grid_channel == 2'(p / 8) && holdoff_step[p % 8]) begin
-          pair_wait[p] <= pair_wait[p] - 2'd1;
-          if (holdoff_end[p % 8]) begin
-            pair_hold[p] <= 1'b0;
+        if (channel_entries_change[c]) begin
+          for (int e = 0; e < 8; e++) begin
+            search_count[8 * c + e] <= search_count_next[8 * c + e];
+            pair_hold[8 * c + e] <= pair_hold_next[8 * c + e];
+            pair_wait[8 * c + e] <= pair_wait_next[8 * c + e];
           end
         end
       end
