@@ -237,7 +237,9 @@ that channel's slot or when a sample is taken. The sine port's phase and the
 mixer, CIC and halfband operands therefore stay still through a disabled slot.
 A sample taken while the channel was enabled is completed, so a channel's state
 row settles at most 20 cycles after its ENABLE falls and does not change while
-the channel stays disabled.
+the channel stays disabled. The snapshot takes a channel's FREQUENCY, SF mask,
+THRESHOLD and PAYLOAD_SYMBOLS only with a sample taken while the channel is
+enabled, because only the channel's own slot reads them.
 
 A channel restarts as after reset when its ENABLE goes from 0 to 1 at a commit.
 The restart clears its NCO phase, the CIC integrators and combs, the halfband

@@ -125,11 +125,20 @@ module channelizer (
       sample_i <= port_i;
       sample_q <= port_q;
       snapshot_enable <= channel_enable;
-      snapshot_frequency <= channel_frequency;
-      snapshot_sf_mask <= channel_sf_mask;
-      snapshot_threshold <= channel_threshold;
-      snapshot_payload <= channel_payload;
       snapshot_restart <= restart_request;
+    end
+  end
+
+  // a channel's values are read only in its own slot, which a disabled channel does
+  // not get, so they are taken only while the channel is enabled
+  always_ff @(posedge unit_clock) begin
+    for (int c = 0; c < 4; c++) begin
+      if (sample_taken && channel_enable[c]) begin
+        snapshot_frequency[c*24 +: 24] <= channel_frequency[c*24 +: 24];
+        snapshot_sf_mask[c*8 +: 8] <= channel_sf_mask[c*8 +: 8];
+        snapshot_threshold[c*32 +: 32] <= channel_threshold[c*32 +: 32];
+        snapshot_payload[c*10 +: 10] <= channel_payload[c*10 +: 10];
+      end
     end
   end
 
