@@ -883,23 +883,29 @@ module channelizer (
   logic [3:0] chip_pending;
   logic [3:0] chip_drop;
   logic       chip_keep;
+  logic [3:0] chip_leaving;
+  logic [3:0] chip_starting;
+  logic [3:0] chip_restarted;
+  logic       chip_change;
 
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      chip_leaving[c] = filtered_valid && filtered_channel == 2'(c);
+      chip_starting[c] = nco_valid && nco_compute && row_channel == 2'(c);
+    end
+  end
+
+  assign chip_restarted = chip_pending & channel_restart;
+  assign chip_change = filtered_valid || (nco_valid && nco_compute) || chip_restarted != 4'd0;
+
+  // one enable for the flags of all channels, so that synthesis can gate them
   always_ff @(posedge unit_clock or negedge reset_n) begin
     if (!reset_n) begin
       chip_pending <= 4'd0;
       chip_drop <= 4'd0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (filtered_valid && filtered_channel == c) begin
-          chip_pending[c] <= 1'b0;
-          chip_drop[c] <= 1'b0;
-        end else if (nco_valid && nco_compute && row_channel == c) begin
-          chip_pending[c] <= 1'b1;
-          chip_drop[c] <= restart_request[c];
-        end else if (chip_pending[c] && channel_restart[c]) begin
-          chip_drop[c] <= 1'b1;
-        end
-      end
+    end else if (chip_change) begin
+      chip_pending <= (chip_pending | chip_starting) & ~chip_leaving;
+      chip_drop <= ~chip_leaving & ((chip_starting & restart_request) | (~chip_starting & (chip_drop | chip_restarted)));
     end
   end
 
