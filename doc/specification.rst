@@ -2023,8 +2023,11 @@ set a cycle ahead from ``bb_ready`` being high at the next edge (the ready phase
 at 3), from a sample accepted at the port and from a configuration update
 (``update_next``), with no hold. The ready phase, ``bb_ready``, the datapath
 gate's drain count and enable, and the start flag of the phase run on
-``core_clk``, since the gates' enables are taken from them. In idle the port
-registers are clocked on one edge in four.
+``core_clk``, since the gates' enables are taken from them. ``port_i`` and
+``port_q`` sit below a leaf gate of their own and are loaded only on an edge at
+which a sample is accepted, since the snapshot reads no other value. In idle
+``sample_taken`` and the held restarts are clocked on one edge in four, and
+``port_i`` and ``port_q`` are not clocked.
 
 Standard-cell power is measured on the final netlist with extracted parasitics
 in three runs:
@@ -2035,8 +2038,9 @@ in three runs:
 * idle, the idle run (channels configured, stream stopped)
 
 Idle must be at most 15% and partial at most 45% of full load. In idle only the
-trunk, the ungated flops above, the channelizer's port registers on one edge in
-four and the fabric side toggle, which is budgeted at under 8% of full load.
+trunk, the ungated flops above, ``sample_taken`` and the held restarts on one
+edge in four and the fabric side toggle, which is budgeted at under 8% of full
+load.
 
 The power closing run (commit a5cb097) meets both ratios (three-run power
 report of the power closing run):

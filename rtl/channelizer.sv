@@ -58,8 +58,9 @@ module channelizer (
     end
   end
 
+  // taken only with a sample, which is the only value the snapshot reads
   always_ff @(posedge clock) begin
-    if (bb_ready) begin
+    if (bb_valid && bb_ready) begin
       port_i <= bb_i;
       port_q <= bb_q;
     end
