@@ -14,7 +14,9 @@ design of the power closing run (commit a5cb097), and each was repaired before
 the layout repair run. N1 to N9 come from one independent pass over the
 repaired specification, made by working cases through it with only the
 requirements and the specification to hand, after the layout repair run had
-started. The last column gives the runs that cover each finding and
+started. X1 to X4 were found by working legal inputs through the design of
+the layout repair run (commit 7f22eb1) and from that run's power report and
+sign-off. The last column gives the runs that cover each finding and
 their results, with the commit they ran on. The runs outside CI (``make
 sf12-pair``, ``make sf12-search``, ``make service`` and ``make unit-gates``)
 are named where they cover a finding.
@@ -584,12 +586,16 @@ given in the specification (Size and timing of the first build).
        A drop of every other window, as in the SF12 collisions, leaves the
        choice right.
      - medium
-     - Open. A rise should be left out when the window one symbol earlier
-       has no result. A single dropped sync window arises only from the
-       race at an SF12 window's last chip period (W5) or above the
-       sustained rate. The layout repair run's RTL keeps the rule as
-       stated.
-     - No run yet.
+     - Fixed. Leaving out a rise over a dropped window does not do: with
+       the first window wholly inside the down-chirps dropped, the window
+       after it still rises the most. The sync now takes the first window
+       of the run of windows that share the strongest window's down-chirp
+       tone, and places the boundary by that window's strength
+       (specification, Sync; commit 71d84bd).
+     - The model's sync sweep serves 2,724 frames, each also with every one
+       of its ten sync windows dropped (32,652 runs and drops). ``make
+       sync-drop`` (an SF12 case of this kind, X1) fails on commit 7f22eb1
+       (S0 58,957 for 54,861) and passes on commit 71d84bd.
    * - N2
      - A chip of a channel's old run can enter its new run. A chip completed
        by sample A - 1 is still in the channelizer when a commit disabling
@@ -630,8 +636,9 @@ given in the specification (Size and timing of the first build).
        THRESHOLD between about half and the whole of a down window's
        magnitude detects a packet and then times its sync out.
      - low
-     - Stated (specification, Sync).
-     - Worked by arithmetic; no run.
+     - Superseded. The sync timeout judges the strongest sync window
+       (specification, Sync; commit 71d84bd).
+     - The crowded case sets THRESHOLD to that magnitude and to one above.
    * - N7
      - The statement of which SF11 and SF12 data windows are lost before the
        sync result left out the tenth sync job's length, up to about 896
@@ -655,3 +662,56 @@ given in the specification (Size and timing of the first build).
      - low
      - Stated (specification, Pending windows).
      - Worked by arithmetic; no run.
+   * - X1
+     - One dropped sync window puts PACKET_START a symbol late. SF12 on
+       channels 0 and 3 at one sample in 8 cycles: channel 0's ninth sync
+       window, the first wholly inside the down-chirps, is dropped behind
+       channel 3's data job, window 10 rises most, and S0 is 58,957 for
+       54,861. The slot distance of the SF12 reservation then reads the
+       first data window, 9,292 chips ahead, as due, and channel 3's next
+       search window is lost as well.
+     - high
+     - Fixed with N1 (specification, Sync). The slot distance is taken from
+       16 bits of the counts and saturates at 8,191 chips (specification,
+       SF12 reservation; commit 71d84bd).
+     - ``make sync-drop`` fails on commit 7f22eb1 (S0 58,957, MISSED_WINDOWS
+       2 for 1) and passes on commit 71d84bd and later.
+   * - X2
+     - A window takes the values of the first of two changes. The tracker
+       kept the latest values, those before them and E_x per channel, and
+       looked a job's window up as its result came in, so with PAYLOAD_SYMBOLS
+       changed from 3 to 6 and then to 4 while the detecting SF9 job was in
+       flight, six SYMBOL words came for three, and with THRESHOLD raised
+       twice the detection was lost.
+     - high
+     - Fixed for changes while the job is in flight, which it carries from
+       its issue, and narrowed for a pending window: the tracker keeps four
+       value sets per channel, so a window waiting behind other jobs takes
+       its own values unless four or more changes fall between its last
+       chip and its job's start (specification, Configuration changes;
+       commit 71d84bd). Holding the values of every pending window would
+       take about 7,700 flops. The tenth sync window takes its floor as it
+       is generated.
+     - ``make values-twice`` and ``make values-pending`` (two changes while
+       the window waits behind an SF12 job) fail on commit 7f22eb1 and pass
+       on commit 71d84bd and later. No case makes four changes during a wait.
+   * - X3
+     - One open channel drew 45.9% of full-load standard-cell power, and the
+       free-running clock network 1.484 mW, where the power closing run gave
+       43.9% and 1.386 mW. The repairs added every-edge registers in the
+       channelizer and the tracker, and 264 single-row tracker flops stayed
+       on the unit clock.
+     - medium
+     - The channelizer takes each channel's values only while it is enabled
+       and its port and chip flags only when they change (commits 41cb4a3,
+       689c432, eefb499). The tracker loads the head window's THRESHOLD only
+       when it changes and its entry and slot rows as groups (commit
+       83c3cfa).
+     - make power on the new layout (run record).
+   * - X4
+     - The sign-off antenna check failed on one core clock net, which a
+       balancing buffer of the first ECO round left far from its trunk tap,
+       and the diode rounds could not mend.
+     - medium
+     - See the run record of the new layout.
+     - Sign-off's antenna check on the new layout.
