@@ -170,6 +170,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 write_db $::env(BUILD)/6_final.odb
 write_def $::env(BUILD)/6_final.def
 
+# antennas before the extraction, which drops the router's patches and reads the lower layers short
+set antennas [check_antennas -report_file $reports/final_antennas.txt]
+
 # the final figures on extracted wires
 extract_corners $::env(BUILD)/final_rc
 read_corners $::env(BUILD)/final_rc
@@ -180,7 +183,7 @@ dict for {key count} $before {
   puts $channel [format "%-26s %8d %8d" $key $count [dict get $after $key]]
 }
 puts $channel $routed
-puts $channel "antenna nets               [check_antennas -report_file $reports/final_antennas.txt]"
+puts $channel "antenna nets               $antennas"
 close $channel
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/final_setup.txt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $reports/final_hold.txt
