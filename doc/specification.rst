@@ -1862,26 +1862,23 @@ checks that the gate is open in every cycle in which a chip is written, and
 
 Inside the tracker, search entries, slots, pair suspensions, in-flight jobs,
 queue words and counters are loaded only in cycles in which they change, so
-synthesis puts each row behind a leaf gate of its own. The suspension word to
-the peak unit, the resolve counts of the slots and the miss and lost counts are
+synthesis puts each row behind a leaf gate of its own. The pending counts and
+suspensions of a channel's eight search entries are loaded as one group, and
+so are the states and pending counts of the eight slots, whenever any of their
+rows changes. The suspension word to the peak unit, the head window's
+THRESHOLD, the resolve counts of the slots and the miss and lost counts are
 loaded only while they change as well. Synthesis gates only a group of at
-least four flops that share one enable, so 324 of the tracker's 3,859 flops stay
-behind the unit gate alone (synthesis of the layout repair run):
+least four flops that share one enable, so 39 of the tracker's 4,623 flops stay
+behind the unit gate alone (placement of commit eefb499):
 
 * single bits whose enable would be their whole next-state logic: the valid
   bits of the grid, sweep and check stages, the check stage's scan, hint and
   stale flags, the slot and search hints, the pending result, the dechirp and
   engine job starts, the engine's running flag, the next bank pair, the split
-  start word, the sync timeout and the moved flag of the SF12 reservation
+  start word and the moved flag of the SF12 reservation
 * groups of one to three flops with an enable of their own: the in-flight
   discard and late flags, loaded count and bank pair flags, the queue
-  pointers, the slot hint, the sync wait and the lost count
-* per-entry rows, one enable each: the three-bit pending counts of the search
-  entries (96) and slots (24), slot active, kill and released (24), pair hold
-  (32) and the two-bit pair wait (64)
-* registers loaded on every edge of the unit clock, which have no enable: the
-  THRESHOLD (32) and PAYLOAD_SYMBOLS (10) of the window at the head of the
-  in-flight jobs
+  pointers, the slot hint and the lost count
 
 These are clocked only while the unit gate is open. The unit gate's enable
 register and the chip hold count sit on ``core_clk`` in the top level, since

@@ -1525,6 +1525,20 @@ module packet_tracker (
   logic [7:0]  slot_released_next;
   logic [2:0]  slot_count_next [8];
   logic        slot_state_change;
+  logic        slot_state_load;
+  logic        slot_channel_off;
+
+  always_comb begin
+    slot_channel_off = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      slot_channel_off = slot_channel_off || (slot_active[s] && !slot_kill[s] && channel_off[slot_channel[s]]);
+    end
+  end
+
+  assign slot_state_load = sequence_state != SEQUENCE_IDLE || sweep_stage_valid || release_request || slot_channel_off ||
+                           (check_valid && check_expired && check_index[5]) || (best_valid && pass_count == PASS_LENGTH && best_index[5]);
+
+  slot_load_covers: assert property (@(posedge clock) disable iff (!reset_n) slot_state_change |-> slot_state_load);
 
   always_comb begin
     slot_state_change = 1'b0;
@@ -1574,7 +1588,7 @@ module packet_tracker (
       for (int s = 0; s < 8; s++) begin
         slot_count[s] <= 3'd0;
       end
-    end else if (slot_state_change) begin
+    end else if (slot_state_load) begin
       slot_active <= slot_active_next;
       slot_kill <= slot_kill_next;
       slot_released <= slot_released_next;
@@ -1591,12 +1605,15 @@ module packet_tracker (
   assign check_search_drop = check_drop && !check_index[5];
   assign issue_search_take = issue_take && !best_index[5];
 
-  // the counts and suspensions of a channel's eight entries are loaded together, and only when one of them
-  // changes, so that synthesis gates each channel's group
+  // the counts and suspensions of a channel's eight entries are loaded together, so that synthesis gates each
+  // channel's group. The group's enable covers every event that can change one of its rows and is taken from
+  // registered state, since a gate's enable must settle early; the assertion below checks that it does cover
   logic [2:0]  search_count_next [32];
   logic [31:0] pair_hold_next;
   logic [1:0]  pair_wait_next [32];
   logic [3:0]  channel_entries_change;
+  logic [3:0]  channel_entries_load;
+  logic [3:0]  channel_entries_held;
 
   // an eighth window drops the oldest, which the latest grid point then leaves behind
   always_comb begin
@@ -1656,6 +1673,26 @@ module packet_tracker (
     end
   end
 
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      channel_entries_held[c] = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        channel_entries_held[c] = channel_entries_held[c] || search_count[8 * c + e] != 3'd0 || pair_hold[8 * c + e] ||
+                                  pair_wait[8 * c + e] != 2'd0;
+      end
+      channel_entries_load[c] = (channel_off[c] && channel_entries_held[c]) ||
+                                (grid_valid && grid_channel == 2'(c)) ||
+                                (sequence_state == SEQUENCE_RESULT && result_channel == 2'(c)) ||
+                                ((sequence_state == SEQUENCE_KILL || sequence_state == SEQUENCE_OFFSET) && sequence_channel == 2'(c)) ||
+                                (sweep_stage_valid && slot_channel[sweep_stage_slot] == 2'(c)) ||
+                                (check_valid && check_expired && check_index[5:3] == {1'b0, 2'(c)}) ||
+                                (best_valid && pass_count == PASS_LENGTH && best_index[5:3] == {1'b0, 2'(c)});
+    end
+  end
+
+  entries_load_covers: assert property (@(posedge clock) disable iff (!reset_n)
+    (channel_entries_change & ~channel_entries_load) == 4'd0);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int c = 0; c < 4; c++) begin
@@ -1671,7 +1708,7 @@ module packet_tracker (
         if (grid_valid && grid_channel == 2'(c)) begin
           last_grid[c] <= grid_count;
         end
-        if (channel_entries_change[c]) begin
+        if (channel_entries_load[c]) begin
           for (int e = 0; e < 8; e++) begin
             search_count[8 * c + e] <= search_count_next[8 * c + e];
             pair_hold[8 * c + e] <= pair_hold_next[8 * c + e];
