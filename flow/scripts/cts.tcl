@@ -514,11 +514,16 @@ foreach port {core_clk fabric_clk} {
             lappend groups [list $sink_level [dict get $by_depth $sink_level] $tap_net]
           }
         }
+        # free-running roots that drive their sinks directly are half strength, because they run in every cycle
         set root_count 0
         foreach entry $groups {
           lassign $entry sink_level items driver
           set name ${port}_tap_${tap_count}_root_[incr root_count]
-          set root_net [add_buffer sg13g2_buf_16 $name [centre $items] $driver]
+          set master sg13g2_buf_16
+          if {$network eq "" && [llength $items] <= $::env(CTS_CLUSTER_SIZE)} {
+            set master sg13g2_buf_8
+          }
+          set root_net [add_buffer $master $name [centre $items] $driver]
           foreach item $items {
             [lindex $item 0] disconnect
             [lindex $item 0] connect $root_net
