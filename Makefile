@@ -378,7 +378,7 @@ FORCE:
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
 .PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot sf12-grid search-order \
-	sync-drop values-twice values-pending unit-gates
+	sync-drop values-twice values-pending values-pending-four unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -467,6 +467,11 @@ values-twice: $(SIM)/obj/bench
 values-pending: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=values_pending +fabric_offset_ns=5.9,values_pending)
 	@grep -q '^BENCH PASS$$' $(SIM)/values_pending.log
+
+# four PAYLOAD_SYMBOLS changes in the same wait, past the four-change limit of the window values, so it is expected to fail
+values-pending-four: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=values_pending_four +fabric_offset_ns=5.9,values_pending_four)
+	@grep -q '^BENCH PASS$$' $(SIM)/values_pending_four.log
 
 # the unit gate checks on every run of the sign-off bench
 unit-gates: $(SIM)/obj/bench

@@ -873,19 +873,22 @@ def values_twice_threshold_case():
 
 # channel 1 searches sf12 for one grid point at 5,632, and its job holds the engine for about 896 chips. The sf9
 # window of channel 0 that completes the preamble ends 256 chips later and waits behind it, and PAYLOAD_SYMBOLS
-# changes twice during that wait. When the backlog is served, the two windows after the detecting one are
-# already in flight when the detection comes, so their transforms count, two more than the model's
+# changes twice during that wait, 28 samples apart. The stream is held at each target but the last, so the next
+# write is parsed after that commit has applied. When the backlog is served, the two windows after the
+# detecting one are already in flight when the detection comes, so their transforms count, two more than the
+# model's
 VALUES_PENDING_GRID = 5_632
 VALUES_PENDING_DETECTION = 5_888
+VALUES_PENDING_SPACING = 28
 
 
-def values_pending_case():
+def values_pending_case(name="values_pending", values=(6, 4)):
     generator = np.random.default_rng(105)
     channels = {0: Channel(frequency_word(CARRIERS[0]), 0x10, threshold=3_000_000, payload=3, chip_start=0),
                 1: Channel(frequency_word(CARRIERS[1]), 0x00, threshold=3_000_000, payload=1, chip_start=0)}
     packet = Packet(0, 9, 3_328 + 200.2, generator.integers(0, 512, 6).tolist(), 2, 300, 0.9, symbols=3)
     samples = int((packet.chip + 18 * packet.n) * SAMPLES_PER_CHIP)
-    case = Case("values_pending", samples, 4, channels, [packet], seed=107, adjust={0x8A: 2})
+    case = Case(name, samples, 4, channels, [packet], seed=107, adjust={0x8A: 2})
     commands = mask_change(1, 0x80, VALUES_PENDING_GRID - 60) + mask_change(1, 0x00, VALUES_PENDING_GRID + 10)
     case.commands = commands
     trial = run_case(case)
@@ -895,14 +898,25 @@ def values_pending_case():
     if model.window_index(1, 12, VALUES_PENDING_GRID, trial.tracker.grid_offsets[1]) is None:
         raise ValueError(f"{case.name}: {VALUES_PENDING_GRID} is not an sf12 grid point of channel 1")
     first = sample_of_chip(trial, 0, e_det) + 1
-    commands += value_change(0, 4, 6, first) + [(first, write_packet(0x14, [4])), (first, commit_packet(0x1, first + 28))]
+    targets = [first + VALUES_PENDING_SPACING * step for step in range(len(values))]
+    commands += value_change(0, 4, values[0], first)
+    for target, following, value in zip(targets, targets[1:], values[1:]):
+        commands += [(target, write_packet(0x14, [value])), (target, commit_packet(0x1, following))]
     case.commands = sorted(commands, key=lambda command: command[0])
-    case.pauses = [first]
+    case.pauses = targets[:-1]
     return case
 
 
+# the same with four changes during the wait, on four chips of channel 0. The model keeps the values of the
+# detecting window's last chip. The tracker's four value sets no longer hold them, which is the
+# specification's limit, so the bench run fails
+def values_pending_four_case():
+    return values_pending_case("values_pending_four", (6, 5, 4, 7))
+
+
 def parameter_cases():
-    return [sync_drop_case(), values_twice_payload_case(), values_twice_threshold_case(), values_pending_case()]
+    return [sync_drop_case(), values_twice_payload_case(), values_twice_threshold_case(), values_pending_case(),
+            values_pending_four_case()]
 
 
 # checking
