@@ -694,7 +694,9 @@ given in the specification (Size and timing of the first build).
        is generated.
      - ``make values-twice`` and ``make values-pending`` (two changes while
        the window waits behind an SF12 job) fail on commit 7f22eb1 and pass
-       on commit 71d84bd and later. No case makes four changes during a wait.
+       on commit 71d84bd and later. ``make values-pending-four`` makes four
+       changes during that wait and fails as the limit says (six SYMBOL
+       words for three); it is a listed miss outside CI.
    * - X3
      - One open channel drew 45.9% of full-load standard-cell power, and the
        free-running clock network 1.484 mW, where the power closing run gave

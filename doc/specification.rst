@@ -834,7 +834,10 @@ The payload_late and threshold_sync cases each change a value on the sample
 after the last chip of the window that uses it, and the window keeps the value
 before the change. The values_twice case changes PAYLOAD_SYMBOLS, and in a
 second run THRESHOLD, twice between the last chip of the detecting window and
-its result, while its job is in flight.
+its result, while its job is in flight. The values_pending case makes two
+changes while the detecting window waits behind an SF12 job, and the
+values_pending_four case four, past the limit, so that its window takes the
+oldest set kept and the case fails.
 
 One commit is pending at a time, and while it is pending the parser rejects
 every COMMIT and every WRITE to a channel in its mask, and counts them in
