@@ -455,7 +455,6 @@ module packet_tracker (
   logic [23:0] sweep_step;
   logic [23:0] sweep_next_end;
   logic [10:0] sweep_generated;
-  logic [41:0] sweep_values;
 
   assign sweep_target = sweep_stage_slot;
   assign sweep_total = slot_data_phase[sweep_target] ? slot_symbols[sweep_target] : SYNC_WINDOWS;
@@ -465,7 +464,30 @@ module packet_tracker (
   assign sweep_step = slot_data_phase[sweep_target] ? {11'd0, window_length(slot_sf[sweep_target])} : {11'd0, half_length(slot_sf[sweep_target])};
   assign sweep_next_end = slot_next_end[sweep_target] + sweep_step;
   assign sweep_generated = slot_generated[sweep_target] + 11'd1;
-  assign sweep_values = window_values(slot_channel[sweep_target], slot_next_end[sweep_target]);
+
+  logic        floor_valid;
+  logic [2:0]  floor_slot;
+  logic [1:0]  floor_channel;
+  logic [23:0] floor_end;
+  logic [41:0] floor_values;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      floor_valid <= 1'b0;
+      floor_slot <= 3'd0;
+      floor_channel <= 2'd0;
+      floor_end <= 24'd0;
+    end else begin
+      floor_valid <= sweep_act && !slot_data_phase[sweep_target] && sweep_generated == SYNC_WINDOWS;
+      if (sweep_act && !slot_data_phase[sweep_target] && sweep_generated == SYNC_WINDOWS) begin
+        floor_slot <= sweep_target;
+        floor_channel <= slot_channel[sweep_target];
+        floor_end <= slot_next_end[sweep_target];
+      end
+    end
+  end
+
+  assign floor_values = window_values(floor_channel, floor_end);
 
   // entries touched by another writer this cycle
   logic [39:0] touched;
@@ -1008,8 +1030,30 @@ module packet_tracker (
   logic [1:0]  engine_entry;
   logic [1:0]  head_entry;
 
-  // a job takes the values of its window's last chip as it is issued, and carries them to its result
-  assign issue_values = window_values(best_channel, issue_start_chip + {11'd0, window_length(best_sf)});
+  // a job takes the values of its window's last chip, looked up by the window's end in the cycle after its
+  // issue, and carries them to its result, which comes hundreds of cycles later at the least
+  logic        issued_valid;
+  logic [1:0]  issued_entry;
+  logic [1:0]  issued_channel;
+  logic [23:0] issued_end;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      issued_valid <= 1'b0;
+      issued_entry <= 2'd0;
+      issued_channel <= 2'd0;
+      issued_end <= 24'd0;
+    end else begin
+      issued_valid <= issue_launch;
+      if (issue_launch) begin
+        issued_entry <= flight_tail[1:0];
+        issued_channel <= best_channel;
+        issued_end <= issue_start_chip + {11'd0, window_length(best_sf)};
+      end
+    end
+  end
+
+  assign issue_values = window_values(issued_channel, issued_end);
 
   assign engine_entry = flight_started[1:0];
   assign head_entry = flight_head[1:0];
@@ -1049,6 +1093,18 @@ module packet_tracker (
     end
   end
 
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int e = 0; e < 4; e++) begin
+        flight_threshold[e] <= 32'd0;
+        flight_payload[e] <= 10'd0;
+      end
+    end else if (issued_valid) begin
+      flight_threshold[issued_entry] <= issue_values[41:10];
+      flight_payload[issued_entry] <= issue_values[9:0];
+    end
+  end
+
   // second deadline test, in the cycle of the first read, which the chip memory serves before any write of that channel
   logic [1:0]  load_entry;
   logic [23:0] load_age;
@@ -1075,8 +1131,6 @@ module packet_tracker (
         flight_index[e] <= 10'd0;
         flight_start[e] <= 24'd0;
         flight_pair[e] <= 1'b0;
-        flight_threshold[e] <= 32'd0;
-        flight_payload[e] <= 10'd0;
       end
     end else begin
       for (int e = 0; e < 4; e++) begin
@@ -1089,8 +1143,6 @@ module packet_tracker (
           flight_index[e] <= issue_index;
           flight_start[e] <= issue_start_chip;
           flight_pair[e] <= issue_large ? 1'b0 : next_pair;
-          flight_threshold[e] <= issue_values[41:10];
-          flight_payload[e] <= issue_values[9:0];
           flight_discard[e] <= 1'b0;
           flight_late[e] <= 1'b0;
         end else begin
@@ -1271,6 +1323,9 @@ module packet_tracker (
   logic        sync_near;
   logic [35:0] first_scaled;
   logic [35:0] best_scaled;
+  logic [31:0] sequence_best;
+  logic [31:0] sequence_first;
+  logic [31:0] sequence_floor;
 
   // the last sync window ends within 4096 chips of this point, so 14 bits of the distance are enough
   assign finish_difference = count[sequence_channel][13:0] - slot_next_end[sequence_slot][13:0];
@@ -1279,9 +1334,8 @@ module packet_tracker (
 
   // the first window of the run is as strong as one wholly inside the down-chirps when it reaches 13/16 of
   // the strongest, and otherwise lies partly in the up-chirps
-  assign first_scaled = {slot_first_magnitude[sequence_slot], 4'd0};
-  assign best_scaled = {1'b0, slot_best_magnitude[sequence_slot], 3'd0} + {2'd0, slot_best_magnitude[sequence_slot], 2'd0} +
-                       {4'd0, slot_best_magnitude[sequence_slot]};
+  assign first_scaled = {sequence_first, 4'd0};
+  assign best_scaled = {1'b0, sequence_best, 3'd0} + {2'd0, sequence_best, 2'd0} + {4'd0, sequence_best};
 
   assign offset_raw = {1'b0, sync_value[11:1]};
   assign base_step = ({20'd0, sequence_down_index} - 24'd9) << ({1'b0, sequence_sf} + 4'd4);
@@ -1307,6 +1361,9 @@ module packet_tracker (
       sequence_channel <= 2'd0;
       sequence_sf <= 3'd0;
       sequence_down_index <= 4'd0;
+      sequence_best <= 32'd0;
+      sequence_first <= 32'd0;
+      sequence_floor <= 32'd0;
       sync_timeout <= 1'b0;
       sync_near <= 1'b0;
       sync_wait <= 2'd0;
@@ -1326,6 +1383,10 @@ module packet_tracker (
             sequence_state <= SEQUENCE_KILL;
           end else if (|finish_ready) begin
             sequence_state <= SEQUENCE_FINISH;
+            // the finish compares these from registers, a cycle after they are chosen
+            sequence_best <= slot_best_magnitude[sequence_next];
+            sequence_first <= slot_first_magnitude[sequence_next];
+            sequence_floor <= slot_floor[sequence_next];
           end
         end
         SEQUENCE_FINISH: begin
@@ -1333,7 +1394,7 @@ module packet_tracker (
             sequence_state <= SEQUENCE_IDLE;
           end else begin
             sequence_state <= SEQUENCE_OFFSET;
-            sync_timeout <= slot_best_magnitude[sequence_slot] == 32'd0 || slot_best_magnitude[sequence_slot] < slot_floor[sequence_slot];
+            sync_timeout <= sequence_best == 32'd0 || sequence_best < sequence_floor;
             sync_near <= first_scaled >= best_scaled;
             if (finish_difference[13]) begin
               sync_wait <= 2'd3;
@@ -1487,9 +1548,9 @@ module packet_tracker (
             slot_down_index[s] <= sync_match ? slot_run_index[s] : result_down_index;
             slot_first_magnitude[s] <= sync_match ? slot_run_magnitude[s] : result_magnitude;
           end
-          // the tenth sync window's floor is taken as the window is generated
-          if (sweep_act && sweep_target == 3'(s) && !slot_data_phase[s] && sweep_generated == SYNC_WINDOWS) begin
-            slot_floor[s] <= sweep_values[41:10];
+          // the tenth sync window's floor, looked up by its end in the cycle after the window is generated
+          if (floor_valid && floor_slot == 3'(s)) begin
+            slot_floor[s] <= floor_values[41:10];
           end
 
           if (sweep_act && sweep_target == 3'(s)) begin
