@@ -377,7 +377,7 @@ FORCE:
 # SRAM models, the clock gate model of the scan check and the unit gate checks, which the sign-off bench
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
-.PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot sf12-grid search-order \
+.PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot pending-pair sf12-grid search-order \
 	sync-drop values-twice values-pending values-pending-four unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
@@ -439,6 +439,11 @@ pending-search: $(SIM)/obj/bench
 pending-slot: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=pending_slot +fabric_offset_ns=3.7,pending_slot)
 	@grep -q '^BENCH PASS$$' $(SIM)/pending_slot.log
+
+# two SF7 search windows of channel 2 pending at once behind its SF11 job, at one sample in 8 cycles
+pending-pair: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=pending_pair +fabric_offset_ns=5.5,pending_pair)
+	@grep -q '^BENCH PASS$$' $(SIM)/pending_pair.log
 
 # channels 0 and 1 searching SF12 at 1 Msps from CHIP_START 0 and 1,526, whose SF12 grid points must stay
 # about 512 chips apart

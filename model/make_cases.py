@@ -736,6 +736,38 @@ def pending_search_case():
     return case
 
 
+# channel 2 searches sf7 and sf11 on noise at one sample in 8 cycles, from CHIP_START 3,680, so g_2 is 416 and
+# each sf11 window ends 32 chips before an sf7 one. The sf11 job loads bank pair 0 for 32 chips and then holds the
+# engine for about 176, so the sf7 window that ends as the load finishes fills pair 1 and waits, and the next two
+# sf7 windows find no free pair and are both pending. The stream covers the first two sf11 windows that the
+# first-window flag allows
+PENDING_PAIR_START = 3_680
+PENDING_PAIR_LEAD = 32
+SF11_TRANSFORM_CYCLES = 11_271
+
+
+def pending_pair_case():
+    n = 1 << 11
+    channels = {2: Channel(frequency_word(CARRIERS[2]), 0x44, payload=1, chip_start=PENDING_PAIR_START)}
+    case = Case("pending_pair", (3 * n // 2 + 320) * SAMPLES_PER_CHIP, 8, channels, seed=109)
+    trial = run_case(case)
+    ends = {sf: [end for tag, end, _, _ in trial.tracker.results if (tag >> 9) & 7 == sf - 5] for sf in (7, 11)}
+    if trial.tracker.counters["detections"]:
+        raise ValueError(f"{case.name}: a search window is detected on noise")
+    if len(ends[11]) != 2:
+        raise ValueError(f"{case.name}: {len(ends[11])} sf11 windows, not two")
+
+    # the third sf7 window must end while the sf11 transform still runs
+    busy = (n + 11 + SF11_TRANSFORM_CYCLES) // (SAMPLES_PER_CHIP * case.interval)
+    if PENDING_PAIR_LEAD + 128 >= busy:
+        raise ValueError(f"{case.name}: the third sf7 window ends after the sf11 job")
+    for end in ends[11]:
+        following = [model.wrap_count(end + PENDING_PAIR_LEAD + 64 * step) for step in range(3)]
+        if any(window not in ends[7] for window in following):
+            raise ValueError(f"{case.name}: the sf7 windows after the sf11 one at {end} are not generated")
+    return case
+
+
 # channels 0 and 1 search sf12 alone at 1 msps, channel 1 from CHIP_START 1,526, so on their chip counts alone
 # the grid points of channel 1 would come 10 chips after those of channel 0. The stream ends after the second
 # sf12 window of channel 0
@@ -801,7 +833,7 @@ def search_order_case():
 
 
 def repair_cases():
-    return [pending_search_case(), sf12_grid_case(), search_order_case(), sync_edge_case(), payload_late_case(),
+    return [pending_search_case(), pending_pair_case(), sf12_grid_case(), search_order_case(), sync_edge_case(), payload_late_case(),
             threshold_sync_case(), pending_slot_case()]
 
 
