@@ -10,32 +10,33 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod, Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The design on main is that of the layout repair run
-(runs/layout-repair-run.rst): the power closing run's design with seven
-repairs (design review L1 to L7). A pending window is issued once, the SF11
-and SF12 grids of the channels stay 512 chips apart whatever their chip counts,
-the sync sets S0 from the window of greatest rise, a window is judged by the
-THRESHOLD and PAYLOAD_SYMBOLS of its last chip, a search window with an earlier
-loss chip goes first, every clock gate's test enable follows `scan_enable`,
-and the core-launched Gray pointers are bounded by 8.0 ns. Its figures come
-from that run, in a clean clone of commit 7f22eb1 with the locked limits
-beside it: `make gds`, then `signoff run signoff/weipa_demod.toml --record`
-beside `make views` and the own checks of `make signoff`, on the build folder
-that the same design's flow made from an empty folder. The locked limits plan
-31,000 cells. Its verdict is **SIGNOFF OPEN**, so the block is not signed off.
-Sign-off passes 27 checks and leaves two open, both on the pending
-list: the size check (92,369 synthesized cells, buffers and ties aside, against
-at most 46,500 for the 31,000 planned) and the antenna check (one clock net on
-Metal4 at a ratio of 347.71 against 200). Setup (+0.191 ns) and hold
-(+0.062 ns) pass in both modes and all corners, DRC and LVS are clean, and
-`make clock` gives an insertion of 2.607 ns and a skew of 0.495 ns on
-extracted wires. The project's own targets that are missed are the placed
-cell count (117,814 against about 31,000), the utilization of the frozen core
-(57.9% against 53%), the partial power ratio (45.9% against 45%; idle 5.5%),
-the free-running clock network's budget in idle, and one bench run that the
-model passes and the RTL fails (an SF12 search window 308 chips after the
-channel's own SF12 data window). Each stands in `signoff/pending` with its
-figure and cause, and under "Open items" below.
+The design on main is that of the sync repair run (runs/sync-repair-run.rst):
+the layout repair run's design with the repairs of design review X1 to X4. The
+sync places S0 from the first window of the run of sync windows that share the
+strongest window's down-chirp tone, so one dropped sync window no longer moves
+it, and the SF12 reservation reads a slot's next window correctly up to 3N
+ahead. A search job carries the THRESHOLD and PAYLOAD_SYMBOLS of its window's
+last chip from its issue to its result, and each channel keeps four value sets
+for the wait before the issue. The channelizer and the tracker load fewer
+registers on every edge, and the antenna rounds enlarge a gate that diodes
+leave over a rule.
+
+**The current design has no routed layout and is not signed off.** Its global
+route did not clear its overflow (117 after 148 iterations at a placement
+density of 0.60; runs/sync-repair-run.rst), so its timing after routing, DRC,
+LVS, antenna check, power ratios and views are not known. The sign-off checks
+that need no layout pass on it (design, bench, coverage at 99.58% of lines and
+99.06% of branches, mutants 26 of 30 and 15 of 20), and the size check is open
+(96,730 synthesized cells, buffers and ties aside, against at most 46,500 for
+the 31,000 planned by the locked limits).
+
+The last layout that was laid out and signed is that of the layout repair run
+(runs/layout-repair-run.rst, design commit 7f22eb1), which predates these
+repairs: **SIGNOFF OPEN**, with setup +0.191 ns, hold +0.062 ns, DRC 0, LVS
+clean, and the size and antenna checks open. Its figures are marked "layout
+repair run" in the table below and describe that design, not the current one.
+Each miss stands in `signoff/pending` with its figure and cause, and under
+"Open items" below.
 
 Release 1.0 (the commit tagged `v1.0`, design of commit 9388604,
 runs/release-1.0.rst) was the first signed-off release. It has no unit gates
@@ -52,74 +53,79 @@ Each figure names the run behind it; the records in [runs/](runs/index.rst)
 give the tool lines.
 
 | Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Symbol words bit-exact to the model | all runs | 12 of 12 bench runs pass, with chained cases (the repairs' cases sync_edge, payload_late and threshold_sync among them) | CI bench (sign-off bench) | met on RTL |
-| Same on the final netlist | all runs, random starts | 24 of 24 gate-level items pass, the chained cases included | layout repair run, sign-off | met |
-| Missed windows, full-load workload | 0 | 0 | CI bench | met on RTL |
-| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (FIGURE service_missed_windows); SF12 grids of channels with unequal chip counts: 0 (make sf12-grid) | layout repair run, make service and make sf12-grid | met on RTL |
-| 4,096-point transform | < 25,000 cycles | 24,583 | CI bench (fft4096, SF12 case) | met on RTL |
-| Coverage, lines and branches | >= 90% | 99.34%, 98.85% | CI bench | met |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | layout repair run, sign-off mutant check | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.191 ns func | layout repair run, sign-off | met |
-| Hold, all modes and corners | >= 0 | +0.062 ns | layout repair run, sign-off | met |
-| Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed); met in sign-off's timing, worst path 0.545 ns | layout repair run, make pointer-bound and sign-off | met |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | own check on extracted wires: insertion 2.607 ns, skew 0.495 ns, every SRAM clock pin ahead of its port registers; sign-off clock checks pass (latency 2.224 ns, skew 0.469 ns, port skew 0.177 ns, clock-pin slew 88.5 ps) | layout repair run (make clock and sign-off) | met |
-| Unit gate enables | setup met | worst +2.318 ns (channelizer unit gate) | layout repair run, make clock | met |
-| Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | layout repair run, sign-off goals | met |
-| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 57.9% of the frozen core at the stitched database | layout repair run, make check | missed |
-| Clock ports near the north-east corner | within 30 um | 5.8 and 12.0 um | layout repair run, floorplan check | met |
-| Signal layers and routing | Metal1 to Metal5 | Metal2 to Metal5, no violation, open or short | layout repair run, sign-off | met |
-| Antenna rules | every net within the kit's ratios | one net over: core_clk_trunk_41_net on Metal4, ratio 347.71 against 200 | layout repair run, sign-off antenna | missed |
-| Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits, the SRAM outputs' 64 fF included | layout repair run, sign-off | met |
-| Full scan | 8 balanced chains | 8 chains of 1,658 and 1,659 flops holding all 13,267 scan flops; flush passes over 1,915 cycles | layout repair run, make check and make shift | met |
-| Clock gate test enables | open in shift, following their enables in capture | 675 of 675 gate cells driven from scan_enable | layout repair run, make test-enables | met |
-| Flops behind clock gates | >= 90% | 99.20% (13,161 of 13,267) | layout repair run, make gating | met |
-| Placed cells | about 31,000 (requirements estimate) | 117,814; by unit in the specification (Size against the plan, release 1.0 run) | layout repair run, sign-off | missed |
-| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 92,369 (99,862 in all) | layout repair run, sign-off size check | missed |
-| Idle and partial power | <= 15% and <= 45% of full load | 5.5% and 45.9% (full load 31.127 mW standard cells) | layout repair run, make power | partial missed |
-| Free-running clock network in idle | <= 4% of full load | 1.484 mW, 4.8% of full load | layout repair run, make power-report | missed |
-| Static IR drop | <= 3% per rail | 0.103% | layout repair run, sign-off | met |
-| DRC and LVS | clean | 0 violations; LVS matches (SRAMs as black boxes, density not checked) | layout repair run, sign-off | met |
+| --- | --- | --- | --- | --- |
+| Symbol words bit-exact to the model | all runs | 12 of 12 sign-off bench runs pass, with chained cases (sync_drop aside, every case of the repairs among them: values_twice_payload, values_twice_threshold, values_pending, pending_search, search_order, pending_slot, threshold_late, pending_pair) | sync repair run, sign-off bench (CI) | met on RTL |
+| One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served; make sync-drop passes | sync repair run, model tests and make sync-drop | met on RTL |
+| Window values of the last chip | under any legal commits | changes during the job: met (make values-twice); during the wait before the issue: up to three changes (make values-pending passes, make values-pending-four fails) | sync repair run | missed past three changes |
+| Same on the final netlist | all runs, random starts | not run on the current design; 24 of 24 gate-level items on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), sign-off | not run |
+| Missed windows, full-load workload | 0 | 0 | sync repair run, sign-off bench | met on RTL |
+| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | make service and make sf12-grid not rerun on the current design; 0 and 0 on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1) | not run |
+| 4,096-point transform | < 25,000 cycles | 24,583 | sync repair run, sign-off bench (fft4096) | met on RTL |
+| Coverage, lines and branches | >= 90% | 99.58%, 99.06% | sync repair run, sign-off coverage | met |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | sync repair run, sign-off mutant check | met |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | current design: -0.770 ns after the clock tree, no routed figure; +0.191 ns on layout repair run (design 7f22eb1) | sync repair run (make grt), layout repair run (design 7f22eb1) | not known |
+| Hold, all modes and corners | >= 0 | current design: +0.045 ns after the clock tree; +0.062 ns on layout repair run (design 7f22eb1) | sync repair run, layout repair run (design 7f22eb1) | not known |
+| Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database; worst routed path 0.545 ns on layout repair run (design 7f22eb1) | CI, layout repair run (design 7f22eb1) | met before routing |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | not measured on the current design; insertion 2.607 ns and skew 0.495 ns on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), make clock | not known |
+| Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
+| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 58.3% of the frozen core at the stitched database (60% placed, 62% after the clock tree) | sync repair run, floorplan report | missed |
+| Signal layers and routing | Metal1 to Metal5, no overflow | global route ends with overflow 117 (GRT-0116) at a placement density of 0.60 | sync repair run, make grt | missed |
+| Antenna rules | every net within the kit's ratios | not reached on the current design; one net over (ratio 347.71 against 200) on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), sign-off antenna | not known |
+| Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops on the stitched database; make check in CI | sync repair run, make check | met |
+| Clock gate test enables | open in shift, following their enables in capture | checked in CI by make test-enables on the placed database | CI | met before routing |
+| Flops behind clock gates | >= 90% | 99.24% (13,925 of 14,031) at placement | sync repair run, make gating | met |
+| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 96,730 (104,220 in all) | sync repair run, sign-off size check | missed |
+| Idle and partial power | <= 15% and <= 45% of full load | not measured on the current design; 5.5% and 45.9% on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), make power | not known |
+| Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | not measured on the current design; 1.484 mW (4.8%) on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), make power-report | not known |
+| Static IR drop, DRC and LVS | <= 3% per rail; clean | not run on the current design; 0.103%, DRC 0, LVS clean on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), sign-off | not known |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
 with its reason, and so do the project's own misses.
 
 ## Open items
 
-What the layout repair run does not meet, each with its figure, run and cause:
+What the current design does not meet or has not shown, each with its figure,
+run and cause:
 
-- Antenna: one net breaks the Metal4 cumulative area rule
-  (`core_clk_trunk_41_net` at `clock_delay_44032542/A`, ratio 347.71 against
-  200, sign-off antenna check). It feeds a balancing buffer that the first ECO
-  round put ahead of a chip memory port register far from its trunk tap, and
-  the diode rounds after the last ECO round did not bring it within the rule.
-  A further ECO on the final database must split the wire with a buffer or a
-  Metal5 jumper; none was run.
-- Size: 117,814 placed cells against about 31,000, and the sign-off size
-  check fails with 92,369 synthesized cells (buffers and ties aside) against
-  at most 46,500. Every unit is larger than the plan, the tracker, channelizer
-  and peak unit most (specification, Size against the plan), and the repairs
-  added about 7,800 cells; nothing was cut to move the count.
-- Utilization: the repaired netlist fills 57.9% of the frozen core at the
-  stitched database, against the 53% for which the outline was sized at RTL
-  freeze. The outline stays as frozen, and `make check` reports the item open.
-- Power: one open channel draws 45.9% of full load against at most 45%
-  (make power; idle 5.5% against 15%). The repairs raised the partial run by
-  1.33 mW, in the tracker's sync history and window value table and in the
-  channelizer, which takes the THRESHOLD and PAYLOAD_SYMBOLS of all four
-  channels with every sample. The free-running clock network takes 1.484 mW in
-  the idle run, 4.8% of full load against a budget of 4%.
+- Layout: the global route of the current design ends with overflow 117
+  after 148 iterations (GRT-0116), most of it in one area of the tracker and
+  transform engine, at the placement density of 0.60 that the layout repair
+  run used at 58% utilisation; the current netlist is 5.2% larger and places at
+  60%. Detailed routing, the ECO stage, the GDS, the whole sign-off, make power
+  and make clock were therefore not run on it, and its post-route timing,
+  DRC, LVS, antenna, IR drop, power ratios and hand-off views are not known.
+  After the clock tree, setup is -0.770 ns (the suspension word to the peak
+  unit, from a channel enable) and hold +0.045 ns.
+- Power: the partial ratio (45.9% against 45% on the layout repair run) and
+  the free-running clock network (1.484 mW there, against the 1.386 mW of the
+  power closing run and the budget of 4% of full load) are not measured on
+  the current design. Its channelizer and tracker changes and the buf_8 tap
+  roots target both; the tap roots alone gave 1.417 mW against 1.545 mW by
+  an OpenROAD estimate on the layout repair run's placement, whose idle run
+  gave 1.484 mW.
+- Antenna: the repaired antenna rounds have not run inside make on a layout
+  of the current design. On a copy of the layout repair run's final database
+  one round mended its one net but left four others on Metal5 after a fresh
+  detailed route of the clock trunks.
+- Window values: a search window that waits behind other jobs takes its own
+  last chip's values only while at most three changes of its channel's values
+  fall in the wait, since each channel keeps four value sets; make
+  values-pending-four, with four changes, fails (design review X2).
+- Size: 96,730 synthesized cells (buffers and ties aside) against at most
+  46,500, and 104,220 in all; every unit is larger than the plan, the tracker,
+  channelizer and peak unit most (specification, Size against the plan).
+- Utilization: the stitched database fills 58.3% of the frozen core, against
+  the 53% for which the outline was sized at RTL freeze.
 - A channel's own SF12 search window that ends 308 chips after its last SF12
   data window is lost while that job holds the engine, which the model does
   not reproduce: `make sf12-pair` fails on d = 460 with one missed window
   (design review V2).
-- Design review N1 and N2 are open: a single dropped sync window can move S0
-  a symbol late, and a chip of a channel's old run can enter its new run when
-  a disable and an enable commit apply within a few cycles. Neither has a run.
-- Mutant 106 (the `flight_loaded != flight_tail` term of `dechirp_loading`
-  held at 0) survives. A sequence by which it could change the outbound words
-  was found by reading (a RELEASE that kills the only other candidate in the
-  issue cycle of a held start), but no case reaches it yet.
+- Design review N2 is open: a chip of a channel's old run can enter its new
+  run when a disable and an enable commit apply within a few cycles. It has
+  no run.
+- Mutant survivors 6, 13, 19 and 28 (all modules) and 90, 94, 109, 111 and 113
+  (control) are not caught by the sign-off bench; runs/sync-repair-run.rst
+  gives what is known of each.
 - DRC and LVS read the SRAMs as black boxes, and DRC does not check density.
 - When the SF12 reservation releases several held windows at once, a search
   window can go before a data window of the same channel. The specification
@@ -127,9 +133,10 @@ What the layout repair run does not meet, each with its figure, run and cause:
 
 ## Hand-off views
 
-`make views` writes the views of the layout repair run's final database into
+`make views` writes the views of the final database into
 `build/weipa_demod/views/`; they are build results and are not committed, and
-`make signoff` from a clean clone rebuilds them. Integration notes are in `doc/integration.rst`.
+`make signoff` from a clean clone rebuilds them. None has been made for the
+current design, whose layout is not routed. Integration notes are in `doc/integration.rst`.
 
 | View | File |
 |---|---|
@@ -139,7 +146,7 @@ What the layout repair run does not meet, each with its figure, run and cause:
 | Netlist, without and with physical cells | `weipa_demod.v`, `weipa_demod_physical.v` |
 | SPEF, each corner | `weipa_demod_slow.spef`, `weipa_demod_fast.spef` |
 | SDC, each mode | `weipa_demod_func.sdc`, `weipa_demod_shift.sdc` |
-| Three-run power report | `runs/layout-repair-run-power.rst` (generated by `make power-report`) |
+| Three-run power report | `runs/layout-repair-run-power.rst`, of the layout repair run's design (generated by `make power-report`) |
 
 ## Tools
 
@@ -179,8 +186,11 @@ enable driven from `scan_enable`), `make pointer-bound` (the bound of each
 core-launched Gray pointer bit against the core period less skew and
 aperture), and the long bench runs with the unit gate checks (`make service`,
 `make sf12-pair`, `make sf12-search`, `make threshold-late`, `make
-pending-search`, `make pending-slot`, `make sf12-grid`, `make search-order`
-and `make unit-gates`). It takes hours and is not part of CI. `make image` draws
+pending-search`, `make pending-slot`, `make sf12-grid`, `make search-order`,
+`make sync-drop` and `make unit-gates`). `make values-twice`, `make
+values-pending` and `make pending-pair` run cases that CI also runs in the
+sign-off bench's chains, and `make values-pending-four` runs the listed miss of
+the window values. It takes hours and is not part of CI. `make image` draws
 the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
 also writes the sign-off run's figures to `runs/signoff.csv`, against which the
 record check of later runs compares; a release run is made so. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
