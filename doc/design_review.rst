@@ -709,11 +709,19 @@ given in the specification (Size and timing of the first build).
        689c432, eefb499). The tracker loads the head window's THRESHOLD only
        when it changes and its entry and slot rows as groups (commit
        83c3cfa).
-     - make power on the new layout (run record).
+     - Not measured: the current design has no routed layout (sync repair
+       run). The tap roots alone took the free-running network from 1.545 to
+       1.417 mW in an OpenROAD estimate after the clock tree on the layout
+       repair run's placement.
    * - X4
      - The sign-off antenna check failed on one core clock net, which a
        balancing buffer of the first ECO round left far from its trunk tap,
        and the diode rounds could not mend.
      - medium
-     - See the run record of the new layout.
-     - Sign-off's antenna check on the new layout.
+     - The antenna rounds give a pin that the previous round left over a
+       rule a larger buffer, or a buffer of its own, and route its nets again
+       (commit 099f181).
+     - On a copy of the layout repair run's final database one round took
+       the net from 347.71 to 2.33, but a fresh detailed route of the clock
+       trunks left four other clock nets over the rules on Metal5. No layout
+       of the current design reached the antenna rounds (sync repair run).
