@@ -378,7 +378,7 @@ FORCE:
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
 .PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot pending-pair sf12-grid search-order \
-	sync-drop values-twice values-pending values-pending-four unit-gates
+	sync-drop values-twice values-pending values-pending-four sync-holdoff unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -477,6 +477,11 @@ values-pending: $(SIM)/obj/bench
 values-pending-four: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=values_pending_four +fabric_offset_ns=5.9,values_pending_four)
 	@grep -q '^BENCH PASS$$' $(SIM)/values_pending_four.log
+
+# an sf11 packet on channel 2 whose sync times out, and the first search window after the hold-off
+sync-holdoff: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=sync_holdoff +fabric_offset_ns=4.9,sync_holdoff)
+	@grep -q '^BENCH PASS$$' $(SIM)/sync_holdoff.log
 
 # the unit gate checks on every run of the sign-off bench
 unit-gates: $(SIM)/obj/bench

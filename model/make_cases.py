@@ -5,7 +5,7 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 import weipa_model as model
-from weipa_model import KIND_DATA, KIND_SYNC
+from weipa_model import KIND_DATA, KIND_SEARCH, KIND_SYNC
 
 SAMPLE_RATE = 1e6
 SAMPLES_PER_CHIP = 8
@@ -951,6 +951,37 @@ def parameter_cases():
             values_pending_four_case()]
 
 
+# search entries after a sync timeout
+
+# channel 2 searches sf11 alone at one sample in 4 cycles. The sync windows of its packet are judged against a
+# THRESHOLD one above their strongest, so the sync times out and the pair is held off until E_det + 6N, and
+# THRESHOLD is lowered again after the last chip of the tenth sync window. The stream ends 64 chips after the
+# first sf11 window past the hold-off
+def sync_holdoff_case():
+    generator = np.random.default_rng(111)
+    channels = {2: Channel(frequency_word(CARRIERS[2]), 0x40, threshold=3_000_000, payload=1, chip_start=0)}
+    packet = Packet(2, 11, 512.1, [700], 1, 400, 0.5, expect=False)
+    n = packet.n
+    case = Case("sync_holdoff", int((packet.chip + 12 * n) * SAMPLES_PER_CHIP), 4, channels, [packet], seed=112)
+    trial = run_case(case)
+    record = tracked(trial, packet)
+    e_det = record["e_det"]
+    case.commands = threshold_change(2, record["magnitude"] + 1, SAMPLES_PER_CHIP * (e_det + 2 * n)) + \
+        threshold_change(2, 3_000_000, SAMPLES_PER_CHIP * (e_det + 5 * n + 8))
+    case.samples = (e_det + 6 * n + n // 2 + 64) * SAMPLES_PER_CHIP
+    trial = run_case(case)
+    if trial.tracker.counters["sync_timeouts"] != 1:
+        raise ValueError(f"{case.name}: {trial.tracker.counters['sync_timeouts']} sync timeouts, not one")
+    resumed = [end for tag, end, _, _ in trial.tracker.results if tag >> 14 == KIND_SEARCH and end > e_det]
+    if resumed != [e_det + 6 * n + n // 2]:
+        raise ValueError(f"{case.name}: search windows after the detection end at {resumed}")
+    return case
+
+
+def entry_cases():
+    return [sync_holdoff_case()]
+
+
 # checking
 
 def check(case, tracker):
@@ -1059,7 +1090,7 @@ def build(case):
 def main():
     failed = False
     names = sys.argv[1:]
-    for case in all_cases() + review_cases() + repair_cases() + parameter_cases():
+    for case in all_cases() + review_cases() + repair_cases() + parameter_cases() + entry_cases():
         if names and case.name not in names:
             continue
         run = build(case)
