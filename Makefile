@@ -378,7 +378,8 @@ FORCE:
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
 .PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot pending-pair sf12-grid search-order \
-	sync-drop values-twice values-pending values-pending-four sync-holdoff unit-gates
+	sync-drop values-twice values-pending values-pending-four sync-holdoff restart-pending \
+	unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -482,6 +483,11 @@ values-pending-four: $(SIM)/obj/bench
 sync-holdoff: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=sync_holdoff +fabric_offset_ns=4.9,sync_holdoff)
 	@grep -q '^BENCH PASS$$' $(SIM)/sync_holdoff.log
+
+# channel 0 disabled and enabled again while two of its sf10 windows wait behind channel 1's sf12 job
+restart-pending: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=restart_pending +fabric_offset_ns=6.9,restart_pending)
+	@grep -q '^BENCH PASS$$' $(SIM)/restart_pending.log
 
 # the unit gate checks on every run of the sign-off bench
 unit-gates: $(SIM)/obj/bench

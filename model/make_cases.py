@@ -951,7 +951,7 @@ def parameter_cases():
             values_pending_four_case()]
 
 
-# search entries after a sync timeout
+# search entries after a sync timeout and across a restart
 
 # channel 2 searches sf11 alone at one sample in 4 cycles. The sync windows of its packet are judged against a
 # THRESHOLD one above their strongest, so the sync times out and the pair is held off until E_det + 6N, and
@@ -978,8 +978,40 @@ def sync_holdoff_case():
     return case
 
 
+# channel 0 searches sf10 and channel 1 sf9, and channel 1 takes sf12 for its grid point at 5,632, whose job holds
+# the engine for about 896 chips at one sample in 4 cycles. Channel 0 is disabled with its sf10 windows ending at
+# 5,632 and 6,144 pending and enabled again 100 chips later, while the job still runs. Channel 1's oldest sf9
+# window has the earlier loss chip, so it is the best candidate when channel 0 goes off. The disable discards the
+# two pending windows, which the model reads, so TRANSFORMS is two below the model's. The disabling commit
+# applies six samples into a chip, after the last chip of the old run is written, so that no chip of channel 0
+# reaches the tracker while it is off
+RESTART_PENDING_GRID = 5_632
+RESTART_PENDING_DISABLE = 6_200
+RESTART_PENDING_ENABLE = 6_300
+
+
+def restart_pending_case():
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x20, threshold=3_000_000, payload=1, chip_start=0),
+                1: Channel(frequency_word(CARRIERS[1]), 0x10, threshold=3_000_000, payload=1, chip_start=0)}
+    commands = mask_change(1, 0x90, RESTART_PENDING_GRID - 60) + mask_change(1, 0x10, RESTART_PENDING_GRID + 10)
+    disable = SAMPLES_PER_CHIP * RESTART_PENDING_DISABLE + 6
+    enable = SAMPLES_PER_CHIP * RESTART_PENDING_ENABLE
+    commands += [(disable - 100, write_packet(0x10, [0])),
+                 (disable - 100, commit_packet(0x1, disable)),
+                 (enable - 100, write_packet(0x10, [1, frequency_word(CARRIERS[0]), 0x20, 3_000_000, 1, 0])),
+                 (enable - 100, commit_packet(0x1, enable))]
+    case = Case("restart_pending", (RESTART_PENDING_ENABLE + 700) * SAMPLES_PER_CHIP, 4, channels,
+                commands=sorted(commands, key=lambda command: command[0]), seed=113, adjust={0x8A: -2})
+    trial = run_case(case)
+    if model.window_index(1, 12, RESTART_PENDING_GRID, trial.tracker.grid_offsets[1]) is None:
+        raise ValueError(f"{case.name}: {RESTART_PENDING_GRID} is not an sf12 grid point of channel 1")
+    if trial.tracker.counters["detections"]:
+        raise ValueError(f"{case.name}: a search window is detected on noise")
+    return case
+
+
 def entry_cases():
-    return [sync_holdoff_case()]
+    return [sync_holdoff_case(), restart_pending_case()]
 
 
 # checking
