@@ -2248,9 +2248,16 @@ either count for both counters, and the malformed run meets it.
    * - reset_core
      - ``core_rst_n`` alone at the minimum length, mid-traffic, in each
        cycle of a transfer, from a random state, then the deadline case
-       (Deadlines and drops) with the partial run's checks
+       (Deadlines and drops) with the partial run's checks, then the
+       pending_search, search_order, pending_slot and threshold_late cases
+       (Pending windows, Priority, Configuration changes), the pending_pair
+       case (two SF7 windows of channel 2 pending behind SF11 jobs), the
+       restart_pending case (channel 0 disabled and enabled again while two
+       of its SF10 windows wait) and the sync_holdoff case (an SF11 sync
+       timeout on channel 2 and the first search window after its hold-off)
      - Reset behaviour, a packet head first after each reset, first
-       access after reset, then status with MISSED_WINDOWS 1
+       access after reset, then status with MISSED_WINDOWS 1, then each
+       case's words and status
    * - reset_fabric
      - ``fabric_rst_n`` alone, likewise, then the wrap case (Search windows)
        with the partial run's checks
@@ -2262,11 +2269,14 @@ either count for both counters, and the malformed run meets it.
        then the parity case with the partial run's checks: channel 2
        searches SF7 alone, and the fifth full window of its packet comes on
        odd parity half a window before that of even parity, while the
-       threshold stands above the signal over the next even window
+       threshold stands above the signal over the next even window, then
+       the values_twice_payload, values_twice_threshold and values_pending
+       cases (Configuration changes)
      - Reset behaviour, a packet head first after each reset, first
        access after reset, port levels in scan mode, then all five words
        and status with DETECTIONS 1 and TRANSFORMS 25 (a history that
-       misses an odd window detects nothing)
+       misses an odd window detects nothing), then each case's words and
+       status
    * - crowded
      - Silent stream searched at threshold 0, slot overflow, SF7 beside SF5,
        releases and threshold edges, then the silence case: the workload
