@@ -281,3 +281,12 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 117,814 cells; SIGNOFF OPEN (size and antenna open); own clock skew 0.495 ns; idle 5.5%, partial 45.9%
+   * - `sync repair run <sync-repair-run.rst>`_
+     - a4ba3e8
+     - global routing (failed)
+     - -0.770 (clock tree)
+     - -2.244
+     - +0.045
+     - 117
+     - \-
+     - 104,231 cells at synthesis, 62% after the clock tree; GRT-0116 at density 0.60; sign-off without layout only

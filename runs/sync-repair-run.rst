@@ -86,22 +86,68 @@ global routing; its result is below.
 Sign-off
 ========
 
-Only the checks that need no layout ran, on commit f95d8b8 (the design of
-a4ba3e8 with the pending_pair case), ``signoff run signoff/weipa_demod.toml
---only lock,design,bench,mutants,coverage -j 3``::
+Only the checks that need no layout ran. ``.ci/run`` on a clean clone of
+commit 8d901d5 with an empty HOME (``signoff run signoff/weipa_demod.toml
+--only lock,design,bench,mutants,coverage``, then the flow through global
+placement and scan stitching with make check, the early check, make
+test-enables and make pointer-bound) passed in 29 min 28 s on a loaded
+machine, exit 0::
 
-   PASS  design       14 of 14 items
-   PASS  bench        16 of 16 items, 152 s under load
-   PASS  coverage     lines 99.58%, branches 99.06%
-   PASS  mutants      26 of 30 (86.7%), 15 of 20 control (75%), 1,831 s
    N/A   lock         run outside the folder that holds the locked limits
+   PASS  design       14 of 14 items
+   PASS  bench        16 of 16 items, 71 s
+   PASS  coverage     lines 99.58%, branches 99.06%
+   PASS  mutants      26 of 30 (86.7%), 17 of 20 control (85%), 883 s
+   make check        8 chains of 1,772 and 1,773 flops, 14,178 of 14,178 scan flops;
+                     utilisation open (pending list)
+   make test-enables 412 of 412 clock gates take their test enable from scan_enable
+   make pointer-bound  8 core-launched bits in each mode, bound 8.000 ns: pass
 
-and ``--only size`` on the synthesized netlist: 96,730 cells without buffers
-and ties (104,220 in all) against at most 46,500, open on the pending list.
-The survivors are 6, 13, 19 and 28 of all modules and 90, 94, 109, 111 and
-113 of the control draw. Mutant 27, a pending count of channel 2's SF7 entry
-losing bit 1, survived the first draw of this RTL, and the pending_pair case
-catches it (TRANSFORMS 49 for 53).
+and ``signoff run ... --only size`` on the synthesized netlist of commit
+a4ba3e8: 96,730 cells without buffers and ties (104,220 in all) against at
+most 46,500, open on the pending list.
+
+Mutants 27, 90 and 94 survived the first runs of this RTL's draw, and the
+pending_pair, restart_pending and sync_holdoff cases catch them (TRANSFORMS
+49 for 53; MISSED_WINDOWS 1 for 0 and TRANSFORMS 37 for 36; TRANSFORMS 19 for
+20). The survivors left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - What is known
+   * - 6
+     - Transform engine ``in_flight`` without reset
+     - All zeros seven edges into any legal reset, which lasts at least 8
+       ``core_clk`` cycles (bench review record).
+   * - 13
+     - The test enable at pin SCE of ``config_gate.gate_cell`` stuck at 1
+     - Only the unit clock changes, which ``make unit-gates`` checks.
+   * - 19
+     - Bit 0 of the allocation value of ``slot_down_index``
+     - Replaced by the first sync result above 0, and a slot without one
+       times out without reading it.
+   * - 28
+     - The scan wraps at 64 entries instead of 40
+     - Only the start of a job moves, by up to 24 cycles. Job-start traces of
+       the pending_slot, held_pair, pending_search, sustained and service
+       cases with and without it differ in start times and order but in no
+       output, and a sweep of loads found no case that shows it.
+   * - 109
+     - The reset term of chip memory channel 0's request gate enable stuck
+       at 1
+     - By reading, only that channel's memory clock runs on; no case shows
+       it.
+   * - 111
+     - ``flight_loaded != flight_tail`` of ``dechirp_loading`` stuck at 0
+     - A RELEASE that kills the only other candidate in the issue cycle of a
+       held start may show it (found by reading); no case reaches it.
+   * - 113
+     - The channelizer's ``issue_channel`` without reset
+     - Not analysed.
 
 Not run
 =======

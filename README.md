@@ -26,7 +26,7 @@ route did not clear its overflow (117 after 148 iterations at a placement
 density of 0.60; runs/sync-repair-run.rst), so its timing after routing, DRC,
 LVS, antenna check, power ratios and views are not known. The sign-off checks
 that need no layout pass on it (design, bench, coverage at 99.58% of lines and
-99.06% of branches, mutants 26 of 30 and 15 of 20), and the size check is open
+99.06% of branches, mutants 26 of 30 and 17 of 20), and the size check is open
 (96,730 synthesized cells, buffers and ties aside, against at most 46,500 for
 the 31,000 planned by the locked limits).
 
@@ -61,8 +61,8 @@ give the tool lines.
 | Missed windows, full-load workload | 0 | 0 | sync repair run, sign-off bench | met on RTL |
 | Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | make service and make sf12-grid not rerun on the current design; 0 and 0 on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1) | not run |
 | 4,096-point transform | < 25,000 cycles | 24,583 | sync repair run, sign-off bench (fft4096) | met on RTL |
-| Coverage, lines and branches | >= 90% | 99.58%, 99.06% | sync repair run, sign-off coverage | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | sync repair run, sign-off mutant check | met |
+| Coverage, lines and branches | >= 90% | 99.58%, 99.06% | sync repair run, sign-off coverage (CI) | met |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | sync repair run, sign-off mutant check (CI) | met |
 | Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | current design: -0.770 ns after the clock tree, no routed figure; +0.191 ns on layout repair run (design 7f22eb1) | sync repair run (make grt), layout repair run (design 7f22eb1) | not known |
 | Hold, all modes and corners | >= 0 | current design: +0.045 ns after the clock tree; +0.062 ns on layout repair run (design 7f22eb1) | sync repair run, layout repair run (design 7f22eb1) | not known |
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database; worst routed path 0.545 ns on layout repair run (design 7f22eb1) | CI, layout repair run (design 7f22eb1) | met before routing |
@@ -71,8 +71,8 @@ give the tool lines.
 | Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 58.3% of the frozen core at the stitched database (60% placed, 62% after the clock tree) | sync repair run, floorplan report | missed |
 | Signal layers and routing | Metal1 to Metal5, no overflow | global route ends with overflow 117 (GRT-0116) at a placement density of 0.60 | sync repair run, make grt | missed |
 | Antenna rules | every net within the kit's ratios | not reached on the current design; one net over (ratio 347.71 against 200) on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), sign-off antenna | not known |
-| Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops on the stitched database; make check in CI | sync repair run, make check | met |
-| Clock gate test enables | open in shift, following their enables in capture | checked in CI by make test-enables on the placed database | CI | met before routing |
+| Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops holding 14,178 of 14,178 scan flops on the stitched database | sync repair run, make check (CI) | met |
+| Clock gate test enables | open in shift, following their enables in capture | 412 of 412 clock gates of the synthesized netlist take it from scan_enable | sync repair run, make test-enables (CI) | met before the tree |
 | Flops behind clock gates | >= 90% | 99.24% (13,925 of 14,031) at placement | sync repair run, make gating | met |
 | Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 96,730 (104,220 in all) | sync repair run, sign-off size check | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | not measured on the current design; 5.5% and 45.9% on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), make power | not known |
@@ -123,7 +123,7 @@ run and cause:
 - Design review N2 is open: a chip of a channel's old run can enter its new
   run when a disable and an enable commit apply within a few cycles. It has
   no run.
-- Mutant survivors 6, 13, 19 and 28 (all modules) and 90, 94, 109, 111 and 113
+- Mutant survivors 6, 13, 19 and 28 (all modules) and 109, 111 and 113
   (control) are not caught by the sign-off bench; runs/sync-repair-run.rst
   gives what is known of each.
 - DRC and LVS read the SRAMs as black boxes, and DRC does not check density.
