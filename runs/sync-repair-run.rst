@@ -80,8 +80,24 @@ after 148 iterations at 117 (Metal2 25, Metal4 80). The layout repair run
 reached no overflow after seven. The repaired netlist is 5.2% larger
 (1.491 mm2 against 1.417), and the placement fills 60% of the core against
 58%, at the same density target, which leaves the placer no room to spread
-the tracker. A placement at PLACE_DENSITY 0.66 was started to judge this at
-global routing; its result is below.
+the tracker. A placement at PLACE_DENSITY 0.66 (``make grt PLACE_DENSITY=0.66 THREADS=8``
+in a worktree of commit f95d8b8, whose RTL and flow are those of a4ba3e8,
+from the stored synthesis and floorplan, at 00:04) judged this at global
+routing::
+
+   stage        func setup   func hold   note
+   place        +0.002 ns    -           60% utilisation, routability congestion 1.117
+   cts          -0.055 ns    +0.050 ns   shift setup +6.758 ns
+   grt, first   -6.360 ns    -1.217 ns   overflow 0 after the first global route, before the
+                                         stage's clock balancing and repair; core_clk insertion
+                                         4.263 ns and skew 2.042 ns (arrivals 2.186 to 3.775 ns)
+
+The overflow clears at the higher density, and the clock tree stage's timing
+improves, but after global routing the clock reads 1.46 ns later than the
+layout repair run's 2.804 ns at the same point. The stage's clock balancing
+and its two repair rounds had not ended 70 minutes later, when the session
+closed, so its repaired figures are not known, and PLACE_DENSITY stays at
+0.60 in the Makefile.
 
 Sign-off
 ========

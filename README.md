@@ -23,7 +23,8 @@ leave over a rule.
 
 **The current design has no routed layout and is not signed off.** Its global
 route did not clear its overflow (117 after 148 iterations at a placement
-density of 0.60; runs/sync-repair-run.rst), so its timing after routing, DRC,
+density of 0.60; a trial at 0.66 cleared it but left the clock 1.46 ns later
+before repair; runs/sync-repair-run.rst), so its timing after routing, DRC,
 LVS, antenna check, power ratios and views are not known. The sign-off checks
 that need no layout pass on it (design, bench, coverage at 99.58% of lines and
 99.06% of branches, mutants 26 of 30 and 17 of 20), and the size check is open
