@@ -95,9 +95,9 @@ routing::
 The overflow clears at the higher density, and the clock tree stage's timing
 improves, but after global routing the clock reads 1.46 ns later than the
 layout repair run's 2.804 ns at the same point. The stage's clock balancing
-and its two repair rounds had not ended 70 minutes later, when the session
-closed, so its repaired figures are not known, and PLACE_DENSITY stays at
-0.60 in the Makefile.
+and its two repair rounds had not ended after 70 minutes and were stopped, so
+its repaired figures are not known, and PLACE_DENSITY stays at 0.60 in the
+Makefile.
 
 Sign-off
 ========
