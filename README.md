@@ -8,7 +8,7 @@ an in-place transform engine of 32 to 4,096 points, and sends one 32-bit word pe
 demodulated symbol over a 50 MHz fabric link that also carries its configuration.
 It holds eight SRAM macros, and the chip places it twice.
 
-<img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod, Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
+<img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the layout repair run (design 7f22eb1), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
 The design on main is that of the sync repair run (runs/sync-repair-run.rst):
 the layout repair run's design with the repairs of design review X1 to X4. The
@@ -31,8 +31,8 @@ that need no layout pass on it (design, bench, coverage at 99.58% of lines and
 (96,730 synthesized cells, buffers and ties aside, against at most 46,500 for
 the 31,000 planned by the locked limits).
 
-The last layout that was laid out and signed is that of the layout repair run
-(runs/layout-repair-run.rst, design commit 7f22eb1), which predates these
+The last layout that was routed and run through sign-off is that of the layout
+repair run (runs/layout-repair-run.rst, design commit 7f22eb1), which predates these
 repairs: **SIGNOFF OPEN**, with setup +0.191 ns, hold +0.062 ns, DRC 0, LVS
 clean, and the size and antenna checks open. Its figures are marked "layout
 repair run" in the table below and describe that design, not the current one.
