@@ -950,8 +950,8 @@ are lost. A window that misses its deadline is dropped and counted in
 MISSED_WINDOWS, and no result is used from a window
 whose oldest chip was overwritten before its first read. Sync and demodulation windows keep their
 priority over search, so packets in progress are served first. A dropped data
-window leaves a gap in the SYMBOL indices, and a dropped sync window counts as
-a result of magnitude 0 (Sync).
+window leaves a gap in the SYMBOL indices, and a dropped sync window gives no
+result (Sync).
 
 Residual SF12 limit
 -------------------
