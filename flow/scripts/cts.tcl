@@ -679,12 +679,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # functional repair, then repair in shift mode, where both clocks run in phase and the chains get their hold repair
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-read_constraints $::env(SHIFT_SDC)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-read_constraints $::env(FUNC_SDC)
+repair_modes
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -78,12 +78,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   mend_late_sram_clocks $::env(SRAM_CLOCK_LEAD_NS) $::env(CTS_DELAY_STEP)
   mend_early_registers $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)
   mend_electrical
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-  read_constraints $::env(SHIFT_SDC)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-  read_constraints $::env(FUNC_SDC)
+  repair_modes
 
   # new and resized cells are legalised around the others, which keep their places and wires
   set moved {}

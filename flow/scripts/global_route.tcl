@@ -43,12 +43,7 @@ foreach round {1 2} {
   unset_case_analysis [get_ports {scan_mode scan_enable}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_mode scan_enable}]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-  read_constraints $::env(SHIFT_SDC)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-  read_constraints $::env(FUNC_SDC)
+  repair_modes
   reroute
 }
 check_placement -verbose
