@@ -3,6 +3,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/clock_nets.tcl
 set reports $::env(REPORTS)
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -17,6 +18,62 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# Clock nets held to Metal4 and Metal5 can find those full where the tracker's column passes the working banks,
+# and then detour: at a placement density of 0.66, one gated-tree net of 400 um took a route past x = 1,080 um
+# and clocked 32 registers at 4.263 ns, against 2.707 ns after the tree. A clock net whose route is more than
+# twice its bounding box and 200 um is routed as a signal net, on Metal2 to Metal5, and the design is routed
+# again, up to twice.
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    incr length [expr {abs($width - $height)}]
+  }
+  return $length
+}
+
+proc pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set detour_report [open $reports/grt_clock_detours.txt w]
+foreach pass {1 2} {
+  set detoured {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2} continue
+    set box [pin_box $net]
+    set routed [guide_length $net]
+    if {$routed > 2 * $box + 200 * $dbu} {
+      lappend detoured $net
+      puts $detour_report [format "pass %d  %-48s box %8.1f um  route %8.1f um" $pass [$net getName] \
+        [expr {double($box) / $dbu}] [expr {double($routed) / $dbu}]]
+    }
+  }
+  puts $detour_report "pass $pass: [llength $detoured] clock nets routed as signal nets"
+  if {![llength $detoured]} break
+  foreach net $detoured {
+    $net setSigType SIGNAL
+  }
+  global_route -congestion_report_file $reports/grt_congestion_$pass.rpt -verbose
+}
+close $detour_report
 estimate_parasitics -global_routing
 write_slack $reports/grt_slack_unrepaired.txt
 set clock_check_name grt_clock_unrepaired
