@@ -17,13 +17,13 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose -allow_congestion
 
 # Clock nets held to Metal4 and Metal5 can find those full where the tracker's column passes the working banks,
 # and then detour: at a placement density of 0.66, one gated-tree net of 400 um took a route past x = 1,080 um
 # and clocked 32 registers at 4.263 ns, against 2.707 ns after the tree. A clock net whose route is more than
 # twice its bounding box and 200 um is routed as a signal net, on Metal2 to Metal5, and the design is routed
-# again, up to twice.
+# again, up to twice. These routes may end with overflow; the fresh route that gives the guides may not.
 proc guide_length {net} {
   set length 0
   foreach guide [$net getGuides] {
@@ -71,7 +71,7 @@ foreach pass {1 2} {
   foreach net $detoured {
     $net setSigType SIGNAL
   }
-  global_route -congestion_report_file $reports/grt_congestion_$pass.rpt -verbose
+  global_route -congestion_report_file $reports/grt_congestion_$pass.rpt -verbose -allow_congestion
 }
 close $detour_report
 estimate_parasitics -global_routing
