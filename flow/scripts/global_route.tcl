@@ -11,26 +11,25 @@ read_constraints $::env(FUNC_SDC)
 # Metal1 keeps the rails and the cell pins, so routing starts on Metal2. The adjustments leave Metal2 and
 # Metal3 room for pin access and the detailed router, which is most of the run at this size on this kit.
 # Clock nets stay on Metal4 and Metal5, whose resistance per um is a quarter of Metal2's and under half of Metal3's.
+# Vertical room is scarce in the tracker's column beside the working banks, where its gated-tree nets run up and
+# down on Metal4: with 0.65 on Metal2 and 0.15 on Metal4, the sync repair run's design overflowed there at a
+# density of 0.60, and at 0.66 some of those nets took routes of three to ten times their bounding box (one past
+# x = 1,080 um, clocking 32 registers at 4.263 ns against 2.707 ns after the tree). Metal4 keeps all its tracks,
+# which carry few pins, and Metal2 gives signals a tenth more of its own.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.15
 
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 
-# Clock nets held to Metal4 and Metal5 can find those full where the tracker's column passes the working banks,
-# and then detour: at a placement density of 0.66, one gated-tree net of 400 um took a route past x = 1,080 um
-# and clocked 32 registers at 4.263 ns, against 2.707 ns after the tree. A clock net whose route is more than
-# twice its bounding box and 200 um is routed as a signal net, on Metal2 to Metal5, and the design is routed
-# again, up to twice. These routes may end with overflow; the fresh route that gives the guides may not.
+# clock nets whose route is more than twice their bounding box and 200 um, as a report
 proc guide_length {net} {
   set length 0
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    incr length [expr {abs($width - $height)}]
+    incr length [expr {abs(([$box xMax] - [$box xMin]) - ([$box yMax] - [$box yMin]))}]
   }
   return $length
 }
@@ -40,10 +39,8 @@ proc pin_box {net} {
   set ys {}
   foreach iterm [$net getITerms] {
     set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend xs $x
-    lappend ys $y
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
@@ -53,27 +50,24 @@ proc pin_box {net} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-set detour_report [open $reports/grt_clock_detours.txt w]
-foreach pass {1 2} {
-  set detoured {}
+proc report_clock_detours {file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set channel [open $file w]
+  set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2} continue
     set box [pin_box $net]
     set routed [guide_length $net]
     if {$routed > 2 * $box + 200 * $dbu} {
-      lappend detoured $net
-      puts $detour_report [format "pass %d  %-48s box %8.1f um  route %8.1f um" $pass [$net getName] \
+      incr count
+      puts $channel [format "%-48s box %8.1f um  route %8.1f um" [$net getName] \
         [expr {double($box) / $dbu}] [expr {double($routed) / $dbu}]]
     }
   }
-  puts $detour_report "pass $pass: [llength $detoured] clock nets routed as signal nets"
-  if {![llength $detoured]} break
-  foreach net $detoured {
-    $net setSigType SIGNAL
-  }
-  global_route -congestion_report_file $reports/grt_congestion_$pass.rpt -verbose -allow_congestion
+  puts $channel "$count clock nets with a route over twice their bounding box and 200 um"
+  close $channel
 }
-close $detour_report
+report_clock_detours $reports/grt_clock_detours.txt
 estimate_parasitics -global_routing
 write_slack $reports/grt_slack_unrepaired.txt
 set clock_check_name grt_clock_unrepaired
