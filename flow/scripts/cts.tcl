@@ -2,6 +2,7 @@ set input $::env(BUILD)/4_place.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_nets.tcl
 source [file dirname [info script]]/constraints.tcl
+source [file dirname [info script]]/repair.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

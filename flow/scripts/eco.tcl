@@ -1,6 +1,7 @@
 set input $::env(BUILD)/6_3_route.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/constraints.tcl
+source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/routing.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/clock_nets.tcl

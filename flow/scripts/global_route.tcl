@@ -1,6 +1,7 @@
 set input $::env(BUILD)/5_cts.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/constraints.tcl
+source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/clock_nets.tcl
 set reports $::env(REPORTS)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
