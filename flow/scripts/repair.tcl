@@ -2,9 +2,10 @@
 # sync repair run's design, 40 of them in series within 33 by 23 um took u_packet_tracker.search_suspend[0] from
 # 3.751 ns of setup slack to -0.770 ns, with 0.326 ns of hold slack at the fast corner without them. Chains of
 # three or more such buffers, each the only load of the one before, that lie bunched (under 10 um of bounding box
-# a buffer) are removed through the resizer, and the removed count is returned. A chain spread along a long wire
-# is a row of repeaters and stays: in that design's global routing stage, with every chain removed, the
-# repair without buffering after it ended at -0.919 ns against -0.079 ns before.
+# a buffer) keep their first buffer, which parts the load from the driver, and lose the others through the
+# resizer; the removed count is returned. A chain spread along a long wire is a row of repeaters and stays. In
+# that design's global routing stage, removing whole chains, the first buffer too, left -0.919 ns after the
+# repair without buffering, against -0.079 ns before.
 
 # the half perimeter of the buffers' places, in um
 proc chain_span {names} {
@@ -43,7 +44,7 @@ proc rebuffer_chain_cells {} {
       lappend chain [dict get $next [lindex $chain end]]
     }
     if {[llength $chain] >= 3 && [chain_span $chain] < 10.0 * [llength $chain]} {
-      lappend cells {*}$chain
+      lappend cells {*}[lrange $chain 1 end]
     }
   }
   return $cells
