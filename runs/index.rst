@@ -283,10 +283,10 @@ corner. A dash means the stage was not reached.
      - 117,814 cells; SIGNOFF OPEN (size and antenna open); own clock skew 0.495 ns; idle 5.5%, partial 45.9%
    * - `sync repair run <sync-repair-run.rst>`_
      - a4ba3e8
-     - global routing (failed)
-     - -0.770 (clock tree)
-     - -2.244
-     - +0.045
-     - 117
+     - detailed routing (flow of 85d2f01); first layout: global routing (failed)
+     - not read (route)
      - \-
-     - 104,231 cells at synthesis, 62% after the clock tree; GRT-0116 at density 0.60; sign-off without layout only
+     - not read (route)
+     - 0
+     - 0 (router)
+     - 104,231 cells at synthesis, 62% after the clock tree; first layout GRT-0116 at density 0.60; ECO stage and sign-off of the layout not run
