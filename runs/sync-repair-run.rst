@@ -8,7 +8,8 @@ partial power and the antenna net of that run's layout (design review X1 to
 X4), and lays the repaired design out from synthesis. Its design is that of
 commit a4ba3e8. Its first layout did not get past global routing; the second,
 with the flow of commit 85d2f01, was routed, but its ECO stage and the
-sign-off of its layout have not run, and neither has make power.
+sign-off of its layout have not run, and neither has make power: its route
+stage stopped in its second antenna round.
 
 Changes after the layout repair run
 ===================================
@@ -105,7 +106,8 @@ Second layout run
 The flow changes of commits c2daf92 to 85d2f01 (RTL unchanged since a4ba3e8)
 were judged on the stored placements of both densities, each from the
 clock tree stage in a worktree of its own at THREADS=7 (``make grt``, then
-``make final THREADS=10`` at density 0.60), while reading the paths, the
+``make final THREADS=10`` at density 0.60, which stopped in the route
+stage), while reading the paths, the
 congestion report and the routes of the clock nets:
 
 * Rebuffer chains. The clock tree stage's -0.770 ns at density 0.60 was not
@@ -121,22 +123,23 @@ congestion report and the routes of the clock nets:
   -0.919 ns after that repair at global routing against -0.079 ns before,
   and was replaced. With the final form the clock tree stage reads -0.022 ns
   (116 cells removed).
-* Global routing. In the first layout's route at 0.60 the overflow sat in a strip about 15 um tall at x
-  1,800 to 2,070 um, y 1,764 um, in the tracker's column beside working bank
-  1, where up to 38 nets crossed a cell of 15 vertical tracks, 10 of them
-  gated-tree clock nets, which are held to Metal4 and Metal5. In its trial
-  at 0.66 the route was clear, but 24 clock nets, most of them gated-tree nets of the
-  tracker, took routes of three to ten times their bounding box; one, of 400
-  um, went past x = 1,080 um and clocked 32 registers at 4.263 ns. Two other
-  cures were tried and dropped: nets set to signal nets after a first route
-  were clock nets again after the next one, and all clock nets on Metal2 to
-  Metal5 put 3,935 registers past 2.8 ns (a trial on the earlier tree at
-  0.66). The fix gives vertical room where it is short: Metal4 keeps all its
-  tracks (adjustment 0.0, from 0.15) and Metal2 gives signals a tenth more
-  (0.55, from 0.65). The first global route then ends with no overflow after
-  9 iterations in 2 minutes at both densities, against 148 iterations and
-  overflow 117 at 0.60, and leaves 3 clock nets over twice their bounding
-  box (report ``grt_clock_detours.txt``).
+* Global routing. In the first layout's route at 0.60 the overflow sat in a
+  strip about 15 um tall at x 1,800 to 2,070 um, y 1,764 um, in the
+  tracker's column beside working bank 1, where up to 38 nets crossed a cell
+  of 15 vertical tracks, 10 of them gated-tree clock nets, which are held to
+  Metal4 and Metal5. In its trial at 0.66 the route was clear, but 24 clock
+  nets, most of them gated-tree nets of the tracker, took routes of three to
+  ten times their bounding box; one, of 400 um, went past x = 1,080 um and
+  clocked 32 registers at 4.263 ns. Two other cures were tried and dropped:
+  nets set to signal nets after a first route were clock nets again after
+  the next one, and all clock nets on Metal2 to Metal5 put 3,935 registers
+  past 2.8 ns (a trial on the earlier tree at 0.66). The fix gives vertical
+  room where it is short: Metal4 keeps all its tracks (adjustment 0.0, from
+  0.15) and Metal2 gives signals a tenth more (0.55, from 0.65). The first
+  global route then ends with no overflow after 9 iterations in 2 minutes at
+  both densities, against 148 iterations and overflow 117 at 0.60, and
+  leaves 3 clock nets over twice their bounding box (report
+  ``grt_clock_detours.txt``).
 
 At density 0.66 the stage's first repair round ended at -1.799 ns on the
 enable of a tracker clock gate whose gated net had detoured, so density
@@ -147,14 +150,21 @@ enable of a tracker clock gate whose gated net had detoured, so density
    cts          -0.022 ns    +0.045 ns   +5.954 ns     62%; 295 gate clones, 2,858 gated-tree buffers, 14 unit gates
    grt          -0.407 ns    -0.034 ns   +6.128 ns     overflow 0; insertion 2.654 ns, skew 0.601 ns;
                                                        worst a nand4_1 with a 0.116 pF wire to tracker_enable
-   route        -            -           -             0 router violations after 6 iterations; antenna nets 75, then 7 after round 1
+   route        -            -           -             0 router violations after 6 iterations; antenna nets 75,
+                                                       7 after round 1; round 2 stopped the stage (DPL-0033)
 
 Detailed routing (``make final THREADS=10`` from 07:03, its route stage from
 07:08) ended with no violations after six iterations at 08:03. The route
-stage's first antenna round took the nets over the rules from 75 to 7, the
-second round gave two pins a larger buffer or a buffer of their own, and the
-rounds, the extraction and the stage's timing reports had not ended when
-this record was written; the ECO stage had not started.
+stage's first antenna round inserted 136 diodes and took the nets over the
+rules from 75 to 7 with no router violations after its reroute. The second
+round inserted 13 diodes, gave u_channelizer.chip_i[3] a buf_8 ahead of its
+D pin and place23770 a buf_8 for its buf_1 (the stuck pins of round 1, at
+1.13 and 1.40 times their limits), and then stopped the stage at 08:19:
+check_placement after the legalisation of those two cells found one cell off
+its sites (DPL-0006, then DPL-0033). The stage writes its database only at
+its end, so no routed database of the current design was kept, and its
+routed timing was not read. This is the first run of the gate enlargement
+inside make; its cause was not found in this run.
 
 Sign-off
 ========
@@ -225,7 +235,8 @@ pending_pair, restart_pending and sync_holdoff cases catch them (TRANSFORMS
 Not run
 =======
 
-* The ECO stage, the GDS and the whole sign-off of the current design, so
+* A routed database of the current design, its ECO stage, the GDS and the
+  whole sign-off, so
   no sign-off setup, hold, DRC, LVS, antenna or IR figure of it, and no
   hand-off views.
 * ``make power``: the partial ratio and the free-running network of the

@@ -21,13 +21,15 @@ for the wait before the issue. The channelizer and the tracker load fewer
 registers on every edge, and the antenna rounds enlarge a gate that diodes
 leave over a rule.
 
-**The current design is routed but not signed off.** Its second layout run
-(runs/sync-repair-run.rst, flow of commit 85d2f01) cleared global routing
-with no overflow after 9 iterations and detailed routing with no router
-violations, and its first antenna round took the nets over the rules from 75 to 7; the later rounds, the extraction and the route stage's timing had not ended when this was written. The ECO rounds, the GDS, the
-whole sign-off, make power and make clock have not run on it, so its sign-off
-timing, DRC, LVS, antenna check, IR drop, power ratios and hand-off views are
-not known. The sign-off checks that need no layout pass on it (design, bench,
+**The current design has no stored routed layout and is not signed off.** Its
+second layout run (runs/sync-repair-run.rst, flow of commit 85d2f01) cleared
+global routing with no overflow after 9 iterations and detailed routing with
+no router violations, and its first antenna round took the nets over the rules
+from 75 to 7, but the second round stopped the route stage before it wrote its
+database: after the gate enlargement's legalisation, check_placement found one
+cell off its sites (DPL-0006, DPL-0033). The routed timing, the ECO rounds,
+the GDS, the whole sign-off, make power and make clock are therefore not known
+for it. The sign-off checks that need no layout pass on it (design, bench,
 coverage at 99.58% of lines and 99.06% of branches, mutants 26 of 30 and 17
 of 20), and the size check is open (96,730 synthesized cells, buffers and ties
 aside, against at most 46,500 for the 31,000 planned by the locked limits).
@@ -65,14 +67,14 @@ give the tool lines.
 | 4,096-point transform | < 25,000 cycles | 24,583 | sync repair run, sign-off bench (fft4096) | met on RTL |
 | Coverage, lines and branches | >= 90% | 99.58%, 99.06% | sync repair run, sign-off coverage (CI) | met |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | sync repair run, sign-off mutant check (CI) | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | current design: not yet read ns after detailed routing on the flow's extraction, before the ECO rounds (-0.022 ns after the clock tree, -0.407 ns at global routing); +0.191 ns on layout repair run (design 7f22eb1) | sync repair run, second layout (make route); layout repair run (design 7f22eb1) | not signed off |
-| Hold, all modes and corners | >= 0 | current design: not yet read ns after detailed routing on the flow's extraction, before the ECO rounds; +0.062 ns on layout repair run (design 7f22eb1) | sync repair run, second layout (make route); layout repair run (design 7f22eb1) | not signed off |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | current design: -0.022 ns after the clock tree, -0.407 ns at global routing, no routed figure (the route stage stopped in its antenna rounds); +0.191 ns on layout repair run (design 7f22eb1) | sync repair run, second layout (make route); layout repair run (design 7f22eb1) | not signed off |
+| Hold, all modes and corners | >= 0 | current design: +0.045 ns after the clock tree, -0.034 ns at global routing before the ECO rounds, no routed figure; +0.062 ns on layout repair run (design 7f22eb1) | sync repair run, second layout (make route); layout repair run (design 7f22eb1) | not signed off |
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database; worst routed path 0.545 ns on layout repair run (design 7f22eb1) | CI, layout repair run (design 7f22eb1) | met before routing |
 | Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | current design: 2.654 ns and 0.601 ns on global routes (the stage's own check; make clock not run on a routed database); insertion 2.607 ns and skew 0.495 ns on layout repair run (design 7f22eb1) | sync repair run, second layout (make grt); layout repair run (design 7f22eb1), make clock | not known |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
 | Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 58.3% of the frozen core at the stitched database (60% placed, 62% after the clock tree) | sync repair run, floorplan report | missed |
-| Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations | sync repair run, second layout (make grt, make route) | met |
-| Antenna rules | every net within the kit's ratios | current design: 7 nets over the rules after the first of three rounds (the later rounds had not ended) after the route stage's antenna rounds (the flow's check; sign-off's not run); one net over (ratio 347.71 against 200) on layout repair run (design 7f22eb1) | sync repair run, second layout (make route); layout repair run (design 7f22eb1), sign-off antenna | not known |
+| Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations before the antenna rounds, whose second round stopped the stage (DPL-0033) | sync repair run, second layout (make grt, make route) | not finished |
+| Antenna rules | every net within the kit's ratios | current design: 75 nets over the rules after detailed routing and 7 after the first antenna round (the flow's check); the second round stopped the stage (DPL-0033), and sign-off's check has not run; one net over (ratio 347.71 against 200) on layout repair run (design 7f22eb1) | sync repair run, second layout (make route); layout repair run (design 7f22eb1), sign-off antenna | not known |
 | Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops holding 14,178 of 14,178 scan flops on the stitched database | sync repair run, make check (CI) | met |
 | Clock gate test enables | open in shift, following their enables in capture | 412 of 412 clock gates of the synthesized netlist take it from scan_enable | sync repair run, make test-enables (CI) | met before the tree |
 | Flops behind clock gates | >= 90% | 99.24% (13,925 of 14,031) at placement | sync repair run, make gating | met |
@@ -89,11 +91,12 @@ with its reason, and so do the project's own misses.
 What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
-- Layout: the current design is routed (second layout run: no overflow, no
-  router violations, 7 antenna nets after the first antenna round), but the ECO rounds, the GDS, the
-  whole sign-off, make power and make clock have not run on it, so its
-  sign-off timing, DRC, LVS, antenna check, IR drop, power ratios and hand-off
-  views are not known.
+- Layout: the second layout run of the current design reached detailed
+  routing with no overflow and no router violations, but the second antenna
+  round stopped the route stage (check_placement after the gate enlargement's
+  legalisation: DPL-0006, one cell off its sites; DPL-0033), so no routed
+  database was written, and the ECO rounds, the GDS, the whole sign-off, make
+  power and make clock have not run on it.
 - Power: the partial ratio (45.9% against 45% on the layout repair run) and
   the free-running clock network (1.484 mW there, against the 1.386 mW of the
   power closing run and the budget of 4% of full load) are not measured on
@@ -101,9 +104,11 @@ run and cause:
   roots target both; the tap roots alone gave 1.417 mW against 1.545 mW by
   an OpenROAD estimate on the layout repair run's placement, whose idle run
   gave 1.484 mW.
-- Antenna: the repaired antenna rounds ran in the route stage of the current
-  design (7 nets over the rules after the first of three rounds (the later rounds had not ended) after them), but not yet in its ECO stage, and
-  sign-off's antenna check has not read its layout. On a copy of the layout
+- Antenna: in the route stage of the current design, the first antenna round
+  took the nets over the rules from 75 to 7; the second, the first to enlarge
+  gates inside make, enlarged two and then stopped the stage on a
+  legalisation check (DPL-0033), and sign-off's antenna check has not read a
+  layout of it. On a copy of the layout
   repair run's final database one round mended its one net but left four
   others on Metal5 after a fresh detailed route of the clock trunks.
 - Window values: a search window that waits behind other jobs takes its own
@@ -135,7 +140,7 @@ run and cause:
 `make views` writes the views of the final database into
 `build/weipa_demod/views/`; they are build results and are not committed, and
 `make signoff` from a clean clone rebuilds them. None has been made for the
-current design, whose ECO stage has not run. Integration notes are in `doc/integration.rst`.
+current design, which has no stored routed layout. Integration notes are in `doc/integration.rst`.
 
 | View | File |
 |---|---|
