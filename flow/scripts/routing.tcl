@@ -111,9 +111,13 @@ proc enlarge_antenna_gates {pins margin_pct} {
       set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
       set buffer antenna_buffer_[incr ::antenna_buffers]
       puts [format "antenna: %s at %.2f times its limit, %s ahead of it" $name $factor $size]
-      insert_buffer -buffer_cell $size -load_pins [get_pins $name] -buffer_name $buffer -net_name ${buffer}_net \
-        -location $location
-      lappend changed [$block findInst $buffer]
+      # insert_buffer appends a number to the names that it is given, so the cell is taken from what it returns
+      set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell $size -load_pins [get_pins $name] \
+        -buffer_name $buffer -net_name ${buffer}_net -location $location]]
+      if {$inserted eq "NULL"} {
+        error "no buffer inserted at $name"
+      }
+      lappend changed $inserted
     }
   }
 
