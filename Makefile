@@ -76,12 +76,19 @@ export ANTENNA_ITERATIONS ?= 5
 export ANTENNA_MARGIN_PCT ?= 30
 export ANTENNA_ROUNDS ?= 3
 export ECO_ROUNDS ?= 2
+# rounds of the late ECO stage on the ECO stage's result
+export LATE_ECO_ROUNDS ?= 1
 # the ECO rounds judge SRAM outputs against their limit less this share, and bring SRAM clock pins within this
 # skew of the latest register (the specification's 0.6 ns less room for the rerouting after the mend)
 export SRAM_CAP_MARGIN_PCT ?= 5
 # standard-cell outputs are held 3% under their capacitance limit, for the gap between the flow's extraction and sign-off's
 export CAP_MARGIN_PCT ?= 3
 export CLOCK_SKEW_TARGET_NS ?= 0.55
+# an output on one of the worst failing setup paths whose stage takes over 0.5 ns into over 40 fF gets a strong
+# buffer, since setup repair on routed nets can only resize
+export WEAK_DRIVER_DELAY_NS ?= 0.5
+export WEAK_DRIVER_CAP_PF ?= 0.04
+export WEAK_DRIVER_PATHS ?= 500
 export SRAM_CLOCK_LEAD_NS ?= 0.03
 
 YOSYS := yosys
@@ -111,11 +118,12 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_grt.odb
 
-.PHONY: fill route final gds
+.PHONY: fill route final late gds
 fill: $(BUILD)/6_2_fill.odb
 route: $(BUILD)/6_3_route.odb
 final: $(BUILD)/6_final.odb
-gds: $(BUILD)/6_final.gds
+late: $(BUILD)/6_late.odb
+gds: $(BUILD)/6_late.gds
 
 $(BUILD)/digest/synth: FORCE
 	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
@@ -193,11 +201,17 @@ $(BUILD)/digest/final: $(BUILD)/6_3_route.odb FORCE
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/digest/final
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/scripts/eco.tcl > /dev/null
 
-$(BUILD)/digest/gds: $(BUILD)/6_final.def FORCE
+$(BUILD)/digest/late: $(BUILD)/6_final.odb FORCE
+	$(call digest,$< flow/scripts/eco_late.tcl flow/scripts/mend.tcl flow/scripts/mend_late.tcl flow/scripts/clock_nets.tcl flow/scripts/repair.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(LATE_ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(WEAK_DRIVER_DELAY_NS) $(WEAK_DRIVER_CAP_PF) $(WEAK_DRIVER_PATHS) $(SLOW_LIBS))
+
+$(BUILD)/6_late.odb $(BUILD)/6_late.def &: $(BUILD)/digest/late
+	$(OPENROAD) -log $(LOGS)/6_5_late.log flow/scripts/eco_late.tcl > /dev/null
+
+$(BUILD)/digest/gds: $(BUILD)/6_late.def FORCE
 	$(call digest,$< flow/scripts/stream.py,$(PLATFORM) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
 
-$(BUILD)/6_final.gds: $(BUILD)/digest/gds
-	klayout -zz -r flow/scripts/stream.py > $(LOGS)/6_5_gds.log
+$(BUILD)/6_late.gds: $(BUILD)/digest/gds
+	klayout -zz -r flow/scripts/stream.py > $(LOGS)/6_6_gds.log
 
 # hand-off views, each timing view in a session with its corner alone
 VIEWS := $(BUILD)/views
@@ -209,19 +223,19 @@ VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/parasitics.tcl
 .PHONY: views signoff
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_late.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN)_slow.spef \
-		$(VIEWS)/$(DESIGN)_fast.spef &: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
+		$(VIEWS)/$(DESIGN)_fast.spef &: $(BUILD)/6_late.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(@D)
 	VIEW=abstract $(OPENROAD) -log $(LOGS)/views_abstract.log flow/scripts/views.tcl > /dev/null
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/6_final.odb $(VIEW_SCRIPTS) $(FUNC_SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/6_late.odb $(VIEW_SCRIPTS) $(FUNC_SDC)
 	VIEW=timing VIEW_CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/scripts/views.tcl > /dev/null
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_late.odb $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
 	VIEW=constraints VIEW_MODE=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/scripts/views.tcl > /dev/null
 
 # the whole build, sign-off and the project's own checks on the final database; hours, and not part of ci.
@@ -229,13 +243,13 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(VI
 # sub-make has a line of its own, since make -n runs such lines. With RECORD=1 the sign-off run writes its
 # figures to runs/signoff.csv, against which the record check of later runs compares; a release run is made so,
 # and the file is committed with its record.
-signoff: $(BUILD)/6_final.gds views
+signoff: $(BUILD)/6_late.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
 	$(MAKE) -k clock shift check xcheck gating test-enables pointer-bound power power-report service sf12-pair sf12-search \
-		threshold-late pending-search pending-slot sf12-grid search-order sync-drop unit-gates CLOCK_DB=$(BUILD)/6_final.odb \
-		CLOCK_SPEF=$(BUILD)/final_rc/slow.spef SHIFT_DB=$(BUILD)/6_final.odb \
-		TEST_ENABLE_NETLIST=$(BUILD)/6_final.odb POINTER_DB=$(BUILD)/6_final.odb POINTER_SPEF=$(BUILD)/final_rc/slow.spef; \
+		threshold-late pending-search pending-slot sf12-grid search-order sync-drop unit-gates CLOCK_DB=$(BUILD)/6_late.odb \
+		CLOCK_SPEF=$(BUILD)/late_rc/slow.spef SHIFT_DB=$(BUILD)/6_late.odb \
+		TEST_ENABLE_NETLIST=$(BUILD)/6_late.odb POINTER_DB=$(BUILD)/6_late.odb POINTER_SPEF=$(BUILD)/late_rc/slow.spef; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -qv ' 0$$' $(BUILD)/signoff_status.txt
@@ -334,7 +348,7 @@ pointer-bound: $(POINTER_DB) $(POINTER_SPEF)
 		cat $(REPORTS)/pointer_bound_$$mode.txt 2> /dev/null; grep -e '^Error' -e "^$$mode:" $(LOGS)/pointer_bound_$$mode.out; echo; \
 	done; exit $$failed
 
-GATING_NETLIST ?= $(BUILD)/6_final.odb
+GATING_NETLIST ?= $(BUILD)/6_late.odb
 gating: $(GATING_NETLIST)
 	@mkdir -p $(LOGS) $(REPORTS)
 	GATING_NETLIST=$< $(OPENROAD) -log $(LOGS)/gating.log flow/scripts/check_gating.tcl | tail -n 1
@@ -343,7 +357,7 @@ gating: $(GATING_NETLIST)
 # is left aside, because a pending row turns a failed check into OPEN, and report.json is judged instead
 POWER := $(BUILD)/power
 POWER_CONFIG ?= signoff/$(DESIGN).toml
-POWER_DB ?= $(BUILD)/6_final.odb
+POWER_DB ?= $(BUILD)/6_late.odb
 POWER_RUNS := workload partial idle
 bench_plusargs = $(shell python3 -c 'import json; print(*[p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"], sep="")')
 

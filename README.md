@@ -172,8 +172,10 @@ that matches nothing, an illegal macro or an unconnected supply) and scan
 stitching, the floorplan and scan check on the stitched database, the
 tool's early check on the globally placed database, and the test-enable and
 pointer-bound checks. `make grt`, `make
-route` and `make final` build through global routing, detailed routing and the
-ECO rounds, `make gds` streams the GDS and `make views` writes the hand-off
+route`, `make final` and `make late` build through global routing, detailed
+routing, the ECO rounds and the late ECO round (in which each weak driver on a
+failing setup path also gets a strong buffer, since setup repair on routed nets
+only resizes gates), `make gds` streams the GDS and `make views` writes the hand-off
 views (GDS, abstract LEF, Liberty at the slow and the fast corner, netlists,
 SPEF per corner and SDC per mode) into `build/weipa_demod/views/`. `make
 signoff` builds all of it from a clean checkout, runs the whole sign-off and
