@@ -287,9 +287,9 @@ image: $(BUILD)/4_place.odb
 	@mkdir -p runs
 	IMAGE=runs/$(DESIGN)_place.png klayout -zz -r flow/scripts/image.py
 
-image-routed: $(BUILD)/6_3_route.def
+image-routed: $(BUILD)/6_late.def
 	@mkdir -p runs
-	IMAGE=runs/$(DESIGN)_routed.png IMAGE_DEF=6_3_route.def klayout -zz -r flow/scripts/image.py
+	IMAGE=runs/$(DESIGN)_routed.png IMAGE_DEF=6_late.def klayout -zz -r flow/scripts/image.py
 
 # sign-off
 early: $(BUILD)/4_1_gplace.odb
