@@ -709,10 +709,10 @@ given in the specification (Size and timing of the first build).
        689c432, eefb499). The tracker loads the head window's THRESHOLD only
        when it changes and its entry and slot rows as groups (commit
        83c3cfa).
-     - Not measured: the current design has no routed layout (sync repair
-       run). The tap roots alone took the free-running network from 1.545 to
-       1.417 mW in an OpenROAD estimate after the clock tree on the layout
-       repair run's placement.
+     - Open. On the second layout of the sync repair run, make power gives
+       45.1% (14.056 of 31.163 mW) against at most 45%, and make power-report
+       1.447 mW for the free-running network in idle, 4.6% of full load,
+       above the power closing run's 1.386 mW.
    * - X4
      - The sign-off antenna check failed on one core clock net, which a
        balancing buffer of the first ECO round left far from its trunk tap,
@@ -721,7 +721,8 @@ given in the specification (Size and timing of the first build).
      - The antenna rounds give a pin that the previous round left over a
        rule a larger buffer, or a buffer of its own, and route its nets again
        (commit 099f181).
-     - On a copy of the layout repair run's final database one round took
-       the net from 347.71 to 2.33, but a fresh detailed route of the clock
-       trunks left four other clock nets over the rules on Metal5. No layout
-       of the current design reached the antenna rounds (sync repair run).
+     - Fixed. On the second layout of the sync repair run, sign-off's
+       antenna check finds no net over a rule (``signoff run --only
+       antenna`` after the earlier net's pending row was removed); the
+       flow's check went from 75 nets after detailed routing to 0 after two
+       rounds, which enlarged two gates.

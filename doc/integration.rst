@@ -49,9 +49,10 @@ Views
 ``make views`` writes them from the final database, each Liberty model in a
 session with only its corner loaded and from the constraints without their
 input driving cell, and ``make power`` and ``make power-report`` write the
-power report. The views come from the layout repair run (commit 7f22eb1),
-whose power report is kept in the project as that run's three-run power
-report.
+power report. The views come from the second layout of the sync repair run
+(design commit a4ba3e8, flow of commit dffbe80, the late ECO stage's
+database), whose power report is kept in the project as that run's three-run
+power report.
 
 The SRAM macros have Liberty models only at 1.32 V and -55 C for the fast
 corner, so the fast block model combines them with standard cells at -40 C.
@@ -109,11 +110,12 @@ Clocks
 
 Both clocks enter on the north edge within 30 um of the north-east corner,
 beside the chip's clock generator. The ``core_clk`` insertion delay inside the
-block is 2.607 ns to its latest register on the layout repair run's extracted
-wires, against a limit of 2.7 ns (specification, Clock tree), and the slow
-Liberty model gives the figure of the extracted layout. The SRAM clock pins
-arrive from 2.155 ns, ahead of their port registers, and the skew over
-registers, latches and SRAM clock pins is 0.495 ns. The ``fabric_clk`` tree serves only the north
+block is 2.706 ns to its latest register on the extracted wires of the sync
+repair run's second layout (make clock), against a limit of 2.7 ns
+(specification, Clock tree), and the slow Liberty model gives the figure of
+the extracted layout. The SRAM clock pins arrive from 2.206 ns, ahead of
+their port registers, and the skew over registers, latches and SRAM clock
+pins is 0.503 ns. The ``fabric_clk`` tree serves only the north
 band and is short. The two clocks are asynchronous inside the block, and the
 chip needs no relation between them. In scan shift both clocks run at 25 MHz in
 phase.
@@ -196,16 +198,21 @@ document.
 Open items
 ==========
 
-The views come from the layout repair run (commit 7f22eb1), the layout of
-the power closing run's design with the repairs of design review L1 to L7, and
-the block is not signed off. Sign-off gives it SIGNOFF OPEN: setup (+0.191 ns) and
-hold (+0.062 ns) pass in both modes and all corners, and the size check (92,369
-synthesized cells, buffers and ties aside, against at most 46,500) and the
-antenna check (one clock net on Metal4 at a ratio of 347.71 against 200) fail
-as items of the pending list. One open channel draws 45.9% of full load against
-45%, and idle 5.5% against 15%. The project's own targets that it misses are
-the size, the utilization of the frozen core (57.9% against 53%), the partial
-power ratio, the free-running clock network's budget (4.8% of full load in idle,
-against 4%), and one bench run in which the RTL differs from the model, an SF12
-search window lost 308 chips after the channel's own SF12 data window (design
+The views come from the second layout of the sync repair run (design commit
+a4ba3e8), and the block is not signed off: sign-off gives it SIGNOFF FAIL (26 checks pass; rtl and antenna fail; size is open). Setup
+(+0.068 ns) and hold (+0.063 ns) pass in both modes and all corners, and so
+do LVS, IR drop and DRC with no violation; the antenna check failed only on
+the pending row of an earlier net, since removed, and passes run alone. The rtl check (the final netlist
+against the RTL) fails on 7 registers and the chip memory SRAMs' clock
+inputs, with 836 registers unmatched, while the comparison with the
+synthesized netlist passes; the size check (96,730 synthesized cells, buffers
+and ties aside, against at most 46,500) is open. One open channel draws 45.1%
+of full load against 45%, and idle 5.2% against 15%. The project's own
+targets that it misses are the size, the utilization of the frozen core
+(58.3% against 53%), the partial power ratio, the free-running clock
+network's budget (4.6% of full load in idle, against 4%), the insertion delay
+(2.706 ns against 2.7 ns by make clock), a window's values past three changes
+during its wait (design review X2), and one bench run in which the RTL
+differs from the model, an SF12 search window lost 308 chips after the
+channel's own SF12 data window (design
 review V2). The project's pending list gives each open item with its figure.

@@ -283,10 +283,10 @@ corner. A dash means the stage was not reached.
      - 117,814 cells; SIGNOFF OPEN (size and antenna open); own clock skew 0.495 ns; idle 5.5%, partial 45.9%
    * - `sync repair run <sync-repair-run.rst>`_
      - a4ba3e8
-     - detailed routing, stopped in its antenna rounds (flow of 85d2f01); first layout: global routing (failed)
-     - -0.407 (grt)
-     - -1.340
-     - -0.034 (grt)
+     - sign-off of the second layout (flow of dffbe80), SIGNOFF FAIL (rtl, antenna), size open; first layout: global routing (failed)
+     - +0.068 (sign-off)
      - 0
-     - 0 (router)
-     - 104,231 cells at synthesis, 62% after the clock tree; first layout GRT-0116 at density 0.60; second layout's route stage stopped on DPL-0033 in its second antenna round; ECO and sign-off not run
+     - +0.063 (sign-off)
+     - 0
+     - 0
+     - 104,231 cells at synthesis, 62% after the late ECO stage; flow extraction -0.207 ns after it; rtl check fails, size open; partial power 45.1%

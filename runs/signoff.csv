@@ -1,16 +1,16 @@
 name,figure,value
 weipa_demod,bench_fft4096_cycles,24583
 weipa_demod,bench_missed_windows,0
-weipa_demod,cell_area_um2,1.90088e+06
+weipa_demod,cell_area_um2,2.02349e+06
 weipa_demod,core_area_um2,6.67144e+06
 weipa_demod,die_area_um2,6.78351e+06
 weipa_demod,excepted_endpoints,360
 weipa_demod,exceptions,17
-weipa_demod,hold_slack_ns,0.062155
+weipa_demod,hold_slack_ns,0.062806
 weipa_demod,max_delays_ns,18
 weipa_demod,period_ns,10
-weipa_demod,power_mw,33.0641
-weipa_demod,setup_slack_ns,0.191255
-weipa_demod,synth_cells,99862
-weipa_demod,timed_endpoints,63499
-weipa_demod,wire_length_um,6.43452e+06
+weipa_demod,power_mw,33.0994
+weipa_demod,setup_slack_ns,0.06789
+weipa_demod,synth_cells,104223
+weipa_demod,timed_endpoints,68152
+weipa_demod,wire_length_um,6.84382e+06

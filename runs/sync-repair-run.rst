@@ -7,9 +7,8 @@ for a dropped sync window, for window values after two changes, and for the
 partial power and the antenna net of that run's layout (design review X1 to
 X4), and lays the repaired design out from synthesis. Its design is that of
 commit a4ba3e8. Its first layout did not get past global routing; the second,
-with the flow of commit 85d2f01, was routed, but its ECO stage and the
-sign-off of its layout have not run, and neither has make power: its route
-stage stopped in its second antenna round.
+with the flow of commits 85d2f01 to dffbe80, was routed, repaired by the ECO
+and late ECO stages and run through the whole sign-off: SIGNOFF FAIL (26 checks pass; rtl and antenna fail; size is open).
 
 Changes after the layout repair run
 ===================================
@@ -143,33 +142,153 @@ congestion report and the routes of the clock nets:
 
 At density 0.66 the stage's first repair round ended at -1.799 ns on the
 enable of a tracker clock gate whose gated net had detoured, so density
-0.60, the Makefile's, was kept. The run at 0.60 gave::
+0.60, the Makefile's, was kept.
+
+At density 0.60 the run gave, from the stored placement of commit a4ba3e8
+(``make grt THREADS=7`` with the flow of commit 85d2f01; then the route stage
+and the ECO stage by ``make final THREADS=14`` with the flow of commit
+bd1cad9 from the stored global route, and the late ECO stage by ``make late
+THREADS=14`` with the flow of commit dffbe80), on the flow's own extraction
+after routing::
 
    stage        func setup   func hold   shift setup   note
    place        -0.098 ns    -           -             stored placement of commit a4ba3e8; 60% utilisation
    cts          -0.022 ns    +0.045 ns   +5.954 ns     62%; 295 gate clones, 2,858 gated-tree buffers, 14 unit gates
    grt          -0.407 ns    -0.034 ns   +6.128 ns     overflow 0; insertion 2.654 ns, skew 0.601 ns;
                                                        worst a nand4_1 with a 0.116 pF wire to tracker_enable
-   route        -            -           -             0 router violations after 6 iterations; antenna nets 75,
-                                                       7 after round 1; round 2 stopped the stage (DPL-0033)
+   route        -1.145 ns    -0.193 ns   +6.275 ns     0 router violations after 6 iterations; antenna nets 75,
+                                                       7 after round 1 (136 diodes), 0 after round 2 (13 diodes,
+                                                       two gates enlarged); TNS -82.651 ns; shift hold -0.044 ns
+   eco          -0.410 ns    -0.021 ns   +6.275 ns     two rounds: 36 and 2 nets over a slew or capacitance
+                                                       limit mended, 265 and 56 hold buffers, 17 SRAM port
+                                                       registers balanced; 50 failing setup endpoints; antenna 0
+   late         -0.207 ns    +0.036 ns   +6.275 ns     11 weak drivers buffered, 249 hold buffers; 3 failing
+                                                       setup endpoints (TNS -0.588 ns); antenna nets 0; 62%
 
-Detailed routing (``make final THREADS=10`` from 07:03, its route stage from
-07:08) ended with no violations after six iterations at 08:03. The route
-stage's first antenna round inserted 136 diodes and took the nets over the
-rules from 75 to 7 with no router violations after its reroute. The second
-round inserted 13 diodes, gave u_channelizer.chip_i[3] a buf_8 ahead of its
-D pin and place23770 a buf_8 for its buf_1 (the stuck pins of round 1, at
-1.13 and 1.40 times their limits), and then stopped the stage at 08:19:
-check_placement after the legalisation of those two cells found one cell off
-its sites (DPL-0006, then DPL-0033). The stage writes its database only at
-its end, so no routed database of the current design was kept, and its
-routed timing was not read. This is the first run of the gate enlargement
-inside make; its cause was not found in this run.
+The first run of the route stage (flow of commit 85d2f01) had stopped in its
+second antenna round: check_placement after the gate enlargement's
+legalisation found one cell off its sites (DPL-0006, DPL-0033). The cause,
+read in a session on that run's stored fill database, was the buffer that
+the enlargement put ahead of u_channelizer.chip_i[3]/D: insert_buffer appends
+a number to the name it is given, so the lookup by that name found nothing,
+and the buffer was locked with the unchanged cells instead of being
+legalised. Commit bd1cad9 takes the cell from insert_buffer's return value;
+in the same session the insertion then legalised and check_placement passed,
+and in the rerun the round ended with no router violations and no net over
+the antenna rules.
+
+Detailed routing (09:47 to 10:28, both antenna rounds included) again
+reported 14,680 violations after its first iteration and none after its
+sixth. The routed worst paths were weak gates on long wires: a nand4_1
+driving 0.141 pF (2.04 ns) into tracker_enable (-1.145 ns) and an inv_1
+driving 0.319 pF (1.37 ns) into the enable of clock gate _154447_
+(-1.002 ns). The ECO stage's setup repair on extracted wires only resized
+gates: its buffering failed on every routed net (RSZ-0075, makeBufferedNet
+failed), so the two rounds (10:33 to 12:09) left -0.410 ns. The late ECO
+stage (``flow/scripts/eco_late.tcl``, commit dffbe80) runs one more round on
+that result in which every output on the 500 worst failing setup paths whose
+stage takes over 0.5 ns into over 40 fF first gets a buf_8 beside it (or a
+small buffer becomes a buf_16); on the route stage's database this picks 52
+drivers, on the ECO stage's 11. The late round (12:15 to 13:10) left three
+endpoints, the enables of clock gate _154528_ and two of its clones: a path of
+about 40 gates of the tracker from u_packet_tracker.grid_channel[0]
+(clocked at 2.347 ns) into gates clocked at 1.688 ns, -0.207 ns on the
+flow's extraction. Sign-off's slack check, on its own extraction, passes
+(below).
 
 Sign-off
 ========
 
-Only the checks that need no layout ran. ``.ci/run`` on a clean clone of
+``signoff run signoff/weipa_demod.toml --record -j 10`` whole, both modes,
+all corners, in a clean clone of commit dffbe80 with the locked limits beside
+it, on the late ECO stage's database and its GDS (``make gds views``), from
+13:16::
+
+   PASS  lock, design, bench, structure, placement, grid, crossings, coverage, macros,
+         parasitics, electrical, slack, corners, clocks, exceptions, constrained, sdc, power,
+         lvs, ir, routing, equiv, gatesim, mutants, drc, goals
+   OPEN  size      cells: 96730 cells (at most 46500), buffers and ties aside; 31000 planned
+   FAIL  antenna   pending/nets: nothing fails under the pending row weipa_demod:antenna:nets:
+                   remove the row
+   FAIL  rtl       registers: 843 of 14218 registers' next states differ from the RTL
+                   (u_transform_engine.twiddle_table.phase_held[0] to [2], dechirp_job_channel,
+                   u_packet_tracker.issued_channel and 838 more); macros: 4 of 2408 macro
+                   inputs differ (u_chip_memory.bank[0] to [3] A_CLK)
+   N/A   frozen, rebuilt, levels, faults; record: 15 figures written, not compared
+   figures: synth_cells=104223 placed_cells=124380 utilisation_pct=62.0 setup_slack_ns=0.068
+            hold_slack_ns=0.063 power_mw=33.099 ir_drop_pct=0.114 drc_violations=0
+            clock_latency_ns=2.335 clock_skew_ns=0.460 port_skew_ns=0.148 clock_slew_ps=82.9
+            wire_length_um=6843815 exceptions=17
+   SIGNOFF FAIL weipa_demod (not signed off): 26 passed; failed: rtl, antenna; open: size
+   (83 min 56 s; DRC 84 min of it, run beside the others)
+
+The block is not signed off. Setup and hold pass in both modes at all
+corners on sign-off's extraction, where the flow's own extraction read
+-0.207 ns of setup at three clock gate enables; the two extractions were not
+compared further. The antenna check found no net over a rule and failed only
+because the pending row of the layout repair run's net was still listed;
+with the row removed (commit 33a5c7a), ``signoff run --only antenna`` on the
+same database gives PASS. The rtl check fails: 7 registers
+(u_transform_engine.twiddle_table.phase_held[0] to [2],
+u_transform_engine.phase_step, dechirp_job_channel,
+u_packet_tracker.issued_channel, u_packet_tracker.issued_end) have a next
+state different from the RTL's, 836 registers are not matched, most of them
+in the tracker and fed by those, and the A_CLK inputs of the four chip memory
+SRAMs differ; the clock tree drives those from clones of the chip memory
+request gates, which the check lists among 36 registers of the final
+netlist without a partner, and it lists 54 registers of the RTL without one.
+The equiv check (final netlist against the synthesized one) and the 24
+gate-level runs pass. The transform engine's RTL and the synthesis script
+are those of the layout repair run, whose design passed this check. Read in
+the synthesized netlist: synthesis merged registers of equal next state that
+the sync repair added, so one flop (instance
+u_packet_tracker.issued_channel[0]) drives dechirp_job_channel[0] and
+another (u_packet_tracker.dechirp_job_tag[13]) drives
+dechirp_job_channel[1], and the check lists dechirp_job_channel[1] both as
+only in the RTL and as only in the final netlist. Whether that is the whole
+cause was not found in this run; ``signoff/pending`` lists both items. The
+mutant check numbers the survivors 6, 13, 19, 28, 110, 112 and 113 in this
+draw (105 set aside by rule and redrawn); 110 and 112 are the request gate
+reset term and ``flight_loaded != flight_tail`` of the table below, there
+numbered 109 and 111.
+
+Own checks
+----------
+
+Beside the sign-off, on the same database and the flow's extraction
+(``make -k clock shift check xcheck gating test-enables pointer-bound`` with
+the late ECO stage's database and SPEF, ``make power``, ``make
+power-report``, and the long bench runs of ``make signoff``)::
+
+   make clock        core_clk: registers 2.203 to 2.706 ns, SRAM clock pins 2.206 to 2.569 ns;
+                     insertion 2.706 ns (limit 2.7): FAIL; skew 0.503 ns (limit 0.6);
+                     every SRAM clock pin ahead of its earliest port register;
+                     worst unit gate enable setup slack +2.925 ns (u_channelizer.unit_gate)
+   make shift        PASS, 8 chains flushed over 2,029 cycles
+   make check        pass (stitched database)
+   make xcheck       XCHECK PASS: 6,025 core and 3,012 fabric edges after reset, 0 unknown outputs
+   make gating       14,072 of 14,178 flops behind a clock gate, 99.25% (limit 90%)
+   make test-enables 724 of 724 clock gates take their test enable from scan_enable through buffers
+   make pointer-bound  8 core-launched bits in each mode, bound 8.000 ns, worst delay 0.514 ns: pass
+   make power        full 33.099 mW (cells 31.163), partial 14.159 (14.056), idle 1.626 (1.621);
+                     idle/full 5.2% (limit 15%), partial/full 45.1% (limit 45%): FAIL
+   make power-report free-running clock network 1.447 mW in idle, 4.6% of full load (budget 4%)
+   make service      MISSED_WINDOWS 0, BENCH PASS
+   make sf12-pair    d = 400 BENCH PASS; d = 460 BENCH FAIL (MISSED_WINDOWS register reads 1), listed
+   make sf12-search, threshold-late, pending-search, pending-slot, sf12-grid, search-order,
+   sync-drop         BENCH PASS each
+   make unit-gates   12 runs, none fails
+
+The power report is ``runs/sync-repair-run-power.rst`` (generated by ``make
+power-report``). The tracker keeps 77.4% of its full-load power in the
+partial run (3.802 of 4.911 mW) and the channelizer 48.3% (4.408 of 9.132
+mW); the free-running network's 99 clock buffers and inverters take
+0.980 mW of its 1.447 mW.
+
+Before the layout
+-----------------
+
+The checks that need no layout ran first. ``.ci/run`` on a clean clone of
 commit 8d901d5 with an empty HOME (``signoff run signoff/weipa_demod.toml
 --only lock,design,bench,mutants,coverage``, then the flow through global
 placement and scan stitching with make check, the early check, make
@@ -235,12 +354,7 @@ pending_pair, restart_pending and sync_holdoff cases catch them (TRANSFORMS
 Not run
 =======
 
-* A routed database of the current design, its ECO stage, the GDS and the
-  whole sign-off, so
-  no sign-off setup, hold, DRC, LVS, antenna or IR figure of it, and no
-  hand-off views.
-* ``make power``: the partial ratio and the free-running network of the
-  current design are not measured.
-* ``make clock``, ``make shift`` and the other own checks on a routed
-  database of the current design.
 * ``signoff run --release``.
+* A comparison of the flow's extraction with sign-off's on the three paths
+  that differ in sign.
+* A search for the cause of the rtl check's failure beyond the reading above.

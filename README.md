@@ -8,7 +8,7 @@ an in-place transform engine of 32 to 4,096 points, and sends one 32-bit word pe
 demodulated symbol over a 50 MHz fabric link that also carries its configuration.
 It holds eight SRAM macros, and the chip places it twice.
 
-<img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the layout repair run (design 7f22eb1), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
+<img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the sync repair run's second layout (design a4ba3e8, late ECO database), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
 The design on main is that of the sync repair run (runs/sync-repair-run.rst):
 the layout repair run's design with the repairs of design review X1 to X4. The
@@ -21,26 +21,33 @@ for the wait before the issue. The channelizer and the tracker load fewer
 registers on every edge, and the antenna rounds enlarge a gate that diodes
 leave over a rule.
 
-**The current design has no stored routed layout and is not signed off.** Its
-second layout run (runs/sync-repair-run.rst, flow of commit 85d2f01) cleared
-global routing with no overflow after 9 iterations and detailed routing with
-no router violations, and its first antenna round took the nets over the rules
-from 75 to 7, but the second round stopped the route stage before it wrote its
-database: after the gate enlargement's legalisation, check_placement found one
-cell off its sites (DPL-0006, DPL-0033). The routed timing, the ECO rounds,
-the GDS, the whole sign-off, make power and make clock are therefore not known
-for it. The sign-off checks that need no layout pass on it (design, bench,
-coverage at 99.58% of lines and 99.06% of branches, mutants 26 of 30 and 17
-of 20), and the size check is open (96,730 synthesized cells, buffers and ties
-aside, against at most 46,500 for the 31,000 planned by the locked limits).
+**The current design is laid out but not signed off.** Its second layout run
+(runs/sync-repair-run.rst, section Second layout run: design a4ba3e8, flow of
+commit dffbe80) went through detailed routing, the ECO rounds and a late ECO
+round, and its sign-off (`signoff run --record`, clean clone of commit
+dffbe80) gives SIGNOFF FAIL (26 checks pass; rtl and antenna fail; size is open). Setup and hold pass in both modes at all corners
+(+0.068 and +0.063 ns), and so do LVS, IR drop (0.114%), routing, the
+gate-level runs, the comparison with the synthesized netlist, the electrical
+and clock checks, and DRC with no violation. The comparison with the RTL fails:
+it finds 7 registers (in the transform engine's twiddle table and phase
+step, the dechirp job channel and the tracker's issued channel and end) and
+the clock inputs of the four chip memory SRAMs different from the RTL, and
+836 registers it cannot match; synthesis merged registers of equal next
+state that the sync repair added, which the check does not pair, and whether
+that is the whole cause is not known. The size check is
+open. The antenna check failed in that run only on the pending row of the
+earlier net, which has gone (`signoff run --only antenna` afterwards:
+PASS). Two targets stay missed on this layout: one open channel takes
+45.1% of full load against at most 45%, and the free-running clock network
+1.447 mW in idle (4.6% of full load) against the 1.386 mW of the power
+closing run and the budget of 4% (make power, make power-report); make clock
+reads an insertion delay of 2.706 ns against 2.7 ns on the flow's
+extraction. Each miss stands in `signoff/pending` with its figure and cause,
+and under "Open items" below.
 
-The last layout that was routed and run through sign-off is that of the layout
-repair run (runs/layout-repair-run.rst, design commit 7f22eb1), which predates these
-repairs: **SIGNOFF OPEN**, with setup +0.191 ns, hold +0.062 ns, DRC 0, LVS
-clean, and the size and antenna checks open. Its figures are marked "layout
-repair run" in the table below and describe that design, not the current one.
-Each miss stands in `signoff/pending` with its figure and cause, and under
-"Open items" below.
+The last layout before it, of the layout repair run (runs/layout-repair-run.rst,
+design commit 7f22eb1), predates the sync repairs and was SIGNOFF OPEN on
+size and one antenna net.
 
 Release 1.0 (the commit tagged `v1.0`, design of commit 9388604,
 runs/release-1.0.rst) was the first signed-off release. It has no unit gates
@@ -61,27 +68,27 @@ give the tool lines.
 | Symbol words bit-exact to the model | all runs | 12 of 12 sign-off bench runs pass, with chained cases (sync_drop aside, every case of the repairs among them: values_twice_payload, values_twice_threshold, values_pending, pending_search, search_order, pending_slot, threshold_late, pending_pair) | sync repair run, sign-off bench (CI) | met on RTL |
 | One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served; make sync-drop passes | sync repair run, model tests and make sync-drop | met on RTL |
 | Window values of the last chip | under any legal commits | changes during the job: met (make values-twice); during the wait before the issue: up to three changes (make values-pending passes, make values-pending-four fails) | sync repair run | missed past three changes |
-| Same on the final netlist | all runs, random starts | not run on the current design; 24 of 24 gate-level items on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), sign-off | not run |
+| Same on the final netlist | all runs, random starts | 24 of 24 gate-level items pass on the final netlist | sync repair run, second layout, sign-off gatesim | met |
 | Missed windows, full-load workload | 0 | 0 | sync repair run, sign-off bench | met on RTL |
-| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | make service and make sf12-grid not rerun on the current design; 0 and 0 on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1) | not run |
+| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (make service); make sf12-grid passes | sync repair run, make service and make sf12-grid | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | sync repair run, sign-off bench (fft4096) | met on RTL |
 | Coverage, lines and branches | >= 90% | 99.58%, 99.06% | sync repair run, sign-off coverage (CI) | met |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | sync repair run, sign-off mutant check (CI) | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | current design: -0.022 ns after the clock tree, -0.407 ns at global routing, no routed figure (the route stage stopped in its antenna rounds); +0.191 ns on layout repair run (design 7f22eb1) | sync repair run, second layout (make route); layout repair run (design 7f22eb1) | not signed off |
-| Hold, all modes and corners | >= 0 | current design: +0.045 ns after the clock tree, -0.034 ns at global routing before the ECO rounds, no routed figure; +0.062 ns on layout repair run (design 7f22eb1) | sync repair run, second layout (make route); layout repair run (design 7f22eb1) | not signed off |
-| Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database; worst routed path 0.545 ns on layout repair run (design 7f22eb1) | CI, layout repair run (design 7f22eb1) | met before routing |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | current design: 2.654 ns and 0.601 ns on global routes (the stage's own check; make clock not run on a routed database); insertion 2.607 ns and skew 0.495 ns on layout repair run (design 7f22eb1) | sync repair run, second layout (make grt); layout repair run (design 7f22eb1), make clock | not known |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | sign-off: +0.068 ns, both modes, all corners; the flow's own extraction reads -0.207 ns at three clock gate enables of the tracker after the late ECO round | sync repair run, second layout, sign-off slack | met (sign-off) |
+| Hold, all modes and corners | >= 0 | sign-off: +0.063 ns; the flow's extraction +0.036 ns | sync repair run, second layout, sign-off slack | met |
+| Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst routed path 0.514 ns | CI; sync repair run, second layout, make pointer-bound | met |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | make clock on the flow's extraction: insertion 2.706 ns, skew 0.503 ns, every SRAM clock pin ahead of its earliest port register; sign-off clocks passes (latency 2.335 ns, skew 0.460 ns) | sync repair run, second layout, make clock and sign-off clocks | insertion missed by 6 ps (make clock) |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
 | Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 58.3% of the frozen core at the stitched database (60% placed, 62% after the clock tree) | sync repair run, floorplan report | missed |
-| Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations before the antenna rounds, whose second round stopped the stage (DPL-0033) | sync repair run, second layout (make grt, make route) | not finished |
-| Antenna rules | every net within the kit's ratios | current design: 75 nets over the rules after detailed routing and 7 after the first antenna round (the flow's check); the second round stopped the stage (DPL-0033), and sign-off's check has not run; one net over (ratio 347.71 against 200) on layout repair run (design 7f22eb1) | sync repair run, second layout (make route); layout repair run (design 7f22eb1), sign-off antenna | not known |
+| Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations after 6 iterations, and 0 after each ECO round; sign-off routing passes | sync repair run, second layout | met |
+| Antenna rules | every net within the kit's ratios | sign-off antenna check: no net over a rule (it failed only on the pending row of the earlier net, since removed); the flow's check: 75 nets after detailed routing, 0 after two antenna rounds and after each ECO round | sync repair run, second layout, sign-off antenna | met |
 | Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops holding 14,178 of 14,178 scan flops on the stitched database | sync repair run, make check (CI) | met |
-| Clock gate test enables | open in shift, following their enables in capture | 412 of 412 clock gates of the synthesized netlist take it from scan_enable | sync repair run, make test-enables (CI) | met before the tree |
-| Flops behind clock gates | >= 90% | 99.24% (13,925 of 14,031) at placement | sync repair run, make gating | met |
+| Clock gate test enables | open in shift, following their enables in capture | 724 of 724 clock gates of the final database take it from scan_enable through buffers alone | sync repair run, second layout, make test-enables | met |
+| Flops behind clock gates | >= 90% | 99.25% (14,072 of 14,178) on the final database | sync repair run, second layout, make gating | met |
 | Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 96,730 (104,220 in all) | sync repair run, sign-off size check | missed |
-| Idle and partial power | <= 15% and <= 45% of full load | not measured on the current design; 5.5% and 45.9% on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), make power | not known |
-| Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | not measured on the current design; 1.484 mW (4.8%) on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), make power-report | not known |
-| Static IR drop, DRC and LVS | <= 3% per rail; clean | not run on the current design; 0.103%, DRC 0, LVS clean on layout repair run (design 7f22eb1) | layout repair run (design 7f22eb1), sign-off | not known |
+| Idle and partial power | <= 15% and <= 45% of full load | 5.2% and 45.1% (1.621, 14.056 and 31.163 mW of standard cells) | sync repair run, second layout, make power | partial missed by 0.1 point |
+| Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.447 mW (4.6%) | sync repair run, second layout, make power-report | missed |
+| Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.114%, DRC 0, LVS clean | sync repair run, second layout, sign-off | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
 with its reason, and so do the project's own misses.
@@ -91,26 +98,30 @@ with its reason, and so do the project's own misses.
 What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
-- Layout: the second layout run of the current design reached detailed
-  routing with no overflow and no router violations, but the second antenna
-  round stopped the route stage (check_placement after the gate enlargement's
-  legalisation: DPL-0006, one cell off its sites; DPL-0033), so no routed
-  database was written, and the ECO rounds, the GDS, the whole sign-off, make
-  power and make clock have not run on it.
-- Power: the partial ratio (45.9% against 45% on the layout repair run) and
-  the free-running clock network (1.484 mW there, against the 1.386 mW of the
-  power closing run and the budget of 4% of full load) are not measured on
-  the current design. Its channelizer and tracker changes and the buf_8 tap
-  roots target both; the tap roots alone gave 1.417 mW against 1.545 mW by
-  an OpenROAD estimate on the layout repair run's placement, whose idle run
-  gave 1.484 mW.
-- Antenna: in the route stage of the current design, the first antenna round
-  took the nets over the rules from 75 to 7; the second, the first to enlarge
-  gates inside make, enlarged two and then stopped the stage on a
-  legalisation check (DPL-0033), and sign-off's antenna check has not read a
-  layout of it. On a copy of the layout
-  repair run's final database one round mended its one net but left four
-  others on Metal5 after a fresh detailed route of the clock trunks.
+- RTL comparison: sign-off's rtl check on the second layout fails. It finds
+  the next state of 7 registers (u_transform_engine.twiddle_table.phase_held[0]
+  to [2], u_transform_engine.phase_step, dechirp_job_channel,
+  u_packet_tracker.issued_channel and issued_end) and the A_CLK inputs of the
+  four chip memory SRAMs, which the clock tree drives from clones of the chip
+  memory request gates, different from the RTL, and 836 registers that it
+  cannot match, most of them fed by those. The comparison of the final
+  netlist with the synthesized one passes, and so do the 24 gate-level runs.
+  Synthesis merged registers of equal next state that the sync repair added
+  (one flop drives dechirp_job_channel[0] and u_packet_tracker.issued_channel[0],
+  another dechirp_job_channel[1] and a bit of dechirp_job_tag), and the check
+  pairs neither by name; whether that is the whole cause is not known.
+- Power: one open channel takes 45.1% of full load against at most 45%
+  (14.056 of 31.163 mW; the tracker keeps 77.4% of its full-load power in
+  the partial run and the channelizer 48.3%), and the free-running clock
+  network 1.447 mW in idle, 4.6% of full load, against the budget of 4% and
+  the 1.386 mW of the power closing run (make power, make power-report).
+- Clock insertion: make clock reads 2.706 ns against 2.7 ns on the flow's
+  extraction; the ECO rounds bring early branches up to the latest register
+  and do not bound the latest.
+- The flow's own extraction reads -0.207 ns of setup after the late ECO
+  round at the enables of clock gate _154528_ and two of its clones (about 40
+  gates of the tracker from u_packet_tracker.grid_channel[0]), where
+  sign-off's slack check, on its own extraction, passes.
 - Window values: a search window that waits behind other jobs takes its own
   last chip's values only while at most three changes of its channel's values
   fall in the wait, since each channel keeps four value sets; make
@@ -139,8 +150,9 @@ run and cause:
 
 `make views` writes the views of the final database into
 `build/weipa_demod/views/`; they are build results and are not committed, and
-`make signoff` from a clean clone rebuilds them. None has been made for the
-current design, which has no stored routed layout. Integration notes are in `doc/integration.rst`.
+`make signoff` from a clean clone rebuilds them. They were made for the
+current design from its second layout's late ECO database (`make gds views`),
+which is not signed off. Integration notes are in `doc/integration.rst`.
 
 | View | File |
 |---|---|
@@ -150,7 +162,7 @@ current design, which has no stored routed layout. Integration notes are in `doc
 | Netlist, without and with physical cells | `weipa_demod.v`, `weipa_demod_physical.v` |
 | SPEF, each corner | `weipa_demod_slow.spef`, `weipa_demod_fast.spef` |
 | SDC, each mode | `weipa_demod_func.sdc`, `weipa_demod_shift.sdc` |
-| Three-run power report | `runs/layout-repair-run-power.rst`, of the layout repair run's design (generated by `make power-report`) |
+| Three-run power report | `runs/sync-repair-run-power.rst`, of the second layout of the current design (generated by `make power-report`) |
 
 ## Tools
 
