@@ -220,7 +220,7 @@ it, on the late ECO stage's database and its GDS (``make gds views``), from
             clock_latency_ns=2.335 clock_skew_ns=0.460 port_skew_ns=0.148 clock_slew_ps=82.9
             wire_length_um=6843815 exceptions=17
    SIGNOFF FAIL weipa_demod (not signed off): 26 passed; failed: rtl, antenna; open: size
-   (83 min 56 s; DRC 84 min of it, run beside the others)
+   (83 min 56 s in all; the DRC check took 5,022 s of it beside the others)
 
 The block is not signed off. Setup and hold pass in both modes at all
 corners on sign-off's extraction, where the flow's own extraction read
@@ -233,7 +233,7 @@ same database gives PASS. The rtl check fails: 7 registers
 u_transform_engine.phase_step, dechirp_job_channel,
 u_packet_tracker.issued_channel, u_packet_tracker.issued_end) have a next
 state different from the RTL's, 836 registers are not matched, most of them
-in the tracker and fed by those, and the A_CLK inputs of the four chip memory
+in the tracker, and the A_CLK inputs of the four chip memory
 SRAMs differ; the clock tree drives those from clones of the chip memory
 request gates, which the check lists among 36 registers of the final
 netlist without a partner, and it lists 54 registers of the RTL without one.

@@ -104,7 +104,7 @@ run and cause:
   u_packet_tracker.issued_channel and issued_end) and the A_CLK inputs of the
   four chip memory SRAMs, which the clock tree drives from clones of the chip
   memory request gates, different from the RTL, and 836 registers that it
-  cannot match, most of them fed by those. The comparison of the final
+  cannot match, most of them in the tracker. The comparison of the final
   netlist with the synthesized one passes, and so do the 24 gate-level runs.
   Synthesis merged registers of equal next state that the sync repair added
   (one flop drives dechirp_job_channel[0] and u_packet_tracker.issued_channel[0],
