@@ -84,6 +84,9 @@ export SRAM_CAP_MARGIN_PCT ?= 5
 # standard-cell outputs are held 3% under their capacitance limit, for the gap between the flow's extraction and sign-off's
 export CAP_MARGIN_PCT ?= 3
 export CLOCK_SKEW_TARGET_NS ?= 0.55
+# clock pins after this get larger buffers on their paths, 50 ps inside the specification's insertion limit
+# for the rerouting after the mend
+export INSERTION_TARGET_NS ?= 2.65
 # an output on one of the worst failing setup paths whose stage takes over 0.5 ns into over 40 fF gets a strong
 # buffer, since setup repair on routed nets can only resize
 export WEAK_DRIVER_DELAY_NS ?= 0.5
@@ -176,7 +179,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/digest/cts
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/scripts/cts.tcl > /dev/null
 
 $(BUILD)/digest/grt: $(BUILD)/5_cts.odb FORCE
-	$(call digest,$< flow/scripts/global_route.tcl flow/scripts/check_clock.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl flow/scripts/repair.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/global_route.tcl flow/scripts/check_clock.tcl flow/scripts/clock_nets.tcl flow/scripts/mend.tcl flow/scripts/constraints.tcl flow/scripts/repair.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(INSERTION_TARGET_NS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/6_1_grt.odb: $(BUILD)/digest/grt
 	$(OPENROAD) -log $(LOGS)/6_1_grt.log flow/scripts/global_route.tcl > /dev/null
@@ -196,13 +199,13 @@ $(BUILD)/6_3_route.odb: $(BUILD)/digest/route
 	$(OPENROAD) -log $(LOGS)/6_3_route.log flow/scripts/route.tcl > /dev/null
 
 $(BUILD)/digest/final: $(BUILD)/6_3_route.odb FORCE
-	$(call digest,$< flow/scripts/eco.tcl flow/scripts/mend.tcl flow/scripts/clock_nets.tcl flow/scripts/repair.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(SLOW_LIBS))
+	$(call digest,$< flow/scripts/eco.tcl flow/scripts/mend.tcl flow/scripts/clock_nets.tcl flow/scripts/repair.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(INSERTION_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(SLOW_LIBS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/digest/final
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/scripts/eco.tcl > /dev/null
 
 $(BUILD)/digest/late: $(BUILD)/6_final.odb FORCE
-	$(call digest,$< flow/scripts/eco_late.tcl flow/scripts/mend.tcl flow/scripts/mend_late.tcl flow/scripts/clock_nets.tcl flow/scripts/repair.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(LATE_ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(WEAK_DRIVER_DELAY_NS) $(WEAK_DRIVER_CAP_PF) $(WEAK_DRIVER_PATHS) $(SLOW_LIBS))
+	$(call digest,$< flow/scripts/eco_late.tcl flow/scripts/mend.tcl flow/scripts/mend_late.tcl flow/scripts/clock_nets.tcl flow/scripts/repair.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(LATE_ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(INSERTION_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(WEAK_DRIVER_DELAY_NS) $(WEAK_DRIVER_CAP_PF) $(WEAK_DRIVER_PATHS) $(SLOW_LIBS))
 
 $(BUILD)/6_late.odb $(BUILD)/6_late.def &: $(BUILD)/digest/late
 	$(OPENROAD) -log $(LOGS)/6_5_late.log flow/scripts/eco_late.tcl > /dev/null

@@ -360,3 +360,78 @@ proc mend_early_registers {target step} {
   puts "mend: $inserted balancing buffers ahead of early registers"
   return $inserted
 }
+
+# clock pins later than the insertion target on extracted wires. Balancing brings early branches up to the
+# latest register and never bounds it, and on the sync repair run's second layout routing put the latest at
+# 2.706 ns against the specification's 2.7. Each buffer on the paths to such pins tries the next larger size,
+# nearest the pins first, and keeps it where the summed arrival of the late pins drops. Balancing buffers keep
+# their size, since their delay is what they are for.
+proc late_clock_pins {limit} {
+  set block [ord::get_db_block]
+  set late {}
+  foreach iterm [clock_sinks [[$block findBTerm core_clk] getNet]] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+    if {[pin_arrival $iterm] > $limit} {
+      lappend late $iterm
+    }
+  }
+  return $late
+}
+
+proc clock_path_buffers {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    if {[is_repeater $driver]} {
+      if {![string match *clock_delay_* [$driver getName]]} {
+        lappend path $driver
+      }
+      set net [repeater_net $driver 0]
+    } elseif {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $path
+}
+
+proc summed_arrival {pins} {
+  return [tcl::mathop::+ 0.0 {*}[lmap iterm $pins {pin_arrival $iterm}]]
+}
+
+proc mend_late_clock_pins {limit} {
+  set larger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+    sg13g2_buf_8 sg13g2_buf_16]
+  set resized 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set late [late_clock_pins $limit]
+    if {![llength $late]} break
+    set buffers [dict create]
+    foreach iterm $late {
+      foreach inst [clock_path_buffers $iterm] {
+        dict lappend buffers [$inst getName] $iterm
+      }
+    }
+    set kept 0
+    dict for {name pins} $buffers {
+      set inst [[ord::get_db_block] findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $larger $master]} continue
+      set before [summed_arrival $late]
+      $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+      if {[summed_arrival $late] < $before - 0.001 * [llength $pins]} {
+        incr kept
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    puts [format "mend: pass %d, %d clock pins after %.3f ns, %d of %d buffers on their paths resized" \
+      $pass [llength $late] $limit $kept [dict size $buffers]]
+    incr resized $kept
+    if {!$kept} break
+  }
+  return $resized
+}
