@@ -36,6 +36,7 @@ export SHIFT_SDC ?= flow/constraints/shift.sdc
 # synthesis
 export ABC_DELAY_PS ?= 8000
 export CLOCK_GATE_MIN_FLOPS ?= 4
+export TRACKER_CLOCK_GATE_MIN_FLOPS ?= 3
 
 # floorplan
 # the outline fixed at RTL freeze (1.5:1 at 53% of the frozen netlist)
@@ -130,7 +131,7 @@ gds: $(BUILD)/6_late.gds
 
 $(BUILD)/digest/synth: FORCE
 	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
-	$(call digest,$(RTL_FILES) $(SYNTH_SCRIPTS),$(ABC_DELAY_PS) $(CLOCK_GATE_MIN_FLOPS) $(SLOW_LIBS))
+	$(call digest,$(RTL_FILES) $(SYNTH_SCRIPTS),$(ABC_DELAY_PS) $(CLOCK_GATE_MIN_FLOPS) $(TRACKER_CLOCK_GATE_MIN_FLOPS) $(SLOW_LIBS))
 
 $(BUILD)/1_synth.v: $(BUILD)/digest/synth
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -173,7 +174,7 @@ $(BUILD)/4_place.odb: $(BUILD)/digest/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl > /dev/null
 
 $(BUILD)/digest/cts: $(BUILD)/4_place.odb FORCE
-	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl flow/scripts/repair.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_GATED_LEAF_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(CTS_UNIT_GATES) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/mend.tcl flow/scripts/constraints.tcl flow/scripts/repair.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_GATED_LEAF_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(INSERTION_TARGET_NS) $(CTS_UNIT_GATES) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/digest/cts
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/scripts/cts.tcl > /dev/null

@@ -1,6 +1,7 @@
 set input $::env(BUILD)/4_place.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_nets.tcl
+source [file dirname [info script]]/mend.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/repair.tcl
 set reports $::env(REPORTS)
@@ -387,6 +388,16 @@ foreach port {core_clk fabric_clk} {
   set tap_count 0
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
   set spine_net [add_buffer sg13g2_buf_16 ${port}_trunk_0 [list $spine_x $y] $port_net]
+  # a unit gate keeps its own cell at the rib of its SRAM clock pins, since the RTL comparison pairs a macro's
+  # clock input with the gate of the RTL by name and takes a clone's latch for a register without a partner
+  set home_ribs [dict create]
+  dict for {key items} $taps {
+    foreach item $items {
+      if {[[[[lindex $item 0] getInst] getMaster] isBlock] && ![dict exists $home_ribs [lindex $key 2]]} {
+        dict set home_ribs [lindex $key 2] [lindex $key 0]
+      }
+    }
+  }
   set placed_units {}
   set ribs [lsort -integer -decreasing -unique [lmap key [dict keys $taps] {lindex $key 0}]]
   foreach rib $ribs {
@@ -450,7 +461,7 @@ foreach port {core_clk fabric_clk} {
         set rib_net [add_buffer sg13g2_buf_16 ${port}_trunk_[incr trunk_count] [list $start_x $rib] $feed]
       } else {
         set unit [$block findInst $network]
-        if {$network in $placed_units} {
+        if {[dict exists $home_ribs $network] ? $rib != [dict get $home_ribs $network] : $network in $placed_units} {
           set gate [odb::dbInst_create $block $gate_master "${network}_clone_[incr unit_clones]"]
           foreach pin {GATE SCE} {
             [$gate findITerm $pin] connect [[$unit findITerm $pin] getNet]
@@ -665,6 +676,11 @@ foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "[llength $trunk] trunk nets at double width and spacing"
+estimate_parasitics -placement
+
+# the latest branches are sped up before balancing sets its ceiling by them
+mend_late_clock_pins $::env(INSERTION_TARGET_NS)
+detailed_placement
 estimate_parasitics -placement
 
 # balance from the leaves up, on the trunk's final wires

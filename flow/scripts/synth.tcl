@@ -36,7 +36,12 @@ yosys rename -wire {t:$_*DFF*}
 # leaf clock gates, told apart from the unit gates of the rtl. The chip memory gets none, so that its
 # registers stay one gate deep below its request gates on the far branch of the tree.
 setattr -set unit_gate 1 t:sg13g2_slgcp_1
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) * chip_memory* %d
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) * chip_memory* %d \
+  packet_tracker* %d
+
+# the tracker's unit gate is open in most cycles of one open channel, and its 3-bit entry counts, 120 flops
+# without a gate of their own, were clocked in all of them, so it gates groups of three as well
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(TRACKER_CLOCK_GATE_MIN_FLOPS) packet_tracker*
 
 # flops, then logic mapped for delay; the target leaves about 2 ns of the core period to flops, wires and skew
 dfflibmap -liberty $liberty {*}$dont_use
