@@ -205,9 +205,8 @@ def test_history():
     expect(not history.update((0, 5, 1), 3, 0, 0, 32), "zero magnitude counted")
 
 
-# the down-chirps of a frame of eight up-chirps begin at start + 8n, and window j starts within half a
-# symbol of that boundary, or exactly half a symbol after it, and a weak window's boundary is the first at or
-# after its start
+# the down-chirps of a frame of eight up-chirps begin at start + 8n, and window j starts within a symbol
+# before that boundary, so the boundary is the first at or after its start
 def test_sync():
     for sf in (5, 6, 9):
         n = 1 << sf
@@ -215,17 +214,18 @@ def test_sync():
             start = int(generator.integers(1000, 5000))
             offset = int(generator.integers(-n // 4 + 1, n // 4))
             j = int(generator.integers(1, 11))
-            e_d = start + 9 * n + int(generator.integers(-n // 2, n // 2 + 1))
+            e_d = start + 9 * n - int(generator.integers(0, n))
             e_det = e_d - j * n // 2
             u = (e_det - start + offset) % n
             d = (start - e_d + offset) % n
             tone = (d + j * n // 2) % n
-            result = model.sync_estimate(u, tone, j, True, e_det, n)
-            first_chip = start + 10 * n if e_d > start + 8 * n + n // 2 else start + 9 * n
-            expect(result == (offset, first_chip), f"sync sf {sf} window end {e_d - start} gives {result}")
-            result = model.sync_estimate(u, tone, j, False, e_det, n)
-            first_chip = start + 11 * n if e_d > start + 9 * n else start + 10 * n
-            expect(result == (offset, first_chip), f"sync sf {sf} window end {e_d - start}, weak, gives {result}")
+            result = model.sync_estimate(u, tone, j, e_det, n)
+            expect(result == (offset, start + 10 * n), f"sync sf {sf} window end {e_d - start} gives {result}")
+    expect(model.start_window(5, model.FOLLOWS_NEXT, True) == 4, "lead after a window of its run")
+    expect(model.start_window(5, model.FOLLOWS_GAP, True) == 3, "strong lead after a gap in its run")
+    expect(model.start_window(5, model.FOLLOWS_GAP, False) == 5, "weak lead after a gap in its run")
+    expect(model.start_window(5, model.FOLLOWS_DROP, True) == 4, "strong lead after a dropped window")
+    expect(model.start_window(5, model.FOLLOWS_NONE, True) == 5, "lead that starts its run")
 
 
 def test_words():
@@ -367,22 +367,30 @@ def serve_frame(frame):
     # the same frame with each one of its sync windows dropped
     margins = []
     if tracker.packets:
-        record = tracker.packets[0]
-        for dropped in range(model.SYNC_WINDOWS):
-            sync = [None if j == dropped else result for j, result in enumerate(record["sync"])]
-            tone, first, _, near = model.sync_choice(sync, n)
-            estimate = model.sync_estimate(record["u"], tone, first, near, record["e_det"], n)
-            served = (estimate[0], model.wrap_count(estimate[1])) == (offset, packet.first_chip)
-            # the strength of window w where the two boundary rules disagree
-            strong = model.sync_estimate(record["u"], tone, first, True, record["e_det"], n)
-            weak = model.sync_estimate(record["u"], tone, first, False, record["e_det"], n)
-            if strong != weak:
-                ratio = sync[first - 1][1] / max(result[1] for result in sync if result is not None)
-                margins.append((ratio, model.wrap_count(strong[1]) == packet.first_chip))
-            results.append((served, f"sf {sf}, {preamble} up-chirps from chip {chip}, offset {offset}, "
-                                     f"sync window {dropped + 1} dropped: expected S0 {packet.first_chip}, "
-                                     f"got {estimate}"))
+        margins = dropped_windows(tracker.packets[0], offset, packet.first_chip, results,
+                                  f"sf {sf}, {preamble} up-chirps from chip {chip}, offset {offset}")
     return results, margins
+
+
+# each one of a packet's sync windows dropped in turn, with the strength of the lead where the two choices of w
+# for a lead after a dropped window give different S0
+def dropped_windows(record, offset, first_chip, results, label):
+    n = 1 << record["sf"]
+    margins = []
+    for dropped in range(model.SYNC_WINDOWS):
+        sync = [None if j == dropped else result for j, result in enumerate(record["sync"])]
+        tone, first, magnitude = model.sync_choice(sync, n)
+        estimate = model.sync_estimate(record["u"], tone, first, record["e_det"], n)
+        served = (estimate[0], model.wrap_count(estimate[1])) == (offset, first_chip)
+        lead = model.sync_lead(sync, n)[2]
+        if lead[2] in (model.FOLLOWS_GAP, model.FOLLOWS_DROP):
+            strong, weak = (model.sync_estimate(record["u"], tone, model.start_window(lead[0], lead[2], near),
+                                                record["e_det"], n)[1] for near in (True, False))
+            if strong != weak:
+                margins.append((lead[1] / magnitude, model.wrap_count(strong) == first_chip))
+        results.append((served, f"{label}, sync window {dropped + 1} dropped: expected S0 {first_chip}, "
+                                f"got {estimate}"))
+    return margins
 
 
 def test_sync_sweep():
@@ -400,12 +408,64 @@ def test_sync_sweep():
     print(f"sync sweep: {len(frames)} frames, {len(results)} runs and drops, {len(results) - len(missed)} served")
     weak = max((ratio for ratio, strong in margins if not strong), default=0.0)
     strong = min((ratio for ratio, strong in margins if strong), default=1.0)
-    print(f"sync sweep: window w at most {weak:.3f} of the strongest where it is weak, "
-          f"at least {strong:.3f} where it is strong")
-    expect(weak < 13 / 16 <= strong, "sync sweep: 13/16 does not part weak and strong windows")
+    print(f"sync sweep: a lead after a dropped window at most {weak:.3f} of the strongest where w is the lead, "
+          f"at least {strong:.3f} where w lies before it")
+    expect(weak < 13 / 16 <= strong, "sync sweep: 13/16 does not part weak and strong leads")
     for message in missed:
         print(f"  not served: {message}")
     expect(not missed, f"sync sweep: {len(missed)} of {len(results)} frames not served")
+
+
+# neighbour sweep: sf6 frames on channel 1 at +7 to +10 bins with a frame of the same strength on channel 0,
+# one bin lower or at the same offset, one or two symbols ahead give or take a chip, so that channel 0's
+# down-chirps lie over channel 1's last up-chirps. Carriers at -3/16 and -1/16 of the sample rate, 1 Msps
+NEIGHBOUR_CARRIERS = (-187.5e3, -62.5e3)
+
+
+def neighbour_frames():
+    frames = []
+    for chip in (303, 311, 318):
+        for lead in (63, 64, 65, 127, 128, 129):
+            for offset in (7, 8, 9, 10):
+                for neighbour in (offset - 1, offset):
+                    for phase in (0.0, 1.6, 2.4, 3.1, 3.9, 4.7):
+                        frames.append((chip, lead, neighbour, offset, phase))
+    return frames
+
+
+def serve_neighbours(frame):
+    chip, lead, neighbour, offset, phase = frame
+    local = np.random.default_rng(chip * 1000 + lead * 10 + offset)
+    channels = {c: cases.Channel(cases.frequency_word(NEIGHBOUR_CARRIERS[c]), 0x02, threshold=3_000_000,
+                                 payload=SWEEP_PAYLOAD, chip_start=0) for c in (0, 1)}
+    packets = [cases.Packet(0, 6, chip - lead, local.integers(0, 64, SWEEP_PAYLOAD).tolist(), neighbour, 250, 0.0,
+                            carrier=NEIGHBOUR_CARRIERS[0]),
+               cases.Packet(1, 6, chip, local.integers(0, 64, SWEEP_PAYLOAD).tolist(), offset, 250, phase,
+                            carrier=NEIGHBOUR_CARRIERS[1])]
+    case = cases.Case("neighbour", (chip + 15 * 64) * cases.SAMPLES_PER_CHIP, 8, channels, packets, noise=0.0)
+    run = cases.run_case(case)
+    label = f"channel 0 {lead} chips ahead at {neighbour} bins, channel 1 from chip {chip} at {offset} bins, " \
+            f"phase {phase}"
+    results = [(not cases.check(case, run.tracker), f"{label}: {cases.check(case, run.tracker)}")]
+    dropped = []
+    for record in run.tracker.packets:
+        packet = packets[record["channel"]]
+        dropped_windows(record, packet.offset, packet.first_chip, dropped, f"{label}, channel {record['channel']}")
+    return results, dropped
+
+
+def test_neighbour_sweep():
+    frames = neighbour_frames()
+    with Pool(4) as pool:
+        served_frames = pool.map(serve_neighbours, frames)
+    missed = [message for frame, _ in served_frames for served, message in frame if not served]
+    drops = [result for _, frame in served_frames for result in frame]
+    missed_drops = [message for served, message in drops if not served]
+    print(f"neighbour sweep: {len(frames)} frames, {len(frames) - len(missed)} served, "
+          f"{len(drops) - len(missed_drops)} of {len(drops)} served with one sync window dropped")
+    for message in missed + missed_drops:
+        print(f"  not served: {message}")
+    expect(not missed, f"neighbour sweep: {len(missed)} of {len(frames)} frames not served")
 
 
 def main():

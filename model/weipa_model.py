@@ -335,38 +335,70 @@ def end_word(channel, sf, slot, reason):
 # sync
 
 # the tone of sync window j is (bin + j n/2) mod n, which the windows over the down-chirps share within a
-# bin. The strongest window gives the tone, and the run of windows with its tone, which a window without a
-# result does not break, gives the first window f. Windows without a result are None
-def sync_choice(results, n):
-    run = None
+# bin. A run of windows with one tone, which a window without a result does not break, keeps a lead window,
+# its first, and a later window of the run more than 9/4 as strong as the lead takes its place. Leading
+# windows over a neighbouring channel's down-chirps are passed over this way. Each window notes how it
+# follows the result before it: as the next window of the run, after one dropped window of the run, after a
+# dropped window that starts it, or not at all. Windows without a result are None
+FOLLOWS_NEXT, FOLLOWS_GAP, FOLLOWS_DROP, FOLLOWS_NONE = range(4)
+
+
+def sync_lead(results, n):
     tone = None
+    previous = 0
     best = None
     for j, result in enumerate(results, 1):
         if result is None:
             continue
         bin_, magnitude = result
         value = (bin_ + j * n // 2) % n
-        if tone is None or (value - tone) % n not in (0, 1, n - 1):
-            run = (j, magnitude)
+        matches = tone is not None and (value - tone) % n in (0, 1, n - 1)
+        if matches and previous == j - 1:
+            follows = FOLLOWS_NEXT
+        elif matches and previous == j - 2:
+            follows = FOLLOWS_GAP
+        elif previous != j - 1:
+            follows = FOLLOWS_DROP
+        else:
+            follows = FOLLOWS_NONE
+        if not matches or 4 * magnitude > 9 * lead[1]:
+            lead = (j, magnitude, follows)
+        previous = j
         tone = value
         if best is None or magnitude > best[0]:
-            best = (magnitude, value, run)
+            best = (magnitude, value, lead)
+    return best
+
+
+def sync_choice(results, n):
+    best = sync_lead(results, n)
     if best is None:
         return None
-    magnitude, value, (first, first_magnitude) = best
-    return value, first, magnitude, 16 * first_magnitude >= 13 * magnitude
+    magnitude, value, (j, lead_magnitude, follows) = best
+    return value, start_window(j, follows, 16 * lead_magnitude >= 13 * magnitude), magnitude
 
 
-# the down-chirps begin on the symbol boundary nearest the start of window f when that window is as strong
-# as one wholly inside them (near), the earlier one when exactly between, and otherwise on the first
-# boundary at or after its start. The data begin two symbols after it
-def sync_estimate(u, tone, f, near, e_det, n):
+# window w, whose start places the down-chirps, is the one before the lead when that one is in the run. When
+# the window before the lead was dropped, a strong lead lies wholly inside the down-chirps, and w goes back
+# to the window of the run before the gap, or else to the dropped one
+def start_window(lead, follows, strong):
+    if follows == FOLLOWS_NEXT:
+        return lead - 1
+    if strong and follows == FOLLOWS_GAP:
+        return lead - 2
+    if strong and follows == FOLLOWS_DROP:
+        return lead - 1
+    return lead
+
+
+# the down-chirps begin on the first symbol boundary at or after the start of window w, and the data two
+# symbols after it
+def sync_estimate(u, tone, w, e_det, n):
     offset = ((u + tone) % n) >> 1
     if offset >= n // 4:
         offset -= n // 2
-    delta = (u - offset + f * n // 2) % n
-    later = delta > n // 2 or (not near and delta != 0)
-    first_chip = e_det + f * n // 2 + (2 * n if later else n) - delta
+    delta = (u - offset + w * n // 2) % n
+    first_chip = e_det + w * n // 2 + (2 * n if delta else n) - delta
     return offset, first_chip
 
 
@@ -516,8 +548,8 @@ class Tracker:
             self.count("sync_timeouts")
             self.free(number, None, wrap_count(slot.e_det + 6 * slot.n))
             return
-        tone, first, magnitude, near = choice
-        slot.offset, slot.first_chip = sync_estimate(slot.u, tone, first, near, slot.e_det, slot.n)
+        tone, first, magnitude = choice
+        slot.offset, slot.first_chip = sync_estimate(slot.u, tone, first, slot.e_det, slot.n)
         slot.first_chip = wrap_count(slot.first_chip)
         self.suspended[(slot.channel, slot.sf)][1] = wrap_count(slot.first_chip + slot.payload * slot.n)
         self.send(start_words(slot.channel, slot.sf, number, slot.offset, slot.first_chip))
