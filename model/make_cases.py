@@ -866,6 +866,27 @@ def sync_drop_case():
     return case
 
 
+# noiseless sf6 frames on channels 0 and 1, at -3/16 and -1/16 of the sample rate, at one sample in 8 cycles.
+# Channel 0's frame at +6 bins lies one or two symbols less a chip ahead of channel 1's at +7, so its
+# down-chirps dechirp to channel 1's down-chirp tone in the sync windows over channel 1's last up-chirps, at
+# about a twentieth of the strongest. The sync must pass over those windows to give channel 1's S0 of 951
+# (sync_neighbour) and 943 (sync_neighbour_two)
+NEIGHBOUR_CARRIERS = (-187.5e3, -62.5e3)
+
+
+def sync_neighbour_case(name, first_chip, second_chip):
+    channels = {c: Channel(frequency_word(NEIGHBOUR_CARRIERS[c]), 0x02, threshold=3_000_000, payload=4, chip_start=0)
+                for c in (0, 1)}
+    first = Packet(0, 6, first_chip, [32, 17, 31, 47], 6, 250, 0.0, carrier=NEIGHBOUR_CARRIERS[0])
+    second = Packet(1, 6, second_chip, [29, 5, 47, 42], 7, 250, 3.1, carrier=NEIGHBOUR_CARRIERS[1])
+    samples = int((second_chip + 15 * second.n) * SAMPLES_PER_CHIP)
+    return Case(name, samples, 8, channels, [first, second], seed=114, noise=0.0)
+
+
+def sync_neighbour_cases():
+    return [sync_neighbour_case("sync_neighbour", 248, 311), sync_neighbour_case("sync_neighbour_two", 176, 303)]
+
+
 # PAYLOAD_SYMBOLS or THRESHOLD of an sf9 search changes on the sample after the last chip of the window that
 # completes the preamble, and again 28 samples later. The stream is held at the first target so that the
 # second write is parsed after the first commit has applied. The window keeps the values of its last chip
@@ -1122,7 +1143,8 @@ def build(case):
 def main():
     failed = False
     names = sys.argv[1:]
-    for case in all_cases() + review_cases() + repair_cases() + parameter_cases() + entry_cases():
+    for case in all_cases() + review_cases() + repair_cases() + parameter_cases() + entry_cases() \
+            + sync_neighbour_cases():
         if names and case.name not in names:
             continue
         run = build(case)
