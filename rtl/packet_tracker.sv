@@ -245,14 +245,18 @@ module packet_tracker (
   logic [2:0]  slot_count [8];
   logic [1:0]  slot_channel [8];
   logic [2:0]  slot_sf [8];
-  // sync windows: the run of windows that show one down-chirp tone, and the strongest window
+  // sync windows: the lead of the run of windows that show one down-chirp tone, and the strongest window
+  // with the lead of its run
+  logic [3:0]  slot_last_index [8];
   logic [3:0]  slot_run_index [8];
   logic [11:0] slot_run_tone [8];
   logic [31:0] slot_run_magnitude [8];
+  logic [1:0]  slot_run_follows [8];
   logic [31:0] slot_best_magnitude [8];
   logic [11:0] slot_best_tone [8];
   logic [3:0]  slot_down_index [8];
   logic [31:0] slot_first_magnitude [8];
+  logic [1:0]  slot_best_follows [8];
   logic [31:0] slot_floor [8];
   // preamble bin until the sync result, frequency offset after it
   logic [11:0] slot_offset [8];
@@ -1282,30 +1286,65 @@ module packet_tracker (
   assign result_sync = result_window && result_kind == KIND_SYNC && !result_late;
   assign result_data = result_window && result_kind == KIND_DATA && !result_late;
   // the tone of sync window j is (bin + j N/2) mod N, which windows over the same down-chirp share within
-  // a bin. A new run starts where the tone moves; a window without a result leaves the run as it is. The
-  // tone, its match and the magnitude comparison are registered while the result waits for the sequencer
+  // a bin. A new run starts where the tone moves; a window without a result leaves the run as it is. A
+  // window of the run more than 9/4 as strong as the run's lead becomes the lead, which passes over windows
+  // that only a neighbouring channel's down-chirps put in the run. The tone, its match and the magnitude
+  // comparisons are registered while the result waits for the sequencer
+  localparam logic [1:0] FOLLOWS_NEXT = 2'd0;
+  localparam logic [1:0] FOLLOWS_GAP = 2'd1;
+  localparam logic [1:0] FOLLOWS_DROP = 2'd2;
+  localparam logic [1:0] FOLLOWS_NONE = 2'd3;
+
   logic [11:0] result_mask;
   logic [11:0] result_tone;
   logic [11:0] tone_step;
+  logic [35:0] lead_scaled;
   logic        sync_match;
   logic        sync_above;
+  logic        sync_next;
+  logic        sync_gap;
+  logic        sync_rise;
   logic [11:0] sync_tone;
+  logic [1:0]  sync_follows;
+  logic        sync_lead;
 
   assign result_mask = bin_mask(result_sf);
   assign result_tone = (result_bin + (result_down_index[0] ? 12'(half_length(result_sf)) : 12'd0)) & result_mask;
   assign tone_step = (result_tone - slot_run_tone[result_slot]) & result_mask;
+  assign lead_scaled = {1'b0, slot_run_magnitude[result_slot], 3'd0} + {4'd0, slot_run_magnitude[result_slot]};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       sync_match <= 1'b0;
       sync_above <= 1'b0;
+      sync_next <= 1'b0;
+      sync_gap <= 1'b0;
+      sync_rise <= 1'b0;
       sync_tone <= 12'd0;
     end else if (result_pending) begin
       sync_match <= slot_run_index[result_slot] != 4'd0 && (tone_step == 12'd0 || tone_step == 12'd1 || tone_step == result_mask);
       sync_above <= result_magnitude > slot_best_magnitude[result_slot];
+      sync_next <= slot_last_index[result_slot] == result_down_index - 4'd1;
+      sync_gap <= slot_last_index[result_slot] == result_down_index - 4'd2;
+      sync_rise <= {2'd0, result_magnitude, 2'd0} > lead_scaled;
       sync_tone <= result_tone;
     end
   end
+
+  // how the window follows the result before it, and whether it becomes the lead
+  always_comb begin
+    if (sync_match && sync_next) begin
+      sync_follows = FOLLOWS_NEXT;
+    end else if (sync_match && sync_gap) begin
+      sync_follows = FOLLOWS_GAP;
+    end else if (!sync_next) begin
+      sync_follows = FOLLOWS_DROP;
+    end else begin
+      sync_follows = FOLLOWS_NONE;
+    end
+  end
+
+  assign sync_lead = !sync_match || sync_rise;
 
   assign result_better = result_sync && sync_above;
 
@@ -1320,7 +1359,8 @@ module packet_tracker (
   logic [11:0] offset_raw;
   logic [23:0] base_step;
   logic [23:0] first_step;
-  logic        sync_near;
+  logic        sync_strong;
+  logic [3:0]  start_back;
   logic [35:0] first_scaled;
   logic [35:0] best_scaled;
   logic [31:0] sequence_best;
@@ -1332,17 +1372,26 @@ module packet_tracker (
   assign finish_below_half = (finish_difference & ~{1'b0, half_length(sequence_sf) - 13'd1}) == 14'd0;
   assign finish_below_window = (finish_difference & ~{1'b0, window_length(sequence_sf) - 13'd1}) == 14'd0;
 
-  // the first window of the run is as strong as one wholly inside the down-chirps when it reaches 13/16 of
-  // the strongest, and otherwise lies partly in the up-chirps
+  // window w, whose start places the down-chirps, is the one before the lead when that one is in the run.
+  // After a dropped window, a lead that reaches 13/16 of the strongest lies wholly inside the down-chirps,
+  // and w goes back to the window of the run before the gap, or else to the dropped one
   assign first_scaled = {sequence_first, 4'd0};
   assign best_scaled = {1'b0, sequence_best, 3'd0} + {2'd0, sequence_best, 2'd0} + {4'd0, sequence_best};
+  assign sync_strong = first_scaled >= best_scaled;
+
+  always_comb begin
+    case (slot_best_follows[sequence_slot])
+      FOLLOWS_NEXT: start_back = 4'd1;
+      FOLLOWS_GAP: start_back = sync_strong ? 4'd2 : 4'd0;
+      FOLLOWS_DROP: start_back = sync_strong ? 4'd1 : 4'd0;
+      default: start_back = 4'd0;
+    endcase
+  end
 
   assign offset_raw = {1'b0, sync_value[11:1]};
   assign base_step = ({20'd0, sequence_down_index} - 24'd9) << ({1'b0, sequence_sf} + 4'd4);
-  // the down-chirps start on the symbol boundary nearest the start of the run's first window when that window
-  // is strong, the earlier one when it lies halfway, and otherwise on the first boundary at or after its start
-  assign first_step = ({1'b0, sync_value} > 13'(half_length(sequence_sf)) || (!sync_near && sync_value != 12'd0)) ?
-                      {11'd0, window_length(sequence_sf) - {1'b0, sync_value}} : 24'd0 - {12'd0, sync_value};
+  // the down-chirps start on the first symbol boundary at or after the start of window w
+  assign first_step = sync_value != 12'd0 ? {11'd0, window_length(sequence_sf) - {1'b0, sync_value}} : 24'd0;
 
   always_comb begin
     if (result_pending) begin
@@ -1365,7 +1414,6 @@ module packet_tracker (
       sequence_first <= 32'd0;
       sequence_floor <= 32'd0;
       sync_timeout <= 1'b0;
-      sync_near <= 1'b0;
       sync_wait <= 2'd0;
       sync_value <= 12'd0;
       sync_offset <= 12'd0;
@@ -1395,7 +1443,7 @@ module packet_tracker (
           end else begin
             sequence_state <= SEQUENCE_OFFSET;
             sync_timeout <= sequence_best == 32'd0 || sequence_best < sequence_floor;
-            sync_near <= first_scaled >= best_scaled;
+            sequence_down_index <= sequence_down_index - start_back;
             if (finish_difference[13]) begin
               sync_wait <= 2'd3;
             end else if (finish_below_half) begin
@@ -1501,13 +1549,16 @@ module packet_tracker (
         slot_resolve_late[s] <= 2'd0;
         slot_channel[s] <= 2'd0;
         slot_sf[s] <= 3'd0;
+        slot_last_index[s] <= 4'd0;
         slot_run_index[s] <= 4'd0;
         slot_run_tone[s] <= 12'd0;
         slot_run_magnitude[s] <= 32'd0;
+        slot_run_follows[s] <= FOLLOWS_NONE;
         slot_best_magnitude[s] <= 32'd0;
         slot_best_tone[s] <= 12'd0;
         slot_down_index[s] <= 4'd0;
         slot_first_magnitude[s] <= 32'd0;
+        slot_best_follows[s] <= FOLLOWS_NONE;
         slot_floor[s] <= 32'd0;
         slot_offset[s] <= 12'd0;
         slot_symbols[s] <= 11'd0;
@@ -1527,6 +1578,7 @@ module packet_tracker (
           slot_channel[s] <= result_channel;
           slot_sf[s] <= result_sf;
           slot_offset[s] <= result_bin;
+          slot_last_index[s] <= 4'd0;
           slot_run_index[s] <= 4'd0;
           slot_best_magnitude[s] <= 32'd0;
           slot_down_index[s] <= 4'd0;
@@ -1536,17 +1588,20 @@ module packet_tracker (
           slot_next_end[s] <= result_first_end;
         end else begin
           if (result_sync && sequence_slot == 3'(s)) begin
+            slot_last_index[s] <= result_down_index;
             slot_run_tone[s] <= sync_tone;
-            if (!sync_match) begin
+            if (sync_lead) begin
               slot_run_index[s] <= result_down_index;
               slot_run_magnitude[s] <= result_magnitude;
+              slot_run_follows[s] <= sync_follows;
             end
           end
           if (result_better && sequence_slot == 3'(s)) begin
             slot_best_magnitude[s] <= result_magnitude;
             slot_best_tone[s] <= sync_tone;
-            slot_down_index[s] <= sync_match ? slot_run_index[s] : result_down_index;
-            slot_first_magnitude[s] <= sync_match ? slot_run_magnitude[s] : result_magnitude;
+            slot_down_index[s] <= sync_lead ? result_down_index : slot_run_index[s];
+            slot_first_magnitude[s] <= sync_lead ? result_magnitude : slot_run_magnitude[s];
+            slot_best_follows[s] <= sync_lead ? sync_follows : slot_run_follows[s];
           end
           // the tenth sync window's floor, looked up by its end in the cycle after the window is generated
           if (floor_valid && floor_slot == 3'(s)) begin
