@@ -687,8 +687,8 @@ Sync and demodulation
 =====================
 
 A detection takes the lowest free of the eight slots. The slot holds the
-channel, SF, state, u, E_det, the run of sync windows that show one tone and
-the strongest sync window.
+channel, SF, state, u, E_det, the lead of the run of sync windows that show
+one tone and the strongest sync window with the lead of its run.
 
 Sync
 ----
@@ -700,14 +700,32 @@ with down-chirp in it peaks on the dechirped down-chirp, whose tone every such
 window shares within one bin, while a window over the up-chirps peaks
 elsewhere. The slot keeps the run of windows whose tones follow each other
 within one bin (modulo N). A dropped sync window has no result and neither
-breaks nor extends the run. The strongest window, of greatest m_j with ties
-going to the smaller j, gives m_max and its tone t, and the first window of
-its run gives w and m_w. Window w lies partly in the up-chirps, unless the
-window before it was dropped, when it can be the first wholly inside the
-down-chirps. The two differ in strength. In the sync sweep below, m_w is at
-most 0.738 m_max where only the rule for a weak window places the boundary and
-at least 0.894 m_max where only the rule for a strong one does, so the slot
-takes window w as strong when 16 m_w >= 13 m_max.
+breaks nor extends the run.
+
+The first window of a run is its lead, and a later window j of the run
+becomes the lead when 4 m_j > 9 m_lead. Each window is marked by how it follows
+the result before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mark
+     - Window j - 1
+   * - next
+     - has a result in the run
+   * - gap
+     - was dropped, and window j - 2 has a result in the run
+   * - drop
+     - was dropped, and window j - 2 has no result in the run
+   * - none
+     - has a result of another tone, or j is 1
+
+The strongest window, of greatest m_j with ties going to the smaller j, gives
+m_max and its tone t, and the lead of its run at that result gives k and m_k.
+Window w, whose start places the down-chirps, is k - 1 when k is marked next.
+When k is marked gap or drop and 16 m_k >= 13 m_max, w is k - 2 or k - 1
+respectively. Otherwise w is k.
+
 After the tenth result, a slot whose m_max is below the floor of the tenth
 sync window's THRESHOLD times out. It counts in SYNC_TIMEOUTS and is freed,
 and nothing is sent. Otherwise the slot computes:
@@ -717,21 +735,34 @@ and nothing is sent. Otherwise the slot computes:
 * delta = (u - f + w N/2) mod N, the start of window w past the last chirp
   boundary
 * E_w = E_det + w N/2
-* S0 = E_w + N - delta if window w is strong and delta is at most N/2 or if
-  delta is 0, otherwise E_w + 2N - delta, the chip count of the first data
-  chip
+* S0 = E_w + 2N - delta, or E_w + N if delta is 0, the chip count of the
+  first data chip
 
-and sends PACKET_START. The down-chirps therefore begin on the symbol boundary
-nearest the start E_w - N of a strong window w, the earlier one when exactly
-between, and on the first boundary at or after the start of a weak one, and S0
-lies two symbols after it. The estimate holds for offsets below (N - 2)/4
-bins in magnitude. The greatest magnitude alone would not place the boundary,
-because the channelizer attenuates the chirp near the band edges, and a window
-over the last up-chirp and the first down-chirp can be stronger than those
-wholly inside the down-chirps. A rule on the rise of a window over the one a
-symbol earlier places it too, but moves S0 by a symbol when the first window
-wholly inside the down-chirps is dropped, because the window after it then
-rises the most.
+and sends PACKET_START. The down-chirps therefore begin on the first symbol
+boundary at or after the start E_w - N of window w, and S0 lies two symbols
+after it. The estimate holds for offsets below (N - 2)/4 bins in magnitude.
+
+The lead is normally the first window that lies wholly or mostly inside the
+down-chirps, and w the one before it, which lies partly in the up-chirps. When
+the window before the lead was dropped, a lead that reaches 13/16 of the
+strongest lies wholly inside the down-chirps, and w steps back past the gap.
+In the sync sweep below such a lead is at most 0.711 m_max where w must be the
+lead itself and at least 0.894 m_max where it must not. The greatest magnitude
+alone would not place the boundary, because the channelizer attenuates the
+chirp near the band edges, and a window over the last up-chirp and the first
+down-chirp can be stronger than those wholly inside the down-chirps. A rule on
+the rise of a window over the one a symbol earlier places it too, but moves S0
+by a symbol when the first window wholly inside the down-chirps is dropped,
+because the window after it then rises the most.
+
+The lead also serves a frame whose last up-chirps lie under the down-chirps of
+a frame of the same SF and strength on a neighbouring channel. A chirp at a
+large offset reaches past its band edge into the next channel, and down-chirps
+one chip and one bin away from the frame's own dechirp to its down-chirp tone.
+Windows over the up-chirps then join the run at up to about an eighth of
+m_max, while the first window mostly inside the down-chirps can fall to about a
+tenth where the two down-chirps cancel, so no fraction of m_max parts them. The
+rise of more than 9/4 does, and the lead passes over such windows.
 
 The sync serves a frame of six to eight up-chirps, of which a detection needs
 five, followed by two down-chirps, with the data starting at the end of the
@@ -742,8 +773,21 @@ SF8 and SF12, at offsets up to N/4 - 2 bins (980 at SF12) and thresholds of
 3,000,000 and 20,000,000, and gives the same S0 and offset for each of them
 with any one of its sync windows dropped. The sync_drop case drops the first
 SF12 sync window wholly inside the down-chirps behind a job of another
-channel. Data windows are
-generated once S0 is known, when the tenth sync result arrives, a job's length
+channel.
+
+The neighbour sweep of the model's tests serves 864 pairs of noiseless SF6
+frames on carriers at -3/16 and -1/16 of the sample rate, with the frame on
+the lower channel one or two symbols ahead (give or take a chip) at one bin
+below the other's offset or at the same, offsets of +7 to +10 bins and six
+carrier phases. With one sync window dropped, 17,267 of its 17,280 runs give
+the same S0 and offset. The 13 that do not all drop the first window wholly
+inside the down-chirps of one placement, whose next window is below 13/16 of
+the strongest, so w is taken a symbol late. The sync_neighbour and
+sync_neighbour_two cases send two such pairs, with the upper channel's frame at
++7 bins from chip 311 and 303 and the lower one's at +6 bins 63 and 127 chips
+ahead.
+
+Data windows are generated once S0 is known, when the tenth sync result arrives, a job's length
 after the tenth sync window ends (36 chips for SF12 at 1 Msps, about 896 at one
 sample every four cycles). At SF11 and SF12 the ring holds only two symbols or
 one, so a data window that ended before then is dropped and counted once its
