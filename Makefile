@@ -392,7 +392,7 @@ FORCE:
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
 .PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot pending-pair sf12-grid search-order \
-	sync-drop values-twice values-pending values-pending-four sync-holdoff restart-pending \
+	sync-drop values-twice values-pending values-pending-four values-commits sync-holdoff restart-pending \
 	unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
@@ -488,10 +488,16 @@ values-pending: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=values_pending +fabric_offset_ns=5.9,values_pending)
 	@grep -q '^BENCH PASS$$' $(SIM)/values_pending.log
 
-# four PAYLOAD_SYMBOLS changes in the same wait, past the four-change limit of the window values, so it is expected to fail
+# four PAYLOAD_SYMBOLS changes in the same wait
 values-pending-four: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=values_pending_four +fabric_offset_ns=5.9,values_pending_four)
 	@grep -q '^BENCH PASS$$' $(SIM)/values_pending_four.log
+
+# four PAYLOAD_SYMBOLS commits, each after the reply of the one before, while the detecting sf9 window waits behind
+# the first sf12 job of channel 1, which searches sf12 from the start
+values-commits: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=values_commits +fabric_offset_ns=5.9,values_commits)
+	@grep -q '^BENCH PASS$$' $(SIM)/values_commits.log
 
 # an sf11 packet on channel 2 whose sync times out, and the first search window after the hold-off
 sync-holdoff: $(SIM)/obj/bench

@@ -946,9 +946,45 @@ def values_pending_four_case():
     return values_pending_case("values_pending_four", (6, 5, 4, 7))
 
 
+# channels 0 and 1 at -187.5 and -62.5 kHz, both enabled by the setup commit, channel 1 searching sf12 on noise
+# from the start. Its first window ends at 5,632 and its job holds the engine until about sample 51,200, while
+# channel 0's sf9 window that completes the preamble of a seven-symbol frame ends at 5,888 and waits. Four
+# commits, each sent once the one before has applied, set PAYLOAD_SYMBOLS to 6, 4, 5 and 7 during the wait, and
+# the detection keeps the 3 of the window's last chip. As in values_pending, the two search windows after the
+# detecting one are in flight when the detection comes, so TRANSFORMS is two above the model's
+VALUES_COMMITS_CARRIERS = (-187.5e3, -62.5e3)
+VALUES_COMMITS_TARGETS = (0, 27, 55, 83)
+
+
+def values_commits_case():
+    generator = np.random.default_rng(109)
+    carrier, idle = VALUES_COMMITS_CARRIERS
+    channels = {0: Channel(frequency_word(carrier), 0x10, threshold=3_000_000, payload=3, chip_start=0),
+                1: Channel(frequency_word(idle), 0x80, threshold=3_000_000, payload=1, chip_start=0)}
+    packet = Packet(0, 9, 3_328 + 200.2, generator.integers(0, 512, 7).tolist(), 2, 300, 0.9, carrier=carrier,
+                    symbols=3)
+    samples = int((packet.chip + 19 * packet.n) * SAMPLES_PER_CHIP)
+    case = Case("values_commits", samples, 4, channels, [packet], seed=111, adjust={0x8A: 2})
+    trial = run_case(case)
+    e_det = tracked(trial, packet)["e_det"]
+    if e_det != VALUES_PENDING_DETECTION:
+        raise ValueError(f"{case.name}: the preamble is completed at {e_det}, not at {VALUES_PENDING_DETECTION}")
+    if model.window_index(1, 12, VALUES_PENDING_GRID, trial.tracker.grid_offsets[1]) is None:
+        raise ValueError(f"{case.name}: {VALUES_PENDING_GRID} is not an sf12 grid point of channel 1")
+    first = sample_of_chip(trial, 0, e_det) + 1
+    targets = [first + step for step in VALUES_COMMITS_TARGETS]
+    values = (6, 4, 5, 7)
+    commands = value_change(0, 4, values[0], first)
+    for target, following, value in zip(targets, targets[1:], values[1:]):
+        commands += [(target, write_packet(0x14, [value])), (target, commit_packet(0x1, following))]
+    case.commands = commands
+    case.pauses = targets[:-1]
+    return case
+
+
 def parameter_cases():
     return [sync_drop_case(), values_twice_payload_case(), values_twice_threshold_case(), values_pending_case(),
-            values_pending_four_case()]
+            values_pending_four_case(), values_commits_case()]
 
 
 # search entries after a sync timeout and across a restart

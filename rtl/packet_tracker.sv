@@ -136,14 +136,6 @@ module packet_tracker (
     return index;
   endfunction
 
-  // a window ending at E takes the latest values of its channel when E is at or after the end of the first
-  // window that took them
-  function automatic logic takes_latest(input logic [23:0] window_end, input logic [23:0] change);
-    logic [23:0] difference;
-    difference = window_end - change;
-    return !difference[23];
-  endfunction
-
   // per-channel views
   logic [23:0] count [4];
   logic [3:0]  channel_off;
@@ -152,78 +144,6 @@ module packet_tracker (
     for (int c = 0; c < 4; c++) begin
       count[c] = chip_count[24*c +: 24];
       channel_off[c] = !channel_enable[c] || channel_restart[c];
-    end
-  end
-
-  // window parameters
-  // each channel keeps the THRESHOLD and PAYLOAD_SYMBOLS of its latest chip and of the three value sets
-  // before it, each with the count of the first chip that brought it, so a window looked up by its end
-  // gets the values of its last chip unless they changed four times since
-  localparam int VALUE_SETS = 4;
-
-  logic [31:0] set_threshold [4][VALUE_SETS];
-  logic [9:0]  set_payload [4][VALUE_SETS];
-  logic [23:0] set_first [4][VALUE_SETS - 1];
-  logic        written_change;
-  logic [23:0] change_age;
-
-  assign written_change = {written_threshold, written_payload} != {set_threshold[written_channel][0], set_payload[written_channel][0]};
-  assign change_age = written_count - set_first[written_channel][0];
-
-  function automatic logic [VALUE_SETS - 1:0] value_set(input logic [1:0] channel, input logic [23:0] window_end);
-    logic [VALUE_SETS - 1:0] select;
-    select = '0;
-    for (int v = VALUE_SETS - 2; v >= 0; v--) begin
-      select = takes_latest(window_end, set_first[channel][v]) ? VALUE_SETS'(1) << v : select;
-    end
-    return (select == '0) ? VALUE_SETS'(1) << (VALUE_SETS - 1) : select;
-  endfunction
-
-  function automatic logic [41:0] window_values(input logic [1:0] channel, input logic [23:0] window_end);
-    logic [VALUE_SETS - 1:0] select;
-    logic [41:0] values;
-    select = value_set(channel, window_end);
-    values = '0;
-    for (int v = 0; v < VALUE_SETS; v++) begin
-      values = values | ({42{select[v]}} & {set_threshold[channel][v], set_payload[channel][v]});
-    end
-    return values;
-  endfunction
-
-  // older sets are given up 2^22 chips after the latest change, long after the last window that could take
-  // them, so that the lookup's differences never wrap. A restart gives them up too, so that the first chip
-  // of the new run counts as a change when it brings other values, and no window of the run ends before it
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int c = 0; c < 4; c++) begin
-        for (int v = 0; v < VALUE_SETS; v++) begin
-          set_threshold[c][v] <= 32'd0;
-          set_payload[c][v] <= 10'd0;
-        end
-        for (int v = 0; v < VALUE_SETS - 1; v++) begin
-          set_first[c][v] <= 24'd0;
-        end
-      end
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (channel_restart[c] || (chip_written && written_channel == 2'(c) && !written_change && change_age == 24'h40_0000)) begin
-          for (int v = 1; v < VALUE_SETS; v++) begin
-            set_threshold[c][v] <= set_threshold[c][0];
-            set_payload[c][v] <= set_payload[c][0];
-          end
-        end else if (chip_written && written_channel == 2'(c) && written_change) begin
-          set_threshold[c][0] <= written_threshold;
-          set_payload[c][0] <= written_payload;
-          set_first[c][0] <= written_count;
-          for (int v = 1; v < VALUE_SETS; v++) begin
-            set_threshold[c][v] <= set_threshold[c][v - 1];
-            set_payload[c][v] <= set_payload[c][v - 1];
-          end
-          for (int v = 1; v < VALUE_SETS - 1; v++) begin
-            set_first[c][v] <= set_first[c][v - 1];
-          end
-        end
-      end
     end
   end
 
@@ -337,6 +257,68 @@ module packet_tracker (
     for (int sf = 0; sf < 8; sf++) begin
       written_point[sf] = (((sf >= 6) ? written_offset : written_count[11:0]) & ((12'd16 << sf) - 12'd1)) == 12'd0;
       written_hit[sf] = written_point[sf] && ((written_run >> (sf + 5)) != 13'd0) && written_sf_mask[sf] && !channel_off[written_channel];
+    end
+  end
+
+  // window values
+  // every search and sync window ends on a count that is a multiple of 16, so the THRESHOLD and PAYLOAD_SYMBOLS
+  // of the chip that brought each such count are kept for as long as a window ending there can be pending.
+  // A point whose lowest set bit of count[8:4] is bit s is a grid point of sf5 to sf(5+s) alone, and the seven
+  // windows of an entry reach back less than eight points of that kind, so each kind keeps four. The sf10
+  // points keep all eight of the ring, and the sf11 and sf12 points, on their own grid, all four of the ring
+  localparam int POINT_SLOTS = 28;
+  localparam int LARGE_SLOTS = 4;
+
+  logic [41:0] point_values [4][POINT_SLOTS];
+  logic [41:0] large_values [4][LARGE_SLOTS];
+  logic [4:0]  written_slot;
+
+  function automatic logic [4:0] point_slot(input logic [7:0] point);
+    if (point[0]) begin
+      return {3'd0, point[2:1]};
+    end else if (point[1]) begin
+      return 5'd4 + {3'd0, point[3:2]};
+    end else if (point[2]) begin
+      return 5'd8 + {3'd0, point[4:3]};
+    end else if (point[3]) begin
+      return 5'd12 + {3'd0, point[5:4]};
+    end else if (point[4]) begin
+      return 5'd16 + {3'd0, point[6:5]};
+    end
+    return 5'd20 + {2'd0, point[7:5]};
+  endfunction
+
+  function automatic logic [41:0] window_values(input logic [1:0] channel, input logic [23:0] window_end);
+    logic [11:0] offset_end;
+    offset_end = window_end[11:0] + {grid_offset[channel], 4'd0} + {1'b0, channel, 9'd0};
+    if (offset_end[9:0] == 10'd0) begin
+      return large_values[channel][offset_end[11:10]];
+    end
+    return point_values[channel][point_slot(window_end[11:4])];
+  endfunction
+
+  assign written_slot = point_slot(written_count[11:4]);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int v = 0; v < POINT_SLOTS; v++) begin
+          point_values[c][v] <= 42'd0;
+        end
+        for (int v = 0; v < LARGE_SLOTS; v++) begin
+          large_values[c][v] <= 42'd0;
+        end
+      end
+    end else if (chip_written && written_count[3:0] == 4'd0) begin
+      for (int c = 0; c < 4; c++) begin
+        if (written_channel == 2'(c)) begin
+          if (written_point[6]) begin
+            large_values[c][written_offset[11:10]] <= {written_threshold, written_payload};
+          end else begin
+            point_values[c][written_slot] <= {written_threshold, written_payload};
+          end
+        end
+      end
     end
   end
 
