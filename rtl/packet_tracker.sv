@@ -264,14 +264,21 @@ module packet_tracker (
   // every search and sync window ends on a count that is a multiple of 16, so the THRESHOLD and PAYLOAD_SYMBOLS
   // of the chip that brought each such count are kept for as long as a window ending there can be pending.
   // A point whose lowest set bit of count[8:4] is bit s is a grid point of sf5 to sf(5+s) alone, and the seven
-  // windows of an entry reach back less than eight points of that kind, so each kind keeps four. The sf10
-  // points keep all eight of the ring, and the sf11 and sf12 points, on their own grid, all four of the ring
-  localparam int POINT_SLOTS = 28;
+  // windows of an entry reach back less than eight points of that kind, so each kind keeps four, indexed by
+  // count. The sf10 points keep seven, the most that can be pending, in a ring of their own. The sf11 and sf12
+  // points lie on their own grid and keep all four of the chip ring, and every window ending on one of them
+  // reads it there
+  localparam int POINT_SLOTS = 20;
+  localparam int SF10_SLOTS = 7;
   localparam int LARGE_SLOTS = 4;
 
   logic [41:0] point_values [4][POINT_SLOTS];
+  logic [41:0] sf10_values [4][SF10_SLOTS];
   logic [41:0] large_values [4][LARGE_SLOTS];
+  logic [2:0]  sf10_slot [4];
+  logic [2:0]  sf10_point [4];
   logic [4:0]  written_slot;
+  logic [2:0]  written_sf10;
 
   function automatic logic [4:0] point_slot(input logic [7:0] point);
     if (point[0]) begin
@@ -282,22 +289,27 @@ module packet_tracker (
       return 5'd8 + {3'd0, point[4:3]};
     end else if (point[3]) begin
       return 5'd12 + {3'd0, point[5:4]};
-    end else if (point[4]) begin
-      return 5'd16 + {3'd0, point[6:5]};
     end
-    return 5'd20 + {2'd0, point[7:5]};
+    return 5'd16 + {3'd0, point[6:5]};
   endfunction
 
   function automatic logic [41:0] window_values(input logic [1:0] channel, input logic [23:0] window_end);
     logic [11:0] offset_end;
+    logic [2:0]  back;
+    logic [2:0]  slot;
     offset_end = window_end[11:0] + {grid_offset[channel], 4'd0} + {1'b0, channel, 9'd0};
+    back = sf10_point[channel] - window_end[11:9];
+    slot = (sf10_slot[channel] >= back) ? sf10_slot[channel] - back : sf10_slot[channel] + 3'd7 - back;
     if (offset_end[9:0] == 10'd0) begin
       return large_values[channel][offset_end[11:10]];
+    end else if (window_end[8:4] == 5'd0) begin
+      return sf10_values[channel][slot];
     end
     return point_values[channel][point_slot(window_end[11:4])];
   endfunction
 
   assign written_slot = point_slot(written_count[11:4]);
+  assign written_sf10 = (sf10_slot[written_channel] == 3'd6) ? 3'd0 : sf10_slot[written_channel] + 3'd1;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -305,15 +317,25 @@ module packet_tracker (
         for (int v = 0; v < POINT_SLOTS; v++) begin
           point_values[c][v] <= 42'd0;
         end
+        for (int v = 0; v < SF10_SLOTS; v++) begin
+          sf10_values[c][v] <= 42'd0;
+        end
         for (int v = 0; v < LARGE_SLOTS; v++) begin
           large_values[c][v] <= 42'd0;
         end
+        sf10_slot[c] <= 3'd0;
+        sf10_point[c] <= 3'd0;
       end
     end else if (chip_written && written_count[3:0] == 4'd0) begin
       for (int c = 0; c < 4; c++) begin
         if (written_channel == 2'(c)) begin
           if (written_point[6]) begin
             large_values[c][written_offset[11:10]] <= {written_threshold, written_payload};
+          end
+          if (written_count[8:4] == 5'd0) begin
+            sf10_values[c][written_sf10] <= {written_threshold, written_payload};
+            sf10_slot[c] <= written_sf10;
+            sf10_point[c] <= written_count[11:9];
           end else begin
             point_values[c][written_slot] <= {written_threshold, written_payload};
           end
