@@ -684,19 +684,22 @@ given in the specification (Size and timing of the first build).
        flight, six SYMBOL words came for three, and with THRESHOLD raised
        twice the detection was lost.
      - high
-     - Fixed for changes while the job is in flight, which it carries from
-       its issue, and narrowed for a pending window: the tracker keeps four
-       value sets per channel, so a window waiting behind other jobs takes
-       its own values unless four or more changes fall between its last
-       chip and its job's start (specification, Configuration changes;
-       commit 71d84bd). Holding the values of every pending window would
-       take about 7,700 flops. The tenth sync window takes its floor as it
-       is generated.
+     - Fixed. A job carries the values from its issue to its result, and
+       the tracker keeps the values of the chip that ends on every 16-chip
+       point for as long as a window ending there can be pending, 31 sets a
+       channel and 5,232 flops, so a pending window takes its own values
+       whatever the number of changes during its wait (specification,
+       Configuration changes; commits 71d84bd and bb9403d). The four value
+       sets of commit 71d84bd held a window's values only while at most three
+       changes fell between its last chip and its job's start. The tenth sync
+       window takes its floor as it is generated.
      - ``make values-twice`` and ``make values-pending`` (two changes while
        the window waits behind an SF12 job) fail on commit 7f22eb1 and pass
-       on commit 71d84bd and later. ``make values-pending-four`` makes four
-       changes during that wait and fails as the limit says (six SYMBOL
-       words for three); it is a listed miss outside CI.
+       on commit 71d84bd and later. ``make values-pending-four`` (four
+       changes during that wait) and ``make values-commits`` (four commits,
+       each after the reply of the one before, with the other channel
+       searching SF12 from the start) fail on commit 419ff0f with a fourth
+       SYMBOL word where PACKET_END is due, and pass on commit bb9403d.
    * - X3
      - One open channel drew 45.9% of full-load standard-cell power, and the
        free-running clock network 1.484 mW, where the power closing run gave

@@ -212,7 +212,8 @@ targets that it misses are the size, the utilization of the frozen core
 (58.3% against 53%), the partial power ratio, the free-running clock
 network's budget (4.6% of full load in idle, against 4%), the insertion delay
 (2.706 ns against 2.7 ns by make clock), a window's values past three changes
-during its wait (design review X2), and one bench run in which the RTL
+during its wait (design review X2, mended in the RTL after this layout), and
+one bench run in which the RTL
 differs from the model, an SF12 search window lost 308 chips after the
 channel's own SF12 data window (design
 review V2). The project's pending list gives each open item with its figure.

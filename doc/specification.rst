@@ -804,24 +804,14 @@ replies are given in the interface document (Configuration and commit).
 THRESHOLD and PAYLOAD_SYMBOLS travel with the chips, as the SF mask does. A
 chip carries the values of the snapshot of the sample that completed it, and a
 window takes those of its last chip, the chip that brought the count to its end
-E. Windows wait as counts and not as stored records, so the tracker keeps for
-each channel four value sets: the values of its latest chip and the three sets
-before them, each with the count E_x that the first chip with those values
-brought. A window looked up by its end takes the newest set whose E_x is at or
-before E. A search job is looked up as it is issued and a tenth sync window as
-it is generated, and the job then carries its values to its result. Each
-window therefore takes the values of its own last chip, unless its channel
-changed them four times or more, on four different chips, between that chip
-and the start of its job (for the tenth sync window, its generation). That
-needs four commits during the wait of a pending window behind other jobs
-(Pending windows), which can last up to the window's ring deadline. Holding
-the values of every pending window instead, up to seven in each of the 32
-search entries, would take about 7,700 flops. A restart makes every older set
-equal to the latest, so the first chip of the new run counts as a change when
-it brings other values, and every window of the run takes the values of the
-run. The older sets are also given up in the same way 2^22 chips after the
-latest change, long after the last window that could take them, so that the
-differences from E_x never wrap. The values are used as follows:
+E. Windows wait as counts and not as stored records, so the tracker keeps the
+values by end. Every search and sync window ends on a count that is a multiple
+of 16 (a point), and the tracker keeps the values of the chip that brought the
+count to a point for as long as a window ending there can be pending. A search
+job is looked up by its end as it is issued and a tenth sync window as it is
+generated, and the job then carries its values to its result. Each window
+therefore takes the values of its own last chip, however many commits apply
+during its wait. The values are used as follows:
 
 * the peak unit judges a search result against the floor of its window's
   THRESHOLD (Detection)
@@ -830,14 +820,60 @@ differences from E_x never wrap. The values are used as follows:
 * the sync timeout judges m_max against the THRESHOLD of the tenth sync window
   (Sync)
 
+The points to keep follow from the pending counts (Pending windows) and the
+ring deadline (Deadlines and drops). A search entry holds at most seven
+windows, on its latest grid points, and a window of N chips is pending only
+while the count is at most E + 4,096 - N, so an SF11 entry holds at most three
+and an SF12 entry one. A channel can thus have 46 search windows pending, and
+they end on at most 28 different points. The tenth sync window is looked up
+within a few cycles of its last chip, and no other slot window takes values.
+The tracker files the points of a channel in three groups:
+
+.. list-table:: Window values kept per channel
+   :header-rows: 1
+   :widths: 36 34 12 18
+
+   * - Points
+     - Serve
+     - Kept
+     - Index
+   * - Lowest set bit of count[8:4] at bit s, for s = 0 to 4
+     - SF5 to SF(5 + s)
+     - 4 for each s
+     - count[s+6:s+5]
+   * - count[8:4] = 0
+     - SF5 to SF10
+     - 7
+     - a ring of 7
+   * - SF11 grid points, ((E + 16g_c + 512c) mod 1,024) = 0
+     - every window that ends on one
+     - 4
+     - (E + 16g_c + 512c)[11:10]
+
+The seven windows of an entry span less than four spacings of any kind of
+point on which they end, so four points of each kind for s = 0 to 4 cover
+them. At
+most seven SF10 points are referenced at once, and the SF10 ring advances on
+every one of them, so the points of a window are found by counting back from
+the latest. The SF11 group keeps every SF11 point of the last 4,096 chips,
+which holds every point that a pending window of any SF can reference there.
+A point's values are written with its chip, so every window of a run takes
+values of that run, and a restart clears nothing.
+
+A channel keeps 31 sets of 42 bits, and the four channels 5,232 flops with
+the ring positions. A shared pool of 28 sets a channel would need a tag of at
+least 8 bits on each set, 5,600 flops in all, and holding the values of every
+pending search window 7,728.
+
 The payload_late and threshold_sync cases each change a value on the sample
 after the last chip of the window that uses it, and the window keeps the value
 before the change. The values_twice case changes PAYLOAD_SYMBOLS, and in a
 second run THRESHOLD, twice between the last chip of the detecting window and
 its result, while its job is in flight. The values_pending case makes two
 changes while the detecting window waits behind an SF12 job, and the
-values_pending_four case four, past the limit, so that its window takes the
-oldest set kept and the case fails.
+values_pending_four case four. The values_commits case makes four changes in
+that wait with the SF12 search of the other channel enabled from the start,
+each commit sent after the reply of the one before.
 
 One commit is pending at a time, and while it is pending the parser rejects
 every COMMIT and every WRITE to a channel in its mask, and counts them in
@@ -1514,7 +1550,10 @@ or cut to move it. ``BUTTERFLIES`` stays at 1, its smallest value. The RTL
 changes for the design review's findings added 5,095 synthesized cells
 against the fourth release run's 85,101, mostly the tracker's pending counts
 and SF12 reservation (the tracker went from 15,440 to 20,156) and the
-CHIP_START registers.
+CHIP_START registers. The window values kept by point (Configuration changes)
+add 4,272 flops to the tracker by RTL count, 5,232 in place of the 960 of the
+four value sets before them, and no synthesized count of that design is given
+here.
 
 
 Clock tree

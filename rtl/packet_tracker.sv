@@ -264,8 +264,7 @@ module packet_tracker (
   // every search and sync window ends on a count that is a multiple of 16, so the THRESHOLD and PAYLOAD_SYMBOLS
   // of the chip that brought each such count are kept for as long as a window ending there can be pending.
   // A point whose lowest set bit of count[8:4] is bit s is a grid point of sf5 to sf(5+s) alone, and the seven
-  // windows of an entry reach back less than eight points of that kind, so each kind keeps four, indexed by
-  // count. The sf10 points keep seven, the most that can be pending, in a ring of their own. The sf11 and sf12
+  // windows of an entry span less than four spacings of that kind, so each kind keeps four, indexed by count. The sf10 points keep seven, the most that can be pending, in a ring of their own. The sf11 and sf12
   // points lie on their own grid and keep all four of the chip ring, and every window ending on one of them
   // reads it there
   localparam int POINT_SLOTS = 20;

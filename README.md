@@ -16,10 +16,16 @@ sync places S0 from the first window of the run of sync windows that share the
 strongest window's down-chirp tone, so one dropped sync window no longer moves
 it, and the SF12 reservation reads a slot's next window correctly up to 3N
 ahead. A search job carries the THRESHOLD and PAYLOAD_SYMBOLS of its window's
-last chip from its issue to its result, and each channel keeps four value sets
-for the wait before the issue. The channelizer and the tracker load fewer
-registers on every edge, and the antenna rounds enlarge a gate that diodes
-leave over a rule.
+last chip from its issue to its result. The channelizer and the tracker load
+fewer registers on every edge, and the antenna rounds enlarge a gate that
+diodes leave over a rule.
+
+Since that layout the tracker keeps the window values by point (design review
+X2): the THRESHOLD and PAYLOAD_SYMBOLS of the chip that ends on every 16-chip
+point stay for as long as a window ending there can be pending, so a window
+that waits behind other jobs takes its own last chip's values however many
+commits apply in the wait. This adds 4,272 flops to the tracker by RTL count
+(Open items).
 
 **The current design is laid out but not signed off.** Its second layout run
 (runs/sync-repair-run.rst, section Second layout run: design a4ba3e8, flow of
@@ -67,7 +73,7 @@ give the tool lines.
 | --- | --- | --- | --- | --- |
 | Symbol words bit-exact to the model | all runs | 12 of 12 sign-off bench runs pass, with chained cases (sync_drop aside, every case of the repairs among them: values_twice_payload, values_twice_threshold, values_pending, pending_search, search_order, pending_slot, threshold_late, pending_pair) | sync repair run, sign-off bench (CI) | met on RTL |
 | One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served; make sync-drop passes | sync repair run, model tests and make sync-drop | met on RTL |
-| Window values of the last chip | under any legal commits | changes during the job: met (make values-twice); during the wait before the issue: up to three changes (make values-pending passes, make values-pending-four fails) | sync repair run | missed past three changes |
+| Window values of the last chip | under any legal commits | changes during the job: met (make values-twice); during the wait before the issue: met for any number of changes by the values kept per point (make values-pending, make values-pending-four with four changes and make values-commits with four commits pass) | bench runs on the RTL of commit bb9403d | met on RTL |
 | Same on the final netlist | all runs, random starts | 24 of 24 gate-level items pass on the final netlist | sync repair run, second layout, sign-off gatesim | met |
 | Missed windows, full-load workload | 0 | 0 | sync repair run, sign-off bench | met on RTL |
 | Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (make service); make sf12-grid passes | sync repair run, make service and make sf12-grid | met on RTL |
@@ -122,10 +128,9 @@ run and cause:
   round at the enables of clock gate _154528_ and two of its clones (about 40
   gates of the tracker from u_packet_tracker.grid_channel[0]), where
   sign-off's slack check, on its own extraction, passes.
-- Window values: a search window that waits behind other jobs takes its own
-  last chip's values only while at most three changes of its channel's values
-  fall in the wait, since each channel keeps four value sets; make
-  values-pending-four, with four changes, fails (design review X2).
+- Window values by point: the tracker RTL of commit bb9403d, which keeps
+  them and adds 4,272 flops, has been neither synthesized nor laid out, so
+  the layout figures here are of the design before it.
 - Size: 96,730 synthesized cells (buffers and ties aside) against at most
   46,500, and 104,220 in all; every unit is larger than the plan, the tracker,
   channelizer and peak unit most (specification, Size against the plan).
@@ -207,8 +212,9 @@ aperture), and the long bench runs with the unit gate checks (`make service`,
 pending-search`, `make pending-slot`, `make sf12-grid`, `make search-order`,
 `make sync-drop` and `make unit-gates`). `make values-twice`, `make
 values-pending` and `make pending-pair` run cases that CI also runs in the
-sign-off bench's chains, and `make values-pending-four` runs the listed miss of
-the window values. It takes hours and is not part of CI. `make image` draws
+sign-off bench's chains, and `make values-pending-four` and `make
+values-commits` make four changes of PAYLOAD_SYMBOLS while the detecting
+window waits. It takes hours and is not part of CI. `make image` draws
 the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
 also writes the sign-off run's figures to `runs/signoff.csv`, against which the
 record check of later runs compares; a release run is made so. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
