@@ -852,13 +852,12 @@ The tracker files the points of a channel in three groups:
 
 The seven windows of an entry span less than four spacings of any kind of
 point on which they end, so four points of each kind for s = 0 to 4 cover
-them. At
-most seven SF10 points are referenced at once, and the SF10 ring advances on
-every one of them, so the points of a window are found by counting back from
-the latest. The SF11 group keeps every SF11 point of the last 4,096 chips,
-which holds every point that a pending window of any SF can reference there.
-A point's values are written with its chip, so every window of a run takes
-values of that run, and a restart clears nothing.
+them. At most seven SF10 points are referenced at once, and the SF10 ring
+advances on every one of them, so the point of a window is found by counting
+back from the latest. The SF11 group keeps every SF11 point of the last 4,096
+chips, which holds every point that a pending window of any SF can reference
+there. A point's values are written with its chip, so every window of a run
+takes values of that run, and a restart clears nothing.
 
 A channel keeps 31 sets of 42 bits, and the four channels 5,232 flops with
 the ring positions. A shared pool of 28 sets a channel would need a tag of at
