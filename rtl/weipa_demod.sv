@@ -577,6 +577,7 @@ module weipa_demod #(
   packet_tracker u_packet_tracker (
     .clock                  (tracker_clock),
     .reset_n                (core_reset_n),
+    .test_enable            (scan_enable),
     .chip_count             (chip_count),
     .chip_written           (chip_written),
     .written_channel        (written_channel),
