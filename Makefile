@@ -174,13 +174,13 @@ $(BUILD)/4_place.odb: $(BUILD)/digest/place
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/scripts/place.tcl > /dev/null
 
 $(BUILD)/digest/cts: $(BUILD)/4_place.odb FORCE
-	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/mend.tcl flow/scripts/constraints.tcl flow/scripts/repair.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_GATED_LEAF_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(INSERTION_TARGET_NS) $(CTS_UNIT_GATES) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/cts.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl flow/scripts/repair.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_CLUSTER_SIZE) $(CTS_GATE_FANOUT) $(CTS_GATE_SPREAD) $(CTS_GATED_FANOUT) $(CTS_GATED_SPREAD) $(CTS_GATED_LEAF_SPREAD) $(CTS_TRUNK_STEP) $(CTS_TAP_PITCH) $(CTS_BUFFER_DISTANCE) $(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(CTS_UNIT_GATES) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/digest/cts
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/scripts/cts.tcl > /dev/null
 
 $(BUILD)/digest/grt: $(BUILD)/5_cts.odb FORCE
-	$(call digest,$< flow/scripts/global_route.tcl flow/scripts/check_clock.tcl flow/scripts/clock_nets.tcl flow/scripts/mend.tcl flow/scripts/constraints.tcl flow/scripts/repair.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(INSERTION_TARGET_NS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
+	$(call digest,$< flow/scripts/global_route.tcl flow/scripts/check_clock.tcl flow/scripts/clock_nets.tcl flow/scripts/constraints.tcl flow/scripts/repair.tcl $(SHIFT_SDC) $(LOAD_SCRIPTS),$(CTS_DELAY_STEP) $(CTS_MACRO_LEAD) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS))
 
 $(BUILD)/6_1_grt.odb: $(BUILD)/digest/grt
 	$(OPENROAD) -log $(LOGS)/6_1_grt.log flow/scripts/global_route.tcl > /dev/null

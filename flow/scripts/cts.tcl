@@ -1,7 +1,6 @@
 set input $::env(BUILD)/4_place.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_nets.tcl
-source [file dirname [info script]]/mend.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/repair.tcl
 set reports $::env(REPORTS)
@@ -676,11 +675,6 @@ foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "[llength $trunk] trunk nets at double width and spacing"
-estimate_parasitics -placement
-
-# the latest branches are sped up before balancing sets its ceiling by them
-mend_late_clock_pins $::env(INSERTION_TARGET_NS)
-detailed_placement
 estimate_parasitics -placement
 
 # balance from the leaves up, on the trunk's final wires

@@ -44,7 +44,6 @@ proc violations {} {
   dict set found "early SRAM clock pins" [llength [early_sram_clocks $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)]]
   dict set found "port registers of late SRAM clock pins" [llength [late_sram_clocks $::env(SRAM_CLOCK_LEAD_NS) $::env(CTS_DELAY_STEP)]]
   dict set found "outputs near capacitance limit" [llength [near_capacitance_limit]]
-  dict set found "clock pins after the insertion target" [llength [late_clock_pins $::env(INSERTION_TARGET_NS)]]
   dict set found "early register branches" [llength [early_registers $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)]]
   # sta::max_fanout_violation_count crashes in this release, so all three come from the report
   foreach check {slew capacitance fanout} {
@@ -80,7 +79,6 @@ for {set round 1} {$round <= $::env(LATE_ECO_ROUNDS)} {incr round} {
   }
 
   global_route -start_incremental
-  mend_late_clock_pins $::env(INSERTION_TARGET_NS)
   mend_sram_clocks $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)
   mend_late_sram_clocks $::env(SRAM_CLOCK_LEAD_NS) $::env(CTS_DELAY_STEP)
   mend_early_registers $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)

@@ -3,7 +3,6 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/constraints.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/clock_nets.tcl
-source [file dirname [info script]]/mend.tcl
 set reports $::env(REPORTS)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
@@ -84,10 +83,8 @@ proc reroute {} {
   estimate_parasitics -global_routing
 }
 
-# the latest branches are sped up before balancing sets its ceiling by them, and then a legalisation, because
-# buffer insertion asks the detailed placer for legal sites
+# a legalisation first, because buffer insertion asks the detailed placer for legal sites
 global_route -start_incremental
-mend_late_clock_pins $::env(INSERTION_TARGET_NS)
 detailed_placement
 balance_clocks $reports/grt_balance.txt route_clock_delay_ {reroute; global_route -start_incremental}
 reroute
