@@ -16,7 +16,8 @@ repaired specification, made by working cases through it with only the
 requirements and the specification to hand, after the layout repair run had
 started. X1 to X4 were found by working legal inputs through the design of
 the layout repair run (commit 7f22eb1) and from that run's power report and
-sign-off. The last column gives the runs that cover each finding and
+sign-off, X5 by working legal inputs through the design of the sync repair
+run (commit a4ba3e8), and X6 from that run's sign-off. The last column gives the runs that cover each finding and
 their results, with the commit they ran on. The runs outside CI (``make
 sf12-pair``, ``make sf12-search``, ``make service`` and ``make unit-gates``)
 are named where they cover a finding.
@@ -729,3 +730,33 @@ given in the specification (Size and timing of the first build).
        antenna`` after the earlier net's pending row was removed); the
        flow's check went from 75 nets after detailed routing to 0 after two
        rounds, which enlarged two gates.
+   * - X5
+     - A same-SF frame on the neighbouring channel moved S0 one or two
+       symbols early. With SF6 frames on channels 0 and 1 at one sample in 8
+       cycles, channel 0's at +6 bins a symbol less a chip ahead of channel
+       1's at +7, channel 0's down-chirps reach into channel 1's band and
+       dechirp to channel 1's down-chirp tone in windows wholly over its
+       up-chirps, at about a twentieth of the strongest window. The run of
+       that tone started there, and channel 1's S0 came out 887 for 951 (815
+       for 943 with channel 0 two symbols ahead), so every SYMBOL word was
+       wrong.
+     - high
+     - Fixed. The run keeps a lead, which a later window of the run more
+       than 9/4 as strong replaces, and S0 is placed from the window before
+       the lead (specification, Sync; commit 64a4de0).
+     - ``make sync-neighbour`` fails on commit 419ff0f (S0 887 and 815) and
+       passes on commit 64a4de0 and later. The model's neighbour sweep
+       serves 864 of 864 two-channel frames, and 17,267 of 17,280 with one
+       sync window dropped; the 13 misses are stated (specification, Sync).
+       The sync sweep still serves 32,652 of 32,652 runs and drops.
+   * - X6
+     - The sign-off rtl check of the sync repair run's second layout found
+       the clock inputs of the four chip memory SRAMs different from the
+       RTL. The clock tree had hung each SRAM on a clone of its request gate,
+       which the check lists as a register without a partner. The same check found 7 registers
+       different and 836 unmatched, with no cause found.
+     - high
+     - A unit gate keeps its own cell at the rib of its SRAM clock pins, and
+       its clones serve the other ribs (commit 9630e92).
+     - The rtl check passes on the scan-replaced, placed and clock tree
+       databases of commit a4ba3e8 with this tree.
