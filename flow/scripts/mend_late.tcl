@@ -34,7 +34,10 @@ proc strengthen_drivers {pins prefix} {
       set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
       set name ${prefix}_[incr ::mend_buffers]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -buffer_name $name -net_name ${name}_net \
+      # the buffer takes the loads onto a net of its own, so that the driver keeps its net and the RTL
+      # comparison its name for a flop that synthesis merged with another
+      set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $name -net_name ${name}_net \
         -location $location
       incr inserted
     }
