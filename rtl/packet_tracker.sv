@@ -1,7 +1,7 @@
 module packet_tracker (
   input  logic         clock,
   input  logic         reset_n,
-  input  logic         test_enable,
+  input  logic         point_clock,
 
   input  logic [95:0]  chip_count,
   input  logic         chip_written,
@@ -316,59 +316,39 @@ module packet_tracker (
   assign written_slot = point_slot(written_count[11:4]);
   assign written_sf10 = (sf10_slot[written_channel] == 3'd6) ? 3'd0 : sf10_slot[written_channel] + 3'd1;
 
-  // each channel's values are clocked only on the edges that write them, at most once every 16 of its chips,
-  // so that their flops and leaf gates stay still between points
-  logic [3:0] point_write;
-  logic [3:0] point_clock;
-
-  for (genvar c = 0; c < 4; c++) begin : point_store
-    logic [41:0] points [POINT_SLOTS];
-    logic [41:0] sf10_points [SF10_SLOTS];
-    logic [41:0] large_points [LARGE_SLOTS];
-    logic [2:0]  sf10_last;
-    logic [2:0]  sf10_count;
-
-    assign point_write[c] = chip_written && written_count[3:0] == 4'd0 && written_channel == 2'(c);
-
-    clock_gate gate (
-      .clock       (clock),
-      .enable      (point_write[c] || !reset_n),
-      .test_enable (test_enable),
-      .gated_clock (point_clock[c])
-    );
-
-    always_ff @(posedge point_clock[c] or negedge reset_n) begin
-      if (!reset_n) begin
+  // the values run on a clock of their own, open only on the edges that write a point, so that their leaf
+  // gates stay still between points
+  always_ff @(posedge point_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int c = 0; c < 4; c++) begin
         for (int v = 0; v < POINT_SLOTS; v++) begin
-          points[v] <= 42'd0;
+          point_values[c][v] <= 42'd0;
         end
         for (int v = 0; v < SF10_SLOTS; v++) begin
-          sf10_points[v] <= 42'd0;
+          sf10_values[c][v] <= 42'd0;
         end
         for (int v = 0; v < LARGE_SLOTS; v++) begin
-          large_points[v] <= 42'd0;
+          large_values[c][v] <= 42'd0;
         end
-        sf10_last <= 3'd0;
-        sf10_count <= 3'd0;
-      end else if (point_write[c]) begin
-        if (written_point[6]) begin
-          large_points[written_offset[11:10]] <= {written_threshold, written_payload};
-        end
-        if (written_count[8:4] == 5'd0) begin
-          sf10_points[written_sf10] <= {written_threshold, written_payload};
-          sf10_last <= written_sf10;
-          sf10_count <= written_count[11:9];
-        end else begin
-          points[written_slot] <= {written_threshold, written_payload};
+        sf10_slot[c] <= 3'd0;
+        sf10_point[c] <= 3'd0;
+      end
+    end else if (chip_written && written_count[3:0] == 4'd0) begin
+      for (int c = 0; c < 4; c++) begin
+        if (written_channel == 2'(c)) begin
+          if (written_point[6]) begin
+            large_values[c][written_offset[11:10]] <= {written_threshold, written_payload};
+          end
+          if (written_count[8:4] == 5'd0) begin
+            sf10_values[c][written_sf10] <= {written_threshold, written_payload};
+            sf10_slot[c] <= written_sf10;
+            sf10_point[c] <= written_count[11:9];
+          end else begin
+            point_values[c][written_slot] <= {written_threshold, written_payload};
+          end
         end
       end
     end
-
-    assign point_values[c] = points;
-    assign sf10_values[c] = sf10_points;
-    assign large_values[c] = large_points;
-    assign sf10_slot[c] = sf10_last;
-    assign sf10_point[c] = sf10_count;
   end
 
   logic        grid_valid;

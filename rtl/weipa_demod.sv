@@ -197,6 +197,8 @@ module weipa_demod #(
   logic         config_enable;
   logic         link_enable;
   logic         bank_enable;
+  logic         point_enable;
+  logic         point_clock;
 
   // only one butterfly a cycle is implemented
   if (BUTTERFLIES != 1) begin : unsupported_butterflies
@@ -401,6 +403,17 @@ module weipa_demod #(
     .gated_clock (link_clock)
   );
 
+  // the tracker's window values are written only on the edge after a chip that ends on a 16-chip
+  // point, so they and their leaf gates hang on a unit gate of their own
+  assign point_enable = chip_written && written_count[3:0] == 4'd0;
+
+  clock_gate point_gate (
+    .clock       (core_clk),
+    .enable      (point_enable || !core_reset_n),
+    .test_enable (scan_enable),
+    .gated_clock (point_clock)
+  );
+
   // every enable of a disabled channel restarts it, and nothing else does, so the
   // channelizer, chip memory, peak unit and tracker all start its new run together
   restart_on_enable: assert property (@(posedge core_clk) disable iff (!core_reset_n)
@@ -577,7 +590,7 @@ module weipa_demod #(
   packet_tracker u_packet_tracker (
     .clock                  (tracker_clock),
     .reset_n                (core_reset_n),
-    .test_enable            (scan_enable),
+    .point_clock            (point_clock),
     .chip_count             (chip_count),
     .chip_written           (chip_written),
     .written_channel        (written_channel),
