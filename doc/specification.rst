@@ -1969,6 +1969,16 @@ These are clocked only while the unit gate is open. The unit gate's enable
 register and the chip hold count sit on ``core_clk`` in the top level, since
 they open the gate.
 
+The window values that the tracker keeps by point (Configuration changes) are
+written only on the edge after a chip whose count is a multiple of 16, so they
+sit below a unit gate of their own, ``point_gate``, whose enable is that
+condition itself (``chip_written`` with the low four bits of
+``written_count`` zero) and has no register or hold. Synthesis puts each value
+set of 42 flops behind a leaf gate below it, so between points neither the
+flops nor their leaf gates see a clock edge. In the tracker, synthesis gates
+a group of three flops that share one enable as well, which takes the 3-bit
+pending counts of the search entries and slots off the unit clock.
+
 Configuration gating
 --------------------
 
