@@ -1595,8 +1595,9 @@ against the fourth release run's 85,101, mostly the tracker's pending counts
 and SF12 reservation (the tracker went from 15,440 to 20,156) and the
 CHIP_START registers. The window values kept by point (Configuration changes)
 add 4,272 flops to the tracker by RTL count, 5,232 in place of the 960 of the
-four value sets before them, and no synthesized count of that design is given
-here.
+four value sets before them. With them and the sync lead, the synthesized
+netlist of commit 170d647 holds 114,600 cells without buffers and ties
+(122,082 in all, 18,481 flops), against 96,730 for commit a4ba3e8.
 
 
 Clock tree
