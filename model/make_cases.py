@@ -960,9 +960,8 @@ def values_pending_case(name="values_pending", values=(6, 4)):
     return case
 
 
-# the same with four changes during the wait, on four chips of channel 0. The model keeps the values of the
-# detecting window's last chip. The tracker's four value sets no longer hold them, which is the
-# specification's limit, so the bench run fails
+# the same with four changes during the wait, on four chips of channel 0; the detection keeps the values of
+# the window's last chip
 def values_pending_four_case():
     return values_pending_case("values_pending_four", (6, 5, 4, 7))
 
