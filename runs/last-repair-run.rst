@@ -1,0 +1,99 @@
+=================
+Last repair run
+=================
+
+This run repairs the design of the sync repair run (design commit a4ba3e8)
+for a same-SF frame on the neighbouring channel, for window values after any
+number of commits, and for the rtl check, the partial power and the clock
+insertion of that run's second layout (design review X2, X3, X5 and X6), and
+lays the repaired design out from synthesis. Its design is that of commit
+170d647, and its flow that of commit LAYOUT_FLOW.
+
+Changes after the sync repair run
+=================================
+
+* Sync (commits b53f000, 64a4de0, 4b8ee57). The run of sync windows keeps a
+  lead, which a later window of the run more than 9/4 as strong replaces, and
+  each window is marked by how it follows the result before it. S0 is placed
+  from the window before the lead, on the first symbol boundary at or after
+  its start (X5).
+* Window values (commits 3fa11bf, bb9403d, 170d647). The tracker keeps the
+  THRESHOLD and PAYLOAD_SYMBOLS of the chip that ends on every 16-chip point
+  for as long as a window ending there can be pending, 31 sets of 42 bits a
+  channel, in place of four value sets (X2). The sets sit below a unit gate
+  of their own, ``point_gate``, open only on the edge that writes a point.
+  A first form put a gate per channel inside the tracker, below its unit
+  gate; its clock tree stage (flow of commit f10b549) made 808 gate clones
+  and 181 buffers after gates of gates and put the latest register at
+  2.915 ns, and it was stopped.
+* Tracker gating (commit 9630e92). Synthesis gates groups of three flops in
+  the tracker (``TRACKER_CLOCK_GATE_MIN_FLOPS``), which takes its 3-bit
+  entry and slot counts, 120 flops on the clock tree database of commit
+  a4ba3e8, off its unit clock (X3).
+* Clock tree (commit 9630e92). A unit gate keeps its own cell at the rib of
+  its SRAM clock pins, so each chip memory SRAM hangs on the request gate of
+  the RTL and not on a clone (X6).
+* ECO buffers (commit 87abbb7). The mends of the ECO and late ECO stages
+  insert their buffers with ``-load_pins``, so the driver keeps its net. With
+  ``-net`` the new net went on the driver's side, and a flop that synthesis
+  had merged with another register, such as
+  ``u_packet_tracker.dechirp_job_tag[13]``, which drives the net
+  ``dechirp_job_channel[1]``, lost the net by whose name the rtl check pairs
+  the merged register (X6).
+* Sign-off bench (commit f2f4a93). The fft4096 chain also runs sync_drop, so
+  the gate-level runs include a dropped SF12 sync window; the chains also run
+  sync_neighbour, sync_neighbour_two, values_pending_four and values_commits.
+
+Cases before and after
+======================
+
+Each case fails on the RTL before its repair and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - Before (commit 419ff0f)
+     - After
+   * - ``make sync-neighbour`` (sync_neighbour, sync_neighbour_two)
+     - channel 1's PACKET_START with S0 887 for 951, and 815 for 943
+     - S0 951 and 943, SYMBOL words as sent (commit 64a4de0)
+   * - ``make values-commits``
+     - a fourth SYMBOL word where PACKET_END is due (six for three),
+       TRANSFORMS 50 for 53
+     - PACKET_START and three SYMBOL words (commit bb9403d, and 170d647)
+   * - ``make values-pending-four``
+     - a fourth SYMBOL word where PACKET_END is due, TRANSFORMS 45 for 48
+     - passes (commit bb9403d, and 170d647)
+
+The model's sync sweep still serves all 32,652 runs and drops of clean
+frames. Its new neighbour sweep serves 864 of 864 two-channel SF6 frames, and
+17,267 of 17,280 with one sync window dropped; the 13 misses, with channel 1
+from chip 318 and the first window wholly inside its down-chirps dropped, are
+stated in the specification (Sync). On the model before the repair the
+neighbour sweep served 640 of 864.
+
+The rtl check of the sign-off, run alone (``signoff run --only rtl``) on
+databases of commit a4ba3e8 built by the flow of commit 9630e92, passes on
+the scan-replaced netlist, on the placed database and on the clock tree
+database (7 of 7 items each, 561 s for the first).
+
+Clock insertion
+===============
+
+Three mends of the insertion delay were tried on the clock tree database of
+commit a4ba3e8, on placement estimates, and none was kept:
+
+* Resizing each buffer on the paths of the clock pins after 2.65 ns to the
+  next size up, where the summed arrival of those pins dropped, read 2.638 ns
+  for the latest unbalanced register before a new estimate and 2.746 ns after
+  legalisation and a fresh estimate (2.720 ns before the mend).
+* Removing balancing buffers ahead of late pins took the pins after 2.60 ns
+  from 4,308 to 521 but the latest register from 2.720 to 2.753 ns, since the
+  nets above carried the loads of the removed buffers.
+* A clock wire repair distance of 1,600 um in place of 1,200 um
+  (``CTS_BUFFER_DISTANCE``) gave a latest register of 2.763 ns after
+  balancing, against 2.720 ns.
+
+LAYOUT_SECTION

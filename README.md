@@ -10,24 +10,23 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the sync repair run's second layout (design a4ba3e8, late ECO database), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The design on main is that of the sync repair run (runs/sync-repair-run.rst):
-the layout repair run's design with the repairs of design review X1 to X4. The
-sync places S0 from the first window of the run of sync windows that share the
-strongest window's down-chirp tone, so one dropped sync window no longer moves
-it, and the SF12 reservation reads a slot's next window correctly up to 3N
-ahead. A search job carries the THRESHOLD and PAYLOAD_SYMBOLS of its window's
-last chip from its issue to its result. The channelizer and the tracker load
-fewer registers on every edge, and the antenna rounds enlarge a gate that
-diodes leave over a rule.
+The design on main (commit 170d647) is that of the last repair run
+(runs/last-repair-run.rst), which repairs the sync repair run's design
+(runs/sync-repair-run.rst, commit a4ba3e8) for design review X2, X5 and X6.
+The sync keeps the run of sync windows that share the strongest window's
+down-chirp tone with a lead, which a later window more than 9/4 as strong
+replaces, so neither one dropped sync window nor a same-SF frame on the
+neighbouring channel moves S0, and the SF12 reservation reads a slot's next
+window correctly up to 3N ahead. The tracker keeps the THRESHOLD and
+PAYLOAD_SYMBOLS of every 16-chip point for as long as a window ending there
+can be pending, on a unit gate of their own, so a window takes its own last
+chip's values however many commits apply while it waits, and a search job
+carries them from its issue to its result. The flow keeps each SRAM on its
+own request gate and the driver's net at every ECO buffer, for the RTL
+comparison. The layout of this design has not finished as of this commit, so
+the layout figures below are those of the sync repair run's design.
 
-Since that layout the tracker keeps the window values by point (design review
-X2): the THRESHOLD and PAYLOAD_SYMBOLS of the chip that ends on every 16-chip
-point stay for as long as a window ending there can be pending, so a window
-that waits behind other jobs takes its own last chip's values however many
-commits apply in the wait. This adds 4,272 flops to the tracker by RTL count
-(Open items).
-
-**The current design is laid out but not signed off.** Its second layout run
+**The last layout that finished is not signed off.** The second layout run
 (runs/sync-repair-run.rst, section Second layout run: design a4ba3e8, flow of
 commit dffbe80) went through detailed routing, the ECO rounds and a late ECO
 round, and its sign-off (`signoff run --record`, clean clone of commit
