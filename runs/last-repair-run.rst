@@ -7,7 +7,7 @@ for a same-SF frame on the neighbouring channel, for window values after any
 number of commits, and for the rtl check, the partial power and the clock
 insertion of that run's second layout (design review X2, X3, X5 and X6), and
 lays the repaired design out from synthesis. Its design is that of commit
-170d647, and its flow that of commit LAYOUT_FLOW.
+170d647.
 
 Changes after the sync repair run
 =================================
@@ -96,4 +96,9 @@ commit a4ba3e8, on placement estimates, and none was kept:
   (``CTS_BUFFER_DISTANCE``) gave a latest register of 2.763 ns after
   balancing, against 2.720 ns.
 
-LAYOUT_SECTION
+Layout
+======
+
+The layout of commit 170d647 was started from an empty build folder with
+``make grt THREADS=14`` at 23:59 (flow of commit f10b549). It had not
+finished when this record was written.
