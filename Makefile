@@ -251,7 +251,7 @@ signoff: $(BUILD)/6_late.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
 	$(MAKE) -k clock shift check xcheck gating test-enables pointer-bound power power-report service sf12-pair sf12-search \
-		threshold-late pending-search pending-slot sf12-grid search-order sync-drop sync-neighbour values-pending-four values-commits unit-gates CLOCK_DB=$(BUILD)/6_late.odb \
+		threshold-late pending-search pending-slot sf12-grid search-order sync-drop sync-neighbour sync-interleave values-pending-four values-commits unit-gates CLOCK_DB=$(BUILD)/6_late.odb \
 		CLOCK_SPEF=$(BUILD)/late_rc/slow.spef SHIFT_DB=$(BUILD)/6_late.odb \
 		TEST_ENABLE_NETLIST=$(BUILD)/6_late.odb POINTER_DB=$(BUILD)/6_late.odb POINTER_SPEF=$(BUILD)/late_rc/slow.spef; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
@@ -396,7 +396,7 @@ FORCE:
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
 .PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot pending-pair sf12-grid search-order \
-	sync-drop sync-neighbour values-twice values-pending values-pending-four values-commits sync-holdoff restart-pending \
+	sync-drop sync-neighbour sync-interleave values-twice values-pending values-pending-four values-commits sync-holdoff restart-pending \
 	unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
@@ -487,6 +487,12 @@ sync-neighbour: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=sync_neighbour +fabric_offset_ns=3.5,sync_neighbour)
 	$(call sim_run,+test=partial +case=sync_neighbour_two +fabric_offset_ns=6.5,sync_neighbour_two)
 	@grep -q '^BENCH PASS$$' $(SIM)/sync_neighbour.log && grep -q '^BENCH PASS$$' $(SIM)/sync_neighbour_two.log
+
+# sf5 frames on channels 0 and 1 at one sample in 4 cycles, where channel 1's first sync result comes between
+# channel 0's lead and its strongest sync window
+sync-interleave: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=sync_interleave +fabric_offset_ns=5.9,sync_interleave)
+	@grep -q '^BENCH PASS$$' $(SIM)/sync_interleave.log
 
 # PAYLOAD_SYMBOLS, and in the second run THRESHOLD, changed twice after the last chip of the sf9 window that completes the preamble
 values-twice: $(SIM)/obj/bench

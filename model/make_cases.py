@@ -887,6 +887,36 @@ def sync_neighbour_cases():
     return [sync_neighbour_case("sync_neighbour", 248, 311), sync_neighbour_case("sync_neighbour_two", 176, 303)]
 
 
+# noiseless sf5 frames on channels 0 and 1 at one sample in 4 cycles, each channel searching sf5 alone, with
+# channel 1's counts 8 chips ahead so that its windows end between channel 0's. Channel 0's frame at +6 bins
+# leads its run with the ninth sync window, marked next, and its tenth is 0.7% stronger, so w is the eighth,
+# which starts less than N/2 before the down-chirps. Channel 1's frame is detected 136 chips after channel 0's,
+# so its first sync result, marked none, arrives between channel 0's ninth and tenth. Channel 0's S0 of 431
+# holds only if the tenth takes the mark of its own run's lead and not that of the result before it
+SYNC_INTERLEAVE_GAP = 136
+
+
+def sync_interleave_case():
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x01, threshold=3_000_000, payload=3, chip_start=0),
+                1: Channel(frequency_word(CARRIERS[1]), 0x01, threshold=3_000_000, payload=3, chip_start=8)}
+    first = Packet(0, 5, 111.1, [20, 9, 27], 6, 300, 0.3)
+    second = Packet(1, 5, 245.1, [5, 30, 12], -3, 300, 1.9, origin=-8)
+    samples = int((second.chip + 15 * second.n) * SAMPLES_PER_CHIP)
+    case = Case("sync_interleave", samples, 4, channels, [first, second], seed=120, noise=0.0)
+    trial = run_case(case)
+    record = tracked(trial, first)
+    n = first.n
+    magnitudes = [magnitude for _, magnitude in record["sync"]]
+    if magnitudes.index(max(magnitudes)) != 9 or model.sync_lead(record["sync"], n)[2] != (9, magnitudes[8], model.FOLLOWS_NEXT):
+        raise ValueError(f"{case.name}: channel 0's strongest sync window is not the tenth behind a lead at the ninth")
+    if model.sync_estimate(record["u"], record["tone"], 9, record["e_det"], n)[1] == record["first_chip"]:
+        raise ValueError(f"{case.name}: w at the ninth sync window gives the same S0")
+    gap = tracked(trial, second)["e_det"] - 8 - record["e_det"]
+    if gap != SYNC_INTERLEAVE_GAP:
+        raise ValueError(f"{case.name}: channel 1 detects {gap} chips after channel 0")
+    return case
+
+
 # PAYLOAD_SYMBOLS or THRESHOLD of an sf9 search changes on the sample after the last chip of the window that
 # completes the preamble, and again 28 samples later. The stream is held at the first target so that the
 # second write is parsed after the first commit has applied. The window keeps the values of its last chip
@@ -1179,7 +1209,7 @@ def main():
     failed = False
     names = sys.argv[1:]
     for case in all_cases() + review_cases() + repair_cases() + parameter_cases() + entry_cases() \
-            + sync_neighbour_cases():
+            + sync_neighbour_cases() + [sync_interleave_case()]:
         if names and case.name not in names:
             continue
         run = build(case)
