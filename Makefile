@@ -488,8 +488,8 @@ sync-neighbour: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=sync_neighbour_two +fabric_offset_ns=6.5,sync_neighbour_two)
 	@grep -q '^BENCH PASS$$' $(SIM)/sync_neighbour.log && grep -q '^BENCH PASS$$' $(SIM)/sync_neighbour_two.log
 
-# sf5 frames on channels 0 and 1 at one sample in 4 cycles, where channel 1's first sync result comes between
-# channel 0's lead and its strongest sync window
+# sf5 frames on channels 0 and 1 at one sample in 8 cycles, where channel 1's first sync result comes between
+# the lead and the strongest sync window of channel 0's frame, which takes slot 4 behind four sf7 and sf8 frames
 sync-interleave: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=sync_interleave +fabric_offset_ns=5.9,sync_interleave)
 	@grep -q '^BENCH PASS$$' $(SIM)/sync_interleave.log

@@ -887,22 +887,32 @@ def sync_neighbour_cases():
     return [sync_neighbour_case("sync_neighbour", 248, 311), sync_neighbour_case("sync_neighbour_two", 176, 303)]
 
 
-# noiseless sf5 frames on channels 0 and 1 at one sample in 4 cycles, each channel searching sf5 alone, with
+# noiseless sf5 frames on channels 0 and 1 at one sample in 8 cycles, each channel searching sf5 alone, with
 # channel 1's counts 8 chips ahead so that its windows end between channel 0's. Channel 0's frame at +6 bins
-# leads its run with the ninth sync window, marked next, and its tenth is 0.7% stronger, so w is the eighth,
+# leads its run with the ninth sync window, marked next, and its tenth is 0.6% stronger, so w is the eighth,
 # which starts less than N/2 before the down-chirps. Channel 1's frame is detected 136 chips after channel 0's,
-# so its first sync result, marked none, arrives between channel 0's ninth and tenth. Channel 0's S0 of 431
-# holds only if the tenth takes the mark of its own run's lead and not that of the result before it
+# so its first sync result, marked none, arrives between channel 0's ninth and tenth. Channel 0's S0 of 2,031
+# holds only if the tenth takes the mark of its own run's lead and not that of the result before it. Quieter
+# sf7 and sf8 frames on channels 2 and 3 hold slots 0 to 3 when channel 0 detects, so its frame takes slot 4.
+# Their windows end outside the 8 chips between channel 1's first sync window and channel 0's tenth, and the
+# sf8 frames are cut off in their sync
 SYNC_INTERLEAVE_GAP = 136
+SYNC_INTERLEAVE_SLOT = 4
 
 
 def sync_interleave_case():
     channels = {0: Channel(frequency_word(CARRIERS[0]), 0x01, threshold=3_000_000, payload=3, chip_start=0),
-                1: Channel(frequency_word(CARRIERS[1]), 0x01, threshold=3_000_000, payload=3, chip_start=8)}
-    first = Packet(0, 5, 111.1, [20, 9, 27], 6, 300, 0.3)
-    second = Packet(1, 5, 245.1, [5, 30, 12], -3, 300, 1.9, origin=-8)
+                1: Channel(frequency_word(CARRIERS[1]), 0x01, threshold=3_000_000, payload=3, chip_start=8),
+                2: Channel(frequency_word(CARRIERS[2]), 0x0C, threshold=3_000_000, payload=4, chip_start=0),
+                3: Channel(frequency_word(CARRIERS[3]), 0x0C, threshold=3_000_000, payload=4, chip_start=0)}
+    first = Packet(0, 5, 1711.1, [20, 9, 27], 6, 300, 0.3)
+    second = Packet(1, 5, 1845.1, [5, 30, 12], -3, 300, 1.9, origin=-8)
+    holders = [Packet(2, 8, 100.3, [0, 10, 20, 30], 2, 200, 0.5, expect=False),
+               Packet(2, 7, 140.7, [3, 10, 17, 24], -2, 200, 1.5),
+               Packet(3, 8, 300.2, [0, 11, 22, 33], -4, 200, 2.5, expect=False),
+               Packet(3, 7, 380.6, [1, 6, 11, 16], 3, 200, 0.9)]
     samples = int((second.chip + 15 * second.n) * SAMPLES_PER_CHIP)
-    case = Case("sync_interleave", samples, 4, channels, [first, second], seed=120, noise=0.0)
+    case = Case("sync_interleave", samples, 8, channels, [first, second] + holders, seed=121, noise=0.0)
     trial = run_case(case)
     record = tracked(trial, first)
     n = first.n
@@ -914,6 +924,13 @@ def sync_interleave_case():
     gap = tracked(trial, second)["e_det"] - 8 - record["e_det"]
     if gap != SYNC_INTERLEAVE_GAP:
         raise ValueError(f"{case.name}: channel 1 detects {gap} chips after channel 0")
+    slots = {(tag >> 6) & 7 for tag, end, _, _ in trial.tracker.results if tag >> 14 == KIND_SYNC and (tag >> 12) & 3 == 0}
+    if slots != {SYNC_INTERLEAVE_SLOT}:
+        raise ValueError(f"{case.name}: channel 0's frame takes slots {sorted(slots)}")
+    tenth = record["e_det"] + 10 * n // 2
+    between = [(tag, end) for tag, end, _, _ in trial.tracker.results if (tag >> 12) & 3 >= 2 and tenth - 8 < end <= tenth]
+    if between:
+        raise ValueError(f"{case.name}: windows of channels 2 and 3 end next to channel 0's tenth sync window: {between}")
     return case
 
 
