@@ -100,5 +100,31 @@ Layout
 ======
 
 The layout of commit 170d647 was started from an empty build folder with
-``make grt THREADS=14`` at 23:59 (flow of commit f10b549). It had not
-finished when this record was written.
+``make grt THREADS=14`` at 23:59 (flow of commit f10b549), and the route,
+ECO and late ECO stages followed with ``make late THREADS=14 ECO_ROUNDS=1``
+from 02:01, one ECO round in place of two so that the sign-off could follow
+within the session. On the flow's own figures::
+
+   stage        func setup   func hold   shift setup   note
+   synthesis    -            -           -             122,082 cells (114,600 without buffers and ties),
+                                                       1.83 mm2; 64.6% of the core at the floorplan
+   place        +0.008 ns    -           -
+   cts          -0.076 ns    +0.046 ns   +6.644 ns     656 gate clones, 4,594 gated-tree buffers, 15 unit gates;
+                                                       balancing ceiling 3.077 ns
+   grt, first   -7.261 ns    -0.325 ns   +6.016 ns     overflow 0; insertion 3.530 ns, skew 0.920 ns
+   grt          -2.930 ns    -0.132 ns   +6.552 ns     after balancing, two repair rounds and a fresh route;
+                                                       insertion 2.929 ns, skew 0.825 ns
+
+The clock tree is deeper than the sync repair run's: the latest unbalanced
+register of the clock tree stage is a channelizer register at 2.994 ns
+(late derate), behind a leaf gate clone that drives two gated-tree roots
+(0.415 ns) where the sync repair run's drove one (0.188 ns). The window
+values and the tracker's larger area put the floorplan at 64.6% of the core
+against 58.3%, and the gate clones went from 295 to 656. The worst path after
+global routing ends at ``u_packet_tracker.sync_rise``, the lead comparison of
+the sync: an a22oi_1 on 0.261 pF (2.50 ns) and a nor4_2 on 0.236 pF (2.36 ns)
+on the slot magnitude mux, the weak drivers on long wires that the late ECO
+stage buffers.
+
+The rtl check (``signoff run --only rtl``) passes on this layout's clock tree
+database (58,038 compare points, 122 of them on random cycles).
