@@ -173,6 +173,10 @@ set antennas [check_antennas -report_file $reports/final_antennas.txt]
 extract_corners $::env(BUILD)/final_rc
 read_corners $::env(BUILD)/final_rc
 set after [violations]
+# with no round run, the figures before are those after
+if {![info exists before]} {
+  set before $after
+}
 set channel [open $reports/eco.txt w]
 puts $channel [format "%-26s %8s %8s" "" before after]
 dict for {key count} $before {

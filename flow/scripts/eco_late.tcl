@@ -178,6 +178,10 @@ set antennas [check_antennas -report_file $reports/late_antennas.txt]
 extract_corners $::env(BUILD)/late_rc
 read_corners $::env(BUILD)/late_rc
 set after [violations]
+# with no round run, the figures before are those after
+if {![info exists before]} {
+  set before $after
+}
 set channel [open $reports/late.txt w]
 puts $channel [format "%-26s %8s %8s" "" before after]
 dict for {key count} $before {
