@@ -70,27 +70,28 @@ give the tool lines.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Symbol words bit-exact to the model | all runs | 12 of 12 sign-off bench runs pass, with chained cases (sync_drop aside, every case of the repairs among them: values_twice_payload, values_twice_threshold, values_pending, pending_search, search_order, pending_slot, threshold_late, pending_pair) | sync repair run, sign-off bench (CI) | met on RTL |
-| One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served; make sync-drop passes | sync repair run, model tests and make sync-drop | met on RTL |
-| Window values of the last chip | under any legal commits | changes during the job: met (make values-twice); during the wait before the issue: met for any number of changes by the values kept per point (make values-pending, make values-pending-four with four changes and make values-commits with four commits pass) | bench runs on the RTL of commit bb9403d | met on RTL |
+| Symbol words bit-exact to the model | all runs | 12 of 12 sign-off bench runs pass, with chained cases, every case of the repairs among them (sync_drop, sync_neighbour, sync_neighbour_two, sync_interleave, values_twice_payload, values_twice_threshold, values_pending, values_pending_four, values_commits, pending_search, search_order, pending_slot, threshold_late, pending_pair) | last repair run, sign-off bench (CI) | met on RTL |
+| One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served; sync_drop passes in the sign-off bench and make sync-drop | last repair run, model tests and sign-off bench | met on RTL |
+| A same-SF frame on the neighbouring channel | S0 and offset as without it | make sync-neighbour passes (S0 951 and 943); model neighbour sweep: 864 of 864 two-channel SF6 frames, 17,267 of 17,280 with one sync window dropped | last repair run, model tests and make sync-neighbour | met on RTL without a drop; 13 runs with a drop missed |
+| Window values of the last chip | under any legal commits | changes during the job and during the wait before the issue, any number: make values-twice, make values-pending, make values-pending-four and make values-commits (four commits, each after the reply of the one before) pass | last repair run | met on RTL |
 | Same on the final netlist | all runs, random starts | 24 of 24 gate-level items pass on the final netlist | sync repair run, second layout, sign-off gatesim | met |
-| Missed windows, full-load workload | 0 | 0 | sync repair run, sign-off bench | met on RTL |
-| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (make service); make sf12-grid passes | sync repair run, make service and make sf12-grid | met on RTL |
-| 4,096-point transform | < 25,000 cycles | 24,583 | sync repair run, sign-off bench (fft4096) | met on RTL |
-| Coverage, lines and branches | >= 90% | 99.58%, 99.06% | sync repair run, sign-off coverage (CI) | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | sync repair run, sign-off mutant check (CI) | met |
+| Missed windows, full-load workload | 0 | 0 | last repair run, sign-off bench | met on RTL |
+| Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (make service); make sf12-grid passes | last repair run, make service and make sf12-grid | met on RTL |
+| 4,096-point transform | < 25,000 cycles | 24,583 | last repair run, sign-off bench (fft4096) | met on RTL |
+| Coverage, lines and branches | >= 90% | 99.62%, 98.80% | last repair run, sign-off coverage | met |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | last repair run, sign-off mutant check | met |
 | Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | sign-off: +0.068 ns, both modes, all corners; the flow's own extraction reads -0.207 ns at three clock gate enables of the tracker after the late ECO round | sync repair run, second layout, sign-off slack | met (sign-off) |
 | Hold, all modes and corners | >= 0 | sign-off: +0.063 ns; the flow's extraction +0.036 ns | sync repair run, second layout, sign-off slack | met |
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst routed path 0.514 ns | CI; sync repair run, second layout, make pointer-bound | met |
 | Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | make clock on the flow's extraction: insertion 2.706 ns, skew 0.503 ns, every SRAM clock pin ahead of its earliest port register; sign-off clocks passes (latency 2.335 ns, skew 0.460 ns) | sync repair run, second layout, make clock and sign-off clocks | insertion missed by 6 ps (make clock) |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
-| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 58.3% of the frozen core at the stitched database (60% placed, 62% after the clock tree) | sync repair run, floorplan report | missed |
+| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 64.6% of the frozen core at the floorplan | last repair run, floorplan report | missed |
 | Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations after 6 iterations, and 0 after each ECO round; sign-off routing passes | sync repair run, second layout | met |
 | Antenna rules | every net within the kit's ratios | sign-off antenna check: no net over a rule (it failed only on the pending row of the earlier net, since removed); the flow's check: 75 nets after detailed routing, 0 after two antenna rounds and after each ECO round | sync repair run, second layout, sign-off antenna | met |
 | Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops holding 14,178 of 14,178 scan flops on the stitched database | sync repair run, make check (CI) | met |
 | Clock gate test enables | open in shift, following their enables in capture | 724 of 724 clock gates of the final database take it from scan_enable through buffers alone | sync repair run, second layout, make test-enables | met |
 | Flops behind clock gates | >= 90% | 99.25% (14,072 of 14,178) on the final database | sync repair run, second layout, make gating | met |
-| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 96,730 (104,220 in all) | sync repair run, sign-off size check | missed |
+| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 114,600 (122,082 in all) | last repair run, signoff --only size on its synthesis | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | 5.2% and 45.1% (1.621, 14.056 and 31.163 mW of standard cells) | sync repair run, second layout, make power | partial missed by 0.1 point |
 | Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.447 mW (4.6%) | sync repair run, second layout, make power-report | missed |
 | Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.114%, DRC 0, LVS clean | sync repair run, second layout, sign-off | met |
@@ -127,14 +128,16 @@ run and cause:
   round at the enables of clock gate _154528_ and two of its clones (about 40
   gates of the tracker from u_packet_tracker.grid_channel[0]), where
   sign-off's slack check, on its own extraction, passes.
-- Window values by point: the tracker RTL of commit bb9403d, which keeps
-  them and adds 4,272 flops, has been neither synthesized nor laid out, so
-  the layout figures here are of the design before it.
-- Size: 96,730 synthesized cells (buffers and ties aside) against at most
-  46,500, and 104,220 in all; every unit is larger than the plan, the tracker,
-  channelizer and peak unit most (specification, Size against the plan).
-- Utilization: the stitched database fills 58.3% of the frozen core, against
-  the 53% for which the outline was sized at RTL freeze.
+- Size: 114,600 synthesized cells (buffers and ties aside) against at most
+  46,500, and 122,082 in all; every unit is larger than the plan, the tracker,
+  channelizer and peak unit most, and the window values kept by point add
+  5,232 flops (specification, Size against the plan).
+- Utilization: the floorplan of the current netlist fills 64.6% of the frozen
+  core, against the 53% for which the outline was sized at RTL freeze.
+- A same-SF frame on the neighbouring channel together with a dropped sync
+  window: in the model's neighbour sweep, 13 of 17,280 runs with one sync
+  window dropped place S0 a symbol late, all with the first window wholly
+  inside the down-chirps dropped (specification, Sync).
 - A channel's own SF12 search window that ends 308 chips after its last SF12
   data window is lost while that job holds the engine, which the model does
   not reproduce: `make sf12-pair` fails on d = 460 with one missed window
@@ -142,9 +145,9 @@ run and cause:
 - Design review N2 is open: a chip of a channel's old run can enter its new
   run when a disable and an enable commit apply within a few cycles. It has
   no run.
-- Mutant survivors 6, 13, 19 and 28 (all modules) and 109, 111 and 113
-  (control) are not caught by the sign-off bench; runs/sync-repair-run.rst
-  gives what is known of each.
+- Mutant survivors 6, 19 and 28 (all modules) and 110 and 112 (control, the
+  request gate reset term and `flight_loaded != flight_tail`) are not caught
+  by the sign-off bench; runs/sync-repair-run.rst gives what is known of each.
 - DRC and LVS read the SRAMs as black boxes, and DRC does not check density.
 - When the SF12 reservation releases several held windows at once, a search
   window can go before a data window of the same channel. The specification
