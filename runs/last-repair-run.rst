@@ -100,10 +100,12 @@ Layout
 ======
 
 The layout of commit 170d647 was started from an empty build folder with
-``make grt THREADS=14`` at 23:59 (flow of commit f10b549), and the route,
-ECO and late ECO stages followed with ``make late THREADS=14 ECO_ROUNDS=1``
-from 02:01, one ECO round in place of two so that the sign-off could follow
-within the session. On the flow's own figures::
+``make grt THREADS=14`` at 23:59 (flow of commit f10b549); the route stage
+followed from 02:01 and ended at 03:41, and the ECO and late ECO stages ran
+with ``make late THREADS=14 ECO_ROUNDS=0`` from 03:47 (flow of commit
+2186192), so that the late ECO stage's one round, which also buffers weak
+drivers, is the only repair round on the routed wires, to leave time for the
+checks after it. On the flow's own figures::
 
    stage        func setup   func hold   shift setup   note
    synthesis    -            -           -             122,082 cells (114,600 without buffers and ties),
@@ -114,6 +116,10 @@ within the session. On the flow's own figures::
    grt, first   -7.261 ns    -0.325 ns   +6.016 ns     overflow 0; insertion 3.530 ns, skew 0.920 ns
    grt          -2.930 ns    -0.132 ns   +6.552 ns     after balancing, two repair rounds and a fresh route;
                                                        insertion 2.929 ns, skew 0.825 ns
+   route        -4.087 ns    -0.213 ns   +6.852 ns     0 router violations after 7 iterations (65,522 after the
+                                                       first); antenna nets 151, 18 after round 1 (241 diodes),
+                                                       4 after round 2 (59 diodes, one gate enlarged), 1 after
+                                                       round 3 (4 diodes); TNS -188.5 ns; 70% utilisation
 
 The clock tree is deeper than the sync repair run's: the latest unbalanced
 register of the clock tree stage is a channelizer register at 2.994 ns
