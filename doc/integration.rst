@@ -52,7 +52,9 @@ input driving cell, and ``make power`` and ``make power-report`` write the
 power report. The views come from the second layout of the sync repair run
 (design commit a4ba3e8, flow of commit dffbe80, the late ECO stage's
 database), whose power report is kept in the project as that run's three-run
-power report.
+power report. The current design (commit 170d647, the last repair run) has a
+layout of its own, but no views were written from it, so the views lack the
+repairs of design review X2, X5 and X6.
 
 The SRAM macros have Liberty models only at 1.32 V and -55 C for the fast
 corner, so the fast block model combines them with standard cells at -40 C.
