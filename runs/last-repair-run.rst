@@ -120,6 +120,32 @@ checks after it. On the flow's own figures::
                                                        first); antenna nets 151, 18 after round 1 (241 diodes),
                                                        4 after round 2 (59 diodes, one gate enlarged), 1 after
                                                        round 3 (4 diodes); TNS -188.5 ns; 70% utilisation
+   eco          -4.087 ns    -0.213 ns   +6.852 ns     no round (ECO_ROUNDS=0): 513 failing setup endpoints, 194
+                                                       hold, 17 SRAM outputs over their limit, 79 slew, 37
+                                                       capacitance and 106 fanout pins on extracted wires
+   late         -1.019 ns    -0.172 ns   +6.852 ns     one round: 74 nets over a slew or capacitance limit mended,
+                                                       220 weak drivers buffered or resized, 398 hold buffers;
+                                                       60 failing setup endpoints (TNS -15.067 ns), 143 hold;
+                                                       0 router violations, antenna nets 0; 70% utilisation
+
+The late round left setup at -1.019 ns on the enable of a tracker leaf gate
+clone (``_181649__clone_303``, from ``u_packet_tracker.result_preamble``) and
+-0.736 ns on the window value lookup from ``u_packet_tracker.issued_end`` to
+``flight_threshold``, and hold at -0.172 ns, on the flow's extraction. No
+second round was run.
+
+Checks on the late ECO database
+===============================
+
+Run on ``6_late.odb`` and its extraction (``late_rc``), each with the
+project's script called directly, since ``make`` would have rebuilt the ECO
+stage for the Makefile's default of two rounds::
+
+   make clock       insertion 3.367 ns (limit 2.7), skew 0.825 ns (limit 0.6): FAIL
+                    registers 2.542 to 3.367 ns, SRAM clock pins 2.841 to 3.245 ns, each ahead
+                    of its port registers
+   test-enables     1253 of 1253 clock gates take their test enable from scan_enable
+   gating           18375 of 18481 flops behind a clock gate, 99.43 % (limit 90 %)
 
 The clock tree is deeper than the sync repair run's: the latest unbalanced
 register of the clock tree stage is a channelizer register at 2.994 ns
