@@ -23,10 +23,25 @@ can be pending, on a unit gate of their own, so a window takes its own last
 chip's values however many commits apply while it waits, and a search job
 carries them from its issue to its result. The flow keeps each SRAM on its
 own request gate and the driver's net at every ECO buffer, for the RTL
-comparison. The layout of this design has not finished as of this commit, so
-the layout figures below are those of the sync repair run's design.
+comparison.
 
-**The last layout that finished is not signed off.** The second layout run
+**The current design's layout is not closed, and the whole sign-off was not
+run on it.** Its layout (runs/last-repair-run.rst, flow of commit 2186192)
+went from synthesis through detailed routing, with no router violation and
+no net over the antenna rules, and through one repair round on the routed
+wires (the late ECO stage, with the ECO stage run without a round). On the
+flow's extraction it leaves setup at -1.019 ns and hold at -0.172 ns, and
+make clock reads an insertion delay of 3.367 ns and a skew of 0.825 ns. The
+sign-off checks run alone on it give the figures in the record: the timing
+group fails (setup -0.709 ns, hold -0.118 ns, slew at antenna diodes and
+the load of two peak unit flops). The window values by point put the
+floorplan at 64.6% of the core against 58.3%, and the clock tree came out
+deeper (656 gate clones against 295). Unless a row of the table names the
+last repair run, its layout figures are those of the sync repair run's
+second layout, the last layout run through the whole sign-off.
+
+**The last layout run through the whole sign-off is not signed off.** The
+sync repair run's second layout
 (runs/sync-repair-run.rst, section Second layout run: design a4ba3e8, flow of
 commit dffbe80) went through detailed routing, the ECO rounds and a late ECO
 round, and its sign-off (`signoff run --record`, clean clone of commit
@@ -80,17 +95,17 @@ give the tool lines.
 | 4,096-point transform | < 25,000 cycles | 24,583 | last repair run, sign-off bench (fft4096) | met on RTL |
 | Coverage, lines and branches | >= 90% | 99.62%, 98.80% | last repair run, sign-off coverage | met |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | last repair run, sign-off mutant check | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | sign-off: +0.068 ns, both modes, all corners; the flow's own extraction reads -0.207 ns at three clock gate enables of the tracker after the late ECO round | sync repair run, second layout, sign-off slack | met (sign-off) |
-| Hold, all modes and corners | >= 0 | sign-off: +0.063 ns; the flow's extraction +0.036 ns | sync repair run, second layout, sign-off slack | met |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | current layout: sign-off slack check -0.709 ns (30 of 38,995 endpoints, a tracker leaf gate enable), the flow's extraction -1.019 ns after one repair round; sync repair run's layout: +0.068 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the current layout |
+| Hold, all modes and corners | >= 0 | current layout: -0.118 ns (89 endpoints) and -0.028 ns at scan_out[7]; sync repair run's layout: +0.063 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the current layout |
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst routed path 0.514 ns | CI; sync repair run, second layout, make pointer-bound | met |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | make clock on the flow's extraction: insertion 2.706 ns, skew 0.503 ns, every SRAM clock pin ahead of its earliest port register; sign-off clocks passes (latency 2.335 ns, skew 0.460 ns) | sync repair run, second layout, make clock and sign-off clocks | insertion missed by 6 ps (make clock) |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | current layout: insertion 3.367 ns, skew 0.825 ns (make clock on the flow's extraction); sync repair run's layout: 2.706 ns and 0.503 ns | last repair run, make clock | missed |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
 | Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 64.6% of the frozen core at the floorplan | last repair run, floorplan report | missed |
 | Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations after 6 iterations, and 0 after each ECO round; sign-off routing passes | sync repair run, second layout | met |
 | Antenna rules | every net within the kit's ratios | sign-off antenna check: no net over a rule (it failed only on the pending row of the earlier net, since removed); the flow's check: 75 nets after detailed routing, 0 after two antenna rounds and after each ECO round | sync repair run, second layout, sign-off antenna | met |
 | Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops holding 14,178 of 14,178 scan flops on the stitched database | sync repair run, make check (CI) | met |
-| Clock gate test enables | open in shift, following their enables in capture | 724 of 724 clock gates of the final database take it from scan_enable through buffers alone | sync repair run, second layout, make test-enables | met |
-| Flops behind clock gates | >= 90% | 99.25% (14,072 of 14,178) on the final database | sync repair run, second layout, make gating | met |
+| Clock gate test enables | open in shift, following their enables in capture | 1,253 of 1,253 clock gates of the late ECO database take it from scan_enable through buffers alone | last repair run, check_test_enables.tcl on its database | met |
+| Flops behind clock gates | >= 90% | 99.43% (18,375 of 18,481) on the late ECO database | last repair run, check_gating.tcl on its database | met |
 | Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 114,600 (122,082 in all) | last repair run, signoff --only size on its synthesis | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | 5.2% and 45.1% (1.621, 14.056 and 31.163 mW of standard cells) | sync repair run, second layout, make power | partial missed by 0.1 point |
 | Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.447 mW (4.6%) | sync repair run, second layout, make power-report | missed |
