@@ -290,3 +290,12 @@ corner. A dash means the stage was not reached.
      - 0
      - 0
      - 104,231 cells at synthesis, 62% after the late ECO stage; flow extraction -0.207 ns after it; rtl check fails, size open; partial power 45.1%
+   * - `last repair run <last-repair-run.rst>`_
+     - 170d647
+     - late ECO stage (flow of 2186192, one repair round); sign-off checks run alone, the whole sign-off not run
+     - -0.709 (sign-off timing)
+     - 0
+     - -0.118 (sign-off timing)
+     - 0
+     - 0
+     - 122,082 cells at synthesis, 64.6% at the floorplan, 70% after the late ECO stage; insertion 3.367 ns, skew 0.825 ns; partial power 45.2%

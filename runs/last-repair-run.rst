@@ -147,6 +147,41 @@ stage for the Makefile's default of two rounds::
    test-enables     1253 of 1253 clock gates take their test enable from scan_enable
    gating           18375 of 18481 flops behind a clock gate, 99.43 % (limit 90 %)
 
+The power runs are the sign-off power check's (``signoff run --only power``
+with each of the three bench runs, as ``make power`` calls it) and the report
+is written by ``flow/scripts/power_units.tcl`` and
+``flow/scripts/power_report.py`` (runs/last-repair-run-power.rst)::
+
+   load     bench run         cells mW
+   full     test=workload       31.626
+   partial  test=partial        14.297     45.2% of full (limit 45%): FAIL
+   idle     test=idle            1.834      5.8% of full (limit 15%)
+   free-running network in idle  1.620 mW, 5.1% of full (budget 4%, and 1.386 mW of the
+                                 power closing run): missed
+
+The tracker keeps 76.5% of its full-load power in the partial run, and the
+part of its clock network between its unit gate and its leaf gates 89.3%
+(3.427 of 3.839 mW, 1,455 cells against 758 on the sync repair run's
+layout). The free-running network has 111 clock buffers and inverters
+(1.148 mW) against 99 (0.980 mW).
+
+Sign-off checks run alone
+-------------------------
+
+The whole sign-off was not run on this layout: after the late ECO stage
+(04:49) there was no time in the session for it. These checks ran alone on
+the late ECO database (``signoff run signoff/weipa_demod.toml --only ...``,
+each with its own output folder)::
+
+   timing   FAIL slack       setup -0.709 ns (30 of 38,995 endpoints, u_packet_tracker.result_preamble
+                             to the enable of _181649__clone_303), hold -0.118 ns (89 endpoints,
+                             u_channelizer.mixed_i[13] to mixed_i[9]/SCD), output hold -0.028 ns at
+                             scan_out[7], in both modes
+            FAIL electrical  slew at 35 pins, worst ANTENNA_1611/A 3.976 ns against 2.507 ns;
+                             capacitance at 6 pins, worst u_peak_unit.capture_data[35] 383.5 fF
+                             against 300 fF (slow corner)
+            PASS parasitics, corners, clocks, exceptions, constrained, sdc
+
 The clock tree is deeper than the sync repair run's: the latest unbalanced
 register of the clock tree stage is a channelizer register at 2.994 ns
 (late derate), behind a leaf gate clone that drives two gated-tree roots
