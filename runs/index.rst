@@ -294,8 +294,8 @@ corner. A dash means the stage was not reached.
      - 170d647
      - late ECO stage (flow of 2186192, one repair round); sign-off checks run alone, the whole sign-off not run
      - -0.709 (sign-off timing)
-     - 0
+     - -4.736 (sign-off timing)
      - -0.118 (sign-off timing)
      - 0
-     - 0
+     - not run
      - 122,082 cells at synthesis, 64.6% at the floorplan, 70% after the late ECO stage; insertion 3.367 ns, skew 0.825 ns; partial power 45.2%
