@@ -716,7 +716,11 @@ given in the specification (Size and timing of the first build).
      - Open. On the second layout of the sync repair run, make power gives
        45.1% (14.056 of 31.163 mW) against at most 45%, and make power-report
        1.447 mW for the free-running network in idle, 4.6% of full load,
-       above the power closing run's 1.386 mW.
+       above the power closing run's 1.386 mW. On the last repair run's
+       layout, with the tracker's gates of three flops (commit 9630e92) and
+       the window values on a unit gate of their own (commit 170d647), the
+       same power runs give 45.2% (14.297 of 31.626 mW) and the power report
+       1.620 mW, 5.1%.
    * - X4
      - The sign-off antenna check failed on one core clock net, which a
        balancing buffer of the first ECO round left far from its trunk tap,
