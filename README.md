@@ -119,30 +119,37 @@ with its reason, and so do the project's own misses.
 What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
-- RTL comparison: sign-off's rtl check on the second layout fails. It finds
-  the next state of 7 registers (u_transform_engine.twiddle_table.phase_held[0]
-  to [2], u_transform_engine.phase_step, dechirp_job_channel,
-  u_packet_tracker.issued_channel and issued_end) and the A_CLK inputs of the
-  four chip memory SRAMs, which the clock tree drives from clones of the chip
-  memory request gates, different from the RTL, and 836 registers that it
-  cannot match, most of them in the tracker. The comparison of the final
-  netlist with the synthesized one passes, and so do the 24 gate-level runs.
-  Synthesis merged registers of equal next state that the sync repair added
-  (one flop drives dechirp_job_channel[0] and u_packet_tracker.issued_channel[0],
-  another dechirp_job_channel[1] and a bit of dechirp_job_tag), and the check
-  pairs neither by name; whether that is the whole cause is not known.
-- Power: one open channel takes 45.1% of full load against at most 45%
-  (14.056 of 31.163 mW; the tracker keeps 77.4% of its full-load power in
-  the partial run and the channelizer 48.3%), and the free-running clock
-  network 1.447 mW in idle, 4.6% of full load, against the budget of 4% and
-  the 1.386 mW of the power closing run (make power, make power-report).
-- Clock insertion: make clock reads 2.706 ns against 2.7 ns on the flow's
-  extraction; the ECO rounds bring early branches up to the latest register
-  and do not bound the latest.
-- The flow's own extraction reads -0.207 ns of setup after the late ECO
-  round at the enables of clock gate _154528_ and two of its clones (about 40
-  gates of the tracker from u_packet_tracker.grid_channel[0]), where
-  sign-off's slack check, on its own extraction, passes.
+- Layout: the current design's layout (last repair run) is not closed and
+  not signed off. After one repair round on its routed wires, sign-off's
+  timing checks fail setup at -0.709 ns (30 endpoints, a tracker leaf gate
+  enable and the window value lookup), hold at -0.118 ns (89 endpoints) and
+  output hold at scan_out[7] (-0.028 ns), and slew at 35 antenna diode
+  inputs and capacitance at 6 peak unit flop outputs. The whole sign-off
+  (DRC, LVS, antenna, IR drop, equivalence and the rest) was not run on it.
+- RTL comparison: sign-off's rtl check on the sync repair run's second
+  layout failed on 7 registers, the chip memory SRAMs' clock inputs and 836
+  unmatched registers. Two causes were found and mended in the flow (design
+  review X6): the SRAMs hung on clones of their request gates, and the ECO
+  mends put a new net on the driver's side of a buffer, so a flop that
+  synthesis merged with another register lost the net by whose name the
+  check pairs that register. Run alone on the current design's late ECO
+  database, the check finds the registers and macro inputs equal to the RTL
+  (58,038 compare points, 122 of them on random cycles) and failed only on
+  the two pending rows of the earlier layout, which have gone; it also passes
+  on the scan-replaced, placed, clock tree and global route databases. Since
+  the whole sign-off was not run on this layout, the rtl item stays open
+  until it is.
+- Power: on the current layout one open channel takes 45.2% of full load
+  against at most 45% (14.297 of 31.626 mW; the tracker keeps 76.5% of its
+  full-load power in the partial run, and 89.3% of that of its clock network
+  above the leaf gates), and the free-running clock network 1.620 mW in idle,
+  5.1% of full load, against the budget of 4% and the 1.386 mW of the power
+  closing run.
+- Clock insertion and skew: make clock reads 3.367 ns and 0.825 ns on the
+  current layout against 2.7 and 0.6 ns. Its clock tree balances every branch
+  up to a channelizer leaf gate clone that drives two gated-tree roots, and
+  three mends of the latest branch, tried on the earlier tree, each read
+  later (runs/last-repair-run.rst).
 - Size: 114,600 synthesized cells (buffers and ties aside) against at most
   46,500, and 122,082 in all; every unit is larger than the plan, the tracker,
   channelizer and peak unit most, and the window values kept by point add
