@@ -761,6 +761,11 @@ given in the specification (Size and timing of the first build).
        different and 836 unmatched, with no cause found.
      - high
      - A unit gate keeps its own cell at the rib of its SRAM clock pins, and
-       its clones serve the other ribs (commit 9630e92).
-     - The rtl check passes on the scan-replaced, placed and clock tree
-       databases of commit a4ba3e8 with this tree.
+       its clones serve the other ribs (commit 9630e92). The ECO mends give
+       their buffers the loads and leave the driver its net (commit
+       87abbb7).
+     - Fixed on the last repair run's layout (design 170d647): the rtl
+       check, run alone on its late ECO database, finds the registers and
+       macro inputs equal to the RTL, as on its earlier stages and on the
+       scan-replaced, placed and clock tree databases of commit a4ba3e8 with
+       this tree. The whole sign-off was not run on that layout.

@@ -181,6 +181,13 @@ each with its own output folder)::
                              capacitance at 6 pins, worst u_peak_unit.capture_data[35] 383.5 fF
                              against 300 fF (slow corner)
             PASS parasitics, corners, clocks, exceptions, constrained, sdc
+   rtl      FAIL pending     registers and macro inputs equal to the RTL (58,038 compare points, 122
+                             on 20,000 random cycles); failed only on the two pending rows of the
+                             sync repair run's rtl items, which then went (1,097 s)
+
+The rtl check's two differences on the sync repair run's layout are gone on
+this one: each chip memory SRAM hangs on its own request gate, and every
+merged flop keeps the net by whose name the check pairs its register.
 
 The clock tree is deeper than the sync repair run's: the latest unbalanced
 register of the clock tree stage is a channelizer register at 2.994 ns
