@@ -757,8 +757,13 @@ given in the specification (Size and timing of the first build).
      - The sign-off rtl check of the sync repair run's second layout found
        the clock inputs of the four chip memory SRAMs different from the
        RTL. The clock tree had hung each SRAM on a clone of its request gate,
-       which the check lists as a register without a partner. The same check found 7 registers
-       different and 836 unmatched, with no cause found.
+       which the check lists as a register without a partner. The same check
+       found 7 registers different and 836 unmatched: the ECO mends inserted
+       their buffers with the new net on the driver's side, so a flop that
+       synthesis had merged with another register (such as
+       u_packet_tracker.dechirp_job_tag[13], which drives
+       dechirp_job_channel[1]) lost the net by whose name the check pairs
+       that register.
      - high
      - A unit gate keeps its own cell at the rib of its SRAM clock pins, and
        its clones serve the other ribs (commit 9630e92). The ECO mends give
