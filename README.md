@@ -16,7 +16,8 @@ The design on main (commit 170d647) is that of the last repair run
 The sync keeps the run of sync windows that share the strongest window's
 down-chirp tone with a lead, which a later window more than 9/4 as strong
 replaces, so neither one dropped sync window nor a same-SF frame on the
-neighbouring channel moves S0, and the SF12 reservation reads a slot's next
+neighbouring channel moves S0 (the model misses 13 of 17,280 runs that have
+both; Open items), and the SF12 reservation reads a slot's next
 window correctly up to 3N ahead. The tracker keeps the THRESHOLD and
 PAYLOAD_SYMBOLS of every 16-chip point for as long as a window ending there
 can be pending, on a unit gate of their own, so a window takes its own last
@@ -52,9 +53,8 @@ and clock checks, and DRC with no violation. The comparison with the RTL fails:
 it finds 7 registers (in the transform engine's twiddle table and phase
 step, the dechirp job channel and the tracker's issued channel and end) and
 the clock inputs of the four chip memory SRAMs different from the RTL, and
-836 registers it cannot match; synthesis merged registers of equal next
-state that the sync repair added, which the check does not pair, and whether
-that is the whole cause is not known. The size check is
+836 registers it cannot match, for the two causes that design review X6
+gives and that the flow now mends. The size check is
 open. The antenna check failed in that run only on the pending row of the
 earlier net, which has gone (`signoff run --only antenna` afterwards:
 PASS). Two targets stay missed on this layout: one open channel takes
@@ -62,8 +62,8 @@ PASS). Two targets stay missed on this layout: one open channel takes
 1.447 mW in idle (4.6% of full load) against the 1.386 mW of the power
 closing run and the budget of 4% (make power, make power-report); make clock
 reads an insertion delay of 2.706 ns against 2.7 ns on the flow's
-extraction. Each miss stands in `signoff/pending` with its figure and cause,
-and under "Open items" below.
+extraction. `signoff/pending` and "Open items" below give the figures of the
+current design's layout for each miss.
 
 The last layout before it, of the layout repair run (runs/layout-repair-run.rst,
 design commit 7f22eb1), predates the sync repairs and was SIGNOFF OPEN on
