@@ -134,8 +134,8 @@ run and cause:
   synthesis merged with another register lost the net by whose name the
   check pairs that register. Run alone on the current design's late ECO
   database, the check finds the registers and macro inputs equal to the RTL
-  (58,038 compare points, 122 of them on random cycles) and failed only on
-  the two pending rows of the earlier layout, which have gone; it also passes
+  (58,038 compare points, 122 of them on random cycles) and passes, 7 of 7
+  items, once the two pending rows of the earlier layout had gone; it also passes
   on the scan-replaced, placed, clock tree and global route databases. Since
   the whole sign-off was not run on this layout, the rtl item stays open
   until it is.
