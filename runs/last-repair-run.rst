@@ -183,7 +183,17 @@ each with its own output folder)::
             PASS parasitics, corners, clocks, exceptions, constrained, sdc
    rtl      FAIL pending     registers and macro inputs equal to the RTL (58,038 compare points, 122
                              on 20,000 random cycles); failed only on the two pending rows of the
-                             sync repair run's rtl items, which then went (1,097 s)
+                             sync repair run's rtl items, which then went (1,097 s); run again
+                             without them: PASS, 7 of 7 items (1,002 s)
+
+The gate-level check (``--only gatesim``) had not finished when the session
+ended. By then every run of the synthesized netlist had passed from its three
+random starts and from all ones, the fft4096 chain with sync_drop among them
+(a dropped SF12 sync window, 630 to 711 s a run), and on the late ECO
+database's netlist the workload, partial and idle runs had passed from all
+four starts, and the fft4096 chain with sync_drop had passed from two random
+starts (1,622 and 1,623 s). Its other two starts and the other eight bench
+runs on that netlist were still running or not started.
 
 The rtl check's two differences on the sync repair run's layout are gone on
 this one: each chip memory SRAM hangs on its own request gate, and every
