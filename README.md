@@ -89,7 +89,7 @@ give the tool lines.
 | One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served; sync_drop passes in the sign-off bench and make sync-drop | last repair run, model tests and sign-off bench | met on RTL |
 | A same-SF frame on the neighbouring channel | S0 and offset as without it | make sync-neighbour passes (S0 951 and 943); model neighbour sweep: 864 of 864 two-channel SF6 frames, 17,267 of 17,280 with one sync window dropped | last repair run, model tests and make sync-neighbour | met on RTL without a drop; 13 runs with a drop missed |
 | Window values of the last chip | under any legal commits | changes during the job and during the wait before the issue, any number: make values-twice, make values-pending, make values-pending-four and make values-commits (four commits, each after the reply of the one before) pass | last repair run | met on RTL |
-| Same on the final netlist | all runs, random starts | current layout: 14 gate-level runs passed when the session ended (all 16 of the synthesized netlist, with the fft4096 chain and its dropped SF12 sync window from four starts; on the late ECO netlist the workload, partial and idle runs from four starts and the fft4096 chain with sync_drop from two), the rest not run; sync repair run's layout: 24 of 24 | last repair run, signoff --only gatesim (not finished); sync repair run, sign-off gatesim | not shown on the current layout |
+| Same on the final netlist | all runs, random starts | current layout, check not finished: on the late ECO netlist the workload, partial and idle runs passed from four starts each and the fft4096 chain with its dropped SF12 sync window from two, and the other runs were not reached; on the synthesized netlist those four runs passed from all four starts; sync repair run's layout: 24 of 24 | last repair run, signoff --only gatesim; sync repair run, sign-off gatesim | not shown on the current layout |
 | Missed windows, full-load workload | 0 | 0 | last repair run, sign-off bench | met on RTL |
 | Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (make service); make sf12-grid passes | last repair run, make service and make sf12-grid | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | last repair run, sign-off bench (fft4096) | met on RTL |
