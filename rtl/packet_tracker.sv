@@ -1944,10 +1944,8 @@ module packet_tracker (
   logic [5:0]  missed_gap;
   logic [1:0]  lost_increment;
   logic [11:0] missed_sources;
-  logic        missed_change;
 
   assign missed_sources = {replace_search, sweep_drop_new, check_drop, issue_drop, load_late};
-  assign missed_change = missed_sources != 12'd0 || gap_windows != 6'd0 || missed_events != 12'd0 || missed_gap != 6'd0 || missed_increment != 7'd0;
 
   always_comb begin
     missed_now = {1'b0, missed_gap};
@@ -1969,11 +1967,11 @@ module packet_tracker (
       transforms <= 32'd0;
       lost_words <= 32'd0;
     end else begin
-      if (missed_change) begin
-        missed_events <= missed_sources;
-        missed_gap <= gap_windows;
-        missed_increment <= missed_now;
-      end
+      // loaded in every cycle: with no source and nothing counted they load the zeros that they hold, and a
+      // load enable would be the OR of every miss source, too late in the cycle for a clock gate's enable
+      missed_events <= missed_sources;
+      missed_gap <= gap_windows;
+      missed_increment <= missed_now;
       if (missed_increment != 7'd0) begin
         missed_windows <= saturating_add(missed_windows, missed_increment);
       end
