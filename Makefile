@@ -1,5 +1,5 @@
 DESIGN := weipa_demod
-THREADS ?= 8
+THREADS ?= 14
 BUILD ?= build/$(DESIGN)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -79,6 +79,8 @@ export ANTENNA_ROUNDS ?= 3
 export ECO_ROUNDS ?= 2
 # rounds of the late ECO stage on the ECO stage's result
 export LATE_ECO_ROUNDS ?= 1
+# passes after them that mend only outputs over or near their slew and capacitance limits on a fresh extraction
+export CLOSING_PASSES ?= 2
 # the ECO rounds judge SRAM outputs against their limit less this share, and bring SRAM clock pins within this
 # skew of the latest register (the specification's 0.6 ns less room for the rerouting after the mend)
 export SRAM_CAP_MARGIN_PCT ?= 5
@@ -206,7 +208,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/digest/final
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/scripts/eco.tcl > /dev/null
 
 $(BUILD)/digest/late: $(BUILD)/6_final.odb FORCE
-	$(call digest,$< flow/scripts/eco_late.tcl flow/scripts/mend.tcl flow/scripts/mend_late.tcl flow/scripts/clock_nets.tcl flow/scripts/repair.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(LATE_ECO_ROUNDS) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(INSERTION_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(WEAK_DRIVER_DELAY_NS) $(WEAK_DRIVER_CAP_PF) $(WEAK_DRIVER_PATHS) $(SLOW_LIBS))
+	$(call digest,$< flow/scripts/eco_late.tcl flow/scripts/mend.tcl flow/scripts/mend_late.tcl flow/scripts/clock_nets.tcl flow/scripts/repair.tcl $(ROUTE_SCRIPTS),$(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS) $(LATE_ECO_ROUNDS) $(CLOSING_PASSES) $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(SRAM_CAP_MARGIN_PCT) $(CAP_MARGIN_PCT) $(CLOCK_SKEW_TARGET_NS) $(INSERTION_TARGET_NS) $(SRAM_CLOCK_LEAD_NS) $(CTS_DELAY_STEP) $(WEAK_DRIVER_DELAY_NS) $(WEAK_DRIVER_CAP_PF) $(WEAK_DRIVER_PATHS) $(SLOW_LIBS))
 
 $(BUILD)/6_late.odb $(BUILD)/6_late.def &: $(BUILD)/digest/late
 	$(OPENROAD) -log $(LOGS)/6_5_late.log flow/scripts/eco_late.tcl > /dev/null

@@ -53,43 +53,21 @@ proc violations {} {
   return $found
 }
 
-# a round repairs on extracted wires, routes again and is extracted afresh, because the estimates of rerouted
-# nets can still be off; each round's database is kept for the next extraction
-set routed "routing violations         not routed again, nothing to mend"
-set round_input $input
-for {set round 1} {$round <= $::env(LATE_ECO_ROUNDS)} {incr round} {
-  extract_apart $round_input $::env(BUILD)/late_rc_$round
-  set found [violations]
-  if {$round == 1} {
-    set before $found
-    write_slack $reports/late_slack_before.txt
-  }
-  puts "late round $round: $found"
-  if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
-    break
-  }
-
-  remove_fillers
-
-  # each instance with its master, place and nets, to find what the repairs touch
+# each instance with its master, place and nets, to find what an edit touches
+proc take_snapshot {} {
   set snapshot [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
       [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
   }
+  return $snapshot
+}
 
-  global_route -start_incremental
-  mend_sram_clocks $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)
-  mend_late_sram_clocks $::env(SRAM_CLOCK_LEAD_NS) $::env(CTS_DELAY_STEP)
-  mend_early_registers $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)
-  mend_electrical
-  mend_weak_drivers $::env(WEAK_DRIVER_DELAY_NS) $::env(WEAK_DRIVER_CAP_PF) $::env(WEAK_DRIVER_PATHS)
-  repair_modes
-
-  # new and resized cells are legalised around the others, which keep their places and wires
+# new and resized cells are legalised around the others, which keep their places and wires
+proc legalise_edits {snapshot} {
   set moved {}
   set locked {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $snapshot $name]} {
       lappend moved $inst
@@ -108,8 +86,12 @@ for {set round 1} {$round <= $::env(LATE_ECO_ROUNDS)} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  return [llength $moved]
+}
 
-  # nets whose pins changed or moved lose their wires, on the old nets of a changed cell too
+# nets whose pins changed or moved lose their wires, on the old nets of a changed cell too
+proc unroute_touched {snapshot} {
+  set block [ord::get_db_block]
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -155,17 +137,76 @@ for {set round 1} {$round <= $::env(LATE_ECO_ROUNDS)} {incr round} {
       incr rewired
     }
   }
-  puts "late: [llength $moved] new or resized cells, $rewired nets to route again"
+  return $rewired
+}
 
+# fill, the incremental global route of the unrouted nets, detailed route and antenna rounds
+proc route_edits {name} {
   place_fill
-  global_route -end_incremental -congestion_report_file $reports/late_congestion.rpt
-  route_detailed late_$round
-  settle_antennas late_$round $::env(ANTENNA_ROUNDS)
-  set routed "routing violations         [drt::detailed_route_num_drvs]"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/${name}_congestion.rpt
+  route_detailed $name
+  settle_antennas $name $::env(ANTENNA_ROUNDS)
+  return "routing violations         [drt::detailed_route_num_drvs]"
+}
+
+# a round repairs on extracted wires, routes again and is extracted afresh, because the estimates of rerouted
+# nets can still be off; each round's database is kept for the next extraction
+set routed "routing violations         not routed again, nothing to mend"
+set round_input $input
+for {set round 1} {$round <= $::env(LATE_ECO_ROUNDS)} {incr round} {
+  extract_apart $round_input $::env(BUILD)/late_rc_$round
+  set found [violations]
+  if {$round == 1} {
+    set before $found
+    write_slack $reports/late_slack_before.txt
+  }
+  puts "late round $round: $found"
+  if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
+    break
+  }
+
+  remove_fillers
+  set snapshot [take_snapshot]
+  global_route -start_incremental
+  mend_sram_clocks $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)
+  mend_late_sram_clocks $::env(SRAM_CLOCK_LEAD_NS) $::env(CTS_DELAY_STEP)
+  mend_early_registers $::env(CLOCK_SKEW_TARGET_NS) $::env(CTS_DELAY_STEP)
+  mend_electrical
+  mend_weak_drivers $::env(WEAK_DRIVER_DELAY_NS) $::env(WEAK_DRIVER_CAP_PF) $::env(WEAK_DRIVER_PATHS)
+  repair_modes
+  set moved [legalise_edits $snapshot]
+  set rewired [unroute_touched $snapshot]
+  puts "late: $moved new or resized cells, $rewired nets to route again"
+  set routed [route_edits late_$round]
   if {$round < $::env(LATE_ECO_ROUNDS)} {
     set round_input $::env(BUILD)/6_5_late_$round.odb
     write_db $round_input
   }
+}
+
+# a round's rerouting and antenna diodes can leave an output over its slew or capacitance limit, which no
+# later round would see: such pins, on a fresh extraction, are mended alone and only their nets routed again,
+# until none is left or CLOSING_PASSES have run
+set closing [list]
+for {set pass 1} {$pass <= $::env(CLOSING_PASSES)} {incr pass} {
+  set pass_input $::env(BUILD)/6_5_late_close_$pass.odb
+  write_db $pass_input
+  extract_apart $pass_input $::env(BUILD)/late_close_rc_$pass
+  read_constraints $::env(FUNC_SDC)
+  set left [llength [lsort -unique [concat [sram_output_violators] [near_capacitance_limit] [electrical_violators]]]]
+  puts "late closing pass $pass: $left outputs over a slew or capacitance limit or near it"
+  lappend closing $left
+  if {$left == 0} {
+    break
+  }
+  remove_fillers
+  set snapshot [take_snapshot]
+  global_route -start_incremental
+  mend_electrical
+  set moved [legalise_edits $snapshot]
+  set rewired [unroute_touched $snapshot]
+  puts "late closing pass $pass: $moved new or resized cells, $rewired nets to route again"
+  set routed [route_edits late_close_$pass]
 }
 
 write_db $::env(BUILD)/6_late.odb
@@ -188,6 +229,7 @@ dict for {key count} $before {
   puts $channel [format "%-26s %8d %8d" $key $count [dict get $after $key]]
 }
 puts $channel $routed
+puts $channel "closing passes             [llength $closing] ([join $closing { then }] pins found)"
 puts $channel "antenna nets               $antennas"
 close $channel
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/late_setup.txt
