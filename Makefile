@@ -398,7 +398,7 @@ FORCE:
 # cannot hold since they look inside the design. Each run's log is kept under build/sim, and a run fails
 # unless its log ends in BENCH PASS.
 .PHONY: sim-bench service sf12-pair sf12-search threshold-late pending-search pending-slot pending-pair sf12-grid search-order \
-	sync-drop sync-neighbour sync-interleave values-twice values-pending values-pending-four values-commits sync-holdoff restart-pending \
+	sync-drop sync-neighbour sync-beside sync-interleave values-twice values-pending values-pending-four values-commits sync-holdoff restart-pending \
 	unit-gates
 SIM := build/sim
 SIM_THREADS ?= 3
@@ -489,6 +489,11 @@ sync-neighbour: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=sync_neighbour +fabric_offset_ns=3.5,sync_neighbour)
 	$(call sim_run,+test=partial +case=sync_neighbour_two +fabric_offset_ns=6.5,sync_neighbour_two)
 	@grep -q '^BENCH PASS$$' $(SIM)/sync_neighbour.log && grep -q '^BENCH PASS$$' $(SIM)/sync_neighbour_two.log
+
+# sf5 and sf6 frames on channels 1 to 3, where channel 2's tenth sync window is just over 9/4 of its lead
+sync-beside: $(SIM)/obj/bench
+	$(call sim_run,+test=partial +case=sync_beside +fabric_offset_ns=4.7,sync_beside)
+	@grep -q '^BENCH PASS$$' $(SIM)/sync_beside.log
 
 # sf5 frames on channels 0 and 1 at one sample in 8 cycles, where channel 1's first sync result comes between
 # the lead and the strongest sync window of channel 0's frame, which takes slot 4 behind four sf7 and sf8 frames

@@ -703,8 +703,9 @@ within one bin (modulo N). A dropped sync window has no result and neither
 breaks nor extends the run.
 
 The first window of a run is its lead, and a later window j of the run
-becomes the lead when 4 m_j > 9 m_lead. Each window is marked by how it follows
-the result before it:
+becomes the lead when 4 m_j > 9 m_peak, where m_peak is the greatest magnitude
+of the run's results from the lead to the one before j. Each window is marked
+by how it follows the result before it:
 
 .. list-table::
    :header-rows: 1
@@ -743,7 +744,13 @@ boundary at or after the start E_w - N of window w, and S0 lies two symbols
 after it. The estimate holds for offsets below (N - 2)/4 bins in magnitude.
 
 The lead is normally the first window that lies wholly or mostly inside the
-down-chirps, and w the one before it, which lies partly in the up-chirps. When
+down-chirps, and w the one before it, which lies partly in the up-chirps.
+Whether the first window wholly inside the down-chirps takes the lead from the
+window before it can turn on a rise close to 9/4, and either outcome places
+the down-chirps right. The windows wholly inside them differ by a few percent,
+which a frame on another channel or noise decides, and because each window is
+compared with the strongest result of the run since the lead, the second of
+them never takes a lead that the first did not take. When
 the window before the lead was dropped, a lead that reaches 13/16 of the
 strongest lies wholly inside the down-chirps, and w steps back past the gap.
 In the sync sweep below such a lead is at most 0.711 m_max where w must be the
@@ -786,6 +793,20 @@ the strongest, so w is taken a symbol late. The sync_neighbour and
 sync_neighbour_two cases send two such pairs, with the upper channel's frame at
 +7 bins from chip 311 and 303 and the lower one's at +6 bins 63 and 127 chips
 ahead.
+
+The channel sweep of the model's tests places one phase-continuous SF5 to SF7
+frame on each of the four channels at -3/16 to +3/16 of the sample rate, all of
+the same strength, with light noise, offsets within (N - 2)/4 bins and starts
+within four symbols, in 600 runs. S0 falls on the first data symbol for 2,399
+of the 2,400 frames, and for 23,984 of their 24,000 runs with one sync window
+dropped. These misses are not mended. In the frame missed, the window partly
+inside the down-chirps shows another channel's tone, so the run starts at the
+first window wholly inside them and w is taken a symbol late, and 10 of the
+drops missed are of that frame. In the other six, the lead after the dropped
+window lies on the wrong side of 13/16 of the strongest. The sync_beside case
+sends SF5 and SF6 frames on three adjacent channels, where the tenth sync
+window of the frame on the second is just over 9/4 of its lead and the ninth
+just under.
 
 Data windows are generated once S0 is known, when the tenth sync result arrives, a job's length
 after the tenth sync window ends (36 chips for SF12 at 1 Msps, about 896 at one

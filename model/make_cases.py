@@ -38,6 +38,7 @@ class Packet:
     stop: float = None
     preamble: int = 8
     symbols: int = None
+    continuous: bool = False
 
     @property
     def n(self):
@@ -115,9 +116,16 @@ def packet_signal(packet, length):
     values = np.zeros(len(t))
     data = symbol >= packet.sync_start
     values[data] = np.array(packet.values)[symbol[data] - packet.sync_start]
-    phase = chirp_phase(within, n, values, (symbol == packet.preamble) | (symbol == packet.preamble + 1))
+    down = (symbol == packet.preamble) | (symbol == packet.preamble + 1)
+    phase = chirp_phase(within, n, values, down)
 
     carrier = CARRIERS[packet.channel] if packet.carrier is None else packet.carrier
+    # a continuous frame keeps its phase across symbol starts and takes the offset on the absolute sample index.
+    # the default form jumps at data symbols but is kept, so that the other cases' samples stay as they are
+    if packet.continuous:
+        phase -= chirp_phase(0, n, values, down)
+        phase += 2 * np.pi * (carrier / SAMPLE_RATE + packet.offset / (SAMPLES_PER_CHIP * n)) * index + packet.phase
+        return index, packet.amplitude * np.exp(1j * phase)
     phase += 2 * np.pi * packet.offset / n * t
     phase += 2 * np.pi * carrier / SAMPLE_RATE * index + packet.phase
     return index, packet.amplitude * np.exp(1j * phase)
@@ -887,6 +895,34 @@ def sync_neighbour_cases():
     return [sync_neighbour_case("sync_neighbour", 248, 311), sync_neighbour_case("sync_neighbour_two", 176, 303)]
 
 
+# noiseless phase-continuous frames on channels 1 to 3 at -1/16, +1/16 and +3/16 of the sample rate, at one
+# sample in 8 cycles, each channel counting from its own CHIP_START. Channel 2's sf5 frame at -3 bins leads its
+# sync with the eighth window, and the ninth is just under 9/4 of it and the tenth, 0.4% above the ninth, just over.
+# The lead must stay at the eighth to give channel 2's S0 of 462
+SYNC_BESIDE_CARRIERS = {1: -62.5e3, 2: 62.5e3, 3: 187.5e3}
+
+
+def sync_beside_case():
+    settings = {1: (0x01, 6, 40), 2: (0x03, 7, 14), 3: (0x02, 7, 56)}
+    channels = {c: Channel(frequency_word(SYNC_BESIDE_CARRIERS[c]), mask, threshold=3_000_000, payload=payload,
+                           chip_start=start) for c, (mask, payload, start) in settings.items()}
+    frames = [(1, 5, 169, [1, 23, 25, 12, 5, 25], -5, 0.245589),
+              (2, 5, 128, [11, 7, 6, 6, 8, 13, 10], -3, 0.725796),
+              (3, 6, 182, [20, 14, 40, 49, 24, 52, 38], 2, 4.913031)]
+    packets = [Packet(c, sf, chip, values, offset, 250, phase, carrier=SYNC_BESIDE_CARRIERS[c],
+                      origin=-channels[c].chip_start, continuous=True)
+               for c, sf, chip, values, offset, phase in frames]
+    last = packets[-1]
+    samples = (last.chip + 18 * last.n) * SAMPLES_PER_CHIP
+    case = Case("sync_beside", samples, 8, channels, packets, seed=122, noise=0.0)
+    record = next(record for record in run_case(case).tracker.packets if record["channel"] == 2)
+    eighth, ninth, tenth = (magnitude for _, magnitude in record["sync"][7:])
+    if not 4 * ninth <= 9 * eighth < 4 * tenth:
+        raise ValueError(f"{case.name}: channel 2's ninth and tenth sync windows are not either side of 9/4 "
+                         f"of the eighth")
+    return case
+
+
 # noiseless sf5 frames on channels 0 and 1 at one sample in 8 cycles, each channel searching sf5 alone, with
 # channel 1's counts 8 chips ahead so that its windows end between channel 0's. Channel 0's frame at +6 bins
 # leads its run with the ninth sync window, marked next, and its tenth is 0.6% stronger, so w is the eighth,
@@ -1226,7 +1262,7 @@ def main():
     failed = False
     names = sys.argv[1:]
     for case in all_cases() + review_cases() + repair_cases() + parameter_cases() + entry_cases() \
-            + sync_neighbour_cases() + [sync_interleave_case()]:
+            + sync_neighbour_cases() + [sync_interleave_case(), sync_beside_case()]:
         if names and case.name not in names:
             continue
         run = build(case)

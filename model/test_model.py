@@ -468,6 +468,74 @@ def test_neighbour_sweep():
     expect(not missed, f"neighbour sweep: {len(missed)} of {len(frames)} frames not served")
 
 
+# channel 2's sf5 frame between frames on channels 1 and 3, whose tenth sync window is just over 9/4 of the lead
+def test_sync_beside():
+    case = cases.sync_beside_case()
+    run = cases.run_case(case)
+    missed = cases.check(case, run.tracker)
+    expect(not missed, f"sync beside: {'; '.join(missed)}")
+
+
+# channel sweep: one phase-continuous sf5 to sf7 frame on each of four adjacent channels at -3/16 to +3/16 of the
+# sample rate, of the same strength, with light noise, offsets within (N - 2)/4 bins and starts within four
+# symbols. S0 must fall on the frame's first data symbol, within half a symbol since the start chip is not
+# whole, with no sync window dropped and with each one dropped in turn
+CHANNEL_CARRIERS = (-187.5e3, -62.5e3, 62.5e3, 187.5e3)
+CHANNEL_RUNS = 600
+
+
+def serve_channels(seed):
+    local = np.random.default_rng(100_000 + seed)
+    channels = {}
+    packets = []
+    for channel, carrier in enumerate(CHANNEL_CARRIERS):
+        sf = int(local.integers(5, 8))
+        n = 1 << sf
+        edge = (n - 2) // 4
+        offset = int(local.integers(-edge, edge + 1))
+        chip = float(local.integers(100, 100 + 4 * n)) + float(local.uniform(-0.5, 0.5))
+        channels[channel] = cases.Channel(cases.frequency_word(carrier), 1 << (sf - 5), threshold=3_000_000,
+                                          payload=SWEEP_PAYLOAD, chip_start=0)
+        packets.append(cases.Packet(channel, sf, chip, local.integers(0, n, SWEEP_PAYLOAD).tolist(), offset, 250,
+                                    float(local.uniform(0, 2 * np.pi)), carrier=carrier, continuous=True))
+    end = max(packet.chip + (12 + SWEEP_PAYLOAD) * packet.n for packet in packets)
+    case = cases.Case("channels", int((end + 40) * cases.SAMPLES_PER_CHIP), 8, channels, packets, seed=seed + 5,
+                      noise=3.0)
+    run = cases.run_case(case)
+    results = []
+    for packet in packets:
+        records = [record for record in run.tracker.packets if record["channel"] == packet.channel]
+        label = f"run {seed}, channel {packet.channel}, sf {packet.sf} at {packet.offset} bins from chip {packet.chip:.1f}"
+        if not records:
+            results.append((False, f"{label}: not detected"))
+            continue
+        record = records[0]
+        n = 1 << record["sf"]
+        for dropped in [None] + list(range(model.SYNC_WINDOWS)):
+            sync = [None if j == dropped else result for j, result in enumerate(record["sync"])]
+            tone, first, _ = model.sync_choice(sync, n)
+            start = model.wrap_count(model.sync_estimate(record["u"], tone, first, record["e_det"], n)[1])
+            miss = abs((start - packet.first_chip + (1 << 23)) % (1 << 24) - (1 << 23))
+            where = "no sync window dropped" if dropped is None else f"sync window {dropped + 1} dropped"
+            results.append((miss < n // 2, f"{label}, {where}: expected S0 {packet.first_chip}, got {start}"))
+    return results
+
+
+def test_channel_sweep():
+    with Pool(4) as pool:
+        served_runs = pool.map(serve_channels, range(CHANNEL_RUNS))
+    results = [result for run in served_runs for result in run]
+    whole = [message for served, message in results if not served and "sync window " not in message]
+    dropped = [message for served, message in results if not served and "sync window " in message]
+    frames = len(CHANNEL_CARRIERS) * CHANNEL_RUNS
+    print(f"channel sweep: {CHANNEL_RUNS} runs, {frames} frames, {frames - len(whole)} with S0 on the first data "
+          f"symbol, {10 * frames - len(dropped)} of {10 * frames} with one sync window dropped")
+    for message in whole + dropped:
+        print(f"  not served: {message}")
+    expect(not whole and not dropped, f"channel sweep: {len(whole)} of {frames} frames and {len(dropped)} of "
+                                      f"{10 * frames} drops with S0 off")
+
+
 def main():
     tests = [value for name, value in globals().items() if name.startswith("test_")]
     for test in tests:

@@ -336,8 +336,10 @@ def end_word(channel, sf, slot, reason):
 
 # the tone of sync window j is (bin + j n/2) mod n, which the windows over the down-chirps share within a
 # bin. A run of windows with one tone, which a window without a result does not break, keeps a lead window,
-# its first, and a later window of the run more than 9/4 as strong as the lead takes its place. Leading
-# windows over a neighbouring channel's down-chirps are passed over this way. Each window notes how it
+# its first, and a later window of the run more than 9/4 as strong as every result of the run from the lead
+# on takes its place. Leading windows over a neighbouring channel's down-chirps are passed over this way,
+# and a window as strong as one after the lead that did not take its place does not take it either, so the
+# lead stays within the first window wholly inside the down-chirps and the one before it. Each window notes how it
 # follows the result before it: as the next window of the run, after one dropped window of the run, after a
 # dropped window that starts it, or not at all. Windows without a result are None
 FOLLOWS_NEXT, FOLLOWS_GAP, FOLLOWS_DROP, FOLLOWS_NONE = range(4)
@@ -347,6 +349,7 @@ def sync_lead(results, n):
     tone = None
     previous = 0
     best = None
+    peak = 0
     for j, result in enumerate(results, 1):
         if result is None:
             continue
@@ -361,8 +364,9 @@ def sync_lead(results, n):
             follows = FOLLOWS_DROP
         else:
             follows = FOLLOWS_NONE
-        if not matches or 4 * magnitude > 9 * lead[1]:
+        if not matches or 4 * magnitude > 9 * peak:
             lead = (j, magnitude, follows)
+        peak = magnitude if lead[0] == j else max(peak, magnitude)
         previous = j
         tone = value
         if best is None or magnitude > best[0]:

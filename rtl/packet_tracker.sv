@@ -166,12 +166,13 @@ module packet_tracker (
   logic [2:0]  slot_count [8];
   logic [1:0]  slot_channel [8];
   logic [2:0]  slot_sf [8];
-  // sync windows: the lead of the run of windows that show one down-chirp tone, and the strongest window
-  // with the lead of its run
+  // sync windows: the lead of the run of windows that show one down-chirp tone, the strongest result of
+  // the run from its lead on, and the strongest window with the lead of its run
   logic [3:0]  slot_last_index [8];
   logic [3:0]  slot_run_index [8];
   logic [11:0] slot_run_tone [8];
   logic [31:0] slot_run_magnitude [8];
+  logic [31:0] slot_run_peak [8];
   logic [1:0]  slot_run_follows [8];
   logic [31:0] slot_best_magnitude [8];
   logic [11:0] slot_best_tone [8];
@@ -1294,9 +1295,10 @@ module packet_tracker (
   assign result_data = result_window && result_kind == KIND_DATA && !result_late;
   // the tone of sync window j is (bin + j N/2) mod N, which windows over the same down-chirp share within
   // a bin. A new run starts where the tone moves; a window without a result leaves the run as it is. A
-  // window of the run more than 9/4 as strong as the run's lead becomes the lead, which passes over windows
-  // that only a neighbouring channel's down-chirps put in the run. The tone, its match and the magnitude
-  // comparisons are registered while the result waits for the sequencer
+  // window of the run more than 9/4 as strong as every result of the run from the lead on becomes the lead,
+  // which passes over windows that only a neighbouring channel's down-chirps put in the run but not over the
+  // first window wholly inside the down-chirps. The tone, its match and the magnitude comparisons are
+  // registered while the result waits for the sequencer
   localparam logic [1:0] FOLLOWS_NEXT = 2'd0;
   localparam logic [1:0] FOLLOWS_GAP = 2'd1;
   localparam logic [1:0] FOLLOWS_DROP = 2'd2;
@@ -1311,6 +1313,7 @@ module packet_tracker (
   logic        sync_next;
   logic        sync_gap;
   logic        sync_rise;
+  logic        sync_peak;
   logic [11:0] sync_tone;
   logic [1:0]  sync_follows;
   logic        sync_lead;
@@ -1318,7 +1321,7 @@ module packet_tracker (
   assign result_mask = bin_mask(result_sf);
   assign result_tone = (result_bin + (result_down_index[0] ? 12'(half_length(result_sf)) : 12'd0)) & result_mask;
   assign tone_step = (result_tone - slot_run_tone[result_slot]) & result_mask;
-  assign lead_scaled = {1'b0, slot_run_magnitude[result_slot], 3'd0} + {4'd0, slot_run_magnitude[result_slot]};
+  assign lead_scaled = {1'b0, slot_run_peak[result_slot], 3'd0} + {4'd0, slot_run_peak[result_slot]};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -1327,6 +1330,7 @@ module packet_tracker (
       sync_next <= 1'b0;
       sync_gap <= 1'b0;
       sync_rise <= 1'b0;
+      sync_peak <= 1'b0;
       sync_tone <= 12'd0;
     end else if (result_pending) begin
       sync_match <= slot_run_index[result_slot] != 4'd0 && (tone_step == 12'd0 || tone_step == 12'd1 || tone_step == result_mask);
@@ -1334,6 +1338,7 @@ module packet_tracker (
       sync_next <= slot_last_index[result_slot] == result_down_index - 4'd1;
       sync_gap <= slot_last_index[result_slot] == result_down_index - 4'd2;
       sync_rise <= {2'd0, result_magnitude, 2'd0} > lead_scaled;
+      sync_peak <= result_magnitude > slot_run_peak[result_slot];
       sync_tone <= result_tone;
     end
   end
@@ -1560,6 +1565,7 @@ module packet_tracker (
         slot_run_index[s] <= 4'd0;
         slot_run_tone[s] <= 12'd0;
         slot_run_magnitude[s] <= 32'd0;
+        slot_run_peak[s] <= 32'd0;
         slot_run_follows[s] <= FOLLOWS_NONE;
         slot_best_magnitude[s] <= 32'd0;
         slot_best_tone[s] <= 12'd0;
@@ -1601,6 +1607,9 @@ module packet_tracker (
               slot_run_index[s] <= result_down_index;
               slot_run_magnitude[s] <= result_magnitude;
               slot_run_follows[s] <= sync_follows;
+            end
+            if (sync_lead || sync_peak) begin
+              slot_run_peak[s] <= result_magnitude;
             end
           end
           if (result_better && sequence_slot == 3'(s)) begin
