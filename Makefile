@@ -253,7 +253,7 @@ signoff: $(BUILD)/6_late.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
 	$(MAKE) -k clock shift check xcheck gating test-enables pointer-bound power power-report service sf12-pair sf12-search \
-		threshold-late pending-search pending-slot sf12-grid search-order sync-drop sync-neighbour sync-interleave values-pending-four values-commits unit-gates CLOCK_DB=$(BUILD)/6_late.odb \
+		threshold-late pending-search pending-slot sf12-grid search-order sync-drop sync-neighbour sync-beside sync-interleave values-pending-four values-commits unit-gates CLOCK_DB=$(BUILD)/6_late.odb \
 		CLOCK_SPEF=$(BUILD)/late_rc/slow.spef SHIFT_DB=$(BUILD)/6_late.odb \
 		TEST_ENABLE_NETLIST=$(BUILD)/6_late.odb POINTER_DB=$(BUILD)/6_late.odb POINTER_SPEF=$(BUILD)/late_rc/slow.spef; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt

@@ -10,36 +10,40 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the last repair run (design 170d647, late ECO database), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The design on main (commit 170d647) is that of the last repair run
-(runs/last-repair-run.rst), which repairs the sync repair run's design
-(runs/sync-repair-run.rst, commit a4ba3e8) for design review X2, X5 and X6.
-The sync keeps the run of sync windows that share the strongest window's
-down-chirp tone with a lead, which a later window more than 9/4 as strong
-replaces, so neither one dropped sync window nor a same-SF frame on the
-neighbouring channel moves S0 (the model misses 13 of 17,280 runs that have
-both; Open items), and the SF12 reservation reads a slot's next
-window correctly up to 3N ahead. The tracker keeps the THRESHOLD and
-PAYLOAD_SYMBOLS of every 16-chip point for as long as a window ending there
-can be pending, on a unit gate of their own, so a window takes its own last
-chip's values however many commits apply while it waits, and a search job
-carries them from its issue to its result. The flow keeps each SRAM on its
-own request gate and the driver's net at every ECO buffer, for the RTL
-comparison.
+The design on main (commit 2af54db) is that of the sync lead repair run
+(runs/sync-lead-repair-run.rst). The sync keeps the run of sync windows that
+share the strongest window's down-chirp tone with a lead, which a later
+window replaces only when it is more than 9/4 as strong as the strongest
+result of the run since the lead, so a frame beside frames on the other
+channels, one dropped sync window or a same-SF frame on the neighbouring
+channel seldom moves S0 (the model's misses are listed under Open items). The
+SF12 reservation reads a slot's next window correctly up to 3N ahead. The
+tracker keeps the THRESHOLD and PAYLOAD_SYMBOLS of every 16-chip point for as
+long as a window ending there can be pending, on a unit gate of their own, so
+a window takes its own last chip's values however many commits apply while it
+waits. The flow keeps each SRAM on its own request gate and the driver's net
+at every ECO buffer, for the RTL comparison, and ends the late ECO stage with
+closing passes on slew and capacitance.
 
-**The current design's layout is not closed, and the whole sign-off was not
-run on it.** Its layout (runs/last-repair-run.rst, flow of commit 2186192)
-went from synthesis through detailed routing, with no router violation and
-no net over the antenna rules, and through one repair round on the routed
-wires (the late ECO stage, with the ECO stage run without a round). On the
-flow's extraction it leaves setup at -1.019 ns and hold at -0.172 ns, and
-make clock reads an insertion delay of 3.367 ns and a skew of 0.825 ns. The
-sign-off checks run alone on it give the figures in the record: the timing
-group fails (setup -0.709 ns, hold -0.118 ns, slew at antenna diodes and
-the load of two peak unit flops). The window values by point put the
-floorplan at 64.6% of the core against 58.3%, and the clock tree came out
-deeper (656 gate clones against 295). Unless a row of the table names the
-last repair run, its layout figures are those of the sync repair run's
-second layout, the last layout run through the whole sign-off.
+**No layout of the current design has finished, and the whole sign-off was not
+run on it.** Its layout (flow of commit 1e4d691, Makefile defaults, 14
+threads) went from synthesis through global routing, where the flow reads
+setup at -0.930 ns and hold at -0.157 ns and an insertion delay of 2.985 ns
+with a skew of 0.905 ns, and its detailed routing was stopped before it
+finished. The last layout that went further is that of commit 3cf1194, the
+same design before the sync lead repair: detailed routing with no violation
+and no net over the antenna rules, and the ECO stage's two repair rounds,
+after which the flow's extraction reads setup at -0.472 ns (92 endpoints, from
+u_packet_tracker.issued_channel[0] to the window value flight_threshold[50])
+and hold at -0.046 ns, with no output over its slew or capacitance limit. Its
+late ECO stage, with the closing passes, was not run, so the closing passes
+have not run on any layout. The whole sign-off of commit 7c8e7a6 from a clean
+checkout fails on setup (-0.851 ns), on the load of one output (312.8 fF
+against 300 fF) and on the record, which is that of the sync repair run's
+layout (design a4ba3e8); these stay listed in `signoff/pending` until a layout
+of the current design is signed off. Unless a row of the table names another
+run, its layout figures are those of the sync repair run's second layout, the
+last layout run through the whole sign-off.
 
 **The last layout run through the whole sign-off is not signed off.** The
 sync repair run's second layout
@@ -62,8 +66,8 @@ PASS). Two targets stay missed on this layout: one open channel takes
 1.447 mW in idle (4.6% of full load) against the 1.386 mW of the power
 closing run and the budget of 4% (make power, make power-report); make clock
 reads an insertion delay of 2.706 ns against 2.7 ns on the flow's
-extraction. `signoff/pending` and "Open items" below give the figures of the
-current design's layout for each miss.
+extraction. `signoff/pending` and "Open items" below give each miss with the run
+that measured it.
 
 The last layout before it, of the layout repair run (runs/layout-repair-run.rst,
 design commit 7f22eb1), predates the sync repairs and was SIGNOFF OPEN on
@@ -90,16 +94,16 @@ give the tool lines.
 | A same-SF frame on the neighbouring channel | S0 and offset as without it | make sync-neighbour passes (S0 951 and 943); model neighbour sweep: 864 of 864 two-channel SF6 frames, 17,267 of 17,280 with one sync window dropped | last repair run, model tests and make sync-neighbour | met on RTL without a drop; 13 runs with a drop missed |
 | Frames of the same strength on the other channels | S0 on the first data symbol, with or without one dropped sync window | make sync-beside passes (channel 2's S0 462 and its symbols); model channel sweep: 2,399 of 2,400 frames on four adjacent channels, 23,984 of 24,000 with one sync window dropped | sync lead repair, model tests, make sync-beside and sign-off bench | met on the sync_beside case; 1 frame and 16 drops of the channel sweep missed |
 | Window values of the last chip | under any legal commits | changes during the job and during the wait before the issue, any number: make values-twice, make values-pending, make values-pending-four and make values-commits (four commits, each after the reply of the one before) pass | last repair run | met on RTL |
-| Same on the final netlist | all runs, random starts | current layout, check not finished: on the late ECO netlist the workload, partial and idle runs passed from four starts each and the fft4096 chain with its dropped SF12 sync window from two, and the other runs were not reached; on the synthesized netlist those four runs passed from all four starts; sync repair run's layout: 24 of 24 | last repair run, signoff --only gatesim; sync repair run, sign-off gatesim | not shown on the current layout |
+| Same on the final netlist | all runs, random starts | last repair run's layout (design 170d647), check not finished: on the late ECO netlist the workload, partial and idle runs passed from four starts each and the fft4096 chain with its dropped SF12 sync window from two, and the other runs were not reached; on the synthesized netlist those four runs passed from all four starts; sync repair run's layout: 24 of 24 | last repair run, signoff --only gatesim; sync repair run, sign-off gatesim | not shown on the last repair run's layout (design 170d647) |
 | Missed windows, full-load workload | 0 | 0 | last repair run, sign-off bench | met on RTL |
 | Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (make service); make sf12-grid passes | last repair run, make service and make sf12-grid | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | last repair run, sign-off bench (fft4096) | met on RTL |
 | Coverage, lines and branches | >= 90% | 99.62%, 98.80% | last repair run, sign-off coverage | met |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | last repair run, sign-off mutant check | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | current layout: sign-off slack check -0.709 ns (30 of 38,995 endpoints, a tracker leaf gate enable), the flow's extraction -1.019 ns after one repair round; sync repair run's layout: +0.068 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the current layout |
-| Hold, all modes and corners | >= 0 | current layout: -0.118 ns (89 endpoints) and -0.028 ns at scan_out[7]; sync repair run's layout: +0.063 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the current layout |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | last repair run's layout (design 170d647): sign-off slack check -0.709 ns (30 of 38,995 endpoints, a tracker leaf gate enable), the flow's extraction -1.019 ns after one repair round; sync repair run's layout: +0.068 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the last repair run's layout (design 170d647) |
+| Hold, all modes and corners | >= 0 | last repair run's layout (design 170d647): -0.118 ns (89 endpoints) and -0.028 ns at scan_out[7]; sync repair run's layout: +0.063 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the last repair run's layout (design 170d647) |
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst routed path 0.514 ns | CI; sync repair run, second layout, make pointer-bound | met |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | current layout: insertion 3.367 ns, skew 0.825 ns (make clock on the flow's extraction); sync repair run's layout: 2.706 ns and 0.503 ns | last repair run, make clock | missed |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | last repair run's layout (design 170d647): insertion 3.367 ns, skew 0.825 ns (make clock on the flow's extraction); sync repair run's layout: 2.706 ns and 0.503 ns | last repair run, make clock | missed |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
 | Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 64.6% of the frozen core at the floorplan | last repair run, floorplan report | missed |
 | Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations after 6 iterations, and 0 after each ECO round; sign-off routing passes | sync repair run, second layout | met |
@@ -120,34 +124,39 @@ with its reason, and so do the project's own misses.
 What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
-- Layout: the current design's layout (last repair run) is not closed and
-  not signed off. After one repair round on its routed wires, sign-off's
-  timing checks fail setup at -0.709 ns (30 endpoints, a tracker leaf gate
-  enable and the window value lookup), hold at -0.118 ns (89 endpoints) and
-  output hold at scan_out[7] (-0.028 ns), and slew at 35 antenna diode
-  inputs and capacitance at 6 peak unit flop outputs. The whole sign-off
-  (DRC, LVS, antenna, IR drop, equivalence and the rest) was not run on it.
+- Layout: no layout of the current design (commit 2af54db) has finished. Its
+  detailed routing was stopped before it finished, after global routing at
+  -0.930 ns setup and -0.157 ns hold. The layout of commit 3cf1194, the same
+  design before the sync lead repair, leaves setup at -0.472 ns (92
+  endpoints) and hold at -0.046 ns after the ECO stage's two rounds, and its
+  late ECO stage was not run. The whole sign-off of commit 7c8e7a6 failed on
+  setup (-0.851 ns), on capacitance at one output (312.8 fF) and on the
+  record; each is a row of `signoff/pending` (sync lead repair run). The
+  last repair run's layout (design 170d647), with one repair round on its
+  routed wires, failed sign-off's timing checks alone on setup (-0.709 ns),
+  hold (-0.118 ns), output hold at scan_out[7] (-0.028 ns), slew at 35 pins
+  and capacitance at 6.
 - RTL comparison: sign-off's rtl check on the sync repair run's second
   layout failed on 7 registers, the chip memory SRAMs' clock inputs and 836
   unmatched registers. Two causes were found and mended in the flow (design
   review X6): the SRAMs hung on clones of their request gates, and the ECO
   mends put a new net on the driver's side of a buffer, so a flop that
   synthesis merged with another register lost the net by whose name the
-  check pairs that register. Run alone on the current design's late ECO
+  check pairs that register. Run alone on the last repair run's late ECO
   database, the check finds the registers and macro inputs equal to the RTL
   (58,038 compare points, 122 of them on random cycles) and passes, 7 of 7
   items, once the two pending rows of the earlier layout had gone; it also passes
-  on the scan-replaced, placed, clock tree and global route databases. Since
-  the whole sign-off was not run on this layout, the rtl item stays open
-  until it is.
-- Power: on the current layout one open channel takes 45.2% of full load
+  on the scan-replaced, placed, clock tree and global route databases. That
+  layout is of design 170d647, and the check has not run on a layout of the
+  current design, so the rtl item stays open until it does.
+- Power: on the last repair run's layout (design 170d647) one open channel takes 45.2% of full load
   against at most 45% (14.297 of 31.626 mW; the tracker keeps 76.5% of its
   full-load power in the partial run, and 89.3% of that of its clock network
   above the leaf gates), and the free-running clock network 1.620 mW in idle,
   5.1% of full load, against the budget of 4% and the 1.386 mW of the power
   closing run.
 - Clock insertion and skew: make clock reads 3.367 ns and 0.825 ns on the
-  current layout against 2.7 and 0.6 ns. Its clock tree balances every branch
+  last repair run's layout (design 170d647) against 2.7 and 0.6 ns. Its clock tree balances every branch
   up to a channelizer leaf gate clone that drives two gated-tree roots, and
   three mends of the latest branch, tried on the earlier tree, each read
   later (runs/last-repair-run.rst).
@@ -184,9 +193,10 @@ run and cause:
 
 `make views` writes the views of the final database into
 `build/weipa_demod/views/`; they are build results and are not committed, and
-`make signoff` from a clean clone rebuilds them. They were made for the
-current design from its second layout's late ECO database (`make gds views`),
-which is not signed off. Integration notes are in `doc/integration.rst`.
+`make signoff` from a clean clone rebuilds them. They were last made
+for the sync repair run's design (a4ba3e8) from its second layout's late ECO
+database (`make gds views`), which is not signed off, and have not been made
+for the current design. Integration notes are in `doc/integration.rst`.
 
 | View | File |
 |---|---|
@@ -196,7 +206,7 @@ which is not signed off. Integration notes are in `doc/integration.rst`.
 | Netlist, without and with physical cells | `weipa_demod.v`, `weipa_demod_physical.v` |
 | SPEF, each corner | `weipa_demod_slow.spef`, `weipa_demod_fast.spef` |
 | SDC, each mode | `weipa_demod_func.sdc`, `weipa_demod_shift.sdc` |
-| Three-run power report | `runs/sync-repair-run-power.rst`, of the sync repair run's second layout; `runs/last-repair-run-power.rst` is that of the current design's layout, which has no other views (both generated by `flow/scripts/power_report.py`) |
+| Three-run power report | `runs/sync-repair-run-power.rst`, of the sync repair run's second layout; `runs/last-repair-run-power.rst` is that of the last repair run's layout (design 170d647), which has no other views (both generated by `flow/scripts/power_report.py`) |
 
 ## Tools
 
@@ -221,7 +231,10 @@ pointer-bound checks. `make grt`, `make
 route`, `make final` and `make late` build through global routing, detailed
 routing, the ECO rounds and the late ECO round (in which each weak driver on a
 failing setup path also gets a strong buffer, since setup repair on routed nets
-only resizes gates), `make gds` streams the GDS and `make views` writes the hand-off
+only resizes gates), followed by up to `CLOSING_PASSES` (two) passes that
+extract the routed wires again and mend each output over or near its slew or
+capacitance limit. The flow runs with `THREADS` (14) threads, and its results
+repeat at a fixed count. `make gds` streams the GDS and `make views` writes the hand-off
 views (GDS, abstract LEF, Liberty at the slow and the fast corner, netlists,
 SPEF per corner and SDC per mode) into `build/weipa_demod/views/`. `make
 signoff` builds all of it from a clean checkout, runs the whole sign-off and
@@ -239,7 +252,8 @@ core-launched Gray pointer bit against the core period less skew and
 aperture), and the long bench runs with the unit gate checks (`make service`,
 `make sf12-pair`, `make sf12-search`, `make threshold-late`, `make
 pending-search`, `make pending-slot`, `make sf12-grid`, `make search-order`,
-`make sync-drop` and `make unit-gates`). `make values-twice`, `make
+`make sync-drop`, `make sync-neighbour`, `make sync-beside`, `make
+sync-interleave` and `make unit-gates`). `make values-twice`, `make
 values-pending` and `make pending-pair` run cases that CI also runs in the
 sign-off bench's chains, and `make values-pending-four` and `make
 values-commits` make four changes of PAYLOAD_SYMBOLS while the detecting
@@ -247,7 +261,8 @@ window waits. It takes hours and is not part of CI. `make image` draws
 the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
 also writes the sign-off run's figures to `runs/signoff.csv`, against which the
 record check of later runs compares; a release run is made so. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
-cases in `tests/cases/`, and `python3 model/test_model.py` checks the model.
+cases in `tests/cases/`, and `python3 model/test_model.py` checks the model; it fails on its channel sweep,
+whose misses are listed under Open items.
 
 ## Layout of the repository
 
