@@ -181,9 +181,11 @@ run and cause:
 - Design review N2 is open: a chip of a channel's old run can enter its new
   run when a disable and an enable commit apply within a few cycles. It has
   no run.
-- Mutant survivors 6, 19 and 28 (all modules) and 110 and 112 (control, the
+- Mutant survivors 6, 19 and 28 (all modules) and 109 and 111 (control, the
   request gate reset term and `flight_loaded != flight_tail`) are not caught
-  by the sign-off bench; runs/sync-repair-run.rst gives what is known of each.
+  by the sign-off bench (CI run on commit 2af54db); runs/sync-repair-run.rst
+  gives what is known of each, with the two control survivors numbered 110
+  and 112.
 - DRC and LVS read the SRAMs as black boxes, and DRC does not check density.
 - When the SF12 reservation releases several held windows at once, a search
   window can go before a data window of the same channel. The specification
