@@ -301,7 +301,7 @@ corner. A dash means the stage was not reached.
      - 122,082 cells at synthesis, 64.6% at the floorplan, 70% after the late ECO stage; insertion 3.367 ns, skew 0.825 ns; partial power 45.2%
    * - `sync lead repair run <sync-lead-repair-run.rst>`_
      - 3cf1194, 2af54db
-     - 3cf1194: ECO stage (flow of 1e4d691, two rounds), late ECO stage stopped; 2af54db: route stage stopped in the antenna repair; no sign-off check on either layout
+     - 3cf1194: ECO stage (flow of 1e4d691, two rounds), late ECO stage stopped; 2af54db: detailed routing (-1.452 ns setup, -0.245 ns hold on the flow's figures), ECO stage not run; no sign-off check on either layout
      - -0.472 (flow, 3cf1194 after the ECO stage)
      - -12.974 (flow)
      - -0.046 (flow)

@@ -7,7 +7,8 @@ the other channels, removes the load enable of the tracker's missed-window
 status registers, adds closing passes on slew and capacitance to the late ECO
 stage, and lays out the design of commit 3cf1194 from synthesis. The design
 with the repaired sync lead (commit 2af54db) was laid out from synthesis
-after it, and its layout had not finished when the session ended.
+after it, and its layout had gone through detailed routing when the session
+ended.
 
 Changes after the last repair run
 =================================
@@ -109,9 +110,9 @@ Layout of commit 2af54db
 ========================
 
 Started from an empty build folder with ``make late`` at the Makefile's
-defaults (flow of commit 1e4d691), and stopped in the route stage when the
-session's time ran out. The stages before it are saved, so ``make late``
-goes on from the route stage::
+defaults (flow of commit 1e4d691). It was stopped at the start of the ECO
+stage when the session's time ran out; ``make late`` in the same build folder
+goes on from the ECO stage::
 
    stage        func setup   func hold   shift setup   note
    synthesis    -            -           -             122,605 cells; 64.9% of the core at the floorplan
@@ -120,8 +121,10 @@ goes on from the route stage::
    grt          -0.930 ns    -0.157 ns   +7.023 ns     after two repair rounds (first route -2.795 ns,
                                                        insertion 3.436 ns, skew 0.891 ns); insertion
                                                        2.985 ns, skew 0.905 ns
-   route        -            -           -             0 router violations after 7 iterations; antenna nets
-                                                       152, and the stage stopped in their repair
+   route        -1.452 ns    -0.245 ns   +6.998 ns     0 router violations after 7 iterations; antenna nets
+                                                       152, 15 after round 1, 1 after round 2 (one gate
+                                                       enlarged), 0 after round 3; TNS -159.4 ns; 70%
+                                                       utilisation
 
 Unchecked
 =========

@@ -27,23 +27,24 @@ closing passes on slew and capacitance.
 
 **No layout of the current design has finished, and the whole sign-off was not
 run on it.** Its layout (flow of commit 1e4d691, Makefile defaults, 14
-threads) went from synthesis through global routing, where the flow reads
-setup at -0.930 ns and hold at -0.157 ns and an insertion delay of 2.985 ns
-with a skew of 0.905 ns, and its detailed routing was stopped before it
-finished. The last layout that went further is that of commit 3cf1194, the
-same design before the sync lead repair: detailed routing with no violation
-and no net over the antenna rules, and the ECO stage's two repair rounds,
-after which the flow's extraction reads setup at -0.472 ns (92 endpoints, from
-u_packet_tracker.issued_channel[0] to the window value flight_threshold[50])
-and hold at -0.046 ns, with no output over its slew or capacitance limit. Its
-late ECO stage, with the closing passes, was not run, so the closing passes
-have not run on any layout. The whole sign-off of commit 7c8e7a6 from a clean
-checkout fails on setup (-0.851 ns), on the load of one output (312.8 fF
-against 300 fF) and on the record, which is that of the sync repair run's
-layout (design a4ba3e8); these stay listed in `signoff/pending` until a layout
-of the current design is signed off. Unless a row of the table names another
-run, its layout figures are those of the sync repair run's second layout, the
-last layout run through the whole sign-off.
+threads) went from synthesis through detailed routing, with no router
+violation and no net over the antenna rules. The flow reads setup at -0.930 ns
+and hold at -0.157 ns with an insertion delay of 2.985 ns and a skew of 0.905
+ns after global routing, and setup at -1.452 ns and hold at -0.245 ns after
+detailed routing. Its ECO and late ECO stages have not run. The layout of
+commit 3cf1194, the same design before the sync lead repair, went on through
+the ECO stage's two repair rounds, after which the flow's extraction reads
+setup at -0.472 ns (92 endpoints, from u_packet_tracker.issued_channel[0] to
+the window value flight_threshold[50]) and hold at -0.046 ns, with no output
+over its slew or capacitance limit. Its late ECO stage, with the closing
+passes, was not run, so the closing passes have not run on any layout. The
+whole sign-off of commit 7c8e7a6 from a clean checkout fails on setup (-0.851
+ns), on the load of one output (312.8 fF against 300 fF) and on the record,
+which is that of the sync repair run's layout (design a4ba3e8); these stay
+listed in `signoff/pending` until a layout of the current design is signed
+off. Unless a row of the table names another run, its layout figures are those
+of the sync repair run's second layout, the last layout run through the whole
+sign-off.
 
 **The last layout run through the whole sign-off is not signed off.** The
 sync repair run's second layout
@@ -124,9 +125,9 @@ with its reason, and so do the project's own misses.
 What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
-- Layout: no layout of the current design (commit 2af54db) has finished. Its
-  detailed routing was stopped before it finished, after global routing at
-  -0.930 ns setup and -0.157 ns hold. The layout of commit 3cf1194, the same
+- Layout: no layout of the current design (commit 2af54db) has finished. It
+  went through detailed routing (setup -1.452 ns, hold -0.245 ns on the
+  flow's figures), and its ECO and late ECO stages have not run. The layout of commit 3cf1194, the same
   design before the sync lead repair, leaves setup at -0.472 ns (92
   endpoints) and hold at -0.046 ns after the ECO stage's two rounds, and its
   late ECO stage was not run. The whole sign-off of commit 7c8e7a6 failed on
