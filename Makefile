@@ -490,10 +490,15 @@ sync-neighbour: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=sync_neighbour_two +fabric_offset_ns=6.5,sync_neighbour_two)
 	@grep -q '^BENCH PASS$$' $(SIM)/sync_neighbour.log && grep -q '^BENCH PASS$$' $(SIM)/sync_neighbour_two.log
 
-# sf5 and sf6 frames on channels 1 to 3, where channel 2's tenth sync window is just over 9/4 of its lead
+# sf5 and sf6 frames on channels 1 to 3, where channel 2's tenth sync window is just over 9/4 of its eighth; sf7
+# frames on channels 1 and 2, and sf5 frames on channels 2 and 3, where another channel's down-chirps reach into
+# the second channel's last up-chirp windows
 sync-beside: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=sync_beside +fabric_offset_ns=4.7,sync_beside)
-	@grep -q '^BENCH PASS$$' $(SIM)/sync_beside.log
+	$(call sim_run,+test=partial +case=sync_beside_early +fabric_offset_ns=2.1,sync_beside_early)
+	$(call sim_run,+test=partial +case=sync_beside_late +fabric_offset_ns=8.3,sync_beside_late)
+	@grep -q '^BENCH PASS$$' $(SIM)/sync_beside.log && grep -q '^BENCH PASS$$' $(SIM)/sync_beside_early.log && \
+		grep -q '^BENCH PASS$$' $(SIM)/sync_beside_late.log
 
 # sf5 frames on channels 0 and 1 at one sample in 8 cycles, where channel 1's first sync result comes between
 # the lead and the strongest sync window of channel 0's frame, which takes slot 4 behind four sf7 and sf8 frames

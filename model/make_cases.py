@@ -896,9 +896,9 @@ def sync_neighbour_cases():
 
 
 # noiseless phase-continuous frames on channels 1 to 3 at -1/16, +1/16 and +3/16 of the sample rate, at one
-# sample in 8 cycles, each channel counting from its own CHIP_START. Channel 2's sf5 frame at -3 bins leads its
-# sync with the eighth window, and the ninth is just under 9/4 of it and the tenth, 0.4% above the ninth, just over.
-# The lead must stay at the eighth to give channel 2's S0 of 462
+# sample in 8 cycles, each channel counting from its own CHIP_START. Of channel 2's sf5 frame at -3 bins, the
+# ninth sync window is just under 9/4 of the eighth and the tenth, 0.4% above the ninth, just over, so a rule on
+# the rise from one window to the next turns on a few percent here. Channel 2's S0 must be 462
 SYNC_BESIDE_CARRIERS = {1: -62.5e3, 2: 62.5e3, 3: 187.5e3}
 
 
@@ -923,12 +923,62 @@ def sync_beside_case():
     return case
 
 
+# noiseless phase-continuous frames on two adjacent channels, one sample every 8 cycles, with the stream stopped at
+# sample 0 for the one COMMIT that enables them. A frame at a large offset reaches past its band edge, and a
+# frame's down-chirps reach into the neighbouring channel's band a few bins from that channel's own down-chirp
+# tone, over the last up-chirp of its frame
+SYNC_ACROSS_CARRIERS = {1: -62.5e3, 2: 62.5e3, 3: 187.5e3}
+
+
+def sync_across_case(name, settings, frames, check):
+    channels = {c: Channel(frequency_word(SYNC_ACROSS_CARRIERS[c]), mask, threshold=3_000_000, payload=payload,
+                           chip_start=start) for c, (mask, payload, start) in settings.items()}
+    packets = [Packet(c, sf, chip, values, offset, 250, phase, carrier=SYNC_ACROSS_CARRIERS[c],
+                      origin=-channels[c].chip_start, continuous=True)
+               for c, sf, chip, values, offset, phase in frames]
+    end = max(packet.chip + (packet.sync_start + len(packet.values) + 6) * packet.n for packet in packets)
+    case = Case(name, int(end * SAMPLES_PER_CHIP), 8, channels, packets, seed=123, noise=0.0)
+    record = next(record for record in run_case(case).tracker.packets if record["channel"] == packets[1].channel)
+    if not check(record):
+        raise ValueError(f"{case.name}: channel {packets[1].channel}'s sync windows lack the property the case is for")
+    return case
+
+
+# sf7 frames on channels 1 and 2 at +31 and -31 bins. Channel 2's sixth sync window lies wholly over its
+# up-chirps and peaks on channel 1's down-chirps within a bin of the seventh's tone, and the eighth, the first
+# mostly inside channel 2's down-chirps, is less than 9/4 of the seventh, so a rule on the rise from the start of
+# the run places the down-chirps a symbol early. Channel 2's S0 must be 1,749
+def sync_beside_early_case():
+    def check(record):
+        n = 1 << record["sf"]
+        tones = [(b + j * n // 2) % n for j, (b, _) in enumerate(record["sync"], 1)]
+        m = [magnitude for _, magnitude in record["sync"]]
+        return model.near(tones[5], tones[6], n) and 4 * m[7] < 9 * m[6] and record["first_chip"] == 1_749
+    return sync_across_case("sync_beside_early", {1: (0x04, 3, 88), 2: (0x04, 4, 104)},
+                            [(1, 7, 304, [59, 100, 47], 31, 3.474766), (2, 7, 365, [39, 81, 52, 40], -31, 2.903844)],
+                            check)
+
+
+# sf5 frames on channels 2 and 3 at +7 and +4 bins. Channel 3's seventh and eighth sync windows peak on channel 2's
+# down-chirps, on another tone than the ninth and tenth, which lie wholly inside channel 3's down-chirps, so a
+# run that starts at the ninth places the down-chirps a symbol late. Channel 3's S0 must be 413
+def sync_beside_late_case():
+    def check(record):
+        n = 1 << record["sf"]
+        tones = [(b + j * n // 2) % n for j, (b, _) in enumerate(record["sync"], 1)]
+        return not model.near(tones[7], tones[8], n) and model.near(tones[8], tones[9], n) and \
+            record["first_chip"] == 413
+    return sync_across_case("sync_beside_late", {2: (0x01, 2, 15), 3: (0x01, 5, 23)},
+                            [(2, 5, 76, [28, 11], 7, 5.472637), (3, 5, 70, [24, 16, 20, 20, 28], 4, 3.666956)],
+                            check)
+
+
 # noiseless sf5 frames on channels 0 and 1 at one sample in 8 cycles, each channel searching sf5 alone, with
 # channel 1's counts 8 chips ahead so that its windows end between channel 0's. Channel 0's frame at +6 bins
-# leads its run with the ninth sync window, marked next, and its tenth is 0.6% stronger, so w is the eighth,
-# which starts less than N/2 before the down-chirps. Channel 1's frame is detected 136 chips after channel 0's,
-# so its first sync result, marked none, arrives between channel 0's ninth and tenth. Channel 0's S0 of 2,031
-# holds only if the tenth takes the mark of its own run's lead and not that of the result before it. Quieter
+# has its strongest sync window at the tenth, 0.6% above the ninth, and w is the eighth, which starts less than
+# N/2 before the down-chirps. Channel 1's frame is detected 136 chips after channel 0's, so its first sync result,
+# which starts a run, arrives between channel 0's ninth and tenth. Channel 0's S0 of 2,031 holds only if the
+# tenth joins the run of its own slot's ninth and not that of the result before it. Quieter
 # sf7 and sf8 frames on channels 2 and 3 hold slots 0 to 3 when channel 0 detects, so its frame takes slot 4.
 # Their windows end outside the 8 chips between channel 1's first sync window and channel 0's tenth, and the
 # sf8 frames are cut off in their sync
@@ -953,8 +1003,9 @@ def sync_interleave_case():
     record = tracked(trial, first)
     n = first.n
     magnitudes = [magnitude for _, magnitude in record["sync"]]
-    if magnitudes.index(max(magnitudes)) != 9 or model.sync_lead(record["sync"], n)[2] != (9, magnitudes[8], model.FOLLOWS_NEXT):
-        raise ValueError(f"{case.name}: channel 0's strongest sync window is not the tenth behind a lead at the ninth")
+    strongest = model.sync_strongest(record["sync"], n)
+    if strongest[0] != 10 or strongest[3] > 8:
+        raise ValueError(f"{case.name}: channel 0's strongest sync window is not the tenth in a run from the eighth")
     if model.sync_estimate(record["u"], record["tone"], 9, record["e_det"], n)[1] == record["first_chip"]:
         raise ValueError(f"{case.name}: w at the ninth sync window gives the same S0")
     gap = tracked(trial, second)["e_det"] - 8 - record["e_det"]
@@ -1262,7 +1313,8 @@ def main():
     failed = False
     names = sys.argv[1:]
     for case in all_cases() + review_cases() + repair_cases() + parameter_cases() + entry_cases() \
-            + sync_neighbour_cases() + [sync_interleave_case(), sync_beside_case()]:
+            + sync_neighbour_cases() + [sync_interleave_case(), sync_beside_case(), sync_beside_early_case(),
+                                        sync_beside_late_case()]:
         if names and case.name not in names:
             continue
         run = build(case)

@@ -221,11 +221,38 @@ def test_sync():
             tone = (d + j * n // 2) % n
             result = model.sync_estimate(u, tone, j, e_det, n)
             expect(result == (offset, start + 10 * n), f"sync sf {sf} window end {e_d - start} gives {result}")
-    expect(model.start_window(5, model.FOLLOWS_NEXT, True) == 4, "lead after a window of its run")
-    expect(model.start_window(5, model.FOLLOWS_GAP, True) == 3, "strong lead after a gap in its run")
-    expect(model.start_window(5, model.FOLLOWS_GAP, False) == 5, "weak lead after a gap in its run")
-    expect(model.start_window(5, model.FOLLOWS_DROP, True) == 4, "strong lead after a dropped window")
-    expect(model.start_window(5, model.FOLLOWS_NONE, True) == 5, "lead that starts its run")
+    # the weights against the shares they stand for, at the middle of each step
+    for i in range(8):
+        s = (2 * i + 1) / 32
+        shares = {-1: (0.5 + s) ** 2, 0: 1.0, 1: 1.0, 2: (1 - s) ** 2, 3: (0.5 - s) ** 2}
+        for r, (a, b) in enumerate(model.PLACEMENT_WEIGHTS[i], -1):
+            first, second = shares.get(r, 0.0), shares.get(r - 2, s * s if r == 0 else 0.0)
+            expect(abs(a - 32 * 16 * (second - first)) <= 16 and abs(b - 256 * (second ** 2 - first ** 2)) <= 16,
+                   f"placement weights of step {i}, window p_a{r:+d}")
+    # ideal power shares of a frame whose down-chirps start at window p's start less s N, for every p, s and
+    # dropped window: w must be p - 1, or p - 2 where that window starts inside the last up-chirp
+    for sf in (5, 7):
+        n = 1 << sf
+        for p in range(3, 11):
+            for lead in range(1, n // 2 + 1):
+                overlap = {p - 2: lead / n, p - 1: 0.5 + lead / n, p: 1.0, p + 1: 1.0, p + 2: 1.0 - lead / n,
+                           p + 3: 0.5 - lead / n}
+                # u and tone of a boundary lead chips before window p's start, at no offset
+                boundary = (p - 2) * n // 2 - lead
+                u, tone = -boundary % n, boundary % n
+                for dropped in [None] + list(range(10)):
+                    results = []
+                    for j in range(1, 11):
+                        magnitude = int(40_000_000 * max(overlap.get(j, 0.0), 0.0) ** 2)
+                        results.append(None if j - 1 == dropped else
+                                       ((tone - j * n // 2) % n if magnitude else (tone + n // 2 + 3) % n,
+                                        magnitude or 1_000_000))
+                    choice = model.sync_choice(results, u, n)
+                    if choice is None:
+                        continue
+                    start = model.sync_estimate(u, choice[0], choice[1], 0, n)[1]
+                    expect(start == boundary + 2 * n, f"ideal frame sf {sf}, p {p}, {lead} chips, window {dropped} "
+                                                      f"dropped: w {choice[1]}, S0 {start} for {boundary + 2 * n}")
 
 
 def test_words():
@@ -372,24 +399,23 @@ def serve_frame(frame):
     return results, margins
 
 
-# each one of a packet's sync windows dropped in turn, with the strength of the lead where the two choices of w
-# for a lead after a dropped window give different S0
+# each one of a packet's sync windows dropped in turn, with the placement's margin: the difference of the squared
+# errors of the two placements in units of a full window's squared power, signed so that it is positive when the
+# placement is right
 def dropped_windows(record, offset, first_chip, results, label):
     n = 1 << record["sf"]
     margins = []
-    for dropped in range(model.SYNC_WINDOWS):
+    for dropped in [None] + list(range(model.SYNC_WINDOWS)):
         sync = [None if j == dropped else result for j, result in enumerate(record["sync"])]
-        tone, first, magnitude = model.sync_choice(sync, n)
+        tone, first, magnitude = model.sync_choice(sync, record["u"], n)
         estimate = model.sync_estimate(record["u"], tone, first, record["e_det"], n)
         served = (estimate[0], model.wrap_count(estimate[1])) == (offset, first_chip)
-        lead = model.sync_lead(sync, n)[2]
-        if lead[2] in (model.FOLLOWS_GAP, model.FOLLOWS_DROP):
-            strong, weak = (model.sync_estimate(record["u"], tone, model.start_window(lead[0], lead[2], near),
-                                                record["e_det"], n)[1] for near in (True, False))
-            if strong != weak:
-                margins.append((lead[1] / magnitude, model.wrap_count(strong) == first_chip))
-        results.append((served, f"{label}, sync window {dropped + 1} dropped: expected S0 {first_chip}, "
-                                f"got {estimate}"))
+        placement = model.sync_placement(sync, record["u"], n)
+        full = 8 + model.magnitude_code(placement[1])[1]
+        margins.append(abs(placement[4]) / (full * 256) * (1 if served else -1))
+        if dropped is not None:
+            results.append((served, f"{label}, sync window {dropped + 1} dropped: expected S0 {first_chip}, "
+                                    f"got {estimate}"))
     return margins
 
 
@@ -406,11 +432,7 @@ def test_sync_sweep():
     margins = [margin for _, frame in served_frames for margin in frame]
     missed = [message for served, message in results if not served]
     print(f"sync sweep: {len(frames)} frames, {len(results)} runs and drops, {len(results) - len(missed)} served")
-    weak = max((ratio for ratio, strong in margins if not strong), default=0.0)
-    strong = min((ratio for ratio, strong in margins if strong), default=1.0)
-    print(f"sync sweep: a lead after a dropped window at most {weak:.3f} of the strongest where w is the lead, "
-          f"at least {strong:.3f} where w lies before it")
-    expect(weak < 13 / 16 <= strong, "sync sweep: 13/16 does not part weak and strong leads")
+    print(f"sync sweep: smallest placement margin {min(margins):.3f} of a full window's squared power")
     for message in missed:
         print(f"  not served: {message}")
     expect(not missed, f"sync sweep: {len(missed)} of {len(results)} frames not served")
@@ -466,14 +488,16 @@ def test_neighbour_sweep():
     for message in missed + missed_drops:
         print(f"  not served: {message}")
     expect(not missed, f"neighbour sweep: {len(missed)} of {len(frames)} frames not served")
+    expect(not missed_drops, f"neighbour sweep: {len(missed_drops)} of {len(drops)} drops not served")
 
 
-# channel 2's sf5 frame between frames on channels 1 and 3, whose tenth sync window is just over 9/4 of the lead
+# channel 2's sf5 frame between frames on channels 1 and 3, whose tenth sync window is just over 9/4 of the
+# eighth, and the frames of two adjacent channels whose down-chirps reach into the other's last up-chirp windows
 def test_sync_beside():
-    case = cases.sync_beside_case()
-    run = cases.run_case(case)
-    missed = cases.check(case, run.tracker)
-    expect(not missed, f"sync beside: {'; '.join(missed)}")
+    for case in (cases.sync_beside_case(), cases.sync_beside_early_case(), cases.sync_beside_late_case()):
+        run = cases.run_case(case)
+        missed = cases.check(case, run.tracker)
+        expect(not missed, f"{case.name}: {'; '.join(missed)}")
 
 
 # channel sweep: one phase-continuous sf5 to sf7 frame on each of four adjacent channels at -3/16 to +3/16 of the
@@ -513,7 +537,7 @@ def serve_channels(seed):
         n = 1 << record["sf"]
         for dropped in [None] + list(range(model.SYNC_WINDOWS)):
             sync = [None if j == dropped else result for j, result in enumerate(record["sync"])]
-            tone, first, _ = model.sync_choice(sync, n)
+            tone, first, _ = model.sync_choice(sync, record["u"], n)
             start = model.wrap_count(model.sync_estimate(record["u"], tone, first, record["e_det"], n)[1])
             miss = abs((start - packet.first_chip + (1 << 23)) % (1 << 24) - (1 << 23))
             where = "no sync window dropped" if dropped is None else f"sync window {dropped + 1} dropped"

@@ -334,73 +334,99 @@ def end_word(channel, sf, slot, reason):
 
 # sync
 
-# the tone of sync window j is (bin + j n/2) mod n, which the windows over the down-chirps share within a
-# bin. A run of windows with one tone, which a window without a result does not break, keeps a lead window,
-# its first, and a later window of the run more than 9/4 as strong as every result of the run from the lead
-# on takes its place. Leading windows over a neighbouring channel's down-chirps are passed over this way,
-# and a window as strong as one after the lead that did not take its place does not take it either, so the
-# lead stays within the first window wholly inside the down-chirps and the one before it. Each window notes how it
-# follows the result before it: as the next window of the run, after one dropped window of the run, after a
-# dropped window that starts it, or not at all. Windows without a result are None
-FOLLOWS_NEXT, FOLLOWS_GAP, FOLLOWS_DROP, FOLLOWS_NONE = range(4)
+# the tone of sync window j is (bin + j n/2) mod n, which the windows over the down-chirps share within a bin. The
+# run of the strongest window is the windows from it back and on to the nearest results whose tones step by more
+# than a bin; a window without a result neither breaks nor extends it. The fine timing from u and the tone gives the
+# start of every window within its symbol, so the first window p wholly inside the down-chirps is one of every other
+# window, p_a or p_a + 2 beside the strongest. Each placement gives every window its share of the power of a window
+# wholly inside them, and the sign of the difference of the two squared errors over the windows with a result, the
+# strongest taken as full, chooses it. A window outside the run counts as silent, so a tone or a rise that a frame
+# on another channel puts into one window moves one term and not the choice. Windows without a result are None
+SYNC_SCALE = 16
 
 
-def sync_lead(results, n):
-    tone = None
-    previous = 0
-    best = None
-    peak = 0
-    for j, result in enumerate(results, 1):
-        if result is None:
-            continue
-        bin_, magnitude = result
-        value = (bin_ + j * n // 2) % n
-        matches = tone is not None and (value - tone) % n in (0, 1, n - 1)
-        if matches and previous == j - 1:
-            follows = FOLLOWS_NEXT
-        elif matches and previous == j - 2:
-            follows = FOLLOWS_GAP
-        elif previous != j - 1:
-            follows = FOLLOWS_DROP
-        else:
-            follows = FOLLOWS_NONE
-        if not matches or 4 * magnitude > 9 * peak:
-            lead = (j, magnitude, follows)
-        peak = magnitude if lead[0] == j else max(peak, magnitude)
-        previous = j
-        tone = value
-        if best is None or magnitude > best[0]:
-            best = (magnitude, value, lead)
-    return best
+# four significant bits of a magnitude: its exponent and the three bits below the leading one
+def magnitude_code(magnitude):
+    exponent = max(magnitude.bit_length() - 4, 0)
+    return exponent, (magnitude >> exponent) & 7
 
 
-def sync_choice(results, n):
-    best = sync_lead(results, n)
-    if best is None:
+# SYNC_SCALE times the power share (v/32)^2, rounded
+def share(v):
+    return (v * v + 32) >> 6
+
+
+# for windows p_a - 1 to p_a + 4 with p_a starting (2i + 1)/32 of a symbol past a boundary: the expected shares
+# with the first window wholly inside the down-chirps at p_a and at p_a + 2, as the pair of the coefficient of
+# the window's magnitude and that of the strongest's in the difference of the squared errors
+def placement_weights(i):
+    rise, fall, low, early = share(2 * i + 17), share(31 - 2 * i), share(15 - 2 * i), share(2 * i + 1)
+    first = (rise, SYNC_SCALE, SYNC_SCALE, fall, low, 0)
+    second = (0, early, rise, SYNC_SCALE, SYNC_SCALE, fall)
+    return [(2 * SYNC_SCALE * (b - a), b * b - a * a) for a, b in zip(first, second)]
+
+
+PLACEMENT_WEIGHTS = [placement_weights(i) for i in range(8)]
+
+
+def frequency_offset(u, tone, n):
+    offset = ((u + tone) % n) >> 1
+    return offset - n // 2 if offset >= n // 4 else offset
+
+
+# the strongest window (ties to the smaller j), its tone and the bounds of its run
+def sync_strongest(results, n):
+    found = [(j, (bin_ + j * n // 2) % n, magnitude) for j, (bin_, magnitude) in
+             ((j, result) for j, result in enumerate(results, 1) if result is not None)]
+    if not found:
         return None
-    magnitude, value, (j, lead_magnitude, follows) = best
-    return value, start_window(j, follows, 16 * lead_magnitude >= 13 * magnitude), magnitude
+    k = max(range(len(found)), key=lambda index: (found[index][2], -index))
+    low = high = k
+    while low > 0 and near(found[low][1], found[low - 1][1], n):
+        low -= 1
+    while high + 1 < len(found) and near(found[high][1], found[high + 1][1], n):
+        high += 1
+    j, tone, magnitude = found[k]
+    return j, tone, magnitude, found[low][0], found[high][0]
 
 
-# window w, whose start places the down-chirps, is the one before the lead when that one is in the run. When
-# the window before the lead was dropped, a strong lead lies wholly inside the down-chirps, and w goes back
-# to the window of the run before the gap, or else to the dropped one
-def start_window(lead, follows, strong):
-    if follows == FOLLOWS_NEXT:
-        return lead - 1
-    if strong and follows == FOLLOWS_GAP:
-        return lead - 2
-    if strong and follows == FOLLOWS_DROP:
-        return lead - 1
-    return lead
+# the placement: p_a, the step i of its start within its symbol, and the difference d, where d > 0 takes p_a + 2
+def sync_placement(results, u, n):
+    strongest = sync_strongest(results, n)
+    if strongest is None:
+        return None
+    j, tone, magnitude, low, high = strongest
+    sigma = (u - frequency_offset(u, tone, n) + j * n // 2) % n
+    first = j - 2 if sigma < n // 2 else j - 1
+    step = (sigma % (n // 2)) >> (n.bit_length() - 5)
+    exponent, mantissa = magnitude_code(magnitude)
+    full = 8 + mantissa
+    difference = 0
+    for r, (a, b) in enumerate(PLACEMENT_WEIGHTS[step], -1):
+        k = first + r
+        if k < 1 or k > len(results) or results[k - 1] is None:
+            continue
+        x = 0
+        if low <= k <= high:
+            e, q = magnitude_code(results[k - 1][1])
+            x = (8 + q) >> (exponent - e)
+        difference += a * x - b * full
+    return tone, magnitude, first, step, difference
+
+
+# window w, whose start places the down-chirps, is the one before the first window wholly inside them
+def sync_choice(results, u, n):
+    placement = sync_placement(results, u, n)
+    if placement is None:
+        return None
+    tone, magnitude, first, _, difference = placement
+    return tone, (first + 2 if difference > 0 else first) - 1, magnitude
 
 
 # the down-chirps begin on the first symbol boundary at or after the start of window w, and the data two
 # symbols after it
 def sync_estimate(u, tone, w, e_det, n):
-    offset = ((u + tone) % n) >> 1
-    if offset >= n // 4:
-        offset -= n // 2
+    offset = frequency_offset(u, tone, n)
     delta = (u - offset + w * n // 2) % n
     first_chip = e_det + w * n // 2 + (2 * n if delta else n) - delta
     return offset, first_chip
@@ -547,7 +573,7 @@ class Tracker:
         if j < SYNC_WINDOWS:
             return
 
-        choice = sync_choice(slot.sync, slot.n)
+        choice = sync_choice(slot.sync, slot.u, slot.n)
         if choice is None or choice[2] < max(self.parameters.threshold(slot.channel, end), 1):
             self.count("sync_timeouts")
             self.free(number, None, wrap_count(slot.e_det + 6 * slot.n))

@@ -79,6 +79,9 @@ module packet_tracker (
     SEQUENCE_FINISH,
     SEQUENCE_OFFSET,
     SEQUENCE_DELTA,
+    SEQUENCE_SCORE,
+    SEQUENCE_PLACE,
+    SEQUENCE_BASE,
     SEQUENCE_FIRST,
     SEQUENCE_START_HEADER,
     SEQUENCE_START_TIMING
@@ -166,19 +169,19 @@ module packet_tracker (
   logic [2:0]  slot_count [8];
   logic [1:0]  slot_channel [8];
   logic [2:0]  slot_sf [8];
-  // sync windows: the lead of the run of windows that show one down-chirp tone, the strongest result of
-  // the run from its lead on, and the strongest window with the lead of its run
+  // sync windows: each window's magnitude in four significant bits and whether it has a result, the last
+  // result's window and tone, the first window of its run, and the strongest window (slot_down_index) with
+  // the first and last windows of its run
   logic [3:0]  slot_last_index [8];
   logic [3:0]  slot_run_index [8];
   logic [11:0] slot_run_tone [8];
-  logic [31:0] slot_run_magnitude [8];
-  logic [31:0] slot_run_peak [8];
-  logic [1:0]  slot_run_follows [8];
+  logic [9:0]  slot_window_valid [8];
+  logic [7:0]  slot_window_code [8][10];
   logic [31:0] slot_best_magnitude [8];
   logic [11:0] slot_best_tone [8];
   logic [3:0]  slot_down_index [8];
-  logic [31:0] slot_first_magnitude [8];
-  logic [1:0]  slot_best_follows [8];
+  logic [3:0]  slot_best_low [8];
+  logic [3:0]  slot_best_high [8];
   logic [31:0] slot_floor [8];
   // preamble bin until the sync result, frequency offset after it
   logic [11:0] slot_offset [8];
@@ -191,7 +194,7 @@ module packet_tracker (
   logic [2:0]  sequence_slot;
   logic [1:0]  sequence_channel;
   logic [2:0]  sequence_sf;
-  logic [3:0]  sequence_down_index;
+  logic [4:0]  sequence_down_index;
 
   logic        result_pending;
   logic [1:0]  result_kind;
@@ -1294,69 +1297,58 @@ module packet_tracker (
   assign result_sync = result_window && result_kind == KIND_SYNC && !result_late;
   assign result_data = result_window && result_kind == KIND_DATA && !result_late;
   // the tone of sync window j is (bin + j N/2) mod N, which windows over the same down-chirp share within
-  // a bin. A new run starts where the tone moves; a window without a result leaves the run as it is. A
-  // window of the run more than 9/4 as strong as every result of the run from the lead on becomes the lead,
-  // which passes over windows that only a neighbouring channel's down-chirps put in the run but not over the
-  // first window wholly inside the down-chirps. The tone, its match and the magnitude comparisons are
-  // registered while the result waits for the sequencer
-  localparam logic [1:0] FOLLOWS_NEXT = 2'd0;
-  localparam logic [1:0] FOLLOWS_GAP = 2'd1;
-  localparam logic [1:0] FOLLOWS_DROP = 2'd2;
-  localparam logic [1:0] FOLLOWS_NONE = 2'd3;
-
+  // a bin. A new run starts where the tone steps by more than a bin from the last result's; a window without
+  // a result leaves the run as it is. The strongest window keeps the first window of its run, and its last
+  // grows while the results after it stay in that run. Each window keeps its magnitude in four significant
+  // bits, an exponent and the three bits below the leading one. The tone, its match, the comparison with
+  // the strongest and the code are registered while the result waits for the sequencer
   logic [11:0] result_mask;
   logic [11:0] result_tone;
   logic [11:0] tone_step;
-  logic [35:0] lead_scaled;
+  logic [4:0]  result_top;
+  logic [4:0]  result_exponent;
+  logic [31:0] result_shifted;
   logic        sync_match;
   logic        sync_above;
-  logic        sync_next;
-  logic        sync_gap;
-  logic        sync_rise;
-  logic        sync_peak;
+  logic        sync_in_best;
   logic [11:0] sync_tone;
-  logic [1:0]  sync_follows;
-  logic        sync_lead;
+  logic [7:0]  sync_code;
+  logic [3:0]  sync_run_index;
 
   assign result_mask = bin_mask(result_sf);
   assign result_tone = (result_bin + (result_down_index[0] ? 12'(half_length(result_sf)) : 12'd0)) & result_mask;
   assign tone_step = (result_tone - slot_run_tone[result_slot]) & result_mask;
-  assign lead_scaled = {1'b0, slot_run_peak[result_slot], 3'd0} + {4'd0, slot_run_peak[result_slot]};
+
+  always_comb begin
+    result_top = 5'd0;
+    for (int b = 1; b < 32; b++) begin
+      if (result_magnitude[b]) begin
+        result_top = 5'(b);
+      end
+    end
+  end
+
+  assign result_exponent = result_top > 5'd3 ? result_top - 5'd3 : 5'd0;
+  assign result_shifted = result_magnitude >> result_exponent;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       sync_match <= 1'b0;
       sync_above <= 1'b0;
-      sync_next <= 1'b0;
-      sync_gap <= 1'b0;
-      sync_rise <= 1'b0;
-      sync_peak <= 1'b0;
+      sync_in_best <= 1'b0;
       sync_tone <= 12'd0;
+      sync_code <= 8'd0;
     end else if (result_pending) begin
-      sync_match <= slot_run_index[result_slot] != 4'd0 && (tone_step == 12'd0 || tone_step == 12'd1 || tone_step == result_mask);
+      sync_match <= slot_last_index[result_slot] != 4'd0 && (tone_step == 12'd0 || tone_step == 12'd1 || tone_step == result_mask);
       sync_above <= result_magnitude > slot_best_magnitude[result_slot];
-      sync_next <= slot_last_index[result_slot] == result_down_index - 4'd1;
-      sync_gap <= slot_last_index[result_slot] == result_down_index - 4'd2;
-      sync_rise <= {2'd0, result_magnitude, 2'd0} > lead_scaled;
-      sync_peak <= result_magnitude > slot_run_peak[result_slot];
+      sync_in_best <= slot_run_index[result_slot] == slot_best_low[result_slot];
       sync_tone <= result_tone;
+      sync_code <= {result_exponent, result_shifted[2:0]};
     end
   end
 
-  // how the window follows the result before it, and whether it becomes the lead
-  always_comb begin
-    if (sync_match && sync_next) begin
-      sync_follows = FOLLOWS_NEXT;
-    end else if (sync_match && sync_gap) begin
-      sync_follows = FOLLOWS_GAP;
-    end else if (!sync_next) begin
-      sync_follows = FOLLOWS_DROP;
-    end else begin
-      sync_follows = FOLLOWS_NONE;
-    end
-  end
-
-  assign sync_lead = !sync_match || sync_rise;
+  // the first window of the run that the result joins or starts
+  assign sync_run_index = sync_match ? slot_run_index[sequence_slot] : result_down_index;
 
   assign result_better = result_sync && sync_above;
 
@@ -1371,12 +1363,7 @@ module packet_tracker (
   logic [11:0] offset_raw;
   logic [23:0] base_step;
   logic [23:0] first_step;
-  logic        sync_strong;
-  logic [3:0]  start_back;
-  logic [35:0] first_scaled;
-  logic [35:0] best_scaled;
   logic [31:0] sequence_best;
-  logic [31:0] sequence_first;
   logic [31:0] sequence_floor;
 
   // the last sync window ends within 4096 chips of this point, so 14 bits of the distance are enough
@@ -1384,24 +1371,85 @@ module packet_tracker (
   assign finish_below_half = (finish_difference & ~{1'b0, half_length(sequence_sf) - 13'd1}) == 14'd0;
   assign finish_below_window = (finish_difference & ~{1'b0, window_length(sequence_sf) - 13'd1}) == 14'd0;
 
-  // window w, whose start places the down-chirps, is the one before the lead when that one is in the run.
-  // After a dropped window, a lead that reaches 13/16 of the strongest lies wholly inside the down-chirps,
-  // and w goes back to the window of the run before the gap, or else to the dropped one
-  assign first_scaled = {sequence_first, 4'd0};
-  assign best_scaled = {1'b0, sequence_best, 3'd0} + {2'd0, sequence_best, 2'd0} + {4'd0, sequence_best};
-  assign sync_strong = first_scaled >= best_scaled;
+  // placement of the down-chirps. With sigma the start of the strongest window j* past the last chirp
+  // boundary (sync_value after SEQUENCE_DELTA), the first window p wholly inside the down-chirps is p_a or
+  // p_a + 2, where p_a is j* - 2 if sigma < N/2 and j* - 1 otherwise. Over windows p_a - 1 to p_a + 4, one
+  // a cycle, D adds a x - b X for each window with a result, where x is the window's magnitude in units of
+  // the strongest's lowest kept bit, 0 outside the strongest's run, X that of the strongest, and a and b
+  // the weights of the window's expected power share under the two placements (share). p is p_a + 2 when
+  // D > 0, and w = p - 1. The read of a window and the step it adds are a cycle apart
+  logic [4:0]  place_first;
+  logic [2:0]  place_step;
+  logic [2:0]  score_count;
+  logic        score_read;
+  logic        score_valid;
+  logic [3:0]  score_x;
+  logic [2:0]  score_r;
+  logic [17:0] score_total;
+  logic [4:0]  score_window;
+  logic [3:0]  score_index;
+  logic        score_present;
+  logic [7:0]  score_code;
+  logic [7:0]  full_code;
+  logic [4:0]  score_shift;
+  logic [3:0]  score_aligned;
+  logic [10:0] weight_a;
+  logic [9:0]  weight_b;
+  logic [17:0] score_term;
 
+  assign place_first = (sync_value & {1'b0, sequence_mask[11:1]}) != (sync_value & sequence_mask) ?
+                       sequence_down_index - 5'd1 : sequence_down_index - 5'd2;
+  assign place_step = 3'(sync_value >> ({1'b0, sequence_sf} + 4'd1));
+  assign score_window = place_first + 5'(score_count) - 5'd1;
+  assign score_index = score_window[3:0] - 4'd1;
+  assign score_present = !score_window[4] && score_window != 5'd0 && score_window <= 5'd10 &&
+                         slot_window_valid[sequence_slot][score_index];
+  assign score_code = slot_window_code[sequence_slot][score_index];
+  assign full_code = slot_window_code[sequence_slot][slot_down_index[sequence_slot] - 4'd1];
+  assign score_shift = full_code[7:3] - score_code[7:3];
+  assign score_aligned = score_shift > 5'd3 ? 4'd0 : 4'({1'b1, score_code[2:0]} >> score_shift[1:0]);
+
+  // SYNC_SCALE (16) times the power share (v/32)^2, rounded
+  function automatic logic [4:0] share(input logic [4:0] v);
+    logic [10:0] square;
+    square = 11'(v) * 11'(v) + 11'd32;
+    return square[10:6];
+  endfunction
+
+  // the weights of window p_a - 1 + r: a = 32 (second - first), b = second^2 - first^2 of its shares
+  // with p at p_a (first) and at p_a + 2 (second), for p_a starting (2i + 1)/32 of a symbol past a boundary
   always_comb begin
-    case (slot_best_follows[sequence_slot])
-      FOLLOWS_NEXT: start_back = 4'd1;
-      FOLLOWS_GAP: start_back = sync_strong ? 4'd2 : 4'd0;
-      FOLLOWS_DROP: start_back = sync_strong ? 4'd1 : 4'd0;
-      default: start_back = 4'd0;
+    logic [4:0] rise;
+    logic [4:0] fall;
+    logic [4:0] low;
+    logic [4:0] early;
+    logic [4:0] first;
+    logic [4:0] second;
+    rise = share({place_step, 1'b0} + 5'd17);
+    fall = share(5'd31 - {place_step, 1'b0});
+    low = share(5'd15 - {place_step, 1'b0});
+    early = share({1'b0, place_step, 1'b1});
+    case (score_r)
+      3'd0: begin first = rise; second = 5'd0; end
+      3'd1: begin first = 5'd16; second = early; end
+      3'd2: begin first = 5'd16; second = rise; end
+      3'd3: begin first = fall; second = 5'd16; end
+      3'd4: begin first = low; second = 5'd16; end
+      default: begin first = 5'd0; second = fall; end
     endcase
+    weight_a = {second, 5'd0} - {first, 5'd0};
+    weight_b = 10'(second) * 10'(second) - 10'(first) * 10'(first);
   end
 
+  logic signed [14:0] product_a;
+  logic signed [13:0] product_b;
+
+  assign product_a = $signed(weight_a) * $signed({1'b0, score_x});
+  assign product_b = $signed(weight_b) * $signed({1'b0, 1'b1, full_code[2:0]});
+  assign score_term = {{3{product_a[14]}}, product_a} - {{4{product_b[13]}}, product_b};
+
   assign offset_raw = {1'b0, sync_value[11:1]};
-  assign base_step = ({20'd0, sequence_down_index} - 24'd9) << ({1'b0, sequence_sf} + 4'd4);
+  assign base_step = ({{19{sequence_down_index[4]}}, sequence_down_index} - 24'd9) << ({1'b0, sequence_sf} + 4'd4);
   // the down-chirps start on the first symbol boundary at or after the start of window w
   assign first_step = sync_value != 12'd0 ? {11'd0, window_length(sequence_sf) - {1'b0, sync_value}} : 24'd0;
 
@@ -1421,10 +1469,15 @@ module packet_tracker (
       sequence_slot <= 3'd0;
       sequence_channel <= 2'd0;
       sequence_sf <= 3'd0;
-      sequence_down_index <= 4'd0;
+      sequence_down_index <= 5'd0;
       sequence_best <= 32'd0;
-      sequence_first <= 32'd0;
       sequence_floor <= 32'd0;
+      score_count <= 3'd0;
+      score_read <= 1'b0;
+      score_valid <= 1'b0;
+      score_x <= 4'd0;
+      score_r <= 3'd0;
+      score_total <= 18'd0;
       sync_timeout <= 1'b0;
       sync_wait <= 2'd0;
       sync_value <= 12'd0;
@@ -1436,7 +1489,7 @@ module packet_tracker (
           sequence_slot <= sequence_next;
           sequence_channel <= slot_channel[sequence_next];
           sequence_sf <= slot_sf[sequence_next];
-          sequence_down_index <= slot_down_index[sequence_next];
+          sequence_down_index <= {1'b0, slot_down_index[sequence_next]};
           if (result_pending) begin
             sequence_state <= SEQUENCE_RESULT;
           end else if (|kill_ready) begin
@@ -1445,7 +1498,6 @@ module packet_tracker (
             sequence_state <= SEQUENCE_FINISH;
             // the finish compares these from registers, a cycle after they are chosen
             sequence_best <= slot_best_magnitude[sequence_next];
-            sequence_first <= slot_first_magnitude[sequence_next];
             sequence_floor <= slot_floor[sequence_next];
           end
         end
@@ -1455,7 +1507,6 @@ module packet_tracker (
           end else begin
             sequence_state <= SEQUENCE_OFFSET;
             sync_timeout <= sequence_best == 32'd0 || sequence_best < sequence_floor;
-            sequence_down_index <= sequence_down_index - start_back;
             if (finish_difference[13]) begin
               sync_wait <= 2'd3;
             end else if (finish_below_half) begin
@@ -1479,12 +1530,43 @@ module packet_tracker (
             end else begin
               sync_offset <= offset_raw;
             end
-            sync_position <= sync_position + base_step;
           end
         end
+        // sigma of the strongest window, then the placement
         SEQUENCE_DELTA: begin
-          sequence_state <= SEQUENCE_FIRST;
+          sequence_state <= SEQUENCE_SCORE;
           sync_value <= (slot_offset[sequence_slot] - sync_offset + sequence_half) & sequence_mask;
+          score_count <= 3'd0;
+          score_read <= 1'b1;
+          score_valid <= 1'b0;
+          score_total <= 18'd0;
+        end
+        SEQUENCE_SCORE: begin
+          score_valid <= score_read && score_present;
+          score_x <= score_window >= {1'b0, slot_best_low[sequence_slot]} &&
+                     score_window <= {1'b0, slot_best_high[sequence_slot]} ? score_aligned : 4'd0;
+          score_r <= score_count;
+          if (score_valid) begin
+            score_total <= score_total + score_term;
+          end
+          if (score_count == 3'd5) begin
+            score_read <= 1'b0;
+          end
+          if (score_read) begin
+            score_count <= score_count + 3'd1;
+          end else begin
+            sequence_state <= SEQUENCE_PLACE;
+          end
+        end
+        // w is the window before p; it starts in the second half of its symbol
+        SEQUENCE_PLACE: begin
+          sequence_state <= SEQUENCE_BASE;
+          sequence_down_index <= !score_total[17] && score_total != 18'd0 ? place_first + 5'd1 : place_first - 5'd1;
+          sync_value <= sync_value | 12'(half_length(sequence_sf));
+        end
+        SEQUENCE_BASE: begin
+          sequence_state <= SEQUENCE_FIRST;
+          sync_position <= sync_position + base_step;
         end
         SEQUENCE_FIRST: begin
           sequence_state <= SEQUENCE_START_HEADER;
@@ -1564,14 +1646,15 @@ module packet_tracker (
         slot_last_index[s] <= 4'd0;
         slot_run_index[s] <= 4'd0;
         slot_run_tone[s] <= 12'd0;
-        slot_run_magnitude[s] <= 32'd0;
-        slot_run_peak[s] <= 32'd0;
-        slot_run_follows[s] <= FOLLOWS_NONE;
+        slot_window_valid[s] <= 10'd0;
+        for (int k = 0; k < 10; k++) begin
+          slot_window_code[s][k] <= 8'd0;
+        end
         slot_best_magnitude[s] <= 32'd0;
         slot_best_tone[s] <= 12'd0;
         slot_down_index[s] <= 4'd0;
-        slot_first_magnitude[s] <= 32'd0;
-        slot_best_follows[s] <= FOLLOWS_NONE;
+        slot_best_low[s] <= 4'd0;
+        slot_best_high[s] <= 4'd0;
         slot_floor[s] <= 32'd0;
         slot_offset[s] <= 12'd0;
         slot_symbols[s] <= 11'd0;
@@ -1593,8 +1676,11 @@ module packet_tracker (
           slot_offset[s] <= result_bin;
           slot_last_index[s] <= 4'd0;
           slot_run_index[s] <= 4'd0;
+          slot_window_valid[s] <= 10'd0;
           slot_best_magnitude[s] <= 32'd0;
           slot_down_index[s] <= 4'd0;
+          slot_best_low[s] <= 4'd0;
+          slot_best_high[s] <= 4'd0;
           slot_symbols[s] <= allocate_symbols;
           slot_generated[s] <= 11'd0;
           slot_resolved[s] <= 11'd0;
@@ -1603,21 +1689,23 @@ module packet_tracker (
           if (result_sync && sequence_slot == 3'(s)) begin
             slot_last_index[s] <= result_down_index;
             slot_run_tone[s] <= sync_tone;
-            if (sync_lead) begin
-              slot_run_index[s] <= result_down_index;
-              slot_run_magnitude[s] <= result_magnitude;
-              slot_run_follows[s] <= sync_follows;
+            slot_run_index[s] <= sync_run_index;
+            for (int k = 0; k < 10; k++) begin
+              if (result_down_index == 4'(k + 1)) begin
+                slot_window_valid[s][k] <= 1'b1;
+                slot_window_code[s][k] <= sync_code;
+              end
             end
-            if (sync_lead || sync_peak) begin
-              slot_run_peak[s] <= result_magnitude;
+            if (!sync_above && sync_match && sync_in_best) begin
+              slot_best_high[s] <= result_down_index;
             end
           end
           if (result_better && sequence_slot == 3'(s)) begin
             slot_best_magnitude[s] <= result_magnitude;
             slot_best_tone[s] <= sync_tone;
-            slot_down_index[s] <= sync_lead ? result_down_index : slot_run_index[s];
-            slot_first_magnitude[s] <= sync_lead ? result_magnitude : slot_run_magnitude[s];
-            slot_best_follows[s] <= sync_lead ? sync_follows : slot_run_follows[s];
+            slot_down_index[s] <= result_down_index;
+            slot_best_low[s] <= sync_run_index;
+            slot_best_high[s] <= result_down_index;
           end
           // the tenth sync window's floor, looked up by its end in the cycle after the window is generated
           if (floor_valid && floor_slot == 3'(s)) begin
