@@ -745,14 +745,15 @@ given in the specification (Size and timing of the first build).
        for 943 with channel 0 two symbols ahead), so every SYMBOL word was
        wrong.
      - high
-     - Fixed. The run keeps a lead, which a later window of the run more
-       than 9/4 as strong replaces, and S0 is placed from the window before
-       the lead (specification, Sync; commit 64a4de0).
+     - Fixed. A lead of the run first passed over such windows (commit
+       64a4de0); since commit 35cacfd the down-chirps are placed by the
+       better least-squares fit of two placements a symbol apart, in which a
+       window on another tone counts as silent (specification, Sync).
      - ``make sync-neighbour`` fails on commit 419ff0f (S0 887 and 815) and
-       passes on commit 64a4de0 and later. The model's neighbour sweep
-       serves 864 of 864 two-channel frames, and 17,267 of 17,280 with one
-       sync window dropped; the 13 misses are stated (specification, Sync).
-       The sync sweep still serves 32,652 of 32,652 runs and drops.
+       passes on commit 64a4de0 and later. On commit 35cacfd the model's
+       neighbour sweep serves 864 of 864 two-channel frames, and 17,280 of
+       17,280 with one sync window dropped, and the sync sweep 32,652 of
+       32,652 runs and drops.
    * - X6
      - The sign-off rtl check of the sync repair run's second layout found
        the clock inputs of the four chip memory SRAMs different from the

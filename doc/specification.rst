@@ -687,8 +687,9 @@ Sync and demodulation
 =====================
 
 A detection takes the lowest free of the eight slots. The slot holds the
-channel, SF, state, u, E_det, the lead of the run of sync windows that show
-one tone and the strongest sync window with the lead of its run.
+channel, SF, state, u, E_det, the magnitude of each sync window's result in
+four significant bits, the tone and run of the last result, and the strongest
+sync window with the first and last windows of its run.
 
 Sync
 ----
@@ -698,41 +699,22 @@ E_det + j N/2 for j = 1 to 10. Let m_j and b_j be the magnitude and bin of sync
 result j, and let the tone of window j be t_j = (b_j + j N/2) mod N. A window
 with down-chirp in it peaks on the dechirped down-chirp, whose tone every such
 window shares within one bin, while a window over the up-chirps peaks
-elsewhere. The slot keeps the run of windows whose tones follow each other
-within one bin (modulo N). A dropped sync window has no result and neither
-breaks nor extends the run.
+elsewhere. A run is a sequence of results whose tones follow each other within
+one bin (modulo N); a dropped sync window has no result and neither breaks nor
+extends a run.
 
-The first window of a run is its lead, and a later window j of the run
-becomes the lead when 4 m_j > 9 m_peak, where m_peak is the greatest magnitude
-of the run's results from the lead to the one before j. Each window is marked
-by how it follows the result before it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mark
-     - Window j - 1
-   * - next
-     - has a result in the run
-   * - gap
-     - was dropped, and window j - 2 has a result in the run
-   * - drop
-     - was dropped, and window j - 2 has no result in the run
-   * - none
-     - has a result of another tone, or j is 1
-
-The strongest window, of greatest m_j with ties going to the smaller j, gives
-m_max and its tone t, and the lead of its run at that result gives k and m_k.
-Window w, whose start places the down-chirps, is k - 1 when k is marked next.
-When k is marked gap or drop and 16 m_k >= 13 m_max, w is k - 2 or k - 1
-respectively. Otherwise w is k.
-
-After the tenth result, a slot whose m_max is below the floor of the tenth
-sync window's THRESHOLD times out. It counts in SYNC_TIMEOUTS and is freed,
-and nothing is sent. Otherwise the slot computes:
+The strongest window j*, of greatest m_j with ties going to the smaller j,
+gives m_max and its tone t, and the run that holds it gives its first and last
+windows L and H. After the tenth result, a slot whose m_max is below the floor
+of the tenth sync window's THRESHOLD times out. It counts in SYNC_TIMEOUTS and
+is freed, and nothing is sent. Otherwise the slot computes:
 
 * f = ((u + t) mod N) >> 1, then f - N/2 if f is at least N/4, which is the
   frequency offset in bins, signed
+* sigma = (u - f + j* N/2) mod N, the start of window j* past the last chirp
+  boundary
+* p_a = j* - 2 if sigma < N/2, else j* - 1, and i = (sigma mod N/2) >> (SF - 4)
+* D and p as below, and w = p - 1
 * delta = (u - f + w N/2) mod N, the start of window w past the last chirp
   boundary
 * E_w = E_det + w N/2
@@ -743,33 +725,76 @@ and sends PACKET_START. The down-chirps therefore begin on the first symbol
 boundary at or after the start E_w - N of window w, and S0 lies two symbols
 after it. The estimate holds for offsets below (N - 2)/4 bins in magnitude.
 
-The lead is normally the first window that lies wholly or mostly inside the
-down-chirps, and w the one before it, which lies partly in the up-chirps.
-Whether the first window wholly inside the down-chirps takes the lead from the
-window before it can turn on a rise close to 9/4, and either outcome places
-the down-chirps right. The windows wholly inside them differ by a few percent,
-which a frame on another channel or noise decides, and because each window is
-compared with the strongest result of the run since the lead, the second of
-them never takes a lead that the first did not take. When
-the window before the lead was dropped, a lead that reaches 13/16 of the
-strongest lies wholly inside the down-chirps, and w steps back past the gap.
-In the sync sweep below such a lead is at most 0.711 m_max where w must be the
-lead itself and at least 0.894 m_max where it must not. The greatest magnitude
-alone would not place the boundary, because the channelizer attenuates the
-chirp near the band edges, and a window over the last up-chirp and the first
-down-chirp can be stronger than those wholly inside the down-chirps. A rule on
-the rise of a window over the one a symbol earlier places it too, but moves S0
-by a symbol when the first window wholly inside the down-chirps is dropped,
-because the window after it then rises the most.
+Window p is the first window wholly inside the down-chirps. The windows start
+alternately in the first and the second half of a symbol, and p is one of those
+that start in the first half, so it is p_a or p_a + 2, and w, the window before
+it, starts in the second half of the last up-chirp. p_a starts (2i + 1)/32 of a
+symbol past a boundary, give or take 1/32, so each placement gives every window
+j = p_a + r, for r = -1 to 4, its expected share of the power of a window
+wholly inside the down-chirps, the square of its overlap with them, times 16:
+e_1(r) with p at p_a and e_2(r) with p at p_a + 2.
 
-The lead also serves a frame whose last up-chirps lie under the down-chirps of
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - e_1(r)
+     - e_2(r)
+   * - -1
+     - g(2i + 17)
+     - 0
+   * - 0
+     - 16
+     - g(2i + 1)
+   * - 1
+     - 16
+     - g(2i + 17)
+   * - 2
+     - g(31 - 2i)
+     - 16
+   * - 3
+     - g(15 - 2i)
+     - 16
+   * - 4
+     - 0
+     - g(31 - 2i)
+
+where g(v) = (v^2 + 32) >> 6, which is 16 (v/32)^2 rounded. Each magnitude is
+kept in four significant bits, an exponent e_j = max(k_j - 3, 0), where k_j is
+the position of m_j's highest set bit, and c_j = 8 + ((m_j >> e_j) mod 8).
+With X = c_j* and E = e_j*, a window of the run of j* (L <= j <= H) has
+x_j = c_j >> (E - e_j), which is 0 for a shift of 4 or more, and every other
+window has x_j = 0. Then
+
+  D = sum over the windows j = p_a + r with a result, 1 <= j <= 10, of
+  32 (e_2(r) - e_1(r)) x_j - (e_2(r)^2 - e_1(r)^2) X
+
+and p = p_a + 2 if D > 0, else p = p_a. D is 256 X times the squared error of
+the placement at p_a less that of the placement at p_a + 2, each window's power
+taken as a fraction of the strongest's, so the placement whose shares fit the
+six windows better is taken. A window on another tone, which a frame
+on another channel or the up-chirps put there, counts as silent, and a dropped
+window adds no term.
+
+Each of the six windows adds a term of its own, so neither a ratio of two
+magnitudes nor the tone of one window decides the placement. A frame beside
+frames on the other channels moves the magnitudes of some windows by a
+fraction of a full window, and the channelizer's attenuation near the band
+edges makes a window over the last up-chirp and the first down-chirp
+stronger at times than those wholly inside; in the sweeps below neither
+changes the sign of D. The greatest magnitude alone would not place the
+boundary, for that reason, and the two windows wholly inside the down-chirps
+differ by a few percent, which a frame on another channel or noise decides.
+
+The sync also serves a frame whose last up-chirps lie under the down-chirps of
 a frame of the same SF and strength on a neighbouring channel. A chirp at a
-large offset reaches past its band edge into the next channel, and down-chirps
-one chip and one bin away from the frame's own dechirp to its down-chirp tone.
-Windows over the up-chirps then join the run at up to about an eighth of
-m_max, while the first window mostly inside the down-chirps can fall to about a
-tenth where the two down-chirps cancel, so no fraction of m_max parts them. The
-rise of more than 9/4 does, and the lead passes over such windows.
+large offset reaches past its band edge into the next channel, and its
+down-chirps dechirp a few bins from the frame's own down-chirp tone, or within
+one bin of it, over the frame's last up-chirp windows. Such windows join the
+run at up to about an eighth of m_max, while the first window mostly inside
+the down-chirps can fall to about a tenth where the two down-chirps cancel, so
+no fraction of m_max parts them; they move terms of D that the windows wholly
+inside the down-chirps outweigh.
 
 The sync serves a frame of six to eight up-chirps, of which a detection needs
 five, followed by two down-chirps, with the data starting at the end of the
@@ -778,7 +803,8 @@ the window over the last up-chirp is the strongest of the ten. The sync sweep
 of the model's tests (model/test_model.py) serves 2,724 clean frames at SF5 to
 SF8 and SF12, at offsets up to N/4 - 2 bins (980 at SF12) and thresholds of
 3,000,000 and 20,000,000, and gives the same S0 and offset for each of them
-with any one of its sync windows dropped. The sync_drop case drops the first
+with any one of its sync windows dropped; its smallest margin, |D|/(256 X),
+the difference of the two squared errors, is 0.088. The sync_drop case drops the first
 SF12 sync window wholly inside the down-chirps behind a job of another
 channel.
 
@@ -786,10 +812,8 @@ The neighbour sweep of the model's tests serves 864 pairs of noiseless SF6
 frames on carriers at -3/16 and -1/16 of the sample rate, with the frame on
 the lower channel one or two symbols ahead (give or take a chip) at one bin
 below the other's offset or at the same, offsets of +7 to +10 bins and six
-carrier phases. With one sync window dropped, 17,267 of its 17,280 runs give
-the same S0 and offset. The 13 that do not all drop the first window wholly
-inside the down-chirps of one placement, whose next window is below 13/16 of
-the strongest, so w is taken a symbol late. The sync_neighbour and
+carrier phases, and gives the same S0 and offset for all of them and for all
+17,280 runs with one sync window dropped. The sync_neighbour and
 sync_neighbour_two cases send two such pairs, with the upper channel's frame at
 +7 bins from chip 311 and 303 and the lower one's at +6 bins 63 and 127 chips
 ahead.
@@ -797,16 +821,16 @@ ahead.
 The channel sweep of the model's tests places one phase-continuous SF5 to SF7
 frame on each of the four channels at -3/16 to +3/16 of the sample rate, all of
 the same strength, with light noise, offsets within (N - 2)/4 bins and starts
-within four symbols, in 600 runs. S0 falls on the first data symbol for 2,399
-of the 2,400 frames, and for 23,984 of their 24,000 runs with one sync window
-dropped. These misses are not mended. In the frame missed, the window partly
-inside the down-chirps shows another channel's tone, so the run starts at the
-first window wholly inside them and w is taken a symbol late, and 10 of the
-drops missed are of that frame. In the other six, the lead after the dropped
-window lies on the wrong side of 13/16 of the strongest. The sync_beside case
-sends SF5 and SF6 frames on three adjacent channels, where the tenth sync
-window of the frame on the second is just over 9/4 of its lead and the ninth
-just under.
+within four symbols, in 600 runs. S0 falls on the first data symbol for all
+2,400 frames and for all 24,000 of their runs with one sync window dropped.
+The sync_beside case sends SF5 and SF6 frames on three adjacent channels,
+where the tenth sync window of the frame on the second is just over 9/4 of the
+eighth and the ninth just under. The sync_beside_early case sends SF7 frames
+at +31 and -31 bins on two adjacent channels, where the first channel's
+down-chirps put a window wholly over the second frame's up-chirps into its
+run, and the sync_beside_late case SF5 frames at +7 and +4 bins, where the
+second frame's two windows partly inside its down-chirps peak on the first
+channel's down-chirp tone.
 
 Data windows are generated once S0 is known, when the tenth sync result arrives, a job's length
 after the tenth sync window ends (36 chips for SF12 at 1 Msps, about 896 at one
@@ -1618,7 +1642,9 @@ CHIP_START registers. The window values kept by point (Configuration changes)
 add 4,272 flops to the tracker by RTL count, 5,232 in place of the 960 of the
 four value sets before them. With them and the sync lead, the synthesized
 netlist of commit 170d647 holds 114,600 cells without buffers and ties
-(122,082 in all, 18,481 flops), against 96,730 for commit a4ba3e8.
+(122,082 in all, 18,481 flops), against 96,730 for commit a4ba3e8. The sync
+placement, which keeps each sync window's magnitude in eight bits, brings
+commit 35cacfd to 115,078 by the synthesis report (122,560 in all).
 
 
 Clock tree

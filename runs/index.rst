@@ -308,3 +308,12 @@ corner. A dash means the stage was not reached.
      - 0
      - not run
      - 122,055 and 122,605 cells at synthesis, 64.6% and 64.9% at the floorplan; 2af54db after global routing -0.930 ns, insertion 2.985 ns, skew 0.905 ns
+   * - `sync placement run <sync-placement-run.rst>`_
+     - 35cacfd
+     - layout in progress (flow of 1e4d691)
+     - \-
+     - \-
+     - \-
+     - \-
+     - not run
+     - 122,560 cells at synthesis (1.1507e5 buffers and ties aside), 64.9% at the floorplan

@@ -1,0 +1,125 @@
+==================
+Sync placement run
+==================
+
+This run replaces the sync lead of the sync lead repair run's design with a
+placement of the down-chirps by the better least-squares fit of two
+placements a symbol apart (commit 35cacfd), and lays out that design from
+synthesis.
+
+Changes after the sync lead repair run
+======================================
+
+* Sync placement (commit 35cacfd; specification, Sync). The fine timing from
+  u and the strongest window's tone gives every sync window's start within
+  its symbol, so the first window wholly inside the down-chirps is p_a or
+  p_a + 2 beside the strongest. Each placement gives the six windows p_a - 1
+  to p_a + 4 their expected power shares, and the sign of D, the difference
+  of the two squared errors with the strongest taken as full and windows
+  outside its run as silent, chooses one; w is the window before it. The
+  lead rule before it chose the lead from the rise of one window over the
+  strongest result of the run since the lead (9/4) and from the tone of the
+  window before it, both of which a frame on another channel sets.
+* Tracker (commit 35cacfd). Each slot keeps the magnitude of each sync
+  window's result in four significant bits (an exponent and three bits, 8
+  bits a window), which windows have a result, and the first and last windows
+  of the strongest window's run, in place of the lead, its magnitude, the
+  run's peak, the marks and the 13/16 test. After the offset, the sequencer
+  reads the strongest window's sigma, then adds D over six cycles, one
+  window a cycle with the read a cycle ahead, and sets w before the base and
+  first-chip steps.
+
+Cases before and after
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - Before (RTL and model of commit d88a75e)
+     - After (commit 35cacfd)
+   * - ``make sync-beside`` (sync_beside_early: SF7 frames on channels 1
+       and 2 at +31 and -31 bins)
+     - channel 2's PACKET_START with S0 1,621 for 1,749 (word 1 fe100655 for
+       fe1006d5), SYMBOL 55, 39, 81, 52
+     - passes; S0 1,749 and SYMBOL 39, 81, 52, 40
+   * - ``make sync-beside`` (sync_beside_late: SF5 frames on channels 2 and
+       3 at +7 and +4 bins)
+     - channel 3's PACKET_START with S0 445 for 413 (word 1 004001bd for
+       0040019d), SYMBOL 16, 20, 20, 28, 25
+     - passes; S0 413 and SYMBOL 24, 16, 20, 20, 28
+   * - ``make sync-beside`` (sync_beside)
+     - passes
+     - passes
+   * - model channel sweep (600 runs, 2,400 frames)
+     - 1 frame and 16 of 24,000 one-drop runs a symbol off
+     - all 2,400 frames and 24,000 one-drop runs on the first data symbol
+   * - model neighbour sweep (864 frames)
+     - 864 frames, 17,267 of 17,280 one-drop runs
+     - 864 frames, 17,280 of 17,280 one-drop runs
+   * - model sync sweep (2,724 frames)
+     - 32,652 of 32,652 runs and drops
+     - 32,652 of 32,652 runs and drops, smallest margin 0.088 of a full
+       window's squared power
+
+The "before" column of the two new cases comes from ``make sync-beside`` on a
+work tree of commit d88a75e with the new case folders and Makefile target
+copied in. Both cases fail there on word 1 of the second channel's
+PACKET_START and on the MISSED_WINDOWS status word, whose value follows from
+the late or early data windows. On commit 35cacfd no other case's files
+changed when ``python3 model/make_cases.py`` regenerated them.
+``signoff run --only lock,design,bench`` passes on the working tree of
+commit 35cacfd (bench 16 of 16 items, 71 s), with the two new cases chained
+into the reset_fabric run. Of the long bench runs (every make target listed in
+the README), all pass except ``make sf12-pair`` on d = 460, which fails with
+MISSED_WINDOWS 1 as listed before the change (design review V2); the commit
+message of 35cacfd says that every target passes, which is wrong on that one.
+
+``python3 model/test_model.py`` passes on commit 35cacfd: test_sync now also
+checks the placement weights against the shares they stand for and ideal
+frames at SF5 and SF7 for every first window 3 to 10, every start within the
+half symbol and every window dropped; test_neighbour_sweep also fails on a
+missed drop.
+
+Rules measured before the choice
+================================
+
+The sync results of the three sweeps were collected from the model of commit
+d88a75e (sync sweep, neighbour sweep, and the channel sweep over runs 0 to
+2,999 instead of 0 to 599) and each rule was judged on them with every window
+dropped in turn. A placement by the greatest pair of windows at the known
+parity, scored by the lesser of the pair less the greater of its outer
+neighbours, failed 224 of 12,000 channel sweep frames. The least-squares
+choice over all placements of the known parity passed every frame and drop
+but 3 of 120,000 channel sweep drops, as did the two-placement form kept,
+with magnitudes in four significant bits and weights in sixteenths. With
+magnitudes in three significant bits it lost 4 of the sync sweep's drops,
+without the energy term 695 of them, and with weights in eighths 2.
+
+The same sweep over runs 3,000 to 5,999, collected after the rule was chosen,
+gives 12,000 of 12,000 frames and 120,000 of 120,000 one-drop runs. The 3
+one-drop runs missed over runs 0 to 2,999 are outside the test's 600: two of
+run 1273, channel 2, whose down-chirps reach only the tenth sync window and
+whose ninth or tenth window is dropped, and one of run 2336, channel 1,
+whose eighth window, over its last up-chirp, reads 0.84 of the strongest on
+the frame's own tone through the other channels, with the seventh dropped.
+
+Size
+====
+
+The synthesis of the layout below (Makefile defaults) holds 122,560 cells in
+all, 115,078 without the 19 buffers and 7,463 ties by the synthesis report,
+and ``signoff run --only size`` reads 1.1507e5 (figure synth_cells 1.2255e5).
+Its tracker holds 49,355 cells, 9,350 flops and 410 clock gates, against
+49,504, 9,362 and 326 for a synthesis of commit 2af54db made the same way in
+this run: each window's eight bits take a gate of their own. A trial that read
+the strongest window's code through the port of the other windows, in place
+of a second read port, synthesized to 122,627 cells and was not kept. The
+floorplan fills 64.9% of the core (2,220,526 um2 of cells).
+
+Layout of commit 35cacfd
+========================
+
+Started at 07:36 from an empty build folder with ``make late`` at the
+Makefile's defaults (flow of commit 1e4d691, 14 threads).

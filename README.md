@@ -10,13 +10,13 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the last repair run (design 170d647, late ECO database), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The design on main (commit 2af54db) is that of the sync lead repair run
-(runs/sync-lead-repair-run.rst). The sync keeps the run of sync windows that
-share the strongest window's down-chirp tone with a lead, which a later
-window replaces only when it is more than 9/4 as strong as the strongest
-result of the run since the lead, so a frame beside frames on the other
-channels, one dropped sync window or a same-SF frame on the neighbouring
-channel seldom moves S0 (the model's misses are listed under Open items). The
+The design on main (commit 35cacfd) is that of the sync placement run
+(runs/sync-placement-run.rst). The sync places the down-chirps by the better
+least-squares fit of two placements a symbol apart: the fine timing gives
+every sync window's start within its symbol, each placement predicts the
+power share of six windows beside the strongest, and windows on another tone
+count as silent, so neither a ratio of two magnitudes nor the tone of one
+window, which a frame on another channel can set, decides S0. The
 SF12 reservation reads a slot's next window correctly up to 3N ahead. The
 tracker keeps the THRESHOLD and PAYLOAD_SYMBOLS of every 16-chip point for as
 long as a window ending there can be pending, on a unit gate of their own, so
@@ -27,24 +27,24 @@ closing passes on slew and capacitance.
 
 **No layout of the current design has finished, and the whole sign-off was not
 run on it.** Its layout (flow of commit 1e4d691, Makefile defaults, 14
-threads) went from synthesis through detailed routing, with no router
-violation and no net over the antenna rules. The flow reads setup at -0.930 ns
-and hold at -0.157 ns with an insertion delay of 2.985 ns and a skew of 0.905
-ns after global routing, and setup at -1.452 ns and hold at -0.245 ns after
-detailed routing. Its ECO and late ECO stages have not run. The layout of
-commit 3cf1194, the same design before the sync lead repair, went on through
-the ECO stage's two repair rounds, after which the flow's extraction reads
-setup at -0.472 ns (92 endpoints, from u_packet_tracker.issued_channel[0] to
-the window value flight_threshold[50]) and hold at -0.046 ns, with no output
-over its slew or capacitance limit. Its late ECO stage, with the closing
-passes, was not run, so the closing passes have not run on any layout. The
-whole sign-off of commit 7c8e7a6 from a clean checkout fails on setup (-0.851
-ns), on the load of one output (312.8 fF against 300 fF) and on the record,
-which is that of the sync repair run's layout (design a4ba3e8); these stay
-listed in `signoff/pending` until a layout of the current design is signed
-off. Unless a row of the table names another run, its layout figures are those
-of the sync repair run's second layout, the last layout run through the whole
-sign-off.
+threads) was started from synthesis in the sync placement run, whose record
+gives the stage it reached. The layout of commit 2af54db, the design before
+the sync placement, went through detailed routing, with no router violation
+and no net over the antenna rules, at setup -1.452 ns and hold -0.245 ns on
+the flow's figures (insertion delay 2.985 ns and skew 0.905 ns after global
+routing); its ECO stages have not run. The layout of commit 3cf1194, before
+the sync lead repair, went on through the ECO stage's two repair rounds,
+after which the flow's extraction reads setup at -0.472 ns (92 endpoints,
+from u_packet_tracker.issued_channel[0] to the window value
+flight_threshold[50]) and hold at -0.046 ns, with no output over its slew or
+capacitance limit. No late ECO stage ran on either, so the closing passes
+have not run on any layout. The whole sign-off of commit 7c8e7a6 from a
+clean checkout fails on setup (-0.851 ns), on the load of one output (312.8
+fF against 300 fF) and on the record, which is that of the sync repair run's
+layout (design a4ba3e8); these stay listed in `signoff/pending` until a
+layout of the current design is signed off. Unless a row of the table names
+another run, its layout figures are those of the sync repair run's second
+layout, the last layout run through the whole sign-off.
 
 **The last layout run through the whole sign-off is not signed off.** The
 sync repair run's second layout
@@ -91,9 +91,9 @@ give the tool lines.
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Symbol words bit-exact to the model | all runs | 12 of 12 sign-off bench runs pass, with chained cases, every case of the repairs among them (sync_drop, sync_neighbour, sync_neighbour_two, sync_interleave, sync_beside, values_twice_payload, values_twice_threshold, values_pending, values_pending_four, values_commits, pending_search, search_order, pending_slot, threshold_late, pending_pair) | last repair run, sign-off bench (CI) | met on RTL |
-| One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served; sync_drop passes in the sign-off bench and make sync-drop | last repair run, model tests and sign-off bench | met on RTL |
-| A same-SF frame on the neighbouring channel | S0 and offset as without it | make sync-neighbour passes (S0 951 and 943); model neighbour sweep: 864 of 864 two-channel SF6 frames, 17,267 of 17,280 with one sync window dropped | last repair run, model tests and make sync-neighbour | met on RTL without a drop; 13 runs with a drop missed |
-| Frames of the same strength on the other channels | S0 on the first data symbol, with or without one dropped sync window | make sync-beside passes (channel 2's S0 462 and its symbols); model channel sweep: 2,399 of 2,400 frames on four adjacent channels, 23,984 of 24,000 with one sync window dropped | sync lead repair run, model tests, make sync-beside and sign-off bench | met on the sync_beside case; 1 frame and 16 drops of the channel sweep missed |
+| One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served (smallest margin 0.088 of a full window's squared power); sync_drop passes in the sign-off bench and make sync-drop | sync placement run, model tests, sign-off bench and make sync-drop | met on RTL |
+| A same-SF frame on the neighbouring channel | S0 and offset as without it | make sync-neighbour passes (S0 951 and 943); model neighbour sweep: 864 of 864 two-channel SF6 frames, 17,280 of 17,280 with one sync window dropped | sync placement run, model tests and make sync-neighbour | met on RTL |
+| Frames of the same strength on the other channels | S0 on the first data symbol, with or without one dropped sync window | make sync-beside passes (sync_beside, sync_beside_early with channel 2's S0 1,749, sync_beside_late with channel 3's S0 413); model channel sweep: 2,400 of 2,400 frames on four adjacent channels, 24,000 of 24,000 with one sync window dropped | sync placement run, model tests, make sync-beside and sign-off bench | met on RTL |
 | Window values of the last chip | under any legal commits | changes during the job and during the wait before the issue, any number: make values-twice, make values-pending, make values-pending-four and make values-commits (four commits, each after the reply of the one before) pass | last repair run | met on RTL |
 | Same on the final netlist | all runs, random starts | last repair run's layout (design 170d647), check not finished: on the late ECO netlist the workload, partial and idle runs passed from four starts each and the fft4096 chain with its dropped SF12 sync window from two, and the other runs were not reached; on the synthesized netlist those four runs passed from all four starts; sync repair run's layout: 24 of 24 | last repair run, signoff --only gatesim; sync repair run, sign-off gatesim | not shown on the last repair run's layout (design 170d647) |
 | Missed windows, full-load workload | 0 | 0 | last repair run, sign-off bench | met on RTL |
@@ -106,13 +106,13 @@ give the tool lines.
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst routed path 0.514 ns | CI; sync repair run, second layout, make pointer-bound | met |
 | Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | last repair run's layout (design 170d647): insertion 3.367 ns, skew 0.825 ns (make clock on the flow's extraction); sync repair run's layout: 2.706 ns and 0.503 ns | last repair run, make clock | missed |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
-| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 64.6% of the frozen core at the floorplan | last repair run, floorplan report | missed |
+| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 64.9% of the frozen core at the floorplan (64.6% for design 170d647) | sync placement run, floorplan report | missed |
 | Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations after 6 iterations, and 0 after each ECO round; sign-off routing passes | sync repair run, second layout | met |
 | Antenna rules | every net within the kit's ratios | sign-off antenna check: no net over a rule (it failed only on the pending row of the earlier net, since removed); the flow's check: 75 nets after detailed routing, 0 after two antenna rounds and after each ECO round | sync repair run, second layout, sign-off antenna | met |
 | Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops holding 14,178 of 14,178 scan flops on the stitched database | sync repair run, make check (CI) | met |
 | Clock gate test enables | open in shift, following their enables in capture | 1,253 of 1,253 clock gates of the late ECO database take it from scan_enable through buffers alone | last repair run, check_test_enables.tcl on its database | met |
 | Flops behind clock gates | >= 90% | 99.43% (18,375 of 18,481) on the late ECO database | last repair run, check_gating.tcl on its database | met |
-| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 114,600 (122,082 in all) | last repair run, signoff --only size on its synthesis | missed |
+| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 1.1507e5 (122,560 in all; 114,600 for design 170d647) | sync placement run, signoff --only size on its synthesis | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | 5.8% and 45.2% (1.834, 14.297 and 31.626 mW of standard cells) | last repair run, the sign-off power check's three runs on its late ECO database | partial missed by 0.2 point |
 | Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.620 mW (5.1%) | last repair run, power report on its late ECO database | missed |
 | Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.114%, DRC 0, LVS clean | sync repair run, second layout, sign-off | met |
@@ -125,10 +125,11 @@ with its reason, and so do the project's own misses.
 What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
-- Layout: no layout of the current design (commit 2af54db) has finished. It
-  went through detailed routing (setup -1.452 ns, hold -0.245 ns on the
-  flow's figures), and its ECO and late ECO stages have not run. The layout of commit 3cf1194, the same
-  design before the sync lead repair, leaves setup at -0.472 ns (92
+- Layout: no layout of the current design (commit 35cacfd) has finished
+  (runs/sync-placement-run.rst gives the stage it reached). The layout of
+  commit 2af54db went through detailed routing (setup -1.452 ns, hold -0.245
+  ns on the flow's figures), and its ECO and late ECO stages have not run.
+  The layout of commit 3cf1194, before the sync lead repair, leaves setup at -0.472 ns (92
   endpoints) and hold at -0.046 ns after the ECO stage's two rounds, and its
   late ECO stage was not run. The whole sign-off of commit 7c8e7a6 failed on
   setup (-0.851 ns), on capacitance at one output (312.8 fF) and on the
@@ -161,20 +162,27 @@ run and cause:
   up to a channelizer leaf gate clone that drives two gated-tree roots, and
   three mends of the latest branch, tried on the earlier tree, each read
   later (runs/last-repair-run.rst).
-- Size: 114,600 synthesized cells (buffers and ties aside) against at most
-  46,500, and 122,082 in all; every unit is larger than the plan, the tracker,
-  channelizer and peak unit most, and the window values kept by point add
-  5,232 flops (specification, Size against the plan).
-- Utilization: the floorplan of the current netlist fills 64.6% of the frozen
-  core, against the 53% for which the outline was sized at RTL freeze.
-- A same-SF frame on the neighbouring channel together with a dropped sync
-  window: in the model's neighbour sweep, 13 of 17,280 runs with one sync
-  window dropped place S0 a symbol late, all with the first window wholly
-  inside the down-chirps dropped (specification, Sync).
-- Frames of the same strength on all four channels: the model's channel sweep
-  (`test_channel_sweep`, 600 runs) places S0 a symbol off for 1 of 2,400
-  frames and for 16 of 24,000 runs with one sync window dropped, so
-  `python3 model/test_model.py` fails on that test (specification, Sync).
+- Size: 1.1507e5 synthesized cells (buffers and ties aside, signoff --only
+  size on commit 35cacfd) against at most 46,500, and 122,560 in all; every
+  unit is larger than the plan, the tracker, channelizer and peak unit most,
+  and the window values kept by point add 5,232 flops (specification, Size
+  against the plan). The design is also 478 cells (by the synthesis report's
+  count of 115,078) past the 114,600 of design 170d647: its tracker
+  synthesizes to 49,355 cells against 49,504 for commit 2af54db, since the
+  sync windows' magnitudes, eight bits each with a clock gate for each
+  window (84 gates more), take almost all that the lead, the run's peak and
+  the marks took.
+- Utilization: the floorplan of the current netlist fills 64.9% of the frozen
+  core (64.6% for design 170d647), against the 53% for which the outline was
+  sized at RTL freeze.
+- Frames on all four channels beyond the model's channel sweep: a probe of
+  the same sweep over runs 600 to 5,999 (outside the project's tests) placed
+  S0 on the first data symbol for all 21,600 frames and a symbol off for 3 of
+  their 216,000 runs with one sync window dropped: one frame whose
+  down-chirps reach only the tenth sync window, with the ninth or the tenth
+  dropped, and one whose eighth window, over its last up-chirp, shows its
+  down-chirp tone at 0.84 of the strongest through the other channels, with
+  the seventh dropped (runs/sync-placement-run.rst).
 - A channel's own SF12 search window that ends 308 chips after its last SF12
   data window is lost while that job holds the engine, which the model does
   not reproduce: `make sf12-pair` fails on d = 460 with one missed window
@@ -264,8 +272,7 @@ window waits. It takes hours and is not part of CI. `make image` draws
 the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
 also writes the sign-off run's figures to `runs/signoff.csv`, against which the
 record check of later runs compares; a release run is made so. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
-cases in `tests/cases/`, and `python3 model/test_model.py` checks the model; it fails on its channel sweep,
-whose misses are listed under Open items.
+cases in `tests/cases/`, and `python3 model/test_model.py` checks the model (it passes on commit 35cacfd).
 
 ## Layout of the repository
 
