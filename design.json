@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=partial +fabric_offset_ns=7.3",
       "+test=idle",
-      "+test=fft4096 +fabric_offset_ns=1.9 +case=sf12 +then=partial +then_case=sync_edge,payload_late,threshold_sync,sync_drop",
+      "+test=fft4096 +fabric_offset_ns=1.9 +case=sf12 +then=partial +then_case=sync_edge,sync_short,payload_late,threshold_sync,sync_drop",
       "+test=maxrate +fabric_offset_ns=5.1 +then=sustained",
       "+test=config_change +fabric_offset_ns=8.9 +then=partial +then_case=restart",
       "+test=malformed +fabric_offset_ns=2.3 +then=commit_pending",

@@ -794,6 +794,16 @@ def sync_edge_case():
     return Case("sync_edge", samples, 4, channels, [packet], seed=96, noise=0.0)
 
 
+# an sf5 frame of six up-chirps at +7 bins from chip 97.8, at one sample in 4 cycles (a frame of the model's sync
+# sweep), whose down-chirps lie under the sixth to ninth sync windows. The windows of the strongest's run differ in
+# magnitude, so the placement holds only if each window keeps its own magnitude; S0 must be 354
+def sync_short_case():
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x01, threshold=3_000_000, payload=4, chip_start=0)}
+    packet = Packet(0, 5, 97.8, [7, 10, 23, 12], 7, 300, 2.15704, preamble=6)
+    samples = int((packet.chip + 16 * packet.n) * SAMPLES_PER_CHIP)
+    return Case("sync_short", samples, 4, channels, [packet], seed=97, noise=0.0)
+
+
 # PAYLOAD_SYMBOLS rises from 3 to 6 on the sample after the last chip of the window that completes the
 # preamble, so the slot still demodulates 3 of the packet's 6 symbols
 def payload_late_case():
@@ -841,8 +851,8 @@ def search_order_case():
 
 
 def repair_cases():
-    return [pending_search_case(), pending_pair_case(), sf12_grid_case(), search_order_case(), sync_edge_case(), payload_late_case(),
-            threshold_sync_case(), pending_slot_case()]
+    return [pending_search_case(), pending_pair_case(), sf12_grid_case(), search_order_case(), sync_edge_case(),
+            sync_short_case(), payload_late_case(), threshold_sync_case(), pending_slot_case()]
 
 
 # sync windows lost behind sf12 jobs, and window parameters changed twice before their window is used

@@ -82,6 +82,27 @@ frames at SF5 and SF7 for every first window 3 to 10, every start within the
 half symbol and every window dropped; test_neighbour_sweep also fails on a
 missed drop.
 
+Mutants
+=======
+
+``signoff run --only lock,design,bench,mutants,coverage`` on the working tree
+of commit 35cacfd passed (coverage 7 of 7 items, mutants 2 of 2 items in 1,042
+s), with one new control survivor, 113: the write condition
+``result_down_index == 4'(k + 1)`` of ``slot_window_code`` inverted. A
+hand-made mutant that inverts that condition in the source, for every slot and
+window, passed every case of the bench too, since in each the windows of the
+strongest's run near the strongest have magnitudes close to the last
+result's. The sync_short case (an SF5 frame of six up-chirps at +7 bins from
+chip 97.8, from the sync sweep, chained into the fft4096 bench run after
+sync_edge) fails on that hand-made mutant (word 1 00700182 for 00700162, S0
+386 for 354) and passes on the RTL. The sign-off run with it (bench 16 of 16,
+coverage 7 of 7, mutants 2 of 2 in 892 s) still lists 113: in the netlist that
+the check mutates, the inverted condition is that of the first window of slot
+4 alone. The first window enters the placement only when p_a is 2, which 95
+of the sync sweep's results reach; with the first window taking each later
+result's magnitude, none of them moves its placement, so no bench case was
+found for it and it stays listed.
+
 Rules measured before the choice
 ================================
 

@@ -190,11 +190,20 @@ run and cause:
 - Design review N2 is open: a chip of a channel's old run can enter its new
   run when a disable and an enable commit apply within a few cycles. It has
   no run.
-- Mutant survivors 6, 19 and 28 (all modules) and 109 and 111 (control, the
-  request gate reset term and `flight_loaded != flight_tail`) are not caught
-  by the sign-off bench (CI run on commit 2af54db); runs/sync-repair-run.rst
-  gives what is known of each, with the two control survivors numbered 110
-  and 112.
+- Mutant survivors 6, 19 and 28 (all modules) and 110, 112 and 113
+  (control: the request gate reset term, `flight_loaded != flight_tail`, and
+  the write condition of a sync window's magnitude) are not caught by the
+  sign-off bench (signoff --only mutants on commit 35cacfd with the
+  sync_short case); runs/sync-repair-run.rst gives what is known of the
+  first five, with the control survivors numbered as here. Mutant 113
+  inverts the write condition of the first sync window's magnitude in slot
+  4 alone, so that window takes the magnitude of each later result instead
+  of its own. The first window enters the placement only when p_a is 2, and
+  in none of the 95 such results of the model's sync sweep does the changed
+  magnitude move the placement. The sync_short case, added for it, fails
+  when the same condition is inverted for every window and slot (S0 386 for
+  354, on a hand-made mutant), but not on mutant 113
+  (runs/sync-placement-run.rst).
 - DRC and LVS read the SRAMs as black boxes, and DRC does not check density.
 - When the SF12 reservation releases several held windows at once, a search
   window can go before a data window of the same channel. The specification
