@@ -1377,15 +1377,15 @@ module packet_tracker (
   // a cycle, D adds a x - b X for each window with a result, where x is the window's magnitude in units of
   // the strongest's lowest kept bit, 0 outside the strongest's run, X that of the strongest, and a and b
   // the weights of the window's expected power share under the two placements (share). p is p_a + 2 when
-  // D > 0, and w = p - 1. The read of a window and the step it adds are a cycle apart
+  // D > 0, and w = p - 1. The first cycle of SEQUENCE_SCORE registers p_a, the step i and the strongest's
+  // code; then each window is read, weighed, multiplied and added in four stages, a cycle each
   logic [4:0]  place_first;
   logic [2:0]  place_step;
-  logic [2:0]  score_count;
-  logic        score_read;
-  logic        score_valid;
-  logic [3:0]  score_x;
-  logic [2:0]  score_r;
-  logic [17:0] score_total;
+  logic [4:0]  score_first;
+  logic [2:0]  score_step;
+  logic [7:0]  score_full;
+  logic        score_started;
+  logic [3:0]  score_count;
   logic [4:0]  score_window;
   logic [3:0]  score_index;
   logic        score_present;
@@ -1393,20 +1393,29 @@ module packet_tracker (
   logic [7:0]  full_code;
   logic [4:0]  score_shift;
   logic [3:0]  score_aligned;
+  logic        read_valid;
+  logic [3:0]  read_x;
+  logic [2:0]  read_r;
+  logic        weigh_valid;
+  logic [3:0]  weigh_x;
+  logic [10:0] weigh_a;
+  logic [9:0]  weigh_b;
+  logic        term_valid;
+  logic signed [14:0] term_a;
+  logic signed [13:0] term_b;
+  logic [17:0] score_total;
   logic [10:0] weight_a;
   logic [9:0]  weight_b;
-  logic [17:0] score_term;
 
   assign place_first = (sync_value & {1'b0, sequence_mask[11:1]}) != (sync_value & sequence_mask) ?
                        sequence_down_index - 5'd1 : sequence_down_index - 5'd2;
   assign place_step = 3'(sync_value >> ({1'b0, sequence_sf} + 4'd1));
-  assign score_window = place_first + 5'(score_count) - 5'd1;
   assign score_index = score_window[3:0] - 4'd1;
   assign score_present = !score_window[4] && score_window != 5'd0 && score_window <= 5'd10 &&
                          slot_window_valid[sequence_slot][score_index];
   assign score_code = slot_window_code[sequence_slot][score_index];
   assign full_code = slot_window_code[sequence_slot][slot_down_index[sequence_slot] - 4'd1];
-  assign score_shift = full_code[7:3] - score_code[7:3];
+  assign score_shift = score_full[7:3] - score_code[7:3];
   assign score_aligned = score_shift > 5'd3 ? 4'd0 : 4'({1'b1, score_code[2:0]} >> score_shift[1:0]);
 
   // SYNC_SCALE (16) times the power share (v/32)^2, rounded
@@ -1425,11 +1434,11 @@ module packet_tracker (
     logic [4:0] early;
     logic [4:0] first;
     logic [4:0] second;
-    rise = share({place_step, 1'b0} + 5'd17);
-    fall = share(5'd31 - {place_step, 1'b0});
-    low = share(5'd15 - {place_step, 1'b0});
-    early = share({1'b0, place_step, 1'b1});
-    case (score_r)
+    rise = share({score_step, 1'b0} + 5'd17);
+    fall = share(5'd31 - {score_step, 1'b0});
+    low = share(5'd15 - {score_step, 1'b0});
+    early = share({1'b0, score_step, 1'b1});
+    case (read_r)
       3'd0: begin first = rise; second = 5'd0; end
       3'd1: begin first = 5'd16; second = early; end
       3'd2: begin first = 5'd16; second = rise; end
@@ -1440,13 +1449,6 @@ module packet_tracker (
     weight_a = {second, 5'd0} - {first, 5'd0};
     weight_b = 10'(second) * 10'(second) - 10'(first) * 10'(first);
   end
-
-  logic signed [14:0] product_a;
-  logic signed [13:0] product_b;
-
-  assign product_a = $signed(weight_a) * $signed({1'b0, score_x});
-  assign product_b = $signed(weight_b) * $signed({1'b0, 1'b1, full_code[2:0]});
-  assign score_term = {{3{product_a[14]}}, product_a} - {{4{product_b[13]}}, product_b};
 
   assign offset_raw = {1'b0, sync_value[11:1]};
   assign base_step = ({{19{sequence_down_index[4]}}, sequence_down_index} - 24'd9) << ({1'b0, sequence_sf} + 4'd4);
@@ -1472,11 +1474,22 @@ module packet_tracker (
       sequence_down_index <= 5'd0;
       sequence_best <= 32'd0;
       sequence_floor <= 32'd0;
-      score_count <= 3'd0;
-      score_read <= 1'b0;
-      score_valid <= 1'b0;
-      score_x <= 4'd0;
-      score_r <= 3'd0;
+      score_first <= 5'd0;
+      score_step <= 3'd0;
+      score_full <= 8'd0;
+      score_started <= 1'b0;
+      score_count <= 4'd0;
+      score_window <= 5'd0;
+      read_valid <= 1'b0;
+      read_x <= 4'd0;
+      read_r <= 3'd0;
+      weigh_valid <= 1'b0;
+      weigh_x <= 4'd0;
+      weigh_a <= 11'd0;
+      weigh_b <= 10'd0;
+      term_valid <= 1'b0;
+      term_a <= 15'sd0;
+      term_b <= 14'sd0;
       score_total <= 18'd0;
       sync_timeout <= 1'b0;
       sync_wait <= 2'd0;
@@ -1536,32 +1549,47 @@ module packet_tracker (
         SEQUENCE_DELTA: begin
           sequence_state <= SEQUENCE_SCORE;
           sync_value <= (slot_offset[sequence_slot] - sync_offset + sequence_half) & sequence_mask;
-          score_count <= 3'd0;
-          score_read <= 1'b1;
-          score_valid <= 1'b0;
-          score_total <= 18'd0;
+          score_started <= 1'b0;
         end
+        // reads at counts 0 to 5, and the last term is added at count 8
         SEQUENCE_SCORE: begin
-          score_valid <= score_read && score_present;
-          score_x <= score_window >= {1'b0, slot_best_low[sequence_slot]} &&
-                     score_window <= {1'b0, slot_best_high[sequence_slot]} ? score_aligned : 4'd0;
-          score_r <= score_count;
-          if (score_valid) begin
-            score_total <= score_total + score_term;
-          end
-          if (score_count == 3'd5) begin
-            score_read <= 1'b0;
-          end
-          if (score_read) begin
-            score_count <= score_count + 3'd1;
+          if (!score_started) begin
+            score_started <= 1'b1;
+            score_first <= place_first;
+            score_step <= place_step;
+            score_full <= full_code;
+            score_window <= place_first - 5'd1;
+            score_count <= 4'd0;
+            read_valid <= 1'b0;
+            weigh_valid <= 1'b0;
+            term_valid <= 1'b0;
+            score_total <= 18'd0;
           end else begin
-            sequence_state <= SEQUENCE_PLACE;
+            read_valid <= score_count < 4'd6 && score_present;
+            read_x <= score_window >= {1'b0, slot_best_low[sequence_slot]} &&
+                      score_window <= {1'b0, slot_best_high[sequence_slot]} ? score_aligned : 4'd0;
+            read_r <= score_count[2:0];
+            weigh_valid <= read_valid;
+            weigh_x <= read_x;
+            weigh_a <= weight_a;
+            weigh_b <= weight_b;
+            term_valid <= weigh_valid;
+            term_a <= $signed(weigh_a) * $signed({1'b0, weigh_x});
+            term_b <= $signed(weigh_b) * $signed({1'b0, 1'b1, score_full[2:0]});
+            if (term_valid) begin
+              score_total <= score_total + {{3{term_a[14]}}, term_a} - {{4{term_b[13]}}, term_b};
+            end
+            score_count <= score_count + 4'd1;
+            score_window <= score_window + 5'd1;
+            if (score_count == 4'd8) begin
+              sequence_state <= SEQUENCE_PLACE;
+            end
           end
         end
         // w is the window before p; it starts in the second half of its symbol
         SEQUENCE_PLACE: begin
           sequence_state <= SEQUENCE_BASE;
-          sequence_down_index <= !score_total[17] && score_total != 18'd0 ? place_first + 5'd1 : place_first - 5'd1;
+          sequence_down_index <= !score_total[17] && score_total != 18'd0 ? score_first + 5'd1 : score_first - 5'd1;
           sync_value <= sync_value | 12'(half_length(sequence_sf));
         end
         SEQUENCE_BASE: begin
