@@ -1644,7 +1644,7 @@ four value sets before them. With them and the sync lead, the synthesized
 netlist of commit 170d647 holds 114,600 cells without buffers and ties
 (122,082 in all, 18,481 flops), against 96,730 for commit a4ba3e8. The sync
 placement, which keeps each sync window's magnitude in eight bits, brings
-commit 35cacfd to 115,078 by the synthesis report (122,560 in all).
+commit 9725f64 to 115,205 by the synthesis report (122,688 in all).
 
 
 Clock tree

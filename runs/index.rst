@@ -309,11 +309,11 @@ corner. A dash means the stage was not reached.
      - not run
      - 122,055 and 122,605 cells at synthesis, 64.6% and 64.9% at the floorplan; 2af54db after global routing -0.930 ns, insertion 2.985 ns, skew 0.905 ns
    * - `sync placement run <sync-placement-run.rst>`_
-     - 35cacfd
-     - layout in progress (flow of 1e4d691)
-     - \-
-     - \-
-     - \-
+     - 35cacfd, 9725f64
+     - 35cacfd: stopped in global routing (GRT-0228 in a repair round); 9725f64: see the record
+     - -0.853 (flow, 35cacfd after the clock tree)
+     - -6.302 (flow)
+     - +0.048 (flow)
      - \-
      - not run
-     - 122,560 cells at synthesis (1.1507e5 buffers and ties aside), 64.9% at the floorplan
+     - 122,560 and 122,688 cells at synthesis (1.1507e5 and 1.152e5 buffers and ties aside), 64.9% and 65.0% at the floorplan

@@ -4,7 +4,9 @@ Sync placement run
 
 This run replaces the sync lead of the sync lead repair run's design with a
 placement of the down-chirps by the better least-squares fit of two
-placements a symbol apart (commit 35cacfd), and lays out that design from
+placements a symbol apart (commit 35cacfd), adds the sync_short case (commit
+dae14e4), splits the placement's sums into four stages for timing (commit
+9725f64), and lays out the designs of commits 35cacfd and 9725f64 from
 synthesis.
 
 Changes after the sync lead repair run
@@ -25,9 +27,11 @@ Changes after the sync lead repair run
   bits a window), which windows have a result, and the first and last windows
   of the strongest window's run, in place of the lead, its magnitude, the
   run's peak, the marks and the 13/16 test. After the offset, the sequencer
-  reads the strongest window's sigma, then adds D over six cycles, one
-  window a cycle with the read a cycle ahead, and sets w before the base and
-  first-chip steps.
+  reads the strongest window's sigma, then adds D over the six windows and
+  sets w before the base and first-chip steps. In commit 35cacfd a window's
+  read and its term were a cycle apart; since commit 9725f64 the first cycle
+  registers p_a, the step i and the strongest's code, and each window is
+  read, weighed, multiplied and added a cycle apart (ten cycles in all).
 
 Cases before and after
 ======================
@@ -129,18 +133,56 @@ the frame's own tone through the other channels, with the seventh dropped.
 Size
 ====
 
-The synthesis of the layout below (Makefile defaults) holds 122,560 cells in
-all, 115,078 without the 19 buffers and 7,463 ties by the synthesis report,
-and ``signoff run --only size`` reads 1.1507e5 (figure synth_cells 1.2255e5).
-Its tracker holds 49,355 cells, 9,350 flops and 410 clock gates, against
+At the Makefile's defaults, the synthesis of commit 9725f64 holds 122,688
+cells in all, 115,205 without the 20 buffers and 7,463 ties by the synthesis
+report, and ``signoff run --only size`` reads 1.152e5 (figure synth_cells
+1.2268e5); its floorplan fills 65.0% of the core (2,225,472 um2 of cells).
+Its tracker holds 49,432 cells, 9,418 flops and 411 clock gates, against
 49,504, 9,362 and 326 for a synthesis of commit 2af54db made the same way in
-this run: each window's eight bits take a gate of their own. A trial that read
+this run: each window's eight bits take a gate of their own, and the four
+stages of the sums add 68 flops. Commit 35cacfd synthesized to 122,560 cells
+(1.1507e5 by the size check, tracker 49,355) and 64.9%. A trial that read
 the strongest window's code through the port of the other windows, in place
 of a second read port, synthesized to 122,627 cells and was not kept. The
-floorplan fills 64.9% of the core (2,220,526 um2 of cells).
+listed figures of design 170d647 (114,600 and 64.6%) are not met.
 
 Layout of commit 35cacfd
 ========================
 
 Started at 07:36 from an empty build folder with ``make late`` at the
+Makefile's defaults (flow of commit 1e4d691, 14 threads); it stopped in the
+global route stage at 08:38. On the flow's figures::
+
+   stage        func setup   func hold   shift setup   note
+   synthesis    -            -           -             122,560 cells; 64.9% of the core at the floorplan
+   stitch       -            -           -             8 chains of 2,340 and 2,341 flops, 18,726 of 18,726
+   cts          -0.853 ns    +0.048 ns   +7.024 ns     worst u_chip_memory.channel[3].value[1] to the
+                                                       enable of tracker gate _181836_, through a nand3_1
+                                                       on 0.150 pF (1.602 ns)
+   grt          -7.292 ns    -0.269 ns   +6.718 ns     first route, before repair; insertion 3.190 ns,
+                                                       skew 0.881 ns
+
+The first repair round after global routing started from -2.435 ns at
+``u_packet_tracker.score_total[17]`` (399 endpoints), the sum of the
+placement, whose cycle held the weights' squares, both products and the
+sum; the round then stopped on ``[ERROR GRT-0228] Horizontal edge usage
+exceeds the maximum allowed. (218, 131) usage=65535 limit=3400`` in the
+incremental global route. Public reports of this error describe an
+underflow of the edge usage in incremental routing during repair
+(OpenROAD issues 2633 and 10254); nothing in the flow was changed for it.
+Commit 9725f64 splits the sums into four stages, and the layout below
+replaces this one.
+
+The checks that CI runs on a placed database passed on this layout's
+databases, run by hand with the flow's Makefile targets: make check on the
+stitched database (8 chains, 18,726 scan flops; utilisation 66.8% listed),
+``signoff run --early`` on the global placement (constrained 19/19, sdc
+21/21, exceptions 3/3), make test-enables on the synthesized netlist (669 of
+669 clock gates) and make pointer-bound on the global placement (8.000 ns
+bound, 0 failures in both modes).
+
+Layout of commit 9725f64
+========================
+
+Started at 08:38 from an empty build folder with ``make late`` at the
 Makefile's defaults (flow of commit 1e4d691, 14 threads).

@@ -10,7 +10,7 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the last repair run (design 170d647, late ECO database), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The design on main (commit 35cacfd) is that of the sync placement run
+The design on main (commit 9725f64) is that of the sync placement run
 (runs/sync-placement-run.rst). The sync places the down-chirps by the better
 least-squares fit of two placements a symbol apart: the fine timing gives
 every sync window's start within its symbol, each placement predicts the
@@ -106,13 +106,13 @@ give the tool lines.
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst routed path 0.514 ns | CI; sync repair run, second layout, make pointer-bound | met |
 | Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | last repair run's layout (design 170d647): insertion 3.367 ns, skew 0.825 ns (make clock on the flow's extraction); sync repair run's layout: 2.706 ns and 0.503 ns | last repair run, make clock | missed |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
-| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 64.9% of the frozen core at the floorplan (64.6% for design 170d647) | sync placement run, floorplan report | missed |
+| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 65.0% of the frozen core at the floorplan (64.6% for design 170d647) | sync placement run, floorplan report | missed |
 | Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations after 6 iterations, and 0 after each ECO round; sign-off routing passes | sync repair run, second layout | met |
 | Antenna rules | every net within the kit's ratios | sign-off antenna check: no net over a rule (it failed only on the pending row of the earlier net, since removed); the flow's check: 75 nets after detailed routing, 0 after two antenna rounds and after each ECO round | sync repair run, second layout, sign-off antenna | met |
 | Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops holding 14,178 of 14,178 scan flops on the stitched database | sync repair run, make check (CI) | met |
 | Clock gate test enables | open in shift, following their enables in capture | 1,253 of 1,253 clock gates of the late ECO database take it from scan_enable through buffers alone | last repair run, check_test_enables.tcl on its database | met |
 | Flops behind clock gates | >= 90% | 99.43% (18,375 of 18,481) on the late ECO database | last repair run, check_gating.tcl on its database | met |
-| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 1.1507e5 (122,560 in all; 114,600 for design 170d647) | sync placement run, signoff --only size on its synthesis | missed |
+| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 1.152e5 (122,688 in all; 114,600 for design 170d647) | sync placement run, signoff --only size on its synthesis | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | 5.8% and 45.2% (1.834, 14.297 and 31.626 mW of standard cells) | last repair run, the sign-off power check's three runs on its late ECO database | partial missed by 0.2 point |
 | Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.620 mW (5.1%) | last repair run, power report on its late ECO database | missed |
 | Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.114%, DRC 0, LVS clean | sync repair run, second layout, sign-off | met |
@@ -125,7 +125,7 @@ with its reason, and so do the project's own misses.
 What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
-- Layout: no layout of the current design (commit 35cacfd) has finished
+- Layout: no layout of the current design (commit 9725f64) has finished
   (runs/sync-placement-run.rst gives the stage it reached). The layout of
   commit 2af54db went through detailed routing (setup -1.452 ns, hold -0.245
   ns on the flow's figures), and its ECO and late ECO stages have not run.
@@ -162,17 +162,17 @@ run and cause:
   up to a channelizer leaf gate clone that drives two gated-tree roots, and
   three mends of the latest branch, tried on the earlier tree, each read
   later (runs/last-repair-run.rst).
-- Size: 1.1507e5 synthesized cells (buffers and ties aside, signoff --only
-  size on commit 35cacfd) against at most 46,500, and 122,560 in all; every
+- Size: 1.152e5 synthesized cells (buffers and ties aside, signoff --only
+  size on commit 9725f64) against at most 46,500, and 122,688 in all; every
   unit is larger than the plan, the tracker, channelizer and peak unit most,
   and the window values kept by point add 5,232 flops (specification, Size
-  against the plan). The design is also 478 cells (by the synthesis report's
-  count of 115,078) past the 114,600 of design 170d647: its tracker
-  synthesizes to 49,355 cells against 49,504 for commit 2af54db, since the
+  against the plan). The design is also 605 cells (by the synthesis report's
+  count of 115,205) past the 114,600 of design 170d647: its tracker
+  synthesizes to 49,432 cells against 49,504 for commit 2af54db, since the
   sync windows' magnitudes, eight bits each with a clock gate for each
-  window (84 gates more), take almost all that the lead, the run's peak and
-  the marks took.
-- Utilization: the floorplan of the current netlist fills 64.9% of the frozen
+  window (85 gates more), and the four stages of the placement's sums take
+  almost all that the lead, the run's peak and the marks took.
+- Utilization: the floorplan of the current netlist fills 65.0% of the frozen
   core (64.6% for design 170d647), against the 53% for which the outline was
   sized at RTL freeze.
 - Frames on all four channels beyond the model's channel sweep: a probe of
@@ -193,7 +193,7 @@ run and cause:
 - Mutant survivors 6, 19 and 28 (all modules) and 110, 112 and 113
   (control: the request gate reset term, `flight_loaded != flight_tail`, and
   the write condition of a sync window's magnitude) are not caught by the
-  sign-off bench (signoff --only mutants on commit 35cacfd with the
+  sign-off bench (signoff --only mutants on commit dae14e4 with the
   sync_short case); runs/sync-repair-run.rst gives what is known of the
   first five, with the control survivors numbered as here. Mutant 113
   inverts the write condition of the first sync window's magnitude in slot
@@ -281,7 +281,7 @@ window waits. It takes hours and is not part of CI. `make image` draws
 the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
 also writes the sign-off run's figures to `runs/signoff.csv`, against which the
 record check of later runs compares; a release run is made so. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
-cases in `tests/cases/`, and `python3 model/test_model.py` checks the model (it passes on commit 35cacfd).
+cases in `tests/cases/`, and `python3 model/test_model.py` checks the model (it passes on commit 35cacfd, whose model is current).
 
 ## Layout of the repository
 
