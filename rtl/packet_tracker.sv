@@ -171,7 +171,7 @@ module packet_tracker (
   logic [2:0]  slot_sf [8];
   // sync windows: each window's magnitude in four significant bits and whether it has a result, the last
   // result's window and tone, the first window of its run, and the strongest window (slot_down_index) with
-  // the first and last windows of its run
+  // its magnitude, tone and code and the first and last windows of its run
   logic [3:0]  slot_last_index [8];
   logic [3:0]  slot_run_index [8];
   logic [11:0] slot_run_tone [8];
@@ -179,6 +179,7 @@ module packet_tracker (
   logic [7:0]  slot_window_code [8][10];
   logic [31:0] slot_best_magnitude [8];
   logic [11:0] slot_best_tone [8];
+  logic [7:0]  slot_best_code [8];
   logic [3:0]  slot_down_index [8];
   logic [3:0]  slot_best_low [8];
   logic [3:0]  slot_best_high [8];
@@ -1414,7 +1415,7 @@ module packet_tracker (
   assign score_present = !score_window[4] && score_window != 5'd0 && score_window <= 5'd10 &&
                          slot_window_valid[sequence_slot][score_index];
   assign score_code = slot_window_code[sequence_slot][score_index];
-  assign full_code = slot_window_code[sequence_slot][slot_down_index[sequence_slot] - 4'd1];
+  assign full_code = slot_best_code[sequence_slot];
   assign score_shift = score_full[7:3] - score_code[7:3];
   assign score_aligned = score_shift > 5'd3 ? 4'd0 : 4'({1'b1, score_code[2:0]} >> score_shift[1:0]);
 
@@ -1680,6 +1681,7 @@ module packet_tracker (
         end
         slot_best_magnitude[s] <= 32'd0;
         slot_best_tone[s] <= 12'd0;
+        slot_best_code[s] <= 8'd0;
         slot_down_index[s] <= 4'd0;
         slot_best_low[s] <= 4'd0;
         slot_best_high[s] <= 4'd0;
@@ -1731,6 +1733,7 @@ module packet_tracker (
           if (result_better && sequence_slot == 3'(s)) begin
             slot_best_magnitude[s] <= result_magnitude;
             slot_best_tone[s] <= sync_tone;
+            slot_best_code[s] <= sync_code;
             slot_down_index[s] <= result_down_index;
             slot_best_low[s] <= sync_run_index;
             slot_best_high[s] <= result_down_index;
