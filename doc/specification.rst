@@ -1179,7 +1179,7 @@ bound B, so the two changes reach their first stages at least T - s - B apart.
 A ``fabric_clk`` edge can take the second change without the first only if
 they arrive within the aperture of the first stage, its setup time plus its
 hold time. The bound therefore leaves the skew limit and the largest aperture
-of the first stage's ``sg13g2_sdfrbp_1`` in the kit's slow Liberty, which has
+of the first stage's ``sg13g2_sdfrbpq_1`` in the kit's slow Liberty, which has
 the longest setup and hold times, within a core period:
 
 .. list-table::
@@ -1193,15 +1193,15 @@ the longest setup and hold times, within a core period:
    * - ``core_clk`` skew limit s (Clock tree)
      - 0.6 ns
    * - Largest setup time of the D pin, slow corner
-     - 0.790 ns
+     - 0.782 ns
    * - Largest hold time of the D pin, slow corner
-     - 0.142 ns
+     - 0.145 ns
    * - Largest bound, T - s less setup and hold
-     - 8.468 ns
+     - 8.473 ns
    * - Bound B
      - 8.0 ns
 
-The 0.468 ns that the rounding leaves must cover the skew of ``fabric_clk``
+The 0.473 ns that the rounding leaves must cover the skew of ``fabric_clk``
 between the first stages of one pointer. The fabric-launched pointers change at
 most once in 20 ns, so their 10 ns bound leaves 10 ns for the skew of both
 clocks and the aperture. The first stages therefore take the changes of a
@@ -2259,7 +2259,7 @@ Test
 ====
 
 The block has full scan in eight chains, balanced to within one flop and
-stitched by location after placement. Scan flops are ``sg13g2_sdfrbp_1``.
+stitched by location after placement. Scan flops are ``sg13g2_sdfrbpq_1``, which have no ``Q_N``.
 Clock gates are ``sg13g2_slgcp_1``. The test enable of every gate, the unit
 gates of the RTL and the leaf gates that synthesis inserts alike, is driven
 from ``scan_enable`` through buffers alone. A chain that passes from one clock

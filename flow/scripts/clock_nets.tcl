@@ -76,13 +76,13 @@ proc sram_port_registers {macro} {
         if {[$iterm isInputSignal] && [$other isOutputSignal]} {
           if {$through} {
             lappend nets [repeater_net $inst 0]
-          } elseif {$master eq "sg13g2_sdfrbp_1"} {
+          } elseif {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
             lappend registers $inst
           }
         } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
           if {$through} {
             lappend nets [repeater_net $inst 1]
-          } elseif {$master eq "sg13g2_sdfrbp_1" && [[$other getMTerm] getName] eq "D"} {
+          } elseif {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$other getMTerm] getName] eq "D"} {
             lappend registers $inst
           }
         }

@@ -4,7 +4,8 @@ source [file dirname [info script]]/load.tcl
 # scan flops go in ahead of the floorplan, so that the outline is sized for them
 set block [ord::get_db_block]
 set plain_cell sg13g2_dfrbpq_1
-set scan_cell sg13g2_sdfrbp_1
+# the scan flop without Q_N, which no register here uses: 63.5 um2 against the 68.9 of sg13g2_sdfrbp_1
+set scan_cell sg13g2_sdfrbpq_1
 set scan_master [[ord::get_db] findMaster $scan_cell]
 set enable [[$block findBTerm scan_enable] getNet]
 
@@ -22,7 +23,7 @@ if {![llength $registers]} {
   error "no $plain_cell found"
 }
 
-# an odb swap, because scan_replace picks the flop without Q_N and crashes once the grid is built
+# an odb swap, because scan_replace crashes once the grid is built
 foreach register $registers {
   set name [$register getName]
   set nets {}
