@@ -1075,7 +1075,8 @@ MISSED_WINDOWS, and no result is used from a window
 whose oldest chip was overwritten before its first read. Sync and demodulation windows keep their
 priority over search, so packets in progress are served first. A dropped data
 window leaves a gap in the SYMBOL indices, and a dropped sync window gives no
-result (Sync).
+result (Sync), and where the windows left do not place the down-chirps, S0 can
+fall a symbol off.
 
 Residual SF12 limit
 -------------------
