@@ -89,14 +89,39 @@ detailed_placement
 balance_clocks $reports/grt_balance.txt route_clock_delay_ {reroute; global_route -start_incremental}
 reroute
 
+# The incremental router can stop a round on an edge usage of 65535, an underflow of its usage counts
+# (GRT-0228 or GRT-0229; OpenROAD issues 2633 and 10254): in the layout of commit 35cacfd it ended the stage in
+# the first round. Such a round keeps the repairs made so far, the placement is legalised and the design routed
+# afresh, and the next round goes on from there; each such stop is written to grt_fallback.txt. Any other error
+# stops the stage.
+proc fresh_route {reason} {
+  puts "incremental global route stopped, routing afresh: $reason"
+  set channel [open $::env(REPORTS)/grt_fallback.txt a]
+  puts $channel $reason
+  close $channel
+  detailed_placement
+  global_route -congestion_report_file $::env(REPORTS)/grt_congestion_fallback.rpt
+  estimate_parasitics -global_routing
+}
+file delete $reports/grt_fallback.txt
+
 # rerouted repairs can take new detours, so a second round follows
 foreach round {1 2} {
-  global_route -start_incremental
-  unset_case_analysis [get_ports {scan_mode scan_enable}]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports {scan_mode scan_enable}]
-  repair_modes
-  reroute
+  if {[catch {
+    global_route -start_incremental
+    unset_case_analysis [get_ports {scan_mode scan_enable}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_mode scan_enable}]
+    repair_modes
+    reroute
+  } message options]} {
+    if {![regexp {GRT-022[89]} $message]} {
+      return -options $options $message
+    }
+    set_case_analysis 0 [get_ports {scan_mode scan_enable}]
+    read_constraints $::env(FUNC_SDC)
+    fresh_route "round $round: $message"
+  }
 }
 check_placement -verbose
 
