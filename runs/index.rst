@@ -310,7 +310,7 @@ corner. A dash means the stage was not reached.
      - 122,055 and 122,605 cells at synthesis, 64.6% and 64.9% at the floorplan; 2af54db after global routing -0.930 ns, insertion 2.985 ns, skew 0.905 ns
    * - `sync placement run <sync-placement-run.rst>`_
      - 35cacfd, 9725f64
-     - 35cacfd: stopped in global routing (GRT-0228 in a repair round); 9725f64: see the record
+     - 35cacfd: stopped in global routing (GRT-0228 in a repair round); 9725f64: build folder lost with the machine, stage not known
      - -0.853 (flow, 35cacfd after the clock tree)
      - -6.302 (flow)
      - +0.048 (flow)

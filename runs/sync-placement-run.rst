@@ -186,3 +186,7 @@ Layout of commit 9725f64
 
 Started at 08:38 from an empty build folder with ``make late`` at the
 Makefile's defaults (flow of commit 1e4d691, 14 threads).
+The machine that held its build folder was replaced before the session's
+next look at it, so no stage report of this layout survives and the stage
+it reached is not known. The final layout run (final-layout-run.rst) lays out the
+design that followed from an empty build folder in its place.
