@@ -983,6 +983,48 @@ def sync_beside_late_case():
                             check)
 
 
+# noiseless sf5 frames on channels 0 and 2 at one sample in 8 cycles, with channel 2's counts 8 chips ahead so that
+# its windows end between channel 0's. Channel 2's frame, four times the amplitude of channel 0's, starts 28 chips
+# later, so its ninth sync result, the strongest of its slot so far, arrives after channel 0's ninth, the strongest
+# of channel 0's, and before channel 0's tenth. The exponent of channel 2's magnitude code is 4 or more above that
+# of every window of channel 0, so against that code every x of channel 0 is 0 and D takes the other sign.
+# Channel 0's S0 must be 444, which holds only if its placement takes the code of its own strongest
+def sync_beside_strong_case():
+    channels = {0: Channel(frequency_word(CARRIERS[0]), 0x01, threshold=3_000_000, payload=3, chip_start=0),
+                2: Channel(frequency_word(CARRIERS[2]), 0x01, threshold=3_000_000, payload=3, chip_start=8)}
+    weak = Packet(0, 5, 124.1, [13, 14, 3], -6, 120, 6.07)
+    strong = Packet(2, 5, 152.3, [11, 10, 26], -4, 480, 5.39, origin=-8)
+    samples = int((strong.chip + 16 * strong.n) * SAMPLES_PER_CHIP)
+    case = Case("sync_beside_strong", samples, 8, channels, [weak, strong], seed=124, noise=0.0)
+    trial = run_case(case)
+    record = tracked(trial, weak)
+    n = weak.n
+    strongest = model.sync_strongest(record["sync"], n)[0]
+
+    # channel 2's strongest results so far, between channel 0's strongest and its tenth
+    sync = [((tag >> 12) & 3, magnitude) for tag, _, _, magnitude in trial.tracker.results if tag >> 14 == KIND_SYNC]
+    weak_results = [index for index, (channel, _) in enumerate(sync) if channel == 0]
+    best = 0
+    between = []
+    for index, (channel, magnitude) in enumerate(sync):
+        if channel == 2 and magnitude > best:
+            best = magnitude
+            if weak_results[strongest - 1] < index < weak_results[9]:
+                between.append(magnitude)
+    if not between:
+        raise ValueError(f"{case.name}: no strongest result of channel 2 comes between channel 0's strongest and tenth")
+
+    # channel 0's D against the last of them
+    _, _, first, step, difference = model.sync_placement(record["sync"], record["u"], n)
+    exponent, mantissa = model.magnitude_code(between[-1])
+    silent = all(exponent - model.magnitude_code(magnitude)[0] >= 4 for _, magnitude in record["sync"])
+    foreign = -(8 + mantissa) * sum(b for r, (_, b) in enumerate(model.PLACEMENT_WEIGHTS[step], -1)
+                                    if 1 <= first + r <= model.SYNC_WINDOWS)
+    if not silent or (difference > 0) == (foreign > 0) or record["first_chip"] != 444:
+        raise ValueError(f"{case.name}: channel 0's placement does not turn on the code of its own strongest")
+    return case
+
+
 # noiseless sf5 frames on channels 0 and 1 at one sample in 8 cycles, each channel searching sf5 alone, with
 # channel 1's counts 8 chips ahead so that its windows end between channel 0's. Channel 0's frame at +6 bins
 # has its strongest sync window at the tenth, 0.6% above the ninth, and w is the eighth, which starts less than
@@ -1324,7 +1366,7 @@ def main():
     names = sys.argv[1:]
     for case in all_cases() + review_cases() + repair_cases() + parameter_cases() + entry_cases() \
             + sync_neighbour_cases() + [sync_interleave_case(), sync_beside_case(), sync_beside_early_case(),
-                                        sync_beside_late_case()]:
+                                        sync_beside_late_case(), sync_beside_strong_case()]:
         if names and case.name not in names:
             continue
         run = build(case)

@@ -492,9 +492,11 @@ def test_neighbour_sweep():
 
 
 # channel 2's sf5 frame between frames on channels 1 and 3, whose tenth sync window is just over 9/4 of the
-# eighth, and the frames of two adjacent channels whose down-chirps reach into the other's last up-chirp windows
+# eighth, the frames of two adjacent channels whose down-chirps reach into the other's last up-chirp windows, and
+# a frame whose placement must not take the code of a much stronger frame's strongest sync result
 def test_sync_beside():
-    for case in (cases.sync_beside_case(), cases.sync_beside_early_case(), cases.sync_beside_late_case()):
+    for case in (cases.sync_beside_case(), cases.sync_beside_early_case(), cases.sync_beside_late_case(),
+                 cases.sync_beside_strong_case()):
         run = cases.run_case(case)
         missed = cases.check(case, run.tracker)
         expect(not missed, f"{case.name}: {'; '.join(missed)}")
