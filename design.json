@@ -68,7 +68,7 @@
       "+test=malformed +fabric_offset_ns=2.3 +then=commit_pending",
       "+test=backpressure +then=partial +then_case=held_pair",
       "+test=reset_core +fabric_offset_ns=3.1 +then=partial +then_case=deadline,pending_search,search_order,pending_slot,threshold_late,pending_pair,restart_pending,sync_holdoff",
-      "+test=reset_fabric +fabric_offset_ns=6.7 +then=partial +then_case=wrap,sync_neighbour,sync_neighbour_two,sync_interleave,sync_beside,sync_beside_early,sync_beside_late",
+      "+test=reset_fabric +fabric_offset_ns=6.7 +then=partial +then_case=wrap,sync_neighbour,sync_neighbour_two,sync_interleave,sync_beside,sync_beside_early,sync_beside_late,sync_beside_strong",
       "+test=reset_both +fabric_offset_ns=9.4 +then=partial +then_case=parity,values_twice_payload,values_twice_threshold,values_pending,values_pending_four,values_commits",
       "+test=crowded +fabric_offset_ns=4.3 +then=silence"
     ],
