@@ -830,7 +830,12 @@ at +31 and -31 bins on two adjacent channels, where the first channel's
 down-chirps put a window wholly over the second frame's up-chirps into its
 run, and the sync_beside_late case SF5 frames at +7 and +4 bins, where the
 second frame's two windows partly inside its down-chirps peak on the first
-channel's down-chirp tone.
+channel's down-chirp tone. The sync_beside_strong case sends SF5 frames on
+channels 0 and 2, the second at four times the amplitude of the first, whose
+ninth sync result, the strongest of its slot so far, arrives between the
+first frame's strongest and its tenth. The first frame's S0 of 444 holds only
+if its D takes X and E from its own strongest window; with those of the
+other frame every x is 0 and D changes sign.
 
 Data windows are generated once S0 is known, when the tenth sync result arrives, a job's length
 after the tenth sync window ends (36 chips for SF12 at 1 Msps, about 896 at one
