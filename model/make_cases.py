@@ -988,35 +988,50 @@ def sync_beside_late_case():
 # later, so its ninth sync result, the strongest of its slot so far, arrives after channel 0's ninth, the strongest
 # of channel 0's, and before channel 0's tenth. The exponent of channel 2's magnitude code is 4 or more above that
 # of every window of channel 0, so against that code every x of channel 0 is 0 and D takes the other sign.
-# Channel 0's S0 must be 444, which holds only if its placement takes the code of its own strongest
+# Channel 0's S0 must be 444, which holds only if its placement takes the code of its own strongest. Two sf5
+# frames of channel 0's amplitude on channels 1 and 3, detected 112 and 80 chips before it, hold slots 0 and 1, so
+# channel 0's frame takes slot 2 and channel 2's slot 3. Their sync results all come before channel 0's strongest
+SYNC_BESIDE_STRONG_SLOT = 2
+
+
 def sync_beside_strong_case():
     channels = {0: Channel(frequency_word(CARRIERS[0]), 0x01, threshold=3_000_000, payload=3, chip_start=0),
-                2: Channel(frequency_word(CARRIERS[2]), 0x01, threshold=3_000_000, payload=3, chip_start=8)}
+                1: Channel(frequency_word(CARRIERS[1]), 0x01, threshold=3_000_000, payload=2, chip_start=0),
+                2: Channel(frequency_word(CARRIERS[2]), 0x01, threshold=3_000_000, payload=3, chip_start=8),
+                3: Channel(frequency_word(CARRIERS[3]), 0x01, threshold=3_000_000, payload=2, chip_start=0)}
     weak = Packet(0, 5, 124.1, [13, 14, 3], -6, 120, 6.07)
     strong = Packet(2, 5, 152.3, [11, 10, 26], -4, 480, 5.39, origin=-8)
+    holders = [Packet(1, 5, 20.3, [7, 21], 2, 120, 2.3),
+               Packet(3, 5, 44.6, [29, 4], -3, 120, 0.8)]
     samples = int((strong.chip + 16 * strong.n) * SAMPLES_PER_CHIP)
-    case = Case("sync_beside_strong", samples, 8, channels, [weak, strong], seed=124, noise=0.0)
+    case = Case("sync_beside_strong", samples, 8, channels, [weak, strong] + holders, seed=124, noise=0.0)
     trial = run_case(case)
     record = tracked(trial, weak)
     n = weak.n
     strongest = model.sync_strongest(record["sync"], n)[0]
 
-    # channel 2's strongest results so far, between channel 0's strongest and its tenth
-    sync = [((tag >> 12) & 3, magnitude) for tag, _, _, magnitude in trial.tracker.results if tag >> 14 == KIND_SYNC]
-    weak_results = [index for index, (channel, _) in enumerate(sync) if channel == 0]
-    best = 0
+    # slots of the four frames
+    sync = [((tag >> 12) & 3, (tag >> 6) & 7, magnitude) for tag, _, _, magnitude in trial.tracker.results
+            if tag >> 14 == KIND_SYNC]
+    slots = {channel: {slot for c, slot, _ in sync if c == channel} for channel in channels}
+    if slots != {1: {0}, 3: {1}, 0: {SYNC_BESIDE_STRONG_SLOT}, 2: {3}}:
+        raise ValueError(f"{case.name}: the frames of channels 0 to 3 take slots {slots}")
+
+    # strongest results so far of the other slots, between channel 0's strongest and its tenth
+    weak_results = [index for index, (channel, _, _) in enumerate(sync) if channel == 0]
+    best = {}
     between = []
-    for index, (channel, magnitude) in enumerate(sync):
-        if channel == 2 and magnitude > best:
-            best = magnitude
+    for index, (channel, slot, magnitude) in enumerate(sync):
+        if channel != 0 and magnitude > best.get(slot, 0):
+            best[slot] = magnitude
             if weak_results[strongest - 1] < index < weak_results[9]:
-                between.append(magnitude)
-    if not between:
-        raise ValueError(f"{case.name}: no strongest result of channel 2 comes between channel 0's strongest and tenth")
+                between.append((channel, magnitude))
+    if not between or {channel for channel, _ in between} != {2}:
+        raise ValueError(f"{case.name}: the strongest results between channel 0's strongest and tenth are {between}")
 
     # channel 0's D against the last of them
     _, _, first, step, difference = model.sync_placement(record["sync"], record["u"], n)
-    exponent, mantissa = model.magnitude_code(between[-1])
+    exponent, mantissa = model.magnitude_code(between[-1][1])
     silent = all(exponent - model.magnitude_code(magnitude)[0] >= 4 for _, magnitude in record["sync"])
     foreign = -(8 + mantissa) * sum(b for r, (_, b) in enumerate(model.PLACEMENT_WEIGHTS[step], -1)
                                     if 1 <= first + r <= model.SYNC_WINDOWS)
