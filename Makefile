@@ -493,7 +493,8 @@ sync-neighbour: $(SIM)/obj/bench
 # sf5 and sf6 frames on channels 1 to 3, where channel 2's tenth sync window is just over 9/4 of its eighth; sf7
 # frames on channels 1 and 2, and sf5 frames on channels 2 and 3, where another channel's down-chirps reach into
 # the second channel's last up-chirp windows; sf5 frames on channels 0 and 2, where channel 2's frame, 16 times
-# the power of channel 0's, has its strongest sync result so far between channel 0's strongest and tenth
+# the power of channel 0's, has its strongest sync result so far between channel 0's strongest and tenth, and
+# channel 0's frame takes slot 2 behind sf5 frames on channels 1 and 3
 sync-beside: $(SIM)/obj/bench
 	$(call sim_run,+test=partial +case=sync_beside +fabric_offset_ns=4.7,sync_beside)
 	$(call sim_run,+test=partial +case=sync_beside_early +fabric_offset_ns=2.1,sync_beside_early)

@@ -835,7 +835,9 @@ channels 0 and 2, the second at four times the amplitude of the first, whose
 ninth sync result, the strongest of its slot so far, arrives between the
 first frame's strongest and its tenth. The first frame's S0 of 444 holds only
 if its D takes X and E from its own strongest window; with those of the
-other frame every x is 0 and D changes sign.
+other frame every x is 0 and D changes sign. Two SF5 frames of the first
+frame's amplitude on channels 1 and 3 are detected before it and hold slots 0
+and 1, so the first frame takes slot 2 and the second slot 3.
 
 Data windows are generated once S0 is known, when the tenth sync result arrives, a job's length
 after the tenth sync window ends (36 chips for SF12 at 1 Msps, about 896 at one

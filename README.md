@@ -93,7 +93,7 @@ give the tool lines.
 | Symbol words bit-exact to the model | all runs | 12 of 12 sign-off bench runs pass, with chained cases, every case of the repairs among them (sync_drop, sync_neighbour, sync_neighbour_two, sync_interleave, sync_beside, values_twice_payload, values_twice_threshold, values_pending, values_pending_four, values_commits, pending_search, search_order, pending_slot, threshold_late, pending_pair) | last repair run, sign-off bench (CI) | met on RTL |
 | One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served (smallest margin 0.088 of a full window's squared power); sync_drop passes in the sign-off bench and make sync-drop | sync placement run, model tests, sign-off bench and make sync-drop | met on RTL |
 | A same-SF frame on the neighbouring channel | S0 and offset as without it | make sync-neighbour passes (S0 951 and 943); model neighbour sweep: 864 of 864 two-channel SF6 frames, 17,280 of 17,280 with one sync window dropped | sync placement run, model tests and make sync-neighbour | met on RTL |
-| Frames of the same strength on the other channels | S0 on the first data symbol, with or without one dropped sync window | make sync-beside passes (sync_beside, sync_beside_early with channel 2's S0 1,749, sync_beside_late with channel 3's S0 413, and sync_beside_strong with channel 0's S0 444 beside a frame of 16 times its power); model channel sweep: 2,400 of 2,400 frames on four adjacent channels, 24,000 of 24,000 with one sync window dropped; a probe of the sweep over more runs: 21,600 of 21,600 frames, and with one sync window dropped a few runs a symbol off (3 of 216,000, see Open items) | sync placement run, model tests, make sync-beside and sign-off bench | met on RTL without a dropped window; with one sync window dropped, 3 of the probe's 216,000 runs a symbol off |
+| Frames of the same strength on the other channels | S0 on the first data symbol, with or without one dropped sync window | make sync-beside passes (sync_beside, sync_beside_early with channel 2's S0 1,749, sync_beside_late with channel 3's S0 413, and sync_beside_strong with channel 0's S0 444 in slot 2 beside a frame of 16 times its power); model channel sweep: 2,400 of 2,400 frames on four adjacent channels, 24,000 of 24,000 with one sync window dropped; a probe of the sweep over more runs: 21,600 of 21,600 frames, and with one sync window dropped a few runs a symbol off (3 of 216,000, see Open items) | sync placement run, model tests, make sync-beside and sign-off bench | met on RTL without a dropped window; with one sync window dropped, 3 of the probe's 216,000 runs a symbol off |
 | Window values of the last chip | under any legal commits | changes during the job and during the wait before the issue, any number: make values-twice, make values-pending, make values-pending-four and make values-commits (four commits, each after the reply of the one before) pass | last repair run | met on RTL |
 | Same on the final netlist | all runs, random starts | last repair run's layout (design 170d647), check not finished: on the late ECO netlist the workload, partial and idle runs passed from four starts each and the fft4096 chain with its dropped SF12 sync window from two, and the other runs were not reached; on the synthesized netlist those four runs passed from all four starts; sync repair run's layout: 24 of 24 | last repair run, signoff --only gatesim; sync repair run, sign-off gatesim | not shown on the last repair run's layout (design 170d647) |
 | Missed windows, full-load workload | 0 | 0 | last repair run, sign-off bench | met on RTL |
