@@ -106,13 +106,13 @@ give the tool lines.
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst routed path 0.514 ns | CI; sync repair run, second layout, make pointer-bound | met |
 | Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | last repair run's layout (design 170d647): insertion 3.367 ns, skew 0.825 ns (make clock on the flow's extraction); sync repair run's layout: 2.706 ns and 0.503 ns | last repair run, make clock | missed |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
-| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 65.0% of the frozen core at the floorplan (64.6% for design 170d647) | sync placement run, floorplan report | missed |
+| Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 63.5% of the frozen core at the floorplan (64.6% for design 170d647) | final layout run, floorplan report | missed |
 | Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations after 6 iterations, and 0 after each ECO round; sign-off routing passes | sync repair run, second layout | met |
 | Antenna rules | every net within the kit's ratios | sign-off antenna check: no net over a rule (it failed only on the pending row of the earlier net, since removed); the flow's check: 75 nets after detailed routing, 0 after two antenna rounds and after each ECO round | sync repair run, second layout, sign-off antenna | met |
 | Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops holding 14,178 of 14,178 scan flops on the stitched database | sync repair run, make check (CI) | met |
 | Clock gate test enables | open in shift, following their enables in capture | 1,253 of 1,253 clock gates of the late ECO database take it from scan_enable through buffers alone | last repair run, check_test_enables.tcl on its database | met |
 | Flops behind clock gates | >= 90% | 99.43% (18,375 of 18,481) on the late ECO database | last repair run, check_gating.tcl on its database | met |
-| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 1.152e5 (122,688 in all; 114,600 for design 170d647) | sync placement run, signoff --only size on its synthesis | missed |
+| Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 1.1448e5 (121,972 in all; 114,600 for design 170d647) | final layout run, signoff --only size on its synthesis | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | 5.8% and 45.2% (1.834, 14.297 and 31.626 mW of standard cells) | last repair run, the sign-off power check's three runs on its late ECO database | partial missed by 0.2 point |
 | Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.620 mW (5.1%) | last repair run, power report on its late ECO database | missed |
 | Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.114%, DRC 0, LVS clean | sync repair run, second layout, sign-off | met |
@@ -162,19 +162,16 @@ run and cause:
   up to a channelizer leaf gate clone that drives two gated-tree roots, and
   three mends of the latest branch, tried on the earlier tree, each read
   later (runs/last-repair-run.rst).
-- Size: 1.152e5 synthesized cells (buffers and ties aside, signoff --only
-  size on commit 9725f64) against at most 46,500, and 122,688 in all; every
+- Size: 1.1448e5 synthesized cells (buffers and ties aside, signoff --only
+  size on commit 13aa90f) against at most 46,500, and 121,972 in all; every
   unit is larger than the plan, the tracker, channelizer and peak unit most,
   and the window values kept by point add 5,232 flops (specification, Size
-  against the plan). The design is also 605 cells (by the synthesis report's
-  count of 115,205) past the 114,600 of design 170d647: its tracker
-  synthesizes to 49,432 cells against 49,504 for commit 2af54db, since the
-  sync windows' magnitudes, eight bits each with a clock gate for each
-  window (85 gates more), and the four stages of the placement's sums take
-  almost all that the lead, the run's peak and the marks took.
-- Utilization: the floorplan of the current netlist fills 65.0% of the frozen
-  core (64.6% for design 170d647), against the 53% for which the outline was
-  sized at RTL freeze.
+  against the plan). By the synthesis report's count of 114,489 it is within
+  the 114,600 of design 170d647 (final layout run).
+- Utilization: the floorplan of commit 13aa90f fills 63.5% of the frozen
+  core, with `sg13g2_sdfrbpq_1` scan flops (64.6% for design 170d647),
+  against the 53% for which the outline was sized at RTL freeze (final
+  layout run).
 - Frames on all four channels beyond the model's channel sweep: a probe of
   the same sweep over runs 600 to 5,999 (outside the project's tests) placed
   S0 on the first data symbol for all 21,600 frames and a symbol off for 3 of
