@@ -90,7 +90,7 @@ give the tool lines.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Symbol words bit-exact to the model | all runs | 12 of 12 sign-off bench runs pass, with chained cases, every case of the repairs among them (sync_drop, sync_neighbour, sync_neighbour_two, sync_interleave, sync_beside, values_twice_payload, values_twice_threshold, values_pending, values_pending_four, values_commits, pending_search, search_order, pending_slot, threshold_late, pending_pair) | last repair run, sign-off bench (CI) | met on RTL |
+| Symbol words bit-exact to the model | all runs | 16 of 16 sign-off bench runs pass, with chained cases, every case of the repairs among them (sync_drop, sync_short, sync_neighbour, sync_neighbour_two, sync_interleave, sync_beside, sync_beside_early, sync_beside_late, sync_beside_strong, values_twice_payload, values_twice_threshold, values_pending, values_pending_four, values_commits, pending_search, search_order, pending_slot, threshold_late, pending_pair) | `.ci/run` on a clean clone of commit 48ac3f6, sign-off bench | met on RTL |
 | One dropped sync window | S0 and offset as with none | model sync sweep: 2,724 frames, each with every one of its ten sync windows dropped, 32,652 runs and drops served (smallest margin 0.088 of a full window's squared power); sync_drop passes in the sign-off bench and make sync-drop | sync placement run, model tests, sign-off bench and make sync-drop | met on RTL |
 | A same-SF frame on the neighbouring channel | S0 and offset as without it | make sync-neighbour passes (S0 951 and 943); model neighbour sweep: 864 of 864 two-channel SF6 frames, 17,280 of 17,280 with one sync window dropped | sync placement run, model tests and make sync-neighbour | met on RTL |
 | Frames of the same strength on the other channels | S0 on the first data symbol, with or without one dropped sync window | make sync-beside passes (sync_beside, sync_beside_early with channel 2's S0 1,749, sync_beside_late with channel 3's S0 413, and sync_beside_strong with channel 0's S0 444 in slot 2 beside a frame of 16 times its power); model channel sweep: 2,400 of 2,400 frames on four adjacent channels, 24,000 of 24,000 with one sync window dropped; a probe of the sweep over more runs: 21,600 of 21,600 frames, and with one sync window dropped a few runs a symbol off (3 of 216,000, see Open items) | sync placement run, model tests, make sync-beside and sign-off bench | met on RTL without a dropped window; with one sync window dropped, 3 of the probe's 216,000 runs a symbol off |
@@ -99,8 +99,8 @@ give the tool lines.
 | Missed windows, full-load workload | 0 | 0 | last repair run, sign-off bench | met on RTL |
 | Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (make service); make sf12-grid passes | last repair run, make service and make sf12-grid | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | last repair run, sign-off bench (fft4096) | met on RTL |
-| Coverage, lines and branches | >= 90% | 99.62%, 98.80% | last repair run, sign-off coverage | met |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | last repair run, sign-off mutant check | met |
+| Coverage, lines and branches | >= 90% | 99.67%, 99.09% | `.ci/run` on a clean clone of commit 48ac3f6, sign-off coverage | met |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `.ci/run` on a clean clone of commit 48ac3f6, sign-off mutant check | met |
 | Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | last repair run's layout (design 170d647): sign-off slack check -0.709 ns (30 of 38,995 endpoints, a tracker leaf gate enable), the flow's extraction -1.019 ns after one repair round; sync repair run's layout: +0.068 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the last repair run's layout (design 170d647) |
 | Hold, all modes and corners | >= 0 | last repair run's layout (design 170d647): -0.118 ns (89 endpoints) and -0.028 ns at scan_out[7]; sync repair run's layout: +0.063 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the last repair run's layout (design 170d647) |
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst routed path 0.514 ns | CI; sync repair run, second layout, make pointer-bound | met |
@@ -187,20 +187,27 @@ run and cause:
 - Design review N2 is open: a chip of a channel's old run can enter its new
   run when a disable and an enable commit apply within a few cycles. It has
   no run.
-- Mutant survivors 6, 19 and 28 (all modules) and 110, 112 and 113
-  (control: the request gate reset term, `flight_loaded != flight_tail`, and
-  the write condition of a sync window's magnitude) are not caught by the
-  sign-off bench (signoff --only mutants on commit dae14e4 with the
-  sync_short case); runs/sync-repair-run.rst gives what is known of the
-  first five, with the control survivors numbered as here. Mutant 113
-  inverts the write condition of the first sync window's magnitude in slot
-  4 alone, so that window takes the magnitude of each later result instead
-  of its own. The first window enters the placement only when p_a is 2, and
-  in none of the 95 such results of the model's sync sweep does the changed
-  magnitude move the placement. The sync_short case, added for it, fails
-  when the same condition is inverted for every window and slot (S0 386 for
-  354, on a hand-made mutant), but not on mutant 113
-  (runs/sync-placement-run.rst).
+- Mutant survivors 6, 19 and 29 (all modules) and 111, 113 and 115
+  (control: `flight_loaded != flight_tail`, the write condition of a sync
+  window's magnitude, and the channelizer's `issue_channel` without reset)
+  are not caught by the sign-off bench (`.ci/run` on a clean clone of commit
+  48ac3f6: 27 of 30 and 17 of 20). runs/sync-repair-run.rst gives what is
+  known of 6, 19, 29 (there 28: the scan wraps at 64 entries instead of 40)
+  and 111 (there 112). Mutant 113 inverts the write condition of the first
+  sync window's magnitude in slot 4 alone, so that window takes the
+  magnitude of each later result instead of its own. The first window enters
+  the placement only when p_a is 2, and in none of the 95 such results of
+  the model's sync sweep does the changed magnitude move the placement. The
+  sync_short case, added for it, fails when the same condition is inverted
+  for every window and slot (S0 386 for 354, on a hand-made mutant), but not
+  on mutant 113 (runs/sync-placement-run.rst). Mutant 115 leaves the
+  channelizer's `issue_channel` unreset; it is read only while `issue_active`,
+  which is reset, and every accepted sample writes it on the edge that sets
+  `issue_active`, so no legal reset sequence shows it (the bench review
+  record reached the same for this register). Survivor 21 of the same draw
+  on commit 5238e4c (slot 2's strongest-window registers written on any
+  slot's stronger result) is caught by the sync_beside_strong case, whose
+  frame on channel 0 takes slot 2 (S0 455 for 444 under the mutant).
 - DRC and LVS read the SRAMs as black boxes, and DRC does not check density.
 - When the SF12 reservation releases several held windows at once, a search
   window can go before a data window of the same channel. The specification
