@@ -51,3 +51,57 @@ On commit 13aa90f (RTL of commit 5238e4c), ``signoff run --only
 lock,design,bench,mutants,coverage -j 6``: lock 2/2, design 14/14, bench 16/16,
 coverage 7/7 (mutants: see below). ``make sync-beside``: sync_beside,
 sync_beside_early and sync_beside_late pass.
+The sign-off bench of commit 5238e4c drew mutant 21, which writes slot 2's
+strongest-window registers on a stronger result of any slot, and no run
+caught it (27 of 30 would be 26). The sync_beside_strong case (commits
+ac19114 to 48ac3f6) sends SF5 frames on channels 1 and 3 that take slots 0
+and 1, a frame on channel 0 that takes slot 2, and on channel 2 a frame of
+four times its amplitude whose ninth sync result, the strongest of its slot
+so far, arrives between channel 0's strongest and tenth. On the sign-off
+check's own mutant build it fails under mutant 21 (channel 0's word 1
+005001c7 for ffa001bc: S0 455 for 444, offset +5 for -6) and passes
+without it. ``.ci/run`` on a clean clone of commit 48ac3f6 with an empty
+HOME, beside the layout, passed in 68 min (exit 0)::
+
+   N/A   lock          run outside the folder that holds the locked limits
+   PASS  design        14 of 14 items
+   PASS  coverage      lines 99.675%, branches 99.085%
+   PASS  bench         16 of 16 items
+   PASS  mutants       27 of 30 (90%), 17 of 20 control (85%)
+   make check          8 chains of 2,357 and 2,358 flops
+   early               sdc 21/21, exceptions 3/3, constrained 19/19
+   make test-enables   670 of 670 clock gates
+   make pointer-bound  bound 8.000 ns against at most 8.473 ns, 0 failures in both modes
+
+The survivors are 6, 19 and 29 of all modules and 111, 113 and 115 of
+control, which the README's open items give.
+
+Layout
+======
+
+Stage times on 2027-01-01 (14 threads, the sign-off bench and CI beside it
+for part of the time): synthesis to placement 06:37 to 06:52, clock tree to
+07:02, global route to 07:58, detailed route to 09:08, ECO stage to 10:17.
+On the flow's figures::
+
+   stage          func setup             hold       note
+   placement      +0.012 ns              -          66% of the core
+   cts            +0.002 ns              +0.046 ns  68%; registers 2.441 to 2.913 ns
+   grt, first     -7.841 ns              -0.392 ns  before repair; insertion 3.414 ns, skew 0.970 ns
+   grt            -2.124 ns (TNS -95.5)  -0.235 ns  after two repair rounds (the second round ended at
+                                                    +0.001 ns) and a fresh route; insertion 2.836 ns,
+                                                    skew 0.770 ns; 69%
+   route          -2.476 ns (TNS -310.5) -0.178 ns  0 violations after 7 iterations; 1 antenna net
+   eco            -0.582 ns (TNS -3.7)   +0.036 ns  two rounds; 22 setup endpoints, no slew, capacitance
+                                                    or antenna miss, 0 routing violations
+
+No repair round of the global route stage stopped on GRT-0228. The fresh
+route at the end of that stage, which replaces the incremental routes, is
+what took setup from +0.001 ns to -2.124 ns: its worst path runs from
+``u_packet_tracker.sequence_slot[2]`` through three ``sg13g2_buf_1`` of the
+placement's repair on 0.22 to 0.31 pF each (1.2 to 1.5 ns a stage) to
+``sync_value[11]``, whose clock arrives 0.84 ns before the launching
+register's. After the ECO stage the worst path is
+``u_packet_tracker.dechirp_job_start_chip[4]`` to ``flight_threshold[84]``,
+with two ``sg13g2_o21ai_1`` each on about 0.16 pF (2.05 and 0.92 ns), which
+the late ECO stage's weak-driver mend buffers.
