@@ -10,69 +10,35 @@ It holds eight SRAM macros, and the chip places it twice.
 
 <img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the last repair run (design 170d647, late ECO database), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
-The design on main (commit 9725f64) is that of the sync placement run
-(runs/sync-placement-run.rst). The sync places the down-chirps by the better
-least-squares fit of two placements a symbol apart: the fine timing gives
-every sync window's start within its symbol, each placement predicts the
-power share of six windows beside the strongest, and windows on another tone
-count as silent, so neither a ratio of two magnitudes nor the tone of one
-window, which a frame on another channel can set, decides S0. The
-SF12 reservation reads a slot's next window correctly up to 3N ahead. The
-tracker keeps the THRESHOLD and PAYLOAD_SYMBOLS of every 16-chip point for as
-long as a window ending there can be pending, on a unit gate of their own, so
-a window takes its own last chip's values however many commits apply while it
-waits. The flow keeps each SRAM on its own request gate and the driver's net
+The design on main is that of the final layout run
+(runs/final-layout-run.rst; RTL of commit 5238e4c). The sync places the
+down-chirps by the better least-squares fit of two placements a symbol
+apart: the fine timing gives every sync window's start within its symbol,
+each placement predicts the power share of six windows beside the strongest,
+and windows on another tone count as silent, so neither a ratio of two
+magnitudes nor the tone of one window, which a frame on another channel can
+set, decides S0. The SF12 reservation reads a slot's next window correctly
+up to 3N ahead. The tracker keeps the THRESHOLD and PAYLOAD_SYMBOLS of every
+16-chip point for as long as a window ending there can be pending, on a unit
+gate of their own, so a window takes its own last chip's values however many
+commits apply while it waits. Every register is an `sg13g2_sdfrbpq_1` scan
+flop. The flow keeps each SRAM on its own request gate and the driver's net
 at every ECO buffer, for the RTL comparison, and ends the late ECO stage with
 closing passes on slew and capacitance.
 
-**No layout of the current design has finished, and the whole sign-off was not
-run on it.** Its layout (flow of commit 1e4d691, Makefile defaults, 14
-threads) was started from synthesis in the sync placement run, whose record
-gives the stage it reached. The layout of commit 2af54db, the design before
-the sync placement, went through detailed routing, with no router violation
-and no net over the antenna rules, at setup -1.452 ns and hold -0.245 ns on
-the flow's figures (insertion delay 2.985 ns and skew 0.905 ns after global
-routing); its ECO stages have not run. The layout of commit 3cf1194, before
-the sync lead repair, went on through the ECO stage's two repair rounds,
-after which the flow's extraction reads setup at -0.472 ns (92 endpoints,
-from u_packet_tracker.issued_channel[0] to the window value
-flight_threshold[50]) and hold at -0.046 ns, with no output over its slew or
-capacitance limit. No late ECO stage ran on either, so the closing passes
-have not run on any layout. The whole sign-off of commit 7c8e7a6 from a
-clean checkout fails on setup (-0.851 ns), on the load of one output (312.8
-fF against 300 fF) and on the record, which is that of the sync repair run's
-layout (design a4ba3e8); these stay listed in `signoff/pending` until a
-layout of the current design is signed off. Unless a row of the table names
-another run, its layout figures are those of the sync repair run's second
-layout, the last layout run through the whole sign-off.
-
-**The last layout run through the whole sign-off is not signed off.** The
-sync repair run's second layout
-(runs/sync-repair-run.rst, section Second layout run: design a4ba3e8, flow of
-commit dffbe80) went through detailed routing, the ECO rounds and a late ECO
-round, and its sign-off (`signoff run --record`, clean clone of commit
-dffbe80) gives SIGNOFF FAIL (26 checks pass; rtl and antenna fail; size is open). Setup and hold pass in both modes at all corners
-(+0.068 and +0.063 ns), and so do LVS, IR drop (0.114%), routing, the
-gate-level runs, the comparison with the synthesized netlist, the electrical
-and clock checks, and DRC with no violation. The comparison with the RTL fails:
-it finds 7 registers (in the transform engine's twiddle table and phase
-step, the dechirp job channel and the tracker's issued channel and end) and
-the clock inputs of the four chip memory SRAMs different from the RTL, and
-836 registers it cannot match, for the two causes that design review X6
-gives and that the flow now mends. The size check is
-open. The antenna check failed in that run only on the pending row of the
-earlier net, which has gone (`signoff run --only antenna` afterwards:
-PASS). Two targets stay missed on this layout: one open channel takes
-45.1% of full load against at most 45%, and the free-running clock network
-1.447 mW in idle (4.6% of full load) against the 1.386 mW of the power
-closing run and the budget of 4% (make power, make power-report); make clock
-reads an insertion delay of 2.706 ns against 2.7 ns on the flow's
-extraction. `signoff/pending` and "Open items" below give each miss with the run
-that measured it.
-
-The last layout before it, of the layout repair run (runs/layout-repair-run.rst,
-design commit 7f22eb1), predates the sync repairs and was SIGNOFF OPEN on
-size and one antenna net.
+The final layout run laid out commit 13aa90f from an empty build folder with
+`make late` at the Makefile's defaults (14 threads; flow of commit f1d1620)
+through the late ECO stage. On the flow's extraction of its late ECO
+database, setup misses by 0.051 ns at 3 endpoints (TNS -0.118 ns), hold
+holds at +0.037 ns, and no output is over its slew or capacitance limit; the
+router leaves no violation and no net over the antenna rules. make clock
+reads an insertion delay of 2.917 ns against at most 2.7 ns and a skew of
+0.523 ns. The whole sign-off of this layout is in progress; until its
+verdict is recorded, the record (runs/signoff.csv) and the hand-off views
+are those of the sync repair run's second layout (design a4ba3e8, SIGNOFF
+FAIL on rtl and antenna), the last layout run through the whole sign-off
+before it. `signoff/pending` and "Open items" below give each miss with the
+run that measured it.
 
 Release 1.0 (the commit tagged `v1.0`, design of commit 9388604,
 runs/release-1.0.rst) was the first signed-off release. It has no unit gates
