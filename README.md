@@ -8,7 +8,7 @@ an in-place transform engine of 32 to 4,096 points, and sends one 32-bit word pe
 demodulated symbol over a 50 MHz fabric link that also carries its configuration.
 It holds eight SRAM macros, and the chip places it twice.
 
-<img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the last repair run (design 170d647, late ECO database), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
+<img src="runs/weipa_demod_routed.png" width="220" alt="routed weipa_demod of the final layout run (commit 13aa90f, late ECO database), Metal4 in blue and Metal5 in brown over the supply grid: chip memory rows at the south, bank rows above, the channelizer at the west edge">
 
 The design on main is that of the final layout run
 (runs/final-layout-run.rst; RTL of commit 5238e4c). The sync places the
