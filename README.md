@@ -69,18 +69,18 @@ give the tool lines.
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `.ci/run` on a clean clone of commit 48ac3f6, sign-off mutant check | met |
 | Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | last repair run's layout (design 170d647): sign-off slack check -0.709 ns (30 of 38,995 endpoints, a tracker leaf gate enable), the flow's extraction -1.019 ns after one repair round; sync repair run's layout: +0.068 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the last repair run's layout (design 170d647) |
 | Hold, all modes and corners | >= 0 | last repair run's layout (design 170d647): -0.118 ns (89 endpoints) and -0.028 ns at scan_out[7]; sync repair run's layout: +0.063 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the last repair run's layout (design 170d647) |
-| Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.468 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst routed path 0.514 ns | CI; sync repair run, second layout, make pointer-bound | met |
-| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | last repair run's layout (design 170d647): insertion 3.367 ns, skew 0.825 ns (make clock on the flow's extraction); sync repair run's layout: 2.706 ns and 0.503 ns | last repair run, make clock | missed |
+| Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.473 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst core-launched routed path 0.531 ns | CI; final layout run, make pointer-bound on its late ECO database | met |
+| Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | insertion 2.917 ns, skew 0.523 ns (make clock on the flow's extraction of the late ECO database); best insertion 2.706 ns, on the sync repair run's second layout (design a4ba3e8) | final layout run, make clock | insertion missed, skew met |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
 | Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 63.5% of the frozen core at the floorplan (64.6% for design 170d647) | final layout run, floorplan report | missed |
 | Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations after 6 iterations, and 0 after each ECO round; sign-off routing passes | sync repair run, second layout | met |
 | Antenna rules | every net within the kit's ratios | sign-off antenna check: no net over a rule (it failed only on the pending row of the earlier net, since removed); the flow's check: 75 nets after detailed routing, 0 after two antenna rounds and after each ECO round | sync repair run, second layout, sign-off antenna | met |
-| Full scan | 8 balanced chains | 8 chains of 1,772 and 1,773 flops holding 14,178 of 14,178 scan flops on the stitched database | sync repair run, make check (CI) | met |
-| Clock gate test enables | open in shift, following their enables in capture | 1,253 of 1,253 clock gates of the late ECO database take it from scan_enable through buffers alone | last repair run, check_test_enables.tcl on its database | met |
-| Flops behind clock gates | >= 90% | 99.43% (18,375 of 18,481) on the late ECO database | last repair run, check_gating.tcl on its database | met |
+| Full scan | 8 balanced chains | 8 chains of 2,357 and 2,358 flops holding 18,858 of 18,858 scan flops on the stitched database; make shift flushes all 8 over 2,614 cycles on the late ECO netlist | final layout run, make check (CI) and make shift | met |
+| Clock gate test enables | open in shift, following their enables in capture | 1,231 of 1,231 clock gates of the late ECO database take it from scan_enable through buffers alone | final layout run, make test-enables on its database | met |
+| Flops behind clock gates | >= 90% | 99.44% (18,752 of 18,858) on the late ECO database | final layout run, make gating on its database | met |
 | Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 1.1448e5 (121,972 in all; 114,600 for design 170d647) | final layout run, signoff --only size on its synthesis | missed |
-| Idle and partial power | <= 15% and <= 45% of full load | 5.8% and 45.2% (1.834, 14.297 and 31.626 mW of standard cells) | last repair run, the sign-off power check's three runs on its late ECO database | partial missed by 0.2 point |
-| Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.620 mW (5.1%) | last repair run, power report on its late ECO database | missed |
+| Idle and partial power | <= 15% and <= 45% of full load | 5.7% and 46.9% (1.782, 14.627 and 31.178 mW of standard cells) | final layout run, make power (the sign-off power check's three runs on its late ECO database) | partial missed by 1.9 points |
+| Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.595 mW (5.1%), 108 clock buffers and inverters taking 1.135 mW of it | final layout run, make power-report (runs/final-layout-run-power.rst) | missed |
 | Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.114%, DRC 0, LVS clean | sync repair run, second layout, sign-off | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
