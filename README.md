@@ -117,17 +117,19 @@ run and cause:
   on the scan-replaced, placed, clock tree and global route databases. That
   layout is of design 170d647, and the check has not run on a layout of the
   current design, so the rtl item stays open until it does.
-- Power: on the last repair run's layout (design 170d647) one open channel takes 45.2% of full load
-  against at most 45% (14.297 of 31.626 mW; the tracker keeps 76.5% of its
-  full-load power in the partial run, and 89.3% of that of its clock network
-  above the leaf gates), and the free-running clock network 1.620 mW in idle,
-  5.1% of full load, against the budget of 4% and the 1.386 mW of the power
-  closing run.
-- Clock insertion and skew: make clock reads 3.367 ns and 0.825 ns on the
-  last repair run's layout (design 170d647) against 2.7 and 0.6 ns. Its clock tree balances every branch
-  up to a channelizer leaf gate clone that drives two gated-tree roots, and
-  three mends of the latest branch, tried on the earlier tree, each read
-  later (runs/last-repair-run.rst).
+- Power: on the final layout run's layout one open channel takes 46.9% of
+  full load against at most 45% (14.627 of 31.178 mW; the tracker keeps
+  79.1% of its full-load power in the partial run, against 76.5% on design
+  170d647, and the channelizer 47.2%), and the free-running clock network
+  1.595 mW in idle, 5.1% of full load, against the budget of 4% and the
+  1.386 mW of the power closing run (runs/final-layout-run-power.rst).
+- Clock insertion: make clock reads 2.917 ns against 2.7 ns on the final
+  layout run's layout, with a skew of 0.523 ns (within 0.6 ns). The
+  registers already arrive at 2.441 to 2.913 ns at the clock tree stage,
+  through the unit gates, leaf gates and their fan buffers under the kit's
+  fanout limit of 8. Three mends of the latest branch, tried on an earlier
+  tree, each read later (runs/last-repair-run.rst), and the best figure is
+  the 2.706 ns of the sync repair run's second layout.
 - Size: 1.1448e5 synthesized cells (buffers and ties aside, signoff --only
   size on commit 13aa90f) against at most 46,500, and 121,972 in all; every
   unit is larger than the plan, the tracker, channelizer and peak unit most,
