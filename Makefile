@@ -96,6 +96,10 @@ export WEAK_DRIVER_DELAY_NS ?= 0.5
 export WEAK_DRIVER_CAP_PF ?= 0.04
 export WEAK_DRIVER_PATHS ?= 500
 export SRAM_CLOCK_LEAD_NS ?= 0.03
+# register clock pins over this slew at the slow corner get a buffer of their own in the closing stage. Sign-off's
+# limit is 150 ps at the typical corner, which read 1.2 to 1.8 times as much at the slow one on the late ECO
+# database of commit 13aa90f
+export CLOCK_PIN_SLEW_NS ?= 0.18
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -124,12 +128,13 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_grt.odb
 
-.PHONY: fill route final late gds
+.PHONY: fill route final late close gds
 fill: $(BUILD)/6_2_fill.odb
 route: $(BUILD)/6_3_route.odb
 final: $(BUILD)/6_final.odb
 late: $(BUILD)/6_late.odb
-gds: $(BUILD)/6_late.gds
+close: $(BUILD)/6_close.odb
+gds: $(BUILD)/6_close.gds
 
 $(BUILD)/digest/synth: FORCE
 	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
@@ -213,11 +218,17 @@ $(BUILD)/digest/late: $(BUILD)/6_final.odb FORCE
 $(BUILD)/6_late.odb $(BUILD)/6_late.def &: $(BUILD)/digest/late
 	$(OPENROAD) -log $(LOGS)/6_5_late.log flow/scripts/eco_late.tcl > /dev/null
 
-$(BUILD)/digest/gds: $(BUILD)/6_late.def FORCE
+$(BUILD)/digest/close: $(BUILD)/6_late.odb FORCE
+	$(call digest,$< flow/scripts/eco_close.tcl flow/scripts/routing.tcl flow/scripts/parasitics.tcl $(ROUTE_SCRIPTS),$(CLOCK_PIN_SLEW_NS) $(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUNDS))
+
+$(BUILD)/6_close.odb $(BUILD)/6_close.def &: $(BUILD)/digest/close
+	$(OPENROAD) -log $(LOGS)/6_6_close.log flow/scripts/eco_close.tcl > /dev/null
+
+$(BUILD)/digest/gds: $(BUILD)/6_close.def FORCE
 	$(call digest,$< flow/scripts/stream.py,$(PLATFORM) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
 
-$(BUILD)/6_late.gds: $(BUILD)/digest/gds
-	klayout -zz -r flow/scripts/stream.py > $(LOGS)/6_6_gds.log
+$(BUILD)/6_close.gds: $(BUILD)/digest/gds
+	klayout -zz -r flow/scripts/stream.py > $(LOGS)/6_7_gds.log
 
 # hand-off views, each timing view in a session with its corner alone
 VIEWS := $(BUILD)/views
@@ -229,19 +240,19 @@ VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/parasitics.tcl
 .PHONY: views signoff
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_late.gds
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_close.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN)_slow.spef \
-		$(VIEWS)/$(DESIGN)_fast.spef &: $(BUILD)/6_late.odb $(VIEW_SCRIPTS)
+		$(VIEWS)/$(DESIGN)_fast.spef &: $(BUILD)/6_close.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(@D)
 	VIEW=abstract $(OPENROAD) -log $(LOGS)/views_abstract.log flow/scripts/views.tcl > /dev/null
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/6_late.odb $(VIEW_SCRIPTS) $(FUNC_SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/6_close.odb $(VIEW_SCRIPTS) $(FUNC_SDC)
 	VIEW=timing VIEW_CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/scripts/views.tcl > /dev/null
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_late.odb $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_close.odb $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
 	VIEW=constraints VIEW_MODE=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/scripts/views.tcl > /dev/null
 
 # the whole build, sign-off and the project's own checks on the final database; hours, and not part of ci.
@@ -249,13 +260,13 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_late.odb $(VIE
 # sub-make has a line of its own, since make -n runs such lines. With RECORD=1 the sign-off run writes its
 # figures to runs/signoff.csv, against which the record check of later runs compares; a release run is made so,
 # and the file is committed with its record.
-signoff: $(BUILD)/6_late.gds views
+signoff: $(BUILD)/6_close.gds views
 	signoff run signoff/$(DESIGN).toml $(if $(filter 1,$(RECORD)),--record) --out build/signoff; \
 		echo "signoff $$?" > $(BUILD)/signoff_status.txt
 	$(MAKE) -k clock shift check xcheck gating test-enables pointer-bound power power-report service sf12-pair sf12-search \
-		threshold-late pending-search pending-slot sf12-grid search-order sync-drop sync-neighbour sync-beside sync-interleave values-pending-four values-commits unit-gates CLOCK_DB=$(BUILD)/6_late.odb \
-		CLOCK_SPEF=$(BUILD)/late_rc/slow.spef SHIFT_DB=$(BUILD)/6_late.odb \
-		TEST_ENABLE_NETLIST=$(BUILD)/6_late.odb POINTER_DB=$(BUILD)/6_late.odb POINTER_SPEF=$(BUILD)/late_rc/slow.spef; \
+		threshold-late pending-search pending-slot sf12-grid search-order sync-drop sync-neighbour sync-beside sync-interleave values-pending-four values-commits unit-gates CLOCK_DB=$(BUILD)/6_close.odb \
+		CLOCK_SPEF=$(BUILD)/close_rc/slow.spef SHIFT_DB=$(BUILD)/6_close.odb \
+		TEST_ENABLE_NETLIST=$(BUILD)/6_close.odb POINTER_DB=$(BUILD)/6_close.odb POINTER_SPEF=$(BUILD)/close_rc/slow.spef; \
 		echo "checks $$?" >> $(BUILD)/signoff_status.txt
 	@cat $(BUILD)/signoff_status.txt
 	@! grep -qv ' 0$$' $(BUILD)/signoff_status.txt
@@ -293,9 +304,9 @@ image: $(BUILD)/4_place.odb
 	@mkdir -p runs
 	IMAGE=runs/$(DESIGN)_place.png klayout -zz -r flow/scripts/image.py
 
-image-routed: $(BUILD)/6_late.def
+image-routed: $(BUILD)/6_close.def
 	@mkdir -p runs
-	IMAGE=runs/$(DESIGN)_routed.png IMAGE_DEF=6_late.def klayout -zz -r flow/scripts/image.py
+	IMAGE=runs/$(DESIGN)_routed.png IMAGE_DEF=6_close.def klayout -zz -r flow/scripts/image.py
 
 # sign-off
 early: $(BUILD)/4_1_gplace.odb
@@ -354,7 +365,7 @@ pointer-bound: $(POINTER_DB) $(POINTER_SPEF)
 		cat $(REPORTS)/pointer_bound_$$mode.txt 2> /dev/null; grep -e '^Error' -e "^$$mode:" $(LOGS)/pointer_bound_$$mode.out; echo; \
 	done; exit $$failed
 
-GATING_NETLIST ?= $(BUILD)/6_late.odb
+GATING_NETLIST ?= $(BUILD)/6_close.odb
 gating: $(GATING_NETLIST)
 	@mkdir -p $(LOGS) $(REPORTS)
 	GATING_NETLIST=$< $(OPENROAD) -log $(LOGS)/gating.log flow/scripts/check_gating.tcl | tail -n 1
@@ -363,7 +374,7 @@ gating: $(GATING_NETLIST)
 # is left aside, because a pending row turns a failed check into OPEN, and report.json is judged instead
 POWER := $(BUILD)/power
 POWER_CONFIG ?= signoff/$(DESIGN).toml
-POWER_DB ?= $(BUILD)/6_late.odb
+POWER_DB ?= $(BUILD)/6_close.odb
 POWER_RUNS := workload partial idle
 bench_plusargs = $(shell python3 -c 'import json; print(*[p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"], sep="")')
 

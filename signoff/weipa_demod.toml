@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/weipa_demod/1_synth.v"
-odb = "build/weipa_demod/6_late.odb"
-gds = "build/weipa_demod/6_late.gds"
+odb = "build/weipa_demod/6_close.odb"
+gds = "build/weipa_demod/6_close.gds"
 
 # port budgets the specification leaves to the implementation
 [[timing.port]]

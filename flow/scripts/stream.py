@@ -19,7 +19,7 @@ lefdef.lef_files = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ
 lefdef.read_lef_with_def = False
 
 layout = pya.Layout()
-layout.read(os.path.join(build, "6_late.def"), options)
+layout.read(os.path.join(build, "6_close.def"), options)
 top = layout.cell(design)
 if top is None:
     sys.exit(f"the DEF holds no cell {design}")
@@ -52,5 +52,5 @@ vias = sum(1 for cell in stream.each_cell() if cell.name.startswith("VIA_"))
 if vias == 0:
     sys.exit("the stream holds no via")
 
-stream.write(os.path.join(build, "6_late.gds"))
-print(f"{sum(1 for _ in stream.each_cell())} cells, {vias} via cells, written to 6_late.gds")
+stream.write(os.path.join(build, "6_close.gds"))
+print(f"{sum(1 for _ in stream.each_cell())} cells, {vias} via cells, written to 6_close.gds")

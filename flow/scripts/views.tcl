@@ -4,7 +4,7 @@ set design $::env(DESIGN)
 
 switch $::env(VIEW) {
   abstract {
-    read_db $::env(BUILD)/6_late.odb
+    read_db $::env(BUILD)/6_close.odb
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
     # the logic alone for simulation and timing, and every cell with its supplies for layout comparison
@@ -31,7 +31,7 @@ switch $::env(VIEW) {
     foreach lib [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}] {
       read_liberty $lib
     }
-    read_db $::env(BUILD)/6_late.odb
+    read_db $::env(BUILD)/6_close.odb
     read_spef $views/${design}_$corner.spef
     set ::clock_tree_built 1
     # the constraints without their input driving cell: write_timing_model would count the
@@ -56,7 +56,7 @@ switch $::env(VIEW) {
     foreach lib $::env(SLOW_LIBS) {
       read_liberty $lib
     }
-    read_db $::env(BUILD)/6_late.odb
+    read_db $::env(BUILD)/6_close.odb
     read_spef $views/${design}_slow.spef
     set ::clock_tree_built 1
     read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
