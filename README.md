@@ -225,7 +225,10 @@ routing, the ECO rounds and the late ECO round (in which each weak driver on a
 failing setup path also gets a strong buffer, since setup repair on routed nets
 only resizes gates), followed by up to `CLOSING_PASSES` (two) passes that
 extract the routed wires again and mend each output over or near its slew or
-capacitance limit. The flow runs with `THREADS` (14) threads, and its results
+capacitance limit. `make close` then gives each register clock pin that
+slews past `CLOCK_PIN_SLEW_NS` (0.18 ns at the slow corner, for sign-off's
+150 ps at the typical one) a buffer of its own; its database, `6_close.odb`,
+is the one that is streamed, written out as views and signed off. The flow runs with `THREADS` (14) threads, and its results
 repeat at a fixed count. `make gds` streams the GDS and `make views` writes the hand-off
 views (GDS, abstract LEF, Liberty at the slow and the fast corner, netlists,
 SPEF per corner and SDC per mode) into `build/weipa_demod/views/`. `make
@@ -253,7 +256,7 @@ window waits. It takes hours and is not part of CI. `make image` draws
 the picture above (`make image-routed` the routed one). `make signoff RECORD=1`
 also writes the sign-off run's figures to `runs/signoff.csv`, against which the
 record check of later runs compares; a release run is made so. The build folder is `build/`. `python3 model/make_cases.py` regenerates the bench's
-cases in `tests/cases/`, and `python3 model/test_model.py` checks the model (it passes on commit 35cacfd, whose model is current).
+cases in `tests/cases/`, and `python3 model/test_model.py` checks the model (it passes on commit 48ac3f6).
 
 ## Layout of the repository
 
