@@ -49,7 +49,12 @@ if {[llength $pins]} {
     set name clock_pin_[incr index]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lindex $entry 2] -buffer_name $name \
       -net_name ${name}_net -location $location
-    lappend touched ${name}_net
+    # the resizer numbers the new net's name, so the nets are taken from the buffer
+    foreach buffer_iterm [[$block findInst $name] getITerms] {
+      if {[$buffer_iterm getNet] ne "NULL" && [[$buffer_iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [[$buffer_iterm getNet] getName]
+      }
+    }
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -71,7 +76,11 @@ if {[llength $pins]} {
     }
   }
   foreach name [lsort -unique $touched] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "touched net $name not found"
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
