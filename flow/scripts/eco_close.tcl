@@ -47,10 +47,10 @@ if {[llength $pins]} {
     set box [[$iterm getInst] getBBox]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     set name clock_pin_[incr index]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lindex $entry 2] -buffer_name $name \
-      -net_name ${name}_net -location $location
-    # the resizer numbers the new net's name, so the nets are taken from the buffer
-    foreach buffer_iterm [[$block findInst $name] getITerms] {
+    # the resizer appends a number to both names, so the nets are taken from the buffer it returns
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lindex $entry 2] -buffer_name $name \
+      -net_name ${name}_net -location $location]
+    foreach buffer_iterm [[$block findInst [get_full_name $buffer]] getITerms] {
       if {[$buffer_iterm getNet] ne "NULL" && [[$buffer_iterm getNet] getSigType] ni {POWER GROUND}} {
         lappend touched [[$buffer_iterm getNet] getName]
       }
