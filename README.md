@@ -61,27 +61,27 @@ give the tool lines.
 | A same-SF frame on the neighbouring channel | S0 and offset as without it | make sync-neighbour passes (S0 951 and 943); model neighbour sweep: 864 of 864 two-channel SF6 frames, 17,280 of 17,280 with one sync window dropped | sync placement run, model tests and make sync-neighbour | met on RTL |
 | Frames of the same strength on the other channels | S0 on the first data symbol, with or without one dropped sync window | make sync-beside passes (sync_beside, sync_beside_early with channel 2's S0 1,749, sync_beside_late with channel 3's S0 413, and sync_beside_strong with channel 0's S0 444 in slot 2 beside a frame of 16 times its power); model channel sweep: 2,400 of 2,400 frames on four adjacent channels, 24,000 of 24,000 with one sync window dropped; a probe of the sweep over more runs: 21,600 of 21,600 frames, and with one sync window dropped a few runs a symbol off (3 of 216,000, see Open items) | sync placement run, model tests, make sync-beside and sign-off bench | met on RTL without a dropped window; with one sync window dropped, 3 of the probe's 216,000 runs a symbol off |
 | Window values of the last chip | under any legal commits | changes during the job and during the wait before the issue, any number: make values-twice, make values-pending, make values-pending-four and make values-commits (four commits, each after the reply of the one before) pass | last repair run | met on RTL |
-| Same on the final netlist | all runs, random starts | last repair run's layout (design 170d647), check not finished: on the late ECO netlist the workload, partial and idle runs passed from four starts each and the fft4096 chain with its dropped SF12 sync window from two, and the other runs were not reached; on the synthesized netlist those four runs passed from all four starts; sync repair run's layout: 24 of 24 | last repair run, signoff --only gatesim; sync repair run, sign-off gatesim | not shown on the last repair run's layout (design 170d647) |
+| Same on the final netlist | all runs, random starts | 24 of 24 gate-level runs, 12 on the synthesized and 12 on the late ECO netlist, each from four starts | final layout run, sign-off of its late ECO database (gatesim) | met |
 | Missed windows, full-load workload | 0 | 0 | last repair run, sign-off bench | met on RTL |
 | Missed windows, SF5 to SF12 on four channels at 1 Msps | 0 | 0 (make service); make sf12-grid passes | last repair run, make service and make sf12-grid | met on RTL |
 | 4,096-point transform | < 25,000 cycles | 24,583 | last repair run, sign-off bench (fft4096) | met on RTL |
 | Coverage, lines and branches | >= 90% | 99.67%, 99.09% | `.ci/run` on a clean clone of commit 48ac3f6, sign-off coverage | met |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `.ci/run` on a clean clone of commit 48ac3f6, sign-off mutant check | met |
-| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | last repair run's layout (design 170d647): sign-off slack check -0.709 ns (30 of 38,995 endpoints, a tracker leaf gate enable), the flow's extraction -1.019 ns after one repair round; sync repair run's layout: +0.068 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the last repair run's layout (design 170d647) |
-| Hold, all modes and corners | >= 0 | last repair run's layout (design 170d647): -0.118 ns (89 endpoints) and -0.028 ns at scan_out[7]; sync repair run's layout: +0.063 ns | last repair run, signoff --only timing; sync repair run, sign-off | missed on the last repair run's layout (design 170d647) |
+| Core clock, setup at slow corner | 100 MHz, 300 ps, OCV | +0.134 ns in both modes at every corner (sign-off slack check, 36 of 36 items); -0.050 ns on the flow's own extraction | final layout run, sign-off of its late ECO database | met |
+| Hold, all modes and corners | >= 0 | +0.061 ns (sign-off slack check) | final layout run, sign-off of its late ECO database | met |
 | Core-launched Gray pointers | bound that leaves the skew limit and the capture aperture within a core period | 8.0 ns (at most 8.473 ns allowed), make pointer-bound in CI on the placed database and on the final database, worst core-launched routed path 0.531 ns | CI; final layout run, make pointer-bound on its late ECO database | met |
 | Clock insertion and skew | <= 2.7 ns, <= 0.6 ns | insertion 2.917 ns, skew 0.523 ns (make clock on the flow's extraction of the late ECO database); best insertion 2.706 ns, on the sync repair run's second layout (design a4ba3e8) | final layout run, make clock | insertion missed, skew met |
 | Outline | 1.5:1 at 53%, fixed at freeze | 2,128.80 x 3,186.54 um, as frozen | sync repair run, floorplan | met |
 | Starting utilization of the current netlist | 53% (the outline's sizing at freeze), within 2 points | 63.5% of the frozen core at the floorplan (64.6% for design 170d647) | final layout run, floorplan report | missed |
-| Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0 after 9 iterations; detailed route 0 violations after 6 iterations, and 0 after each ECO round; sign-off routing passes | sync repair run, second layout | met |
-| Antenna rules | every net within the kit's ratios | sign-off antenna check: no net over a rule (it failed only on the pending row of the earlier net, since removed); the flow's check: 75 nets after detailed routing, 0 after two antenna rounds and after each ECO round | sync repair run, second layout, sign-off antenna | met |
+| Signal layers and routing | Metal1 to Metal5, no overflow | global route overflow 0; detailed route 0 violations after 7 iterations, and 0 after each ECO round, the late ECO stage and the closing stage; sign-off routing passes | final layout run, sign-off of its late ECO database | met |
+| Antenna rules | every net within the kit's ratios | sign-off antenna check passes; the flow's check: 0 nets after the ECO, late ECO and closing stages | final layout run, sign-off of its late ECO database | met |
 | Full scan | 8 balanced chains | 8 chains of 2,357 and 2,358 flops holding 18,858 of 18,858 scan flops on the stitched database; make shift flushes all 8 over 2,614 cycles on the late ECO netlist | final layout run, make check (CI) and make shift | met |
 | Clock gate test enables | open in shift, following their enables in capture | 1,231 of 1,231 clock gates of the late ECO database take it from scan_enable through buffers alone | final layout run, make test-enables on its database | met |
 | Flops behind clock gates | >= 90% | 99.44% (18,752 of 18,858) on the late ECO database | final layout run, make gating on its database | met |
 | Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 1.1448e5 (121,972 in all; 114,600 for design 170d647) | final layout run, signoff --only size on its synthesis | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | 5.7% and 46.9% (1.782, 14.627 and 31.178 mW of standard cells) | final layout run, make power (the sign-off power check's three runs on its late ECO database) | partial missed by 1.9 points |
 | Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.595 mW (5.1%), 108 clock buffers and inverters taking 1.135 mW of it | final layout run, make power-report (runs/final-layout-run-power.rst) | missed |
-| Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.114%, DRC 0, LVS clean | sync repair run, second layout, sign-off | met |
+| Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.075% (VDD) and 0.083% (VSS), DRC 0 markers of 862 rules, LVS clean | final layout run, sign-off of its late ECO database | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
 with its reason, and so do the project's own misses.
