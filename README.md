@@ -26,19 +26,23 @@ flop. The flow keeps each SRAM on its own request gate and the driver's net
 at every ECO buffer, for the RTL comparison, and ends the late ECO stage with
 closing passes on slew and capacitance.
 
-The final layout run laid out commit 13aa90f from an empty build folder with
-`make late` at the Makefile's defaults (14 threads; flow of commit f1d1620)
-through the late ECO stage. On the flow's extraction of its late ECO
-database, setup misses by 0.051 ns at 3 endpoints (TNS -0.118 ns), hold
-holds at +0.037 ns, and no output is over its slew or capacitance limit; the
-router leaves no violation and no net over the antenna rules. make clock
-reads an insertion delay of 2.917 ns against at most 2.7 ns and a skew of
-0.523 ns. The whole sign-off of this layout is in progress; until its
-verdict is recorded, the record (runs/signoff.csv) and the hand-off views
-are those of the sync repair run's second layout (design a4ba3e8, SIGNOFF
-FAIL on rtl and antenna), the last layout run through the whole sign-off
-before it. `signoff/pending` and "Open items" below give each miss with the
-run that measured it.
+The final layout run (runs/final-layout-run.rst) laid out commit 13aa90f
+from an empty build folder with `make late` at the Makefile's defaults (14
+threads; flow of commit f1d1620). **Its whole sign-off (`signoff run
+--record` on the late ECO database) gives SIGNOFF FAIL on two checks**: rtl,
+which finds 844 of 18,920 registers' next states different from the RTL (6
+differ and 838 are unmatched, the signature of design review X6), and clocks,
+where one register clock pin reads 182.66 ps against at most 150 ps; size is
+open. The other 25 checks pass, setup (+0.134 ns) and hold (+0.061 ns) in
+both modes at every corner, DRC, LVS, IR drop, routing, antennas, the
+electrical checks and the 24 gate-level runs among them, and
+`runs/signoff.csv` holds its record. The closing stage (`make close`), added
+after that run, gives the slow clock pin a buffer of its own on the routed
+database (0.039 ns at the slow corner, against 0.247 ns); the whole sign-off
+has not run on its database. make clock reads an insertion delay of 2.917 ns
+against at most 2.7 ns and a skew of 0.523 ns, and make power 46.9% of full
+load for one open channel against at most 45%. `signoff/pending` and "Open
+items" below give each miss with the run that measured it.
 
 Release 1.0 (the commit tagged `v1.0`, design of commit 9388604,
 runs/release-1.0.rst) was the first signed-off release. It has no unit gates
@@ -81,7 +85,7 @@ give the tool lines.
 | Synthesized cells, buffers and ties aside | at most 46,500, 1.5 times the 31,000 planned (sign-off size check) | 1.1448e5 (121,972 in all; 114,600 for design 170d647) | final layout run, signoff --only size on its synthesis | missed |
 | Idle and partial power | <= 15% and <= 45% of full load | 5.7% and 46.9% (1.782, 14.627 and 31.178 mW of standard cells) | final layout run, make power (the sign-off power check's three runs on its late ECO database) | partial missed by 1.9 points |
 | Free-running clock network in idle | <= 4% of full load, and at most the 1.386 mW of the power closing run | 1.595 mW (5.1%), 108 clock buffers and inverters taking 1.135 mW of it | final layout run, make power-report (runs/final-layout-run-power.rst) | missed |
-| Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.075% (VDD) and 0.083% (VSS), DRC 0 markers of 862 rules, LVS clean | final layout run, sign-off of its late ECO database | met |
+| Static IR drop, DRC and LVS | <= 3% per rail; clean | IR drop 0.075% (VDD) and 0.083% (VSS); DRC passes (862 KLayout rules); LVS clean | final layout run, sign-off of its late ECO database | met |
 
 Every item of the sign-off tool that is not met stands in `signoff/pending`
 with its reason, and so do the project's own misses.
@@ -91,32 +95,22 @@ with its reason, and so do the project's own misses.
 What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
-- Layout: no layout of the current design (commit 9725f64) has finished
-  (runs/sync-placement-run.rst gives the stage it reached). The layout of
-  commit 2af54db went through detailed routing (setup -1.452 ns, hold -0.245
-  ns on the flow's figures), and its ECO and late ECO stages have not run.
-  The layout of commit 3cf1194, before the sync lead repair, leaves setup at -0.472 ns (92
-  endpoints) and hold at -0.046 ns after the ECO stage's two rounds, and its
-  late ECO stage was not run. The whole sign-off of commit 7c8e7a6 failed on
-  setup (-0.851 ns), on capacitance at one output (312.8 fF) and on the
-  record; each is a row of `signoff/pending` (sync lead repair run). The
-  last repair run's layout (design 170d647), with one repair round on its
-  routed wires, failed sign-off's timing checks alone on setup (-0.709 ns),
-  hold (-0.118 ns), output hold at scan_out[7] (-0.028 ns), slew at 35 pins
-  and capacitance at 6.
-- RTL comparison: sign-off's rtl check on the sync repair run's second
-  layout failed on 7 registers, the chip memory SRAMs' clock inputs and 836
-  unmatched registers. Two causes were found and mended in the flow (design
-  review X6): the SRAMs hung on clones of their request gates, and the ECO
-  mends put a new net on the driver's side of a buffer, so a flop that
-  synthesis merged with another register lost the net by whose name the
-  check pairs that register. Run alone on the last repair run's late ECO
-  database, the check finds the registers and macro inputs equal to the RTL
-  (58,038 compare points, 122 of them on random cycles) and passes, 7 of 7
-  items, once the two pending rows of the earlier layout had gone; it also passes
-  on the scan-replaced, placed, clock tree and global route databases. That
-  layout is of design 170d647, and the check has not run on a layout of the
-  current design, so the rtl item stays open until it does.
+- Sign-off: the whole sign-off of the final layout run's late ECO database
+  (commit 13aa90f) fails on rtl and clocks, with size open. The clocks miss
+  is one register clock pin (u_peak_unit.peak_magnitude[6]) at 182.66 ps
+  against 150 ps at the typical corner, at the end of a leaf net that
+  reaches it over a detour; the closing stage buffers it (0.039 ns at the
+  slow corner on the flow's extraction), and the whole sign-off has not run
+  on the closing stage's database.
+- RTL comparison: sign-off's rtl check on that database finds 6 registers
+  different from the RTL (the twiddle table's held phase bits, the transform
+  engine's phase step and the tracker's issued channel and end) and 838
+  unmatched, most of them in the tracker's window and search registers.
+  This is the signature of design review X6, whose two causes (SRAMs on
+  clones of their request gates, and ECO buffers that took the driver's
+  net) the flow mends, and the check passed when run alone on the last
+  repair run's late ECO database (design 170d647). The cause on this layout
+  was not found in the run.
 - Power: on the final layout run's layout one open channel takes 46.9% of
   full load against at most 45% (14.627 of 31.178 mW; the tracker keeps
   79.1% of its full-load power in the partial run, against 76.5% on design
@@ -185,10 +179,10 @@ run and cause:
 
 `make views` writes the views of the final database into
 `build/weipa_demod/views/`; they are build results and are not committed, and
-`make signoff` from a clean clone rebuilds them. They were last made
-for the sync repair run's design (a4ba3e8) from its second layout's late ECO
-database (`make gds views`), which is not signed off, and have not been made
-for the current design. Integration notes are in `doc/integration.rst`.
+`make signoff` from a clean clone rebuilds them. They were last made in the
+final layout run from its late ECO database (commit 13aa90f), whose whole
+sign-off fails on rtl and clocks, each timing view in a session with its
+corner alone. Integration notes are in `doc/integration.rst`.
 
 | View | File |
 |---|---|
@@ -198,7 +192,7 @@ for the current design. Integration notes are in `doc/integration.rst`.
 | Netlist, without and with physical cells | `weipa_demod.v`, `weipa_demod_physical.v` |
 | SPEF, each corner | `weipa_demod_slow.spef`, `weipa_demod_fast.spef` |
 | SDC, each mode | `weipa_demod_func.sdc`, `weipa_demod_shift.sdc` |
-| Three-run power report | `runs/sync-repair-run-power.rst`, of the sync repair run's second layout; `runs/last-repair-run-power.rst` is that of the last repair run's layout (design 170d647), which has no other views (both generated by `flow/scripts/power_report.py`) |
+| Three-run power report | `runs/final-layout-run-power.rst`, of the final layout run's late ECO database (generated by `flow/scripts/power_report.py`) |
 
 ## Tools
 
