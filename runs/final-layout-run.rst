@@ -143,3 +143,58 @@ partial run (4.838 of 6.114 mW) and the channelizer 47.2% (3.779 of 8.003
 mW). The long bench runs of ``make signoff`` (service, sf12-pair and the
 rest) were not run on this layout; they run on the RTL, which the sign-off
 bench and ``make sync-beside`` ran on commit 48ac3f6.
+
+Sign-off
+========
+
+``signoff run signoff/weipa_demod.toml --record -j 10`` in the layout's work
+tree on its late ECO database, from 11:27 (a first start at 11:16 was
+stopped once its slack and electrical checks had failed only on the pending
+rows of setup and capacitance, which nothing failed under any more, and the
+rows were removed in commit 484070b)::
+
+   PASS  design 14/14, placement 3/3, bench 16/16, structure 7/7, grid 7/7, antenna 1/1,
+         equiv 6/6, crossings 7/7, macros 11/11, coverage 7/7, parasitics 3/3,
+         electrical 19/19, corners 12/12, slack 36/36, constrained 19/19, exceptions 3/3,
+         sdc 21/21, power 4/4, lvs 11/11, ir 2/2, routing 6/6, gatesim 24/24, mutants 2/2,
+         drc 3/3, goals 8/8
+   FAIL  clocks  14 of 16: slew/func and slew/shift at typ_1p20V_25C, 182.66 ps (at most 150),
+                 u_peak_unit.peak_magnitude[6]$_DFFE_PN0P_/CLK; 1 of 18861 pins over
+   FAIL  rtl     5 of 6: 844 of 18920 registers' next states differ from the RTL
+   OPEN  size    1.1448e+05 cells (at most 46500)
+   figures: setup_slack_ns 0.134, hold_slack_ns 0.061, cell_area_um2 2.4775e+06,
+            wire_length_um 9.3809e+06, power_mw 33.114, timed_endpoints 92579
+   SIGNOFF FAIL weipa_demod (not signed off): 25 passed; failed: rtl, clocks; open: size
+
+It took 75 minutes. IR drop is 0.075% on VDD and 0.083% on VSS. The record
+(runs/signoff.csv) was written by this run. The rtl check's points list 6
+registers that differ (``u_transform_engine.twiddle_table.phase_held[0]`` to
+``[2]``, ``u_transform_engine.phase_step``, ``u_packet_tracker.issued_channel``
+and ``issued_end``), 838 unmatched (flight_threshold 128, search_count 96,
+flight_start 96, flight_payload 40 and others), 115 undecided in the
+channelizer and 60 only in one netlist, among them
+``u_packet_tracker.issued_channel[0]`` and ``issued_end[5]`` only in the final
+netlist. That is the signature of design review X6; the cause on this layout
+was not found in this run.
+
+Closing stage
+=============
+
+In the late ECO database the leaf net ``_189443__buffer_leaf_3_net`` reaches
+three of its registers at 95 ps (typical corner) and the fourth,
+``u_peak_unit.peak_magnitude[6]``, at 204 ps over a detour (957.6 um of
+global route in a 232.6 um box at the global route stage; 0.198 pF and 1,145
+ohm extracted). At the slow corner that pin reads 247 ps and every other
+register pin at most 168 ps. The closing stage (``make close``, commit
+cb670ec and the two mends after it, which take the names that
+``insert_buffer`` numbers) gives each register, latch or SRAM clock pin over
+0.18 ns at the slow corner an ``sg13g2_buf_4`` of its own beside it. It ran
+with ``OPENROAD`` set to a wrapper that keeps the tool's output, after its
+first two runs had stopped on those names::
+
+   clock pins over 0.180 ns at the slow corner: 1 (peak_magnitude[6]/CLK, 0.247 ns)
+   routing violations 0, antenna nets 0
+   worst slew at those pins after the stage: 0.039 ns
+   func setup -0.050 ns (TNS -0.103), hold +0.044 ns on the flow's extraction
+
+The whole sign-off has not run on the closing stage's database.
