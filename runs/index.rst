@@ -317,3 +317,12 @@ corner. A dash means the stage was not reached.
      - \-
      - not run
      - 122,560 and 122,688 cells at synthesis (1.1507e5 and 1.152e5 buffers and ties aside), 64.9% and 65.0% at the floorplan
+   * - `final layout run <final-layout-run.rst>`_
+     - 13aa90f
+     - closing stage (flow of f1d1620 to its closing stage); whole sign-off of the late ECO database: SIGNOFF FAIL on rtl and clocks, 25 checks pass
+     - +0.134 (sign-off)
+     - 0 (sign-off)
+     - +0.061 (sign-off)
+     - 0
+     - 0
+     - 121,972 cells at synthesis (1.1448e5 buffers and ties aside), 63.5% at the floorplan, 69% after the late ECO stage; insertion 2.917 ns, skew 0.523 ns; partial power 46.9%, idle 5.7%
