@@ -198,3 +198,15 @@ first two runs had stopped on those names::
    func setup -0.050 ns (TNS -0.103), hold +0.044 ns on the flow's extraction
 
 The whole sign-off has not run on the closing stage's database.
+
+Long bench runs
+===============
+
+``make -k`` of the long bench runs of ``make signoff`` on commit 2409712 (RTL of
+commit 5238e4c, sign-off bench of commit 48ac3f6): service, sf12_pair400,
+sf12_search18, threshold_late, pending_search, pending_slot, sf12_grid,
+search_order, sync_drop, sync_neighbour, sync_neighbour_two, sync_beside,
+sync_beside_early, sync_beside_late, sync_beside_strong, sync_interleave,
+values_pending_four and values_commits give BENCH PASS, and make unit-gates
+finds no failure in its 12 runs. sf12_pair460 gives BENCH FAIL, the listed
+miss of design review V2, so make exits 2.
