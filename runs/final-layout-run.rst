@@ -197,7 +197,11 @@ first two runs had stopped on those names::
    worst slew at those pins after the stage: 0.039 ns
    func setup -0.050 ns (TNS -0.103), hold +0.044 ns on the flow's extraction
 
-The whole sign-off has not run on the closing stage's database.
+On the closing stage's database, ``signoff run --only
+clocks,slack,electrical -j 12`` passes clocks on every item but the pending
+row of the slew miss, under which nothing failed any more (the row was then
+removed in commit 133f143), slack 36 of 36 (setup +0.134 ns, hold +0.061 ns)
+and electrical 19 of 19.
 
 Long bench runs
 ===============

@@ -38,8 +38,10 @@ both modes at every corner, DRC, LVS, IR drop, routing, antennas, the
 electrical checks and the 24 gate-level runs among them, and
 `runs/signoff.csv` holds its record. The closing stage (`make close`), added
 after that run, gives the slow clock pin a buffer of its own on the routed
-database (0.039 ns at the slow corner, against 0.247 ns); the whole sign-off
-has not run on its database. make clock reads an insertion delay of 2.917 ns
+database (0.039 ns at the slow corner, against 0.247 ns), and on its
+database sign-off's clocks, slack and electrical checks run alone pass
+(`signoff run --only clocks,slack,electrical`); the whole sign-off of that
+database had not ended when this was written. make clock reads an insertion delay of 2.917 ns
 against at most 2.7 ns and a skew of 0.523 ns, and make power 46.9% of full
 load for one open channel against at most 45%. `signoff/pending` and "Open
 items" below give each miss with the run that measured it.
@@ -100,8 +102,8 @@ run and cause:
   is one register clock pin (u_peak_unit.peak_magnitude[6]) at 182.66 ps
   against 150 ps at the typical corner, at the end of a leaf net that
   reaches it over a detour; the closing stage buffers it (0.039 ns at the
-  slow corner on the flow's extraction), and the whole sign-off has not run
-  on the closing stage's database.
+  slow corner on the flow's extraction), after which sign-off's clocks,
+  slack and electrical checks, run alone on its database, pass.
 - RTL comparison: sign-off's rtl check on that database finds 6 registers
   different from the RTL (the twiddle table's held phase bits, the transform
   engine's phase step and the tracker's issued channel and end) and 838
