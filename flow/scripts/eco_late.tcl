@@ -1,6 +1,6 @@
 # The late ECO stage: rounds like the ECO stage's on its result, in which each weak driver on a failing setup path
 # also gets a strong buffer (mend_late.tcl, mend_weak_drivers), since setup repair on routed nets only resizes gates.
-# Its database, 6_late.odb, is the one that is streamed, written out as views and signed off.
+# Its database, 6_late.odb, goes to the closing stage (eco_close.tcl).
 set input $::env(BUILD)/6_final.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/constraints.tcl
