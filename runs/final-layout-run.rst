@@ -214,3 +214,8 @@ sync_beside_early, sync_beside_late, sync_beside_strong, sync_interleave,
 values_pending_four and values_commits give BENCH PASS, and make unit-gates
 finds no failure in its 12 runs. sf12_pair460 gives BENCH FAIL, the listed
 miss of design review V2, so make exits 2.
+
+On the closing stage's database, ``make views`` wrote the hand-off views
+(12:52 to 12:57, each timing view in a session with its corner alone), and
+``make clock`` reads registers at 2.399 to 2.917 ns, an insertion delay of
+2.917 ns (limit 2.7: FAIL) and a skew of 0.524 ns (limit 0.6).

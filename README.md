@@ -182,9 +182,8 @@ run and cause:
 `make views` writes the views of the final database into
 `build/weipa_demod/views/`; they are build results and are not committed, and
 `make signoff` from a clean clone rebuilds them. They were last made in the
-final layout run from its late ECO database (commit 13aa90f), whose whole
-sign-off fails on rtl and clocks, each timing view in a session with its
-corner alone. Integration notes are in `doc/integration.rst`.
+final layout run from its closing stage's database (commit 13aa90f), each
+timing view in a session with its corner alone. Integration notes are in `doc/integration.rst`.
 
 | View | File |
 |---|---|
