@@ -219,3 +219,20 @@ On the closing stage's database, ``make views`` wrote the hand-off views
 (12:52 to 12:57, each timing view in a session with its corner alone), and
 ``make clock`` reads registers at 2.399 to 2.917 ns, an insertion delay of
 2.917 ns (limit 2.7: FAIL) and a skew of 0.524 ns (limit 0.6).
+
+Sign-off of the closing stage's database
+========================================
+
+``signoff run signoff/weipa_demod.toml --record -j 12`` in the layout's work
+tree on 6_close.odb, from 12:53, with the pending rows of commit 133f143.
+Up to 13:52::
+
+   PASS  electrical 19/19, parasitics 3/3, slack 36/36, corners 12/12, exceptions 3/3,
+         constrained 19/19, clocks 16/16, sdc 21/21, lvs 11/11, power 4/4, ir 2/2,
+         routing 6/6, macros 11/11, gatesim 24/24, and the checks before them
+   FAIL  rtl   7 of 8: pending/registers: nothing fails under the pending row
+               weipa_demod:rtl:registers: remove the row
+
+The rtl check finds every register and macro input equal to the RTL on this
+database; the row, written after the sign-off of the late ECO database, was
+removed in the next commit. No whole sign-off has run without it.

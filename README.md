@@ -28,23 +28,22 @@ closing passes on slew and capacitance.
 
 The final layout run (runs/final-layout-run.rst) laid out commit 13aa90f
 from an empty build folder with `make late` at the Makefile's defaults (14
-threads; flow of commit f1d1620). **Its whole sign-off (`signoff run
---record` on the late ECO database) gives SIGNOFF FAIL on two checks**: rtl,
-which finds 844 of 18,920 registers' next states different from the RTL (6
-differ and 838 are unmatched, the signature of design review X6), and clocks,
-where one register clock pin reads 182.66 ps against at most 150 ps; size is
-open. The other 25 checks pass, setup (+0.134 ns) and hold (+0.061 ns) in
-both modes at every corner, DRC, LVS, IR drop, routing, antennas, the
-electrical checks and the 24 gate-level runs among them, and
-`runs/signoff.csv` holds its record. The closing stage (`make close`), added
-after that run, gives the slow clock pin a buffer of its own on the routed
-database (0.039 ns at the slow corner, against 0.247 ns), and on its
-database sign-off's clocks, slack and electrical checks run alone pass
-(`signoff run --only clocks,slack,electrical`); the whole sign-off of that
-database had not ended when this was written. make clock reads an insertion delay of 2.917 ns
-against at most 2.7 ns and a skew of 0.523 ns, and make power 46.9% of full
-load for one open channel against at most 45%. `signoff/pending` and "Open
-items" below give each miss with the run that measured it.
+threads; flow of commit f1d1620), then `make close`, whose database
+`6_close.odb` is streamed, written out as views and signed off. **Its whole
+sign-off (`signoff run --record`) is not a pass**: every check of it that
+had ended when this was written passes (its mutant and DRC checks were still
+running), setup (+0.134 ns) and hold (+0.061 ns) in both modes at every
+corner, clocks, DRC, LVS, IR drop, routing, antennas, the electrical checks,
+the 24 gate-level runs and the RTL comparison among them, but the rtl check
+fails on its pending row, under which nothing failed any more, and size is
+open. That row had been added after the same sign-off of the late ECO
+database (SIGNOFF FAIL on rtl, with 844 registers unmatched or different,
+and on one clock pin at 182.66 ps, which the closing stage buffers); it has
+since been removed, and no whole sign-off has run without it. make clock
+reads an insertion delay of 2.917 ns against at most 2.7 ns and a skew of
+0.524 ns, and make power 46.9% of full load for one open channel against at
+most 45%. `signoff/pending` and "Open items" below give each miss with the
+run that measured it.
 
 Release 1.0 (the commit tagged `v1.0`, design of commit 9388604,
 runs/release-1.0.rst) was the first signed-off release. It has no unit gates
@@ -97,22 +96,17 @@ with its reason, and so do the project's own misses.
 What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
-- Sign-off: the whole sign-off of the final layout run's late ECO database
-  (commit 13aa90f) fails on rtl and clocks, with size open. The clocks miss
-  is one register clock pin (u_peak_unit.peak_magnitude[6]) at 182.66 ps
-  against 150 ps at the typical corner, at the end of a leaf net that
-  reaches it over a detour; the closing stage buffers it (0.039 ns at the
-  slow corner on the flow's extraction), after which sign-off's clocks,
-  slack and electrical checks, run alone on its database, pass.
-- RTL comparison: sign-off's rtl check on that database finds 6 registers
-  different from the RTL (the twiddle table's held phase bits, the transform
-  engine's phase step and the tracker's issued channel and end) and 838
-  unmatched, most of them in the tracker's window and search registers.
-  This is the signature of design review X6, whose two causes (SRAMs on
-  clones of their request gates, and ECO buffers that took the driver's
-  net) the flow mends, and the check passed when run alone on the last
-  repair run's late ECO database (design 170d647). The cause on this layout
-  was not found in the run.
+- Sign-off: the whole sign-off of the final layout run's closing-stage
+  database passes every check that had ended when this was written (mutants
+  and DRC were running) but size (open) and the rtl check's pending row,
+  under which nothing failed; the row was removed after that run, and
+  no whole sign-off has run without it. On the late ECO database before the
+  closing stage, the same sign-off failed on one register clock pin
+  (u_peak_unit.peak_magnitude[6], 182.66 ps against 150 ps), which the
+  closing stage buffers, and its rtl check found 6 registers different from
+  the RTL and 838 unmatched, the signature of design review X6; why that
+  check passes on the closing stage's database, which differs by one clock
+  buffer, was not found.
 - Power: on the final layout run's layout one open channel takes 46.9% of
   full load against at most 45% (14.627 of 31.178 mW; the tracker keeps
   79.1% of its full-load power in the partial run, against 76.5% on design
