@@ -233,6 +233,11 @@ Up to 13:52::
    FAIL  rtl   7 of 8: pending/registers: nothing fails under the pending row
                weipa_demod:rtl:registers: remove the row
 
-The rtl check finds every register and macro input equal to the RTL on this
+Then ``PASS  mutants 2/2`` and ``PASS  drc 3/3``, and at 14:08::
+
+   SIGNOFF FAIL weipa_demod (not signed off): 26 passed; failed: rtl; open: size;
+   not applicable: lock, frozen, rebuilt, levels, faults, record
+
+It wrote runs/signoff.csv. The rtl check finds every register and macro input equal to the RTL on this
 database; the row, written after the sign-off of the late ECO database, was
 removed in the next commit. No whole sign-off has run without it.

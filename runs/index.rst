@@ -319,7 +319,7 @@ corner. A dash means the stage was not reached.
      - 122,560 and 122,688 cells at synthesis (1.1507e5 and 1.152e5 buffers and ties aside), 64.9% and 65.0% at the floorplan
    * - `final layout run <final-layout-run.rst>`_
      - 13aa90f
-     - closing stage (flow of f1d1620 to its closing stage); whole sign-off of the late ECO database: SIGNOFF FAIL on rtl and clocks, 25 checks pass
+     - closing stage; whole sign-off of the late ECO database: SIGNOFF FAIL on rtl and clocks (25 pass); of the closing stage's: SIGNOFF FAIL only on the rtl check's stale pending row (26 pass), size open
      - +0.134 (sign-off)
      - 0 (sign-off)
      - +0.061 (sign-off)

@@ -30,9 +30,8 @@ The final layout run (runs/final-layout-run.rst) laid out commit 13aa90f
 from an empty build folder with `make late` at the Makefile's defaults (14
 threads; flow of commit f1d1620), then `make close`, whose database
 `6_close.odb` is streamed, written out as views and signed off. **Its whole
-sign-off (`signoff run --record`) is not a pass**: every check of it that
-had ended when this was written passes (its mutant and DRC checks were still
-running), setup (+0.134 ns) and hold (+0.061 ns) in both modes at every
+sign-off (`signoff run --record`) gives SIGNOFF FAIL on one item, the rtl
+check's pending row**: 26 checks pass, setup (+0.134 ns) and hold (+0.061 ns) in both modes at every
 corner, clocks, DRC, LVS, IR drop, routing, antennas, the electrical checks,
 the 24 gate-level runs and the RTL comparison among them, but the rtl check
 fails on its pending row, under which nothing failed any more, and size is
@@ -97,9 +96,8 @@ What the current design does not meet or has not shown, each with its figure,
 run and cause:
 
 - Sign-off: the whole sign-off of the final layout run's closing-stage
-  database passes every check that had ended when this was written (mutants
-  and DRC were running) but size (open) and the rtl check's pending row,
-  under which nothing failed; the row was removed after that run, and
+  database passes 26 checks (mutants and DRC among them) and fails only on
+  the rtl check's pending row, under which nothing failed, with size open; the row was removed after that run, and
   no whole sign-off has run without it. On the late ECO database before the
   closing stage, the same sign-off failed on one register clock pin
   (u_peak_unit.peak_magnitude[6], 182.66 ps against 150 ps), which the
